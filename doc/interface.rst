@@ -1,0 +1,245 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst    csi2_pec ports, pin order and registers
+.. ----------------------------------------------------------------------------
+
+==================
+csi2_pec interface
+==================
+
+1 Ports
+=======
+
+All ports are listed below. Input and output delays are budgets against the
+mean clock arrival at the registers. Minimum delays are 0 ns.
+
+====================  ===  =====  =====  ===================================
+Port                  Dir  Clock  Edge   Function
+====================  ===  =====  =====  ===================================
+cap_data[63:0]        in   clk    south  lane words from the front end, 3.3 ns
+cap_valid[3:0]        in   clk    south  lane k in HS burst, 3.3 ns
+tx_data[63:0]         out  clk    south  lane words to the front end, 3.3 ns
+tx_valid[3:0]         out  clk    south  lane k in HS burst, 3.3 ns
+fill_exp_data[63:0]   in   clk    south  expected line word, 3.8 ns
+fill_exp_valid        in   clk    south  word valid, 3.8 ns
+fill_exp_last         in   clk    south  last word of the line, 3.8 ns
+fill_exp_ready        out  clk    south  word accepted, 3.8 ns
+fill_stim_data[63:0]  in   clk    south  stimulus line word, 3.8 ns
+fill_stim_valid       in   clk    south  word valid, 3.8 ns
+fill_stim_last        in   clk    south  last word of the line, 3.8 ns
+fill_stim_ready       out  clk    south  word accepted, 3.8 ns
+clk                   in          south  core clock, 120 MHz
+rst_n                 in          south  core reset, asynchronous, low
+hclk                  in          north  fabric clock, 60 MHz
+hresetn               in   hclk   north  bus reset, low, 8.3 ns
+hsel                  in   hclk   north  AHB-Lite select, 8.3 ns
+haddr[11:0]           in   hclk   north  byte address, 8.3 ns
+htrans[1:0]           in   hclk   north  transfer type, 8.3 ns
+hwrite                in   hclk   north  write, 8.3 ns
+hsize[2:0]            in   hclk   north  transfer size, 8.3 ns
+hwdata[31:0]          in   hclk   north  write data, 8.3 ns
+hready                in   hclk   north  previous transfer done, 8.3 ns
+hreadyout             out  hclk   north  transfer done, 9.2 ns
+hresp                 out  hclk   north  ERROR when high, 9.2 ns
+hrdata[31:0]          out  hclk   north  read data, 9.2 ns
+irq                   out  hclk   north  interrupt, high, 9.2 ns
+scan_en               in   both   west   scan shift enable
+test_mode             in   both   west   test mode
+scan_in[7:0]          in   both   west   scan chain inputs
+scan_out[7:0]         out  both   west   scan chain outputs
+====================  ===  =====  =====  ===================================
+
+In func mode scan_en and test_mode are 0. In shift mode both are 1, and both
+clocks run at 40 ns.
+
+2 Pin order
+===========
+
+The pin order is the lane front end's and the pattern controller's, so the
+floorplan takes it as given. The table below lists it row by row, west to
+east on the south and north edges and south to north on the west edge. Within
+a row the bits are placed in ascending order in the same direction.
+
+=====  =====  ====================  ========================
+Edge   Pins   Ports                 Group
+=====  =====  ====================  ========================
+south     16  cap_data[15:0]        lane slice 0 capture
+south      1  cap_valid[0]
+south     16  tx_data[15:0]         lane slice 0 transmit
+south      1  tx_valid[0]
+south     16  cap_data[31:16]       lane slice 1 capture
+south      1  cap_valid[1]
+south     16  tx_data[31:16]        lane slice 1 transmit
+south      1  tx_valid[1]
+south     16  cap_data[47:32]       lane slice 2 capture
+south      1  cap_valid[2]
+south     16  tx_data[47:32]        lane slice 2 transmit
+south      1  tx_valid[2]
+south     16  cap_data[63:48]       lane slice 3 capture
+south      1  cap_valid[3]
+south     16  tx_data[63:48]        lane slice 3 transmit
+south      1  tx_valid[3]
+south      1  clk                   core clock
+south      1  rst_n                 core reset
+south     64  fill_stim_data[63:0]  stimulus fill
+south      1  fill_stim_valid
+south      1  fill_stim_last
+south      1  fill_stim_ready
+south     64  fill_exp_data[63:0]   expected fill
+south      1  fill_exp_valid
+south      1  fill_exp_last
+south      1  fill_exp_ready
+north      1  hclk                  fabric clock
+north      1  hresetn               bus reset
+north      1  hsel
+north      2  htrans[1:0]
+north      1  hwrite
+north      3  hsize[2:0]
+north      1  hready
+north     12  haddr[11:0]
+north     32  hwdata[31:0]
+north     32  hrdata[31:0]
+north      1  hreadyout
+north      1  hresp
+north      1  irq                   interrupt
+west       1  scan_en
+west       1  test_mode
+west       8  scan_in[7:0]
+west       8  scan_out[7:0]
+=====  =====  ====================  ========================
+
+3 Port behaviour
+================
+
+3.1 Capture and transmit
+------------------------
+
+A lane's words are valid while its cap_valid bit is high, and one burst is one
+packet. The formats on the lanes are those of the specification (csi2_pec
+packet emulator and checker, sections 3.4 and 3.5). The front end must keep
+cap_valid low for at least one cycle between bursts of a lane. The lanes of
+one burst may arrive up to DESKEW_DEPTH cycles apart. On transmit, all used
+lanes rise and fall together.
+
+3.2 Fill streams
+----------------
+
+A word is taken at each rising clk edge at which valid and ready are both
+high. ready does not wait for valid. fill_*_last marks the last word of a
+line, and a line holds 1 to 1,024 words. ready falls after the last word of a
+line when the other buffer is not free, and stays low in reset. After rst_n
+the pattern controller must start again at the first word of a line.
+
+3.3 AHB-Lite slave
+------------------
+
+The slave takes a transfer when hsel, hready and htrans[1] are high. Reads and
+writes of registers complete with no wait state and OKAY. Writes of byte and
+halfword size change only the addressed bytes. Reads of unused addresses
+return 0, and writes to them or to read-only registers are ignored. A write of
+a nonzero value to CMD holds hreadyout low until the core has acted on it, and
+completes with OKAY. If the core is in reset when it starts, or enters reset
+before it ends, it completes with a two-cycle ERROR response.
+No other transfer gets ERROR.
+
+4 Registers
+===========
+
+4.1 Map
+-------
+
+The registers are listed below. Configuration registers lie in the hclk
+domain and take effect in the core when an APPLY command copies them there.
+Status registers show the last snapshot.
+
+=======  ==============  ====  ==========  ====================================
+Offset   Name            Type  Reset       Fields
+=======  ==============  ====  ==========  ====================================
+0x000    ID              RO    0x43504543  block identifier
+0x010    CTRL            RW    0x00000000  [0] PHY_SEL (1 = C-PHY), [1] RX_EN,
+                                           [2] TX_EN, [5:4] TX_VC
+0x014    TX_PACKET       RW    0x16800024  [5:0] TX_DT, [31:16] TX_WC
+0x018    TX_FRAME        RW    0x00000001  [15:0] TX_LINES
+0x01C    TX_BLANK        RW    0x00000008  [15:0] HBLANK
+0x020    RX_PACKET       RW    0x16800000  [31:16] RX_WC
+0x028    IRQ_ENABLE      RW    0x00000000  [2:0] one bit per event
+0x02C    IRQ_STATUS      W1C   0x00000000  [0] TX_FRAME_DONE, [1] RX_FRAME_DONE,
+                                           [2] RX_ERROR
+0x030    CMD             WO    0x00000000  [0] APPLY, [1] SNAPSHOT,
+                                           [2] TX_START, [3] CLEAR
+0x034    STATUS          RO    0x00000001  [0] CORE_RESET
+0x040    RX_COUNT0       RO    0x00000000  [15:0] RX_LINES, [31:16] RX_FRAMES
+0x044    RX_COUNT1       RO    0x00000000  [15:0] RX_MISMATCH,
+                                           [31:16] RX_MISSING_LINES
+0x048    RX_COUNT2       RO    0x00000000  [15:0] RX_ECC_CORRECTED,
+                                           [31:16] RX_HEADER_ERRORS
+0x04C    RX_COUNT3       RO    0x00000000  [15:0] RX_CRC_ERRORS,
+                                           [31:16] RX_LENGTH_ERRORS
+0x050    RX_COUNT4       RO    0x00000000  [15:0] RX_OVERRUNS,
+                                           [31:16] RX_CODE_ERRORS
+0x054    TX_COUNT0       RO    0x00000000  [15:0] TX_LINES, [31:16] TX_FRAMES
+0x058    TX_COUNT1       RO    0x00000000  [15:0] TX_STALLS,
+                                           [16] FILL_EXP_OVERFLOW,
+                                           [17] FILL_STIM_OVERFLOW
+0x060    FAIL_POSITION   RO    0x00000000  [15:0] line index, [25:16] word
+                                           index, [31] valid
+0x064    FAIL_RX_LO      RO    0x00000000  received word [31:0]
+0x068    FAIL_RX_HI      RO    0x00000000  received word [63:32]
+0x06C    FAIL_EXP_LO     RO    0x00000000  expected word [31:0]
+0x070    FAIL_EXP_HI     RO    0x00000000  expected word [63:32]
+=======  ==============  ====  ==========  ====================================
+
+The counters are 16 bits wide and stop at 0xFFFF. The line index counts long
+packets from 0 after each frame start. The word index is the payload word
+within the line. The flags and FAIL registers are held until CLEAR.
+
+4.2 Commands
+------------
+
+The bits of one CMD write act together at one clk edge in the core. SNAPSHOT
+copies every counter, flag and FAIL register into the status registers as
+they stand before that edge, so SNAPSHOT with CLEAR reads and clears at once.
+CLEAR sets every counter, flag and FAIL register to 0. APPLY copies CTRL,
+TX_PACKET, TX_FRAME, TX_BLANK and RX_PACKET into the core. TX_START starts one
+frame with the configuration in force after that edge, and is ignored while
+a frame is being sent or TX_EN is 0. The units take the configuration at the
+start of each burst, so a change applied in mid-burst acts from the next one.
+The PHY should be changed only while no burst is under way.
+
+4.3 Interrupt
+-------------
+
+An event sets its bit in IRQ_STATUS. irq is high while any bit is set whose
+IRQ_ENABLE bit is set. TX_FRAME_DONE follows the frame end burst of a sent
+frame, RX_FRAME_DONE a received frame end, and RX_ERROR any increment of
+RX_MISMATCH, RX_MISSING_LINES, RX_HEADER_ERRORS, RX_CRC_ERRORS,
+RX_LENGTH_ERRORS, RX_OVERRUNS or RX_CODE_ERRORS.
+
+5 Requests that meet
+====================
+
+The outcome where two requests meet on one address or resource is listed
+below.
+
+===========================================  ===================================
+Case                                         Outcome
+===========================================  ===================================
+CLEAR and a counter increment at one edge    CLEAR wins, the increment is lost
+SNAPSHOT and a counter increment             the snapshot holds the value before
+                                             the increment
+W1C of IRQ_STATUS and a new event on the     the bit stays set
+same bit in one hclk cycle
+APPLY during a burst                         the burst finishes with the old
+                                             configuration
+TX_START while a frame is being sent         ignored
+Fill word and consumer read on one bank      cannot occur: the consumer holds
+                                             only complete buffers
+A long packet with no complete expected      counted as a missing line, the
+buffer                                       next buffer to complete is released
+                                             unchecked
+Both expected buffers complete               the older line is taken first
+CMD write while the core is in reset         ERROR response
+rst_n falling during a CMD write             ERROR response
+hresetn falling during a CMD write           the transfer is abandoned; the core
+                                             either acts on the command whole or
+                                             not at all
+===========================================  ===================================

@@ -1,0 +1,452 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst    csi2_pec specification, floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+====================================
+csi2_pec packet emulator and checker
+====================================
+
+1 Design
+========
+
+csi2_pec is the protocol engine of a camera and display tester. On the
+receive side it aligns the lanes of a MIPI CSI-2 link, merges them into words
+and checks every packet against an expected line held in a line buffer. On the
+transmit side it builds packets from a stimulus line and maps them back onto
+lanes. The link is either four D-PHY lanes or three C-PHY trios, selected by
+register. A tester carries two instances, one for each device-under-test port.
+
+The block is one flat hardened level on IHP SG13G2. Its main figures are
+listed below.
+
+=======================  ===================================================
+Item                     Value
+=======================  ===================================================
+Core clock clk           120 MHz, 8.333 ns
+Fabric clock hclk        60 MHz, 16.667 ns, asynchronous to clk
+Scan shift               25 MHz, 40 ns, on both clock ports
+Modes                    func, shift
+Throughput               one 64-bit payload word per clk cycle each way
+                         on D-PHY, 48 bits on C-PHY
+Line buffers             4 x 1,024 x 64 bits, as 8 RM_IHPSG13_1P_512x64
+Deskew depth             DESKEW_DEPTH entries (package constant, 4 to 16)
+Skew tolerated           DESKEW_DEPTH x 8.333 ns between lanes
+Size                     about 31,000 placed instances
+Bus                      AHB-Lite slave, 32 bits, 12-bit address
+=======================  ===================================================
+
+The ports, the pin order and the registers are given in the interface
+description (csi2_pec interface, sections 1 to 4). This document defines the
+function, the packet formats, the resets and the physical plan.
+
+2 Data flow
+===========
+
+The units are listed below in data-flow order. Each is one module.
+Memories, clock gates and synchronizers are reached only through the
+wrappers lb_sram, clock_gate, sync_2ff and reset_sync.
+
+=====================  ======  =================================================
+Unit                   Domain  Function
+=====================  ======  =================================================
+rx_capture             clk     port registers for cap_data and cap_valid
+dphy_aligner x4        clk     sync byte search at 16 bit offsets, lane shift
+cphy_decoder x3        clk     sync word search at 7 symbol alignments, demap
+lane_deskew            clk     lane FIFOs, merge into 64-bit or 48-bit words
+packet_checker         clk     header ECC or CRC, gearbox, payload CRC, compare
+exp_buffer             clk     two expected ping-pong buffers of two banks
+stim_buffer            clk     two stimulus ping-pong buffers of two banks
+frame_sequencer        clk     frame and line timing of the emulator
+packet_builder         clk     header, payload, footer, 64-to-48 gearbox
+dphy_lane_tx           clk     byte distribution over four lanes
+cphy_mapper x3         clk     16 bits to seven symbols, preamble and sync
+ahb_slave, reg_file    hclk    AHB-Lite slave, registers, interrupt
+cdc_bridge             both    command, status and event crossings
+=====================  ======  =================================================
+
+3 Packet formats
+================
+
+3.1 Common fields
+-----------------
+
+Every packet starts with a data identifier DI = {VC[1:0], DT[5:0]} and a
+16-bit field WC. A packet whose DT is below 0x10 is a short packet, and WC
+then carries data. Otherwise it is a long packet, and WC is its payload length
+in bytes. The short packets that the block sends and acts on are listed below.
+
+=====  ============  ===================================================
+DT     Name          Use
+=====  ============  ===================================================
+0x00   frame start   WC holds the frame number, 1 after reset, then 2, 3
+0x01   frame end     WC holds the same frame number as the frame start
+0x02   line start    not sent; ignored when received
+0x03   line end      not sent; ignored when received
+=====  ============  ===================================================
+
+A long packet carries WC payload bytes and a 16-bit footer. The footer is the
+CRC-16 of the payload, low byte first. The CRC-16 has the polynomial
+x^16 + x^12 + x^5 + 1, processes each byte least significant bit first, starts
+from 0xFFFF and is not inverted at the end. Its value over the ASCII bytes
+"123456789" is 0x6F91. Over the bytes 0x00 to 0x07 it is 0x9DFD.
+
+3.2 Byte stream of a burst
+--------------------------
+
+One burst carries one packet. Its bytes form a stream that is laid on the
+lanes in order. On D-PHY the stream is four sync bytes (0xB8), the four header
+bytes, the payload and the footer. On C-PHY it is the six header bytes, the
+payload and the footer, and the sync is carried as a separate symbol word.
+
+The header bytes are listed below for each PHY.
+
+=====  ==========================  ==========================================
+Byte   D-PHY                       C-PHY
+=====  ==========================  ==========================================
+0      DI                          DI
+1      WC[7:0]                     0x00
+2      WC[15:8]                    WC[7:0]
+3      ECC                         WC[15:8]
+4      (payload)                   header CRC[7:0]
+5      (payload)                   header CRC[15:8]
+=====  ==========================  ==========================================
+
+The C-PHY header CRC is the CRC-16 of section 3.1 over header bytes 0 to 3.
+For DI = 0x24 and WC = 5,760 it is 0x07E5.
+
+3.3 Header ECC (D-PHY)
+----------------------
+
+The ECC byte protects the 24 bits D[23:0] = {WC, DI}. Its bits [5:0] are the
+parity bits P[5:0], and bits [7:6] are sent as 0 and ignored on receipt. Each
+data bit D[i] has the 6-bit column C[i] listed below, and P is the XOR of the
+columns of all data bits that are 1.
+
+=======  ====  ====  ====  ====  ====  ====  ====  ====
+Bits     +0    +1    +2    +3    +4    +5    +6    +7
+=======  ====  ====  ====  ====  ====  ====  ====  ====
+D0-D7    0x07  0x0B  0x0D  0x0E  0x13  0x15  0x16  0x19
+D8-D15   0x1A  0x1C  0x23  0x25  0x26  0x29  0x2A  0x2C
+D16-D23  0x31  0x32  0x34  0x38  0x1F  0x2F  0x37  0x3B
+=======  ====  ====  ====  ====  ====  ====  ====  ====
+
+For DI = 0x24 and WC = 5,760 the ECC is 0x2D. For a frame start with frame
+number 1 it is 0x1A.
+
+The receiver computes the syndrome S as the received P XOR the P of the
+received data. S = 0 passes. S equal to a column C[i] is a single error in
+D[i], which is corrected. S with one bit set is a single error in the parity,
+and the data is used as received. Both single cases count as corrected. Any
+other S is uncorrectable, which counts as a header error.
+
+3.4 D-PHY lane layer
+--------------------
+
+Lane k carries cap_data[16k+15:16k] and tx_data[16k+15:16k] in each cycle,
+with the earlier byte in bits [7:0]. Bits go least significant first, so bit 0
+of the 16-bit word is the earliest. Stream byte n goes to lane n mod 4. The
+lane's first byte is therefore its sync byte, and lane k's first word is
+{header byte k, 0xB8}.
+
+Merged word m is the concatenation of the four lanes' m-th words, reordered
+into stream order: byte i of merged word m (bits [8i+7:8i]) is stream byte
+8m + i, which is byte i div 4 of lane i mod 4. Merged word 0 is
+{ECC, WC[15:8], WC[7:0], DI, 0xB8, 0xB8, 0xB8, 0xB8}, and payload word k is
+merged word k + 1.
+
+A burst sends, on all four lanes at once with tx_valid[3:0] high, the header
+word, the payload and footer words, and one trail word. Bytes after the footer
+in the last data word, and every byte of the trail word, are 0xFF. tx_valid
+is low between bursts.
+
+On receive, each lane is searched for the sync byte at the start of its burst.
+The aligner looks at a 32-bit window of the previous and the current word
+(previous in the low half) and finds the lowest offset o in 0 to 15 at which
+bits [o+7:o] equal 0xB8. From then on it delivers bits [o+15:o] of the window
+each cycle, so the sync byte sits in bits [7:0] of the lane's first word. The
+bits ahead of the sync byte are the zeros of the HS leader. A lane searches
+only after its cap_valid has been low since reset, and stays locked until
+cap_valid falls.
+
+3.5 C-PHY lane layer
+--------------------
+
+Trio t carries bits [21t+20:21t] of cap_data and tx_data: seven 3-bit symbols
+a cycle, symbol j in bits [21t+3j+2:21t+3j], symbol 0 the earliest. Bit 63 is
+unused and sent as 0. A symbol's bits are {flip, rotation, polarity}. The
+values 0 to 3 are the four rotation and polarity codes, 4 is a flip, and 5 to
+7 never occur.
+
+Each trio carries one 16-bit word a cycle. Merged word m is
+{trio 2, trio 1, trio 0}, so byte i of the 48-bit word is stream byte 6m + i
+and trio t carries stream bytes 6m + 2t (low) and 6m + 2t + 1 (high).
+
+A burst sends, on all three trios at once with tx_valid[2:0] high: one
+preamble word of seven symbols 3, the sync word 3444443 (symbol 0 first), the
+header word, the payload and footer words, and one trail word of seven
+symbols 4. Bytes after the footer in the last data word are 0x00. tx_valid[3]
+is always low in C-PHY mode.
+
+The block maps a 16-bit word D to seven symbols s0 to s6 as follows. Each
+symbol that is not a flip carries two bits {rotation, polarity}, filled from
+the low bits of the remainder R in order of increasing symbol position.
+
+=====================  ==========================  ============================
+Range of D             Flips                       R (bits placed)
+=====================  ==========================  ============================
+0x0000 to 0x3FFF       none                        D[13:0]
+0x4000 to 0xAFFF       one, at position            (D - 0x4000)[11:0]
+                       (D - 0x4000)[14:12]
+0xB000 to 0xFFFF       two, at pair                (D - 0xB000)[9:0]
+                       (D - 0xB000)[14:10]
+=====================  ==========================  ============================
+
+The pairs are numbered in the order (0,1), (0,2) to (0,6), (1,2) to (1,6) and
+so on to (4,6), which is pair 19. Pair (5,6) is not used. Some examples are
+listed below, with s0 first.
+
+======  =======
+D       Symbols
+======  =======
+0x0000  0000000
+0x1234  0130201
+0x3FFF  3333333
+0x4000  4000000
+0x5A5A  2421122
+0xB000  4400000
+0xFFFF  3333434
+======  =======
+
+A data word holds at most two flips, so any seven consecutive symbols of
+preamble, header and data hold at most four. The sync word holds five and
+therefore appears at exactly one alignment. A received word with a symbol
+above 4, more than two flips or the pair (5,6) is a code error. It is counted
+and demapped as 0x0000.
+
+On receive, the decoder looks at the 14 symbols of the previous and the
+current cycle and finds the alignment a in 0 to 6 at which symbols a to a+6
+are the sync word. From the next cycle it demaps symbols a to a+6 of the
+window each cycle. The sync word itself is not passed on, so the first word of
+each trio is its header word. As on D-PHY, a trio searches only after its
+cap_valid has been low since reset, and stays locked until cap_valid falls.
+
+3.6 Frame on the transmit side
+------------------------------
+
+A frame starts when a TX_START command arrives with TX_EN set. It is a frame
+start burst, TX_LINES long packet bursts and a frame end burst, each followed
+by HBLANK cycles with tx_valid low. HBLANK values below 8 act as 8. Each long
+packet has the data type TX_DT, virtual channel TX_VC and WC = TX_WC, and its
+payload is the first TX_WC bytes of one stimulus line. A line waits until its
+stimulus buffer is complete, which lengthens the gap before it and counts as a
+transmit stall.
+
+The per-line overhead O is the number of cycles between the last payload word
+of one line and the first payload word of the next, at the minimum blanking.
+For a line of 5,760 bytes these figures are listed below.
+
+=======  ===================================  =================================
+PHY      Overhead cycles                      O at HBLANK = 8
+=======  ===================================  =================================
+D-PHY    footer word, trail word, HBLANK,     11
+         header word
+C-PHY    footer word, trail word, HBLANK,     13
+         preamble, sync, header word
+=======  ===================================  =================================
+
+A 1,920-pixel RGB888 line (5,760 bytes) is then 720 payload cycles on D-PHY
+and 960 on C-PHY, and a frame of back-to-back lines repeats every 731 or 973
+cycles.
+
+4 Receive path
+==============
+
+4.1 Deskew
+----------
+
+Each used lane writes its aligned words, starting with its first word, into
+its own FIFO of DESKEW_DEPTH x 16 bits. A merged word leaves when every used
+lane (four on D-PHY, three on C-PHY) has a word. The first word of the last
+lane to lock goes straight into the merge, bypassing its FIFO, so a lane may
+arrive up to DESKEW_DEPTH cycles after the first and the burst still passes.
+A lane that would write into a full FIFO is an overrun: the burst is dropped,
+counted in RX_OVERRUNS, and uses no expected line.
+
+The burst ends when a lane whose cap_valid has fallen has an empty FIFO. The
+merged words then stop, and the deskew clears its FIFOs once every lane's
+cap_valid is low.
+
+4.2 Packet check
+----------------
+
+The checker takes merged word 0 as the header. On D-PHY it corrects the
+header by its ECC. On C-PHY it checks the header CRC. A short packet frame
+start clears the line index, and a frame end counts in RX_FRAMES and raises
+the receive frame event.
+
+Every long packet uses up one expected line, whether it is checked or not. A
+packet whose header is uncorrectable is taken as long when its burst has more
+than two merged words, and its line is released unchecked. When a long packet
+arrives and no expected buffer is complete, RX_MISSING_LINES counts it and
+the next buffer to complete is released unchecked, so the following packets
+still meet their own lines.
+
+The payload, after the 48-to-64 gearbox on C-PHY, forms 64-bit words in
+stream order. Payload word k is compared with expected word k over the bytes
+below min(WC, RX_WC). Each word with at least one differing byte counts in
+RX_MISMATCH. The first such word since the last CLEAR is held in the FAIL
+registers with its line index, word index, received word and expected word,
+with received bytes outside the compared range shown as 0. A packet whose WC
+differs from RX_WC, or whose burst ends before its footer, counts in
+RX_LENGTH_ERRORS. The CRC-16 of the WC received bytes is compared with the
+footer, and a difference counts in RX_CRC_ERRORS. A checked line counts in
+RX_LINES.
+
+4.3 Read latency
+----------------
+
+The read path from the line-buffer address register to the registered
+compare flag takes four clk cycles. The stages are listed below.
+
+====  ================================  =========================================
+Edge  Register                          Logic before it
+====  ================================  =========================================
+0     bank address register             address counter, owner select
+1     SRAM address latch                wire to A_ADDR, A_MEN and A_REN
+2     bank output register              SRAM access only, at the DOUT pins
+3     read data register (checker)      bank mux, ping-pong mux, long wire
+4     compare flag register             XOR, byte mask, 64-bit OR-reduce
+====  ================================  =========================================
+
+The received payload is delayed to meet its expected word at edge 3, so the
+latency is not visible at the ports. An assertion in the RTL checks the four
+cycles in every simulation.
+
+5 Line buffers
+==============
+
+Each of the four buffers holds 1,024 words of 64 bits in two banks of one
+RM_IHPSG13_1P_512x64_c2_bm_bist each. Word address bit 9 selects the bank,
+and only that bank is enabled. The BIST inputs are tied off, A_DLY is tied to
+1 and A_BM to all ones. The instances are u_exp0_bank0, u_exp0_bank1,
+u_exp1_bank0 and u_exp1_bank1 in u_exp_buffer, and the same four stim names
+in u_stim_buffer.
+
+A fill stream writes word n of a line to address n of the buffer that its
+consumer does not hold, one word each cycle in which valid and ready are both
+high. fill_*_last marks the final word of a line. The buffers are filled and
+consumed alternately, buffer 0 first after reset. A buffer is complete only
+when its last word has left the final write stage in the bank channel. The
+consumer takes the next buffer when it is complete, and releases it at the end
+of its line. fill_*_ready is high while the buffer being filled is free, and
+low while both buffers are full or the core is in reset. A bank is therefore
+never read and written in the same cycle. Words after the 1,024th of a line
+are dropped and set the sticky FILL_*_OVERFLOW flag.
+
+6 Clocks, resets and crossings
+==============================
+
+6.1 Clocks
+----------
+
+clk and hclk are asynchronous. The SRAMs are clocked by clk without a gate.
+Every unit has at least one clock gate (sg13g2_slgcp_1 behind clock_gate),
+enabled by the unit's enable and its activity, with SCE driven by scan_en.
+
+6.2 Crossings
+-------------
+
+All crossings sit in cdc_bridge. They are listed below.
+
+============  ==========  ===============================================
+Crossing      Direction   Scheme
+============  ==========  ===============================================
+command       hclk to clk toggle request, held command and configuration
+                          bus, toggle acknowledge back
+status        clk to hclk held snapshot bus, qualified by the acknowledge
+events        clk to hclk one toggle per event (tx frame, rx frame, rx error)
+resets        both        each domain's reset level, two-flop synchronized
+============  ==========  ===============================================
+
+Each toggle is detected after two synchronizer flops and two further
+register stages, while each far reset level passes two synchronizer flops
+only. A far reset therefore blocks the receiving half at least one cycle
+before any toggle that it changed can be seen. The held buses have no reset
+and keep their contents while their own domain is in reset, so a capture that
+is already under way loads whole, valid data. While a half sees the other in
+reset, it blocks every capture and toggle detection and returns its own
+toggles to 0.
+
+Each bus is bounded by set_max_delay 8.333 ns -ignore_clock_latency with a
+hold false path.
+
+6.3 Resets
+----------
+
+rst_n is asynchronous and passes reset_sync in the clk domain (asynchronous
+assertion, release after two clk edges). In test_mode the synchronized reset
+follows rst_n directly. hresetn is asserted asynchronously and released
+synchronously to hclk by the fabric, so it is timed as an AHB input and
+clears the hclk domain directly. What each reset does alone is listed below.
+
+===========  ==================================  ==================================
+Reset        Clears                              While asserted
+===========  ==================================  ==================================
+rst_n        core domain and the core half of    fill_*_ready and tx_valid low,
+             cdc_bridge. Buffer contents are     capture bus ignored, the active
+             kept and marked empty. The active   configuration back to its reset
+             configuration returns to its        values. hclk registers work, and
+             reset values.                       a command gets ERROR.
+hresetn      hclk domain and the hclk half of    hreadyout high and hresp OKAY,
+             cdc_bridge                          the core keeps its applied
+                                                 configuration and keeps running
+===========  ==================================  ==================================
+
+Each reset must be held low for at least 8 hclk periods (133.3 ns), with both
+clocks running. This clears both halves of every handshake. After rst_n,
+STATUS.CORE_RESET stays 1 for up to four hclk cycles, and a command in that
+time may get ERROR. After rst_n the pattern controller must restart both fill
+streams at the first word of a line. After reset each lane searches for sync
+only once its cap_valid has been low.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The core is a rectangle of about 1.5:1 with its long edge south. The eight
+macros (784.48 x 191.34 um each) stand in two columns of four against the
+west and east core edges, in the north part of the core. The west column
+holds the stimulus buffers and the east column the expected buffers. The two
+banks of one buffer face each other across a channel of about 70 um, the
+upper bank in R0 with its pins down and the lower bank in MX with its pins
+up. The channel holds the bank output registers, the bank mux and the last
+write stage, and opens towards the centre.
+
+The centre region between the columns holds the packet checker beside the
+east column, the frame sequencer and packet builder beside the west column,
+and the register block and cdc_bridge under the north pins. The south band
+holds the lane layer under its pin slices, the deskew and the fill input
+stages under the fill pins.
+
+7.2 Sizes
+---------
+
+The outline follows from the macros and the cell area. Two columns of
+784.48 um and a centre of about 390 um give a core about 1,960 um wide. Four
+banks of 191.34 um, two channels of 70 um and the gap between the pairs give
+a column about 930 um high, and the south band about 320 um more. Utilization
+is the standard-cell area over the core area not covered by macros and their
+halos, 53 % at the start, with each region at or below about 60 %.
+
+7.3 Layers and power
+--------------------
+
+Signals route on Metal2 to Metal5, and Metal1 serves cell pins. The grid uses
+Metal1 followpins, Metal5 horizontal straps across the core and the macros,
+which cross and join the SRAMs' Metal4 supply pins, and TopMetal1 vertical
+straps, which carry the block's supply pins. Nothing is drawn on TopMetal2.
+At the typical corner the SRAMs draw 69 pJ a read and 80 pJ a write, about
+36 mW at two reads and two writes a cycle. The logic adds about 30 mW, about
+55 mA in all. The static drop limit is 3 % of the supply on each rail.
