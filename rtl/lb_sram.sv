@@ -1,0 +1,48 @@
+// -----------------------------------------------------------------------------
+// lb_sram.sv    line buffer bank and its output register
+// -----------------------------------------------------------------------------
+
+module lb_sram (
+  input  logic        clk,
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [8:0]  addr,
+  input  logic [63:0] din,
+  output logic [63:0] dout
+);
+
+  logic [63:0] macro_dout;
+  logic [63:0] dout_q;
+
+  // Macro, BIST port tied off
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (men),
+    .A_WEN       (wen),
+    .A_REN       (ren),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // Bank output register
+  // It loads every cycle without an enable. The macro holds DOUT between
+  // reads, and a hold mux would spend part of the 0.8 ns left after the access.
+  always_ff @(posedge clk) begin
+    dout_q <= macro_dout;
+  end
+
+  assign dout = dout_q;
+
+endmodule
