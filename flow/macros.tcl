@@ -1,0 +1,118 @@
+# -----------------------------------------------------------------------------
+# macros.tcl    line-buffer SRAMs in two columns, with halos
+# -----------------------------------------------------------------------------
+
+# Stimulus banks stand against the west core edge and expected banks against
+# the east edge, in the north part of the core. The two banks of a buffer face
+# each other across the bank channel: bank 0 above in R0 (pins down), bank 1
+# below in MX (pins up). Buffer 0 is the lower pair, so the read buses of both
+# buffers meet at the mouth of the lower channel. Back sides of neighbouring
+# pairs abut at two halos.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set row   [lindex [$block getRows] 0]
+set site_width [expr {[[$row getSite] getWidth] / double($dbu)}]
+set row_height [expr {[[$row getSite] getHeight] / double($dbu)}]
+
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+
+set halo      $::env(MACRO_HALO)
+set halo_pin  $::env(MACRO_HALO_PIN)
+set halo_core $::env(MACRO_HALO_CORE)
+set channel_rows [expr {round($::env(BANK_CHANNEL) / $row_height)}]
+
+# =============================================================================
+# SRAMs by master and name
+# =============================================================================
+
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set srams [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  if {![regexp {u_(exp|stim)([01])_bank([01])} [$inst getName] -> kind buffer bank]} {
+    utl::error FLW 911 "SRAM [$inst getName] is not a bank of a line buffer"
+  }
+  if {[dict exists $srams $kind$buffer$bank]} {
+    utl::error FLW 912 "two SRAMs for $kind buffer $buffer bank $bank"
+  }
+  dict set srams $kind$buffer$bank $inst
+}
+if {[dict size $srams] != 8} {
+  utl::error FLW 913 "found [dict size $srams] line-buffer SRAMs, expected 8"
+}
+
+set master [[lindex [dict values $srams] 0] getMaster]
+set width  [expr {[$master getWidth] / double($dbu)}]
+set height [expr {[$master getHeight] / double($dbu)}]
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+proc snap_down {value origin step} {
+  expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
+}
+
+set column_x [dict create \
+  stim $core_lx \
+  exp  [snap_down [expr {$core_ux - $width}] $core_lx $site_width]]
+
+foreach kind {stim exp} {
+  set top [expr {$core_uy - $halo}]
+  foreach buffer {1 0} {
+    set upper_y [snap_down [expr {$top - $height}] $core_ly $row_height]
+    set lower_y [snap_down [expr {$upper_y - $channel_rows * $row_height - $height}] $core_ly $row_height]
+    set x [dict get $column_x $kind]
+
+    place_macro -macro_name [[dict get $srams ${kind}${buffer}0] getName] \
+      -location [list $x $upper_y] -orientation R0 -exact
+    place_macro -macro_name [[dict get $srams ${kind}${buffer}1] getName] \
+      -location [list $x $lower_y] -orientation MX -exact
+
+    set top [expr {$lower_y - 2 * $halo}]
+  }
+}
+
+# =============================================================================
+# Halos
+# =============================================================================
+
+# A placement blockage over each SRAM and its halo: a narrow one on the pin
+# side, which leaves the channel rows next to the pins to the bank registers,
+# a wide one towards the centre region, and none along the core edge.
+foreach inst [dict values $srams] {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set lx [expr {[$box xMin] / double($dbu)}]
+  set ly [expr {[$box yMin] / double($dbu)}]
+  set ux [expr {[$box xMax] / double($dbu)}]
+  set uy [expr {[$box yMax] / double($dbu)}]
+
+  if {[$inst getOrient] eq "R0"} {
+    set ly [expr {$ly - $halo_pin}]
+    set uy [expr {$uy + $halo}]
+  } else {
+    set ly [expr {$ly - $halo}]
+    set uy [expr {$uy + $halo_pin}]
+  }
+  if {$lx <= $core_lx} {
+    set ux [expr {$ux + $halo_core}]
+  } else {
+    set lx [expr {$lx - $halo_core}]
+  }
+  set ly [expr {max($ly, $core_ly)}]
+  set uy [expr {min($uy, $core_uy)}]
+  create_blockage -region [list $lx $ly $ux $uy]
+}
+
+set lower [[dict get $srams stim01] getBBox]
+set upper [[dict get $srams stim00] getBBox]
+set channel [expr {([$upper yMin] - [$lower yMax]) / double($dbu)}]
+utl::info FLW 914 "Placed 8 SRAMs of [format %.2f $width] x [format %.2f $height] um, bank channel [format %.2f $channel] um"
