@@ -59,6 +59,7 @@ module cdc_bridge (
   logic          request_outstanding;
   logic          snapshot_pending;
   logic          hclk_released;
+  logic          status_clock;
   logic          command_clock;
   logic [3:0]    held_command;
   logic [74:0]   held_config;
@@ -156,7 +157,19 @@ module cdc_bridge (
   assign cmd_done    = acknowledge_seen && request_outstanding;
   assign cmd_error   = (cmd_req || request_outstanding) && core_in_reset;
   assign status_load = cmd_done && snapshot_pending;
-  assign status_hclk = snapshot;
+
+  // Status copy, loaded once the acknowledge shows the held snapshot is stable
+  clock_gate u_status_gate (
+    .clk          (hclk),
+    .enable       (status_load),
+    .test_enable  (scan_en),
+    .gclk         (status_clock)
+  );
+
+  // No reset, the register file shows 0 until the first snapshot
+  always_ff @(posedge status_clock) begin
+    status_hclk <= snapshot;
+  end
 
   // Event detect
   sync_2ff #(

@@ -70,9 +70,9 @@ module reg_file (
   logic [15:0]   rx_wc;
   logic [2:0]    irq_enable;
   logic [2:0]    irq_status;
+  logic          config_enable;
+  logic          config_clock;
   logic          status_valid;
-  logic          status_clock;
-  logic [383:0]  status_copy;
   logic [31:0]   register_read;
   logic [31:0]   status_read;
 
@@ -150,7 +150,17 @@ module reg_file (
   // Configuration and interrupt registers
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  // The gate also opens in reset, so that the registers behind it take their reset values in simulation
+  assign config_enable = reg_write_enable || !hresetn;
+
+  clock_gate u_config_gate (
+    .clk          (hclk),
+    .enable       (config_enable),
+    .test_enable  (scan_en),
+    .gclk         (config_clock)
+  );
+
+  always_ff @(posedge config_clock or negedge hresetn) begin
     if (!hresetn) begin
       phy_sel    <= 1'b0;
       rx_en      <= 1'b0;
@@ -162,8 +172,6 @@ module reg_file (
       hblank     <= 16'h0008;
       rx_wc      <= 16'h1680;
       irq_enable <= 3'd0;
-      irq_status <= 3'd0;
-      irq        <= 1'b0;
     end else begin
       phy_sel    <= ctrl_next[0];
       rx_en      <= ctrl_next[1];
@@ -175,6 +183,14 @@ module reg_file (
       hblank     <= tx_blank_next[15:0];
       rx_wc      <= rx_packet_next[31:16];
       irq_enable <= irq_enable_next[2:0];
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      irq_status <= 3'd0;
+      irq        <= 1'b0;
+    end else begin
       irq_status <= irq_status_next;
       irq        <= |(irq_status_next & irq_enable_next[2:0]);
     end
@@ -183,7 +199,7 @@ module reg_file (
   assign cfg_bus = {1'b0, rx_wc, hblank, tx_lines, tx_wc, tx_dt, tx_vc, tx_en, rx_en, phy_sel};
 
   // ---------------------------------------------------------------------------
-  // Status copies
+  // Status valid
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge hclk or negedge hresetn) begin
@@ -194,17 +210,6 @@ module reg_file (
     end
   end
 
-  clock_gate u_status_gate (
-    .clk          (hclk),
-    .enable       (status_load),
-    .test_enable  (scan_en),
-    .gclk         (status_clock)
-  );
-
-  // No reset, reads show 0 until the first snapshot
-  always_ff @(posedge status_clock) begin
-    status_copy <= status_bus;
-  end
 
 
   // ---------------------------------------------------------------------------
@@ -229,18 +234,18 @@ module reg_file (
 
   always_comb begin
     case (reg_read_address)
-      ADDRESS_RX_COUNT0   : status_read = status_copy[31:0];
-      ADDRESS_RX_COUNT1   : status_read = status_copy[63:32];
-      ADDRESS_RX_COUNT2   : status_read = status_copy[95:64];
-      ADDRESS_RX_COUNT3   : status_read = status_copy[127:96];
-      ADDRESS_RX_COUNT4   : status_read = status_copy[159:128];
-      ADDRESS_TX_COUNT0   : status_read = status_copy[191:160];
-      ADDRESS_TX_COUNT1   : status_read = status_copy[223:192];
-      ADDRESS_FAIL_POS    : status_read = status_copy[255:224];
-      ADDRESS_FAIL_RX_LO  : status_read = status_copy[287:256];
-      ADDRESS_FAIL_RX_HI  : status_read = status_copy[319:288];
-      ADDRESS_FAIL_EXP_LO : status_read = status_copy[351:320];
-      ADDRESS_FAIL_EXP_HI : status_read = status_copy[383:352];
+      ADDRESS_RX_COUNT0   : status_read = status_bus[31:0];
+      ADDRESS_RX_COUNT1   : status_read = status_bus[63:32];
+      ADDRESS_RX_COUNT2   : status_read = status_bus[95:64];
+      ADDRESS_RX_COUNT3   : status_read = status_bus[127:96];
+      ADDRESS_RX_COUNT4   : status_read = status_bus[159:128];
+      ADDRESS_TX_COUNT0   : status_read = status_bus[191:160];
+      ADDRESS_TX_COUNT1   : status_read = status_bus[223:192];
+      ADDRESS_FAIL_POS    : status_read = status_bus[255:224];
+      ADDRESS_FAIL_RX_LO  : status_read = status_bus[287:256];
+      ADDRESS_FAIL_RX_HI  : status_read = status_bus[319:288];
+      ADDRESS_FAIL_EXP_LO : status_read = status_bus[351:320];
+      ADDRESS_FAIL_EXP_HI : status_read = status_bus[383:352];
       default             : status_read = 32'd0;
     endcase
   end
