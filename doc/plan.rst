@@ -227,8 +227,10 @@ On receive, the decoder looks at the 14 symbols of the previous and the
 current cycle and finds the alignment a in 0 to 6 at which symbols a to a+6
 are the sync word. From the next cycle it demaps symbols a to a+6 of the
 window each cycle. The sync word itself is not passed on, so the first word of
-each trio is its header word. As on D-PHY, a trio searches only after its
-cap_valid has been low since reset, and stays locked until cap_valid falls.
+each trio is its header word. A received trail word ends the trio's words. It
+is neither passed on nor counted as a code error. As on D-PHY, a trio searches
+only after its cap_valid has been low since reset, and stays locked until
+cap_valid falls.
 
 3.6 Frame on the transmit side
 ------------------------------
@@ -265,16 +267,19 @@ cycles.
 ----------
 
 Each used lane writes its aligned words, starting with its first word, into
-its own FIFO of DESKEW_DEPTH x 16 bits. A merged word leaves when every used
-lane (four on D-PHY, three on C-PHY) has a word. The first word of the last
-lane to lock goes straight into the merge, bypassing its FIFO, so a lane may
-arrive up to DESKEW_DEPTH cycles after the first and the burst still passes.
-A lane that would write into a full FIFO is an overrun: the burst is dropped,
-counted in RX_OVERRUNS, and uses no expected line.
+its own FIFO of DESKEW_DEPTH x 16 bits. The first word of each burst is
+tagged, and each lane's bursts are counted, so that the n-th burst of every
+lane is merged with the n-th burst of the others. A merged word leaves when
+every used lane (four on D-PHY, three on C-PHY) has a word of the current
+burst. The first word of the last lane to arrive goes straight into the merge,
+bypassing its FIFO, so a lane may arrive up to DESKEW_DEPTH cycles after the
+first and the burst still passes.
 
-The burst ends when a lane whose cap_valid has fallen has an empty FIFO. The
-merged words then stop, and the deskew clears its FIFOs once every lane's
-cap_valid is low.
+A lane that would write into a full FIFO is an overrun. So is a burst in which
+a used lane delivers no word while the others do. The burst is then dropped,
+counted in RX_OVERRUNS, and uses no expected line. The burst ends when a lane
+whose burst has ended has no more words of it. The FIFOs are cleared after
+4 x DESKEW_DEPTH cycles in which no lane is active.
 
 4.2 Packet check
 ----------------
@@ -404,7 +409,7 @@ hresetn      hclk domain and the hclk half of    hreadyout high and hresp OKAY,
 
 Each reset must be held low for at least 8 hclk periods (133.3 ns), with both
 clocks running. This clears both halves of every handshake. After rst_n,
-STATUS.CORE_RESET stays 1 for up to four hclk cycles, and a command in that
+STATUS.CORE_RESET stays 1 for up to five hclk cycles, and a command in that
 time may get ERROR. After rst_n the pattern controller must restart both fill
 streams at the first word of a line. After reset each lane searches for sync
 only once its cap_valid has been low.

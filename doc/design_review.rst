@@ -1,0 +1,70 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst    review findings against the plan
+.. ----------------------------------------------------------------------------
+
+=============
+Design review
+=============
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it. Each finding below was shown by a failing
+case, and the plan was fixed before the RTL was written. The last column names
+the bench run (``+test=NAME``) or the flow run that covers the finding.
+
+=====  ================================  ========  ================================  ============================
+No.    Failing case                      Severity  Fix                               Covered by
+=====  ================================  ========  ================================  ============================
+DR-1   hresetn 5 ns after an apply       serious   far reset through a synchronizer  resets
+       toggle: the core loads the                  blocks capture and toggle
+       cleared bus; rst_n during a                 detection in the receiving half
+       snapshot returns zeros with OKAY
+DR-2   1-word line: buffer handed over   serious   complete only when the last word  line_lengths
+       at fill_last, read and write of             has left the final write stage
+       word 0 in one cycle
+DR-3   aligner starting after the sync   serious   sync byte in bits [7:0] of each   dphy_frame
+       byte puts the payload four bytes            lane's first word; payload word
+       off the 64-bit words                        k is merged word k + 1
+DR-4   throughput counted per packet     serious   figures over 32 back-to-back      workload
+       hides a builder that waits for              lines, less the stated overhead;
+       its fill                                    receive figure only when clean
+DR-5   south band at 67 to 72 % at the   serious   consumers and registers moved     first placement, region
+       start                                       into the centre region            utilization script
+DR-6   centre channel short of           serious   macro columns against the west    first global route
+       north-south tracks                          and east edges
+DR-7   depth 8 tolerates 7 cycles of     moderate  last lane's first word bypasses   skew
+       skew                                        its FIFO
+DR-8   a fifth read stage is invisible   moderate  RTL assertion, latency probe,     byte_errors, assertion
+       at the ports                                errors at words 0, 511, 512, last read_latency_four_cycles
+DR-9   depth chosen from the cell count  moderate  depth in the package, skew        skew
+       changes the stated skew                     stated as depth x period
+DR-10  estimate left out ties and        moderate  ties shared to fanout 8, tree and first placement, cell
+       fanout-8 buffering                          repair buffers estimated          count by class
+DR-11  SRAM power taken at the slow      moderate  grid sized on typical energies    first sign-off power and
+       corner                                                                        ir checks
+=====  ================================  ========  ================================  ============================
+
+2 Second review
+===============
+
+A second reading of the plan found the cases below. Each holds for the plan
+as it stood, and the specification now settles it.
+
+=====  ================================  ========  ================================  ============================
+No.    Failing case                      Severity  Fix                               Covered by
+=====  ================================  ========  ================================  ============================
+R2-1   the far-reset flag asserts        serious   held buses without reset, far     resets
+       asynchronously beside cleared               reset levels through two flops,
+       data, so configuration flops                toggles seen two stages later
+       load a mix of old, new and zero
+R2-2   a late expected line shifts       serious   every long packet uses a line;    errors
+       every later packet onto the                 a missed line releases the next
+       wrong line                                  buffer unchecked
+R2-3   a truncated line with good ECC    serious   expected length RX_WC compared    errors
+       and CRC passes                              with WC; no compare beyond it
+R2-4   after rst_n, capture and fill     moderate  sync search only after valid has  resets
+       resume in mid-line                          been low; fills restart at the
+                                                   first word of a line
+=====  ================================  ========  ================================  ============================
