@@ -21,7 +21,8 @@ export NUM_CORES WORK PLATFORM_DIR
 # Stage settings, shared with the layout flow
 include flow/config.mk
 
-.PHONY: all synth floorplan place check-layout count-cells utilization clean FORCE
+.PHONY: all synth floorplan place check-layout check-flow check-flow-cases count-cells utilization \
+        netlist equiv check-sources early ci clean FORCE
 all: place
 
 # =============================================================================
@@ -85,7 +86,7 @@ endef
 
 SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/flow.mk flow/config.mk flow/ties.tcl
 
-$(WORK)/synth.stamp: FORCE
+$(WORK)/synth.stamp: $(WORK)/platform.done FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(RTL_FILES))
 
 $(WORK)/1_synth.def: $(WORK)/synth.stamp $(WORK)/platform.done
@@ -105,7 +106,7 @@ FLOORPLAN_INPUTS := $(WORK)/1_synth.def $(SDC_FILE) $(PIN_ORDER_DOC) flow/config
                     flow/tracks.tcl flow/macros.tcl flow/pins.tcl scripts/pin_order.tcl \
                     flow/bank_registers.tcl flow/pdn.tcl
 
-$(WORK)/floorplan.stamp: FORCE
+$(WORK)/floorplan.stamp: $(WORK)/1_synth.def FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),)
 
 $(WORK)/2_floorplan.def: $(WORK)/floorplan.stamp
@@ -121,7 +122,7 @@ floorplan: $(WORK)/2_floorplan.def
 PLACE_INPUTS := $(WORK)/2_floorplan.def flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl \
                 flow/ties.tcl flow/detail_place.tcl $(FLOW_SCAN_SDC)
 
-$(WORK)/place.stamp: FORCE
+$(WORK)/place.stamp: $(WORK)/2_floorplan.def FORCE
 	$(call stamp,$(PLACE_INPUTS),)
 
 $(WORK)/3_place.def: $(WORK)/place.stamp
@@ -145,6 +146,79 @@ utilization: $(WORK)/platform.done
 check-layout: $(WORK)/platform.done
 	DEF=$(LAYOUT_DEF) PLATFORM_DIR=$(PLATFORM_DIR) PIN_ORDER_DOC=$(PIN_ORDER_DOC) \
 	  FLOW_CONFIG=flow/config.mk $(LAYOUT_RUN) scripts/check_layout.tcl
+
+# Functional constraints as sign-off reads them, with the test ports held, so
+# the flow's own setting that leaves them free is taken out of the environment
+FUNC_SDC_FILES := constraints/csi2_pec_func.sdc constraints/csi2_pec_scan.sdc
+SIGNOFF_ENV    := env -u FLOW_TEST_PORTS_FREE
+
+FLOW_CHECK = $(SIGNOFF_ENV) ODB=$(RESULTS)/3_place.odb LIB_FILES="$(SYNTH_LIBS)" SDC_FILES="$(FUNC_SDC_FILES)"
+
+check-flow: $(WORK)/3_place.def
+	$(FLOW_CHECK) $(LAYOUT_RUN) scripts/check_flow.tcl
+
+# Each bad case in tests/cases must fail the flow check on its own fault
+check-flow-cases: $(WORK)/3_place.def
+	$(FLOW_CHECK) LAYOUT_RUN="$(LAYOUT_RUN)" CASE_DIR=$(WORK)/flow_cases \
+	  bash scripts/flow_cases.sh tests/cases/flow_*
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+
+include tools/equiv.mk
+
+PLACED_NETLIST := $(WORK)/3_place.v
+
+# The netlist, and the copy that the equivalence check reads
+$(PLACED_NETLIST) $(EQUIV_NETLIST) &: $(WORK)/3_place.def scripts/write_netlist.tcl
+	mkdir -p $(dir $(EQUIV_NETLIST))
+	ODB=$(RESULTS)/3_place.odb NETLIST=$(PLACED_NETLIST) NETLIST_COPY=$(EQUIV_NETLIST) \
+	  COPY_REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" $(LAYOUT_RUN) scripts/write_netlist.tcl
+
+netlist: $(PLACED_NETLIST)
+
+equiv: $(EQUIV_NETLIST) $(EQUIV_REFERENCE) $(EQUIV_JOB)
+	$(EQUIV_RUN)
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+check-sources:
+	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+early: $(WORK)/3_place.def
+	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --early $(WORK)/3_place.def
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+# Every step runs, also after a failed one, and the target fails if any step
+# did. Once the flow has failed, the steps on its placement count as failed
+# without running, since they would judge an older placement.
+CI_STEPS  := check-sources place check-flow check-layout equiv early
+CI_PLACED := check-flow check-layout equiv early
+
+ci:
+	@passed=0; failed=0; placed=1; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "=== $$step"; \
+	  if [ $$placed = 0 ] && [[ " $(CI_PLACED) " == *" $$step "* ]]; then \
+	    failed=$$((failed + 1)); verdict="FAIL (no placement)"; \
+	  elif $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); verdict=PASS; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; \
+	    [ $$step = place ] && placed=0; \
+	  fi; \
+	  echo "=== $$step: $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "=== ci: $$(( $$(date +%s) - begin )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(WORK)

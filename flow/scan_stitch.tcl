@@ -107,6 +107,26 @@ dict for {inst source} $domain {
 }
 set second_stages [dict values $follower]
 
+# A register that captures from the other domain or from a tie cell must not
+# drive scan_out, since its output would then fan out beside the crossing.
+set receiver [dict create]
+dict for {inst source} $domain {
+  set d_net [[$inst findITerm D] getNet]
+  if {$d_net eq "NULL"} {
+    continue
+  }
+  foreach driver [$d_net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {[string match sg13g2_tie* [[$driver_inst getMaster] getName]]
+        || ([dict exists $domain $driver_inst] && [dict get $domain $driver_inst] ne $source)} {
+      dict set receiver $inst 1
+    }
+  }
+}
+
 # =============================================================================
 # Chains per domain
 # =============================================================================
@@ -174,6 +194,19 @@ foreach source {clk hclk} {
     set flops [lrange $order $first $last]
     set first [expr {$last + 1}]
 
+    # End the chain on a register that captures in its own domain
+    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+      set candidate [lindex $flops $index]
+      if {![dict exists $receiver $candidate] && ![dict exists $follower $candidate]
+          && $candidate ni $second_stages} {
+        break
+      }
+    }
+    if {$index < 0} {
+      utl::error FLW 955 "scan chain $port_index has no register that may drive scan_out"
+    }
+    set flops [concat [lreplace $flops $index $index] [list $candidate]]
+
     # scan_in to the first flop
     set scan_in  [$block findBTerm "scan_in\[$port_index\]"]
     set scan_out [$block findBTerm "scan_out\[$port_index\]"]
@@ -227,6 +260,9 @@ foreach source {clk hclk} {
     utl::error FLW 954 "scan chains on $source left [expr {[llength $order] - $first}] flops out"
   }
 }
+
+# Supply pins of the port buffers
+global_connect
 
 # The chains now reach their ports, which the scan port constraints time. The
 # placement stages that follow read the floorplan's constraints, so these are

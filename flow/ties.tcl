@@ -102,3 +102,9 @@ foreach {kind setting} {high TIE_HIGH_CELL low TIE_LOW_CELL} {
   }
   utl::info FLW 971 "Tie $kind: [llength $loads] loads on $count tie cells, by [expr {$placed ? "place" : "name"}]"
 }
+
+# Tie cells made after the floorplan miss the grid's connection rules, which
+# the flow applies again only at the end, so their supply pins are joined here.
+if {$placed} {
+  global_connect
+}
