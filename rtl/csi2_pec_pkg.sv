@@ -5,7 +5,7 @@
 package csi2_pec_pkg;
 
   // Sizes
-  localparam int DESKEW_DEPTH     = 8;
+  localparam int DESKEW_DEPTH     = 16;
   localparam int SCAN_CHAINS      = 8;
   localparam int LINE_WORDS       = 1024;
   localparam int BANK_WORDS       = 512;
