@@ -73,7 +73,7 @@ module cphy_mapper
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (gate_enable | !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );

@@ -259,7 +259,7 @@ module csi2_pec
     .merged_first   (merged_first),
     .burst_end      (burst_end),
     .overrun        (overrun),
-    .code_error     (|cphy_code_error),
+    .code_error     (cphy_code_error),
     .exp_avail      (exp_avail),
     .exp_take       (exp_take),
     .exp_release    (exp_release),

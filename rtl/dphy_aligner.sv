@@ -34,7 +34,7 @@ module dphy_aligner
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (gate_enable | !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );

@@ -33,7 +33,7 @@ module dphy_lane_tx
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (gate_enable | !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );

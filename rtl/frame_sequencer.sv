@@ -59,14 +59,14 @@ module frame_sequencer
 
   clock_gate u_frame_gate (
     .clk         (clk),
-    .enable      (busy | start_accept | tx_frame_event),
+    .enable      (busy | start_accept | tx_frame_event | !rst_n),
     .test_enable (scan_en),
     .gclk        (frame_clk)
   );
 
   clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (clear | line_done | frame_done | stall),
+    .enable      (clear | line_done | frame_done | stall | !rst_n),
     .test_enable (scan_en),
     .gclk        (count_clk)
   );
@@ -211,7 +211,7 @@ module frame_sequencer
   // ===========================================================================
 
   pkt_done_only_while_waiting : assert property (
-    @(posedge clk) pkt_done |-> (busy && waiting)
+    @(posedge clk) disable iff (!rst_n) pkt_done |-> (busy && waiting)
   );
 
 endmodule

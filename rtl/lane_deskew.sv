@@ -81,7 +81,7 @@ module lane_deskew
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (gate_enable | !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -438,7 +438,7 @@ module lane_deskew
 
   // A word of the burst being merged never finds its FIFO full
   overflow_only_before_merge : assert property (
-    @(posedge clk) running |-> ~|(overflow & want_current)
+    @(posedge clk) disable iff (!rst_n) running |-> ~|(overflow & want_current)
   );
 
 endmodule

@@ -106,14 +106,14 @@ module packet_builder
 
   clock_gate u_front_gate (
     .clk         (clk),
-    .enable      (pkt_start | (front_state != FRONT_IDLE)),
+    .enable      (pkt_start | (front_state != FRONT_IDLE) | !rst_n),
     .test_enable (scan_en),
     .gclk        (front_clk)
   );
 
   clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (pipe_active),
+    .enable      (pipe_active | !rst_n),
     .test_enable (scan_en),
     .gclk        (pipe_clk)
   );
@@ -432,11 +432,11 @@ module packet_builder
   // ===========================================================================
 
   pkt_start_only_when_idle : assert property (
-    @(posedge clk) pkt_start |-> (front_state == FRONT_IDLE)
+    @(posedge clk) disable iff (!rst_n) pkt_start |-> (front_state == FRONT_IDLE)
   );
 
   payload_crc_in_time : assert property (
-    @(posedge clk) $past(stage[4].read, 2) |-> crc_valid
+    @(posedge clk) disable iff (!rst_n) $past(stage[4].read, 2) |-> crc_valid
   );
 
 endmodule

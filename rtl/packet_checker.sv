@@ -18,7 +18,7 @@ module packet_checker
   input  logic                      merged_first,
   input  logic                      burst_end,
   input  logic                      overrun,
-  input  logic                      code_error,
+  input  logic [2:0]                code_error,
 
   input  logic                      exp_avail,
   output logic                      exp_take,
@@ -154,7 +154,7 @@ module packet_checker
 
   clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (in_valid | !rst_n),
     .test_enable (scan_en),
     .gclk        (word_clk)
   );
@@ -430,7 +430,7 @@ module packet_checker
 
   clock_gate u_form_gate (
     .clk         (clk),
-    .enable      (word_form | decide_long),
+    .enable      (word_form | decide_long | !rst_n),
     .test_enable (scan_en),
     .gclk        (form_clk)
   );
@@ -591,7 +591,7 @@ module packet_checker
 
   clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (p_valid | d1_read | d2_read | d3_read | compare_write),
+    .enable      (p_valid | d1_read | d2_read | d3_read | compare_write | !rst_n),
     .test_enable (scan_en),
     .gclk        (pipe_clk)
   );
@@ -746,7 +746,18 @@ module packet_checker
     event_next[CRC_ERRORS]    = d2_end_check & crc_differs;
     event_next[LENGTH_ERRORS] = marker & (packet_wc_differs | truncate);
     event_next[OVERRUNS]      = overrun;
-    event_next[CODE_ERRORS]   = code_error;
+    event_next[CODE_ERRORS]   = |code_error;
+  end
+
+  // Each trio word with a code error counts once
+  logic [1:0]                            code_error_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_error_count <= 2'd0;
+    end else begin
+      code_error_count <= 2'(code_error[0]) + 2'(code_error[1]) + 2'(code_error[2]);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -766,10 +777,15 @@ module packet_checker
 
     logic                    counter_clk;
     logic [COUNTER_BITS-1:0] count;
+    logic [1:0]              step;
+    logic [COUNTER_BITS:0]   sum;
+
+    assign step = (slot == CODE_ERRORS) ? code_error_count : 2'd1;
+    assign sum  = {1'b0, count} + (COUNTER_BITS + 1)'(step);
 
     clock_gate u_counter_gate (
       .clk         (clk),
-      .enable      (event_q[slot] | clear),
+      .enable      (event_q[slot] | clear | !rst_n),
       .test_enable (scan_en),
       .gclk        (counter_clk)
     );
@@ -779,8 +795,10 @@ module packet_checker
         count <= '0;
       end else if (clear) begin
         count <= '0;
-      end else if (count != '1) begin
-        count <= count + 1'b1;
+      end else if (sum[COUNTER_BITS]) begin
+        count <= '1;
+      end else begin
+        count <= sum[COUNTER_BITS-1:0];
       end
     end
 
