@@ -17,7 +17,7 @@ the bench run (``+test=NAME``) or the flow run that covers the finding.
 =====  ================================  ========  ================================  ============================
 No.    Failing case                      Severity  Fix                               Covered by
 =====  ================================  ========  ================================  ============================
-DR-1   hresetn 5 ns after an apply       serious   far reset through a synchronizer  resets
+DR-1   hresetn 5 ns after an apply       serious   far reset through a synchronizer  resets, reset_scan
        toggle: the core loads the                  blocks capture and toggle
        cleared bus; rst_n during a                 detection in the receiving half
        snapshot returns zeros with OKAY
@@ -36,8 +36,9 @@ DR-6   centre channel short of           serious   macro columns against the wes
        north-south tracks                          and east edges
 DR-7   depth 8 tolerates 7 cycles of     moderate  last lane's first word bypasses   skew
        skew                                        its FIFO
-DR-8   a fifth read stage is invisible   moderate  RTL assertion, latency probe,     byte_errors, assertion
-       at the ports                                errors at words 0, 511, 512, last read_latency_four_cycles
+DR-8   a fifth read stage is invisible   moderate  RTL assertion, latency probe,     byte_errors, assertion,
+       at the ports                                errors at words 0, 511, 512, last read_latency_four_cycles,
+                                                                                     make read-latency
 DR-9   depth chosen from the cell count  moderate  depth in the package, skew        skew
        changes the stated skew                     stated as depth x period
 DR-10  estimate left out ties and        moderate  ties shared to fanout 8, tree and first placement, cell
@@ -55,7 +56,7 @@ as it stood, and the specification now settles it.
 =====  ================================  ========  ================================  ============================
 No.    Failing case                      Severity  Fix                               Covered by
 =====  ================================  ========  ================================  ============================
-R2-1   the far-reset flag asserts        serious   held buses without reset, far     resets
+R2-1   the far-reset flag asserts        serious   held buses without reset, far     reset_scan
        asynchronously beside cleared               reset levels through two flops,
        data, so configuration flops                toggles seen two stages later
        load a mix of old, new and zero
