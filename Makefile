@@ -21,8 +21,9 @@ export NUM_CORES WORK PLATFORM_DIR
 # Stage settings, shared with the layout flow
 include flow/config.mk
 
-.PHONY: all synth floorplan place check-layout check-flow check-flow-cases count-cells utilization \
-        netlist equiv check-sources early ci clean FORCE
+.PHONY: all synth floorplan place cts grt route gds check-layout check-flow check-flow-cases count-cells utilization \
+        check-topmetal2 check-topmetal2-case images netlist equiv scan-shift xcheck read-latency sim-cases \
+        check-sources early signoff signoff-run ci clean FORCE
 all: place
 
 # =============================================================================
@@ -104,7 +105,7 @@ synth: $(WORK)/1_synth.def
 
 FLOORPLAN_INPUTS := $(WORK)/1_synth.def $(SDC_FILE) $(PIN_ORDER_DOC) flow/config.mk flow/floorplan.tcl \
                     flow/tracks.tcl flow/macros.tcl flow/pins.tcl scripts/pin_order.tcl \
-                    flow/bank_registers.tcl flow/pdn.tcl
+                    flow/bank_registers.tcl flow/pdn.tcl flow/channel_cells.tcl
 
 $(WORK)/floorplan.stamp: $(WORK)/1_synth.def FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),)
@@ -130,6 +131,72 @@ $(WORK)/3_place.def: $(WORK)/place.stamp
 	$(call write_def,$(RESULTS)/3_place.odb,$@)
 
 place: $(WORK)/3_place.def
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+CTS_INPUTS := $(WORK)/3_place.def $(SDC_FILE) $(FLOW_SCAN_SDC) flow/config.mk flow/clock_tree.tcl \
+              flow/clock_repair.tcl
+
+$(WORK)/cts.stamp: $(WORK)/3_place.def FORCE
+	$(call stamp,$(CTS_INPUTS),)
+
+$(WORK)/4_cts.def: $(WORK)/cts.stamp
+	$(ORFS) do-cts
+	$(call write_def,$(RESULTS)/4_cts.odb,$@)
+
+cts: $(WORK)/4_cts.def
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# Global route, with its repairs and antenna diodes, stands alone, since
+# layout changes are judged there before a detailed route is started.
+GRT_INPUTS := $(WORK)/4_cts.def flow/config.mk flow/global_route.tcl
+
+$(WORK)/grt.stamp: $(WORK)/4_cts.def FORCE
+	$(call stamp,$(GRT_INPUTS),)
+
+$(WORK)/5_1_grt.def: $(WORK)/grt.stamp
+	$(ORFS) do-5_1_grt
+	$(call write_def,$(RESULTS)/5_1_grt.odb,$@)
+
+grt: $(WORK)/5_1_grt.def
+
+# Detailed route, antenna repair and fill cells
+ROUTE_INPUTS := $(WORK)/5_1_grt.def flow/config.mk
+
+$(WORK)/route.stamp: $(WORK)/5_1_grt.def FORCE
+	$(call stamp,$(ROUTE_INPUTS),)
+
+$(WORK)/5_route.def: $(WORK)/route.stamp
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(RESULTS)/5_2_route.odb,$(WORK)/5_2_route.def)
+	$(call write_def,$(RESULTS)/5_route.odb,$@)
+
+route: $(WORK)/5_route.def
+
+# =============================================================================
+# Final database and GDS
+# =============================================================================
+
+# The final report writes the final database, DEF and netlist, and the GDS
+# is merged from that DEF with the kit's cell and SRAM layouts.
+GDS_INPUTS := $(WORK)/5_route.def flow/config.mk
+
+$(WORK)/gds.stamp: $(WORK)/5_route.def FORCE
+	$(call stamp,$(GDS_INPUTS),)
+
+$(WORK)/6_final.gds: $(WORK)/gds.stamp
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(WORK)/
+	cp $(RESULTS)/6_final.gds $@
+
+gds: $(WORK)/6_final.gds
 
 # =============================================================================
 # Checks
@@ -162,6 +229,41 @@ check-flow-cases: $(WORK)/3_place.def
 	$(FLOW_CHECK) LAYOUT_RUN="$(LAYOUT_RUN)" CASE_DIR=$(WORK)/flow_cases \
 	  bash scripts/flow_cases.sh tests/cases/flow_*
 
+# No shape of the block may lie on TopMetal2, which belongs to the chip
+PYTHON_EXE ?= python3
+LAYER_MAP  := $(PLATFORM_DIR)/sg13g2.map
+GDS_CASES  := $(WORK)/gds_cases
+
+check-topmetal2: $(WORK)/6_final.gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $< $(LAYER_MAP)
+
+# The check must fail on a copy of the GDS with one TopMetal2 strap
+check-topmetal2-case: $(WORK)/6_final.gds
+	mkdir -p $(GDS_CASES)
+	$(PYTHON_EXE) tests/cases/gds_topmetal2_strap.py $< $(GDS_CASES)/topmetal2_strap.gds $(LAYER_MAP)
+	@if $(PYTHON_EXE) scripts/check_topmetal2.py $(GDS_CASES)/topmetal2_strap.gds $(LAYER_MAP); then \
+	  echo "gds_topmetal2_strap: passed the TopMetal2 check"; exit 1; \
+	fi
+	@echo "gds_topmetal2_strap: failed as expected"
+
+# =============================================================================
+# Pictures
+# =============================================================================
+
+# Drawn by OpenROAD's GUI without a display; the congestion map comes from its
+# own global route of the placement that the flow routed
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(NUM_CORES)
+
+doc/layout.png: $(WORK)/6_final.gds scripts/layout_image.tcl
+	DEF=$(WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+	  $(IMAGE_RUN) scripts/layout_image.tcl
+
+doc/congestion.png: $(WORK)/5_1_grt.def scripts/congestion_image.tcl flow/global_route.tcl
+	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+	  $(IMAGE_RUN) scripts/congestion_image.tcl
+
+images: doc/layout.png doc/congestion.png
+
 # =============================================================================
 # Equivalence
 # =============================================================================
@@ -182,6 +284,28 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_REFERENCE) $(EQUIV_JOB)
 	$(EQUIV_RUN)
 
 # =============================================================================
+# Simulation checks
+# =============================================================================
+
+# The netlist checks read the placed netlist unless GATE_NETLIST names
+# another, such as the routed one.
+GATE_NETLIST ?= $(PLACED_NETLIST)
+SIM_WORK     := $(WORK)/sim
+
+scan-shift: $(GATE_NETLIST)
+	$(PYTHON) scripts/scan_shift.py --netlist $(GATE_NETLIST) --work $(SIM_WORK)/scan_shift
+
+xcheck: $(GATE_NETLIST)
+	$(PYTHON) scripts/xcheck.py --netlist $(GATE_NETLIST) --work $(SIM_WORK)/xcheck
+
+read-latency:
+	$(PYTHON) scripts/read_latency.py --work $(SIM_WORK)/read_latency
+
+# Each of the three must fail on its own planted fault
+sim-cases: $(GATE_NETLIST)
+	GATE_NETLIST=$(GATE_NETLIST) CASE_DIR=$(SIM_WORK)/cases PYTHON=$(PYTHON) bash scripts/sim_cases.sh
+
+# =============================================================================
 # Sign-off
 # =============================================================================
 
@@ -190,6 +314,29 @@ check-sources:
 
 early: $(WORK)/3_place.def
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --early $(WORK)/3_place.def
+
+# The whole sign-off on the final layout, then the project's own checks on the
+# same layout. Every step runs, also after a failed one, and the target fails
+# if any did.
+SIGNOFF_STEPS := signoff-run check-layout utilization count-cells check-topmetal2 check-topmetal2-case \
+                 scan-shift xcheck read-latency
+FINAL_LAYOUT  := LAYOUT_DEF=$(WORK)/6_final.def GATE_NETLIST=$(WORK)/6_final.v
+
+signoff-run: $(WORK)/6_final.gds
+	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml
+
+signoff: $(WORK)/6_final.gds
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step $(FINAL_LAYOUT); then \
+	    echo "=== $$step: PASS"; \
+	  else \
+	    echo "=== $$step: FAIL"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
+	[ $$failed -eq 0 ]
 
 # =============================================================================
 # Continuous integration

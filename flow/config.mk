@@ -70,6 +70,7 @@ export MACRO_PLACEMENT_TCL  = flow/macros.tcl
 export POST_MACRO_PLACE_TCL = flow/pins.tcl
 export POST_TAPCELL_TCL     = flow/bank_registers.tcl
 export PDN_TCL              = flow/pdn.tcl
+export POST_PDN_TCL         = flow/channel_cells.tcl
 
 # Bank channel and halos in um. The macro placer's own halo is off, since the
 # halos are placement blockages drawn by the macro script.
@@ -98,7 +99,28 @@ export POST_DETAIL_PLACE_TCL = flow/detail_place.tcl
 export SCAN_CHAINS           = 8
 
 # =============================================================================
-# Clock tree and routing
+# Clock tree
 # =============================================================================
 
+# Clusters of eight sinks at most, since the kit's fanout limit of 8 binds the
+# clock nets too. Tree buffers may stand up to 1 mm apart, which keeps the
+# clk tree at 7 levels on this die instead of 28 at 150 um. The SRAM clock
+# pins are taken off before the tree is built and joined to the register tree
+# after it (see the clock tree hooks).
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 1000
+export PRE_CTS_TCL            = flow/clock_tree.tcl
+export POST_CTS_TCL           = flow/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold into the SRAM inputs is repaired with margin at both corners
 export HOLD_SLACK_MARGIN = 0.1
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+
+# Plain fill cells only, because decap cells break the kit's rule M1.b
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

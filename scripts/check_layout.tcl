@@ -337,7 +337,7 @@ set domain [dict create]
 foreach inst [$block getInsts] {
   if {[is_scan_flop $inst]} {
     dict set domain $inst [clock_port $inst]
-  } elseif {[string match {sg13g2_d[fl]*} [[$inst getMaster] getName]]} {
+  } elseif {[regexp {^sg13g2_(df|dl[hl])} [[$inst getMaster] getName]]} {
     fault "[$inst getName] is a flop without scan"
   }
 }
