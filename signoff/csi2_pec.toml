@@ -2,12 +2,14 @@
 # csi2_pec.toml    sign-off configuration of the csi2_pec block
 # -----------------------------------------------------------------------------
 
-include = "signoff/csi2_pec.limits.toml"
-design  = "design.json"
+include  = "signoff/csi2_pec.limits.toml"
+design   = "design.json"
+patience = 2                       # routed block with fill: drc and lvs run long
 
 [files]
 synth = "build/csi2_pec/synth/csi2_pec.v"
-def   = "build/csi2_pec/3_place.def"
+def   = "build/csi2_pec/6_final.def"
+gds   = "build/csi2_pec/6_final.gds"
 
 # =============================================================================
 # Modes
@@ -37,3 +39,53 @@ reason = "the layout flow swaps in the scan flops and stitches the chains; funct
 [[timing.macro_pin]]
 name   = ["*u_macro/A_DOUT*"]
 reason = "the SRAM views give the A_DOUT load limit as 6.4e-14 in picofarads, a unit slip; the SDC holds these pins to 64 fF"
+
+# =============================================================================
+# Decks
+# =============================================================================
+
+# The kit's extra rules are left out, as a release run leaves them out of a
+# block of over 10,000 cells; with them drc alone takes over an hour here.
+[decks]
+extra_rules = false
+
+# =============================================================================
+# Crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "rst_n is asynchronous and enters only the core reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc_bridge.request_toggle", "u_cdc_bridge.acknowledge_toggle", "u_cdc_bridge.event_toggle"]
+reason = "command request, acknowledge and event toggles, each through two flops and two detection stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_cdc_bridge.hclk_released", "u_core_reset_sync.stage2"]
+reason = "each domain's reset level, seen by the other half through two flops, blocks its captures"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc_bridge.held_command", "u_cdc_bridge.held_config"]
+reason = "command and configuration held from the request until the acknowledge, taken when the request toggle is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc_bridge.snapshot"]
+to     = ["u_cdc_bridge.status_hclk"]
+reason = "snapshot held from its capture until the next command, copied when the acknowledge toggle is seen"
+
+# =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "the slave takes a transfer on htrans[1] and treats NONSEQ and SEQ alike, so htrans[0] carries nothing for it"
