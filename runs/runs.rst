@@ -6,9 +6,11 @@
 csi2_pec runs
 ==============
 
-Each run below was made from a clean build of the commit named. Slack is
-from the flow's own timing at the slow corner (1.08 V, 125 C) with 5 %
-derates and the specification's uncertainty. Before the clock tree, clocks
+Each run below was made from a clean build of the commit named (a minus sign
+marks the working tree just before it). Slack is from the flow's own timing
+at the slow corner (1.08 V, 125 C) with 5 % derates and the specification's
+uncertainty, and from sign-off's extracted timing over all corners and modes
+where a sign-off run was made (R1, R2). Before the clock tree, clocks
 are ideal and hold is shown for reference only. Area is the standard-cell
 area without macros and fill.
 
@@ -17,6 +19,8 @@ Run   Commit     Stage       WNS (ns)  TNS (ns)    Hold (ns)  Overflow  DRC    A
 ====  =========  ==========  ========  ==========  =========  ========  =====  ===========
 P1    2fd59a8+   placement   -1.23     -458.6      n/a        n/a       n/a    484,918
 P3    d1b85c6    placement   0.00      0.00        -0.61      n/a       n/a    528,961
+R1    ca46132-   GDS         +0.159    0.00        +0.087     0         0      570,550
+R2    ca46132    GDS         +0.554    0.00        +0.082     0         0      n/a
 ====  =========  ==========  ========  ==========  =========  ========  =====  ===========
 
 The record of each run that decided something is listed below.
@@ -25,4 +29,5 @@ The record of each run that decided something is listed below.
 Run    Record
 =====  ==================================================================
 P1-P3  first placement, crossing fix and deskew depth (p1_first_placement)
+R1-R2  first route and the first whole sign-off run (r1_first_route)
 =====  ==================================================================
