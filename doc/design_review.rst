@@ -69,3 +69,44 @@ R2-4   after rst_n, capture and fill     moderate  sync search only after valid 
        resume in mid-line                          been low; fills restart at the
                                                    first word of a line
 =====  ================================  ========  ================================  ============================
+
+3 Review of the changed plan
+============================
+
+The plan was reviewed again after the deskew, checker and crossing rules
+changed during the build, by a reviewer who had only the requirements, the
+specification and the interface. Each finding below was worked through by
+hand. Findings 3, 4 and 6 to 11 described behaviour that the RTL already had
+and the specification had not stated, so only the text changed. Findings 1, 2
+and 5 are open.
+
+=====  ================================  ========  ================================  ============================
+No.    Failing case                      Severity  Fix                               Covered by
+=====  ================================  ========  ================================  ============================
+R3-1   a lane that loses its sync, or    serious   open: pair bursts by an arrival   open
+       a reset released in mid-burst,              window of DESKEW_DEPTH cycles,
+       leaves the per-lane burst                   or declare an empty lane after
+       counts one apart until the                  DESKEW_DEPTH cycles and realign
+       deskew's quiet clear                        the counts on every drop
+R3-2   a burst dropped by overrun uses   serious   open: classify a dropped burst    open
+       no expected line, so every later            by length, as for an
+       line meets the wrong buffer                 uncorrectable header
+R3-3   an error event in every cycle     serious   none needed: each toggle level    reset_scan, errors
+       toggles faster than hclk samples            is held six clk cycles and
+                                                   events merge
+R3-4   skew of DESKEW_DEPTH overruns     moderate  none needed: an empty FIFO        skew
+       if only the first word bypasses             passes every word through
+R3-5   a long packet of up to 4 bytes    moderate  open: deliver exactly the         open
+       (C-PHY) or 6 bytes (D-PHY, sync             burst's words on every lane and
+       at offset 0) with a bad header              set the threshold by PHY
+       looks like a short packet
+R3-6   two missing lines release only    moderate  none needed: owed lines are       errors
+       one buffer                                  counted; stated with frame start
+R3-7   events just after a reset ends    minor     stated as not carried             reset_scan
+       are lost
+R3-8   status loaded by an APPLY         minor     only a SNAPSHOT loads status      registers
+R3-9   CMD writes that start nothing     minor     byte lane 0, bits [3:0] stated    registers
+R3-10  compare range beyond the filled   minor     stated: the line must be filled;  errors
+       words or 8,192 bytes                        words 0 to 1,023 only
+R3-11  reset level and toggle skew       minor     both bounded to one clk period    sign-off sdc, constrained
+=====  ================================  ========  ================================  ============================

@@ -135,7 +135,9 @@ the pattern controller must start again at the first word of a line.
 The slave takes a transfer when hsel, hready and htrans[1] are high. Reads and
 writes of registers other than CMD complete with no wait state and OKAY. A
 write to CMD always has at least one wait state, because its data arrives
-only in the data phase. Only bits [3:0] of CMD start a command. Writes of byte and
+only in the data phase. A command is started only by a write of byte lane 0
+of CMD with any of bits [3:0] set. Any other write to CMD completes after one
+wait state with OKAY, also while the core is in reset. Writes of byte and
 halfword size change only the addressed bytes. Reads of unused addresses
 return 0, and writes to them or to read-only registers are ignored. A write of
 a nonzero value to CMD holds hreadyout low until the core has acted on it, and

@@ -271,9 +271,10 @@ its own FIFO of DESKEW_DEPTH x 16 bits. The first word of each burst is
 tagged, and each lane's bursts are counted, so that the n-th burst of every
 lane is merged with the n-th burst of the others. A merged word leaves when
 every used lane (four on D-PHY, three on C-PHY) has a word of the current
-burst. The first word of the last lane to arrive goes straight into the merge,
-bypassing its FIFO, so a lane may arrive up to DESKEW_DEPTH cycles after the
-first and the burst still passes.
+burst. A word that arrives at an empty FIFO goes straight into the merge, so
+the last lane to arrive bypasses its FIFO, and a full FIFO may be written in
+the cycle in which it is read. A lane may therefore arrive up to DESKEW_DEPTH
+cycles after the first and the burst still passes.
 
 A lane that would write into a full FIFO is an overrun. So is a burst in which
 a used lane delivers no word while the others do. The burst is then dropped,
@@ -293,18 +294,23 @@ Every long packet uses up one expected line, whether it is checked or not. A
 packet whose header is uncorrectable is taken as long when its burst has more
 than two merged words, and its line is released unchecked. When a long packet
 arrives and no expected buffer is complete, RX_MISSING_LINES counts it and
-the next buffer to complete is released unchecked, so the following packets
-still meet their own lines.
+one line is owed. Owed lines are counted up to 65,535 and served first: each
+buffer that completes while a line is owed is released unchecked, so the
+following packets still meet their own lines. A frame start does not clear
+the count.
 
 The payload, after the 48-to-64 gearbox on C-PHY, forms 64-bit words in
 stream order. Payload word k is compared with expected word k over the bytes
-below min(WC, RX_WC). Each word with at least one differing byte counts in
+below min(WC, RX_WC), and only words 0 to 1,023 are compared. The expected
+line must hold at least that many bytes, since words beyond the filled ones
+hold whatever an earlier line left. Each word with at least one differing byte counts in
 RX_MISMATCH. The first such word since the last CLEAR is held in the FAIL
 registers with its line index, word index, received word and expected word,
 with received bytes outside the compared range shown as 0. A packet whose WC
 differs from RX_WC, or whose burst ends before its footer, counts in
 RX_LENGTH_ERRORS. The CRC-16 of the WC received bytes is compared with the
-footer, and a difference counts in RX_CRC_ERRORS. A checked line counts in
+footer, and a difference counts in RX_CRC_ERRORS. A burst that ends before
+its footer has no CRC check. A checked line counts in
 RX_LINES.
 
 4.3 Read latency
@@ -375,7 +381,13 @@ resets        both        each domain's reset level, two-flop synchronized
 
 Each toggle is detected after two synchronizer flops and two further
 register stages, while each far reset level passes two synchronizer flops
-only. A far reset therefore blocks the receiving half at least one cycle
+only. Every crossing path, the reset levels included, is bounded to one clk
+period, so the margin of two stages holds. An event toggle holds each level
+for at least six clk cycles, and events in that time merge into its next
+change, so an error in every cycle still reaches IRQ_STATUS. Only the
+acknowledge of a command with SNAPSHOT set loads the status registers. Events
+in the few cycles after either reset ends, while the far half still sees the
+reset, are not carried. A far reset therefore blocks the receiving half at least one cycle
 before any toggle that it changed can be seen. The held buses have no reset
 and keep their contents while their own domain is in reset, so a capture that
 is already under way loads whole, valid data. While a half sees the other in
