@@ -409,15 +409,16 @@ package csi2_pec_model;
     bit           is_long;
     int           merged_words;
     int           code_errors;
-    int           code_errors_trail;
+    int           code_errors_after;
     byte unsigned data[$];
     bit           footer_present;
     bit [15:0]    footer;
   endclass
 
-  // Decodes a burst as the receiver sees it after alignment and deskew. The
-  // C-PHY trail word is a code word with seven flips; it is counted apart
-  // (code_errors_trail) because it lies outside the packet.
+  // Decodes a burst as the receiver sees it after alignment and deskew. A
+  // C-PHY trail word ends its trio's words and is neither passed on nor
+  // counted. Code errors in words after the packet's span (possible only with
+  // a bad header) are counted apart in code_errors_after.
   function automatic rx_result rx_decode(lane_burst burst);
     rx_result result;
     byte_q_t  stream;
@@ -425,10 +426,11 @@ package csi2_pec_model;
     bit [23:0] fixed;
     int        packet_words;
     int        header_bytes;
+    int        trio_end [3];
 
     result                   = new();
     result.code_errors       = 0;
-    result.code_errors_trail = 0;
+    result.code_errors_after = 0;
 
     if (!burst.cphy) begin
       foreach (burst.word[m]) begin
@@ -444,7 +446,18 @@ package csi2_pec_model;
       bit [15:0] crc;
       byte_q_t   header_crc_bytes;
       result.merged_words = burst.word.size() - 2;
-      for (int m = 2; m < burst.word.size(); m++) begin
+      for (int t = 0; t < 3; t++) begin
+        trio_end[t] = burst.word.size();
+        for (int m = burst.word.size() - 1; m >= 2; m--) begin
+          if (burst.word[m][21*t +: 21] == CPHY_TRAIL) begin
+            trio_end[t] = m;
+          end
+        end
+        if (trio_end[t] - 2 < result.merged_words) begin
+          result.merged_words = trio_end[t] - 2;
+        end
+      end
+      for (int m = 2; m < 2 + result.merged_words; m++) begin
         for (int t = 0; t < 3; t++) begin
           bit        error;
           bit [15:0] value;
@@ -473,15 +486,15 @@ package csi2_pec_model;
     end
 
     if (burst.cphy) begin
-      for (int m = 2; m < burst.word.size(); m++) begin
-        for (int t = 0; t < 3; t++) begin
+      for (int t = 0; t < 3; t++) begin
+        for (int m = 2; m < trio_end[t]; m++) begin
           bit        error;
           bit [15:0] value;
           value = cphy_demap(burst.word[m][21*t +: 21], error);
           if (error && (m - 2) < packet_words) begin
             result.code_errors++;
           end else if (error) begin
-            result.code_errors_trail++;
+            result.code_errors_after++;
           end
         end
       end
@@ -634,7 +647,8 @@ package csi2_pec_model;
   // ===========================================================================
 
   // Compares received payload bytes with an expected line over the bytes
-  // below min(wc, rx_wc). Returns the number of differing words.
+  // below min(wc, rx_wc), in words 0 to 1,023 only. Returns the number of
+  // differing words.
   function automatic int line_compare(word_q_t expected, byte_q_t received, int wc, int rx_wc,
                                       output int first_word, output bit [63:0] first_rx,
                                       output bit [63:0] first_exp);
@@ -647,7 +661,7 @@ package csi2_pec_model;
     first_word = -1;
     first_rx   = '0;
     first_exp  = '0;
-    for (int k = 0; 8*k < limit; k++) begin
+    for (int k = 0; 8*k < limit && k < 1024; k++) begin
       bit [63:0] rx_word;
       bit [63:0] exp_word;
       bit        differs;
@@ -818,7 +832,8 @@ package csi2_pec_model;
       result = rx_decode(burst);
       failures += self_test_check(result.header_status == HEADER_CLEAN && result.data == payload &&
                                   result.footer_present && result.footer == crc16(payload) &&
-                                  result.code_errors == 0 && result.code_errors_trail == 3,
+                                  result.code_errors == 0 && result.code_errors_after == 0 &&
+                                  result.merged_words == 5,
                                   "C-PHY decode");
     end
 

@@ -177,7 +177,7 @@ module csi2_pec_tb;
   wire         irq;
 
   wire         scan_en   = 1'b0;
-  wire         test_mode = 1'b0;
+  logic        test_mode;
   wire  [7:0]  scan_in   = 8'h00;
   wire  [7:0]  scan_out;
 
@@ -236,7 +236,23 @@ module csi2_pec_tb;
   ahb_drive_t ahb_next;
   logic       rst_n_next;
   logic       hresetn_next;
+  logic       test_mode_next;
   event       drive_inputs;
+
+  // Both resets start high and fall before the first clock edge, so that the
+  // asynchronous resets see a falling edge from any start state.
+  initial begin
+    rst_n_next     = 1'b1;
+    hresetn_next   = 1'b1;
+    test_mode_next = 1'b0;
+    rst_n          = 1'b1;
+    hresetn        = 1'b1;
+    test_mode      = 1'b0;
+    #1.0;
+    rst_n_next   = 1'b0;
+    hresetn_next = 1'b0;
+    -> drive_inputs;
+  end
 
   always @(drive_inputs) begin
     hsel           <= ahb_next.sel;
@@ -248,6 +264,7 @@ module csi2_pec_tb;
     ahb_hold_ready <= ahb_next.hold;
     rst_n           = rst_n_next;
     hresetn         = hresetn_next;
+    test_mode       = test_mode_next;
   end
 
   function automatic void ahb_address(bit sel, bit [1:0] trans, bit [11:0] address, bit write, bit [2:0] size = 3'b010);
@@ -266,6 +283,11 @@ module csi2_pec_tb;
 
   function automatic void ahb_hold(bit hold);
     ahb_next.hold = hold;
+    -> drive_inputs;
+  endfunction
+
+  function automatic void set_test_mode(bit value);
+    test_mode_next = value;
     -> drive_inputs;
   endfunction
 
@@ -412,6 +434,12 @@ module csi2_pec_tb;
 
   int core_reset_edges;
   int bus_reset_edges;
+  int core_release_edges;
+
+  // hclk edges since rst_n last rose
+  always @(posedge hclk) begin
+    core_release_edges <= (rst_n === 1'b1) ? core_release_edges + 1 : 0;
+  end
 
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
@@ -613,6 +641,99 @@ module csi2_pec_tb;
     end
   endfunction
 
+  // A burst on every used lane but one, which stays low
+  function automatic void rx_send_without(lane_burst burst, int lane, int gap);
+    cap_q_t   cycles;
+    rx_record record;
+    record         = new();
+    record.burst   = burst;
+    record.overrun = 1'b1;
+    serialize_burst(burst, no_lag, cycles);
+    cycles[0].burst_start = 1'b1;
+    cap_records.push_back(record);
+    foreach (cycles[i]) begin
+      cycles[i].valid[lane] = 1'b0;
+      if (burst.cphy) begin
+        cycles[i].data[21*lane +: 21] = '0;
+      end else begin
+        cycles[i].data[16*lane +: 16] = '0;
+      end
+      cap_queue.push_back(cycles[i]);
+    end
+    repeat (gap) begin
+      cap_queue.push_back('0);
+    end
+  endfunction
+
+  // A burst whose lane stops after keep words while the other lanes go on.
+  // Lags must be whole cycles. The receiver sees the first keep words.
+  function automatic void rx_send_cut(lane_burst burst, int delay[4], int lane, int keep, int gap = 8);
+    cap_q_t    cycles;
+    rx_record  record;
+    lane_burst seen;
+    int        stop;
+    serialize_burst(burst, delay, cycles);
+    stop = delay[lane] / (burst.cphy ? 7 : 16) + keep;
+    for (int j = stop; j < cycles.size(); j++) begin
+      cycles[j].valid[lane] = 1'b0;
+      if (burst.cphy) begin
+        cycles[j].data[21*lane +: 21] = '0;
+      end else begin
+        cycles[j].data[16*lane +: 16] = '0;
+      end
+    end
+    seen = new(burst.cphy);
+    for (int m = 0; m < keep; m++) begin
+      seen.word.push_back(burst.word[m]);
+    end
+    cycles[0].burst_start = 1'b1;
+    record       = new();
+    record.burst = seen;
+    cap_records.push_back(record);
+    foreach (cycles[i]) begin
+      cap_queue.push_back(cycles[i]);
+    end
+    repeat (gap) begin
+      cap_queue.push_back('0);
+    end
+  endfunction
+
+  // Two bursts with the same lane lags, the second starting on each lane
+  // space cycles after the first ends there, so that the early lanes begin
+  // the second burst before the late lane has finished the first
+  function automatic void rx_send_pair(lane_burst first, lane_burst second, int delay[4], int space, int gap = 8);
+    cap_q_t   cycles;
+    cap_q_t   later;
+    rx_record record;
+    int       offset;
+    serialize_burst(first, delay, cycles);
+    serialize_burst(second, delay, later);
+    offset = first.word.size() + 1 + space;
+    while (cycles.size() < offset + later.size()) begin
+      cycles.push_back('0);
+    end
+    foreach (later[i]) begin
+      cycles[offset + i].data  = cycles[offset + i].data | later[i].data;
+      cycles[offset + i].valid = cycles[offset + i].valid | later[i].valid;
+    end
+    cycles[0].burst_start      = 1'b1;
+    cycles[offset].burst_start = 1'b1;
+    foreach (cycles[i]) begin
+      cycles[i].payload_first = 1'b0;
+      cycles[i].payload_last  = 1'b0;
+      cap_queue.push_back(cycles[i]);
+    end
+    record       = new();
+    record.burst = first;
+    cap_records.push_back(record);
+    record       = new();
+    record.burst = second;
+    cap_records.push_back(record);
+    repeat (gap) begin
+      cap_queue.push_back('0);
+    end
+  endfunction
+
   function automatic void rx_packet(csi2_packet packet, int gap = 8);
     rx_send(make_burst(packet, core_cfg.cphy), no_lag, gap);
   endfunction
@@ -626,6 +747,10 @@ module csi2_pec_tb;
   function automatic void expect_count(int index, int low, int high = -1);
     expect_lo[index] += low;
     expect_hi[index] += (high < 0) ? low : high;
+
+    // Counters stop at 0xFFFF
+    expect_lo[index] = (expect_lo[index] > 65535) ? 65535 : expect_lo[index];
+    expect_hi[index] = (expect_hi[index] > 65535) ? 65535 : expect_hi[index];
     if (index >= C_RX_MISMATCH && index <= C_RX_CODE && index != C_RX_ECC) begin
       if (low > 0) begin
         irq_lo[IRQ_RX_ERROR] = 1'b1;
@@ -686,7 +811,7 @@ module csi2_pec_tb;
 
     result = rx_decode(record.burst);
     if (result.header_status == HEADER_BAD) begin
-      expect_count(C_RX_CODE, result.code_errors, result.code_errors + result.code_errors_trail);
+      expect_count(C_RX_CODE, result.code_errors, result.code_errors + result.code_errors_after);
       expect_count(C_RX_HEADER, 1);
       if (result.merged_words > 2) begin
         line = rx_take_line(missing);
@@ -728,7 +853,6 @@ module csi2_pec_tb;
     if (truncated) begin
       expect_count(C_RX_MISMATCH, mismatches, mismatches + (result.wc + 7) / 8);
       expect_count(C_RX_LINES, 0, 1);
-      expect_count(C_RX_CRC, 0, 1);
       expect_count(C_RX_LENGTH, 1);
     end else begin
       expect_count(C_RX_MISMATCH, mismatches);
@@ -946,6 +1070,15 @@ module csi2_pec_tb;
   // ===========================================================================
 
   int ahb_waits;
+
+  function automatic bit is_register(bit [11:0] address);
+    case (address & 12'hFFC)
+      REG_ID, REG_CTRL, REG_TX_PACKET, REG_TX_FRAME, REG_TX_BLANK, REG_RX_PACKET, REG_IRQ_ENABLE,
+      REG_IRQ_STATUS, REG_CMD, REG_STATUS                                                        : return 1'b1;
+      default : return (address & 12'hFFC) >= 12'h040 && (address & 12'hFFC) <= 12'h070 &&
+                       (address & 12'hFFC) != 12'h05C;
+    endcase
+  endfunction
 
   function automatic void ahb_idle();
     ahb_next.sel   = 1'b0;
@@ -1241,6 +1374,41 @@ module csi2_pec_tb;
       end
     endtask
 
+    // Right after rst_n rises: STATUS.CORE_RESET reads 0 from the sixth hclk
+    // edge on and stays 0. The read data is taken in the address phase, so a
+    // read that completes at edge 7 or later must show it.
+    task status_after_core_reset(string what);
+      bit [31:0] value;
+      bit        cleared;
+      int        edge_count;
+      cleared = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        reg_read(REG_STATUS, value);
+        #0.5;
+        edge_count = core_release_edges;
+        note($sformatf("%s: CORE_RESET %0d at hclk edge %0d", what, value[0], edge_count));
+        if (value[0] && (cleared || edge_count >= 7)) begin
+          fail($sformatf("%s: STATUS.CORE_RESET is 1 in a read that ended %0d hclk edges after rst_n", what,
+                         edge_count));
+        end
+        cleared = cleared | !value[0];
+      end
+    endtask
+
+    // A command taken at the sixth hclk edge after rst_n rises gets OKAY
+    task command_after_core_reset(string what, bit [3:0] bits);
+      int response;
+      do begin
+        @(posedge hclk);
+        #0.5;
+      end while (core_release_edges < 5);
+      command(bits, response);
+      if (response != RESP_OKAY) begin
+        fail($sformatf("%s: command %04b taken at hclk edge 6 after rst_n got %s", what, bits,
+                       response_name(response)));
+      end
+    endtask
+
     task wait_line(fill_line line, int margin = 12);
       int waited;
       waited = 0;
@@ -1351,6 +1519,16 @@ module csi2_pec_tb;
         end
       end
       ahb_waits = waits;
+
+      // Wait states: none for the registers, at least one for a CMD write
+      if (response != RESP_ABANDONED) begin
+        if (write && address[11:2] == REG_CMD[11:2] && waits == 0) begin
+          fail($sformatf("CMD write of %08h completed with no wait state", data));
+        end
+        if (address[11:2] != REG_CMD[11:2] && is_register(address) && waits != 0) begin
+          fail($sformatf("%s of 0x%03h took %0d wait states", write ? "write" : "read", address, waits));
+        end
+      end
     endtask
 
     task reg_write(bit [11:0] address, bit [31:0] value, int expected = RESP_OKAY);
@@ -1382,6 +1560,27 @@ module csi2_pec_tb;
       end
     endtask
 
+    // A write and a read of the same address back to back, the read's address
+    // phase in the write's data phase, both without wait states
+    task reg_write_then_read(input bit [11:0] address, input bit [31:0] data, output bit [31:0] value);
+      ahb_address(1'b1, 2'b10, address, 1'b1);
+      do begin
+        @(posedge hclk);
+      end while (hready !== 1'b1);
+      ahb_address(1'b1, 2'b10, address, 1'b0);
+      ahb_data(data);
+      @(posedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+        fail($sformatf("write of 0x%03h: hreadyout %b hresp %b in its data phase", address, hreadyout, hresp));
+      end
+      ahb_idle();
+      @(posedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+        fail($sformatf("read of 0x%03h: hreadyout %b hresp %b in its data phase", address, hreadyout, hresp));
+      end
+      value = hrdata;
+    endtask
+
     // Back-to-back reads, each address phase in the previous data phase
     task reg_read_block(input bit [11:0] address [$], output bit [31:0] value [$]);
       value.delete();
@@ -1408,6 +1607,17 @@ module csi2_pec_tb;
     task command(bit [3:0] bits, output int response);
       bit [31:0] unused;
       ahb_transfer(1'b1, REG_CMD, 3'b010, {28'h0, bits}, unused, response);
+    endtask
+
+    // A CMD write that starts no command: OKAY after exactly one wait state
+    task command_none(bit [11:0] address, bit [2:0] size, bit [31:0] data);
+      bit [31:0] unused;
+      int        response;
+      ahb_transfer(1'b1, address, size, data, unused, response);
+      if (response != RESP_OKAY || ahb_waits != 1) begin
+        fail($sformatf("CMD write of %08h at 0x%03h, size %0d, got %s after %0d wait states", data, address, size,
+                       response_name(response), ahb_waits));
+      end
     endtask
 
     task command_ok(bit [3:0] bits);
@@ -1538,7 +1748,6 @@ module csi2_pec_tb;
     task start_up();
       ahb_next        = '0;
       ahb_next.size   = 3'b010;
-      set_resets(1'b0, 1'b0);
       clk_counting    = 1'b0;
       errors          = 0;
       outputs_live    = 1'b0;
@@ -1671,6 +1880,7 @@ module csi2_pec_tb;
       image_case cases [$];
       int        delays [$];
       int        hblank [8] = '{0, 8, 21, 3, 8, 9, 8, 12};
+      int        lengths [10] = '{1, 4, 5, 7, 11, 15, 17, 23, 29, 47};
 
       // Lane lags in bits (D-PHY) or symbols (C-PHY), four per line
       if (!cphy) begin
@@ -1721,6 +1931,31 @@ module csi2_pec_tb;
         wait_tx_done();
         check_point(what, 1'b1, view);
       end
+
+      // Payload lengths that put the footer at every byte of a word, split
+      // across two words included, with lane lags from the list above
+      foreach (lengths[w]) begin
+        config_t  cfg;
+        byte_q_t  payload;
+        fill_line line;
+        int       delay [4];
+        phase   = $sformatf("%s WC %0d", cphy ? "C-PHY" : "D-PHY", lengths[w]);
+        cfg     = make_config(cphy, 6'h2A, lengths[w], 1, 8, w[1:0]);
+        payload = random_bytes(lengths[w]);
+        apply_config(cfg);
+        void'(stim_push(bytes_to_words(payload)));
+        line = exp_push(bytes_to_words(payload));
+        tx_start(cfg);
+        rx_short(DT_FRAME_START, 16'd8);
+        wait_line(line);
+        for (int k = 0; k < 4; k++) begin
+          delay[k] = delays[(4 * w) % delays.size() + k];
+        end
+        rx_send(make_burst(long_packet(cfg.vc, cfg.dt, payload), cphy), delay);
+        rx_short(DT_FRAME_END, 16'd8);
+        wait_quiet();
+      end
+      check($sformatf("%s frames of every WC residue", cphy ? "C-PHY" : "D-PHY"));
     endtask
 
     // =========================================================================
@@ -1817,6 +2052,26 @@ module csi2_pec_tb;
         endcase
         rx_packet(packet);
       end
+
+      // Bad headers on long packets of two and three merged words. The trail
+      // word is not passed on, so only the second uses up a line.
+      payload = random_bytes(30);
+      line    = exp_push(bytes_to_words(payload));
+      wait_line(line, 4);
+      packet = long_packet(2'd1, 6'h2B, random_bytes(4));
+      packet.crc_flip = 16'h0002;
+      rx_packet(packet);
+      rx_packet(long_packet(2'd1, 6'h2B, payload));
+      line = exp_push(random_words(4));
+      wait_line(line, 4);
+      packet = long_packet(2'd1, 6'h2B, random_bytes(5));
+      packet.crc_flip = 16'h0400;
+      rx_packet(packet);
+      payload = random_bytes(30);
+      line    = exp_push(bytes_to_words(payload));
+      wait_line(line, 4);
+      rx_packet(long_packet(2'd1, 6'h2B, payload));
+
       packet = short_packet(2'd1, DT_FRAME_END, 16'd3);
       packet.crc_flip = 16'h0100;
       rx_packet(packet);
@@ -1845,6 +2100,18 @@ module csi2_pec_tb;
       rx_short(DT_FRAME_END, 16'd4);
       check("C-PHY code errors");
 
+      // Symbols 5, 6 and 7 at each position of each trio, one a word
+      phase = "C-PHY invalid symbols";
+      payload = random_bytes(400);
+      line    = exp_push(bytes_to_words(payload));
+      wait_line(line, 4);
+      burst = make_burst(long_packet(2'd1, 6'h2B, payload), 1'b1);
+      for (int e = 0; e < 63; e++) begin
+        burst.word[3 + e][21*((e / 7) % 3) + 3*(e % 7) +: 3] = 3'(5 + e / 21);
+      end
+      rx_send(burst, no_lag);
+      check("C-PHY symbols 5, 6 and 7 everywhere");
+
       // Payload CRC on C-PHY
       phase = "C-PHY payload CRC";
       payload = random_bytes(30);
@@ -1856,6 +2123,25 @@ module csi2_pec_tb;
       check("C-PHY payload CRC error");
 
       test_line_errors(1'b1);
+
+      // RX_CODE_ERRORS stops at 0xFFFF: sixteen packets with a code error in
+      // every trio word after the header, 4,098 each
+      phase = "counter saturation";
+      cfg   = make_config(1'b1, 6'h2B, 8190, 1);
+      cfg.rx_wc = 8;
+      apply_config(cfg);
+      for (int p = 0; p < 16; p++) begin
+        line = exp_push(random_words(1));
+        wait_line(line, 4);
+        burst = make_burst(long_packet(2'd0, 6'h2B, random_bytes(8190)), 1'b1);
+        for (int m = 3; m < burst.word.size() - 1; m++) begin
+          for (int t = 0; t < 3; t++) begin
+            burst.word[m][21*t +: 3] = 3'd7;
+          end
+        end
+        rx_send(burst, no_lag);
+      end
+      check("RX_CODE_ERRORS at 0xFFFF");
     endtask
 
     // Late expected line, truncated and long lines
@@ -1897,6 +2183,21 @@ module csi2_pec_tb;
       rx_short(DT_FRAME_END, 16'd5);
       check({name, " late expected line"});
 
+      // Two packets without lines, a frame start between them: two lines are
+      // owed, the next two buffers go unchecked, the third meets its packet
+      phase = {name, " two lines owed"};
+      rx_send(make_burst(long_packet(2'd0, 6'h2C, payload[1]), cphy), no_lag, 8, 1'b0, 1'b1);
+      rx_short(DT_FRAME_START, 16'd6);
+      rx_send(make_burst(long_packet(2'd0, 6'h2C, payload[2]), cphy), no_lag, 8, 1'b0, 1'b1);
+      wait_rx_idle(40);
+      for (int i = 1; i <= 3; i++) begin
+        line = exp_push(bytes_to_words(payload[i]));
+        wait_line(line, 4);
+      end
+      rx_packet(long_packet(2'd0, 6'h2C, payload[3]));
+      rx_short(DT_FRAME_END, 16'd6);
+      check({name, " two lines owed"});
+
       // Truncated: the burst ends before its footer
       phase = {name, " truncated line"};
       line  = exp_push(bytes_to_words(payload[5]));
@@ -1911,6 +2212,21 @@ module csi2_pec_tb;
       wait_line(line, 4);
       rx_packet(long_packet(2'd0, 6'h2C, payload[0]));
       check({name, " truncated line"});
+
+      // A burst that ends after its header word, with nothing behind it. At
+      // offset 0 a lane delivers each word a cycle late, so the burst carries
+      // one more word: the trail on C-PHY, payload word 0 on D-PHY.
+      line  = exp_push(bytes_to_words(payload[5]));
+      wait_line(line, 4);
+      burst = make_burst(long_packet(2'd0, 6'h2C, payload[5]), cphy);
+      while (burst.word.size() > (cphy ? 3 : 2)) begin
+        void'(burst.word.pop_back());
+      end
+      if (cphy) begin
+        burst.word.push_back({1'b0, CPHY_TRAIL, CPHY_TRAIL, CPHY_TRAIL});
+      end
+      rx_send(burst, no_lag);
+      check({name, " header word alone"});
 
       // WC above and below RX_WC; the compare stops at the shorter
       phase = {name, " long line"};
@@ -1990,6 +2306,20 @@ module csi2_pec_tb;
       rx_short(DT_FRAME_END, 16'd2);
       check("D-PHY error in a partial last word");
 
+      // Words after the 1,024th are not compared: a packet of 8,200 bytes
+      // against a full line, with its last eight bytes unlike anything filled
+      phase = "D-PHY packet over 1,024 words";
+      cfg   = make_config(1'b0, 6'h2E, 8200, 1);
+      apply_config(cfg);
+      line = exp_push(base);
+      wait_line(line, 4);
+      begin
+        byte_q_t longer;
+        longer = {payload, random_bytes(8)};
+        rx_packet(long_packet(2'd0, 6'h2E, longer));
+      end
+      check("D-PHY packet of 8,200 bytes");
+
       // C-PHY: each position once, alternating buffers
       phase = "C-PHY byte errors";
       cfg   = make_config(1'b1, 6'h2E, 8192, 1);
@@ -2064,6 +2394,55 @@ module csi2_pec_tb;
           end
           check($sformatf("%s lags %0d %0d %0d %0d", phase, lag[0], lag[1], lag[2], lag[3]));
         end
+
+        // A lane without a word makes the burst an overrun, found at the
+        // latest when the FIFOs clear after 4 x DESKEW_DEPTH quiet cycles
+        payload = random_bytes(256);
+        line    = exp_push(bytes_to_words(payload));
+        wait_line(line, 4);
+        rx_send_without(make_burst(long_packet(2'd0, 6'h2B, payload), cphy[0]), 1, 4 * DESKEW + 16);
+        rx_packet(long_packet(2'd0, 6'h2B, payload));
+        rx_send_without(make_burst(short_packet(2'd0, DT_FRAME_END, 16'd1), cphy[0]), last, 4 * DESKEW + 16);
+        rx_send_without(make_burst(short_packet(2'd0, DT_FRAME_END, 16'd1), cphy[0]), 0, 4 * DESKEW + 16);
+        check({phase, " lane without a word"});
+
+        // Short bursts with the last lane DESKEW_DEPTH cycles late, after the
+        // other lanes have ended, and a second burst on the early lanes
+        // before the late lane has finished the first
+        begin
+          int lag [4];
+          lag       = '{0, 0, 0, 0};
+          lag[last] = unit * DESKEW;
+          rx_send(make_burst(short_packet(2'd0, DT_FRAME_END, 16'd1), cphy[0]), lag, 8);
+          payload = random_bytes(32);
+          line    = exp_push(bytes_to_words(payload));
+          wait_line(line, 4);
+          rx_send_pair(make_burst(long_packet(2'd0, 6'h2B, payload), cphy[0]),
+                       make_burst(short_packet(2'd0, DT_FRAME_END, 16'd1), cphy[0]), lag, 1);
+          lag[0]    = unit * DESKEW;
+          lag[last] = 0;
+          payload = random_bytes(40);
+          line    = exp_push(bytes_to_words(payload));
+          wait_line(line, 4);
+          rx_send_pair(make_burst(long_packet(2'd0, 6'h2B, payload), cphy[0]),
+                       make_burst(short_packet(2'd0, DT_FRAME_END, 16'd1), cphy[0]), lag, 3);
+          check({phase, " late lane a burst behind"});
+
+          // The late lane ends early: the burst is truncated, and the words
+          // that the other lanes still hold or deliver are flushed
+          lag       = '{0, 0, 0, 0};
+          lag[last] = unit * 6;
+          payload   = random_bytes(256);
+          line      = exp_push(bytes_to_words(payload));
+          wait_line(line, 4);
+          rx_send_cut(make_burst(long_packet(2'd0, 6'h2B, payload), cphy[0]), lag, last, 20);
+          payload = random_bytes(256);
+          line    = exp_push(bytes_to_words(payload));
+          wait_line(line, 4);
+          rx_packet(long_packet(2'd0, 6'h2B, payload));
+          check({phase, " late lane cut short"});
+        end
+
         rx_short(DT_FRAME_END, 16'd1);
         check({phase, " frame end"});
       end
@@ -2298,12 +2677,29 @@ module csi2_pec_tb;
       @(posedge hclk);
       reg_expect(REG_TX_BLANK, 32'h11, 32'hFFFF);
 
-      // A zero write to CMD completes at once
-      phase = "zero command";
-      command(4'b0000, response);
-      if (response != RESP_OKAY || ahb_waits != 0) begin
-        fail($sformatf("CMD write of 0 got %s after %0d wait cycles", response_name(response), ahb_waits));
+      // A read right behind a write returns the new value, field bits only
+      phase = "read behind a write";
+      begin
+        bit [11:0] address [6] = '{REG_CTRL, REG_TX_PACKET, REG_TX_FRAME, REG_TX_BLANK, REG_RX_PACKET,
+                                   REG_IRQ_ENABLE};
+        bit [31:0] fields [6]  = '{32'h0000_0037, 32'hFFFF_003F, 32'h0000_FFFF, 32'h0000_FFFF, 32'hFFFF_0000,
+                                   32'h0000_0007};
+        foreach (address[i]) begin
+          for (int v = 0; v < 3; v++) begin
+            bit [31:0] written;
+            written = (v == 0) ? 32'h0 : (v == 1) ? fields[i] : ($urandom() & fields[i]);
+            reg_write_then_read(address[i], written, value);
+            if (value !== written) begin
+              fail($sformatf("0x%03h read right behind a write of %08h returns %08h", address[i], written, value));
+            end
+          end
+        end
       end
+
+      // CMD writes without command bits complete with OKAY after their wait
+      // state and leave the core alone
+      phase = "zero command";
+      command_none(REG_CMD, 3'b010, 32'h0);
 
       // Interrupt: each event, enable mask, W1C
       phase = "interrupt";
@@ -2353,9 +2749,44 @@ module csi2_pec_tb;
         fail("irq high with every event disabled");
       end
       reg_write(REG_IRQ_ENABLE, 32'h7);
+
+      // Only a write of byte lane 0 with one of bits [3:0] set starts a
+      // command, so none of these clears the counters that the check expects
+      phase = "CMD writes that start nothing";
+      command_none(REG_CMD, 3'b010, 32'hFFFF_FFF0);
+      command_none(REG_CMD + 1, 3'b000, 32'h0000_FF0F);
+      command_none(REG_CMD + 2, 3'b001, 32'h0F0F_0F0F);
       irq_lo = 3'b100;
       irq_hi = 3'b100;
       check("interrupt events");
+
+      // Only a command with SNAPSHOT loads the status registers
+      phase = "status held without SNAPSHOT";
+      begin
+        status_view held;
+        status_view later;
+        payload = random_bytes(40);
+        line = exp_push(bytes_to_words(payload));
+        wait_line(line, 4);
+        payload[9] = payload[9] ^ 8'h01;
+        rx_short(DT_FRAME_START, 16'd2);
+        rx_packet(long_packet(2'd0, 6'h2A, payload));
+        rx_short(DT_FRAME_END, 16'd2);
+        check_point("counts to hold", 1'b1, held);
+        rx_short(DT_FRAME_END, 16'd3);
+        wait_rx_idle(40);
+        command_ok(CMD_APPLY);
+        command_ok(CMD_CLEAR);
+        command_ok(CMD_APPLY | CMD_CLEAR);
+        expect_counters_cleared();
+        read_status(later);
+        if (!same_status(held, later)) begin
+          fail("status registers changed by commands without SNAPSHOT");
+        end
+        irq_lo = 3'b010;
+        irq_hi = 3'b010;
+        check_irq(phase);
+      end
 
       // W1C meeting a new event on the same bit
       phase = "W1C and event";
@@ -2380,6 +2811,8 @@ module csi2_pec_tb;
           if (response != RESP_ERROR) begin
             fail($sformatf("APPLY in core reset got %s", response_name(response)));
           end
+          command_none(REG_CMD, 3'b010, 32'h0);
+          command_none(REG_CMD + 1, 3'b000, 32'h0000_0F0F);
           reg_write(REG_TX_FRAME, 32'h0000_0002);
           reg_expect(REG_TX_FRAME, 32'h2, 32'hFFFF);
         end
@@ -2718,7 +3151,7 @@ module csi2_pec_tb;
       void'(stim_push(fills[0].word, "long stimulus line"));
       clk_cycles(300);
       pulse_reset(RESET_CORE);
-      hclk_cycles(5);
+      status_after_core_reset(phase);
       apply_config(cfg);
       wait_line(fills[0], 4);
       rx_short(DT_FRAME_START, 16'd1);
@@ -2740,10 +3173,37 @@ module csi2_pec_tb;
           rx_short(DT_FRAME_END, 16'd1);
         end
       join
-      hclk_cycles(5);
-      apply_config(cfg);
+
+      // The configuration registers still hold cfg, since hresetn stayed high
+      command_after_core_reset(phase, CMD_APPLY);
+      core_cfg = cfg;
       irq_hi = 3'b111;
       check("capture ignored in rst_n");
+
+      // In test_mode the core leaves reset with rst_n, two clk edges earlier
+      phase = "rst_n in test_mode";
+      begin
+        int edges [2];
+        for (int mode = 0; mode < 2; mode++) begin
+          set_test_mode(mode[0]);
+          hclk_cycles(2);
+          pulse_reset(RESET_CORE);
+          edges[mode] = 0;
+          do begin
+            @(posedge clk);
+            #0.1;
+            edges[mode]++;
+          end while (fill_exp_ready !== 1'b1 && edges[mode] < 100);
+          note($sformatf("fill_exp_ready high %0d clk edges after rst_n with test_mode %0d", edges[mode], mode));
+        end
+        set_test_mode(1'b0);
+        if (edges[0] >= 100 || edges[0] - edges[1] != 2) begin
+          fail($sformatf("fill_exp_ready rose %0d clk edges after rst_n, and %0d in test_mode", edges[0], edges[1]));
+        end
+      end
+      hclk_cycles(8);
+      apply_config(cfg);
+      check("after rst_n in test_mode");
     endtask
 
     // =========================================================================
