@@ -310,7 +310,7 @@ sim-cases: $(GATE_NETLIST)
 # =============================================================================
 
 check-sources:
-	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 early: $(WORK)/3_place.def
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --early $(WORK)/3_place.def
@@ -322,8 +322,11 @@ SIGNOFF_STEPS := signoff-run check-layout utilization count-cells check-topmetal
                  scan-shift xcheck read-latency
 FINAL_LAYOUT  := LAYOUT_DEF=$(WORK)/6_final.def GATE_NETLIST=$(WORK)/6_final.v
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-run: $(WORK)/6_final.gds
-	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml
+	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
 signoff: $(WORK)/6_final.gds
 	@failed=0; \

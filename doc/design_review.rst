@@ -91,7 +91,7 @@ R3-1   a lane that loses its sync, or    serious   open: pair bursts by an arriv
 R3-2   a burst dropped by overrun uses   serious   open: classify a dropped burst    open
        no expected line, so every later            by length, as for an
        line meets the wrong buffer                 uncorrectable header
-R3-3   an error event in every cycle     serious   none needed: each toggle level    no directed test yet
+R3-3   an error event in every cycle     serious   none needed: each toggle level    errors
        toggles faster than hclk samples            is held six clk cycles and
                                                    events merge
 R3-4   skew of DESKEW_DEPTH overruns     moderate  none needed: an empty FIFO        skew
@@ -100,13 +100,13 @@ R3-5   a long packet of up to 4 bytes    moderate  open: deliver exactly the    
        (C-PHY) or 6 bytes (D-PHY, sync             burst's words on every lane and
        at offset 0) with a bad header              set the threshold by PHY
        looks like a short packet
-R3-6   two missing lines release only    moderate  none needed: owed lines are       no directed test yet
+R3-6   two missing lines release only    moderate  none needed: owed lines are       errors
        one buffer                                  counted; stated with frame start
 R3-7   events just after a reset ends    minor     stated as not carried             no directed test yet
        are lost
-R3-8   status loaded by an APPLY         minor     only a SNAPSHOT loads status      no directed test yet
-R3-9   CMD writes that start nothing     minor     byte lane 0, bits [3:0] stated    no directed test yet
-R3-10  compare range beyond the filled   minor     stated: the line must be filled;  no directed test yet
+R3-8   status loaded by an APPLY         minor     only a SNAPSHOT loads status      registers
+R3-9   CMD writes that start nothing     minor     byte lane 0, bits [3:0] stated    registers
+R3-10  compare range beyond the filled   minor     stated: the line must be filled;  byte_errors
        words or 8,192 bytes                        words 0 to 1,023 only
 R3-11  reset level and toggle skew       minor     both bounded to one clk period    sign-off constrained
 =====  ================================  ========  ================================  ============================

@@ -78,7 +78,8 @@ in bytes. The short packets that the block sends and acts on are listed below.
 =====  ============  ===================================================
 DT     Name          Use
 =====  ============  ===================================================
-0x00   frame start   WC holds the frame number, 1 after reset, then 2, 3
+0x00   frame start   WC holds the frame number: 1 after reset, then 2, 3,
+                     and 1 again after 0xFFFF
 0x01   frame end     WC holds the same frame number as the frame start
 0x02   line start    not sent; ignored when received
 0x03   line end      not sent; ignored when received

@@ -89,3 +89,12 @@ reason = "snapshot held from its capture until the next command, copied when the
 what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "the slave takes a transfer on htrans[1] and treats NONSEQ and SEQ alike, so htrans[0] carries nothing for it"
+
+# =============================================================================
+# Coverage
+# =============================================================================
+
+[[coverage.exclude]]
+module = "frame_sequencer"
+text   = ["assign frame_number_next = (frame_number == 16'hFFFF) ? 16'h0001 : frame_number + 16'd1;"]
+reason = "the wrap from 0xFFFF to 1 needs 65,535 frames since reset, 2 to 3 million clk cycles, far beyond the bench's 40 s"
