@@ -8,58 +8,83 @@ builds packets from a stimulus line and maps them back onto the lanes. The
 block is one flat level with eight RM_IHPSG13_1P_512x64 line-buffer banks and
 an AHB-Lite register slave.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
 ## Targets and results
 
-The table below lists the specification's targets against the measured
-figures, with the run and commit that gave each.
+The table below lists the specification's targets against the figures of run
+R3, a clean `make signoff` at commit eae3928 (`runs/r3_signoff_pass.rst`),
+which gave SIGNOFF PASS with every project check passing.
 
-| Target                              | Limit                  | Measured                      | Run, commit      |
-|-------------------------------------|------------------------|-------------------------------|------------------|
-| Core clock clk, slow corner, OCV    | 8.333 ns               | +0.99 ns at placement         | P3, d1b85c6      |
-| Fabric clock hclk                   | 16.667 ns              | +4.10 ns at placement         | P3, d1b85c6      |
-| Placed instances                    | about 31,000           | 22,036 at placement           | P3, d1b85c6      |
-| Utilization, free area              | 53 % at the start      | 41.3 % at placement           | P3, d1b85c6      |
-| Line-buffer read                    | 4 cycles at most       | 4 (RTL assertion)             | bench            |
-| D-PHY throughput each way           | 720 cycles a line      | open                          |                  |
-| C-PHY throughput each way           | 960 cycles a line      | open                          |                  |
-| Static IR drop                      | 3 % a rail             | open                          |                  |
-| Only 512x64 macros                  | no 1024x64             | 8 x 512x64, 1024x64 removed   | P3, d1b85c6      |
+| Target                                  | Limit                   | Measured (R3, eae3928)                    |
+|-----------------------------------------|-------------------------|-------------------------------------------|
+| Core clock clk, slow corner, 5 % OCV    | 8.333 ns, 250 ps setup  | setup slack +0.554 ns                     |
+| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.082 ns (fast corner)        |
+| Fabric clock hclk                       | 16.667 ns, 500 ps setup | met in the same run                       |
+| Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met; port skew 0.061 ns                   |
+| Static IR drop                          | 3 % a rail              | 0.082 % (0.98 mV)                         |
+| Line-buffer read                        | 4 cycles at most        | 4 cycles at words 0, 511, 512, 1,023 of both expected buffers |
+| D-PHY throughput, transmit and receive  | 720 cycles a line       | 720 and 720                               |
+| C-PHY throughput, transmit and receive  | 960 cycles a line       | 960 and 960                               |
+| Only 512x64 macros                      | 1024x64 withdrawn       | 8 x 512x64; an instance of 1024x64 fails the build |
+| Outline                                 | about 1.5:1             | 2,020 x 1,323 um die (1.53:1)             |
+| Starting utilization                    | 53 % of the free area   | 44.5 %, open (see below)                  |
+| Placed instances                        | about 31,000            | 24,629 without fill                       |
+| Power, workload                         | none stated             | 65.1 mW (estimate, typical SRAM model)    |
 
-The block is not signed off. What is open stands in `signoff/pending`, and
-the runs are recorded in `runs/`.
+The sign-off command's drc ran the kit's main rules; the extra rules are left
+out above 10,000 cells, as at a release, and density was not checked.
 
-## Layout of the repository
+## What is open
+
+- **Starting utilization.** The cells came out smaller than the plan's
+  estimate (569,382 um2 routed against about 0.6 mm2 planned), so the outline
+  drawn for the plan is at 44.5 %. At 53 % the free area is 1.07 mm2 and the
+  core 2.40 mm2. At 1.5:1 that is a core of 1,896 x 1,263 um, which narrows
+  the centre region between the SRAM columns from 390 to about 286 um. The
+  outline is to be recomputed from this and frozen with the RTL; the item
+  stands in `signoff/pending`.
+- **Deskew after a lost lane.** The design review of the changed plan
+  (`doc/design_review.rst`, R3-1, R3-2 and R3-5) found three cases outside
+  normal traffic that are still open: burst counts that stay apart after a
+  lane loses sync or a reset is released in mid-burst, a burst dropped by
+  overrun that uses no expected line, and long packets of a few bytes with an
+  uncorrectable header taken as short.
+- The placed count stays below the planned 31,000 with DESKEW_DEPTH at 16,
+  the top of its range; no logic was added to reach a size.
+
+## Repository
 
 | Folder         | Contents                                                        |
 |----------------|-----------------------------------------------------------------|
 | `rtl/`         | SystemVerilog, one module per file                              |
 | `tb/`          | reference model and self-checking testbench                     |
-| `tests/cases/` | BMP and RAW frames made by `scripts/make_cases.py`, bad inputs   |
-| `constraints/` | SDC by mode (func, shift) and the scan ports                     |
-| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan       |
-| `scripts/`     | the project's own checks and counts                             |
+| `tests/`       | harnesses of the project's own checks; `cases/` holds the BMP and RAW frames made by `scripts/make_cases.py` and the bad inputs |
+| `constraints/` | SDC by mode (func, shift) and the scan ports                    |
+| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing |
+| `scripts/`     | the project's own checks, counts and pictures                   |
 | `signoff/`     | sign-off configuration, locked limits and pending items         |
-| `doc/`         | specification, interface, design review                         |
-| `runs/`        | run table and records                                            |
+| `doc/`         | specification, interface, design review, bank map, integration notes |
+| `runs/`        | run table, run records and the recorded sign-off figures        |
 | `tools/`       | the tool-specific make include, scripts and notes               |
 
 ## Tools
 
 The build needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
-`$FLOW_HOME`, OpenROAD, Verilator, Python 3 and the installed `signoff`
-command, which is the project's sign-off: only its `SIGNOFF PASS` counts as
-signed off. The synthesis, layout, simulation and equivalence tools, their
-versions and the step each runs are given in `tools/README.rst`.
+`$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 and the installed
+`signoff` command, which is the project's sign-off: only its `SIGNOFF PASS`
+counts as signed off. The synthesis, layout, simulation and equivalence tools,
+their versions and the step each runs are given in `tools/README.rst`.
 
 ## Use
 
 | Command        | Does                                                              |
 |----------------|-------------------------------------------------------------------|
-| `make ci`      | the test command: sign-off of lock, design and bench, the flow through placement, flow and layout checks, equivalence and early sign-off |
+| `make ci`      | the test command: sign-off of lock, design, bench, coverage and mutants; the flow through placement; flow and layout checks; equivalence of the placed netlist; early sign-off |
 | `make place`   | synthesis, floorplan and placement                                |
-| `make signoff` | the whole level to GDS and a whole sign-off run                   |
+| `make gds`     | the layout to GDS                                                 |
+| `make signoff` | the layout to GDS, a whole sign-off run and the project's checks  |
+| `make views`   | the hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC         |
 
 Stages redo when the content of their inputs changes. `build/` may be a link
 to a folder outside the checkout.
