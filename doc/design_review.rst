@@ -30,21 +30,21 @@ DR-3   aligner starting after the sync   serious   sync byte in bits [7:0] of ea
 DR-4   throughput counted per packet     serious   figures over 32 back-to-back      workload
        hides a builder that waits for              lines, less the stated overhead;
        its fill                                    receive figure only when clean
-DR-5   south band at 67 to 72 % at the   serious   consumers and registers moved     first placement, region
-       start                                       into the centre region            utilization script
-DR-6   centre channel short of           serious   macro columns against the west    first global route
-       north-south tracks                          and east edges
+DR-5   south band at 67 to 72 % at the   serious   consumers and registers moved     utilization script in P1,
+       start                                       into the centre region            P3 and R3
+DR-6   centre channel short of           serious   macro columns against the west    global route of R1 and R3,
+       north-south tracks                          and east edges                    no overflow; congestion map
 DR-7   depth 8 tolerates 7 cycles of     moderate  last lane's first word bypasses   skew
        skew                                        its FIFO
-DR-8   a fifth read stage is invisible   moderate  RTL assertion, latency probe,     byte_errors, assertion,
-       at the ports                                errors at words 0, 511, 512, last read_latency_four_cycles,
-                                                                                     make read-latency
+DR-8   a fifth read stage is invisible   moderate  RTL assertion, latency probe,     byte_errors, assertion
+       at the ports                                errors at words 0, 511, 512 and   read_latency_four_cycles,
+                                                   the last                          make read-latency
 DR-9   depth chosen from the cell count  moderate  depth in the package, skew        skew
        changes the stated skew                     stated as depth x period
-DR-10  estimate left out ties and        moderate  ties shared to fanout 8, tree and first placement, cell
-       fanout-8 buffering                          repair buffers estimated          count by class
-DR-11  SRAM power taken at the slow      moderate  grid sized on typical energies    first sign-off power and
-       corner                                                                        ir checks
+DR-10  estimate left out ties and        moderate  ties shared to fanout 8, tree     cell count by class in P1,
+       fanout-8 buffering                          and repair buffers estimated      P3 and R3
+DR-11  SRAM power taken at the slow      moderate  grid sized on typical energies    sign-off power and ir of R1
+       corner                                                                        and R3
 =====  ================================  ========  ================================  ============================
 
 2 Second review
@@ -110,3 +110,4 @@ R3-10  compare range beyond the filled   minor     stated: the line must be fill
        words or 8,192 bytes                        words 0 to 1,023 only
 R3-11  reset level and toggle skew       minor     both bounded to one clk period    sign-off constrained
 =====  ================================  ========  ================================  ============================
+

@@ -370,15 +370,15 @@ enabled by the unit's enable and its activity, with SCE driven by scan_en.
 
 All crossings sit in cdc_bridge. They are listed below.
 
-============  ==========  ===============================================
-Crossing      Direction   Scheme
-============  ==========  ===============================================
-command       hclk to clk toggle request, held command and configuration
-                          bus, toggle acknowledge back
-status        clk to hclk held snapshot bus, qualified by the acknowledge
-events        clk to hclk one toggle per event (tx frame, rx frame, rx error)
-resets        both        each domain's reset level, two-flop synchronized
-============  ==========  ===============================================
+============  ===========  ===============================================
+Crossing      Direction    Scheme
+============  ===========  ===============================================
+command       hclk to clk  toggle request, held command and configuration
+                           bus, toggle acknowledge back
+status        clk to hclk  held snapshot bus, qualified by the acknowledge
+events        clk to hclk  one toggle per event (tx frame, rx frame, rx error)
+resets        both         each domain's reset level, two-flop synchronized
+============  ===========  ===============================================
 
 Each toggle is detected after two synchronizer flops and two further
 register stages, while each far reset level passes two synchronizer flops
