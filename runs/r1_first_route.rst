@@ -28,7 +28,7 @@ past a column. A script now places the write stage in its own channel and the
 read merge with the shared channel registers at the lower channel mouth. That
 cut the nets crossing a column to 183.
 
-The figures below are the laypnr global route of each placement, in tracks
+The figures below are the router's global route of each placement, in tracks
 over the adjusted capacity.
 
 ================================  ============================  ========  ===========
@@ -45,7 +45,7 @@ write stage, merge at the mouth   0.00 on each                  0         n/a
 Every derated route reported its overfull edges as having free tracks, so
 the adjustment is 0 on every layer. With it the detailed route ended with no
 violation, and sign-off's routing and drc checks passed. About 23 % of the
-wire length lies off the routing tracks of the upper layers (GRT-9013).
+wire length lies off the routing tracks of the upper layers.
 
 3 Clock trees
 =============

@@ -78,6 +78,6 @@ README.
 
 A first try of two outlines at 53 %, with cores of 1,896 x 1,263 um and
 1,950 x 1,228 um and the same scripts, stopped at detailed placement with 96
-overlaps around the cells that the channel script fixes in place (DPL-0033).
+overlaps around the cells that the channel script fixes in place.
 The outline change therefore needs that script adapted to the narrower centre
 before it can be judged at global route.
