@@ -23,7 +23,7 @@ include flow/config.mk
 
 .PHONY: all synth floorplan place cts grt route gds check-layout check-flow check-flow-cases count-cells utilization \
         check-topmetal2 check-topmetal2-case images netlist equiv scan-shift xcheck read-latency sim-cases \
-        check-sources early signoff signoff-run ci clean FORCE
+        check-sources early signoff signoff-run ci clean views check-views-cases FORCE
 all: place
 
 # =============================================================================
@@ -197,6 +197,77 @@ $(WORK)/6_final.gds: $(WORK)/gds.stamp
 	cp $(RESULTS)/6_final.gds $@
 
 gds: $(WORK)/6_final.gds
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# Abstract, netlist, pin order, GDS and constraints, and a Liberty model and
+# SPEF for each corner, all from the final database
+VIEWS        := $(WORK)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
+STA_RUN      := sta -no_init -no_splash -exit
+
+# Cell and SRAM Liberty of each corner. The SRAM has no -40 C view, so the
+# fast corner takes its -55 C one.
+VIEW_LIBS_slow_1p08V_125C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+VIEW_LIBS_typ_1p20V_25C   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+VIEW_LIBS_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEW_SPEF    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+VIEW_SDC     := $(addprefix $(VIEWS)/,$(notdir $(SDC_FILE) $(FLOW_SCAN_SDC) constraints/csi2_pec_shift.sdc))
+VIEW_FILES   := $(addprefix $(VIEWS)/$(DESIGN),.lef .v .gds _pin_order.txt) $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEW_SDC)
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pin_order.txt &: $(WORK)/6_final.gds \
+    scripts/write_abstract.tcl scripts/pin_order.tcl $(PIN_ORDER_DOC)
+	mkdir -p $(VIEWS)/logs
+	ODB=$(RESULTS)/6_final.odb LEF=$(VIEWS)/$(DESIGN).lef NETLIST=$(VIEWS)/$(DESIGN).v \
+	  PIN_ORDER=$(VIEWS)/$(DESIGN)_pin_order.txt PIN_ORDER_DOC=$(PIN_ORDER_DOC) \
+	  $(LAYOUT_RUN) scripts/write_abstract.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log
+
+# The timing models are written from the functional constraints as sign-off
+# reads them, less set_driving_cell, because a model counts the clock port's
+# driving cell into every arc.
+MODEL_SDC := $(VIEWS)/model/$(DESIGN)_func_model.sdc
+
+$(MODEL_SDC): $(SDC_FILE)
+	mkdir -p $(dir $@)
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+	! grep -n set_driving_cell $@
+
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(WORK)/6_final.gds $(MODEL_SDC) $(FLOW_SCAN_SDC) \
+    scripts/write_timing_view.tcl
+	mkdir -p $(VIEWS)/logs
+	$(SIGNOFF_ENV) ODB=$(RESULTS)/6_final.odb CORNER=$* LIB_FILES="$(or $(VIEW_LIBS_$*),$(error no Liberty for corner $*))" \
+	  RC_RULES=$(VIEW_RULES) SDC_FILES="$(MODEL_SDC) $(FLOW_SCAN_SDC)" \
+	  LIBERTY=$(VIEWS)/$(DESIGN)_$*.lib SPEF=$(VIEWS)/$(DESIGN)_$*.spef \
+	  $(LAYOUT_RUN) scripts/write_timing_view.tcl 2>&1 | tee $(VIEWS)/logs/timing_$*.log
+
+$(VIEWS)/$(DESIGN).gds: $(WORK)/6_final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# Checks of the views: the abstract against the final DEF, and each Liberty
+# read back, with the DEF's ports, and faster at each corner than at the one
+# before it in VIEW_CORNERS
+VIEW_CHECK_ENV = DESIGN=$(DESIGN) DEF=$(WORK)/6_final.def LEF_FILES="$(SYNTH_LEFS)" ABSTRACT=$(VIEWS)/$(DESIGN).lef \
+                 CORNERS="$(VIEW_CORNERS)" LIBERTY_FILES="$(VIEW_LIBERTY)"
+
+views: $(VIEW_FILES)
+	$(VIEW_CHECK_ENV) $(LAYOUT_RUN) scripts/check_abstract.tcl 2>&1 | tee $(VIEWS)/logs/check_abstract.log
+	$(VIEW_CHECK_ENV) CHECK_DIR=$(VIEWS)/model $(STA_RUN) scripts/check_timing_views.tcl 2>&1 | \
+	  tee $(VIEWS)/logs/check_timing_views.log
+
+# Each faulty copy of a view must fail its check
+check-views-cases: $(VIEW_FILES)
+	$(VIEW_CHECK_ENV) CASE_DIR=$(VIEWS)/cases PYTHON=$(PYTHON) LAYOUT_RUN="$(LAYOUT_RUN)" STA_RUN="$(STA_RUN)" \
+	  bash scripts/views_cases.sh
 
 # =============================================================================
 # Checks

@@ -87,20 +87,33 @@ are lost in scan test.
 6 Views
 =======
 
-``make views`` writes the views below into the build folder, from the final
-database.
+``make views`` writes the views below into ``build/csi2_pec/views/``, from
+the final database, and checks them against the final layout.
 
-======================  ==========================================
+======================  ====================================================
 View                    File
-======================  ==========================================
+======================  ====================================================
 Layout                  csi2_pec.gds
 Abstract                csi2_pec.lef
 Timing, three corners   csi2_pec_<corner>.lib
 Netlist                 csi2_pec.v
 Parasitics              csi2_pec_<corner>.spef
-Constraints             csi2_pec_func.sdc, csi2_pec_shift.sdc
-Pin order               the interface's table
-======================  ==========================================
+Constraints             csi2_pec_func.sdc, csi2_pec_shift.sdc, and
+                        csi2_pec_scan.sdc, which either mode reads after its own
+Pin order               csi2_pec_pin_order.txt, from the interface's table
+======================  ====================================================
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. Each
+timing model is written in a session of its own, in functional mode, with
+the cell and SRAM Liberty of its corner and the parasitics extracted for it.
+The SRAM has no -40 C view, so the fast model uses its fast_1p32V_m55C view.
+The platform's extraction rules hold one nominal model, so the three SPEF
+files carry the same RC. The abstract closes Metal1 to TopMetal1 over the
+whole die and leaves TopMetal2 free. The netlist leaves out fill cells and
+keeps the antenna diodes, which load their nets and stand in the GDS. The
+constraints take their port delays from the sign-off command's helper
+(at_mean_arrival), so the chip's timing sessions need that file or the
+figures it gives. There is no timing model of the shift mode.
 
 The bank map and the measured line-buffer read latency are given in the
 csi2_pec line buffers document.
