@@ -45,25 +45,15 @@ FORCE:
 # =============================================================================
 
 # A run-time copy of the kit's platform without the withdrawn 1024x64 SRAM, so
-# that any instance of it fails to link in synthesis and layout. The 512x64
-# views state the A_DOUT load limit as 6.4e-14 in a library whose unit is the
-# picofarad, which no cell can meet, so the copy holds 0.064 pF (64 fF) there.
+# that any instance of it fails to link in synthesis and layout.
 KIT_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
 WITHDRAWN := RM_IHPSG13_1P_1024x64_c2_bm_bist
 
 $(WORK)/platform.stamp: FORCE
-	$(call stamp,Makefile flow/config.mk,$(KIT_DIR) $(WITHDRAWN) $(SRAM))
+	$(call stamp,scripts/kit_copy.sh flow/config.mk,$(KIT_DIR) $(WITHDRAWN) $(SRAM) $(PLATFORM_DIR))
 
 $(WORK)/platform.done: $(WORK)/platform.stamp
-	rm -rf $(PLATFORM_DIR)
-	mkdir -p $(dir $(PLATFORM_DIR))
-	cp -r --symbolic-link $(KIT_DIR) $(PLATFORM_DIR)
-	find $(PLATFORM_DIR) -name '$(WITHDRAWN)*' -print -delete
-	for view in $(PLATFORM_DIR)/lib/$(SRAM)_*.lib; do \
-	  rm $$view; \
-	  sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : "0.064"/' $(KIT_DIR)/lib/$$(basename $$view) > $$view; \
-	  grep -q 'max_capacitance : "0.064"' $$view; \
-	done
+	scripts/kit_copy.sh $(KIT_DIR) $(PLATFORM_DIR) $(WITHDRAWN) $(SRAM)
 	touch $@
 
 # =============================================================================
