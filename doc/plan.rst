@@ -166,8 +166,8 @@ The aligner looks at a 32-bit window of the previous and the current word
 bits [o+7:o] equal 0xB8. From then on it delivers bits [o+15:o] of the window
 each cycle, so the sync byte sits in bits [7:0] of the lane's first word. The
 bits ahead of the sync byte are the zeros of the HS leader. A lane searches
-only after its cap_valid has been low since reset, and stays locked until
-cap_valid falls.
+only from the start of a burst, and stays locked until cap_valid falls. After
+reset no burst is taken before the condition of section 4.1.
 
 3.5 C-PHY lane layer
 --------------------
@@ -230,8 +230,7 @@ are the sync word. From the next cycle it demaps symbols a to a+6 of the
 window each cycle. The sync word itself is not passed on, so the first word of
 each trio is its header word. A received trail word ends the trio's words. It
 is neither passed on nor counted as a code error. As on D-PHY, a trio searches
-only after its cap_valid has been low since reset, and stays locked until
-cap_valid falls.
+only from the start of a burst and stays locked until cap_valid falls.
 
 3.6 Frame on the transmit side
 ------------------------------
@@ -277,11 +276,21 @@ the last lane to arrive bypasses its FIFO, and a full FIFO may be written in
 the cycle in which it is read. A lane may therefore arrive up to DESKEW_DEPTH
 cycles after the first and the burst still passes.
 
-A lane that would write into a full FIFO is an overrun. So is a burst in which
-a used lane delivers no word while the others do. The burst is then dropped,
-counted in RX_OVERRUNS, and uses no expected line. The burst ends when a lane
-whose burst has ended has no more words of it. The FIFOs are cleared after
-4 x DESKEW_DEPTH cycles in which no lane is active.
+A burst begins with the first word of the first lane. Every used lane must
+deliver its first word of the burst within DESKEW_DEPTH cycles after that
+word. A lane that has not is missing, and a lane that would write into a full
+FIFO is an overrun. In either case the burst is dropped and counted in
+RX_OVERRUNS. A dropped burst whose first lane delivered more than two words on
+D-PHY, or more than one on C-PHY, was a long packet, and it uses one expected
+line, released unchecked, or counted as a missing line when no expected
+buffer is complete. When a burst is dropped, every lane discards its
+words up to the first word of a burst that begins after the drop, and all
+lanes count their bursts from there together.
+
+The burst ends when a lane whose burst has ended has no more words of it. The
+FIFOs and the burst counts are cleared after 4 x DESKEW_DEPTH cycles in which
+no lane is active. After rst_n, and after PHY_SEL changes, no lane takes a
+burst until every used lane has had cap_valid low in the same cycle.
 
 4.2 Packet check
 ----------------
@@ -424,8 +433,8 @@ Each reset must be held low for at least 8 hclk periods (133.3 ns), with both
 clocks running. This clears both halves of every handshake. After rst_n,
 STATUS.CORE_RESET stays 1 for up to five hclk cycles, and a command in that
 time may get ERROR. After rst_n the pattern controller must restart both fill
-streams at the first word of a line. After reset each lane searches for sync
-only once its cap_valid has been low.
+streams at the first word of a line. After reset no burst is taken until
+every used lane has had cap_valid low in the same cycle (section 4.1).
 
 7 Floorplan
 ===========
