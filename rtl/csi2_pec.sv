@@ -97,6 +97,7 @@ module csi2_pec
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .rx_enable  (cfg_rx_en),
+    .phy_sel    (cfg_phy_sel),
     .cap_data   (cap_data),
     .cap_valid  (cap_valid),
     .lane_data  (lane_data),
@@ -217,6 +218,7 @@ module csi2_pec
   logic         merged_first;
   logic         burst_end;
   logic         overrun;
+  logic         overrun_long;
 
   lane_deskew u_lane_deskew (
     .clk          (clk),
@@ -230,7 +232,8 @@ module csi2_pec
     .merged_valid (merged_valid),
     .merged_first (merged_first),
     .burst_end    (burst_end),
-    .overrun      (overrun)
+    .overrun      (overrun),
+    .overrun_long (overrun_long)
   );
 
   // ---------------------------------------------------------------------------
@@ -259,6 +262,7 @@ module csi2_pec
     .merged_first   (merged_first),
     .burst_end      (burst_end),
     .overrun        (overrun),
+    .overrun_long   (overrun_long),
     .code_error     (cphy_code_error),
     .exp_avail      (exp_avail),
     .exp_take       (exp_take),

@@ -20,7 +20,8 @@ module lane_deskew
   output logic        merged_valid,
   output logic        merged_first,
   output logic        burst_end,
-  output logic        overrun
+  output logic        overrun,
+  output logic        overrun_long
 );
 
   localparam int                    INDEX_BITS  = $clog2(DEPTH);
@@ -32,7 +33,8 @@ module lane_deskew
   typedef enum logic [1:0] {
     COLLECT = 2'd0,
     RUN     = 2'd1,
-    FLUSH   = 2'd2
+    FLUSH   = 2'd2,
+    DISCARD = 2'd3
   } merge_state_t;
 
   // Lane bursts started and not yet retired: 0 when the lane has not started
@@ -41,6 +43,10 @@ module lane_deskew
   localparam int                    PHASE_BITS    = $clog2(DEPTH + 2);
   localparam logic [PHASE_BITS-1:0] PHASE_CURRENT = PHASE_BITS'(1);
   localparam logic [PHASE_BITS-1:0] PHASE_MAX     = PHASE_BITS'(DEPTH + 1);
+
+  // Cycles since the first word of a burst, 0 before it
+  localparam int                  AGE_BITS  = $clog2(DEPTH + 2);
+  localparam logic [AGE_BITS-1:0] AGE_LIMIT = AGE_BITS'(DEPTH + 1);
 
   // ===========================================================================
   // Lane inputs
@@ -77,7 +83,7 @@ module lane_deskew
 
   assign gate_enable = |active | |active_last | ~&empty | (state != COLLECT) |
                        (phy_sel != cphy_mode) | (quiet_count != QUIET_LIMIT) |
-                       merged_valid | burst_end | overrun;
+                       merged_valid | burst_end | overrun | overrun_long;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -170,7 +176,9 @@ module lane_deskew
   logic       collecting;
   logic       running;
   logic       flushing;
+  logic       discarding;
   logic       pending_drop;
+  logic       overdue;
   logic [3:0] bypass_ready;
   logic [3:0] available;
   logic [3:0] closed;
@@ -180,6 +188,7 @@ module lane_deskew
   assign collecting = (state == COLLECT);
   assign running    = (state == RUN);
   assign flushing   = (state == FLUSH);
+  assign discarding = (state == DISCARD);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -191,8 +200,8 @@ module lane_deskew
     end
   end
 
-  // A burst already marked for a drop is not merged
-  assign go         = (running | (collecting & ~pending_drop)) & &(available | ~used);
+  // A burst already marked for a drop, or past its deadline, is not merged
+  assign go         = (running | (collecting & ~pending_drop & ~overdue)) & &(available | ~used);
   assign any_closed = |(closed & used);
 
   // Words of the current burst are dropped from the cycle in which it
@@ -200,14 +209,14 @@ module lane_deskew
   // A burst that finishes with at most one word left in each lane retires in
   // the same cycle, so the next burst can merge in the following one. The
   // clean tests look at registers only, to keep retire early in the cycle.
+  // A dropped burst never flushes, so a tagged head here is the next burst's.
   logic       finish;
   logic       flush_now;
   logic [3:0] want_current;
   logic [3:0] want_later;
   logic [3:0] want_write;
   logic [3:0] flush_pop;
-  logic [3:0] clean_run;
-  logic [3:0] clean_flush;
+  logic [3:0] clean;
   logic [3:0] pop;
   logic [3:0] write;
   logic [3:0] overflow;
@@ -220,9 +229,8 @@ module lane_deskew
       want_current[k] = valid[k] & in_current[k] & ~flush_now;
       want_later[k]   = valid[k] & in_later[k];
       want_write[k]   = (want_current[k] & ~(go & empty[k])) | want_later[k];
-      flush_pop[k]    = flush_now & ~empty[k] & (~head_tag[k] | head_first[k]);
-      clean_run[k]    = empty[k] | head_tag[k] | single[k] | next_tag[k];
-      clean_flush[k]  = empty[k] | (head_tag[k] & ~head_first[k]) | single[k] | next_tag[k];
+      flush_pop[k]    = flush_now & ~empty[k] & ~head_tag[k];
+      clean[k]        = empty[k] | head_tag[k] | single[k] | next_tag[k];
       pop[k]          = (go & ~empty[k]) | flush_pop[k];
       write[k]        = want_write[k] & (~full[k] | pop[k]);
       overflow[k]     = want_write[k] & full[k] & ~pop[k];
@@ -232,32 +240,24 @@ module lane_deskew
   // Burst events
   logic quiet;
   logic idle_clear;
-  logic has_words;
-  logic all_joined;
   logic drop;
   logic abandon;
   logic pending_set;
   logic retire;
-  logic idle_drop;
 
-  // A burst that cannot merge because a lane left it without a word is
-  // dropped only once every lane has joined it, and passed over silently
-  // once every lane has left it without a word. A lane that lags is then
-  // never paired with the next burst. A later burst that loses a word to a
-  // full FIFO is marked, and dropped as soon as it becomes the current one.
-  assign has_words   = |((head_first | want_current) & used);
-  assign all_joined  = &(~phase_zero | rise | ~used);
-  assign drop        = collecting & (|overflow | pending_drop | (any_closed & has_words & all_joined));
+  // A burst is dropped when a lane overruns its FIFO or a used lane has no
+  // first word by the deadline, and passed over silently once every lane has
+  // left it without a word. A later burst that loses a word to a full FIFO is
+  // marked, and dropped as soon as it becomes the current one.
+  assign drop        = collecting & (|overflow | pending_drop | overdue);
   assign abandon     = collecting & &(closed | ~used) & ~|overflow & ~pending_drop;
   assign pending_set = |(overflow & in_later);
-  assign retire      = (flushing & &clean_flush) | (finish & &clean_run);
+  assign retire      = flush_now & &clean;
 
-  // Leftovers of a burst that never completed are cleared after 4 x DEPTH
-  // cycles with every lane low. DEPTH would do for a lane that lags by up to
-  // DEPTH cycles, and the margin keeps a later lane of a short burst paired.
+  // Burst counts and words left over are cleared after 4 x DEPTH cycles with
+  // every lane low, which is well past the deadline of any burst.
   assign quiet      = ~|active;
   assign idle_clear = quiet & (quiet_count == QUIET_LIMIT - 1'b1);
-  assign idle_drop  = idle_clear & collecting & |(head_first & used);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -266,6 +266,103 @@ module lane_deskew
       quiet_count <= '0;
     end else if (quiet_count != QUIET_LIMIT) begin
       quiet_count <= quiet_count + 1'b1;
+    end
+  end
+
+  // ===========================================================================
+  // Burst deadline
+  // ===========================================================================
+
+  // The current burst is timed from its first word until it merges, and the
+  // next one from its first word, which may come while the current one runs.
+  // The lead lanes are those that gave the first word, and their words tell
+  // a long packet from a short one.
+  logic [3:0]          current_first;
+  logic [3:0]          later_first;
+  logic [AGE_BITS-1:0] current_age;
+  logic [AGE_BITS-1:0] later_age;
+  logic [AGE_BITS-1:0] current_age_step;
+  logic [AGE_BITS-1:0] later_age_step;
+  logic [AGE_BITS-1:0] current_age_next;
+  logic [3:0]          current_lead;
+  logic [3:0]          later_lead;
+  logic [3:0]          current_lead_step;
+  logic [3:0]          later_lead_step;
+  logic [1:0]          current_words;
+  logic [1:0]          later_words;
+  logic [1:0]          current_words_step;
+  logic [1:0]          later_words_step;
+  logic                current_long;
+
+  assign current_first = want_current & first_in & used;
+  assign later_first   = want_later & first_in & used;
+
+  always_comb begin
+    if (current_age != '0) begin
+      current_age_step   = (current_age == AGE_LIMIT) ? current_age : current_age + 1'b1;
+      current_lead_step  = current_lead;
+      current_words_step = (current_words == 2'd3 || !(|(current_lead & want_current))) ?
+                           current_words : current_words + 2'd1;
+    end else begin
+      current_age_step   = AGE_BITS'(|current_first);
+      current_lead_step  = current_first;
+      current_words_step = 2'(|current_first);
+    end
+
+    if (later_age != '0) begin
+      later_age_step   = (later_age == AGE_LIMIT) ? later_age : later_age + 1'b1;
+      later_lead_step  = later_lead;
+      later_words_step = (later_words == 2'd3 || !(|(later_lead & want_later))) ?
+                         later_words : later_words + 2'd1;
+    end else begin
+      later_age_step   = AGE_BITS'(|later_first);
+      later_lead_step  = later_first;
+      later_words_step = 2'(|later_first);
+    end
+
+    // Retiring hands the next burst's timing to the current one
+    if (idle_clear | discarding | (~collecting & ~retire)) begin
+      current_age_next = '0;
+    end else if (retire) begin
+      current_age_next = later_age_step;
+    end else begin
+      current_age_next = current_age_step;
+    end
+  end
+
+  // More than two words of a D-PHY lane, or one of a C-PHY trio, is a long packet
+  assign current_long = cphy_mode ? (current_words > 2'd1) : (current_words > 2'd2);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_age   <= '0;
+      later_age     <= '0;
+      current_lead  <= '0;
+      later_lead    <= '0;
+      current_words <= '0;
+      later_words   <= '0;
+      overdue       <= 1'b0;
+    end else begin
+      current_age <= current_age_next;
+      overdue     <= (current_age_next == AGE_LIMIT);
+
+      if (idle_clear | discarding | retire) begin
+        later_age   <= '0;
+        later_lead  <= '0;
+        later_words <= '0;
+      end else begin
+        later_age   <= later_age_step;
+        later_lead  <= later_lead_step;
+        later_words <= later_words_step;
+      end
+
+      if (retire) begin
+        current_lead  <= later_lead_step;
+        current_words <= later_words_step;
+      end else begin
+        current_lead  <= current_lead_step;
+        current_words <= current_words_step;
+      end
     end
   end
 
@@ -285,7 +382,9 @@ module lane_deskew
         COLLECT : begin
           if (go) begin
             state <= RUN;
-          end else if (drop | abandon) begin
+          end else if (drop) begin
+            state <= DISCARD;
+          end else if (abandon) begin
             state <= FLUSH;
           end
         end
@@ -294,14 +393,17 @@ module lane_deskew
             state <= retire ? COLLECT : FLUSH;
           end
         end
-        default : begin
+        FLUSH : begin
           if (retire) begin
             state <= COLLECT;
           end
         end
+        default : begin
+          state <= COLLECT;
+        end
       endcase
 
-      pending_drop <= pending_set | (pending_drop & ~drop);
+      pending_drop <= ~drop & ~discarding & (pending_set | pending_drop);
     end
   end
 
@@ -327,9 +429,11 @@ module lane_deskew
       active_last <= active;
       got_word    <= active & (got_word | valid);
 
+      // A drop clears every FIFO and burst count. Lanes still in a burst then
+      // stay at count 0 until they rise again, so their words are ignored.
       for (int k = 0; k < 4; k++) begin
-        if (idle_clear) begin
-          phase[k]       <= '0;
+        if (idle_clear | discarding) begin
+          phase[k]       <= PHASE_BITS'(discarding & rise[k]);
           read_index[k]  <= '0;
           write_index[k] <= '0;
           read_lap[k]    <= 1'b0;
@@ -424,11 +528,13 @@ module lane_deskew
       merged_first <= 1'b0;
       burst_end    <= 1'b0;
       overrun      <= 1'b0;
+      overrun_long <= 1'b0;
     end else begin
       merged_valid <= go;
       merged_first <= go & collecting;
-      burst_end    <= finish | drop | idle_drop;
-      overrun      <= drop | idle_drop;
+      burst_end    <= finish | drop;
+      overrun      <= drop;
+      overrun_long <= drop & current_long;
     end
   end
 

@@ -18,6 +18,7 @@ module packet_checker
   input  logic                      merged_first,
   input  logic                      burst_end,
   input  logic                      overrun,
+  input  logic                      overrun_long,
   input  logic [2:0]                code_error,
 
   input  logic                      exp_avail,
@@ -280,6 +281,7 @@ module packet_checker
   logic        buffer_free;
   logic        decide_long;
   logic        untrusted_long;
+  logic        unchecked_long;
   logic        take_now;
   logic        release_unchecked;
   logic        line_missing;
@@ -301,11 +303,13 @@ module packet_checker
   // The buffer handshake is seen by avail one cycle late
   assign buffer_free = exp_avail & ~exp_take & ~exp_release & (lines_owed == 16'h0000);
 
+  // A long packet lost to a deskew overrun uses a line as one with a bad header
   assign decide_long       = (state == DECIDE) & ~header_bad & header_long;
   assign untrusted_long    = (state == UNTRUSTED) & (burst_words == 2'd3);
+  assign unchecked_long    = untrusted_long | overrun_long;
   assign take_now          = decide_long & buffer_free;
-  assign release_unchecked = untrusted_long & buffer_free;
-  assign line_missing      = (decide_long | untrusted_long) & ~buffer_free;
+  assign release_unchecked = unchecked_long & buffer_free;
+  assign line_missing      = (decide_long | unchecked_long) & ~buffer_free;
 
   assign owed_service = (lines_owed != 16'h0000) & exp_avail & ~exp_take & ~exp_release & ~marker_release;
 
@@ -400,7 +404,7 @@ module packet_checker
     if (!rst_n) begin
       line_started <= 1'b0;
       line_index   <= '0;
-    end else if (decide_long || untrusted_long) begin
+    end else if (decide_long || unchecked_long) begin
       line_started <= 1'b1;
       line_index   <= line_started ? line_index + 16'h0001 : 16'h0000;
     end else if (state == DECIDE && !header_bad && header_dt == DT_FRAME_START) begin
