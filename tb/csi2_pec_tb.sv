@@ -106,6 +106,7 @@ module csi2_pec_tb;
   class rx_record;
     lane_burst burst;
     bit        overrun;
+    bit        uses_line;
     bit        allow_missing;
   endclass
 
@@ -622,6 +623,43 @@ module csi2_pec_tb;
     end
   end
 
+  // A dropped burst was a long packet when the lane that delivered first gave
+  // more than two words (D-PHY) or more than one (C-PHY). The lanes' words are
+  // found by the model's sync search, so a lane that never locks gives none.
+  function automatic bit dropped_long(cap_q_t cycles, bit cphy);
+    int first;
+    int words;
+    first = -1;
+    words = 0;
+    for (int k = 0; k < (cphy ? 3 : 4); k++) begin
+      int start;
+      int count;
+      start = -1;
+      foreach (cycles[j]) begin
+        if (start < 0 && cycles[j].valid[k]) begin
+          start = j;
+        end
+      end
+      count = 0;
+      if (cphy) begin
+        bit [20:0] aligned [$];
+        cphy_align(cycles, k, aligned);
+        while (count < aligned.size() && aligned[count] != CPHY_TRAIL) begin
+          count++;
+        end
+      end else begin
+        bit [15:0] aligned [$];
+        dphy_align(cycles, k, aligned);
+        count = aligned.size();
+      end
+      if (count > 0 && (first < 0 || start < first)) begin
+        first = start;
+        words = count;
+      end
+    end
+    return words > (cphy ? 1 : 2);
+  endfunction
+
   function automatic void rx_send(lane_burst burst, int delay[4], int gap = 8, bit overrun = 1'b0,
                                   bit allow_missing = 1'b0);
     cap_q_t   cycles;
@@ -631,6 +669,7 @@ module csi2_pec_tb;
     record.overrun       = overrun;
     record.allow_missing = allow_missing;
     serialize_burst(burst, delay, cycles);
+    record.uses_line = overrun && dropped_long(cycles, burst.cphy);
     cycles[0].burst_start = 1'b1;
     cap_records.push_back(record);
     foreach (cycles[i]) begin
@@ -660,9 +699,48 @@ module csi2_pec_tb;
       end
       cap_queue.push_back(cycles[i]);
     end
+    record.uses_line = dropped_long(cycles, burst.cphy);
     repeat (gap) begin
       cap_queue.push_back('0);
     end
+  endfunction
+
+  // A burst in which one lane never locks, its sync byte cleared (D-PHY) or
+  // its sync word sent as a second preamble word (C-PHY). Returns 0 and sends
+  // nothing when the lane would still find a sync byte further on, so that the
+  // caller can draw a new payload.
+  function automatic bit rx_send_unlocked(lane_burst burst, int lane, int gap = 8);
+    cap_q_t   cycles;
+    rx_record record;
+    serialize_burst(burst, no_lag, cycles);
+    if (burst.cphy) begin
+      bit [20:0] aligned [$];
+      cycles[1].data[21*lane +: 21] = CPHY_PREAMBLE;
+      cphy_align(cycles, lane, aligned);
+      if (aligned.size() > 0) begin
+        return 1'b0;
+      end
+    end else begin
+      bit [15:0] aligned [$];
+      cycles[0].data[16*lane +: 8] = 8'h00;
+      dphy_align(cycles, lane, aligned);
+      if (aligned.size() > 0) begin
+        return 1'b0;
+      end
+    end
+    record           = new();
+    record.burst     = burst;
+    record.overrun   = 1'b1;
+    record.uses_line = dropped_long(cycles, burst.cphy);
+    cycles[0].burst_start = 1'b1;
+    cap_records.push_back(record);
+    foreach (cycles[i]) begin
+      cap_queue.push_back(cycles[i]);
+    end
+    repeat (gap) begin
+      cap_queue.push_back('0);
+    end
+    return 1'b1;
   endfunction
 
   // A burst whose lane stops after keep words while the other lanes go on.
@@ -730,6 +808,41 @@ module csi2_pec_tb;
     record.burst = second;
     cap_records.push_back(record);
     repeat (gap) begin
+      cap_queue.push_back('0);
+    end
+  endfunction
+
+  // Bursts back to back with the same lags, each lane starting the next burst
+  // 8 cycles (9 at bit offset 0) after it ended the last one there. Lags
+  // further apart than that leave no cycle in which all used lanes are low.
+  // Bursts that are not scored carry no record.
+  function automatic void rx_send_stream(lane_burst bursts [$], int delay[4], bit scored);
+    cap_q_t   cycles;
+    rx_record record;
+    int       start;
+    start = 0;
+    foreach (bursts[b]) begin
+      cap_q_t part;
+      serialize_burst(bursts[b], delay, part);
+      while (cycles.size() < start + part.size()) begin
+        cycles.push_back('0);
+      end
+      foreach (part[i]) begin
+        cycles[start + i].data  = cycles[start + i].data | part[i].data;
+        cycles[start + i].valid = cycles[start + i].valid | part[i].valid;
+      end
+      if (scored) begin
+        cycles[start].burst_start = 1'b1;
+        record       = new();
+        record.burst = bursts[b];
+        cap_records.push_back(record);
+      end
+      start += bursts[b].word.size() + 9;
+    end
+    foreach (cycles[i]) begin
+      cap_queue.push_back(cycles[i]);
+    end
+    repeat (8) begin
       cap_queue.push_back('0);
     end
   endfunction
@@ -806,6 +919,16 @@ module csi2_pec_tb;
     end
     if (record.overrun) begin
       expect_count(C_RX_OVERRUNS, 1);
+
+      // A dropped long packet still uses up a line, released unchecked
+      if (record.uses_line) begin
+        line = rx_take_line(missing);
+        if (missing && !record.allow_missing) begin
+          fail("a dropped long packet started before its expected line was taken by the fill");
+        end
+        rx_line_index++;
+        rx_line_index_known = 1'b0;
+      end
       return;
     end
 
@@ -2388,8 +2511,12 @@ module csi2_pec_tb;
           wait_line(line, 4);
           rx_send(make_burst(long_packet(2'd0, 6'h2B, payload), cphy[0]), lag, 12, overrun);
           if (overrun) begin
-            // The dropped burst used no line, so the next packet meets this one
+            // The dropped burst used up its line, so the next packet needs one
+            // of its own
             wait_rx_idle(40);
+            payload = random_bytes(256);
+            line    = exp_push(bytes_to_words(payload));
+            wait_line(line, 4);
             rx_packet(long_packet(2'd0, 6'h2B, payload));
           end
           check($sformatf("%s lags %0d %0d %0d %0d", phase, lag[0], lag[1], lag[2], lag[3]));
@@ -2401,6 +2528,9 @@ module csi2_pec_tb;
         line    = exp_push(bytes_to_words(payload));
         wait_line(line, 4);
         rx_send_without(make_burst(long_packet(2'd0, 6'h2B, payload), cphy[0]), 1, 4 * DESKEW + 16);
+        payload = random_bytes(256);
+        line    = exp_push(bytes_to_words(payload));
+        wait_line(line, 4);
         rx_packet(long_packet(2'd0, 6'h2B, payload));
         rx_send_without(make_burst(short_packet(2'd0, DT_FRAME_END, 16'd1), cphy[0]), last, 4 * DESKEW + 16);
         rx_send_without(make_burst(short_packet(2'd0, DT_FRAME_END, 16'd1), cphy[0]), 0, 4 * DESKEW + 16);
@@ -2445,6 +2575,47 @@ module csi2_pec_tb;
 
         rx_short(DT_FRAME_END, 16'd1);
         check({phase, " frame end"});
+
+        // Back-to-back lines at HBLANK = 8 with three bursts dropped: a long
+        // one whose last lane never locks, a long one with the last lane a
+        // cycle beyond the depth, and a short one the same. The long ones use
+        // up their lines unchecked, and every other line meets its own.
+        begin
+          fill_line fills [$];
+          byte_q_t  lines [$];
+          int       lag [4];
+          int       tries;
+          bit       sent;
+          phase = cphy ? "C-PHY drops in back-to-back lines" : "D-PHY drops in back-to-back lines";
+          for (int i = 0; i < 8; i++) begin
+            lines.push_back(random_bytes(256));
+            fills.push_back(exp_push(bytes_to_words(lines[i]), $sformatf("expected line %0d", i)));
+          end
+          wait_line(fills[1], 4);
+          lag       = '{0, 0, 0, 0};
+          lag[last] = unit * (DESKEW + 1);
+
+          rx_short(DT_FRAME_START, 16'd2);
+          rx_packet(long_packet(2'd0, 6'h2B, lines[0]));
+          tries = 0;
+          do begin
+            payload = random_bytes(256);
+            sent    = rx_send_unlocked(make_burst(long_packet(2'd0, 6'h2B, payload), cphy[0]), last);
+            tries++;
+          end while (!sent && tries < 200);
+          if (!sent) begin
+            fail("no payload found that keeps the last lane from locking");
+          end
+          rx_packet(long_packet(2'd0, 6'h2B, lines[2]));
+          rx_packet(long_packet(2'd0, 6'h2B, lines[3]));
+          rx_send(make_burst(long_packet(2'd0, 6'h2B, random_bytes(256)), cphy[0]), lag, 8, 1'b1);
+          rx_packet(long_packet(2'd0, 6'h2B, lines[5]));
+          rx_send(make_burst(short_packet(2'd0, DT_FRAME_END, 16'd2), cphy[0]), lag, 8, 1'b1);
+          rx_packet(long_packet(2'd0, 6'h2B, lines[6]));
+          rx_packet(long_packet(2'd0, 6'h2B, lines[7]));
+          rx_short(DT_FRAME_END, 16'd2);
+          check(phase);
+        end
       end
     endtask
 
@@ -3204,6 +3375,79 @@ module csi2_pec_tb;
       hclk_cycles(8);
       apply_config(cfg);
       check("after rst_n in test_mode");
+
+      // rst_n released while skewed lanes are mid-line. The first and last
+      // lanes are never low together until the stream ends, so no burst of it
+      // may be taken after the reset, and the lines sent after it must meet
+      // their own expected lines.
+      phase = "rst_n in skewed lines";
+      begin
+        lane_burst stream [$];
+        lane_burst checked [$];
+        int        lag [4];
+        int        late;
+        int        count;
+        int        period;
+        int        target;
+
+        cfg = make_config(1'b0, 6'h2B, 256, 3);
+        apply_config(cfg);
+        check("before rst_n in skewed lines");
+
+        late = DESKEW - 3;
+        lag  = '{0, 16 * 5 + 7, 16 * 9 + 3, 16 * late + 11};
+        for (int i = 0; i < 10; i++) begin
+          stream.push_back(make_burst(long_packet(2'd0, 6'h2B, random_bytes(256)), 1'b0));
+        end
+        count  = stream[0].word.size();
+        period = count + 9;
+
+        // The core leaves reset about 17 stream cycles after rst_n falls. Aim
+        // that at the middle of the last lane's gap after the second line,
+        // while the first lane is busy with the third.
+        target = 2 * period + late + count + 5;
+        wait_rx_idle(8);
+        #1.0;
+        rx_send_stream(stream, lag, 1'b0);
+        clk_cycles(target - 17);
+        fork
+          pulse_reset(RESET_CORE);
+        join_none
+        #1.0;
+        wait (rst_n === 1'b1);
+        clk_cycles(2);
+        if (cap_valid[0] !== 1'b1 || cap_valid[3] !== 1'b0) begin
+          fail($sformatf("cap_valid %b as the core leaves reset, where the first lane should be busy and the last low",
+                         cap_valid));
+        end
+        command_after_core_reset(phase, CMD_APPLY);
+        core_cfg = cfg;
+        fills.delete();
+        for (int i = 0; i < 3; i++) begin
+          fills.push_back(exp_push(random_words(32), $sformatf("expected line %0d", i)));
+        end
+        if (cap_queue.size() < 2 * period) begin
+          fail($sformatf("the skewed stream had %0d cycles left after APPLY, %0d needed", cap_queue.size(),
+                         2 * period));
+        end
+        while (cap_queue.size() > 0) begin
+          @(posedge clk);
+        end
+
+        // Two lines with the same skew and no common low cycle between them,
+        // then a third once its fill is taken
+        wait_line(fills[1], 4);
+        rx_short(DT_FRAME_START, 16'd1);
+        for (int i = 0; i < 2; i++) begin
+          checked.push_back(make_burst(long_packet(2'd0, 6'h2B, words_to_bytes(fills[i].word, 256)), 1'b0));
+        end
+        rx_send_stream(checked, lag, 1'b1);
+        wait_line(fills[2], 0);
+        rx_send(make_burst(long_packet(2'd0, 6'h2B, words_to_bytes(fills[2].word, 256)), 1'b0), lag);
+        rx_short(DT_FRAME_END, 16'd1);
+        irq_hi = 3'b111;
+        check("lines after rst_n in skewed lines");
+      end
     endtask
 
     // =========================================================================
