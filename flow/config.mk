@@ -116,6 +116,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold into the SRAM inputs is repaired with margin at both corners
 export HOLD_SLACK_MARGIN = 0.1
 
+# Extracted load on the fill port registers' long nets to the far bank channel
+# came out 3 % over the estimate that repair uses (309 fF against the 300 fF
+# limit), so load is repaired with 10 % to spare.
+export CAP_MARGIN = 10
+
 # =============================================================================
 # Routing
 # =============================================================================
