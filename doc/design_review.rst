@@ -77,20 +77,21 @@ The plan was reviewed again after the deskew, checker and crossing rules
 changed during the build, by a reviewer who had only the requirements, the
 specification and the interface. Each finding below was worked through by
 hand. Findings 3, 4 and 6 to 11 described behaviour that the RTL already had
-and the specification had not stated, so only the text changed. Findings 1, 2
-and 5 are open.
+and the specification had not stated, so only the text changed. Findings 1
+and 2 were fixed in the specification and the RTL, and their tests fail on
+the RTL before the fix. Finding 5 is open.
 
 =====  ================================  ========  ================================  ============================
 No.    Failing case                      Severity  Fix                               Covered by
 =====  ================================  ========  ================================  ============================
-R3-1   a lane that loses its sync, or    serious   open: pair bursts by an arrival   open
-       a reset released in mid-burst,              window of DESKEW_DEPTH cycles,
-       leaves the per-lane burst                   or declare an empty lane after
-       counts one apart until the                  DESKEW_DEPTH cycles and realign
-       deskew's quiet clear                        the counts on every drop
-R3-2   a burst dropped by overrun uses   serious   open: classify a dropped burst    open
-       no expected line, so every later            by length, as for an
-       line meets the wrong buffer                 uncorrectable header
+R3-1   a lane that loses its sync, or    serious   a lane is missing DESKEW_DEPTH    skew, resets
+       a reset released in mid-burst,              cycles after the burst's first
+       leaves the per-lane burst                   word, a drop realigns every
+       counts one apart until the                  lane, and after reset all lanes
+       deskew's quiet clear                        arm together
+R3-2   a burst dropped by overrun uses   serious   a dropped burst of more than two  skew
+       no expected line, so every later            words (one on C-PHY) uses a line
+       line meets the wrong buffer
 R3-3   an error event in every cycle     serious   none needed: each toggle level    errors
        toggles faster than hclk samples            is held six clk cycles and
                                                    events merge
