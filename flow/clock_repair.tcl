@@ -116,6 +116,10 @@ foreach bterm [$block getBTerms] {
 
 estimate_parasitics -placement
 repair_timing_helper
+
+# Rebuffering can leave a buffer over its load limit, which only a later
+# design repair sees (321 fF against 300 at sign-off)
+repair_design_helper
 detailed_placement
 
 set faults [check_placement -verbose]
