@@ -13,8 +13,8 @@ csi2_pec is delivered as one hardened block with its own power grid. The
 tester carries two instances, one for each device-under-test port, and they
 share nothing but the supplies. Each instance needs its own lane front end
 and pattern controller at its south edge and a port of the AHB fabric at its
-north edge. The figures below come from run R1 and R2 (runs table), and the
-power is an estimate on the typical SRAM model.
+north edge. The figures below come from run R6 (runs table), and the power
+is an estimate on the typical SRAM model.
 
 =====================  ======================================================
 Item                   Value
@@ -25,8 +25,8 @@ Macros                 8 x RM_IHPSG13_1P_512x64_c2_bm_bist, inside the block
 Supplies               VDD and VSS, on TopMetal1 vertical straps
 Routing                Metal1 to Metal5 for signals, TopMetal1 for supplies
 TopMetal2              not used by the block; free for the chip
-Power, workload        65 mW at the typical corner (estimate)
-Static IR drop         0.083 % in the block, fed at its TopMetal1 pins
+Power, workload        64.6 mW at the typical corner (estimate)
+Static IR drop         0.097 % in the block, fed at its TopMetal1 pins
 =====================  ======================================================
 
 2 Pins and placement
@@ -54,8 +54,8 @@ scan_*, test     both, shift  10.0 ns       10.0 ns
 
 clk runs at 120 MHz and hclk at 60 MHz, asynchronous to each other. Both run
 at 25 MHz in scan shift. The clock ports expect a driver no weaker than
-sg13g2_buf_8. Inside the block clk reaches its registers after about 1.55 ns
-and hclk after about 0.83 ns.
+sg13g2_buf_8. Inside the block clk reaches its registers after about 1.60 ns
+and hclk after about 0.79 ns, at the slow corner.
 
 rst_n is asynchronous and is synchronized inside the block. hresetn is the
 AHB bus reset and must be released synchronously to hclk, as the fabric does.
@@ -68,7 +68,7 @@ streams at the first word of a line.
 
 The supply pins are the TopMetal1 straps of VDD and VSS, 20 pin shapes each.
 The chip grid should join every strap from TopMetal2, by vias on the straps.
-The static drop inside the block was 0.083 % of the supply when fed at all
+The static drop inside the block was 0.097 % of the supply when fed at all
 of its pins, so almost all of the 3 % budget is left to the chip grid above
 it. The drops of the two levels add, and the chip must keep its own share
 below the rest. Where the chip draws wide TopMetal2 lines side by side over

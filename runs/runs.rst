@@ -10,7 +10,7 @@ Each run below was made from a clean build of the commit named (a minus sign
 marks the working tree just before it). Slack is from the flow's own timing
 at the slow corner (1.08 V, 125 C) with 5 % derates and the specification's
 uncertainty, and from sign-off's extracted timing over all corners and modes
-where a sign-off run was made (R1 to R3). Before the clock tree, clocks
+where a sign-off run was made (R1 to R6). Before the clock tree, clocks
 are ideal and hold is shown for reference only. Area is the standard-cell
 area without macros and fill.
 
@@ -22,6 +22,9 @@ P3    d1b85c6    placement   0.00      0.00        -0.61      n/a       n/a    5
 R1    ca46132-   GDS         +0.159    0.00        +0.087     0         0      570,550
 R2    ca46132    GDS         +0.554    0.00        +0.082     0         0      n/a
 R3    eae3928    sign-off    +0.554    0.00        +0.082     0         0      569,382
+R4    652194a    sign-off    +0.551    0.00        +0.078     0         0      571,422
+R5    a5ca244    sign-off    +0.455    0.00        +0.033     0         0      576,878
+R6    a757680    sign-off    +0.595    0.00        +0.060     0         0      574,867
 ====  =========  ==========  ========  ==========  =========  ========  =====  ===========
 
 The record of each run that decided something is listed below.
@@ -32,4 +35,5 @@ Run    Record
 P1-P3  first placement, crossing fix and deskew depth (p1_first_placement)
 R1-R2  first route and the first whole sign-off run (r1_first_route)
 R3     clean make signoff, SIGNOFF PASS (r3_signoff_pass)
+R4-R6  deskew change and load repair (r4_deskew_fix)
 =====  ==================================================================

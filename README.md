@@ -8,48 +8,51 @@ builds packets from a stimulus line and maps them back onto the lanes. The
 block is one flat level with eight RM_IHPSG13_1P_512x64 line-buffer banks and
 an AHB-Lite register slave.
 
-![routed layout](doc/layout.png)
+![routed layout of R6](doc/layout.png)
 
 ## Targets and results
 
 The table below lists the specification's targets against the figures of run
-R3, a clean `make signoff` at commit eae3928 (`runs/r3_signoff_pass.rst`),
+R6, a clean `make signoff` at commit a757680 (`runs/r4_deskew_fix.rst`),
 which gave SIGNOFF PASS with every project check passing.
 
-| Target                                  | Limit                   | Measured (R3, eae3928)                    |
+| Target                                  | Limit                   | Measured (R6, a757680)                    |
 |-----------------------------------------|-------------------------|-------------------------------------------|
-| Core clock clk, slow corner, 5 % OCV    | 8.333 ns, 250 ps setup  | setup slack +0.554 ns                     |
-| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.082 ns (fast corner)        |
+| Core clock clk, slow corner, 5 % OCV    | 8.333 ns, 250 ps setup  | setup slack +0.595 ns                     |
+| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.060 ns (fast corner)        |
 | Fabric clock hclk                       | 16.667 ns, 500 ps setup | met in the same run                       |
-| Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met; port skew 0.061 ns                   |
-| Static IR drop                          | 3 % a rail              | 0.082 % (0.98 mV)                         |
+| Scan shift                              | 40 ns                   | setup +2.44 ns, hold +0.060 ns            |
+| Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met; port skew 0.109 ns                   |
+| Static IR drop                          | 3 % a rail              | 0.097 % (1.17 mV)                         |
 | Line-buffer read                        | 4 cycles at most        | 4 cycles at words 0, 511, 512, 1,023 of both expected buffers |
 | D-PHY throughput, transmit and receive  | 720 cycles a line       | 720 and 720                               |
 | C-PHY throughput, transmit and receive  | 960 cycles a line       | 960 and 960                               |
 | Only 512x64 macros                      | 1024x64 withdrawn       | 8 x 512x64; an instance of 1024x64 fails the build |
 | Outline                                 | about 1.5:1             | 2,020 x 1,323 um die (1.53:1)             |
-| Starting utilization                    | 53 % of the free area   | 44.5 %, open (see below)                  |
-| Placed instances                        | about 31,000            | 24,629 without fill                       |
-| Power, workload                         | none stated             | 65.1 mW (estimate, typical SRAM model)    |
+| Starting utilization                    | 53 % of the free area   | 44.9 %, open (see below)                  |
+| Placed instances                        | about 31,000            | 25,610 without fill                       |
+| Power, workload                         | none stated             | 64.6 mW (estimate, typical SRAM model)    |
 
-The sign-off command's drc ran the kit's main rules; the extra rules are left
-out above 10,000 cells, as at a release, and density was not checked.
+The bench covers 99.8 % of the RTL's lines and 99.6 % of its branches, and
+catches 90 % of the drawn mutants (85 % in control logic). The sign-off
+command's drc ran the kit's main rules; the extra rules are left out above
+10,000 cells, as at a release, and density was not checked.
 
 ## What is open
 
 - **Starting utilization.** The cells came out smaller than the plan's
-  estimate (569,382 um2 routed against about 0.6 mm2 planned), so the outline
-  drawn for the plan is at 44.5 %. At 53 % the free area is 1.07 mm2 and the
-  core 2.40 mm2. At 1.5:1 that is a core of 1,896 x 1,263 um, which narrows
-  the centre region between the SRAM columns from 390 to about 286 um. The
-  outline is to be recomputed from this and frozen with the RTL; the item
-  stands in `signoff/pending`.
-- **Deskew after a lost lane.** The design review of the changed plan
-  (`doc/design_review.rst`, R3-1, R3-2 and R3-5) found three cases outside
-  normal traffic that are still open: burst counts that stay apart after a
-  lane loses sync or a reset is released in mid-burst, a burst dropped by
-  overrun that uses no expected line, and long packets of a few bytes with an
-  uncorrectable header taken as short.
+  estimate (574,867 um2 routed against about 0.6 mm2 planned), so the outline
+  drawn for the plan is at 44.9 %. At 53 % the free area is 1.08 mm2 and the
+  core 2.40 mm2. At 1.5:1 that is a core of about 1,896 x 1,264 um, which
+  narrows the centre region between the SRAM columns from 390 to about 286 um
+  and puts it over the 60 % region limit unless logic moves into the south
+  band (38 %). A first try stopped at detailed placement, since the channel
+  placement script needs adapting. The outline is to be recomputed and frozen
+  with the RTL; the item stands in `signoff/pending`.
+- **Short long packets with a bad header.** Review case R3-5
+  (`doc/design_review.rst`): a long packet of a few bytes with an
+  uncorrectable header can be taken as a short packet and use no expected
+  line.
 - The placed count stays below the planned 31,000 with DESKEW_DEPTH at 16,
   the top of its range; no logic was added to reach a size.
 
