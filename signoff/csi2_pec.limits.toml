@@ -107,3 +107,15 @@ max    = 960
 [[goal]]
 figure = "bench_rx_cphy_line_cycles"
 max    = 960
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 53 % starting utilization of the core that the SRAMs and their halos leave
+# free: placed standard-cell area of about 535,000 um2 needs 1.01 mm2, the
+# eight banks with halos take 1.32 mm2, so a 1.5:1 core of about
+# 1,870 x 1,247 um with its 10 um ring.
+[[goal]]
+figure = "die_area_um2"
+max    = 2400000
