@@ -268,11 +268,16 @@ LAYOUT_DEF ?= $(WORK)/3_place.def
 count-cells: $(WORK)/platform.done
 	DEF=$(LAYOUT_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) scripts/count_cells.tcl
 
+# The starting utilization is judged on the placement, with the routed
+# figures beside it
 utilization: $(WORK)/platform.done
-	DEF=$(LAYOUT_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) scripts/utilization.tcl
+	DEF=$(WORK)/3_place.def ROUTED_DEF=$(WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_RUN) scripts/utilization.tcl
+
+LAYOUT_STAGE ?= placed
 
 check-layout: $(WORK)/platform.done
-	DEF=$(LAYOUT_DEF) PLATFORM_DIR=$(PLATFORM_DIR) PIN_ORDER_DOC=$(PIN_ORDER_DOC) \
+	DEF=$(LAYOUT_DEF) LAYOUT_STAGE=$(LAYOUT_STAGE) PLATFORM_DIR=$(PLATFORM_DIR) PIN_ORDER_DOC=$(PIN_ORDER_DOC) \
 	  FLOW_CONFIG=flow/config.mk $(LAYOUT_RUN) scripts/check_layout.tcl
 
 # Functional constraints as sign-off reads them, with the test ports held, so
@@ -289,6 +294,46 @@ check-flow: $(WORK)/3_place.def
 check-flow-cases: $(WORK)/3_place.def
 	$(FLOW_CHECK) LAYOUT_RUN="$(LAYOUT_RUN)" CASE_DIR=$(WORK)/flow_cases \
 	  bash scripts/flow_cases.sh tests/cases/flow_*
+
+# SRAM clock arrival against the bank output registers, and the clock trees by
+# region, on the final layout with the parasitics that sign-off extracted. One
+# corner a session, since the clock latencies of several corners mix.
+.PHONY: sram-clock clock-report measure-cases
+
+PARASITICS    ?= build/signoff/$(DESIGN)/parasitics
+MEASURE_DIR   := $(WORK)/measure
+CLOCK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SRAM_CORNERS  := slow_1p08V_125C fast_1p32V_m40C
+MODE_SDC_func  := $(FUNC_SDC_FILES)
+MODE_SDC_shift := constraints/csi2_pec_shift.sdc constraints/csi2_pec_scan.sdc
+
+# The SRAM has no -40 C view, so the fast corner takes its -55 C one
+CORNER_LIBS_slow_1p08V_125C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+CORNER_LIBS_typ_1p20V_25C   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+CORNER_LIBS_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+CORNER_ENV = $(SIGNOFF_ENV) DEF=$(WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) \
+             LIB_FILES="$(CORNER_LIBS_$(1))" SPEF=$(PARASITICS)/$(1).spef
+
+sram-clock: $(WORK)/platform.done
+	@mkdir -p $(MEASURE_DIR); status=0; \
+	$(foreach corner,$(SRAM_CORNERS), \
+	  $(call CORNER_ENV,$(corner)) SDC_FILES="$(MODE_SDC_func)" $(LAYOUT_RUN) scripts/sram_clock.tcl 2>&1 | \
+	  tee $(MEASURE_DIR)/sram_clock_$(corner).log || status=1;) \
+	exit $$status
+
+clock-report: $(WORK)/platform.done
+	@mkdir -p $(MEASURE_DIR); status=0; \
+	$(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS), \
+	  $(call CORNER_ENV,$(corner)) MODE=$(mode) SDC_FILES="$(MODE_SDC_$(mode))" \
+	  LIMITS_FILE=signoff/$(DESIGN).limits.toml $(LAYOUT_RUN) scripts/clock_report.tcl 2>&1 | \
+	  tee $(MEASURE_DIR)/clock_$(mode)_$(corner).log || status=1;)) \
+	exit $$status
+
+# Each of the clock and utilization checks must fail on its bad inputs
+measure-cases: $(WORK)/platform.done
+	$(call CORNER_ENV,slow_1p08V_125C) SDC_FILES="$(MODE_SDC_func)" PLACED_DEF=$(WORK)/3_place.def \
+	  LAYOUT_RUN="$(LAYOUT_RUN)" CASE_DIR=$(MEASURE_DIR)/cases bash scripts/measure_cases.sh
 
 # No shape of the block may lie on TopMetal2, which belongs to the chip
 PYTHON_EXE ?= python3
@@ -380,8 +425,8 @@ early: $(WORK)/3_place.def
 # same layout. Every step runs, also after a failed one, and the target fails
 # if any did.
 SIGNOFF_STEPS := signoff-run check-layout utilization count-cells check-topmetal2 check-topmetal2-case \
-                 scan-shift xcheck read-latency
-FINAL_LAYOUT  := LAYOUT_DEF=$(WORK)/6_final.def GATE_NETLIST=$(WORK)/6_final.v
+                 scan-shift xcheck read-latency sram-clock clock-report measure-cases
+FINAL_LAYOUT  := LAYOUT_DEF=$(WORK)/6_final.def LAYOUT_STAGE=final GATE_NETLIST=$(WORK)/6_final.v
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=

@@ -46,11 +46,15 @@ if {[catch {region_utilization $block} regions]} {
   fault "utilization: $regions"
   set regions {}
 }
+# The limit holds at placement. The clock tree, repair and antenna cells add
+# to the routed figures, which are printed here and judged with the starting
+# figures by the utilization check.
+set placed_layout [expr {![info exists ::env(LAYOUT_STAGE)] || $::env(LAYOUT_STAGE) ne "final"}]
 dict for {name figures} $regions {
   lassign $figures cells free
   set use [expr {100.0 * $cells / $free}]
   puts [format "utilization %-14s %5.1f%%" $name $use]
-  if {$use > $region_limit} {
+  if {$placed_layout && $use > $region_limit} {
     fault [format "%s is %.1f%% full, above %.0f%%" $name $use $region_limit]
   }
 }

@@ -4,13 +4,77 @@
 
 source scripts/layout_regions.tcl
 
-set block [load_layout]
-if {[catch {region_utilization $block} regions]} {
-  utl::error FLW 981 "utilization: $regions"
+# Targets in percent of the free area, judged on the placement (env DEF)
+set start_target    53.0
+set start_tolerance  1.0
+set region_limit    60.0
+
+set faults {}
+
+proc fault {text} {
+  lappend ::faults $text
+  puts "FAULT: $text"
 }
 
-puts [format "%-16s %14s %14s %8s" Region "Cells (um2)" "Free (um2)" Use]
-dict for {name figures} $regions {
-  lassign $figures cells free
-  puts [format "%-16s %14.0f %14.0f %7.1f%%" $name $cells $free [expr {100.0 * $cells / $free}]]
+# =============================================================================
+# Placed and routed figures
+# =============================================================================
+
+set block [load_layout]
+if {[catch {region_utilization $block} placed]} {
+  utl::error FLW 1221 "utilization: $placed"
 }
+
+# The routed layout (env ROUTED_DEF) replaces the placed one in the database
+set routed {}
+if {[info exists ::env(ROUTED_DEF)] && $::env(ROUTED_DEF) ne ""} {
+  if {![file isfile $::env(ROUTED_DEF)] || ![file readable $::env(ROUTED_DEF)]} {
+    utl::error FLW 1222 "utilization: cannot read $::env(ROUTED_DEF)"
+  }
+  odb::dbChip_destroy [[ord::get_db] getChip]
+  read_def $::env(ROUTED_DEF)
+  if {[catch {region_utilization [ord::get_db_block]} routed]} {
+    utl::error FLW 1223 "utilization: $routed"
+  }
+}
+
+# =============================================================================
+# Report
+# =============================================================================
+
+puts [format "%-16s %14s %14s %14s %8s %8s" Region "Placed (um2)" "Routed (um2)" "Free (um2)" Placed Routed]
+dict for {name figures} $placed {
+  lassign $figures cells free
+  set use [expr {100.0 * $cells / $free}]
+  if {[dict exists $routed $name]} {
+    lassign [dict get $routed $name] routed_cells routed_free
+    set routed_text [format "%14.0f" $routed_cells]
+    set routed_use [format "%7.1f%%" [expr {100.0 * $routed_cells / $routed_free}]]
+  } else {
+    set routed_text [format "%14s" -]
+    set routed_use [format "%8s" -]
+  }
+  puts [format "%-16s %14.0f %s %14.0f %7.1f%% %s" $name $cells $routed_text $free $use $routed_use]
+}
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+dict for {name figures} $placed {
+  lassign $figures cells free
+  set use [expr {100.0 * $cells / $free}]
+  if {$name eq "whole"} {
+    if {abs($use - $start_target) > $start_tolerance} {
+      fault [format "starting utilization is %.1f%%, outside %.1f to %.1f%%" $use \
+               [expr {$start_target - $start_tolerance}] [expr {$start_target + $start_tolerance}]]
+    }
+  } elseif {$use > $region_limit} {
+    fault [format "%s is %.1f%% full at placement, above %.0f%%" $name $use $region_limit]
+  }
+}
+
+if {[llength $faults] > 0} {
+  utl::error FLW 1224 "utilization: [llength $faults] faults"
+}
+puts "utilization passed"
