@@ -110,7 +110,7 @@ floorplan: $(WORK)/2_floorplan.def
 # Placement
 # =============================================================================
 
-PLACE_INPUTS := $(WORK)/2_floorplan.def flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS := $(WORK)/2_floorplan.def flow/config.mk flow/global_place.tcl flow/global_place_done.tcl flow/scan_stitch.tcl \
                 flow/ties.tcl flow/detail_place.tcl $(FLOW_SCAN_SDC)
 
 $(WORK)/place.stamp: $(WORK)/2_floorplan.def FORCE

@@ -108,6 +108,19 @@ proc rows_across {box_lx box_ly box_ux box_uy} {
   lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}
 }
 
+# Rows that cover an x range inside a y range, nearest a height first
+proc rows_covering {lx ux ly uy middle} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $lx || [$box xMax] < $ux || [$box yMin] < $ly || [$box yMax] > $uy} {
+      continue
+    }
+    lappend rows [list [expr {abs([$box yCenter] - $middle)}] $row]
+  }
+  lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}
+}
+
 # =============================================================================
 # Channels
 # =============================================================================
@@ -147,7 +160,43 @@ dict for {channel banks} $channels {
   }
 }
 
+# Bank mux: a cell that takes the output registers of both banks of a buffer,
+# placed between the two registers of its bit, so that one bus per buffer runs
+# along the channel to its mouth instead of two
+set bank_muxes [dict create]
+dict for {channel banks} $channels {
+  set sources [dict create]
+  dict for {bank sram} $banks {
+    foreach iterm [$sram getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set register [$load getInst]
+        if {![$load isInputSignal] || ![is_register $register]} {
+          continue
+        }
+        foreach net [output_nets $register] {
+          foreach taker [$net getITerms] {
+            set inst [$taker getInst]
+            if {[$taker isInputSignal] && [is_logic $inst]} {
+              dict set sources $inst $bank [[$register getBBox] xCenter]
+            }
+          }
+        }
+      }
+    }
+  }
+  dict for {inst banks_seen} $sources {
+    if {[dict size $banks_seen] == 2} {
+      dict set bank_muxes $inst channel $channel
+      dict set bank_muxes $inst pins [dict values $banks_seen]
+    }
+  }
+}
+
 set placed 0
+set placed_muxes 0
 dict for {channel banks} $channels {
   set upper [[dict get $banks bank0] getBBox]
   set lower [[dict get $banks bank1] getBBox]
@@ -166,10 +215,12 @@ dict for {channel banks} $channels {
 
   # Each register into the row that puts it nearest the mean of its pins
   set targets {}
-  dict for {register facts} $writers {
-    if {[dict get $facts channel] eq $channel} {
-      set pins [dict get $facts pins]
-      lappend targets [list [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}] $register]
+  foreach cells [list $writers $bank_muxes] {
+    dict for {register facts} $cells {
+      if {[dict get $facts channel] eq $channel} {
+        set pins [dict get $facts pins]
+        lappend targets [list [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}] $register]
+      }
     }
   }
   set next_free [dict create]
@@ -203,10 +254,14 @@ dict for {channel banks} $channels {
     $register setLocation $x [[$row getBBox] yMin]
     $register setPlacementStatus FIRM
     dict set next_free $row [expr {$x + $width}]
-    incr placed
+    if {[dict exists $bank_muxes $register]} {
+      incr placed_muxes
+    } else {
+      incr placed
+    }
   }
 }
-utl::info FLW 1025 "Placed $placed write stage registers in their bank channels"
+utl::info FLW 1025 "Placed $placed write stage registers and $placed_muxes bank mux cells in their bank channels"
 
 # =============================================================================
 # Read merge and shared registers at the lower channel mouth
@@ -292,18 +347,35 @@ foreach kind {exp stim} {
     }
   }
 
-  # Mouth of the lower channel, beside the column's keep-out
+  # Mouth of the lower channel, beside the column's keep-out. The block takes
+  # the channel's rows, and rows of the centre region above and below it when
+  # more than two fifths of the centre's width would be needed, so that the
+  # two columns' blocks leave the middle of the centre to the buses.
   set upper [[dict get $channels ${kind}0 bank0] getBBox]
   set lower [[dict get $channels ${kind}0 bank1] getBBox]
-  set rows [rows_across [$upper xMin] [$lower yMax] [$upper xMax] [$upper yMin]]
   set core [$block getCoreArea]
   set west [expr {[$upper xMin] <= [$core xMin]}]
   set start [expr {$west ? [$upper xMax] + $halo_core : [$upper xMin] - $halo_core}]
+  set centre_lx [$core xMax]
+  set centre_ux [$core xMin]
+  dict for {channel banks} $channels {
+    set box [[dict get $banks bank0] getBBox]
+    if {[$box xMin] <= [$core xMin]} {
+      set centre_lx [expr {min($centre_lx, [$box xMax] + $halo_core)}]
+    } else {
+      set centre_ux [expr {max($centre_ux, [$box xMin] - $halo_core)}]
+    }
+  }
   set area 0
   foreach inst $cells {
-    incr area [[$inst getMaster] getWidth]
+    incr area [expr {[[$inst getMaster] getWidth] + [[[lindex [$block getRows] 0] getSite] getWidth]}]
   }
-  set width [expr {$area / [llength $rows] + 2 * [[[ord::get_db] findMaster sg13g2_sdfrbpq_2] getWidth]}]
+  set channel_rows [llength [rows_across [$upper xMin] [$lower yMax] [$upper xMax] [$upper yMin]]]
+  set flop_width [[[ord::get_db] findMaster sg13g2_sdfrbpq_2] getWidth]
+  set width [expr {min($area / $channel_rows + 2 * $flop_width, 2 * ($centre_ux - $centre_lx) / 5)}]
+  set lx [expr {$west ? $start : $start - $width}]
+  set rows [rows_covering $lx [expr {$lx + $width}] [$lower yMin] [$upper yMax] \
+                          [expr {([$lower yMax] + [$upper yMin]) / 2}]]
   set left [pack_cells $cells $rows $start [expr {$west ? 1 : -1}] $width]
   if {[llength $left] > 0} {
     utl::error FLW 1026 "[llength $left] cells do not fit at the $kind channel mouth"

@@ -55,9 +55,9 @@ export TIE_FANOUT     = 8
 # Floorplan
 # =============================================================================
 
-# Core of 4167 sites by 344 rows, about 2,000 x 1,300 um, 10 um inside the die
-export DIE_AREA  = 0 0 2020.32 1323.00
-export CORE_AREA = 10.08 11.34 2010.24 1311.66
+# Core of 3892 sites by 329 rows, 1,868.16 x 1,243.62 um, 10 um inside the die
+export DIE_AREA  = 0 0 1888.32 1266.30
+export CORE_AREA = 10.08 11.34 1878.24 1254.96
 
 # The ties are already shared, and synthesis buffers go rather than being
 # repaired before anything is placed
@@ -80,6 +80,9 @@ export MACRO_HALO       = 10
 export MACRO_HALO_PIN   = 4
 export MACRO_HALO_CORE  = 20
 
+# Highest cell density in a bank channel, in percent
+export BANK_CHANNEL_DENSITY = 50
+
 # Pins on a layer that runs across their edge
 export PIN_LAYER_SOUTH_NORTH = Metal4
 export PIN_LAYER_WEST        = Metal3
@@ -91,9 +94,11 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 # =============================================================================
 
-export PLACE_DENSITY         = 0.55
+# The whole core starts at 53 %. A target density of 0.58 holds the centre
+# region at 60 % (0.62 gave 62 %) and moves the rest into the south band.
+export PLACE_DENSITY         = 0.58
 export PRE_GLOBAL_PLACE_TCL  = flow/global_place.tcl
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_place_done.tcl
 export PRE_RESIZE_TCL        = flow/ties.tcl
 export POST_DETAIL_PLACE_TCL = flow/detail_place.tcl
 export SCAN_CHAINS           = 8

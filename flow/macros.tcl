@@ -112,6 +112,21 @@ foreach inst [dict values $srams] {
   create_blockage -region [list $lx $ly $ux $uy]
 }
 
+# A partial blockage over each bank channel. The channel's own cells (output
+# registers, write stage, bank mux, its ties, hold buffers and clock buffers)
+# need about two fifths of its rows, and its wiring to the SRAM pins most of
+# its vertical tracks, so other logic is kept out by a density cap.
+set channel_density $::env(BANK_CHANNEL_DENSITY)
+foreach kind {stim exp} {
+  foreach buffer {0 1} {
+    set upper [[dict get $srams ${kind}${buffer}0] getBBox]
+    set lower [[dict get $srams ${kind}${buffer}1] getBBox]
+    create_blockage -region [list [expr {[$upper xMin] / double($dbu)}] [expr {[$lower yMax] / double($dbu) + $halo_pin}] \
+                                  [expr {[$upper xMax] / double($dbu)}] [expr {[$upper yMin] / double($dbu) - $halo_pin}]] \
+      -max_density $channel_density
+  }
+}
+
 set lower [[dict get $srams stim01] getBBox]
 set upper [[dict get $srams stim00] getBBox]
 set channel [expr {([$upper yMin] - [$lower yMax]) / double($dbu)}]
