@@ -141,9 +141,62 @@ wait state with OKAY, also while the core is in reset. Writes of byte and
 halfword size change only the addressed bytes. Reads of unused addresses
 return 0, and writes to them or to read-only registers are ignored. A write of
 a nonzero value to CMD holds hreadyout low until the core has acted on it, and
-completes with OKAY. If the core is in reset when it starts, or enters reset
-before it ends, it completes with a two-cycle ERROR response.
-No other transfer gets ERROR.
+completes with OKAY. If STATUS.CORE_RESET is 1 in its data phase, or turns 1
+before the write completes, it completes with a two-cycle ERROR response.
+No other transfer gets ERROR. A read of STATUS returns CORE_RESET as it
+stands in the read's address phase.
+
+3.4 Reset release
+-----------------
+
+Both resets assert asynchronously, and each must be held low for at least
+8 hclk periods with both clocks running (specification, section 6.3). No port
+takes a transfer while the logic behind it is in reset. Under rst_n,
+fill_*_ready and tx_valid are low and the capture bus is ignored. Under
+hresetn, hreadyout is high with OKAY and no transfer is taken.
+
+The first transfers after each reset are listed below. Clk edge 1 is the
+first rising clk edge after rst_n rises. hresetn rises synchronously to hclk,
+and hclk edge 1 is the first rising hclk edge at which it is high. A figure
+in parentheses applies when a synchronizer's first flop samples the change
+within its setup or recovery window and takes it one edge later. In
+test_mode the core reset follows rst_n directly, and every clk edge number
+in the rst_n column is two less. When both resets end together, each column
+applies to its own ports.
+
+=====================  ===================================  ===================================
+Port or register       After rst_n                          After hresetn
+=====================  ===================================  ===================================
+fill_exp_ready,        low until clk edge 3 (4), then high  not affected
+fill_stim_ready        while the buffer being filled is
+                       free. The first word taken, at clk
+                       edge 4 (5) or later, is word 0 of a
+                       line.
+cap_valid, cap_data    no burst is taken until an APPLY     not affected
+                       sets RX_EN, and then only one that
+                       starts after every used lane has
+                       had cap_valid low at one clk edge
+                       from edge 3 (4) on
+tx_valid, tx_data      low until a TX_START after an APPLY  not affected
+                       that sets TX_EN
+AHB read or write      not affected                         an address phase that ends at hclk
+                                                            edge 1 is taken and answered as at
+                                                            any other time
+STATUS.CORE_RESET      1 from hclk edge 2 (3) after rst_n   shows the core reset from hclk
+                       falls. The core reset ends at clk    edge 1, so it is 0 at once while
+                       edge 2 (3), and CORE_RESET is 0      the core runs
+                       from hclk edge 2 (3) after that, at
+                       most five hclk periods after rst_n
+                       rises.
+CMD write that starts  ERROR while CORE_RESET is 1 in its   taken at hclk edge 1 and completed
+a command              data phase, and taken once it is 0   with OKAY when the core has acted
+                                                            on it, if the core runs
+IRQ_STATUS             every event after the core reset     every event after hresetn rises
+                       ends sets its bit                    sets its bit. An event in the last
+                                                            eight hclk periods before the rise
+                                                            may set it too, since the event
+                                                            crossing runs on through hresetn.
+=====================  ===================================  ===================================
 
 4 Registers
 ===========
@@ -191,6 +244,9 @@ Offset   Name            Type  Reset       Fields
 0x06C    FAIL_EXP_LO     RO    0x00000000  expected word [31:0]
 0x070    FAIL_EXP_HI     RO    0x00000000  expected word [63:32]
 =======  ==============  ====  ==========  ====================================
+
+The reset values are those after both resets. STATUS follows the core reset
+alone, so hresetn does not set it (section 3.4).
 
 The counters are 16 bits wide and stop at 0xFFFF. The line index counts long
 packets from 0 after each frame start. The word index is the payload word
@@ -241,7 +297,7 @@ A long packet with no complete expected      counted as a missing line, the
 buffer                                       next buffer to complete is released
                                              unchecked
 Both expected buffers complete               the older line is taken first
-CMD write while the core is in reset         ERROR response
+CMD write while STATUS.CORE_RESET is 1       ERROR response
 rst_n falling during a CMD write             ERROR response
 hresetn falling during a CMD write           the transfer is abandoned; the core
                                              either acts on the command whole or

@@ -163,10 +163,17 @@ is low between bursts.
 On receive, each lane is searched for the sync byte at the start of its burst.
 The aligner looks at a 32-bit window of the previous and the current word
 (previous in the low half) and finds the lowest offset o in 0 to 15 at which
-bits [o+7:o] equal 0xB8. From then on it delivers bits [o+15:o] of the window
-each cycle, so the sync byte sits in bits [7:0] of the lane's first word. The
-bits ahead of the sync byte are the zeros of the HS leader. A lane searches
-only from the start of a burst, and stays locked until cap_valid falls. After
+bits [o+7:o] equal 0xB8. The bits ahead of the sync byte are the zeros of the
+HS leader. Aligned word j of the lane is bits [o+15:o] of the window whose low
+half is the lane's word j, so the sync byte sits in bits [7:0] of the first
+aligned word. A lane burst must end with the word that holds the last bit of
+the trail word. A burst of n words on a lane then holds n whole aligned words
+at o = 0 and n - 1 at any other offset, and the last of them is the trail
+word. The aligner delivers every aligned word before the trail word, one a
+cycle, and drops the trail word and the bits after it. Every lane therefore
+delivers exactly its header word and its payload and footer words, whatever
+its offset, and a short packet is one word on each lane. A lane searches only
+from the start of a burst, and stays locked until cap_valid falls. After
 reset no burst is taken before the condition of section 4.1.
 
 3.5 C-PHY lane layer
@@ -280,12 +287,14 @@ A burst begins with the first word of the first lane. Every used lane must
 deliver its first word of the burst within DESKEW_DEPTH cycles after that
 word. A lane that has not is missing, and a lane that would write into a full
 FIFO is an overrun. In either case the burst is dropped and counted in
-RX_OVERRUNS. A dropped burst whose first lane delivered more than two words on
-D-PHY, or more than one on C-PHY, was a long packet, and it uses one expected
+RX_OVERRUNS. The first lane is any lane that delivered its first word in the
+burst's first cycle. A dropped burst whose first lane had delivered two or
+more words before the drop was a long packet on either PHY, because a short
+packet is one word on every lane (sections 3.4 and 3.5). It uses one expected
 line, released unchecked, or counted as a missing line when no expected
-buffer is complete. When a burst is dropped, every lane discards its
-words up to the first word of a burst that begins after the drop, and all
-lanes count their bursts from there together.
+buffer is complete. A dropped burst of one word uses no line. When a burst is
+dropped, every lane discards its words up to the first word of a burst that
+begins after the drop, and all lanes count their bursts from there together.
 
 The burst ends when a lane whose burst has ended has no more words of it. The
 FIFOs and the burst counts are cleared after 4 x DESKEW_DEPTH cycles in which
@@ -300,9 +309,15 @@ header by its ECC. On C-PHY it checks the header CRC. A short packet frame
 start clears the line index, and a frame end counts in RX_FRAMES and raises
 the receive frame event.
 
-Every long packet uses up one expected line, whether it is checked or not. A
-packet whose header is uncorrectable is taken as long when its burst has more
-than two merged words, and its line is released unchecked. When a long packet
+Every long packet uses up one expected line, whether it is checked or not.
+Because every lane delivers exactly its packet's words (sections 3.4 and
+3.5), a short packet's burst is one merged word on either PHY, and a long
+packet's burst is 1 + ceil((WC + 2) / 8) merged words on D-PHY and
+1 + ceil((WC + 2) / 6) on C-PHY, two at the least (WC = 0). A packet whose
+header is uncorrectable (D-PHY) or fails its header CRC (C-PHY) is therefore
+taken as long when its burst has two or more merged words, whatever its WC or
+lane offsets, and its line is released unchecked. With one merged word it is
+taken as short and uses no line. When a long packet
 arrives and no expected buffer is complete, RX_MISSING_LINES counts it and
 one line is owed. Owed lines are counted up to 65,535 and served first: each
 buffer that completes while a line is owed is released unchecked, so the
@@ -392,17 +407,24 @@ resets        both         each domain's reset level, two-flop synchronized
 Each toggle is detected after two synchronizer flops and two further
 register stages, while each far reset level passes two synchronizer flops
 only. Every crossing path, the reset levels included, is bounded to one clk
-period, so the margin of two stages holds. An event toggle holds each level
-for at least six clk cycles, and events in that time merge into its next
-change, so an error in every cycle still reaches IRQ_STATUS. Only the
-acknowledge of a command with SNAPSHOT set loads the status registers. Events
-in the few cycles after either reset ends, while the far half still sees the
-reset, are not carried. A far reset therefore blocks the receiving half at least one cycle
-before any toggle that it changed can be seen. The held buses have no reset
-and keep their contents while their own domain is in reset, so a capture that
-is already under way loads whole, valid data. While a half sees the other in
-reset, it blocks every capture and toggle detection and returns its own
-toggles to 0.
+period, so a far reset blocks the receiving half at least one cycle before
+any toggle that it changed can be seen. An event toggle holds each level for
+at least six clk cycles, and events in that time merge into its next change,
+so an error in every cycle still reaches IRQ_STATUS. Only the acknowledge of a
+command with SNAPSHOT set loads the status registers. The held buses have no
+reset and keep their contents while their own domain is in reset, so a
+capture that is already under way loads whole, valid data.
+
+Either reset returns the command handshake to its reset state. While the
+fabric half sees the core in reset, it blocks acknowledge and event detection
+and returns its request toggle to 0. While the core half sees the fabric in
+reset, it blocks request detection and returns its acknowledge toggle to 0.
+The event toggles are cleared by rst_n only. The fabric half's event
+synchronizers and detection stages, and its copy of the core reset level,
+have no reset and keep sampling while hresetn is low. They are therefore up
+to date in the first hclk cycle after hresetn, so neither an event nor a
+command is lost to a reset that has ended. What the ports show after each
+reset is given in the interface description (section 3.4).
 
 Each bus is bounded by set_max_delay 8.333 ns -ignore_clock_latency with a
 hold false path.
@@ -425,16 +447,33 @@ rst_n        core domain and the core half of    fill_*_ready and tx_valid low,
              configuration returns to its        values. hclk registers work, and
              reset values.                       a command gets ERROR.
 hresetn      hclk domain and the hclk half of    hreadyout high and hresp OKAY,
-             cdc_bridge                          the core keeps its applied
-                                                 configuration and keeps running
+             cdc_bridge, but for the event and   the core keeps its applied
+             core reset synchronizers (section   configuration and keeps running
+             6.2)
 ===========  ==================================  ==================================
 
 Each reset must be held low for at least 8 hclk periods (133.3 ns), with both
-clocks running. This clears both halves of every handshake. After rst_n,
-STATUS.CORE_RESET stays 1 for up to five hclk cycles, and a command in that
-time may get ERROR. After rst_n the pattern controller must restart both fill
-streams at the first word of a line. After reset no burst is taken until
-every used lane has had cap_valid low in the same cycle (section 4.1).
+clocks running. The needs that set this length are listed below. The longest
+is four hclk periods, so the minimum holds twice that. Each synchronizer is
+counted with one more edge for a metastable first sample.
+
+=====================================================  ================
+Need                                                   Length
+=====================================================  ================
+the fabric half sees rst_n through its two-flop        4 hclk periods
+synchronizer and returns its request toggle to 0
+the core half sees hresetn through its registered      4 clk periods
+level and two-flop synchronizer and returns its
+acknowledge toggle to 0
+from any start state, the fabric half's event          4 hclk periods
+synchronizers and detection stages (four flops) and
+its copy of the core reset level take known values
+=====================================================  ================
+
+The first transfer that each port takes after a reset ends, counted in clock
+edges from the reset pin's rising edge, is given in the interface
+description (section 3.4). After rst_n no burst is taken until every used
+lane has had cap_valid low in the same cycle (section 4.1).
 
 7 Floorplan
 ===========
@@ -442,32 +481,78 @@ every used lane has had cap_valid low in the same cycle (section 4.1).
 7.1 Outline
 -----------
 
-The core is a rectangle of about 1.5:1 with its long edge south. The eight
-macros (784.48 x 191.34 um each) stand in two columns of four against the
-west and east core edges, in the north part of the core. The west column
-holds the stimulus buffers and the east column the expected buffers. The two
-banks of one buffer face each other across a channel of about 70 um, the
-upper bank in R0 with its pins down and the lower bank in MX with its pins
-up. The channel holds the bank output registers, the bank mux and the last
-write stage, and opens towards the centre.
+The die is 1,888.32 x 1,266.30 um (2.391 mm2) and the core 1,868.16 x
+1,243.62 um (3,892 sites by 329 rows, 1.50:1), 10.08 um inside the die at the
+sides and 11.34 um at the south and north edges. The long edge is south. The
+outline is fixed with the RTL.
 
-The centre region between the columns holds the packet checker beside the
-east column, the frame sequencer and packet builder beside the west column,
-and the register block and cdc_bridge under the north pins. The south band
-holds the lane layer under its pin slices, the deskew and the fill input
-stages under the fill pins.
+The eight macros (784.48 x 191.34 um each) stand in two columns of four
+against the west and east core edges, in the north part of the core. The west
+column holds the stimulus buffers and the east column the expected buffers.
+The two banks of one buffer face each other across a channel of 73.26 um, the
+upper bank in R0 with its pins down and the lower bank in MX with its pins
+up. Buffer 0 is the lower pair of each column. Each SRAM has a keep-out of
+4 um on its pin side, 10 um on its back, 20 um towards the centre and none
+along the core edge.
 
 7.2 Sizes
 ---------
 
-The outline follows from the macros and the cell area. Two columns of
-784.48 um and a centre of about 390 um give a core about 1,960 um wide. Four
-banks of 191.34 um, two channels of 70 um and the gap between the pairs give
-a column about 930 um high, and the south band about 320 um more. Utilization
-is the standard-cell area over the core area not covered by macros and their
-halos, 53 % at the start, with each region at or below about 60 %.
+Utilization is the standard-cell area of the placed design before the clock
+tree, over the core area that the macros and their keep-outs leave free. It
+is 53 % at the start, with each region at or below 60 %.
 
-7.3 Layers and power
+The first placements on the earlier 2,000 x 1,300 um core gave about
+533,000 um2 of cells (25,610 instances after routing, at DESKEW_DEPTH 16).
+At 53 % they need 1,005,700 um2 of free core. The eight macros with their
+keep-outs take 1,321,600 um2, so the core needs 2,327,300 um2, which is
+1,868 x 1,246 um at 1.5:1. Rounded to whole sites and rows this gives the
+core of section 7.1, whose free area of 1,001,700 um2 puts the placement of
+the frozen RTL at 53.2 %. The die, with its ring, stays under 2.40 mm2.
+
+The regions that the macros leave are listed below, with their utilization at
+placement in run F1.
+
+=============  ==================  ==========  ===========  ===========
+Region         Size (um)           Free (um2)  Cells (um2)  Utilization
+=============  ==================  ==========  ===========  ===========
+south band     1,868.16 x 288.62   539,200     292,300      54.2 %
+centre         258.88 x 955.00     247,200     147,900      59.8 %
+each channel   784.48 x 73.26      51,200      21,700 to    42.3 to
+                                               23,700       46.4 %
+=============  ==================  ==========  ===========  ===========
+
+7.3 Placement of the logic
+--------------------------
+
+Each channel holds the logic of its own buffer. The two rows next to each
+SRAM's pins take its 64 bank output registers, one under or over each A_DOUT
+pin. The middle rows take the last write stage, each register at the mean of
+the pins it drives, and the bank mux, each bit between the two output
+registers that it selects. One 64-bit read bus and one 64-bit write bus per
+buffer therefore run along the channel, with about 15 address and control
+wires. A density cap of 50 % over each channel during global placement keeps
+other logic out, since the wiring to the SRAM pins needs most of the
+channel's vertical tracks. The cap is lifted before legalization.
+
+The two read buses of a column meet at the mouth of its lower channel, in the
+centre region. The ping-pong merge, the read data registers of edge 3 and the
+fill registers that feed both write stages of the column are placed there as
+one block, at most two fifths of the centre's width wide, on the channel's
+rows and on the centre rows above and below it. The middle fifth of the
+centre stays free for the buses that run north and south.
+
+The rest is placed by global placement at a target density of 0.58, which
+holds the centre region at 60 %. Compared with the earlier outline, about
+44,000 um2 left the centre, mostly for the south band: repair buffers and tie
+cells (23,000 um2), part of the packet builder (6,000), part of the packet
+checker with its CRC unit (7,000), the frame sequencer's counters (4,000) and
+part of cdc_bridge (4,000). None of it is on the read path. The south band holds the lane layer under its pin slices, the
+deskew, the fill input stages under the fill pins and that logic. The packet
+checker stays beside the east column's mouth, the frame sequencer beside the
+west column, and the register block under the north pins.
+
+7.4 Layers and power
 --------------------
 
 Signals route on Metal2 to Metal5, and Metal1 serves cell pins. The grid uses

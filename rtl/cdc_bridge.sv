@@ -85,10 +85,11 @@ module cdc_bridge (
     end
   end
 
-  // Core reset level
+  // Core reset level. The synchronizer has no reset and keeps sampling under
+  // hresetn, so the core's state is known in the first cycle after it.
   sync_2ff u_core_running_sync (
     .clk    (hclk),
-    .rst_n  (hresetn),
+    .rst_n  (1'b1),
     .d      (core_rst_n),
     .q      (core_running)
   );
@@ -171,24 +172,21 @@ module cdc_bridge (
     status_hclk <= snapshot;
   end
 
-  // Event detect
+  // Event detect. hresetn does not clear the toggles, so these stages have no
+  // reset and track them through it. No false edge follows the reset, and no
+  // event after it is lost.
   sync_2ff #(
     .WIDTH  (3)
   ) u_event_sync (
     .clk    (hclk),
-    .rst_n  (hresetn),
+    .rst_n  (1'b1),
     .d      (event_toggle),
     .q      (event_synced)
   );
 
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      event_stage3 <= '0;
-      event_stage4 <= '0;
-    end else begin
-      event_stage3 <= event_synced;
-      event_stage4 <= event_stage3;
-    end
+  always_ff @(posedge hclk) begin
+    event_stage3 <= event_synced;
+    event_stage4 <= event_stage3;
   end
 
   assign event_seen   = (event_stage3 ^ event_stage4) & {3{!core_in_reset}};
@@ -328,14 +326,11 @@ module cdc_bridge (
   assign event_pulse = {rx_error_event, rx_frame_event, tx_frame_event};
 
   // Each toggle level is held six clk cycles, three hclk periods, so that hclk samples it cleanly even
-  // after a metastable first sample. Events in that time are merged into one further toggle.
+  // after a metastable first sample. Events in that time are merged into one further toggle. The toggles
+  // run on through hresetn.
   for (genvar index = 0; index < 3; index++) begin : g_event
     always_ff @(posedge clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        event_toggle[index]  <= 1'b0;
-        event_pending[index] <= 1'b0;
-        event_hold[index]    <= 3'd0;
-      end else if (hclk_in_reset) begin
         event_toggle[index]  <= 1'b0;
         event_pending[index] <= 1'b0;
         event_hold[index]    <= 3'd0;
@@ -376,7 +371,7 @@ module cdc_bridge (
 
   for (genvar index = 0; index < 3; index++) begin : g_event_rule
     event_level_held : assert property (
-      @(posedge clk) disable iff (!core_rst_n || hclk_in_reset)
+      @(posedge clk) disable iff (!core_rst_n)
       $changed(event_toggle[index]) |-> $past(event_toggle[index], 1) == $past(event_toggle[index], 6)
                                      && $past(event_toggle[index], 2) == $past(event_toggle[index], 6)
                                      && $past(event_toggle[index], 3) == $past(event_toggle[index], 6)

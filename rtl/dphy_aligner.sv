@@ -114,9 +114,9 @@ module dphy_aligner
   // ===========================================================================
 
   // Stage two shifts the window of stage one, {last_data, older_data}, by the
-  // offset registered with it. The partial word left at the end of the burst
-  // has no second half and is dropped.
+  // offset registered with it.
   logic [30:0] window_q;
+  logic        trail_word;
 
   assign window_q = {last_data[14:0], older_data};
 
@@ -124,12 +124,17 @@ module dphy_aligner
     out_data <= 16'(window_q >> offset);
   end
 
+  // Drop the trail word, the last whole aligned word of the burst. At offset 0
+  // it forms no window, and at other offsets it comes from the last window,
+  // which stage two sees as a low lane.
+  assign trail_word = ~live & (offset != 4'd0);
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
       out_active <= 1'b0;
     end else begin
-      out_valid  <= window_valid_q & locked;
+      out_valid  <= window_valid_q & locked & ~trail_word;
       out_active <= last_live;
     end
   end

@@ -301,7 +301,7 @@ module lane_deskew
     if (current_age != '0) begin
       current_age_step   = (current_age == AGE_LIMIT) ? current_age : current_age + 1'b1;
       current_lead_step  = current_lead;
-      current_words_step = (current_words == 2'd3 || !(|(current_lead & want_current))) ?
+      current_words_step = (current_words == 2'd2 || !(|(current_lead & want_current))) ?
                            current_words : current_words + 2'd1;
     end else begin
       current_age_step   = AGE_BITS'(|current_first);
@@ -312,7 +312,7 @@ module lane_deskew
     if (later_age != '0) begin
       later_age_step   = (later_age == AGE_LIMIT) ? later_age : later_age + 1'b1;
       later_lead_step  = later_lead;
-      later_words_step = (later_words == 2'd3 || !(|(later_lead & want_later))) ?
+      later_words_step = (later_words == 2'd2 || !(|(later_lead & want_later))) ?
                          later_words : later_words + 2'd1;
     end else begin
       later_age_step   = AGE_BITS'(|later_first);
@@ -330,8 +330,8 @@ module lane_deskew
     end
   end
 
-  // More than two words of a D-PHY lane, or one of a C-PHY trio, is a long packet
-  assign current_long = cphy_mode ? (current_words > 2'd1) : (current_words > 2'd2);
+  // A short packet is one word on every lane, so a second word is a long packet
+  assign current_long = (current_words == 2'd2);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin

@@ -222,7 +222,7 @@ module packet_checker
         burst_words <= 2'd1;
         phase       <= '0;
       end else begin
-        if (payload_in && burst_words != 2'd3) begin
+        if (payload_in && burst_words != 2'd2) begin
           burst_words <= burst_words + 2'd1;
         end
         if (burst_stop) begin
@@ -303,9 +303,11 @@ module packet_checker
   // The buffer handshake is seen by avail one cycle late
   assign buffer_free = exp_avail & ~exp_take & ~exp_release & (lines_owed == 16'h0000);
 
-  // A long packet lost to a deskew overrun uses a line as one with a bad header
+  // A long packet lost to a deskew overrun uses a line as one with a bad header.
+  // A short packet is one merged word on either PHY, so a bad header with a
+  // second word behind it is taken as long.
   assign decide_long       = (state == DECIDE) & ~header_bad & header_long;
-  assign untrusted_long    = (state == UNTRUSTED) & (burst_words == 2'd3);
+  assign untrusted_long    = (state == UNTRUSTED) & (burst_words == 2'd2);
   assign unchecked_long    = untrusted_long | overrun_long;
   assign take_now          = decide_long & buffer_free;
   assign release_unchecked = unchecked_long & buffer_free;
