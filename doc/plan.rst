@@ -552,7 +552,34 @@ deskew, the fill input stages under the fill pins and that logic. The packet
 checker stays beside the east column's mouth, the frame sequencer beside the
 west column, and the register block under the north pins.
 
-7.4 Layers and power
+7.4 Read path across the floorplan
+----------------------------------
+
+The SRAM's clock to A_DOUT delay at the slow corner is 6.42 to 6.67 ns, so
+edge 2 registers its data at the pins and nothing else. Edge 3 carries the
+bank mux in the channel, the wire to the channel's mouth (at most 784 um
+along the channel), the wire from the upper channel's mouth down to the
+lower one (about 480 um), the ping-pong merge and the read data register at
+the lower mouth. The farthest bank bit is therefore about 1,270 um of wire
+from its read data register. Edge 4 is local to the checker, which stands
+beside the east column's lower mouth. The stimulus read has the same first
+three edges at the west column, and the packet builder takes its data at the
+west lower mouth.
+
+7.5 Clock entry and trees
+-------------------------
+
+clk enters at the middle of the south edge (x = 947.5 um), between the lane
+slices and the fill streams, and hclk at the north edge over the west end of
+the centre region (x = 814.6 um), next to the register block. Each tree is
+built from clusters of at most eight sinks, since the kit's fanout limit of 8
+binds clock nets too. The tree builder spaces the buffers itself. The eight SRAM clock pins are
+taken off clk before its tree is built and joined one level above the leaf
+buffers of their own bank output registers, so that each SRAM is clocked no
+later than the registers that take its data. This is measured at the slow
+and fast corners on the final layout.
+
+7.6 Layers and power
 --------------------
 
 Signals route on Metal2 to Metal5, and Metal1 serves cell pins. The grid uses

@@ -108,12 +108,13 @@ export SCAN_CHAINS           = 8
 # =============================================================================
 
 # Clusters of eight sinks at most, since the kit's fanout limit of 8 binds the
-# clock nets too. Tree buffers may stand up to 1 mm apart, which keeps the
-# clk tree at 7 levels on this die instead of 28 at 150 um. The SRAM clock
-# pins are taken off before the tree is built and joined to the register tree
-# after it (see the clock tree hooks).
+# clock nets too. The tree builder finds its own buffer spacing: a distance
+# limit of 1,000 um or none gave the same tree (1,320 buffers, 1.35 to 1.44 ns
+# at placement), and a skew limit of 50 ps bought 40 ps of skew for 400 ps
+# more latency, so neither is set. The SRAM clock pins are taken off before
+# the tree is built and joined to the register tree after it (see the clock
+# tree hooks).
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 1000
 export PRE_CTS_TCL            = flow/clock_tree.tcl
 export POST_CTS_TCL           = flow/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
