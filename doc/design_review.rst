@@ -112,3 +112,40 @@ R3-10  compare range beyond the filled   minor     stated: the line must be fill
 R3-11  reset level and toggle skew       minor     both bounded to one clk period    sign-off constrained
 =====  ================================  ========  ================================  ============================
 
+4 Review of the 53 % floorplan
+==============================
+
+The floorplan was drawn again for the outline frozen with the RTL, and
+reviewed by a reviewer who had only the requirements and the floorplan
+section of the specification. The reviewer recomputed the areas from the kit's
+views and timed the read path and the clock spans on small placed test
+netlists. Each finding and its outcome are listed below.
+
+=====  ================================  ========  ================================  ============================
+No.    Failing case                      Severity  Fix                               Covered by
+=====  ================================  ========  ================================  ============================
+F-1    a free bus corridor in the        serious   text only: the corridor is not    utilization (centre 59.8 %
+       centre raises the centre to                 kept free; buses cross it on      at placement)
+       70 to 75 %                                  Metal2 and Metal4 over cells
+F-2    the outline is sized from         serious   the size is corrected to the      utilization, count-cells
+       25,610 instances, not the                   measured count at DESKEW_DEPTH
+       31,000 required                             16; the area is the placed one
+                                                   before the clock tree
+F-3    an SRAM clock joined one level    moderate  the join takes a net with fewer   sram-clock at slow and fast,
+       above its leaves may be late                than eight loads, and the         sign-off slack
+       under 5 % derate or on a gated              arrival is measured; the output
+       clock                                       registers have no clock gate
+F-4    clock buffers 1,000 um apart      moderate  the distance setting is dropped;  clock-report, sign-off
+       give 0.54 ns of slew at A_CLK               Liberty slew limits hold at       electrical
+                                                   every clock pin
+F-5    hold repair at the SRAM inputs    minor     about 140 hold buffers a channel  utilization (routed
+       is not budgeted in the channels             stated                            channels)
+F-6    the farthest read wire is         minor     corrected to about 1,400 um       sign-off slack
+       1,400 um, not 1,270
+F-7    clk and the fill stages sit       minor     stated as following the pin       check-layout (pin order)
+       where the pin order puts them               order of the interface
+F-8    the Metal5 strap pitch is not     minor     pitch and offset stated; one      sign-off grid, ir
+       given against the SRAMs' VDD!               strap of each net in every
+       band                                        37.8 um band
+=====  ================================  ========  ================================  ============================
+

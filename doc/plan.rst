@@ -502,9 +502,11 @@ Utilization is the standard-cell area of the placed design before the clock
 tree, over the core area that the macros and their keep-outs leave free. It
 is 53 % at the start, with each region at or below 60 %.
 
-The first placements on the earlier 2,000 x 1,300 um core gave about
-533,000 um2 of cells (25,610 instances after routing, at DESKEW_DEPTH 16).
-At 53 % they need 1,005,700 um2 of free core. The eight macros with their
+The placements on the earlier 2,000 x 1,300 um core gave about 533,000 um2
+of cells before the clock tree, at DESKEW_DEPTH 16, the top of its range
+(25,610 instances after routing, against the estimate of about 31,000, since
+the cells came out smaller than planned and no logic is added to reach a
+size). At 53 % they need 1,005,700 um2 of free core. The eight macros with their
 keep-outs take 1,321,600 um2, so the core needs 2,327,300 um2, which is
 1,868 x 1,246 um at 1.5:1. Rounded to whole sites and rows this gives the
 core of section 7.1, whose free area of 1,001,700 um2 puts the placement of
@@ -539,8 +541,9 @@ The two read buses of a column meet at the mouth of its lower channel, in the
 centre region. The ping-pong merge, the read data registers of edge 3 and the
 fill registers that feed both write stages of the column are placed there as
 one block, at most two fifths of the centre's width wide, on the channel's
-rows and on the centre rows above and below it. The middle fifth of the
-centre stays free for the buses that run north and south.
+rows and on the centre rows above and below it. The two blocks leave the
+middle fifth of the centre to global placement, and the buses that run north
+and south cross it on Metal2 and Metal4 over the placed cells.
 
 The rest is placed by global placement at a target density of 0.58, which
 holds the centre region at 60 %. Compared with the earlier outline, about
@@ -558,10 +561,12 @@ west column, and the register block under the north pins.
 The SRAM's clock to A_DOUT delay at the slow corner is 6.42 to 6.67 ns, so
 edge 2 registers its data at the pins and nothing else. Edge 3 carries the
 bank mux in the channel, the wire to the channel's mouth (at most 784 um
-along the channel), the wire from the upper channel's mouth down to the
-lower one (about 480 um), the ping-pong merge and the read data register at
-the lower mouth. The farthest bank bit is therefore about 1,270 um of wire
-from its read data register. Edge 4 is local to the checker, which stands
+along the channel and 20 um across the keep-out), the wire from the upper
+channel's mouth down to the lower one (about 480 um), the ping-pong merge
+and the read data register in the mouth block (up to 100 um wide). The
+farthest bank bit is therefore about 1,400 um of wire from its read data
+register, about 1.5 ns with repeaters at the slow corner against the
+8.333 ns period. Edge 4 is local to the checker, which stands
 beside the east column's lower mouth. The stimulus read has the same first
 three edges at the west column, and the packet builder takes its data at the
 west lower mouth.
@@ -569,15 +574,21 @@ west lower mouth.
 7.5 Clock entry and trees
 -------------------------
 
-clk enters at the middle of the south edge (x = 947.5 um), between the lane
-slices and the fill streams, and hclk at the north edge over the west end of
+The pin order of the interface puts clk at the middle of the south edge
+(x = 947.5 um), between the lane slices and the fill streams, and hclk at the north edge over the west end of
 the centre region (x = 814.6 um), next to the register block. Each tree is
 built from clusters of at most eight sinks, since the kit's fanout limit of 8
 binds clock nets too. The tree builder spaces the buffers itself. The eight SRAM clock pins are
 taken off clk before its tree is built and joined one level above the leaf
 buffers of their own bank output registers, so that each SRAM is clocked no
-later than the registers that take its data. This is measured at the slow
-and fast corners on the final layout.
+later than the registers that take its data. The join takes a net with
+fewer than eight loads, and the bank output registers load every cycle
+without a clock gate, so the SRAM clock is never gated. Whether every SRAM
+clock pin arrives no later than each of its 64 output registers is measured
+at the slow and fast corners on the final layout, and the setup of edge 2
+and the hold at the SRAM inputs are part of the sign-off timing. No clock
+slew limit is set beyond the Liberty limits, which sign-off checks at every
+pin, and the largest clock slew is reported by corner.
 
 7.6 Layers and power
 --------------------
@@ -585,7 +596,12 @@ and fast corners on the final layout.
 Signals route on Metal2 to Metal5, and Metal1 serves cell pins. The grid uses
 Metal1 followpins, Metal5 horizontal straps across the core and the macros,
 which cross and join the SRAMs' Metal4 supply pins, and TopMetal1 vertical
-straps, which carry the block's supply pins. Nothing is drawn on TopMetal2.
+straps, which carry the block's supply pins. The Metal5 straps are 1.6 um
+wide, one VDD and one VSS every ten rows (37.8 um), so every 37.8 um band of
+an SRAM holds a strap of each net, also over the VDD! pins that cover only
+the 38.8 um periphery band at the pin edge. The SRAM inputs need up to
+0.43 ns of hold at the fast corner, so each channel also takes about 140
+hold buffers, which keep it under 60 % after repair. Nothing is drawn on TopMetal2.
 At the typical corner the SRAMs draw 69 pJ a read and 80 pJ a write, about
 36 mW at two reads and two writes a cycle. The logic adds about 30 mW, about
 55 mA in all. The static drop limit is 3 % of the supply on each rail.
