@@ -579,10 +579,13 @@ The pin order of the interface puts clk at the middle of the south edge
 the centre region (x = 814.6 um), next to the register block. Each tree is
 built from clusters of at most eight sinks, since the kit's fanout limit of 8
 binds clock nets too. The tree builder spaces the buffers itself. The eight SRAM clock pins are
-taken off clk before its tree is built and joined one level above the leaf
-buffers of their own bank output registers, so that each SRAM is clocked no
-later than the registers that take its data. The join takes a net with
-fewer than eight loads, and the bank output registers load every cycle
+taken off clk before its tree is built and joined one or two levels above
+the leaf buffers of their own bank output registers, on the net with fewer
+than eight loads that clocks the SRAM earliest against those registers
+(150 to 270 ps at placement), so that each SRAM is clocked no later than the
+registers that take its data. An early SRAM clock only helps, since edge 2
+gains the time and the SRAM inputs have over 4 ns of setup to spare. The
+join takes a net with room for the pin, and the bank output registers load every cycle
 without a clock gate, so the SRAM clock is never gated. Whether every SRAM
 clock pin arrives no later than each of its 64 output registers is measured
 at the slow and fast corners on the final layout, and the setup of edge 2

@@ -9,9 +9,11 @@ set fanout_limit 8
 # SRAM clocks on the register tree
 # =============================================================================
 
-# Each SRAM clock pin joins the tree one level above the leaves that clock
-# its bank output registers, on the net of that level nearest the pin, so the
-# SRAM is clocked one buffer earlier than the registers that take its data.
+# Each SRAM clock pin joins the tree on a net one or two levels above the
+# leaves that clock its bank output registers, so that the SRAM is clocked
+# no later than the registers that take its data. Of the nets with room for
+# one more pin, the one that clocks the SRAM earliest against those registers
+# is kept, judged on the placement's estimated parasitics.
 proc input_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -20,6 +22,25 @@ proc input_pins {net} {
     }
   }
   return $pins
+}
+
+# Net at the input of each buffer that drives one of the given nets
+proc nets_above {nets} {
+  set above [dict create]
+  foreach net $nets {
+    foreach driver [$net getITerms] {
+      set buffer [$driver getInst]
+      if {[$driver isOutputSignal] && [string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        dict set above [[$buffer findITerm A] getNet] 1
+      }
+    }
+  }
+  dict keys $above
+}
+
+proc arrival {iterm} {
+  set pin [sta::find_pin [$iterm getName]]
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
 }
 
 foreach sram [$block getInsts] {
@@ -33,50 +54,68 @@ foreach sram [$block getInsts] {
   regexp {u_(exp|stim)[01]_bank[01]} [$sram getName] bank
   set pin_box [$clock_pin getBBox]
 
-  # Nets that drive the leaf buffers of the bank output registers
-  set parents [dict create]
+  # Clock pins and leaf nets of the bank output registers
+  set register_clocks {}
+  set leaves {}
   foreach iterm [$sram getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
       continue
     }
     foreach load [input_pins [$iterm getNet]] {
       set register [$load getInst]
-      if {![string match "*${bank}*dout_q*" [$register getName]]} {
+      if {[string match "*${bank}*dout_q*" [$register getName]]} {
+        lappend register_clocks [$register findITerm CLK]
+        lappend leaves [[$register findITerm CLK] getNet]
+      }
+    }
+  }
+  set level1 [nets_above [lsort -unique $leaves]]
+  set level2 [nets_above $level1]
+
+  # The three nets nearest the pin at each level, among those with room
+  set candidates {}
+  foreach level [list $level1 $level2] {
+    set near {}
+    foreach net $level {
+      set pins [input_pins $net]
+      if {[llength $pins] >= $fanout_limit} {
         continue
       }
-      set leaf [[$register findITerm CLK] getNet]
-      foreach driver [$leaf getITerms] {
-        set buffer [$driver getInst]
-        if {[$driver isOutputSignal] && [string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-          dict set parents [[[$buffer findITerm A] getNet] getName] 1
+      set distance ""
+      foreach pin $pins {
+        set box [[$pin getInst] getBBox]
+        set span [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
+        if {$distance eq "" || $span < $distance} {
+          set distance $span
         }
       }
+      lappend near [list $distance $net]
+    }
+    foreach entry [lrange [lsort -integer -index 0 $near] 0 2] {
+      lappend candidates $entry
     }
   }
-
-  # The nearest of them with room for one more pin
-  set chosen ""
-  foreach name [dict keys $parents] {
-    set net [$block findNet $name]
-    set pins [input_pins $net]
-    if {[llength $pins] >= $fanout_limit} {
-      continue
-    }
-    foreach pin $pins {
-      set box [[$pin getInst] getBBox]
-      set distance [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
-      if {$chosen eq "" || $distance < [lindex $chosen 0]} {
-        set chosen [list $distance $net]
-      }
-    }
-  }
-  if {$chosen eq ""} {
+  if {[llength $candidates] == 0} {
     utl::error FLW 1012 "no tree net above the output registers of [$sram getName] has room for its clock"
   }
-  lassign $chosen distance net
+
+  # Each candidate tried in turn, the best margin kept
+  set chosen ""
+  foreach candidate $candidates {
+    lassign $candidate distance net
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set earliest [tcl::mathfunc::min {*}[lmap iterm $register_clocks {arrival $iterm}]]
+    set margin [expr {$earliest - [arrival $clock_pin]}]
+    if {$chosen eq "" || $margin > [lindex $chosen 0]} {
+      set chosen [list $margin $net $distance]
+    }
+    $clock_pin disconnect
+  }
+  lassign $chosen margin net distance
   $clock_pin connect $net
-  utl::info FLW 1013 [format "%s/A_CLK on %s, %.0f um from its nearest leaf buffer" \
-    [$sram getName] [$net getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  utl::info FLW 1013 [format "%s/A_CLK on %s, %.0f um from its nearest load, %+.0f ps before its earliest output register" \
+    [$sram getName] [$net getName] [expr {$distance / double([$block getDbUnitsPerMicron])}] [expr {1000 * $margin}]]
 }
 
 # =============================================================================
