@@ -10,9 +10,10 @@ Each run below was made from a clean build of the commit named (a minus sign
 marks the working tree just before it). Slack is from the flow's own timing
 at the slow corner (1.08 V, 125 C) with 5 % derates and the specification's
 uncertainty, and from sign-off's extracted timing over all corners and modes
-where a sign-off run was made (R1 to R6). Before the clock tree, clocks
+where a sign-off run was made (R1 to R6, F1). Before the clock tree, clocks
 are ideal and hold is shown for reference only. Area is the standard-cell
-area without macros and fill.
+area without macros and fill, after routing where the run was routed and at
+placement otherwise.
 
 ====  =========  ==========  ========  ==========  =========  ========  =====  ===========
 Run   Commit     Stage       WNS (ns)  TNS (ns)    Hold (ns)  Overflow  DRC    Area (um2)
@@ -25,6 +26,10 @@ R3    eae3928    sign-off    +0.554    0.00        +0.082     0         0      5
 R4    652194a    sign-off    +0.551    0.00        +0.078     0         0      571,422
 R5    a5ca244    sign-off    +0.455    0.00        +0.033     0         0      576,878
 R6    a757680    sign-off    +0.595    0.00        +0.060     0         0      574,867
+F0    7767ce9-   global rt.  +0.39     0.00        n/a        122       n/a    535,237
+F1a   7767ce9-   global rt.  +0.33     0.00        n/a        0         n/a    532,586
+F1b   7767ce9-   route       +0.31     0.00        n/a        0         0      532,750
+F1    7767ce9    sign-off    +0.614    0.00        +0.066     0         0      576,360
 ====  =========  ==========  ========  ==========  =========  ========  =====  ===========
 
 The record of each run that decided something is listed below.
@@ -36,4 +41,5 @@ P1-P3  first placement, crossing fix and deskew depth (p1_first_placement)
 R1-R2  first route and the first whole sign-off run (r1_first_route)
 R3     clean make signoff, SIGNOFF PASS (r3_signoff_pass)
 R4-R6  deskew change and load repair (r4_deskew_fix)
+F0-F1  floorplans on the 53 % outline (f1_outline)
 =====  ==================================================================
