@@ -584,7 +584,7 @@ the leaf buffers of their own bank output registers, on the net with fewer
 than eight loads that clocks the SRAM earliest against those registers
 (150 to 270 ps at placement), so that each SRAM is clocked no later than the
 registers that take its data. An early SRAM clock only helps, since edge 2
-gains the time and the SRAM inputs have over 4 ns of setup to spare. The
+gains the time and the SRAM inputs keep over 5 ns of setup slack. The
 join takes a net with room for the pin, and the bank output registers load every cycle
 without a clock gate, so the SRAM clock is never gated. Whether every SRAM
 clock pin arrives no later than each of its 64 output registers is measured
