@@ -24,3 +24,14 @@ SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
 
 # The layout tool runs the OpenROAD flow and the project's Tcl scripts.
 LAYOUT_RUN = $(LAYOUT_EXE) -no_splash -exit
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+# Global routing keeps to the design's tracks. Its last resort for a crowded
+# die lays a closer Metal4 grid over the whole die after a few congestion
+# rounds, while more rounds clear the overflow or leave a few edges for
+# detailed routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion \
+                           -keep_to_tracks
