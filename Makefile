@@ -147,7 +147,7 @@ cts: $(WORK)/4_cts.def
 GRT_INPUTS := $(WORK)/4_cts.def flow/config.mk flow/global_route.tcl
 
 $(WORK)/grt.stamp: $(WORK)/4_cts.def FORCE
-	$(call stamp,$(GRT_INPUTS),)
+	$(call stamp,$(GRT_INPUTS),$(GLOBAL_ROUTE_ARGS))
 
 $(WORK)/5_1_grt.def: $(WORK)/grt.stamp
 	$(ORFS) do-5_1_grt
