@@ -64,7 +64,8 @@
       "+test=registers",
       "+test=resets",
       "+test=reset_scan",
-      "+test=random_start +verilator+rand+reset+2"
+      "+test=random_start +verilator+rand+reset+2",
+      "+test=reset_release"
     ]
   },
   "spec": "doc/plan.rst",

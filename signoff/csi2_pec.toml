@@ -97,4 +97,4 @@ reason = "the slave takes a transfer on htrans[1] and treats NONSEQ and SEQ alik
 [[coverage.exclude]]
 module = "frame_sequencer"
 text   = ["assign frame_number_next = (frame_number == 16'hFFFF) ? 16'h0001 : frame_number + 16'd1;"]
-reason = "the wrap from 0xFFFF to 1 needs 65,535 frames since reset, 2 to 3 million clk cycles, far beyond the bench's 40 s"
+reason = "the wrap from 0xFFFF to 1 needs 65,535 frames since reset, 36 clk cycles each with TX_START back to back (about 20 ms, 20 s of the bench's 40 s in Verilator and far longer in the netlist runs), and the bench may not set the counter inside the design"

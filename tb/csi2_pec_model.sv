@@ -415,8 +415,9 @@ package csi2_pec_model;
     bit [15:0]    footer;
   endclass
 
-  // Decodes a burst as the receiver sees it after alignment and deskew. A
-  // C-PHY trail word ends its trio's words and is neither passed on nor
+  // Decodes a burst as the receiver sees it after alignment and deskew. Each
+  // D-PHY lane drops its last word, which is the trail word of a whole burst.
+  // A C-PHY trail word ends its trio's words and is neither passed on nor
   // counted. Code errors in words after the packet's span (possible only with
   // a bad header) are counted apart in code_errors_after.
   function automatic rx_result rx_decode(lane_burst burst);
@@ -433,12 +434,12 @@ package csi2_pec_model;
     result.code_errors_after = 0;
 
     if (!burst.cphy) begin
-      foreach (burst.word[m]) begin
+      for (int m = 0; m < burst.word.size() - 1; m++) begin
         for (int i = 0; i < 8; i++) begin
           stream.push_back(burst.word[m][16*(i % 4) + 8*(i / 4) +: 8]);
         end
       end
-      result.merged_words  = burst.word.size();
+      result.merged_words  = burst.word.size() - 1;
       header               = {stream[6], stream[5], stream[4]};
       result.header_status = ecc_check(header, stream[7], fixed);
       header_bytes         = 8;
@@ -580,34 +581,51 @@ package csi2_pec_model;
     end
   endfunction
 
-  // Sync search of one D-PHY lane as the specification states it, used to
-  // prove the serializer. Returns the aligned words.
+  // Sync search of one D-PHY lane as the specification states it. Returns
+  // the lane's whole aligned words, the trail word last: aligned word j is
+  // bits [o+15:o] of the window whose low half is lane word j.
   function automatic void dphy_align(cap_q_t cycles, int lane, ref bit [15:0] aligned[$]);
-    bit [15:0] previous;
+    bit [15:0] word [$];
+    bit        started;
     int        offset;
-    offset   = -1;
-    previous = '0;
+    int        first;
+
+    // The lane's first burst
+    started = 1'b0;
     foreach (cycles[j]) begin
+      if (cycles[j].valid[lane]) begin
+        word.push_back(cycles[j].data[16*lane +: 16]);
+        started = 1'b1;
+      end else if (started) begin
+        break;
+      end
+    end
+
+    // Both halves of the window belong to the burst
+    offset = -1;
+    first  = -1;
+    for (int j = 1; j < word.size() && offset < 0; j++) begin
       bit [31:0] window;
-      if (!cycles[j].valid[lane]) begin
-        if (offset >= 0) begin
-          break;
-        end
-        previous = cycles[j].data[16*lane +: 16];
-        continue;
-      end
-      window = {cycles[j].data[16*lane +: 16], previous};
-      if (offset < 0) begin
-        for (int o = 0; o < 16; o++) begin
-          if (offset < 0 && window[o +: 8] == SYNC_BYTE) begin
-            offset = o;
-          end
+      window = {word[j], word[j-1]};
+      for (int o = 0; o < 16 && offset < 0; o++) begin
+        if (window[o +: 8] == SYNC_BYTE) begin
+          offset = o;
+          first  = j - 1;
         end
       end
-      if (offset >= 0) begin
+    end
+    if (offset < 0) begin
+      return;
+    end
+
+    for (int j = first; j < word.size(); j++) begin
+      if (offset == 0) begin
+        aligned.push_back(word[j]);
+      end else if (j + 1 < word.size()) begin
+        bit [31:0] window;
+        window = {word[j+1], word[j]};
         aligned.push_back(window[offset +: 16]);
       end
-      previous = cycles[j].data[16*lane +: 16];
     end
   endfunction
 
@@ -820,7 +838,8 @@ package csi2_pec_model;
       failures += self_test_check(burst.word.size() == 5 && burst.payload_last == 3, "D-PHY burst length");
       result = rx_decode(burst);
       failures += self_test_check(result.header_status == HEADER_CLEAN && result.data == payload &&
-                                  result.footer_present && result.footer == crc16(payload),
+                                  result.footer_present && result.footer == crc16(payload) &&
+                                  result.merged_words == 4,
                                   "D-PHY decode");
 
       burst = cphy_burst(packet);
@@ -835,6 +854,23 @@ package csi2_pec_model;
                                   result.code_errors == 0 && result.code_errors_after == 0 &&
                                   result.merged_words == 5,
                                   "C-PHY decode");
+    end
+
+    // Merged words of a burst: one for a short packet, 1 + ceil((WC + 2) / 8)
+    // on D-PHY and 1 + ceil((WC + 2) / 6) on C-PHY for a long one
+    for (int cphy = 0; cphy < 2; cphy++) begin
+      rx_result result;
+      byte_q_t  payload;
+      result = rx_decode(make_burst(short_packet(2'd0, DT_FRAME_END, 16'd9), cphy[0]));
+      failures += self_test_check(result.merged_words == 1, $sformatf("short packet merged words, PHY %0d", cphy));
+      for (int wc = 0; wc <= 20; wc++) begin
+        int width;
+        width  = cphy ? 6 : 8;
+        result = rx_decode(make_burst(long_packet(2'd0, DT_RAW16, payload), cphy[0]));
+        failures += self_test_check(result.merged_words == 1 + (wc + 2 + width - 1) / width,
+                                    $sformatf("merged words of WC %0d, PHY %0d", wc, cphy));
+        payload.push_back(8'(wc));
+      end
     end
 
     // Lane offsets and symbol alignments recovered by the stated search

@@ -124,6 +124,7 @@ module csi2_pec_tb;
     longint  switch_start;
     longint  switch_end;
     bit      switched;
+    longint  stop_cycle;
     int      number;
     int      burst_index;
   endclass
@@ -327,6 +328,7 @@ module csi2_pec_tb;
 
   int       rx_line_index;
   bit       rx_line_index_known;
+  realtime  irq_latency;
   int       rx_unchecked_pending;
 
   // ===========================================================================
@@ -469,6 +471,166 @@ module csi2_pec_tb;
     end
   end
 
+  // Edge times and rst_n history, to number the clock edges after a reset
+  localparam int EDGE_LOG = 4096;
+
+  realtime clk_edge_log [$];
+  realtime hclk_edge_log [$];
+  realtime core_fall [$];
+  realtime core_rise [$];
+  bit      core_rise_test_mode [$];
+
+  always @(posedge clk) begin
+    clk_edge_log.push_back($realtime);
+    if (clk_edge_log.size() > EDGE_LOG) begin
+      void'(clk_edge_log.pop_front());
+    end
+  end
+
+  always @(posedge hclk) begin
+    hclk_edge_log.push_back($realtime);
+    if (hclk_edge_log.size() > EDGE_LOG) begin
+      void'(hclk_edge_log.pop_front());
+    end
+  end
+
+  always @(negedge rst_n) begin
+    core_fall.push_back($realtime);
+  end
+
+  // The step from unknown to 1 at time 0 is no release
+  always @(posedge rst_n) begin
+    if (core_fall.size() > core_rise.size()) begin
+      core_rise.push_back($realtime);
+      core_rise_test_mode.push_back(test_mode === 1'b1);
+    end
+  end
+
+  // Time of the n-th edge after time, 0 for the time itself; -1 where the log
+  // no longer reaches back, and a far time for an edge still to come
+  function automatic realtime edge_after(ref realtime edges [$], input realtime time_ns, input int n);
+    int low;
+    int high;
+    if (n == 0) begin
+      return time_ns;
+    end
+    if (edges.size() == 0 || edges[0] > time_ns) begin
+      return -1.0;
+    end
+    low  = 0;
+    high = edges.size();
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (edges[middle] > time_ns) begin
+        high = middle;
+      end else begin
+        low = middle + 1;
+      end
+    end
+    return (low + n - 1 < edges.size()) ? edges[low + n - 1] : 1.0e15;
+  endfunction
+
+  // The hclk edge before an edge
+  function automatic realtime hclk_edge_before(realtime time_ns);
+    for (int i = hclk_edge_log.size() - 1; i >= 0; i--) begin
+      if (hclk_edge_log[i] < time_ns - 0.001) begin
+        return hclk_edge_log[i];
+      end
+    end
+    return -1.0;
+  endfunction
+
+  // STATUS.CORE_RESET after an hclk edge: 1, 0, or -1 where a synchronizer
+  // may take the change one edge later. It is 1 from hclk edge 2 (3) after
+  // rst_n falls. The core reset ends at clk edge 2 (3) after rst_n rises, edge
+  // 0 (1) in test_mode, and CORE_RESET is 0 from hclk edge 2 (3) after that.
+  function automatic int core_reset_expected(realtime time_ns);
+    int reset_index;
+    reset_index = -1;
+    foreach (core_fall[i]) begin
+      if (core_fall[i] <= time_ns) begin
+        reset_index = i;
+      end
+    end
+    if (reset_index < 0) begin
+      return -1;
+    end
+
+    for (int i = reset_index; i >= 0; i--) begin
+      realtime set_early;
+      realtime set_late;
+      set_early = edge_after(hclk_edge_log, core_fall[i], 2);
+      set_late  = edge_after(hclk_edge_log, core_fall[i], 3);
+
+      if (i < core_rise.size() && core_rise[i] <= time_ns) begin
+        realtime end_early;
+        realtime end_late;
+        realtime clear_early;
+        realtime clear_late;
+        int      shift;
+        shift       = core_rise_test_mode[i] ? 0 : 2;
+        end_early   = edge_after(clk_edge_log, core_rise[i], shift);
+        end_late    = edge_after(clk_edge_log, core_rise[i], shift + 1);
+        clear_early = edge_after(hclk_edge_log, end_early, 2);
+        clear_late  = edge_after(hclk_edge_log, end_late, 3);
+
+        // Out of the log's reach the stated bound of five hclk periods decides
+        if (end_early < 0.0 || clear_early < 0.0) begin
+          return (time_ns >= core_rise[i] + 5.0 * HCLK_PERIOD_NS) ? 0 : -1;
+        end
+        if (time_ns >= clear_late) begin
+          return 0;
+        end
+        if (time_ns >= clear_early) begin
+          return -1;
+        end
+      end
+
+      if (set_early < 0.0) begin
+        return -1;
+      end
+      if (time_ns >= set_late) begin
+        return 1;
+      end
+      if (time_ns >= set_early) begin
+        return -1;
+      end
+
+      // Before this reset was seen, the value the previous one left
+      if (i == 0) begin
+        return -1;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Fill ready after rst_n: low up to clk edge 3 and high at edge 5, since
+  // both buffers are free after the reset (edges 1 and 3 in test_mode)
+  int ready_edges;
+  bit ready_test_mode;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      ready_edges = 0;
+    end else if (ready_edges < 8 && core_rise.size() > 0) begin
+      int shift;
+      ready_edges++;
+      if (ready_edges == 1) begin
+        ready_test_mode = (test_mode === 1'b1);
+      end
+      shift = ready_test_mode ? 2 : 0;
+      if (ready_edges <= 3 - shift && (fill_exp_ready !== 1'b0 || fill_stim_ready !== 1'b0)) begin
+        fail($sformatf("fill ready %b/%b before clk edge %0d after rst_n rose", fill_exp_ready, fill_stim_ready,
+                       ready_edges));
+      end
+      if (ready_edges == 5 - shift && (fill_exp_ready !== 1'b1 || fill_stim_ready !== 1'b1)) begin
+        fail($sformatf("fill ready %b/%b before clk edge %0d after rst_n rose, with both buffers free",
+                       fill_exp_ready, fill_stim_ready, ready_edges));
+      end
+    end
+  end
+
   // Control outputs are never unknown once reset has acted
   always @(posedge clk) begin
     if (outputs_live && rst_n === 1'b1) begin
@@ -524,15 +686,26 @@ module csi2_pec_tb;
       ready = (s == 0) ? fill_exp_ready : fill_stim_ready;
 
       // After rst_n the line in progress starts again at its first word, and
-      // lines already taken are gone with the buffers' contents.
+      // lines already taken are gone with the buffers' contents. Word 0 is
+      // offered through the reset, so that it is there in the first cycle
+      // after it.
       if (rst_n !== 1'b1) begin
-        fill_index[s]        = 0;
-        fill_valid_drive[s] <= 1'b0;
-        fill_last_drive[s]  <= 1'b0;
+        fill_index[s] = 0;
         for (int i = 0; i < fill_done[s].size(); i++) begin
           fill_done[s][i].state = LINE_LOST;
         end
         fill_done[s].delete();
+        if (fill_active[s] == null && fill_queue[s].size() > 0) begin
+          fill_active[s] = fill_queue[s].pop_front();
+        end
+        if (fill_active[s] != null) begin
+          fill_valid_drive[s] <= 1'b1;
+          fill_data_drive[s]  <= fill_active[s].word[0];
+          fill_last_drive[s]  <= (fill_active[s].word.size() == 1);
+        end else begin
+          fill_valid_drive[s] <= 1'b0;
+          fill_last_drive[s]  <= 1'b0;
+        end
         continue;
       end
 
@@ -624,8 +797,9 @@ module csi2_pec_tb;
   end
 
   // A dropped burst was a long packet when the lane that delivered first gave
-  // more than two words (D-PHY) or more than one (C-PHY). The lanes' words are
-  // found by the model's sync search, so a lane that never locks gives none.
+  // two or more words. A D-PHY lane drops its trail word and a C-PHY trio
+  // stops at it. The lanes' words are found by the model's sync search, so a
+  // lane that never locks gives none.
   function automatic bit dropped_long(cap_q_t cycles, bit cphy);
     int first;
     int words;
@@ -650,14 +824,14 @@ module csi2_pec_tb;
       end else begin
         bit [15:0] aligned [$];
         dphy_align(cycles, k, aligned);
-        count = aligned.size();
+        count = (aligned.size() > 0) ? aligned.size() - 1 : 0;
       end
       if (count > 0 && (first < 0 || start < first)) begin
         first = start;
         words = count;
       end
     end
-    return words > (cphy ? 1 : 2);
+    return words >= 2;
   endfunction
 
   function automatic void rx_send(lane_burst burst, int delay[4], int gap = 8, bit overrun = 1'b0,
@@ -903,6 +1077,23 @@ module csi2_pec_tb;
     return missing ? null : fill_done[0].pop_front();
   endfunction
 
+  // A long packet that is not checked still uses up a line, released
+  // unchecked, or is counted missing and owes one
+  function automatic void rx_skip_line(rx_record record, string what);
+    fill_line line;
+    bit       missing;
+    line = rx_take_line(missing);
+    if (missing) begin
+      if (!record.allow_missing) begin
+        fail($sformatf("%s started before its expected line was taken by the fill", what));
+      end
+      expect_count(C_RX_MISSING, 1);
+      rx_unchecked_pending++;
+    end
+    rx_line_index++;
+    rx_line_index_known = 1'b0;
+  endfunction
+
   // Expected effect of one burst, from the burst as driven
   function automatic void rx_score(rx_record record);
     rx_result  result;
@@ -920,14 +1111,8 @@ module csi2_pec_tb;
     if (record.overrun) begin
       expect_count(C_RX_OVERRUNS, 1);
 
-      // A dropped long packet still uses up a line, released unchecked
       if (record.uses_line) begin
-        line = rx_take_line(missing);
-        if (missing && !record.allow_missing) begin
-          fail("a dropped long packet started before its expected line was taken by the fill");
-        end
-        rx_line_index++;
-        rx_line_index_known = 1'b0;
+        rx_skip_line(record, "a dropped long packet");
       end
       return;
     end
@@ -936,10 +1121,8 @@ module csi2_pec_tb;
     if (result.header_status == HEADER_BAD) begin
       expect_count(C_RX_CODE, result.code_errors, result.code_errors + result.code_errors_after);
       expect_count(C_RX_HEADER, 1);
-      if (result.merged_words > 2) begin
-        line = rx_take_line(missing);
-        rx_line_index++;
-        rx_line_index_known = 1'b0;
+      if (result.merged_words >= 2) begin
+        rx_skip_line(record, "a long packet with a bad header");
       end
       return;
     end
@@ -1087,6 +1270,10 @@ module csi2_pec_tb;
       return;
     end
     frame = tx_frames[0];
+    if (frame.stop_cycle >= 0 && seen.start_cycle > frame.stop_cycle) begin
+      fail($sformatf("burst %0d of frame %0d started at cycle %0d, after TX_EN was cleared at cycle %0d",
+                     frame.burst_index, frame.number, seen.start_cycle, frame.stop_cycle));
+    end
 
     // Configurations this burst may use
     if (frame.either) begin
@@ -1181,6 +1368,7 @@ module csi2_pec_tb;
     frame.switch_start = -1;
     frame.switch_end   = -1;
     frame.switched     = 1'b0;
+    frame.stop_cycle   = -1;
     tx_frame_number++;
     frame.number       = tx_frame_number;
     frame.burst_index  = 0;
@@ -1586,8 +1774,9 @@ module csi2_pec_tb;
     // One transfer. Byte and halfword data must sit on their lanes already.
     task ahb_transfer(input bit write, input bit [11:0] address, input bit [2:0] size,
                                 input bit [31:0] data, output bit [31:0] rdata, output int response);
-      bit error_first;
-      int waits;
+      bit      error_first;
+      int      waits;
+      realtime address_edge;
 
       response = RESP_OKAY;
       rdata    = '0;
@@ -1602,6 +1791,7 @@ module csi2_pec_tb;
           return;
         end
       end while (hready !== 1'b1);
+      address_edge = $realtime;
 
       // Data phase
       ahb_idle();
@@ -1643,6 +1833,10 @@ module csi2_pec_tb;
       end
       ahb_waits = waits;
 
+      if (response != RESP_ABANDONED) begin
+        check_core_reset(write, address, size, data, rdata, response, address_edge, $realtime);
+      end
+
       // Wait states: none for the registers, at least one for a CMD write
       if (response != RESP_ABANDONED) begin
         if (write && address[11:2] == REG_CMD[11:2] && waits == 0) begin
@@ -1653,6 +1847,44 @@ module csi2_pec_tb;
         end
       end
     endtask
+
+    // A STATUS read returns CORE_RESET as it stands in the address phase. A
+    // command gets ERROR while CORE_RESET is 1 in its data phase, or once it
+    // turns 1 there, and is taken while it is 0.
+    function void check_core_reset(bit write, bit [11:0] address, bit [2:0] size, bit [31:0] data,
+                                   bit [31:0] rdata, int response, realtime address_edge,
+                                   realtime completion_edge);
+      bit lane_zero;
+      lane_zero = (size == 3'b010) || (size == 3'b001 && !address[1]) || (size == 3'b000 && address[1:0] == 2'b00);
+      if (!write && address[11:2] == REG_STATUS[11:2]) begin
+        int expected;
+        expected = core_reset_expected(hclk_edge_before(address_edge));
+        if (expected >= 0 && rdata[0] !== expected[0]) begin
+          fail($sformatf("STATUS.CORE_RESET read as %0d in an address phase ending at %0.3f ns, where it is %0d",
+                         rdata[0], address_edge, expected));
+        end
+      end
+      if (write && address[11:2] == REG_CMD[11:2] && lane_zero && data[3:0] != 4'h0) begin
+        if (response == RESP_OKAY && core_reset_expected(address_edge) == 1) begin
+          fail($sformatf("CMD write of %01h at %0.3f ns got OKAY with CORE_RESET 1 in its data phase", data[3:0],
+                         address_edge));
+        end
+        if (response == RESP_ERROR) begin
+          bit reset_seen;
+          reset_seen = 1'b0;
+          foreach (hclk_edge_log[i]) begin
+            if (hclk_edge_log[i] >= address_edge - 0.001 && hclk_edge_log[i] < completion_edge - 0.001 &&
+                core_reset_expected(hclk_edge_log[i]) != 0) begin
+              reset_seen = 1'b1;
+            end
+          end
+          if (!reset_seen) begin
+            fail($sformatf("CMD write of %01h at %0.3f ns got ERROR with CORE_RESET 0 in all of its data phase",
+                           data[3:0], address_edge));
+          end
+        end
+      end
+    endfunction
 
     task reg_write(bit [11:0] address, bit [31:0] value, int expected = RESP_OKAY);
       bit [31:0] unused;
@@ -2141,6 +2373,7 @@ module csi2_pec_tb;
         rx_packet(packet);
       end
       check("double header errors");
+      test_short_bad_headers(1'b0);
 
       // Payload CRC
       phase = "D-PHY payload CRC";
@@ -2176,29 +2409,11 @@ module csi2_pec_tb;
         rx_packet(packet);
       end
 
-      // Bad headers on long packets of two and three merged words. The trail
-      // word is not passed on, so only the second uses up a line.
-      payload = random_bytes(30);
-      line    = exp_push(bytes_to_words(payload));
-      wait_line(line, 4);
-      packet = long_packet(2'd1, 6'h2B, random_bytes(4));
-      packet.crc_flip = 16'h0002;
-      rx_packet(packet);
-      rx_packet(long_packet(2'd1, 6'h2B, payload));
-      line = exp_push(random_words(4));
-      wait_line(line, 4);
-      packet = long_packet(2'd1, 6'h2B, random_bytes(5));
-      packet.crc_flip = 16'h0400;
-      rx_packet(packet);
-      payload = random_bytes(30);
-      line    = exp_push(bytes_to_words(payload));
-      wait_line(line, 4);
-      rx_packet(long_packet(2'd1, 6'h2B, payload));
-
       packet = short_packet(2'd1, DT_FRAME_END, 16'd3);
       packet.crc_flip = 16'h0100;
       rx_packet(packet);
       check("C-PHY header CRC errors");
+      test_short_bad_headers(1'b1);
 
       // Code errors: symbol above 4, three flips, the pair (5,6), two trios at once
       phase = "C-PHY code errors";
@@ -2265,6 +2480,55 @@ module csi2_pec_tb;
         rx_send(burst, no_lag);
       end
       check("RX_CODE_ERRORS at 0xFFFF");
+    endtask
+
+    // Long packets of two merged words (1 to 6 bytes on D-PHY, 1 to 4 on
+    // C-PHY) with an uncorrectable header, at lane offset 0 and at mixed
+    // offsets. Each uses up a line of its own, filled with other bytes, so a
+    // packet that was taken as short would leave the good line behind it to
+    // meet the wrong buffer.
+    task test_short_bad_headers(bit cphy);
+      int         pairs [12] = '{0, 1,   8, 20,   3, 23,   12, 13,   5, 17,   2, 22};
+      int         lags [2][4];
+      string      name;
+      config_t    cfg;
+      byte_q_t    payload;
+      fill_line   lines [2];
+      csi2_packet packet;
+      bit [23:0]  fixed;
+      int         errors_before;
+
+      name          = cphy ? "C-PHY" : "D-PHY";
+      errors_before = errors;
+      lags = cphy ? '{'{0, 0, 0, 0}, '{2, 5, 6, 0}} : '{'{0, 0, 0, 0}, '{9, 3, 15, 12}};
+      cfg  = make_config(cphy, 6'h2A, 24, 1);
+      apply_config(cfg);
+      for (int offsets = 0; offsets < 2; offsets++) begin
+        phase = $sformatf("%s bad headers of two words, lags %0d %0d %0d %0d", name, lags[offsets][0],
+                          lags[offsets][1], lags[offsets][2], lags[offsets][3]);
+        // A packet that took no line leaves one in a buffer, and the next
+        // fill would wait for it to the end of the run
+        for (int wc = 1; wc <= (cphy ? 4 : 6) && errors == errors_before; wc++) begin
+          payload  = random_bytes(24);
+          lines[0] = exp_push(random_words(3), $sformatf("line of the bad %0d-byte packet", wc));
+          lines[1] = exp_push(bytes_to_words(payload), $sformatf("line after the bad %0d-byte packet", wc));
+          wait_line(lines[1], 4);
+          packet = long_packet(2'd0, 6'h2A, random_bytes(wc));
+          if (cphy) begin
+            packet.crc_flip = 16'h0001 << (wc + 3 * offsets);
+          end else begin
+            packet.header_flip = (24'd1 << pairs[2*(wc - 1)]) | (24'd1 << pairs[2*(wc - 1) + 1]);
+            if (ecc_check({packet.wc, packet.di} ^ packet.header_flip, {2'b00, ecc_parity({packet.wc, packet.di})},
+                          fixed) != HEADER_BAD) begin
+              fail($sformatf("bench: header flip %06h is not a detected double error", packet.header_flip));
+            end
+          end
+          rx_short(DT_FRAME_START, 16'(wc));
+          rx_send(make_burst(packet, cphy), lags[offsets]);
+          rx_send(make_burst(long_packet(2'd0, 6'h2A, payload), cphy), lags[offsets]);
+          check($sformatf("%s, WC %0d", phase, wc));
+        end
+      end
     endtask
 
     // Late expected line, truncated and long lines
@@ -3019,9 +3283,50 @@ module csi2_pec_tb;
       wait_tx_done();
       check("start while sending");
 
+      // TX_EN cleared while a line waits for its stimulus
+      test_tx_disable_in_frame();
+
       // CLEAR and SNAPSHOT meeting counter increments
       phase = "clear meets increments";
       test_clear_meets_increments();
+    endtask
+
+    // A frame whose second line waits for its stimulus, with TX_EN cleared by
+    // an APPLY during the wait. The lanes take the configuration at the start
+    // of each burst, so nothing may be sent once the APPLY has completed. The
+    // rest of the frame is not stated, so rst_n clears it afterwards.
+    task test_tx_disable_in_frame();
+      config_t  cfg;
+      tx_frame  frame;
+      fill_line late [2];
+      for (int cphy = 0; cphy < 2; cphy++) begin
+        phase = $sformatf("TX_EN cleared in a %s frame", cphy ? "C-PHY" : "D-PHY");
+        cfg   = make_config(cphy[0], 6'h24, 96, 3, 8, 2'd2);
+        apply_config(cfg);
+        check({phase, ", before"});
+        void'(stim_push(random_words(12)));
+        frame = tx_expect(cfg);
+        command_ok(CMD_TX_START);
+        while (frame.burst_index < 2) begin
+          @(posedge clk);
+        end
+        clk_cycles(40);
+
+        cfg.tx_en = 1'b0;
+        reg_write(REG_CTRL, ctrl_of(cfg));
+        command_ok(CMD_APPLY);
+        frame.stop_cycle = clk_cycle;
+        late[0] = stim_push(random_words(12));
+        late[1] = stim_push(random_words(12));
+        wait_line(late[1], 400);
+
+        tx_frames.delete();
+        pulse_reset(RESET_CORE);
+        command_after_core_reset(phase, CMD_APPLY);
+        core_cfg = cfg;
+        irq_hi = 3'b111;
+        check(phase);
+      end
     endtask
 
     task test_w1c_meets_event();
@@ -3367,6 +3672,10 @@ module csi2_pec_tb;
           end while (fill_exp_ready !== 1'b1 && edges[mode] < 100);
           note($sformatf("fill_exp_ready high %0d clk edges after rst_n with test_mode %0d", edges[mode], mode));
         end
+
+        // test_mode selects the core reset, so it is cleared only once the
+        // synchronizer has filled, or the core would see a second reset
+        clk_cycles(4);
         set_test_mode(1'b0);
         if (edges[0] >= 100 || edges[0] - edges[1] != 2) begin
           fail($sformatf("fill_exp_ready rose %0d clk edges after rst_n, and %0d in test_mode", edges[0], edges[1]));
@@ -3492,6 +3801,8 @@ module csi2_pec_tb;
       status_view counts;
       bit [31:0]  value;
       real        offset;
+      realtime    burst_end;
+      realtime    released;
 
       what   = $sformatf("%s in cycle %0d of %s", reset_name(kind), step, transfer_name(transfer));
       phase  = what;
@@ -3534,11 +3845,13 @@ module csi2_pec_tb;
         while (cap_queue.size() > 0) begin
           @(posedge clk);
         end
+        burst_end = $realtime;
         hclk_cycles(step);
         #(offset);
         asserted = $realtime;
         pulse_reset(kind);
       end
+      released = $realtime;
 
       // Access right after the reset
       reg_expect(REG_ID, ID_VALUE);
@@ -3623,11 +3936,15 @@ module csi2_pec_tb;
         irq_hi = 3'b111;
         check_irq(what);
       end else begin
-        // No event is made up by a reset, and hresetn loses the one in flight
+        // No event is made up by a reset. After hresetn only an event in the
+        // last eight hclk periods before the rise may set its bit, and the
+        // frame end's event came before irq_latency had passed.
         hclk_cycles(24);
         reg_read(REG_IRQ_STATUS, value);
-        if (kind != RESET_CORE && value[2:0] != 0) begin
-          fail($sformatf("%s: IRQ_STATUS %03b after hresetn", what, value[2:0]));
+        if (kind != RESET_CORE && (value[0] || value[2] ||
+                                   (value[1] && burst_end + irq_latency < released - 8.0 * HCLK_PERIOD_NS))) begin
+          fail($sformatf("%s: IRQ_STATUS %03b after hresetn, the frame end %0.1f ns before the release", what,
+                         value[2:0], released - burst_end));
         end
         if (kind != RESET_CORE && irq !== 1'b0) begin
           fail($sformatf("%s: irq high after hresetn", what));
@@ -3645,6 +3962,35 @@ module csi2_pec_tb;
         irq_hi = '0;
         check(what);
       end
+    endtask
+
+    // Time from the end of a frame end burst to irq, a bound on the time of
+    // its event
+    task measure_irq_latency();
+      realtime burst_end;
+      int      waited;
+      reg_write(REG_IRQ_ENABLE, 32'h2);
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      rx_short(DT_FRAME_END, 16'd1);
+      while (cap_queue.size() > 0) begin
+        @(posedge clk);
+      end
+      burst_end = $realtime;
+      waited    = 0;
+      while (irq !== 1'b1 && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      irq_latency = $realtime - burst_end;
+      if (waited >= 400) begin
+        fail("no irq after a frame end");
+      end
+      note($sformatf("irq %0.1f ns after the end of a frame end burst", irq_latency), 1'b1);
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      irq_lo = '0;
+      irq_hi = '0;
+      check("irq latency");
     endtask
 
     task test_reset_scan();
@@ -3669,6 +4015,7 @@ module csi2_pec_tb;
       note($sformatf("APPLY takes %0d and SNAPSHOT %0d hclk cycles", apply_cycles, snapshot_cycles), 1'b1);
       core_cfg = new_cfg;
       check("transfer lengths");
+      measure_irq_latency();
 
       for (int kind = 0; kind < 3; kind++) begin
         for (int step = 0; step <= apply_cycles + 2; step++) begin
@@ -3681,6 +4028,249 @@ module csi2_pec_tb;
           scan_trial(kind, 2, step, old_cfg, new_cfg);
         end
       end
+    endtask
+
+    // =========================================================================
+    // Run: the first transfers after each reset
+    // =========================================================================
+
+    // Ends the capture after keep more cycles, with the records of the
+    // bursts that are cut away
+    function void cut_capture(int keep);
+      while (cap_queue.size() > keep) begin
+        cap_word_t entry;
+        entry = cap_queue.pop_back();
+        if (entry.burst_start) begin
+          void'(cap_records.pop_back());
+        end
+      end
+    endfunction
+
+    // Starts a burst so that its first word is on the lanes in the clk cycle
+    // in which rst_n rises
+    task launch_at_release(realtime rise, lane_burst burst, int gap);
+      do begin
+        @(posedge clk);
+      end while ($realtime + 2.0 * clk_period_ns < rise);
+      #1.0;
+      rx_send(burst, no_lag, gap);
+    endtask
+
+    // STATUS reads from the first cycle until CORE_RESET is 0, each judged
+    // against the stated edges, then an APPLY that must be taken
+    task core_reset_reads(string what, config_t cfg);
+      bit [31:0] value;
+      int        reads;
+      reads = 0;
+      do begin
+        reg_read(REG_STATUS, value);
+        reads++;
+      end while (value[0] && reads < 12);
+      if (value[0]) begin
+        fail($sformatf("%s: STATUS.CORE_RESET still 1 after %0d reads", what, reads));
+      end
+      apply_config(cfg);
+    endtask
+
+    // One reset at its minimum length in mid-traffic: a frame being sent, a
+    // packet being received and both fills in mid-line. In the first cycle
+    // after it ends come an AHB transfer, a fill word and a capture burst.
+    task release_trial(int kind, int trial);
+      config_t    cfg;
+      config_t    after;
+      fill_line   fills [$];
+      fill_line   fresh [2];
+      status_view predicted;
+      status_view view;
+      string      what;
+      int         response;
+      int         timed;
+      realtime    start;
+
+      what  = $sformatf("%s release, trial %0d", reset_name(kind), trial);
+      phase = what;
+      cfg   = make_config(trial[0], 6'h2B, 256, 4, 8, 2'd1);
+      after = make_config(trial[0], 6'h2B, 64, 1, 8, 2'd1);
+
+      // Counts that a snapshot after hresetn must show whole
+      apply_config(cfg);
+      reg_write(REG_IRQ_ENABLE, 32'h7);
+      check({what, ", before"});
+      counts_setup(0);
+      predicted = predicted_status();
+
+      // Traffic under way, the receive packet ending inside the reset
+      start_traffic(cfg, 4, fills);
+      wait_line(fills[0], 4);
+      rx_send(make_burst(long_packet(2'd1, 6'h2B, words_to_bytes(fills[0].word, 256)), cfg.cphy), no_lag, 8);
+      timed = tx_payload_first.size();
+      while (tx_payload_first.size() == timed && tx_frames.size() > 0) begin
+        @(posedge clk);
+      end
+      clk_cycles(12);
+      fill_gap[0] = 30;
+      fill_gap[1] = 30;
+      #(0.1 + 2.3 * trial);
+
+      // The reset, and for rst_n fresh lines offered through it
+      start = $realtime;
+      fork
+        pulse_reset(kind);
+      join_none
+      #0.1;
+      if (kind != RESET_BUS) begin
+        for (int s = 0; s < 2; s++) begin
+          fill_queue[s].delete();
+          fill_active[s] = null;
+          fill_gap[s]    = 0;
+        end
+        cut_capture(8);
+        fresh[0] = exp_push(random_words(8), "expected line offered through rst_n");
+        fresh[1] = stim_push(random_words(8), "stimulus line offered through rst_n");
+        launch_at_release(start + RESET_MIN_NS, make_burst(long_packet(2'd1, 6'h2B, random_bytes(512)), cfg.cphy), 8);
+      end
+      wait (rst_n === 1'b1 && hresetn === 1'b1);
+      #0.5;
+      fill_gap[0] = 0;
+      fill_gap[1] = 0;
+
+      if (kind == RESET_BUS) begin
+        // A frame end in the first clk cycle, and a SNAPSHOT at hclk edge 1 or
+        // right behind a STATUS read there
+        fork
+          begin
+            @(posedge clk);
+            #1.0;
+            rx_short(DT_FRAME_END, 16'd1);
+          end
+          begin
+            if (trial[0]) begin
+              reg_expect(REG_STATUS, 32'h0, 32'h1);
+            end
+            command(CMD_SNAPSHOT, response);
+          end
+        join
+        if (response != RESP_OKAY) begin
+          fail($sformatf("%s: SNAPSHOT at hclk edge 1 got %s", what, response_name(response)));
+        end else begin
+          read_status(view);
+          if (view.raw[1] != predicted.raw[1] || view.raw[3] != predicted.raw[3] || view.raw[7] != predicted.raw[7] ||
+              view.raw[0][31:16] < predicted.raw[0][31:16] || view.raw[0][31:16] > predicted.raw[0][31:16] + 1 ||
+              view.raw[0][15:0] < predicted.raw[0][15:0] || view.raw[0][15:0] > predicted.raw[0][15:0] + 1) begin
+            fail($sformatf("%s: SNAPSHOT at hclk edge 1 shows RX_COUNT0 %08h RX_COUNT1 %08h FAIL_POSITION %08h, expected %08h %08h %08h",
+                           what, view.raw[0], view.raw[1], view.raw[7], predicted.raw[0], predicted.raw[1],
+                           predicted.raw[7]));
+          end
+        end
+
+        // The core ran on: the frame completes and every line checks
+        for (int i = 1; i < 4; i++) begin
+          wait_line(fills[i], 4);
+          rx_send(make_burst(long_packet(2'd1, 6'h2B, words_to_bytes(fills[i].word, 256)), cfg.cphy), no_lag, 8);
+        end
+        rx_short(DT_FRAME_END, 16'd1);
+        wait_tx_done();
+        irq_hi = 3'b111;
+        check(what);
+      end else begin
+        // The first transfer is a command, then STATUS until CORE_RESET is 0
+        command(CMD_SNAPSHOT, response);
+        core_reset_reads(what, after);
+
+        // The burst that rose with the reset is ignored to its end, the lines
+        // offered through it were taken from word 0, and nothing is sent
+        // before TX_START
+        wait_rx_idle(20);
+        wait_line(fresh[0], 4);
+        rx_short(DT_FRAME_START, 16'd1);
+        rx_packet(long_packet(2'd1, 6'h2B, words_to_bytes(fresh[0].word, 64)));
+        rx_short(DT_FRAME_END, 16'd1);
+        wait_line(fresh[1], 4);
+        tx_start(after);
+        wait_tx_done();
+        irq_hi = 3'b111;
+        check(what);
+      end
+    endtask
+
+    // Frame end bursts placed around the rise of hresetn at its minimum
+    // length. An event after the rise sets its bit, one in the last eight
+    // hclk periods before it may, and an earlier one does not.
+    task release_event_scan();
+      config_t   cfg;
+      bit [31:0] value;
+      int        required;
+      int        barred;
+      required = 0;
+      barred   = 0;
+      cfg      = make_config(1'b0, 6'h2B, 64, 1);
+      for (int step = 0; step < 72; step += 2) begin
+        realtime burst_start;
+        realtime burst_end;
+        realtime released;
+        phase = $sformatf("frame end at clk cycle %0d from hresetn falling", step - 32);
+        apply_config(cfg);
+        reg_write(REG_IRQ_STATUS, 32'h7);
+        check({phase, ", before"});
+
+        fork
+          begin
+            clk_cycles(32);
+            pulse_reset(RESET_BUS);
+            released = $realtime;
+          end
+          begin
+            clk_cycles(step);
+            #1.0;
+            rx_short(DT_FRAME_END, 16'(step));
+            @(posedge clk);
+            burst_start = $realtime;
+            while (cap_queue.size() > 0) begin
+              @(posedge clk);
+            end
+            burst_end = $realtime;
+          end
+        join
+        wait_rx_idle(40);
+        hclk_cycles(12);
+        reg_read(REG_IRQ_STATUS, value);
+        if (value[0] || value[2]) begin
+          fail($sformatf("%s: IRQ_STATUS %03b", phase, value[2:0]));
+        end
+        if (burst_start >= released) begin
+          required++;
+          if (!value[1]) begin
+            fail($sformatf("%s: a frame end that started %0.1f ns after hresetn rose did not set RX_FRAME_DONE",
+                           phase, burst_start - released));
+          end
+        end
+        if (burst_end + irq_latency < released - 8.0 * HCLK_PERIOD_NS) begin
+          barred++;
+          if (value[1]) begin
+            fail($sformatf("%s: a frame end that ended %0.1f ns before hresetn rose set RX_FRAME_DONE", phase,
+                           released - burst_end));
+          end
+        end
+        reg_write(REG_IRQ_STATUS, 32'h7);
+        irq_lo = '0;
+        irq_hi = '0;
+        reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7);
+        check(phase);
+      end
+      note($sformatf("hresetn scan: %0d frame ends had to set their bit, %0d had to leave it", required, barred), 1'b1);
+      if (required == 0 || barred == 0) begin
+        fail($sformatf("the hresetn scan missed a side of the window (%0d required, %0d barred)", required, barred));
+      end
+    endtask
+
+    task test_reset_release();
+      for (int trial = 0; trial < 4; trial++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          release_trial(kind, trial);
+        end
+      end
+      measure_irq_latency();
+      release_event_scan();
     endtask
 
     // =========================================================================
@@ -3776,6 +4366,7 @@ module csi2_pec_tb;
       "resets"       : runs.test_resets();
       "reset_scan"   : runs.test_reset_scan();
       "random_start" : runs.test_random_start();
+      "reset_release": runs.test_reset_release();
       default        : fail($sformatf("no run named %s", test_name));
     endcase
 
