@@ -7,7 +7,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-RUNS=${*:-workload dphy_frame cphy_frame errors byte_errors skew line_lengths registers resets reset_scan random_start}
+RUNS=${*:-workload dphy_frame cphy_frame errors byte_errors skew line_lengths registers resets reset_scan random_start reset_release}
 WORK=${WORK:-build/csi2_pec}/sim_bench
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$WORK"
