@@ -79,7 +79,9 @@ specification and the interface. Each finding below was worked through by
 hand. Findings 3, 4 and 6 to 11 described behaviour that the RTL already had
 and the specification had not stated, so only the text changed. Findings 1
 and 2 were fixed in the specification and the RTL, and their tests fail on
-the RTL before the fix. Finding 5 is open.
+the RTL before the fix. Findings 5 and 7 were fixed later, at the RTL
+freeze, in the specification and the RTL, and their tests fail on the RTL
+before that fix.
 
 =====  ================================  ========  ================================  ============================
 No.    Failing case                      Severity  Fix                               Covered by
@@ -89,22 +91,24 @@ R3-1   a lane that loses its sync, or    serious   a lane is missing DESKEW_DEPT
        leaves the per-lane burst                   word, a drop realigns every
        counts one apart until the                  lane, and after reset all lanes
        deskew's quiet clear                        arm together
-R3-2   a burst dropped by overrun uses   serious   a dropped burst of more than two  skew
-       no expected line, so every later            words (one on C-PHY) uses a line
-       line meets the wrong buffer
+R3-2   a burst dropped by overrun uses   serious   a dropped burst whose first lane  skew
+       no expected line, so every later            gave two or more words uses a
+       line meets the wrong buffer                 line
 R3-3   an error event in every cycle     serious   none needed: each toggle level    errors
        toggles faster than hclk samples            is held six clk cycles and
                                                    events merge
 R3-4   skew of DESKEW_DEPTH overruns     moderate  none needed: an empty FIFO        skew
        if only the first word bypasses             passes every word through
-R3-5   a long packet of up to 4 bytes    moderate  open: deliver exactly the         open
-       (C-PHY) or 6 bytes (D-PHY, sync             burst's words on every lane and
-       at offset 0) with a bad header              set the threshold by PHY
-       looks like a short packet
+R3-5   a long packet of up to 4 bytes    moderate  every lane drops its trail word,  errors
+       (C-PHY) or 6 bytes (D-PHY, sync             so a short packet is one merged
+       at offset 0) with a bad header              word on either PHY; a bad header
+       looks like a short packet                   with two or more words is long
 R3-6   two missing lines release only    moderate  none needed: owed lines are       errors
        one buffer                                  counted; stated with frame start
-R3-7   events just after a reset ends    minor     stated as not carried             no directed test yet
-       are lost
+R3-7   events just after a reset ends    minor     the hclk side's core reset level  reset_release, resets,
+       are lost                                    and event stages run through      reset_scan, random_start
+                                                   hresetn; the first cycles after
+                                                   each reset are specified
 R3-8   status loaded by an APPLY         minor     only a SNAPSHOT loads status      registers
 R3-9   CMD writes that start nothing     minor     byte lane 0, bits [3:0] stated    registers
 R3-10  compare range beyond the filled   minor     stated: the line must be filled;  byte_errors
@@ -148,4 +152,54 @@ F-8    the Metal5 strap pitch is not     minor     pitch and offset stated; one 
        given against the SRAMs' VDD!               strap of each net in every
        band                                        37.8 um band
 =====  ================================  ========  ================================  ============================
+
+5 Mutants that survive
+======================
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. The
+bench catches 28 of the first and 17 of the second (one of those is
+equivalent). Each survivor was worked through against the stimulus that the
+specification allows, and none can be told from the design, for the reasons
+below. The design is not changed for a mutant.
+
+======  ==================================  ====================================================
+Mutant  Change                              Why no legal stimulus can tell it
+======  ==================================  ====================================================
+4       rx_capture's clock gate enable      It reloads lane_data only in cycles where every
+                                            lane's valid is low. The aligners and decoders use a
+                                            word only when it and the word before were both
+                                            valid, and the stale value is overwritten before any
+                                            window reads it.
+11      cdc_bridge's snapshot_pending left  It is read only through cmd_done, which needs
+        set after an acknowledge            request_outstanding. That is set only together with
+                                            a fresh snapshot_pending, so the stale 1 is always
+                                            overwritten before it is read.
+98      a write into a full deskew FIFO     A lane writes at most one word a cycle, and in RUN
+                                            every lane pops each cycle, so its level stays at its
+                                            lead, at most DESKEW_DEPTH. An overflow can only
+                                            happen in COLLECT, where it is itself a drop. DISCARD
+                                            follows, merges and counts nothing, and clears every
+                                            index, so the extra write is never read. The overrun
+                                            cases of the skew run reach it and pass.
+108     the aligner's window_valid_q never  During reset its clock gate is open and its input is
+        reset                               0, since rx_capture's lane valid is reset too. The
+                                            core reset spans at least two clk edges (16 at the
+                                            minimum length, also in test_mode), so the first edge
+                                            loads 0, and its readers are held in reset until then.
+110     burst_wc's load condition inverted  burst_wc takes the new WC one cycle after pkt_start
+                                            and then reloads the same value. WC changes only with
+                                            pkt_start, at least 8 blanking cycles after the last
+                                            trail, and burst_wc is read six or more cycles later.
+======  ==================================  ====================================================
+
+The cphy_tx_enable mutant (TX_EN held at 1), which survived before, is killed
+by a case in the registers run: an APPLY clears TX_EN while a frame waits for
+its stimulus, and no burst may start after it. Line coverage is 99.8 % and
+branch coverage 99.4 %. The branch not reached is the else branch of the
+bad-header decision in packet_checker, which needs a pause inside a merged
+burst, and merged words never pause. The frame number's wrap from 0xFFFF to
+1 is excluded from coverage. It needs 65,535 frames since reset, about 20 ms
+of simulated time (20 s of the bench's 40 s in Verilator, far longer in the
+netlist and mutant runs), and sign-off's design check does not let the bench
+set the counter inside the design.
 
