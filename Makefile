@@ -404,12 +404,20 @@ scan-shift: $(GATE_NETLIST)
 xcheck: $(GATE_NETLIST)
 	$(PYTHON) scripts/xcheck.py --netlist $(GATE_NETLIST) --work $(SIM_WORK)/xcheck
 
-read-latency:
-	$(PYTHON) scripts/read_latency.py --work $(SIM_WORK)/read_latency
+# The RTL and the netlist, each with the kit's behavioural SRAM model
+read-latency: $(GATE_NETLIST)
+	$(PYTHON) scripts/read_latency.py --work $(SIM_WORK)/read_latency --netlist $(GATE_NETLIST)
 
-# Each of the three must fail on its own planted fault
+# Each check must fail on its own planted faults. Both case scripts run, and
+# the target fails if either did.
+SIM_CASES := scripts/sim_cases.sh scripts/read_latency_cases.sh
+
 sim-cases: $(GATE_NETLIST)
-	GATE_NETLIST=$(GATE_NETLIST) CASE_DIR=$(SIM_WORK)/cases PYTHON=$(PYTHON) bash scripts/sim_cases.sh
+	@failed=0; \
+	for cases in $(SIM_CASES); do \
+	  GATE_NETLIST=$(GATE_NETLIST) CASE_DIR=$(SIM_WORK)/cases PYTHON=$(PYTHON) bash $$cases || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # =============================================================================
 # Sign-off

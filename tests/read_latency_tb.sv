@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// read_latency_tb.sv    line buffer read latency, whole block RTL
+// read_latency_tb.sv    line buffer read latency, RTL or netlist
 // -----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -11,12 +11,15 @@ module read_latency_tb;
   localparam real CLK_PERIOD    = 8.333;
   localparam real HCLK_PERIOD   = 16.667;
   localparam int  LIMIT         = 4;
+  localparam int  STIM_LIMIT    = 3;
   localparam int  BUFFERS       = 2;
   localparam int  LINE_WORDS    = 1024;
   localparam int  BANK_WORDS    = 512;
   localparam int  WATCHDOG      = 40000;
 
   localparam bit [11:0] REG_CTRL      = 12'h010;
+  localparam bit [11:0] REG_TX_PACKET = 12'h014;
+  localparam bit [11:0] REG_TX_FRAME  = 12'h018;
   localparam bit [11:0] REG_RX_PACKET = 12'h020;
   localparam bit [11:0] REG_CMD       = 12'h030;
 
@@ -90,57 +93,167 @@ module read_latency_tb;
   end
 
   // ===========================================================================
-  // Expected lines
+  // Lines
   // ===========================================================================
 
-  // Every word of both lines differs, so the word under compare names its
-  // buffer and address by value alone
-  function automatic bit [63:0] line_word(int buffer, int word);
-    return {8'hE0 | 8'(buffer), 8'h5A, 16'(word), 16'(word * 3 + 7) ^ 16'hBEEF, ~16'(word)};
+  // Every word of every line differs, so the word under compare or in the
+  // builder's read data register names its line and address by value alone.
+  // Expected lines 0 and 1 match their packets, and lines 2 to 5 carry byte
+  // errors that raise the compare flag.
+  function automatic bit [63:0] line_word(int line, int word);
+    return {8'hE0 | 8'(line), 8'h5A, 16'(word), 16'(word * 3 + 7) ^ 16'hBEEF, ~16'(word)};
+  endfunction
+
+  function automatic bit [63:0] stimulus_word(int buffer, int word);
+    return {8'hD0 | 8'(buffer), 8'hA5, ~16'(word), 16'(word * 5 + 3) ^ 16'h1CE5, 16'(word)};
   endfunction
 
   int tag [bit [63:0]];
+  int stim_tag [bit [63:0]];
+
+  // ===========================================================================
+  // Registers under probe
+  // ===========================================================================
+
+  logic [3:0]  exp_enable;
+  logic [1:0]  exp_write;
+  logic [17:0] exp_address;
+  logic        compare_write;
+  logic [63:0] compare_operand;
+  logic        compare_flag;
+  logic [3:0]  stim_enable;
+  logic [1:0]  stim_write;
+  logic [17:0] stim_address;
+  logic [63:0] stim_read_data;
+
+  // The netlist keeps the RTL register names as flat escaped identifiers, and
+  // a module generated from it reads each flop's Q by that name.
+`ifdef NETLIST_PROBES
+  read_latency_probes u_probes (
+    .exp_enable      (exp_enable),
+    .exp_write       (exp_write),
+    .exp_address     (exp_address),
+    .compare_write   (compare_write),
+    .compare_operand (compare_operand),
+    .compare_flag    (compare_flag),
+    .stim_enable     (stim_enable),
+    .stim_write      (stim_write),
+    .stim_address    (stim_address),
+    .stim_read_data  (stim_read_data)
+  );
+`else
+  assign exp_enable      = dut.u_exp_buffer.u_control.channel_enable_q;
+  assign exp_write       = dut.u_exp_buffer.u_control.channel_write_q;
+  assign exp_address     = dut.u_exp_buffer.u_control.channel_address_q;
+  assign compare_write   = dut.u_packet_checker.compare_write;
+  assign compare_operand = dut.u_packet_checker.read_data;
+  assign compare_flag    = dut.u_packet_checker.compare_flag;
+  assign stim_enable     = dut.u_stim_buffer.u_control.channel_enable_q;
+  assign stim_write      = dut.u_stim_buffer.u_control.channel_write_q;
+  assign stim_address    = dut.u_stim_buffer.u_control.channel_address_q;
+  assign stim_read_data  = dut.u_packet_builder.read_data;
+`endif
+
+  // A read enables exactly one bank of its buffer and does not write
+  function automatic bit read_launched(logic [1:0] enable, logic write);
+    return (enable === 2'b01 || enable === 2'b10) && write === 1'b0;
+  endfunction
 
   // ===========================================================================
   // Probes
   // ===========================================================================
 
-  // Edge 0 is the bank address register in the expected buffer's control,
-  // which takes exp_rd_addr when its buffer is read. Edge 4 is the checker's
-  // compare flag register, loaded while compare_write is high. Both are
-  // sampled at the falling edge, half a cycle after the edge that loaded them.
-  longint address_cycle [BUFFERS][LINE_WORDS];
-  int     latency [BUFFERS][LINE_WORDS];
-  longint flag_cycle [BUFFERS][LINE_WORDS];
-  bit     read_seen [BUFFERS];
-  bit     compare_seen;
+  // Edge 0 is the bank address register in the buffer's control, which
+  // takes the consumer's read address when its buffer is read. Edge 4 of the
+  // expected read is the checker's compare flag register, loaded while
+  // compare_write is high. The stimulus read ends at edge 3, when the
+  // builder's read data register first holds the word. Every register is
+  // sampled at the falling edge, half a cycle after the edge that loaded it.
+  longint    address_cycle [BUFFERS][LINE_WORDS];
+  int        latency [BUFFERS][LINE_WORDS];
+  longint    flag_cycle [BUFFERS][LINE_WORDS];
+  bit        read_seen [BUFFERS];
+  bit        compare_seen;
   bit [63:0] operand_seen;
-  int     reads;
-  int     compares;
-  int     flags_set;
-  int     untagged;
-  int     unread;
+  int        reads;
+  int        compares;
+  int        flags_set;
+  int        untagged;
+  int        unread;
+
+  // On the flag lines the compare flag rises at edge 4 of each word with a
+  // byte error. Each rise is matched to the oldest errored read still waiting.
+  typedef struct {
+    int     buffer;
+    int     word;
+    longint cycle;
+  } flag_read_t;
+
+  bit         flag_phase;
+  bit         corrupt [LINE_WORDS];
+  flag_read_t flag_pending [$];
+  longint     flag_address_cycle [BUFFERS][LINE_WORDS];
+  int         flag_latency [BUFFERS][LINE_WORDS];
+  longint     flag_rise_cycle [BUFFERS][LINE_WORDS];
+  logic       flag_seen;
+  int         flag_rises;
+  int         flag_stray;
+
+  longint      stim_address_cycle [BUFFERS][LINE_WORDS];
+  int          stim_latency [BUFFERS][LINE_WORDS];
+  longint      stim_data_cycle [BUFFERS][LINE_WORDS];
+  bit          stim_read_seen [BUFFERS];
+  logic [63:0] stim_data_seen;
+  int          stim_reads;
+  int          stim_arrivals;
+  int          stim_early;
 
   initial begin
     for (int b = 0; b < BUFFERS; b++) begin
       for (int w = 0; w < LINE_WORDS; w++) begin
-        address_cycle[b][w] = -1;
-        latency[b][w]       = -1;
+        address_cycle[b][w]      = -1;
+        latency[b][w]            = -1;
+        flag_address_cycle[b][w] = -1;
+        flag_latency[b][w]       = -1;
+        stim_address_cycle[b][w] = -1;
+        stim_latency[b][w]       = -1;
       end
     end
   end
 
+  // The RTL read request is combinational and is taken half a cycle ahead
+  // of edge 0. The netlist has no name for it, so there the bank enables and
+  // the write strobe that edge 0 loaded show the read.
   always @(negedge clk) begin
+`ifdef NETLIST_PROBES
+    for (int b = 0; b < BUFFERS; b++) begin
+      read_seen[b]      = read_launched(exp_enable[2*b +: 2], exp_write[b]);
+      stim_read_seen[b] = read_launched(stim_enable[2*b +: 2], stim_write[b]);
+    end
+`endif
     if (rst_n === 1'b1) begin
       for (int b = 0; b < BUFFERS; b++) begin
-        if (read_seen[b]) begin
+        if (read_seen[b] && !flag_phase) begin
           int word;
-          word = {dut.u_exp_buffer.u_control.channel_enable_q[b][1], dut.u_exp_buffer.u_control.channel_address_q[b]};
+          word = {exp_enable[2*b+1], exp_address[9*b +: 9]};
           address_cycle[b][word] = cycle;
           reads++;
         end
+        if (read_seen[b] && flag_phase) begin
+          int word;
+          word = {exp_enable[2*b+1], exp_address[9*b +: 9]};
+          if (corrupt[word]) begin
+            flag_pending.push_back('{b, word, cycle});
+          end
+        end
+        if (stim_read_seen[b]) begin
+          int word;
+          word = {stim_enable[2*b+1], stim_address[9*b +: 9]};
+          stim_address_cycle[b][word] = cycle;
+          stim_reads++;
+        end
       end
-      if (compare_seen) begin
+      if (compare_seen && !flag_phase) begin
         compares++;
         if (!tag.exists(operand_seen)) begin
           untagged++;
@@ -155,17 +268,50 @@ module read_latency_tb;
             latency[b][w]    = int'(cycle - address_cycle[b][w]);
             flag_cycle[b][w] = cycle;
           end
-          if (dut.u_packet_checker.compare_flag !== 1'b0) begin
+          if (compare_flag !== 1'b0) begin
             flags_set++;
           end
         end
       end
+
+      if (flag_phase && compare_flag === 1'b1 && flag_seen !== 1'b1) begin
+        flag_rises++;
+        if (flag_pending.size() == 0) begin
+          flag_stray++;
+        end else begin
+          flag_read_t read;
+          read = flag_pending.pop_front();
+          flag_address_cycle[read.buffer][read.word] = read.cycle;
+          flag_latency[read.buffer][read.word]       = int'(cycle - read.cycle);
+          flag_rise_cycle[read.buffer][read.word]    = cycle;
+        end
+      end
+
+      // A word read ahead of its own address is stale data from its bank
+      if (stim_read_data !== stim_data_seen && !$isunknown(stim_read_data) && stim_tag.exists(stim_read_data)) begin
+        int b;
+        int w;
+        b = stim_tag[stim_read_data] / LINE_WORDS;
+        w = stim_tag[stim_read_data] % LINE_WORDS;
+        if (stim_address_cycle[b][w] < 0) begin
+          stim_early++;
+        end else if (stim_latency[b][w] < 0) begin
+          stim_latency[b][w]    = int'(cycle - stim_address_cycle[b][w]);
+          stim_data_cycle[b][w] = cycle;
+          stim_arrivals++;
+        end
+      end
     end
+`ifndef NETLIST_PROBES
     for (int b = 0; b < BUFFERS; b++) begin
-      read_seen[b] = (dut.u_exp_buffer.u_control.read_request[b] === 1'b1);
+      read_seen[b]      = (dut.u_exp_buffer.u_control.read_request[b] === 1'b1);
+      stim_read_seen[b] = (dut.u_stim_buffer.u_control.read_request[b] === 1'b1);
     end
-    compare_seen = (dut.u_packet_checker.compare_write === 1'b1);
-    operand_seen = dut.u_packet_checker.read_data;
+`endif
+    compare_seen   = (compare_write === 1'b1);
+    operand_seen   = compare_operand;
+    flag_seen      = compare_flag;
+    stim_data_seen = stim_read_data;
   end
 
   // ===========================================================================
@@ -190,9 +336,12 @@ module read_latency_tb;
     error = (hresp === 1'b1);
   endtask
 
+  // D-PHY, receive and transmit enabled, frames of two RGB888 lines
   task automatic configure();
     bit error;
-    ahb_write(REG_CTRL, 32'h0000_0002, error);
+    ahb_write(REG_CTRL, 32'h0000_0006, error);
+    ahb_write(REG_TX_PACKET, {16'(8 * LINE_WORDS), 10'h000, DT_RGB888}, error);
+    ahb_write(REG_TX_FRAME, 32'(BUFFERS), error);
     ahb_write(REG_RX_PACKET, {16'(8 * LINE_WORDS), 16'h0000}, error);
 
     // The core may still show reset for a few hclk cycles
@@ -209,12 +358,12 @@ module read_latency_tb;
   // Streams
   // ===========================================================================
 
-  task automatic fill_line(int buffer);
+  task automatic fill_line(int line);
     for (int w = 0; w < LINE_WORDS; w++) begin
       @(posedge clk);
       #1;
       fill_exp_valid = 1'b1;
-      fill_exp_data  = line_word(buffer, w);
+      fill_exp_data  = line_word(line, w);
       fill_exp_last  = (w == LINE_WORDS - 1);
       do @(posedge clk); while (fill_exp_ready !== 1'b1);
       #1;
@@ -223,7 +372,33 @@ module read_latency_tb;
     end
   endtask
 
-  task automatic send_packet(int buffer);
+  task automatic fill_stimulus(int buffer);
+    for (int w = 0; w < LINE_WORDS; w++) begin
+      @(posedge clk);
+      #1;
+      fill_stim_valid = 1'b1;
+      fill_stim_data  = stimulus_word(buffer, w);
+      fill_stim_last  = (w == LINE_WORDS - 1);
+      do @(posedge clk); while (fill_stim_ready !== 1'b1);
+      #1;
+      fill_stim_valid = 1'b0;
+      fill_stim_last  = 1'b0;
+    end
+  endtask
+
+  task automatic send_frame();
+    bit error;
+    ahb_write(REG_CMD, 32'h0000_0004, error);
+    if (error) begin
+      $fatal(1, "READ LATENCY FAIL: TX_START got an ERROR response");
+    end
+    for (int c = 0; c < 4 * LINE_WORDS && stim_arrivals < BUFFERS * LINE_WORDS; c++) begin
+      @(posedge clk);
+    end
+    repeat (16) @(posedge clk);
+  endtask
+
+  task automatic send_packet(int line);
     word_q_t    words;
     csi2_packet packet;
     lane_burst  burst;
@@ -231,7 +406,7 @@ module read_latency_tb;
     int         no_lag [4];
 
     for (int w = 0; w < LINE_WORDS; w++) begin
-      words.push_back(line_word(buffer, w));
+      words.push_back(line_word(line, w) ^ (corrupt[w] ? 64'hFF : 64'h0));
     end
     packet = long_packet(2'd0, DT_RGB888, words_to_bytes(words, 8 * LINE_WORDS));
     burst  = dphy_burst(packet);
@@ -259,6 +434,9 @@ module read_latency_tb;
     int worst;
     int best;
     int measured;
+    int stim_worst;
+    int stim_best;
+    int stim_measured;
 
     cap_data        = '0;
     cap_valid       = '0;
@@ -283,9 +461,19 @@ module read_latency_tb;
     flags_set       = 0;
     untagged        = 0;
     unread          = 0;
+    stim_reads      = 0;
+    stim_arrivals   = 0;
+    stim_early      = 0;
+    flag_phase      = 1'b0;
+    flag_rises      = 0;
+    flag_stray      = 0;
+    foreach (corrupt[w]) begin
+      corrupt[w] = 1'b0;
+    end
     for (int b = 0; b < BUFFERS; b++) begin
       for (int w = 0; w < LINE_WORDS; w++) begin
-        tag[line_word(b, w)] = b * LINE_WORDS + w;
+        tag[line_word(b, w)]          = b * LINE_WORDS + w;
+        stim_tag[stimulus_word(b, w)] = b * LINE_WORDS + w;
       end
     end
 
@@ -299,6 +487,8 @@ module read_latency_tb;
     repeat (4) @(posedge hclk);
 
     configure();
+
+    // Expected read, one received line a buffer
     fill_line(0);
     fill_line(1);
     repeat (32) @(posedge clk);
@@ -307,6 +497,31 @@ module read_latency_tb;
 
     // Drain the compare pipeline
     repeat (64) @(posedge clk);
+
+    // Flag lines, with byte errors at the probed words but never at two
+    // adjacent words, so that the flag falls between them
+    flag_phase = 1'b1;
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (corrupt[w]) begin
+        corrupt[w] = (pass == 0) ? (w inside {0, BANK_WORDS}) : (w inside {BANK_WORDS - 1, LINE_WORDS - 1});
+      end
+      fill_line(2 + 2 * pass);
+      fill_line(3 + 2 * pass);
+      repeat (32) @(posedge clk);
+      send_packet(2 + 2 * pass);
+      send_packet(3 + 2 * pass);
+      repeat (64) @(posedge clk);
+    end
+    flag_phase = 1'b0;
+    foreach (corrupt[w]) begin
+      corrupt[w] = 1'b0;
+    end
+
+    // Stimulus read, one frame of one line a buffer
+    fill_stimulus(0);
+    fill_stimulus(1);
+    repeat (32) @(posedge clk);
+    send_frame();
 
     // One line a probed word
     failed = 0;
@@ -326,8 +541,43 @@ module read_latency_tb;
         end
       end
     end
+    foreach (flag_latency[b, w]) begin
+      if (w inside {0, BANK_WORDS - 1, BANK_WORDS, LINE_WORDS - 1}) begin
+        string place;
+        place = $sformatf("buffer %0d word %4d bank %0d (u_exp%0d_bank%0d), byte error", b, w, w / BANK_WORDS, b,
+                          w / BANK_WORDS);
+        if (flag_latency[b][w] < 0) begin
+          failed++;
+          $display("%s: no compare flag rise seen: FAIL", place);
+        end else begin
+          if (flag_latency[b][w] > LIMIT) begin
+            failed++;
+          end
+          $display("%s: address register at cycle %0d, compare flag rose at cycle %0d, latency %0d cycles: %s", place,
+                   flag_address_cycle[b][w], flag_rise_cycle[b][w], flag_latency[b][w],
+                   flag_latency[b][w] > LIMIT ? "FAIL" : "pass");
+        end
+      end
+    end
+    foreach (stim_latency[b, w]) begin
+      if (w inside {0, BANK_WORDS - 1, BANK_WORDS, LINE_WORDS - 1}) begin
+        string place;
+        place = $sformatf("stimulus %0d word %4d bank %0d (u_stim%0d_bank%0d)", b, w, w / BANK_WORDS, b, w / BANK_WORDS);
+        if (stim_latency[b][w] < 0) begin
+          failed++;
+          $display("%s: no read data seen: FAIL", place);
+        end else begin
+          if (stim_latency[b][w] > STIM_LIMIT) begin
+            failed++;
+          end
+          $display("%s: address register at cycle %0d, read data register at cycle %0d, latency %0d cycles: %s", place,
+                   stim_address_cycle[b][w], stim_data_cycle[b][w], stim_latency[b][w],
+                   stim_latency[b][w] > STIM_LIMIT ? "FAIL" : "pass");
+        end
+      end
+    end
 
-    // Every word of both lines
+    // Every word of both matching lines, and every byte error
     worst    = -1;
     best     = 1 << 30;
     measured = 0;
@@ -344,10 +594,37 @@ module read_latency_tb;
       failed++;
     end
 
+    foreach (flag_latency[b, w]) begin
+      worst = (flag_latency[b][w] > worst) ? flag_latency[b][w] : worst;
+    end
+    $display("all byte errors: %0d compare flag rises, %0d matched to an errored read, %0d stray, %0d errored reads without a rise",
+             flag_rises, flag_rises - flag_stray, flag_stray, flag_pending.size());
+    if (flag_rises != 4 * BUFFERS || flag_stray != 0 || flag_pending.size() != 0) begin
+      failed++;
+    end
+
+    stim_worst    = -1;
+    stim_best     = 1 << 30;
+    stim_measured = 0;
+    foreach (stim_latency[b, w]) begin
+      if (stim_latency[b][w] >= 0) begin
+        stim_measured++;
+        stim_worst = (stim_latency[b][w] > stim_worst) ? stim_latency[b][w] : stim_worst;
+        stim_best  = (stim_latency[b][w] < stim_best) ? stim_latency[b][w] : stim_best;
+      end
+    end
+    $display("all stimulus words: %0d of %0d measured, latency %0d to %0d cycles, %0d reads, %0d ahead of their address",
+             stim_measured, BUFFERS * LINE_WORDS, stim_best, stim_worst, stim_reads, stim_early);
+    if (stim_measured != BUFFERS * LINE_WORDS || stim_worst > STIM_LIMIT || stim_early != 0) begin
+      failed++;
+    end
+
     if (failed == 0) begin
-      $display("READ LATENCY PASS: %0d cycles at most, limit %0d", worst, LIMIT);
+      $display("READ LATENCY PASS: expected read %0d cycles at most, limit %0d, stimulus read %0d cycles at most, limit %0d",
+               worst, LIMIT, stim_worst, STIM_LIMIT);
     end else begin
-      $error("READ LATENCY FAIL: %0d findings, worst latency %0d cycles, limit %0d", failed, worst, LIMIT);
+      $error("READ LATENCY FAIL: %0d findings, worst latency %0d cycles, limit %0d, stimulus %0d cycles, limit %0d",
+             failed, worst, LIMIT, stim_worst, STIM_LIMIT);
     end
     $finish;
   end
