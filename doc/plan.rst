@@ -31,9 +31,13 @@ Throughput               one 64-bit payload word per clk cycle each way
 Line buffers             4 x 1,024 x 64 bits, as 8 RM_IHPSG13_1P_512x64
 Deskew depth             DESKEW_DEPTH entries (package constant, 4 to 16)
 Skew tolerated           DESKEW_DEPTH x 8.333 ns between lanes
-Size                     about 31,000 placed instances
+Size                     about 25,600 placed instances (planned 31,000)
 Bus                      AHB-Lite slave, 32 bits, 12-bit address
 =======================  ===================================================
+
+The RTL and the outline of section 7.1 are frozen at commit 8cd3386. After
+it, an RTL change needs a reason from a report, a review case or a failing
+test, named in its commit message.
 
 The ports, the pin order and the registers are given in the interface
 description (csi2_pec interface, sections 1 to 4). This document defines the
