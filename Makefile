@@ -192,12 +192,25 @@ gds: $(WORK)/6_final.gds
 # Hand-off views
 # =============================================================================
 
-# Abstract, netlist, pin order, GDS and constraints, and a Liberty model and
-# SPEF for each corner, all from the final database
+# The views come from the final database and from the sign-off run on it,
+# whose folder SIGNOFF_DIR names: the GDS, abstract, pin order, netlists and
+# SPEF, flat constraints and a Liberty model for each mode and corner, and the
+# workload power at each corner.
+SIGNOFF_DIR  ?= build/signoff/$(DESIGN)
 VIEWS        := $(WORK)/views
+VIEW_CHECKS  := $(VIEWS)/checks
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_MODES   := func shift
 STA_RUN      := sta -no_init -no_splash -exit
+
+# The constraints are resolved and timed in OpenROAD, because the sign-off
+# helper behind the port budgets picks other reference registers in the layout
+# tool's timer, and OpenSTA alone cannot tell the SRAMs from the registers.
+VIEW_STA_RUN := openroad -no_init -no_splash -threads 1 -exit
+
+# The views are read as sign-off reads them, so the flow's setting that leaves
+# the test ports free is taken out of the environment.
+VIEW_ENV := env -u FLOW_TEST_PORTS_FREE
 
 # Cell and SRAM Liberty of each corner. The SRAM has no -40 C view, so the
 # fast corner takes its -55 C one.
@@ -205,58 +218,166 @@ VIEW_LIBS_slow_1p08V_125C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.
 VIEW_LIBS_typ_1p20V_25C   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 VIEW_LIBS_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
-VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
-VIEW_SPEF    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
-VIEW_SDC     := $(addprefix $(VIEWS)/,$(notdir $(SDC_FILE) $(FLOW_SCAN_SDC) constraints/csi2_pec_shift.sdc))
-VIEW_FILES   := $(addprefix $(VIEWS)/$(DESIGN),.lef .v .gds _pin_order.txt) $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEW_SDC)
+# Constraint files of each mode, in the order sign-off reads them
+VIEW_SDC_func  := $(SDC_FILE) $(FLOW_SCAN_SDC)
+VIEW_SDC_shift := constraints/csi2_pec_shift.sdc $(FLOW_SCAN_SDC)
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pin_order.txt &: $(WORK)/6_final.gds \
-    scripts/write_abstract.tcl scripts/pin_order.tcl $(PIN_ORDER_DOC)
-	mkdir -p $(VIEWS)/logs
-	ODB=$(RESULTS)/6_final.odb LEF=$(VIEWS)/$(DESIGN).lef NETLIST=$(VIEWS)/$(DESIGN).v \
-	  PIN_ORDER=$(VIEWS)/$(DESIGN)_pin_order.txt PIN_ORDER_DOC=$(PIN_ORDER_DOC) \
-	  $(LAYOUT_RUN) scripts/write_abstract.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log
+VIEW_GDS      := $(VIEWS)/$(DESIGN).gds
+VIEW_LEF      := $(VIEWS)/$(DESIGN).lef
+VIEW_NETLIST  := $(VIEWS)/$(DESIGN).v
+VIEW_PHYSICAL := $(VIEWS)/$(DESIGN)_physical.v
+VIEW_ORDER    := $(VIEWS)/$(DESIGN)_pin_order.txt
+VIEW_SPEF     := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+VIEW_PAIRS    := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+VIEW_SDC      := $(foreach pair,$(VIEW_PAIRS),$(VIEWS)/$(DESIGN)_$(pair).sdc)
+VIEW_LIBERTY  := $(foreach pair,$(VIEW_PAIRS),$(VIEWS)/$(DESIGN)_$(pair).lib)
+VIEW_FILES    := $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL) $(VIEW_ORDER) $(VIEW_SPEF) \
+                 $(VIEW_SDC) $(VIEW_LIBERTY)
+VIEW_TIMED    := $(foreach pair,$(VIEW_PAIRS),$(VIEW_CHECKS)/$(pair)_flat.tsv)
+VIEW_POWER    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/power_$(corner).tsv)
 
-# The timing models are written from the functional constraints as sign-off
-# reads them, less set_driving_cell, because a model counts the clock port's
-# driving cell into every arc.
-MODEL_SDC := $(VIEWS)/model/$(DESIGN)_func_model.sdc
-
-$(MODEL_SDC): $(SDC_FILE)
-	mkdir -p $(dir $@)
-	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
-	! grep -n set_driving_cell $@
-
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(WORK)/6_final.gds $(MODEL_SDC) $(FLOW_SCAN_SDC) \
-    scripts/write_timing_view.tcl
-	mkdir -p $(VIEWS)/logs
-	$(SIGNOFF_ENV) ODB=$(RESULTS)/6_final.odb CORNER=$* LIB_FILES="$(or $(VIEW_LIBS_$*),$(error no Liberty for corner $*))" \
-	  RC_RULES=$(VIEW_RULES) SDC_FILES="$(MODEL_SDC) $(FLOW_SCAN_SDC)" \
-	  LIBERTY=$(VIEWS)/$(DESIGN)_$*.lib SPEF=$(VIEWS)/$(DESIGN)_$*.spef \
-	  $(LAYOUT_RUN) scripts/write_timing_view.tcl 2>&1 | tee $(VIEWS)/logs/timing_$*.log
-
-$(VIEWS)/$(DESIGN).gds: $(WORK)/6_final.gds
+# Layout views
+$(VIEW_GDS): $(WORK)/6_final.gds
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEWS)/%.sdc: constraints/%.sdc
+$(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL) &: $(WORK)/6_final.gds scripts/write_abstract.tcl
+	mkdir -p $(VIEWS)/logs
+	ODB=$(RESULTS)/6_final.odb LEF=$(VIEW_LEF) NETLIST=$(VIEW_NETLIST) PHYSICAL_NETLIST=$(VIEW_PHYSICAL) \
+	  $(LAYOUT_RUN) scripts/write_abstract.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log || \
+	  { rm -f $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL); false; }
+
+$(VIEW_ORDER): $(PIN_ORDER_DOC) scripts/write_pin_order.tcl scripts/pin_order.tcl
+	mkdir -p $(dir $@)
+	tclsh scripts/write_pin_order.tcl $(PIN_ORDER_DOC) $(DESIGN) $@
+
+# Parasitics of the sign-off extraction, copied as they are
+$(VIEWS)/$(DESIGN)_%.spef: $(SIGNOFF_DIR)/parasitics/%.spef $(WORK)/6_final.gds
 	mkdir -p $(dir $@)
 	cp $< $@
 
-# Checks of the views: the abstract against the final DEF, and each Liberty
-# read back, with the DEF's ports, and faster at each corner than at the one
-# before it in VIEW_CORNERS
-VIEW_CHECK_ENV = DESIGN=$(DESIGN) DEF=$(WORK)/6_final.def LEF_FILES="$(SYNTH_LEFS)" ABSTRACT=$(VIEWS)/$(DESIGN).lef \
-                 CORNERS="$(VIEW_CORNERS)" LIBERTY_FILES="$(VIEW_LIBERTY)"
+# The extraction and the workload activity come from a whole sign-off run on
+# the same layout, which make signoff makes
+$(SIGNOFF_DIR)/parasitics/%.spef $(SIGNOFF_DIR)/activity/activity.tcl:
+	@echo "views: $@ is missing; run make signoff on this layout first"
+	@false
 
-views: $(VIEW_FILES)
+# Flat constraints, with the project's own figures for their check, and the
+# timing model, for one mode and corner. Each model is written in a session
+# of its own, with only its corner's libraries loaded. A failed step removes
+# what it wrote, so that the next run does not take it as done.
+define view_mode_corner
+$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc $(VIEW_CHECKS)/$(1)_$(2)_project.tsv &: $(VIEW_PHYSICAL) \
+    $(VIEWS)/$(DESIGN)_$(2).spef $(VIEW_SDC_$(1)) scripts/write_flat_sdc.tcl scripts/sdc_timing.tcl
+	mkdir -p $(VIEW_CHECKS) $(VIEWS)/logs
+	$(VIEW_ENV) DESIGN=$(DESIGN) MODE=$(1) CORNER=$(2) SDC_FILES="$(VIEW_SDC_$(1))" LEF_FILES="$(SYNTH_LEFS)" \
+	  LIB_FILES="$(VIEW_LIBS_$(2))" NETLIST=$(VIEW_PHYSICAL) SPEF=$(VIEWS)/$(DESIGN)_$(2).spef \
+	  OUTPUT=$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc RESULT=$(VIEW_CHECKS)/$(1)_$(2)_project.tsv \
+	  EFFECTIVE=$(VIEW_CHECKS)/$(1)_$(2)_project.sdc \
+	  $(VIEW_STA_RUN) scripts/write_flat_sdc.tcl 2>&1 | tee $(VIEWS)/logs/sdc_$(1)_$(2).log || \
+	  { rm -f $(VIEWS)/$(DESIGN)_$(1)_$(2).sdc $(VIEW_CHECKS)/$(1)_$(2)_project.*; false; }
+
+$(VIEWS)/$(DESIGN)_$(1)_$(2).lib: $(WORK)/6_final.gds $(VIEWS)/$(DESIGN)_$(1)_$(2).sdc \
+    $(VIEWS)/$(DESIGN)_$(2).spef scripts/write_timing_view.tcl
+	mkdir -p $(VIEWS)/model $(VIEWS)/logs
+	NUM_CORES=1 ODB=$(RESULTS)/6_final.odb LIB_FILES="$(VIEW_LIBS_$(2))" SPEF=$(VIEWS)/$(DESIGN)_$(2).spef \
+	  SDC=$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc LIBERTY=$(VIEWS)/model/$(DESIGN)_$(1)_$(2).lib \
+	  $(LAYOUT_RUN) scripts/write_timing_view.tcl 2>&1 | tee $(VIEWS)/logs/timing_$(1)_$(2).log
+	cp $(VIEWS)/model/$(DESIGN)_$(1)_$(2).lib $$@
+
+$(VIEW_CHECKS)/$(1)_$(2)_flat.tsv: $(VIEWS)/$(DESIGN)_$(1)_$(2).sdc $(VIEW_PHYSICAL) \
+    $(VIEWS)/$(DESIGN)_$(2).spef scripts/time_flat_sdc.tcl scripts/sdc_timing.tcl
+	$(VIEW_ENV) DESIGN=$(DESIGN) SDC_FILES=$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc LEF_FILES="$(SYNTH_LEFS)" \
+	  LIB_FILES="$(VIEW_LIBS_$(2))" NETLIST=$(VIEW_PHYSICAL) SPEF=$(VIEWS)/$(DESIGN)_$(2).spef \
+	  RESULT=$$@ EFFECTIVE=$(VIEW_CHECKS)/$(1)_$(2)_flat.sdc \
+	  $(VIEW_STA_RUN) scripts/time_flat_sdc.tcl 2>&1 | tee $(VIEWS)/logs/check_sdc_$(1)_$(2).log
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_mode_corner,$(mode),$(corner)))))
+
+# Workload power at each corner, from the sign-off run's activity
+$(VIEW_CHECKS)/power_%.tsv: $(VIEW_PHYSICAL) $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN)_func_%.sdc \
+    $(SIGNOFF_DIR)/activity/activity.tcl scripts/power_by_corner.tcl
+	mkdir -p $(VIEW_CHECKS) $(VIEWS)/logs
+	DESIGN=$(DESIGN) CORNER=$* LIB_FILES="$(VIEW_LIBS_$*)" NETLIST=$(VIEW_PHYSICAL) SPEF=$(VIEWS)/$(DESIGN)_$*.spef \
+	  SDC=$(VIEWS)/$(DESIGN)_func_$*.sdc ACTIVITY=$(SIGNOFF_DIR)/activity/activity.tcl RESULT=$@ \
+	  $(STA_RUN) scripts/power_by_corner.tcl 2>&1 | tee $(VIEWS)/logs/power_$*.log
+
+# =============================================================================
+# Checks of the views
+# =============================================================================
+
+VIEW_STEPS := check-view-abstract check-view-pin-order check-view-gds check-view-netlist check-view-liberty \
+              check-view-sdc view-power
+
+.PHONY: $(VIEW_STEPS)
+
+# Each view against the final database. Every check runs, also after a failed
+# one, and the target fails if any did. The checks take no prerequisites, so
+# that they judge what this target built and never start the layout flow.
+views: $(VIEW_FILES) $(VIEW_TIMED) $(VIEW_POWER)
+	@failed=0; \
+	for step in $(VIEW_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "=== $$step: PASS"; \
+	  else \
+	    echo "=== $$step: FAIL"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$failed of $(words $(VIEW_STEPS)) view checks failed"; \
+	[ $$failed -eq 0 ]
+
+VIEW_CHECK_ENV = DESIGN=$(DESIGN) DEF=$(WORK)/6_final.def LEF_FILES="$(SYNTH_LEFS)" ABSTRACT=$(VIEW_LEF)
+
+check-view-abstract:
+	mkdir -p $(VIEWS)/logs
 	$(VIEW_CHECK_ENV) $(LAYOUT_RUN) scripts/check_abstract.tcl 2>&1 | tee $(VIEWS)/logs/check_abstract.log
-	$(VIEW_CHECK_ENV) CHECK_DIR=$(VIEWS)/model $(STA_RUN) scripts/check_timing_views.tcl 2>&1 | \
-	  tee $(VIEWS)/logs/check_timing_views.log
+
+check-view-pin-order:
+	$(PYTHON) scripts/check_pin_order.py $(VIEW_LEF) $(VIEW_ORDER) --layer south=$(PIN_LAYER_SOUTH_NORTH) \
+	  --layer north=$(PIN_LAYER_SOUTH_NORTH) --layer west=$(PIN_LAYER_WEST) 2>&1 | tee $(VIEWS)/logs/check_pin_order.log
+
+check-view-gds:
+	$(PYTHON_EXE) scripts/check_gds_view.py $(VIEW_GDS) --final $(WORK)/6_final.gds --abstract $(VIEW_LEF) \
+	  --layer-map $(LAYER_MAP) --design $(DESIGN) --macro $(SRAM) --macros 8 --signoff $(SIGNOFF_DIR)/report.json \
+	  2>&1 | tee $(VIEWS)/logs/check_gds.log
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(VIEW_GDS) $(LAYER_MAP) 2>&1 | tee -a $(VIEWS)/logs/check_gds.log
+
+check-view-netlist:
+	$(PYTHON) scripts/check_netlist_spef.py --def $(WORK)/6_final.def --design $(DESIGN) --netlist $(VIEW_NETLIST) \
+	  --physical-netlist $(VIEW_PHYSICAL) --lef $(wordlist 2,99,$(SYNTH_LEFS)) \
+	  --ties $(firstword $(TIE_HIGH_CELL)) $(firstword $(TIE_LOW_CELL)) --signoff $(SIGNOFF_DIR) \
+	  --spef $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS)/$(DESIGN)_$(corner).spef) \
+	  2>&1 | tee $(VIEWS)/logs/check_netlist.log
+
+check-view-liberty:
+	@failed=0; \
+	for mode in $(VIEW_MODES); do \
+	  $(VIEW_CHECK_ENV) MODE=$$mode CORNERS="$(VIEW_CORNERS)" CHECK_DIR=$(VIEW_CHECKS)/liberty_$$mode \
+	    LIBERTY_FILES="$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$${mode}_$(corner).lib)" \
+	    $(STA_RUN) scripts/check_timing_views.tcl 2>&1 | tee $(VIEWS)/logs/check_liberty_$$mode.log || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+check-view-sdc:
+	$(PYTHON) scripts/check_sdc_views.py --signoff $(SIGNOFF_DIR)/report.json \
+	  $(foreach pair,$(VIEW_PAIRS),--view $(firstword $(subst _, ,$(pair))) \
+	    $(patsubst $(firstword $(subst _, ,$(pair)))_%,%,$(pair)) $(VIEWS)/$(DESIGN)_$(pair).sdc \
+	    $(VIEW_CHECKS)/$(pair)_project.tsv $(VIEW_CHECKS)/$(pair)_flat.tsv \
+	    $(VIEW_CHECKS)/$(pair)_project.sdc $(VIEW_CHECKS)/$(pair)_flat.sdc) \
+	  2>&1 | tee $(VIEWS)/logs/check_sdc.log
+
+view-power:
+	$(PYTHON) scripts/power_table.py $(VIEW_POWER) --signoff $(SIGNOFF_DIR) --output $(VIEWS)/$(DESIGN)_power.txt
 
 # Each faulty copy of a view must fail its check
-check-views-cases: $(VIEW_FILES)
-	$(VIEW_CHECK_ENV) CASE_DIR=$(VIEWS)/cases PYTHON=$(PYTHON) LAYOUT_RUN="$(LAYOUT_RUN)" STA_RUN="$(STA_RUN)" \
+check-views-cases: $(VIEW_FILES) $(VIEW_TIMED) $(VIEW_POWER)
+	$(VIEW_ENV) $(VIEW_CHECK_ENV) CASE_DIR=$(VIEWS)/cases PYTHON=$(PYTHON) PYTHON_EXE=$(PYTHON_EXE) \
+	  LAYOUT_RUN="$(LAYOUT_RUN)" STA_RUN="$(STA_RUN)" VIEW_STA_RUN="$(VIEW_STA_RUN)" VIEWS=$(VIEWS) \
+	  VIEW_CHECKS=$(VIEW_CHECKS) CORNERS="$(VIEW_CORNERS)" SIGNOFF_DIR=$(SIGNOFF_DIR) FINAL_GDS=$(WORK)/6_final.gds \
+	  LAYER_MAP=$(LAYER_MAP) SRAM=$(SRAM) PIN_LAYER_SOUTH_NORTH=$(PIN_LAYER_SOUTH_NORTH) \
+	  PIN_LAYER_WEST=$(PIN_LAYER_WEST) TIES="$(firstword $(TIE_HIGH_CELL)) $(firstword $(TIE_LOW_CELL))" \
+	  SLOW_LIBS="$(VIEW_LIBS_slow_1p08V_125C)" TYP_LIBS="$(VIEW_LIBS_typ_1p20V_25C)" \
 	  bash scripts/views_cases.sh
 
 # =============================================================================

@@ -28,7 +28,6 @@ proc shape {box} {
 
 # Targets
 set supply_layer TopMetal1
-set chip_layer   TopMetal2
 
 set master [[ord::get_db] findMaster [$block getName]]
 if {$master eq "NULL"} {
@@ -126,25 +125,41 @@ foreach use {POWER GROUND} {
   }
 }
 
-set closed {}
+# Every routing layer below the supply layer is closed over the whole die.
+# The supply layer carries only the supply pins, and the chip's layer is free.
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set closed [dict create]
 foreach box [$master getObstructions] {
-  lappend closed [[$box getTechLayer] getName]
+  set layer [[$box getTechLayer] getName]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $die_box} {
+    dict set closed $layer die
+  } elseif {![dict exists $closed $layer]} {
+    dict set closed $layer part
+  }
 }
-set closed [lsort -unique $closed]
-puts "obstructions on $closed"
+puts "obstructions: [join [lmap {layer extent} $closed { string cat $layer " " $extent }] {, }]"
+
+set below_supply 1
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING"} {
     continue
   }
   set name [$layer getName]
-  if {$name eq $chip_layer} {
-    if {$name in $closed} {
-      fault obstruction "$chip_layer, which belongs to the chip, is obstructed"
-    }
-    break
+  if {$name eq $supply_layer} {
+    set below_supply 0
   }
-  if {$name ni $closed} {
-    fault obstruction "$name is open over the block"
+  if {$below_supply} {
+    if {![dict exists $closed $name] || [dict get $closed $name] ne "die"} {
+      fault obstruction "$name is not closed over the whole die"
+    }
+  } elseif {[dict exists $closed $name]} {
+    fault obstruction "$name is obstructed, though it holds only the supply pins or belongs to the chip"
+  }
+}
+foreach name [dict keys $closed] {
+  set layer [$tech findLayer $name]
+  if {[$layer getType] ne "ROUTING"} {
+    fault obstruction "obstruction on the cut layer $name"
   }
 }
 

@@ -1,8 +1,9 @@
 # -----------------------------------------------------------------------------
-# check_timing_views.tcl    Liberty views read back and compared by corner
+# check_timing_views.tcl    Liberty views of one mode checked by corner
 # -----------------------------------------------------------------------------
 
 set design  $::env(DESIGN)
+set mode    $::env(MODE)
 set corners $::env(CORNERS)
 set views   $::env(LIBERTY_FILES)
 set work    $::env(CHECK_DIR)
@@ -15,16 +16,46 @@ proc fault {kind text} {
 
 proc finish {} {
   if {$::faults > 0} {
-    puts "timing view check: $::faults faults"
+    puts "timing view check ($::mode): $::faults faults"
     exit 1
   }
-  puts "timing view check: passed"
+  puts "timing view check ($::mode): passed"
   exit 0
 }
 
 if {[llength $corners] != [llength $views]} {
   fault liberty "[llength $corners] corners for [llength $views] Liberty files"
   finish
+}
+
+# =============================================================================
+# Corner of each view
+# =============================================================================
+
+# The model takes its nominal voltage and temperature from the first library
+# of its session, so they tell which corner it was written at.
+foreach corner $corners view $views {
+  if {![regexp {_(\d+)p(\d+)V_(m?)(\d+)C$} $corner -> volts decimals minus degrees]} {
+    fault corner "corner name $corner gives no voltage and temperature"
+    continue
+  }
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  if {![regexp {nom_voltage\s*:\s*([-\d.]+)} $text -> voltage]
+      || ![regexp {nom_temperature\s*:\s*([-\d.]+)} $text -> temperature]} {
+    fault corner "$view states no nominal voltage or temperature"
+    continue
+  }
+  set expected_voltage "$volts.$decimals"
+  set expected_temperature [expr {($minus eq "m" ? -1 : 1) * $degrees}]
+  if {abs($voltage - $expected_voltage) > 1e-6 || abs($temperature - $expected_temperature) > 1e-6} {
+    fault corner "$view is at $voltage V and $temperature C, not at $corner"
+  }
+  if {[regexp -all {\n\s*cell\s*\(} $text] != 1} {
+    fault corner "$view does not hold exactly one cell"
+  }
+  puts [format "%-16s %s: %s V, %s C" $corner [file tail $view] $voltage $temperature]
 }
 
 # =============================================================================
@@ -94,6 +125,56 @@ foreach corner $corners view $views {
   }
   puts [format "%-16s %4d pins, %d differ from the DEF, area %.0f um2" $corner [dict size $pins] $wrong \
     [get_property $cell area]]
+}
+if {$faults > 0} {
+  finish
+}
+
+# =============================================================================
+# Arc sets
+# =============================================================================
+
+# Each arc set as its pins, role and edges. The model writes early and late
+# times in groups of their own, so a set may stand twice, and the sets are
+# compared as counts.
+foreach corner $corners view $views {
+  set library [file rootname [file tail $view]]
+  set cell [get_lib_cells $library/$design]
+  set arcs($corner) [dict create]
+  foreach arc_set [$cell timing_arc_sets] {
+    set ends {}
+    foreach pin [list [$arc_set from] [$arc_set to]] {
+      lappend ends [expr {$pin eq "NULL" ? "-" : [get_name $pin]}]
+    }
+    set edges [lsort [lmap arc [$arc_set timing_arcs] { string cat [$arc from_edge_name] [$arc to_edge_name] }]]
+    dict incr arcs($corner) [list {*}$ends [$arc_set role] $edges]
+  }
+}
+
+set first [lindex $corners 0]
+foreach corner $corners {
+  set roles [dict create]
+  dict for {key count} $arcs($corner) {
+    dict incr roles [lindex $key 2] $count
+  }
+  puts [format "%-16s %4d arc sets: %s" $corner [tcl::mathop::+ 0 {*}[dict values $arcs($corner)]] \
+    [join [lmap {role count} [lsort -stride 2 $roles] { string cat $role " " $count }] ", "]]
+  if {$corner eq $first} {
+    continue
+  }
+  set differ 0
+  foreach key [lsort -unique [concat [dict keys $arcs($first)] [dict keys $arcs($corner)]]] {
+    set here  [expr {[dict exists $arcs($corner) $key] ? [dict get $arcs($corner) $key] : 0}]
+    set there [expr {[dict exists $arcs($first) $key] ? [dict get $arcs($first) $key] : 0}]
+    if {$here != $there} {
+      if {[incr differ] <= 5} {
+        fault arcs "$corner has $here and $first $there of the arc set $key"
+      }
+    }
+  }
+  if {$differ > 5} {
+    fault arcs "$corner and $first differ in [expr {$differ - 5}] more arc sets"
+  }
 }
 if {$faults > 0} {
   finish

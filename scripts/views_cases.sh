@@ -12,46 +12,112 @@ mkdir -p "$CASE_DIR"
 expected=0
 missed=0
 
-read -r -a libraries <<< "$LIBERTY_FILES"
-slow=${libraries[0]}
-fast_index=$((${#libraries[@]} - 1))
-fast=${libraries[$fast_index]}
+read -r -a corners <<< "$CORNERS"
+slow=${corners[0]}
+fast=${corners[${#corners[@]} - 1]}
 
-# case, edit, source, fault
+view() {
+  echo "$VIEWS/${DESIGN}$1"
+}
+
+# case, view that is copied, fault
 cases=(
-  "lef_pin       $ABSTRACT pins"
-  "lef_size      $ABSTRACT size"
-  "lef_supply    $ABSTRACT supply"
-  "lib_direction $fast     direction"
-  "lib_corner    $slow     clock-to-output"
+  "lef_pin          .lef                       pins"
+  "lef_size         .lef                       size"
+  "lef_supply       .lef                       supply"
+  "lef_obstruction  .lef                       obstruction"
+  "lef_order        .lef                       order"
+  "lef_layer        .lef                       layer"
+  "gds_supply       .gds                       supply"
+  "gds_macro        .gds                       macro"
+  "netlist_cell     .v                         netlist"
+  "spef_edit        _${slow}.spef              spef"
+  "lib_direction    _func_${fast}.lib          direction"
+  "lib_corner       _func_${slow}.lib          corner"
+  "lib_arcs         _shift_${fast}.lib         arcs"
+  "sdc_source       _func_${slow}.sdc          self-contained"
+  "sdc_budget       _func_${slow}.sdc          state"
+  "sdc_reason       _shift_${slow}.sdc         reason"
+  "activity_pin     activity                   activity"
 )
 
 for row in "${cases[@]}"; do
-  read -r kind source fault <<< "$row"
+  read -r kind suffix fault <<< "$row"
   name=views_$kind
   log=$CASE_DIR/$name.log
+  work=$CASE_DIR/$name
+  mkdir -p "$work"
 
   # Faulty copy, named as the view it replaces
+  if [ "$suffix" = activity ]; then
+    source=$SIGNOFF_DIR/activity/activity.tcl
+  else
+    source=$(view "$suffix")
+  fi
   case $kind in
-    lef_*) copy=$CASE_DIR/$name/$(basename "$ABSTRACT") ;;
-    lib_*) copy=$CASE_DIR/$name/$(basename "$fast") ;;
+    lib_corner) copy=$work/${DESIGN}_func_${fast}.lib ;;
+    *)          copy=$work/$(basename "$source") ;;
   esac
-  mkdir -p "$(dirname "$copy")"
-  if ! $PYTHON tests/cases/views_bad.py "$kind" "$source" "$copy" > "$log" 2>&1; then
+  if ! $PYTHON tests/cases/views_bad.py "$kind" "$source" "$copy" "$LAYER_MAP" > "$log" 2>&1; then
     echo "$name: the copy failed, see $log"
     missed=$((missed + 1))
     continue
   fi
 
-  # Check
+  # Check of that view
   case $kind in
-    lef_*)
+    lef_pin | lef_size | lef_supply | lef_obstruction)
       ABSTRACT=$copy $LAYOUT_RUN scripts/check_abstract.tcl >> "$log" 2>&1
       ;;
+    lef_order | lef_layer)
+      $PYTHON scripts/check_pin_order.py "$copy" "$(view _pin_order.txt)" --layer "south=$PIN_LAYER_SOUTH_NORTH" \
+        --layer "north=$PIN_LAYER_SOUTH_NORTH" --layer "west=$PIN_LAYER_WEST" >> "$log" 2>&1
+      ;;
+    gds_*)
+      $PYTHON_EXE scripts/check_gds_view.py "$copy" --final "$FINAL_GDS" --abstract "$(view .lef)" \
+        --layer-map "$LAYER_MAP" --design "$DESIGN" --macro "$SRAM" --macros 8 \
+        --signoff "$SIGNOFF_DIR/report.json" >> "$log" 2>&1
+      ;;
+    netlist_cell | spef_edit)
+      netlist=$(view .v)
+      spef=$(view "_${slow}.spef")
+      [ "$kind" = netlist_cell ] && netlist=$copy
+      [ "$kind" = spef_edit ] && spef=$copy
+      $PYTHON scripts/check_netlist_spef.py --def "$DEF" --design "$DESIGN" --netlist "$netlist" \
+        --physical-netlist "$(view _physical.v)" --lef ${LEF_FILES#* } --ties $TIES --signoff "$SIGNOFF_DIR" \
+        --spef "$slow=$spef" >> "$log" 2>&1
+      ;;
     lib_*)
-      views=("${libraries[@]}")
-      views[$fast_index]=$copy
-      LIBERTY_FILES="${views[*]}" CHECK_DIR=$CASE_DIR/$name $STA_RUN scripts/check_timing_views.tcl >> "$log" 2>&1
+      mode=func
+      [ "$kind" = lib_arcs ] && mode=shift
+      views=()
+      for corner in "${corners[@]}"; do
+        if [ "$(basename "$copy")" = "${DESIGN}_${mode}_${corner}.lib" ]; then
+          views+=("$copy")
+        else
+          views+=("$(view "_${mode}_${corner}.lib")")
+        fi
+      done
+      MODE=$mode CORNERS="$CORNERS" LIBERTY_FILES="${views[*]}" CHECK_DIR=$work \
+        $STA_RUN scripts/check_timing_views.tcl >> "$log" 2>&1
+      ;;
+    sdc_source | sdc_budget)
+      pair=func_$slow
+      SDC_FILES=$copy LIB_FILES="$SLOW_LIBS" NETLIST=$(view _physical.v) SPEF=$(view "_${slow}.spef") \
+        RESULT=$work/flat.tsv EFFECTIVE=$work/flat.sdc $VIEW_STA_RUN scripts/time_flat_sdc.tcl >> "$log" 2>&1 &&
+      $PYTHON scripts/check_sdc_views.py --view func "$slow" "$copy" "$VIEW_CHECKS/${pair}_project.tsv" \
+        "$work/flat.tsv" "$VIEW_CHECKS/${pair}_project.sdc" "$work/flat.sdc" >> "$log" 2>&1
+      ;;
+    sdc_reason)
+      pair=shift_$slow
+      $PYTHON scripts/check_sdc_views.py --view shift "$slow" "$copy" "$VIEW_CHECKS/${pair}_project.tsv" \
+        "$VIEW_CHECKS/${pair}_flat.tsv" "$VIEW_CHECKS/${pair}_project.sdc" "$VIEW_CHECKS/${pair}_flat.sdc" \
+        >> "$log" 2>&1
+      ;;
+    activity_pin)
+      CORNER=$slow LIB_FILES="$SLOW_LIBS" NETLIST=$(view _physical.v) SPEF=$(view "_${slow}.spef") \
+        SDC=$(view "_func_${slow}.sdc") ACTIVITY=$copy RESULT=$work/power.tsv \
+        $STA_RUN scripts/power_by_corner.tcl >> "$log" 2>&1
       ;;
   esac
   status=$?
@@ -61,7 +127,7 @@ for row in "${cases[@]}"; do
     missed=$((missed + 1))
   elif grep -q "^FAULT $fault:" "$log"; then
     echo "$name: failed as expected"
-    grep "^FAULT $fault:" "$log" | head -2 | sed 's/^/    /'
+    grep "^FAULT $fault:" "$log" | head -2 | cut -c1-160 | sed 's/^/    /'
     expected=$((expected + 1))
   else
     echo "$name: failed, but with no $fault fault, see $log"

@@ -1,73 +1,80 @@
 # -----------------------------------------------------------------------------
-# write_abstract.tcl    abstract, netlist and pin order of the block
+# write_abstract.tcl    abstract and netlists of the final layout
 # -----------------------------------------------------------------------------
-
-source scripts/pin_order.tcl
 
 set_thread_count $::env(NUM_CORES)
 read_db $::env(ODB)
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+set supply_layer TopMetal1
 
 # =============================================================================
 # Abstract
 # =============================================================================
 
-# Every layer that the block uses, TopMetal1 included, is closed over the
-# whole die, so the chip routes over the block on TopMetal2 only.
-write_abstract_lef -bloat_occupied_layers $::env(LEF)
+# The tool closes every layer in use over the whole die, TopMetal1 too, which
+# would cover the supply pins. The TopMetal1 obstruction is taken out again,
+# so that the supply straps stand on that layer as pins only and the chip can
+# reach them from TopMetal2.
+set closed_lef $::env(LEF).closed
+write_abstract_lef -bloat_occupied_layers $closed_lef
+
+set channel [open $closed_lef]
+set lines [split [read $channel] "\n"]
+close $channel
+file delete $closed_lef
+
+set kept {}
+set in_obs 0
+set skip 0
+set removed 0
+foreach line $lines {
+  set word [lindex [string trim $line] 0]
+  if {$word eq "OBS"} {
+    set in_obs 1
+  } elseif {$in_obs && $word eq "END"} {
+    set in_obs 0
+    set skip 0
+  } elseif {$in_obs && $word eq "LAYER"} {
+    set skip [expr {[lindex [string trim $line] 1] eq $supply_layer}]
+  }
+  if {$in_obs && $skip} {
+    incr removed
+    continue
+  }
+  lappend kept $line
+}
+if {$removed == 0} {
+  utl::error FLW 941 "the abstract has no $supply_layer obstruction to take out"
+}
+
+set channel [open $::env(LEF) w]
+puts -nonewline $channel [join $kept "\n"]
+close $channel
 
 # =============================================================================
-# Netlist
+# Netlists
 # =============================================================================
 
-# Fill and tap cells carry no logic. Antenna diodes stay, since they load
-# their nets and stand in the GDS that the chip compares against.
+# The physical netlist holds every instance of the layout with its supply
+# connections. The logical one leaves out fill, decap, tap and antenna cells,
+# which carry no logic, and keeps the tie cells, which drive constants.
 set physical {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
       lappend physical [$master getName]
     }
   }
 }
+
+write_verilog -include_pwr_gnd $::env(PHYSICAL_NETLIST)
 write_verilog -remove_cells $physical $::env(NETLIST)
 
-# =============================================================================
-# Pin order
-# =============================================================================
-
-if {[catch {read_pin_order $::env(PIN_ORDER_DOC)} rows]} {
-  utl::error FLW 941 $rows
-}
-
-set listed [concat {*}[dict values $rows]]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} {
-    utl::error FLW 942 "port [$bterm getName] is missing from the pin order table"
+set left_out 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $physical} {
+    incr left_out
   }
 }
-
-set channel [open $::env(PIN_ORDER) w]
-puts $channel "# [$block getName] pin order, from the table \"Pin order\" of the interface document"
-puts $channel "# West to east on the south and north edges, south to north on the west edge."
-puts $channel "# Locations are the pin centres in the final layout, in um from the die origin."
-puts $channel [format "# %-6s %5s  %-22s %-8s %10s %10s" edge index port layer x y]
-dict for {edge names} $rows {
-  set index 0
-  foreach name $names {
-    incr index
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-      utl::error FLW 943 "pin order table names $name, which is no port of the final layout"
-    }
-    set bpin [lindex [$bterm getBPins] 0]
-    set box  [lindex [$bpin getBoxes] 0]
-    puts $channel [format "%-8s %5d  %-22s %-8s %10.3f %10.3f" $edge $index $name \
-      [[$box getTechLayer] getName] [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-  }
-}
-close $channel
-
-utl::info FLW 944 "Wrote the abstract, the netlist less the [llength $physical] fill and tap masters, and [llength $listed] pins in order"
+utl::info FLW 942 "abstract written; netlists of [llength [$block getInsts]] instances and of [expr {[llength [$block getInsts]] - $left_out}] without [llength $physical] physical masters"

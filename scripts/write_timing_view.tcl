@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# write_timing_view.tcl    Liberty and SPEF of the block at one corner
+# write_timing_view.tcl    Liberty model of the block at one corner
 # -----------------------------------------------------------------------------
 
 # One corner a session. With several corners loaded, every model takes the
@@ -12,26 +12,43 @@ foreach library $::env(LIB_FILES) {
 }
 read_db $::env(ODB)
 
-# =============================================================================
-# Parasitics
-# =============================================================================
-
-# The platform's rules hold one model, so every corner gets the same RC
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $::env(SPEF)
+# Parasitics of the sign-off extraction at this corner
 read_spef $::env(SPEF)
 
 # =============================================================================
 # Constraints
 # =============================================================================
 
-# Port budgets refer to the built tree's mean arrival
-set ::clock_tree_built 1
-foreach constraints $::env(SDC_FILES) {
-  read_sdc $constraints
+# The flat constraints of the mode and corner, less set_driving_cell, because
+# a model counts the clock port's driving cell into every arc
+set channel [open $::env(SDC)]
+set lines [split [read $channel] "\n"]
+close $channel
+
+set kept {}
+set command ""
+set drivers 0
+foreach line $lines {
+  append command $line "\n"
+  if {![info complete $command]} {
+    continue
+  }
+  if {[regexp {^\s*set_driving_cell\s} $command]} {
+    incr drivers
+  } else {
+    append kept $command
+  }
+  set command ""
 }
-set_propagated_clock [all_clocks]
+if {$drivers == 0} {
+  utl::error FLW 945 "$::env(SDC) holds no set_driving_cell to leave out"
+}
+
+set model_sdc $::env(LIBERTY).sdc
+set channel [open $model_sdc w]
+puts -nonewline $channel $kept
+close $channel
+read_sdc $model_sdc
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -41,4 +58,6 @@ report_worst_slack -min -digits 3
 # =============================================================================
 
 set design [[ord::get_db_block] getName]
-write_timing_model -library_name ${design}_$::env(CORNER) -cell_name $design $::env(LIBERTY)
+set library [file rootname [file tail $::env(LIBERTY)]]
+write_timing_model -library_name $library -cell_name $design $::env(LIBERTY)
+utl::info FLW 946 "$library: $drivers driving cells left out of the model's constraints"
