@@ -12,50 +12,66 @@ csi2_pec line buffers
 The block holds four line buffers of 1,024 words of 64 bits, two for expected
 lines in ``u_exp_buffer`` and two for stimulus lines in ``u_stim_buffer``.
 Each buffer is built from two banks, and each bank is one
-RM_IHPSG13_1P_512x64_c2_bm_bist behind the wrapper ``lb_sram`` (macro
-instance ``u_macro``). Word address bit 9 selects the bank, and bits [8:0]
-are the address within it. Only the selected bank is enabled for a read or a
-write.
+RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 x 191.34 um) behind the wrapper
+``lb_sram``, macro instance ``u_macro``. Word address bit 9 selects the bank
+and bits [8:0] drive A_ADDR. Only the selected bank is enabled for a read or
+a write.
 
-Every bank, its words and the read latency measured on it are listed below.
-The latency is given in clk cycles with the words at which it was measured.
+The banks are listed below with their place in the final layout of run R8.
+The position is the lower left corner of the macro in the block's
+coordinates, in um, and R0 has the pins down, MX the pins up.
 
-==========  ============  ===========================  ============================
-Buffer      Line words    Bank instance                Read latency
-==========  ============  ===========================  ============================
-expected 0  0 to 511      u_exp_buffer.u_exp0_bank0    4 (words 0 and 511)
-expected 0  512 to 1,023  u_exp_buffer.u_exp0_bank1    4 (words 512 and 1,023)
-expected 1  0 to 511      u_exp_buffer.u_exp1_bank0    4 (words 0 and 511)
-expected 1  512 to 1,023  u_exp_buffer.u_exp1_bank1    4 (words 512 and 1,023)
-stimulus 0  0 to 511      u_stim_buffer.u_stim0_bank0  not measured
-stimulus 0  512 to 1,023  u_stim_buffer.u_stim0_bank1  not measured
-stimulus 1  0 to 511      u_stim_buffer.u_stim1_bank0  not measured
-stimulus 1  512 to 1,023  u_stim_buffer.u_stim1_bank1  not measured
-==========  ============  ===========================  ============================
+==========  ============  =====  ===========================  ==================  ===========
+Buffer      Line words    Bit 9  Bank instance                Position (um)       Orientation
+==========  ============  =====  ===========================  ==================  ===========
+expected 0  0 to 511      0      u_exp_buffer.u_exp0_bank0    1,093.44, 574.56    R0
+expected 0  512 to 1,023  1      u_exp_buffer.u_exp0_bank1    1,093.44, 309.96    MX
+expected 1  0 to 511      0      u_exp_buffer.u_exp1_bank0    1,093.44, 1,050.84  R0
+expected 1  512 to 1,023  1      u_exp_buffer.u_exp1_bank1    1,093.44, 786.24    MX
+stimulus 0  0 to 511      0      u_stim_buffer.u_stim0_bank0  10.08, 574.56       R0
+stimulus 0  512 to 1,023  1      u_stim_buffer.u_stim0_bank1  10.08, 309.96       MX
+stimulus 1  0 to 511      0      u_stim_buffer.u_stim1_bank0  10.08, 1,050.84     R0
+stimulus 1  512 to 1,023  1      u_stim_buffer.u_stim1_bank1  10.08, 786.24       MX
+==========  ============  =====  ===========================  ==================  ===========
+
+The two banks of a buffer face each other across a channel of 73.26 um that
+holds their output registers, bank mux and last write stage. The expected
+banks form the east column and the stimulus banks the west column.
 
 2 Read latency
 ==============
 
-The latency is counted from edge 0 to edge 4 of the read path in the
-specification (csi2_pec packet emulator and checker, section 4.3). Edge 0 is
-the clk edge at which the bank address register of the buffer's control
-(``channel_address_q`` in ``u_exp_buffer.u_control``) takes the checker's
-``exp_rd_addr``. Edge 4 is the edge at which the checker's compare flag
-register (``compare_flag`` in ``u_packet_checker``) takes the compare of that
-word. The limit is four cycles.
+The latency is counted in clk cycles from edge 0 to edge 4 of the read path
+in the specification (csi2_pec packet emulator and checker, section 4.3).
+Edge 0 is the clk edge at which the buffer's bank address register takes the
+read address, and edge 4 the edge at which the checker's compare flag
+register takes the compare of that word. The limit is four cycles. The
+stimulus read ends at edge 3, when the packet builder's read data register
+holds the word.
 
-``make read-latency`` measures it in a simulation of the whole block RTL with
-the kit's behavioural SRAM model. One expected line is filled into each
-expected buffer and a matching D-PHY packet of 8,192 bytes is received for
-each, so every word of both expected buffers is read once. Every word carries
-a distinct value, and the word under compare is identified by the value that
-the compare flag register takes, not by the checker's own word index. All
-2,048 words measured 4 cycles, and no compare flag was set. A copy of the RTL
-with one more read stage and a matching payload delay
-(``tests/cases/read_extra_stage.patch``, run by ``make sim-cases``) measures
-5 cycles and fails.
+``make read-latency`` measures both reads in a simulation of the whole block,
+once on the RTL and once on the routed netlist of run R8 with the kit's cell
+models, each with the SRAM's behavioural model. One line is filled into each
+buffer and read back, so every word of every bank is read once, and
+single-byte errors at words 0, 511, 512 and 1,023 of both expected buffers
+make the compare flag rise where it is timed. The figures are listed below.
 
-The stimulus buffers share the bank address, SRAM and bank output register
-stages, but their read ends in the packet builder and was not measured. The
-figures are RTL cycle counts, so they say nothing of the slow-corner timing of
-the SRAM access, which sign-off covers.
+===========================  ============  =============  ===  =======  =====
+Bank instance                Read ends at  Words          RTL  Netlist  Limit
+===========================  ============  =============  ===  =======  =====
+u_exp_buffer.u_exp0_bank0    compare flag  0 and 511      4    4        4
+u_exp_buffer.u_exp0_bank1    compare flag  512 and 1,023  4    4        4
+u_exp_buffer.u_exp1_bank0    compare flag  0 and 511      4    4        4
+u_exp_buffer.u_exp1_bank1    compare flag  512 and 1,023  4    4        4
+u_stim_buffer.u_stim0_bank0  read data     0 and 511      3    3        3
+u_stim_buffer.u_stim0_bank1  read data     512 and 1,023  3    3        3
+u_stim_buffer.u_stim1_bank0  read data     0 and 511      3    3        3
+u_stim_buffer.u_stim1_bank1  read data     512 and 1,023  3    3        3
+===========================  ============  =============  ===  =======  =====
+
+Every other word of the buffers read in the same number of cycles. A copy of
+the RTL with one more read stage, and netlist copies with a held bank output
+or a late compare flag register, measure five cycles and fail (``make
+sim-cases``). The figures are cycle counts without delays, so the slow-corner
+timing of the SRAM access is left to sign-off, where edge 2 has 1.11 ns of
+setup slack at the slow corner in run R7.

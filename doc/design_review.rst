@@ -195,9 +195,12 @@ Mutant  Change                              Why no legal stimulus can tell it
 The cphy_tx_enable mutant (TX_EN held at 1), which survived before, is killed
 by a case in the registers run: an APPLY clears TX_EN while a frame waits for
 its stimulus, and no burst may start after it. Line coverage is 99.8 % and
-branch coverage 99.4 %. The branch not reached is the else branch of the
-bad-header decision in packet_checker, which needs a pause inside a merged
-burst, and merged words never pause. The frame number's wrap from 0xFFFF to
+branch coverage 99.4 % (run R7). The points not reached are the deskew's
+quiet clear taken while a merge is under way (lane_deskew lines 387 and 388),
+the hold of the later burst's word count at two (line 313), and the else
+branch of the bad-header decision in packet_checker (line 345), which needs a
+pause inside a merged burst, while merged words never pause. No test was
+written for the first two. The frame number's wrap from 0xFFFF to
 1 is excluded from coverage. It needs 65,535 frames since reset, about 20 ms
 of simulated time (20 s of the bench's 40 s in Verilator, far longer in the
 netlist and mutant runs), and sign-off's design check does not let the bench

@@ -13,107 +13,154 @@ csi2_pec is delivered as one hardened block with its own power grid. The
 tester carries two instances, one for each device-under-test port, and they
 share nothing but the supplies. Each instance needs its own lane front end
 and pattern controller at its south edge and a port of the AHB fabric at its
-north edge. The figures below come from run R6 (runs table), and the power
-is an estimate on the typical SRAM model.
+north edge. The figures below come from run R7 (runs table), and the power
+is an estimate, as section 5 explains.
 
 =====================  ======================================================
 Item                   Value
 =====================  ======================================================
-Die                    2,020.32 x 1,323.00 um, origin at the lower left
-Core                   2,000.16 x 1,300.32 um, 10.08 um and 11.34 um margins
+Die                    1,888.32 x 1,266.30 um (2.391 mm2), origin lower left
+Core                   1,868.16 x 1,243.62 um, 10.08 um and 11.34 um margins
 Macros                 8 x RM_IHPSG13_1P_512x64_c2_bm_bist, inside the block
+Instances              25,312 placed, without fill cells
 Supplies               VDD and VSS, on TopMetal1 vertical straps
-Routing                Metal1 to Metal5 for signals, TopMetal1 for supplies
+Routing                Metal2 to Metal5 for signals, TopMetal1 for supplies
 TopMetal2              not used by the block; free for the chip
-Power, workload        64.6 mW at the typical corner (estimate)
-Static IR drop         0.097 % in the block, fed at its TopMetal1 pins
+Power, workload        64.9 mW at the typical corner (estimate)
+Static IR drop         0.15 % in the block, fed at its TopMetal1 pins
 =====================  ======================================================
 
 2 Pins and placement
 ====================
 
 The pin order is fixed by the lane front end and the pattern controller and
-is given in the interface (csi2_pec interface, section 2). The front end and
-the pattern controller abut the south edge, and the AHB fabric reaches the
-north edge. The scan pins sit on the west edge. Every signal port has its own
-buffer inside the block, and every input is timed against the mean arrival
-of its clock at the block's registers, so the chip needs no knowledge of the
-block's clock tree to meet the budgets below.
+is given in the interface (csi2_pec interface, section 2). For each of the
+two instances the front end and the pattern controller abut the south edge
+in that order, lane slice 0 at the west end, and the AHB fabric reaches the
+north edge. The scan pins sit on the west edge. South and north pins are on
+Metal4 and west pins on Metal3. Every signal port has its own buffer inside
+the block, and every input and output is timed against the mean arrival of
+its clock at the block's registers. The budgets that the chip must meet at
+the block's pins are listed below.
 
-===============  ===========  ============  ===========
+===============  ===========  ============  ============
 Ports            Clock        Input (max)   Output (max)
-===============  ===========  ============  ===========
+===============  ===========  ============  ============
 cap_*, tx_*      clk          3.3 ns        3.3 ns
 fill_*           clk          3.8 ns        3.8 ns
 AHB-Lite, irq    hclk         8.3 ns        9.2 ns
 scan_*, test     both, shift  10.0 ns       10.0 ns
-===============  ===========  ============  ===========
+===============  ===========  ============  ============
+
+An input budget is the latest time after the clock's mean arrival at the
+block's registers by which the chip delivers the signal at the pin, and an
+output budget the time that the chip may take from the pin. The minimum
+delays are 0 ns, so the chip must hold each input until the clock has
+reached the block's registers.
 
 3 Clocks and resets
 ===================
 
 clk runs at 120 MHz and hclk at 60 MHz, asynchronous to each other. Both run
-at 25 MHz in scan shift. The clock ports expect a driver no weaker than
-sg13g2_buf_8. Inside the block clk reaches its registers after about 1.60 ns
-and hclk after about 0.79 ns, at the slow corner.
+at 25 MHz (40 ns) in scan shift. clk enters at the middle of the south edge
+and hclk at the north edge. The clock ports expect a driver no weaker than
+sg13g2_buf_8. Inside the block clk reaches its registers after 1.35 to
+1.58 ns and hclk after 0.87 to 0.92 ns at the slow corner, and the chip's
+trees must be balanced to these latencies where they time paths into the
+block.
 
 rst_n is asynchronous and is synchronized inside the block. hresetn is the
 AHB bus reset and must be released synchronously to hclk, as the fabric does.
 Each reset must stay low for at least 8 hclk periods (133.3 ns) with both
-clocks running. After rst_n the pattern controller must restart both fill
-streams at the first word of a line.
+clocks running. fill_*_ready rises from the third clk edge after rst_n rises,
+and an AHB access in the first hclk cycle after hresetn rises is taken
+normally (csi2_pec interface, section 3). After rst_n the pattern controller
+must restart both fill streams at the first word of a line.
 
 4 Power
 =======
 
-The supply pins are the TopMetal1 straps of VDD and VSS, 20 pin shapes each.
-The chip grid should join every strap from TopMetal2, by vias on the straps.
-The static drop inside the block was 0.097 % of the supply when fed at all
-of its pins, so almost all of the 3 % budget is left to the chip grid above
-it. The drops of the two levels add, and the chip must keep its own share
-below the rest. Where the chip draws wide TopMetal2 lines side by side over
-the block, they must keep 5 um apart over runs longer than 50 um (the kit's
-TM2.bR); the block itself draws nothing on TopMetal2.
+The supply pins are the TopMetal1 straps of VDD and VSS, 4 um wide, 18 pin
+shapes of VDD and 19 of VSS. The chip grid should join every strap from TopMetal2, by vias
+on the straps, and may route TopMetal1 between them. The static drop inside
+the block was 0.15 % of the supply when fed at all of its pins, so almost
+all of the 3 % budget is left to the chip grid. The drops of the two levels
+add, and the chip must keep its own share below the rest. Where the chip
+draws wide TopMetal2 lines side by side over the block, they must keep 5 um
+apart over runs longer than 50 um (the kit's TM2.bR); the block itself draws
+nothing on TopMetal2.
 
-5 Test
+5 Power at the workload
+=======================
+
+The power below comes from the activity of the bench's sustained workload
+run (32 RGB888 lines of 1,920 pixels each way), taken by the sign-off run of
+R6 and read with the extracted parasitics of each corner (``make views``).
+It is an estimate. The SRAM's views give each access a fixed energy and no
+power on the data outputs, the fast corner uses the SRAM's -55 C view, and
+the activity has no glitches, since it comes from a simulation without
+delays.
+
+===============  ==============  ===============  ============  ==========  ===========
+Corner           Internal (mW)   Switching (mW)   Leakage (mW)  Total (mW)  SRAMs (mW)
+===============  ==============  ===============  ============  ==========  ===========
+slow_1p08V_125C  43.79           9.33             0.053         53.17       21.29
+typ_1p20V_25C    53.44           10.93            0.010         64.38       26.66
+fast_1p32V_m40C  68.25           12.57            0.023         80.85       35.34
+===============  ==============  ===============  ============  ==========  ===========
+
+6 Test
 ======
 
 Full scan uses eight chains: chains 0 to 6 on clk and chain 7 on hclk, each
 from scan_in[i] to scan_out[i]. scan_en and test_mode are both 1 in shift and
 0 in functional mode. In test_mode the synchronized core reset follows rst_n
 directly. The line-buffer SRAMs are not held during shift, so their contents
-are lost in scan test.
+are lost in scan test. The chip times shift with the shift models and
+constraints below, at 40 ns, with 10 ns budgets on the scan ports.
 
-6 Views
+7 Views
 =======
 
-``make views`` writes the views below into ``build/csi2_pec/views/``, from
-the final database, and checks them against the final layout.
+``make views`` writes the views below into ``build/csi2_pec/views/`` from
+the final database and the sign-off run on it (so it follows ``make
+signoff``), and checks each against the final layout.
 
 ======================  ====================================================
 View                    File
 ======================  ====================================================
-Layout                  csi2_pec.gds
+Layout                  csi2_pec.gds, with the SRAM layout merged
 Abstract                csi2_pec.lef
-Timing, three corners   csi2_pec_<corner>.lib
-Netlist                 csi2_pec.v
+Netlist                 csi2_pec.v (logical), csi2_pec_physical.v (with
+                        fill, antenna and supply connections)
 Parasitics              csi2_pec_<corner>.spef
-Constraints             csi2_pec_func.sdc, csi2_pec_shift.sdc, and
-                        csi2_pec_scan.sdc, which either mode reads after its own
+Constraints             csi2_pec_<mode>_<corner>.sdc, flat
+Timing models           csi2_pec_<mode>_<corner>.lib
 Pin order               csi2_pec_pin_order.txt, from the interface's table
+Power                   csi2_pec_power.txt
 ======================  ====================================================
 
-The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. Each
-timing model is written in a session of its own, in functional mode, with
-the cell and SRAM Liberty of its corner and the parasitics extracted for it.
-The SRAM has no -40 C view, so the fast model uses its fast_1p32V_m55C view.
-The platform's extraction rules hold one nominal model, so the three SPEF
-files carry the same RC. The abstract closes Metal1 to TopMetal1 over the
-whole die and leaves TopMetal2 free. The netlist leaves out fill cells and
-keeps the antenna diodes, which load their nets and stand in the GDS. The
-constraints take their port delays from the sign-off command's helper
-(at_mean_arrival), so the chip's timing sessions need that file or the
-figures it gives. There is no timing model of the shift mode.
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the
+modes func and shift. Each timing model is written in a session of its own
+with only its corner's cell and SRAM Liberty loaded, from its corner's SPEF
+and flat constraints, without driving cells. The models leave out the
+exceptions that end at a pin (the crossing bounds and the scan outputs). The
+kit gives one set of extraction rules, so the wire resistance is the same at
+every corner, and the capacitance is scaled by 1.12 at the slow and 0.88 at
+the fast corner. The SPEF files are the sign-off extraction's, copied as they
+are. The flat constraints have their port budgets as numbers against the mean
+clock arrival of their corner, and every exception's reason as a comment,
+and source no other file. The abstract closes Metal1 to Metal5 over the whole
+die and leaves TopMetal2 free.
+
+8 Not checked
+=============
+
+The sign-off drc ran the kit's main rules without its extra rules, which take
+over an hour on a block of this size, and without the density rules, since
+fill is left to the chip. The physical netlist was not run through LVS of its
+own (sign-off's LVS compares the GDS with the database). The models' arc
+values were compared across corners but not with flat timing of a chip.
 
 The bank map and the measured line-buffer read latency are given in the
 csi2_pec line buffers document.

@@ -10,7 +10,7 @@ Each run below was made from a clean build of the commit named (a minus sign
 marks the working tree just before it). Slack is from the flow's own timing
 at the slow corner (1.08 V, 125 C) with 5 % derates and the specification's
 uncertainty, and from sign-off's extracted timing over all corners and modes
-where a sign-off run was made (R1 to R6, F1). Before the clock tree, clocks
+where a sign-off run was made (R1 to R7, F1, F2). Before the clock tree, clocks
 are ideal and hold is shown for reference only. Area is the standard-cell
 area without macros and fill, after routing where the run was routed and at
 placement otherwise.
@@ -30,6 +30,8 @@ F0    7767ce9-   global rt.  +0.39     0.00        n/a        122       n/a    5
 F1a   7767ce9-   global rt.  +0.33     0.00        n/a        0         n/a    532,586
 F1b   7767ce9-   route       +0.31     0.00        n/a        0         0      532,750
 F1    7767ce9    sign-off    +0.614    0.00        +0.066     0         0      576,360
+F2    c68b612    sign-off    +0.563    0.00        +0.094     0         0      575,820
+R7    b902b00    sign-off    +0.563    0.00        +0.094     0         0      575,820
 ====  =========  ==========  ========  ==========  =========  ========  =====  ===========
 
 The record of each run that decided something is listed below.
@@ -42,4 +44,5 @@ R1-R2  first route and the first whole sign-off run (r1_first_route)
 R3     clean make signoff, SIGNOFF PASS (r3_signoff_pass)
 R4-R6  deskew change and load repair (r4_deskew_fix)
 F0-F1  floorplans on the 53 % outline (f1_outline)
+F2-R7  closure of the frozen RTL on the 53 % outline (r7_closure)
 =====  ==================================================================
