@@ -31,7 +31,7 @@ Throughput               one 64-bit payload word per clk cycle each way
 Line buffers             4 x 1,024 x 64 bits, as 8 RM_IHPSG13_1P_512x64
 Deskew depth             DESKEW_DEPTH entries (package constant, 4 to 16)
 Skew tolerated           DESKEW_DEPTH x 8.333 ns between lanes
-Size                     about 25,600 placed instances (planned 31,000)
+Size                     25,312 placed instances (run R7), planned 31,000
 Bus                      AHB-Lite slave, 32 bits, 12-bit address
 =======================  ===================================================
 
