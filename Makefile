@@ -258,7 +258,11 @@ $(VIEWS)/$(DESIGN)_%.spef: $(SIGNOFF_DIR)/parasitics/%.spef $(WORK)/6_final.gds
 
 # The extraction and the workload activity come from a whole sign-off run on
 # the same layout, which make signoff makes
-$(SIGNOFF_DIR)/parasitics/%.spef $(SIGNOFF_DIR)/activity/activity.tcl:
+$(SIGNOFF_DIR)/parasitics/%.spef:
+	@echo "views: $@ is missing; run make signoff on this layout first"
+	@false
+
+$(SIGNOFF_DIR)/activity/activity.tcl:
 	@echo "views: $@ is missing; run make signoff on this layout first"
 	@false
 
