@@ -17,7 +17,8 @@ RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 x 191.34 um) behind the wrapper
 and bits [8:0] drive A_ADDR. Only the selected bank is enabled for a read or
 a write.
 
-The banks are listed below with their place in the final layout of run R8.
+The banks are listed below with their place in the final layout of run R8
+(commit 78e3473).
 The position is the lower left corner of the macro in the block's
 coordinates, in um, and R0 has the pins down, MX the pins up.
 

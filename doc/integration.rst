@@ -13,8 +13,8 @@ csi2_pec is delivered as one hardened block with its own power grid. The
 tester carries two instances, one for each device-under-test port, and they
 share nothing but the supplies. Each instance needs its own lane front end
 and pattern controller at its south edge and a port of the AHB fabric at its
-north edge. The figures below come from run R7 (runs table), and the power
-is an estimate, as section 5 explains.
+north edge. The figures below come from run R8, the release run at commit
+78e3473 (runs table), and the power is an estimate, as section 5 explains.
 
 =====================  ======================================================
 Item                   Value
@@ -95,18 +95,19 @@ nothing on TopMetal2.
 
 The power below comes from the activity of the bench's sustained workload
 run (32 RGB888 lines of 1,920 pixels each way), taken by the sign-off run of
-R6 and read with the extracted parasitics of each corner (``make views``).
+R8 and read with the extracted parasitics of each corner (``make views``).
 It is an estimate. The SRAM's views give each access a fixed energy and no
 power on the data outputs, the fast corner uses the SRAM's -55 C view, and
 the activity has no glitches, since it comes from a simulation without
-delays.
+delays. Sign-off's own power check gave 64.94 mW at the typical corner from
+the same activity.
 
 ===============  ==============  ===============  ============  ==========  ===========
 Corner           Internal (mW)   Switching (mW)   Leakage (mW)  Total (mW)  SRAMs (mW)
 ===============  ==============  ===============  ============  ==========  ===========
-slow_1p08V_125C  43.79           9.33             0.053         53.17       21.29
-typ_1p20V_25C    53.44           10.93            0.010         64.38       26.66
-fast_1p32V_m40C  68.25           12.57            0.023         80.85       35.34
+slow_1p08V_125C  44.12           9.25             0.053         53.43       21.29
+typ_1p20V_25C    53.86           10.85            0.010         64.72       26.66
+fast_1p32V_m40C  68.75           12.50            0.023         81.27       35.34
 ===============  ==============  ===============  ============  ==========  ===========
 
 6 Test

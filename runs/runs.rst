@@ -10,7 +10,7 @@ Each run below was made from a clean build of the commit named (a minus sign
 marks the working tree just before it). Slack is from the flow's own timing
 at the slow corner (1.08 V, 125 C) with 5 % derates and the specification's
 uncertainty, and from sign-off's extracted timing over all corners and modes
-where a sign-off run was made (R1 to R7, F1, F2). Before the clock tree, clocks
+where a sign-off run was made (R1 to R8, F1, F2). Before the clock tree, clocks
 are ideal and hold is shown for reference only. Area is the standard-cell
 area without macros and fill, after routing where the run was routed and at
 placement otherwise.
@@ -32,6 +32,7 @@ F1b   7767ce9-   route       +0.31     0.00        n/a        0         0      5
 F1    7767ce9    sign-off    +0.614    0.00        +0.066     0         0      576,360
 F2    c68b612    sign-off    +0.563    0.00        +0.094     0         0      575,820
 R7    b902b00    sign-off    +0.563    0.00        +0.094     0         0      575,820
+R8    78e3473    release     +0.563    0.00        +0.094     0         0      575,820
 ====  =========  ==========  ========  ==========  =========  ========  =====  ===========
 
 The record of each run that decided something is listed below.
@@ -45,4 +46,5 @@ R3     clean make signoff, SIGNOFF PASS (r3_signoff_pass)
 R4-R6  deskew change and load repair (r4_deskew_fix)
 F0-F1  floorplans on the 53 % outline (f1_outline)
 F2-R7  closure of the frozen RTL on the 53 % outline (r7_closure)
+R8     release 1.0: sign-off, views and the release run (r8_release)
 =====  ==================================================================

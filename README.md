@@ -8,16 +8,17 @@ builds packets from a stimulus line and maps them back onto the lanes. The
 block is one flat level with eight RM_IHPSG13_1P_512x64 line-buffer banks and
 an AHB-Lite register slave.
 
-![routed layout of R7](doc/layout.png)
+![routed layout of R8](doc/layout.png)
 
 ## Targets and results
 
 The table below lists the specification's targets against the figures of run
-R7, a clean `make signoff` at commit b902b00 (`runs/r7_closure.rst`), which
-gave SIGNOFF PASS with every project check passing. The RTL and the outline
-are frozen at commit 8cd3386.
+R8, the release run at commit 78e3473 (`runs/r8_release.rst`), where a clean
+`make signoff` and `signoff run --release` both gave SIGNOFF PASS with every
+project check passing. Run R7 at commit b902b00 gave the same figures. The
+RTL and the outline are frozen at commit 8cd3386.
 
-| Target                                  | Limit                   | Measured (R7, b902b00)                    |
+| Target                                  | Limit                   | Measured (R8, 78e3473)                    |
 |-----------------------------------------|-------------------------|-------------------------------------------|
 | Core clock clk, slow corner, 5 % OCV    | 8.333 ns, 250 ps setup  | setup slack +0.563 ns                     |
 | Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.094 ns (fast corner)        |
@@ -57,6 +58,28 @@ Every target above is met on the frozen outline, and nothing stands in
   section 5).
 - **Mutants.** Five survivors are judged indistinguishable from the design
   with legal stimulus, with the reasoning in `doc/design_review.rst`.
+
+## Release 1.0
+
+Release 1.0 is commit 78e3473. From a clean checkout of it, `make signoff`
+gave SIGNOFF PASS on 29 checks with all 12 project steps passing, `make views`
+wrote the hand-off set and passed its 7 checks, and `signoff run
+signoff/csi2_pec.toml --release` gave SIGNOFF PASS on 30 checks (run R8). The
+hand-off set, written to `build/csi2_pec/views/`, and the check that holds
+each view to the final layout are listed below.
+
+| View                              | Files                                     | Check                                      |
+|-----------------------------------|-------------------------------------------|--------------------------------------------|
+| GDS, SRAM layout merged           | `csi2_pec.gds`                            | equal to the signed-off GDS, 8 SRAMs, nothing on TopMetal2 |
+| Abstract                          | `csi2_pec.lef`                            | 381 pins equal to the DEF, Metal1 to Metal5 closed, supplies on TopMetal1 |
+| Pin order                         | `csi2_pec_pin_order.txt`                  | LEF order, sides and layers against the interface's table |
+| Netlists                          | `csi2_pec.v`, `csi2_pec_physical.v`       | cell counts against the final DEF          |
+| Parasitics                        | `csi2_pec_<corner>.spef`                  | byte-equal to the sign-off extraction      |
+| Constraints, func and shift       | `csi2_pec_<mode>_<corner>.sdc`            | self-contained; slack equal to the project SDC's |
+| Timing models, func and shift     | `csi2_pec_<mode>_<corner>.lib`            | one arc set per corner, equal across corners |
+| Power by corner                   | `csi2_pec_power.txt`                      | against sign-off's typical figure          |
+| Bank map and read latency         | `doc/bank_map.rst`                        | `make read-latency` on RTL and routed netlist |
+| Integration notes                 | `doc/integration.rst`                     |                                            |
 
 ## Repository
 
