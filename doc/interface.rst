@@ -213,7 +213,8 @@ Offset   Name            Type  Reset       Fields
 =======  ==============  ====  ==========  ====================================
 0x000    ID              RO    0x43504543  block identifier
 0x010    CTRL            RW    0x00000000  [0] PHY_SEL (1 = C-PHY), [1] RX_EN,
-                                           [2] TX_EN, [5:4] TX_VC
+                                           [2] TX_EN, [3] RX_VC_FILTER,
+                                           [5:4] TX_VC, [7:6] RX_VC
 0x014    TX_PACKET       RW    0x16800024  [5:0] TX_DT, [31:16] TX_WC
 0x018    TX_FRAME        RW    0x00000001  [15:0] TX_LINES
 0x01C    TX_BLANK        RW    0x00000008  [15:0] HBLANK
@@ -247,6 +248,11 @@ Offset   Name            Type  Reset       Fields
 
 The reset values are those after both resets. STATUS follows the core reset
 alone, so hresetn does not set it (section 3.4).
+
+RX_VC_FILTER and RX_VC are new in release 1.1. With RX_VC_FILTER at 1 the
+checker ignores packets of other virtual channels than RX_VC (specification,
+section 4.4). With it at 0 every port and register behaves as in release 1.0.
+In release 1.0, CTRL[3] and CTRL[7:6] read 0.
 
 The counters are 16 bits wide and stop at 0xFFFF. The line index counts long
 packets from 0 after each frame start. The word index is the payload word
@@ -290,6 +296,9 @@ W1C of IRQ_STATUS and a new event on the     the bit stays set
 same bit in one hclk cycle
 APPLY during a burst                         the burst finishes with the old
                                              configuration
+APPLY that changes RX_VC_FILTER, RX_VC or    the packet is taken or ignored whole,
+RX_WC beside a header                        with the three values in force at
+                                             the checker's decision (release 1.1)
 TX_START while a frame is being sent         ignored
 Fill word and consumer read on one bank      cannot occur: the consumer holds
                                              only complete buffers

@@ -362,6 +362,66 @@ The received payload is delayed to meet its expected word at edge 3, so the
 latency is not visible at the ports. An assertion in the RTL checks the four
 cycles in every simulation.
 
+4.4 Virtual-channel filter (release 1.1)
+----------------------------------------
+
+From release 1.1 the checker can ignore the packets of other virtual
+channels, which a camera sends for embedded data or a second stream between
+the lines under test. CTRL[3] RX_VC_FILTER turns the filter on and CTRL[7:6]
+RX_VC names the channel under test. Both are RW with reset 0, lie in the hclk
+domain and reach the core at APPLY with the rest of the configuration. With
+RX_VC_FILTER at 0 the block behaves as release 1.0 at every port and
+register, except that CTRL[3] and CTRL[7:6] read back as written.
+
+A header is trusted when the D-PHY ECC finds no error or corrects one, or
+the C-PHY header CRC passes. With RX_VC_FILTER at 1 each burst is handled as
+listed below. The VC of a trusted header is its corrected DI[7:6]. The
+received VC is DI[7:6] as it arrived in the first word of lane 0 (bits
+[15:14], beside the sync byte) or of trio 0 (bits [7:6]).
+
+====================================  ====================================  ==========================================
+Burst                                 VC                                    Outcome
+====================================  ====================================  ==========================================
+Trusted header                        equal to RX_VC                        as in release 1.0
+Trusted header                        other than RX_VC                      ignored whole (see below)
+Untrusted header                      received VC equal to RX_VC            as in release 1.0
+Untrusted header                      received VC other than RX_VC          RX_HEADER_ERRORS counts and RX_ERROR is
+                                                                            raised, and no line is used
+Dropped burst, lane 0 or trio 0 gave  received VC equal to RX_VC            as in release 1.0
+its first word before the drop
+Dropped burst, lane 0 or trio 0 gave  received VC other than RX_VC          RX_OVERRUNS counts and RX_ERROR is raised,
+its first word before the drop                                              and no line is used
+Dropped burst, no word from lane 0    none                                  as in release 1.0
+or trio 0
+====================================  ====================================  ==========================================
+
+An ignored packet uses no expected line and changes no line index, FAIL
+register or counter. It raises no frame event, and no RX_ERROR of its own.
+A frame start on another VC does not clear the line index, and a frame end
+on another VC is not counted in RX_FRAMES. RX_ECC_CORRECTED does not count a
+corrected header of another VC. The checker skips the burst to its end.
+
+Two counts are taken before the header is known, and stay as in release 1.0
+whatever the VC. RX_OVERRUNS counts every dropped burst. RX_CODE_ERRORS
+counts the C-PHY code errors, with their RX_ERROR event, as the decoder finds
+them word by word, up to DESKEW_DEPTH cycles ahead of the header.
+
+The corrected DI[7:6] is registered with the header's DT. RX_VC_FILTER,
+RX_VC and RX_WC are all taken at one clk edge, the checker's decision, which
+is the edge at which release 1.0 takes RX_WC, one cycle after the header
+word is registered. A packet is therefore taken or ignored whole, and is
+checked against one configuration, also when an APPLY lands beside its
+header. An APPLY that reaches the core at the decision edge or later acts
+from the next packet. For an untrusted header the filter is taken at the
+same edge. For a dropped burst it is taken at the edge of the drop, with
+the received VC of lane 0's first word up to that edge.
+
+The filter adds 17 registers. Three CTRL bits lie in the register file,
+three held bits and three core bits in cdc_bridge, where they cross with the
+existing APPLY handshake, two registers hold the header's VC in the checker,
+and six in the deskew hold the received VC and its presence for the current
+and the next burst. The transmit side and the deskew timing are unchanged.
+
 5 Line buffers
 ==============
 
@@ -612,3 +672,61 @@ hold buffers, which keep it under 60 % after repair. Nothing is drawn on TopMeta
 At the typical corner the SRAMs draw 69 pJ a read and 80 pJ a write, about
 36 mW at two reads and two writes a cycle. The logic adds about 30 mW, about
 55 mA in all. The static drop limit is 3 % of the supply on each rail.
+
+8 Release 1.1 ECO
+=================
+
+8.1 Method
+----------
+
+Release 1.1 adds the filter of section 4.4 as an ECO on the routed database
+of release 1.0, which stays buildable exactly as released. The RTL and the
+testbench of release 1.0 are not edited. Their changes stand as patches,
+which the build applies to a copy. The patched copy is synthesized with the
+1.0 synthesis script and settings, and that netlist is the reference for the
+equivalence check of the ECO.
+
+No tool computes a functional patch, so the netlist change is derived by
+cone. Every register, clock-gate enable, SRAM input and output port of the
+patched netlist is compared by function with the same point of the 1.0
+netlist, over its register outputs and inputs. Where a point differs, its
+cone is copied from the patched netlist, gate by gate, until it meets a net
+that the 1.0 netlist already carries with the same function. Only the gates
+without such a net are added, and 1.0 gates that are left without a load are
+removed. The equivalence check of the result, not the matching, is the proof.
+
+The layout step starts from the final 1.0 database and finds every object
+by query. New cells are placed next to the pins they connect, in free sites,
+and fill is taken out only where a new cell needs the sites. Every 1.0 cell
+stays where it is. A new register is a scan flop, clocked from a leaf net of
+its own clock's tree near it that has fewer than eight loads, and stitched
+into the nearest scan chain of its own clock, since shift mode has no hold
+check between the clk and hclk trees. Only the nets whose pins changed are
+routed again, incrementally, with the 1.0 routing settings. Hold and slew
+repair, if needed, is a scripted step of the same stage and adds buffers
+only. The rows are filled again at the end.
+
+8.2 Budgets and limits
+----------------------
+
+The ECO keeps every limit of release 1.0, with no change to a constraint,
+uncertainty, derate or budget. Its own bounds are listed below. The size of
+the change is counted on the synthesized netlists, as the gates that the
+patched netlist needs beyond the 1.0 netlist, so that the bound follows the
+RTL change and not the layout.
+
+=========================  ==================================================
+Item                       Bound
+=========================  ==================================================
+Cells added                at most twice the synthesized count of the change
+1.0 cells moved            none
+1.0 cells removed          only logic left without a load, and fill
+Nets rerouted              at most four times the nets of the changed pins
+Ports, pins, pin order     unchanged
+Outline                    unchanged
+=========================  ==================================================
+
+The new layout changes the front-end layers and Metal1 where cells are added
+or fill is removed, and Metal1 to Metal5 along the rerouted nets, because
+release 1.0 holds no spare cells. The grid on Metal5 and TopMetal1 is
+unchanged, and nothing is drawn on TopMetal2.
