@@ -269,6 +269,9 @@ TX_PACKET, TX_FRAME, TX_BLANK and RX_PACKET into the core. TX_START starts one
 frame with the configuration in force after that edge, and is ignored while
 a frame is being sent or TX_EN is 0. The units take the configuration at the
 start of each burst, so a change applied in mid-burst acts from the next one.
+The checker takes RX_WC, RX_VC_FILTER and RX_VC at its decision on a
+header, which is the start of the packet for these fields (specification,
+section 4.4).
 The PHY should be changed only while no burst is under way.
 
 4.3 Interrupt
@@ -295,7 +298,9 @@ SNAPSHOT and a counter increment             the snapshot holds the value before
 W1C of IRQ_STATUS and a new event on the     the bit stays set
 same bit in one hclk cycle
 APPLY during a burst                         the burst finishes with the old
-                                             configuration
+                                             configuration, but for RX_WC and
+                                             the filter, which the checker
+                                             takes at its decision
 APPLY that changes RX_VC_FILTER, RX_VC or    the packet is taken or ignored whole,
 RX_WC beside a header                        with the three values in force at
                                              the checker's decision (release 1.1)

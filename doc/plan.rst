@@ -376,8 +376,11 @@ register, except that CTRL[3] and CTRL[7:6] read back as written.
 A header is trusted when the D-PHY ECC finds no error or corrects one, or
 the C-PHY header CRC passes. With RX_VC_FILTER at 1 each burst is handled as
 listed below. The VC of a trusted header is its corrected DI[7:6]. The
-received VC is DI[7:6] as it arrived in the first word of lane 0 (bits
-[15:14], beside the sync byte) or of trio 0 (bits [7:6]).
+received VC is DI[7:6] as it arrived in the first aligned word of lane 0
+(bits [15:14], beside the sync byte) or in the first demapped word of trio 0
+(bits [7:6]), also where that word held a code error. A burst is dropped
+only before its first merged word leaves the deskew (section 4.1), so the
+rows for a header and the rows for a drop never meet in one burst.
 
 ====================================  ====================================  ==========================================
 Burst                                 VC                                    Outcome
@@ -395,11 +398,12 @@ Dropped burst, no word from lane 0    none                                  as i
 or trio 0
 ====================================  ====================================  ==========================================
 
-An ignored packet uses no expected line and changes no line index, FAIL
-register or counter. It raises no frame event, and no RX_ERROR of its own.
-A frame start on another VC does not clear the line index, and a frame end
-on another VC is not counted in RX_FRAMES. RX_ECC_CORRECTED does not count a
-corrected header of another VC. The checker skips the burst to its end.
+An ignored packet uses no expected line and changes no line index or FAIL
+register, and no counter but RX_OVERRUNS and RX_CODE_ERRORS. It raises no
+frame event, and no RX_ERROR but that of a code error. A frame start on
+another VC does not clear the line index, and a frame end on another VC is
+not counted in RX_FRAMES. RX_ECC_CORRECTED does not count a corrected header
+of another VC. The checker skips the burst to its end.
 
 Two counts are taken before the header is known, and stay as in release 1.0
 whatever the VC. RX_OVERRUNS counts every dropped burst. RX_CODE_ERRORS
@@ -409,18 +413,37 @@ them word by word, up to DESKEW_DEPTH cycles ahead of the header.
 The corrected DI[7:6] is registered with the header's DT. RX_VC_FILTER,
 RX_VC and RX_WC are all taken at one clk edge, the checker's decision, which
 is the edge at which release 1.0 takes RX_WC, one cycle after the header
-word is registered. A packet is therefore taken or ignored whole, and is
+word is registered. For these three fields the decision edge is the start
+of the packet, while PHY_SEL and the deskew take the configuration at the
+start of the burst. A packet is therefore taken or ignored whole, and is
 checked against one configuration, also when an APPLY lands beside its
 header. An APPLY that reaches the core at the decision edge or later acts
 from the next packet. For an untrusted header the filter is taken at the
 same edge. For a dropped burst it is taken at the edge of the drop, with
 the received VC of lane 0's first word up to that edge.
 
+The new fields reset with the rest of the configuration. hresetn clears
+CTRL[3] and CTRL[7:6], and the core keeps filtering with its applied values.
+rst_n clears the core's copy, so the filter is off until the next APPLY,
+whatever CTRL holds. The held copy in cdc_bridge is loaded with the other
+held fields, so an APPLY carries all of them or none.
+
+Two limits follow from the received VC. The VC of an untrusted header is
+only what arrived, so an error inside DI[7:6] can send a packet to the wrong
+row, and the expected lines then slip by one, as they can in release 1.0
+for any untrusted header. The deskew keeps the received VC for the current
+burst and the next one only. A burst whose first word on lane 0 comes while
+two earlier bursts are still being collected keeps none, and a drop of it is
+handled as in release 1.0.
+
 The filter adds 17 registers. Three CTRL bits lie in the register file,
 three held bits and three core bits in cdc_bridge, where they cross with the
 existing APPLY handshake, two registers hold the header's VC in the checker,
 and six in the deskew hold the received VC and its presence for the current
-and the next burst. The transmit side and the deskew timing are unchanged.
+and the next burst. The presence bits of the next burst clear with a drop,
+the idle clear and rst_n. The transmit side and the deskew timing are
+unchanged. In scan shift the new registers lengthen the chains that they
+join (section 8.1).
 
 5 Line buffers
 ==============
@@ -688,22 +711,27 @@ equivalence check of the ECO.
 
 No tool computes a functional patch, so the netlist change is derived by
 cone. Every register, clock-gate enable, SRAM input and output port of the
-patched netlist is compared by function with the same point of the 1.0
-netlist, over its register outputs and inputs. Where a point differs, its
+patched netlist is compared by function with the same point of the netlist
+of the final 1.0 database, over its register outputs and inputs, with scan
+enable and test mode held at their functional values. Where a point differs, its
 cone is copied from the patched netlist, gate by gate, until it meets a net
 that the 1.0 netlist already carries with the same function. Only the gates
 without such a net are added, and 1.0 gates that are left without a load are
-removed. The equivalence check of the result, not the matching, is the proof.
+removed. The equivalence checks of the result, against the patched netlist
+and against the patched RTL, are the proof, not the matching.
 
 The layout step starts from the final 1.0 database and finds every object
 by query. New cells are placed next to the pins they connect, in free sites,
 and fill is taken out only where a new cell needs the sites. Every 1.0 cell
 stays where it is. A new register is a scan flop, clocked from a leaf net of
-its own clock's tree near it that has fewer than eight loads, and stitched
-into the nearest scan chain of its own clock, since shift mode has no hold
-check between the clk and hclk trees. Only the nets whose pins changed are
-routed again, incrementally, with the 1.0 routing settings. Hold and slew
-repair, if needed, is a scripted step of the same stage and adds buffers
+the tree below its own clock source (the clock port, or the clock gate that
+clocks it in the patched netlist) near it that has fewer than eight loads,
+and stitched into the nearest scan chain of its own clock, since shift mode
+has no hold check between the clk and hclk trees. The scan shift simulation
+traces the chains again, with their new lengths. The nets whose pins changed
+are routed again, incrementally, with the 1.0 routing settings, and the
+router moves the neighbours it must. Setup, hold and slew repair, if needed,
+is a scripted step of the same stage and adds buffers and antenna diodes
 only. The rows are filled again at the end.
 
 8.2 Budgets and limits
@@ -718,10 +746,12 @@ RTL change and not the layout.
 =========================  ==================================================
 Item                       Bound
 =========================  ==================================================
-Cells added                at most twice the synthesized count of the change
+Cells added                at most twice the synthesized count of the change,
+                           fill, taps and decaps not counted
 1.0 cells moved            none
 1.0 cells removed          only logic left without a load, and fill
-Nets rerouted              at most four times the nets of the changed pins
+Nets rerouted              at most four times the nets of the changed pins,
+                           neighbours moved by the router included
 Ports, pins, pin order     unchanged
 Outline                    unchanged
 =========================  ==================================================

@@ -146,7 +146,7 @@ diff -ru a/rtl/csi2_pec.sv b/rtl/csi2_pec.sv
      .status_core    (status_core),
 diff -ru a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
 --- a/rtl/lane_deskew.sv	2026-12-25 22:46:27.417808924 +0000
-+++ b/rtl/lane_deskew.sv	2026-12-25 22:46:55.265944117 +0000
++++ b/rtl/lane_deskew.sv	2026-12-25 22:55:58.842934821 +0000
 @@ -15,6 +15,8 @@
    input  logic [63:0] lane_data,
    input  logic [3:0]  lane_valid,
@@ -156,7 +156,7 @@ diff -ru a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
  
    output logic [63:0] merged_data,
    output logic        merged_valid,
-@@ -333,6 +335,59 @@
+@@ -333,6 +335,62 @@
    // A short packet is one word on every lane, so a second word is a long packet
    assign current_long = (current_words == 2'd2);
  
@@ -164,8 +164,9 @@ diff -ru a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
 +  // Received VC of a burst
 +  // ===========================================================================
 +
-+  // DI[7:6] of lane 0's first word, as received. A dropped long burst of
-+  // another VC then leaves the expected lines alone.
++  // DI[7:6] of lane 0's first word, as received, for the current burst and
++  // the next. A dropped long burst of another VC then leaves the expected
++  // lines alone. A third burst begun on lane 0 keeps no VC.
 +  logic [1:0] first_vc;
 +  logic [1:0] current_vc;
 +  logic [1:0] later_vc;
@@ -175,6 +176,7 @@ diff -ru a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
 +  logic       later_vc_seen;
 +  logic       current_vc_seen_step;
 +  logic       later_vc_seen_step;
++  logic       later_vc_kept;
 +  logic       drop_other_vc;
 +
 +  assign first_vc = cphy_mode ? word_in[0][7:6] : word_in[0][15:14];
@@ -182,8 +184,9 @@ diff -ru a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
 +  always_comb begin
 +    current_vc_seen_step = current_first[0] | ((current_age != '0) & current_vc_seen);
 +    current_vc_step      = current_first[0] ? first_vc : current_vc;
-+    later_vc_seen_step   = later_first[0] | ((later_age != '0) & later_vc_seen);
-+    later_vc_step        = later_first[0] ? first_vc : later_vc;
++    later_vc_kept        = (later_age != '0) & later_vc_seen;
++    later_vc_seen_step   = later_first[0] | later_vc_kept;
++    later_vc_step        = (later_first[0] & ~later_vc_kept) ? first_vc : later_vc;
 +  end
 +
 +  assign drop_other_vc = vc_filter & current_vc_seen_step & (current_vc_step != rx_vc);
@@ -216,7 +219,7 @@ diff -ru a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
    always_ff @(posedge gclk or negedge rst_n) begin
      if (!rst_n) begin
        current_age   <= '0;
-@@ -534,7 +589,7 @@
+@@ -534,7 +592,7 @@
        merged_first <= go & collecting;
        burst_end    <= finish | drop;
        overrun      <= drop;
