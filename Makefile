@@ -23,7 +23,7 @@ include flow/config.mk
 
 .PHONY: all synth floorplan place cts grt route gds check-layout check-flow check-flow-cases count-cells utilization \
         check-topmetal2 check-topmetal2-case images netlist equiv scan-shift xcheck read-latency sim-cases \
-        check-sources early signoff signoff-run ci clean views check-views-cases FORCE
+        check-sources early signoff signoff-run ci clean views check-views-cases eco-source eco-synth FORCE
 all: place
 
 # =============================================================================
@@ -187,6 +187,36 @@ $(WORK)/6_final.gds: $(WORK)/gds.stamp
 	cp $(RESULTS)/6_final.gds $@
 
 gds: $(WORK)/6_final.gds
+
+# =============================================================================
+# Release 1.1 ECO: patched sources and their synthesis
+# =============================================================================
+
+# Release 1.0's RTL and bench stay as released. The ECO's changes are patches
+# that apply to a copy, and the copy, synthesized as release 1.0 was, is the
+# reference against which the ECO's netlist is proved.
+ECO_WORK      := build/eco
+ECO_SOURCE    := $(ECO_WORK)/src
+ECO_PATCHES   := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_RTL_FILES  = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_NETLIST   := $(ECO_WORK)/synth/$(DESIGN).v
+
+$(ECO_WORK)/source.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard tb/*) $(ECO_PATCHES) design.json scripts/eco_source.sh,$(ECO_PATCHES))
+
+$(ECO_SOURCE)/design.json: $(ECO_WORK)/source.stamp
+	bash scripts/eco_source.sh $(ECO_SOURCE) $(ECO_PATCHES)
+
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_WORK)/synth.stamp: $(ECO_SOURCE)/design.json $(WORK)/platform.done FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/flow.mk flow/config.mk,)
+
+$(ECO_NETLIST): $(ECO_WORK)/synth.stamp
+	mkdir -p $(dir $@)
+	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_NETLIST=$@ $(SYNTH_RUN) 2>&1 | tee $(ECO_WORK)/synth.log
+
+eco-synth: $(ECO_NETLIST)
 
 # =============================================================================
 # Hand-off views
