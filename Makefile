@@ -21,9 +21,9 @@ export NUM_CORES WORK PLATFORM_DIR
 # Stage settings, shared with the layout flow
 include flow/config.mk
 
-.PHONY: all synth floorplan place cts grt route gds check-layout check-flow check-flow-cases count-cells utilization \
+.PHONY: all synth floorplan place cts grt route gds check-layout check-layout-case check-flow check-flow-cases count-cells utilization \
         check-topmetal2 check-topmetal2-case images netlist equiv scan-shift xcheck read-latency sim-cases \
-        check-sources early signoff signoff-run ci clean views check-views-cases eco-source eco-synth FORCE
+        check-sources check-eco-sources early signoff signoff-run ci clean views check-views-cases eco-source eco-synth FORCE
 all: place
 
 # =============================================================================
@@ -200,6 +200,7 @@ ECO_SOURCE    := $(ECO_WORK)/src
 ECO_PATCHES   := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_RTL_FILES  = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_NETLIST   := $(ECO_WORK)/synth/$(DESIGN).v
+ECO_FINAL     := build/$(DESIGN)_eco
 
 $(ECO_WORK)/source.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(wildcard tb/*) $(ECO_PATCHES) design.json scripts/eco_source.sh,$(ECO_PATCHES))
@@ -420,13 +421,18 @@ check-views-cases: $(VIEW_FILES) $(VIEW_TIMED) $(VIEW_POWER)
 
 LAYOUT_DEF ?= $(WORK)/3_place.def
 
+# The final layout that the checks judge, release 1.0's unless set
+FINAL_DEF ?= $(WORK)/6_final.def
+FINAL_GDS ?= $(WORK)/6_final.gds
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+
 count-cells: $(WORK)/platform.done
 	DEF=$(LAYOUT_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) scripts/count_cells.tcl
 
 # The starting utilization is judged on the placement, with the routed
 # figures beside it
 utilization: $(WORK)/platform.done
-	DEF=$(WORK)/3_place.def ROUTED_DEF=$(WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	DEF=$(WORK)/3_place.def ROUTED_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYOUT_RUN) scripts/utilization.tcl
 
 LAYOUT_STAGE ?= placed
@@ -434,6 +440,21 @@ LAYOUT_STAGE ?= placed
 check-layout: $(WORK)/platform.done
 	DEF=$(LAYOUT_DEF) LAYOUT_STAGE=$(LAYOUT_STAGE) PLATFORM_DIR=$(PLATFORM_DIR) PIN_ORDER_DOC=$(PIN_ORDER_DOC) \
 	  FLOW_CONFIG=flow/config.mk $(LAYOUT_RUN) scripts/check_layout.tcl
+
+# The chain check must fail on a copy of the final layout whose chains cross
+# clocks
+LAYOUT_CASES ?= $(WORK)/layout_cases
+
+check-layout-case: $(WORK)/platform.done
+	mkdir -p $(LAYOUT_CASES)
+	ODB=$(FINAL_ODB) DEF=$(LAYOUT_CASES)/mixed_chain.def $(LAYOUT_RUN) tests/cases/layout_mixed_chain.tcl
+	@if $(MAKE) --no-print-directory check-layout LAYOUT_DEF=$(LAYOUT_CASES)/mixed_chain.def LAYOUT_STAGE=final \
+	    > $(LAYOUT_CASES)/mixed_chain.log 2>&1; then \
+	  echo "layout_mixed_chain: passed the chain check"; exit 1; \
+	fi
+	@grep -q "mixes or lacks clocks" $(LAYOUT_CASES)/mixed_chain.log || \
+	  { echo "layout_mixed_chain: failed, but not on a mixed chain"; exit 1; }
+	@echo "layout_mixed_chain: failed as expected"
 
 # Functional constraints as sign-off reads them, with the test ports held, so
 # the flow's own setting that leaves them free is taken out of the environment
@@ -456,7 +477,7 @@ check-flow-cases: $(WORK)/3_place.def
 .PHONY: sram-clock clock-report measure-cases
 
 PARASITICS    ?= build/signoff/$(DESIGN)/parasitics
-MEASURE_DIR   := $(WORK)/measure
+MEASURE_DIR   ?= $(WORK)/measure
 CLOCK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SRAM_CORNERS  := slow_1p08V_125C fast_1p32V_m40C
 MODE_SDC_func  := $(FUNC_SDC_FILES)
@@ -467,7 +488,7 @@ CORNER_LIBS_slow_1p08V_125C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125
 CORNER_LIBS_typ_1p20V_25C   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 CORNER_LIBS_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
-CORNER_ENV = $(SIGNOFF_ENV) DEF=$(WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) \
+CORNER_ENV = $(SIGNOFF_ENV) DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) \
              LIB_FILES="$(CORNER_LIBS_$(1))" SPEF=$(PARASITICS)/$(1).spef
 
 sram-clock: $(WORK)/platform.done
@@ -493,13 +514,13 @@ measure-cases: $(WORK)/platform.done
 # No shape of the block may lie on TopMetal2, which belongs to the chip
 PYTHON_EXE ?= python3
 LAYER_MAP  := $(PLATFORM_DIR)/sg13g2.map
-GDS_CASES  := $(WORK)/gds_cases
+GDS_CASES  ?= $(WORK)/gds_cases
 
-check-topmetal2: $(WORK)/6_final.gds
+check-topmetal2: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/check_topmetal2.py $< $(LAYER_MAP)
 
 # The check must fail on a copy of the GDS with one TopMetal2 strap
-check-topmetal2-case: $(WORK)/6_final.gds
+check-topmetal2-case: $(FINAL_GDS)
 	mkdir -p $(GDS_CASES)
 	$(PYTHON_EXE) tests/cases/gds_topmetal2_strap.py $< $(GDS_CASES)/topmetal2_strap.gds $(LAYER_MAP)
 	@if $(PYTHON_EXE) scripts/check_topmetal2.py $(GDS_CASES)/topmetal2_strap.gds $(LAYER_MAP); then \
@@ -551,7 +572,8 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_REFERENCE) $(EQUIV_JOB)
 # The netlist checks read the placed netlist unless GATE_NETLIST names
 # another, such as the routed one.
 GATE_NETLIST ?= $(PLACED_NETLIST)
-SIM_WORK     := $(WORK)/sim
+DESIGN_JSON  ?= design.json
+SIM_WORK     ?= $(WORK)/sim
 
 scan-shift: $(GATE_NETLIST)
 	$(PYTHON) scripts/scan_shift.py --netlist $(GATE_NETLIST) --work $(SIM_WORK)/scan_shift
@@ -561,7 +583,7 @@ xcheck: $(GATE_NETLIST)
 
 # The RTL and the netlist, each with the kit's behavioural SRAM model
 read-latency: $(GATE_NETLIST)
-	$(PYTHON) scripts/read_latency.py --work $(SIM_WORK)/read_latency --netlist $(GATE_NETLIST)
+	$(PYTHON) scripts/read_latency.py --work $(SIM_WORK)/read_latency --netlist $(GATE_NETLIST) --design $(DESIGN_JSON)
 
 # Each check must fail on its own planted faults. Both case scripts run, and
 # the target fails if either did.
@@ -581,33 +603,45 @@ sim-cases: $(GATE_NETLIST)
 check-sources:
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
+check-eco-sources: $(ECO_SOURCE)/design.json
+	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench
+
 early: $(WORK)/3_place.def
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --early $(WORK)/3_place.def
 
-# The whole sign-off on the final layout, then the project's own checks on the
-# same layout. Every step runs, also after a failed one, and the target fails
-# if any did.
-SIGNOFF_STEPS := signoff-run check-layout utilization count-cells check-topmetal2 check-topmetal2-case \
-                 scan-shift xcheck read-latency sram-clock clock-report measure-cases
+# The whole sign-off on a final layout, then the project's own checks on the
+# same layout: release 1.0's, and the release 1.1 ECO's with its patched RTL.
+# Every step runs, also after a failed one, and the target fails if any did.
+SIGNOFF_STEPS := signoff-run check-layout check-layout-case utilization count-cells check-topmetal2 \
+                 check-topmetal2-case scan-shift xcheck read-latency sram-clock clock-report measure-cases
 FINAL_LAYOUT  := LAYOUT_DEF=$(WORK)/6_final.def LAYOUT_STAGE=final GATE_NETLIST=$(WORK)/6_final.v
+ECO_LAYOUT    := SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml LAYOUT_DEF=$(ECO_FINAL)/6_final.def LAYOUT_STAGE=final \
+                 FINAL_DEF=$(ECO_FINAL)/6_final.def FINAL_GDS=$(ECO_FINAL)/6_final.gds FINAL_ODB=$(ECO_FINAL)/6_final.odb \
+                 GATE_NETLIST=$(ECO_FINAL)/6_final.v DESIGN_JSON=$(ECO_SOURCE)/design.json \
+                 PARASITICS=build/signoff/$(DESIGN)_eco/parasitics SIM_WORK=$(ECO_FINAL)/sim \
+                 MEASURE_DIR=$(ECO_FINAL)/measure GDS_CASES=$(ECO_FINAL)/gds_cases LAYOUT_CASES=$(ECO_FINAL)/layout_cases
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
-SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_FLAGS  ?=
 
-signoff-run: $(WORK)/6_final.gds
-	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+signoff-run: $(FINAL_GDS)
+	$(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-signoff: $(WORK)/6_final.gds
+signoff: $(WORK)/6_final.gds $(ECO_FINAL)/6_final.gds
 	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step $(FINAL_LAYOUT); then \
-	    echo "=== $$step: PASS"; \
-	  else \
-	    echo "=== $$step: FAIL"; failed=$$((failed + 1)); \
-	  fi; \
+	for release in 1.0 1.1; do \
+	  if [ $$release = 1.0 ]; then layout="$(FINAL_LAYOUT)"; else layout="$(ECO_LAYOUT)"; fi; \
+	  for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$release $$step"; \
+	    if $(MAKE) --no-print-directory $$step $$layout; then \
+	      echo "=== $$release $$step: PASS"; \
+	    else \
+	      echo "=== $$release $$step: FAIL"; failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
 	done; \
-	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
+	echo "$$failed of $$((2 * $(words $(SIGNOFF_STEPS)))) steps failed"; \
 	[ $$failed -eq 0 ]
 
 # =============================================================================
@@ -617,7 +651,7 @@ signoff: $(WORK)/6_final.gds
 # Every step runs, also after a failed one, and the target fails if any step
 # did. Once the flow has failed, the steps on its placement count as failed
 # without running, since they would judge an older placement.
-CI_STEPS  := check-sources place check-flow check-layout equiv early
+CI_STEPS  := check-sources check-eco-sources place check-flow check-layout equiv early
 CI_PLACED := check-flow check-layout equiv early
 
 ci:

@@ -296,6 +296,8 @@ def main():
     parser = argparse.ArgumentParser(description="Measures the line buffer read latency on the RTL and a netlist.")
     parser.add_argument("--work", required=True)
     parser.add_argument("--netlist", help="also measure on this gate netlist")
+    parser.add_argument("--design", default="design.json",
+                        help="design description that lists the RTL, such as a patched copy's")
     parser.add_argument("--extra-stage", action="store_true",
                         help="run a copy of the RTL with one more read stage and a matching payload delay")
     parser.add_argument("--hold-bank", action="append", default=[], metavar="BANK",
@@ -308,7 +310,7 @@ def main():
 
     begin = time.time()
     os.makedirs(arguments.work, exist_ok=True)
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, arguments.design)) as handle:
         files = json.load(handle)["files"]
     planted_netlist = arguments.hold_bank or arguments.hold_register or arguments.rename_register
     if planted_netlist and not arguments.netlist:
