@@ -206,3 +206,77 @@ of simulated time (20 s of the bench's 40 s in Verilator, far longer in the
 netlist and mutant runs), and sign-off's design check does not let the bench
 set the counter inside the design.
 
+
+6 Review of release 1.1
+=======================
+
+The VC filter of release 1.1 (specification, sections 4.4 and 8) changes the
+architecture, so it had the same review. The plan's own review found the
+first four cases (ECO-2 to ECO-5). A second reviewer, who had only the
+requirements and the new sections with the parts of the 1.0 specification
+they build on, worked ordinary traffic, errors, mode changes and the ECO's
+budgets through them and found the rest (V-1 to V-11). Each case and its
+outcome are listed below. The runs named are the bench runs of release 1.1
+(``+test=NAME``) and the project checks on the ECO layout.
+
+=====  ================================  ========  ================================  ============================
+No.    Failing case                      Severity  Fix                               Covered by
+=====  ================================  ========  ================================  ============================
+ECO-2  code errors of an ignored C-PHY   moderate  RX_CODE_ERRORS and its RX_ERROR   errors (code error in trio
+       packet are counted before the               are counted before the header,    0's first payload word of a
+       checker has decided                         whatever the VC                   VC 1 packet, trios late)
+ECO-3  a dropped or bad-header long      serious   such a burst uses a line only     skew (dropped VC 1 bursts),
+       burst of another VC releases a              when its received VC equals       errors (uncorrectable VC 1
+       line, and every later line slips            RX_VC; the deskew keeps the       headers), each followed by
+                                                   received VC of lane 0             a VC 0 line
+ECO-4  a new core flop joins an hclk     moderate  each new flop joins the nearest   check-layout on the ECO
+       chain, with no hold check                   chain of its own clock; the       layout; check-layout-case
+       between the trees in shift                  chain check fails on a mixed      (fails on a mixed chain)
+                                                   chain
+ECO-5  RX_VC taken an edge before        minor     the corrected VC is registered    registers (APPLY of RX_VC
+       RX_WC checks a VC 0 line with               beside DT; filter, RX_VC and      and RX_WC swept over the
+       the new RX_WC                               RX_WC are taken at one edge       header, whole outcomes only)
+V-1    an APPLY between the burst's      moderate  text: the decision edge starts    registers (the same sweep)
+       start and the decision has two              the packet for RX_WC and the
+       outcomes in the text                        filter
+V-2    a burst dropped after its         moderate  text: a burst is dropped only     assertion
+       decision meets two rows                     before it merges, as the RTL      overflow_only_before_merge
+                                                   asserts                           in every run; skew
+V-3    lane 0 later than the deadline    moderate  none: release 1.0 behaviour,      not tested
+       starts a burst of its own after             outside the skew that the
+       the drop, which uses a line                 deskew tolerates
+V-4    a code error in DI[7:6] of an     moderate  none: stated as a limit, since    errors (a C-PHY header CRC
+       untrusted C-PHY header gives a              an untrusted header's VC is       error with DI[6] flipped
+       wrong VC, and a line slips                  only what arrived                 takes a line)
+V-5    a third burst begun on lane 0     minor     the next burst's VC is never      not tested at the ports
+       overwrites the next burst's VC              overwritten; a third burst        (the drop edge is not
+                                                   keeps none, stated as a limit     visible there)
+V-6    "changes no counter" contradicts  minor     text: no counter but RX_OVERRUNS  errors, skew
+       the counts taken before the                 and RX_CODE_ERRORS
+       header
+V-7    the matching could compare scan   moderate  text: matched against the final   equiv and rtl of the ECO
+       inputs, and the result was                  1.0 netlist with scan held        configuration
+       proved against synthesis only               functional; proved against the
+                                                   patched netlist and RTL
+V-8    a leaf of another clock gate's    moderate  text: the leaf lies below the     equiv, crossings
+       tree loads a new register at the            clock source of the patched
+       wrong time                                  netlist
+V-9    new cells in fill sites block     moderate  text: the router moves the        routing; nets_rerouted
+       1.0 wires, which "only the                  neighbours it must, and they      goal
+       changed nets" leaves in place               count in the rerouted nets
+V-10   repair has no setup step, no      minor     text: setup, hold and slew        goals, slack
+       diodes, and the counts include              repair by buffers and diodes;
+       fill                                        fill, taps and decaps not
+                                                   counted
+V-11   the resets of the new fields and  minor     text: CTRL clears with hresetn,   resets, reset_scan,
+       the longer chains are not stated            the core copy with rst_n, the     random_start (CTRL read
+                                                   held copy goes whole; chains      back), scan-shift on the
+                                                   lengthen                          ECO layout
+=====  ================================  ========  ================================  ============================
+
+The release 1.1 bench leaves three cases untested. A dropped burst of another
+VC whose lane 0 starts two or more cycles after the first lane is not sent,
+because the drop edge that decides whether lane 0's word counts is not
+visible at the ports. An APPLY that changes RX_VC_FILTER itself beside a
+header is not swept, only RX_VC and RX_WC. With the filter on, RX_VC is only
+0 or 1 in the tests.
