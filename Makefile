@@ -195,27 +195,27 @@ gds: $(WORK)/6_final.gds
 # Release 1.0's RTL and bench stay as released. The ECO's changes are patches
 # that apply to a copy, and the copy, synthesized as release 1.0 was, is the
 # reference against which the ECO's netlist is proved.
-ECO_WORK      := build/eco
-ECO_SOURCE    := $(ECO_WORK)/src
+ECO_RTL_WORK  := build/eco
+ECO_SOURCE    := $(ECO_RTL_WORK)/src
 ECO_PATCHES   := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_RTL_FILES  = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_NETLIST   := $(ECO_WORK)/synth/$(DESIGN).v
+ECO_NETLIST   := $(ECO_RTL_WORK)/synth/$(DESIGN).v
 ECO_FINAL     := build/$(DESIGN)_eco
 
-$(ECO_WORK)/source.stamp: FORCE
+$(ECO_RTL_WORK)/source.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(wildcard tb/*) $(ECO_PATCHES) design.json scripts/eco_source.sh,$(ECO_PATCHES))
 
-$(ECO_SOURCE)/design.json: $(ECO_WORK)/source.stamp
+$(ECO_SOURCE)/design.json: $(ECO_RTL_WORK)/source.stamp
 	bash scripts/eco_source.sh $(ECO_SOURCE) $(ECO_PATCHES)
 
 eco-source: $(ECO_SOURCE)/design.json
 
-$(ECO_WORK)/synth.stamp: $(ECO_SOURCE)/design.json $(WORK)/platform.done FORCE
+$(ECO_RTL_WORK)/synth.stamp: $(ECO_SOURCE)/design.json $(WORK)/platform.done FORCE
 	$(call stamp,$(ECO_RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/flow.mk flow/config.mk,)
 
-$(ECO_NETLIST): $(ECO_WORK)/synth.stamp
+$(ECO_NETLIST): $(ECO_RTL_WORK)/synth.stamp
 	mkdir -p $(dir $@)
-	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_NETLIST=$@ $(SYNTH_RUN) 2>&1 | tee $(ECO_WORK)/synth.log
+	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_NETLIST=$@ $(SYNTH_RUN) 2>&1 | tee $(ECO_RTL_WORK)/synth.log
 
 eco-synth: $(ECO_NETLIST)
 
@@ -616,7 +616,7 @@ SIGNOFF_STEPS := signoff-run check-layout check-layout-case utilization count-ce
                  check-topmetal2-case scan-shift xcheck read-latency sram-clock clock-report measure-cases
 FINAL_LAYOUT  := LAYOUT_DEF=$(WORK)/6_final.def LAYOUT_STAGE=final GATE_NETLIST=$(WORK)/6_final.v
 ECO_LAYOUT    := SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml LAYOUT_DEF=$(ECO_FINAL)/6_final.def LAYOUT_STAGE=final \
-                 FINAL_DEF=$(ECO_FINAL)/6_final.def FINAL_GDS=$(ECO_FINAL)/6_final.gds FINAL_ODB=$(ECO_FINAL)/6_final.odb \
+                 FINAL_DEF=$(ECO_FINAL)/6_final.def FINAL_GDS=$(ECO_FINAL)/6_final.gds FINAL_ODB=$(ECO_FINAL)/results/ihp-sg13g2/$(DESIGN)/base/6_final.odb \
                  GATE_NETLIST=$(ECO_FINAL)/6_final.v DESIGN_JSON=$(ECO_SOURCE)/design.json \
                  PARASITICS=build/signoff/$(DESIGN)_eco/parasitics SIM_WORK=$(ECO_FINAL)/sim \
                  MEASURE_DIR=$(ECO_FINAL)/measure GDS_CASES=$(ECO_FINAL)/gds_cases LAYOUT_CASES=$(ECO_FINAL)/layout_cases
