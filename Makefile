@@ -23,7 +23,7 @@ include flow/config.mk
 
 .PHONY: all synth floorplan place cts grt route gds check-layout check-layout-case check-flow check-flow-cases count-cells utilization \
         check-topmetal2 check-topmetal2-case images netlist equiv scan-shift xcheck read-latency sim-cases \
-        check-sources check-eco-sources early signoff signoff-run ci clean views check-views-cases eco-source eco-synth FORCE
+        check-sources check-eco-sources early signoff signoff-run ci clean views check-views-cases eco-source eco-synth eco-patch FORCE
 all: place
 
 # =============================================================================
@@ -218,6 +218,25 @@ $(ECO_NETLIST): $(ECO_RTL_WORK)/synth.stamp
 	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_NETLIST=$@ $(SYNTH_RUN) 2>&1 | tee $(ECO_RTL_WORK)/synth.log
 
 eco-synth: $(ECO_NETLIST)
+
+# The netlist patch: the cones of the patched netlist that the routed 1.0
+# netlist lacks, reusing every net that already carries the same function.
+# The same script against the 1.0 synthesized netlist gives the size of the
+# change, which bounds the cells that the ECO may add.
+ECO_LIBERTY := $(foreach library,$(SYNTH_LIBS),--liberty $(library))
+ECO_PORTS   := --drop-port 'scan_out*' --ignore-port 'scan_out*'
+
+$(ECO_FINAL)/patch.json $(ECO_FINAL)/patch.txt $(ECO_FINAL)/patched.v &: $(WORK)/6_final.gds $(ECO_NETLIST) \
+    scripts/eco_netlist.py
+	mkdir -p $(ECO_FINAL)
+	$(PYTHON) scripts/eco_netlist.py --base $(WORK)/6_final.v --patched $(ECO_NETLIST) $(ECO_LIBERTY) $(ECO_PORTS) \
+	  --patch $(ECO_FINAL)/patch.json --report $(ECO_FINAL)/patch.txt --write-netlist $(ECO_FINAL)/patched.v
+
+$(ECO_RTL_WORK)/delta.txt: $(WORK)/1_synth.def $(ECO_NETLIST) scripts/eco_netlist.py
+	$(PYTHON) scripts/eco_netlist.py --base $(SYNTH_NETLIST_FILES) --patched $(ECO_NETLIST) $(ECO_LIBERTY) $(ECO_PORTS) \
+	  --patch $(ECO_RTL_WORK)/delta.json --report $@
+
+eco-patch: $(ECO_FINAL)/patch.json $(ECO_RTL_WORK)/delta.txt
 
 # =============================================================================
 # Hand-off views
