@@ -1,0 +1,122 @@
+# -----------------------------------------------------------------------------
+# eco_place.tcl    new cells placed beside the pins they join
+# -----------------------------------------------------------------------------
+
+source flow/eco_common.tcl
+read_record $::env(ECO_RECORD)
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+# Each net counts once, at the middle of its other placed pins. A cell that
+# joins only other new cells waits until one of them has a target, so chains
+# of new gates are placed from their ends inwards. A new clock gate waits for
+# the new registers that it clocks and stands at their mean, since their
+# clock pins join it only in the connection step.
+set pending [dict create]
+foreach cell $patch_cells {
+  dict set pending [find_inst [dict get $cell name]] 1
+}
+
+set gated [dict create]
+foreach cell $patch_cells {
+  if {[dict get $cell role] eq "register"} {
+    set gate [find_inst [file dirname [dict get $cell clock_from]]]
+    if {$gate ne "NULL" && [dict exists $pending $gate]} {
+      dict lappend gated $gate [find_inst [dict get $cell name]]
+    }
+  }
+}
+
+proc mean {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# Middle of each net's other placed pins, or of the new registers of a gate
+proc net_points {inst targets} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      if {[dict exists $targets $other_inst]} {
+        lappend pins [dict get $targets $other_inst]
+      } elseif {[$other_inst isPlaced]} {
+        lappend pins [center $other_inst]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend pins [list [$box xCenter] [$box yCenter]]
+    }
+    if {[llength $pins] > 0} {
+      set xs [lsort -integer [lmap pin $pins {lindex $pin 0}]]
+      set ys [lsort -integer [lmap pin $pins {lindex $pin 1}]]
+      lappend points [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] \
+                        [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]]
+    }
+  }
+  return $points
+}
+
+set targets [dict create]
+while {[dict size $pending] > 0} {
+  set progress 0
+  foreach inst [dict keys $pending] {
+    if {[dict exists $gated $inst]} {
+      set points {}
+      foreach register [dict get $gated $inst] {
+        if {[dict exists $targets $register]} {
+          lappend points [dict get $targets $register]
+        }
+      }
+      if {[llength $points] < [llength [dict get $gated $inst]]} {
+        continue
+      }
+    } else {
+      set points [net_points $inst $targets]
+    }
+    if {[llength $points] > 0} {
+      dict set targets $inst [mean $points]
+      dict unset pending $inst
+      set progress 1
+    }
+  }
+  if {!$progress} {
+    utl::error FLW 1131 "no placed pin leads to [[lindex [dict keys $pending] 0] getName]"
+  }
+}
+
+# =============================================================================
+# Legal places
+# =============================================================================
+
+set core [$block getCoreArea]
+dict for {inst target} $targets {
+  lassign $target x y
+  set master [$inst getMaster]
+  set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+place_new_cells [dict keys $targets]
+
+foreach inst [dict keys $targets] {
+  set shift [distance [center $inst] [dict get $targets $inst]]
+  utl::info FLW 1132 [format "%s (%s) at %.1f %.1f um, %.1f um from its target" [$inst getName] \
+    [[$inst getMaster] getName] {*}[lmap value [center $inst] {expr {$value / double($dbu)}}] \
+    [expr {$shift / double($dbu)}]]
+}
+write_db $::env(ECO_OUTPUT)
