@@ -1,6 +1,6 @@
 diff -ru a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-25 23:08:23.837458990 +0000
-+++ b/tb/README.rst	2026-12-25 23:08:23.846239270 +0000
+--- a/tb/README.rst	2026-12-25 23:21:05.633878786 +0000
++++ b/tb/README.rst	2026-12-25 23:23:38.393489956 +0000
 @@ -38,7 +38,10 @@
  alignments and skew in one number. Each burst is decoded as it was driven
  (ECC correction, header CRC, demapping, the D-PHY trail word dropped on every
@@ -54,11 +54,11 @@ diff -ru a/tb/README.rst b/tb/README.rst
                      last word, a packet of 8,200 bytes compared over its first
                      1,024 words; FAIL_POSITION and FAIL words after every line
 -``skew``            lags of DESKEW_DEPTH cycles (passes) and one more (overrun,  79 us
-+``skew``            lags of DESKEW_DEPTH cycles (passes) and one more (overrun,  91 us
++``skew``            lags of DESKEW_DEPTH cycles (passes) and one more (overrun,  106 us
                      its line used up) at offsets 0 and 15, or alignments 0
                      and 6, with the first or the last lane late and mixed
                      offsets; a used lane without a word, in long and short
-@@ -120,13 +134,17 @@
+@@ -120,13 +134,21 @@
                      back-to-back lines at HBLANK = 8, a long burst whose last
                      lane never locks, a long and a short burst with the last
                      lane DESKEW_DEPTH + 1 cycles late, and every other line
@@ -67,7 +67,11 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +                    on for VC 0, dropped VC 1 bursts between VC 0 lines
 +                    (the last lane late or never locking, no line used;
 +                    lane 0 never locking, a line used), a dropped VC 0
-+                    burst and a dropped short VC 1 burst
++                    burst and a dropped short VC 1 burst; a VC 1 line whose
++                    lane 0 starts while the VC 0 line or frame end ahead of
++                    it still waits for its late last lane, then dropped
++                    (its last lane DESKEW_DEPTH + 1 cycles late or never
++                    locking) with no line used
  ``line_lengths``    lines of 1, 2, 511, 512, 513 and 1,024 words with the        477 us
                      consumer waiting: receive packets arriving from 6 cycles
                      before to 12 after the last fill word, the builder waiting
@@ -78,7 +82,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
                      read-only addresses, transfers not taken, a read right
                      behind a write of each writable register, wait states,
                      CMD writes that start nothing (one wait state, also under
-@@ -135,7 +153,12 @@
+@@ -135,7 +157,12 @@
                      CMD under ``rst_n``, APPLY during a burst each way,
                      TX_START while sending or with TX_EN clear, TX_EN cleared
                      while a line waits for its stimulus (nothing sent after
@@ -92,7 +96,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  ``resets``          ``rst_n``, ``hresetn`` and both at 8 hclk periods in         70 us
                      mid-traffic with a packet under way and fills mid-line;
                      access in the first cycle after each, counters,
-@@ -218,6 +241,10 @@
+@@ -218,6 +245,10 @@
                                                 start of its data phase and it ended within
                                                 four hclk periods of the reset
  APPLY met by ``hresetn``                       the old configuration whole or the new whole
@@ -103,7 +107,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  SNAPSHOT met by ``rst_n``                      the old status whole or the new whole
  CLEAR and SNAPSHOT meeting increments          counts over the scan between frames sent less
                                                 CLEARs and frames sent
-@@ -258,3 +285,9 @@
+@@ -258,3 +289,11 @@
  packet with a bad header arrives while no expected buffer is complete, so
  their missing lines are not exercised. The wait for all used lanes low after a
  PHY_SEL change is not checked with lanes busy.
@@ -112,10 +116,12 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +whose lane 0 starts two or more cycles after the first lane is not sent,
 +because the edge of the drop is not visible at the ports and decides whether
 +lane 0's word counts, so the scoreboard fails such a burst. An APPLY that
-+changes RX_VC_FILTER itself beside a header is not swept.
++changes RX_VC_FILTER itself beside a header is not swept. No burst starts on
++lane 0 while two bursts ahead of it are still being collected, so the drop of
++such a burst as in release 1.0 is not exercised.
 diff -ru a/tb/csi2_pec_model.sv b/tb/csi2_pec_model.sv
---- a/tb/csi2_pec_model.sv	2026-12-25 23:08:23.837874439 +0000
-+++ b/tb/csi2_pec_model.sv	2026-12-25 23:08:23.845661516 +0000
+--- a/tb/csi2_pec_model.sv	2026-12-25 23:21:05.634027294 +0000
++++ b/tb/csi2_pec_model.sv	2026-12-25 23:21:05.638019373 +0000
 @@ -36,6 +36,17 @@
    localparam int HEADER_CORRECTED     = 1;
    localparam int HEADER_BAD           = 2;
@@ -284,8 +290,8 @@ diff -ru a/tb/csi2_pec_model.sv b/tb/csi2_pec_model.sv
      // on D-PHY and 1 + ceil((WC + 2) / 6) on C-PHY for a long one
      for (int cphy = 0; cphy < 2; cphy++) begin
 diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
---- a/tb/csi2_pec_tb.sv	2026-12-25 23:08:23.839741131 +0000
-+++ b/tb/csi2_pec_tb.sv	2026-12-25 23:08:23.845855620 +0000
+--- a/tb/csi2_pec_tb.sv	2026-12-25 23:21:05.634295247 +0000
++++ b/tb/csi2_pec_tb.sv	2026-12-25 23:22:54.000110678 +0000
 @@ -88,6 +88,8 @@
      bit        rx_en;
      bit        tx_en;
@@ -328,7 +334,114 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
      cycles[0].burst_start = 1'b1;
      cap_records.push_back(record);
      foreach (cycles[i]) begin
-@@ -1021,6 +1028,20 @@
+@@ -986,6 +993,106 @@
+     end
+   endfunction
+ 
++  // A burst that is dropped, started on lane 0 one cycle after lane 0 of the
++  // burst ahead of it ends, while the lane that lags in the burst ahead still
++  // delivers. Lags are whole cycles, lane 0 on time in both. The lane
++  // unlocked of the dropped burst, when given, never locks, and the function
++  // then returns 0 and sends nothing when that lane would still find a sync.
++  function automatic bit rx_send_behind(lane_burst ahead, int ahead_delay[4], lane_burst dropped,
++                                        int dropped_delay[4], int unlocked = -1, int gap = 8);
++    cap_q_t   cycles;
++    cap_q_t   later;
++    rx_record record;
++    int       unit;
++    int       start;
++    int       ahead_end;
++
++    unit = dropped.cphy ? 7 : 16;
++    serialize_burst(ahead, ahead_delay, cycles);
++    serialize_burst(dropped, dropped_delay, later);
++
++    // Sync byte cleared, or the sync word sent as a second preamble word
++    if (unlocked >= 0) begin
++      int first;
++      first = dropped_delay[unlocked] / unit;
++      if (dropped.cphy) begin
++        bit [20:0] aligned [$];
++        later[first + 1].data[21*unlocked +: 21] = CPHY_PREAMBLE;
++        cphy_align(later, unlocked, aligned);
++        if (aligned.size() > 0) begin
++          return 1'b0;
++        end
++      end else begin
++        bit [15:0] aligned [$];
++        later[first].data[16*unlocked +: 8] = 8'h00;
++        dphy_align(later, unlocked, aligned);
++        if (aligned.size() > 0) begin
++          return 1'b0;
++        end
++      end
++    end
++
++    // One low cycle on lane 0 between the bursts
++    start     = 0;
++    ahead_end = 0;
++    foreach (cycles[j]) begin
++      if (cycles[j].valid[0]) begin
++        start = j + 2;
++      end
++      if (cycles[j].valid != 4'b0000) begin
++        ahead_end = j;
++      end
++    end
++
++    // Every lane must go low between the bursts, and lane 0's header word of
++    // the dropped burst must come before the last data word of the one ahead
++    for (int k = 0; k < dropped.lanes(); k++) begin
++      int ahead_last;
++      ahead_last = -1;
++      foreach (cycles[j]) begin
++        if (cycles[j].valid[k]) begin
++          ahead_last = j;
++        end
++      end
++      if (start + dropped_delay[k] / unit < ahead_last + 2) begin
++        fail($sformatf("bench: lane %0d of the dropped burst starts before the burst ahead has ended there", k));
++      end
++    end
++    if (start + (dropped.cphy ? 2 : 0) >= ahead_end - 1) begin
++      fail("bench: lane 0 of the dropped burst starts after the burst ahead is collected");
++    end
++
++    while (cycles.size() < start + later.size()) begin
++      cycles.push_back('0);
++    end
++    foreach (later[i]) begin
++      cycles[start + i].data  = cycles[start + i].data | later[i].data;
++      cycles[start + i].valid = cycles[start + i].valid | later[i].valid;
++    end
++    cycles[0].burst_start     = 1'b1;
++    cycles[start].burst_start = 1'b1;
++
++    record       = new();
++    record.burst = ahead;
++    cap_records.push_back(record);
++    record           = new();
++    record.burst     = dropped;
++    record.overrun   = 1'b1;
++    record.uses_line = dropped_long(later, dropped.cphy);
++    record.lane0     = lane0_first_word(later, dropped.cphy, record.lane0_vc);
++    cap_records.push_back(record);
++
++    foreach (cycles[i]) begin
++      cycles[i].payload_first = 1'b0;
++      cycles[i].payload_last  = 1'b0;
++      cap_queue.push_back(cycles[i]);
++    end
++    repeat (gap) begin
++      cap_queue.push_back('0);
++    end
++    return 1'b1;
++  endfunction
++
+   // Bursts back to back with the same lags, each lane starting the next burst
+   // 8 cycles (9 at bit offset 0) after it ended the last one there. Lags
+   // further apart than that leave no cycle in which all used lanes are low.
+@@ -1021,6 +1128,20 @@
      end
    endfunction
  
@@ -349,7 +462,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
    function automatic void rx_packet(csi2_packet packet, int gap = 8);
      rx_send(make_burst(packet, core_cfg.cphy), no_lag, gap);
    endfunction
-@@ -1104,29 +1125,39 @@
+@@ -1104,29 +1225,39 @@
      int        first_word;
      bit [63:0] first_rx;
      bit [63:0] first_exp;
@@ -393,7 +506,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
      if (result.header_status == HEADER_CORRECTED) begin
        expect_count(C_RX_ECC, 1);
      end
-@@ -1418,7 +1449,7 @@
+@@ -1418,7 +1549,7 @@
    endfunction
  
    function automatic bit [31:0] ctrl_of(config_t cfg);
@@ -402,7 +515,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
    endfunction
  
    function automatic void compare_status(status_view view, string what);
-@@ -2311,6 +2342,74 @@
+@@ -2311,6 +2442,74 @@
          wait_quiet();
        end
        check($sformatf("%s frames of every WC residue", cphy ? "C-PHY" : "D-PHY"));
@@ -477,7 +590,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
      endtask
  
      // =========================================================================
-@@ -2480,6 +2579,127 @@
+@@ -2480,6 +2679,127 @@
          rx_send(burst, no_lag);
        end
        check("RX_CODE_ERRORS at 0xFFFF");
@@ -605,15 +718,16 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
      endtask
  
      // Long packets of two merged words (1 to 6 bytes on D-PHY, 1 to 4 on
-@@ -2880,7 +3100,67 @@
+@@ -2880,9 +3200,135 @@
            rx_short(DT_FRAME_END, 16'd2);
            check(phase);
          end
 +
 +        test_vc_drops(cphy[0]);
-+      end
-+    endtask
-+
++        test_vc_drop_behind(cphy[0]);
+       end
+     endtask
+ 
 +    // Dropped bursts between VC 0 lines with the filter on. A VC 1 burst
 +    // whose lane 0 gave its first word takes no line. One whose lane 0 never
 +    // locks, and a dropped VC 0 burst, still take one as before.
@@ -667,13 +781,80 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
 +        payload = random_bytes(256);
 +        take_line(bytes_to_words(payload), $sformatf("VC 0 line %0d after a drop", c));
 +        rx_packet(long_packet(2'd0, 6'h2B, payload));
-       end
++      end
 +      rx_packet(short_packet(2'd0, DT_FRAME_END, 16'd3));
 +      check(phase);
-     endtask
- 
++    endtask
++
++    // A VC 1 burst dropped after its lane 0 began while the VC 0 burst ahead
++    // was still being collected, so that its VC is held as the next burst's
++    // until the drop. The line of the VC 0 packet after the drop is in its
++    // buffer before the drop, so a drop that used a line would take it.
++    task test_vc_drop_behind(bit cphy);
++      config_t  cfg;
++      int       unit;
++      int       last;
++      int       ahead [4];
++      int       behind [4];
++      int       tries;
++      bit       sent;
++      byte_q_t  lines [4];
++      string    name;
++
++      unit = cphy ? 7 : 16;
++      last = cphy ? 2 : 3;
++      name = $sformatf("%s VC 1 burst dropped behind a late lane", cphy ? "C-PHY" : "D-PHY");
++      cfg  = make_config(cphy, 6'h2B, 256, 1);
++      cfg.rx_filter = 1'b1;
++      apply_config(cfg);
++      foreach (lines[i]) begin
++        lines[i] = random_bytes(256);
++      end
++
++      // A VC 0 line with the last lane DESKEW_DEPTH / 2 cycles late, then a
++      // VC 1 line whose last lane is DESKEW_DEPTH + 1 cycles behind its lane 0
++      phase        = {name, ", behind a line"};
++      ahead        = '{0, 0, 0, 0};
++      ahead[last]  = unit * (DESKEW / 2);
++      behind       = '{0, 0, 0, 0};
++      behind[last] = unit * (DESKEW + 1);
++      rx_packet(short_packet(2'd0, DT_FRAME_START, 16'd4));
++      take_line(bytes_to_words(lines[0]), "VC 0 line ahead of the VC 1 burst");
++      take_line(bytes_to_words(lines[1]), "VC 0 line after the VC 1 burst");
++      void'(rx_send_behind(make_burst(long_packet(2'd0, 6'h2B, lines[0]), cphy), ahead,
++                           make_burst(long_packet(2'd1, 6'h12, random_bytes(256)), cphy), behind));
++      rx_packet(long_packet(2'd0, 6'h2B, lines[1]));
++      rx_packet(short_packet(2'd0, DT_FRAME_END, 16'd4));
++      check(phase);
++
++      // A VC 0 frame end with the last lane DESKEW_DEPTH cycles late, then a
++      // VC 1 line whose last lane never locks
++      phase        = {name, ", behind a frame end"};
++      ahead[last]  = unit * DESKEW;
++      behind[last] = unit * DESKEW;
++      rx_packet(short_packet(2'd0, DT_FRAME_START, 16'd5));
++      take_line(bytes_to_words(lines[2]), "VC 0 line of the frame");
++      take_line(bytes_to_words(lines[3]), "VC 0 line of the next frame");
++      rx_packet(long_packet(2'd0, 6'h2B, lines[2]));
++      tries = 0;
++      do begin
++        sent = rx_send_behind(make_burst(short_packet(2'd0, DT_FRAME_END, 16'd5), cphy), ahead,
++                              make_burst(long_packet(2'd1, 6'h12, random_bytes(256)), cphy), behind, last);
++        tries++;
++      end while (!sent && tries < 200);
++      if (!sent) begin
++        fail("no payload found that keeps the lane from locking");
++      end
++      rx_packet(short_packet(2'd0, DT_FRAME_START, 16'd6));
++      rx_packet(long_packet(2'd0, 6'h2B, lines[3]));
++      rx_packet(short_packet(2'd0, DT_FRAME_END, 16'd6));
++      check(phase);
++    endtask
++
      // =========================================================================
-@@ -3032,7 +3312,7 @@
+     // Run: line lengths with the consumer waiting
+     // =========================================================================
+@@ -3032,7 +3478,7 @@
        // Reset values
        phase = "reset values";
        reg_expect(REG_ID, ID_VALUE);
@@ -682,7 +863,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
        reg_expect(REG_TX_PACKET, 32'h16800024, 32'hFFFF003F);
        reg_expect(REG_TX_FRAME, 32'h1, 32'hFFFF);
        reg_expect(REG_TX_BLANK, 32'h8, 32'hFFFF);
-@@ -3063,9 +3343,11 @@
+@@ -3063,9 +3509,11 @@
        ahb_transfer(1'b1, REG_RX_PACKET + 2, 3'b001, 32'h0456_FFFF, unused, response);
        reg_expect(REG_RX_PACKET, 32'h0456_0000, 32'hFFFF0000);
        ahb_transfer(1'b1, REG_CTRL, 3'b000, 32'hFFFF_FF35, unused, response);
@@ -696,7 +877,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
        reg_write(REG_TX_BLANK, 32'h0000_1234);
        ahb_transfer(1'b1, REG_TX_BLANK + 1, 3'b000, 32'h0000_5600, unused, response);
        reg_expect(REG_TX_BLANK, 32'h5634, 32'hFFFF);
-@@ -3117,7 +3399,7 @@
+@@ -3117,7 +3565,7 @@
        begin
          bit [11:0] address [6] = '{REG_CTRL, REG_TX_PACKET, REG_TX_FRAME, REG_TX_BLANK, REG_RX_PACKET,
                                     REG_IRQ_ENABLE};
@@ -705,7 +886,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
                                     32'h0000_0007};
          foreach (address[i]) begin
            for (int v = 0; v < 3; v++) begin
-@@ -3289,6 +3571,130 @@
+@@ -3289,6 +3737,130 @@
        // CLEAR and SNAPSHOT meeting counter increments
        phase = "clear meets increments";
        test_clear_meets_increments();
@@ -836,7 +1017,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
      endtask
  
      // A frame whose second line waits for its stimulus, with TX_EN cleared by
-@@ -3552,7 +3958,7 @@
+@@ -3552,7 +4124,7 @@
  
          // Access in the first cycle after the reset ends
          reg_read(kind == RESET_CORE ? REG_CTRL : REG_ID, value);
@@ -845,7 +1026,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
            fail($sformatf("CTRL %08h after rst_n, %08h written", value, ctrl_of(cfg)));
          end
          if (kind != RESET_CORE && value != ID_VALUE) begin
-@@ -3563,7 +3969,7 @@
+@@ -3563,7 +4135,7 @@
            if (response != RESP_OKAY) begin
              fail($sformatf("SNAPSHOT in the first cycles after hresetn got %s", response_name(response)));
            end
@@ -854,7 +1035,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
            reg_expect(REG_IRQ_ENABLE, 32'h0, 32'h7);
          end else begin
            hclk_cycles(4);
-@@ -3869,7 +4275,7 @@
+@@ -3869,7 +4441,7 @@
          // The core's configuration afterwards: the reset one, or whole old or
          // whole new after hresetn alone
          if (kind == RESET_CORE) begin
@@ -863,7 +1044,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
          end
          hclk_cycles(6);
          if (kind == RESET_BUS) begin
-@@ -4286,7 +4692,7 @@
+@@ -4286,7 +4858,7 @@
  
        phase = "reset values from a random start";
        reg_expect(REG_ID, ID_VALUE);
