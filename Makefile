@@ -238,6 +238,10 @@ $(ECO_RTL_WORK)/delta.txt: $(WORK)/1_synth.def $(ECO_NETLIST) scripts/eco_netlis
 
 eco-patch: $(ECO_FINAL)/patch.json $(ECO_RTL_WORK)/delta.txt
 
+# The layout steps of the ECO on the routed 1.0 database
+ECO_WORK := $(ECO_FINAL)
+include flow/eco.mk
+
 # =============================================================================
 # Hand-off views
 # =============================================================================
