@@ -192,6 +192,15 @@ Mutant  Change                              Why no legal stimulus can tell it
                                             trail, and burst_wc is read six or more cycles later.
 ======  ==================================  ====================================================
 
+On the release 1.1 configuration, with the patched RTL and bench, the bench
+catches 28 of 30 and 18 of 20. The survivors are the same four changes as in
+release 1.0 (numbered 4, 11, 101 and 111 there, as the new code shifts the
+numbering), with the same reasons. A fifth, the next burst's received VC never
+recorded in the deskew, survived the first 1.1 bench and is killed by a case of
+the skew run, in which a VC 1 burst begins on lane 0 behind a burst still being
+collected and is then dropped. Coverage of the 1.1 configuration is 99.8 % of
+lines and 99.4 % of branches.
+
 The cphy_tx_enable mutant (TX_EN held at 1), which survived before, is killed
 by a case in the registers run: an APPLY clears TX_EN while a frame waits for
 its stimulus, and no burst may start after it. Line coverage is 99.8 % and
