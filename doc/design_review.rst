@@ -195,7 +195,7 @@ Mutant  Change                              Why no legal stimulus can tell it
 On the release 1.1 configuration, with the patched RTL and bench, the bench
 catches 28 of 30 and 18 of 20. The survivors are four of the five changes of
 the table (numbered 4, 11, 101 and 111 there, as the new code shifts the
-numbering), with the same reasons. A fifth, the next burst's received VC never
+numbering), with the same reasons. Another, the next burst's received VC never
 recorded in the deskew, survived the first 1.1 bench and is killed by a case of
 the skew run, in which a VC 1 burst begins on lane 0 behind a burst still being
 collected and is then dropped. Coverage of the 1.1 configuration is 99.8 % of
