@@ -59,53 +59,85 @@ if {[dict size $banks] != 8} {
 }
 
 # =============================================================================
-# Clock arrivals
+# Clock arrivals under derate
 # =============================================================================
 
+# The derate that sign-off applies is set here again, so that the lead does
+# not rest on the constraint files. The SRAM clock is taken late and its
+# registers early, with no credit for the clock path that they share.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -late  -net_delay  1.05
+
+# Rising-edge arrival at a clock pin, early (min) or late (max), or "" where
+# the pin is on no clock network
+proc edge_arrival {pin side} {
+  if {![sta::is_clock $pin]} {
+    return ""
+  }
+  set arrival [get_property $pin arrival_${side}_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+
 puts ""
-puts "SRAM clock at $corner, rising-edge arrival in ns, midway between early and late"
-puts [format "%-16s %8s %8s %8s %8s" Bank SRAM "Reg min" "Reg max" Margin]
+puts "SRAM clock at $corner, rising-edge arrival in ns with 5 % derate"
+puts [format "%-16s %9s %9s %9s %9s %8s %8s" Bank "SRAM min" "SRAM max" "Reg min" "Reg max" Lead Midway]
 
 set worst ""
 set late {}
 foreach name [lsort [dict keys $banks]] {
   lassign [dict get $banks $name] clock_iterm registers
-  set sram_arrival [clock_arrival [sta::find_pin [$clock_iterm getName]]]
-  if {$sram_arrival eq ""} {
+  set clock_pin [sta::find_pin [$clock_iterm getName]]
+  set sram_early [edge_arrival $clock_pin min]
+  set sram_late [edge_arrival $clock_pin max]
+  if {$sram_early eq "" || $sram_late eq ""} {
     fault "[$clock_iterm getName] has no clock arrival"
     continue
   }
 
-  set arrivals {}
+  set early {}
+  set latest {}
+  set midways {}
   foreach iterm $registers {
-    set arrival [clock_arrival [sta::find_pin [$iterm getName]]]
-    if {$arrival eq ""} {
+    set pin [sta::find_pin [$iterm getName]]
+    set arrival_early [edge_arrival $pin min]
+    set arrival_late [edge_arrival $pin max]
+    if {$arrival_early eq "" || $arrival_late eq ""} {
       fault "[$iterm getName] has no clock arrival"
     } else {
-      lappend arrivals $arrival
+      lappend early $arrival_early
+      lappend latest $arrival_late
+      lappend midways [expr {($arrival_early + $arrival_late) / 2.0}]
     }
   }
-  if {[llength $arrivals] == 0} {
+  if {[llength $early] == 0} {
     fault "$name has no timed bank output register"
     continue
   }
 
-  set earliest [tcl::mathfunc::min {*}$arrivals]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set margin [expr {$earliest - $sram_arrival}]
-  puts [format "%-16s %8.3f %8.3f %8.3f %+8.3f" $name $sram_arrival $earliest $latest $margin]
-  if {$worst eq "" || $margin < [lindex $worst 1]} {
-    set worst [list $name $margin]
+  set register_early [tcl::mathfunc::min {*}$early]
+  set register_late [tcl::mathfunc::max {*}$latest]
+  set lead [expr {$register_early - $sram_late}]
+  set midway [expr {[tcl::mathfunc::min {*}$midways] - ($sram_early + $sram_late) / 2.0}]
+  puts [format "%-16s %9.3f %9.3f %9.3f %9.3f %+8.3f %+8.3f" $name $sram_early $sram_late $register_early \
+    $register_late $lead $midway]
+  if {$worst eq "" || $lead < [lindex $worst 1]} {
+    set worst [list $name $lead]
   }
-  if {$margin < 0} {
-    lappend late [list $name $margin]
+  if {$lead < 0} {
+    lappend late [list $name $lead]
   }
 }
 if {$worst ne ""} {
-  puts [format "least margin %+.3f ns at %s" [lindex $worst 1] [lindex $worst 0]]
+  puts [format "least lead %+.3f ns at %s (SRAM late against registers early)" [lindex $worst 1] [lindex $worst 0]]
 }
 foreach bank $late {
-  fault [format "%s is clocked %.0f ps after its earliest output register" [lindex $bank 0] [expr {-1000 * [lindex $bank 1]}]]
+  fault [format "%s is clocked %.0f ps after the early arrival at its output registers" [lindex $bank 0] \
+    [expr {-1000 * [lindex $bank 1]}]]
 }
 
 # =============================================================================
