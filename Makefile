@@ -251,11 +251,18 @@ include flow/eco.mk
 # SPEF, flat constraints and a Liberty model for each mode and corner, and the
 # workload power at each corner.
 SIGNOFF_DIR  ?= build/signoff/$(DESIGN)
-VIEWS        := $(WORK)/views
+VIEWS        ?= $(WORK)/views
 VIEW_CHECKS  := $(VIEWS)/checks
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES   := func shift
 STA_RUN      := sta -no_init -no_splash -exit
+
+# The layout that the views come from, this build's final database unless
+# named, so that the views and their checks can follow another database (an
+# ECO's, with its own SIGNOFF_DIR and VIEWS)
+VIEW_ODB       ?= $(RESULTS)/6_final.odb
+VIEW_DEF       ?= $(WORK)/6_final.def
+VIEW_FINAL_GDS ?= $(WORK)/6_final.gds
 
 # The constraints are resolved and timed in OpenROAD, because the sign-off
 # helper behind the port budgets picks other reference registers in the layout
@@ -291,13 +298,13 @@ VIEW_TIMED    := $(foreach pair,$(VIEW_PAIRS),$(VIEW_CHECKS)/$(pair)_flat.tsv)
 VIEW_POWER    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/power_$(corner).tsv)
 
 # Layout views
-$(VIEW_GDS): $(WORK)/6_final.gds
+$(VIEW_GDS): $(VIEW_FINAL_GDS)
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL) &: $(WORK)/6_final.gds scripts/write_abstract.tcl
+$(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL) &: $(VIEW_FINAL_GDS) scripts/write_abstract.tcl
 	mkdir -p $(VIEWS)/logs
-	ODB=$(RESULTS)/6_final.odb LEF=$(VIEW_LEF) NETLIST=$(VIEW_NETLIST) PHYSICAL_NETLIST=$(VIEW_PHYSICAL) \
+	ODB=$(VIEW_ODB) LEF=$(VIEW_LEF) NETLIST=$(VIEW_NETLIST) PHYSICAL_NETLIST=$(VIEW_PHYSICAL) \
 	  $(LAYOUT_RUN) scripts/write_abstract.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log || \
 	  { rm -f $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL); false; }
 
@@ -306,7 +313,7 @@ $(VIEW_ORDER): $(PIN_ORDER_DOC) scripts/write_pin_order.tcl scripts/pin_order.tc
 	tclsh scripts/write_pin_order.tcl $(PIN_ORDER_DOC) $(DESIGN) $@
 
 # Parasitics of the sign-off extraction, copied as they are
-$(VIEWS)/$(DESIGN)_%.spef: $(SIGNOFF_DIR)/parasitics/%.spef $(WORK)/6_final.gds
+$(VIEWS)/$(DESIGN)_%.spef: $(SIGNOFF_DIR)/parasitics/%.spef $(VIEW_FINAL_GDS)
 	mkdir -p $(dir $@)
 	cp $< $@
 
@@ -335,10 +342,10 @@ $(VIEWS)/$(DESIGN)_$(1)_$(2).sdc $(VIEW_CHECKS)/$(1)_$(2)_project.tsv &: $(VIEW_
 	  $(VIEW_STA_RUN) scripts/write_flat_sdc.tcl 2>&1 | tee $(VIEWS)/logs/sdc_$(1)_$(2).log || \
 	  { rm -f $(VIEWS)/$(DESIGN)_$(1)_$(2).sdc $(VIEW_CHECKS)/$(1)_$(2)_project.*; false; }
 
-$(VIEWS)/$(DESIGN)_$(1)_$(2).lib: $(WORK)/6_final.gds $(VIEWS)/$(DESIGN)_$(1)_$(2).sdc \
+$(VIEWS)/$(DESIGN)_$(1)_$(2).lib: $(VIEW_FINAL_GDS) $(VIEWS)/$(DESIGN)_$(1)_$(2).sdc \
     $(VIEWS)/$(DESIGN)_$(2).spef scripts/write_timing_view.tcl
 	mkdir -p $(VIEWS)/model $(VIEWS)/logs
-	NUM_CORES=1 ODB=$(RESULTS)/6_final.odb LIB_FILES="$(VIEW_LIBS_$(2))" SPEF=$(VIEWS)/$(DESIGN)_$(2).spef \
+	NUM_CORES=1 ODB=$(VIEW_ODB) LIB_FILES="$(VIEW_LIBS_$(2))" SPEF=$(VIEWS)/$(DESIGN)_$(2).spef \
 	  SDC=$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc LIBERTY=$(VIEWS)/model/$(DESIGN)_$(1)_$(2).lib \
 	  $(LAYOUT_RUN) scripts/write_timing_view.tcl 2>&1 | tee $(VIEWS)/logs/timing_$(1)_$(2).log
 	cp $(VIEWS)/model/$(DESIGN)_$(1)_$(2).lib $$@
@@ -385,7 +392,7 @@ views: $(VIEW_FILES) $(VIEW_TIMED) $(VIEW_POWER)
 	echo "$$failed of $(words $(VIEW_STEPS)) view checks failed"; \
 	[ $$failed -eq 0 ]
 
-VIEW_CHECK_ENV = DESIGN=$(DESIGN) DEF=$(WORK)/6_final.def LEF_FILES="$(SYNTH_LEFS)" ABSTRACT=$(VIEW_LEF)
+VIEW_CHECK_ENV = DESIGN=$(DESIGN) DEF=$(VIEW_DEF) LEF_FILES="$(SYNTH_LEFS)" ABSTRACT=$(VIEW_LEF)
 
 check-view-abstract:
 	mkdir -p $(VIEWS)/logs
@@ -396,13 +403,13 @@ check-view-pin-order:
 	  --layer north=$(PIN_LAYER_SOUTH_NORTH) --layer west=$(PIN_LAYER_WEST) 2>&1 | tee $(VIEWS)/logs/check_pin_order.log
 
 check-view-gds:
-	$(PYTHON_EXE) scripts/check_gds_view.py $(VIEW_GDS) --final $(WORK)/6_final.gds --abstract $(VIEW_LEF) \
+	$(PYTHON_EXE) scripts/check_gds_view.py $(VIEW_GDS) --final $(VIEW_FINAL_GDS) --abstract $(VIEW_LEF) \
 	  --layer-map $(LAYER_MAP) --design $(DESIGN) --macro $(SRAM) --macros 8 --signoff $(SIGNOFF_DIR)/report.json \
 	  2>&1 | tee $(VIEWS)/logs/check_gds.log
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(VIEW_GDS) $(LAYER_MAP) 2>&1 | tee -a $(VIEWS)/logs/check_gds.log
 
 check-view-netlist:
-	$(PYTHON) scripts/check_netlist_spef.py --def $(WORK)/6_final.def --design $(DESIGN) --netlist $(VIEW_NETLIST) \
+	$(PYTHON) scripts/check_netlist_spef.py --def $(VIEW_DEF) --design $(DESIGN) --netlist $(VIEW_NETLIST) \
 	  --physical-netlist $(VIEW_PHYSICAL) --lef $(wordlist 2,99,$(SYNTH_LEFS)) \
 	  --ties $(firstword $(TIE_HIGH_CELL)) $(firstword $(TIE_LOW_CELL)) --signoff $(SIGNOFF_DIR) \
 	  --spef $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS)/$(DESIGN)_$(corner).spef) \
@@ -432,7 +439,7 @@ view-power:
 check-views-cases: $(VIEW_FILES) $(VIEW_TIMED) $(VIEW_POWER)
 	$(VIEW_ENV) $(VIEW_CHECK_ENV) CASE_DIR=$(VIEWS)/cases PYTHON=$(PYTHON) PYTHON_EXE=$(PYTHON_EXE) \
 	  LAYOUT_RUN="$(LAYOUT_RUN)" STA_RUN="$(STA_RUN)" VIEW_STA_RUN="$(VIEW_STA_RUN)" VIEWS=$(VIEWS) \
-	  VIEW_CHECKS=$(VIEW_CHECKS) CORNERS="$(VIEW_CORNERS)" SIGNOFF_DIR=$(SIGNOFF_DIR) FINAL_GDS=$(WORK)/6_final.gds \
+	  VIEW_CHECKS=$(VIEW_CHECKS) CORNERS="$(VIEW_CORNERS)" SIGNOFF_DIR=$(SIGNOFF_DIR) FINAL_GDS=$(VIEW_FINAL_GDS) \
 	  LAYER_MAP=$(LAYER_MAP) SRAM=$(SRAM) PIN_LAYER_SOUTH_NORTH=$(PIN_LAYER_SOUTH_NORTH) \
 	  PIN_LAYER_WEST=$(PIN_LAYER_WEST) TIES="$(firstword $(TIE_HIGH_CELL)) $(firstword $(TIE_LOW_CELL))" \
 	  SLOW_LIBS="$(VIEW_LIBS_slow_1p08V_125C)" TYP_LIBS="$(VIEW_LIBS_typ_1p20V_25C)" \
