@@ -372,7 +372,7 @@ $(VIEW_CHECKS)/power_%.tsv: $(VIEW_PHYSICAL) $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/
 # =============================================================================
 
 VIEW_STEPS := check-view-abstract check-view-pin-order check-view-gds check-view-netlist check-view-liberty \
-              check-view-sdc view-power
+              check-view-arcs check-view-sdc view-power
 
 .PHONY: $(VIEW_STEPS)
 
@@ -424,6 +424,28 @@ check-view-liberty:
 	done; \
 	[ $$failed -eq 0 ]
 
+# Input setup and hold and clock-to-output of each timing view against the
+# block's own timing of the same ports, from the view's constraints and SPEF
+# on the final database. Two sessions for each mode and corner, the block's
+# with only that corner's libraries loaded.
+define view_arcs
+	$(VIEW_ENV) DESIGN=$(DESIGN) MODE=$(1) CORNER=$(2) SIDE=block ODB=$(VIEW_ODB) LIB_FILES="$(VIEW_LIBS_$(2))" \
+	  SPEF=$(VIEWS)/$(DESIGN)_$(2).spef SDC=$(VIEWS)/model/$(DESIGN)_$(1)_$(2).lib.sdc \
+	  FIGURES=$(VIEW_CHECKS)/arcs/$(1)_$(2)_block.tsv $(LAYOUT_RUN) scripts/compare_port_arcs.tcl \
+	  > $(VIEWS)/logs/arcs_block_$(1)_$(2).log 2>&1 || \
+	  { echo "port arcs: the block side of $(1) at $(2) failed, see $(VIEWS)/logs/arcs_block_$(1)_$(2).log"; \
+	    rm -f $(VIEW_CHECKS)/arcs/$(1)_$(2)_block.tsv; }; \
+	DESIGN=$(DESIGN) MODE=$(1) CORNER=$(2) SIDE=view LIBERTY=$(VIEWS)/$(DESIGN)_$(1)_$(2).lib \
+	  SDC=$(VIEWS)/model/$(DESIGN)_$(1)_$(2).lib.sdc FIGURES=$(VIEW_CHECKS)/arcs/$(1)_$(2)_block.tsv \
+	  RESULT=$(VIEW_CHECKS)/arcs_$(1)_$(2).tsv $(STA_RUN) scripts/compare_port_arcs.tcl 2>&1 | \
+	  tee $(VIEWS)/logs/check_arcs_$(1)_$(2).log || failed=1;
+endef
+
+check-view-arcs:
+	@mkdir -p $(VIEW_CHECKS)/arcs $(VIEWS)/logs; failed=0; \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_arcs,$(mode),$(corner)))) \
+	[ $$failed -eq 0 ]
+
 check-view-sdc:
 	$(PYTHON) scripts/check_sdc_views.py --signoff $(SIGNOFF_DIR)/report.json \
 	  $(foreach pair,$(VIEW_PAIRS),--view $(firstword $(subst _, ,$(pair))) \
@@ -442,7 +464,7 @@ check-views-cases: $(VIEW_FILES) $(VIEW_TIMED) $(VIEW_POWER)
 	  VIEW_CHECKS=$(VIEW_CHECKS) CORNERS="$(VIEW_CORNERS)" SIGNOFF_DIR=$(SIGNOFF_DIR) FINAL_GDS=$(VIEW_FINAL_GDS) \
 	  LAYER_MAP=$(LAYER_MAP) SRAM=$(SRAM) PIN_LAYER_SOUTH_NORTH=$(PIN_LAYER_SOUTH_NORTH) \
 	  PIN_LAYER_WEST=$(PIN_LAYER_WEST) TIES="$(firstword $(TIE_HIGH_CELL)) $(firstword $(TIE_LOW_CELL))" \
-	  SLOW_LIBS="$(VIEW_LIBS_slow_1p08V_125C)" TYP_LIBS="$(VIEW_LIBS_typ_1p20V_25C)" \
+	  SLOW_LIBS="$(VIEW_LIBS_slow_1p08V_125C)" TYP_LIBS="$(VIEW_LIBS_typ_1p20V_25C)" ODB=$(VIEW_ODB) \
 	  bash scripts/views_cases.sh
 
 # =============================================================================

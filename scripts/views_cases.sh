@@ -20,6 +20,36 @@ view() {
   echo "$VIEWS/${DESIGN}$1"
 }
 
+# Copy of a Liberty view with the late clock-to-output arc of one output pin
+# (the timing group without sdf_cond) scaled by a factor
+scale_arc() {
+  awk -v pin="$3" -v factor="$4" '
+    function scale(line,    head, body, tail, count, numbers, i) {
+      head = substr(line, 1, index(line, "\"") )
+      body = substr(line, index(line, "\"") + 1)
+      tail = substr(body, index(body, "\""))
+      body = substr(body, 1, index(body, "\"") - 1)
+      count = split(body, numbers, ",")
+      body = ""
+      for (i = 1; i <= count; i++) {
+        body = body (i > 1 ? "," : "") sprintf("%.5f", numbers[i] * factor)
+      }
+      return head body tail
+    }
+    index($0, "pin(\"" pin "\")") { inside = 1; print; next }
+    inside && /^ *pin\(/ { inside = 0 }
+    inside && /timing\(\) *\{/ { early = 0 }
+    inside && /sdf_cond/ { early = 1 }
+    inside && !early && /cell_(rise|fall)\(/ { table = 1 }
+    table && /"/ { $0 = scale($0); scaled++ }
+    table && /\);/ { table = 0 }
+    { print }
+    END {
+      if (scaled == 0) { print "no late arc of " pin " found" > "/dev/stderr"; exit 1 }
+    }
+  ' "$1" > "$2"
+}
+
 # case, view that is copied, fault
 cases=(
   "lef_pin          .lef                       pins"
@@ -35,6 +65,7 @@ cases=(
   "lib_direction    _func_${fast}.lib          direction"
   "lib_corner       _func_${slow}.lib          corner"
   "lib_arcs         _shift_${fast}.lib         arcs"
+  "lib_scaled       _func_${slow}.lib          arc"
   "sdc_source       _func_${slow}.sdc          self-contained"
   "sdc_budget       _func_${slow}.sdc          state"
   "sdc_reason       _shift_${slow}.sdc         reason"
@@ -58,7 +89,12 @@ for row in "${cases[@]}"; do
     lib_corner) copy=$work/${DESIGN}_func_${fast}.lib ;;
     *)          copy=$work/$(basename "$source") ;;
   esac
-  if ! $PYTHON tests/cases/views_bad.py "$kind" "$source" "$copy" "$LAYER_MAP" > "$log" 2>&1; then
+  if [ "$kind" = lib_scaled ]; then
+    scale_arc "$source" "$copy" "tx_valid[3]" 1.05 > "$log" 2>&1
+  else
+    $PYTHON tests/cases/views_bad.py "$kind" "$source" "$copy" "$LAYER_MAP" > "$log" 2>&1
+  fi
+  if [ $? -ne 0 ]; then
     echo "$name: the copy failed, see $log"
     missed=$((missed + 1))
     continue
@@ -100,6 +136,14 @@ for row in "${cases[@]}"; do
       done
       MODE=$mode CORNERS="$CORNERS" LIBERTY_FILES="${views[*]}" CHECK_DIR=$work \
         $STA_RUN scripts/check_timing_views.tcl >> "$log" 2>&1
+      ;;
+    lib_scaled)
+      mode=func
+      MODE=$mode CORNER=$slow SIDE=block ODB=$ODB LIB_FILES="$SLOW_LIBS" SPEF=$(view "_${slow}.spef") \
+        SDC=$VIEWS/model/${DESIGN}_${mode}_${slow}.lib.sdc FIGURES=$work/block.tsv \
+        $LAYOUT_RUN scripts/compare_port_arcs.tcl >> "$log" 2>&1 &&
+      MODE=$mode CORNER=$slow SIDE=view LIBERTY=$copy SDC=$VIEWS/model/${DESIGN}_${mode}_${slow}.lib.sdc \
+        FIGURES=$work/block.tsv RESULT=$work/arcs.tsv $STA_RUN scripts/compare_port_arcs.tcl >> "$log" 2>&1
       ;;
     sdc_source | sdc_budget)
       pair=func_$slow
