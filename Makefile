@@ -457,6 +457,18 @@ check-view-sdc:
 view-power:
 	$(PYTHON) scripts/power_table.py $(VIEW_POWER) --signoff $(SIGNOFF_DIR) --output $(VIEWS)/$(DESIGN)_power.txt
 
+# DRC of the hand-off GDS with the kit's extra rules, which a sign-off run
+# leaves out of a block of over 10,000 cells. The extra rules take over half
+# an hour on one core, so this is no step of make views.
+DRC_DIR   ?= build/signoff/$(DESIGN)_drc
+DRC_CORES ?= 2
+
+.PHONY: check-view-drc
+
+check-view-drc: $(VIEW_GDS)
+	signoff run signoff/$(DESIGN)_drc.toml --only drc -v -j $(DRC_CORES) --out $(DRC_DIR) \
+	  -D def=$(VIEW_DEF) -D gds=$(VIEW_GDS)
+
 # Each faulty copy of a view must fail its check
 check-views-cases: $(VIEW_FILES) $(VIEW_TIMED) $(VIEW_POWER)
 	$(VIEW_ENV) $(VIEW_CHECK_ENV) CASE_DIR=$(VIEWS)/cases PYTHON=$(PYTHON) PYTHON_EXE=$(PYTHON_EXE) \
