@@ -123,6 +123,14 @@ for row in "${cases[@]}"; do
         --physical-netlist "$(view _physical.v)" --lef ${LEF_FILES#* } --ties $TIES --signoff "$SIGNOFF_DIR" \
         --spef "$slow=$spef" >> "$log" 2>&1
       ;;
+    lib_scaled)
+      mode=func
+      MODE=$mode CORNER=$slow SIDE=block ODB=$ODB LIB_FILES="$SLOW_LIBS" SPEF=$(view "_${slow}.spef") \
+        SDC=$VIEWS/model/${DESIGN}_${mode}_${slow}.lib.sdc FIGURES=$work/block.tsv \
+        $LAYOUT_RUN scripts/compare_port_arcs.tcl >> "$log" 2>&1 &&
+      MODE=$mode CORNER=$slow SIDE=view LIBERTY=$copy SDC=$VIEWS/model/${DESIGN}_${mode}_${slow}.lib.sdc \
+        FIGURES=$work/block.tsv RESULT=$work/arcs.tsv $STA_RUN scripts/compare_port_arcs.tcl >> "$log" 2>&1
+      ;;
     lib_*)
       mode=func
       [ "$kind" = lib_arcs ] && mode=shift
@@ -136,14 +144,6 @@ for row in "${cases[@]}"; do
       done
       MODE=$mode CORNERS="$CORNERS" LIBERTY_FILES="${views[*]}" CHECK_DIR=$work \
         $STA_RUN scripts/check_timing_views.tcl >> "$log" 2>&1
-      ;;
-    lib_scaled)
-      mode=func
-      MODE=$mode CORNER=$slow SIDE=block ODB=$ODB LIB_FILES="$SLOW_LIBS" SPEF=$(view "_${slow}.spef") \
-        SDC=$VIEWS/model/${DESIGN}_${mode}_${slow}.lib.sdc FIGURES=$work/block.tsv \
-        $LAYOUT_RUN scripts/compare_port_arcs.tcl >> "$log" 2>&1 &&
-      MODE=$mode CORNER=$slow SIDE=view LIBERTY=$copy SDC=$VIEWS/model/${DESIGN}_${mode}_${slow}.lib.sdc \
-        FIGURES=$work/block.tsv RESULT=$work/arcs.tsv $STA_RUN scripts/compare_port_arcs.tcl >> "$log" 2>&1
       ;;
     sdc_source | sdc_budget)
       pair=func_$slow
