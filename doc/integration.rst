@@ -69,6 +69,12 @@ sg13g2_buf_8. Inside the block clk reaches its registers after 1.35 to
 trees must be balanced to these latencies where they time paths into the
 block.
 
+Each SRAM is clocked ahead of the registers that capture its read data. With
+the 5 % derate, the late arrival at A_CLK leads the early arrival at the
+bank's output registers by 143 ps at the slow corner (u_stim0_bank1) and by
+49 ps at the fast corner (u_stim1_bank1) at least, with no credit taken for
+the clock path that they share (``make sram-clock``).
+
 rst_n is asynchronous and is synchronized inside the block. hresetn is the
 AHB bus reset and must be released synchronously to hclk, as the fabric does.
 Each reset must stay low for at least 8 hclk periods (133.3 ns) with both
@@ -154,14 +160,44 @@ clock arrival of their corner, and every exception's reason as a comment,
 and source no other file. The abstract closes Metal1 to Metal5 over the whole
 die and leaves TopMetal2 free.
 
+The models' setup and hold tables contain the 5 % derate, while their
+clock-to-output arcs are written without it. The chip must therefore derate
+the models' cell delays as it derates its own cells, and must not derate
+their checks (``set_timing_derate`` without ``-cell_check``). Timed so, each
+model is compared port by port with the block's own timing at its corner and
+mode, from the same constraints and SPEF on the final database. Input setup
+and hold and the late and early clock-to-output must agree within 1 % or
+10 ps, whichever is more. The table below gives the largest difference found
+at release 1.0 (``checks/arcs_<mode>_<corner>.tsv``). Ports that the block
+bounds by an exception alone (rst_n, and the scan ports in func) are not
+compared.
+
+===============  ===========  ============  ==============================
+Corner           func (ps)    shift (ps)    Group
+===============  ===========  ============  ==============================
+slow_1p08V_125C  5.4          5.3           AHB inputs, setup against hclk
+typ_1p20V_25C    6.3          6.3           AHB inputs, setup against hclk
+fast_1p32V_m40C  5.0          5.0           AHB inputs, setup against hclk
+===============  ===========  ============  ==============================
+
+The views and their checks take the layout from ``VIEW_ODB``, ``VIEW_DEF``
+and ``VIEW_FINAL_GDS``, the sign-off run from ``SIGNOFF_DIR`` and write to
+``VIEWS``, so they can be made for another database of the block. ``make
+check-views-cases`` must fail each of its 18 faulty copies of the views,
+among them a model with one clock-to-output arc scaled by 1.05, which it did
+on release 1.0.
+
 8 Not checked
 =============
 
-The sign-off drc ran the kit's main rules without its extra rules, which take
-over an hour on a block of this size, and without the density rules, since
-fill is left to the chip. The physical netlist was not run through LVS of its
-own (sign-off's LVS compares the GDS with the database). The models' arc
-values were compared across corners but not with flat timing of a chip.
+The sign-off drc ran the kit's main rules without its extra rules. These
+were run on the hand-off GDS by ``make check-view-drc``
+(``signoff/csi2_pec_drc.toml``), which found no marker on release 1.0 in
+39 minutes, the extra rules on one core. No run checked the density rules,
+since fill is left to the chip, or the inside of the SRAMs, which are the
+kit's. The physical netlist was not run through LVS of its own (sign-off's
+LVS compares the GDS with the database). The models were compared with the
+block's own timing but not with flat timing of a chip.
 
 The bank map and the measured line-buffer read latency are given in the
 csi2_pec line buffers document.
