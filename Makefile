@@ -249,9 +249,20 @@ include flow/eco.mk
 # The views come from the final database and from the sign-off run on it,
 # whose folder SIGNOFF_DIR names: the GDS, abstract, pin order, netlists and
 # SPEF, flat constraints and a Liberty model for each mode and corner, and the
-# workload power at each corner.
-SIGNOFF_DIR  ?= build/signoff/$(DESIGN)
-VIEWS        ?= $(WORK)/views
+# workload power at each corner. They are release 1.1's, from the ECO's
+# database, unless RELEASE=1.0 asks for the released 1.0 layout's.
+RELEASE ?= 1.1
+
+ifeq ($(RELEASE),1.0)
+SIGNOFF_DIR    ?= build/signoff/$(DESIGN)
+VIEWS          ?= $(WORK)/views
+else
+SIGNOFF_DIR    ?= build/signoff/$(DESIGN)_eco
+VIEWS          ?= $(ECO_FINAL)/views
+VIEW_ODB       ?= $(ECO_RESULTS)/6_final.odb
+VIEW_DEF       ?= $(ECO_FINAL)/6_final.def
+VIEW_FINAL_GDS ?= $(ECO_FINAL)/6_final.gds
+endif
 VIEW_CHECKS  := $(VIEWS)/checks
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES   := func shift
