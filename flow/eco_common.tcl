@@ -87,6 +87,20 @@ proc load_count {net} {
   return $count
 }
 
+# Joins a pin to a net, or frees it if the net is NULL. The 1.0 flow holds its
+# port buffers and tie cells under dont_touch, which refuses any change to
+# their pins, so the hold is lifted for the edit.
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  if {$net ne "NULL"} {
+    $iterm connect $net
+  }
+  $inst setDoNotTouch $held
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   list [$box xCenter] [$box yCenter]
@@ -134,6 +148,70 @@ proc nearest_with_room {nets point limit} {
     }
   }
   list $best $best_span
+}
+
+# =============================================================================
+# Clock trees
+# =============================================================================
+
+proc is_buffer {inst} {
+  string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+# Net of a clock_from, a port or the pin of a cell
+proc clock_source {from} {
+  set block [ord::get_db_block]
+  if {[string first / $from] < 0} {
+    set port [$block findBTerm $from]
+    return [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  }
+  set inst [find_inst [file dirname $from]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set pin [$inst findITerm [file tail $from]]
+  expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}
+}
+
+# Port at the root of a clock net, back through buffers and clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 30 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Nets of the tree below a clock net, through its buffers but no clock gate
+proc tree_nets {source} {
+  set nets {}
+  set queue [list $source]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend queue [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return $nets
 }
 
 # =============================================================================

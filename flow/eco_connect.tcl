@@ -11,35 +11,6 @@ proc is_scan_flop {inst} {
   string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]
 }
 
-proc is_buffer {inst} {
-  string match sg13g2_buf_* [[$inst getMaster] getName]
-}
-
-# Port at the root of a clock net, back through buffers and clock gates
-proc clock_root {net} {
-  for {set depth 0} {$depth < 30 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
 # =============================================================================
 # Clock
 # =============================================================================
@@ -56,18 +27,10 @@ set clock_reach [expr {40 * $dbu}]
 
 proc tree_leaves {source} {
   set leaves {}
-  set queue [list $source]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
+  foreach net [tree_nets $source] {
     set sinks 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
-        lappend queue [[$inst findITerm X] getNet]
-      } else {
+      if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} {
         incr sinks
       }
     }
@@ -76,20 +39,6 @@ proc tree_leaves {source} {
     }
   }
   return $leaves
-}
-
-proc clock_source {from} {
-  set block [ord::get_db_block]
-  if {[string first / $from] < 0} {
-    set port [$block findBTerm $from]
-    return [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
-  }
-  set inst [find_inst [file dirname $from]]
-  if {$inst eq "NULL"} {
-    return NULL
-  }
-  set pin [$inst findITerm [file tail $from]]
-  expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}
 }
 
 set clocked 0
@@ -273,8 +222,7 @@ foreach flop $new_flops {
   }
   set scan_in [$next findITerm SCD]
   [$flop findITerm SCD] connect [$scan_in getNet]
-  $scan_in disconnect
-  $scan_in connect $q_net
+  reconnect $scan_in $q_net
   lset chains $chain_index [list $port $chain_domain [linsert $flops $index $flop]]
   utl::info FLW 1153 [format "%s into the chain from %s (%s) before %s, %.1f um more wire" [$flop getName] \
     $port $domain [$next getName] [expr {$cost / double($dbu)}]]
@@ -332,7 +280,7 @@ proc connect_later {iterm ref} {
       utl::warn FLW 1156 "none of the nets for [$inst getName]/[[$iterm getMTerm] getName] has room;\
         [$net getName] goes over the fanout limit, which the repair step buffers"
     }
-    $iterm connect $net
+    reconnect $iterm $net
     return
   }
 
@@ -352,7 +300,7 @@ proc connect_later {iterm ref} {
     lappend added_cells $tie
     dict lappend tie_nets $value $net
   }
-  $iterm connect $net
+  reconnect $iterm $net
 }
 
 foreach cell $patch_cells {

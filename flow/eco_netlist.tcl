@@ -21,7 +21,7 @@ proc connect_now {iterm ref} {
     utl::error FLW 1111 "net $name of [[$iterm getInst] getName]/[[$iterm getMTerm] getName] does not exist"
   }
   if {$kind eq "new" || [load_count $net] < $::fanout_limit} {
-    $iterm connect $net
+    reconnect $iterm $net
   }
 }
 
@@ -105,7 +105,7 @@ foreach change $patch_reconnects {
   if {$iterm eq "NULL"} {
     utl::error FLW 1119 "$name has no pin $pin"
   }
-  $iterm disconnect
+  reconnect $iterm NULL
   connect_now $iterm [dict get $change to]
 }
 
@@ -113,31 +113,47 @@ foreach change $patch_reconnects {
 # Dead cells
 # =============================================================================
 
-set removed 0
+# The cells go together, so one may feed another, but nothing else
+set doomed [dict create]
 foreach name $patch_removes {
   set inst [find_inst $name]
   if {$inst eq "NULL"} {
     utl::error FLW 1120 "cell $name to remove is not in the 1.0 layout"
   }
-  set nets {}
+  dict set doomed $inst 1
+}
+set nets {}
+foreach inst [dict keys $doomed] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
-    if {[$iterm isOutputSignal] && [load_count $net] > 0} {
-      utl::error FLW 1121 "cell $name to remove still drives [load_count $net] loads on [$net getName]"
-    }
     lappend nets $net
-  }
-  odb::dbInst_destroy $inst
-  foreach net $nets {
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![dict exists $doomed [$load getInst]]} {
+        utl::error FLW 1121 "cell [$inst getName] to remove still drives\
+          [[$load getInst] getName]/[[$load getMTerm] getName] on [$net getName]"
+      }
+    }
+    if {[load_count $net] > 0 && [llength [$net getBTerms]] > 0} {
+      utl::error FLW 1121 "cell [$inst getName] to remove still drives a port on [$net getName]"
     }
   }
-  incr removed
 }
+foreach inst [dict keys $doomed] {
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+}
+foreach net [lsort -unique $nets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+set removed [dict size $doomed]
 
 # =============================================================================
 # Checks

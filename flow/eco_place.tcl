@@ -29,25 +29,54 @@ foreach cell $patch_cells {
   }
 }
 
+# A register of the patch ignores the nets that join it to a register of the
+# other clock, since a crossing is not timed, so that it stands with the
+# logic of its own domain rather than halfway across the die.
+set domains [dict create]
+foreach cell $patch_cells {
+  if {[dict get $cell role] eq "register"} {
+    dict set domains [find_inst [dict get $cell name]] [dict get $cell domain]
+  }
+}
+
+proc register_domain {inst} {
+  global domains
+  if {![dict exists $domains $inst]} {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      dict set domains $inst ""
+    } else {
+      dict set domains $inst [clock_root [$clock getNet]]
+    }
+  }
+  dict get $domains $inst
+}
+
 proc mean {points} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
-# Middle of each net's other placed pins, or of the new registers of a gate
+# Middle of each net's other placed pins
 proc net_points {inst targets} {
   set points {}
+  set domain [register_domain $inst]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
     set pins {}
+    set crossing 0
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
       if {$other_inst eq $inst} {
         continue
+      }
+      set other_domain [register_domain $other_inst]
+      if {$domain ne "" && $other_domain ne "" && $other_domain ne $domain} {
+        set crossing 1
       }
       if {[dict exists $targets $other_inst]} {
         lappend pins [dict get $targets $other_inst]
@@ -59,7 +88,7 @@ proc net_points {inst targets} {
       set box [$bterm getBBox]
       lappend pins [list [$box xCenter] [$box yCenter]]
     }
-    if {[llength $pins] > 0} {
+    if {[llength $pins] > 0 && !$crossing} {
       set xs [lsort -integer [lmap pin $pins {lindex $pin 0}]]
       set ys [lsort -integer [lmap pin $pins {lindex $pin 1}]]
       lappend points [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] \
