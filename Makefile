@@ -23,7 +23,8 @@ include flow/config.mk
 
 .PHONY: all synth floorplan place cts grt route gds check-layout check-layout-case check-flow check-flow-cases count-cells utilization \
         check-topmetal2 check-topmetal2-case images netlist equiv scan-shift xcheck read-latency sim-cases \
-        check-sources check-eco-sources early signoff signoff-run ci clean views check-views-cases eco-source eco-synth eco-patch FORCE
+        check-sources check-eco-sources early signoff signoff-run ci clean views check-views-cases eco-source eco-synth eco-patch \
+        eco-bounds eco-bounds-case FORCE
 all: place
 
 # =============================================================================
@@ -237,6 +238,21 @@ $(ECO_RTL_WORK)/delta.txt: $(WORK)/1_synth.def $(ECO_NETLIST) scripts/eco_netlis
 	  --patch $(ECO_RTL_WORK)/delta.json --report $@
 
 eco-patch: $(ECO_FINAL)/patch.json $(ECO_RTL_WORK)/delta.txt
+
+# The ECO configuration's bounds follow the patch: cells added at most twice
+# the synthesized size of the change, and the dead 1.0 cells excepted. The
+# check must fail on a report that gives another size.
+ECO_BOUNDS = $(PYTHON) scripts/eco_bounds.py --config signoff/$(DESIGN)_eco.toml --patch $(ECO_FINAL)/patch.json
+
+eco-bounds: $(ECO_FINAL)/patch.json $(ECO_RTL_WORK)/delta.txt
+	$(ECO_BOUNDS) --delta $(ECO_RTL_WORK)/delta.txt
+
+eco-bounds-case: $(ECO_FINAL)/patch.json $(ECO_RTL_WORK)/delta.txt
+	sed -E 's/(resynthesized delta) [0-9]+/\1 1000/' $(ECO_RTL_WORK)/delta.txt > $(ECO_RTL_WORK)/delta_bad.txt
+	@if $(ECO_BOUNDS) --delta $(ECO_RTL_WORK)/delta_bad.txt; then \
+	  echo "eco_bounds_delta: passed the bounds check"; exit 1; \
+	fi
+	@echo "eco_bounds_delta: failed as expected"
 
 # The layout steps of the ECO on the routed 1.0 database
 ECO_WORK := $(ECO_FINAL)
@@ -689,6 +705,7 @@ early: $(WORK)/3_place.def
 # Every step runs, also after a failed one, and the target fails if any did.
 SIGNOFF_STEPS := signoff-run check-layout check-layout-case utilization count-cells check-topmetal2 \
                  check-topmetal2-case scan-shift xcheck read-latency sram-clock clock-report measure-cases
+ECO_STEPS     := eco-bounds eco-bounds-case
 FINAL_LAYOUT  := LAYOUT_DEF=$(WORK)/6_final.def LAYOUT_STAGE=final GATE_NETLIST=$(WORK)/6_final.v
 ECO_LAYOUT    := SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml LAYOUT_DEF=$(ECO_FINAL)/6_final.def LAYOUT_STAGE=final \
                  FINAL_DEF=$(ECO_FINAL)/6_final.def FINAL_GDS=$(ECO_FINAL)/6_final.gds FINAL_ODB=$(ECO_FINAL)/results/ihp-sg13g2/$(DESIGN)/base/6_final.odb \
@@ -706,8 +723,9 @@ signoff-run: $(FINAL_GDS)
 signoff: $(WORK)/6_final.gds $(ECO_FINAL)/6_final.gds
 	@failed=0; \
 	for release in 1.0 1.1; do \
-	  if [ $$release = 1.0 ]; then layout="$(FINAL_LAYOUT)"; else layout="$(ECO_LAYOUT)"; fi; \
-	  for step in $(SIGNOFF_STEPS); do \
+	  if [ $$release = 1.0 ]; then layout="$(FINAL_LAYOUT)"; steps="$(SIGNOFF_STEPS)"; \
+	  else layout="$(ECO_LAYOUT)"; steps="$(SIGNOFF_STEPS) $(ECO_STEPS)"; fi; \
+	  for step in $$steps; do \
 	    echo "=== $$release $$step"; \
 	    if $(MAKE) --no-print-directory $$step $$layout; then \
 	      echo "=== $$release $$step: PASS"; \
@@ -716,7 +734,7 @@ signoff: $(WORK)/6_final.gds $(ECO_FINAL)/6_final.gds
 	    fi; \
 	  done; \
 	done; \
-	echo "$$failed of $$((2 * $(words $(SIGNOFF_STEPS)))) steps failed"; \
+	echo "$$failed of $$((2 * $(words $(SIGNOFF_STEPS)) + $(words $(ECO_STEPS)))) steps failed"; \
 	[ $$failed -eq 0 ]
 
 # =============================================================================

@@ -420,7 +420,9 @@ checked against one configuration, also when an APPLY lands beside its
 header. An APPLY that reaches the core at the decision edge or later acts
 from the next packet. For an untrusted header the filter is taken at the
 same edge. For a dropped burst it is taken at the edge of the drop, with
-the received VC of lane 0's first word up to that edge.
+the received VC of lane 0's first word if that word came in an earlier
+cycle than the drop. A first word in the drop's own cycle counts as none,
+which keeps the merge decision out of the filter's timing path.
 
 The new fields reset with the rest of the configuration. hresetn clears
 CTRL[3] and CTRL[7:6], and the core keeps filtering with its applied values.

@@ -146,7 +146,7 @@ diff -ru a/rtl/csi2_pec.sv b/rtl/csi2_pec.sv
      .status_core    (status_core),
 diff -ru a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
 --- a/rtl/lane_deskew.sv	2026-12-25 22:46:27.417808924 +0000
-+++ b/rtl/lane_deskew.sv	2026-12-25 22:55:58.842934821 +0000
++++ b/rtl/lane_deskew.sv	2026-12-26 00:31:12.456788220 +0000
 @@ -15,6 +15,8 @@
    input  logic [63:0] lane_data,
    input  logic [3:0]  lane_valid,
@@ -156,7 +156,7 @@ diff -ru a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
  
    output logic [63:0] merged_data,
    output logic        merged_valid,
-@@ -333,6 +335,62 @@
+@@ -333,6 +335,64 @@
    // A short packet is one word on every lane, so a second word is a long packet
    assign current_long = (current_words == 2'd2);
  
@@ -167,6 +167,8 @@ diff -ru a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
 +  // DI[7:6] of lane 0's first word, as received, for the current burst and
 +  // the next. A dropped long burst of another VC then leaves the expected
 +  // lines alone. A third burst begun on lane 0 keeps no VC.
++  // The drop reads the registered VC only, since a first word of the drop's
++  // own cycle would put the whole merge decision ahead of the compare.
 +  logic [1:0] first_vc;
 +  logic [1:0] current_vc;
 +  logic [1:0] later_vc;
@@ -189,7 +191,7 @@ diff -ru a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
 +    later_vc_step        = (later_first[0] & ~later_vc_kept) ? first_vc : later_vc;
 +  end
 +
-+  assign drop_other_vc = vc_filter & current_vc_seen_step & (current_vc_step != rx_vc);
++  assign drop_other_vc = vc_filter & current_vc_seen & (current_age != '0) & (current_vc != rx_vc);
 +
 +  always_ff @(posedge gclk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -219,7 +221,7 @@ diff -ru a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
    always_ff @(posedge gclk or negedge rst_n) begin
      if (!rst_n) begin
        current_age   <= '0;
-@@ -534,7 +592,7 @@
+@@ -534,7 +594,7 @@
        merged_first <= go & collecting;
        burst_end    <= finish | drop;
        overrun      <= drop;
