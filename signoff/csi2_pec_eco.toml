@@ -43,3 +43,8 @@ max    = 0
 [[goal]]
 figure = "cells_removed"
 max    = 13
+
+# Four times the 227 nets whose pins the ECO changes (106 new, 121 of 1.0)
+[[goal]]
+figure = "nets_rerouted"
+max    = 908
