@@ -126,6 +126,20 @@ while {[dict size $pending] > 0} {
   }
 }
 
+# Rounds of smoothing, now that every new cell has a target: each moves to
+# the mean of its nets again, so that a chain of new gates runs straight
+# between its ends rather than along the order in which it was reached.
+for {set round 0} {$round < 20} {incr round} {
+  foreach inst [dict keys $targets] {
+    if {[dict exists $gated $inst]} {
+      set points [lmap register [dict get $gated $inst] {dict get $targets $register}]
+    } else {
+      set points [net_points $inst $targets]
+    }
+    dict set targets $inst [mean $points]
+  }
+}
+
 # =============================================================================
 # Legal places
 # =============================================================================
