@@ -21,7 +21,7 @@ define eco_step
 	  tee $(ECO_LOGS)/eco_$(1).log
 endef
 
-.PHONY: eco eco-netlist eco-place eco-connect eco-route eco-repair eco-gds
+.PHONY: eco-layout eco-edit eco-place eco-connect eco-route eco-repair eco-gds
 
 # =============================================================================
 # Patch
@@ -45,7 +45,7 @@ $(ECO_WORK)/netlist.stamp: $(ECO_WORK)/patch.tcl $(WORK)/6_final.gds FORCE
 $(ECO_WORK)/1_netlist.odb: $(ECO_WORK)/netlist.stamp
 	$(call eco_step,netlist,$(RESULTS)/6_final.odb,$@)
 
-eco-netlist: $(ECO_WORK)/1_netlist.odb
+eco-edit: $(ECO_WORK)/1_netlist.odb
 
 # =============================================================================
 # Placement
@@ -132,8 +132,8 @@ eco-gds: $(ECO_WORK)/6_final.gds
 # =============================================================================
 
 # Cells added, moved and removed, and nets rerouted, against the 1.0 DEF.
-# It fails if a 1.0 cell other than fill moved.
+# It fails if a 1.0 cell other than fill moved, and then leaves no counts.
 $(ECO_WORK)/counts.txt: $(ECO_WORK)/6_final.gds flow/eco_counts.py
-	$(PYTHON) flow/eco_counts.py $(WORK)/6_final.def $(ECO_WORK)/6_final.def $@
+	$(PYTHON) flow/eco_counts.py $(WORK)/6_final.def $(ECO_WORK)/6_final.def $@ || { rm -f $@; false; }
 
-eco: $(ECO_WORK)/counts.txt
+eco-layout: $(ECO_WORK)/counts.txt
