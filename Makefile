@@ -720,7 +720,7 @@ SIGNOFF_FLAGS  ?=
 signoff-run: $(FINAL_GDS)
 	$(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-signoff: $(WORK)/6_final.gds $(ECO_FINAL)/6_final.gds
+signoff: $(WORK)/6_final.gds $(ECO_FINAL)/counts.txt
 	@failed=0; \
 	for release in 1.0 1.1; do \
 	  if [ $$release = 1.0 ]; then layout="$(FINAL_LAYOUT)"; steps="$(SIGNOFF_STEPS)"; \

@@ -44,7 +44,7 @@ max    = 0
 figure = "cells_removed"
 max    = 13
 
-# Four times the 227 nets whose pins the ECO changes (106 new, 121 of 1.0)
+# Four times the 215 nets whose pins the ECO changes (101 new, 114 of 1.0)
 [[goal]]
 figure = "nets_rerouted"
-max    = 908
+max    = 860
