@@ -6,6 +6,7 @@
 import argparse
 import hashlib
 import json
+import os
 import re
 import sys
 
@@ -149,7 +150,10 @@ def main():
     # =========================================================================
 
     report = json.load(open(f"{options.signoff}/report.json"))
-    judged = [value for path, value in report["inputs"].items() if path.endswith("/6_final.def")]
+    # An ECO's run also reads the start database of its frozen check, so only
+    # the input at the final DEF's own path counts
+    judged = [value for path, value in report["inputs"].items()
+              if os.path.realpath(path) == os.path.realpath(options.def_file)]
     def_digest = sha256(options.def_file)
     if judged != [def_digest]:
         faults.append(("spef", "the sign-off run judged another DEF than the final one"))
