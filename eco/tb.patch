@@ -1,6 +1,6 @@
 diff -ru a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-25 23:21:05.633878786 +0000
-+++ b/tb/README.rst	2026-12-25 23:23:38.393489956 +0000
+--- a/tb/README.rst	2026-12-26 01:20:29.696096808 +0000
++++ b/tb/README.rst	2026-12-26 01:20:29.698737542 +0000
 @@ -38,7 +38,10 @@
  alignments and skew in one number. Each burst is decoded as it was driven
  (ECC correction, header CRC, demapping, the D-PHY trail word dropped on every
@@ -54,11 +54,11 @@ diff -ru a/tb/README.rst b/tb/README.rst
                      last word, a packet of 8,200 bytes compared over its first
                      1,024 words; FAIL_POSITION and FAIL words after every line
 -``skew``            lags of DESKEW_DEPTH cycles (passes) and one more (overrun,  79 us
-+``skew``            lags of DESKEW_DEPTH cycles (passes) and one more (overrun,  106 us
++``skew``            lags of DESKEW_DEPTH cycles (passes) and one more (overrun,  114 us
                      its line used up) at offsets 0 and 15, or alignments 0
                      and 6, with the first or the last lane late and mixed
                      offsets; a used lane without a word, in long and short
-@@ -120,13 +134,21 @@
+@@ -120,13 +134,24 @@
                      back-to-back lines at HBLANK = 8, a long burst whose last
                      lane never locks, a long and a short burst with the last
                      lane DESKEW_DEPTH + 1 cycles late, and every other line
@@ -67,10 +67,13 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +                    on for VC 0, dropped VC 1 bursts between VC 0 lines
 +                    (the last lane late or never locking, no line used;
 +                    lane 0 never locking, a line used), a dropped VC 0
-+                    burst and a dropped short VC 1 burst; a VC 1 line whose
-+                    lane 0 starts while the VC 0 line or frame end ahead of
-+                    it still waits for its late last lane, then dropped
-+                    (its last lane DESKEW_DEPTH + 1 cycles late or never
++                    burst and a dropped short VC 1 burst; with the filter
++                    off and RX_VC at 0 (D-PHY) or 2 (C-PHY), VC 1 bursts
++                    with the last lane late or never locking between VC 0
++                    lines, each using a line; a VC 1 line whose lane 0
++                    starts while the VC 0 line or frame end ahead of it
++                    still waits for its late last lane, then dropped (its
++                    last lane DESKEW_DEPTH + 1 cycles late or never
 +                    locking) with no line used
  ``line_lengths``    lines of 1, 2, 511, 512, 513 and 1,024 words with the        477 us
                      consumer waiting: receive packets arriving from 6 cycles
@@ -82,7 +85,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
                      read-only addresses, transfers not taken, a read right
                      behind a write of each writable register, wait states,
                      CMD writes that start nothing (one wait state, also under
-@@ -135,7 +157,12 @@
+@@ -135,7 +160,12 @@
                      CMD under ``rst_n``, APPLY during a burst each way,
                      TX_START while sending or with TX_EN clear, TX_EN cleared
                      while a line waits for its stimulus (nothing sent after
@@ -96,7 +99,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  ``resets``          ``rst_n``, ``hresetn`` and both at 8 hclk periods in         70 us
                      mid-traffic with a packet under way and fills mid-line;
                      access in the first cycle after each, counters,
-@@ -218,6 +245,10 @@
+@@ -218,6 +248,10 @@
                                                 start of its data phase and it ended within
                                                 four hclk periods of the reset
  APPLY met by ``hresetn``                       the old configuration whole or the new whole
@@ -107,7 +110,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  SNAPSHOT met by ``rst_n``                      the old status whole or the new whole
  CLEAR and SNAPSHOT meeting increments          counts over the scan between frames sent less
                                                 CLEARs and frames sent
-@@ -258,3 +289,11 @@
+@@ -258,3 +292,11 @@
  packet with a bad header arrives while no expected buffer is complete, so
  their missing lines are not exercised. The wait for all used lanes low after a
  PHY_SEL change is not checked with lanes busy.
@@ -120,8 +123,8 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +lane 0 while two bursts ahead of it are still being collected, so the drop of
 +such a burst as in release 1.0 is not exercised.
 diff -ru a/tb/csi2_pec_model.sv b/tb/csi2_pec_model.sv
---- a/tb/csi2_pec_model.sv	2026-12-25 23:21:05.634027294 +0000
-+++ b/tb/csi2_pec_model.sv	2026-12-25 23:21:05.638019373 +0000
+--- a/tb/csi2_pec_model.sv	2026-12-26 01:20:29.696208537 +0000
++++ b/tb/csi2_pec_model.sv	2026-12-26 01:20:29.698824104 +0000
 @@ -36,6 +36,17 @@
    localparam int HEADER_CORRECTED     = 1;
    localparam int HEADER_BAD           = 2;
@@ -290,8 +293,8 @@ diff -ru a/tb/csi2_pec_model.sv b/tb/csi2_pec_model.sv
      // on D-PHY and 1 + ceil((WC + 2) / 6) on C-PHY for a long one
      for (int cphy = 0; cphy < 2; cphy++) begin
 diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
---- a/tb/csi2_pec_tb.sv	2026-12-25 23:21:05.634295247 +0000
-+++ b/tb/csi2_pec_tb.sv	2026-12-25 23:22:54.000110678 +0000
+--- a/tb/csi2_pec_tb.sv	2026-12-26 01:20:29.696291122 +0000
++++ b/tb/csi2_pec_tb.sv	2026-12-26 01:20:29.698897451 +0000
 @@ -88,6 +88,8 @@
      bit        rx_en;
      bit        tx_en;
@@ -718,19 +721,20 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
      endtask
  
      // Long packets of two merged words (1 to 6 bytes on D-PHY, 1 to 4 on
-@@ -2880,9 +3200,135 @@
+@@ -2880,7 +3200,163 @@
            rx_short(DT_FRAME_END, 16'd2);
            check(phase);
          end
 +
 +        test_vc_drops(cphy[0]);
 +        test_vc_drop_behind(cphy[0]);
-       end
-     endtask
- 
-+    // Dropped bursts between VC 0 lines with the filter on. A VC 1 burst
-+    // whose lane 0 gave its first word takes no line. One whose lane 0 never
-+    // locks, and a dropped VC 0 burst, still take one as before.
++      end
++    endtask
++
++    // Dropped bursts between VC 0 lines with the filter on, then off. With
++    // the filter on, a VC 1 burst whose lane 0 gave its first word takes no
++    // line. One whose lane 0 never locks, and a dropped VC 0 burst, still
++    // take one as before.
 +    task test_vc_drops(bit cphy);
 +      config_t  cfg;
 +      int       unit;
@@ -784,6 +788,35 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
 +      end
 +      rx_packet(short_packet(2'd0, DT_FRAME_END, 16'd3));
 +      check(phase);
++
++      // Filter off as in release 1.0. Each VC 1 long burst whose lane 0 gave
++      // its first words still takes a line, also with RX_VC at 2 (C-PHY).
++      phase = $sformatf("%s dropped VC 1 bursts, filter off", cphy ? "C-PHY" : "D-PHY");
++      cfg.rx_filter = 1'b0;
++      cfg.rx_vc     = cphy ? 2'd2 : 2'd0;
++      apply_config(cfg);
++      rx_packet(short_packet(2'd0, DT_FRAME_START, 16'd3));
++      for (int c = 0; c < 2; c++) begin
++        take_line(random_words(32), $sformatf("line of dropped VC 1 burst %0d", c));
++        if (c == 0) begin
++          rx_send(make_burst(long_packet(2'd1, 6'h12, random_bytes(256)), cphy), lag, 8, 1'b1);
++        end else begin
++          tries = 0;
++          do begin
++            sent = rx_send_unlocked(make_burst(long_packet(2'd1, 6'h12, random_bytes(256)), cphy), last);
++            tries++;
++          end while (!sent && tries < 200);
++          if (!sent) begin
++            fail("no payload found that keeps the lane from locking");
++          end
++        end
++
++        payload = random_bytes(256);
++        take_line(bytes_to_words(payload), $sformatf("VC 0 line %0d after a drop, filter off", c));
++        rx_packet(long_packet(2'd0, 6'h2B, payload));
++      end
++      rx_packet(short_packet(2'd0, DT_FRAME_END, 16'd3));
++      check(phase);
 +    endtask
 +
 +    // A VC 1 burst dropped after its lane 0 began while the VC 0 burst ahead
@@ -809,7 +842,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
 +      apply_config(cfg);
 +      foreach (lines[i]) begin
 +        lines[i] = random_bytes(256);
-+      end
+       end
 +
 +      // A VC 0 line with the last lane DESKEW_DEPTH / 2 cycles late, then a
 +      // VC 1 line whose last lane is DESKEW_DEPTH + 1 cycles behind its lane 0
@@ -849,12 +882,10 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
 +      rx_packet(long_packet(2'd0, 6'h2B, lines[3]));
 +      rx_packet(short_packet(2'd0, DT_FRAME_END, 16'd6));
 +      check(phase);
-+    endtask
-+
+     endtask
+ 
      // =========================================================================
-     // Run: line lengths with the consumer waiting
-     // =========================================================================
-@@ -3032,7 +3478,7 @@
+@@ -3032,7 +3508,7 @@
        // Reset values
        phase = "reset values";
        reg_expect(REG_ID, ID_VALUE);
@@ -863,7 +894,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
        reg_expect(REG_TX_PACKET, 32'h16800024, 32'hFFFF003F);
        reg_expect(REG_TX_FRAME, 32'h1, 32'hFFFF);
        reg_expect(REG_TX_BLANK, 32'h8, 32'hFFFF);
-@@ -3063,9 +3509,11 @@
+@@ -3063,9 +3539,11 @@
        ahb_transfer(1'b1, REG_RX_PACKET + 2, 3'b001, 32'h0456_FFFF, unused, response);
        reg_expect(REG_RX_PACKET, 32'h0456_0000, 32'hFFFF0000);
        ahb_transfer(1'b1, REG_CTRL, 3'b000, 32'hFFFF_FF35, unused, response);
@@ -877,7 +908,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
        reg_write(REG_TX_BLANK, 32'h0000_1234);
        ahb_transfer(1'b1, REG_TX_BLANK + 1, 3'b000, 32'h0000_5600, unused, response);
        reg_expect(REG_TX_BLANK, 32'h5634, 32'hFFFF);
-@@ -3117,7 +3565,7 @@
+@@ -3117,7 +3595,7 @@
        begin
          bit [11:0] address [6] = '{REG_CTRL, REG_TX_PACKET, REG_TX_FRAME, REG_TX_BLANK, REG_RX_PACKET,
                                     REG_IRQ_ENABLE};
@@ -886,7 +917,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
                                     32'h0000_0007};
          foreach (address[i]) begin
            for (int v = 0; v < 3; v++) begin
-@@ -3289,6 +3737,130 @@
+@@ -3289,6 +3767,130 @@
        // CLEAR and SNAPSHOT meeting counter increments
        phase = "clear meets increments";
        test_clear_meets_increments();
@@ -1017,7 +1048,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
      endtask
  
      // A frame whose second line waits for its stimulus, with TX_EN cleared by
-@@ -3552,7 +4124,7 @@
+@@ -3552,7 +4154,7 @@
  
          // Access in the first cycle after the reset ends
          reg_read(kind == RESET_CORE ? REG_CTRL : REG_ID, value);
@@ -1026,7 +1057,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
            fail($sformatf("CTRL %08h after rst_n, %08h written", value, ctrl_of(cfg)));
          end
          if (kind != RESET_CORE && value != ID_VALUE) begin
-@@ -3563,7 +4135,7 @@
+@@ -3563,7 +4165,7 @@
            if (response != RESP_OKAY) begin
              fail($sformatf("SNAPSHOT in the first cycles after hresetn got %s", response_name(response)));
            end
@@ -1035,7 +1066,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
            reg_expect(REG_IRQ_ENABLE, 32'h0, 32'h7);
          end else begin
            hclk_cycles(4);
-@@ -3869,7 +4441,7 @@
+@@ -3869,7 +4471,7 @@
          // The core's configuration afterwards: the reset one, or whole old or
          // whole new after hresetn alone
          if (kind == RESET_CORE) begin
@@ -1044,7 +1075,7 @@ diff -ru a/tb/csi2_pec_tb.sv b/tb/csi2_pec_tb.sv
          end
          hclk_cycles(6);
          if (kind == RESET_BUS) begin
-@@ -4286,7 +4858,7 @@
+@@ -4286,7 +4888,7 @@
  
        phase = "reset values from a random start";
        reg_expect(REG_ID, ID_VALUE);
