@@ -627,8 +627,9 @@ check-topmetal2-case: $(FINAL_GDS)
 # own global route of the placement that the flow routed
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(NUM_CORES)
 
-doc/layout.png: $(WORK)/6_final.gds scripts/layout_image.tcl
-	DEF=$(WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+# The picture shows the layout of the latest release, the ECO's
+doc/layout.png: $(ECO_FINAL)/6_final.gds scripts/layout_image.tcl
+	DEF=$(ECO_FINAL)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/layout_image.tcl
 
 doc/congestion.png: $(WORK)/5_1_grt.def scripts/congestion_image.tcl flow/global_route.tcl

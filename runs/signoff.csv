@@ -16,3 +16,20 @@ csi2_pec,setup_slack_ns,0.563171
 csi2_pec,synth_cells,18580
 csi2_pec,timed_endpoints,28593
 csi2_pec,wire_length_um,2.2043e+06
+csi2_pec_eco,bench_rx_cphy_line_cycles,960
+csi2_pec_eco,bench_rx_dphy_line_cycles,720
+csi2_pec_eco,bench_tx_cphy_line_cycles,960
+csi2_pec_eco,bench_tx_dphy_line_cycles,720
+csi2_pec_eco,cell_area_um2,577640
+csi2_pec_eco,core_area_um2,2.32328e+06
+csi2_pec_eco,die_area_um2,2.39118e+06
+csi2_pec_eco,excepted_endpoints,4388
+csi2_pec_eco,exceptions,16
+csi2_pec_eco,hold_slack_ns,0.085035
+csi2_pec_eco,max_delays_ns,8.333
+csi2_pec_eco,period_ns,8.333
+csi2_pec_eco,power_mw,65.0341
+csi2_pec_eco,setup_slack_ns,0.563171
+csi2_pec_eco,synth_cells,18621
+csi2_pec_eco,timed_endpoints,28689
+csi2_pec_eco,wire_length_um,2.21574e+06
