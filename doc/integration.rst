@@ -13,8 +13,9 @@ csi2_pec is delivered as one hardened block with its own power grid. The
 tester carries two instances, one for each device-under-test port, and they
 share nothing but the supplies. Each instance needs its own lane front end
 and pattern controller at its south edge and a port of the AHB fabric at its
-north edge. The figures below come from run R8, the release run at commit
-78e3473 (runs table), and the power is an estimate, as section 5 explains.
+north edge. The figures below are those of release 1.1, from run E3 at
+commit 43a9fe1 (runs table), which equal release 1.0's (run R8, commit
+78e3473) but where stated. The power is an estimate, as section 5 explains.
 
 =====================  ======================================================
 Item                   Value
@@ -22,11 +23,11 @@ Item                   Value
 Die                    1,888.32 x 1,266.30 um (2.391 mm2), origin lower left
 Core                   1,868.16 x 1,243.62 um, 10.08 um and 11.34 um margins
 Macros                 8 x RM_IHPSG13_1P_512x64_c2_bm_bist, inside the block
-Instances              25,312 placed, without fill cells
+Instances              25,400 placed, without fill cells (1.0: 25,312)
 Supplies               VDD and VSS, on TopMetal1 vertical straps
 Routing                Metal2 to Metal5 for signals, TopMetal1 for supplies
 TopMetal2              not used by the block; free for the chip
-Power, workload        64.9 mW at the typical corner (estimate)
+Power, workload        65.0 mW at the typical corner (estimate; 1.0: 64.9)
 Static IR drop         0.15 % in the block, fed at its TopMetal1 pins
 =====================  ======================================================
 
@@ -187,7 +188,36 @@ check-views-cases`` must fail each of its 18 faulty copies of the views,
 among them a model with one clock-to-output arc scaled by 1.05, which it did
 on release 1.0.
 
-8 Not checked
+8 Release 1.1
+=============
+
+Release 1.1 adds the receive VC filter (CTRL[3] RX_VC_FILTER and CTRL[7:6]
+RX_VC, csi2_pec interface section 4.1). With RX_VC_FILTER at 0 every port and
+register behaves as in release 1.0 but for the read-back of the new fields,
+so a chip that never sets it sees release 1.0. Ports, pins, pin order, the
+outline, the abstract's pin shapes and the supply pins are unchanged.
+
+The change is an ECO on the routed 1.0 database, and every 1.0 cell stands
+where it stood. Release 1.0 holds no spare cells, so the ECO is not a
+metal-only change. The front-end layers (Activ, GatPoly and the implants)
+and Metal1 change where the 101 new cells stand and fill gave way, and
+Metal1 to Metal5 change along the 319 rerouted nets, about 90 of them 1.0
+nets that the router moved aside to reach new pins. The grid on Metal5 and
+TopMetal1 is unchanged, and nothing is drawn on TopMetal2. The GDS, netlist,
+SPEF, timing models and power must therefore all be taken again from the
+release 1.1 views.
+
+The 17 new registers are scan flops in the chains of their own clocks:
+scan chains 1 and 2 (clk) grow by 1 and 10 flops, and chain 7 (hclk) by 6,
+to 6,100 flops in all. The chip's scan patterns must be generated again for
+the new chain lengths.
+
+``make views`` writes release 1.1's views from the ECO database into
+``build/csi2_pec_eco/views/``, and ``make views RELEASE=1.0`` still writes
+release 1.0's, from the 1.0 database that the build makes exactly as
+released.
+
+9 Not checked
 =============
 
 The sign-off drc ran the kit's main rules without its extra rules. These

@@ -8,56 +8,91 @@ builds packets from a stimulus line and maps them back onto the lanes. The
 block is one flat level with eight RM_IHPSG13_1P_512x64 line-buffer banks and
 an AHB-Lite register slave.
 
-![routed layout of R8](doc/layout.png)
+![routed layout of release 1.1 (run E3)](doc/layout.png)
+
+The current release is 1.1, which adds a receive virtual-channel filter to
+release 1.0 as an ECO on its routed database (section "Release 1.1" below).
 
 ## Targets and results
 
-The table below lists the specification's targets against the figures of run
-R8, the release run at commit 78e3473 (`runs/r8_release.rst`), where a clean
-`make signoff` and `signoff run --release` both gave SIGNOFF PASS with every
-project check passing. Run R7 at commit b902b00 gave the same figures. The
-RTL and the outline are frozen at commit 8cd3386.
+The table below lists the specification's targets against the figures of
+release 1.1, from run E3 at commit 43a9fe1 (`runs/e1_eco.rst`), the ECO's
+sign-off with `signoff/csi2_pec_eco.toml`, and against release 1.0's run R8
+at commit 78e3473 where the ECO leaves the figure as it was. The release
+runs of both are recorded in `runs/runs.rst`.
 
-| Target                                  | Limit                   | Measured (R8, 78e3473)                    |
-|-----------------------------------------|-------------------------|-------------------------------------------|
-| Core clock clk, slow corner, 5 % OCV    | 8.333 ns, 250 ps setup  | setup slack +0.563 ns                     |
-| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.094 ns (fast corner)        |
-| Fabric clock hclk                       | 16.667 ns, 500 ps setup | met in the same run                       |
-| Scan shift                              | 40 ns                   | setup +2.78 ns, hold +0.094 ns            |
-| Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met; port skew 0.071 ns                   |
-| Static IR drop                          | 3 % a rail              | 0.147 % (1.76 mV, VDD)                    |
-| Line-buffer read                        | 4 cycles at most        | 4 cycles at words 0, 511, 512, 1,023 of both expected buffers, on RTL and routed netlist |
-| D-PHY throughput, transmit and receive  | 720 cycles a line       | 720 and 720                               |
-| C-PHY throughput, transmit and receive  | 960 cycles a line       | 960 and 960                               |
-| Only 512x64 macros                      | 1024x64 withdrawn       | 8 x 512x64; an instance of 1024x64 fails the build |
-| Outline                                 | about 1.5:1, die at most 2.40 mm2 | 1,888.32 x 1,266.30 um die (2.391 mm2), core 1.50:1 |
-| Starting utilization                    | 53 % of the free area   | 53.1 % (regions 43.6 to 59.7 %)           |
-| Placed instances                        | about 31,000            | 25,312 without fill (estimate corrected, see below) |
-| SRAM clock no later than its registers  | every bank, slow and fast | leads by 271 ps (slow) and 104 ps (fast) at least |
-| Power, workload                         | none stated             | 64.9 mW, typical (estimate, see below)    |
+| Target                                  | Limit                   | Measured, release 1.1                     | Run      |
+|-----------------------------------------|-------------------------|-------------------------------------------|----------|
+| Core clock clk, slow corner, 5 % OCV    | 8.333 ns, 250 ps setup  | setup slack +0.563 ns                     | E3       |
+| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.085 ns (fast corner, shift path) | E3  |
+| Fabric clock hclk                       | 16.667 ns, 500 ps setup | met in the same run                       | E3       |
+| Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met; port skew 0.070 ns                   | E3       |
+| Static IR drop                          | 3 % a rail              | 0.147 % (1.76 mV, VDD)                    | E3       |
+| Line-buffer read                        | 4 cycles at most        | 4 cycles at words 0, 511, 512, 1,023 of both expected buffers, on RTL and routed netlist | E5 |
+| D-PHY throughput, transmit and receive  | 720 cycles a line       | 720 and 720                               | E3       |
+| C-PHY throughput, transmit and receive  | 960 cycles a line       | 960 and 960                               | E3       |
+| Only 512x64 macros                      | 1024x64 withdrawn       | 8 x 512x64; an instance of 1024x64 fails the build | E3 |
+| Outline                                 | about 1.5:1, die at most 2.40 mm2 | 1,888.32 x 1,266.30 um die (2.391 mm2), core 1.50:1, as 1.0 | E3 |
+| Starting utilization                    | 53 % of the free area   | 53.1 % (regions 43.6 to 59.7 %), 1.0's placement | R8 |
+| Placed instances                        | about 31,000            | 25,400 without fill (1.0: 25,312)         | E3       |
+| SRAM clock no later than its registers  | every bank, slow and fast | late SRAM clock against early registers, 5 % derate: leads by 143 ps (slow) and 49 ps (fast) at least, on 1.0 | R8 layout |
+| Power, workload                         | none stated             | 65.0 mW, typical (estimate, see below)    | E3       |
+| ECO: cells added                        | twice the 94 synthesized | 101                                      | E3       |
+| ECO: 1.0 cells moved                    | none                    | 0 (13 dead 1.0 gates removed)             | E3       |
+| ECO: nets rerouted                      | 860                     | 319                                       | E3       |
 
-The bench covers 99.8 % of the RTL's lines and 99.4 % of its branches, and
-catches 28 of 30 drawn mutants (17 of 20 in control logic). The sign-off
-command's drc ran the kit's main rules; the extra rules are left out above
-10,000 cells, as at a release, and density was not checked.
+The release 1.1 bench covers 99.8 % of the patched RTL's lines and 99.4 % of
+its branches. The sign-off command's drc ran the kit's main rules, and the
+kit's extra rules ran on the 1.1 GDS in a run of their own (see below).
 
 ## What is closed and open
 
-Every target above is met on the frozen outline, and nothing stands in
-`signoff/pending`. The notes below qualify some figures.
+Every target above is met, and nothing stands in `signoff/pending`. The
+notes below qualify some figures.
 
 - **Size.** The cells came out smaller than the plan's estimate, so the
-  placed count is 25,312 against about 31,000, with DESKEW_DEPTH at 16, the
-  top of its range. No logic is added to reach a size; the specification
-  states the measured count.
+  placed count is 25,400 against about 31,000, with DESKEW_DEPTH at 16, the
+  top of its range. No logic is added to reach a size.
 - **Power** is an estimate: the SRAM views give each access a fixed energy,
   and the activity comes from a simulation without delays.
 - **Coverage.** The frame number's wrap from 0xFFFF to 1 is excluded, since
   it needs 65,535 frames and the bench may not set the counter; three other
   points of the deskew and checker are not reached (`doc/design_review.rst`,
   section 5).
-- **Mutants.** Five survivors are judged indistinguishable from the design
+- **Mutants.** The survivors are judged indistinguishable from the design
   with legal stimulus, with the reasoning in `doc/design_review.rst`.
+- **Release 1.1 limits.** The filter judges an untrusted header by the VC as
+  it arrived, and the deskew keeps the received VC for two bursts; both
+  limits are stated in the specification (section 4.4), and three cases of
+  the review are not sent by the bench (`doc/design_review.rst`, section 6).
+
+## Release 1.1
+
+Release 1.1 adds CTRL[3] RX_VC_FILTER and CTRL[7:6] RX_VC: with the filter on,
+the checker ignores packets of other virtual channels (specification, section
+4.4). It is made as an ECO on the routed 1.0 database (section 8), because
+`rtl/` and `tb/` of release 1.0 stay as released:
+
+- `eco/rtl.patch` and `eco/tb.patch` are applied by `make eco-source` to a
+  copy under `build/eco/src`, which `make eco-synth` synthesizes with the 1.0
+  script as the equivalence reference.
+- `make eco-patch` derives the netlist patch, 17 registers and 77 gates,
+  against the routed 1.0 netlist (`scripts/eco_netlist.py`), and the size of
+  the change, 94 cells, against the synthesized one.
+- `make eco-layout` applies it to the 1.0 database in steps that each save a
+  database (`flow/eco.mk`, `flow/eco_*.tcl`): new cells in free sites with
+  every 1.0 cell locked, clock leaves and scan chains of each register's own
+  clock, incremental routing of the touched nets, repair, fill, and the
+  final database, DEF, netlist and GDS under `build/csi2_pec_eco`.
+- `signoff/csi2_pec_eco.toml` includes the same locked limits, freezes ports,
+  pins, pin order, outline and the placement of every 1.0 cell, and bounds
+  the cells added, moved and removed and the nets rerouted.
+
+`make signoff` rebuilds release 1.0 to GDS, applies the ECO and runs both
+sign-off configurations and every project check on each layout, and `make
+views` writes release 1.1's hand-off views from the ECO database into
+`build/csi2_pec_eco/views/`. The kit's DRC with its extra rules ran on the
+1.1 GDS in a run of its own (`make check-view-drc`) and found no marker.
 
 ## Release 1.0
 
@@ -65,8 +100,15 @@ Release 1.0 is commit 78e3473. From a clean checkout of it, `make signoff`
 gave SIGNOFF PASS on 29 checks with all 12 project steps passing, `make views`
 wrote the hand-off set and passed its 7 checks, and `signoff run
 signoff/csi2_pec.toml --release` gave SIGNOFF PASS on 30 checks (run R8). The
-hand-off set, written to `build/csi2_pec/views/`, and the check that holds
-each view to the final layout are listed below.
+1.0 layout is still rebuilt exactly by `make gds` from the released RTL and
+scripts, and `make views RELEASE=1.0` writes its views.
+
+## Hand-off views
+
+`make views` writes the hand-off set of release 1.1 to
+`build/csi2_pec_eco/views/`, and `make views RELEASE=1.0` that of release 1.0
+to `build/csi2_pec/views/`. The views and the check that holds each to its
+final layout are listed below.
 
 | View                              | Files                                     | Check                                      |
 |-----------------------------------|-------------------------------------------|--------------------------------------------|
@@ -76,7 +118,7 @@ each view to the final layout are listed below.
 | Netlists                          | `csi2_pec.v`, `csi2_pec_physical.v`       | cell counts against the final DEF          |
 | Parasitics                        | `csi2_pec_<corner>.spef`                  | byte-equal to the sign-off extraction      |
 | Constraints, func and shift       | `csi2_pec_<mode>_<corner>.sdc`            | self-contained; slack equal to the project SDC's |
-| Timing models, func and shift     | `csi2_pec_<mode>_<corner>.lib`            | one arc set per corner, equal across corners |
+| Timing models, func and shift     | `csi2_pec_<mode>_<corner>.lib`            | one arc set per corner, equal across corners; port arcs within 1 % or 10 ps of the block's own timing |
 | Power by corner                   | `csi2_pec_power.txt`                      | against sign-off's typical figure          |
 | Bank map and read latency         | `doc/bank_map.rst`                        | `make read-latency` on RTL and routed netlist |
 | Integration notes                 | `doc/integration.rst`                     |                                            |
@@ -89,7 +131,8 @@ each view to the final layout are listed below.
 | `tb/`          | reference model and self-checking testbench                     |
 | `tests/`       | harnesses of the project's own checks; `cases/` holds the BMP and RAW frames made by `scripts/make_cases.py` and the bad inputs |
 | `constraints/` | SDC by mode (func, shift) and the scan ports                    |
-| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing |
+| `eco/`         | the release 1.1 patches of the locked 1.0 RTL and bench         |
+| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps |
 | `scripts/`     | the project's own checks, counts and pictures                   |
 | `signoff/`     | sign-off configuration, locked limits and pending items         |
 | `doc/`         | specification, interface, design review, bank map, integration notes |
@@ -108,11 +151,13 @@ their versions and the step each runs are given in `tools/README.rst`.
 
 | Command        | Does                                                              |
 |----------------|-------------------------------------------------------------------|
-| `make ci`      | the test command: sign-off of lock, design, bench, coverage and mutants; the flow through placement; flow and layout checks; equivalence of the placed netlist; early sign-off |
+| `make ci`      | the test command: sign-off of lock, design, bench, coverage and mutants; the ECO configuration's lock, design and bench on the patched copy; the flow through placement; flow and layout checks; equivalence of the placed netlist; early sign-off |
 | `make place`   | synthesis, floorplan and placement                                |
 | `make gds`     | the layout to GDS                                                 |
-| `make signoff` | the layout to GDS, a whole sign-off run and the project's checks  |
-| `make views`   | after `make signoff`: the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, power) and their checks |
+| `make signoff` | release 1.0 to GDS, the release 1.1 ECO on it, a whole sign-off run of each and the project's checks on each layout |
+| `make views`   | after `make signoff`: release 1.1's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, power) and their checks; `RELEASE=1.0` for release 1.0's |
+| `make eco-layout` | the release 1.1 ECO: patched sources, their synthesis, the netlist patch and the layout steps |
+| `make check-view-drc` | the kit's DRC with its extra rules on the hand-off GDS (over half an hour) |
 
 Stages redo when the content of their inputs changes. `build/` may be a link
 to a folder outside the checkout.
