@@ -169,14 +169,15 @@ model is compared port by port with the block's own timing at its corner and
 mode, from the same constraints and SPEF on the final database. Input setup
 and hold and the late and early clock-to-output must agree within 1 % or
 10 ps, whichever is more. The table below gives the largest difference found
-at release 1.0 (``checks/arcs_<mode>_<corner>.tsv``). Ports that the block
+on release 1.1's views (``checks/arcs_<mode>_<corner>.tsv``), which equal
+release 1.0's but for 5.3 ps in shift at the slow corner. Ports that the block
 bounds by an exception alone (rst_n, and the scan ports in func) are not
 compared.
 
 ===============  ===========  ============  ==============================
 Corner           func (ps)    shift (ps)    Group
 ===============  ===========  ============  ==============================
-slow_1p08V_125C  5.4          5.3           AHB inputs, setup against hclk
+slow_1p08V_125C  5.4          5.4           AHB inputs, setup against hclk
 typ_1p20V_25C    6.3          6.3           AHB inputs, setup against hclk
 fast_1p32V_m40C  5.0          5.0           AHB inputs, setup against hclk
 ===============  ===========  ============  ==============================
@@ -186,7 +187,7 @@ and ``VIEW_FINAL_GDS``, the sign-off run from ``SIGNOFF_DIR`` and write to
 ``VIEWS``, so they can be made for another database of the block. ``make
 check-views-cases`` must fail each of its 18 faulty copies of the views,
 among them a model with one clock-to-output arc scaled by 1.05, which it did
-on release 1.0.
+on release 1.0 and on release 1.1's views of the ECO layout (run E4).
 
 8 Release 1.1
 =============
@@ -223,7 +224,10 @@ released.
 The sign-off drc ran the kit's main rules without its extra rules. These
 were run on the hand-off GDS by ``make check-view-drc``
 (``signoff/csi2_pec_drc.toml``), which found no marker on release 1.0 in
-39 minutes, the extra rules on one core. No run checked the density rules,
+39 minutes, the extra rules on one core, and none on release 1.1's GDS in
+48 minutes (862 rules). That GDS was the layout of runs E3 and E4, whose DEF
+is byte for byte and whose GDS geometry is shape for shape that of the
+release run. No run checked the density rules,
 since fill is left to the chip, or the inside of the SRAMs, which are the
 kit's. The physical netlist was not run through LVS of its own (sign-off's
 LVS compares the GDS with the database). The models were compared with the
