@@ -18,7 +18,8 @@ and bits [8:0] drive A_ADDR. Only the selected bank is enabled for a read or
 a write.
 
 The banks are listed below with their place in the final layout of run R8
-(commit 78e3473).
+(commit 78e3473). The release 1.1 ECO moved no macro, so release 1.1 has the
+same places (run E5).
 The position is the lower left corner of the macro in the block's
 coordinates, in um, and R0 has the pins down, MX the pins up.
 
@@ -52,7 +53,8 @@ holds the word.
 
 ``make read-latency`` measures both reads in a simulation of the whole block,
 once on the RTL and once on the routed netlist of run R8 with the kit's cell
-models, each with the SRAM's behavioural model. One line is filled into each
+models, each with the SRAM's behavioural model. Run E5 measured release
+1.1's patched RTL and ECO netlist the same way, with the same figures. One line is filled into each
 buffer and read back, so every word of every bank is read once, and
 single-byte errors at words 0, 511, 512 and 1,023 of both expected buffers
 make the compare flag rise where it is timed. The figures are listed below.

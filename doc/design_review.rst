@@ -193,13 +193,16 @@ Mutant  Change                              Why no legal stimulus can tell it
 ======  ==================================  ====================================================
 
 On the release 1.1 configuration, with the patched RTL and bench, the bench
-catches 28 of 30 and 18 of 20. The survivors are four of the five changes of
-the table (numbered 4, 11, 101 and 111 there, as the new code shifts the
-numbering), with the same reasons. Another, the next burst's received VC never
-recorded in the deskew, survived the first 1.1 bench and is killed by a case of
-the skew run, in which a VC 1 burst begins on lane 0 behind a burst still being
-collected and is then dropped. Coverage of the 1.1 configuration is 99.8 % of
-lines and 99.4 % of branches.
+catches 28 of 30 and 19 of 20 (run E5). The survivors are three of the changes
+of the table (numbered 4, 11 and 102 there, as the new code shifts the
+numbering), with the same reasons; earlier draws of the 1.1 configuration also
+left the aligner's reset mutant, with its reason above. Two mutants of the new
+code survived the first 1.1 bench and are killed by cases added to the skew
+run: the next burst's received VC never recorded in the deskew (a VC 1 burst
+begins on lane 0 behind a burst still being collected and is then dropped),
+and the filter taken as always on at a drop (dropped VC 1 bursts with the
+filter off must each use a line). Coverage of the 1.1 configuration is
+99.8 % of lines and 99.4 % of branches.
 
 The cphy_tx_enable mutant (TX_EN held at 1), which survived before, is killed
 by a case in the registers run: an APPLY clears TX_EN while a frame waits for
