@@ -21,8 +21,9 @@ clean checkout, `make signoff` gave SIGNOFF PASS for release 1.0
 (`signoff/csi2_pec.toml`, 30 checks) and for the ECO
 (`signoff/csi2_pec_eco.toml`, 31 checks) with all 28 project steps passing,
 and `signoff run signoff/csi2_pec_eco.toml --release` gave SIGNOFF PASS.
-Runs E3 and E4 gave the same figures. Commits after 4994c0e change
-documents only.
+Runs E3 and E4 gave the same figures, and so did run E6, a clean rebuild
+of 5c0b2dc (`runs/e6_rebuild.rst`), which also built and checked the views.
+Commits after 4994c0e change documents only.
 
 | Target                                  | Limit                   | Measured, release 1.1                     | Run      |
 |-----------------------------------------|-------------------------|-------------------------------------------|----------|
@@ -97,8 +98,9 @@ sign-off configurations and every project check on each layout, and `make
 views` writes release 1.1's hand-off views from the ECO database into
 `build/csi2_pec_eco/views/`. The kit's DRC with its extra rules ran on the
 1.1 layout in a run of its own (`make check-view-drc`, 862 rules in 48
-minutes) and found no marker, and the 18 faulty views of `make
-check-views-cases` each failed on release 1.1's views as expected.
+minutes) and found no marker. In run E6, `make views` passed its 8 checks
+and the 18 faulty views of `make check-views-cases` each failed on release
+1.1's views as expected.
 
 ## Release 1.0
 
