@@ -245,9 +245,10 @@ ECO-4  a new core flop joins an hclk     moderate  each new flop joins the neare
        chain, with no hold check                   chain of its own clock; the       layout; check-layout-case
        between the trees in shift                  chain check fails on a mixed      (fails on a mixed chain)
                                                    chain
-ECO-5  RX_VC taken an edge before        minor     the corrected VC is registered    registers (APPLY of RX_VC
-       RX_WC checks a VC 0 line with               beside DT; filter, RX_VC and      and RX_WC swept over the
-       the new RX_WC                               RX_WC are taken at one edge       header, whole outcomes only)
+ECO-5  RX_VC taken an edge before        minor     the corrected VC is registered    registers (APPLY of RX_VC,
+       RX_WC checks a VC 0 line with               beside DT; filter, RX_VC and      RX_WC and RX_VC_FILTER swept
+       the new RX_WC                               RX_WC are taken at one edge       over the header, whole
+                                                                                     outcomes only)
 V-1    an APPLY between the burst's      moderate  text: the decision edge starts    registers (the same sweep)
        start and the decision has two              the packet for RX_WC and the
        outcomes in the text                        filter
@@ -286,9 +287,24 @@ V-11   the resets of the new fields and  minor     text: CTRL clears with hreset
                                                    lengthen                          ECO layout
 =====  ================================  ========  ================================  ============================
 
-The release 1.1 bench leaves three cases untested. A dropped burst of another
-VC whose lane 0 starts two or more cycles after the first lane is not sent,
-because the drop edge that decides whether lane 0's word counts is not
-visible at the ports. An APPLY that changes RX_VC_FILTER itself beside a
-header is not swept, only RX_VC and RX_WC. With the filter on, RX_VC is only
-0 or 1 in the tests.
+The release 1.1 bench leaves one case of the filter untested. A dropped burst
+of another VC whose lane 0 starts two or more cycles after the first lane is
+not sent, because the drop edge that decides whether lane 0's word counts is
+not visible at the ports. Two further cases are tested. The dphy_frame and
+cphy_frame runs put the filter on for VC 2 and then for VC 3, with packets
+of the three other VCs, VC 0 among them, between the lines of the chosen VC,
+untrusted and dropped bursts included, and check every line on its own. The
+registers run sweeps an APPLY that turns RX_VC_FILTER on and off, alone and
+together with RX_WC, with RX_VC held at 0 and the packet on VC 2 or 3, over
+the same steps as the RX_VC swap. Each packet must be taken or ignored whole
+and turn from the old outcome to the new where the swap turns, give or take
+the one step that a synchronizer may add.
+
+Four changes of the patched RTL pass every run of the earlier 1.1 bench and
+fail these. A VC compared on DI[6] alone, in the checker or in the deskew's
+drop, fails dphy_frame and cphy_frame. The filter taken from the held copy
+of CTRL, or one clk edge after RX_WC, fails registers. Sign-off's draw
+holds four mutants of the filter, which the earlier bench caught too, and
+one proved equivalent, and its survivors lie outside the filter, so its
+figures stay at 28 of 30 and 19 of 20, with 99.8 % of lines and 99.4 % of
+branches covered.
