@@ -68,8 +68,9 @@ notes below qualify some figures.
   with legal stimulus, with the reasoning in `doc/design_review.rst`.
 - **Release 1.1 limits.** The filter judges an untrusted header by the VC as
   it arrived, and the deskew keeps the received VC for two bursts; both
-  limits are stated in the specification (section 4.4), and three cases of
-  the review are not sent by the bench (`doc/design_review.rst`, section 6).
+  limits are stated in the specification (section 4.4). One case of the
+  review, a dropped burst of another VC whose lane 0 starts two or more
+  cycles late, is not sent by the bench (`doc/design_review.rst`, section 6).
 
 ## Release 1.1
 
