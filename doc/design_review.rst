@@ -193,7 +193,7 @@ Mutant  Change                              Why no legal stimulus can tell it
 ======  ==================================  ====================================================
 
 On the release 1.1 configuration, with the patched RTL and bench, the bench
-catches 28 of 30 and 19 of 20 (run E5). The survivors are three of the changes
+catches 28 of 30 and 19 of 20 (runs E5 and E7). The survivors are three of the changes
 of the table (numbered 4, 11 and 102 there, as the new code shifts the
 numbering), with the same reasons; earlier draws of the 1.1 configuration also
 left the aligner's reset mutant, with its reason above. Two mutants of the new

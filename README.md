@@ -16,34 +16,33 @@ release 1.0 as an ECO on its routed database (section "Release 1.1" below).
 ## Targets and results
 
 The table below lists the specification's targets against the figures of
-release 1.1, from run E5 at commit 4994c0e (`runs/e5_release.rst`): from a
+release 1.1, from run E7 at commit 952349a (`runs/e7_release.rst`): from a
 clean checkout, `make signoff` gave SIGNOFF PASS for release 1.0
 (`signoff/csi2_pec.toml`, 30 checks) and for the ECO
 (`signoff/csi2_pec_eco.toml`, 31 checks) with all 28 project steps passing,
 and `signoff run signoff/csi2_pec_eco.toml --release` gave SIGNOFF PASS.
-Runs E3 and E4 gave the same figures, and so did run E6, a clean rebuild
-of 5c0b2dc (`runs/e6_rebuild.rst`), which also built and checked the views.
-Commits after 4994c0e change documents only.
+Runs E3 to E6 gave the same figures on the same layout. Commits after
+952349a change documents only.
 
 | Target                                  | Limit                   | Measured, release 1.1                     | Run      |
 |-----------------------------------------|-------------------------|-------------------------------------------|----------|
-| Core clock clk, slow corner, 5 % OCV    | 8.333 ns, 250 ps setup  | setup slack +0.563 ns                     | E5       |
-| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.085 ns (fast corner, shift path) | E5       |
-| Fabric clock hclk                       | 16.667 ns, 500 ps setup | met in the same run                       | E5       |
-| Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met; port skew 0.070 ns                   | E5       |
-| Static IR drop                          | 3 % a rail              | 0.147 % (1.76 mV, VDD)                    | E5       |
-| Line-buffer read                        | 4 cycles at most        | 4 cycles at words 0, 511, 512, 1,023 of both expected buffers, on RTL and routed netlist | E5 |
-| D-PHY throughput, transmit and receive  | 720 cycles a line       | 720 and 720                               | E5       |
-| C-PHY throughput, transmit and receive  | 960 cycles a line       | 960 and 960                               | E5       |
-| Only 512x64 macros                      | 1024x64 withdrawn       | 8 x 512x64; an instance of 1024x64 fails the build | E5       |
-| Outline                                 | about 1.5:1, die at most 2.40 mm2 | 1,888.32 x 1,266.30 um die (2.391 mm2), core 1.50:1, as 1.0 | E5       |
-| Starting utilization                    | 53 % of the free area   | 53.1 % (regions 43.6 to 59.7 %), 1.0's placement | E5 |
-| Placed instances                        | about 31,000            | 25,400 without fill (1.0: 25,312)         | E5       |
-| SRAM clock no later than its registers  | every bank, slow and fast | late SRAM clock against early registers, 5 % derate: leads by 143 ps (slow) and 49 ps (fast) at least | E5 |
-| Power, workload                         | none stated             | 65.0 mW, typical (estimate, see below)    | E5       |
-| ECO: cells added                        | twice the 94 synthesized | 101                                      | E5       |
-| ECO: 1.0 cells moved                    | none                    | 0 (13 dead 1.0 gates removed)             | E5       |
-| ECO: nets rerouted                      | 860                     | 319                                       | E5       |
+| Core clock clk, slow corner, 5 % OCV    | 8.333 ns, 250 ps setup  | setup slack +0.563 ns                     | E7       |
+| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.085 ns (fast corner, shift path) | E7       |
+| Fabric clock hclk                       | 16.667 ns, 500 ps setup | met in the same run                       | E7       |
+| Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met; port skew 0.070 ns                   | E7       |
+| Static IR drop                          | 3 % a rail              | 0.147 % (1.76 mV, VDD)                    | E7       |
+| Line-buffer read                        | 4 cycles at most        | 4 cycles at words 0, 511, 512, 1,023 of both expected buffers, on RTL and routed netlist | E7 |
+| D-PHY throughput, transmit and receive  | 720 cycles a line       | 720 and 720                               | E7       |
+| C-PHY throughput, transmit and receive  | 960 cycles a line       | 960 and 960                               | E7       |
+| Only 512x64 macros                      | 1024x64 withdrawn       | 8 x 512x64; an instance of 1024x64 fails the build | E7       |
+| Outline                                 | about 1.5:1, die at most 2.40 mm2 | 1,888.32 x 1,266.30 um die (2.391 mm2), core 1.50:1, as 1.0 | E7       |
+| Starting utilization                    | 53 % of the free area   | 53.1 % (regions 43.6 to 59.7 %), 1.0's placement | E7 |
+| Placed instances                        | about 31,000            | 25,400 without fill (1.0: 25,312)         | E7       |
+| SRAM clock no later than its registers  | every bank, slow and fast | late SRAM clock against early registers, 5 % derate: leads by 143 ps (slow) and 49 ps (fast) at least | E7 |
+| Power, workload                         | none stated             | 65.0 mW, typical (estimate, see below)    | E7       |
+| ECO: cells added                        | twice the 94 synthesized | 101                                      | E7       |
+| ECO: 1.0 cells moved                    | none                    | 0 (13 dead 1.0 gates removed)             | E7       |
+| ECO: nets rerouted                      | 860                     | 319                                       | E7       |
 
 The release 1.1 bench covers 99.8 % of the patched RTL's lines and 99.4 % of
 its branches, and catches 28 of 30 drawn mutants (19 of 20 in control logic).
@@ -74,8 +73,8 @@ notes below qualify some figures.
 
 ## Release 1.1
 
-Release 1.1 is commit 4994c0e (run E5). It adds CTRL[3] RX_VC_FILTER and CTRL[7:6] RX_VC: with the filter on,
-the checker ignores packets of other virtual channels (specification, section
+Release 1.1 is commit 952349a (run E7). It adds CTRL[3] RX_VC_FILTER and
+CTRL[7:6] RX_VC: with the filter on, the checker ignores packets of other virtual channels (specification, section
 4.4). It is made as an ECO on the routed 1.0 database (section 8), because
 `rtl/` and `tb/` of release 1.0 stay as released:
 
@@ -99,7 +98,7 @@ sign-off configurations and every project check on each layout, and `make
 views` writes release 1.1's hand-off views from the ECO database into
 `build/csi2_pec_eco/views/`. The kit's DRC with its extra rules ran on the
 1.1 layout in a run of its own (`make check-view-drc`, 862 rules in 48
-minutes) and found no marker. In run E6, `make views` passed its 8 checks
+minutes) and found no marker. In run E7, `make views` passed its 8 checks
 and the 18 faulty views of `make check-views-cases` each failed on release
 1.1's views as expected.
 
