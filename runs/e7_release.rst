@@ -82,8 +82,21 @@ Power, typical (estimate)          64.9 mW          65.0 mW
 Router violations                  0                0
 =================================  ===============  ===============
 
-4 Not checked here
+4 DRC with the extra rules
+==========================
+
+``make check-view-drc`` then ran the kit's DRC with its extra rules on the
+hand-off GDS of this clone, with 2 threads.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2545 s
+           pass deck: ran 862 KLayout rules
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   figures: drc_violations=0
+
+5 Not checked here
 ==================
 
-The kit's DRC with its extra rules was not run again (see E5). Density was
-not checked.
+Density was not checked, and the SRAM macros were read as black boxes.

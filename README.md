@@ -97,8 +97,8 @@ CTRL[7:6] RX_VC: with the filter on, the checker ignores packets of other virtua
 sign-off configurations and every project check on each layout, and `make
 views` writes release 1.1's hand-off views from the ECO database into
 `build/csi2_pec_eco/views/`. The kit's DRC with its extra rules ran on the
-1.1 layout in a run of its own (`make check-view-drc`, 862 rules in 48
-minutes) and found no marker. In run E7, `make views` passed its 8 checks
+1.1 layout in a run of its own (`make check-view-drc`, 862 rules in 42
+minutes in run E7) and found no marker. In run E7, `make views` passed its 8 checks
 and the 18 faulty views of `make check-views-cases` each failed on release
 1.1's views as expected.
 
