@@ -24,7 +24,7 @@ include flow/config.mk
 .PHONY: all synth floorplan place cts grt route gds check-layout check-layout-case check-flow check-flow-cases count-cells utilization \
         check-topmetal2 check-topmetal2-case images netlist equiv scan-shift xcheck read-latency sim-cases \
         check-sources check-eco-sources early signoff signoff-run ci clean views check-views-cases eco-source eco-synth eco-patch \
-        eco-bounds eco-bounds-case FORCE
+        eco-bounds eco-bounds-case metal-source metal-synth check-metal-sources FORCE
 all: place
 
 # =============================================================================
@@ -257,6 +257,36 @@ eco-bounds-case: $(ECO_FINAL)/patch.json $(ECO_RTL_WORK)/delta.txt
 # The layout steps of the ECO on the routed 1.0 database
 ECO_WORK := $(ECO_FINAL)
 include flow/eco.mk
+
+# =============================================================================
+# Release 1.2: patched sources and their synthesis
+# =============================================================================
+
+# The second pair of patches applies after the 1.1 pair, which stays as
+# released. The copy, synthesized as 1.0 and 1.1 were, is the reference of
+# the metal-only ECO's equivalence check.
+METAL_RTL_WORK  := build/metal
+METAL_SOURCE    := $(METAL_RTL_WORK)/src
+METAL_PATCHES   := $(ECO_PATCHES) eco/rtl_1.2.patch $(wildcard eco/tb_1.2.patch)
+METAL_RTL_FILES  = $(addprefix $(METAL_SOURCE)/,$(RTL_FILES))
+METAL_NETLIST   := $(METAL_RTL_WORK)/synth/$(DESIGN).v
+
+$(METAL_RTL_WORK)/source.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard tb/*) $(METAL_PATCHES) design.json scripts/eco_source.sh,$(METAL_PATCHES))
+
+$(METAL_SOURCE)/design.json: $(METAL_RTL_WORK)/source.stamp
+	bash scripts/eco_source.sh $(METAL_SOURCE) $(METAL_PATCHES)
+
+metal-source: $(METAL_SOURCE)/design.json
+
+$(METAL_RTL_WORK)/synth.stamp: $(METAL_SOURCE)/design.json $(WORK)/platform.done FORCE
+	$(call stamp,$(METAL_RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/flow.mk flow/config.mk,)
+
+$(METAL_NETLIST): $(METAL_RTL_WORK)/synth.stamp
+	mkdir -p $(dir $@)
+	RTL_FILES="$(METAL_RTL_FILES)" SYNTH_NETLIST=$@ $(SYNTH_RUN) 2>&1 | tee $(METAL_RTL_WORK)/synth.log
+
+metal-synth: $(METAL_NETLIST)
 
 # =============================================================================
 # Hand-off views
@@ -697,6 +727,9 @@ check-sources:
 
 check-eco-sources: $(ECO_SOURCE)/design.json
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench
+
+check-metal-sources: $(METAL_SOURCE)/design.json
+	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_metal.toml --only lock,design,bench
 
 early: $(WORK)/3_place.def
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --early $(WORK)/3_place.def

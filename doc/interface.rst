@@ -139,11 +139,13 @@ only in the data phase. A command is started only by a write of byte lane 0
 of CMD with any of bits [3:0] set. Any other write to CMD completes after one
 wait state with OKAY, also while the core is in reset. Writes of byte and
 halfword size change only the addressed bytes. Reads of unused addresses
-return 0, and writes to them or to read-only registers are ignored. A write of
-a nonzero value to CMD holds hreadyout low until the core has acted on it, and
+return 0, and writes to them or to read-only registers are ignored. A write
+that starts a command holds hreadyout low until the core has acted on it, and
 completes with OKAY. If STATUS.CORE_RESET is 1 in its data phase, or turns 1
 before the write completes, it completes with a two-cycle ERROR response.
-No other transfer gets ERROR. A read of STATUS returns CORE_RESET as it
+No other transfer gets ERROR. (Up to release 1.1 this paragraph said that
+every write of a nonzero value to CMD waits for the core. Only bits [3:0]
+start a command, in every release.) A read of STATUS returns CORE_RESET as it
 stands in the read's address phase.
 
 3.4 Reset release
@@ -191,6 +193,9 @@ STATUS.CORE_RESET      1 from hclk edge 2 (3) after rst_n   shows the core reset
 CMD write that starts  ERROR while CORE_RESET is 1 in its   taken at hclk edge 1 and completed
 a command              data phase, and taken once it is 0   with OKAY when the core has acted
                                                             on it, if the core runs
+CMD write of IRQ_TEST  not affected: OKAY after one wait    taken at hclk edge 1, OKAY after
+alone                  state, and IRQ_STATUS[3] set         one wait state, and IRQ_STATUS[3]
+                                                            set (release 1.2)
 IRQ_STATUS             every event after the core reset     every event after hresetn rises
                        ends sets its bit                    sets its bit. An event in the last
                                                             eight hclk periods before the rise
@@ -219,11 +224,12 @@ Offset   Name            Type  Reset       Fields
 0x018    TX_FRAME        RW    0x00000001  [15:0] TX_LINES
 0x01C    TX_BLANK        RW    0x00000008  [15:0] HBLANK
 0x020    RX_PACKET       RW    0x16800000  [31:16] RX_WC
-0x028    IRQ_ENABLE      RW    0x00000000  [2:0] one bit per event
+0x028    IRQ_ENABLE      RW    0x00000000  [3:0] one bit per IRQ_STATUS bit
 0x02C    IRQ_STATUS      W1C   0x00000000  [0] TX_FRAME_DONE, [1] RX_FRAME_DONE,
-                                           [2] RX_ERROR
+                                           [2] RX_ERROR, [3] SOFTWARE
 0x030    CMD             WO    0x00000000  [0] APPLY, [1] SNAPSHOT,
-                                           [2] TX_START, [3] CLEAR
+                                           [2] TX_START, [3] CLEAR,
+                                           [4] IRQ_TEST
 0x034    STATUS          RO    0x00000001  [0] CORE_RESET
 0x040    RX_COUNT0       RO    0x00000000  [15:0] RX_LINES, [31:16] RX_FRAMES
 0x044    RX_COUNT1       RO    0x00000000  [15:0] RX_MISMATCH,
@@ -254,6 +260,12 @@ checker ignores packets of other virtual channels than RX_VC (specification,
 section 4.4). With it at 0 every port and register behaves as in release 1.0.
 In release 1.0, CTRL[3] and CTRL[7:6] read 0.
 
+CMD[4] IRQ_TEST, IRQ_STATUS[3] SOFTWARE and IRQ_ENABLE[3] are new in
+release 1.2 (section 4.3). With IRQ_TEST never written and IRQ_ENABLE[3] at
+0, every port and register behaves as in release 1.1, except that
+IRQ_ENABLE[3] reads back as written. In release 1.1, CMD[4] has no effect and
+IRQ_ENABLE[3] and IRQ_STATUS[3] read 0.
+
 The counters are 16 bits wide and stop at 0xFFFF. The line index counts long
 packets from 0 after each frame start. The word index is the payload word
 within the line. The flags and FAIL registers are held until CLEAR.
@@ -261,7 +273,7 @@ within the line. The flags and FAIL registers are held until CLEAR.
 4.2 Commands
 ------------
 
-The bits of one CMD write act together at one clk edge in the core. SNAPSHOT
+The bits [3:0] of one CMD write act together at one clk edge in the core. SNAPSHOT
 copies every counter, flag and FAIL register into the status registers as
 they stand before that edge, so SNAPSHOT with CLEAR reads and clears at once.
 CLEAR sets every counter, flag and FAIL register to 0. APPLY copies CTRL,
@@ -274,6 +286,14 @@ header, which is the start of the packet for these fields (specification,
 section 4.4).
 The PHY should be changed only while no burst is under way.
 
+IRQ_TEST (bit 4) is not a command and does not cross to the core. A CMD write
+with bit 4 and none of bits [3:0] set starts nothing in the core, completes
+after one wait state with OKAY, also while the core is in reset, and sets
+IRQ_STATUS[3]. With any of bits [3:0] set as well, the command acts exactly
+as it would without bit 4, and IRQ_STATUS[3] is set only if the write
+completes with OKAY. Bit 4 lies in byte lane 0, so a byte or halfword write
+that leaves out byte 0 neither starts a command nor sets the bit.
+
 4.3 Interrupt
 -------------
 
@@ -282,6 +302,15 @@ IRQ_ENABLE bit is set. TX_FRAME_DONE follows the frame end burst of a sent
 frame, RX_FRAME_DONE a received frame end, and RX_ERROR any increment of
 RX_MISMATCH, RX_MISSING_LINES, RX_HEADER_ERRORS, RX_CRC_ERRORS,
 RX_LENGTH_ERRORS, RX_OVERRUNS or RX_CODE_ERRORS.
+
+SOFTWARE (bit 3, release 1.2) lets the chip test its interrupt wiring without
+traffic. It is set at the hclk edge that completes, with OKAY, a CMD write
+whose bit 4 is set, which is the edge at which hreadyout is sampled high in
+the write's data phase. From that edge the bit reads 1, also in a read whose
+address phase ends at that edge, and irq is high from the same edge if
+IRQ_ENABLE[3] is 1. A CMD write that ends with ERROR sets nothing. Like the
+other bits, SOFTWARE is cleared by writing 1 to it and by hresetn, and CLEAR
+does not change it. irq is a register output in the hclk domain.
 
 5 Requests that meet
 ====================
@@ -297,6 +326,15 @@ SNAPSHOT and a counter increment             the snapshot holds the value before
                                              the increment
 W1C of IRQ_STATUS and a new event on the     the bit stays set
 same bit in one hclk cycle
+IRQ_TEST and an event on another bit at      both bits are set
+one hclk edge (release 1.2)
+W1C of IRQ_STATUS[3] and a CMD write with    cannot meet: the two are separate
+IRQ_TEST                                     transfers, and the W1C acts in its
+                                             own data phase
+CMD write with IRQ_TEST and a command that   the command gets ERROR as in 1.1,
+meets STATUS.CORE_RESET (release 1.2)        and IRQ_STATUS[3] is not set
+hresetn falling during a CMD write with      the transfer is abandoned, and
+IRQ_TEST (release 1.2)                       IRQ_STATUS[3] is 0 after hresetn
 APPLY during a burst                         the burst finishes with the old
                                              configuration, but for RX_WC and
                                              the filter, which the checker
