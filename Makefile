@@ -259,6 +259,16 @@ ECO_WORK := $(ECO_FINAL)
 include flow/eco.mk
 
 # =============================================================================
+# Release 1.2 base
+# =============================================================================
+
+# Spare cells in clusters, placed and tied on the routed 1.1 database, so
+# that later changes can be made in metal alone
+SPARE_FINAL := build/$(DESIGN)_spare
+SPARE_WORK  := $(SPARE_FINAL)
+include flow/spare.mk
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 
