@@ -7,13 +7,13 @@ SPARE_RESULTS  := $(SPARE_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 SPARE_REPORTS  := $(SPARE_WORK)/reports
 SPARE_LOGS     := $(SPARE_WORK)/logs
 SPARE_COMMON   := flow/spare_common.tcl flow/eco_common.tcl flow/config.mk
-SPARE_CLUSTERS ?= 32
 SPARE_MAP      := $(SPARE_WORK)/spares.tsv
+SPARE_REACH    := $(SPARE_WORK)/reach.txt
 
 # The stage shares the ECO's loading and procedures, with no netlist patch
 SPARE_ENV = SLOW_LIB_FILES="$(CORNER_LIBS_slow_1p08V_125C)" FAST_LIB_FILES="$(CORNER_LIBS_fast_1p32V_m40C)" \
             ECO_SDC=$(ECO_RESULTS)/6_final.sdc ECO_PATCH=/dev/null ECO_RECORD=$(SPARE_WORK)/base_layout.txt \
-            ECO_REPORTS=$(SPARE_REPORTS) SPARE_CLUSTERS=$(SPARE_CLUSTERS) \
+            ECO_REPORTS=$(SPARE_REPORTS) SPARE_REACH_FILE=$(SPARE_REACH) SPARE_SPREAD=$(SPARE_SPREAD) \
             SPARE_CLUSTERS_FILE=$(SPARE_WORK)/clusters.tsv SPARE_MAP=$(SPARE_MAP)
 
 # Runs flow/spare_$(1).tcl from database $(2) to $(3), with the further
@@ -24,18 +24,46 @@ define spare_step
 	  tee $(SPARE_LOGS)/spare_$(1).log
 endef
 
-.PHONY: spare-layout spare-place spare-connect spare-route spare-gds
+.PHONY: spare-layout spare-reach-table spare-place spare-connect spare-route spare-gds
+
+# =============================================================================
+# Reach
+# =============================================================================
+
+# The distance from a register within which a spare serves a change of the
+# core clock: the largest at which the delay that the distance adds stays
+# within release 1.1's worst setup slack at the slow corner (run E7), less a
+# margin. The margin stands for the detour of a metal-only route around the
+# held wires, about 20 % over the distance at this reach. The added delay is
+# derated by sign-off's 5 % OCV.
+SPARE_SETUP_SLACK := 0.563
+SPARE_MARGIN      := 0.1
+SPARE_DERATE      := 0.05
+SPARE_INPUT_SLEW  := 0.3
+
+$(SPARE_REACH): scripts/spare_reach_table.tcl $(WORK)/platform.done
+	mkdir -p $(SPARE_WORK)
+	WORK_DIR=$(SPARE_WORK)/reach RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
+	  LIBERTY=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib INPUT_SLEW=$(SPARE_INPUT_SLEW) \
+	  SETUP_SLACK=$(SPARE_SETUP_SLACK) MARGIN=$(SPARE_MARGIN) DERATE=$(SPARE_DERATE) STEP=5 LONGEST=300 \
+	  REACH_FILE=$@ sta -no_init -no_splash -exit scripts/spare_reach_table.tcl | tee $(SPARE_WORK)/reach_table.txt
+
+spare-reach-table: $(SPARE_REACH)
 
 # =============================================================================
 # Placement
 # =============================================================================
 
+# Cells of a cluster stand up to this far from its site, in um
+SPARE_SPREAD := 20
+
 # Clusters by region, and the record of the 1.1 layout that the later steps
 # compare against
-SPARE_PLACE_INPUTS := $(ECO_WORK)/6_final.def $(SPARE_COMMON) flow/spare_place.tcl scripts/layout_regions.tcl
+SPARE_PLACE_INPUTS := $(ECO_WORK)/6_final.def $(SPARE_REACH) $(SPARE_COMMON) flow/spare_place.tcl \
+                      scripts/layout_regions.tcl
 
-$(SPARE_WORK)/place.stamp: $(ECO_WORK)/6_final.gds FORCE
-	$(call stamp,$(SPARE_PLACE_INPUTS),$(SPARE_CLUSTERS))
+$(SPARE_WORK)/place.stamp: $(ECO_WORK)/6_final.gds $(SPARE_REACH) FORCE
+	$(call stamp,$(SPARE_PLACE_INPUTS),$(SPARE_SPREAD))
 
 $(SPARE_WORK)/1_place.odb: $(SPARE_WORK)/place.stamp
 	$(call spare_step,place,$(ECO_RESULTS)/6_final.odb,$@)
@@ -101,3 +129,31 @@ $(SPARE_WORK)/counts.txt: $(SPARE_WORK)/6_final.gds flow/eco_counts.py
 	$(PYTHON) flow/eco_counts.py $(ECO_WORK)/6_final.def $(SPARE_WORK)/6_final.def $@ || { rm -f $@; false; }
 
 spare-layout: $(SPARE_WORK)/counts.txt
+
+# =============================================================================
+# Reach check
+# =============================================================================
+
+# Every register must lie within the reach of an unused spare of each kind.
+# The check must fail on a copy of the 1.2 base with one cluster removed.
+SPARE_KINDS     := dff clkbuf inv buf nand2 nor2 and2 or2 xor2 mux2 a21oi o21ai
+SPARE_REACH_DEF ?= $(SPARE_WORK)/6_final.def
+SPARE_CASES     ?= $(SPARE_WORK)/cases
+
+.PHONY: spare-reach spare-reach-case
+
+spare-reach: $(SPARE_REACH) $(WORK)/platform.done
+	DEF=$(SPARE_REACH_DEF) PLATFORM_DIR=$(PLATFORM_DIR) REACH_FILE=$(SPARE_REACH) SPARE_KINDS="$(SPARE_KINDS)" \
+	  $(LAYOUT_RUN) scripts/spare_reach.tcl
+
+spare-reach-case: $(SPARE_WORK)/6_final.gds $(SPARE_REACH)
+	mkdir -p $(SPARE_CASES)
+	ODB=$(SPARE_RESULTS)/6_final.odb DEF=$(SPARE_CASES)/cluster_removed.def \
+	  $(LAYOUT_RUN) tests/cases/spare_cluster_removed.tcl
+	@if $(MAKE) --no-print-directory spare-reach SPARE_REACH_DEF=$(SPARE_CASES)/cluster_removed.def \
+	    > $(SPARE_CASES)/cluster_removed.log 2>&1; then \
+	  echo "spare_cluster_removed: passed the reach check"; exit 1; \
+	fi
+	@grep -q "lie beyond" $(SPARE_CASES)/cluster_removed.log || \
+	  { echo "spare_cluster_removed: failed, but not on the reach"; exit 1; }
+	@echo "spare_cluster_removed: failed as expected"

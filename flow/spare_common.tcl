@@ -5,6 +5,7 @@
 # The spare stage loads the design as the ECO does and shares its procedures.
 # It has no netlist patch, so no 1.1 cell may be removed.
 source flow/eco_common.tcl
+source scripts/spare_cells.tcl
 set ::patch_removes {}
 
 # =============================================================================
@@ -16,13 +17,6 @@ set ::patch_removes {}
 # them by these names.
 proc spare_name {cluster kind index} {
   format "spare_%02d_%s_%d" $cluster $kind $index
-}
-
-proc spare_fields {name} {
-  if {![regexp {^spare_([0-9]{2})_([a-z0-9]+)_([0-9]+)$} $name -> cluster kind index]} {
-    return {}
-  }
-  list [scan $cluster %d] $kind $index
 }
 
 proc spare_cells {} {
@@ -38,11 +32,6 @@ proc spare_cells {} {
 # =============================================================================
 # Registers and their clock leaves
 # =============================================================================
-
-proc is_register {inst} {
-  set master [$inst getMaster]
-  expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"}
-}
 
 # Nets that drive register clock pins, with the cell that drives each
 proc clock_leaves {} {
@@ -70,12 +59,13 @@ proc um {value} {
 # Every 1.1 wire stays where it is while the spares are routed, and the
 # router reaches a pin only through a Via1 on the pin itself. A pin is shut
 # where every such via would stand too close to a Metal2 wire or a Via1 or
-# Via2 of another net in the same row. The blocked spans of each row are
+# Via2 of another net beside the pin. The blocked spans of each row are
 # mapped first: each shape, widened by half a via pad and the Metal2 spacing.
 # Wires count on Metal2 alone, so that Metal1 rails block nothing, and vias by
 # their lower layer.
 proc map_wire_spans {} {
   global wire_spans row_base row_height
+  array unset wire_spans
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -88,7 +78,6 @@ proc map_wire_spans {} {
   }
   set margin [expr {$pad / 2 + [[$tech findLayer Metal2] getSpacing]}]
 
-  set spans [dict create]
   set shapes [odb::new_dbWireShapeItr]
   set shape [odb::new_dbShape]
   foreach net [$block getNets] {
@@ -133,29 +122,13 @@ proc map_wire_spans {} {
       set first [expr {($ly - $row_base) / $row_height}]
       set last [expr {($uy - 1 - $row_base) / $row_height}]
       for {set row $first} {$row <= $last} {incr row} {
-        dict lappend spans $row [list [expr {$lx - $margin}] [expr {$ux + $margin}]]
+        lappend wire_spans($row) [list [expr {$lx - $margin}] [expr {$ux + $margin}] \
+                                    [expr {$ly - $margin}] [expr {$uy + $margin}]]
       }
     }
   }
   odb::delete_dbShape $shape
   odb::delete_dbWireShapeItr $shapes
-
-  # Merged and sorted, as a list of starts and a list of ends for each row
-  array unset wire_spans
-  dict for {row list} $spans {
-    set starts {}
-    set ends {}
-    foreach span [lsort -integer -index 0 $list] {
-      lassign $span left right
-      if {[llength $ends] > 0 && $left <= [lindex $ends end]} {
-        lset ends end [expr {max([lindex $ends end], $right)}]
-      } else {
-        lappend starts $left
-        lappend ends $right
-      }
-    }
-    set wire_spans($row) [list $starts $ends]
-  }
 }
 
 # Signal pins of a cell on which no via can stand
@@ -166,12 +139,7 @@ proc shut_pins {inst} {
   lassign [$inst getLocation] x y
   set mirrored [expr {[$inst getOrient] in {MY R180}}]
   set width [[$inst getMaster] getWidth]
-  if {[info exists wire_spans($row)]} {
-    lassign $wire_spans($row) starts ends
-  } else {
-    set starts {}
-    set ends {}
-  }
+  set spans [expr {[info exists wire_spans($row)] ? $wire_spans($row) : {}}]
   set shut {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] eq "NULL" && ![$iterm isInputSignal]} {
@@ -193,15 +161,24 @@ proc shut_pins {inst} {
         }
         set left [expr {$x + $left}]
         set right [expr {$x + $right}]
+        set bottom [expr {$y + ([$inst getOrient] in {MX R180} ? [[$inst getMaster] getHeight] - [$geometry yMax] \
+                                                               : [$geometry yMin])}]
+        set top [expr {$bottom + [$geometry yMax] - [$geometry yMin]}]
 
-        # Walk the blocked spans from the last one that starts at or left of the pin
-        set index [lsearch -sorted -integer -bisect $starts $left]
-        set point $left
-        if {$index >= 0 && [lindex $ends $index] >= $point} {
-          set point [expr {[lindex $ends $index] + 1}]
+        # Spans beside the pin, then the first point of the pin that none covers
+        set beside {}
+        foreach span $spans {
+          lassign $span span_left span_right span_bottom span_top
+          if {$span_left <= $right && $span_right >= $left && $span_bottom <= $top && $span_top >= $bottom} {
+            lappend beside [list $span_left $span_right]
+          }
         }
-        for {incr index} {$index < [llength $starts] && [lindex $starts $index] <= $point} {incr index} {
-          set point [expr {max($point, [lindex $ends $index] + 1)}]
+        set point $left
+        foreach span [lsort -integer -index 0 $beside] {
+          lassign $span span_left span_right
+          if {$span_left <= $point} {
+            set point [expr {max($point, $span_right + 1)}]
+          }
         }
         if {$point <= $right} {
           set free 1
@@ -216,14 +193,14 @@ proc shut_pins {inst} {
 }
 
 # Legalizes new cells into the sites that fill held, where a via can stand
-# on each of their pins. A cell with a shut pin is legalized again with
-# its site blocked, for at most 100 rounds. Every other cell is locked, and
+# on each of their pins. A cell with a shut pin goes back to its target and
+# is legalized again with the site it had blocked, for at most 100 rounds. Every other cell is locked, and
 # the fill is put back under its own names wherever no new cell now stands.
 proc place_spares {cells} {
   set block [ord::get_db_block]
-  set moving [dict create]
+  set targets [dict create]
   foreach inst $cells {
-    dict set moving $inst 1
+    dict set targets $inst [$inst getLocation]
   }
 
   set fill {}
@@ -232,7 +209,7 @@ proc place_spares {cells} {
     if {[is_fill $inst]} {
       lappend fill [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient] \
                       [$inst getPlacementStatus]]
-    } elseif {![dict exists $moving $inst] && [$inst isPlaced]} {
+    } elseif {![dict exists $targets $inst] && [$inst isPlaced]} {
       lappend held [list $inst [$inst getPlacementStatus]]
       $inst setPlacementStatus LOCKED
     }
@@ -251,6 +228,7 @@ proc place_spares {cells} {
         set box [$inst getBBox]
         lappend blockages [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] + 1}] [$box xMax] \
                              [expr {[$box yMax] - 1}]]
+        $inst setLocation {*}[dict get $targets $inst]
       } else {
         $inst setPlacementStatus LOCKED
       }

@@ -80,12 +80,16 @@ foreach {kind count choice} $cluster_cells {
 # Cluster sites
 # =============================================================================
 
-# Clusters are shared out over the row regions so that the farthest register
-# of either clock is as near as can be to a cluster. Distance is Manhattan,
-# which in coordinates turned by 45 degrees (u = x + y, v = x - y) is the
-# larger of the two differences, so the centre that serves a group best is
-# the middle of its u and v spans.
-set cluster_count $::env(SPARE_CLUSTERS)
+# Clusters are shared out over the row regions until every register of
+# either clock lies within the reach, less an allowance for the spread of a
+# cluster's cells, of a cluster's site. Distance is Manhattan, which in
+# coordinates turned by 45 degrees (u = x + y, v = x - y) is the larger of the
+# two differences, so the centre that serves a group best is the middle of its
+# u and v spans.
+set channel [open $::env(SPARE_REACH_FILE)]
+set reach [string trim [read $channel]]
+close $channel
+set site_reach [expr {$reach - $::env(SPARE_SPREAD)}]
 set regions [layout_regions $block]
 
 proc box_distance {point box} {
@@ -178,15 +182,18 @@ dict for {name box} $regions {
   dict set shares $name [centres_for [dict get $points $name] 1]
   dict set counts $name 1
 }
-if {$cluster_count < [dict size $regions]} {
-  utl::error FLW 1204 "$cluster_count clusters cannot cover [dict size $regions] regions"
-}
-for {set total [dict size $regions]} {$total < $cluster_count} {incr total} {
+while 1 {
   set worst ""
   dict for {name share} $shares {
     if {$worst eq "" || [lindex $share 1] > [lindex [dict get $shares $worst] 1]} {
       set worst $name
     }
+  }
+  if {[lindex [dict get $shares $worst] 1] <= $site_reach} {
+    break
+  }
+  if {[dict get $counts $worst] >= [llength [dict get $points $worst]]} {
+    utl::error FLW 1204 "the registers of $worst cannot all lie within $site_reach um of a cluster"
   }
   dict incr counts $worst
   dict set shares $worst [centres_for [dict get $points $worst] [dict get $counts $worst]]
@@ -209,31 +216,78 @@ dict for {name share} $shares {
   foreach site [lsort -integer -index 0 [lsort -integer -index 1 $sites]] {
     lappend clusters [list $name {*}$site]
   }
-  utl::info FLW 1205 [format "%-14s %2d clusters, farthest register %.1f um" $name [dict get $counts $name] \
-    [lindex $share 1]]
+  utl::info FLW 1205 [format "%-14s %2d clusters, farthest register %.1f um from a site" $name \
+    [dict get $counts $name] [lindex $share 1]]
 }
 
-set created {}
-set channel [open $::env(SPARE_CLUSTERS_FILE) w]
-puts $channel "cluster\tregion\tx_um\ty_um"
-set number 0
-foreach cluster $clusters {
-  lassign $cluster region x y
-  puts $channel [format "%02d\t%s\t%.2f\t%.2f" $number $region [um $x] [um $y]]
+proc make_cluster {number x y} {
+  global block cluster_cells masters
+  set cells {}
   foreach {kind count choice} $cluster_cells {
     set master [dict get $masters $kind]
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block $master [spare_name $number $kind $index]]
       $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
       $inst setPlacementStatus PLACED
-      lappend created $inst
+      lappend cells $inst
     }
   }
-  incr number
+  return $cells
+}
+
+set created {}
+for {set number 0} {$number < [llength $clusters]} {incr number} {
+  lassign [lindex $clusters $number] region x y
+  lappend created {*}[make_cluster $number $x $y]
+}
+place_spares $created
+
+# A cluster's cells spread round its site into the free sites that a via can
+# reach. Where a register is still beyond the reach of a spare of some kind,
+# a further cluster goes to that register, one at a time.
+set registers [design_registers $block]
+for {set round 1} {$round <= 20} {incr round} {
+  set places [spare_places $block 0]
+  set worst ""
+  foreach register $registers {
+    lassign $register name clock x y
+    dict for {kind list} $places {
+      set span [lindex [nearest_place $x $y $list] 0]
+      if {$worst eq "" || $span > [lindex $worst 0]} {
+        set worst [list $span $name $kind $x $y]
+      }
+    }
+  }
+  lassign $worst span name kind x y
+  if {$span <= $reach} {
+    break
+  }
+  set number [llength $clusters]
+  set point [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  set region ""
+  dict for {region_name box} $regions {
+    if {$region eq "" || [box_distance $point $box] < [box_distance $point [dict get $regions $region]]} {
+      set region $region_name
+    }
+  }
+  lappend clusters [list $region {*}$point]
+  utl::info FLW 1207 [format "Cluster %02d added in the %s at %s, %.1f um from the nearest %s spare" $number \
+    $region $name $span $kind]
+  set cells [make_cluster $number {*}$point]
+  place_spares $cells
+  lappend created {*}$cells
+}
+if {$span > $reach} {
+  utl::error FLW 1208 [format "%s is still %.1f um from the nearest %s spare" $name $span $kind]
+}
+
+set channel [open $::env(SPARE_CLUSTERS_FILE) w]
+puts $channel "cluster\tregion\tx_um\ty_um"
+for {set number 0} {$number < [llength $clusters]} {incr number} {
+  lassign [lindex $clusters $number] region x y
+  puts $channel [format "%02d\t%s\t%.2f\t%.2f" $number $region [um $x] [um $y]]
 }
 close $channel
-
-place_spares $created
 
 set farthest 0
 foreach inst $created {
