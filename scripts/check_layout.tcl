@@ -338,14 +338,51 @@ proc clock_port {flop} {
   return ""
 }
 
+# A pin is tied when a tie cell drives its net
+proc is_tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# An unused spare flop is in no chain and off the scan enable: a spare by
+# name whose clock pin is tied, or whose D, SCD and SCE are. The chain and
+# enable checks leave it out. A spare that the metal-only change uses has a
+# live input and is checked like every flop.
+proc is_unused_spare_flop {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  if {[is_tied [$inst findITerm CLK]]} {
+    return 1
+  }
+  foreach pin {D SCD SCE} {
+    if {![is_tied [$inst findITerm $pin]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set domain [dict create]
+set spares_left_out 0
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
+  if {[is_scan_flop $inst] && [is_unused_spare_flop $inst]} {
+    incr spares_left_out
+  } elseif {[is_scan_flop $inst]} {
     dict set domain $inst [clock_port $inst]
   } elseif {[regexp {^sg13g2_(df|dl[hl])} [[$inst getMaster] getName]]} {
     fault "[$inst getName] is a flop without scan"
   }
 }
+puts "scan checks leave out $spares_left_out unused spare flops"
 
 # Chains from scan_in to scan_out
 set chained [dict create]
