@@ -12,9 +12,9 @@ set ::patch_removes {}
 # Spare names
 # =============================================================================
 
-# Spare cells are named spare_NN_KIND_I and their tie cells spare_NN_tie_I,
-# with NN the cluster and I the index within it. The metal-only change finds
-# them by these names.
+# Spare cells are named spare_NN_KIND_I, their tie cells spare_NN_tie_I and
+# the tie nets spare_NN_tie_I_net, with NN the cluster and I the index within
+# it. The metal-only change finds them by these names.
 proc spare_name {cluster kind index} {
   format "spare_%02d_%s_%d" $cluster $kind $index
 }

@@ -42,7 +42,9 @@ foreach inst [spare_cells] {
 # keeps Q at 0 from power-up, so the spares are never unknown in simulation
 # and their live clock changes nothing. Each cluster's pins are taken in order
 # of place and shared out in groups of at most the fanout limit, each with a
-# tie cell of its own at the middle of its group.
+# tie cell of its own at the middle of its group. A tie net takes its cell's
+# name with _net added, since a Verilog netlist cannot give a cell and a net
+# one name.
 lassign $::env(TIE_LOW_CELL) tie_cell tie_pin
 set tie_master [$db findMaster $tie_cell]
 set ties {}
@@ -62,7 +64,7 @@ dict for {cluster cells} $clusters {
     set group [lrange $pins [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
     set name [spare_name $cluster tie $index]
     set tie [odb::dbInst_create $block $tie_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$tie findITerm $tie_pin] connect $net
     foreach pin $group {
       [lindex $pin 2] connect $net

@@ -2,9 +2,9 @@
 # spare_cells.tcl    spare cells, registers and their distances
 # -----------------------------------------------------------------------------
 
-# Spare cells are named spare_NN_KIND_I, and their tie cells and tie nets
-# spare_NN_tie_I. A spare is unused while every input but a flop's clock is on
-# a spare tie net.
+# Spare cells are named spare_NN_KIND_I, their tie cells spare_NN_tie_I and
+# the tie nets spare_NN_tie_I_net. A spare is unused while every input but a
+# flop's clock is on a spare tie net.
 proc spare_fields {name} {
   if {![regexp {^spare_([0-9]{2})_([a-z0-9]+)_([0-9]+)$} $name -> cluster kind index]} {
     return {}
@@ -13,7 +13,7 @@ proc spare_fields {name} {
 }
 
 proc is_spare_tie_net {net} {
-  expr {$net ne "NULL" && [regexp {^spare_[0-9]{2}_tie_[0-9]+$} [$net getName]]}
+  expr {$net ne "NULL" && [regexp {^spare_[0-9]{2}_tie_[0-9]+_net$} [$net getName]]}
 }
 
 proc is_unused_spare {inst} {

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {[string match "spare_${cluster}_tie_*" [$net getName]]} {
+  if {[string match [format "spare_%02d_tie_*" $cluster] [$net getName]]} {
     odb::dbNet_destroy $net
   }
 }
