@@ -642,11 +642,16 @@ doc/layout.png: $(ECO_FINAL)/6_final.gds scripts/layout_image.tcl
 	DEF=$(ECO_FINAL)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/layout_image.tcl
 
+# The spare clusters of the release 1.2 base over the dimmed layout
+doc/spares.png: $(SPARE_FINAL)/6_final.gds scripts/spare_image.tcl
+	DEF=$(SPARE_FINAL)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+	  $(IMAGE_RUN) scripts/spare_image.tcl
+
 doc/congestion.png: $(WORK)/5_1_grt.def scripts/congestion_image.tcl flow/global_route.tcl
 	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/congestion_image.tcl
 
-images: doc/layout.png doc/congestion.png
+images: doc/layout.png doc/congestion.png doc/spares.png
 
 # =============================================================================
 # Equivalence
