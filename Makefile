@@ -729,7 +729,7 @@ ECO_LAYOUT    := SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml LAYOUT_DEF=$(ECO_FINA
                  GATE_NETLIST=$(ECO_FINAL)/6_final.v DESIGN_JSON=$(ECO_SOURCE)/design.json \
                  PARASITICS=build/signoff/$(DESIGN)_eco/parasitics SIM_WORK=$(ECO_FINAL)/sim \
                  MEASURE_DIR=$(ECO_FINAL)/measure GDS_CASES=$(ECO_FINAL)/gds_cases LAYOUT_CASES=$(ECO_FINAL)/layout_cases
-SPARE_STEPS   := spare-reach spare-reach-case
+SPARE_STEPS   := spare-reach spare-reach-case check-layout-spare-case
 SPARE_LAYOUT  := SIGNOFF_CONFIG=signoff/$(DESIGN)_spare.toml LAYOUT_DEF=$(SPARE_FINAL)/6_final.def LAYOUT_STAGE=final \
                  FINAL_DEF=$(SPARE_FINAL)/6_final.def FINAL_GDS=$(SPARE_FINAL)/6_final.gds \
                  FINAL_ODB=$(SPARE_FINAL)/results/ihp-sg13g2/$(DESIGN)/base/6_final.odb \

@@ -157,3 +157,18 @@ spare-reach-case: $(SPARE_WORK)/6_final.gds $(SPARE_REACH)
 	@grep -q "lie beyond" $(SPARE_CASES)/cluster_removed.log || \
 	  { echo "spare_cluster_removed: failed, but not on the reach"; exit 1; }
 	@echo "spare_cluster_removed: failed as expected"
+
+# The layout check must count a spare flop with a live input like every
+# flop, so a used spare that joins no chain fails it
+.PHONY: check-layout-spare-case
+
+check-layout-spare-case: $(SPARE_WORK)/6_final.gds
+	mkdir -p $(SPARE_CASES)
+	ODB=$(SPARE_RESULTS)/6_final.odb DEF=$(SPARE_CASES)/used_spare.def $(LAYOUT_RUN) tests/cases/layout_used_spare.tcl
+	@if $(MAKE) --no-print-directory check-layout LAYOUT_DEF=$(SPARE_CASES)/used_spare.def LAYOUT_STAGE=final \
+	    > $(SPARE_CASES)/used_spare.log 2>&1; then \
+	  echo "layout_used_spare: passed the chain check"; exit 1; \
+	fi
+	@grep -q "scan flops are in no chain" $(SPARE_CASES)/used_spare.log || \
+	  { echo "layout_used_spare: failed, but not on the chain"; exit 1; }
+	@echo "layout_used_spare: failed as expected"
