@@ -762,3 +762,152 @@ The new layout changes the front-end layers and Metal1 where cells are added
 or fill is removed, and Metal1 to Metal5 along the rerouted nets, because
 release 1.0 holds no spare cells. The grid on Metal5 and TopMetal1 is
 unchanged, and nothing is drawn on TopMetal2.
+
+9 Release 1.2 base
+==================
+
+9.1 Spare clusters
+------------------
+
+The release 1.2 base is the final 1.1 database with spare cells added, so
+that a later change can be made in metal alone. The spares stand in clusters,
+each of the cells below, of the kinds that the netlist uses most. Gates are of
+drive 2 and buffers of drive 4, because a metal-only change cannot resize
+them. The kit has XOR2 and OAI21 only at drive 1, so those two spares are of
+drive 1. The flop is the design's own scan flop with asynchronous reset, and
+the clock buffer is the cell that drives the most register clock pins in the
+1.1 tree (3,570 of 6,100).
+
+======  ===================  =====
+Kind    Cell                 Count
+======  ===================  =====
+dff     sg13g2_sdfrbpq_1     2
+clkbuf  sg13g2_buf_4         1
+inv     sg13g2_inv_2         2
+buf     sg13g2_buf_4         2
+nand2   sg13g2_nand2_2       2
+nor2    sg13g2_nor2_2        2
+and2    sg13g2_and2_2        1
+or2     sg13g2_or2_2         1
+xor2    sg13g2_xor2_1        1
+mux2    sg13g2_mux2_2        1
+a21oi   sg13g2_a21oi_2       1
+o21ai   sg13g2_o21ai_1       1
+======  ===================  =====
+
+The metal-only change finds the spares by name, as the table below gives
+them. NN is the two-digit cluster number and I the index within the cluster,
+counted from 0. ``build/csi2_pec_spare/spares.tsv`` lists every spare and tie
+cell with its cluster, region, cell and place.
+
+==================  =======================  ==================================
+Object              Name                     Example
+==================  =======================  ==================================
+Spare cell          spare_NN_KIND_I          spare_07_nand2_1
+Tie cell            spare_NN_tie_I           spare_07_tie_3
+Tie net             spare_NN_tie_I_net       spare_07_tie_3_net
+==================  =======================  ==================================
+
+A tie net cannot take its cell's name, since a Verilog netlist cannot give a
+cell and a net one name.
+
+Every spare input is held low by the cluster's own sg13g2_tielo cells. Each
+tie net has at most eight loads, the kit's fanout limit, so the 36 tied
+inputs of a cluster take five tie cells. RESET_B is tied low too, which holds
+each spare flop in reset with Q at 0 from power-up. A flop with a tied clock
+pin is an unclocked register to the timer's setup check, which sign-off's
+constrained check does not pass, so each spare flop's clock pin joins the
+nearest clock leaf that has fewer than eight loads. D, SCD and SCE stay tied,
+so the flop joins no scan chain and captures nothing. Outputs are left open.
+
+9.2 Reach
+---------
+
+A spare serves a change of a register only within a reach, because its
+distance adds delay that a metal-only change cannot buffer. The change is
+modelled as a drive-1 gate (sg13g2_nand2_1) beside the register that drives
+a wire of length d out to the spare (sg13g2_nand2_2, other input held
+non-controlling), and a wire of length d back to the register's D pin. It is
+timed at the slow corner with the flow's wire RC for signal layers (2.07 ohm
+and 0.173 fF per um). Each wire loads its driver with its whole capacitance
+and adds its Elmore delay, and the source gate sees a slew of 0.3 ns. The
+added delay is the arrival at D against that with the spare beside the
+register, derated by the 5 % OCV of sign-off. ``make spare-reach-table``
+prints it in steps of 5 um, and the table below quotes some rows.
+
+==========  ======  =======  ==================  =================
+Distance    Wire R  Wire C   Added, nand2_2      Added, xor2_1
+==========  ======  =======  ==================  =================
+25 um       52 ohm  4.3 fF   0.068 ns            0.103 ns
+50 um       104     8.7      0.139               0.207
+100 um      207     17.3     0.285               0.420
+150 um      311     26.0     0.419               0.612
+165 um      342     28.6     0.458               0.667
+200 um      415     34.6     0.553               0.797
+250 um      518     43.3     0.694               0.982
+300 um      622     51.9     0.824               1.170
+==========  ======  =======  ==================  =================
+
+The worst setup slack of release 1.1 is +0.563 ns, on clk at the slow corner
+(run E7). A margin of 0.1 ns is kept, because a metal-only route detours
+around the held wires (20 % more length at this reach costs 0.08 ns by the
+table) and the source may be slower than modelled. The distance may therefore
+add 0.463 ns, and the reach is 165 um. The same reach holds for hclk
+registers, whose slack is larger.
+
+With 32 clusters, about 2 % of the placed cells, the farthest register would
+lie about 200 um from a cluster. Clusters are therefore shared out over the row regions
+until every register lies within 145 um of a cluster's site, which leaves
+20 um for the spread of a cluster's cells, and a further cluster goes to any
+register that is still beyond the reach of a spare of some kind once the
+cells are placed. The table below gives the clusters of each region.
+
+=============  ========  ======================
+Region         Clusters  Added after placement
+=============  ========  ======================
+South band     25        0
+Centre         14        3
+Channel exp0   4         0
+Channel exp1   4         0
+Channel stim0  4         0
+Channel stim1  4         0
+Total          55        3
+=============  ========  ======================
+
+The base holds 935 spare cells, 3.7 % of the 25,400 placed cells, and 275 tie
+cells. ``make spare-reach`` checks every register against the nearest unused
+spare of each kind, and fails if one lies beyond the reach.
+
+9.3 Placement and routing
+-------------------------
+
+No 1.1 cell moves. Every 1.1 cell is locked, the fill is taken out, the
+spares are legalized into the free sites, and fill is put back wherever no
+spare stands. Only the tie nets and the clock leaves that spare flops join are
+routed. Every other net is held during that route as a special net, with its
+shapes copied to special wires and its own wire set aside, and gets its wire
+back afterwards, because the router otherwise moves neighbouring wires to make
+room. A held wire can shut a spare's pin, so a spare is legalized only where a
+Via1 can stand on each of its pins clear of the Metal2 wires and the Via1 and
+Via2 of other nets. A spare with a shut pin is legalized again with that site
+blocked.
+
+9.4 Bounds
+----------
+
+The base keeps every limit of release 1.1. Its own bounds are listed below.
+
+=========================  ==================================================
+Item                       Bound
+=========================  ==================================================
+Cells added                935 spares and 275 tie cells, fill not counted
+1.1 cells moved            none
+1.1 cells removed          none, fill aside
+Nets rerouted              275 tie nets and 85 clock leaves, no neighbour
+Ports, pins, pin order     unchanged
+Outline                    unchanged
+=========================  ==================================================
+
+The base changes the front-end layers and Metal1 where spares replace fill,
+and Metal1 to Metal5 along the 360 routed nets. The grid on Metal5 and
+TopMetal1 is unchanged, and nothing is drawn on TopMetal2.
