@@ -71,6 +71,33 @@ notes below qualify some figures.
   review, a dropped burst of another VC whose lane 0 starts two or more
   cycles late, is not sent by the bench (`doc/design_review.rst`, section 6).
 
+## Release 1.2 base
+
+The release 1.2 base is the final 1.1 database with spare cells added, so
+that a later change can be made in metal alone (plan, section 9). `make
+spare-layout` builds it under `build/csi2_pec_spare` in four steps that each
+save a database (`flow/spare.mk`, `flow/spare_*.tcl`): the clusters are
+placed in free fill sites with every 1.1 cell locked, their inputs are tied
+and the spare flops clocked from leaves with room, only the tie nets and
+those leaves are routed with every other wire held, and the rows are filled
+again.
+
+- 55 clusters of 17 spares (935 cells, 3.7 % of the placed cells) and 275
+  tie cells lie in all six row regions, as `doc/spares.png` shows, and
+  `build/csi2_pec_spare/spares.tsv` lists them.
+- The reach of a spare is 165 um, derived from 1.1's setup slack of
+  +0.563 ns less a 0.1 ns margin (`make spare-reach-table`). `make
+  spare-reach` holds every register to it for each kind of spare, and `make
+  spare-reach-case` sees it fail with one cluster removed.
+- `signoff/csi2_pec_spare.toml` freezes the 1.1 placement, ports, pins and
+  outline, and bounds the cells added at 1,210 and the nets rerouted at 360.
+  Run S3 gave SIGNOFF PASS on 29 checks and recorded its figures
+  (`runs/s1_spare.rst`): setup +0.563 ns, hold +0.083 ns, IR drop 0.144 %,
+  65.4 mW, 0 cells moved, 360 nets rerouted and none moved aside. Every
+  project step of `make signoff` passed on the base, run one by one.
+
+![spare clusters of the release 1.2 base](doc/spares.png)
+
 ## Release 1.1
 
 Release 1.1 is commit 952349a (run E7). It adds CTRL[3] RX_VC_FILTER and
@@ -140,7 +167,7 @@ final layout are listed below.
 | `tests/`       | harnesses of the project's own checks; `cases/` holds the BMP and RAW frames made by `scripts/make_cases.py` and the bad inputs |
 | `constraints/` | SDC by mode (func, shift) and the scan ports                    |
 | `eco/`         | the release 1.1 patches of the locked 1.0 RTL and bench         |
-| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps |
+| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps and the release 1.2 base spare steps |
 | `scripts/`     | the project's own checks, counts and pictures                   |
 | `signoff/`     | sign-off configuration, locked limits and pending items         |
 | `doc/`         | specification, interface, design review, bank map, integration notes |
