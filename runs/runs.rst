@@ -10,7 +10,7 @@ Each run below was made from a clean build of the commit named (a minus sign
 marks the working tree just before it). Slack is from the flow's own timing
 at the slow corner (1.08 V, 125 C) with 5 % derates and the specification's
 uncertainty, and from sign-off's extracted timing over all corners and modes
-where a sign-off run was made (R1 to R8, F1, F2, E1 to E7, S2, S3). The E
+where a sign-off run was made (R1 to R8, F1, F2, E1 to E7, S2 to S4). The E
 runs are the release 1.1 ECO on the routed 1.0 database, and the S runs the
 release 1.2 base, spare cells on the routed 1.1 database. Before the clock tree, clocks
 are ideal and hold is shown for reference only. Area is the standard-cell
@@ -47,6 +47,7 @@ S0    bb3ada6    GDS         n/a       n/a         n/a        n/a       0      n
 S1    55c176f    sign-off    n/a       n/a         n/a        n/a       n/a    n/a
 S2    bb9e717    sign-off    +0.563    0.00        +0.083     0         0      596,600
 S3    088459c    record      +0.563    0.00        +0.083     0         0      596,600
+S4    c92fd6f    sign-off    +0.563    0.00        +0.083     0         0      596,600
 ====  =========  ==========  ========  ==========  =========  ========  =====  ===========
 
 The record of each run that decided something is listed below.
@@ -65,5 +66,5 @@ E0-E4  release 1.1 ECO: first layouts, setup at the deskew's drop, record (e1_ec
 E5     release 1.1: make signoff of both releases, release run (e5_release)
 E6     release 1.1 rebuilt from a clean clone, views and their cases (e6_rebuild)
 E7     release 1.1 with the longer filter tests: sign-off, views, CI (e7_release)
-S0-S3  release 1.2 base: spare clusters, pins under held wires, tie net names (s1_spare)
+S0-S4  release 1.2 base: spare clusters, pins under held wires, tie net names (s1_spare)
 =====  ==================================================================

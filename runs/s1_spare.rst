@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. s1_spare.rst    release 1.2 base runs S0 to S3
+.. s1_spare.rst    release 1.2 base runs S0 to S4
 .. ----------------------------------------------------------------------------
 
 ===========================
-S0 to S3: release 1.2 base
+S0 to S4: release 1.2 base
 ===========================
 
 1 Runs
@@ -25,6 +25,8 @@ S2     bb9e717    tie nets renamed spare_NN_tie_I_net            29 checks passe
                                                                  runs/signoff.csv had no row yet
 S3     088459c    none (layout of S2), with ``--record``         SIGNOFF PASS, 29 checks, figures equal to
                                                                  S2's and written to runs/signoff.csv
+S4     c92fd6f    none (layout of S2)                            SIGNOFF PASS, 30 checks with the record
+                                                                 (28 minutes)
 =====  =========  =============================================  ==========================================
 
 2 Pins shut by held wires (S0)
@@ -101,9 +103,12 @@ lead +0.048 ns at the fast corner), ``clock-report``, ``measure-cases``
 (12 cases failed as planted), ``spare-reach`` (worst 161.2 um, a21oi, against
 165 um), ``spare-reach-case`` and ``check-layout-spare-case``.
 
+A second build of the base into another folder, also with four threads,
+gave a DEF and a netlist equal to those of S2 byte for byte. The spare stage
+takes 41 s from the 1.1 database to the counts.
+
 5 Left unchecked
 ================
 
 ``make signoff``, which rebuilds every release from a clean checkout, was
-not run with the base, and S3 was not followed by a run that compares its
-figures with the recorded row.
+not run with the base. The build with another thread count was not compared.

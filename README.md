@@ -91,7 +91,7 @@ again.
   spare-reach-case` sees it fail with one cluster removed.
 - `signoff/csi2_pec_spare.toml` freezes the 1.1 placement, ports, pins and
   outline, and bounds the cells added at 1,210 and the nets rerouted at 360.
-  Run S3 gave SIGNOFF PASS on 29 checks and recorded its figures
+  Run S4 gave SIGNOFF PASS on 30 checks, the record included
   (`runs/s1_spare.rst`): setup +0.563 ns, hold +0.083 ns, IR drop 0.144 %,
   65.4 mW, 0 cells moved, 360 nets rerouted and none moved aside. Every
   project step of `make signoff` passed on the base, run one by one.
