@@ -1006,12 +1006,15 @@ def simulate(design, stimulus, leaves=None):
 # =============================================================================
 
 class Patch:
-    def __init__(self):
+    def __init__(self, prefix="eco"):
+        self.prefix = prefix
         self.endpoints_changed = []
         self.nets_new = []
         self.cells_add = []
         self.pins_reconnect = []
         self.cells_remove = []
+        self.cells_dead = []
+        self.joined = []
         self.owners = set()
         self.rewired = []
         self.rounds = 0
@@ -1020,13 +1023,13 @@ class Patch:
         self.gate_count = 0
 
     def new_net(self):
-        name = f"eco_n{len(self.nets_new) + 1}"
+        name = f"{self.prefix}_n{len(self.nets_new) + 1}"
         self.nets_new.append(name)
         return name
 
     def new_gate(self):
         self.gate_count += 1
-        return f"eco_g{self.gate_count}"
+        return f"{self.prefix}_g{self.gate_count}"
 
 
 def ports_agree(base, patched):
@@ -1178,7 +1181,7 @@ class Patcher:
     FANOUT_LIMIT = 4000
 
     def __init__(self, base, patched, base_simulation, patched_simulation, mask, new_mask, inverter,
-                 new_names, sources):
+                 new_names, sources, keep_dead=False, prefix="eco", joins=None):
         self.base = base
         self.patched = patched
         self.base_values = dict(base_simulation[0])
@@ -1191,8 +1194,10 @@ class Patcher:
         self.inverter = inverter
         self.new_names = new_names
         self.sources = sources
+        self.keep_dead = keep_dead
+        self.joins = joins or {}
         self.clock_nets = base.clock_nets()
-        self.patch = Patch()
+        self.patch = Patch(prefix)
         self.resolved = {}
         self.pool = {}
         self.substituted = set()
@@ -1438,6 +1443,73 @@ class Patcher:
         return resolved[start]
 
     # -------------------------------------------------------------------------
+    # Old logic kept behind one gate
+    # -------------------------------------------------------------------------
+
+    # Gates that a trial resolution adds, after which the patch is as before
+    def trial_cost(self, net):
+        patch = self.patch
+        saved = (len(patch.cells_add), list(patch.nets_new), patch.gate_count, dict(self.resolved),
+                 len(patch.pins_reconnect))
+        try:
+            self.resolve(net)
+            cost = len(patch.cells_add) - saved[0]
+        except EcoError:
+            cost = None
+        del patch.cells_add[saved[0]:]
+        patch.nets_new[:] = saved[1]
+        patch.gate_count = saved[2]
+        self.resolved = saved[3]
+        del patch.pins_reconnect[saved[4]:]
+        return cost
+
+    # Where the new function of an endpoint only adds to the old one, the old
+    # net stays and an OR gate adds a function that lies between the added
+    # part and the new function; where it only takes away, an AND gate does
+    # the same. Of the patched netlist's nets in that interval, the one whose
+    # copy is smallest is taken, if it beats a copy of the whole new cone.
+    CANDIDATES = 12
+
+    def join_or_resolve(self, key, net):
+        base_net = self.base_points[key][2]
+        if not self.joins or base_net is None or base_net not in self.base_values or base_net in CONSTANT_NETS:
+            return self.resolve(net)
+        old = self.base_values[base_net]
+        new = self.patched_values[net]
+        mask = self.mask
+        if old & ~new & mask == 0 and "or" in self.joins:
+            kind, low, high = "or", new & ~old & mask, new
+        elif new & ~old & mask == 0 and "and" in self.joins:
+            kind, low, high = "and", new, (new | ~old) & mask
+        else:
+            return self.resolve(net)
+
+        costs = {}
+        found = []
+        for candidate, value in self.patched_values.items():
+            if candidate in CONSTANT_NETS or value & ~high & mask or low & ~value & mask:
+                continue
+            found.append((self.cone_cost(candidate, costs), candidate))
+        whole = self.trial_cost(net)
+        best = None
+        for _, candidate in sorted(found)[:self.CANDIDATES]:
+            cost = self.trial_cost(candidate)
+            if cost is not None and (best is None or cost < best[0]):
+                best = (cost, candidate)
+        if best is None or whole is None or best[0] + 1 >= whole:
+            return self.resolve(net)
+
+        master = self.joins[kind]
+        part = self.resolve(best[1])
+        output = self.patch.new_net()
+        first, second = master.inputs
+        self.patch.cells_add.append({
+            "name": self.patch.new_gate(), "master": master.name, "role": "logic",
+            "pins": {first: ("base", [base_net]), second: part, master.outputs[0]: ("new", output)}})
+        self.patch.joined.append((key, kind, best[1], best[0] + 1, whole))
+        return ("new", output)
+
+    # -------------------------------------------------------------------------
     # Whole patch
     # -------------------------------------------------------------------------
 
@@ -1472,9 +1544,12 @@ class Patcher:
         self.build_pool(self.substituted)
         for key in sorted(changed):
             owner, pin, net = self.patched_points[key]
-            target = self.resolve(net)
             if owner is None:
-                owner, pin = port_driver(self.base, pin)
+                base_owner, base_pin = port_driver(self.base, pin)
+            else:
+                base_owner, base_pin = owner, pin
+            target = self.join_or_resolve(key, net)
+            owner, pin = base_owner, base_pin
 
             # An endpoint pin that a rewired net drives takes its own cone instead
             patch.pins_reconnect = [item for item in patch.pins_reconnect
@@ -1503,7 +1578,7 @@ class Patcher:
             patch.endpoints_changed.append(name)
             patch.owners.add(name)
 
-        sweep(self.base, patch)
+        sweep(self.base, patch, self.keep_dead)
         return patch
 
 
@@ -1526,7 +1601,7 @@ def references(patch):
         yield item["to"]
 
 
-def sweep(base, patch):
+def sweep(base, patch, keep_dead=False):
     # Base logic left with no load goes, keeping one candidate of every base reference
     moved = {(item["inst"], item["pin"]) for item in patch.pins_reconnect}
     protected = set()
@@ -1578,9 +1653,13 @@ def sweep(base, patch):
         if ref[0] == "base":
             ref[1][:] = [net for net in ref[1] if net not in gone]
 
-    # A removed cell needs no reconnection
+    # A removed cell needs no reconnection. Where no cell may be removed, the
+    # dead cells keep their inputs and drive nothing.
     patch.pins_reconnect = [item for item in patch.pins_reconnect if item["inst"] not in removed]
-    patch.cells_remove = sorted(removed)
+    if keep_dead:
+        patch.cells_dead = sorted(removed)
+    else:
+        patch.cells_remove = sorted(removed)
 
 
 # =============================================================================
@@ -1794,6 +1873,35 @@ def patch_json(patch, base_path, patched_path):
     }
 
 
+def join_cells(masters, allowed):
+    joins = {}
+    for kind in ("or", "and"):
+        fitting = [master for master in masters.values()
+                   if master.kind == "logic" and len(master.inputs) == 2 and len(master.outputs) == 1
+                   and master.functions[master.outputs[0]][0] == kind
+                   and all(child[0] == "var" for child in master.functions[master.outputs[0]][1:])
+                   and (master.name in allowed if allowed else not master.dont_use)]
+        if fitting:
+            joins[kind] = min(fitting, key=lambda master: (master.area, master.name))
+    if not joins:
+        raise EcoError("no two-input OR or AND cell may join old and new logic")
+    return joins
+
+
+def check_gate_cells(patch, allowed):
+    outside = sorted({cell["master"] for cell in patch.cells_add
+                      if cell["role"] == "logic" and cell["master"] not in allowed})
+    if outside:
+        raise EcoError(f"the patch adds gates outside the allowed cells: {', '.join(outside)}")
+
+
+def exclude_instances(netlist, patterns):
+    excluded = [name for name in netlist.instances if matches(name, patterns)]
+    for name in excluded:
+        del netlist.instances[name]
+    return len(excluded)
+
+
 def has_scan(design):
     for instance in design.instances.values():
         master = instance.master
@@ -1802,7 +1910,7 @@ def has_scan(design):
     return False
 
 
-def write_report(path, arguments, base, patch, synthesized, check, elapsed):
+def write_report(path, arguments, base, patch, synthesized, check, elapsed, excluded=0):
     roles = {}
     masters = {}
     for cell in patch.cells_add:
@@ -1812,6 +1920,10 @@ def write_report(path, arguments, base, patch, synthesized, check, elapsed):
     for name in patch.cells_remove:
         master = base.instances[name].master.name
         removed[master] = removed.get(master, 0) + 1
+    dead = {}
+    for name in patch.cells_dead:
+        master = base.instances[name].master.name
+        dead[master] = dead.get(master, 0) + 1
 
     lines = [
         "ECO netlist patch",
@@ -1821,10 +1933,13 @@ def write_report(path, arguments, base, patch, synthesized, check, elapsed):
         f"  endpoints        {len(patch.endpoints_changed)} changed or new",
         f"  cells added      {len(patch.cells_add)}",
         f"  cells removed    {len(patch.cells_remove)}",
+        f"  cells left dead  {len(patch.cells_dead)}",
         f"  pins reconnected {len(patch.pins_reconnect)}",
         f"  nets rewired     {len(patch.rewired)}",
         f"  nets new         {len(patch.nets_new)}",
     ]
+    if arguments.exclude_base:
+        lines.append(f"  base cells left out {excluded} ({', '.join(arguments.exclude_base)})")
     if synthesized:
         lines.append(f"  resynthesized delta {len(patch.cells_add)} cells")
     lines += ["", "Cells added by role", ""]
@@ -1836,6 +1951,16 @@ def write_report(path, arguments, base, patch, synthesized, check, elapsed):
     lines += ["", "Cells removed by master", ""]
     for master, count in sorted(removed.items()):
         lines.append(f"  {master:<24} {count:>5}")
+    if patch.cells_dead:
+        lines += ["", "Cells left in place without a load, by master", ""]
+        for master, count in sorted(dead.items()):
+            lines.append(f"  {master:<24} {count:>5}")
+        lines += ["", "Cells left in place without a load", ""]
+        lines += [f"  {name}" for name in patch.cells_dead]
+    if patch.joined:
+        lines += ["", "Endpoints that keep their old net behind a gate", ""]
+        for key, kind, net, cost, whole in patch.joined:
+            lines.append(f"  {key:<40} {kind} with {net}: {cost} gates against {whole}")
     lines += ["", "Rewired base nets", ""]
     for net, target, fixed in patch.rewired:
         lines.append(f"  {net:<24} takes {target} (patched), {len(fixed)} endpoints")
@@ -1877,6 +2002,15 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rounds", type=int, default=4, help="builds, each checked on fresh vectors")
     parser.add_argument("--no-inverters", action="store_true", help="copy logic rather than invert a base net")
+    parser.add_argument("--exclude-base", action="append", default=[],
+                        help="base instances left out, such as unused spare cells (pattern)")
+    parser.add_argument("--gate-cell", action="append", default=[],
+                        help="the only masters that the patch may add as logic, the inverter among them")
+    parser.add_argument("--prefix", default="eco", help="prefix of new gate and net names")
+    parser.add_argument("--join-old", action="store_true",
+                        help="keep an endpoint's old net behind an OR or AND gate where that copies less")
+    parser.add_argument("--keep-dead", action="store_true",
+                        help="remove no base cell; logic left without a load stays, and the report lists it")
     arguments = parser.parse_args()
     if arguments.words < 4 or arguments.check_words < 4:
         parser.error("--words and --check-words take 4 or more")
@@ -1884,7 +2018,9 @@ def main():
     start = time.time()
     try:
         masters = read_liberty(arguments.liberty)
-        base = Design(read_verilog(arguments.base, masters, arguments.top), arguments.ignore_port)
+        base_netlist = read_verilog(arguments.base, masters, arguments.top)
+        excluded = exclude_instances(base_netlist, arguments.exclude_base)
+        base = Design(base_netlist, arguments.ignore_port)
         patched = Design(read_verilog(arguments.patched, masters, arguments.top), arguments.ignore_port)
         ports_agree(base, patched)
         new_names = set(match_instances(base, patched))
@@ -1893,8 +2029,11 @@ def main():
         inverter = None
         if not arguments.no_inverters:
             candidates = [master for master in masters.values()
-                          if master.kind == "logic" and master.inverting and not master.dont_use]
+                          if master.kind == "logic" and master.inverting and not master.dont_use
+                          and (not arguments.gate_cell or master.name in arguments.gate_cell)]
             inverter = min(candidates, key=lambda master: (master.area, master.name)) if candidates else None
+
+        joins = join_cells(masters, arguments.gate_cell) if arguments.join_old else {}
 
         # Each round checks on fresh vectors, and a failed check hands the
         # vectors that told the designs apart to the next round.
@@ -1913,7 +2052,7 @@ def main():
                         key = f"{instance.master.kind}:{name}/{pin}"
                     new_mask |= leaves.bit(key)
             patch = Patcher(base, patched, base_simulation, patched_simulation, stimulus.mask, new_mask, inverter,
-                            new_names, sources).build()
+                            new_names, sources, arguments.keep_dead, arguments.prefix, joins).build()
 
             check_stimulus = Stimulus(arguments.seed + round_number, arguments.check_words)
             result = apply_patch(base, patch, masters, [])
@@ -1925,13 +2064,16 @@ def main():
                 break
             extra = add_counterexamples(extra, check_stimulus, check[2])
 
+        if arguments.gate_cell:
+            check_gate_cells(patch, arguments.gate_cell)
         with open(arguments.patch, "w") as handle:
             json.dump(patch_json(patch, arguments.base, arguments.patched), handle, indent=1)
             handle.write("\n")
         if arguments.write_netlist:
             write_verilog(apply_patch(base, patch, masters, arguments.drop_port), arguments.write_netlist)
         synthesized = not has_scan(base)
-        text = write_report(arguments.report, arguments, base, patch, synthesized, check, time.time() - start)
+        text = write_report(arguments.report, arguments, base, patch, synthesized, check, time.time() - start,
+                            excluded)
         print(text, end="")
         if check[0]:
             print(f"eco_netlist: the patched base differs from the patched netlist at {len(check[0])} endpoints",
