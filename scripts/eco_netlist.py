@@ -1933,7 +1933,7 @@ def write_report(path, arguments, base, patch, synthesized, check, elapsed, excl
         f"  endpoints        {len(patch.endpoints_changed)} changed or new",
         f"  cells added      {len(patch.cells_add)}",
         f"  cells removed    {len(patch.cells_remove)}",
-        f"  cells left dead  {len(patch.cells_dead)}",
+        *([f"  cells left dead  {len(patch.cells_dead)}"] if arguments.keep_dead else []),
         f"  pins reconnected {len(patch.pins_reconnect)}",
         f"  nets rewired     {len(patch.rewired)}",
         f"  nets new         {len(patch.nets_new)}",
