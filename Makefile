@@ -288,6 +288,9 @@ $(METAL_NETLIST): $(METAL_RTL_WORK)/synth.stamp
 
 metal-synth: $(METAL_NETLIST)
 
+# The metal-only ECO of release 1.2 on the spare cells of the 1.2 base
+include flow/metal.mk
+
 # =============================================================================
 # Hand-off views
 # =============================================================================
