@@ -35,3 +35,12 @@ LAYOUT_RUN = $(LAYOUT_EXE) -no_splash -exit
 # detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion \
                            -keep_to_tracks
+
+# =============================================================================
+# Metal-only route
+# =============================================================================
+
+# laypnr's detailed router cures the antennas it leaves with repeaters or
+# diodes unless told to use metal bridges alone, and a metal-only change may
+# add no cell.
+export METAL_DETAILED_ROUTE_ARGS = -bridge_antennas
