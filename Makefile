@@ -738,7 +738,8 @@ early: $(WORK)/3_place.def
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --early $(WORK)/3_place.def
 
 # The whole sign-off on a final layout, then the project's own checks on the
-# same layout: release 1.0's, and the release 1.1 ECO's with its patched RTL.
+# same layout: release 1.0's, the release 1.1 ECO's with its patched RTL, and
+# release 1.2's metal-only change with both pairs of patches.
 # Every step runs, also after a failed one, and the target fails if any did.
 SIGNOFF_STEPS := signoff-run check-layout check-layout-case utilization count-cells check-topmetal2 \
                  check-topmetal2-case scan-shift xcheck read-latency sram-clock clock-report measure-cases
@@ -749,6 +750,13 @@ ECO_LAYOUT    := SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml LAYOUT_DEF=$(ECO_FINA
                  GATE_NETLIST=$(ECO_FINAL)/6_final.v DESIGN_JSON=$(ECO_SOURCE)/design.json \
                  PARASITICS=build/signoff/$(DESIGN)_eco/parasitics SIM_WORK=$(ECO_FINAL)/sim \
                  MEASURE_DIR=$(ECO_FINAL)/measure GDS_CASES=$(ECO_FINAL)/gds_cases LAYOUT_CASES=$(ECO_FINAL)/layout_cases
+METAL_STEPS   := mask-list mask-list-case metal-count-case
+METAL_LAYOUT  := SIGNOFF_CONFIG=signoff/$(DESIGN)_metal.toml LAYOUT_DEF=$(METAL_WORK)/6_final.def LAYOUT_STAGE=final \
+                 FINAL_DEF=$(METAL_WORK)/6_final.def FINAL_GDS=$(METAL_WORK)/6_final.gds \
+                 FINAL_ODB=$(METAL_RESULTS)/6_final.odb \
+                 GATE_NETLIST=$(METAL_WORK)/6_final.v DESIGN_JSON=$(METAL_SOURCE)/design.json \
+                 PARASITICS=build/signoff/$(DESIGN)_metal/parasitics SIM_WORK=$(METAL_WORK)/sim \
+                 MEASURE_DIR=$(METAL_WORK)/measure GDS_CASES=$(METAL_WORK)/gds_cases LAYOUT_CASES=$(METAL_WORK)/layout_cases
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
@@ -757,11 +765,12 @@ SIGNOFF_FLAGS  ?=
 signoff-run: $(FINAL_GDS)
 	$(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-signoff: $(WORK)/6_final.gds $(ECO_FINAL)/counts.txt
+signoff: $(WORK)/6_final.gds $(ECO_FINAL)/counts.txt $(METAL_WORK)/counts.txt
 	@failed=0; \
-	for release in 1.0 1.1; do \
+	for release in 1.0 1.1 1.2; do \
 	  if [ $$release = 1.0 ]; then layout="$(FINAL_LAYOUT)"; steps="$(SIGNOFF_STEPS)"; \
-	  else layout="$(ECO_LAYOUT)"; steps="$(SIGNOFF_STEPS) $(ECO_STEPS)"; fi; \
+	  elif [ $$release = 1.1 ]; then layout="$(ECO_LAYOUT)"; steps="$(SIGNOFF_STEPS) $(ECO_STEPS)"; \
+	  else layout="$(METAL_LAYOUT)"; steps="$(SIGNOFF_STEPS) $(METAL_STEPS)"; fi; \
 	  for step in $$steps; do \
 	    echo "=== $$release $$step"; \
 	    if $(MAKE) --no-print-directory $$step $$layout; then \
@@ -771,7 +780,7 @@ signoff: $(WORK)/6_final.gds $(ECO_FINAL)/counts.txt
 	    fi; \
 	  done; \
 	done; \
-	echo "$$failed of $$((2 * $(words $(SIGNOFF_STEPS)) + $(words $(ECO_STEPS)))) steps failed"; \
+	echo "$$failed of $$((3 * $(words $(SIGNOFF_STEPS)) + $(words $(ECO_STEPS)) + $(words $(METAL_STEPS)))) steps failed"; \
 	[ $$failed -eq 0 ]
 
 # =============================================================================

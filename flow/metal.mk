@@ -151,7 +151,7 @@ $(METAL_WORK)/2_connect.odb: $(METAL_WORK)/connect.stamp
 metal-connect: $(METAL_WORK)/2_connect.odb
 
 # Routing of the changed nets alone, and their timing
-METAL_ROUTE_INPUTS := $(METAL_WORK)/2_connect.odb $(METAL_COMMON) flow/metal_route.tcl flow/metal_timing.tcl \
+METAL_ROUTE_INPUTS := $(METAL_WORK)/2_connect.odb $(METAL_COMMON) flow/metal_route.tcl flow/metal_timing.tcl tools/flow.mk \
                       flow/global_route.tcl
 
 $(METAL_WORK)/route.stamp: $(METAL_WORK)/2_connect.odb FORCE

@@ -119,10 +119,11 @@ utl::info FLW 1361 "Holding [dict size $held] nets while [llength $routed] are r
 # Route
 # =============================================================================
 
-# Antennas are cured by metal bridges alone, since a metal-only change can
-# add no diode or repeater
+# Antennas may be cured by metal alone, since a metal-only change can add no
+# diode or repeater; the build tools give the router's setting for that.
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-detailed_route -output_drc $reports/metal_route_drc.rpt -droute_end_iter 64 -bridge_antennas -verbose 1
+detailed_route -output_drc $reports/metal_route_drc.rpt -droute_end_iter 64 -verbose 1 \
+  {*}$::env(METAL_DETAILED_ROUTE_ARGS)
 
 set report $reports/metal_route_drc.rpt
 if {![file exists $report] || [file size $report] > 0} {

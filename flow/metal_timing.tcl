@@ -9,7 +9,9 @@ source flow/global_route.tcl
 set_propagated_clock [all_clocks]
 
 set reports $::env(ECO_REPORTS)
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $reports/metal_timing.spef
+read_spef $reports/metal_timing.spef
 
 proc is_sequential {inst} {
   set master [$inst getMaster]

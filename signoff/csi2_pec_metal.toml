@@ -12,3 +12,45 @@ patience = 2                       # routed block with fill: drc and lvs run lon
 synth = "build/metal/synth/csi2_pec.v"
 def   = "build/csi2_pec_metal/6_final.def"
 gds   = "build/csi2_pec_metal/6_final.gds"
+
+# =============================================================================
+# Frozen layout
+# =============================================================================
+
+# A metal-only change: every cell of the 1.2 base stays, fill included, and
+# only wires and vias of the signal layers change.
+[frozen]
+start  = "build/csi2_pec_spare/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+reason = "the change joins spare cells by wires on the signal layers Metal1 to Metal5 and their vias alone"
+
+# =============================================================================
+# Goals of the metal-only change
+# =============================================================================
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# Four times the 114 nets whose pins the change touches: the patch's 42 new
+# nets and the 2 leaves of the spare clock buffers, and 70 nets of the 1.2
+# base: the 36 that the patch reads or takes pins from, with the reset and
+# scan enable nets of its registers, the 29 tie nets of the 44 spares that it
+# uses, the 2 old clock leaves of the spare flops, the 2 nets that feed the
+# spare clock buffers, and the scan link that the new flops take over.
+[[goal]]
+figure = "nets_rerouted"
+max    = 456
