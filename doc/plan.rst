@@ -762,3 +762,97 @@ The new layout changes the front-end layers and Metal1 where cells are added
 or fill is removed, and Metal1 to Metal5 along the rerouted nets, because
 release 1.0 holds no spare cells. The grid on Metal5 and TopMetal1 is
 unchanged, and nothing is drawn on TopMetal2.
+
+10 Release 1.2 metal-only change
+================================
+
+10.1 Method
+-----------
+
+Release 1.2 adds IRQ_TEST (CMD[4]) with IRQ_STATUS[3] and IRQ_ENABLE[3] as a
+change of wires and vias alone on the release 1.2 base of section 9. Its RTL
+and bench changes are a second pair of patches, applied after the 1.1 pair
+to a copy of the released sources. That copy, synthesized with the 1.0
+script and settings, is the reference of the equivalence check.
+
+The netlist patch is derived as in section 8.1, with three differences. The
+patched copy is synthesized a second time with every logic cell of the kit
+that no spare cluster holds barred, so that each gate of the patch has a
+spare of its kind. The list of barred cells is read from the kit's Liberty
+(42 cells), and registers map as in the normal synthesis. The unused spares
+are left out of the base netlist before it is compared. No cell of the base
+is removed: logic that the patch leaves without a load stays in place with
+its inputs connected, because a free input would float and a tied one would
+need new wires, and its output net keeps only its driver. Where the new
+function of an endpoint only adds to the old one, the old net is kept behind
+one OR gate if that copies fewer gates than the whole new cone.
+
+The layout change finds every object by query and saves a database after
+each step. The patch is first counted by kind against the unused spares
+within the reach of section 9.2 of the cells it joins, and the change stops
+before any connection if a kind falls short. Each patch cell then goes to a
+spare of its kind, chosen to keep the summed distance to the pins it joins
+short, and the spare's inputs are cut from their tie nets and joined to the
+nets of the change. A choice of equal base nets goes to the nearest one with
+fewer than eight loads. The two new registers are spare flops. Each clock
+pin joins a leaf net below the same clock source as the registers of the same
+name (hclk for IRQ_STATUS, the configuration clock gate for IRQ_ENABLE) with
+fewer than eight loads and within 40 um, or a spare leaf buffer fed from the
+net that feeds such a leaf. Reset pins join a net of the same reset tree with
+room, and both flops join chain 7 (hclk) together, before a flop that is or
+follows one of those registers, with scan enable from the enable tree. Only
+the changed nets are routed, on Metal1 to Metal5. Every other net is held as
+a special net during the route, except those with Metal1, Via1 or Metal2
+shapes over a used spare, which the router may move aside to reach the spare's
+pins. Antennas are cured by metal alone.
+
+10.2 Patch and spares
+---------------------
+
+Against the 1.2 base netlist the patch changes six endpoints
+(u_ahb_slave.state[0] and state[2], u_ahb_slave.hrdata[3] through one moved
+pin, u_reg_file.irq and the two new registers). It adds the cells below, and
+one 1.1 gate (eco_g9) is left without a load. The unused spares count within
+165 um of the 263 cells that the patch joins.
+
+=====  ================  =====  =============
+Kind   Cell              Patch  Within reach
+=====  ================  =====  =============
+dff    sg13g2_sdfrbpq_1  2      19
+inv    sg13g2_inv_2      14     19
+nand2  sg13g2_nand2_2    3      20
+nor2   sg13g2_nor2_2     1      21
+and2   sg13g2_and2_2     1      11
+or2    sg13g2_or2_2      10     11
+a21oi  sg13g2_a21oi_2    1      11
+o21ai  sg13g2_o21ai_1    10     10
+=====  ================  =====  =============
+
+The change uses 44 spares in ten clusters (25, 26, 27, 30, 31, 33, 35, 51, 52
+and 53): the 42 patch cells and two leaf buffers. Each new flop needed a leaf
+buffer, since no leaf of its clock within 40 um had room. The OAI21 spares
+within reach are all used, so a larger change in this area would need a
+patch with fewer of them.
+
+10.3 Bounds
+-----------
+
+The change keeps every limit of release 1.0. Its own bounds are below, and
+``signoff/csi2_pec_metal.toml`` holds them.
+
+=========================  ==================================================
+Item                       Bound
+=========================  ==================================================
+Cells added                none
+Cells removed, moved,      none
+resized
+Base layers                unchanged, fill included
+Nets rerouted              at most four times the 114 nets whose pins change
+                           (456), neighbours moved by the router included
+Ports, pins, pin order     unchanged
+Outline                    unchanged
+=========================  ==================================================
+
+Only Metal1 to Metal5 and Via1 to Via4 may differ from the 1.2 base.
+``make mask-list`` compares the two GDS files by an XOR of each layer and
+fails if any other layer differs.
