@@ -218,8 +218,45 @@ the new chain lengths.
 release 1.0's, from the 1.0 database that the build makes exactly as
 released.
 
-9 Not checked
+9 Release 1.2
 =============
+
+Release 1.2 adds an interrupt self-test (CMD[4] IRQ_TEST, IRQ_STATUS[3]
+SOFTWARE and IRQ_ENABLE[3]). With IRQ_TEST never written and IRQ_ENABLE[3]
+at 0, every port and register behaves as in release 1.1, except that
+IRQ_ENABLE[3] reads back as written. Ports, pins, pin order, the outline and
+the supply pins are unchanged.
+
+The change is made in metal alone on the release 1.2 base, whose spare cells
+it uses. No cell is added, removed, moved or resized, and fill is unchanged.
+The XOR of the two GDS files by layer (``make mask-list``) finds only the
+layers below changed, so a chip built on the 1.2 base's front-end masks takes
+new masks for these layers alone.
+
+===========  ==========  ==========  =============  ===============
+GDS layer    Name        XOR shapes  XOR area um2   Shapes in 1.2
+===========  ==========  ==========  =============  ===============
+8/0          Metal1      1           0.011          7,267,049
+19/0         Via1        114         3.798          2,809,060
+10/0         Metal2      516         472.882        3,363,166
+29/0         Via2        573         20.613         1,330,691
+30/0         Metal3      423         929.132        1,348,458
+49/0         Via3        299         10.794         682,755
+50/0         Metal4      246         1,543.051      179,057
+66/0         Via4        197         7.112          150,568
+67/0         Metal5      94          541.674        46,459
+===========  ==========  ==========  =============  ===============
+
+The grid on Metal5 and TopMetal1 is unchanged, and nothing is drawn on
+TopMetal2. The netlist, SPEF, timing models and power change with the
+wiring, so they must be taken from the release 1.2 layout.
+
+The two new registers are spare scan flops of the 1.2 base, stitched into
+scan chain 7 (hclk), which grows by 2 flops. The chip's scan patterns must be
+generated again for that chain. The other spare flops stay on no chain.
+
+10 Not checked
+==============
 
 The sign-off drc ran the kit's main rules without its extra rules. These
 were run on the hand-off GDS by ``make check-view-drc``

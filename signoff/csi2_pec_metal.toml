@@ -17,13 +17,14 @@ gds   = "build/csi2_pec_metal/6_final.gds"
 # Frozen layout
 # =============================================================================
 
-# A metal-only change: every cell of the 1.2 base stays, fill included, and
-# only wires and vias of the signal layers change.
+# A metal-only change: every cell of the 1.2 base stays, fill included. The
+# change routes on Metal1 to Metal5 with Via1 to Via4, so the layers above
+# them, the grid's TopMetal1 and the chip's TopMetal2, must stay as they are.
 [frozen]
 start  = "build/csi2_pec_spare/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
-reason = "the change joins spare cells by wires on the signal layers Metal1 to Metal5 and their vias alone"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the change joins spare cells by wires on the signal layers Metal1 to Metal5 and Via1 to Via4 alone"
 
 # =============================================================================
 # Goals of the metal-only change
