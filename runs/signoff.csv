@@ -33,3 +33,20 @@ csi2_pec_eco,setup_slack_ns,0.563171
 csi2_pec_eco,synth_cells,18621
 csi2_pec_eco,timed_endpoints,28689
 csi2_pec_eco,wire_length_um,2.21574e+06
+csi2_pec_metal,bench_rx_cphy_line_cycles,960
+csi2_pec_metal,bench_rx_dphy_line_cycles,720
+csi2_pec_metal,bench_tx_cphy_line_cycles,960
+csi2_pec_metal,bench_tx_dphy_line_cycles,720
+csi2_pec_metal,cell_area_um2,596600
+csi2_pec_metal,core_area_um2,2.32328e+06
+csi2_pec_metal,die_area_um2,2.39118e+06
+csi2_pec_metal,excepted_endpoints,4388
+csi2_pec_metal,exceptions,16
+csi2_pec_metal,hold_slack_ns,0.083453
+csi2_pec_metal,max_delays_ns,8.333
+csi2_pec_metal,period_ns,8.333
+csi2_pec_metal,power_mw,65.4284
+csi2_pec_metal,setup_slack_ns,0.563171
+csi2_pec_metal,synth_cells,18667
+csi2_pec_metal,timed_endpoints,28701
+csi2_pec_metal,wire_length_um,2.23907e+06
