@@ -10,8 +10,9 @@ Each run below was made from a clean build of the commit named (a minus sign
 marks the working tree just before it). Slack is from the flow's own timing
 at the slow corner (1.08 V, 125 C) with 5 % derates and the specification's
 uncertainty, and from sign-off's extracted timing over all corners and modes
-where a sign-off run was made (R1 to R8, F1, F2, E1 to E7). The E runs are
-the release 1.1 ECO on the routed 1.0 database. Before the clock tree, clocks
+where a sign-off run was made (R1 to R8, F1, F2, E1 to E7, M0, M1). The E runs are
+the release 1.1 ECO on the routed 1.0 database, and the M runs the release
+1.2 metal-only change on the 1.2 base. Before the clock tree, clocks
 are ideal and hold is shown for reference only. Area is the standard-cell
 area without macros and fill, after routing where the run was routed and at
 placement otherwise.
@@ -42,6 +43,8 @@ E4    fd1e5da    record      +0.563    0.00        +0.085     0         0      5
 E5    4994c0e    release     +0.563    0.00        +0.085     0         0      577,640
 E6    5c0b2dc    release     +0.563    0.00        +0.085     0         0      577,640
 E7    952349a    release     +0.563    0.00        +0.085     0         0      577,640
+M0    f6b413a    sign-off    +0.563    0.00        +0.083     0         0      596,600
+M1    15a2d7d    sign-off    +0.563    0.00        +0.083     0         0      596,600
 ====  =========  ==========  ========  ==========  =========  ========  =====  ===========
 
 The record of each run that decided something is listed below.
@@ -60,4 +63,5 @@ E0-E4  release 1.1 ECO: first layouts, setup at the deskew's drop, record (e1_ec
 E5     release 1.1: make signoff of both releases, release run (e5_release)
 E6     release 1.1 rebuilt from a clean clone, views and their cases (e6_rebuild)
 E7     release 1.1 with the longer filter tests: sign-off, views, CI (e7_release)
+M0-M1  release 1.2 metal-only change on the spares: route, frozen layers (m1_metal)
 =====  ==================================================================

@@ -102,6 +102,34 @@ minutes in run E7) and found no marker. In run E7, `make views` passed its 8 che
 and the 18 faulty views of `make check-views-cases` each failed on release
 1.1's views as expected.
 
+## Release 1.2
+
+Release 1.2 adds an interrupt self-test: a CMD write with bit 4 (IRQ_TEST)
+sets IRQ_STATUS[3], enabled by IRQ_ENABLE[3]. It is made in metal alone on
+the spare cells of the release 1.2 base (plan section 10), with the second
+pair of patches in `eco/` applied after the 1.1 pair:
+
+- `make metal-synth-spare` synthesizes the patched copy with every logic cell
+  that no spare cluster holds barred, and the patch against the 1.2 base
+  netlist adds 40 gates and 2 registers, all of spare kinds (14 INV, 10 OR2,
+  10 OAI21, 3 NAND2, 1 NOR2, 1 AND2, 1 AOI21, 2 flops).
+- `make metal-layout` counts the patch by kind against the unused spares
+  within the 165 um reach, assigns each cell to a spare, joins the two new
+  flops to hclk and the configuration clock gate through spare leaf buffers,
+  to the reset tree and to scan chain 7, routes only the 114 changed nets,
+  and writes the final database, DEF, netlist and GDS under
+  `build/csi2_pec_metal`. It uses 44 spares in ten clusters.
+- `make mask-list` XORs the 1.2 base and 1.2 GDS by layer: only Metal1 to
+  Metal5 and Via1 to Via4 differ.
+
+In run M1 (`runs/m1_metal.rst`), `signoff run signoff/csi2_pec_metal.toml`
+gave SIGNOFF PASS on 29 checks, with setup slack +0.563 ns, hold slack
++0.083 ns, 65.4 mW, no cell added, removed, moved or resized and 130 nets
+rerouted against a bound of 456. Fourteen of the fifteen project steps passed
+on the 1.2 layout. The layout check failed on the 108 unused spare flops,
+which the check of the 1.2 base leaves out. The bench cases of IRQ_TEST are
+not yet in `eco/`.
+
 ## Release 1.0
 
 Release 1.0 is commit 78e3473. From a clean checkout of it, `make signoff`
@@ -139,8 +167,8 @@ final layout are listed below.
 | `tb/`          | reference model and self-checking testbench                     |
 | `tests/`       | harnesses of the project's own checks; `cases/` holds the BMP and RAW frames made by `scripts/make_cases.py` and the bad inputs |
 | `constraints/` | SDC by mode (func, shift) and the scan ports                    |
-| `eco/`         | the release 1.1 patches of the locked 1.0 RTL and bench         |
-| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps |
+| `eco/`         | the release 1.1 and 1.2 patches of the locked 1.0 RTL and bench |
+| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps and the release 1.2 metal-only steps |
 | `scripts/`     | the project's own checks, counts and pictures                   |
 | `signoff/`     | sign-off configuration, locked limits and pending items         |
 | `doc/`         | specification, interface, design review, bank map, integration notes |
@@ -165,6 +193,8 @@ their versions and the step each runs are given in `tools/README.rst`.
 | `make signoff` | release 1.0 to GDS, the release 1.1 ECO on it, a whole sign-off run of each and the project's checks on each layout |
 | `make views`   | after `make signoff`: release 1.1's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, power) and their checks; `RELEASE=1.0` for release 1.0's |
 | `make eco-layout` | the release 1.1 ECO: patched sources, their synthesis, the netlist patch and the layout steps |
+| `make metal-layout` | the release 1.2 metal-only change: patched sources, synthesis in spare kinds, the netlist patch and the layout steps on the 1.2 base |
+| `make mask-list` | the GDS layers that differ between the 1.2 base and 1.2     |
 | `make check-view-drc` | the kit's DRC with its extra rules on the hand-off GDS (over half an hour) |
 
 Stages redo when the content of their inputs changes. `build/` may be a link
