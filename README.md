@@ -190,7 +190,7 @@ their versions and the step each runs are given in `tools/README.rst`.
 | `make ci`      | the test command: sign-off of lock, design, bench, coverage and mutants; the ECO configuration's lock, design and bench on the patched copy; the flow through placement; flow and layout checks; equivalence of the placed netlist; early sign-off |
 | `make place`   | synthesis, floorplan and placement                                |
 | `make gds`     | the layout to GDS                                                 |
-| `make signoff` | release 1.0 to GDS, the release 1.1 ECO on it, a whole sign-off run of each and the project's checks on each layout |
+| `make signoff` | release 1.0 to GDS, the release 1.1 ECO on it, the release 1.2 metal-only change on the 1.2 base, a whole sign-off run of each and the project's checks on each layout |
 | `make views`   | after `make signoff`: release 1.1's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, power) and their checks; `RELEASE=1.0` for release 1.0's |
 | `make eco-layout` | the release 1.1 ECO: patched sources, their synthesis, the netlist patch and the layout steps |
 | `make metal-layout` | the release 1.2 metal-only change: patched sources, synthesis in spare kinds, the netlist patch and the layout steps on the 1.2 base |
