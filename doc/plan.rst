@@ -831,8 +831,27 @@ o21ai  sg13g2_o21ai_1    10     10
 The change uses 44 spares in ten clusters (25, 26, 27, 30, 31, 33, 35, 51, 52
 and 53): the 42 patch cells and two leaf buffers. Each new flop needed a leaf
 buffer, since no leaf of its clock within 40 um had room. The OAI21 spares
-within reach are all used, so a larger change in this area would need a
-patch with fewer of them.
+within reach are all used.
+
+The count takes in every net that the patch reads, the reset nets of the
+new registers included, and the reset tree spans the die. Counted against
+the nets of the patch's logic alone, 9 OR2 and 9 OAI21 spares lie within
+reach against 10 of each needed. Two of the spares used stand beyond the
+reach of those nets: the OAI21 of cluster 51 (184 um) and the OR2 of
+cluster 33 (168 um). The first drives the longest new net, on the hclk path
+from hwdata[3] to u_ahb_slave.hrdata[3], which meets setup by 2.47 ns at the
+slow corner:
+
+.. code-block:: text
+
+   11.39 v _14273_/Y (sg13g2_a22oi_1)
+   12.89 ^ spare_51_o21ai_0/Y (sg13g2_o21ai_1)   0.10 pF, slew 1.57 ns
+   14.16 ^ u_ahb_slave.hrdata[3]$_DFF_PN0_/D
+    2.47   slack (MET)
+
+The reach of section 9.2 is derived from the clk budget, and every path of
+this change is on hclk. A change of a clk register in this area would need a
+smaller patch or more spares near the register file.
 
 10.3 Bounds
 -----------

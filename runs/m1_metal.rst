@@ -104,7 +104,21 @@ layout passed (``scan checks leave out 108 unused spare flops``).
 A clean rebuild of the patch and the five stages in other folders gave the
 same DEF and netlist, byte for byte, in 37 seconds.
 
-6 Not checked
+6 Spares beyond the reach
+=========================
+
+The count passed with the places of every net that the patch reads, the
+reset nets of the new registers included. Counted again after M1 against
+the nets of the patch's logic alone, it is short by one OR2 (9 within
+165 um) and one OAI21 (9), and two of the spares used stand beyond the
+reach of those nets: spare_51_o21ai_0 at 184 um and spare_33_or2_0 at
+168 um. The first drives the changed path with the least slack, from
+hwdata[3] to u_ahb_slave.hrdata[3] on hclk, with 0.10 pF and a slew of
+1.57 ns, and the path meets setup by 2.47 ns. A patch synthesized without
+OAI21 needed 10 AND2 and 7 OR2, against 4 and 5 within reach, so no choice
+of spare kinds fits the stricter count in this area.
+
+7 Not checked
 =============
 
 The bench ran the 1.1 bench on the 1.2 RTL, since the bench cases of
