@@ -308,3 +308,38 @@ holds four mutants of the filter, which the earlier bench caught too, and
 one proved equivalent, and its survivors lie outside the filter, so its
 figures stay at 28 of 30 and 19 of 20, with 99.8 % of lines and 99.4 % of
 branches covered.
+
+
+7 Review of release 1.2
+=======================
+
+The spare cells and the metal-only change of release 1.2 (plan sections 9
+and 10) change the architecture, so they had the same review. One reviewer,
+given the requirements, the plan, the 1.1 specification's registers and test
+sections and the released register file, found the cases below. The checks
+named for MO-1 and MO-2 ran on the release 1.2 layout (run M1).
+
+=====  ================================  ========  ================================  ============================
+No.    Failing case                      Severity  Fix                               Covered by
+=====  ================================  ========  ================================  ============================
+MO-1   IRQ_ENABLE[3] joins a gated       serious   each cluster holds a spare of     sign-off electrical (fanout)
+       clock leaf that already has                 the leaf buffer; a new register   on 1.2; both new flops are
+       eight loads, and a metal-only               joins a net with fewer than       clocked through spare leaf
+       change cannot add a leaf buffer             eight loads or a spare buffer     buffers
+MO-2   the 1.1 method picks cells that   serious   the patch is synthesized with     make metal-count (the real
+       no cluster holds, and a reach               every other logic cell barred,    patch), metal-count-case
+       check of the nearest spare of               and counted by kind against the   (stops on a patch short of
+       each kind passes anyway                     unused spares within reach        inverters)
+MO-3   unused spare flops fail the       moderate  the chain and scan-enable items   check-layout on the 1.2 base
+       chain and scan-enable checks                leave them out and say how many   (section 9)
+MO-4   the reach is not derived from     moderate  spare drives of 2 and 4, and a    spare-reach on the 1.2 base
+       the clk budget                              reach from the clk slack          (section 9.2)
+MO-5   the text says every nonzero CMD   minor     the wait and ERROR apply to       bench cases of IRQ_TEST
+       write waits for the core                    bits [3:0]; IRQ_STATUS[3] is set  (not yet in the bench)
+                                                   at the write's OKAY edge
+=====  ================================  ========  ================================  ============================
+
+The count of MO-2 takes in the places of every net that the patch reads,
+the reset tree of the new registers included. Against the nets of the
+patch's logic alone it is one OR2 and one OAI21 short, which plan section
+10.2 states with the distances of the two spares used.
