@@ -2,9 +2,9 @@
 # metal.mk    metal-only ECO of release 1.2 on the spare cells
 # -----------------------------------------------------------------------------
 
-SPARE_WORK     ?= build/$(DESIGN)_spare
-SPARE_RESULTS  ?= $(SPARE_WORK)/results/ihp-sg13g2/$(DESIGN)/base
-SPARE_MAP      ?= $(SPARE_WORK)/spares.tsv
+SPARE_WORK       ?= build/$(DESIGN)_spare
+SPARE_RESULTS    ?= $(SPARE_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+SPARE_MAP        ?= $(SPARE_WORK)/spares.tsv
 SPARE_REACH_FILE ?= $(SPARE_WORK)/reach.txt
 
 # The reach that the spare stage derived from the clk budget, 200 um where
@@ -28,7 +28,6 @@ METAL_COMMON  := flow/eco_common.tcl flow/metal_common.tcl flow/config.mk
 # o21ai come at drive 1 only in the kit.
 SPARE_GATE_CELLS := sg13g2_inv_2 sg13g2_buf_4 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_and2_2 sg13g2_or2_2 \
                     sg13g2_xor2_1 sg13g2_mux2_2 sg13g2_a21oi_2 sg13g2_o21ai_1
-SPARE_FLOP_CELL  := sg13g2_sdfrbpq_1
 
 # The 1.2 RTL synthesized as metal-synth does, with every other logic cell of
 # the kit barred, so that each gate of the patch has a spare of its kind.
@@ -61,7 +60,7 @@ metal-synth-spare: $(METAL_SPARE_NETLIST)
 # kind, and the 1.1 logic that the patch leaves without a load stays in
 # place, since a metal-only change removes no cell. An endpoint whose new
 # function only adds to the old one keeps its old net behind one gate.
-METAL_PATCH := $(METAL_WORK)/patch.json
+METAL_PATCH        := $(METAL_WORK)/patch.json
 METAL_NETLIST_ARGS := $(METAL_SPARE_LIBERTY) $(ECO_PORTS) --exclude-base 'spare_*' --keep-dead --join-old \
                       --prefix metal $(foreach cell,$(SPARE_GATE_CELLS),--gate-cell $(cell))
 
