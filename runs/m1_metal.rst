@@ -118,9 +118,19 @@ hwdata[3] to u_ahb_slave.hrdata[3] on hclk, with 0.10 pF and a slew of
 OAI21 needed 10 AND2 and 7 OR2, against 4 and 5 within reach, so no choice
 of spare kinds fits the stricter count in this area.
 
-7 Not checked
+7 Bench of release 1.2
+======================
+
+M1's bench was the 1.1 bench on the 1.2 RTL, since the bench cases of
+IRQ_TEST were not yet in ``eco/``. A later run applied the release 1.2 bench
+patch (``eco/tb_1.2.patch``, as first written, with IRQ_TEST, SOFTWARE and
+IRQ_ENABLE[3] cases in the registers, resets and reset_scan runs) to the
+build copy and ran ``signoff run signoff/csi2_pec_metal.toml --only
+design,bench,gatesim -j 4`` on the M1 layout. The bench passed 16 of 16
+items and gatesim 24 of 24, which runs the bench on the synthesized netlist
+and on the final netlist of the metal-only change.
+
+8 Not checked
 =============
 
-The bench ran the 1.1 bench on the 1.2 RTL, since the bench cases of
-IRQ_TEST were not yet in ``eco/``. The kit's extra DRC rules were not run on
-the 1.2 GDS.
+The kit's extra DRC rules were not run on the 1.2 GDS.

@@ -127,8 +127,9 @@ gave SIGNOFF PASS on 29 checks, with setup slack +0.563 ns, hold slack
 +0.083 ns, 65.4 mW, no cell added, removed, moved or resized and 130 nets
 rerouted against a bound of 456. Fourteen of the fifteen project steps passed
 on the 1.2 layout. The layout check failed on the 108 unused spare flops,
-which the check of the 1.2 base leaves out. The bench cases of IRQ_TEST are
-not yet in `eco/`.
+which the check of the 1.2 base leaves out. The bench cases of IRQ_TEST
+came after M1: with their patch applied to the build copy, the bench and the
+gate-level runs on the final netlist passed.
 
 ## Release 1.0
 
