@@ -207,7 +207,8 @@ proc net_with_room {nets point span_limit buffer_kind name {feeds {}}} {
 
   set buffer ""
   set best ""
-  foreach inst [dict get $::spares_unused $buffer_kind] {
+  set spares [expr {[dict exists $::spares_unused $buffer_kind] ? [dict get $::spares_unused $buffer_kind] : {}}]
+  foreach inst $spares {
     set span [distance [center $inst] $point]
     if {$best eq "" || $span < $best} {
       set buffer $inst
