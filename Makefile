@@ -298,6 +298,9 @@ $(METAL_NETLIST): $(METAL_RTL_WORK)/synth.stamp
 
 metal-synth: $(METAL_NETLIST)
 
+# The metal-only ECO of release 1.2 on the spare cells of the 1.2 base
+include flow/metal.mk
+
 # =============================================================================
 # Hand-off views
 # =============================================================================
@@ -750,8 +753,9 @@ early: $(WORK)/3_place.def
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --early $(WORK)/3_place.def
 
 # The whole sign-off on a final layout, then the project's own checks on the
-# same layout: release 1.0's, the release 1.1 ECO's with its patched RTL, and
-# the release 1.2 base's with the 1.1 RTL.
+# same layout: release 1.0's, the release 1.1 ECO's with its patched RTL,
+# the release 1.2 base's with the 1.1 RTL, and release 1.2's metal-only change
+# with both pairs of patches.
 # Every step runs, also after a failed one, and the target fails if any did.
 SIGNOFF_STEPS := signoff-run check-layout check-layout-case utilization count-cells check-topmetal2 \
                  check-topmetal2-case scan-shift xcheck read-latency sram-clock clock-report measure-cases
@@ -769,6 +773,13 @@ SPARE_LAYOUT  := SIGNOFF_CONFIG=signoff/$(DESIGN)_spare.toml LAYOUT_DEF=$(SPARE_
                  GATE_NETLIST=$(SPARE_FINAL)/6_final.v DESIGN_JSON=$(ECO_SOURCE)/design.json \
                  PARASITICS=build/signoff/$(DESIGN)_spare/parasitics SIM_WORK=$(SPARE_FINAL)/sim \
                  MEASURE_DIR=$(SPARE_FINAL)/measure GDS_CASES=$(SPARE_FINAL)/gds_cases LAYOUT_CASES=$(SPARE_FINAL)/layout_cases
+METAL_STEPS   := mask-list mask-list-case metal-count-case
+METAL_LAYOUT  := SIGNOFF_CONFIG=signoff/$(DESIGN)_metal.toml LAYOUT_DEF=$(METAL_WORK)/6_final.def LAYOUT_STAGE=final \
+                 FINAL_DEF=$(METAL_WORK)/6_final.def FINAL_GDS=$(METAL_WORK)/6_final.gds \
+                 FINAL_ODB=$(METAL_RESULTS)/6_final.odb \
+                 GATE_NETLIST=$(METAL_WORK)/6_final.v DESIGN_JSON=$(METAL_SOURCE)/design.json \
+                 PARASITICS=build/signoff/$(DESIGN)_metal/parasitics SIM_WORK=$(METAL_WORK)/sim \
+                 MEASURE_DIR=$(METAL_WORK)/measure GDS_CASES=$(METAL_WORK)/gds_cases LAYOUT_CASES=$(METAL_WORK)/layout_cases
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
@@ -777,12 +788,13 @@ SIGNOFF_FLAGS  ?=
 signoff-run: $(FINAL_GDS)
 	$(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-signoff: $(WORK)/6_final.gds $(ECO_FINAL)/counts.txt $(SPARE_FINAL)/counts.txt
+signoff: $(WORK)/6_final.gds $(ECO_FINAL)/counts.txt $(SPARE_FINAL)/counts.txt $(METAL_WORK)/counts.txt
 	@failed=0; \
-	for release in 1.0 1.1 1.2-base; do \
+	for release in 1.0 1.1 1.2-base 1.2; do \
 	  if [ $$release = 1.0 ]; then layout="$(FINAL_LAYOUT)"; steps="$(SIGNOFF_STEPS)"; \
 	  elif [ $$release = 1.1 ]; then layout="$(ECO_LAYOUT)"; steps="$(SIGNOFF_STEPS) $(ECO_STEPS)"; \
-	  else layout="$(SPARE_LAYOUT)"; steps="$(SIGNOFF_STEPS) $(SPARE_STEPS)"; fi; \
+	  elif [ $$release = 1.2-base ]; then layout="$(SPARE_LAYOUT)"; steps="$(SIGNOFF_STEPS) $(SPARE_STEPS)"; \
+	  else layout="$(METAL_LAYOUT)"; steps="$(SIGNOFF_STEPS) $(METAL_STEPS)"; fi; \
 	  for step in $$steps; do \
 	    echo "=== $$release $$step"; \
 	    if $(MAKE) --no-print-directory $$step $$layout; then \
@@ -792,7 +804,7 @@ signoff: $(WORK)/6_final.gds $(ECO_FINAL)/counts.txt $(SPARE_FINAL)/counts.txt
 	    fi; \
 	  done; \
 	done; \
-	echo "$$failed of $$((3 * $(words $(SIGNOFF_STEPS)) + $(words $(ECO_STEPS)) + $(words $(SPARE_STEPS)))) steps failed"; \
+	echo "$$failed of $$((4 * $(words $(SIGNOFF_STEPS)) + $(words $(ECO_STEPS)) + $(words $(SPARE_STEPS)) + $(words $(METAL_STEPS)))) steps failed"; \
 	[ $$failed -eq 0 ]
 
 # =============================================================================

@@ -12,3 +12,46 @@ patience = 2                       # routed block with fill: drc and lvs run lon
 synth = "build/metal/synth/csi2_pec.v"
 def   = "build/csi2_pec_metal/6_final.def"
 gds   = "build/csi2_pec_metal/6_final.gds"
+
+# =============================================================================
+# Frozen layout
+# =============================================================================
+
+# A metal-only change: every cell of the 1.2 base stays, fill included. The
+# change routes on Metal1 to Metal5 with Via1 to Via4, so the layers above
+# them, the grid's TopMetal1 and the chip's TopMetal2, must stay as they are.
+[frozen]
+start  = "build/csi2_pec_spare/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the change joins spare cells by wires on the signal layers Metal1 to Metal5 and Via1 to Via4 alone"
+
+# =============================================================================
+# Goals of the metal-only change
+# =============================================================================
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# Four times the 114 nets whose pins the change touches: the patch's 42 new
+# nets and the 2 leaves of the spare clock buffers, and 70 nets of the 1.2
+# base: the 36 that the patch reads or takes pins from, with the reset and
+# scan enable nets of its registers, the 29 tie nets of the 44 spares that it
+# uses, the 2 old clock leaves of the spare flops, the 2 nets that feed the
+# spare clock buffers, and the scan link that the new flops take over.
+[[goal]]
+figure = "nets_rerouted"
+max    = 456
