@@ -120,6 +120,10 @@ $(SPARE_WORK)/6_final.gds: $(SPARE_WORK)/final.stamp
 
 spare-gds: $(SPARE_WORK)/6_final.gds
 
+# The map, final database, constraints, DEF and netlist come from the GDS step
+$(SPARE_MAP) $(SPARE_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.sdc $(SPARE_WORK)/6_final.def \
+    $(SPARE_WORK)/6_final.v: $(SPARE_WORK)/6_final.gds ;
+
 # =============================================================================
 # Counts
 # =============================================================================
