@@ -24,7 +24,7 @@ include flow/config.mk
 .PHONY: all synth floorplan place cts grt route gds check-layout check-layout-case check-flow check-flow-cases count-cells utilization \
         check-topmetal2 check-topmetal2-case images netlist equiv scan-shift xcheck read-latency sim-cases \
         check-sources check-eco-sources early signoff signoff-run ci clean views check-views-cases eco-source eco-synth eco-patch \
-        eco-bounds eco-bounds-case metal-source metal-synth check-metal-sources FORCE
+        eco-bounds eco-bounds-case metal-source metal-synth check-spare-sources check-metal-sources FORCE
 all: place
 
 # =============================================================================
@@ -35,8 +35,8 @@ all: place
 # is rewritten only when that hash changes, so stages follow content, not dates.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; echo "$@: inputs changed"; fi
 endef
 
 FORCE:
@@ -308,19 +308,26 @@ include flow/metal.mk
 # The views come from the final database and from the sign-off run on it,
 # whose folder SIGNOFF_DIR names: the GDS, abstract, pin order, netlists and
 # SPEF, flat constraints and a Liberty model for each mode and corner, and the
-# workload power at each corner. They are release 1.1's, from the ECO's
-# database, unless RELEASE=1.0 asks for the released 1.0 layout's.
-RELEASE ?= 1.1
+# workload power at each corner. They are release 1.2's, from the metal-only
+# change's database, unless RELEASE names 1.0 or 1.1. The 1.2 base is no
+# release of its own, since its change is in the 1.2 views.
+RELEASE ?= 1.2
 
 ifeq ($(RELEASE),1.0)
 SIGNOFF_DIR    ?= build/signoff/$(DESIGN)
 VIEWS          ?= $(WORK)/views
-else
+else ifeq ($(RELEASE),1.1)
 SIGNOFF_DIR    ?= build/signoff/$(DESIGN)_eco
 VIEWS          ?= $(ECO_FINAL)/views
 VIEW_ODB       ?= $(ECO_RESULTS)/6_final.odb
 VIEW_DEF       ?= $(ECO_FINAL)/6_final.def
 VIEW_FINAL_GDS ?= $(ECO_FINAL)/6_final.gds
+else
+SIGNOFF_DIR    ?= build/signoff/$(DESIGN)_metal
+VIEWS          ?= $(METAL_WORK)/views
+VIEW_ODB       ?= $(METAL_RESULTS)/6_final.odb
+VIEW_DEF       ?= $(METAL_WORK)/6_final.def
+VIEW_FINAL_GDS ?= $(METAL_WORK)/6_final.gds
 endif
 VIEW_CHECKS  := $(VIEWS)/checks
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -670,9 +677,9 @@ check-topmetal2-case: $(FINAL_GDS)
 # own global route of the placement that the flow routed
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(NUM_CORES)
 
-# The picture shows the layout of the latest release, the ECO's
-doc/layout.png: $(ECO_FINAL)/6_final.gds scripts/layout_image.tcl
-	DEF=$(ECO_FINAL)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+# The picture shows the layout of the latest release, 1.2's
+doc/layout.png: $(METAL_WORK)/6_final.gds scripts/layout_image.tcl
+	DEF=$(METAL_WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/layout_image.tcl
 
 # The spare clusters of the release 1.2 base over the dimmed layout
@@ -740,17 +747,22 @@ sim-cases: $(GATE_NETLIST)
 # Sign-off
 # =============================================================================
 
+# Each partial run writes a folder of its own, so that it never empties a
+# whole run's folder, which the views read
 check-sources:
-	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_main
 
 check-eco-sources: $(ECO_SOURCE)/design.json
-	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench
+	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/ci_eco
+
+check-spare-sources: $(ECO_SOURCE)/design.json
+	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_spare.toml --only lock,design,bench --out build/signoff/ci_spare
 
 check-metal-sources: $(METAL_SOURCE)/design.json
-	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_metal.toml --only lock,design,bench
+	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_metal.toml --only lock,design,bench --out build/signoff/ci_metal
 
 early: $(WORK)/3_place.def
-	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --early $(WORK)/3_place.def
+	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --early $(WORK)/3_place.def --out build/signoff/ci_early
 
 # The whole sign-off on a final layout, then the project's own checks on the
 # same layout: release 1.0's, the release 1.1 ECO's with its patched RTL,
@@ -785,26 +797,64 @@ METAL_LAYOUT  := SIGNOFF_CONFIG=signoff/$(DESIGN)_metal.toml LAYOUT_DEF=$(METAL_
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_FLAGS  ?=
 
-signoff-run: $(FINAL_GDS)
-	$(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+# Cores of one sign-off run; make signoff runs four side by side
+SIGNOFF_CORES ?= 4
 
-signoff: $(WORK)/6_final.gds $(ECO_FINAL)/counts.txt $(SPARE_FINAL)/counts.txt $(METAL_WORK)/counts.txt
-	@failed=0; \
-	for release in 1.0 1.1 1.2-base 1.2; do \
-	  if [ $$release = 1.0 ]; then layout="$(FINAL_LAYOUT)"; steps="$(SIGNOFF_STEPS)"; \
-	  elif [ $$release = 1.1 ]; then layout="$(ECO_LAYOUT)"; steps="$(SIGNOFF_STEPS) $(ECO_STEPS)"; \
-	  elif [ $$release = 1.2-base ]; then layout="$(SPARE_LAYOUT)"; steps="$(SIGNOFF_STEPS) $(SPARE_STEPS)"; \
-	  else layout="$(METAL_LAYOUT)"; steps="$(SIGNOFF_STEPS) $(METAL_STEPS)"; fi; \
-	  for step in $$steps; do \
-	    echo "=== $$release $$step"; \
-	    if $(MAKE) --no-print-directory $$step $$layout; then \
-	      echo "=== $$release $$step: PASS"; \
-	    else \
-	      echo "=== $$release $$step: FAIL"; failed=$$((failed + 1)); \
-	    fi; \
-	  done; \
+signoff-run: $(FINAL_GDS)
+	$(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The layouts are built one after the other, since each starts from the one
+# before. The four releases are then judged side by side, each with its own
+# sign-off folder and step folders, and each writes its steps' log.
+SIGNOFF_RELEASES := 1.0 1.1 1.2-base 1.2
+SIGNOFF_PARALLEL ?= 4
+SIGNOFF_LOGS     := build/signoff/steps
+
+RELEASE_LAYOUT_1.0      = $(FINAL_LAYOUT)
+RELEASE_LAYOUT_1.1      = $(ECO_LAYOUT)
+RELEASE_LAYOUT_1.2-base = $(SPARE_LAYOUT)
+RELEASE_LAYOUT_1.2      = $(METAL_LAYOUT)
+RELEASE_STEPS_1.0       = $(SIGNOFF_STEPS)
+RELEASE_STEPS_1.1       = $(SIGNOFF_STEPS) $(ECO_STEPS)
+RELEASE_STEPS_1.2-base  = $(SIGNOFF_STEPS) $(SPARE_STEPS)
+RELEASE_STEPS_1.2       = $(SIGNOFF_STEPS) $(METAL_STEPS)
+
+.PHONY: signoff-layouts $(addprefix signoff-release-,$(SIGNOFF_RELEASES))
+
+signoff-layouts: $(WORK)/6_final.gds $(ECO_FINAL)/counts.txt $(SPARE_FINAL)/counts.txt $(METAL_WORK)/counts.txt
+
+# Every step runs, also after a failed one. The target itself passes and
+# leaves the count of failed steps for the summary.
+define release_steps
+signoff-release-$(1):
+	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
+	for step in $(RELEASE_STEPS_$(1)); do \
+	  echo "=== $(1) $$$$step"; \
+	  if $(MAKE) --no-print-directory $$$$step $(RELEASE_LAYOUT_$(1)); then \
+	    echo "=== $(1) $$$$step: PASS"; \
+	  else \
+	    echo "=== $(1) $$$$step: FAIL"; failed=$$$$((failed + 1)); \
+	  fi; \
+	done > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	echo "$$$$failed $(words $(RELEASE_STEPS_$(1)))" > $(SIGNOFF_LOGS)/$(1).count; \
+	echo "=== release $(1): $$$$failed of $(words $(RELEASE_STEPS_$(1))) steps failed ($(SIGNOFF_LOGS)/$(1).log)"
+endef
+$(foreach release,$(SIGNOFF_RELEASES),$(eval $(call release_steps,$(release))))
+
+signoff: signoff-layouts
+	@rm -f $(SIGNOFF_LOGS)/*.count
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix signoff-release-,$(SIGNOFF_RELEASES))
+	@failed=0; steps=0; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  grep "^=== $$release .*: \(PASS\|FAIL\)$$" $(SIGNOFF_LOGS)/$$release.log; \
+	  if [ -f $(SIGNOFF_LOGS)/$$release.count ]; then \
+	    read count total < $(SIGNOFF_LOGS)/$$release.count; \
+	    failed=$$((failed + count)); steps=$$((steps + total)); \
+	  else \
+	    echo "=== release $$release: no result"; failed=$$((failed + 1)); \
+	  fi; \
 	done; \
-	echo "$$failed of $$((4 * $(words $(SIGNOFF_STEPS)) + $(words $(ECO_STEPS)) + $(words $(SPARE_STEPS)) + $(words $(METAL_STEPS)))) steps failed"; \
+	echo "$$failed of $$steps steps failed"; \
 	[ $$failed -eq 0 ]
 
 # =============================================================================
@@ -814,7 +864,8 @@ signoff: $(WORK)/6_final.gds $(ECO_FINAL)/counts.txt $(SPARE_FINAL)/counts.txt $
 # Every step runs, also after a failed one, and the target fails if any step
 # did. Once the flow has failed, the steps on its placement count as failed
 # without running, since they would judge an older placement.
-CI_STEPS  := check-sources check-eco-sources place check-flow check-layout equiv early
+CI_STEPS  := check-sources check-eco-sources check-spare-sources check-metal-sources place check-flow check-layout \
+             equiv early
 CI_PLACED := check-flow check-layout equiv early
 
 ci:
