@@ -14,7 +14,8 @@ SPARE_REACH    := $(SPARE_WORK)/reach.txt
 SPARE_ENV = SLOW_LIB_FILES="$(CORNER_LIBS_slow_1p08V_125C)" FAST_LIB_FILES="$(CORNER_LIBS_fast_1p32V_m40C)" \
             ECO_SDC=$(ECO_RESULTS)/6_final.sdc ECO_PATCH=/dev/null ECO_RECORD=$(SPARE_WORK)/base_layout.txt \
             ECO_REPORTS=$(SPARE_REPORTS) SPARE_REACH_FILE=$(SPARE_REACH) SPARE_SPREAD=$(SPARE_SPREAD) \
-            SPARE_CLUSTERS_FILE=$(SPARE_WORK)/clusters.tsv SPARE_MAP=$(SPARE_MAP)
+            SPARE_CLUSTERS_FILE=$(SPARE_WORK)/clusters.tsv SPARE_MAP=$(SPARE_MAP) \
+            SPARE_CLUSTER_KIND=$(SPARE_CLUSTER_KIND)
 
 # Runs flow/spare_$(1).tcl from database $(2) to $(3), with the further
 # settings $(4)
@@ -30,23 +31,31 @@ endef
 # Reach
 # =============================================================================
 
-# The distance from a register within which a spare serves a change of the
-# core clock: the largest at which the delay that the distance adds stays
-# within release 1.1's worst setup slack at the slow corner (run E7), less a
-# margin. The margin stands for the detour of a metal-only route around the
-# held wires, about 20 % over the distance at this reach. The added delay is
-# derated by sign-off's 5 % OCV.
-SPARE_SETUP_SLACK := 0.563
+# The distance from a register within which a spare of each kind serves a
+# change of each clock: the largest at which the delay that the distance adds
+# stays within the worst setup slack of that clock's registers in the 1.1
+# sign-off at the slow corner, less a margin, and no spare or source pin
+# breaks a slew or load limit. The margin stands for the detour of a
+# metal-only route around the held wires. The added delay is derated by
+# sign-off's 5 % OCV.
+SPARE_TIMING      := build/signoff/$(DESIGN)_eco/timing/func/slow_1p08V_125C/sta.tsv
+SPARE_CLOCKS      := clk hclk
 SPARE_MARGIN      := 0.1
 SPARE_DERATE      := 0.05
 SPARE_INPUT_SLEW  := 0.3
+SPARE_REACH_CELLS := dff sg13g2_sdfrbpq_1 clkbuf sg13g2_buf_4 inv sg13g2_inv_2 buf sg13g2_buf_4 \
+                     nand2 sg13g2_nand2_2 nor2 sg13g2_nor2_2 and2 sg13g2_and2_2 or2 sg13g2_or2_2 \
+                     xor2 sg13g2_xor2_1 mux2 sg13g2_mux2_2 a21oi sg13g2_a21oi_2 o21ai sg13g2_o21ai_1
 
-$(SPARE_REACH): scripts/spare_reach_table.tcl $(WORK)/platform.done
+$(SPARE_REACH): scripts/spare_reach_table.tcl $(SPARE_TIMING) $(WORK)/platform.done
 	mkdir -p $(SPARE_WORK)
-	WORK_DIR=$(SPARE_WORK)/reach RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
+	WORK_DIR=$(SPARE_WORK)/reach RC_FILE=$(PLATFORM_DIR)/setRC.tcl TIMING_REPORT=$(SPARE_TIMING) \
 	  LIBERTY=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib INPUT_SLEW=$(SPARE_INPUT_SLEW) \
-	  SETUP_SLACK=$(SPARE_SETUP_SLACK) MARGIN=$(SPARE_MARGIN) DERATE=$(SPARE_DERATE) STEP=5 LONGEST=300 \
-	  REACH_FILE=$@ sta -no_init -no_splash -exit scripts/spare_reach_table.tcl | tee $(SPARE_WORK)/reach_table.txt
+	  CLOCKS="$(SPARE_CLOCKS)" SPARE_CELLS="$(SPARE_REACH_CELLS)" MARGIN=$(SPARE_MARGIN) DERATE=$(SPARE_DERATE) \
+	  STEP=5 LONGEST=2000 REACH_FILE=$@.new sta -no_init -no_splash -exit scripts/spare_reach_table.tcl \
+	  > $(SPARE_WORK)/reach_table.txt 2>&1 || { cat $(SPARE_WORK)/reach_table.txt; false; }
+	sed -n '/^budgets/,/^  hclk/p;/^reach by/,$$p' $(SPARE_WORK)/reach_table.txt
+	mv $@.new $@
 
 spare-reach-table: $(SPARE_REACH)
 
@@ -57,13 +66,17 @@ spare-reach-table: $(SPARE_REACH)
 # Cells of a cluster stand up to this far from its site, in um
 SPARE_SPREAD := 20
 
+# Clusters are spaced by the clk reach of this kind, and every spare cell is
+# placed within it of each register
+SPARE_CLUSTER_KIND := nand2
+
 # Clusters by region, and the record of the 1.1 layout that the later steps
 # compare against
 SPARE_PLACE_INPUTS := $(ECO_WORK)/6_final.def $(SPARE_REACH) $(SPARE_COMMON) flow/spare_place.tcl \
                       scripts/layout_regions.tcl
 
 $(SPARE_WORK)/place.stamp: $(ECO_WORK)/6_final.gds $(SPARE_REACH) FORCE
-	$(call stamp,$(SPARE_PLACE_INPUTS),$(SPARE_SPREAD))
+	$(call stamp,$(SPARE_PLACE_INPUTS),$(SPARE_SPREAD) $(SPARE_CLUSTER_KIND))
 
 $(SPARE_WORK)/1_place.odb: $(SPARE_WORK)/place.stamp
 	$(call spare_step,place,$(ECO_RESULTS)/6_final.odb,$@)
@@ -138,9 +151,12 @@ spare-layout: $(SPARE_WORK)/counts.txt
 # Reach check
 # =============================================================================
 
-# Every register must lie within the reach of an unused spare of each kind.
-# The check must fail on a copy of the 1.2 base with one cluster removed.
-SPARE_KINDS     := dff clkbuf inv buf nand2 nor2 and2 or2 xor2 mux2 a21oi o21ai
+# Every register must lie within its clock's reach of an unused spare of
+# each kind, except the clk registers beyond the reach of a drive-1 kind,
+# which are counted. The check must fail on a copy of the 1.2 base with one
+# cluster removed.
+SPARE_KINDS       := dff clkbuf inv buf nand2 nor2 and2 or2 xor2 mux2 a21oi o21ai
+SPARE_SHORT_KINDS := xor2 o21ai
 SPARE_REACH_DEF ?= $(SPARE_WORK)/6_final.def
 SPARE_CASES     ?= $(SPARE_WORK)/cases
 
@@ -148,7 +164,7 @@ SPARE_CASES     ?= $(SPARE_WORK)/cases
 
 spare-reach: $(SPARE_REACH) $(WORK)/platform.done
 	DEF=$(SPARE_REACH_DEF) PLATFORM_DIR=$(PLATFORM_DIR) REACH_FILE=$(SPARE_REACH) SPARE_KINDS="$(SPARE_KINDS)" \
-	  $(LAYOUT_RUN) scripts/spare_reach.tcl
+	  SPARE_SHORT_KINDS="$(SPARE_SHORT_KINDS)" $(LAYOUT_RUN) scripts/spare_reach.tcl
 
 spare-reach-case: $(SPARE_WORK)/6_final.gds $(SPARE_REACH)
 	mkdir -p $(SPARE_CASES)

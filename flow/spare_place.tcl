@@ -86,9 +86,17 @@ foreach {kind count choice} $cluster_cells {
 # coordinates turned by 45 degrees (u = x + y, v = x - y) is the larger of the
 # two differences, so the centre that serves a group best is the middle of its
 # u and v spans.
+set reach ""
 set channel [open $::env(SPARE_REACH_FILE)]
-set reach [string trim [read $channel]]
+foreach line [split [read $channel] \n] {
+  if {[lrange $line 0 1] eq [list $::env(SPARE_CLUSTER_KIND) clk]} {
+    set reach [lindex $line 2]
+  }
+}
 close $channel
+if {![string is double -strict $reach]} {
+  utl::error FLW 1209 "no clk reach for $::env(SPARE_CLUSTER_KIND) in $::env(SPARE_REACH_FILE)"
+}
 set site_reach [expr {$reach - $::env(SPARE_SPREAD)}]
 set regions [layout_regions $block]
 
