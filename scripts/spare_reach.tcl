@@ -12,45 +12,76 @@ if {[info exists ::env(ODB)]} {
   set block [load_layout]
 }
 
-set channel [open $::env(REACH_FILE)]
-set reach [string trim [read $channel]]
-close $channel
-if {![string is double -strict $reach] || $reach <= 0} {
-  error "no reach in $::env(REACH_FILE)"
-}
-
 set kinds $::env(SPARE_KINDS)
+set short_kinds $::env(SPARE_SHORT_KINDS)
+
+# =============================================================================
+# Reach by kind and clock
+# =============================================================================
+
+set reach [dict create]
+set channel [open $::env(REACH_FILE)]
+foreach line [split [string trim [read $channel]] \n] {
+  if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]] || [lindex $line 2] <= 0} {
+    error "unreadable line in $::env(REACH_FILE): $line"
+  }
+  lassign $line kind clock distance
+  dict set reach $kind $clock $distance
+}
+close $channel
+
 set spares [spare_places $block]
 set registers [design_registers $block]
 if {[llength $registers] == 0} {
   error "the layout holds no registers"
+}
+set clocks [lsort -unique [lmap register $registers {lindex $register 1}]]
+foreach kind $kinds {
+  foreach clock $clocks {
+    if {![dict exists $reach $kind $clock]} {
+      error "no reach for kind $kind on clock $clock in $::env(REACH_FILE)"
+    }
+  }
 }
 
 # =============================================================================
 # Distances
 # =============================================================================
 
-set worst_kind [dict create]
-set worst_clock [dict create]
-set beyond [dict create]
+set faults {}
+set rows {}
 foreach kind $kinds {
   if {![dict exists $spares $kind]} {
-    puts "FAULT: no unused spare of kind $kind"
-    dict set beyond $kind [llength $registers]
+    lappend faults "no unused spare of kind $kind"
     continue
   }
   set places [dict get $spares $kind]
-  foreach register $registers {
-    lassign $register name clock x y
-    lassign [nearest_place $x $y $places] span cluster
-    if {![dict exists $worst_kind $kind] || $span > [lindex [dict get $worst_kind $kind] 0]} {
-      dict set worst_kind $kind [list $span $name $cluster]
+  foreach clock $clocks {
+    set worst {0 - -}
+    set beyond 0
+    set limit [dict get $reach $kind $clock]
+    foreach register $registers {
+      lassign $register name register_clock x y
+      if {$register_clock ne $clock} {
+        continue
+      }
+      lassign [nearest_place $x $y $places] span cluster
+      if {$span > [lindex $worst 0]} {
+        set worst [list $span $cluster $name]
+      }
+      if {$span > $limit} {
+        incr beyond
+      }
     }
-    if {![dict exists $worst_clock $clock] || $span > [lindex [dict get $worst_clock $clock] 0]} {
-      dict set worst_clock $clock [list $span $name $kind]
-    }
-    if {$span > $reach} {
-      dict incr beyond $kind
+    lassign $worst span cluster name
+    lappend rows [list $kind [llength $places] $clock $limit $span $beyond $cluster $name]
+
+    # XOR2 and OAI21 exist only at drive 1, so their clk reach is shorter than
+    # the spacing of the clusters. A change beyond it is made with the kind
+    # barred, since the spare count stops on a shortfall and NAND2, NOR2 and
+    # INV build both functions, so those registers are counted and not failed.
+    if {$beyond > 0 && !($kind in $short_kinds && $clock eq "clk")} {
+      lappend faults [format "%d %s registers lie beyond %s um of an unused %s spare" $beyond $clock $limit $kind]
     }
   }
 }
@@ -59,24 +90,22 @@ foreach kind $kinds {
 # Report
 # =============================================================================
 
-puts [format "reach %.0f um, %d registers, %d unused spares" $reach [llength $registers] \
+puts [format "%d registers on clocks %s, %d unused spares" [llength $registers] [join $clocks {, }] \
   [llength [concat {*}[dict values $spares]]]]
-puts [format "%-8s %6s %9s  %-8s %s" kind spares "worst um" cluster register]
-foreach kind $kinds {
-  if {[dict exists $worst_kind $kind]} {
-    lassign [dict get $worst_kind $kind] span name cluster
-    puts [format "%-8s %6d %9.1f  %02d       %s" $kind [llength [dict get $spares $kind]] $span $cluster $name]
+puts [format "%-8s %6s  %-5s %8s %9s %7s  %-7s %s" kind spares clock "reach um" "worst um" beyond cluster register]
+foreach row $rows {
+  lassign $row kind count clock limit span beyond cluster name
+  set note ""
+  if {$beyond > 0 && $kind in $short_kinds && $clock eq "clk"} {
+    set note "  (drive 1, kind barred beyond its reach)"
   }
-}
-puts [format "%-8s %9s  %-8s %s" clock "worst um" kind register]
-dict for {clock worst} $worst_clock {
-  lassign $worst span name kind
-  puts [format "%-8s %9.1f  %-8s %s" $clock $span $kind $name]
+  puts [format "%-8s %6d  %-5s %8s %9.1f %7d  %-7s %s%s" $kind $count $clock $limit $span $beyond \
+    [expr {$cluster eq "-" ? "-" : [format %02d $cluster]}] $name $note]
 }
 
-if {[dict size $beyond] > 0} {
-  dict for {kind count} $beyond {
-    puts "FAULT: $count registers lie beyond $reach um of an unused $kind spare"
+if {[llength $faults] > 0} {
+  foreach fault $faults {
+    puts "FAULT: $fault"
   }
   utl::error FLW 998 "registers lie beyond the reach of a spare kind"
 }
