@@ -826,45 +826,111 @@ so the flop joins no scan chain and captures nothing. Outputs are left open.
 A spare serves a change of a register only within a reach, because its
 distance adds delay that a metal-only change cannot buffer. The change is
 modelled as a drive-1 gate (sg13g2_nand2_1) beside the register that drives
-a wire of length d out to the spare (sg13g2_nand2_2, other input held
-non-controlling), and a wire of length d back to the register's D pin. It is
-timed at the slow corner with the flow's wire RC for signal layers (2.07 ohm
-and 0.173 fF per um). Each wire loads its driver with its whole capacitance
-and adds its Elmore delay, and the source gate sees a slew of 0.3 ns. The
-added delay is the arrival at D against that with the spare beside the
-register, derated by the 5 % OCV of sign-off. ``make spare-reach-table``
-prints it in steps of 5 um, and the table below quotes some rows.
+a wire of length d out to the spare, and a wire of length d from the spare
+back to the register's D pin. Every input pin of the spare is timed with
+every setting of its other inputs that lets the pin through, and the slowest
+pin, setting and edge give the figure of the kind. A spare flop splits the
+path in two, so each half has one wire of length d, and the slower half
+counts. The paths are timed at the slow corner with the flow's wire RC for
+signal layers (2.07 ohm and 0.173 fF per um). Each wire loads its driver with
+its whole capacitance and adds its Elmore delay, and the source gate sees a
+slew of 0.3 ns. The added delay is the arrival at D against that with the
+spare beside the register, derated by the 5 % OCV of sign-off.
+``make spare-reach-table`` prints it in steps of 5 um up to 2,000 um. The
+wires of the distances quoted below are as follows.
 
-==========  ======  =======  ==================  =================
-Distance    Wire R  Wire C   Added, nand2_2      Added, xor2_1
-==========  ======  =======  ==================  =================
-25 um       52 ohm  4.3 fF   0.068 ns            0.103 ns
-50 um       104     8.7      0.139               0.207
-100 um      207     17.3     0.285               0.420
-150 um      311     26.0     0.419               0.612
-165 um      342     28.6     0.458               0.667
-200 um      415     34.6     0.553               0.797
-250 um      518     43.3     0.694               0.982
-300 um      622     51.9     0.824               1.170
-==========  ======  =======  ==================  =================
+==========  =======  =======
+Distance    Wire R   Wire C
+==========  =======  =======
+50 um       104 ohm  8.7 fF
+100 um      207      17.3
+165 um      342      28.6
+200 um      415      34.6
+300 um      622      51.9
+==========  =======  =======
 
-The worst setup slack of release 1.1 is +0.563 ns, on clk at the slow corner
-(run E7). A margin of 0.1 ns is kept, because a metal-only route detours
-around the held wires (20 % more length at this reach costs 0.08 ns by the
-table) and the source may be slower than modelled. The distance may therefore
-add 0.463 ns, and the reach is 165 um. The same reach holds for hclk
-registers, whose slack is larger.
+The table below gives the added delay of each kind at these distances, in ns.
+The clock buffer and the buffer are the same cell.
 
-With 32 clusters, about 2 % of the placed cells, the farthest register would
-lie about 200 um from a cluster. Clusters are therefore shared out over the row regions
-until every register lies within 145 um of a cluster's site, which leaves
-20 um for the spread of a cluster's cells, and a further cluster goes to any
-register that is still beyond the reach of a spare of some kind once the
-cells are placed. The table below gives the clusters of each region.
+======  ================  =====  ======  ======  ======  ======
+Kind    Cell              50 um  100 um  165 um  200 um  300 um
+======  ================  =====  ======  ======  ======  ======
+dff     sg13g2_sdfrbpq_1  0.092  0.185   0.286   0.335   0.471
+clkbuf  sg13g2_buf_4      0.138  0.269   0.418   0.489   0.695
+inv     sg13g2_inv_2      0.138  0.284   0.458   0.553   0.825
+buf     sg13g2_buf_4      0.138  0.269   0.418   0.489   0.695
+nand2   sg13g2_nand2_2    0.141  0.288   0.460   0.553   0.824
+nor2    sg13g2_nor2_2     0.166  0.343   0.543   0.646   0.943
+and2    sg13g2_and2_2     0.152  0.299   0.469   0.551   0.783
+or2     sg13g2_or2_2      0.153  0.303   0.479   0.564   0.800
+xor2    sg13g2_xor2_1     0.207  0.420   0.669   0.799   1.172
+mux2    sg13g2_mux2_2     0.156  0.309   0.488   0.576   0.819
+a21oi   sg13g2_a21oi_2    0.162  0.329   0.526   0.633   0.944
+o21ai   sg13g2_o21ai_1    0.225  0.457   0.737   0.881   1.291
+======  ================  =====  ======  ======  ======  ======
 
-=============  ========  ======================
-Region         Clusters  Added after placement
-=============  ========  ======================
+The budget of a clock is the worst setup or recovery slack of the registers
+that it captures, in the release 1.1 sign-off at the slow corner, less a
+margin of 0.1 ns. The slacks are read from that sign-off's timing of every
+endpoint, and a register belongs to the clock that reaches its clock pin.
+The two budgets are given below.
+
+=====  ===========  ============================================  =========
+Clock  Worst slack  Endpoint                                      Budget
+=====  ===========  ============================================  =========
+clk    +0.563 ns    u_packet_builder.u_crc16_unit.out_crc[9], D   0.463 ns
+hclk   +2.944 ns    u_ahb_slave.hrdata[20], D                     2.844 ns
+=====  ===========  ============================================  =========
+
+The margin stands for the detour of a metal-only route around the held
+wires. A route 20 % longer than the distance costs 0.075 to 0.096 ns at the
+clk reaches below (0.088 ns for NAND2 at 165 um), so the margin covers it
+with 4 to 25 ps to spare and leaves nothing for a source slower than
+modelled. At the hclk reaches the same detour costs 0.59 to 0.66 ns, which
+the margin does not cover, so a change that uses an hclk spare far beyond
+the clusters' spacing must be timed after its route.
+
+The reach of a kind on a clock is the longest distance, in steps of 5 um, at
+which the added delay stays within the clock's budget and no pin of the path
+breaks the Liberty limits of slew (max_transition, 2.507 ns) or load
+(max_capacitance). The slew at the far end of a wire is the driver's slew
+widened by ln 4 times the wire's Elmore delay. The reaches are given below.
+
+======  ===========  ===========
+Kind    clk reach    hclk reach
+======  ===========  ===========
+dff     290 um       1,540 um
+clkbuf  185          1,255
+inv     165          1,005
+buf     185          1,255
+nand2   165          1,005
+nor2    135          885
+and2    160          1,150
+or2     155          1,140
+xor2    110          725
+mux2    155          1,120
+a21oi   140          885
+o21ai   100          660
+======  ===========  ===========
+
+The delay decides every reach but that of the flop on hclk, where the slew
+limit is broken at 1,545 um. ``build/csi2_pec_spare/reach.txt`` holds one
+line ``KIND CLOCK REACH_UM`` for each kind and clock, and the metal-only
+count reads it.
+
+The clusters are spaced by the NAND2 clk reach of 165 um. With 32 clusters,
+about 2 % of the placed cells, the farthest register would lie about 200 um
+from a cluster. Clusters are therefore shared out over the row regions until
+every register lies within 145 um of a cluster's site, which leaves 20 um
+for the spread of a cluster's cells, and a further cluster goes to any
+register that is still beyond 165 um of a spare of some kind once the cells
+are placed. The table below gives the clusters of each region. The count of
+a region includes those added after placement, so the centre holds 11
+clusters from the share-out and the 3 added ones (52 to 54).
+
+=============  ========  ===============================
+Region         Clusters  Of these, added after placement
+=============  ========  ===============================
 South band     25        0
 Centre         14        3
 Channel exp0   4         0
@@ -872,11 +938,45 @@ Channel exp1   4         0
 Channel stim0  4         0
 Channel stim1  4         0
 Total          55        3
-=============  ========  ======================
+=============  ========  ===============================
 
 The base holds 935 spare cells, 3.7 % of the 25,400 placed cells, and 275 tie
 cells. ``make spare-reach`` checks every register against the nearest unused
-spare of each kind, and fails if one lies beyond the reach.
+spare of each kind, within the reach of the register's own clock for that
+kind. Every kind but XOR2 and OAI21 must lie within reach of every register
+of either clock, and the check fails otherwise. XOR2 and OAI21 exist only at
+drive 1, so their clk reach is shorter than the clusters' spacing. For them
+the check prints the worst distance and the number of clk registers beyond
+their reach, and does not fail on those, because a clk change beyond that
+distance is synthesized with that kind barred too. The metal-only count
+stops on a shortfall, and NAND2, NOR2 and INV build both functions. The
+figures on the base are given below, for 5,474 clk and 626 hclk registers.
+
+======  ============  ==============  =============
+Kind    clk, worst    clk, beyond     hclk, worst
+======  ============  ==============  =============
+dff     149.2 um      0               151.4 um
+clkbuf  158.9         0               145.9
+inv     142.9         0               140.9
+buf     145.4         0               147.3
+nand2   139.1         0               135.9
+nor2    140.0         5               134.1
+and2    149.3         0               139.4
+or2     148.3         0               153.5
+xor2    156.5         621             149.6
+mux2    157.9         3               143.2
+a21oi   161.2         26              147.2
+o21ai   152.7         1,201           140.5
+======  ============  ==============  =============
+
+The check fails on the base, because three kinds at drive 2 have a clk reach
+shorter than the 165 um by which the clusters were placed: 5 clk registers
+lie beyond the NOR2 reach, 3 beyond the MUX2 reach and 26 beyond the A21OI
+reach, 31 registers in all. Each of them has a setup slack of its own of at
+least 1.31 ns in the 1.1 sign-off, against at most 0.52 ns that its distance
+adds, so a change at any of them would meet setup. Meeting the rule of one
+budget a clock needs clusters spaced by the NOR2 reach of 135 um, which
+changes the base.
 
 9.3 Placement and routing
 -------------------------
@@ -904,6 +1004,9 @@ Cells added                935 spares and 275 tie cells, fill not counted
 1.1 cells moved            none
 1.1 cells removed          none, fill aside
 Nets rerouted              275 tie nets and 85 clock leaves, no neighbour
+Spare reach                every register within its clock's reach (9.2)
+                           of an unused spare of each kind, XOR2 and OAI21
+                           on clk counted only
 Ports, pins, pin order     unchanged
 Outline                    unchanged
 =========================  ==================================================

@@ -85,10 +85,14 @@ again.
 - 55 clusters of 17 spares (935 cells, 3.7 % of the placed cells) and 275
   tie cells lie in all six row regions, as `doc/spares.png` shows, and
   `build/csi2_pec_spare/spares.tsv` lists them.
-- The reach of a spare is 165 um, derived from 1.1's setup slack of
-  +0.563 ns less a 0.1 ns margin (`make spare-reach-table`). `make
-  spare-reach` holds every register to it for each kind of spare, and `make
-  spare-reach-case` sees it fail with one cluster removed.
+- Each kind of spare has a reach for each clock, derived from the worst
+  1.1 slack of the clock's registers (+0.563 ns on clk, +2.944 ns on hclk)
+  less a 0.1 ns margin (`make spare-reach-table`, plan section 9.2). The clk
+  reaches run from 100 um (OAI21) to 290 um (the flop), and the clusters are
+  spaced by the NAND2 reach of 165 um. `make spare-reach` holds every
+  register to its clock's reach of each kind, and `make spare-reach-case`
+  sees it fail with one cluster removed. The check fails on the base for 31
+  clk registers, which lie beyond the shorter NOR2, MUX2 or A21OI reach.
 - `signoff/csi2_pec_spare.toml` freezes the 1.1 placement, ports, pins and
   outline, and bounds the cells added at 1,210 and the nets rerouted at 360.
   Run S4 gave SIGNOFF PASS on 30 checks, the record included
