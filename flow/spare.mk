@@ -66,8 +66,8 @@ spare-reach-table: $(SPARE_REACH)
 # Cells of a cluster stand up to this far from its site, in um
 SPARE_SPREAD := 20
 
-# Clusters are spaced by the clk reach of this kind, and every spare cell is
-# placed within it of each register
+# The clk reach of this kind spaces the clusters, and placement adds clusters
+# until every register lies within it of a spare of each kind
 SPARE_CLUSTER_KIND := nand2
 
 # Clusters by region, and the record of the 1.1 layout that the later steps
@@ -157,8 +157,8 @@ spare-layout: $(SPARE_WORK)/counts.txt
 # cluster removed.
 SPARE_KINDS       := dff clkbuf inv buf nand2 nor2 and2 or2 xor2 mux2 a21oi o21ai
 SPARE_SHORT_KINDS := xor2 o21ai
-SPARE_REACH_DEF ?= $(SPARE_WORK)/6_final.def
-SPARE_CASES     ?= $(SPARE_WORK)/cases
+SPARE_REACH_DEF   ?= $(SPARE_WORK)/6_final.def
+SPARE_CASES       ?= $(SPARE_WORK)/cases
 
 .PHONY: spare-reach spare-reach-case
 
