@@ -771,7 +771,7 @@ early: $(WORK)/3_place.def
 # Every step runs, also after a failed one, and the target fails if any did.
 SIGNOFF_STEPS := signoff-run check-layout check-layout-case utilization count-cells check-topmetal2 \
                  check-topmetal2-case scan-shift xcheck read-latency sram-clock clock-report measure-cases
-ECO_STEPS     := eco-bounds eco-bounds-case
+ECO_STEPS     := eco-bounds eco-bounds-case check-spare-slack check-spare-slack-case
 FINAL_LAYOUT  := LAYOUT_DEF=$(WORK)/6_final.def LAYOUT_STAGE=final GATE_NETLIST=$(WORK)/6_final.v
 ECO_LAYOUT    := SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml LAYOUT_DEF=$(ECO_FINAL)/6_final.def LAYOUT_STAGE=final \
                  FINAL_DEF=$(ECO_FINAL)/6_final.def FINAL_GDS=$(ECO_FINAL)/6_final.gds FINAL_ODB=$(ECO_FINAL)/results/ihp-sg13g2/$(DESIGN)/base/6_final.odb \

@@ -15,7 +15,7 @@ SPARE_ENV = SLOW_LIB_FILES="$(CORNER_LIBS_slow_1p08V_125C)" FAST_LIB_FILES="$(CO
             ECO_SDC=$(ECO_RESULTS)/6_final.sdc ECO_PATCH=/dev/null ECO_RECORD=$(SPARE_WORK)/base_layout.txt \
             ECO_REPORTS=$(SPARE_REPORTS) SPARE_REACH_FILE=$(SPARE_REACH) SPARE_SPREAD=$(SPARE_SPREAD) \
             SPARE_CLUSTERS_FILE=$(SPARE_WORK)/clusters.tsv SPARE_MAP=$(SPARE_MAP) \
-            SPARE_CLUSTER_KIND=$(SPARE_CLUSTER_KIND)
+            SPARE_CLUSTER_KIND=$(SPARE_CLUSTER_KIND) SPARE_SHORT_KINDS="$(SPARE_SHORT_KINDS)"
 
 # Runs flow/spare_$(1).tcl from database $(2) to $(3), with the further
 # settings $(4)
@@ -39,6 +39,7 @@ endef
 # metal-only route around the held wires. The added delay is derated by
 # sign-off's 5 % OCV.
 SPARE_TIMING      := build/signoff/$(DESIGN)_eco/timing/func/slow_1p08V_125C/sta.tsv
+SPARE_SLACK       := flow/spare_slack.txt
 SPARE_CLOCKS      := clk hclk
 SPARE_MARGIN      := 0.1
 SPARE_DERATE      := 0.05
@@ -47,9 +48,9 @@ SPARE_REACH_CELLS := dff sg13g2_sdfrbpq_1 clkbuf sg13g2_buf_4 inv sg13g2_inv_2 b
                      nand2 sg13g2_nand2_2 nor2 sg13g2_nor2_2 and2 sg13g2_and2_2 or2 sg13g2_or2_2 \
                      xor2 sg13g2_xor2_1 mux2 sg13g2_mux2_2 a21oi sg13g2_a21oi_2 o21ai sg13g2_o21ai_1
 
-$(SPARE_REACH): scripts/spare_reach_table.tcl $(SPARE_TIMING) $(WORK)/platform.done
+$(SPARE_REACH): scripts/spare_reach_table.tcl $(SPARE_SLACK) $(WORK)/platform.done
 	mkdir -p $(SPARE_WORK)
-	WORK_DIR=$(SPARE_WORK)/reach RC_FILE=$(PLATFORM_DIR)/setRC.tcl TIMING_REPORT=$(SPARE_TIMING) \
+	WORK_DIR=$(SPARE_WORK)/reach RC_FILE=$(PLATFORM_DIR)/setRC.tcl TIMING_REPORT=$(SPARE_SLACK) \
 	  LIBERTY=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib INPUT_SLEW=$(SPARE_INPUT_SLEW) \
 	  CLOCKS="$(SPARE_CLOCKS)" SPARE_CELLS="$(SPARE_REACH_CELLS)" MARGIN=$(SPARE_MARGIN) DERATE=$(SPARE_DERATE) \
 	  STEP=5 LONGEST=2000 REACH_FILE=$@.new sta -no_init -no_splash -exit scripts/spare_reach_table.tcl \
@@ -58,6 +59,27 @@ $(SPARE_REACH): scripts/spare_reach_table.tcl $(SPARE_TIMING) $(WORK)/platform.d
 	mv $@.new $@
 
 spare-reach-table: $(SPARE_REACH)
+
+# The budgets come from the release 1.1 sign-off, kept in a generated file so
+# that the base builds before any sign-off run. make spare-slack writes it
+# from a 1.1 sign-off run, and check-spare-slack holds it to the latest one.
+# The check must fail on a timing table whose worst clk slack differs.
+.PHONY: spare-slack check-spare-slack check-spare-slack-case
+
+spare-slack:
+	$(PYTHON) scripts/spare_slack.py $(SPARE_TIMING) --write $(SPARE_SLACK)
+
+check-spare-slack:
+	$(PYTHON) scripts/spare_slack.py $(SPARE_TIMING) --compare $(SPARE_SLACK)
+
+check-spare-slack-case:
+	mkdir -p $(SPARE_WORK)/cases
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "slack" && $$5 == "0.563171" { $$5 = "0.463171" } { print }' \
+	  $(SPARE_TIMING) > $(SPARE_WORK)/cases/sta_slower.tsv
+	@if $(PYTHON) scripts/spare_slack.py $(SPARE_WORK)/cases/sta_slower.tsv --compare $(SPARE_SLACK); then \
+	  echo "spare_slack_slower: passed the slack check"; exit 1; \
+	fi
+	@echo "spare_slack_slower: failed as expected"
 
 # =============================================================================
 # Placement
@@ -76,7 +98,7 @@ SPARE_PLACE_INPUTS := $(ECO_WORK)/6_final.def $(SPARE_REACH) $(SPARE_COMMON) flo
                       scripts/layout_regions.tcl
 
 $(SPARE_WORK)/place.stamp: $(ECO_WORK)/6_final.gds $(SPARE_REACH) FORCE
-	$(call stamp,$(SPARE_PLACE_INPUTS),$(SPARE_SPREAD) $(SPARE_CLUSTER_KIND))
+	$(call stamp,$(SPARE_PLACE_INPUTS),$(SPARE_SPREAD) $(SPARE_CLUSTER_KIND) $(SPARE_SHORT_KINDS))
 
 $(SPARE_WORK)/1_place.odb: $(SPARE_WORK)/place.stamp
 	$(call spare_step,place,$(ECO_RESULTS)/6_final.odb,$@)

@@ -86,17 +86,18 @@ foreach {kind count choice} $cluster_cells {
 # coordinates turned by 45 degrees (u = x + y, v = x - y) is the larger of the
 # two differences, so the centre that serves a group best is the middle of its
 # u and v spans.
-set reach ""
+set reach_of [dict create]
 set channel [open $::env(SPARE_REACH_FILE)]
 foreach line [split [read $channel] \n] {
-  if {[lrange $line 0 1] eq [list $::env(SPARE_CLUSTER_KIND) clk]} {
-    set reach [lindex $line 2]
+  if {[llength $line] == 3} {
+    dict set reach_of [lindex $line 0] [lindex $line 1] [lindex $line 2]
   }
 }
 close $channel
-if {![string is double -strict $reach]} {
+if {![dict exists $reach_of $::env(SPARE_CLUSTER_KIND) clk]} {
   utl::error FLW 1209 "no clk reach for $::env(SPARE_CLUSTER_KIND) in $::env(SPARE_REACH_FILE)"
 }
+set reach [dict get $reach_of $::env(SPARE_CLUSTER_KIND) clk]
 set site_reach [expr {$reach - $::env(SPARE_SPREAD)}]
 set regions [layout_regions $block]
 
@@ -252,22 +253,32 @@ place_spares $created
 
 # A cluster's cells spread round its site into the free sites that a via can
 # reach. Where a register is still beyond the reach of a spare of some kind,
-# a further cluster goes to that register, one at a time.
+# that kind's own reach on the register's clock, a further cluster goes to
+# the register that lies farthest beyond, one at a time. The drive-1 kinds
+# are left out on clk, as in the reach check, since their clk reach is
+# shorter than the spacing of the clusters.
 set registers [design_registers $block]
-for {set round 1} {$round <= 20} {incr round} {
+for {set round 1} {$round <= 40} {incr round} {
   set places [spare_places $block 0]
   set worst ""
   foreach register $registers {
     lassign $register name clock x y
     dict for {kind list} $places {
+      if {$kind in $::env(SPARE_SHORT_KINDS) && $clock eq "clk"} {
+        continue
+      }
+      if {![dict exists $reach_of $kind $clock]} {
+        utl::error FLW 1210 "no $clock reach for $kind in $::env(SPARE_REACH_FILE)"
+      }
       set span [lindex [nearest_place $x $y $list] 0]
-      if {$worst eq "" || $span > [lindex $worst 0]} {
-        set worst [list $span $name $kind $x $y]
+      set limit [dict get $reach_of $kind $clock]
+      if {$worst eq "" || $span - $limit > [lindex $worst 0]} {
+        set worst [list [expr {$span - $limit}] $name $kind $x $y $span $limit]
       }
     }
   }
-  lassign $worst span name kind x y
-  if {$span <= $reach} {
+  lassign $worst excess name kind x y span limit
+  if {$excess <= 0} {
     break
   }
   set number [llength $clusters]
@@ -285,8 +296,9 @@ for {set round 1} {$round <= 20} {incr round} {
   place_spares $cells
   lappend created {*}$cells
 }
-if {$span > $reach} {
-  utl::error FLW 1208 [format "%s is still %.1f um from the nearest %s spare" $name $span $kind]
+if {$excess > 0} {
+  utl::error FLW 1208 [format "%s is still %.1f um from the nearest %s spare, against %s um" $name $span \
+    $kind $limit]
 }
 
 set channel [open $::env(SPARE_CLUSTERS_FILE) w]

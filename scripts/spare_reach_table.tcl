@@ -18,51 +18,26 @@ file mkdir $work
 # Budgets
 # =============================================================================
 
-# Worst setup or recovery slack of the registers that each clock captures, from
-# the sign-off timing of release 1.1 at the slow corner. An endpoint's clock
-# is the clock of its instance's CLK pin.
+# Worst setup or recovery slack of the registers that each clock captures, in
+# the sign-off timing of release 1.1 at the slow corner, as make spare-slack
+# wrote it: one line of clock, check, slack and endpoint for each clock.
 proc read_budgets {path margin} {
   if {![file readable $path]} {
-    error "no timing report $path"
+    error "no slack file $path"
   }
   set channel [open $path]
   set lines [split [read $channel] \n]
   close $channel
-  set clock_of [dict create]
-  foreach line $lines {
-    set fields [split $line \t]
-    if {[lindex $fields 0] eq "sink"} {
-      dict set clock_of [file dirname [lindex $fields 2]] [lindex $fields 1]
-    }
-  }
-  set worst [dict create]
-  set others 0
-  foreach line $lines {
-    set fields [split $line \t]
-    lassign $fields record side role port slack pin start
-    if {$record ne "slack" || $side ne "max"} {
-      continue
-    }
-    set inst [file dirname $pin]
-    if {$role ni {setup recovery} || ![dict exists $clock_of $inst]} {
-      incr others
-      continue
-    }
-    if {![string is double -strict $slack]} {
-      error "unreadable slack on $pin in $path"
-    }
-    set clock [dict get $clock_of $inst]
-    if {![dict exists $worst $clock] || $slack < [lindex [dict get $worst $clock] 0]} {
-      dict set worst $clock [list $slack $pin $role]
-    }
-  }
-  if {[dict size $worst] == 0} {
-    error "no register endpoints in $path"
-  }
-  puts "budgets from $path ($others endpoints that are no register aside)"
+  puts "budgets from $path"
   set budgets [dict create]
-  dict for {clock entry} $worst {
-    lassign $entry slack pin role
+  foreach line $lines {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 4 || ![string is double -strict [lindex $line 2]]} {
+      error "unreadable line in $path: $line"
+    }
+    lassign $line clock role slack pin
     dict set budgets $clock [expr {$slack - $margin}]
     puts [format "  %-5s worst %s slack %.3f ns at %s, budget %.3f ns" $clock $role $slack $pin \
       [expr {$slack - $margin}]]

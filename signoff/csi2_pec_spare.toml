@@ -27,10 +27,10 @@ keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 # Goals of the spare placement
 # =============================================================================
 
-# 55 clusters of 17 spares and 5 tie cells each (935 and 275)
+# 65 clusters of 17 spares and 5 tie cells each (1,105 and 325)
 [[goal]]
 figure = "cells_added"
-max    = 1210
+max    = 1430
 
 [[goal]]
 figure = "cells_moved"
@@ -40,7 +40,7 @@ max    = 0
 figure = "cells_removed"
 max    = 0
 
-# The 275 tie nets and the 85 clock leaves that the spare flops join
+# The 325 tie nets, and a clock leaf for each of the 130 spare flops at most
 [[goal]]
 figure = "nets_rerouted"
-max    = 360
+max    = 455
