@@ -7,10 +7,6 @@ SPARE_RESULTS    ?= $(SPARE_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 SPARE_MAP        ?= $(SPARE_WORK)/spares.tsv
 SPARE_REACH_FILE ?= $(SPARE_WORK)/reach.txt
 
-# The reach that the spare stage derived from the clk budget, 200 um where
-# it has written none
-SPARE_REACH_UM ?= $(or $(firstword $(shell cat $(SPARE_REACH_FILE) 2>/dev/null)),200)
-
 METAL_WORK    := build/$(DESIGN)_metal
 METAL_RESULTS := $(METAL_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 METAL_REPORTS := $(METAL_WORK)/reports
@@ -80,7 +76,7 @@ metal-patch: $(METAL_WORK)/patch.tcl
 
 METAL_ENV = SLOW_LIB_FILES="$(CORNER_LIBS_slow_1p08V_125C)" FAST_LIB_FILES="$(CORNER_LIBS_fast_1p32V_m40C)" \
             ECO_SDC=$(SPARE_RESULTS)/6_final.sdc ECO_RECORD=$(METAL_WORK)/base_layout.txt \
-            ECO_REPORTS=$(METAL_REPORTS) SPARE_REACH_UM=$(SPARE_REACH_UM) \
+            ECO_REPORTS=$(METAL_REPORTS) SPARE_REACH_FILE=$(SPARE_REACH_FILE) \
             METAL_REGISTERS=$(METAL_WORK)/registers.txt
 
 # Runs flow/metal_$(1).tcl from database $(2) to $(3), with the patch $(4)
@@ -94,13 +90,14 @@ endef
 SPARE_BASE := $(SPARE_WORK)/6_final.def $(SPARE_WORK)/6_final.v $(SPARE_WORK)/6_final.gds \
               $(SPARE_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.sdc $(SPARE_MAP)
 
-# Count: the patch by kind against the unused spares within reach of the
-# nets it joins. It stops before anything is connected if a kind falls
-# short, and then leaves no count.
-METAL_COUNT_INPUTS := $(METAL_WORK)/patch.tcl $(SPARE_BASE) $(METAL_COMMON) flow/metal_count.tcl
+# Count: the patch by kind and clock against the unused spares within the
+# reach of that kind and clock of the logic nets it joins, and the room on
+# those nets. It stops before anything is connected if a kind falls short or
+# a net is full, and then leaves no count.
+METAL_COUNT_INPUTS := $(METAL_WORK)/patch.tcl $(SPARE_BASE) $(SPARE_REACH_FILE) $(METAL_COMMON) flow/metal_count.tcl
 
 $(METAL_WORK)/count.stamp: $(METAL_WORK)/patch.tcl $(SPARE_BASE) FORCE
-	$(call stamp,$(METAL_COUNT_INPUTS),$(SPARE_REACH_UM))
+	$(call stamp,$(METAL_COUNT_INPUTS),)
 
 $(METAL_WORK)/count.txt: $(METAL_WORK)/count.stamp
 	$(call metal_step,count,$(SPARE_RESULTS)/6_final.odb,,$(METAL_WORK)/patch.tcl,METAL_COUNT=$@) || \
@@ -126,12 +123,12 @@ metal-count-case: $(METAL_WORK)/patch.tcl $(SPARE_BASE)
 	@grep "SHORT" $(METAL_CASES)/count_short.txt
 	@echo "metal_patch_short: failed as expected"
 
-# Assignment: each patch cell onto a spare of its kind near its nets, with
-# its logic pins joined
+# Assignment: each patch cell onto a spare that the count held within reach,
+# with its logic pins joined
 METAL_ASSIGN_INPUTS := $(METAL_WORK)/count.txt $(METAL_COMMON) flow/metal_assign.tcl
 
 $(METAL_WORK)/assign.stamp: $(METAL_WORK)/count.txt FORCE
-	$(call stamp,$(METAL_ASSIGN_INPUTS) $(METAL_COUNT_INPUTS),$(SPARE_REACH_UM))
+	$(call stamp,$(METAL_ASSIGN_INPUTS) $(METAL_COUNT_INPUTS),)
 
 $(METAL_WORK)/1_assign.odb: $(METAL_WORK)/assign.stamp
 	$(call metal_step,assign,$(SPARE_RESULTS)/6_final.odb,$@,$(METAL_WORK)/patch.tcl)
@@ -142,7 +139,7 @@ metal-assign: $(METAL_WORK)/1_assign.odb
 METAL_CONNECT_INPUTS := $(METAL_WORK)/1_assign.odb $(METAL_COMMON) flow/metal_connect.tcl
 
 $(METAL_WORK)/connect.stamp: $(METAL_WORK)/1_assign.odb FORCE
-	$(call stamp,$(METAL_CONNECT_INPUTS),$(SPARE_REACH_UM))
+	$(call stamp,$(METAL_CONNECT_INPUTS) $(SPARE_REACH_FILE),)
 
 $(METAL_WORK)/2_connect.odb: $(METAL_WORK)/connect.stamp
 	$(call metal_step,connect,$(METAL_WORK)/1_assign.odb,$@,$(METAL_WORK)/patch.tcl)
@@ -215,3 +212,4 @@ mask-list-case: $(METAL_WORK)/6_final.gds $(SPARE_WORK)/6_final.gds
 	@grep -q "base layers differ" $(METAL_CASES)/mask_list_base_layer.log || \
 	  { echo "gds_base_layer: failed, but not on a base layer"; exit 1; }
 	@echo "gds_base_layer: failed as expected"
+

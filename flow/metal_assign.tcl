@@ -4,10 +4,17 @@
 
 source flow/metal_common.tcl
 read_record $::env(ECO_RECORD)
+read_reach $::env(SPARE_REACH_FILE)
 spare_inventory
 
-set points [patch_points]
-set in_reach [spares_in_reach $points]
+# Each cell may take only the spares that the count held within the reach of
+# its kind and clock
+spare_spans [logic_points]
+set clocks [patch_clocks]
+set candidates [dict create]
+dict for {index clock} $clocks {
+  dict set candidates $index [spares_within [patch_kind [lindex $patch_cells $index]] $clock]
+}
 
 # =============================================================================
 # Places of the patch's pins
@@ -131,7 +138,7 @@ foreach index $order {
   set cell [lindex $cells $index]
   set kind [patch_kind $cell]
   set best ""
-  foreach inst [dict get $in_reach $kind] {
+  foreach inst [dict get $candidates $index] {
     if {[dict exists $taken $inst]} {
       continue
     }
@@ -141,7 +148,7 @@ foreach index $order {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 1322 "no free spare $kind within reach for [dict get $cell name]"
+    utl::error FLW 1322 "no free spare $kind within reach on [dict get $clocks $index] for [dict get $cell name]"
   }
   set inst [lindex $best 1]
   dict set assigned $index $inst
@@ -153,8 +160,7 @@ set before [total_cost $places]
 for {set round 1} {$round <= 30} {incr round} {
   set gained 0
   foreach index $order {
-    set kind [patch_kind [lindex $cells $index]]
-    foreach inst [dict get $in_reach $kind] {
+    foreach inst [dict get $candidates $index] {
       set current [dict get $assigned $index]
       if {$inst eq $current} {
         continue
@@ -164,6 +170,9 @@ for {set round 1} {$round <= 30} {incr round} {
       set other ""
       if {[dict exists $taken $inst]} {
         set other [dict get $taken $inst]
+        if {$current ni [dict get $candidates $other]} {
+          continue
+        }
         dict set trial $other [center $current]
       }
       if {[total_cost $trial] < [total_cost $places]} {
@@ -220,14 +229,14 @@ proc join_reference {iterm ref} {
   set where "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   switch -- $kind {
     new {
-      reconnect $iterm [find_net $value]
+      join_pin $iterm [find_net $value]
     }
     base {
       lassign [nearest_with_room [reference_nets $ref] $point $fanout_limit] net span
       if {$net eq ""} {
         utl::error FLW 1325 "none of the nets [join $value {, }] for $where has room below $fanout_limit loads"
       }
-      reconnect $iterm $net
+      join_pin $iterm $net
     }
     const {
       set net [$iterm getNet]
@@ -238,7 +247,7 @@ proc join_reference {iterm ref} {
       if {$net eq ""} {
         utl::error FLW 1326 "no tie net of value $value has room for $where"
       }
-      reconnect $iterm $net
+      join_pin $iterm $net
     }
   }
 }
@@ -246,7 +255,7 @@ proc join_reference {iterm ref} {
 # Registers keep their reset, clock and scan pins on the ties here; the
 # next step joins them to trees with room.
 set report [open $::env(ECO_REPORTS)/metal_assign.txt w]
-puts $report [format "%-40s %-7s %-22s %9s %9s %9s" cell kind spare x_um y_um wire_um]
+puts $report [format "%-40s %-7s %-6s %-22s %9s %9s %9s %9s" cell kind clock spare x_um y_um span_um wire_um]
 dict for {index inst} $assigned {
   set cell [lindex $cells $index]
   take_spare $inst
@@ -261,8 +270,9 @@ dict for {index inst} $assigned {
     join_reference $iterm $ref
   }
   lassign [center $inst] x y
-  puts $report [format "%-40s %-7s %-22s %9.2f %9.2f %9.1f" [dict get $cell name] [patch_kind $cell] \
-    [$inst getName] [um $x] [um $y] [um [cell_cost $index [center $inst] $places]]]
+  puts $report [format "%-40s %-7s %-6s %-22s %9.2f %9.2f %9.1f %9.1f" [dict get $cell name] [patch_kind $cell] \
+    [dict get $clocks $index] [$inst getName] [um $x] [um $y] [um [dict get $::spare_span $inst]] \
+    [um [cell_cost $index [center $inst] $places]]]
 }
 
 foreach change $patch_reconnects {
