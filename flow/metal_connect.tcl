@@ -4,9 +4,15 @@
 
 source flow/metal_common.tcl
 read_record $::env(ECO_RECORD)
+read_reach $::env(SPARE_REACH_FILE)
 spare_inventory
 
+# Buffers that the connection takes come from the spares that the count held
+# within reach of the patch's logic nets
+spare_spans [logic_points]
+
 set block [ord::get_db_block]
+set joined [dict create]
 
 # A leaf takes a new register only close by, about the span of a cluster of
 # eight, so that the leaf's skew barely moves. Reset and scan enable may run
@@ -47,8 +53,10 @@ foreach register $registers {
   lappend new_flops $flop
   lappend all_siblings {*}$near
 
-  # Clock: a leaf of the tree below clock_from that clocks a sibling first,
-  # then any leaf, then a spare of the leaf buffer on the leaves' parents
+  # Clock: a leaf below the register's own clock source with room, a
+  # sibling's first, else a spare leaf buffer. The flop leaves the leaf it
+  # was parked on first, so that no room test counts it.
+  reconnect [$flop findITerm CLK] NULL
   set source [clock_source $from]
   if {$source eq "NULL"} {
     utl::error FLW 1342 "clock_from $from of $name drives no net"
@@ -67,7 +75,10 @@ foreach register $registers {
       lappend leaves $net
       set driver [net_driver $net]
       if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
-        lappend parents [[[$driver getInst] findITerm A] getNet]
+        set parent [[[$driver getInst] findITerm A] getNet]
+        if {$parent in $tree} {
+          lappend parents $parent
+        }
       }
     }
   }
@@ -77,32 +88,45 @@ foreach register $registers {
       utl::error FLW 1343 "the clock of the registers beside $name is not on the tree below $from"
     }
   }
+
   # A spare leaf buffer is fed from the net that feeds a sibling's leaf
-  # buffer where that has room, so that its latency matches theirs
+  # buffer, so that its latency matches theirs, else from a parent of any
+  # leaf, else from the source net itself. Every feed lies at or below the
+  # register's own clock source, so a gated register never takes the
+  # ungated clock.
   set feeds {}
   foreach net $sibling_leaves {
     set driver [net_driver $net]
     if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
       set parent [[[$driver getInst] findITerm A] getNet]
-      if {[load_count $parent] < $fanout_limit} {
+      if {$parent in $tree && [load_count $parent] < $fanout_limit} {
         lappend feeds $parent
       }
     }
   }
   if {[llength $feeds] == 0} {
-    set feeds $parents
+    foreach net [lsort -unique $parents] {
+      if {[load_count $net] < $fanout_limit} {
+        lappend feeds $net
+      }
+    }
+  }
+  if {[llength $feeds] == 0} {
+    set feeds [list $source]
   }
   lassign [nearest_with_room $sibling_leaves $point $fanout_limit] leaf span
   if {$leaf ne "" && $span <= $clock_reach} {
     set how [format "%s, a sibling's leaf %.1f um away" [$leaf getName] [um $span]]
   } else {
-    lassign [net_with_room $leaves $point $clock_reach clkbuf "the clock of $name" [lsort -unique $feeds]] leaf how
+    lassign [net_with_room $leaves $point $clock_reach clkbuf $domain "the clock of $name" [lsort -unique $feeds]] \
+      leaf how
   }
   set root [clock_root $leaf]
   if {$root ne $domain} {
     utl::error FLW 1344 "$name is of domain $domain, but its clock leaf leads back to '$root'"
   }
-  reconnect [$flop findITerm CLK] $leaf
+  join_pin [$flop findITerm CLK] $leaf
+  dict set joined $leaf 1
   utl::info FLW 1345 "$name ($spare_name) clock: $how"
 
   # Reset: a net of the siblings' reset tree with room
@@ -119,8 +143,10 @@ foreach register $registers {
   if {[llength $reset_nets] == 0} {
     utl::error FLW 1346 "no net of the siblings' reset tree carries the reset that $name needs"
   }
-  lassign [net_with_room $reset_nets $point $reach buf "the reset of $name"] net how
-  reconnect [$flop findITerm RESET_B] $net
+  set reset_reach [expr {[reach_um buf $domain] * $dbu}]
+  lassign [net_with_room $reset_nets $point $reset_reach buf $domain "the reset of $name"] net how
+  join_pin [$flop findITerm RESET_B] $net
+  dict set joined $net 1
   utl::info FLW 1347 "$name ($spare_name) reset: $how"
 }
 set all_siblings [lsort -unique $all_siblings]
@@ -244,10 +270,12 @@ foreach flop $pair {
   if {[load_count $q_net] >= $fanout_limit} {
     utl::error FLW 1354 "[$flop getName] drives $fanout_limit loads already and cannot feed a scan input"
   }
-  reconnect [$flop findITerm SCD] $feed
+  join_pin [$flop findITerm SCD] $feed
+  dict set joined $feed 1
   set feed $q_net
 }
-reconnect $scan_in $feed
+join_pin $scan_in $feed
+dict set joined $feed 1
 utl::info FLW 1355 [format "%s into the chain from %s (%s) before %s, %.1f um more wire" \
   [join [lmap flop $pair {$flop getName}] ", "] $port $domain [$next getName] [um $cost]]
 
@@ -258,9 +286,12 @@ foreach net $scan_enables {
   lappend enable_tree {*}[buffer_tree [buffer_root $net]]
 }
 set enable_tree [lsort -unique $enable_tree]
+set enable_reach [expr {[reach_um buf [dict get [port_clocks] $domain]] * $dbu}]
 foreach flop $pair {
-  lassign [net_with_room $enable_tree [center $flop] $reach buf "the scan enable of [$flop getName]"] net how
-  reconnect [$flop findITerm SCE] $net
+  lassign [net_with_room $enable_tree [center $flop] $enable_reach buf [dict get [port_clocks] $domain] \
+             "the scan enable of [$flop getName]"] net how
+  join_pin [$flop findITerm SCE] $net
+  dict set joined $net 1
   utl::info FLW 1356 "[$flop getName] scan enable: $how"
 }
 
@@ -276,13 +307,19 @@ foreach flop $new_flops {
     }
   }
 }
-foreach net [changed_nets $::base_nets] {
+set report [open $::env(ECO_REPORTS)/metal_fanout.txt w]
+puts $report [format "%-50s %6s" net loads]
+set worst 0
+foreach net [lsort -command {apply {{a b} {expr {[load_count $b] - [load_count $a]}}}} [changed_nets $::base_nets]] {
+  puts $report [format "%-50s %6d" [$net getName] [load_count $net]]
+  set worst [expr {max($worst, [load_count $net])}]
   if {[load_count $net] > $fanout_limit} {
     utl::error FLW 1358 "[$net getName] has [load_count $net] loads, over the limit of $fanout_limit"
   }
 }
+close $report
 check_base_placement
 
 utl::info FLW 1359 "Clocked, reset and stitched [llength $new_flops] spare flops; [llength [changed_nets $::base_nets]]\
-  nets changed"
+  nets changed, none with more than $worst loads"
 write_db $::env(ECO_OUTPUT)
