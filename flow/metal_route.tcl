@@ -53,9 +53,10 @@ proc hold_net {net} {
 }
 
 # Some used spares stand under Metal2 wires of other nets, which shut their
-# pins in. Nets with a Metal1, Via1 or Metal2 shape over a used spare,
-# widened by one Metal2 pitch, are therefore left free: the router keeps
-# their wires unless it must move them aside to reach a pin.
+# pins in. Signal nets with a Metal1, Via1 or Metal2 shape over a used spare,
+# widened by one Metal2 pitch, are therefore left free, and the router keeps
+# their wires unless it must move them aside to reach a pin. Supply nets are
+# never freed, since the grid must stay as the base drew it.
 spare_inventory
 set margin [[[ord::get_db_tech] findLayer Metal2] getPitch]
 set windows {}
@@ -102,7 +103,12 @@ proc over_spare {net} {
 
 set held [dict create]
 set free 0
+set supplies 0
 foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    incr supplies
+    continue
+  }
   if {[$net isSpecial] || [dict exists $routed_names [$net getName]] || [$net getWire] eq "NULL"} {
     continue
   }
@@ -113,14 +119,16 @@ foreach net [$block getNets] {
   dict set held $net [hold_net $net]
 }
 utl::info FLW 1361 "Holding [dict size $held] nets while [llength $routed] are routed; $free nets over used\
-  spares may move aside"
+  spares may move aside, and the $supplies supply nets stay fixed"
 
 # =============================================================================
 # Route
 # =============================================================================
 
 # Antennas may be cured by metal alone, since a metal-only change can add no
-# diode or repeater; the build tools give the router's setting for that.
+# diode or repeater; the build tools give the router's setting for that. A
+# bridge must stay on Metal1 to Metal5, so a long Metal5 run into a spare
+# input cannot be cured, and the change then stops at the check below.
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 detailed_route -output_drc $reports/metal_route_drc.rpt -droute_end_iter 64 -verbose 1 \
   {*}$::env(METAL_DETAILED_ROUTE_ARGS)
@@ -148,11 +156,25 @@ foreach net $routed {
     utl::error FLW 1364 "[$net getName] has no wire after routing"
   }
 }
+# Antennas of each routed net, then of the whole layout, before saving
+set channel [open $reports/metal_antennas.txt w]
+set failed {}
+foreach net $routed {
+  set count [check_antennas -net [$net getName]]
+  puts $channel [format "%-50s %4d" [$net getName] $count]
+  if {$count > 0} {
+    lappend failed [$net getName]
+  }
+}
+close $channel
+if {[llength $failed] > 0} {
+  utl::error FLW 1365 "antenna violations on [llength $failed] routed nets, such as [lindex $failed 0]"
+}
 set antennas [check_antennas -report_file $reports/metal_antennas.rpt]
 if {$antennas > 0} {
-  utl::error FLW 1365 "$antennas antenna violations on the routed nets, listed in $reports/metal_antennas.rpt"
+  utl::error FLW 1367 "$antennas antenna violations in the layout, listed in $reports/metal_antennas.rpt"
 }
 check_base_placement
 
-utl::info FLW 1366 "Routed [llength $routed] nets; every other net kept its wire"
+utl::info FLW 1366 "Routed [llength $routed] nets with no antenna violation; every other net kept its wire"
 write_db $::env(ECO_OUTPUT)
