@@ -14,7 +14,7 @@ METAL_LOGS    := $(METAL_WORK)/logs
 METAL_COMMON  := flow/eco_common.tcl flow/metal_common.tcl flow/config.mk
 
 .PHONY: metal-synth-spare metal-patch metal-count metal-count-case metal-assign metal-connect metal-route \
-        metal-gds metal-layout mask-list mask-list-case
+        metal-gds metal-layout mask-list mask-list-case check-supply check-supply-case
 
 # =============================================================================
 # Patch synthesis in spare kinds
@@ -213,3 +213,26 @@ mask-list-case: $(METAL_WORK)/6_final.gds $(SPARE_WORK)/6_final.gds
 	  { echo "gds_base_layer: failed, but not on a base layer"; exit 1; }
 	@echo "gds_base_layer: failed as expected"
 
+# =============================================================================
+# Supply wiring
+# =============================================================================
+
+# The mask list lets any Metal1 to Metal5 shape change, the grid's included.
+# The VDD and VSS special wiring of the final DEF must equal the 1.2 base's
+# shape by shape.
+check-supply: $(METAL_WORK)/6_final.gds $(SPARE_WORK)/6_final.def
+	$(PYTHON) scripts/compare_supply.py $(SPARE_WORK)/6_final.def $(METAL_WORK)/6_final.def \
+	  --output $(METAL_WORK)/supply.txt
+
+# The comparison must fail on a copy of the final DEF with one stripe moved
+check-supply-case: $(METAL_WORK)/6_final.gds $(SPARE_WORK)/6_final.def
+	mkdir -p $(METAL_CASES)
+	$(PYTHON) tests/cases/def_supply_moved.py $(METAL_WORK)/6_final.def $(METAL_CASES)/supply_moved.def
+	@if $(PYTHON) scripts/compare_supply.py $(SPARE_WORK)/6_final.def $(METAL_CASES)/supply_moved.def \
+	    > $(METAL_CASES)/supply_moved.log 2>&1; then \
+	  echo "def_supply_moved: passed the supply comparison"; exit 1; \
+	fi
+	@grep -q "supply wiring differs" $(METAL_CASES)/supply_moved.log || \
+	  { echo "def_supply_moved: failed, but not on the wiring"; cat $(METAL_CASES)/supply_moved.log; exit 1; }
+	@grep FAULT $(METAL_CASES)/supply_moved.log
+	@echo "def_supply_moved: failed as expected"
