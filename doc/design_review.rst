@@ -326,10 +326,13 @@ MO-1   IRQ_ENABLE[3] joins a gated       serious   each cluster holds a spare of
        clock leaf that already has                 the leaf buffer; a new register   on 1.2; both new flops are
        eight loads, and a metal-only               joins a net with fewer than       clocked through spare leaf
        change cannot add a leaf buffer             eight loads or a spare buffer     buffers
+                                                   fed from below its own clock
+                                                   source, counted with the patch
 MO-2   the 1.1 method picks cells that   serious   the patch is synthesized with     make metal-count (the real
        no cluster holds, and a reach               every other logic cell barred,    patch), metal-count-case
        check of the nearest spare of               and counted by kind against the   (stops on a patch short of
-       each kind passes anyway                     unused spares within reach        inverters)
+       each kind passes anyway                     unused spares within the reach    inverters)
+                                                   of each kind for its clock
 MO-3   unused spare flops fail the       moderate  the chain and scan-enable items   check-layout on the 1.2 base
        chain and scan-enable checks                leave them out and say how many   (section 9)
 MO-4   the reach is not derived from     moderate  spare drives of 2 and 4, and a    spare-reach on the 1.2 base
@@ -339,7 +342,9 @@ MO-5   the text says every nonzero CMD   minor     the wait and ERROR apply to  
                                                    at the write's OKAY edge
 =====  ================================  ========  ================================  ============================
 
-The count of MO-2 takes in the places of every net that the patch reads,
-the reset tree of the new registers included. Against the nets of the
-patch's logic alone it is one OR2 and one OAI21 short, which plan section
-10.2 states with the distances of the two spares used.
+The count of MO-2 takes in the places of the patch's logic nets alone, with
+the clock, reset and scan-enable trees left out, and holds each cell to the
+reach of its kind for the clock of the registers that it feeds. Every cell
+of this patch feeds hclk registers. Held to 165 um on hclk it is one OR2
+and one OAI21 short, and with hclk's own reach it passes (plan section
+10.2, run M2).

@@ -937,23 +937,59 @@ function of an endpoint only adds to the old one, the old net is kept behind
 one OR gate if that copies fewer gates than the whole new cone.
 
 The layout change finds every object by query and saves a database after
-each step. The patch is first counted by kind against the unused spares
-within the reach of section 9.2 of the cells it joins, and the change stops
-before any connection if a kind falls short. Each patch cell then goes to a
-spare of its kind, chosen to keep the summed distance to the pins it joins
-short, and the spare's inputs are cut from their tie nets and joined to the
-nets of the change. A choice of equal base nets goes to the nearest one with
-fewer than eight loads. The two new registers are spare flops. Each clock
-pin joins a leaf net below the same clock source as the registers of the same
-name (hclk for IRQ_STATUS, the configuration clock gate for IRQ_ENABLE) with
-fewer than eight loads and within 40 um, or a spare leaf buffer fed from the
-net that feeds such a leaf. Reset pins join a net of the same reset tree with
-room, and both flops join chain 7 (hclk) together, before a flop that is or
-follows one of those registers, with scan enable from the enable tree. Only
-the changed nets are routed, on Metal1 to Metal5. Every other net is held as
-a special net during the route, except those with Metal1, Via1 or Metal2
-shapes over a used spare, which the router may move aside to reach the spare's
-pins. Antennas are cured by metal alone.
+each step. The steps are described below in their order.
+
+1. The count. Each patch cell is held to the reach of its kind for the clock
+   of the registers that it feeds (section 9.2), and a gate that feeds
+   registers of both clocks takes the shorter reach. The reach is measured
+   from the places of the cells on the layout's logic nets that the patch
+   reads, and from the cells whose pins it moves. Clock, reset and
+   scan-enable nets are left out, because their trees span the die. They
+   are found by the roles of the pins that their buffer trees reach in the
+   Liberty (clock pins, pins with recovery checks and scan-enable pins).
+   Each new register may take a spare leaf buffer and a spare buffer each
+   for its reset and scan enable, so one clkbuf and two buf spares per
+   register are counted with the patch. The count also shares the patch's
+   pins out over the logic nets that it reads, and every one of them must
+   end with at most eight loads. The change stops before any connection if
+   a kind falls short or a net is full.
+2. The assignment. Each patch cell goes to a spare of its kind that the
+   count held within its reach, chosen to keep the summed distance to the
+   pins it joins short, and the spare's inputs are cut from their tie nets
+   and joined to the nets of the change. A choice of equal base nets goes to
+   the nearest one with fewer than eight loads.
+3. The connection of the two new registers, which are spare flops. Each
+   flop is first taken off the leaf that the base parked its clock on, so
+   that no room test counts the flop itself. Its clock pin joins a leaf net
+   with fewer than eight loads within 40 um, below the same clock source as
+   the registers of the same name (hclk for IRQ_STATUS, the configuration
+   clock gate's output for IRQ_ENABLE). Otherwise a spare leaf buffer is
+   placed on it, fed from a net of the tree below that source with room,
+   preferably the net that feeds a sibling's leaf buffer. The buffer is
+   therefore never fed from the ungated clock. Reset pins join a net of the
+   same reset tree with room, and both flops join chain 7 (hclk) together,
+   before a flop that is or follows one of those registers, with scan
+   enable from the enable tree. Buffers come only from the spares that the
+   count held within reach.
+4. The route of the changed nets alone, on Metal1 to Metal5. Every other net
+   is held as a special net during the route, except the signal nets with
+   Metal1, Via1 or Metal2 shapes over a used spare, which the router may
+   move aside to reach the spare's pins. Supply nets are never freed.
+   Antennas are cured by metal bridges alone, and a bridge cannot rise above
+   Metal5, so a long Metal5 run into a spare input cannot be cured. Each
+   routed net and then the whole layout are checked for antennas before the
+   database is saved, and the change stops on any violation.
+5. The timing of every endpoint on a changed path, with the route's own
+   extraction, at the slow and fast corners. It fails on any negative setup
+   or hold slack and on any slew, load or fanout violation, and the routed
+   database is then removed. The flow's constraints leave scan enable and
+   test mode free, so the functional paths and the scan paths into chain 7
+   (SCD and SCE of the new flops and of the flop after them) are timed at
+   the functional period. Shift adds no other check, since its clocks run
+   at 40 ns with the same hold uncertainty, and sign-off times both modes.
+
+Every pin that the change joins is refused on a net that already has eight
+loads, so no joined net can end over the kit's fanout limit.
 
 10.2 Patch and spares
 ---------------------
@@ -961,46 +997,49 @@ pins. Antennas are cured by metal alone.
 Against the 1.2 base netlist the patch changes six endpoints
 (u_ahb_slave.state[0] and state[2], u_ahb_slave.hrdata[3] through one moved
 pin, u_reg_file.irq and the two new registers). It adds the cells below, and
-one 1.1 gate (eco_g9) is left without a load. The unused spares count within
-165 um of the 263 cells that the patch joins.
+one 1.1 gate (eco_g9) is left without a load. Every cell of the patch feeds
+only hclk registers. The count of run M2 is given below against the 115
+cells on the logic nets that the patch reads. It used a reach table with
+165 um on clk for the drive-2 kinds and 110 um for xor2 and o21ai, and on
+hclk 1,000 um and 725 um. The hclk figures come from the model of section
+9.2 with hclk's worst setup slack in release 1.1 (+2.944 ns) less the same
+0.1 ns margin. The last column holds every kind to 165 um on hclk for
+comparison.
 
-=====  ================  =====  =============
-Kind   Cell              Patch  Within reach
-=====  ================  =====  =============
-dff    sg13g2_sdfrbpq_1  2      19
-inv    sg13g2_inv_2      14     19
-nand2  sg13g2_nand2_2    3      20
-nor2   sg13g2_nor2_2     1      21
-and2   sg13g2_and2_2     1      11
-or2    sg13g2_or2_2      10     11
-a21oi  sg13g2_a21oi_2    1      11
-o21ai  sg13g2_o21ai_1    10     10
-=====  ================  =====  =============
+======  ================  ==========  =====  ==========  ============  ==========
+Kind    Cell              Reach hclk  Patch  Connection  Within reach  At 165 um
+======  ================  ==========  =====  ==========  ============  ==========
+dff     sg13g2_sdfrbpq_1  1,000 um    2      0           76            16
+clkbuf  sg13g2_buf_4      1,000 um    0      2           38            8
+buf     sg13g2_buf_4      1,000 um    0      4           76            18
+inv     sg13g2_inv_2      1,000 um    14     0           76            18
+nand2   sg13g2_nand2_2    1,000 um    3      0           74            17
+nor2    sg13g2_nor2_2     1,000 um    1      0           75            18
+and2    sg13g2_and2_2     1,000 um    1      0           38            10
+or2     sg13g2_or2_2      1,000 um    10     0           38            9
+a21oi   sg13g2_a21oi_2    1,000 um    1      0           38            10
+o21ai   sg13g2_o21ai_1    725 um      10     0           27            9
+======  ================  ==========  =====  ==========  ============  ==========
 
-The change uses 44 spares in ten clusters (25, 26, 27, 30, 31, 33, 35, 51, 52
-and 53): the 42 patch cells and two leaf buffers. Each new flop needed a leaf
-buffer, since no leaf of its clock within 40 um had room. The OAI21 spares
-within reach are all used.
+At 165 um on hclk the patch would be one OR2 and one OAI21 short, and the
+count stops there. With the hclk reach it passes for every kind. The
+change uses 44 spares in eleven clusters (25, 26, 27, 30, 31, 33, 35, 50, 51,
+52 and 53): the 42 patch cells and two leaf buffers. No reset or scan-enable
+buffer was needed. Four spares stand beyond 165 um of the patch's logic
+nets, all within their hclk reach: the OR2 of cluster 50 (358 um), the OAI21
+of cluster 51 (184 um), the INV of cluster 51 (171 um) and the OR2 of
+cluster 33 (168 um). The OAI21 of cluster 51 drives the changed path with
+the least setup slack, from hwdata[3] to u_ahb_slave.hrdata[3].
 
-The count takes in every net that the patch reads, the reset nets of the
-new registers included, and the reset tree spans the die. Counted against
-the nets of the patch's logic alone, 9 OR2 and 9 OAI21 spares lie within
-reach against 10 of each needed. Two of the spares used stand beyond the
-reach of those nets: the OAI21 of cluster 51 (184 um) and the OR2 of
-cluster 33 (168 um). The first drives the longest new net, on the hclk path
-from hwdata[3] to u_ahb_slave.hrdata[3], which meets setup by 2.47 ns at the
-slow corner:
+Both leaf buffers were needed, because no leaf of either clock within 40 um
+had room. The buffer of IRQ_ENABLE[3] (cluster 30) is fed from
+clknet_2_0__f__00541_, below the configuration clock gate, and the buffer of
+IRQ_STATUS[3] (cluster 53) from clknet_2_0__f_hclk. The fullest joined net
+ends with eight loads, the leaf net that feeds the first buffer.
 
-.. code-block:: text
-
-   11.39 v _14273_/Y (sg13g2_a22oi_1)
-   12.89 ^ spare_51_o21ai_0/Y (sg13g2_o21ai_1)   0.10 pF, slew 1.57 ns
-   14.16 ^ u_ahb_slave.hrdata[3]$_DFF_PN0_/D
-    2.47   slack (MET)
-
-The reach of section 9.2 is derived from the clk budget, and every path of
-this change is on hclk. A change of a clk register in this area would need a
-smaller patch or more spares near the register file.
+A change of a clk register in this area is held to 165 um, or 110 um for
+xor2 and o21ai, and would need a smaller patch or more spares near the
+register file.
 
 10.3 Bounds
 -----------
@@ -1023,4 +1062,7 @@ Outline                    unchanged
 
 Only Metal1 to Metal5 and Via1 to Via4 may differ from the 1.2 base.
 ``make mask-list`` compares the two GDS files by an XOR of each layer and
-fails if any other layer differs.
+fails if any other layer differs. The grid lies partly on those layers, so
+``make check-supply`` also compares the VDD and VSS special wiring of the
+final DEF with the 1.2 base's, segment by segment, and fails on any
+difference.
