@@ -141,20 +141,27 @@ pair of patches in `eco/` applied after the 1.1 pair:
   netlist adds 40 gates and 2 registers, all of spare kinds (14 INV, 10 OR2,
   10 OAI21, 3 NAND2, 1 NOR2, 1 AND2, 1 AOI21, 2 flops).
 - `make metal-layout` counts the patch by kind against the unused spares
-  within the 165 um reach, assigns each cell to a spare, joins the two new
-  flops to hclk and the configuration clock gate through spare leaf buffers,
-  to the reset tree and to scan chain 7, routes only the 114 changed nets,
-  and writes the final database, DEF, netlist and GDS under
-  `build/csi2_pec_metal`. It uses 44 spares in ten clusters.
+  within the reach of each kind for the clock of the registers that each
+  cell feeds, measured from the patch's logic nets and read from
+  `build/csi2_pec_spare/reach.txt`. It then assigns each cell to a spare,
+  joins the two new flops to hclk and the configuration clock gate through
+  spare leaf buffers, to the reset tree and to scan chain 7, routes only the
+  114 changed nets, and writes the final database, DEF, netlist and GDS
+  under `build/csi2_pec_metal`. It uses 44 spares in eleven clusters, and
+  no joined net ends with more than eight loads.
 - `make mask-list` XORs the 1.2 base and 1.2 GDS by layer: only Metal1 to
-  Metal5 and Via1 to Via4 differ.
+  Metal5 and Via1 to Via4 differ. `make check-supply` holds the VDD and VSS
+  wiring of the 1.2 DEF equal to the base's, segment by segment.
 
-In run M1 (`runs/m1_metal.rst`), `signoff run signoff/csi2_pec_metal.toml`
-gave SIGNOFF PASS on 29 checks, with setup slack +0.563 ns, hold slack
-+0.083 ns, 65.4 mW, no cell added, removed, moved or resized and 130 nets
-rerouted against a bound of 456. Fourteen of the fifteen project steps passed
-on the 1.2 layout. The layout check failed on the 108 unused spare flops,
-which the check of the 1.2 base leaves out. The bench cases of IRQ_TEST
+In run M2 (`runs/m2_metal.rst`), `signoff run signoff/csi2_pec_metal.toml`
+gave SIGNOFF PASS on 30 checks, the record included, with setup slack
++0.563 ns, hold slack +0.083 ns, 65.4 mW, no cell added, removed, moved or
+resized and 131 nets rerouted against a bound of 456. Its count read a reach
+table written by hand for the run, because the spare stage of that build
+still wrote one reach for every kind. The layout check, scan shift, X check,
+mask list, supply comparison and the planted cases of the mask list, count
+and supply comparison passed on the M2 layout. Run M1 (`runs/m1_metal.rst`)
+was the first layout of release 1.2, on a count that took in the reset tree. The bench cases of IRQ_TEST
 came after M1: with their patch applied to the build copy, the bench and the
 gate-level runs on the final netlist passed.
 
@@ -223,6 +230,7 @@ their versions and the step each runs are given in `tools/README.rst`.
 | `make eco-layout` | the release 1.1 ECO: patched sources, their synthesis, the netlist patch and the layout steps |
 | `make metal-layout` | the release 1.2 metal-only change: patched sources, synthesis in spare kinds, the netlist patch and the layout steps on the 1.2 base |
 | `make mask-list` | the GDS layers that differ between the 1.2 base and 1.2     |
+| `make check-supply` | the VDD and VSS wiring of 1.2 against the 1.2 base's, segment by segment |
 | `make check-view-drc` | the kit's DRC with its extra rules on the hand-off GDS (over half an hour) |
 
 Stages redo when the content of their inputs changes. `build/` may be a link
