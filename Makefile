@@ -773,7 +773,7 @@ SPARE_LAYOUT  := SIGNOFF_CONFIG=signoff/$(DESIGN)_spare.toml LAYOUT_DEF=$(SPARE_
                  GATE_NETLIST=$(SPARE_FINAL)/6_final.v DESIGN_JSON=$(ECO_SOURCE)/design.json \
                  PARASITICS=build/signoff/$(DESIGN)_spare/parasitics SIM_WORK=$(SPARE_FINAL)/sim \
                  MEASURE_DIR=$(SPARE_FINAL)/measure GDS_CASES=$(SPARE_FINAL)/gds_cases LAYOUT_CASES=$(SPARE_FINAL)/layout_cases
-METAL_STEPS   := mask-list mask-list-case metal-count-case check-supply check-supply-case
+METAL_STEPS   := mask-list mask-list-case metal-count-case metal-room-case check-supply check-supply-case
 METAL_LAYOUT  := SIGNOFF_CONFIG=signoff/$(DESIGN)_metal.toml LAYOUT_DEF=$(METAL_WORK)/6_final.def LAYOUT_STAGE=final \
                  FINAL_DEF=$(METAL_WORK)/6_final.def FINAL_GDS=$(METAL_WORK)/6_final.gds \
                  FINAL_ODB=$(METAL_RESULTS)/6_final.odb \

@@ -13,7 +13,7 @@ METAL_REPORTS := $(METAL_WORK)/reports
 METAL_LOGS    := $(METAL_WORK)/logs
 METAL_COMMON  := flow/eco_common.tcl flow/metal_common.tcl flow/config.mk
 
-.PHONY: metal-synth-spare metal-patch metal-count metal-count-case metal-assign metal-connect metal-route \
+.PHONY: metal-synth-spare metal-patch metal-count metal-count-case metal-room-case metal-assign metal-connect metal-route \
         metal-gds metal-layout mask-list mask-list-case check-supply check-supply-case
 
 # =============================================================================
@@ -122,6 +122,22 @@ metal-count-case: $(METAL_WORK)/patch.tcl $(SPARE_BASE)
 	  { echo "metal_patch_short: failed, but not on the count"; exit 1; }
 	@grep "SHORT" $(METAL_CASES)/count_short.txt
 	@echo "metal_patch_short: failed as expected"
+
+# A planted patch that would take one layout net over eight loads must stop
+# the count on the room, since every kind has spares enough
+metal-room-case: $(METAL_WORK)/patch.tcl $(SPARE_BASE) $(SPARE_REACH_FILE)
+	mkdir -p $(METAL_CASES)
+	$(PYTHON) tests/cases/metal_patch_full.py $(METAL_PATCH) $(METAL_CASES)/patch_full.json
+	$(PYTHON) flow/eco_patch.py $(METAL_CASES)/patch_full.json $(METAL_CASES)/patch_full.tcl
+	@if $(METAL_ENV) ECO_PATCH=$(METAL_CASES)/patch_full.tcl ECO_INPUT=$(SPARE_RESULTS)/6_final.odb \
+	    ECO_RECORD=$(METAL_CASES)/base_layout.txt METAL_COUNT=$(METAL_CASES)/count_full.txt \
+	    $(LAYOUT_RUN) flow/metal_count.tcl > $(METAL_CASES)/count_full.log 2>&1; then \
+	  echo "metal_patch_full: passed the spare count"; exit 1; \
+	fi
+	@grep -q "nets without room" $(METAL_CASES)/count_full.log || \
+	  { echo "metal_patch_full: failed, but not on the room"; exit 1; }
+	@grep "FULL" $(METAL_CASES)/count_full.txt
+	@echo "metal_patch_full: failed as expected"
 
 # Assignment: each patch cell onto a spare that the count held within reach,
 # with its logic pins joined

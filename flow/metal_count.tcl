@@ -83,6 +83,7 @@ proc plan_load {name} {
 }
 
 set full {}
+set overloaded [dict create]
 set choices {}
 foreach cell $patch_cells {
   set output [output_pin $cell]
@@ -130,9 +131,12 @@ foreach nets [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}
     }
   }
   if {$best_room <= 0} {
-    lappend full "[join [lmap net $nets {$net getName}] {, }] full at $fanout_limit loads"
+    dict set overloaded [$best getName] 1
   }
   plan_load [$best getName]
+}
+foreach name [dict keys $overloaded] {
+  lappend full "$name would end with [expr {[load_count [find_net $name]] + [dict get $planned $name]}] loads"
 }
 
 set worst 0
@@ -145,7 +149,7 @@ dict for {name extra} $planned {
     set worst_net $name
   }
   if {$loads > $fanout_limit && $net eq "NULL"} {
-    lappend full "new net $name would take $loads loads"
+    lappend full "new net $name would end with $loads loads"
   }
 }
 
