@@ -96,6 +96,8 @@ The project steps below ran on the M2 layout, each with the layout settings
 of ``make signoff``. The count also stopped, as it should, on a missing reach
 table, on a table without the o21ai line for hclk, and on the spare stage's
 present one-number file. The supply comparison failed on a missing DEF.
+``metal-room-case`` was added after the sign-off run, and a rebuild with it
+in place gave the same final DEF and netlist, byte for byte.
 
 =====================  ==========  ======================================================
 Step                   Time        Result
@@ -104,6 +106,7 @@ metal-layout           24 s        all seven stages, no error
 mask-list              128 s       only Metal1 to Metal5 and Via1 to Via4 differ
 mask-list-case         121 s       failed as expected
 metal-count-case       2 s         stopped: inv on clk 100 needed, 18 within 165 um
+metal-room-case        2 s         stopped: _01674_ would end with 12 loads
 check-supply           2 s         VDD 11,206 and VSS 12,950 segments, equal
 check-supply-case      3 s         failed as expected on the moved VDD stripe
 check-layout           1 s         passed, 108 unused spare flops left out
