@@ -12,7 +12,6 @@ spare_inventory
 spare_spans [logic_points]
 
 set block [ord::get_db_block]
-set joined [dict create]
 
 # A leaf takes a new register only close by, about the span of a cluster of
 # eight, so that the leaf's skew barely moves. Reset and scan enable may run
@@ -126,7 +125,6 @@ foreach register $registers {
     utl::error FLW 1344 "$name is of domain $domain, but its clock leaf leads back to '$root'"
   }
   join_pin [$flop findITerm CLK] $leaf
-  dict set joined $leaf 1
   utl::info FLW 1345 "$name ($spare_name) clock: $how"
 
   # Reset: a net of the siblings' reset tree with room
@@ -146,7 +144,6 @@ foreach register $registers {
   set reset_reach [expr {[reach_um buf $domain] * $dbu}]
   lassign [net_with_room $reset_nets $point $reset_reach buf $domain "the reset of $name"] net how
   join_pin [$flop findITerm RESET_B] $net
-  dict set joined $net 1
   utl::info FLW 1347 "$name ($spare_name) reset: $how"
 }
 set all_siblings [lsort -unique $all_siblings]
@@ -262,6 +259,7 @@ lassign $best cost index pair
 set next [lindex $flops $index]
 set scan_in [$next findITerm SCD]
 set feed [$scan_in getNet]
+reconnect $scan_in NULL
 foreach flop $pair {
   set q_net [[$flop findITerm Q] getNet]
   if {$q_net eq "NULL"} {
@@ -271,11 +269,9 @@ foreach flop $pair {
     utl::error FLW 1354 "[$flop getName] drives $fanout_limit loads already and cannot feed a scan input"
   }
   join_pin [$flop findITerm SCD] $feed
-  dict set joined $feed 1
   set feed $q_net
 }
 join_pin $scan_in $feed
-dict set joined $feed 1
 utl::info FLW 1355 [format "%s into the chain from %s (%s) before %s, %.1f um more wire" \
   [join [lmap flop $pair {$flop getName}] ", "] $port $domain [$next getName] [um $cost]]
 
@@ -291,7 +287,6 @@ foreach flop $pair {
   lassign [net_with_room $enable_tree [center $flop] $enable_reach buf [dict get [port_clocks] $domain] \
              "the scan enable of [$flop getName]"] net how
   join_pin [$flop findITerm SCE] $net
-  dict set joined $net 1
   utl::info FLW 1356 "[$flop getName] scan enable: $how"
 }
 
