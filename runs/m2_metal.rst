@@ -102,7 +102,7 @@ in place gave the same final DEF and netlist, byte for byte.
 =====================  ==========  ======================================================
 Step                   Time        Result
 =====================  ==========  ======================================================
-metal-layout           24 s        all seven stages, no error
+metal-layout           24 s        every stage from the count to the GDS, no error
 mask-list              128 s       only Metal1 to Metal5 and Via1 to Via4 differ
 mask-list-case         121 s       failed as expected
 metal-count-case       2 s         stopped: inv on clk 100 needed, 18 within 165 um
