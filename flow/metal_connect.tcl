@@ -63,14 +63,23 @@ foreach register $registers {
   set tree [tree_nets $source]
   set leaves {}
   set parents {}
+  # A leaf drives register clock pins and no buffer. A trunk net that also
+  # clocks a gate or a register directly is no leaf, since its clock comes
+  # early, and a new flop on it would break hold into the next chain link.
   foreach net $tree {
     set sinks 0
+    set buffers 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_buffer [$iterm getInst]]} {
+        incr buffers
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [is_scan_flop [$iterm getInst]]} {
         incr sinks
       }
     }
-    if {$sinks > 0} {
+    if {$sinks > 0 && $buffers == 0} {
       lappend leaves $net
       set driver [net_driver $net]
       if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
