@@ -314,37 +314,94 @@ branches covered.
 =======================
 
 The spare cells and the metal-only change of release 1.2 (plan sections 9
-and 10) change the architecture, so they had the same review. One reviewer,
-given the requirements, the plan, the 1.1 specification's registers and test
-sections and the released register file, found the cases below. The checks
-named for MO-1 and MO-2 ran on the release 1.2 layout (run M1).
+and 10) change the architecture, so they had the same review. The plan's own
+review found the first five cases (MO-1 to MO-5). A second reviewer, who had
+only the requirements, the interface description and plan sections 8 to 10,
+worked the bus cases, the cluster and reach arithmetic, the fanout limit, the
+clocks of the spare flops and the bounds through them and found the rest
+(R-1 to R-10). Each case and its outcome are listed below. The bench runs
+named are those of release 1.2 (``+test=NAME``), and the layout runs are
+listed in ``runs/runs.rst``.
 
 =====  ================================  ========  ================================  ============================
 No.    Failing case                      Severity  Fix                               Covered by
 =====  ================================  ========  ================================  ============================
 MO-1   IRQ_ENABLE[3] joins a gated       serious   each cluster holds a spare of     sign-off electrical (fanout)
-       clock leaf that already has                 the leaf buffer; a new register   on 1.2; both new flops are
-       eight loads, and a metal-only               joins a net with fewer than       clocked through spare leaf
-       change cannot add a leaf buffer             eight loads or a spare buffer     buffers
+       clock leaf that already has                 the leaf buffer; a new register   on 1.2; metal-room-case
+       eight loads, and a metal-only               joins a net with fewer than       (stops on a full net)
+       change cannot add a leaf buffer             eight loads or a spare buffer
                                                    fed from below its own clock
                                                    source, counted with the patch
-MO-2   the 1.1 method picks cells that   serious   the patch is synthesized with     make metal-count (the real
+MO-2   the 1.1 method picks cells that   serious   the patch is synthesized with     metal-count on 1.2 (the real
        no cluster holds, and a reach               every other logic cell barred,    patch), metal-count-case
        check of the nearest spare of               and counted by kind against the   (stops on a patch short of
        each kind passes anyway                     unused spares within the reach    inverters)
                                                    of each kind for its clock
 MO-3   unused spare flops fail the       moderate  the chain and scan-enable items   check-layout on the 1.2 base
-       chain and scan-enable checks                leave them out and say how many   (section 9)
-MO-4   the reach is not derived from     moderate  spare drives of 2 and 4, and a    spare-reach on the 1.2 base
-       the clk budget                              reach from the clk slack          (section 9.2)
-MO-5   the text says every nonzero CMD   minor     the wait and ERROR apply to       bench cases of IRQ_TEST
-       write waits for the core                    bits [3:0]; IRQ_STATUS[3] is set  (not yet in the bench)
-                                                   at the write's OKAY edge
+       chain and scan-enable checks                leave them out and say how many   and 1.2; check-layout-spare-
+                                                                                     case (a used spare flop on
+                                                                                     no chain fails)
+MO-4   the reach is not derived from     moderate  spare drives of 2 and 4, and a    spare-reach on the 1.2 base;
+       the clk budget                              reach derived from the clk        spare-reach-case (fails with
+                                                   slack (plan section 9.2)          one cluster removed)
+MO-5   the text says every nonzero CMD   minor     the wait and ERROR apply to       registers (IRQ_TEST alone,
+       write waits for the core                    bits [3:0]; IRQ_STATUS[3] is set  with each command, in core
+                                                   at the write's OKAY edge          reset)
+R-1    one reach from the NAND2 column   moderate  a reach for each kind and clock;  spare-reach on the 1.2 base;
+       is applied to every kind, and               clusters added until every        metal-count on 1.2
+       XOR2 at 165 um adds 0.667 ns                register lies within each
+       against a 0.463 ns budget                   drive-2 kind's reach; XOR2 and
+                                                   OAI21 are barred from a clk
+                                                   patch beyond their own reach
+R-2    two spares in series, or a far    moderate  the stage times every changed     the stage's timing step on
+       clock buffer, break setup or                path at slow and fast and stops   1.2 (it stopped on a 0.06 ns
+       hold, and no cell can be added              before saving on any negative     hold miss, run M3); sign-off
+                                                   slack                             slack
+R-3    spare flops on 1.1 clock leaves   moderate  none in the method: the base's    sign-off slack and clocks on
+       delay the clock of the leaves'              sign-off judges hold and port     the 1.2 base (hold +0.083
+       registers and can break hold                skew with the spares in place     ns, port skew 0.075 ns)
+R-4    a spare legalized under another   moderate  none in the placement, which      sign-off routing, drc and
+       net's Metal1 shorts to it                   checks Via1 access on each pin    lvs on the 1.2 base
+                                                   against Metal2, Via1 and Via2
+                                                   only
+R-5    a joined clock, scan-enable or    moderate  every join is refused on a net    sign-off electrical on 1.2;
+       logic net goes over eight loads             with eight loads; a full tree     metal-room-case
+                                                   net is split by a spare buffer
+R-6    a leaf buffer fed from the        minor     the buffer is fed at or below     equiv (clocks) on 1.2
+       ungated hclk clocks                         the register's own clock source;
+       IRQ_ENABLE[3] on every cycle,               the flop leaves its parked leaf
+       and the room test counts the                before the room test
+       flop itself
+R-7    a long Metal5 run into a spare    minor     antennas are checked net by net   sign-off antenna on 1.2
+       input cannot be cured by a                  before the route is saved, and
+       bridge                                      the stage stops on any
+R-8    the added clusters may or may     minor     text: the region counts include   none needed
+       not be in the region counts                 them (plan section 9.2)
+R-9    figures of the reach table are    minor     text: the table comes from the    none needed
+       rounded differently from their              script's own output, and the
+       inputs, and the detour's cost is            detour's cost is given by kind
+       understated
+R-10   the route may free VDD and VSS,   minor     supply nets are never freed; the  check-supply on 1.2;
+       and the mask list accepts any               supply wiring of 1.2 is compared  check-supply-case (a moved
+       Metal1 to Metal5 change                     with the base's                   stripe fails)
 =====  ================================  ========  ================================  ============================
 
-The count of MO-2 takes in the places of the patch's logic nets alone, with
-the clock, reset and scan-enable trees left out, and holds each cell to the
-reach of its kind for the clock of the registers that it feeds. Every cell
-of this patch feeds hclk registers. Held to 165 um on hclk it is one OR2
-and one OAI21 short, and with hclk's own reach it passes (plan section
-10.2, run M2).
+R-4 stays open in the placement step. A spare whose Metal1 met another net's
+would show as a short in sign-off's routing, drc and lvs checks on the base,
+which pass. On the earlier 55-cluster base the metal-only route found five
+used spares with an output pin shut in by 1.1 Metal2 wires, despite the Via1
+test, and cured them by letting the router move those wires, which a
+metal-only change may do.
+
+On the earlier base of 55 clusters, placed by one reach for every kind, the
+check of R-1 failed on 31 clk registers beyond the NOR2, MUX2 or AOI21 reach.
+The base now has 65 clusters (plan section 9.2). Each of those registers had
+at least 1.31 ns of setup slack of its own, so a budget for each register
+would have passed them, but the budget stays one for each clock.
+
+The bench cases of the change were written from the interface description by
+an engineer who had not seen the RTL change, and each was seen to catch at
+least one of 21 faults planted in a copy of the patched RTL (the status bit
+set one edge early or late, the byte strobe ignored, CLEAR clearing bit 3,
+irq ignoring IRQ_ENABLE[3], an ERROR write setting the bit, and others).
+IRQ_TEST meeting TX_FRAME_DONE or RX_FRAME_DONE at one edge is not sent.

@@ -221,11 +221,27 @@ released.
 9 Release 1.2
 =============
 
-Release 1.2 adds an interrupt self-test (CMD[4] IRQ_TEST, IRQ_STATUS[3]
-SOFTWARE and IRQ_ENABLE[3]). With IRQ_TEST never written and IRQ_ENABLE[3]
-at 0, every port and register behaves as in release 1.1, except that
-IRQ_ENABLE[3] reads back as written. Ports, pins, pin order, the outline and
-the supply pins are unchanged.
+Release 1.2 adds an interrupt self-test, so that the chip can test its
+interrupt wiring without traffic. The register changes are listed below
+(interface, sections 4.1 and 4.3). With IRQ_TEST never written and
+IRQ_ENABLE[3] at 0, every port and register behaves as in release 1.1,
+except that IRQ_ENABLE[3] reads back as written. Ports, pins, pin order, the
+outline and the supply pins are unchanged.
+
+===========  =====  ====  =====  ==============================================
+Register     Bit    Type  Reset  Release 1.2
+===========  =====  ====  =====  ==============================================
+CMD          [4]    WO    0      IRQ_TEST: sets IRQ_STATUS[3] at the edge that
+                                 completes the write with OKAY; starts no
+                                 command, does not cross to the core
+IRQ_STATUS   [3]    W1C   0      SOFTWARE; CLEAR does not clear it
+IRQ_ENABLE   [3]    RW    0      enables SOFTWARE onto irq
+===========  =====  ====  =====  ==============================================
+
+A CMD write of bit 4 alone completes after one wait state with OKAY, also
+while the core is in reset. A driver that tests the interrupt writes
+IRQ_ENABLE[3], then CMD with 0x10, sees irq rise and clears it by writing 8
+to IRQ_STATUS.
 
 The change is made in metal alone on the release 1.2 base, whose spare cells
 it uses. No cell is added, removed, moved or resized, and fill is unchanged.
@@ -254,6 +270,13 @@ wiring, so they must be taken from the release 1.2 layout.
 The two new registers are spare scan flops of the 1.2 base, stitched into
 scan chain 7 (hclk), which grows by 2 flops. The chip's scan patterns must be
 generated again for that chain. The other spare flops stay on no chain.
+
+The 1.2 base holds 65 clusters of 17 spare cells (plan, section 9), placed
+as ``doc/spares.png`` shows and listed with their places in
+``build/csi2_pec_spare/spares.tsv``. Release 1.2 uses 43 of them, and the
+metal-only stage's report ``build/csi2_pec_metal/reports/metal_assign.txt``
+names each. A later change on the same front-end masks starts from the 1.2
+database and its unused spares.
 
 10 Not checked
 ==============

@@ -922,26 +922,30 @@ The clusters are spaced by the NAND2 clk reach of 165 um. With 32 clusters,
 about 2 % of the placed cells, the farthest register would lie about 200 um
 from a cluster. Clusters are therefore shared out over the row regions until
 every register lies within 145 um of a cluster's site, which leaves 20 um
-for the spread of a cluster's cells, and a further cluster goes to any
-register that is still beyond 165 um of a spare of some kind once the cells
-are placed. The table below gives the clusters of each region. The count of
-a region includes those added after placement, so the centre holds 11
-clusters from the share-out and the 3 added ones (52 to 54).
+for the spread of a cluster's cells. Once the cells are placed, a further
+cluster goes to the register that lies farthest beyond the reach of some kind
+on its own clock, one at a time, until none is beyond. The drive-1 kinds are
+left out on clk there, as in the check below. The share-out gave 52
+clusters, and 13 more were added after placement, 9 of them for the AOI21,
+whose clk reach of 140 um is the shortest of the drive-2 kinds. The table
+below gives the clusters of each region, those added included.
 
 =============  ========  ===============================
 Region         Clusters  Of these, added after placement
 =============  ========  ===============================
-South band     25        0
-Centre         14        3
-Channel exp0   4         0
+South band     28        3
+Centre         19        8
+Channel exp0   5         1
 Channel exp1   4         0
 Channel stim0  4         0
-Channel stim1  4         0
-Total          55        3
+Channel stim1  5         1
+Total          65        13
 =============  ========  ===============================
 
-The base holds 935 spare cells, 3.7 % of the 25,400 placed cells, and 275 tie
-cells. ``make spare-reach`` checks every register against the nearest unused
+The base holds 1,105 spare cells, 4.4 % of the 25,400 placed cells, and 325
+tie cells. That is about twice the 2 % first planned, because the reach
+derived above is shorter than the 200 um that the plan assumed. ``make
+spare-reach`` checks every register against the nearest unused
 spare of each kind, within the reach of the register's own clock for that
 kind. Every kind but XOR2 and OAI21 must lie within reach of every register
 of either clock, and the check fails otherwise. XOR2 and OAI21 exist only at
@@ -955,28 +959,23 @@ figures on the base are given below, for 5,474 clk and 626 hclk registers.
 ======  ============  ==============  =============
 Kind    clk, worst    clk, beyond     hclk, worst
 ======  ============  ==============  =============
-dff     149.2 um      0               151.4 um
-clkbuf  158.9         0               145.9
-inv     142.9         0               140.9
-buf     145.4         0               147.3
-nand2   139.1         0               135.9
-nor2    140.0         5               134.1
-and2    149.3         0               139.4
-or2     148.3         0               153.5
-xor2    156.5         621             149.6
-mux2    157.9         3               143.2
-a21oi   161.2         26              147.2
-o21ai   152.7         1,201           140.5
+dff     149.2 um      0               122.8 um
+clkbuf  150.5         0               135.8
+inv     139.6         0               140.2
+buf     139.8         0               132.4
+nand2   139.1         0               122.5
+nor2    134.6         0               119.1
+and2    144.6         0               137.0
+or2     148.3         0               138.5
+xor2    145.4         444             149.6
+mux2    145.7         0               141.0
+a21oi   139.7         0               129.2
+o21ai   141.7         949             140.5
 ======  ============  ==============  =============
 
-The check fails on the base, because three kinds at drive 2 have a clk reach
-shorter than the 165 um by which the clusters were placed: 5 clk registers
-lie beyond the NOR2 reach, 3 beyond the MUX2 reach and 26 beyond the A21OI
-reach, 31 registers in all. Each of them has a setup slack of its own of at
-least 1.31 ns in the 1.1 sign-off, against at most 0.52 ns that its distance
-adds, so a change at any of them would meet setup. Meeting the rule of one
-budget a clock needs clusters spaced by the NOR2 reach of 135 um, which
-changes the base.
+The budgets come from ``flow/spare_slack.txt``, which ``make spare-slack``
+writes from a 1.1 sign-off run, so that the base builds before any sign-off
+run. ``make check-spare-slack`` holds the file to each new 1.1 sign-off run.
 
 9.3 Placement and routing
 -------------------------
@@ -1000,10 +999,11 @@ The base keeps every limit of release 1.1. Its own bounds are listed below.
 =========================  ==================================================
 Item                       Bound
 =========================  ==================================================
-Cells added                935 spares and 275 tie cells, fill not counted
+Cells added                1,105 spares and 325 tie cells, fill not counted
 1.1 cells moved            none
 1.1 cells removed          none, fill aside
-Nets rerouted              275 tie nets and 85 clock leaves, no neighbour
+Nets rerouted              325 tie nets and a clock leaf for each of the 130
+                           spare flops at most, no neighbour
 Spare reach                every register within its clock's reach (9.2)
                            of an unused spare of each kind, XOR2 and OAI21
                            on clk counted only
@@ -1012,7 +1012,7 @@ Outline                    unchanged
 =========================  ==================================================
 
 The base changes the front-end layers and Metal1 where spares replace fill,
-and Metal1 to Metal5 along the 360 routed nets. The grid on Metal5 and
+and Metal1 to Metal5 along the routed nets. The grid on Metal5 and
 TopMetal1 is unchanged, and nothing is drawn on TopMetal2.
 
 10 Release 1.2 metal-only change
@@ -1026,6 +1026,15 @@ change of wires and vias alone on the release 1.2 base of section 9. Its RTL
 and bench changes are a second pair of patches, applied after the 1.1 pair
 to a copy of the released sources. That copy, synthesized with the 1.0
 script and settings, is the reference of the equivalence check.
+
+The function is given in the interface description (sections 3.3, 4.1 to
+4.3 and 5). It adds two registers, IRQ_STATUS[3] on hclk and IRQ_ENABLE[3]
+on the gated configuration clock, beside their bits [2:0]. The slave marks
+the last data-phase cycle of a CMD write that ends with OKAY and has bit 4
+set with a sixth value of its 3-bit state register, so the status bit needs
+no register of its own to find the completing edge. Nothing of IRQ_TEST
+crosses to the core. The rest is gates in the slave's next state, the
+status and enable bits, irq and the read data.
 
 The netlist patch is derived as in section 8.1, with three differences. The
 patched copy is synthesized a second time with every logic cell of the kit
@@ -1064,6 +1073,8 @@ each step. The steps are described below in their order.
 3. The connection of the two new registers, which are spare flops. Each
    flop is first taken off the leaf that the base parked its clock on, so
    that no room test counts the flop itself. Its clock pin joins a leaf net
+   (one that drives register clock pins and no buffer, since a trunk net
+   clocks early and would break hold into the next link of the chain)
    with fewer than eight loads within 40 um, below the same clock source as
    the registers of the same name (hclk for IRQ_STATUS, the configuration
    clock gate's output for IRQ_ENABLE). Otherwise a spare leaf buffer is
@@ -1101,48 +1112,40 @@ Against the 1.2 base netlist the patch changes six endpoints
 (u_ahb_slave.state[0] and state[2], u_ahb_slave.hrdata[3] through one moved
 pin, u_reg_file.irq and the two new registers). It adds the cells below, and
 one 1.1 gate (eco_g9) is left without a load. Every cell of the patch feeds
-only hclk registers. The count of run M2 is given below against the 115
-cells on the logic nets that the patch reads. It used a reach table with
-165 um on clk for the drive-2 kinds and 110 um for xor2 and o21ai, and on
-hclk 1,000 um and 725 um. The hclk figures come from the model of section
-9.2 with hclk's worst setup slack in release 1.1 (+2.944 ns) less the same
-0.1 ns margin. The last column holds every kind to 165 um on hclk for
-comparison.
+only hclk registers, so each kind is held to its hclk reach of section 9.2.
+The count of run M3 is given below against the 115 cells on the logic nets
+that the patch reads.
 
-======  ================  ==========  =====  ==========  ============  ==========
-Kind    Cell              Reach hclk  Patch  Connection  Within reach  At 165 um
-======  ================  ==========  =====  ==========  ============  ==========
-dff     sg13g2_sdfrbpq_1  1,000 um    2      0           76            16
-clkbuf  sg13g2_buf_4      1,000 um    0      2           38            8
-buf     sg13g2_buf_4      1,000 um    0      4           76            18
-inv     sg13g2_inv_2      1,000 um    14     0           76            18
-nand2   sg13g2_nand2_2    1,000 um    3      0           74            17
-nor2    sg13g2_nor2_2     1,000 um    1      0           75            18
-and2    sg13g2_and2_2     1,000 um    1      0           38            10
-or2     sg13g2_or2_2      1,000 um    10     0           38            9
-a21oi   sg13g2_a21oi_2    1,000 um    1      0           38            10
-o21ai   sg13g2_o21ai_1    725 um      10     0           27            9
-======  ================  ==========  =====  ==========  ============  ==========
+======  ================  ==========  =====  ==========  ============
+Kind    Cell              Reach hclk  Patch  Connection  Within reach
+======  ================  ==========  =====  ==========  ============
+dff     sg13g2_sdfrbpq_1  1,540 um    2      0           125
+clkbuf  sg13g2_buf_4      1,255       0      2           54
+buf     sg13g2_buf_4      1,255       0      4           109
+inv     sg13g2_inv_2      1,005       14     0           90
+nand2   sg13g2_nand2_2    1,005       3      0           89
+nor2    sg13g2_nor2_2     885         1      0           79
+and2    sg13g2_and2_2     1,150       1      0           49
+or2     sg13g2_or2_2      1,140       10     0           50
+a21oi   sg13g2_a21oi_2    885         1      0           40
+o21ai   sg13g2_o21ai_1    660         10     0           29
+======  ================  ==========  =====  ==========  ============
 
-At 165 um on hclk the patch would be one OR2 and one OAI21 short, and the
-count stops there. With the hclk reach it passes for every kind. The
-change uses 44 spares in eleven clusters (25, 26, 27, 30, 31, 33, 35, 50, 51,
-52 and 53): the 42 patch cells and two leaf buffers. No reset or scan-enable
-buffer was needed. Four spares stand beyond 165 um of the patch's logic
-nets, all within their hclk reach: the OR2 of cluster 50 (358 um), the OAI21
-of cluster 51 (184 um), the INV of cluster 51 (171 um) and the OR2 of
-cluster 33 (168 um). The OAI21 of cluster 51 drives the changed path with
-the least setup slack, from hwdata[3] to u_ahb_slave.hrdata[3].
+The change uses 43 spares in ten clusters (25, 26, 30, 31, 33, 35, 53, 59,
+63 and 64): the 42 patch cells and one leaf buffer. No reset or scan-enable
+buffer was needed. The farthest spare, the OR2 of cluster 33, stands 168 um
+from the nets it joins. IRQ_ENABLE[3] joins a leaf of the configuration
+clock gate 6 um away. No hclk leaf within 40 um of IRQ_STATUS[3] had room, so
+its flop is clocked through the leaf buffer of cluster 59, fed from
+clknet_2_0__f_hclk. The fullest joined net ends with seven loads. The
+changed paths meet setup by 2.762 ns and hold by 0.143 ns in the stage's own
+timing.
 
-Both leaf buffers were needed, because no leaf of either clock within 40 um
-had room. The buffer of IRQ_ENABLE[3] (cluster 30) is fed from
-clknet_2_0__f__00541_, below the configuration clock gate, and the buffer of
-IRQ_STATUS[3] (cluster 53) from clknet_2_0__f_hclk. The fullest joined net
-ends with eight loads, the leaf net that feeds the first buffer.
-
-A change of a clk register in this area is held to 165 um, or 110 um for
-xor2 and o21ai, and would need a smaller patch or more spares near the
-register file.
+On the earlier base of 55 clusters (runs M1 and M2), the same patch was one
+OR2 and one OAI21 short when each kind was held to 165 um on hclk, and the
+count stopped there. A change of a clk register in this area is held to the
+clk reaches, 100 um for OAI21, and would need a patch without OAI21 or more
+spares near the register file.
 
 10.3 Bounds
 -----------
@@ -1157,8 +1160,8 @@ Cells added                none
 Cells removed, moved,      none
 resized
 Base layers                unchanged, fill included
-Nets rerouted              at most four times the 114 nets whose pins change
-                           (456), neighbours moved by the router included
+Nets rerouted              at most four times the 110 nets whose pins change
+                           (440), neighbours moved by the router included
 Ports, pins, pin order     unchanged
 Outline                    unchanged
 =========================  ==================================================

@@ -46,12 +46,12 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# Four times the 114 nets whose pins the change touches: the patch's 42 new
-# nets and the 2 leaves of the spare clock buffers, and 70 nets of the 1.2
-# base: the 36 that the patch reads or takes pins from, with the reset and
-# scan enable nets of its registers, the 29 tie nets of the 44 spares that it
-# uses, the 2 old clock leaves of the spare flops, the 2 nets that feed the
-# spare clock buffers, and the scan link that the new flops take over.
+# Four times the 110 nets whose pins the change touches: 43 new nets (the
+# patch's 42 and the leaf of one spare clock buffer) and 67 nets of the 1.2
+# base (the nets that the patch reads or takes pins from, the reset and scan
+# enable nets of its registers, the tie nets of the spares that it uses, the
+# old clock leaves of the spare flops, the net that feeds the spare clock
+# buffer, and the scan link that the new flops take over)
 [[goal]]
 figure = "nets_rerouted"
-max    = 456
+max    = 440
