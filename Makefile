@@ -821,7 +821,10 @@ RELEASE_STEPS_1.2       = $(SIGNOFF_STEPS) $(METAL_STEPS)
 
 .PHONY: signoff-layouts $(addprefix signoff-release-,$(SIGNOFF_RELEASES))
 
-signoff-layouts: $(WORK)/6_final.gds $(ECO_FINAL)/counts.txt $(SPARE_FINAL)/counts.txt $(METAL_WORK)/counts.txt
+# The synthesized netlists of the patched copies are the equivalence
+# references of the ECO configurations, so they are built here too.
+signoff-layouts: $(WORK)/6_final.gds $(ECO_FINAL)/counts.txt $(SPARE_FINAL)/counts.txt $(METAL_WORK)/counts.txt \
+                 $(ECO_NETLIST) $(METAL_NETLIST)
 
 # Every step runs, also after a failed one. The target itself passes and
 # leaves the count of failed steps for the summary.
