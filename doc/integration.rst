@@ -252,16 +252,19 @@ new masks for these layers alone.
 ===========  ==========  ==========  =============  ===============
 GDS layer    Name        XOR shapes  XOR area um2   Shapes in 1.2
 ===========  ==========  ==========  =============  ===============
-8/0          Metal1      1           0.011          7,267,049
-19/0         Via1        114         3.798          2,809,060
-10/0         Metal2      516         472.882        3,363,166
-29/0         Via2        573         20.613         1,330,691
-30/0         Metal3      423         929.132        1,348,458
-49/0         Via3        299         10.794         682,755
-50/0         Metal4      246         1,543.051      179,057
-66/0         Via4        197         7.112          150,568
-67/0         Metal5      94          541.674        46,459
+19/0         Via1        103         3.397          2,809,489
+10/0         Metal2      456         465.902        3,364,451
+29/0         Via2        520         18.702         1,330,965
+30/0         Metal3      384         910.623        1,348,968
+49/0         Via3        270         9.747          682,775
+50/0         Metal4      183         1,279.472      178,939
+66/0         Via4        104         3.754          150,498
+67/0         Metal5      50          264.741        46,350
 ===========  ==========  ==========  =============  ===============
+
+Metal1 did not change in this release, since the router reached every
+joined pin with a Via1 from Metal2. A later change may still need Metal1,
+because every spare pin lies on it.
 
 The grid on Metal5 and TopMetal1 is unchanged, and nothing is drawn on
 TopMetal2. The netlist, SPEF, timing models and power change with the
