@@ -37,33 +37,33 @@ csi2_pec_metal,bench_rx_cphy_line_cycles,960
 csi2_pec_metal,bench_rx_dphy_line_cycles,720
 csi2_pec_metal,bench_tx_cphy_line_cycles,960
 csi2_pec_metal,bench_tx_dphy_line_cycles,720
-csi2_pec_metal,cell_area_um2,596600
+csi2_pec_metal,cell_area_um2,600047
 csi2_pec_metal,core_area_um2,2.32328e+06
 csi2_pec_metal,die_area_um2,2.39118e+06
 csi2_pec_metal,excepted_endpoints,4388
 csi2_pec_metal,exceptions,16
-csi2_pec_metal,hold_slack_ns,0.083453
+csi2_pec_metal,hold_slack_ns,0.084155
 csi2_pec_metal,max_delays_ns,8.333
 csi2_pec_metal,period_ns,8.333
-csi2_pec_metal,power_mw,65.4284
+csi2_pec_metal,power_mw,65.496
 csi2_pec_metal,setup_slack_ns,0.563171
 csi2_pec_metal,synth_cells,18667
 csi2_pec_metal,timed_endpoints,28701
-csi2_pec_metal,wire_length_um,2.23907e+06
+csi2_pec_metal,wire_length_um,2.23873e+06
 csi2_pec_spare,bench_rx_cphy_line_cycles,960
 csi2_pec_spare,bench_rx_dphy_line_cycles,720
 csi2_pec_spare,bench_tx_cphy_line_cycles,960
 csi2_pec_spare,bench_tx_dphy_line_cycles,720
-csi2_pec_spare,cell_area_um2,596600
+csi2_pec_spare,cell_area_um2,600047
 csi2_pec_spare,core_area_um2,2.32328e+06
 csi2_pec_spare,die_area_um2,2.39118e+06
 csi2_pec_spare,excepted_endpoints,4388
 csi2_pec_spare,exceptions,16
-csi2_pec_spare,hold_slack_ns,0.083477
+csi2_pec_spare,hold_slack_ns,0.084156
 csi2_pec_spare,max_delays_ns,8.333
 csi2_pec_spare,period_ns,8.333
-csi2_pec_spare,power_mw,65.4151
+csi2_pec_spare,power_mw,65.484
 csi2_pec_spare,setup_slack_ns,0.563171
 csi2_pec_spare,synth_cells,18621
 csi2_pec_spare,timed_endpoints,28689
-csi2_pec_spare,wire_length_um,2.22837e+06
+csi2_pec_spare,wire_length_um,2.2306e+06
