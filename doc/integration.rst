@@ -267,8 +267,10 @@ joined pin with a Via1 from Metal2. A later change may still need Metal1,
 because every spare pin lies on it.
 
 The grid on Metal5 and TopMetal1 is unchanged, and nothing is drawn on
-TopMetal2. The netlist, SPEF, timing models and power change with the
-wiring, so they must be taken from the release 1.2 layout.
+TopMetal2. The abstract (``csi2_pec.lef``) and the pin order of release 1.2
+are byte-equal to release 1.1's (runs E7 and E8), so the chip's floorplan
+and routing need no change. The netlist, SPEF, timing models and power
+change with the wiring, so they must be taken from the release 1.2 layout.
 
 The two new registers are spare scan flops of the 1.2 base, stitched into
 scan chain 7 (hclk), which grows by 2 flops. The chip's scan patterns must be

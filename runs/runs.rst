@@ -10,7 +10,7 @@ Each run below was made from a clean build of the commit named (a minus sign
 marks the working tree just before it). Slack is from the flow's own timing
 at the slow corner (1.08 V, 125 C) with 5 % derates and the specification's
 uncertainty, and from sign-off's extracted timing over all corners and modes
-where a sign-off run was made (R1 to R8, F1, F2, E1 to E7, S2 to S5, M0 to
+where a sign-off run was made (R1 to R8, F1, F2, E1 to E8, S2 to S5, M0 to
 M2, M4). The E runs are the release 1.1 ECO on the routed 1.0 database, the S
 runs the release 1.2 base, spare cells on the routed 1.1 database, and the M
 runs the release 1.2 metal-only change on the 1.2 base. Before the clock tree, clocks
@@ -55,6 +55,7 @@ M2    33ede21    sign-off    +0.563    0.00        +0.083     0         0      5
 S5    95fce82    sign-off    +0.563    0.00        +0.084     0         0      600,047
 M3    f36a881    timing      n/a       n/a         -0.060     n/a       0      n/a
 M4    c0fcf6d    sign-off    +0.563    0.00        +0.084     0         0      600,047
+E8    bfa0c82    release     +0.563    0.00        +0.084     0         0      600,047
 ====  =========  ==========  ========  ==========  =========  ========  =====  ===========
 
 The record of each run that decided something is listed below.
@@ -77,4 +78,5 @@ S0-S4  release 1.2 base: spare clusters, pins under held wires, tie net names (s
 M0-M1  release 1.2 metal-only change on the spares: route, frozen layers (m1_metal)
 M2     release 1.2 on the strict spare count by kind and clock, supply check (m2_metal)
 S5-M4  1.2 base by each kind's own reach, 65 clusters; trunk net taken as a leaf (s5_reach)
+E8     release 1.2 and its base from a clean clone: four releases, views, CI (e8_release)
 =====  ==================================================================

@@ -17,16 +17,17 @@ layout (sections "Release 1.2" and "Release 1.2 base" below).
 ## Targets and results
 
 The table below lists the specification's targets against the figures of
-release 1.2, from run E8 at commit @E8@ (`runs/e8_release.rst`): from a
-clean checkout, `make signoff` gave SIGNOFF PASS for release 1.0, release
-1.1, the release 1.2 base and release 1.2, with all @STEPS@ project steps
-passing, and `signoff run signoff/csi2_pec_metal.toml --release` gave
-SIGNOFF PASS.
+release 1.2, from run E8 (`runs/e8_release.rst`): from a clean checkout of
+bfa0c82, `make signoff` gave SIGNOFF PASS for release 1.0, release 1.1, the
+release 1.2 base and release 1.2, with all 65 project steps passing, and
+`signoff run signoff/csi2_pec_metal.toml --release` gave SIGNOFF PASS.
+Commit 14f50c2 adds the figures that E8 recorded, and later commits change
+documents only.
 
 | Target                                  | Limit                   | Measured, release 1.2                     | Run      |
 |-----------------------------------------|-------------------------|-------------------------------------------|----------|
 | Core clock clk, slow corner, 5 % OCV    | 8.333 ns, 250 ps setup  | setup slack +0.563 ns                     | E8       |
-| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.084 ns (fast corner, shift path) | E8       |
+| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.084 ns (fast corner) | E8       |
 | Fabric clock hclk                       | 16.667 ns, 500 ps setup | met in the same run                       | E8       |
 | Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met; port skew 0.077 ns                   | E8       |
 | Static IR drop                          | 3 % a rail              | 0.146 % (VDD)                             | E8       |
@@ -36,12 +37,12 @@ SIGNOFF PASS.
 | Only 512x64 macros                      | 1024x64 withdrawn       | 8 x 512x64; an instance of 1024x64 fails the build | E8       |
 | Outline                                 | about 1.5:1, die at most 2.40 mm2 | 1,888.32 x 1,266.30 um die (2.391 mm2), core 1.50:1, as 1.0 | E8       |
 | Starting utilization                    | 53 % of the free area   | 53.1 % (regions 42.5 to 59.7 %), 1.0's placement | E8 |
-| Placed instances                        | about 31,000            | 26,755 without fill and taps, of which 1,430 spare and tie cells | E8 |
+| Placed instances                        | about 31,000            | 26,830 without fill, of which 1,430 spare and tie cells | E8 |
 | SRAM clock no later than its registers  | every bank, slow and fast | late SRAM clock against early registers, 5 % derate: leads by 141 ps (slow) and 47 ps (fast) at least | E8 |
 | Power, workload                         | none stated             | 65.5 mW, typical (estimate, see below)    | E8       |
 | Metal-only change: cells added, removed, moved, resized | none    | 0, 0, 0, 0                               | E8       |
 | Metal-only change: nets rerouted        | 440                     | 124                                       | E8       |
-| Metal-only change: layers changed       | Metal1 to Metal5 and their vias | Metal1 to Metal5, Via1 to Via4; supply wiring unchanged | E8 |
+| Metal-only change: layers changed       | Metal1 to Metal5 and their vias | Metal2 to Metal5, Via1 to Via4; supply wiring unchanged | E8 |
 | Spares: cells added, nets rerouted      | 1,430 and 455           | 1,430 and 429; no 1.1 cell moved          | E8       |
 
 The release 1.2 bench covers 99.8 % of the patched RTL's lines and 99.4 % of
@@ -57,10 +58,10 @@ The figures of the last three layouts are compared below.
 | Hold slack                     | +0.085 ns  | +0.084 ns     | +0.084 ns  |
 | IR drop                        | 0.147 %    | 0.146 %       | 0.146 %    |
 | Power (typical, estimate)      | 65.0 mW    | 65.5 mW       | 65.5 mW    |
-| Cells without fill and taps    | 25,325     | 26,755        | 26,755     |
+| Cells placed, without fill     | 25,400     | 26,830        | 26,830     |
 | Spares used and left           | none       | 0 and 1,105   | 43 and 1,062 |
 | Nets rerouted                  | 319        | 429           | 124        |
-| Masks changed                  | all        | all           | Metal1 to Metal5, Via1 to Via4 |
+| Masks changed                  | all        | all           | Metal2 to Metal5, Via1 to Via4 |
 
 ## What is closed and open
 
@@ -68,8 +69,7 @@ Every target above is met, and nothing stands in `signoff/pending`. The
 notes below qualify some figures.
 
 - **Size.** The cells came out smaller than the plan's estimate, so the
-  placed count is 25,325 without the spares (fill and taps aside) against
-  about 31,000, with
+  placed count is 25,400 without the spares against about 31,000, with
   DESKEW_DEPTH at 16, the top of its range. No logic is added to reach a
   size.
 - **Spares.** The base holds 65 clusters, 4.4 % of the placed cells, about
@@ -100,7 +100,7 @@ notes below qualify some figures.
 
 ## Release 1.2
 
-Release 1.2 is commit @E8@ (run E8). It adds an interrupt self-test: a CMD
+Release 1.2 is commit 14f50c2 (run E8). It adds an interrupt self-test: a CMD
 write with bit 4 (IRQ_TEST) sets IRQ_STATUS[3] at the edge that completes
 the write with OKAY, and IRQ_ENABLE[3] lets it raise irq (interface,
 sections 3.3 and 4.1 to 4.3). It is made in metal alone on the spare cells
@@ -208,8 +208,11 @@ scripts, and `make views RELEASE=1.0` writes its views.
 `make views` writes the hand-off set of release 1.2 to
 `build/csi2_pec_metal/views/`, `make views RELEASE=1.1` that of release 1.1
 to `build/csi2_pec_eco/views/`, and `make views RELEASE=1.0` that of release 1.0
-to `build/csi2_pec/views/`. The views and the check that holds each to its
-final layout are listed below.
+to `build/csi2_pec/views/`. In run E8, `make views` passed its 8 checks on
+release 1.2, the 18 faulty views of `make check-views-cases` each failed as
+expected, and the abstract and pin order came out byte-equal to release
+1.1's. The views and the check that holds each to its final layout are
+listed below.
 
 | View                              | Files                                     | Check                                      |
 |-----------------------------------|-------------------------------------------|--------------------------------------------|
