@@ -47,8 +47,10 @@ documents only.
 
 The release 1.2 bench covers 99.8 % of the patched RTL's lines and 99.4 % of
 its branches, and catches 28 of 30 drawn mutants (19 of 20 in control logic).
-The sign-off command's drc ran the kit's main rules on each layout. The
-kit's extra rules last ran on release 1.1 (see below).
+The sign-off command's drc ran the kit's main rules on each layout, and the
+kit's extra rules (`make check-view-drc`, 862 rules) found no marker on
+release 1.2's GDS in run E8. Density was not checked, and the SRAMs were
+read as black boxes.
 
 The figures of the last three layouts are compared below.
 
