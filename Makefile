@@ -24,7 +24,7 @@ include flow/config.mk
 .PHONY: all synth floorplan place cts grt route gds check-layout check-layout-case check-flow check-flow-cases count-cells utilization \
         check-topmetal2 check-topmetal2-case images netlist equiv scan-shift xcheck read-latency sim-cases \
         check-sources check-eco-sources early signoff signoff-run ci clean views check-views-cases eco-source eco-synth eco-patch \
-        eco-bounds eco-bounds-case metal-source metal-synth check-spare-sources check-metal-sources FORCE
+        eco-bounds eco-bounds-case metal-source metal-synth check-spare-sources check-metal-sources lp-source lp-synth FORCE
 all: place
 
 # =============================================================================
@@ -300,6 +300,38 @@ metal-synth: $(METAL_NETLIST)
 
 # The metal-only ECO of release 1.2 on the spare cells of the 1.2 base
 include flow/metal.mk
+
+# =============================================================================
+# Release 1.3: patched sources and their synthesis
+# =============================================================================
+
+# The third patch gates the bank output registers. It applies after the 1.1
+# and 1.2 pairs, and release 1.3 brings no bench change of its own, so its
+# bench is 1.2's. The copy, synthesized as the releases before it were, is
+# both the netlist of the 1.3 layout flow and the reference of its
+# equivalence check.
+LP_RTL_WORK  := build/lp
+LP_SOURCE    := $(LP_RTL_WORK)/src
+LP_PATCHES   := $(METAL_PATCHES) eco/rtl_1.3.patch $(wildcard eco/tb_1.3.patch)
+LP_RTL_FILES  = $(addprefix $(LP_SOURCE)/,$(RTL_FILES))
+LP_NETLIST   := $(LP_RTL_WORK)/synth/$(DESIGN).v
+
+$(LP_RTL_WORK)/source.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard tb/*) $(LP_PATCHES) design.json scripts/eco_source.sh,$(LP_PATCHES))
+
+$(LP_SOURCE)/design.json: $(LP_RTL_WORK)/source.stamp
+	bash scripts/eco_source.sh $(LP_SOURCE) $(LP_PATCHES)
+
+lp-source: $(LP_SOURCE)/design.json
+
+$(LP_RTL_WORK)/synth.stamp: $(LP_SOURCE)/design.json $(WORK)/platform.done FORCE
+	$(call stamp,$(LP_RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/flow.mk flow/config.mk,)
+
+$(LP_NETLIST): $(LP_RTL_WORK)/synth.stamp
+	mkdir -p $(dir $@)
+	RTL_FILES="$(LP_RTL_FILES)" SYNTH_NETLIST=$@ $(SYNTH_RUN) 2>&1 | tee $(LP_RTL_WORK)/synth.log
+
+lp-synth: $(LP_NETLIST)
 
 # =============================================================================
 # Hand-off views
