@@ -18,13 +18,15 @@ PIN_ORDER_DOC ?= doc/interface.rst
 
 export NUM_CORES WORK PLATFORM_DIR
 
-# Stage settings, shared with the layout flow
-include flow/config.mk
+# Stage settings, shared with the layout flow. Release 1.3 builds with its
+# own settings file, which adds its own hook scripts to the stages' inputs.
+FLOW_SETTINGS ?= flow/config.mk
+include $(FLOW_SETTINGS)
 
 .PHONY: all synth floorplan place cts grt route gds check-layout check-layout-case check-flow check-flow-cases count-cells utilization \
         check-topmetal2 check-topmetal2-case images netlist equiv scan-shift xcheck read-latency sim-cases \
         check-sources check-eco-sources early signoff signoff-run ci clean views check-views-cases eco-source eco-synth eco-patch \
-        eco-bounds eco-bounds-case metal-source metal-synth check-spare-sources check-metal-sources lp-source lp-synth FORCE
+        eco-bounds eco-bounds-case metal-source metal-synth check-spare-sources check-metal-sources lp-source FORCE
 all: place
 
 # =============================================================================
@@ -61,7 +63,7 @@ $(WORK)/platform.done: $(WORK)/platform.stamp
 # Layout flow
 # =============================================================================
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_SETTINGS) \
          WORK=$(WORK) PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
          PIN_ORDER_DOC=$(PIN_ORDER_DOC)
 
@@ -76,7 +78,7 @@ endef
 # Synthesis
 # =============================================================================
 
-SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/flow.mk flow/config.mk flow/ties.tcl
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/flow.mk flow/config.mk flow/ties.tcl $(FLOW_SETTINGS)
 
 $(WORK)/synth.stamp: $(WORK)/platform.done FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(RTL_FILES))
@@ -96,7 +98,7 @@ synth: $(WORK)/1_synth.def
 
 FLOORPLAN_INPUTS := $(WORK)/1_synth.def $(SDC_FILE) $(PIN_ORDER_DOC) flow/config.mk flow/floorplan.tcl \
                     flow/tracks.tcl flow/macros.tcl flow/pins.tcl scripts/pin_order.tcl \
-                    flow/bank_registers.tcl flow/pdn.tcl flow/channel_cells.tcl
+                    flow/bank_registers.tcl flow/pdn.tcl flow/channel_cells.tcl $(FLOW_SETTINGS)
 
 $(WORK)/floorplan.stamp: $(WORK)/1_synth.def FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),)
@@ -112,7 +114,7 @@ floorplan: $(WORK)/2_floorplan.def
 # =============================================================================
 
 PLACE_INPUTS := $(WORK)/2_floorplan.def flow/config.mk flow/global_place.tcl flow/global_place_done.tcl flow/scan_stitch.tcl \
-                flow/ties.tcl flow/detail_place.tcl $(FLOW_SCAN_SDC)
+                flow/ties.tcl flow/detail_place.tcl $(FLOW_SCAN_SDC) $(FLOW_SETTINGS) $(FLOW_PLACE_SCRIPTS)
 
 $(WORK)/place.stamp: $(WORK)/2_floorplan.def FORCE
 	$(call stamp,$(PLACE_INPUTS),)
@@ -128,7 +130,7 @@ place: $(WORK)/3_place.def
 # =============================================================================
 
 CTS_INPUTS := $(WORK)/3_place.def $(SDC_FILE) $(FLOW_SCAN_SDC) flow/config.mk flow/clock_tree.tcl \
-              flow/clock_repair.tcl
+              flow/clock_repair.tcl $(FLOW_SETTINGS) $(FLOW_CTS_SCRIPTS)
 
 $(WORK)/cts.stamp: $(WORK)/3_place.def FORCE
 	$(call stamp,$(CTS_INPUTS),)
@@ -145,7 +147,7 @@ cts: $(WORK)/4_cts.def
 
 # Global route, with its repairs and antenna diodes, stands alone, since
 # layout changes are judged there before a detailed route is started.
-GRT_INPUTS := $(WORK)/4_cts.def flow/config.mk flow/global_route.tcl
+GRT_INPUTS := $(WORK)/4_cts.def flow/config.mk flow/global_route.tcl $(FLOW_SETTINGS)
 
 $(WORK)/grt.stamp: $(WORK)/4_cts.def FORCE
 	$(call stamp,$(GRT_INPUTS),$(GLOBAL_ROUTE_ARGS))
@@ -157,7 +159,7 @@ $(WORK)/5_1_grt.def: $(WORK)/grt.stamp
 grt: $(WORK)/5_1_grt.def
 
 # Detailed route, antenna repair and fill cells
-ROUTE_INPUTS := $(WORK)/5_1_grt.def flow/config.mk
+ROUTE_INPUTS := $(WORK)/5_1_grt.def flow/config.mk $(FLOW_SETTINGS)
 
 $(WORK)/route.stamp: $(WORK)/5_1_grt.def FORCE
 	$(call stamp,$(ROUTE_INPUTS),)
@@ -175,7 +177,7 @@ route: $(WORK)/5_route.def
 
 # The final report writes the final database, DEF and netlist, and the GDS
 # is merged from that DEF with the kit's cell and SRAM layouts.
-GDS_INPUTS := $(WORK)/5_route.def flow/config.mk
+GDS_INPUTS := $(WORK)/5_route.def flow/config.mk $(FLOW_SETTINGS)
 
 $(WORK)/gds.stamp: $(WORK)/5_route.def FORCE
 	$(call stamp,$(GDS_INPUTS),)
@@ -307,14 +309,11 @@ include flow/metal.mk
 
 # The third patch gates the bank output registers. It applies after the 1.1
 # and 1.2 pairs, and release 1.3 brings no bench change of its own, so its
-# bench is 1.2's. The copy, synthesized as the releases before it were, is
-# both the netlist of the 1.3 layout flow and the reference of its
-# equivalence check.
+# bench is 1.2's.
 LP_RTL_WORK  := build/lp
 LP_SOURCE    := $(LP_RTL_WORK)/src
 LP_PATCHES   := $(METAL_PATCHES) eco/rtl_1.3.patch $(wildcard eco/tb_1.3.patch)
 LP_RTL_FILES  = $(addprefix $(LP_SOURCE)/,$(RTL_FILES))
-LP_NETLIST   := $(LP_RTL_WORK)/synth/$(DESIGN).v
 
 $(LP_RTL_WORK)/source.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(wildcard tb/*) $(LP_PATCHES) design.json scripts/eco_source.sh,$(LP_PATCHES))
@@ -324,14 +323,25 @@ $(LP_SOURCE)/design.json: $(LP_RTL_WORK)/source.stamp
 
 lp-source: $(LP_SOURCE)/design.json
 
-$(LP_RTL_WORK)/synth.stamp: $(LP_SOURCE)/design.json $(WORK)/platform.done FORCE
-	$(call stamp,$(LP_RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/flow.mk flow/config.mk,)
+# =============================================================================
+# Release 1.3: layout
+# =============================================================================
 
-$(LP_NETLIST): $(LP_RTL_WORK)/synth.stamp
-	mkdir -p $(dir $@)
-	RTL_FILES="$(LP_RTL_FILES)" SYNTH_NETLIST=$@ $(SYNTH_RUN) 2>&1 | tee $(LP_RTL_WORK)/synth.log
+# A full-mask layout of the patched RTL by the same flow, in a build folder
+# of its own, with the settings of flow/lp.mk. Its synthesized netlist is
+# also the reference of its equivalence check. Each call goes through the
+# flow's stamps, so only the stages whose inputs changed run again.
+LP_WORK     := build/$(DESIGN)_lp
+LP_RESULTS  := $(LP_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+LP_NETLIST  := $(LP_WORK)/synth/$(DESIGN).v
+LP_FLOW      = $(MAKE) --no-print-directory WORK=$(LP_WORK) FLOW_SETTINGS=flow/lp.mk RTL_FILES="$(LP_RTL_FILES)"
+LP_STAGES   := synth floorplan place cts grt route gds
 
-lp-synth: $(LP_NETLIST)
+.PHONY: $(addprefix lp-,$(LP_STAGES))
+
+# Targets, not files, since the same Makefile runs the flow in that folder
+$(addprefix lp-,$(LP_STAGES)): lp-%: $(LP_SOURCE)/design.json
+	$(LP_FLOW) $*
 
 # =============================================================================
 # Hand-off views

@@ -9,7 +9,7 @@ patience = 2                       # routed block with fill: drc and lvs run lon
 # The RTL with all three patches, synthesized as the releases before it were,
 # is both the flow's netlist and the reference of equiv
 [files]
-synth = "build/lp/synth/csi2_pec.v"
+synth = "build/csi2_pec_lp/synth/csi2_pec.v"
 def   = "build/csi2_pec_lp/6_final.def"
 gds   = "build/csi2_pec_lp/6_final.gds"
 
