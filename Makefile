@@ -702,6 +702,49 @@ check-topmetal2-case: $(FINAL_GDS)
 	@echo "gds_topmetal2_strap: failed as expected"
 
 # =============================================================================
+# Power split
+# =============================================================================
+
+# Workload power of one sign-off run by cell category and clock source, from
+# its instance table and the final netlist of the same layout. POWER_COMPARE
+# names the TSV of another layout, which is printed beside it.
+.PHONY: power-split power-split-case
+
+POWER_SIGNOFF      ?= build/signoff/$(DESIGN)_lp
+POWER_NETLIST      ?= build/$(DESIGN)_lp/6_final.v
+POWER_SPLIT        ?= build/power/$(notdir $(POWER_SIGNOFF))
+POWER_NAME         ?= $(notdir $(POWER_SIGNOFF))
+POWER_COMPARE      ?=
+POWER_COMPARE_NAME ?= $(basename $(notdir $(POWER_COMPARE)))
+POWER_CASES        ?= build/power/cases
+POWER_LIBS         := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+POWER_RUN           = $(PYTHON) scripts/power_split.py $(addprefix --liberty ,$(POWER_LIBS)) --netlist $(POWER_NETLIST)
+
+power-split: $(WORK)/platform.done
+	mkdir -p $(dir $(POWER_SPLIT))
+	$(POWER_RUN) --table $(POWER_SIGNOFF)/power/instances.tsv --name $(POWER_NAME) \
+	  --output $(POWER_SPLIT).txt --tsv $(POWER_SPLIT).tsv \
+	  $(if $(POWER_COMPARE),--compare $(POWER_COMPARE) --compare-name $(POWER_COMPARE_NAME))
+
+# The split must pass on the table as it is and fail on each planted copy
+power-split-case: $(WORK)/platform.done
+	mkdir -p $(POWER_CASES)
+	$(POWER_RUN) --table $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_CASES)/unchanged.log
+	$(PYTHON) tests/cases/power_table_bad.py $(POWER_SIGNOFF)/power/instances.tsv $(POWER_CASES)
+	@status=0; \
+	for case in unknown_cell:"is in no Liberty file" column_removed:"column leakage_w missing"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if $(POWER_RUN) --table $(POWER_CASES)/$$name.tsv > $(POWER_CASES)/$$name.log 2>&1; then \
+	    echo "power_$$name: passed the power split"; status=1; \
+	  elif ! grep -q "$$message" $(POWER_CASES)/$$name.log; then \
+	    echo "power_$$name: failed, but not on its planted fault"; status=1; \
+	  else \
+	    echo "power_$$name: failed as expected"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# =============================================================================
 # Pictures
 # =============================================================================
 
