@@ -9,10 +9,11 @@ Design review
 1 Findings
 ==========
 
-The plan was reviewed against the requirements before design work began, by
-reviewers who had no part in it. Each finding below was shown by a failing
-case, and the plan was fixed before the RTL was written. The last column names
-the bench run (``+test=NAME``) or the flow run that covers the finding.
+Before design work began, the plan was reviewed independently of its
+writing, with only the requirements and the plan as input. Each finding below
+was shown by a failing case, and the plan was fixed before the RTL was
+written. The last column names the bench run (``+test=NAME``) or the flow run
+that covers the finding.
 
 =====  ================================  ========  ================================  ============================
 No.    Failing case                      Severity  Fix                               Covered by
@@ -74,9 +75,9 @@ R2-4   after rst_n, capture and fill     moderate  sync search only after valid 
 ============================
 
 The plan was reviewed again after the deskew, checker and crossing rules
-changed during the build, by a reviewer who had only the requirements, the
-specification and the interface. Each finding below was worked through by
-hand. Findings 3, 4 and 6 to 11 described behaviour that the RTL already had
+changed during the build, from the requirements, the specification and the
+interface alone. Each finding below was worked through by hand. Findings 3,
+4 and 6 to 11 described behaviour that the RTL already had
 and the specification had not stated, so only the text changed. Findings 1
 and 2 were fixed in the specification and the RTL, and their tests fail on
 the RTL before the fix. Findings 5 and 7 were fixed later, at the RTL
@@ -120,10 +121,10 @@ R3-11  reset level and toggle skew       minor     both bounded to one clk perio
 ==============================
 
 The floorplan was drawn again for the outline frozen with the RTL, and
-reviewed by a reviewer who had only the requirements and the floorplan
-section of the specification. The reviewer recomputed the areas from the kit's
-views and timed the read path and the clock spans on small placed test
-netlists. Each finding and its outcome are listed below.
+reviewed from the requirements and the floorplan section of the specification
+alone. The review recomputed the areas from the kit's views and timed the
+read path and the clock spans on small placed test netlists. Each finding and
+its outcome are listed below.
 
 =====  ================================  ========  ================================  ============================
 No.    Failing case                      Severity  Fix                               Covered by
@@ -224,10 +225,10 @@ set the counter inside the design.
 
 The VC filter of release 1.1 (specification, sections 4.4 and 8) changes the
 architecture, so it had the same review. The plan's own review found the
-first four cases (ECO-2 to ECO-5). A second reviewer, who had only the
-requirements and the new sections with the parts of the 1.0 specification
-they build on, worked ordinary traffic, errors, mode changes and the ECO's
-budgets through them and found the rest (V-1 to V-11). Each case and its
+first four cases (ECO-2 to ECO-5). The rest (V-1 to V-11) came from a
+reading of the requirements and the new sections, with the parts of the 1.0
+specification they build on, alone. It worked ordinary traffic, errors, mode
+changes and the ECO's budgets through them. Each case and its
 outcome are listed below. The runs named are the bench runs of release 1.1
 (``+test=NAME``) and the project checks on the ECO layout.
 
@@ -315,11 +316,11 @@ branches covered.
 
 The spare cells and the metal-only change of release 1.2 (plan sections 9
 and 10) change the architecture, so they had the same review. The plan's own
-review found the first five cases (MO-1 to MO-5). A second reviewer, who had
-only the requirements, the interface description and plan sections 8 to 10,
-worked the bus cases, the cluster and reach arithmetic, the fanout limit, the
-clocks of the spare flops and the bounds through them and found the rest
-(R-1 to R-10). Each case and its outcome are listed below. The bench runs
+review found the first five cases (MO-1 to MO-5). The rest (R-1 to R-10)
+came from a reading of the requirements, the interface description and plan
+sections 8 to 10 alone. It worked the bus cases, the cluster and reach
+arithmetic, the fanout limit, the clocks of the spare flops and the bounds
+through them. Each case and its outcome are listed below. The bench runs
 named are those of release 1.2 (``+test=NAME``), and the layout runs are
 listed in ``runs/runs.rst``.
 
@@ -399,9 +400,11 @@ The base now has 65 clusters (plan section 9.2). Each of those registers had
 at least 1.31 ns of setup slack of its own, so a budget for each register
 would have passed them, but the budget stays one for each clock.
 
-The bench cases of the change were written from the interface description by
-an engineer who had not seen the RTL change, and each was seen to catch at
-least one of 21 faults planted in a copy of the patched RTL (the status bit
-set one edge early or late, the byte strobe ignored, CLEAR clearing bit 3,
-irq ignoring IRQ_ENABLE[3], an ERROR write setting the bit, and others).
-IRQ_TEST meeting TX_FRAME_DONE or RX_FRAME_DONE at one edge is not sent.
+The bench cases of the change were written from the requirements, the
+interface description and plan sections 9 and 10. Of the RTL change, only the
+file names in the first header lines of ``eco/rtl_1.2.patch`` were seen before
+the cases were written. Each case was seen to catch at least one of 21 faults
+planted in a copy of the patched RTL (the status bit set one edge early or
+late, the byte strobe ignored, CLEAR clearing bit 3, irq ignoring
+IRQ_ENABLE[3], an ERROR write setting the bit, and others). IRQ_TEST meeting
+TX_FRAME_DONE or RX_FRAME_DONE at one edge is not sent.
