@@ -8,20 +8,22 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 RUNS=${*:-workload dphy_frame cphy_frame errors byte_errors skew line_lengths registers resets reset_scan random_start reset_release}
-WORK=${WORK:-build/csi2_pec}/sim_bench
+WORK=${BENCH_DIR:-${WORK:-build/csi2_pec}/sim_bench}
+DESIGN_JSON=${DESIGN_JSON:-design.json}
+THREADS=${SIM_THREADS:-2}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$WORK"
 
 # Kit models of the clock gate cell and the SRAM, then the RTL and the bench
+# of the design description, which may be a patched copy's
 {
   echo "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   echo "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
-  echo tb/csi2_pec_model.sv
-  echo tb/csi2_pec_tb.sv
-} > "$WORK/files.f"
+  python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + design["bench"]["files"]))' \
+    "$DESIGN_JSON"
+} > "$WORK/files.f" || exit 3
 
 # The RTL has no delays, so the SRAM model's timing checks are off. A random
 # start draws every state bit of the design in two states, once per seed.
@@ -39,8 +41,8 @@ for run in $RUNS; do
       options=(--two-state=random:$start --two-state-module csi2_pec)
       log="$WORK/$run.$start.log"
     fi
-    poppy sim -f "$WORK/files.f" --top csi2_pec_tb --seed 1 -notimingchecks "${options[@]}" \
-      "+test=$run" +period_ns=8.333 > "$log" 2>&1
+    poppy sim -f "$WORK/files.f" --top csi2_pec_tb --seed 1 -notimingchecks --threads "$THREADS" \
+      --build-threads "$THREADS" "${options[@]}" "+test=$run" +period_ns=8.333 > "$log" 2>&1
     status=$?
     verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
     if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ]; then
