@@ -302,6 +302,36 @@ metal-synth: $(METAL_NETLIST)
 include flow/metal.mk
 
 # =============================================================================
+# Release 1.2: planted IRQ_TEST faults
+# =============================================================================
+
+# Each fault of tests/cases/irq_test_faults is applied to a copy of the 1.2
+# patched sources, and the bench runs named in its file must catch it. The
+# unchanged copy must pass the same runs, since a bench that fails on every
+# copy would catch every fault.
+IRQ_TEST_WORK     := build/irq_test
+IRQ_TEST_FAULTS   ?= $(sort $(wildcard tests/cases/irq_test_faults/*.patch))
+IRQ_TEST_DIR      ?= $(IRQ_TEST_WORK)/faults
+IRQ_TEST_PARALLEL ?= 4
+
+.PHONY: irq-test-faults irq-test-faults-case
+
+irq-test-faults: $(METAL_SOURCE)/design.json
+	SOURCE=$(METAL_SOURCE) CASE_DIR=$(IRQ_TEST_DIR) PARALLEL=$(IRQ_TEST_PARALLEL) \
+	  bash scripts/irq_test_faults.sh $(IRQ_TEST_FAULTS)
+
+# A neutral edit must be reported as not caught, and fail the target
+irq-test-faults-case: $(METAL_SOURCE)/design.json
+	@mkdir -p $(IRQ_TEST_WORK)
+	@if $(MAKE) --no-print-directory irq-test-faults IRQ_TEST_FAULTS=tests/cases/irq_test_neutral.patch \
+	    IRQ_TEST_DIR=$(IRQ_TEST_WORK)/case > $(IRQ_TEST_WORK)/case.log 2>&1; then \
+	  echo "irq_test_neutral: passed as caught"; exit 1; \
+	fi
+	@grep -q "^irq_test_neutral: not caught" $(IRQ_TEST_WORK)/case.log || \
+	  { echo "irq_test_neutral: failed, but not as uncaught, see $(IRQ_TEST_WORK)/case.log"; exit 1; }
+	@echo "irq_test_neutral: reported as not caught, as expected"
+
+# =============================================================================
 # Release 1.3: patched sources and their synthesis
 # =============================================================================
 
