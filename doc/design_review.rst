@@ -403,8 +403,15 @@ would have passed them, but the budget stays one for each clock.
 The bench cases of the change were written from the requirements, the
 interface description and plan sections 9 and 10. Of the RTL change, only the
 file names in the first header lines of ``eco/rtl_1.2.patch`` were seen before
-the cases were written. Each case was seen to catch at least one of 21 faults
-planted in a copy of the patched RTL (the status bit set one edge early or
-late, the byte strobe ignored, CLEAR clearing bit 3, irq ignoring
-IRQ_ENABLE[3], an ERROR write setting the bit, and others). IRQ_TEST meeting
-TX_FRAME_DONE or RX_FRAME_DONE at one edge is not sent.
+the cases were written.
+
+``make irq-test-faults`` plants 21 faults, each in its own copy of the patched
+RTL (the status bit set one edge early or late, the byte strobe ignored,
+CLEAR clearing bit 3, irq ignoring IRQ_ENABLE[3], an ERROR write setting the
+bit, and others). Each fault must fail one of the bench runs that its file in
+``tests/cases/irq_test_faults`` names, and the unchanged copy must pass them
+all. The bench caught 21 of 21, and every IRQ_TEST case of the registers,
+resets and reset_scan runs failed on at least one fault. An equivalent
+rewrite of the status update is reported as not caught, which
+``make irq-test-faults-case`` requires. IRQ_TEST meeting TX_FRAME_DONE or
+RX_FRAME_DONE at one edge is not sent.

@@ -88,8 +88,9 @@ notes below qualify some figures.
   section 5).
 - **Mutants.** The survivors are judged indistinguishable from the design
   with legal stimulus, with the reasoning in `doc/design_review.rst`. The
-  draw holds no mutant of the IRQ_TEST logic, which 21 faults planted by
-  hand in a copy of the RTL cover instead (section 7).
+  draw holds no mutant of the IRQ_TEST logic, which 21 faults planted in
+  copies of the 1.2 RTL cover instead (section 7). `make irq-test-faults`
+  runs them, and the bench catches all 21.
 - **Release 1.1 limits.** The filter judges an untrusted header by the VC as
   it arrived, and the deskew keeps the received VC for two bursts; both
   limits are stated in the specification (section 4.4). One case of the
