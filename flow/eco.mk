@@ -134,6 +134,7 @@ eco-gds: $(ECO_WORK)/6_final.gds
 # Cells added, moved and removed, and nets rerouted, against the 1.0 DEF.
 # It fails if a 1.0 cell other than fill moved, and then leaves no counts.
 $(ECO_WORK)/counts.txt: $(ECO_WORK)/6_final.gds flow/eco_counts.py
-	$(PYTHON) flow/eco_counts.py $(WORK)/6_final.def $(ECO_WORK)/6_final.def $@ || { rm -f $@; false; }
+	$(PYTHON) flow/eco_counts.py --start 1.0 --result 1.1 $(WORK)/6_final.def $(ECO_WORK)/6_final.def $@ || \
+	  { rm -f $@; false; }
 
 eco-layout: $(ECO_WORK)/counts.txt

@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# eco_counts.py    ECO layout counted against the 1.0 DEF
+# eco_counts.py    ECO layout counted against its start DEF
 # -----------------------------------------------------------------------------
 
 """Count the cells and nets that the ECO changed, from the two final DEFs.
 
-Usage: eco_counts.py BASE.def ECO.def COUNTS.txt
-
-Exits 1 if a 1.0 cell other than fill moved, or a DEF cannot be read.
+The release names of the start and the result, such as 1.1 or "1.2 base",
+label the counts. Exits 1 if a cell of the start other than fill moved, or a
+DEF cannot be read.
 """
 
+import argparse
 import re
 import sys
 
@@ -72,9 +73,15 @@ def read_def(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit(__doc__.strip())
-    base_path, eco_path, output = sys.argv[1:]
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--start", required=True, metavar="NAME", help="release of the start layout")
+    parser.add_argument("--result", required=True, metavar="NAME", help="release of the ECO layout")
+    parser.add_argument("base_path", metavar="BASE.def")
+    parser.add_argument("eco_path", metavar="ECO.def")
+    parser.add_argument("output", metavar="COUNTS.txt")
+    arguments = parser.parse_args()
+    start = arguments.start
+    base_path, eco_path, output = arguments.base_path, arguments.eco_path, arguments.output
     try:
         base_cells, base_nets = read_def(base_path)
         eco_cells, eco_nets = read_def(eco_path)
@@ -118,20 +125,22 @@ def main():
     rows = [("cells added", sum(count for kind, count in added.items() if kind != "fill"))]
     rows += [(f"  {kind}", added[kind]) for kind, _ in KINDS if kind in added and kind != "fill"]
     rows += [
-        ("1.0 cells moved", len(moved)),
-        ("1.0 cells resized", len(resized)),
-        ("1.0 cells removed", len(removed)),
+        (f"{start} cells moved", len(moved)),
+        (f"{start} cells resized", len(resized)),
+        (f"{start} cells removed", len(removed)),
         ("fill cells removed", fill_removed),
         ("fill cells added", added.get("fill", 0)),
         ("nets added", len(nets_added)),
         ("nets removed", len(nets_removed)),
-        ("1.0 nets with changed pins", len(reconnected)),
+        (f"{start} nets with changed pins", len(reconnected)),
         ("nets rerouted", len(rerouted) + len(routed_new)),
         ("  new nets", len(routed_new)),
-        ("  1.0 nets with changed pins", len(rerouted) - len(neighbours)),
-        ("  1.0 nets moved aside", len(neighbours)),
+        (f"  {start} nets with changed pins", len(rerouted) - len(neighbours)),
+        (f"  {start} nets moved aside", len(neighbours)),
     ]
-    text = "".join(f"{label:<28} {value:>6}\n" for label, value in rows)
+    width = max(28, max(len(label) for label, _ in rows))
+    text = f"release {arguments.result} against release {start}\n"
+    text += "".join(f"{label:<{width}} {value:>6}\n" for label, value in rows)
     for title, names in (("removed", removed), ("moved", moved), ("resized", resized),
                          ("moved aside", neighbours)):
         text += "".join(f"{title}: {name}\n" for name in sorted(names))
@@ -139,7 +148,7 @@ def main():
         handle.write(text)
     print(text, end="")
     if moved:
-        sys.exit(f"eco_counts: {len(moved)} 1.0 cells moved, such as {moved[0]}")
+        sys.exit(f"eco_counts: {len(moved)} {start} cells moved, such as {moved[0]}")
 
 
 if __name__ == "__main__":

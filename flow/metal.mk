@@ -201,7 +201,8 @@ metal-gds: $(METAL_WORK)/6_final.gds
 # Cells added, moved, resized and removed, and nets rerouted, against the
 # 1.2 base DEF
 $(METAL_WORK)/counts.txt: $(METAL_WORK)/6_final.gds flow/eco_counts.py
-	$(PYTHON) flow/eco_counts.py $(SPARE_WORK)/6_final.def $(METAL_WORK)/6_final.def $@ || { rm -f $@; false; }
+	$(PYTHON) flow/eco_counts.py --start "1.2 base" --result 1.2 $(SPARE_WORK)/6_final.def $(METAL_WORK)/6_final.def $@ || \
+	  { rm -f $@; false; }
 
 metal-layout: $(METAL_WORK)/counts.txt
 

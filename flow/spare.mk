@@ -165,7 +165,8 @@ $(SPARE_MAP) $(SPARE_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.sdc $(SPARE_W
 
 # Cells added, moved and removed, and nets rerouted, against the 1.1 DEF
 $(SPARE_WORK)/counts.txt: $(SPARE_WORK)/6_final.gds flow/eco_counts.py
-	$(PYTHON) flow/eco_counts.py $(ECO_WORK)/6_final.def $(SPARE_WORK)/6_final.def $@ || { rm -f $@; false; }
+	$(PYTHON) flow/eco_counts.py --start 1.1 --result "1.2 base" $(ECO_WORK)/6_final.def $(SPARE_WORK)/6_final.def $@ || \
+	  { rm -f $@; false; }
 
 spare-layout: $(SPARE_WORK)/counts.txt
 

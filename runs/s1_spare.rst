@@ -49,8 +49,8 @@ spare only where a via can stand on each of its pins. A spare with a shut pin
 is legalized again with that site blocked. Half of the 884 spares of S1 had a
 shut pin at first, and the last found a clear site in round 38. The route then
 found access to every pin and left no violation, and no 1.1 net was moved
-aside (``1.0 nets moved aside 0`` in ``counts.txt``, whose labels name the
-start layout 1.0).
+aside (``1.0 nets moved aside 0`` in ``counts.txt``, whose labels then named
+every start layout 1.0).
 
 3 Tie net names (S1)
 ====================
