@@ -370,8 +370,88 @@ LP_STAGES   := synth floorplan place cts grt route gds
 .PHONY: $(addprefix lp-,$(LP_STAGES))
 
 # Targets, not files, since the same Makefile runs the flow in that folder
-$(addprefix lp-,$(LP_STAGES)): lp-%: $(LP_SOURCE)/design.json
+$(addprefix lp-,$(LP_STAGES)): lp-%: $(LP_SOURCE)/design.json $(LP_WORK)/reach.txt
 	$(LP_FLOW) $*
+
+# Each spare kind's reach on each clock, by the 1.2 base's method, from the
+# worst register slack of 1.3's own sign-off. The table is a generated file,
+# so that the layout builds before any sign-off run of it; make lp-spare-slack
+# writes it, and check-lp-spare-slack holds it to the latest run, which must
+# fail on a timing table whose worst clk slack differs.
+LP_TIMING     := build/signoff/$(DESIGN)_lp/timing/func/slow_1p08V_125C/sta.tsv
+LP_SPARE_SLACK := flow/lp_spare_slack.txt
+LP_SLACK_RUN   = $(PYTHON) scripts/spare_slack.py --release 1.3 --target lp-spare-slack
+
+$(LP_WORK)/reach.txt: scripts/spare_reach_table.tcl $(LP_SPARE_SLACK) $(WORK)/platform.done
+	mkdir -p $(LP_WORK)
+	WORK_DIR=$(LP_WORK)/reach RC_FILE=$(PLATFORM_DIR)/setRC.tcl TIMING_REPORT=$(LP_SPARE_SLACK) \
+	  LIBERTY=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib INPUT_SLEW=$(SPARE_INPUT_SLEW) \
+	  CLOCKS="$(SPARE_CLOCKS)" SPARE_CELLS="$(SPARE_REACH_CELLS)" MARGIN=$(SPARE_MARGIN) DERATE=$(SPARE_DERATE) \
+	  STEP=5 LONGEST=2000 REACH_FILE=$@.new sta -no_init -no_splash -exit scripts/spare_reach_table.tcl \
+	  > $(LP_WORK)/reach_table.txt 2>&1 || { cat $(LP_WORK)/reach_table.txt; false; }
+	sed -n '/^budgets/,/^  hclk/p;/^reach by/,$$p' $(LP_WORK)/reach_table.txt
+	mv $@.new $@
+
+.PHONY: lp-spare-slack check-lp-spare-slack check-lp-spare-slack-case lp-closed-gates check-lp-closed-gates \
+        check-lp-closed-gates-case
+
+lp-spare-slack:
+	$(LP_SLACK_RUN) $(LP_TIMING) --write $(LP_SPARE_SLACK)
+
+check-lp-spare-slack:
+	$(LP_SLACK_RUN) $(LP_TIMING) --compare $(LP_SPARE_SLACK)
+
+check-lp-spare-slack-case:
+	mkdir -p $(LP_WORK)/cases
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "slack" && $$2 == "max" && !done && $$3 == "setup" { $$4 = $$4 - 0.1; done = 1 } { print }' \
+	  $(LP_TIMING) > $(LP_WORK)/cases/sta_slower.tsv
+	@if $(LP_SLACK_RUN) $(LP_WORK)/cases/sta_slower.tsv --compare $(LP_SPARE_SLACK); then \
+	  echo "lp_spare_slack_slower: passed the slack check"; exit 1; \
+	fi
+	@echo "lp_spare_slack_slower: failed as expected"
+
+# Every register of 1.3 within each kind's reach of an unused spare, by the
+# 1.2 base's check and its case with one cluster removed
+.PHONY: lp-spare-reach lp-spare-reach-case
+
+LP_REACH_DEF ?= $(LP_WORK)/6_final.def
+
+lp-spare-reach: $(LP_WORK)/reach.txt $(WORK)/platform.done
+	DEF=$(LP_REACH_DEF) PLATFORM_DIR=$(PLATFORM_DIR) REACH_FILE=$(LP_WORK)/reach.txt SPARE_KINDS="$(SPARE_KINDS)" \
+	  SPARE_SHORT_KINDS="$(SPARE_SHORT_KINDS)" $(LAYOUT_RUN) scripts/spare_reach.tcl
+
+lp-spare-reach-case: $(LP_WORK)/reach.txt
+	mkdir -p $(LP_WORK)/cases
+	ODB=$(LP_RESULTS)/6_final.odb DEF=$(LP_WORK)/cases/cluster_removed.def \
+	  $(LAYOUT_RUN) tests/cases/spare_cluster_removed.tcl
+	@if $(MAKE) --no-print-directory lp-spare-reach LP_REACH_DEF=$(LP_WORK)/cases/cluster_removed.def \
+	    > $(LP_WORK)/cases/cluster_removed.log 2>&1; then \
+	  echo "lp_spare_cluster_removed: passed the reach check"; exit 1; \
+	fi
+	@grep -q "lie beyond" $(LP_WORK)/cases/cluster_removed.log || \
+	  { echo "lp_spare_cluster_removed: failed, but not on the reach"; exit 1; }
+	@echo "lp_spare_cluster_removed: failed as expected"
+
+# The gates that the workload keeps closed, where spare flops are clocked,
+# from the activity of 1.3's own sign-off run; the check must fail on an
+# activity in which one of them toggles.
+LP_ACTIVITY := build/signoff/$(DESIGN)_lp/activity/activity.tcl
+
+lp-closed-gates:
+	$(PYTHON) scripts/closed_gates.py $(LP_ACTIVITY) --write flow/lp_closed_gates.txt
+
+check-lp-closed-gates:
+	$(PYTHON) scripts/closed_gates.py $(LP_ACTIVITY) --compare flow/lp_closed_gates.txt
+
+check-lp-closed-gates-case:
+	mkdir -p $(LP_WORK)/cases
+	gate=$$(grep -v '^#' flow/lp_closed_gates.txt | head -1); \
+	awk -v pin="$$gate.GCLK" '{ line = $$0; gsub(/\\/, "", line) } index(line, "(" pin ")") { sub(/\{0 /, "{1000 ") } { print }' \
+	  $(LP_ACTIVITY) > $(LP_WORK)/cases/gate_toggles.tcl
+	@if $(PYTHON) scripts/closed_gates.py $(LP_WORK)/cases/gate_toggles.tcl --compare flow/lp_closed_gates.txt; then \
+	  echo "lp_gate_toggles: passed the closed gate check"; exit 1; \
+	fi
+	@echo "lp_gate_toggles: failed as expected"
 
 # =============================================================================
 # Hand-off views

@@ -1,0 +1,301 @@
+# -----------------------------------------------------------------------------
+# lp_clock_repair.tcl    SRAM clocks, room on clock nets, timing repair
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# A clock net keeps one load free below the kit's fanout limit of 8, so that
+# a later metal-only change can join a register or a spare leaf buffer.
+set load_limit 7
+
+# =============================================================================
+# SRAM clocks on the ungated tree
+# =============================================================================
+
+# Each bank's output registers sit behind the bank's own clock gate, which
+# the SRAM clock must not follow, since the SRAM is read and written while
+# the gate is closed. The SRAM clock pin joins a net of the ungated clk tree
+# instead. Of the six such nets nearest the pin that have room, the one that
+# clocks the SRAM earliest against its output registers is kept, among those
+# that give the pin an edge within the slew aim for SRAM clocks. The gate's
+# delay keeps every such net ahead of the registers behind it.
+proc input_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc arrival {iterm} {
+  set pin [sta::find_pin [$iterm getName]]
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+# Nets of the clk tree ahead of every clock gate
+proc ungated_nets {} {
+  set queue [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  set nets {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [input_pins $net] {
+      set cell [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+        lappend queue [[$cell findITerm X] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc pin_span {net box} {
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    set other [[$iterm getInst] getBBox]
+    set span [expr {abs([$other xCenter] - [$box xCenter]) + abs([$other yCenter] - [$box yCenter])}]
+    if {$nearest eq "" || $span < $nearest} {
+      set nearest $span
+    }
+  }
+  return $nearest
+}
+
+set tree [ungated_nets]
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$sram findITerm A_CLK]
+  if {[$clock_pin getNet] ne "NULL"} {
+    utl::error FLW 1311 "[$sram getName]/A_CLK was not taken off before the clock tree"
+  }
+  regexp {u_(exp|stim)[01]_bank[01]} [$sram getName] bank
+  set pin_box [$clock_pin getBBox]
+
+  set register_clocks {}
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach load [input_pins [$iterm getNet]] {
+      if {[string match "*${bank}*dout_q*" [[$load getInst] getName]]} {
+        lappend register_clocks [[$load getInst] findITerm CLK]
+      }
+    }
+  }
+  if {[llength $register_clocks] == 0} {
+    utl::error FLW 1312 "[$sram getName] drives no output register"
+  }
+
+  set near {}
+  foreach net $tree {
+    if {[llength [input_pins $net]] < $load_limit} {
+      lappend near [list [pin_span $net $pin_box] $net]
+    }
+  }
+  set near [lrange [lsort -integer -index 0 $near] 0 5]
+  if {[llength $near] == 0} {
+    utl::error FLW 1313 "no net of the ungated clk tree has room for the clock of [$sram getName]"
+  }
+
+  set chosen ""
+  foreach candidate $near {
+    lassign $candidate span net
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set earliest [tcl::mathfunc::min {*}[lmap iterm $register_clocks {arrival $iterm}]]
+    set margin [expr {$earliest - [arrival $clock_pin]}]
+    set slew [get_property [sta::find_pin [$clock_pin getName]] slew_max]
+    set sharp [expr {$slew <= $::env(LP_SRAM_CLOCK_SLEW)}]
+    if {$margin > 0 && ($chosen eq "" || $sharp > [lindex $chosen 3] ||
+                        ($sharp == [lindex $chosen 3] && $margin > [lindex $chosen 0]))} {
+      set chosen [list $margin $net $span $sharp $slew]
+    }
+    $clock_pin disconnect
+  }
+  if {$chosen eq ""} {
+    utl::error FLW 1314 "no net near [$sram getName] clocks it before its output registers"
+  }
+  lassign $chosen margin net span sharp slew
+  $clock_pin connect $net
+  utl::info FLW 1315 [format "%s/A_CLK on %s, %.0f um away, %+.0f ps before its earliest output register, %.0f ps edge" \
+    [$sram getName] [$net getName] [expr {$span / double([$block getDbUnitsPerMicron])}] [expr {1000 * $margin}] \
+    [expr {1000 * $slew}]]
+}
+
+# A net that takes SRAM clock pins runs to the macros' pin edge, beyond the
+# leaf that the tree builder sized for its own loads. Its buffer is made
+# larger until the edge at every load is as sharp as the slew aim for SRAM
+# clocks, or the largest buffer drives it.
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_nets {}
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] isBlock]} {
+    lappend sram_nets [[$sram findITerm A_CLK] getNet]
+  }
+}
+foreach net [lsort -unique $sram_nets] {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  while 1 {
+    estimate_parasitics -placement
+    set worst 0.0
+    foreach iterm [input_pins $net] {
+      set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+    }
+    set index [lsearch -exact $sizes [[$driver getMaster] getName]]
+    if {$worst <= $::env(LP_SRAM_CLOCK_SLEW) || $index < 0 || $index == [llength $sizes] - 1} {
+      break
+    }
+    replace_cell [$driver getName] [lindex $sizes [expr {$index + 1}]]
+  }
+  utl::info FLW 1316 [format "%s driven by %s, %.0f ps at its slowest load" [$net getName] \
+    [[$driver getMaster] getName] [expr {1000 * $worst}]]
+}
+
+# =============================================================================
+# One load free on every clock net
+# =============================================================================
+
+# The tree builder fills some nets above the leaves to the kit's limit of
+# eight. Such a net gives its load nearest to a sibling, a net driven from the
+# same parent net with room, so that the load keeps its depth in the tree.
+proc tree_nets {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach port {clk hclk} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  set nets {}
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach iterm [input_pins $net] {
+      set cell [$iterm getInst]
+      set master [$cell getMaster]
+      if {[string match sg13g2_buf_* [$master getName]] || [$master findMTerm GCLK] ne "NULL"} {
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set given 0
+foreach net [tree_nets] {
+  while {[llength [input_pins $net]] > $load_limit} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      utl::error FLW 1317 "[$net getName] has [llength [input_pins $net]] loads and no buffer above it"
+    }
+    set parent [[$driver findITerm A] getNet]
+    set best ""
+    foreach iterm [input_pins $parent] {
+      set sibling [[$iterm getInst] findITerm X]
+      if {$sibling eq "NULL" || [$sibling getNet] eq "NULL" || [$sibling getNet] eq $net} {
+        continue
+      }
+      set sibling_net [$sibling getNet]
+      if {[llength [input_pins $sibling_net]] >= $load_limit} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      foreach load [input_pins $net] {
+        set load_box [[$load getInst] getBBox]
+        set span [expr {abs([$box xCenter] - [$load_box xCenter]) + abs([$box yCenter] - [$load_box yCenter])}]
+        if {$best eq "" || $span < [lindex $best 0]} {
+          set best [list $span $load $sibling_net]
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 1318 "[$net getName] has [llength [input_pins $net]] loads and no sibling net with room"
+    }
+    lassign $best span load sibling_net
+    $load disconnect
+    $load connect $sibling_net
+    incr given
+    utl::info FLW 1319 [format "%s gives %s to %s, %.0f um away" [$net getName] \
+      [[$load getInst] getName] [$sibling_net getName] [expr {$span / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+utl::info FLW 1320 "$given loads moved to sibling nets; every clock net has at most $load_limit loads"
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+
+# The constraints are read again with the tree in place, so that the port
+# delays count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+source $::env(FLOW_SCAN_SDC)
+set_propagated_clock [all_clocks]
+
+# =============================================================================
+# Timing repair at both corners
+# =============================================================================
+
+# The buffers on the ports are kept, because sign-off wants a buffer at each
+# switching port and repair removed two of them on the scan inputs.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
+estimate_parasitics -placement
+repair_timing_helper
+
+# Rebuffering can leave a buffer over its load limit, which only a later
+# design repair sees (321 fF against 300 at sign-off)
+repair_design_helper
+detailed_placement
+
+set faults [check_placement -verbose]
+if {$faults > 0} {
+  utl::error FLW 1014 "$faults placement faults after timing repair"
+}
+global_connect
+
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
