@@ -26,7 +26,7 @@ include $(FLOW_SETTINGS)
 .PHONY: all synth floorplan place cts grt route gds check-layout check-layout-case check-flow check-flow-cases count-cells utilization \
         check-topmetal2 check-topmetal2-case images netlist equiv scan-shift xcheck read-latency sim-cases \
         check-sources check-eco-sources early signoff signoff-run ci clean views check-views-cases eco-source eco-synth eco-patch \
-        eco-bounds eco-bounds-case metal-source metal-synth check-spare-sources check-metal-sources lp-source FORCE
+        eco-bounds eco-bounds-case metal-source metal-synth check-spare-sources check-metal-sources lp-source check-lp-sources FORCE
 all: place
 
 # =============================================================================
@@ -460,10 +460,10 @@ check-lp-closed-gates-case:
 # The views come from the final database and from the sign-off run on it,
 # whose folder SIGNOFF_DIR names: the GDS, abstract, pin order, netlists and
 # SPEF, flat constraints and a Liberty model for each mode and corner, and the
-# workload power at each corner. They are release 1.2's, from the metal-only
-# change's database, unless RELEASE names 1.0 or 1.1. The 1.2 base is no
-# release of its own, since its change is in the 1.2 views.
-RELEASE ?= 1.2
+# workload power at each corner. They are release 1.3's, from its own
+# layout, unless RELEASE names 1.0, 1.1 or 1.2. The 1.2 base is no release of
+# its own, since its change is in the 1.2 views.
+RELEASE ?= 1.3
 
 ifeq ($(RELEASE),1.0)
 SIGNOFF_DIR    ?= build/signoff/$(DESIGN)
@@ -474,12 +474,18 @@ VIEWS          ?= $(ECO_FINAL)/views
 VIEW_ODB       ?= $(ECO_RESULTS)/6_final.odb
 VIEW_DEF       ?= $(ECO_FINAL)/6_final.def
 VIEW_FINAL_GDS ?= $(ECO_FINAL)/6_final.gds
-else
+else ifeq ($(RELEASE),1.2)
 SIGNOFF_DIR    ?= build/signoff/$(DESIGN)_metal
 VIEWS          ?= $(METAL_WORK)/views
 VIEW_ODB       ?= $(METAL_RESULTS)/6_final.odb
 VIEW_DEF       ?= $(METAL_WORK)/6_final.def
 VIEW_FINAL_GDS ?= $(METAL_WORK)/6_final.gds
+else
+SIGNOFF_DIR    ?= build/signoff/$(DESIGN)_lp
+VIEWS          ?= $(LP_WORK)/views
+VIEW_ODB       ?= $(LP_RESULTS)/6_final.odb
+VIEW_DEF       ?= $(LP_WORK)/6_final.def
+VIEW_FINAL_GDS ?= $(LP_WORK)/6_final.gds
 endif
 VIEW_CHECKS  := $(VIEWS)/checks
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -724,8 +730,10 @@ count-cells: $(WORK)/platform.done
 
 # The starting utilization is judged on the placement, with the routed
 # figures beside it
+PLACED_DEF ?= $(WORK)/3_place.def
+
 utilization: $(WORK)/platform.done
-	DEF=$(WORK)/3_place.def ROUTED_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	DEF=$(PLACED_DEF) ROUTED_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYOUT_RUN) scripts/utilization.tcl
 
 LAYOUT_STAGE ?= placed
@@ -872,10 +880,16 @@ power-split-case: $(WORK)/platform.done
 # own global route of the placement that the flow routed
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(NUM_CORES)
 
-# The picture shows the layout of the latest release, 1.2's
-doc/layout.png: $(METAL_WORK)/6_final.gds scripts/layout_image.tcl
-	DEF=$(METAL_WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+# The pictures show the layout of the latest release, 1.3's, and its clock
+# tree by gating domain. Release 1.3's flow runs through its own targets, so
+# these are drawn from its final DEF as it stands (make lp-gds first).
+doc/layout.png: scripts/layout_image.tcl FORCE
+	DEF=$(LP_WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/layout_image.tcl
+
+doc/clock_tree.png: scripts/clock_image.tcl FORCE
+	DEF=$(LP_WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+	  $(IMAGE_RUN) scripts/clock_image.tcl
 
 # The spare clusters of the release 1.2 base over the dimmed layout
 doc/spares.png: $(SPARE_FINAL)/6_final.gds scripts/spare_image.tcl
@@ -886,7 +900,7 @@ doc/congestion.png: $(WORK)/5_1_grt.def scripts/congestion_image.tcl flow/global
 	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/congestion_image.tcl
 
-images: doc/layout.png doc/congestion.png doc/spares.png
+images: doc/layout.png doc/clock_tree.png doc/congestion.png doc/spares.png
 
 # =============================================================================
 # Equivalence
@@ -956,6 +970,9 @@ check-spare-sources: $(ECO_SOURCE)/design.json
 check-metal-sources: $(METAL_SOURCE)/design.json
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_metal.toml --only lock,design,bench --out build/signoff/ci_metal
 
+check-lp-sources: $(LP_SOURCE)/design.json
+	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_lp.toml --only lock,design,bench --out build/signoff/ci_lp
+
 early: $(WORK)/3_place.def
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --early $(WORK)/3_place.def --out build/signoff/ci_early
 
@@ -988,38 +1005,95 @@ METAL_LAYOUT  := SIGNOFF_CONFIG=signoff/$(DESIGN)_metal.toml LAYOUT_DEF=$(METAL_
                  PARASITICS=build/signoff/$(DESIGN)_metal/parasitics SIM_WORK=$(METAL_WORK)/sim \
                  MEASURE_DIR=$(METAL_WORK)/measure GDS_CASES=$(METAL_WORK)/gds_cases LAYOUT_CASES=$(METAL_WORK)/layout_cases
 
+LP_STEPS      := lp-spare-reach lp-spare-reach-case check-lp-spare-slack check-lp-spare-slack-case \
+                 check-lp-closed-gates check-lp-closed-gates-case check-clock-room check-clock-room-case \
+                 lp-trial-count lp-trial-count-case buffer-proof buffer-proof-case check-lp-bench \
+                 check-lp-bench-case lp-power-split power-split-case check-release-defs check-release-defs-case
+LP_LAYOUT     := SIGNOFF_CONFIG=signoff/$(DESIGN)_lp.toml LAYOUT_DEF=$(LP_WORK)/6_final.def LAYOUT_STAGE=final \
+                 FINAL_DEF=$(LP_WORK)/6_final.def FINAL_GDS=$(LP_WORK)/6_final.gds FINAL_ODB=$(LP_RESULTS)/6_final.odb \
+                 PLACED_DEF=$(LP_WORK)/3_place.def GATE_NETLIST=$(LP_WORK)/6_final.v \
+                 DESIGN_JSON=$(LP_SOURCE)/design.json PARASITICS=build/signoff/$(DESIGN)_lp/parasitics \
+                 SIM_WORK=$(LP_WORK)/sim MEASURE_DIR=$(LP_WORK)/measure GDS_CASES=$(LP_WORK)/gds_cases \
+                 LAYOUT_CASES=$(LP_WORK)/layout_cases
+
+# Release 1.3's power by category beside release 1.2's, both from their own
+# sign-off runs and final netlists
+.PHONY: lp-power-split
+
+lp-power-split:
+	$(MAKE) --no-print-directory power-split POWER_SIGNOFF=build/signoff/$(DESIGN)_metal \
+	  POWER_NETLIST=$(METAL_WORK)/6_final.v POWER_SPLIT=build/power/release_1.2 POWER_NAME=1.2
+	$(MAKE) --no-print-directory power-split POWER_SIGNOFF=build/signoff/$(DESIGN)_lp \
+	  POWER_NETLIST=$(LP_WORK)/6_final.v POWER_SPLIT=build/power/release_1.3 POWER_NAME=1.3 \
+	  POWER_COMPARE=build/power/release_1.2.tsv POWER_COMPARE_NAME=1.2
+
+# Release 1.3's scripts are selected by its own settings alone, so the final
+# DEFs of the four earlier layouts must equal those of the last release run,
+# whose hashes make release-defs writes to runs/release_defs.sha256. The check
+# must fail on a copy of a DEF with one changed byte.
+RELEASE_DEFS      := $(WORK)/6_final.def $(ECO_FINAL)/6_final.def $(SPARE_FINAL)/6_final.def $(METAL_WORK)/6_final.def
+RELEASE_DEFS_FILE := runs/release_defs.sha256
+
+.PHONY: release-defs check-release-defs check-release-defs-case
+
+RELEASE_RUN ?= E8
+
+release-defs:
+	{ echo "# Final DEFs of release run $(RELEASE_RUN), written by make release-defs"; sha256sum $(RELEASE_DEFS); } \
+	  > $(RELEASE_DEFS_FILE)
+	cat $(RELEASE_DEFS_FILE)
+
+check-release-defs:
+	sha256sum --check --strict $(RELEASE_DEFS_FILE)
+
+check-release-defs-case:
+	mkdir -p $(WORK)/def_cases
+	sed '0,/^COMPONENTS/s/^COMPONENTS \([0-9]*\) ;/COMPONENTS \1  ;/' $(WORK)/6_final.def > $(WORK)/def_cases/6_final.def
+	grep '  $(WORK)/6_final.def$$' $(RELEASE_DEFS_FILE) | sed 's#  .*#  $(WORK)/def_cases/6_final.def#' \
+	  > $(WORK)/def_cases/release_defs.sha256
+	@if sha256sum --check --strict $(WORK)/def_cases/release_defs.sha256 > $(WORK)/def_cases/check.log 2>&1; then \
+	  echo "release_def_changed: passed the DEF check"; exit 1; \
+	fi
+	@grep -q FAILED $(WORK)/def_cases/check.log || { echo "release_def_changed: failed, but not on its hash"; exit 1; }
+	@echo "release_def_changed: failed as expected"
+
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_FLAGS  ?=
 
-# Cores of one sign-off run; make signoff runs four side by side
-SIGNOFF_CORES ?= 4
+# Cores of one sign-off run; make signoff runs five side by side
+SIGNOFF_CORES ?= 3
 
 signoff-run: $(FINAL_GDS)
 	$(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The layouts are built one after the other, since each starts from the one
-# before. The four releases are then judged side by side, each with its own
-# sign-off folder and step folders, and each writes its steps' log.
-SIGNOFF_RELEASES := 1.0 1.1 1.2-base 1.2
-SIGNOFF_PARALLEL ?= 4
+# before, and release 1.3's by its own flow. The five are then judged side by
+# side, each with its own sign-off folder and step folders, and each writes
+# its steps' log.
+SIGNOFF_RELEASES := 1.0 1.1 1.2-base 1.2 1.3
+SIGNOFF_PARALLEL ?= 5
 SIGNOFF_LOGS     := build/signoff/steps
 
 RELEASE_LAYOUT_1.0      = $(FINAL_LAYOUT)
 RELEASE_LAYOUT_1.1      = $(ECO_LAYOUT)
 RELEASE_LAYOUT_1.2-base = $(SPARE_LAYOUT)
 RELEASE_LAYOUT_1.2      = $(METAL_LAYOUT)
+RELEASE_LAYOUT_1.3      = $(LP_LAYOUT)
 RELEASE_STEPS_1.0       = $(SIGNOFF_STEPS)
 RELEASE_STEPS_1.1       = $(SIGNOFF_STEPS) $(ECO_STEPS)
 RELEASE_STEPS_1.2-base  = $(SIGNOFF_STEPS) $(SPARE_STEPS)
-RELEASE_STEPS_1.2       = $(SIGNOFF_STEPS) $(METAL_STEPS)
+RELEASE_STEPS_1.2       = $(SIGNOFF_STEPS) $(METAL_STEPS) irq-test-faults irq-test-faults-case
+RELEASE_STEPS_1.3       = $(SIGNOFF_STEPS) $(LP_STEPS)
 
 .PHONY: signoff-layouts $(addprefix signoff-release-,$(SIGNOFF_RELEASES))
 
 # The synthesized netlists of the patched copies are the equivalence
-# references of the ECO configurations, so they are built here too.
+# references of the ECO configurations, so they are built here too. Release
+# 1.3 comes from its own flow.
 signoff-layouts: $(WORK)/6_final.gds $(ECO_FINAL)/counts.txt $(SPARE_FINAL)/counts.txt $(METAL_WORK)/counts.txt \
                  $(ECO_NETLIST) $(METAL_NETLIST)
+	$(MAKE) --no-print-directory lp-gds
 
 # Every step runs, also after a failed one. The target itself passes and
 # leaves the count of failed steps for the summary.
@@ -1062,8 +1136,8 @@ signoff: signoff-layouts
 # Every step runs, also after a failed one, and the target fails if any step
 # did. Once the flow has failed, the steps on its placement count as failed
 # without running, since they would judge an older placement.
-CI_STEPS  := check-sources check-eco-sources check-spare-sources check-metal-sources place check-flow check-layout \
-             equiv early
+CI_STEPS  := check-sources check-eco-sources check-spare-sources check-metal-sources check-lp-sources place check-flow \
+             check-layout equiv early
 CI_PLACED := check-flow check-layout equiv early
 
 ci:
