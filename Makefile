@@ -374,6 +374,41 @@ $(addprefix lp-,$(LP_STAGES)): lp-%: $(LP_SOURCE)/design.json
 	$(LP_FLOW) $*
 
 # =============================================================================
+# Release 1.3: clock room and trial count
+# =============================================================================
+
+# Every net of the clk and hclk trees, from the port through buffers,
+# inverters and clock gates, keeps one load below the kit's fanout limit of 8,
+# so that a metal-only change can still join a register or a spare leaf
+# buffer. The check must fail on a copy with one leaf filled to 8 loads by
+# spare flop clock pins, and name that leaf.
+CLOCK_ROOM_DEF   ?= $(LP_WORK)/6_final.def
+CLOCK_ROOM_PORTS := clk hclk
+CLOCK_MOST_LOADS := 7
+LP_CHECK_CASES   ?= $(LP_WORK)/check_cases
+
+CLOCK_ROOM_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_PORTS="$(CLOCK_ROOM_PORTS)" CLOCK_MOST_LOADS=$(CLOCK_MOST_LOADS)
+
+.PHONY: check-clock-room check-clock-room-case
+
+check-clock-room: $(WORK)/platform.done
+	DEF=$(CLOCK_ROOM_DEF) $(CLOCK_ROOM_ENV) $(LAYOUT_RUN) scripts/clock_room.tcl
+
+check-clock-room-case: $(WORK)/platform.done
+	mkdir -p $(LP_CHECK_CASES)
+	DEF=$(CLOCK_ROOM_DEF) OUTPUT_DEF=$(LP_CHECK_CASES)/clock_net_full.def $(CLOCK_ROOM_ENV) \
+	  $(LAYOUT_RUN) tests/cases/clock_net_full.tcl | tee $(LP_CHECK_CASES)/clock_net_full_plant.log
+	@net=$$(sed -n 's/^filled \([^ ]*\) from .*/\1/p' $(LP_CHECK_CASES)/clock_net_full_plant.log); \
+	[ -n "$$net" ] || { echo "clock_net_full: no leaf was filled"; exit 1; }; \
+	if $(MAKE) --no-print-directory check-clock-room CLOCK_ROOM_DEF=$(LP_CHECK_CASES)/clock_net_full.def \
+	    > $(LP_CHECK_CASES)/clock_net_full.log 2>&1; then \
+	  echo "clock_net_full: passed the clock room check"; exit 1; \
+	fi; \
+	grep -qF "FULL: $$net " $(LP_CHECK_CASES)/clock_net_full.log || \
+	  { echo "clock_net_full: failed, but $$net is not named"; exit 1; }; \
+	echo "clock_net_full: failed as expected, naming $$net"
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 
