@@ -389,7 +389,7 @@ LP_CHECK_CASES   ?= $(LP_WORK)/check_cases
 
 CLOCK_ROOM_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_PORTS="$(CLOCK_ROOM_PORTS)" CLOCK_MOST_LOADS=$(CLOCK_MOST_LOADS)
 
-.PHONY: check-clock-room check-clock-room-case
+.PHONY: check-clock-room check-clock-room-case lp-trial-count lp-trial-count-case
 
 check-clock-room: $(WORK)/platform.done
 	DEF=$(CLOCK_ROOM_DEF) $(CLOCK_ROOM_ENV) $(LAYOUT_RUN) scripts/clock_room.tcl
@@ -407,6 +407,41 @@ check-clock-room-case: $(WORK)/platform.done
 	grep -qF "FULL: $$net " $(LP_CHECK_CASES)/clock_net_full.log || \
 	  { echo "clock_net_full: failed, but $$net is not named"; exit 1; }; \
 	echo "clock_net_full: failed as expected, naming $$net"
+
+# A trial metal-only count, with nothing connected: in each row region, for
+# each clock, a new register where the register nearest the region's centre
+# lies must find within that clock's reach an unused spare flop, a clock
+# join, and room on a reset and a scan-enable net (scripts/lp_trial_count.tcl
+# gives the rules). A region without an hclk register is reported and
+# passes, since the fabric clock's logic may keep out of a region. A region
+# without a clk register fails. The count must fail on a copy with every
+# cluster within the flop reach of the centre's clk register removed.
+TRIAL_DEF           ?= $(LP_WORK)/6_final.def
+TRIAL_REACH         ?= $(LP_WORK)/reach.txt
+TRIAL_CLOCKS        := clk hclk
+TRIAL_SPARSE_CLOCKS := hclk
+TRIAL_CASE_REGION   := centre
+TRIAL_CASE_CLOCK    := clk
+TRIAL_FANOUT_LIMIT  := 8
+
+TRIAL_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TRIAL_REACH=$(TRIAL_REACH) TRIAL_CLOCKS="$(TRIAL_CLOCKS)" \
+            TRIAL_SPARSE_CLOCKS="$(TRIAL_SPARSE_CLOCKS)" TRIAL_FANOUT_LIMIT=$(TRIAL_FANOUT_LIMIT)
+
+lp-trial-count: $(WORK)/platform.done
+	DEF=$(TRIAL_DEF) $(TRIAL_ENV) $(LAYOUT_RUN) scripts/lp_trial_count.tcl
+
+lp-trial-count-case: $(WORK)/platform.done
+	mkdir -p $(LP_CHECK_CASES)
+	DEF=$(TRIAL_DEF) OUTPUT_DEF=$(LP_CHECK_CASES)/clusters_removed.def TRIAL_REACH=$(TRIAL_REACH) \
+	  TRIAL_CASE_REGION="$(TRIAL_CASE_REGION)" TRIAL_CASE_CLOCK=$(TRIAL_CASE_CLOCK) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_RUN) tests/cases/trial_clusters_removed.tcl
+	@if $(MAKE) --no-print-directory lp-trial-count TRIAL_DEF=$(LP_CHECK_CASES)/clusters_removed.def \
+	    > $(LP_CHECK_CASES)/clusters_removed.log 2>&1; then \
+	  echo "trial_clusters_removed: passed the trial count"; exit 1; \
+	fi
+	@grep -q "^SHORT: $(TRIAL_CASE_REGION) $(TRIAL_CASE_CLOCK): no unused dff spare" $(LP_CHECK_CASES)/clusters_removed.log || \
+	  { echo "trial_clusters_removed: failed, but not on the $(TRIAL_CASE_REGION) $(TRIAL_CASE_CLOCK) flop"; exit 1; }
+	@echo "trial_clusters_removed: failed as expected"
 
 # =============================================================================
 # Hand-off views

@@ -79,3 +79,63 @@ proc is_leaf {net} {
   }
   return 0
 }
+
+# =============================================================================
+# Places
+# =============================================================================
+
+# Centres of the placed cells and ports on a net, in microns
+proc net_places {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set places {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isPlaced]} {
+      lappend places [center_um [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend places [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  }
+  return $places
+}
+
+# Nearest of a list of {name loads places} with fewer loads than a bound,
+# as {span name loads}, or empty
+proc nearest_with_room {x y nets bound} {
+  set best {}
+  foreach entry $nets {
+    lassign $entry name loads places
+    if {$loads >= $bound} {
+      continue
+    }
+    set span [lindex [nearest_place $x $y $places] 0]
+    if {$span ne "" && ([llength $best] == 0 || $span < [lindex $best 0])} {
+      set best [list $span $name $loads]
+    }
+  }
+  return $best
+}
+
+# Register of a clock nearest the centre of a box in database units, as
+# {name clock x y}, or empty if the box holds none
+proc central_register {registers clock box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [lmap value $box {expr {$value / double($dbu)}}] lx ly ux uy
+  set middle_x [expr {($lx + $ux) / 2}]
+  set middle_y [expr {($ly + $uy) / 2}]
+  set best {}
+  set best_span ""
+  foreach register $registers {
+    lassign $register name register_clock x y
+    if {$register_clock ne $clock || $x < $lx || $x > $ux || $y < $ly || $y > $uy} {
+      continue
+    }
+    set span [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    if {$best_span eq "" || $span < $best_span} {
+      set best $register
+      set best_span $span
+    }
+  }
+  return $best
+}
