@@ -375,9 +375,11 @@ $(addprefix lp-,$(LP_STAGES)): lp-%: $(LP_SOURCE)/design.json $(LP_WORK)/reach.t
 
 # Each spare kind's reach on each clock, by the 1.2 base's method, from the
 # worst register slack of 1.3's own sign-off. The table is a generated file,
-# so that the layout builds before any sign-off run of it; make lp-spare-slack
-# writes it, and check-lp-spare-slack holds it to the latest run, which must
-# fail on a timing table whose worst clk slack differs.
+# so that the layout builds before any sign-off run of it, and the spares it
+# places move the slack a little. make lp-spare-slack writes it, and
+# check-lp-spare-slack holds each clock's figure to at most the latest run's,
+# so that no reach spends more than the layout has; it must fail on a timing
+# table whose setup slacks are 0.1 ns lower.
 LP_TIMING     := build/signoff/$(DESIGN)_lp/timing/func/slow_1p08V_125C/sta.tsv
 LP_SPARE_SLACK := flow/lp_spare_slack.txt
 LP_SLACK_RUN   = $(PYTHON) scripts/spare_slack.py --release 1.3 --target lp-spare-slack
@@ -399,13 +401,13 @@ lp-spare-slack:
 	$(LP_SLACK_RUN) $(LP_TIMING) --write $(LP_SPARE_SLACK)
 
 check-lp-spare-slack:
-	$(LP_SLACK_RUN) $(LP_TIMING) --compare $(LP_SPARE_SLACK)
+	$(LP_SLACK_RUN) $(LP_TIMING) --not-above $(LP_SPARE_SLACK)
 
 check-lp-spare-slack-case:
 	mkdir -p $(LP_WORK)/cases
-	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "slack" && $$2 == "max" && !done && $$3 == "setup" { $$4 = $$4 - 0.1; done = 1 } { print }' \
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "slack" && $$2 == "max" && $$3 == "setup" { $$5 = $$5 - 0.1 } { print }' \
 	  $(LP_TIMING) > $(LP_WORK)/cases/sta_slower.tsv
-	@if $(LP_SLACK_RUN) $(LP_WORK)/cases/sta_slower.tsv --compare $(LP_SPARE_SLACK); then \
+	@if $(LP_SLACK_RUN) $(LP_WORK)/cases/sta_slower.tsv --not-above $(LP_SPARE_SLACK); then \
 	  echo "lp_spare_slack_slower: passed the slack check"; exit 1; \
 	fi
 	@echo "lp_spare_slack_slower: failed as expected"

@@ -5,11 +5,14 @@
 
 """Worst setup or recovery slack of the registers that each clock captures.
 
-Usage: spare_slack.py STA_TSV (--write FILE | --compare FILE) [--release NAME --target NAME]
+Usage: spare_slack.py STA_TSV (--write FILE | --compare FILE | --not-above FILE)
+                      [--release NAME --target NAME]
 
 STA_TSV is sign-off's timing table of one mode and corner. An endpoint's
 clock is the clock of its instance's clock pin, from the table's sink rows.
 --write writes the figures, --compare fails unless FILE holds exactly them.
+--not-above fails unless each clock's slack in FILE is at most the table's,
+so that the reach derived from FILE spends no more than the layout has.
 """
 
 import argparse
@@ -58,18 +61,50 @@ def text(worst, name, release, target):
     return HEADER.format(name=name, release=release, target=target) + "\n".join(lines) + "\n"
 
 
+def not_above(worst, path, table):
+    committed = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 4:
+                sys.exit(f"spare_slack: unparsed line in {path}: {line.rstrip()}")
+            try:
+                committed[fields[0]] = float(fields[2])
+            except ValueError:
+                sys.exit(f"spare_slack: unreadable slack in {path}: {line.rstrip()}")
+    if set(committed) != set(worst):
+        print(f"spare_slack: {path} names clocks {sorted(committed)}, {table} has {sorted(worst)}")
+        return 1
+    failed = 0
+    for clock, (role, slack, pin) in sorted(worst.items()):
+        verdict = "ok" if committed[clock] <= slack else "above"
+        failed += verdict == "above"
+        print(f"{clock:<6} table {committed[clock]:9.6f}  layout {slack:9.6f}  {verdict}")
+    if failed:
+        print(f"spare_slack: {path} allows more slack than {table} has")
+        return 1
+    print(f"spare_slack: {path} is at most the slack of {table}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("table")
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--write")
     action.add_argument("--compare")
+    action.add_argument("--not-above")
     parser.add_argument("--release", default="1.1")
     parser.add_argument("--target", default="spare-slack")
     arguments = parser.parse_args()
 
+    worst = worst_slacks(arguments.table)
+    if arguments.not_above:
+        return not_above(worst, arguments.not_above, arguments.table)
     name = os.path.basename(arguments.write or arguments.compare)
-    result = text(worst_slacks(arguments.table), name, arguments.release, arguments.target)
+    result = text(worst, name, arguments.release, arguments.target)
     if arguments.write:
         with open(arguments.write, "w") as handle:
             handle.write(result)
