@@ -25,7 +25,7 @@ gui::set_display_controls "Misc/Scale bar" visible true
 proc group_of {root} {
   switch -glob -- $root {
     clk                      { return 0 }
-    *_bank?.u_dout_gate*     { return 1 }
+    *_bank?.*                { return 1 }
     u_lane_deskew.g_lane*    { return 2 }
     u_packet_checker.*       { return 3 }
     u_packet_builder.*       { return 4 }
