@@ -334,6 +334,70 @@ $(LP_NETLIST): $(LP_RTL_WORK)/synth.stamp
 lp-synth: $(LP_NETLIST)
 
 # =============================================================================
+# Release 1.3: port proof and bench
+# =============================================================================
+
+.PHONY: buffer-proof buffer-proof-case check-lp-bench check-lp-bench-case
+
+# Each line buffer of 1.3 against that of 1.2 at its ports, unbounded, with
+# the macros cut out and their outputs shared between the releases. Both
+# buffers are proved side by side, one core each.
+FORMAL_WORK  := build/formal
+BUFFERS      := exp stim
+FORMAL_FILES := formal/buffer_ports.tcl formal/buffer_ports.sv formal/buffer_ports.sby formal/clock_gate_cell.v \
+                scripts/buffer_proof.sh
+
+# $(call buffer_proofs,gated RTL,work folder,verdict that every buffer must give)
+define buffer_proofs
+	@status=0; jobs=(); \
+	for buffer in $(BUFFERS); do \
+	  bash scripts/buffer_proof.sh $$buffer $(METAL_SOURCE)/rtl $(1) $(2)/$$buffer & jobs+=($$!); \
+	done; \
+	for job in $${jobs[@]}; do \
+	  wait $$job; verdict=$$?; [ $$verdict -eq $(3) ] || status=1; \
+	done; \
+	exit $$status
+endef
+
+buffer-proof: $(METAL_SOURCE)/design.json $(LP_SOURCE)/design.json $(FORMAL_FILES)
+	$(call buffer_proofs,$(LP_SOURCE)/rtl,$(FORMAL_WORK),0)
+
+# The same proof on a copy of the 1.3 RTL whose output gates open one edge
+# early must end in a counterexample on both buffers
+FORMAL_CASE := $(FORMAL_WORK)/output_gate_early
+
+buffer-proof-case: $(METAL_SOURCE)/design.json $(LP_SOURCE)/design.json $(FORMAL_FILES) tests/cases/output_gate_early.patch
+	rm -rf $(FORMAL_CASE)
+	mkdir -p $(FORMAL_CASE)
+	cp -r $(LP_SOURCE)/rtl $(FORMAL_CASE)/rtl
+	patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- --quiet -d $(FORMAL_CASE) \
+	  < tests/cases/output_gate_early.patch
+	$(call buffer_proofs,$(FORMAL_CASE)/rtl,$(FORMAL_CASE),1)
+	@echo "output_gate_early: failed as expected"
+
+# Release 1.3 brings no bench change, so its patched bench and the bench lines
+# of its design description must equal 1.2's byte for byte
+BENCH_EQUAL := $(PYTHON) scripts/check_bench_equal.py --reference $(METAL_SOURCE)
+
+check-lp-bench: $(METAL_SOURCE)/design.json $(LP_SOURCE)/design.json
+	$(BENCH_EQUAL) --patched $(LP_SOURCE)
+
+# A copy of the 1.3 bench with one byte of the testbench changed must fail
+BENCH_CASE := build/lp/bench_case/src
+
+check-lp-bench-case: $(METAL_SOURCE)/design.json $(LP_SOURCE)/design.json
+	rm -rf $(BENCH_CASE)
+	mkdir -p $(BENCH_CASE)
+	cp -r $(LP_SOURCE)/tb $(BENCH_CASE)/tb
+	sed 's|$(LP_SOURCE)/|$(BENCH_CASE)/|g' $(LP_SOURCE)/design.json > $(BENCH_CASE)/design.json
+	$(PYTHON) -c 'import sys; path = sys.argv[1]; data = bytearray(open(path, "rb").read()); \
+	  data[len(data) // 2] ^= 1; open(path, "wb").write(data)' $(BENCH_CASE)/tb/csi2_pec_tb.sv
+	@if $(BENCH_EQUAL) --patched $(BENCH_CASE); then \
+	  echo "bench_changed_byte: passed the bench check"; exit 1; \
+	fi
+	@echo "bench_changed_byte: failed as expected"
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 
