@@ -21,8 +21,12 @@ export POST_CTS_TCL = flow/lp_clock_repair.tcl
 export CTS_ARGS     = -sink_clustering_size 7 -no_gate_clones -load_ratio 0.9
 
 # Slowest edge at an SRAM clock pin, in ns at the slow corner, against
-# sign-off's 150 ps at the typical one
+# sign-off's 150 ps at the typical one, and the least lead of an SRAM clock
+# over its output registers on the placement's parasitics, in ns. Sign-off
+# then takes the late SRAM clock against the early registers with 5 % OCV,
+# which 1.2 passed with 47 ps where the flow's estimate gave about 200.
 export LP_SRAM_CLOCK_SLEW = 0.12
+export LP_SRAM_CLOCK_LEAD = 0.2
 
 FLOW_CTS_SCRIPTS := flow/lp_clock_tree.tcl flow/lp_clock_repair.tcl
 

@@ -14,11 +14,13 @@ set load_limit 7
 
 # Each bank's output registers sit behind the bank's own clock gate, which
 # the SRAM clock must not follow, since the SRAM is read and written while
-# the gate is closed. The SRAM clock pin joins a net of the ungated clk tree
-# instead. Of the six such nets nearest the pin that have room, the one that
-# clocks the SRAM earliest against its output registers is kept, among those
-# that give the pin an edge within the slew aim for SRAM clocks. The gate's
-# delay keeps every such net ahead of the registers behind it.
+# the gate is closed. Each SRAM clock pin gets a buffer of its own beside the
+# pin, fed from a net of the ungated clk tree. The nets with room nearest the
+# pin run along the channel or across the die, so joined directly their edge
+# at the pin was up to 0.8 ns slow. Of the twenty such nets nearest the pin, the
+# nearest is kept whose buffered clock reaches the SRAM a set lead before its
+# output registers and within the slew aim for SRAM clocks. The gate's delay
+# keeps most such nets ahead of the registers behind it.
 proc input_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -63,8 +65,10 @@ proc pin_span {net box} {
   return $nearest
 }
 
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set tree [ungated_nets]
-foreach sram [$block getInsts] {
+set number 0
+foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![[$sram getMaster] isBlock]} {
     continue
   }
@@ -90,74 +94,51 @@ foreach sram [$block getInsts] {
     utl::error FLW 1312 "[$sram getName] drives no output register"
   }
 
+  # The buffer beside the pin, on a net of its own
+  set name [format "sram_clock_buffer_%d" $number]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $buffer setLocation [expr {[$pin_box xCenter] - [$buffer_master getWidth] / 2}] \
+    [expr {[$pin_box yCenter] - [$buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm X] connect $net
+  $clock_pin connect $net
+  incr number
+
   set near {}
-  foreach net $tree {
-    if {[llength [input_pins $net]] < $load_limit} {
-      lappend near [list [pin_span $net $pin_box] $net]
+  foreach candidate $tree {
+    if {[llength [input_pins $candidate]] < $load_limit} {
+      lappend near [list [pin_span $candidate $pin_box] $candidate]
     }
   }
-  set near [lrange [lsort -integer -index 0 $near] 0 5]
+  set near [lrange [lsort -integer -index 0 $near] 0 19]
   if {[llength $near] == 0} {
     utl::error FLW 1313 "no net of the ungated clk tree has room for the clock of [$sram getName]"
   }
 
   set chosen ""
+  set input [$buffer findITerm A]
   foreach candidate $near {
-    lassign $candidate span net
-    $clock_pin connect $net
+    lassign $candidate span feed
+    $input connect $feed
     estimate_parasitics -placement
     set earliest [tcl::mathfunc::min {*}[lmap iterm $register_clocks {arrival $iterm}]]
     set margin [expr {$earliest - [arrival $clock_pin]}]
     set slew [get_property [sta::find_pin [$clock_pin getName]] slew_max]
-    set sharp [expr {$slew <= $::env(LP_SRAM_CLOCK_SLEW)}]
-    if {$margin > 0 && ($chosen eq "" || $sharp > [lindex $chosen 3] ||
-                        ($sharp == [lindex $chosen 3] && $margin > [lindex $chosen 0]))} {
-      set chosen [list $margin $net $span $sharp $slew]
-    }
-    $clock_pin disconnect
-  }
-  if {$chosen eq ""} {
-    utl::error FLW 1314 "no net near [$sram getName] clocks it before its output registers"
-  }
-  lassign $chosen margin net span sharp slew
-  $clock_pin connect $net
-  utl::info FLW 1315 [format "%s/A_CLK on %s, %.0f um away, %+.0f ps before its earliest output register, %.0f ps edge" \
-    [$sram getName] [$net getName] [expr {$span / double([$block getDbUnitsPerMicron])}] [expr {1000 * $margin}] \
-    [expr {1000 * $slew}]]
-}
-
-# A net that takes SRAM clock pins runs to the macros' pin edge, beyond the
-# leaf that the tree builder sized for its own loads. Its buffer is made
-# larger until the edge at every load is as sharp as the slew aim for SRAM
-# clocks, or the largest buffer drives it.
-set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set sram_nets {}
-foreach sram [$block getInsts] {
-  if {[[$sram getMaster] isBlock]} {
-    lappend sram_nets [[$sram findITerm A_CLK] getNet]
-  }
-}
-foreach net [lsort -unique $sram_nets] {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  while 1 {
-    estimate_parasitics -placement
-    set worst 0.0
-    foreach iterm [input_pins $net] {
-      set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
-    }
-    set index [lsearch -exact $sizes [[$driver getMaster] getName]]
-    if {$worst <= $::env(LP_SRAM_CLOCK_SLEW) || $index < 0 || $index == [llength $sizes] - 1} {
+    $input disconnect
+    if {$margin >= $::env(LP_SRAM_CLOCK_LEAD) && $slew <= $::env(LP_SRAM_CLOCK_SLEW)} {
+      set chosen [list $margin $feed $span $slew]
       break
     }
-    replace_cell [$driver getName] [lindex $sizes [expr {$index + 1}]]
   }
-  utl::info FLW 1316 [format "%s driven by %s, %.0f ps at its slowest load" [$net getName] \
-    [[$driver getMaster] getName] [expr {1000 * $worst}]]
+  if {$chosen eq ""} {
+    utl::error FLW 1314 "no net near [$sram getName] clocks it early enough within the slew aim"
+  }
+  lassign $chosen margin feed span slew
+  $input connect $feed
+  utl::info FLW 1315 [format "%s/A_CLK through %s from %s, %.0f um away, %+.0f ps before its earliest output\
+    register, %.0f ps edge" [$sram getName] $name [$feed getName] [expr {$span / double([$block getDbUnitsPerMicron])}] \
+    [expr {1000 * $margin}] [expr {1000 * $slew}]]
 }
 
 # =============================================================================
