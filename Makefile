@@ -147,7 +147,7 @@ cts: $(WORK)/4_cts.def
 
 # Global route, with its repairs and antenna diodes, stands alone, since
 # layout changes are judged there before a detailed route is started.
-GRT_INPUTS := $(WORK)/4_cts.def flow/config.mk flow/global_route.tcl $(FLOW_SETTINGS)
+GRT_INPUTS := $(WORK)/4_cts.def flow/config.mk flow/global_route.tcl $(FLOW_SETTINGS) $(FLOW_GRT_SCRIPTS)
 
 $(WORK)/grt.stamp: $(WORK)/4_cts.def FORCE
 	$(call stamp,$(GRT_INPUTS),$(GLOBAL_ROUTE_ARGS))
@@ -369,9 +369,17 @@ LP_STAGES   := synth floorplan place cts grt route gds
 
 .PHONY: $(addprefix lp-,$(LP_STAGES))
 
-# Targets, not files, since the same Makefile runs the flow in that folder
+# Targets, not files, since the same Makefile runs the flow in that folder.
+# The starting utilization is judged on the placement before the spare
+# clusters join it, as for the 1.2 base, so that stage's DEF is written too.
+LP_PLACED := $(LP_WORK)/3_4_place_resized.def
+
 $(addprefix lp-,$(LP_STAGES)): lp-%: $(LP_SOURCE)/design.json $(LP_WORK)/reach.txt
 	$(LP_FLOW) $*
+	if [ -f $(LP_RESULTS)/3_4_place_resized.odb ] && \
+	   [ ! -f $(LP_PLACED) -o $(LP_RESULTS)/3_4_place_resized.odb -nt $(LP_PLACED) ]; then \
+	  $(call write_def,$(LP_RESULTS)/3_4_place_resized.odb,$(LP_PLACED)); \
+	fi
 
 # Each spare kind's reach on each clock, by the 1.2 base's method, from the
 # worst register slack of 1.3's own sign-off. The table is a generated file,
@@ -1147,7 +1155,7 @@ LP_STEPS      := lp-spare-reach lp-spare-reach-case check-lp-spare-slack check-l
                  check-lp-bench-case lp-power-split power-split-case check-release-defs check-release-defs-case
 LP_LAYOUT     := SIGNOFF_CONFIG=signoff/$(DESIGN)_lp.toml LAYOUT_DEF=$(LP_WORK)/6_final.def LAYOUT_STAGE=final \
                  FINAL_DEF=$(LP_WORK)/6_final.def FINAL_GDS=$(LP_WORK)/6_final.gds FINAL_ODB=$(LP_RESULTS)/6_final.odb \
-                 PLACED_DEF=$(LP_WORK)/3_place.def GATE_NETLIST=$(LP_WORK)/6_final.v \
+                 PLACED_DEF=$(LP_PLACED) GATE_NETLIST=$(LP_WORK)/6_final.v \
                  DESIGN_JSON=$(LP_SOURCE)/design.json PARASITICS=build/signoff/$(DESIGN)_lp/parasitics \
                  SIM_WORK=$(LP_WORK)/sim MEASURE_DIR=$(LP_WORK)/measure GDS_CASES=$(LP_WORK)/gds_cases \
                  LAYOUT_CASES=$(LP_WORK)/layout_cases

@@ -415,3 +415,58 @@ resets and reset_scan runs failed on at least one fault. An equivalent
 rewrite of the status update is reported as not caught, which
 ``make irq-test-faults-case`` requires. IRQ_TEST meeting TX_FRAME_DONE or
 RX_FRAME_DONE at one edge is not sent.
+
+8 Review of release 1.3
+=======================
+
+The power recovery of release 1.3 (plan section 11) changes the architecture,
+so it had the same review. It read the requirements and the whole plan
+against the budget, and worked ordinary operation, the limits and the mode
+changes through it. Six cases led to a change of the plan, and one was
+rejected on a measured count, with its second half taken. They are listed
+below with the checks that cover them.
+
+=====  ================================  ========  ================================  ============================
+No.    Failing case                      Severity  Fix                               Covered by
+=====  ================================  ========  ================================  ============================
+PW-1   a gate enabled by the bank's      serious   each bank's gate is enabled by a  byte_errors (words 0, 511,
+       edge-0 read register passes                 new flop loaded at edge 1 with    512, 1,023), line_lengths (1,
+       edge 1, but dout_q must load at             the bank's read enable, so it     2, 511, 512, 513, 1,024) and
+       edge 2: the last read of a run              passes edge 2 alone               workload on the 1.3 RTL, its
+       on a bank is lost, word 511 of                                                netlist and layout;
+       every line is flagged                                                         buffer-proof-case
+PW-2   with the macros cut out, an       moderate  every buffer output equal in      buffer-proof (both buffers,
+       unread bank's dout_q holds in               every cycle, read data whenever   unbounded); buffer-proof-case
+       1.3 and loads in 1.2, so plain              its read-valid (proved equal) is  (fails on the gate one edge
+       port equality fails or stays                high; macro outputs shared; no    early)
+       undecided; another gate would               gate outside the buffers
+       go unproved
+PW-3   a tree that fills every leaf and  serious   every clock net keeps one load    check-clock-room and its case
+       the nets above it to eight                  free: leaves of seven sinks at    (a leaf filled to eight);
+       leaves a later metal-only change            most, and a net above filled to   lp-trial-count and its case
+       no leaf with room, and a spare              eight gives a load to a sibling
+       leaf buffer in series adds                  with room
+       delay that hold cannot absorb
+PW-4   stripping balance delay raises    serious   the tree builder keeps its        sign-off slack and clocks on
+       skew between gating domains and             balance, and the saving is        1.3; hold cells, setup and
+       adds hold cells; most hold cells            counted net of the hold cells     hold slack beside 1.2's in the
+       follow the SRAM inputs and                  (lever dropped from the budget)   1.3 record
+       shift mode, not the tree
+PW-5   about 60 spare flops assumed      moderate  count rejected; budget recounted  the power split of 1.2 and 1.3
+       (rejected: the base has 130);               from the table; goal 62.0 mW      in the 1.3 record
+       the dout_q saving of idle
+       registers understated
+PW-6   a bench patch that changes the    moderate  1.3 has no bench change; its      check-lp-bench and its case
+       workload's data but not its                 patched bench is held byte-equal  (one byte changed)
+       length passes workload_ns with              to 1.2's
+       other activity
+PW-7   editing the shared tree or        minor     1.3's tree, spare placement and   check-release-defs and its
+       placement hooks moves the                   routing hooks are new scripts     case (one byte changed)
+       frozen releases                             that only its settings select
+=====  ================================  ========  ================================  ============================
+
+The proof of PW-2 runs in Yosys and SBY (abc pdr) with its own model of the
+kit's latch clock gate, written from the gate's Liberty function. It assumes
+both resets low at the first step and the inputs changing just after a
+rising edge, and leaves the SRAM inputs free, so it does not show them equal
+between the releases. The logic that drives them is not changed by the patch.

@@ -49,3 +49,16 @@ export LP_CLOSED_GATES       = flow/lp_closed_gates.txt
 
 FLOW_PLACE_SCRIPTS := flow/lp_detail_place.tcl flow/lp_spare_place.tcl scripts/spare_cells.tcl \
                       scripts/layout_regions.tcl $(LP_CLOSED_GATES) $(LP_SPARE_REACH)
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# Wire capacitance of the signal layers from global routing on, raised to
+# sign-off's extraction of the first 1.3 layouts, and a setup margin for the
+# repair after global routing
+export PRE_GLOBAL_ROUTE_TCL = flow/lp_global_route.tcl
+export LP_WIRE_CAP_SCALE    = 1.2
+export SETUP_SLACK_MARGIN   = 0.3
+
+FLOW_GRT_SCRIPTS := flow/lp_global_route.tcl
