@@ -19,7 +19,8 @@ a write.
 
 The banks are listed below with their place in the final layout of run R8
 (commit 78e3473). The release 1.1 ECO moved no macro, so release 1.1 has the
-same places (run E5).
+same places (run E5), as do the 1.2 base, release 1.2 and release 1.3, whose
+floorplan script places the macros by the same query (run L6).
 The position is the lower left corner of the macro in the block's
 coordinates, in um, and R0 has the pins down, MX the pins up.
 
@@ -40,6 +41,13 @@ The two banks of a buffer face each other across a channel of 73.26 um that
 holds their output registers, bank mux and last write stage. The expected
 banks form the east column and the stimulus banks the west column.
 
+In release 1.3 each bank's 64 output registers (dout_q) have a clock gate of
+their own, u_output_clock_gate in ``lb_sram``. The flop macro_read_q takes the
+bank's enable and read strobe at edge 1, so the gate passes edge 2 alone, and
+an unread bank's registers hold their word with no clock. The SRAM clock pin
+is driven by a buffer of its own (sram_clock_buffer_0 to 7) from the ungated
+clk tree.
+
 2 Read latency
 ==============
 
@@ -54,7 +62,8 @@ holds the word.
 ``make read-latency`` measures both reads in a simulation of the whole block,
 once on the RTL and once on the routed netlist of run R8 with the kit's cell
 models, each with the SRAM's behavioural model. Run E5 measured release
-1.1's patched RTL and ECO netlist the same way, with the same figures. One line is filled into each
+1.1's patched RTL and ECO netlist the same way, and run L6 release 1.3's
+patched RTL and final netlist, with the same figures. One line is filled into each
 buffer and read back, so every word of every bank is read once, and
 single-byte errors at words 0, 511, 512 and 1,023 of both expected buffers
 make the compare flag rise where it is timed. The figures are listed below.

@@ -1172,3 +1172,149 @@ fails if any other layer differs. The grid lies partly on those layers, so
 ``make check-supply`` also compares the VDD and VSS special wiring of the
 final DEF with the 1.2 base's, segment by segment, and fails on any
 difference.
+
+11 Release 1.3 power recovery
+=============================
+
+11.1 Budget
+-----------
+
+Release 1.3 keeps the function, the abstract and the limits of release 1.2
+and draws less power on the same workload. It is a full-mask implementation
+that would replace 1.2 at the next base-layer spin, built from synthesis to
+GDS by the same flow with its own settings (``flow/lp.mk``) in its own build
+folder (``build/csi2_pec_lp``). Its outline, macro places and orientations,
+pins, pin order, grid and constraints are those of 1.2, so its abstract and
+pin order come out byte-equal to 1.2's. Release 1.2 draws 65.5 mW at the
+typical corner, and the goal is 62.0 mW or less, with sign-off's workload
+of the same length (485,766.758 ns).
+
+The budget was set from release 1.2's instance table, split by category
+(``make power-split``). The SRAMs' 26.7 mW follow from the accesses that the
+function needs. The levers below act on the rest, and their sum is the
+margin to the goal.
+
+=================================  ========  =======================================
+Lever                              Planned   Source in 1.2
+                                   mW
+=================================  ========  =======================================
+Bank output register gates         2.2       512 dout_q on the ungated clk at 5.0 uW
+                                             each, 384 of them idle in the workload,
+                                             and their 81 leaf buffers
+Clock tree by gating domain        0.8       1,499 clock buffers, 282 of them on the
+                                             ungated root
+Spare flops behind closed gates    0.6       130 spare flops on live leaves
+=================================  ========  =======================================
+
+The hold cells and repair buffers are no lever. Most hold cells drive SRAM
+inputs and scan data inputs, so they follow the macros' hold times and shift
+mode rather than the tree. The repair margins of 1.2 stay: hold 0.1 ns and
+load 10 %.
+
+11.2 Bank output register gates
+-------------------------------
+
+Each bank's 64 output registers are behind a clock gate of their own in
+``lb_sram``, in the third RTL patch (``eco/rtl_1.3.patch``), applied after
+the 1.1 and 1.2 pairs. A read's address and enable are registered at edge 0,
+the macro samples them at edge 1, and dout_q loads at edge 2. The gate is
+enabled by a new flop, macro_read_q, that takes the bank's enable and read
+strobe at edge 1, so the gate passes edge 2 and no other. A gated dout_q
+holds its word between reads, where 1.2's took the macro's output at every
+edge, which the macro held. The read path keeps its four cycles. In scan
+shift the gates are open (test enable scan_en). macro_read_q has no reset, so
+that a read whose word arrives after rst_n falls still loads dout_q. The bank
+enable is held low in reset, so the flop clears at the first edge.
+
+No other gate is added. The line buffers of 1.3 are proved equal to those of
+1.2 at their ports (``make buffer-proof``): every output in every cycle, and
+rd_data whenever its read-valid is high, where read-valid is each release's
+own registered bank read carried to the rd_data cycle and is itself proved
+equal. The SRAM macros are cut out, and their outputs are shared between the
+two releases and free. The proof is unbounded (abc pdr in SBY), and it fails
+on a copy whose gates open one edge early (``make buffer-proof-case``). The
+bench of 1.3 is 1.2's, byte for byte (``make check-lp-bench``), so power is
+taken on the same activity.
+
+11.3 Clock tree
+---------------
+
+The tree is built by gating domain, with scripts that only 1.3's settings
+select.
+
+1. Before the tree, each of the 122 clock gates moves to the centroid of its
+   sinks, which it stood 174 um from on average. Each gated subtree then
+   starts at its own sinks, and the ungated tree reaches each gate with one
+   pin. Detailed placement after the tree makes the gates legal.
+2. Leaves take at most seven sinks. The builder's slew aim is raised by half
+   (``-load_ratio 0.9``), so that large groups get fuller leaves from fewer
+   and smaller buffers. The largest register clock slew stays near 130 ps at
+   the slow corner, against sign-off's 150 ps at the typical one. No gate is
+   copied, so each bank keeps exactly one.
+3. Every clock net keeps one load free, so that a later metal-only change
+   can join a register or a spare leaf buffer. A net above the leaves that
+   the builder filled to eight gives its nearest load to a sibling under the
+   same parent net. Setting the fanout limit itself to seven filled the
+   leaves too, but with larger buffers, and cost more power (run records,
+   runs L0 to L5).
+4. The SRAM clocks cannot follow their bank gates, since an SRAM is read and
+   written while its gate is closed. Each SRAM clock pin gets a buffer of
+   its own (sram_clock_buffer_0 to 7) beside the pin, fed from the nearest
+   net of the ungated clk tree that gives the SRAM a lead of at least 0.2 ns
+   over its output registers and an edge of at most 0.12 ns at the slow
+   corner, on the placement's parasitics.
+5. The builder's balance stays. Setup at the slow corner with OCV, hold, port
+   skew and the SRAM clock lead are all held by it, and the tree's saving is
+   counted net of the hold cells that the layout needs.
+
+From global routing on, 1.3's flow raises the signal layers' wire capacitance
+by 1.2, the median that sign-off's extraction gave over the flow's figures on
+nets of 300 um and more, and repairs setup with a 0.3 ns margin. Without it,
+a frame sequencer path of three long nets passed the flow at +0.7 ns and
+sign-off at +0.06 ns.
+
+11.4 Spare cells
+----------------
+
+The spare clusters are those of the 1.2 base (section 9.1), placed by the
+same method after the cells are legal and before the tree, in the free sites
+of every row region. The reach of each kind on each clock comes from 1.3's
+own worst register slack (``flow/lp_spare_slack.txt``), by the derivation of
+section 9.2. The table is generated from a 1.3 sign-off run
+(``make lp-spare-slack``), and ``make check-lp-spare-slack`` holds each
+clock's figure to at most the latest run's, so that no reach spends more slack
+than the layout has.
+
+Each spare flop joins a clock net before the tree is built, so the tree gives
+it a leaf. Where a register of one of the 64 deskew entry gates lies within
+the flop's clk reach, the flop joins that gate, which the workload keeps
+closed (``flow/lp_closed_gates.txt``, from the workload activity of a 1.3
+sign-off run, held to the latest by ``make check-lp-closed-gates``).
+Otherwise it joins the clock of its nearest register, as in the 1.2 base.
+The unused spare flops join no scan chain.
+
+A trial count for a metal-only change (``make lp-trial-count``) takes, in
+each row region and for each clock, the register nearest the region's centre
+as the place of a new register. It finds an unused spare flop within the
+dff reach, a leaf of that clock with at most six loads (or a spare clock
+buffer and a net with room), and a reset and a scan-enable net with room (or
+a spare buffer). ``make check-clock-room`` counts the loads of every clock
+net and fails on a net with eight.
+
+11.5 Bounds
+-----------
+
+Release 1.3 keeps every limit of release 1.2. Its own bounds are below, and
+``signoff/csi2_pec_lp.toml`` holds them.
+
+=========================  ==================================================
+Item                       Bound
+=========================  ==================================================
+Power, workload, typical   at most 62.0 mW
+Workload length            485,766.758 ns, release 1.2's
+Ports, pins, pin order     as release 1.2
+Outline                    as release 1.2
+Clock nets                 at most seven loads each
+Earlier releases           final DEFs of 1.0, 1.1, the 1.2 base and 1.2 equal
+                           to those of the last release run
+=========================  ==================================================
