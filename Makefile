@@ -382,15 +382,14 @@ $(addprefix lp-,$(LP_STAGES)): lp-%: $(LP_SOURCE)/design.json $(LP_WORK)/reach.t
 	fi
 
 # Each spare kind's reach on each clock, by the 1.2 base's method, from the
-# worst register slack of 1.3's own sign-off. The table is a generated file,
-# so that the layout builds before any sign-off run of it, and the spares it
-# places move the slack a little. make lp-spare-slack writes it, and
-# check-lp-spare-slack holds each clock's figure to at most the latest run's,
-# so that no reach spends more than the layout has; it must fail on a timing
-# table whose setup slacks are 0.1 ns lower.
+# worst register slack of a 1.3 sign-off run. The table that places the
+# spares is a generated file, so that the layout builds before any sign-off
+# run of it; make lp-spare-slack writes it. The spares themselves move the
+# slack a little, so the reach check below derives the reach again from the
+# latest run's own slack and holds every register to that.
 LP_TIMING     := build/signoff/$(DESIGN)_lp/timing/func/slow_1p08V_125C/sta.tsv
 LP_SPARE_SLACK := flow/lp_spare_slack.txt
-LP_SLACK_RUN   = $(PYTHON) scripts/spare_slack.py --release 1.3 --target lp-spare-slack
+LP_SLACK_RUN   = $(PYTHON) scripts/spare_slack.py --release 1.3 --target lp-spare-slack --rederived-by lp-spare-reach
 
 $(LP_WORK)/reach.txt: scripts/spare_reach_table.tcl $(LP_SPARE_SLACK) $(WORK)/platform.done
 	mkdir -p $(LP_WORK)
@@ -402,45 +401,52 @@ $(LP_WORK)/reach.txt: scripts/spare_reach_table.tcl $(LP_SPARE_SLACK) $(WORK)/pl
 	sed -n '/^budgets/,/^  hclk/p;/^reach by/,$$p' $(LP_WORK)/reach_table.txt
 	mv $@.new $@
 
-.PHONY: lp-spare-slack check-lp-spare-slack check-lp-spare-slack-case lp-closed-gates check-lp-closed-gates \
+.PHONY: lp-spare-slack lp-closed-gates check-lp-closed-gates \
         check-lp-closed-gates-case
 
 lp-spare-slack:
 	$(LP_SLACK_RUN) $(LP_TIMING) --write $(LP_SPARE_SLACK)
 
-check-lp-spare-slack:
-	$(LP_SLACK_RUN) $(LP_TIMING) --not-above $(LP_SPARE_SLACK)
-
-check-lp-spare-slack-case:
-	mkdir -p $(LP_WORK)/cases
-	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "slack" && $$2 == "max" && $$3 == "setup" { $$5 = $$5 - 0.1 } { print }' \
-	  $(LP_TIMING) > $(LP_WORK)/cases/sta_slower.tsv
-	@if $(LP_SLACK_RUN) $(LP_WORK)/cases/sta_slower.tsv --not-above $(LP_SPARE_SLACK); then \
-	  echo "lp_spare_slack_slower: passed the slack check"; exit 1; \
-	fi
-	@echo "lp_spare_slack_slower: failed as expected"
 
 # Every register of 1.3 within each kind's reach of an unused spare, by the
-# 1.2 base's check and its case with one cluster removed
+# 1.2 base's check and its case with one cluster removed, with the reach
+# derived from the latest 1.3 sign-off run's own worst slack
 .PHONY: lp-spare-reach lp-spare-reach-case
 
-LP_REACH_DEF ?= $(LP_WORK)/6_final.def
+LP_REACH_DEF   ?= $(LP_WORK)/6_final.def
+LP_REACH_CHECK := $(LP_WORK)/reach_signoff
 
-lp-spare-reach: $(LP_WORK)/reach.txt $(WORK)/platform.done
-	DEF=$(LP_REACH_DEF) PLATFORM_DIR=$(PLATFORM_DIR) REACH_FILE=$(LP_WORK)/reach.txt SPARE_KINDS="$(SPARE_KINDS)" \
+$(LP_REACH_CHECK)/reach.txt: $(LP_TIMING) scripts/spare_slack.py scripts/spare_reach_table.tcl $(WORK)/platform.done
+	mkdir -p $(LP_REACH_CHECK)
+	$(LP_SLACK_RUN) $(LP_TIMING) --write $(LP_REACH_CHECK)/slack.txt
+	WORK_DIR=$(LP_REACH_CHECK)/work RC_FILE=$(PLATFORM_DIR)/setRC.tcl TIMING_REPORT=$(LP_REACH_CHECK)/slack.txt \
+	  LIBERTY=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib INPUT_SLEW=$(SPARE_INPUT_SLEW) \
+	  CLOCKS="$(SPARE_CLOCKS)" SPARE_CELLS="$(SPARE_REACH_CELLS)" MARGIN=$(SPARE_MARGIN) DERATE=$(SPARE_DERATE) \
+	  STEP=5 LONGEST=2000 REACH_FILE=$@.new sta -no_init -no_splash -exit scripts/spare_reach_table.tcl \
+	  > $(LP_REACH_CHECK)/reach_table.txt 2>&1 || { cat $(LP_REACH_CHECK)/reach_table.txt; false; }
+	sed -n '/^budgets/,/^  hclk/p' $(LP_REACH_CHECK)/reach_table.txt
+	mv $@.new $@
+
+lp-spare-reach: $(LP_REACH_CHECK)/reach.txt $(WORK)/platform.done
+	DEF=$(LP_REACH_DEF) PLATFORM_DIR=$(PLATFORM_DIR) REACH_FILE=$(LP_REACH_CHECK)/reach.txt SPARE_KINDS="$(SPARE_KINDS)" \
 	  SPARE_SHORT_KINDS="$(SPARE_SHORT_KINDS)" $(LAYOUT_RUN) scripts/spare_reach.tcl
 
-lp-spare-reach-case: $(LP_WORK)/reach.txt
+# The case takes away every cluster with a spare flop within the clk reach of
+# the register nearest the centre region's middle, as the trial count's case
+# does, since one cluster less leaves every register within the longer reach
+# that 1.3's slack gives
+lp-spare-reach-case: $(LP_REACH_CHECK)/reach.txt
 	mkdir -p $(LP_WORK)/cases
-	ODB=$(LP_RESULTS)/6_final.odb DEF=$(LP_WORK)/cases/cluster_removed.def \
-	  $(LAYOUT_RUN) tests/cases/spare_cluster_removed.tcl
-	@if $(MAKE) --no-print-directory lp-spare-reach LP_REACH_DEF=$(LP_WORK)/cases/cluster_removed.def \
-	    > $(LP_WORK)/cases/cluster_removed.log 2>&1; then \
-	  echo "lp_spare_cluster_removed: passed the reach check"; exit 1; \
+	DEF=$(LP_WORK)/6_final.def OUTPUT_DEF=$(LP_WORK)/cases/clusters_removed.def TRIAL_REACH=$(LP_REACH_CHECK)/reach.txt \
+	  TRIAL_CASE_REGION=centre TRIAL_CASE_CLOCK=clk PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_RUN) tests/cases/trial_clusters_removed.tcl
+	@if $(MAKE) --no-print-directory lp-spare-reach LP_REACH_DEF=$(LP_WORK)/cases/clusters_removed.def \
+	    > $(LP_WORK)/cases/clusters_removed.log 2>&1; then \
+	  echo "lp_spare_clusters_removed: passed the reach check"; exit 1; \
 	fi
-	@grep -q "lie beyond" $(LP_WORK)/cases/cluster_removed.log || \
-	  { echo "lp_spare_cluster_removed: failed, but not on the reach"; exit 1; }
-	@echo "lp_spare_cluster_removed: failed as expected"
+	@grep -q "lie beyond" $(LP_WORK)/cases/clusters_removed.log || \
+	  { echo "lp_spare_clusters_removed: failed, but not on the reach"; exit 1; }
+	@echo "lp_spare_clusters_removed: failed as expected"
 
 # The gates that the workload keeps closed, where spare flops are clocked,
 # from the activity of 1.3's own sign-off run; the check must fail on an
@@ -1149,7 +1155,7 @@ METAL_LAYOUT  := SIGNOFF_CONFIG=signoff/$(DESIGN)_metal.toml LAYOUT_DEF=$(METAL_
                  PARASITICS=build/signoff/$(DESIGN)_metal/parasitics SIM_WORK=$(METAL_WORK)/sim \
                  MEASURE_DIR=$(METAL_WORK)/measure GDS_CASES=$(METAL_WORK)/gds_cases LAYOUT_CASES=$(METAL_WORK)/layout_cases
 
-LP_STEPS      := lp-spare-reach lp-spare-reach-case check-lp-spare-slack check-lp-spare-slack-case \
+LP_STEPS      := lp-spare-reach lp-spare-reach-case \
                  check-lp-closed-gates check-lp-closed-gates-case check-clock-room check-clock-room-case \
                  lp-trial-count lp-trial-count-case buffer-proof buffer-proof-case check-lp-bench \
                  check-lp-bench-case lp-power-split power-split-case check-release-defs check-release-defs-case
