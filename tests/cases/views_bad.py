@@ -126,7 +126,8 @@ elif kind == "lib_arcs":
 elif kind == "sdc_source":
     text = replace_once(r"\n# =+\n# Clocks\n", "\nsource /opt/signoff/sdc.tcl\n\\g<0>", text)
 elif kind == "sdc_budget":
-    text = replace_once(r"(set_input_delay -clock clk .*?-max) 3\.3 ", r"\1 3.0 ", text, re.S)
+    # The writer may break the line between -max and its value
+    text = replace_once(r"(set_input_delay -clock clk .*?-max(?: \\\n\s*| ))3\.3 ", r"\g<1>3.0 ", text, re.S)
 elif kind == "sdc_reason":
     text = replace_once(r"\n(#[^\n]*\n)+(?=set_max_delay 8\.333 -ignore_clock_latency -from \[get_ports \{rst_n\}\])",
                         "\n", text)
