@@ -33,6 +33,23 @@ csi2_pec_eco,setup_slack_ns,0.563171
 csi2_pec_eco,synth_cells,18621
 csi2_pec_eco,timed_endpoints,28689
 csi2_pec_eco,wire_length_um,2.21574e+06
+csi2_pec_lp,bench_rx_cphy_line_cycles,960
+csi2_pec_lp,bench_rx_dphy_line_cycles,720
+csi2_pec_lp,bench_tx_cphy_line_cycles,960
+csi2_pec_lp,bench_tx_dphy_line_cycles,720
+csi2_pec_lp,cell_area_um2,611915
+csi2_pec_lp,core_area_um2,2.32328e+06
+csi2_pec_lp,die_area_um2,2.39118e+06
+csi2_pec_lp,excepted_endpoints,4386
+csi2_pec_lp,exceptions,16
+csi2_pec_lp,hold_slack_ns,0.076639
+csi2_pec_lp,max_delays_ns,8.333
+csi2_pec_lp,period_ns,8.333
+csi2_pec_lp,power_mw,61.7327
+csi2_pec_lp,setup_slack_ns,0.540517
+csi2_pec_lp,synth_cells,18685
+csi2_pec_lp,timed_endpoints,28748
+csi2_pec_lp,wire_length_um,2.27672e+06
 csi2_pec_metal,bench_rx_cphy_line_cycles,960
 csi2_pec_metal,bench_rx_dphy_line_cycles,720
 csi2_pec_metal,bench_tx_cphy_line_cycles,960
