@@ -283,7 +283,59 @@ metal-only stage's report ``build/csi2_pec_metal/reports/metal_assign.txt``
 names each. A later change on the same front-end masks starts from the 1.2
 database and its unused spares.
 
-10 Not checked
+10 Release 1.3
+==============
+
+Release 1.3 has the function, ports, registers and limits of release 1.2, and
+draws less power on the same workload. It is a new full-mask layout, built
+from synthesis to GDS by the project's flow, that would replace 1.2 at the
+next base-layer spin. The outline, macro places and orientations, pins, pin
+order, supply pins and grid are those of 1.2. The pin order of release 1.3
+is byte-equal to release 1.2's (runs L6 and E8), and so is the abstract
+(``csi2_pec.lef``) but for the antenna figures of its pins (area, side area,
+cut area, diffusion area and ratios), which follow the new wiring behind
+each pin. The chip's floorplan and routing need no change, but its antenna
+check must take the 1.3 abstract. Every other view is new: the GDS, the
+netlists, the SPEF and the Liberty models of both modes at the three corners
+must be taken from the release 1.3 layout. The 1.3 models' early transmit
+arcs at the slow corner are up to 54 ps (2.3 %) faster than the block's own
+timing (section 7), which is open.
+
+Each bank's output registers have a clock gate of their own, so only the
+banks being read take a clock (csi2_pec line buffers, section 1). No port
+sees a difference, and the read latency stays four cycles. The power at the
+workload by corner is given below, from the activity of run L6 and the
+extracted parasitics of each corner (``make views``), an estimate as in
+section 5. Sign-off's own power check gave 61.73 mW at the typical corner.
+
+===============  ==============  ===============  ============  ==========  ===========
+Corner           Internal (mW)   Switching (mW)   Leakage (mW)  Total (mW)  SRAMs (mW)
+===============  ==============  ===============  ============  ==========  ===========
+slow_1p08V_125C  41.90           8.81             0.055         50.77       21.29
+typ_1p20V_25C    51.15           10.31            0.011         61.48       26.66
+fast_1p32V_m40C  65.50           11.85            0.024         77.37       35.34
+===============  ==============  ===============  ============  ==========  ===========
+
+The clocks reach the registers later than in 1.2. At the slow corner clk
+reaches them after 1.49 to 2.01 ns and hclk after 0.91 to 0.97 ns. The chip's
+trees must be balanced to the latencies of the release 1.3 models where they
+time paths into the block. Each SRAM clock pin is driven by a buffer of its
+own from the ungated clk tree, and leads the bank's output registers by 127
+ps at the slow corner and 7 ps at the fast one at least, late SRAM clock
+against early registers with the 5 % derate.
+
+Scan uses the same eight chains, each stitched again by place in the new
+layout: chains 0 to 6 hold 783 or 784 clk flops, the eight new enable flops
+of the bank gates among them, and chain 7 the 628 hclk flops. The chip's
+scan patterns must be generated again. The 186 spare flops of 1.3's 93
+clusters stay on no chain.
+
+Release 1.3 carries spare clusters of its own, 93 clusters of 17 cells and
+465 tie cells, by the method of the 1.2 base, so that a change after its
+base layers are made can be done in metal alone. Every clock net keeps one
+load free for such a change.
+
+11 Not checked
 ==============
 
 The sign-off drc ran the kit's main rules without its extra rules. These
@@ -292,7 +344,8 @@ were run on the hand-off GDS by ``make check-view-drc``
 39 minutes, the extra rules on one core, and none on release 1.1's GDS
 (862 rules), on the layout of runs E3 and E4 in 48 minutes and on that of
 the release run E7 in 42 minutes. On release 1.2's GDS of run E8 they found
-none either, in 15 minutes on six cores. No run checked the density rules, since
+none either, in 15 minutes on six cores. They were not run on release 1.3's
+GDS. No run checked the density rules, since
 fill is left to the chip, or the inside of the SRAMs, which are the kit's. The physical netlist was not run through LVS of its own (sign-off's
 LVS compares the GDS with the database). The models were compared with the
 block's own timing but not with flat timing of a chip.

@@ -264,7 +264,8 @@ CMD[4] IRQ_TEST, IRQ_STATUS[3] SOFTWARE and IRQ_ENABLE[3] are new in
 release 1.2 (section 4.3). With IRQ_TEST never written and IRQ_ENABLE[3] at
 0, every port and register behaves as in release 1.1, except that
 IRQ_ENABLE[3] reads back as written. In release 1.1, CMD[4] has no effect and
-IRQ_ENABLE[3] and IRQ_STATUS[3] read 0.
+IRQ_ENABLE[3] and IRQ_STATUS[3] read 0. Release 1.3 changes no port or
+register: it behaves as release 1.2 in every cycle.
 
 The counters are 16 bits wide and stop at 0xFFFF. The line index counts long
 packets from 0 after each frame start. The word index is the payload word

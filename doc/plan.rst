@@ -1184,8 +1184,9 @@ and draws less power on the same workload. It is a full-mask implementation
 that would replace 1.2 at the next base-layer spin, built from synthesis to
 GDS by the same flow with its own settings (``flow/lp.mk``) in its own build
 folder (``build/csi2_pec_lp``). Its outline, macro places and orientations,
-pins, pin order, grid and constraints are those of 1.2, so its abstract and
-pin order come out byte-equal to 1.2's. Release 1.2 draws 65.5 mW at the
+pins, pin order, grid and constraints are those of 1.2, so its pin order
+comes out byte-equal to 1.2's, and its abstract too but for the antenna
+figures of its pins, which follow the new wiring behind each pin. Release 1.2 draws 65.5 mW at the
 typical corner, and the goal is 62.0 mW or less, with sign-off's workload
 of the same length (485,766.758 ns).
 

@@ -7,13 +7,16 @@ csi2_pec runs
 ==============
 
 Each run below was made from a clean build of the commit named (a minus sign
-marks the working tree just before it). Slack is from the flow's own timing
+marks the working tree just before it, a plus sign the commit with changes
+not committed). Slack is from the flow's own timing
 at the slow corner (1.08 V, 125 C) with 5 % derates and the specification's
 uncertainty, and from sign-off's extracted timing over all corners and modes
 where a sign-off run was made (R1 to R8, F1, F2, E1 to E8, S2 to S5, M0 to
-M2, M4). The E runs are the release 1.1 ECO on the routed 1.0 database, the S
-runs the release 1.2 base, spare cells on the routed 1.1 database, and the M
-runs the release 1.2 metal-only change on the 1.2 base. Before the clock tree, clocks
+M2, M4, L1 to L7). The E runs are the release 1.1 ECO on the routed 1.0
+database, the S runs the release 1.2 base, spare cells on the routed 1.1
+database, the M runs the release 1.2 metal-only change on the 1.2 base, and
+the L runs release 1.3, a new layout of the power recovery, whose power is
+given in its record. Before the clock tree, clocks
 are ideal and hold is shown for reference only. Area is the standard-cell
 area without macros and fill, after routing where the run was routed and at
 placement otherwise.
@@ -56,6 +59,14 @@ S5    95fce82    sign-off    +0.563    0.00        +0.084     0         0      6
 M3    f36a881    timing      n/a       n/a         -0.060     n/a       0      n/a
 M4    c0fcf6d    sign-off    +0.563    0.00        +0.084     0         0      600,047
 E8    bfa0c82    release     +0.563    0.00        +0.084     0         0      600,047
+L0    b84bc48+   power       n/a       n/a         n/a        n/a       n/a    n/a
+L1    c9687ad+   slack       +0.497    0.00        +0.071     n/a       n/a    n/a
+L2    78aade4+   slack       +0.472    0.00        +0.061     n/a       n/a    n/a
+L3    eae1b9a+   slack       +0.480    0.00        +0.047     n/a       n/a    n/a
+L4    6e7d06a    slack       +0.060    0.00        +0.005     n/a       n/a    n/a
+L5    844f5b1-   slack       +0.541    0.00        +0.077     n/a       n/a    611,915
+L6    844f5b1    release     +0.541    0.00        +0.077     0         0      611,915
+L7    96ae30e    sign-off    L7_WNS    0.00        L7_HOLD    0         0      611,915
 ====  =========  ==========  ========  ==========  =========  ========  =====  ===========
 
 The record of each run that decided something is listed below.
@@ -79,4 +90,6 @@ M0-M1  release 1.2 metal-only change on the spares: route, frozen layers (m1_met
 M2     release 1.2 on the strict spare count by kind and clock, supply check (m2_metal)
 S5-M4  1.2 base by each kind's own reach, 65 clusters; trunk net taken as a leaf (s5_reach)
 E8     release 1.2 and its base from a clean clone: four releases, views, CI (e8_release)
+L0-L5  release 1.3 power recovery: budget, levers, tree probes, SRAM clocks, wire capacitance (l1_power)
+L6-L7  release 1.3 from a clean clone: five releases, views, CI, the two steps mended (l6_release)
 =====  ==================================================================

@@ -8,78 +8,84 @@ builds packets from a stimulus line and maps them back onto the lanes. The
 block is one flat level with eight RM_IHPSG13_1P_512x64 line-buffer banks and
 an AHB-Lite register slave.
 
-![routed layout of release 1.2 (run E8)](doc/layout.png)
+![routed layout of release 1.3 (run L6)](doc/layout.png)
 
-The current release is 1.2. It adds an interrupt self-test, made in metal
-alone on spare cells that the release 1.2 base adds to the routed 1.1
-layout (sections "Release 1.2" and "Release 1.2 base" below).
+The current release is 1.3. It keeps the function, pins and pin order of
+release 1.2 and draws 61.7 mW on the workload where 1.2 draws 65.5 mW, as a
+new full-mask implementation that would replace 1.2 at the next base-layer
+spin (section "Release 1.3" below). Release 1.2 stays buildable and signed
+off.
 
 ## Targets and results
 
 The table below lists the specification's targets against the figures of
-release 1.2, from run E8 (`runs/e8_release.rst`): from a clean checkout of
-bfa0c82, `make signoff` gave SIGNOFF PASS for release 1.0, release 1.1, the
-release 1.2 base and release 1.2, with all 65 project steps passing, and
-`signoff run signoff/csi2_pec_metal.toml --release` gave SIGNOFF PASS.
-Commit 14f50c2 adds the figures that E8 recorded, and later commits change
+release 1.3, from run L6 (`runs/l6_release.rst`). From a clean checkout of
+844f5b1, `make signoff` gave SIGNOFF PASS for release 1.0, release 1.1, the
+release 1.2 base, release 1.2 and release 1.3, and `signoff run
+signoff/csi2_pec_lp.toml --release` gave SIGNOFF PASS. Two of the project's
+98 steps failed in L6 on release 1.3, one on a planted case too weak for 1.3
+and one on a table check; commit 96ae30e mended both without changing a
+layout, and run L7 from a clean checkout of it L7_SUMMARY. Commit
+0b7c220 adds the figures that L6 recorded, and later commits change
 documents only.
 
-| Target                                  | Limit                   | Measured, release 1.2                     | Run      |
+| Target                                  | Limit                   | Measured, release 1.3                     | Run      |
 |-----------------------------------------|-------------------------|-------------------------------------------|----------|
-| Core clock clk, slow corner, 5 % OCV    | 8.333 ns, 250 ps setup  | setup slack +0.563 ns                     | E8       |
-| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.084 ns (fast corner) | E8       |
-| Fabric clock hclk                       | 16.667 ns, 500 ps setup | met in the same run                       | E8       |
-| Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met; port skew 0.077 ns                   | E8       |
-| Static IR drop                          | 3 % a rail              | 0.146 % (VDD)                             | E8       |
-| Line-buffer read                        | 4 cycles at most        | 4 cycles at words 0, 511, 512, 1,023 of both expected buffers, on RTL and routed netlist | E8 |
-| D-PHY throughput, transmit and receive  | 720 cycles a line       | 720 and 720                               | E8       |
-| C-PHY throughput, transmit and receive  | 960 cycles a line       | 960 and 960                               | E8       |
-| Only 512x64 macros                      | 1024x64 withdrawn       | 8 x 512x64; an instance of 1024x64 fails the build | E8       |
-| Outline                                 | about 1.5:1, die at most 2.40 mm2 | 1,888.32 x 1,266.30 um die (2.391 mm2), core 1.50:1, as 1.0 | E8       |
-| Starting utilization                    | 53 % of the free area   | 53.1 % (regions 42.5 to 59.7 %), 1.0's placement | E8 |
-| Placed instances                        | about 31,000            | 26,830 without fill, of which 1,430 spare and tie cells | E8 |
-| SRAM clock no later than its registers  | every bank, slow and fast | late SRAM clock against early registers, 5 % derate: leads by 141 ps (slow) and 47 ps (fast) at least | E8 |
-| Power, workload                         | none stated             | 65.5 mW, typical (estimate, see below)    | E8       |
-| Metal-only change: cells added, removed, moved, resized | none    | 0, 0, 0, 0                               | E8       |
-| Metal-only change: nets rerouted        | 440                     | 124                                       | E8       |
-| Metal-only change: layers changed       | Metal1 to Metal5 and their vias | Metal2 to Metal5, Via1 to Via4; supply wiring unchanged | E8 |
-| Spares: cells added, nets rerouted      | 1,430 and 455           | 1,430 and 429; no 1.1 cell moved          | E8       |
+| Core clock clk, slow corner, 5 % OCV    | 8.333 ns, 250 ps setup  | setup slack +0.541 ns                     | L6       |
+| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.077 ns                      | L6       |
+| Fabric clock hclk                       | 16.667 ns, 500 ps setup | met in the same run                       | L6       |
+| Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met; port skew 0.161 ns                   | L6       |
+| Static IR drop                          | 3 % a rail              | 0.175 % (VDD)                             | L6       |
+| Line-buffer read                        | 4 cycles at most        | 4 cycles at words 0, 511, 512, 1,023 of both expected buffers, on RTL and routed netlist | L6 |
+| D-PHY throughput, transmit and receive  | 720 cycles a line       | 720 and 720                               | L6       |
+| C-PHY throughput, transmit and receive  | 960 cycles a line       | 960 and 960                               | L6       |
+| Only 512x64 macros                      | 1024x64 withdrawn       | 8 x 512x64; an instance of 1024x64 fails the build | L6       |
+| Outline                                 | about 1.5:1, die at most 2.40 mm2 | 1,888.32 x 1,266.30 um die (2.391 mm2), core 1.50:1, as 1.0 | L6       |
+| Starting utilization                    | 53 % of the free area   | 53.5 % before the spares (regions 41.2 to 59.7 %) | L6 |
+| Placed instances                        | about 31,000            | 28,173 without fill, of which 2,046 spare and tie cells | L6 |
+| SRAM clock no later than its registers  | every bank, slow and fast | late SRAM clock against early registers, 5 % derate: leads by 127 ps (slow) and 7 ps (fast) at least | L6 |
+| Power, workload (release 1.3 goal)      | at most 62.0 mW         | 61.733 mW, typical (estimate, see below)  | L6       |
+| Workload length (release 1.3 goal)      | 485,766.758 ns, 1.2's   | 485,766.758 ns                            | L6       |
+| Clock nets with a free load             | every net, at most 7 loads | every net; largest 7                   | L6       |
 
-The release 1.2 bench covers 99.8 % of the patched RTL's lines and 99.4 % of
-its branches, and catches 28 of 30 drawn mutants (19 of 20 in control logic).
-The sign-off command's drc ran the kit's main rules on each layout, and the
-kit's extra rules (`make check-view-drc`, 862 rules) found no marker on
-release 1.2's GDS in run E8. Density was not checked, and the SRAMs were
-read as black boxes.
+The release 1.3 bench is release 1.2's, byte for byte. It covers 99.8 % of
+the patched RTL's lines and 99.4 % of its branches, and catches 28 of 30
+drawn mutants (19 of 20 in control logic). The sign-off command's drc ran
+the kit's main rules on each layout; the kit's extra rules were not run on
+release 1.3's GDS. Density was not checked, and the SRAMs were read as black
+boxes.
 
-The figures of the last three layouts are compared below.
+The figures of releases 1.2 and 1.3 are compared below, all from run L6
+(release 1.2's layout equals that of run E8).
 
-| Figure                         | 1.1 (E7)   | 1.2 base (E8) | 1.2 (E8)   |
-|--------------------------------|------------|---------------|------------|
-| Setup slack                    | +0.563 ns  | +0.563 ns     | +0.563 ns  |
-| Hold slack                     | +0.085 ns  | +0.084 ns     | +0.084 ns  |
-| IR drop                        | 0.147 %    | 0.146 %       | 0.146 %    |
-| Power (typical, estimate)      | 65.0 mW    | 65.5 mW       | 65.5 mW    |
-| Cells placed, without fill     | 25,400     | 26,830        | 26,830     |
-| Spares used and left           | none       | 0 and 1,105   | 43 and 1,062 |
-| Nets rerouted                  | 319        | 429           | 124        |
-| Masks changed                  | all        | all           | Metal2 to Metal5, Via1 to Via4 |
+| Figure                         | 1.2        | 1.3        |
+|--------------------------------|------------|------------|
+| Power (typical, estimate)      | 65.496 mW  | 61.733 mW  |
+| Flip-flops                     | 23.808 mW  | 22.135 mW  |
+| Clock buffers                  | 1,434, 8.317 mW | 1,390, 6.422 mW |
+| Hold cells                     | 1,434, 0.924 mW | 1,762, 0.815 mW |
+| Setup slack                    | +0.563 ns  | +0.541 ns  |
+| Hold slack                     | +0.084 ns  | +0.077 ns  |
+| Clock skew, port skew          | 0.236, 0.077 ns | 0.519, 0.161 ns |
+| IR drop                        | 0.146 %    | 0.175 %    |
+| Cells placed, without fill     | 26,830     | 28,173     |
+| Spare clusters, spare flops    | 65, 130    | 93, 186    |
 
 ## What is closed and open
 
-Every target above is met, and nothing stands in `signoff/pending`. The
-notes below qualify some figures.
+Every target above is met. One check of the release 1.3 views stands open in
+`signoff/pending`, as the notes below say, and they qualify some figures.
 
 - **Size.** The cells came out smaller than the plan's estimate, so the
-  placed count is 25,400 without the spares against about 31,000, with
+  placed count is 26,127 without the spares against about 31,000, with
   DESKEW_DEPTH at 16, the top of its range. No logic is added to reach a
   size.
-- **Spares.** The base holds 65 clusters, 4.4 % of the placed cells, about
-  twice the 2 % first planned, because the reach derived from the clk slack
-  (plan, section 9.2) is shorter than the 200 um that the plan assumed.
-  XOR2 and OAI21 exist only at drive 1 and reach 110 and 100 um on clk, less
-  than the clusters' spacing; a clk change beyond that is synthesized
-  without them.
+- **Spares.** Release 1.3 holds 93 clusters, 7.3 % of the placed cells,
+  because its clk slack of 0.472 ns in the table that sets the reach is
+  below 1.1's 0.563 ns and shortens every reach (plan, section 11.4). XOR2
+  and OAI21 exist only at drive 1 and reach 85 and 80 um on clk, less than
+  the clusters' spacing; a clk change beyond that is synthesized without
+  them.
 - **Power** is an estimate: the SRAM views give each access a fixed energy,
   and the activity comes from a simulation without delays.
 - **Coverage.** The frame number's wrap from 0xFFFF to 1 is excluded, since
@@ -100,6 +106,74 @@ notes below qualify some figures.
   but not other nets' Metal1 over a spare (review case R-4); sign-off's
   routing, drc and lvs on the base stand in. IRQ_TEST at the same edge as a
   frame event is not sent by the bench.
+- **Release 1.3, open.** One row stands in `signoff/pending`: the 1.3
+  timing models give the transmit ports' early clock-to-output at the slow
+  corner up to 53.6 ps (2.3 %) below the block's own timing, against the
+  view check's 1 % (`make views`, 7 of 8 checks passed). The models are on
+  the safe side for the chip's hold checks there. The root clock net
+  clknet_2_0__f_clk has a 0.56 ns edge at the slow corner, against 0.24 ns
+  at most in 1.2, which is the likely cause. The abstract is byte-equal to
+  1.2's but for the antenna figures of its pins, which follow the new wiring
+  behind each pin and cannot stay those of 1.2 in a new layout; the pin
+  order is byte-equal.
+- **Release 1.3, margins.** The SRAM clock of u_stim0_bank1 leads its output
+  registers by only 7 ps at the fast corner with the 5 % derate (1.2: 47
+  ps). The clock skew and port skew are higher than 1.2's, within their
+  limits, since the tree's slew aim was raised and the gates stand at their
+  sinks. The port proof of the line buffers rests on its own model of the
+  kit's clock gate and leaves the SRAM inputs free, so it does not show them
+  equal between the releases. The tree probes that chose the slew aim rest
+  on estimates (`runs/l1_power.rst`).
+
+## Release 1.3
+
+Release 1.3 is commit 0b7c220 (run L6). It recovers 3.76 mW of
+release 1.2's workload power with the function, abstract and limits of 1.2
+(plan, section 11):
+
+- `eco/rtl_1.3.patch`, applied after the locked 1.1 and 1.2 pairs by `make
+  lp-source`, puts each bank's 64 output registers behind a clock gate of
+  their own, enabled by a flop that holds the bank's read for one cycle, so
+  that the gate passes edge 2 alone and an idle bank's registers draw no
+  clock. The read path keeps its four cycles (`make read-latency`).
+- `make buffer-proof` proves the line buffers of 1.3 equal to those of 1.2
+  at their ports, every output in every cycle and rd_data whenever its
+  read-valid is high, unbounded, with the SRAMs cut out; `make
+  buffer-proof-case` sees it fail on gates that open one edge early. `make
+  check-lp-bench` holds the 1.3 bench byte-equal to 1.2's.
+- `make lp-gds` builds the layout from synthesis to GDS under
+  `build/csi2_pec_lp`, with the settings of `flow/lp.mk` and its own
+  `flow/lp_*.tcl` hooks: clock gates at their sinks' centroids, a tree by
+  gating domain with one load free on every clock net (`make
+  check-clock-room`), each SRAM clock on a buffer of its own from the
+  ungated tree, spare clusters placed before the tree with their flops
+  behind gates that the workload keeps closed, and wire capacitance raised
+  to the extraction's for the repair after global routing.
+- `make lp-trial-count` finds, in each row region and for each clock, what
+  a metal-only change of one register needs within reach, and `make
+  lp-spare-reach` holds every register to each spare kind's reach.
+- `make lp-power-split` splits the instance tables of 1.2 and 1.3 by
+  category and clock source (`scripts/power_split.py`).
+- `signoff/csi2_pec_lp.toml` includes the locked limits, keeps 1.2's ports,
+  pins, pin order and outline, and sets the goals of at most 62.0 mW and
+  1.2's workload length.
+
+The levers are compared with their budget below (`runs/l1_power.rst`).
+
+| Lever                            | Planned  | Measured |
+|----------------------------------|----------|----------|
+| Bank output register gates       | 2.2 mW   | 1.97 mW  |
+| Clock tree by gating domain      | 0.8 mW   | 1.49 mW  |
+| Spare flops behind closed gates  | 0.6 mW   | 0.16 mW  |
+| Hold cells, rest                 | none     | 0.15 mW  |
+| Total                            | 3.6 mW   | 3.76 mW  |
+
+![clock tree of release 1.3 by gating domain](doc/clock_tree.png)
+
+The picture shows the clock nets of release 1.3 by gating domain: the
+ungated clk tree, the eight bank output gates in the bank channels, the 64
+deskew entries that the workload keeps closed, the checker's and the
+builder's gates, the other clk gates and hclk.
 
 ## Release 1.2
 
@@ -208,14 +282,16 @@ scripts, and `make views RELEASE=1.0` writes its views.
 
 ## Hand-off views
 
-`make views` writes the hand-off set of release 1.2 to
-`build/csi2_pec_metal/views/`, `make views RELEASE=1.1` that of release 1.1
-to `build/csi2_pec_eco/views/`, and `make views RELEASE=1.0` that of release 1.0
-to `build/csi2_pec/views/`. In run E8, `make views` passed its 8 checks on
-release 1.2, the 18 faulty views of `make check-views-cases` each failed as
-expected, and the abstract and pin order came out byte-equal to release
-1.1's. The views and the check that holds each to its final layout are
-listed below.
+`make views` writes the hand-off set of release 1.3 to
+`build/csi2_pec_lp/views/`, and `make views RELEASE=1.2`, `1.1` or `1.0`
+those of the earlier releases to `build/csi2_pec_metal/views/`,
+`build/csi2_pec_eco/views/` and `build/csi2_pec/views/`. In run L6, `make
+views` passed 7 of its 8 checks on release 1.3: the port arcs of the timing
+models failed on the transmit ports' early arcs at the slow corner, which
+stand open. The 18 faulty views of `make check-views-cases` each failed as
+expected. The pin order came out byte-equal to release 1.2's, and the
+abstract too but for the antenna figures of its pins. The views and the
+check that holds each to its final layout are listed below.
 
 | View                              | Files                                     | Check                                      |
 |-----------------------------------|-------------------------------------------|--------------------------------------------|
@@ -238,8 +314,9 @@ listed below.
 | `tb/`          | reference model and self-checking testbench                     |
 | `tests/`       | harnesses of the project's own checks; `cases/` holds the BMP and RAW frames made by `scripts/make_cases.py` and the bad inputs |
 | `constraints/` | SDC by mode (func, shift) and the scan ports                    |
-| `eco/`         | the release 1.1 and 1.2 patches of the locked 1.0 RTL and bench |
-| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps, the release 1.2 base's spare steps and the release 1.2 metal-only steps |
+| `eco/`         | the release 1.1 and 1.2 patches of the locked 1.0 RTL and bench, and the release 1.3 RTL patch |
+| `formal/`      | the port proof of the release 1.3 line buffers against release 1.2's |
+| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps, the release 1.2 base's spare steps, the release 1.2 metal-only steps, and release 1.3's settings and hooks (`lp.mk`, `lp_*.tcl`) |
 | `scripts/`     | the project's own checks, counts and pictures                   |
 | `signoff/`     | sign-off configuration, locked limits and pending items         |
 | `doc/`         | specification, interface, design review, bank map, integration notes |
@@ -258,11 +335,14 @@ their versions and the step each runs are given in `tools/README.rst`.
 
 | Command        | Does                                                              |
 |----------------|-------------------------------------------------------------------|
-| `make ci`      | the test command: sign-off of lock, design, bench, coverage and mutants; the lock, design and bench of the 1.1, 1.2 base and 1.2 configurations on their patched copies; the flow through placement; flow and layout checks; equivalence of the placed netlist; early sign-off |
+| `make ci`      | the test command: sign-off of lock, design, bench, coverage and mutants; the lock, design and bench of the 1.1, 1.2 base, 1.2 and 1.3 configurations on their patched copies; the flow through placement; flow and layout checks; equivalence of the placed netlist; early sign-off |
 | `make place`   | synthesis, floorplan and placement                                |
 | `make gds`     | the layout to GDS                                                 |
-| `make signoff` | release 1.0 to GDS, the release 1.1 ECO on it, the 1.2 base's spares on that, the release 1.2 metal-only change on the base, then a whole sign-off run of each and the project's checks on each layout, four releases side by side |
-| `make views`   | after `make signoff`: release 1.2's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, power) and their checks; `RELEASE=1.1` or `1.0` for those releases |
+| `make signoff` | release 1.0 to GDS, the release 1.1 ECO on it, the 1.2 base's spares on that, the release 1.2 metal-only change on the base, release 1.3 by its own flow, then a whole sign-off run of each and the project's checks on each layout, five releases side by side |
+| `make views`   | after `make signoff`: release 1.3's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, power) and their checks; `RELEASE=1.2`, `1.1` or `1.0` for those releases |
+| `make lp-gds`  | release 1.3 from synthesis of its patched copy to GDS under `build/csi2_pec_lp` |
+| `make buffer-proof` | the port proof of the release 1.3 line buffers (about 20 minutes) |
+| `make lp-power-split` | the power of releases 1.2 and 1.3 by category, from their sign-off runs |
 | `make eco-layout` | the release 1.1 ECO: patched sources, their synthesis, the netlist patch and the layout steps |
 | `make spare-layout` | the release 1.2 base: spare clusters on the routed 1.1 database |
 | `make metal-layout` | the release 1.2 metal-only change: patched sources, synthesis in spare kinds, the netlist patch and the layout steps on the 1.2 base |
