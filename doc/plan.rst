@@ -1281,10 +1281,11 @@ The spare clusters are those of the 1.2 base (section 9.1), placed by the
 same method after the cells are legal and before the tree, in the free sites
 of every row region. The reach of each kind on each clock comes from 1.3's
 own worst register slack (``flow/lp_spare_slack.txt``), by the derivation of
-section 9.2. The table is generated from a 1.3 sign-off run
-(``make lp-spare-slack``), and ``make check-lp-spare-slack`` holds each
-clock's figure to at most the latest run's, so that no reach spends more slack
-than the layout has.
+section 9.2. The table is generated from a 1.3 sign-off run (``make
+lp-spare-slack``, from run L2). The spares move the slack a little, so ``make
+lp-spare-reach`` derives the reach again from the latest run's own slack and
+holds every register to that, and its case removes every cluster within the
+clk reach of one centre register.
 
 Each spare flop joins a clock net before the tree is built, so the tree gives
 it a leaf. Where a register of one of the 64 deskew entry gates lies within

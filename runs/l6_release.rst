@@ -39,8 +39,13 @@ L6: ``make -j6 views NUM_CORES=1``                  release 1.3's views; 7 of 8 
 L6: ``make check-views-cases``                      17 of 18 faulty views failed as expected;
                                                     with the case generator of 9d64b3d, 18 of
                                                     18
+L6: ``make check-view-drc DRC_CORES=4``             drc PASS: 862 rules of the kit's deck with
+                                                    its extra rules, 0 markers on the 1.3 GDS
+                                                    (20 minutes)
 ``make ci`` (``.ci/run``, empty HOME, 085089e)      10 of 10 steps passed in 678 s
-L7: ``make signoff SIGNOFF_FLAGS=--record``         L7_RESULT
+L7: ``make signoff SIGNOFF_FLAGS=--record``         SIGNOFF PASS for all five releases, the
+                                                    same figures as L6; 96 of 96 project
+                                                    steps passed (87 minutes)
 (96ae30e)
 ==================================================  ===========================================
 
@@ -160,8 +165,8 @@ all against 3.6.
 4 Not checked here
 ==================
 
-The extra-rule DRC was not run on the 1.3 GDS. Density was not checked, and
-the SRAMs were read as black boxes. The SRAM clock of u_stim0_bank1 leads its
+Density was not checked, and the SRAMs were read as black boxes, also by the
+extra-rule DRC. The SRAM clock of u_stim0_bank1 leads its
 registers by 7 ps at the fast corner with the 5 % derate, which passes but
 leaves little room. An incremental rerun of 1.3's placement stage in a build
 folder that had been used before gave another placement than a clean build

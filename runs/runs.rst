@@ -66,7 +66,7 @@ L3    eae1b9a+   slack       +0.480    0.00        +0.047     n/a       n/a    n
 L4    6e7d06a    slack       +0.060    0.00        +0.005     n/a       n/a    n/a
 L5    844f5b1-   slack       +0.541    0.00        +0.077     n/a       n/a    611,915
 L6    844f5b1    release     +0.541    0.00        +0.077     0         0      611,915
-L7    96ae30e    sign-off    L7_WNS    0.00        L7_HOLD    0         0      611,915
+L7    96ae30e    sign-off    +0.541    0.00        +0.077     0         0      611,915
 ====  =========  ==========  ========  ==========  =========  ========  =====  ===========
 
 The record of each run that decided something is listed below.

@@ -25,9 +25,10 @@ release 1.2 base, release 1.2 and release 1.3, and `signoff run
 signoff/csi2_pec_lp.toml --release` gave SIGNOFF PASS. Two of the project's
 98 steps failed in L6 on release 1.3, one on a planted case too weak for 1.3
 and one on a table check; commit 96ae30e mended both without changing a
-layout, and run L7 from a clean checkout of it L7_SUMMARY. Commit
+layout, and run L7 from a clean checkout of it gave SIGNOFF PASS for all five
+releases again, with all 96 project steps passing. Commit
 0b7c220 adds the figures that L6 recorded, and later commits change
-documents only.
+documents and the pending list only.
 
 | Target                                  | Limit                   | Measured, release 1.3                     | Run      |
 |-----------------------------------------|-------------------------|-------------------------------------------|----------|
@@ -51,9 +52,9 @@ documents only.
 The release 1.3 bench is release 1.2's, byte for byte. It covers 99.8 % of
 the patched RTL's lines and 99.4 % of its branches, and catches 28 of 30
 drawn mutants (19 of 20 in control logic). The sign-off command's drc ran
-the kit's main rules on each layout; the kit's extra rules were not run on
-release 1.3's GDS. Density was not checked, and the SRAMs were read as black
-boxes.
+the kit's main rules on each layout, and the kit's extra rules (`make
+check-view-drc`, 862 rules) found no marker on release 1.3's GDS of run L6.
+Density was not checked, and the SRAMs were read as black boxes.
 
 The figures of releases 1.2 and 1.3 are compared below, all from run L6
 (release 1.2's layout equals that of run E8).
@@ -110,9 +111,9 @@ Every target above is met. One check of the release 1.3 views stands open in
   timing models give the transmit ports' early clock-to-output at the slow
   corner up to 53.6 ps (2.3 %) below the block's own timing, against the
   view check's 1 % (`make views`, 7 of 8 checks passed). The models are on
-  the safe side for the chip's hold checks there. The root clock net
-  clknet_2_0__f_clk has a 0.56 ns edge at the slow corner, against 0.24 ns
-  at most in 1.2, which is the likely cause. The abstract is byte-equal to
+  the safe side for the chip's hold checks there. The input of the ungated
+  tree's buffer clkbuf_2_0__f_clk sees a 0.56 ns edge at the slow corner,
+  against 0.24 ns at most in 1.2's clock network, which is the likely cause. The abstract is byte-equal to
   1.2's but for the antenna figures of its pins, which follow the new wiring
   behind each pin and cannot stay those of 1.2 in a new layout; the pin
   order is byte-equal.
