@@ -43,6 +43,7 @@ L6: ``make check-view-drc DRC_CORES=4``             drc PASS: 862 rules of the k
                                                     its extra rules, 0 markers on the 1.3 GDS
                                                     (20 minutes)
 ``make ci`` (``.ci/run``, empty HOME, 085089e)      10 of 10 steps passed in 678 s
+``make ci`` (``.ci/run``, empty HOME, 0f03641)      10 of 10 steps passed in 756 s
 L7: ``make signoff SIGNOFF_FLAGS=--record``         SIGNOFF PASS for all five releases, the
                                                     same figures as L6; 96 of 96 project
                                                     steps passed (87 minutes)
