@@ -113,13 +113,19 @@ floorplan: $(WORK)/2_floorplan.def
 # Placement
 # =============================================================================
 
-PLACE_INPUTS := $(WORK)/2_floorplan.def flow/config.mk flow/global_place.tcl flow/global_place_done.tcl flow/scan_stitch.tcl \
-                flow/ties.tcl flow/detail_place.tcl $(FLOW_SCAN_SDC) $(FLOW_SETTINGS) $(FLOW_PLACE_SCRIPTS)
+# Placement reads the floorplan's constraints from 2_floorplan.sdc, and the
+# scan stitch after global placement writes that file again with the scan
+# ports in. A rerun would then place by the stitched constraints of the last
+# run, so the floorplan's own copy is restored first and stamped here.
+PLACE_INPUTS := $(WORK)/2_floorplan.def $(RESULTS)/2_1_floorplan.sdc flow/config.mk flow/global_place.tcl \
+                flow/global_place_done.tcl flow/scan_stitch.tcl flow/ties.tcl flow/detail_place.tcl $(FLOW_SCAN_SDC) \
+                $(FLOW_SETTINGS) $(FLOW_PLACE_SCRIPTS)
 
 $(WORK)/place.stamp: $(WORK)/2_floorplan.def FORCE
 	$(call stamp,$(PLACE_INPUTS),)
 
 $(WORK)/3_place.def: $(WORK)/place.stamp
+	cp $(RESULTS)/2_1_floorplan.sdc $(RESULTS)/2_floorplan.sdc
 	$(ORFS) do-place
 	$(call write_def,$(RESULTS)/3_place.odb,$@)
 
