@@ -397,12 +397,19 @@ LP_TIMING     := build/signoff/$(DESIGN)_lp/timing/func/slow_1p08V_125C/sta.tsv
 LP_SPARE_SLACK := flow/lp_spare_slack.txt
 LP_SLACK_RUN   = $(PYTHON) scripts/spare_slack.py --release 1.3 --target lp-spare-slack --rederived-by lp-spare-reach
 
-$(LP_WORK)/reach.txt: scripts/spare_reach_table.tcl $(LP_SPARE_SLACK) $(WORK)/platform.done
+# The table follows the content of its inputs and settings, as the stages do
+LP_REACH_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LP_REACH_INPUTS  := scripts/spare_reach_table.tcl $(LP_SPARE_SLACK) $(PLATFORM_DIR)/setRC.tcl $(LP_REACH_LIBERTY)
+LP_REACH_ENV      = RC_FILE=$(PLATFORM_DIR)/setRC.tcl TIMING_REPORT=$(LP_SPARE_SLACK) LIBERTY=$(LP_REACH_LIBERTY) \
+                    INPUT_SLEW=$(SPARE_INPUT_SLEW) CLOCKS="$(SPARE_CLOCKS)" SPARE_CELLS="$(SPARE_REACH_CELLS)" \
+                    MARGIN=$(SPARE_MARGIN) DERATE=$(SPARE_DERATE) STEP=5 LONGEST=2000
+
+$(LP_WORK)/reach.stamp: $(WORK)/platform.done FORCE
+	$(call stamp,$(LP_REACH_INPUTS),$(LP_REACH_ENV))
+
+$(LP_WORK)/reach.txt: $(LP_WORK)/reach.stamp
 	mkdir -p $(LP_WORK)
-	WORK_DIR=$(LP_WORK)/reach RC_FILE=$(PLATFORM_DIR)/setRC.tcl TIMING_REPORT=$(LP_SPARE_SLACK) \
-	  LIBERTY=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib INPUT_SLEW=$(SPARE_INPUT_SLEW) \
-	  CLOCKS="$(SPARE_CLOCKS)" SPARE_CELLS="$(SPARE_REACH_CELLS)" MARGIN=$(SPARE_MARGIN) DERATE=$(SPARE_DERATE) \
-	  STEP=5 LONGEST=2000 REACH_FILE=$@.new sta -no_init -no_splash -exit scripts/spare_reach_table.tcl \
+	WORK_DIR=$(LP_WORK)/reach $(LP_REACH_ENV) REACH_FILE=$@.new sta -no_init -no_splash -exit scripts/spare_reach_table.tcl \
 	  > $(LP_WORK)/reach_table.txt 2>&1 || { cat $(LP_WORK)/reach_table.txt; false; }
 	sed -n '/^budgets/,/^  hclk/p;/^reach by/,$$p' $(LP_WORK)/reach_table.txt
 	mv $@.new $@
