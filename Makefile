@@ -925,7 +925,7 @@ check-flow-cases: $(WORK)/3_place.def
 # SRAM clock arrival against the bank output registers, and the clock trees by
 # region, on the final layout with the parasitics that sign-off extracted. One
 # corner a session, since the clock latencies of several corners mix.
-.PHONY: sram-clock clock-report measure-cases
+.PHONY: sram-clock clock-report clock-edges clock-edges-case measure-cases
 
 PARASITICS    ?= build/signoff/$(DESIGN)/parasitics
 MEASURE_DIR   ?= $(WORK)/measure
@@ -952,14 +952,58 @@ sram-clock: $(WORK)/platform.done
 clock-report: $(WORK)/platform.done
 	@mkdir -p $(MEASURE_DIR); status=0; \
 	$(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS), \
-	  $(call CORNER_ENV,$(corner)) MODE=$(mode) SDC_FILES="$(MODE_SDC_$(mode))" \
+	  $(call CORNER_ENV,$(corner)) MODE=$(mode) SDC_FILES="$(MODE_SDC_$(mode))" CLOCK_EDGE_LIMIT= \
 	  LIMITS_FILE=signoff/$(DESIGN).limits.toml $(LAYOUT_RUN) scripts/clock_report.tcl 2>&1 | \
 	  tee $(MEASURE_DIR)/clock_$(mode)_$(corner).log || status=1;)) \
 	exit $$status
 
+# The edge at every pin of the clk and hclk networks, ports included, held to
+# one limit in both modes at every corner. Sign-off reads clock slew only at
+# register clock pins, at the typical corner.
+CLOCK_EDGE_LIMIT ?= 0.25
+CLOCK_EDGE_DIR   ?= $(MEASURE_DIR)/clock_edges
+CLOCK_EDGE_LOGS   = $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_EDGE_DIR)/$(mode)_$(corner).log))
+
+clock-edges: $(WORK)/platform.done
+	@mkdir -p $(CLOCK_EDGE_DIR); \
+	$(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS), \
+	  $(call CORNER_ENV,$(corner)) MODE=$(mode) SDC_FILES="$(MODE_SDC_$(mode))" CLOCK_EDGE_LIMIT=$(CLOCK_EDGE_LIMIT) \
+	  $(LAYOUT_RUN) scripts/clock_report.tcl > $(CLOCK_EDGE_DIR)/$(mode)_$(corner).log 2>&1;)) \
+	bash scripts/clock_edge_table.sh $(CLOCK_EDGE_LIMIT) $(CLOCK_EDGE_LOGS)
+
+# Release 1.3's layout must fail at its trunk, on the input of
+# clkbuf_2_0__f_clk (0.555 ns at the slow corner), and a clock net left out of
+# the parasitics must fail the session that reads them.
+CLOCK_EDGE_CASE_DEF  := $(LP_WORK)/6_final.def
+CLOCK_EDGE_CASE_SPEF := build/signoff/$(DESIGN)_lp/parasitics
+CLOCK_EDGE_CASES     ?= $(MEASURE_DIR)/clock_edge_cases
+CLOCK_BARE_NET       := clknet_0_clk
+
+clock-edges-case: $(WORK)/platform.done
+	@mkdir -p $(CLOCK_EDGE_CASES)
+	@if $(MAKE) --no-print-directory clock-edges FINAL_DEF=$(CLOCK_EDGE_CASE_DEF) PARASITICS=$(CLOCK_EDGE_CASE_SPEF) \
+	    CLOCK_EDGE_LIMIT=0.25 CLOCK_EDGE_DIR=$(CLOCK_EDGE_CASES)/release_1.3 > $(CLOCK_EDGE_CASES)/release_1.3.log 2>&1; then \
+	  echo "clock_edges_release_1.3: passed the edge check"; exit 1; \
+	fi
+	@grep -q "^FAULT: clk [a-z]* slew 0\.55[0-9] ns at clkbuf_2_0__f_clk/A, over the limit of 0\.250 ns" \
+	    $(CLOCK_EDGE_CASES)/release_1.3/func_slow_1p08V_125C.log || \
+	  { echo "clock_edges_release_1.3: failed, but not at clkbuf_2_0__f_clk/A"; exit 1; }
+	@sed -n '/^Mode /,/^$$/p' $(CLOCK_EDGE_CASES)/release_1.3.log
+	@echo "clock_edges_release_1.3: failed as expected"
+	awk -v net=$(CLOCK_BARE_NET) -f tests/cases/spef_net_removed.awk $(CLOCK_EDGE_CASE_SPEF)/slow_1p08V_125C.spef \
+	  > $(CLOCK_EDGE_CASES)/clock_net_bare.spef
+	@if $(call CORNER_ENV,slow_1p08V_125C) DEF=$(CLOCK_EDGE_CASE_DEF) SPEF=$(CLOCK_EDGE_CASES)/clock_net_bare.spef \
+	    MODE=func SDC_FILES="$(MODE_SDC_func)" CLOCK_EDGE_LIMIT=0.25 $(LAYOUT_RUN) scripts/clock_report.tcl \
+	    > $(CLOCK_EDGE_CASES)/clock_net_bare.log 2>&1; then \
+	  echo "clock_net_bare: passed the edge check"; exit 1; \
+	fi
+	@grep -q "no parasitics on the clock net driven by clkbuf_0_clk/X" $(CLOCK_EDGE_CASES)/clock_net_bare.log || \
+	  { echo "clock_net_bare: failed, but not on the bare net"; exit 1; }
+	@echo "clock_net_bare: failed as expected"
+
 # Each of the clock and utilization checks must fail on its bad inputs
 measure-cases: $(WORK)/platform.done
-	$(call CORNER_ENV,slow_1p08V_125C) SDC_FILES="$(MODE_SDC_func)" PLACED_DEF=$(WORK)/3_place.def \
+	$(call CORNER_ENV,slow_1p08V_125C) SDC_FILES="$(MODE_SDC_func)" PLACED_DEF=$(WORK)/3_place.def CLOCK_EDGE_LIMIT= \
 	  LAYOUT_RUN="$(LAYOUT_RUN)" CASE_DIR=$(MEASURE_DIR)/cases bash scripts/measure_cases.sh
 
 # No shape of the block may lie on TopMetal2, which belongs to the chip

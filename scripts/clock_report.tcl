@@ -72,6 +72,24 @@ if {[info exists ::env(LIMITS_FILE)] && $::env(LIMITS_FILE) ne ""} {
   close $channel
 }
 
+# One edge limit on every pin of every clock network, ports included, taken
+# with the limits above where both apply
+set edge_limit ""
+if {[info exists ::env(CLOCK_EDGE_LIMIT)] && [string trim $::env(CLOCK_EDGE_LIMIT)] ne ""} {
+  set edge_limit [string trim $::env(CLOCK_EDGE_LIMIT)]
+  if {![string is double -strict $edge_limit] || $edge_limit <= 0} {
+    utl::error FLW 1216 "clock report: CLOCK_EDGE_LIMIT is no time in ns: $edge_limit"
+  }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach edge {rise fall} {
+      if {![dict exists $limits $name $edge] || $edge_limit < [dict get $limits $name $edge]} {
+        dict set limits $name $edge $edge_limit
+      }
+    }
+  }
+}
+
 # =============================================================================
 # Trees
 # =============================================================================
@@ -88,6 +106,29 @@ proc kind_of {inst} {
   return other
 }
 
+# Kind of a pin on a clock network, for the edge check's count
+proc pin_kind {iterm name sinks} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  if {[dict exists $sinks $name]} {
+    return register
+  }
+  if {[[$inst getMaster] isBlock]} {
+    return sram
+  }
+  switch -- [kind_of $inst] {
+    buffer {
+      return [expr {[$iterm isOutputSignal] ? "buffer_out" : "buffer_in"}]
+    }
+    gate {
+      if {$pin in {CLK GCLK}} {
+        return "gate_$pin"
+      }
+    }
+  }
+  return other
+}
+
 proc inside {x y box} {
   lassign $box lx ly ux uy
   expr {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy}
@@ -96,6 +137,9 @@ proc inside {x y box} {
 set summary {}
 set region_rows {}
 set over {}
+set pin_kinds {port buffer_in buffer_out gate_CLK gate_GCLK sram register other}
+set kind_counts [dict create]
+set pin_edges {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
 
@@ -113,6 +157,9 @@ foreach clock [all_clocks] {
   set depths {}
   set pins {}
   set nets {}
+  foreach kind $pin_kinds {
+    dict set kind_counts [list $clock_name $kind] 0
+  }
   foreach source [get_property $clock sources] {
     set bterm [$block findBTerm [get_full_name $source]]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -120,6 +167,10 @@ foreach clock [all_clocks] {
       continue
     }
     lappend nets [list [$bterm getNet] 0]
+    if {$edge_limit ne ""} {
+      lappend pins [sta::find_pin [$bterm getName]]
+      dict incr kind_counts [list $clock_name port]
+    }
   }
   set visited [dict create]
   while {[llength $nets] > 0} {
@@ -132,6 +183,7 @@ foreach clock [all_clocks] {
     foreach iterm [$net getITerms] {
       set pin [sta::find_pin [$iterm getName]]
       lappend pins $pin
+      dict incr kind_counts [list $clock_name [pin_kind $iterm [get_full_name $pin] $sinks]]
       if {![$iterm isInputSignal]} {
         continue
       }
@@ -189,10 +241,14 @@ foreach clock [all_clocks] {
   set largest_pin ""
   set largest_sink 0.0
   foreach pin $pins {
+    set edge_slew ""
     foreach edge {rise fall} {
       set slew [get_property $pin slew_max_$edge]
       if {![string is double -strict $slew]} {
         continue
+      }
+      if {$edge_slew eq "" || $slew > $edge_slew} {
+        set edge_slew $slew
       }
       if {$slew > $largest} {
         set largest $slew
@@ -203,6 +259,13 @@ foreach clock [all_clocks] {
       }
       if {[dict exists $limits $clock_name $edge] && $slew > [dict get $limits $clock_name $edge]} {
         lappend over [list $clock_name [get_full_name $pin] $edge $slew [dict get $limits $clock_name $edge]]
+      }
+    }
+    if {$edge_limit ne ""} {
+      if {$edge_slew eq ""} {
+        fault "[get_full_name $pin] on clock $clock_name has no slew"
+      } else {
+        lappend pin_edges [list $clock_name [get_full_name $pin] $edge_slew]
       }
     }
   }
@@ -266,6 +329,64 @@ foreach row [lrange [lsort -real -decreasing -index 3 $over] 0 9] {
 }
 if {[llength $over] > 10} {
   fault "[expr {[llength $over] - 10}] more clock pin slews over their limit"
+}
+
+# =============================================================================
+# Edge at every pin
+# =============================================================================
+
+if {$edge_limit ne ""} {
+  set headings {port Ports buffer_in "Buffer A" buffer_out "Buffer X" gate_CLK "Gate CLK" gate_GCLK "Gate GCLK"
+                sram "SRAM CLK" register "Reg CLK" other Other}
+  puts ""
+  puts "Clock network pins by kind"
+  puts [format "%-6s %s" Clock [join [lmap {kind heading} $headings {format %9s $heading}] " "]]
+  set totals [dict create]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    puts [format "%-6s %s" $name [join [lmap kind $pin_kinds {format %9d [dict get $kind_counts [list $name $kind]]}] " "]]
+    foreach kind $pin_kinds {
+      dict incr totals $kind [dict get $kind_counts [list $name $kind]]
+    }
+  }
+  puts [format "%-6s %s" all [join [lmap kind $pin_kinds {format %9d [dict get $totals $kind]}] " "]]
+
+  # A walk that misses a kind of pin would leave its edges unread
+  foreach kind [lrange $pin_kinds 0 end-1] {
+    if {[dict get $totals $kind] == 0} {
+      fault "the clock networks reach no pin of kind $kind"
+    }
+  }
+  set macros 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      incr macros
+    }
+  }
+  if {[dict get $totals sram] != $macros} {
+    fault "the clock networks reach [dict get $totals sram] SRAM clock pins of the $macros SRAMs"
+  }
+
+  set pin_edges [lsort -real -decreasing -index 2 $pin_edges]
+  set beyond 0
+  foreach entry $pin_edges {
+    if {[lindex $entry 2] > $edge_limit} {
+      incr beyond
+    }
+  }
+  puts ""
+  puts [format "Slowest edges, larger of rise and fall, against %.3f ns" $edge_limit]
+  foreach entry [lrange $pin_edges 0 9] {
+    lassign $entry name pin slew
+    puts [format "  %-5s %7.3f  %s" $name $slew $pin]
+  }
+  if {[llength $pin_edges] > 0} {
+    lassign [lindex $pin_edges 0] name pin slew
+    puts [format "clock edge at %s in %s mode: worst %.3f ns at %s on %s, %d of %d pins over %.3f ns" \
+            $corner $mode $slew $pin $name $beyond [llength $pin_edges] $edge_limit]
+  } else {
+    fault "no clock network pin has a slew"
+  }
 }
 
 # =============================================================================
