@@ -925,7 +925,7 @@ check-flow-cases: $(WORK)/3_place.def
 # SRAM clock arrival against the bank output registers, and the clock trees by
 # region, on the final layout with the parasitics that sign-off extracted. One
 # corner a session, since the clock latencies of several corners mix.
-.PHONY: sram-clock clock-report clock-edges clock-edges-case measure-cases
+.PHONY: sram-clock sram-lead-case clock-report clock-edges clock-edges-case measure-cases
 
 PARASITICS    ?= build/signoff/$(DESIGN)/parasitics
 MEASURE_DIR   ?= $(WORK)/measure
@@ -942,12 +942,32 @@ CORNER_LIBS_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40
 CORNER_ENV = $(SIGNOFF_ENV) DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) \
              LIB_FILES="$(CORNER_LIBS_$(1))" SPEF=$(PARASITICS)/$(1).spef
 
+# The earlier releases hold each SRAM clock only to a positive lead
+SRAM_MIN_LEAD ?= 0
+
 sram-clock: $(WORK)/platform.done
 	@mkdir -p $(MEASURE_DIR); status=0; \
 	$(foreach corner,$(SRAM_CORNERS), \
-	  $(call CORNER_ENV,$(corner)) SDC_FILES="$(MODE_SDC_func)" $(LAYOUT_RUN) scripts/sram_clock.tcl 2>&1 | \
-	  tee $(MEASURE_DIR)/sram_clock_$(corner).log || status=1;) \
+	  $(call CORNER_ENV,$(corner)) SDC_FILES="$(MODE_SDC_func)" SRAM_MIN_LEAD=$(SRAM_MIN_LEAD) \
+	  $(LAYOUT_RUN) scripts/sram_clock.tcl 2>&1 | tee $(MEASURE_DIR)/sram_clock_$(corner).log || status=1;) \
 	exit $$status
+
+# Release 1.3's layout leads u_stim0_bank1 by 7 ps at the fast corner, so it
+# must fail a least lead of 40 ps there
+SRAM_LEAD_CASES ?= $(MEASURE_DIR)/sram_lead_cases
+
+sram-lead-case: $(WORK)/platform.done
+	@mkdir -p $(SRAM_LEAD_CASES)
+	@if $(MAKE) --no-print-directory sram-clock FINAL_DEF=$(LP_WORK)/6_final.def \
+	    PARASITICS=build/signoff/$(DESIGN)_lp/parasitics SRAM_MIN_LEAD=0.040 MEASURE_DIR=$(SRAM_LEAD_CASES) \
+	    > $(SRAM_LEAD_CASES)/release_1.3.log 2>&1; then \
+	  echo "sram_lead_release_1.3: passed the lead check"; exit 1; \
+	fi
+	@grep -q "^FAULT: u_stim0_bank1 leads its output registers by [0-9] ps, less than 40 ps" \
+	    $(SRAM_LEAD_CASES)/sram_clock_fast_1p32V_m40C.log || \
+	  { echo "sram_lead_release_1.3: failed, but not on u_stim0_bank1 at the fast corner"; exit 1; }
+	@grep -h "^FAULT: \|^least lead" $(SRAM_LEAD_CASES)/sram_clock_*.log
+	@echo "sram_lead_release_1.3: failed as expected"
 
 clock-report: $(WORK)/platform.done
 	@mkdir -p $(MEASURE_DIR); status=0; \
@@ -1003,8 +1023,8 @@ clock-edges-case: $(WORK)/platform.done
 
 # Each of the clock and utilization checks must fail on its bad inputs
 measure-cases: $(WORK)/platform.done
-	$(call CORNER_ENV,slow_1p08V_125C) SDC_FILES="$(MODE_SDC_func)" PLACED_DEF=$(WORK)/3_place.def CLOCK_EDGE_LIMIT= \
-	  LAYOUT_RUN="$(LAYOUT_RUN)" CASE_DIR=$(MEASURE_DIR)/cases bash scripts/measure_cases.sh
+	$(call CORNER_ENV,slow_1p08V_125C) SDC_FILES="$(MODE_SDC_func)" PLACED_DEF=$(WORK)/3_place.def \
+	  CLOCK_EDGE_LIMIT= SRAM_MIN_LEAD=0 LAYOUT_RUN="$(LAYOUT_RUN)" CASE_DIR=$(MEASURE_DIR)/cases bash scripts/measure_cases.sh
 
 # No shape of the block may lie on TopMetal2, which belongs to the chip
 PYTHON_EXE ?= python3

@@ -16,6 +16,15 @@ if {[catch {load_corner} block]} {
 }
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : [file rootname [file tail $::env(SPEF)]]}]
 
+# Least lead in ns that every SRAM clock must keep over its output registers
+set least_lead 0.0
+if {[info exists ::env(SRAM_MIN_LEAD)] && [string trim $::env(SRAM_MIN_LEAD)] ne ""} {
+  set least_lead [string trim $::env(SRAM_MIN_LEAD)]
+  if {![string is double -strict $least_lead] || $least_lead < 0} {
+    utl::error FLW 1203 "sram clock: SRAM_MIN_LEAD is no time in ns: $least_lead"
+  }
+}
+
 # =============================================================================
 # Banks and their output registers
 # =============================================================================
@@ -89,6 +98,7 @@ puts [format "%-16s %9s %9s %9s %9s %8s %8s" Bank "SRAM min" "SRAM max" "Reg min
 
 set worst ""
 set late {}
+set short {}
 foreach name [lsort [dict keys $banks]] {
   lassign [dict get $banks $name] clock_iterm registers
   set clock_pin [sta::find_pin [$clock_iterm getName]]
@@ -130,14 +140,23 @@ foreach name [lsort [dict keys $banks]] {
   }
   if {$lead < 0} {
     lappend late [list $name $lead]
+  } elseif {$lead < $least_lead} {
+    lappend short [list $name $lead]
   }
 }
 if {$worst ne ""} {
   puts [format "least lead %+.3f ns at %s (SRAM late against registers early)" [lindex $worst 1] [lindex $worst 0]]
 }
+if {$least_lead > 0} {
+  puts [format "lead required: %.3f ns" $least_lead]
+}
 foreach bank $late {
   fault [format "%s is clocked %.0f ps after the early arrival at its output registers" [lindex $bank 0] \
     [expr {-1000 * [lindex $bank 1]}]]
+}
+foreach bank $short {
+  fault [format "%s leads its output registers by %.0f ps, less than %.0f ps" [lindex $bank 0] \
+    [expr {1000 * [lindex $bank 1]}] [expr {1000 * $least_lead}]]
 }
 
 # =============================================================================
