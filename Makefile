@@ -485,7 +485,7 @@ LP_CHECK_CASES   ?= $(LP_WORK)/check_cases
 
 CLOCK_ROOM_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_PORTS="$(CLOCK_ROOM_PORTS)" CLOCK_MOST_LOADS=$(CLOCK_MOST_LOADS)
 
-.PHONY: check-clock-room check-clock-room-case lp-trial-count lp-trial-count-case
+.PHONY: check-clock-room check-clock-room-case lp-trial-count lp-trial-count-case lp-trial-edge-case
 
 check-clock-room: $(WORK)/platform.done
 	DEF=$(CLOCK_ROOM_DEF) $(CLOCK_ROOM_ENV) $(LAYOUT_RUN) scripts/clock_room.tcl
@@ -523,21 +523,64 @@ TRIAL_FANOUT_LIMIT  := 8
 TRIAL_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TRIAL_REACH=$(TRIAL_REACH) TRIAL_CLOCKS="$(TRIAL_CLOCKS)" \
             TRIAL_SPARSE_CLOCKS="$(TRIAL_SPARSE_CLOCKS)" TRIAL_FANOUT_LIMIT=$(TRIAL_FANOUT_LIMIT)
 
+# With TRIAL_EDGE=1 the count also gives every net of the clk and hclk trees
+# its free load, one input of the spare clock buffer at the spare flop's clk
+# reach from the net's driver, and holds the edge at every pin of the net and
+# at the new pin to TRIAL_EDGE_LIMIT. It is timed at the slow corner with the
+# parasitics that sign-off extracted from the same layout, and the stub takes
+# the mean wire resistance and capacitance of TRIAL_STUB_LAYERS in TRIAL_STUB_RC.
+TRIAL_EDGE        ?=
+TRIAL_EDGE_LIMIT  ?= 0.25
+TRIAL_SPEF        ?= build/signoff/$(DESIGN)_lp/parasitics/slow_1p08V_125C.spef
+TRIAL_STUB_RC     ?= $(PLATFORM_DIR)/setRC.tcl
+TRIAL_STUB_LAYERS ?= Metal3 Metal4
+TRIAL_LOAD_REACH  := dff clk
+
+TRIAL_EDGE_ENV = $(SIGNOFF_ENV) DEF=$(TRIAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(CORNER_LIBS_slow_1p08V_125C)" \
+                 SPEF=$(TRIAL_SPEF) SDC_FILES="$(MODE_SDC_func)" TRIAL_CLOCKS="$(TRIAL_CLOCKS)" TRIAL_REACH=$(TRIAL_REACH) \
+                 TRIAL_LOAD_REACH="$(TRIAL_LOAD_REACH)" TRIAL_STUB_RC=$(TRIAL_STUB_RC) \
+                 TRIAL_STUB_LAYERS="$(TRIAL_STUB_LAYERS)" TRIAL_EDGE_LIMIT=$(TRIAL_EDGE_LIMIT)
+
+# Both parts run, and the target fails if either did
 lp-trial-count: $(WORK)/platform.done
-	DEF=$(TRIAL_DEF) $(TRIAL_ENV) $(LAYOUT_RUN) scripts/lp_trial_count.tcl
+	DEF=$(TRIAL_DEF) $(TRIAL_ENV) $(LAYOUT_RUN) scripts/lp_trial_count.tcl$(if $(TRIAL_EDGE), || status=1; \
+	  $(TRIAL_EDGE_ENV) $(LAYOUT_RUN) scripts/clock_free_load.tcl || status=1; exit $${status:-0})
 
 lp-trial-count-case: $(WORK)/platform.done
 	mkdir -p $(LP_CHECK_CASES)
 	DEF=$(TRIAL_DEF) OUTPUT_DEF=$(LP_CHECK_CASES)/clusters_removed.def TRIAL_REACH=$(TRIAL_REACH) \
 	  TRIAL_CASE_REGION="$(TRIAL_CASE_REGION)" TRIAL_CASE_CLOCK=$(TRIAL_CASE_CLOCK) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYOUT_RUN) tests/cases/trial_clusters_removed.tcl
-	@if $(MAKE) --no-print-directory lp-trial-count TRIAL_DEF=$(LP_CHECK_CASES)/clusters_removed.def \
+	@if $(MAKE) --no-print-directory lp-trial-count TRIAL_DEF=$(LP_CHECK_CASES)/clusters_removed.def TRIAL_EDGE= \
 	    > $(LP_CHECK_CASES)/clusters_removed.log 2>&1; then \
 	  echo "trial_clusters_removed: passed the trial count"; exit 1; \
 	fi
 	@grep -q "^SHORT: $(TRIAL_CASE_REGION) $(TRIAL_CASE_CLOCK): no unused dff spare" $(LP_CHECK_CASES)/clusters_removed.log || \
 	  { echo "trial_clusters_removed: failed, but not on the $(TRIAL_CASE_REGION) $(TRIAL_CASE_CLOCK) flop"; exit 1; }
 	@echo "trial_clusters_removed: failed as expected"
+
+# Release 1.3's root net (0.555 ns at clkbuf_2_0__f_clk/A before any load is
+# added) must fail the count with the free load, and so must a net within the
+# limit before, which shows that the load was taken
+TRIAL_EDGE_CASES ?= $(LP_CHECK_CASES)
+
+lp-trial-edge-case: $(WORK)/platform.done
+	@mkdir -p $(TRIAL_EDGE_CASES)
+	@if $(MAKE) --no-print-directory lp-trial-count TRIAL_EDGE=1 TRIAL_EDGE_LIMIT=0.25 TRIAL_DEF=$(LP_WORK)/6_final.def \
+	    TRIAL_REACH=$(LP_WORK)/reach.txt TRIAL_SPEF=build/signoff/$(DESIGN)_lp/parasitics/slow_1p08V_125C.spef \
+	    > $(TRIAL_EDGE_CASES)/free_load_release_1.3.log 2>&1; then \
+	  echo "free_load_release_1.3: passed the trial count"; exit 1; \
+	fi
+	@grep -q "^FAULT: clknet_0_clk (driver clkbuf_0_clk/X, .* at clkbuf_2_0__f_clk/A with the free load" \
+	    $(TRIAL_EDGE_CASES)/free_load_release_1.3.log || \
+	  { echo "free_load_release_1.3: failed, but not on the root net at clkbuf_2_0__f_clk/A"; exit 1; }
+	@grep -q "^trial count passed" $(TRIAL_EDGE_CASES)/free_load_release_1.3.log || \
+	  { echo "free_load_release_1.3: the count without the free load failed too"; exit 1; }
+	@grep '^FAULT: ' $(TRIAL_EDGE_CASES)/free_load_release_1.3.log | \
+	  awk -v limit=0.25 'match($$0, /, from [0-9.]+ ns,/) && substr($$0, RSTART + 7) + 0 <= limit { n++ } END { exit !n }' || \
+	  { echo "free_load_release_1.3: no net within the limit fails once the load is taken"; exit 1; }
+	@grep " nets, .* over " $(TRIAL_EDGE_CASES)/free_load_release_1.3.log
+	@echo "free_load_release_1.3: failed as expected"
 
 # =============================================================================
 # Release 1.3: port proof and bench
