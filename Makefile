@@ -498,7 +498,7 @@ LP_CHECK_CASES   ?= $(LP_WORK)/check_cases
 
 CLOCK_ROOM_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_PORTS="$(CLOCK_ROOM_PORTS)" CLOCK_MOST_LOADS=$(CLOCK_MOST_LOADS)
 
-.PHONY: check-clock-room check-clock-room-case lp-trial-count lp-trial-count-case
+.PHONY: check-clock-room check-clock-room-case lp-trial-count lp-trial-count-case lp-trial-edge-case
 
 check-clock-room: $(WORK)/platform.done
 	DEF=$(CLOCK_ROOM_DEF) $(CLOCK_ROOM_ENV) $(LAYOUT_RUN) scripts/clock_room.tcl
@@ -536,21 +536,64 @@ TRIAL_FANOUT_LIMIT  := 8
 TRIAL_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TRIAL_REACH=$(TRIAL_REACH) TRIAL_CLOCKS="$(TRIAL_CLOCKS)" \
             TRIAL_SPARSE_CLOCKS="$(TRIAL_SPARSE_CLOCKS)" TRIAL_FANOUT_LIMIT=$(TRIAL_FANOUT_LIMIT)
 
+# With TRIAL_EDGE=1 the count also gives every net of the clk and hclk trees
+# its free load, one input of the spare clock buffer at the spare flop's clk
+# reach from the net's driver, and holds the edge at every pin of the net and
+# at the new pin to TRIAL_EDGE_LIMIT. It is timed at the slow corner with the
+# parasitics that sign-off extracted from the same layout, and the stub takes
+# the mean wire resistance and capacitance of TRIAL_STUB_LAYERS in TRIAL_STUB_RC.
+TRIAL_EDGE        ?=
+TRIAL_EDGE_LIMIT  ?= 0.25
+TRIAL_SPEF        ?= build/signoff/$(DESIGN)_lp/parasitics/slow_1p08V_125C.spef
+TRIAL_STUB_RC     ?= $(PLATFORM_DIR)/setRC.tcl
+TRIAL_STUB_LAYERS ?= Metal3 Metal4
+TRIAL_LOAD_REACH  := dff clk
+
+TRIAL_EDGE_ENV = $(SIGNOFF_ENV) DEF=$(TRIAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(CORNER_LIBS_slow_1p08V_125C)" \
+                 SPEF=$(TRIAL_SPEF) SDC_FILES="$(MODE_SDC_func)" TRIAL_CLOCKS="$(TRIAL_CLOCKS)" TRIAL_REACH=$(TRIAL_REACH) \
+                 TRIAL_LOAD_REACH="$(TRIAL_LOAD_REACH)" TRIAL_STUB_RC=$(TRIAL_STUB_RC) \
+                 TRIAL_STUB_LAYERS="$(TRIAL_STUB_LAYERS)" TRIAL_EDGE_LIMIT=$(TRIAL_EDGE_LIMIT)
+
+# Both parts run, and the target fails if either did
 lp-trial-count: $(WORK)/platform.done
-	DEF=$(TRIAL_DEF) $(TRIAL_ENV) $(LAYOUT_RUN) scripts/lp_trial_count.tcl
+	DEF=$(TRIAL_DEF) $(TRIAL_ENV) $(LAYOUT_RUN) scripts/lp_trial_count.tcl$(if $(TRIAL_EDGE), || status=1; \
+	  $(TRIAL_EDGE_ENV) $(LAYOUT_RUN) scripts/clock_free_load.tcl || status=1; exit $${status:-0})
 
 lp-trial-count-case: $(WORK)/platform.done
 	mkdir -p $(LP_CHECK_CASES)
 	DEF=$(TRIAL_DEF) OUTPUT_DEF=$(LP_CHECK_CASES)/clusters_removed.def TRIAL_REACH=$(TRIAL_REACH) \
 	  TRIAL_CASE_REGION="$(TRIAL_CASE_REGION)" TRIAL_CASE_CLOCK=$(TRIAL_CASE_CLOCK) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYOUT_RUN) tests/cases/trial_clusters_removed.tcl
-	@if $(MAKE) --no-print-directory lp-trial-count TRIAL_DEF=$(LP_CHECK_CASES)/clusters_removed.def \
+	@if $(MAKE) --no-print-directory lp-trial-count TRIAL_DEF=$(LP_CHECK_CASES)/clusters_removed.def TRIAL_EDGE= \
 	    > $(LP_CHECK_CASES)/clusters_removed.log 2>&1; then \
 	  echo "trial_clusters_removed: passed the trial count"; exit 1; \
 	fi
 	@grep -q "^SHORT: $(TRIAL_CASE_REGION) $(TRIAL_CASE_CLOCK): no unused dff spare" $(LP_CHECK_CASES)/clusters_removed.log || \
 	  { echo "trial_clusters_removed: failed, but not on the $(TRIAL_CASE_REGION) $(TRIAL_CASE_CLOCK) flop"; exit 1; }
 	@echo "trial_clusters_removed: failed as expected"
+
+# Release 1.3's root net (0.555 ns at clkbuf_2_0__f_clk/A before any load is
+# added) must fail the count with the free load, and so must a net within the
+# limit before, which shows that the load was taken
+TRIAL_EDGE_CASES ?= $(LP_CHECK_CASES)
+
+lp-trial-edge-case: $(WORK)/platform.done
+	@mkdir -p $(TRIAL_EDGE_CASES)
+	@if $(MAKE) --no-print-directory lp-trial-count TRIAL_EDGE=1 TRIAL_EDGE_LIMIT=0.25 TRIAL_DEF=$(LP_WORK)/6_final.def \
+	    TRIAL_REACH=$(LP_WORK)/reach.txt TRIAL_SPEF=build/signoff/$(DESIGN)_lp/parasitics/slow_1p08V_125C.spef \
+	    > $(TRIAL_EDGE_CASES)/free_load_release_1.3.log 2>&1; then \
+	  echo "free_load_release_1.3: passed the trial count"; exit 1; \
+	fi
+	@grep -q "^FAULT: clknet_0_clk (driver clkbuf_0_clk/X, .* at clkbuf_2_0__f_clk/A with the free load" \
+	    $(TRIAL_EDGE_CASES)/free_load_release_1.3.log || \
+	  { echo "free_load_release_1.3: failed, but not on the root net at clkbuf_2_0__f_clk/A"; exit 1; }
+	@grep -q "^trial count passed" $(TRIAL_EDGE_CASES)/free_load_release_1.3.log || \
+	  { echo "free_load_release_1.3: the count without the free load failed too"; exit 1; }
+	@grep '^FAULT: ' $(TRIAL_EDGE_CASES)/free_load_release_1.3.log | \
+	  awk -v limit=0.25 'match($$0, /, from [0-9.]+ ns,/) && substr($$0, RSTART + 7) + 0 <= limit { n++ } END { exit !n }' || \
+	  { echo "free_load_release_1.3: no net within the limit fails once the load is taken"; exit 1; }
+	@grep " nets, .* over " $(TRIAL_EDGE_CASES)/free_load_release_1.3.log
+	@echo "free_load_release_1.3: failed as expected"
 
 # =============================================================================
 # Release 1.3: port proof and bench
@@ -938,7 +981,7 @@ check-flow-cases: $(WORK)/3_place.def
 # SRAM clock arrival against the bank output registers, and the clock trees by
 # region, on the final layout with the parasitics that sign-off extracted. One
 # corner a session, since the clock latencies of several corners mix.
-.PHONY: sram-clock clock-report measure-cases
+.PHONY: sram-clock sram-lead-case clock-report clock-edges clock-edges-case measure-cases
 
 PARASITICS    ?= build/signoff/$(DESIGN)/parasitics
 MEASURE_DIR   ?= $(WORK)/measure
@@ -955,25 +998,89 @@ CORNER_LIBS_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40
 CORNER_ENV = $(SIGNOFF_ENV) DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) \
              LIB_FILES="$(CORNER_LIBS_$(1))" SPEF=$(PARASITICS)/$(1).spef
 
+# The earlier releases hold each SRAM clock only to a positive lead
+SRAM_MIN_LEAD ?= 0
+
 sram-clock: $(WORK)/platform.done
 	@mkdir -p $(MEASURE_DIR); status=0; \
 	$(foreach corner,$(SRAM_CORNERS), \
-	  $(call CORNER_ENV,$(corner)) SDC_FILES="$(MODE_SDC_func)" $(LAYOUT_RUN) scripts/sram_clock.tcl 2>&1 | \
-	  tee $(MEASURE_DIR)/sram_clock_$(corner).log || status=1;) \
+	  $(call CORNER_ENV,$(corner)) SDC_FILES="$(MODE_SDC_func)" SRAM_MIN_LEAD=$(SRAM_MIN_LEAD) \
+	  $(LAYOUT_RUN) scripts/sram_clock.tcl 2>&1 | tee $(MEASURE_DIR)/sram_clock_$(corner).log || status=1;) \
 	exit $$status
+
+# Release 1.3's layout leads u_stim0_bank1 by 7 ps at the fast corner, so it
+# must fail a least lead of 40 ps there
+SRAM_LEAD_CASES ?= $(MEASURE_DIR)/sram_lead_cases
+
+sram-lead-case: $(WORK)/platform.done
+	@mkdir -p $(SRAM_LEAD_CASES)
+	@if $(MAKE) --no-print-directory sram-clock FINAL_DEF=$(LP_WORK)/6_final.def \
+	    PARASITICS=build/signoff/$(DESIGN)_lp/parasitics SRAM_MIN_LEAD=0.040 MEASURE_DIR=$(SRAM_LEAD_CASES) \
+	    > $(SRAM_LEAD_CASES)/release_1.3.log 2>&1; then \
+	  echo "sram_lead_release_1.3: passed the lead check"; exit 1; \
+	fi
+	@grep -q "^FAULT: u_stim0_bank1 leads its output registers by [0-9] ps, less than 40 ps" \
+	    $(SRAM_LEAD_CASES)/sram_clock_fast_1p32V_m40C.log || \
+	  { echo "sram_lead_release_1.3: failed, but not on u_stim0_bank1 at the fast corner"; exit 1; }
+	@grep -h "^FAULT: \|^least lead" $(SRAM_LEAD_CASES)/sram_clock_*.log
+	@echo "sram_lead_release_1.3: failed as expected"
 
 clock-report: $(WORK)/platform.done
 	@mkdir -p $(MEASURE_DIR); status=0; \
 	$(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS), \
-	  $(call CORNER_ENV,$(corner)) MODE=$(mode) SDC_FILES="$(MODE_SDC_$(mode))" \
+	  $(call CORNER_ENV,$(corner)) MODE=$(mode) SDC_FILES="$(MODE_SDC_$(mode))" CLOCK_EDGE_LIMIT= \
 	  LIMITS_FILE=signoff/$(DESIGN).limits.toml $(LAYOUT_RUN) scripts/clock_report.tcl 2>&1 | \
 	  tee $(MEASURE_DIR)/clock_$(mode)_$(corner).log || status=1;)) \
 	exit $$status
 
+# The edge at every pin of the clk and hclk networks, ports included, held to
+# one limit in both modes at every corner. Sign-off reads clock slew only at
+# register clock pins, at the typical corner.
+CLOCK_EDGE_LIMIT ?= 0.25
+CLOCK_EDGE_DIR   ?= $(MEASURE_DIR)/clock_edges
+CLOCK_EDGE_LOGS   = $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_EDGE_DIR)/$(mode)_$(corner).log))
+
+clock-edges: $(WORK)/platform.done
+	@mkdir -p $(CLOCK_EDGE_DIR); \
+	$(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS), \
+	  $(call CORNER_ENV,$(corner)) MODE=$(mode) SDC_FILES="$(MODE_SDC_$(mode))" CLOCK_EDGE_LIMIT=$(CLOCK_EDGE_LIMIT) \
+	  $(LAYOUT_RUN) scripts/clock_report.tcl > $(CLOCK_EDGE_DIR)/$(mode)_$(corner).log 2>&1;)) \
+	bash scripts/clock_edge_table.sh $(CLOCK_EDGE_LIMIT) $(CLOCK_EDGE_LOGS)
+
+# Release 1.3's layout must fail at its trunk, on the input of
+# clkbuf_2_0__f_clk (0.555 ns at the slow corner), and a clock net left out of
+# the parasitics must fail the session that reads them.
+CLOCK_EDGE_CASE_DEF  := $(LP_WORK)/6_final.def
+CLOCK_EDGE_CASE_SPEF := build/signoff/$(DESIGN)_lp/parasitics
+CLOCK_EDGE_CASES     ?= $(MEASURE_DIR)/clock_edge_cases
+CLOCK_BARE_NET       := clknet_0_clk
+
+clock-edges-case: $(WORK)/platform.done
+	@mkdir -p $(CLOCK_EDGE_CASES)
+	@if $(MAKE) --no-print-directory clock-edges FINAL_DEF=$(CLOCK_EDGE_CASE_DEF) PARASITICS=$(CLOCK_EDGE_CASE_SPEF) \
+	    CLOCK_EDGE_LIMIT=0.25 CLOCK_EDGE_DIR=$(CLOCK_EDGE_CASES)/release_1.3 > $(CLOCK_EDGE_CASES)/release_1.3.log 2>&1; then \
+	  echo "clock_edges_release_1.3: passed the edge check"; exit 1; \
+	fi
+	@grep -q "^FAULT: clk [a-z]* slew 0\.55[0-9] ns at clkbuf_2_0__f_clk/A, over the limit of 0\.250 ns" \
+	    $(CLOCK_EDGE_CASES)/release_1.3/func_slow_1p08V_125C.log || \
+	  { echo "clock_edges_release_1.3: failed, but not at clkbuf_2_0__f_clk/A"; exit 1; }
+	@sed -n '/^Mode /,/^$$/p' $(CLOCK_EDGE_CASES)/release_1.3.log
+	@echo "clock_edges_release_1.3: failed as expected"
+	awk -v net=$(CLOCK_BARE_NET) -f tests/cases/spef_net_removed.awk $(CLOCK_EDGE_CASE_SPEF)/slow_1p08V_125C.spef \
+	  > $(CLOCK_EDGE_CASES)/clock_net_bare.spef
+	@if $(call CORNER_ENV,slow_1p08V_125C) DEF=$(CLOCK_EDGE_CASE_DEF) SPEF=$(CLOCK_EDGE_CASES)/clock_net_bare.spef \
+	    MODE=func SDC_FILES="$(MODE_SDC_func)" CLOCK_EDGE_LIMIT=0.25 $(LAYOUT_RUN) scripts/clock_report.tcl \
+	    > $(CLOCK_EDGE_CASES)/clock_net_bare.log 2>&1; then \
+	  echo "clock_net_bare: passed the edge check"; exit 1; \
+	fi
+	@grep -q "no parasitics on the clock net driven by clkbuf_0_clk/X" $(CLOCK_EDGE_CASES)/clock_net_bare.log || \
+	  { echo "clock_net_bare: failed, but not on the bare net"; exit 1; }
+	@echo "clock_net_bare: failed as expected"
+
 # Each of the clock and utilization checks must fail on its bad inputs
 measure-cases: $(WORK)/platform.done
 	$(call CORNER_ENV,slow_1p08V_125C) SDC_FILES="$(MODE_SDC_func)" PLACED_DEF=$(WORK)/3_place.def \
-	  LAYOUT_RUN="$(LAYOUT_RUN)" CASE_DIR=$(MEASURE_DIR)/cases bash scripts/measure_cases.sh
+	  CLOCK_EDGE_LIMIT= SRAM_MIN_LEAD=0 LAYOUT_RUN="$(LAYOUT_RUN)" CASE_DIR=$(MEASURE_DIR)/cases bash scripts/measure_cases.sh
 
 # No shape of the block may lie on TopMetal2, which belongs to the chip
 PYTHON_EXE ?= python3
