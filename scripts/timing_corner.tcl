@@ -39,6 +39,15 @@ proc load_corner {} {
   set_propagated_clock [all_clocks]
 
   # Every clock net must carry extracted parasitics
+  set bare [bare_clock_nets]
+  if {$bare > 0} {
+    error "$bare clock nets lack parasitics in $::env(SPEF)"
+  }
+  return $block
+}
+
+# Counts the clock nets without parasitics and prints the first five
+proc bare_clock_nets {} {
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   set bare 0
   foreach line [split $annotation "\n"] {
@@ -61,10 +70,7 @@ proc load_corner {} {
       puts $text
     }
   }
-  if {$bare > 0} {
-    error "$bare clock nets lack parasitics in $::env(SPEF)"
-  }
-  return $block
+  return $bare
 }
 
 # Rising-edge clock arrival at a clock pin, midway between early and late,
