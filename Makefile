@@ -980,6 +980,81 @@ check-topmetal2-case: $(FINAL_GDS)
 	@echo "gds_topmetal2_strap: failed as expected"
 
 # =============================================================================
+# Timing correlation
+# =============================================================================
+
+# The layout flow's timing at global routing, as its repair saw it, beside
+# sign-off's at the slow corner in functional mode: the slowest clock network
+# edges on each side and the setup slack of sign-off's worst endpoints. The
+# flow side reads the routed-global database with the flow's layer figures,
+# the sign-off side the final DEF with sign-off's extraction, both with the
+# constraints as sign-off reads them. The defaults are release 1.3's layout
+# and the signal-layer capacitance scale of its global route settings.
+.PHONY: correlation correlation-case
+
+CORRELATION_WORK       ?= $(LP_WORK)
+CORRELATION_SIGNOFF    ?= build/signoff/$(DESIGN)_lp
+CORRELATION_ODB        ?= $(CORRELATION_WORK)/results/ihp-sg13g2/$(DESIGN)/base/5_1_grt.odb
+CORRELATION_DEF        ?= $(CORRELATION_WORK)/6_final.def
+CORRELATION_SPEF       ?= $(CORRELATION_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+CORRELATION_DIR        ?= $(CORRELATION_WORK)/correlation
+LAYER_RC               ?= $(PLATFORM_DIR)/setRC.tcl
+CORRELATION_CAP_SCALE  ?= $(shell sed -n 's/^export LP_WIRE_CAP_SCALE *= *//p' flow/lp.mk)
+CORRELATION_CAP_LAYERS ?= Metal2 Metal3 Metal4 Metal5
+CORRELATION_PINS       ?= 20
+CORRELATION_ENDPOINTS  ?= 100
+CORRELATION_OPTIMISM   ?= 0.05
+CORRELATION_CORES      ?= 2
+
+# The sign-off side is timed in OpenROAD, as sign-off times it. The layout
+# tool's timer, on the same parasitics, came within 4 ps of sign-off's slack
+# on the worst 100 endpoints of release 1.3 but up to 0.15 ns off elsewhere.
+CORRELATION_SIGNOFF_RUN := openroad -no_init -no_splash -threads $(CORRELATION_CORES) -exit
+
+CORRELATION_ENV = $(SIGNOFF_ENV) NUM_CORES=$(CORRELATION_CORES) PLATFORM_DIR=$(PLATFORM_DIR) \
+                  LIB_FILES="$(CORNER_LIBS_slow_1p08V_125C)" SDC_FILES="$(FUNC_SDC_FILES)"
+
+correlation: $(WORK)/platform.done
+	mkdir -p $(CORRELATION_DIR)
+	rm -f $(CORRELATION_DIR)/flow.tsv $(CORRELATION_DIR)/signoff.tsv $(CORRELATION_DIR)/correlation.*
+	$(CORRELATION_ENV) SIDE=flow ODB=$(CORRELATION_ODB) LAYER_RC=$(LAYER_RC) CAP_SCALE=$(CORRELATION_CAP_SCALE) \
+	  CAP_LAYERS="$(CORRELATION_CAP_LAYERS)" RESULT=$(CORRELATION_DIR)/flow.tsv \
+	  $(LAYOUT_RUN) scripts/correlation_side.tcl 2>&1 | tee $(CORRELATION_DIR)/flow.log
+	$(CORRELATION_ENV) SIDE=signoff DEF=$(CORRELATION_DEF) SPEF=$(CORRELATION_SPEF) \
+	  RESULT=$(CORRELATION_DIR)/signoff.tsv \
+	  $(CORRELATION_SIGNOFF_RUN) scripts/correlation_side.tcl 2>&1 | tee $(CORRELATION_DIR)/signoff.log
+	$(PYTHON) scripts/correlation.py --flow $(CORRELATION_DIR)/flow.tsv --signoff $(CORRELATION_DIR)/signoff.tsv \
+	  --pins $(CORRELATION_PINS) --endpoints $(CORRELATION_ENDPOINTS) --optimism $(CORRELATION_OPTIMISM) \
+	  --tsv $(CORRELATION_DIR)/correlation.tsv --text $(CORRELATION_DIR)/correlation.txt \
+	  --title "$(CORRELATION_ODB) with $(LAYER_RC) (capacitance x $(CORRELATION_CAP_SCALE)) against $(CORRELATION_DEF) with $(CORRELATION_SPEF)"
+
+# The report must fail where it lacks a figure: once without sign-off's SPEF,
+# and once with a SPEF that has no parasitics on the clk root net
+CORRELATION_CASES    ?= $(CORRELATION_DIR)/cases
+CORRELATION_CASE_NET := clknet_0_clk
+
+correlation-case: $(WORK)/platform.done
+	rm -rf $(CORRELATION_CASES)
+	mkdir -p $(CORRELATION_CASES)/no_spef/parasitics $(CORRELATION_CASES)/clock_net_bare/parasitics
+	awk -v net=$(CORRELATION_CASE_NET) '$$2 == net && !id { id = $$1 } $$1 == "*D_NET" && $$2 == id { skip = 1 } \
+	  !skip { print } skip && $$1 == "*END" { skip = 0 }' $(CORRELATION_SPEF) \
+	  > $(CORRELATION_CASES)/clock_net_bare/parasitics/slow_1p08V_125C.spef
+	@status=0; \
+	for case in no_spef:"cannot read .*/no_spef/parasitics/slow_1p08V_125C.spef" \
+	            clock_net_bare:"clock nets lack parasitics"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if $(MAKE) --no-print-directory correlation CORRELATION_SIGNOFF=$(CORRELATION_CASES)/$$name \
+	      CORRELATION_DIR=$(CORRELATION_CASES)/$$name/report > $(CORRELATION_CASES)/$$name.log 2>&1; then \
+	    echo "correlation_$$name: gave a report"; status=1; \
+	  elif ! grep -q "$$message" $(CORRELATION_CASES)/$$name.log; then \
+	    echo "correlation_$$name: failed, but not on its missing figure"; status=1; \
+	  else \
+	    echo "correlation_$$name: failed as expected"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# =============================================================================
 # Power split
 # =============================================================================
 
