@@ -308,9 +308,9 @@ include flow/metal.mk
 # =============================================================================
 
 # Each fault of tests/cases/irq_test_faults is applied to a copy of the 1.2
-# patched sources, and the bench runs named in its file must catch it. The
-# unchanged copy must pass the same runs, since a bench that fails on every
-# copy would catch every fault.
+# patched sources, and the bench check named in its file must report it in
+# one of the runs that the file names. The unchanged copy must pass the same
+# runs, since a bench that fails on every copy would catch every fault.
 IRQ_TEST_WORK     := build/irq_test
 IRQ_TEST_FAULTS   ?= $(sort $(wildcard tests/cases/irq_test_faults/*.patch))
 IRQ_TEST_DIR      ?= $(IRQ_TEST_WORK)/faults
@@ -329,7 +329,7 @@ irq-test-faults-case: $(METAL_SOURCE)/design.json
 	    IRQ_TEST_DIR=$(IRQ_TEST_WORK)/case > $(IRQ_TEST_WORK)/case.log 2>&1; then \
 	  echo "irq_test_neutral: passed as caught"; exit 1; \
 	fi
-	@grep -q "^irq_test_neutral: not caught" $(IRQ_TEST_WORK)/case.log || \
+	@grep -q "^irq_test_neutral: not caught, every run passed" $(IRQ_TEST_WORK)/case.log || \
 	  { echo "irq_test_neutral: failed, but not as uncaught, see $(IRQ_TEST_WORK)/case.log"; exit 1; }
 	@echo "irq_test_neutral: reported as not caught, as expected"
 

@@ -3,10 +3,10 @@
 # irq_test_faults.sh    planted IRQ_TEST faults against their bench runs
 # -----------------------------------------------------------------------------
 
-# Each fault file is a patch of the 1.2 sources with a line "# Bench runs:"
-# that names the runs which must catch it. A fault is caught when one of its
-# runs ends in BENCH FAIL. A run that ends with no verdict catches nothing
-# and fails the script, as does a fault file that does not apply.
+# A fault counts as caught only where the bench check that its file names
+# reports it. A named run that fails on other checks alone has not caught it,
+# and a run with no verdict, or whose error lines cannot be read, fails the
+# script, as does a fault file that does not apply.
 
 set -u
 
@@ -58,15 +58,28 @@ with open(f"{target}/design.json", "w") as handle:
 PYTHON
 }
 
-# Faulty copies and the runs of each
+# Faulty copies, the runs of each and the check that must report it
 faults=()
 declare -A runs_of
+declare -A check_of
 all_runs=()
 for file in "$@"; do
   fault=$(basename "$file" .patch)
   runs=$(sed -n 's/^# Bench runs: *//p' "$file")
   if [ -z "$runs" ]; then
     echo "$fault: no bench runs named in $file"
+    errors=$((errors + 1))
+    continue
+  fi
+  if [ "$(grep -c '^# Bench check: ' "$file")" -ne 1 ]; then
+    echo "$fault: $file must name exactly one bench check"
+    errors=$((errors + 1))
+    continue
+  fi
+  check=$(sed -n 's/^# Bench check: *//p' "$file")
+  grep -Eq -- "$check" /dev/null
+  if [ $? -eq 2 ] || [ -z "$check" ]; then
+    echo "$fault: the bench check of $file is not an extended regular expression"
     errors=$((errors + 1))
     continue
   fi
@@ -82,6 +95,7 @@ for file in "$@"; do
   fi
   faults+=("$fault")
   runs_of[$fault]=$runs
+  check_of[$fault]=$check
   all_runs+=($runs)
 done
 
@@ -107,61 +121,145 @@ for fault in "$baseline" "${faults[@]}"; do
 done
 wait
 
-# Verdict of one run: pass, fail or none
+# Verdict of one run against a check, and the errors that the bench counted.
+# The bench prints only its first errors, so a check that is not among them
+# leaves the run undecided (hidden) rather than failed for another reason.
 verdict_of() {
-  local result=$1
-  if grep -Eq ': BENCH PASS, exit 0$' "$result"; then
-    echo pass
-  elif grep -Eq ': BENCH FAIL' "$result"; then
-    echo fail
-  else
-    echo none
+  local fault=$1 run=$2 check=$3
+  local result=$CASE_DIR/$fault/$run.result
+  local passed="^$run \(([^)]+)\): BENCH PASS, exit 0$"
+  local failed="^$run \(([^)]+)\): BENCH FAIL \(([0-9]+) errors in $run\), exit [0-9]+$"
+  local error_line="^ERROR [0-9]+\.[0-9]+ ns \[$run/[^]]*\] .+$"
+  local line start count log shown verdict=pass total=0 rank=0
+  local -A rank_of=([pass]=0 [other]=1 [hidden]=2 [check]=3 [none]=4)
+
+  if [ ! -s "$result" ]; then
+    echo none 0
+    return
   fi
+  while IFS= read -r line; do
+    if [[ $line =~ $passed ]]; then
+      continue
+    elif [[ ! $line =~ $failed ]]; then
+      echo none 0
+      return
+    fi
+    start=${BASH_REMATCH[1]}
+    count=${BASH_REMATCH[2]}
+    total=$((total + count))
+    if [ "$start" = four-state ]; then
+      log=$CASE_DIR/$fault/$run/$run.log
+    else
+      log=$CASE_DIR/$fault/$run/$run.$start.log
+    fi
+    shown=$(grep -c '^ERROR ' "$log" 2> /dev/null)
+    if [ ! -f "$log" ] || grep '^ERROR ' "$log" | grep -Evq -- "$error_line" || [ "$shown" -gt "$count" ]; then
+      line=none
+    elif grep '^ERROR ' "$log" | sed -E 's/^ERROR [0-9.]+ ns //' | grep -Eq -- "$check"; then
+      line=check
+    elif [ "$shown" -lt "$count" ]; then
+      line=hidden
+    else
+      line=other
+    fi
+    if [ "${rank_of[$line]}" -gt "$rank" ]; then
+      verdict=$line
+      rank=${rank_of[$line]}
+    fi
+  done < "$result"
+  echo "$verdict $total"
+}
+
+# Error lines of a run's logs without their time
+errors_of() {
+  grep -h '^ERROR ' "$CASE_DIR/$1/$2"/*.log 2> /dev/null | sed -E 's/^ERROR [0-9.]+ ns //'
 }
 
 # Baseline
 for run in ${runs_of[$baseline]}; do
-  verdict=$(verdict_of "$CASE_DIR/$baseline/$run.result")
+  read -r verdict total < <(verdict_of "$baseline" "$run" '^$')
   if [ "$verdict" != pass ]; then
-    echo "$baseline: $run did not pass ($verdict), see $CASE_DIR/$baseline/$run"
+    echo "$baseline: $run did not pass ($verdict, $total errors), see $CASE_DIR/$baseline/$run"
     errors=$((errors + 1))
   fi
 done
 
 # Faults
 caught=0
+other=0
 missed=0
+declare -A summary
 for fault in "${faults[@]}"; do
-  catchers=()
+  check=${check_of[$fault]}
+  reporting=()
+  failing=()
+  hidden=()
   passed=()
+  unjudged=0
   for run in ${runs_of[$fault]}; do
-    result=$CASE_DIR/$fault/$run.result
-    case $(verdict_of "$result") in
-      fail) catchers+=("$run ($(grep -Eo '[0-9]+ errors' "$result" | head -1))") ;;
-      pass) passed+=("$run") ;;
+    read -r verdict total < <(verdict_of "$fault" "$run" "$check")
+    counted="$total errors"
+    [ "$total" -eq 1 ] && counted="1 error"
+    case $verdict in
+      check)  reporting+=("$run ($counted)") ;;
+      other)  failing+=("$run ($counted)") ;;
+      hidden) hidden+=("$run ($counted)") ;;
+      pass)   passed+=("$run") ;;
       *)
-        echo "$fault: $run gave no verdict, see $CASE_DIR/$fault/$run"
-        errors=$((errors + 1))
+        echo "$fault: $run gave no verdict or an unreadable error line, see $CASE_DIR/$fault/$run"
+        unjudged=1
         ;;
     esac
   done
-  if [ ${#catchers[@]} -gt 0 ]; then
-    caught=$((caught + 1))
-    line="$fault: caught by $(printf '%s, ' "${catchers[@]}")"
-    line=${line%, }
-    if [ ${#passed[@]} -gt 0 ]; then
-      line="$line; passed ${passed[*]}"
-    fi
-    echo "$line"
-    grep -ho '^ERROR [0-9.]* ns \[[^]]*\]' "$CASE_DIR/$fault"/*/*.log | sed 's/^ERROR [0-9.]* ns //; s/cycle [0-9]*/cycle N/' | \
-      sort -u | sed 's/^/    /'
-  elif [ ${#passed[@]} -eq $(wc -w <<< "${runs_of[$fault]}") ]; then
-    missed=$((missed + 1))
-    echo "$fault: not caught, every run passed (${runs_of[$fault]% })"
-  else
+
+  if [ $unjudged -eq 1 ]; then
+    errors=$((errors + 1))
+    summary[$fault]="not judged"
     echo "$fault: not judged"
+  elif [ ${#reporting[@]} -gt 0 ]; then
+    caught=$((caught + 1))
+    summary[$fault]="caught"
+    line="$fault: caught by its check in $(printf '%s, ' "${reporting[@]}")"
+    echo "${line%, }"
+  elif [ ${#hidden[@]} -gt 0 ]; then
+    errors=$((errors + 1))
+    summary[$fault]="not judged"
+    line="$fault: not judged, its check is not among the errors shown by $(printf '%s, ' "${hidden[@]}")"
+    echo "${line%, }"
+  elif [ ${#failing[@]} -gt 0 ]; then
+    other=$((other + 1))
+    summary[$fault]="other check"
+    line="$fault: not caught by its check, failed for another reason in $(printf '%s, ' "${failing[@]}")"
+    echo "${line%, }"
+  else
+    missed=$((missed + 1))
+    summary[$fault]="not caught"
+    echo "$fault: not caught, every run passed (${runs_of[$fault]% })"
+  fi
+
+  echo "    check     $check"
+  for run in ${runs_of[$fault]}; do
+    [ -d "$CASE_DIR/$fault/$run" ] || continue
+    first=$(errors_of "$fault" "$run" | grep -E -m 1 -- "$check")
+    if [ -n "$first" ]; then
+      echo "    reported  $first"
+    else
+      first=$(errors_of "$fault" "$run" | head -1)
+      [ -n "$first" ] && echo "    failed    $first"
+    fi
+  done
+  if [ ${#passed[@]} -gt 0 ]; then
+    echo "    passed    ${passed[*]}"
   fi
 done
 
-echo "irq-test-faults: $caught of ${#faults[@]} faults caught, $missed not caught, $errors errors"
-[ "$missed" -eq 0 ] && [ "$errors" -eq 0 ] && [ ${#faults[@]} -eq $# ]
+# Summary table
+echo
+printf '%-26s %-30s %s\n' Fault Runs Verdict
+for fault in "${faults[@]}"; do
+  printf '%-26s %-30s %s\n' "$fault" "$(echo ${runs_of[$fault]})" "${summary[$fault]}"
+done
+echo
+echo "irq-test-faults: $caught of ${#faults[@]} faults caught by their check, $other failed for another reason," \
+     "$missed not caught, $errors errors"
+[ "$caught" -eq ${#faults[@]} ] && [ "$errors" -eq 0 ] && [ ${#faults[@]} -eq $# ]
