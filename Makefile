@@ -316,7 +316,7 @@ IRQ_TEST_FAULTS   ?= $(sort $(wildcard tests/cases/irq_test_faults/*.patch))
 IRQ_TEST_DIR      ?= $(IRQ_TEST_WORK)/faults
 IRQ_TEST_PARALLEL ?= 4
 
-.PHONY: irq-test-faults irq-test-faults-case
+.PHONY: irq-test-faults irq-test-faults-case irq-test-faults-check-case
 
 irq-test-faults: $(METAL_SOURCE)/design.json
 	SOURCE=$(METAL_SOURCE) CASE_DIR=$(IRQ_TEST_DIR) PARALLEL=$(IRQ_TEST_PARALLEL) \
@@ -332,6 +332,22 @@ irq-test-faults-case: $(METAL_SOURCE)/design.json
 	@grep -q "^irq_test_neutral: not caught, every run passed" $(IRQ_TEST_WORK)/case.log || \
 	  { echo "irq_test_neutral: failed, but not as uncaught, see $(IRQ_TEST_WORK)/case.log"; exit 1; }
 	@echo "irq_test_neutral: reported as not caught, as expected"
+
+# A wrong ID fails the registers run, but not the IRQ check that its file
+# names, so it must be reported as failed for another reason and nothing else
+irq-test-faults-check-case: $(METAL_SOURCE)/design.json
+	@mkdir -p $(IRQ_TEST_WORK)
+	@if $(MAKE) --no-print-directory irq-test-faults IRQ_TEST_FAULTS=tests/cases/irq_test_other_check.patch \
+	    IRQ_TEST_DIR=$(IRQ_TEST_WORK)/check_case > $(IRQ_TEST_WORK)/check_case.log 2>&1; then \
+	  echo "irq_test_other_check: passed as caught"; exit 1; \
+	fi
+	@grep -q "^irq_test_other_check: not caught by its check, failed for another reason in registers" \
+	    $(IRQ_TEST_WORK)/check_case.log && \
+	  grep -q "0 of 1 faults caught by their check, 1 failed for another reason, 0 not caught, 0 errors" \
+	    $(IRQ_TEST_WORK)/check_case.log || \
+	  { echo "irq_test_other_check: failed, but not for another reason alone, see $(IRQ_TEST_WORK)/check_case.log"; \
+	    exit 1; }
+	@echo "irq_test_other_check: reported as failed for another reason, as expected"
 
 # =============================================================================
 # Release 1.3: patched sources and their synthesis
@@ -1233,7 +1249,8 @@ RELEASE_LAYOUT_1.3      = $(LP_LAYOUT)
 RELEASE_STEPS_1.0       = $(SIGNOFF_STEPS)
 RELEASE_STEPS_1.1       = $(SIGNOFF_STEPS) $(ECO_STEPS)
 RELEASE_STEPS_1.2-base  = $(SIGNOFF_STEPS) $(SPARE_STEPS)
-RELEASE_STEPS_1.2       = $(SIGNOFF_STEPS) $(METAL_STEPS) irq-test-faults irq-test-faults-case
+RELEASE_STEPS_1.2       = $(SIGNOFF_STEPS) $(METAL_STEPS) irq-test-faults irq-test-faults-case \
+                          irq-test-faults-check-case
 RELEASE_STEPS_1.3       = $(SIGNOFF_STEPS) $(LP_STEPS)
 
 .PHONY: signoff-layouts $(addprefix signoff-release-,$(SIGNOFF_RELEASES))
