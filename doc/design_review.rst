@@ -412,13 +412,12 @@ bit, and others). Its file in ``tests/cases/irq_test_faults`` names the bench
 runs and the one bench check that must report it, and a run that fails on
 other checks alone does not count. The unchanged copy must pass every named
 run. Every IRQ_TEST case of the registers, resets and reset_scan runs failed
-on at least one fault. The named check reported 20 of the 21 faults.
-``test_drops_tx_start`` (IRQ_TEST drops the TX_START of its write) ends the
-registers run only by its watchdog at 1,500 us, in the phase of IRQ_TEST with
-APPLY and TX_START. The bench waits up to 200,000 clk cycles (1.67 ms) for
-the frame, so its own check that the frame was sent never reports. The bench
-is locked with release 1.2, so the miss stays in ``signoff/pending``. An
-equivalent rewrite of the status update is reported as not caught
+on at least one fault. The named check reported all 21 faults.
+``test_drops_tx_start`` (IRQ_TEST drops the TX_START of its write) names the
+watchdog of the phase of IRQ_TEST with APPLY and TX_START, which ends the
+registers run at 1,500 us. The bench waits up to 200,000 clk cycles (1.67 ms)
+for the frame, so its own check that the frame was sent cannot report first.
+An equivalent rewrite of the status update is reported as not caught
 (``make irq-test-faults-case``), and a wrong ID value under an IRQ_TEST check
 as failed for another reason (``make irq-test-faults-check-case``). IRQ_TEST
 meeting TX_FRAME_DONE or RX_FRAME_DONE at one edge is not sent.

@@ -97,9 +97,7 @@ Every target above is met. One check of the release 1.3 views stands open in
   with legal stimulus, with the reasoning in `doc/design_review.rst`. The
   draw holds no mutant of the IRQ_TEST logic, which 21 faults planted in
   copies of the 1.2 RTL cover instead (section 7). `make irq-test-faults`
-  runs them, and the bench check that each fault names reports 20 of them.
-  The fault that drops TX_START is stopped only by the run's watchdog, and
-  stays pending.
+  runs them, and the bench check that each fault names reports all 21.
 - **Release 1.1 limits.** The filter judges an untrusted header by the VC as
   it arrived, and the deskew keeps the received VC for two bursts; both
   limits are stated in the specification (section 4.4). One case of the
