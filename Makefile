@@ -26,7 +26,8 @@ include $(FLOW_SETTINGS)
 .PHONY: all synth floorplan place cts grt route gds check-layout check-layout-case check-flow check-flow-cases count-cells utilization \
         check-topmetal2 check-topmetal2-case images netlist equiv scan-shift xcheck read-latency sim-cases \
         check-sources check-eco-sources early signoff signoff-run ci clean views check-views-cases eco-source eco-synth eco-patch \
-        eco-bounds eco-bounds-case metal-source metal-synth check-spare-sources check-metal-sources lp-source check-lp-sources FORCE
+        eco-bounds eco-bounds-case metal-source metal-synth check-spare-sources check-metal-sources lp-source check-lp-sources \
+        check-lpb-sources FORCE
 all: place
 
 # =============================================================================
@@ -78,7 +79,7 @@ endef
 # Synthesis
 # =============================================================================
 
-SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/flow.mk flow/config.mk flow/ties.tcl $(FLOW_SETTINGS)
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILE) $(FLOW_SDC_INCLUDES) tools/synth.tcl tools/flow.mk flow/config.mk flow/ties.tcl $(FLOW_SETTINGS)
 
 $(WORK)/synth.stamp: $(WORK)/platform.done FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(RTL_FILES))
@@ -430,6 +431,71 @@ $(LP_WORK)/reach.txt: $(LP_WORK)/reach.stamp
 	sed -n '/^budgets/,/^  hclk/p;/^reach by/,$$p' $(LP_WORK)/reach_table.txt
 	mv $@.new $@
 
+# =============================================================================
+# Release 1.3.1: layout
+# =============================================================================
+
+# A layout revision of release 1.3: the same patched RTL and bench by the
+# same flow, with the settings of flow/lpb.mk in a build folder of its own.
+# Its spare reach comes from its own slack table once a sign-off run of it
+# exists (make lpb-spare-slack).
+LPB_WORK        := build/$(DESIGN)_lpb
+LPB_RESULTS     := $(LPB_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+LPB_FLOW         = $(MAKE) --no-print-directory WORK=$(LPB_WORK) FLOW_SETTINGS=flow/lpb.mk RTL_FILES="$(LP_RTL_FILES)"
+LPB_PLACED      := $(LPB_WORK)/3_4_place_resized.def
+LPB_TIMING      := build/signoff/$(DESIGN)_lpb/timing/func/slow_1p08V_125C/sta.tsv
+LPB_SPARE_SLACK := flow/lpb_spare_slack.txt
+
+.PHONY: $(addprefix lpb-,$(LP_STAGES)) lpb-spare-slack lpb-layer-rc
+
+$(addprefix lpb-,$(LP_STAGES)): lpb-%: $(LP_SOURCE)/design.json $(LPB_WORK)/reach.txt
+	$(LPB_FLOW) $*
+	if [ -f $(LPB_RESULTS)/3_4_place_resized.odb ] && \
+	   [ ! -f $(LPB_PLACED) -o $(LPB_RESULTS)/3_4_place_resized.odb -nt $(LPB_PLACED) ]; then \
+	  $(call write_def,$(LPB_RESULTS)/3_4_place_resized.odb,$(LPB_PLACED)); \
+	fi
+
+LPB_REACH_INPUTS := scripts/spare_reach_table.tcl $(LPB_SPARE_SLACK) $(PLATFORM_DIR)/setRC.tcl $(LP_REACH_LIBERTY)
+LPB_REACH_ENV     = $(subst $(LP_SPARE_SLACK),$(LPB_SPARE_SLACK),$(LP_REACH_ENV))
+
+$(LPB_WORK)/reach.stamp: $(WORK)/platform.done FORCE
+	$(call stamp,$(LPB_REACH_INPUTS),$(LPB_REACH_ENV))
+
+$(LPB_WORK)/reach.txt: $(LPB_WORK)/reach.stamp
+	mkdir -p $(LPB_WORK)
+	WORK_DIR=$(LPB_WORK)/reach $(LPB_REACH_ENV) REACH_FILE=$@.new sta -no_init -no_splash -exit scripts/spare_reach_table.tcl \
+	  > $(LPB_WORK)/reach_table.txt 2>&1 || { cat $(LPB_WORK)/reach_table.txt; false; }
+	sed -n '/^budgets/,/^  hclk/p;/^reach by/,$$p' $(LPB_WORK)/reach_table.txt
+	mv $@.new $@
+
+lpb-spare-slack:
+	$(PYTHON) scripts/spare_slack.py --release 1.3.1 --target lpb-spare-slack --rederived-by lp-spare-reach \
+	  $(LPB_TIMING) --write $(LPB_SPARE_SLACK)
+
+# Trials of the tree builder's arguments, each from a copy of the 1.3.1
+# placement to global routing, judged by the clock probe on the global
+# route's estimates (edges, port register spread, SRAM lead, slack)
+LPB_PROBE_DIR      ?= build/probe/lpb_tree
+LPB_PROBE_SETTINGS ?= flow/lpb_tree_probe.txt
+LPB_PROBE_ACTIVITY ?= build/signoff/$(DESIGN)_lp/activity/activity.tcl
+
+.PHONY: lpb-tree-probe
+
+lpb-tree-probe: lpb-place
+	BASE=$(LPB_WORK) PROBE_DIR=$(LPB_PROBE_DIR) FLOW_SETTINGS=flow/lpb.mk RTL_FILES="$(LP_RTL_FILES)" \
+	  PROBE_RUN="$(LAYOUT_RUN)" LIB_FILES="$(CORNER_LIBS_slow_1p08V_125C)" LAYER_RC=flow/lpb_layer_rc.tcl \
+	  POWER_LIBS="$(CORNER_LIBS_typ_1p20V_25C)" ACTIVITY=$(LPB_PROBE_ACTIVITY) \
+	  PARALLEL=4 CORES=2 bash scripts/tree_probe.sh $(LPB_PROBE_SETTINGS)
+
+# The flow's layer figures, fitted to release 1.3's routed wires and the
+# extraction of its sign-off run at the slow corner
+LPB_RC_DEF  ?= $(LP_WORK)/6_final.def
+LPB_RC_SPEF ?= build/signoff/$(DESIGN)_lp/parasitics/slow_1p08V_125C.spef
+
+lpb-layer-rc:
+	$(PYTHON) scripts/layer_rc.py --def $(LPB_RC_DEF) --spef $(LPB_RC_SPEF) --via-resistance 20 \
+	  --source "release 1.3 (run L6), sign-off extraction at slow_1p08V_125C" --output flow/lpb_layer_rc.tcl
+
 .PHONY: lp-spare-slack lp-closed-gates check-lp-closed-gates \
         check-lp-closed-gates-case
 
@@ -682,10 +748,10 @@ check-lp-bench-case: $(METAL_SOURCE)/design.json $(LP_SOURCE)/design.json
 # The views come from the final database and from the sign-off run on it,
 # whose folder SIGNOFF_DIR names: the GDS, abstract, pin order, netlists and
 # SPEF, flat constraints and a Liberty model for each mode and corner, and the
-# workload power at each corner. They are release 1.3's, from its own
-# layout, unless RELEASE names 1.0, 1.1 or 1.2. The 1.2 base is no release of
-# its own, since its change is in the 1.2 views.
-RELEASE ?= 1.3
+# workload power at each corner. They are release 1.3.1's, from its own
+# layout, unless RELEASE names 1.0, 1.1, 1.2 or 1.3. The 1.2 base is no
+# release of its own, since its change is in the 1.2 views.
+RELEASE ?= 1.3.1
 
 ifeq ($(RELEASE),1.0)
 SIGNOFF_DIR    ?= build/signoff/$(DESIGN)
@@ -702,12 +768,18 @@ VIEWS          ?= $(METAL_WORK)/views
 VIEW_ODB       ?= $(METAL_RESULTS)/6_final.odb
 VIEW_DEF       ?= $(METAL_WORK)/6_final.def
 VIEW_FINAL_GDS ?= $(METAL_WORK)/6_final.gds
-else
+else ifeq ($(RELEASE),1.3)
 SIGNOFF_DIR    ?= build/signoff/$(DESIGN)_lp
 VIEWS          ?= $(LP_WORK)/views
 VIEW_ODB       ?= $(LP_RESULTS)/6_final.odb
 VIEW_DEF       ?= $(LP_WORK)/6_final.def
 VIEW_FINAL_GDS ?= $(LP_WORK)/6_final.gds
+else
+SIGNOFF_DIR    ?= build/signoff/$(DESIGN)_lpb
+VIEWS          ?= $(LPB_WORK)/views
+VIEW_ODB       ?= $(LPB_RESULTS)/6_final.odb
+VIEW_DEF       ?= $(LPB_WORK)/6_final.def
+VIEW_FINAL_GDS ?= $(LPB_WORK)/6_final.gds
 endif
 VIEW_CHECKS  := $(VIEWS)/checks
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -1334,6 +1406,9 @@ check-metal-sources: $(METAL_SOURCE)/design.json
 check-lp-sources: $(LP_SOURCE)/design.json
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_lp.toml --only lock,design,bench --out build/signoff/ci_lp
 
+check-lpb-sources: $(LP_SOURCE)/design.json
+	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_lpb.toml --only lock,design,bench --out build/signoff/ci_lpb
+
 early: $(WORK)/3_place.def
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --early $(WORK)/3_place.def --out build/signoff/ci_early
 
@@ -1377,6 +1452,36 @@ LP_LAYOUT     := SIGNOFF_CONFIG=signoff/$(DESIGN)_lp.toml LAYOUT_DEF=$(LP_WORK)/
                  SIM_WORK=$(LP_WORK)/sim MEASURE_DIR=$(LP_WORK)/measure GDS_CASES=$(LP_WORK)/gds_cases \
                  LAYOUT_CASES=$(LP_WORK)/layout_cases
 
+# Release 1.3.1 is judged on its own layout by the same steps as 1.3, with
+# the 0.25 ns clock edge bound at every pin, the 40 ps SRAM lead and the free
+# load on every trunk net. Each new check's case fails on release 1.3's
+# layout. The correlation report sets the flow's figures beside sign-off's.
+LPB_STEPS     := clock-edges clock-edges-case sram-lead-case lp-spare-reach check-lp-closed-gates check-clock-room \
+                 lp-trial-count lp-trial-edge-case lpb-power-split correlation check-release-defs \
+                 check-release-defs-case
+LPB_LAYOUT    := SIGNOFF_CONFIG=signoff/$(DESIGN)_lpb.toml LAYOUT_DEF=$(LPB_WORK)/6_final.def LAYOUT_STAGE=final \
+                 FINAL_DEF=$(LPB_WORK)/6_final.def FINAL_GDS=$(LPB_WORK)/6_final.gds FINAL_ODB=$(LPB_RESULTS)/6_final.odb \
+                 PLACED_DEF=$(LPB_PLACED) GATE_NETLIST=$(LPB_WORK)/6_final.v \
+                 DESIGN_JSON=$(LP_SOURCE)/design.json PARASITICS=build/signoff/$(DESIGN)_lpb/parasitics \
+                 SIM_WORK=$(LPB_WORK)/sim MEASURE_DIR=$(LPB_WORK)/measure GDS_CASES=$(LPB_WORK)/gds_cases \
+                 LAYOUT_CASES=$(LPB_WORK)/layout_cases SRAM_MIN_LEAD=0.040 \
+                 LP_REACH_DEF=$(LPB_WORK)/6_final.def LP_REACH_CHECK=$(LPB_WORK)/reach_signoff LP_TIMING=$(LPB_TIMING) \
+                 LP_ACTIVITY=build/signoff/$(DESIGN)_lpb/activity/activity.tcl CLOCK_ROOM_DEF=$(LPB_WORK)/6_final.def \
+                 LP_CHECK_CASES=$(LPB_WORK)/check_cases TRIAL_DEF=$(LPB_WORK)/6_final.def TRIAL_REACH=$(LPB_WORK)/reach.txt \
+                 TRIAL_EDGE=1 TRIAL_SPEF=build/signoff/$(DESIGN)_lpb/parasitics/slow_1p08V_125C.spef \
+                 CORRELATION_WORK=$(LPB_WORK) CORRELATION_SIGNOFF=build/signoff/$(DESIGN)_lpb \
+                 LAYER_RC=flow/lpb_layer_rc.tcl CORRELATION_CAP_SCALE=1
+
+# Release 1.3.1's power by category beside release 1.3's
+.PHONY: lpb-power-split
+
+lpb-power-split:
+	$(MAKE) --no-print-directory power-split POWER_SIGNOFF=build/signoff/$(DESIGN)_lp \
+	  POWER_NETLIST=$(LP_WORK)/6_final.v POWER_SPLIT=build/power/release_1.3 POWER_NAME=1.3
+	$(MAKE) --no-print-directory power-split POWER_SIGNOFF=build/signoff/$(DESIGN)_lpb \
+	  POWER_NETLIST=$(LPB_WORK)/6_final.v POWER_SPLIT=build/power/release_1.3.1 POWER_NAME=1.3.1 \
+	  POWER_COMPARE=build/power/release_1.3.tsv POWER_COMPARE_NAME=1.3
+
 # Release 1.3's power by category beside release 1.2's, both from their own
 # sign-off runs and final netlists
 .PHONY: lp-power-split
@@ -1392,7 +1497,8 @@ lp-power-split:
 # DEFs of the four earlier layouts must equal those of the last release run,
 # whose hashes make release-defs writes to runs/release_defs.sha256. The check
 # must fail on a copy of a DEF with one changed byte.
-RELEASE_DEFS      := $(WORK)/6_final.def $(ECO_FINAL)/6_final.def $(SPARE_FINAL)/6_final.def $(METAL_WORK)/6_final.def
+RELEASE_DEFS      := $(WORK)/6_final.def $(ECO_FINAL)/6_final.def $(SPARE_FINAL)/6_final.def $(METAL_WORK)/6_final.def \
+                     $(LP_WORK)/6_final.def
 RELEASE_DEFS_FILE := runs/release_defs.sha256
 
 .PHONY: release-defs check-release-defs check-release-defs-case
@@ -1422,18 +1528,18 @@ check-release-defs-case:
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_FLAGS  ?=
 
-# Cores of one sign-off run; make signoff runs five side by side
-SIGNOFF_CORES ?= 3
+# Cores of one sign-off run; make signoff runs six side by side
+SIGNOFF_CORES ?= 2
 
 signoff-run: $(FINAL_GDS)
 	$(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The layouts are built one after the other, since each starts from the one
-# before, and release 1.3's by its own flow. The five are then judged side by
-# side, each with its own sign-off folder and step folders, and each writes
-# its steps' log.
-SIGNOFF_RELEASES := 1.0 1.1 1.2-base 1.2 1.3
-SIGNOFF_PARALLEL ?= 5
+# before, and releases 1.3 and 1.3.1 by their own flows. The six are then
+# judged side by side, each with its own sign-off folder and step folders,
+# and each writes its steps' log.
+SIGNOFF_RELEASES := 1.0 1.1 1.2-base 1.2 1.3 1.3.1
+SIGNOFF_PARALLEL ?= 6
 SIGNOFF_LOGS     := build/signoff/steps
 
 RELEASE_LAYOUT_1.0      = $(FINAL_LAYOUT)
@@ -1441,12 +1547,14 @@ RELEASE_LAYOUT_1.1      = $(ECO_LAYOUT)
 RELEASE_LAYOUT_1.2-base = $(SPARE_LAYOUT)
 RELEASE_LAYOUT_1.2      = $(METAL_LAYOUT)
 RELEASE_LAYOUT_1.3      = $(LP_LAYOUT)
+RELEASE_LAYOUT_1.3.1    = $(LPB_LAYOUT)
 RELEASE_STEPS_1.0       = $(SIGNOFF_STEPS)
 RELEASE_STEPS_1.1       = $(SIGNOFF_STEPS) $(ECO_STEPS)
 RELEASE_STEPS_1.2-base  = $(SIGNOFF_STEPS) $(SPARE_STEPS)
 RELEASE_STEPS_1.2       = $(SIGNOFF_STEPS) $(METAL_STEPS) irq-test-faults irq-test-faults-case \
                           irq-test-faults-check-case
 RELEASE_STEPS_1.3       = $(SIGNOFF_STEPS) $(LP_STEPS)
+RELEASE_STEPS_1.3.1     = $(SIGNOFF_STEPS) $(LPB_STEPS)
 
 .PHONY: signoff-layouts $(addprefix signoff-release-,$(SIGNOFF_RELEASES))
 
@@ -1456,6 +1564,7 @@ RELEASE_STEPS_1.3       = $(SIGNOFF_STEPS) $(LP_STEPS)
 signoff-layouts: $(WORK)/6_final.gds $(ECO_FINAL)/counts.txt $(SPARE_FINAL)/counts.txt $(METAL_WORK)/counts.txt \
                  $(ECO_NETLIST) $(METAL_NETLIST)
 	$(MAKE) --no-print-directory lp-gds
+	$(MAKE) --no-print-directory lpb-gds
 
 # Every step runs, also after a failed one. The target itself passes and
 # leaves the count of failed steps for the summary.
@@ -1498,7 +1607,8 @@ signoff: signoff-layouts
 # Every step runs, also after a failed one, and the target fails if any step
 # did. Once the flow has failed, the steps on its placement count as failed
 # without running, since they would judge an older placement.
-CI_STEPS  := check-sources check-eco-sources check-spare-sources check-metal-sources check-lp-sources place check-flow \
+CI_STEPS  := check-sources check-eco-sources check-spare-sources check-metal-sources check-lp-sources check-lpb-sources \
+             place check-flow \
              check-layout equiv early
 CI_PLACED := check-flow check-layout equiv early
 

@@ -122,15 +122,41 @@ proc plain_name {name} {
   string map {\\ ""} $name
 }
 
+# The free load joins a trunk net: one that a buffer drives, with two loads
+# or more and no register among them. A leaf keeps its room for a register,
+# and a net of one load is a feed, such as a clock gate's output to the
+# buffer beside it or an SRAM clock feed.
+proc trunk_net {net} {
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+      set master [$inst getMaster]
+      if {![$master isBlock] && ![string match sg13g2_buf_* [$master getName]] && [$master findMTerm GCLK] eq "NULL"
+          && [$inst findITerm CLK] ne "NULL"} {
+        return 0
+      }
+    }
+  }
+  expr {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]] && $loads >= 2}
+}
+
 set clock_nets [dict create]
 foreach clock $::env(TRIAL_CLOCKS) {
   if {[catch {clock_tree_nets $block $clock} nets]} {
     utl::error FLW 1431 "free load: $nets"
   }
   foreach net $nets {
-    dict set clock_nets [plain_name [$net getName]] [list $clock $net]
+    if {[trunk_net $net]} {
+      dict set clock_nets [plain_name [$net getName]] [list $clock $net]
+    }
   }
 }
+puts "[dict size $clock_nets] trunk nets take the free load"
 
 set channel [open $::env(SPEF)]
 set spef_lines [split [read $channel] \n]
