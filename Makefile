@@ -1093,6 +1093,22 @@ clock-edges-case: $(WORK)/platform.done
 	  { echo "clock_net_bare: failed, but not on the bare net"; exit 1; }
 	@echo "clock_net_bare: failed as expected"
 
+# Driver, routed length by layer, loads, capacitance and edges of clock nets
+# in one mode and corner, named in CLOCK_NETS or else the CLOCK_NET_COUNT
+# slowest by the edge at their loads
+CLOCK_NET_MODE   ?= func
+CLOCK_NET_CORNER ?= slow_1p08V_125C
+CLOCK_NETS       ?=
+CLOCK_NET_COUNT  ?= 5
+
+.PHONY: clock-net-detail
+
+clock-net-detail: $(WORK)/platform.done
+	@mkdir -p $(MEASURE_DIR)
+	$(call CORNER_ENV,$(CLOCK_NET_CORNER)) MODE=$(CLOCK_NET_MODE) SDC_FILES="$(MODE_SDC_$(CLOCK_NET_MODE))" \
+	  NETS="$(CLOCK_NETS)" NET_COUNT=$(CLOCK_NET_COUNT) $(LAYOUT_RUN) scripts/clock_net_detail.tcl 2>&1 | \
+	  tee $(MEASURE_DIR)/clock_nets_$(CLOCK_NET_MODE)_$(CLOCK_NET_CORNER).log
+
 # Each of the clock and utilization checks must fail on its bad inputs
 measure-cases: $(WORK)/platform.done
 	$(call CORNER_ENV,slow_1p08V_125C) SDC_FILES="$(MODE_SDC_func)" PLACED_DEF=$(WORK)/3_place.def \
