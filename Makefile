@@ -1109,6 +1109,23 @@ clock-net-detail: $(WORK)/platform.done
 	  NETS="$(CLOCK_NETS)" NET_COUNT=$(CLOCK_NET_COUNT) $(LAYOUT_RUN) scripts/clock_net_detail.tcl 2>&1 | \
 	  tee $(MEASURE_DIR)/clock_nets_$(CLOCK_NET_MODE)_$(CLOCK_NET_CORNER).log
 
+# The register that sets sign-off's port skew in each mode, corner and clock,
+# and the ports on its paths, traced in functional mode at the slow corner.
+# The report is that of the sign-off run whose parasitics are read.
+PORT_SKEW_REPORT ?= $(dir $(PARASITICS))report.json
+
+.PHONY: port-skew-table
+
+port-skew-table: $(WORK)/platform.done
+	@mkdir -p $(MEASURE_DIR)
+	$(PYTHON) scripts/port_skew_table.py --signoff $(PORT_SKEW_REPORT) --registers $(MEASURE_DIR)/port_skew_registers.txt
+	$(call CORNER_ENV,slow_1p08V_125C) MODE=func SDC_FILES="$(MODE_SDC_func)" \
+	  REGISTERS=$(MEASURE_DIR)/port_skew_registers.txt RESULT=$(MEASURE_DIR)/port_skew_ports.tsv \
+	  $(LAYOUT_RUN) scripts/register_ports.tcl > $(MEASURE_DIR)/port_skew_ports.log 2>&1 || \
+	  { tail -5 $(MEASURE_DIR)/port_skew_ports.log; false; }
+	$(PYTHON) scripts/port_skew_table.py --signoff $(PORT_SKEW_REPORT) --ports $(MEASURE_DIR)/port_skew_ports.tsv | \
+	  tee $(MEASURE_DIR)/port_skew_table.log
+
 # Each of the clock and utilization checks must fail on its bad inputs
 measure-cases: $(WORK)/platform.done
 	$(call CORNER_ENV,slow_1p08V_125C) SDC_FILES="$(MODE_SDC_func)" PLACED_DEF=$(WORK)/3_place.def \
