@@ -903,6 +903,29 @@ check-view-arcs:
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_arcs,$(mode),$(corner)))) \
 	[ $$failed -eq 0 ]
 
+# The launch paths behind each output's early arc in one mode and corner: the
+# path whose arrival the port arc check takes, the earliest one, and the
+# view's figure. ASSIGNED_EDGE ("pin slew") sets the edge at one clock pin.
+PORT_PATH_MODE   ?= func
+PORT_PATH_CORNER ?= slow_1p08V_125C
+ASSIGNED_EDGE    ?=
+PORT_PATH_NAME    = $(PORT_PATH_MODE)_$(PORT_PATH_CORNER)
+
+.PHONY: port-arc-paths
+
+port-arc-paths:
+	@mkdir -p $(VIEW_CHECKS)/arcs $(VIEWS)/logs
+	DESIGN=$(DESIGN) MODE=$(PORT_PATH_MODE) CORNER=$(PORT_PATH_CORNER) SIDE=view \
+	  LIBERTY=$(VIEWS)/$(DESIGN)_$(PORT_PATH_NAME).lib SDC=$(VIEWS)/model/$(DESIGN)_$(PORT_PATH_NAME).lib.sdc \
+	  TOP_NETLIST=$(VIEW_CHECKS)/$(DESIGN)_arcs_top_$(PORT_PATH_NAME).v \
+	  FIGURES=$(VIEW_CHECKS)/arcs/$(PORT_PATH_NAME)_view_early.tsv \
+	  $(LAYOUT_RUN) scripts/port_arc_paths.tcl 2>&1 | tee $(VIEWS)/logs/port_paths_view_$(PORT_PATH_NAME).log
+	$(VIEW_ENV) DESIGN=$(DESIGN) MODE=$(PORT_PATH_MODE) CORNER=$(PORT_PATH_CORNER) SIDE=block ODB=$(VIEW_ODB) \
+	  LIB_FILES="$(VIEW_LIBS_$(PORT_PATH_CORNER))" SPEF=$(VIEWS)/$(DESIGN)_$(PORT_PATH_CORNER).spef \
+	  SDC=$(VIEWS)/model/$(DESIGN)_$(PORT_PATH_NAME).lib.sdc ASSIGNED_EDGE="$(ASSIGNED_EDGE)" \
+	  FIGURES=$(VIEW_CHECKS)/arcs/$(PORT_PATH_NAME)_view_early.tsv \
+	  $(LAYOUT_RUN) scripts/port_arc_paths.tcl 2>&1 | tee $(VIEWS)/logs/port_paths_$(PORT_PATH_NAME)$(if $(ASSIGNED_EDGE),_assigned).log
+
 check-view-sdc:
 	$(PYTHON) scripts/check_sdc_views.py --signoff $(SIGNOFF_DIR)/report.json \
 	  $(foreach pair,$(VIEW_PAIRS),--view $(firstword $(subst _, ,$(pair))) \
