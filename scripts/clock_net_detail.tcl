@@ -281,11 +281,13 @@ foreach name $names {
           [expr {$spef_total * $spef_unit}] $spef_total $spef_unit $load_cap $driver_load]
   puts [format "   driver edge %.3f ns, %d loads" [edge_at $driver_pin] [llength $rows]]
   set width [tcl::mathfunc::max 4 {*}[lmap row $rows { string length [lindex $row 0] }]]
-  puts [format "   %-*s %-15s %-9s %8s %8s %8s %7s %6s  %s" $width Load Cell Kind X Y Distance "Pin pF" Edge Drives]
+  set cell_width [tcl::mathfunc::max 4 {*}[lmap row $rows { string length [lindex $row 1] }]]
+  puts [format "   %-*s %-*s %-9s %8s %8s %8s %7s %6s  %s" $width Load $cell_width Cell Kind X Y Distance "Pin pF" \
+          Edge Drives]
   foreach row [lsort -real -decreasing -index 7 $rows] {
     lassign $row load cell kind x y distance cap edge drives
-    puts [format "   %-*s %-15s %-9s %8.1f %8.1f %8.1f %7.4f %6.3f  %s" $width $load $cell $kind $x $y $distance $cap \
-            $edge $drives]
+    puts [format "   %-*s %-*s %-9s %8.1f %8.1f %8.1f %7.4f %6.3f  %s" $width $load $cell_width $cell $kind $x $y \
+            $distance $cap $edge $drives]
   }
 }
 puts ""
