@@ -975,6 +975,29 @@ check-view-arcs:
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_arcs,$(mode),$(corner)))) \
 	[ $$failed -eq 0 ]
 
+# The launch paths behind each output's early arc in one mode and corner: the
+# path whose arrival the port arc check takes, the earliest one, and the
+# view's figure. ASSIGNED_EDGE ("pin slew") sets the edge at one clock pin.
+PORT_PATH_MODE   ?= func
+PORT_PATH_CORNER ?= slow_1p08V_125C
+ASSIGNED_EDGE    ?=
+PORT_PATH_NAME    = $(PORT_PATH_MODE)_$(PORT_PATH_CORNER)
+
+.PHONY: port-arc-paths
+
+port-arc-paths:
+	@mkdir -p $(VIEW_CHECKS)/arcs $(VIEWS)/logs
+	DESIGN=$(DESIGN) MODE=$(PORT_PATH_MODE) CORNER=$(PORT_PATH_CORNER) SIDE=view \
+	  LIBERTY=$(VIEWS)/$(DESIGN)_$(PORT_PATH_NAME).lib SDC=$(VIEWS)/model/$(DESIGN)_$(PORT_PATH_NAME).lib.sdc \
+	  TOP_NETLIST=$(VIEW_CHECKS)/$(DESIGN)_arcs_top_$(PORT_PATH_NAME).v \
+	  FIGURES=$(VIEW_CHECKS)/arcs/$(PORT_PATH_NAME)_view_early.tsv \
+	  $(LAYOUT_RUN) scripts/port_arc_paths.tcl 2>&1 | tee $(VIEWS)/logs/port_paths_view_$(PORT_PATH_NAME).log
+	$(VIEW_ENV) DESIGN=$(DESIGN) MODE=$(PORT_PATH_MODE) CORNER=$(PORT_PATH_CORNER) SIDE=block ODB=$(VIEW_ODB) \
+	  LIB_FILES="$(VIEW_LIBS_$(PORT_PATH_CORNER))" SPEF=$(VIEWS)/$(DESIGN)_$(PORT_PATH_CORNER).spef \
+	  SDC=$(VIEWS)/model/$(DESIGN)_$(PORT_PATH_NAME).lib.sdc ASSIGNED_EDGE="$(ASSIGNED_EDGE)" \
+	  FIGURES=$(VIEW_CHECKS)/arcs/$(PORT_PATH_NAME)_view_early.tsv \
+	  $(LAYOUT_RUN) scripts/port_arc_paths.tcl 2>&1 | tee $(VIEWS)/logs/port_paths_$(PORT_PATH_NAME)$(if $(ASSIGNED_EDGE),_assigned).log
+
 check-view-sdc:
 	$(PYTHON) scripts/check_sdc_views.py --signoff $(SIGNOFF_DIR)/report.json \
 	  $(foreach pair,$(VIEW_PAIRS),--view $(firstword $(subst _, ,$(pair))) \
@@ -1164,6 +1187,39 @@ clock-edges-case: $(WORK)/platform.done
 	@grep -q "no parasitics on the clock net driven by clkbuf_0_clk/X" $(CLOCK_EDGE_CASES)/clock_net_bare.log || \
 	  { echo "clock_net_bare: failed, but not on the bare net"; exit 1; }
 	@echo "clock_net_bare: failed as expected"
+
+# Driver, routed length by layer, loads, capacitance and edges of clock nets
+# in one mode and corner, named in CLOCK_NETS or else the CLOCK_NET_COUNT
+# slowest by the edge at their loads
+CLOCK_NET_MODE   ?= func
+CLOCK_NET_CORNER ?= slow_1p08V_125C
+CLOCK_NETS       ?=
+CLOCK_NET_COUNT  ?= 5
+
+.PHONY: clock-net-detail
+
+clock-net-detail: $(WORK)/platform.done
+	@mkdir -p $(MEASURE_DIR)
+	$(call CORNER_ENV,$(CLOCK_NET_CORNER)) MODE=$(CLOCK_NET_MODE) SDC_FILES="$(MODE_SDC_$(CLOCK_NET_MODE))" \
+	  NETS="$(CLOCK_NETS)" NET_COUNT=$(CLOCK_NET_COUNT) $(LAYOUT_RUN) scripts/clock_net_detail.tcl 2>&1 | \
+	  tee $(MEASURE_DIR)/clock_nets_$(CLOCK_NET_MODE)_$(CLOCK_NET_CORNER).log
+
+# The register that sets sign-off's port skew in each mode, corner and clock,
+# and the ports on its paths, traced in functional mode at the slow corner.
+# The report is that of the sign-off run whose parasitics are read.
+PORT_SKEW_REPORT ?= $(dir $(PARASITICS))report.json
+
+.PHONY: port-skew-table
+
+port-skew-table: $(WORK)/platform.done
+	@mkdir -p $(MEASURE_DIR)
+	$(PYTHON) scripts/port_skew_table.py --signoff $(PORT_SKEW_REPORT) --registers $(MEASURE_DIR)/port_skew_registers.txt
+	$(call CORNER_ENV,slow_1p08V_125C) MODE=func SDC_FILES="$(MODE_SDC_func)" \
+	  REGISTERS=$(MEASURE_DIR)/port_skew_registers.txt RESULT=$(MEASURE_DIR)/port_skew_ports.tsv \
+	  $(LAYOUT_RUN) scripts/register_ports.tcl > $(MEASURE_DIR)/port_skew_ports.log 2>&1 || \
+	  { tail -5 $(MEASURE_DIR)/port_skew_ports.log; false; }
+	$(PYTHON) scripts/port_skew_table.py --signoff $(PORT_SKEW_REPORT) --ports $(MEASURE_DIR)/port_skew_ports.tsv | \
+	  tee $(MEASURE_DIR)/port_skew_table.log
 
 # Each of the clock and utilization checks must fail on its bad inputs
 measure-cases: $(WORK)/platform.done
