@@ -166,7 +166,7 @@ $(WORK)/5_1_grt.def: $(WORK)/grt.stamp
 grt: $(WORK)/5_1_grt.def
 
 # Detailed route, antenna repair and fill cells
-ROUTE_INPUTS := $(WORK)/5_1_grt.def flow/config.mk $(FLOW_SETTINGS)
+ROUTE_INPUTS := $(WORK)/5_1_grt.def flow/config.mk $(FLOW_SETTINGS) $(FLOW_ROUTE_SCRIPTS)
 
 $(WORK)/route.stamp: $(WORK)/5_1_grt.def FORCE
 	$(call stamp,$(ROUTE_INPUTS),)

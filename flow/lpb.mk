@@ -48,13 +48,40 @@ export LP_SRAM_CLOCK_LEAD = 0.25
 # the goal of 0.10 ns at every corner on the final layout
 export LPB_PORT_SKEW_AIM = 0.05
 
+# Port registers are moved between leaves, and no delay cell is added: on
+# the global routes' estimates the trim buffers of run N1 cost 0.5 mW and
+# left 0.19 ns of port skew at sign-off, where the estimate read 0.10.
+export LPB_PORT_DELAY_CELLS = 0
+
 FLOW_CTS_SCRIPTS := flow/lp_clock_tree.tcl flow/lpb_clock_repair.tcl flow/lpb_clock_common.tcl $(LAYER_PARASITICS_FILE)
 
 # =============================================================================
 # Routing
 # =============================================================================
 
-# The fitted figures stand from global routing on, with no further scale
+# The fitted figures stand from global routing on, with no further scale.
+# The setup margin of 1.3 covered its single capacitance factor. With the
+# fitted figures run N1 closed at +0.93 ns at sign-off, and the margin's
+# rebuffering drew 1.1 mW in inverters, so 0.1 ns is kept.
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+export SETUP_SLACK_MARGIN   = 0.1
 
-FLOW_GRT_SCRIPTS := $(LAYER_PARASITICS_FILE)
+# Run N2 closed setup at +0.9 ns at sign-off, with 442 more inverters than
+# 1.3 from rebuffering on the fitted wires, which switched 1.1 mW more. The
+# spare slack of every path buys smaller cells after the repair at global
+# routing, in percent of the paths with slack.
+export POST_GLOBAL_ROUTE_TCL = flow/lpb_global_route_done.tcl
+export LPB_RECOVER_POWER     = 100
+
+FLOW_GRT_SCRIPTS := $(LAYER_PARASITICS_FILE) flow/lpb_global_route_done.tcl
+
+# After detailed routing, the port registers are trimmed on wires extracted
+# as sign-off extracts them: the kit's rules, its cut resistances in ohm and
+# its capacitance factor at the slow corner (sign-off's parasitics script
+# and the unit line of its slow SPEF)
+export POST_DETAIL_ROUTE_TCL = flow/lpb_route_done.tcl
+export LPB_RCX_RULES         = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export LPB_RCX_CUTS          = Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+export LPB_RCX_SLOW_SCALE    = 1.12
+
+FLOW_ROUTE_SCRIPTS := flow/lpb_route_done.tcl flow/lpb_clock_common.tcl

@@ -425,10 +425,10 @@ proc domain_of {net} {
 # Port register trimming on late arrivals, which are the slow corner's. A
 # register off the mean by more than the aim moves to a leaf of the same
 # gate's subtree with room, within 120 um, whose registers are clocked
-# within 80 % of the aim of the mean, and never leaves its gate. An early
-# register with no such leaf gets a delay buffer with the others of its
-# leaf, and a late one a leaf buffer fed from higher up.
-proc trim_ports {registers aim} {
+# within 80 % of the aim of the mean, and never leaves its gate. Where cells
+# may be added, an early register with no such leaf gets a delay buffer with
+# the others of its leaf, and a late one a leaf buffer fed from higher up.
+proc trim_ports {registers aim add_cells {moves 1}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set port_pins [dict create]
   foreach register $registers {
@@ -468,6 +468,7 @@ proc trim_ports {registers aim} {
 
     set early [dict create]
     set late [dict create]
+    set faster [dict create]
     foreach entry $arrivals {
       lassign $entry clock_pin time
       if {abs($time - $mean) <= $aim} {
@@ -490,7 +491,7 @@ proc trim_ports {registers aim} {
           set best [list $distance $index]
         }
       }
-      if {$best ne ""} {
+      if {$best ne "" && $moves} {
         lassign $best distance index
         lassign [lindex $leaves $index] leaf leaf_time leaf_domain loads
         $clock_pin disconnect
@@ -499,10 +500,15 @@ proc trim_ports {registers aim} {
         incr moved
         utl::info FLW 1534 [format "%s, %+.0f ps off the mean, moves to %s, %.0f um away" [$register getName] \
           [expr {1000 * ($time - $mean)}] [$leaf getName] [expr {$distance / double($dbu)}]]
+      } elseif {!$add_cells} {
+        utl::warn FLW 1533 [format "%s is %+.0f ps off the mean and has no leaf nearby nearer it" [$register getName] \
+          [expr {1000 * ($time - $mean)}]]
       } elseif {$time < $mean} {
-        dict lappend early [$clock_pin getNet] $clock_pin
-      } else {
+        dict lappend early [$clock_pin getNet] [list $clock_pin [expr {$mean - $time}]]
+      } elseif {$moves} {
         dict lappend late [$clock_pin getNet] $clock_pin
+      } else {
+        dict set faster [$clock_pin getNet] 1
       }
     }
 
@@ -542,7 +548,30 @@ proc trim_ports {registers aim} {
       utl::info FLW 1537 "[llength $pins] late port registers on [$net getName] get [$buffer getName] from [$feed getName]"
     }
 
-    dict for {net pins} $early {
+    # Where registers may not move, a late one's leaf driver takes the next
+    # size up, which is no new cell
+    foreach net [dict keys $faster] {
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set inst [$driver getInst]
+      set size [lsearch $::buffer_sizes [[$inst getMaster] getName]]
+      if {$size >= 0 && $size < [llength $::buffer_sizes] - 1} {
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster [lindex $::buffer_sizes [expr {$size + 1}]]]
+        $inst setDoNotTouch $held
+        incr delayed
+        utl::info FLW 1539 "[$inst getName] drives late port registers and takes [[$inst getMaster] getName]"
+      }
+    }
+
+    # One buffer gives about 0.08 ns at the slow corner; a leaf's registers
+    # early by more than 0.12 ns get two in a row
+    dict for {net entries} $early {
+      set pins [lmap entry $entries {lindex $entry 0}]
+      set deficit [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
       set x 0
       set y 0
       foreach pin $pins {
@@ -550,10 +579,16 @@ proc trim_ports {registers aim} {
         incr x $px
         incr y $py
       }
-      set buffer [new_buffer [next_name port_clock_delay] sg13g2_buf_4 [expr {$x / [llength $pins]}] \
-                    [expr {$y / [llength $pins]}] $net $pins]
+      set x [expr {$x / [llength $pins]}]
+      set y [expr {$y / [llength $pins]}]
+      set buffer [new_buffer [next_name port_clock_delay] sg13g2_buf_4 $x $y $net $pins]
       incr delayed
-      utl::info FLW 1532 "[llength $pins] early port registers on [$net getName] behind [$buffer getName]"
+      if {$deficit > 0.12} {
+        set second [new_buffer [next_name port_clock_delay] sg13g2_buf_2 $x $y $net [list [$buffer findITerm A]]]
+        incr delayed
+      }
+      utl::info FLW 1532 [format "%d port registers on %s, %.0f ps early, behind %s" [llength $pins] [$net getName] \
+        [expr {1000 * $deficit}] [$buffer getName]]
     }
   }
   list $delayed $moved
@@ -571,4 +606,32 @@ proc report_edges {label} {
     utl::info FLW 1551 [format "%s: %s at %.3f ns, driven by %s" $label [$net getName] $edge \
       [expr {$driver eq "" ? "a port" : [[[$driver getInst] getMaster] getName]}]]
   }
+}
+
+# Clock cells left with no load by the moves, which draw power for nothing
+# and leave a clock net without wires
+proc remove_idle_cells {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach net [tree_nets] {
+      set driver [driver_of $net]
+      if {$driver eq "" || [llength [input_pins $net]] > 0 || ![is_tree_cell [$driver getInst]]} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        continue
+      }
+      $inst setDoNotTouch 0
+      $net setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+      break
+    }
+  }
+  return $removed
 }

@@ -273,31 +273,36 @@ proc slow_nets {} {
   return $over
 }
 
-detailed_placement
-set resized 0
-set copies 0
-set repeaters 0
-for {set round 1} {$round <= 10} {incr round} {
-  set over [slow_nets]
-  utl::info FLW 1521 [format "Round %d: %d clock nets over %.3f ns" $round [llength $over] $::edge_aim]
-  if {[llength $over] == 0} {
-    break
-  }
-  lassign [repair_edges $over] resized_now copies_now repeaters_now
-  incr resized $resized_now
-  incr copies $copies_now
-  incr repeaters $repeaters_now
-  hold_trunk_layers
+proc drive_edges {rounds} {
+  set resized 0
+  set copies 0
+  set repeaters 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set over [slow_nets]
+    utl::info FLW 1521 [format "Round %d: %d clock nets over %.3f ns" $round [llength $over] $::edge_aim]
+    if {[llength $over] == 0} {
+      break
+    }
+    lassign [repair_edges $over] resized_now copies_now repeaters_now
+    incr resized $resized_now
+    incr copies $copies_now
+    incr repeaters $repeaters_now
+    hold_trunk_layers
 
-  # A new cell may have landed on a macro or a full row; the next round
-  # judges it where it will stand
-  detailed_placement
+    # A new cell may have landed on a macro or a full row; the next round
+    # judges it where it will stand
+    detailed_placement
+  }
+  foreach entry $over {
+    utl::warn FLW 1523 [format "%s stays at %.3f ns after %d rounds" [[lindex $entry 1] getName] [lindex $entry 0] \
+      $rounds]
+  }
+  utl::info FLW 1524 "$resized clock drivers resized, $copies copied and $repeaters repeaters added for the edge aim"
 }
-foreach entry $over {
-  utl::warn FLW 1523 [format "%s stays at %.3f ns after ten rounds" [[lindex $entry 1] getName] [lindex $entry 0]]
-}
+
+detailed_placement
+drive_edges 10
 report_edges "without the free loads"
-utl::info FLW 1524 "$resized clock drivers resized, $copies copied and $repeaters repeaters added for the edge aim"
 
 # =============================================================================
 # Port registers
@@ -309,12 +314,16 @@ set delayed 0
 set moved 0
 for {set round 1} {$round <= 3} {incr round} {
   route_estimate
-  lassign [trim_ports $registers $::env(LPB_PORT_SKEW_AIM)] delayed_now moved_now
+  lassign [trim_ports $registers $::env(LPB_PORT_SKEW_AIM) $::env(LPB_PORT_DELAY_CELLS)] delayed_now moved_now
   incr delayed $delayed_now
   incr moved $moved_now
   detailed_placement
 }
 utl::info FLW 1535 "$delayed port clock delay buffers added and $moved port registers moved"
+utl::info FLW 1538 "[remove_idle_cells] clock cells left with no load removed"
+
+# The moved registers load their new leaves, which are judged again
+drive_edges 4
 
 # =============================================================================
 # Tree held

@@ -1,0 +1,69 @@
+# -----------------------------------------------------------------------------
+# lpb_route_done.tcl    port skew trimmed on the routed layout
+# -----------------------------------------------------------------------------
+
+source flow/lpb_clock_common.tcl
+
+# The global routes' estimates read some port registers' clocks 0.15 ns off
+# the extraction, so the port registers are trimmed once more on the routed
+# wires, extracted as sign-off extracts them: the kit's rules, sign-off's cut
+# resistances and its capacitance factor for the slow corner. Early
+# registers get delay buffers and late ones a stronger leaf driver. No
+# register moves, since a moved one loads its new leaf and came out late
+# again in run N3. Only the nets that change are routed again.
+set tech [ord::get_db_tech]
+set saved {}
+foreach {layer ohms} $::env(LPB_RCX_CUTS) {
+  set cut [$tech findLayer $layer]
+  lappend saved $cut [$cut getResistance]
+  $cut setResistance $ohms
+}
+
+proc extract_slow {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(LPB_RCX_RULES)
+  set raw $::env(RESULTS_DIR)/port_trim_raw.spef
+  set scaled $::env(RESULTS_DIR)/port_trim.spef
+  write_spef $raw
+  set input [open $raw]
+  set output [open $scaled w]
+  set units 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+      set line "*C_UNIT $::env(LPB_RCX_SLOW_SCALE) PF"
+      incr units
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {$units != 1} {
+    utl::error FLW 1561 "found $units capacitance unit lines of 1 PF in $raw"
+  }
+  read_spef -corner slow $scaled
+}
+
+set registers [port_registers]
+for {set round 1} {$round <= 3} {incr round} {
+  extract_slow
+  global_route -start_incremental
+  lassign [trim_ports $registers $::env(LPB_PORT_SKEW_AIM) 1 0] delayed moved
+  set removed [remove_idle_cells]
+  detailed_placement
+  global_route -end_incremental
+  utl::info FLW 1562 "Round $round on the routed wires: $delayed clock cells added, $moved registers moved,\
+    $removed idle cells removed"
+  if {$delayed + $moved == 0} {
+    break
+  }
+  set arguments [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : {}}]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_ports.rpt {*}$arguments
+}
+
+# The offsets as they end, reported with no change made
+extract_slow
+trim_ports $registers 1000.0 0
+
+foreach {cut ohms} $saved {
+  $cut setResistance $ohms
+}
