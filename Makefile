@@ -437,8 +437,6 @@ $(LP_WORK)/reach.txt: $(LP_WORK)/reach.stamp
 
 # A layout revision of release 1.3: the same patched RTL and bench by the
 # same flow, with the settings of flow/lpb.mk in a build folder of its own.
-# Its spare reach comes from its own slack table once a sign-off run of it
-# exists (make lpb-spare-slack).
 LPB_WORK        := build/$(DESIGN)_lpb
 LPB_RESULTS     := $(LPB_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 LPB_FLOW         = $(MAKE) --no-print-directory WORK=$(LPB_WORK) FLOW_SETTINGS=flow/lpb.mk RTL_FILES="$(LP_RTL_FILES)"
@@ -468,9 +466,12 @@ $(LPB_WORK)/reach.txt: $(LPB_WORK)/reach.stamp
 	sed -n '/^budgets/,/^  hclk/p;/^reach by/,$$p' $(LPB_WORK)/reach_table.txt
 	mv $@.new $@
 
+# The spares stand as in 1.3, so their reach comes from release 1.3's latest
+# sign-off slack (run L6's); 1.3.1's own reach check derives it again from
+# 1.3.1's sign-off run
 lpb-spare-slack:
-	$(PYTHON) scripts/spare_slack.py --release 1.3.1 --target lpb-spare-slack --rederived-by lp-spare-reach \
-	  $(LPB_TIMING) --write $(LPB_SPARE_SLACK)
+	$(PYTHON) scripts/spare_slack.py --release 1.3 --target lpb-spare-slack --rederived-by lp-spare-reach \
+	  $(LP_TIMING) --write $(LPB_SPARE_SLACK)
 
 # Trials of the tree builder's arguments, each from a copy of the 1.3.1
 # placement to global routing, judged by the clock probe on the global
