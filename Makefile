@@ -1526,6 +1526,7 @@ LPB_LAYOUT    := SIGNOFF_CONFIG=signoff/$(DESIGN)_lpb.toml LAYOUT_DEF=$(LPB_WORK
                  LP_ACTIVITY=build/signoff/$(DESIGN)_lpb/activity/activity.tcl CLOCK_ROOM_DEF=$(LPB_WORK)/6_final.def \
                  LP_CHECK_CASES=$(LPB_WORK)/check_cases TRIAL_DEF=$(LPB_WORK)/6_final.def TRIAL_REACH=$(LPB_WORK)/reach.txt \
                  TRIAL_EDGE=1 TRIAL_SPEF=build/signoff/$(DESIGN)_lpb/parasitics/slow_1p08V_125C.spef \
+                 TRIAL_STUB_RC=flow/lpb_layer_rc.tcl \
                  CORRELATION_WORK=$(LPB_WORK) CORRELATION_SIGNOFF=build/signoff/$(DESIGN)_lpb \
                  LAYER_RC=flow/lpb_layer_rc.tcl CORRELATION_CAP_SCALE=1
 

@@ -39,9 +39,11 @@ export LPB_SRAM_REPEATER_SPAN  = 100
 export LPB_ROUTING_LAYERS      = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
 # The SRAM clock lead is judged on arrivals midway between the two corners.
-# 1.3's 0.2 ns there came out as 7 ps at the fast corner with the derate, so
-# 1.3.1 asks 0.25 ns for its 40 ps, with edges that are now sharp.
-export LP_SRAM_CLOCK_LEAD = 0.25
+# 1.3's 0.2 ns there came out as 7 ps at the fast corner with the derate, on
+# slow trunk edges. With sharp edges 0.25 ns gave 92 ps at the fast corner
+# (run N4), and a lead beyond need costs setup into the SRAMs, whose fill
+# data paths then took 174 inverters of rebuffering, so 0.18 ns is asked.
+export LP_SRAM_CLOCK_LEAD = 0.18
 
 # Largest offset of a port register's clock from the mean of its clock's port
 # registers, in ns at the slow corner on the placement's estimates, against
@@ -61,10 +63,10 @@ FLOW_CTS_SCRIPTS := flow/lp_clock_tree.tcl flow/lpb_clock_repair.tcl flow/lpb_cl
 
 # The fitted figures stand from global routing on, with no further scale.
 # The setup margin of 1.3 covered its single capacitance factor. With the
-# fitted figures run N1 closed at +0.93 ns at sign-off, and the margin's
-# rebuffering drew 1.1 mW in inverters, so 0.1 ns is kept.
+# fitted figures run N1 closed at +0.93 ns at sign-off, and rebuffering drew
+# 1.1 mW in inverters, so no margin is kept.
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
-export SETUP_SLACK_MARGIN   = 0.1
+export SETUP_SLACK_MARGIN   = 0.0
 
 # Run N2 closed setup at +0.9 ns at sign-off, with 442 more inverters than
 # 1.3 from rebuffering on the fitted wires, which switched 1.1 mW more. The
@@ -77,11 +79,15 @@ FLOW_GRT_SCRIPTS := $(LAYER_PARASITICS_FILE) flow/lpb_global_route_done.tcl
 
 # After detailed routing, the port registers are trimmed on wires extracted
 # as sign-off extracts them: the kit's rules, its cut resistances in ohm and
-# its capacitance factor at the slow corner (sign-off's parasitics script
-# and the unit line of its slow SPEF)
+# its capacitance factors at the slow and fast corners (sign-off's
+# parasitics script and the unit lines of its SPEF files). Hold is repaired
+# after the trim with a margin of 0.02 ns, since these wires are those that
+# sign-off reads; the flow's 0.1 ns there took 1,134 hold buffers.
 export POST_DETAIL_ROUTE_TCL = flow/lpb_route_done.tcl
 export LPB_RCX_RULES         = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export LPB_RCX_CUTS          = Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
 export LPB_RCX_SLOW_SCALE    = 1.12
+export LPB_RCX_FAST_SCALE    = 0.88
+export LPB_HOLD_MARGIN       = 0.02
 
 FLOW_ROUTE_SCRIPTS := flow/lpb_route_done.tcl flow/lpb_clock_common.tcl

@@ -549,7 +549,8 @@ proc trim_ports {registers aim add_cells {moves 1}} {
     }
 
     # Where registers may not move, a late one's leaf driver takes the next
-    # size up, which is no new cell
+    # size up to drive 8, which is no new cell. A delay buffer of the trim is
+    # left as it is, since the leaf it feeds was early.
     foreach net [dict keys $faster] {
       set driver [driver_of $net]
       if {$driver eq ""} {
@@ -557,7 +558,7 @@ proc trim_ports {registers aim add_cells {moves 1}} {
       }
       set inst [$driver getInst]
       set size [lsearch $::buffer_sizes [[$inst getMaster] getName]]
-      if {$size >= 0 && $size < [llength $::buffer_sizes] - 1} {
+      if {$size >= 0 && $size < [lsearch $::buffer_sizes sg13g2_buf_8] && ![string match port_clock_* [$inst getName]]} {
         set held [$inst isDoNotTouch]
         $inst setDoNotTouch 0
         $inst swapMaster [[ord::get_db] findMaster [lindex $::buffer_sizes [expr {$size + 1}]]]

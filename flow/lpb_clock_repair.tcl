@@ -300,6 +300,26 @@ proc drive_edges {rounds} {
   utl::info FLW 1524 "$resized clock drivers resized, $copies copied and $repeaters repeaters added for the edge aim"
 }
 
+# The free load's full stub at the reach, 48 fF on the fitted figures, takes
+# a drive-2 trunk buffer over the bound when nothing of the stub is shared,
+# as the trial count reckons it, so trunk nets are driven by the spare leaf
+# buffer's size at least.
+set stronger 0
+foreach net [tree_nets] {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![is_trunk $net] || [llength [real_loads $net]] < 2} {
+    continue
+  }
+  set inst [$driver getInst]
+  set size [lsearch $::buffer_sizes [[$inst getMaster] getName]]
+  set least [lsearch $::buffer_sizes $::env(LPB_FREE_LOAD_CELL)]
+  if {$size >= 0 && $size < $least} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(LPB_FREE_LOAD_CELL)]
+    incr stronger
+  }
+}
+utl::info FLW 1528 "$stronger trunk drivers raised to $::env(LPB_FREE_LOAD_CELL)"
+
 detailed_placement
 drive_edges 10
 report_edges "without the free loads"

@@ -24,7 +24,11 @@ foreach sdc $::env(SDC_FILES) {
 }
 set_propagated_clock [all_clocks]
 source $::env(LAYER_RC)
-estimate_parasitics -$::env(ESTIMATE)
+if {$::env(ESTIMATE) eq "extracted"} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -$::env(ESTIMATE)
+}
 
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set dbu [$block getDbUnitsPerMicron]
