@@ -1320,3 +1320,269 @@ Clock nets                 at most seven loads each
 Earlier releases           final DEFs of 1.0, 1.1, the 1.2 base and 1.2 equal
                            to those of the last release run
 =========================  ==================================================
+
+12 Release 1.3.1 clock network and data transitions
+===================================================
+
+12.1 Purpose and bounds
+-----------------------
+
+Release 1.3.1 is a layout revision of release 1.3. It keeps the function,
+the patched RTL, the bench, the outline, macros, pins, pin order and power
+goal of 1.3, and it is the layout that would replace 1.2 at the next
+base-layer spin in place of 1.3. Its clock network is rebuilt so that every
+clock edge stays within 0.25 ns, and its data nets are repaired to a
+transition of 1.0 ns. Release 1.3 stays released, buildable and signed off
+with its open row.
+
+The bounds of 1.3.1 are listed below beside the figures of 1.2 and 1.3, at
+the slow corner unless named.
+
+==================================  ==============  =================  ============================
+Figure                              1.2 (E8)        1.3 (L6)           1.3.1 bound
+==================================  ==============  =================  ============================
+Slowest edge in the clk and hclk    0.241 ns        0.555 ns           0.25 ns at every pin, both
+networks                                                               modes, every corner
+View checks (``make views``)        8 of 8 pass     7 of 8, port arcs  8 of 8 pass
+                                                    fail
+Port skew (sign-off)                0.077 ns        0.161 ns           0.10 ns in both modes
+Least SRAM clock lead, 5 % derate   47 ps, fast     7 ps, fast         40 ps at slow and fast
+Slowest data transition             2.334 ns        2.493 ns           1.0 ns at every pin, every
+                                                                       corner
+Power, typical, 1.2's workload      65.496 mW       61.733 mW          62.0 mW at most
+Clock skew, clock latency           0.236,          0.519, 1.683 ns    reported, no bound
+                                    1.446 ns
+==================================  ==============  =================  ============================
+
+12.2 Causes
+-----------
+
+The causes were read from 1.3's sign-off reports before anything was
+changed (record N0). The slow edge lies in the wire of the ungated root net
+clknet_0_clk. Its buffer stood near the middle of the core, 724 um from the
+clk pin, and drove a 3.7 mm star of minimum width (0.583 pF) to seven loads
+up to 1,067 um away, one of them an SRAM clock feed. The only other net over
+the bound, clknet_leaf_4_clk, hung the feeds of u_stim0_bank0 and
+u_stim0_bank1 and two clock gates on stubs of 430 to 500 um. The tree had
+been built and repaired on the platform's wire figures, which put 2.5 ohm/um
+on Metal2 where sign-off's extraction has 0.44, and 0.09 fF/um on Metal5
+where it has 0.15.
+
+Port skew is set at every corner and in both modes by fill_pointer of the
+expected buffer, a register of the expected fill stream, which sits on the
+trunk branch nearest the root and arrives 0.161 ns ahead of the mean at the
+slow corner. The hclk registers stay within 0.021 ns.
+
+The view miss is no fault of the clock network. The timing model gives each
+output's earliest arrival within 2.3 ps, but the port arc check took the
+block's figure from another path than the earliest. It is mended in the
+check.
+
+12.3 Wire figures
+-----------------
+
+From the first stage on, the flow takes the resistance and capacitance of
+each routing layer from a fit to sign-off's slow extraction of the 1.3
+layout, in place of the platform's figures. ``make lpb-layer-rc`` writes them
+to ``flow/lpb_layer_rc.tcl``. The fit takes the routed length on each layer
+of the 11,018 nets of 50 um or more in 1.3's final DEF and solves by least
+squares for the figures that give each net's extracted capacitance, and its
+extracted resistance less 20 ohm a cut. One figure a layer cannot follow
+each net's neighbours, so the median error of a net's fitted capacitance is
+21.5 %. The two sets of figures are compared below.
+
+======  =================  =================  =================  =================
+Layer   Platform           Fitted             Platform           Fitted
+        ohm/um             ohm/um             fF/um              fF/um
+======  =================  =================  =================  =================
+Metal2  2.535              0.445              0.169              0.176
+Metal3  1.543              0.448              0.183              0.243
+Metal4  0.631              0.440              0.166              0.185
+Metal5  0.684              0.443              0.086              0.153
+======  =================  =================  =================  =================
+
+Each of Via1 to Via4 is set to 20 ohm, where the platform has 2 ohm. By the
+layers' shares of the routed length, a signal wire takes 0.444 ohm/um and
+0.191 fF/um and a clock wire 0.443 ohm/um and 0.182 fF/um. Global routing and
+the repair after it use the same figures with no further scale, where 1.3
+raised the signal capacitance by 1.2. ``make correlation`` sets the flow's
+global-route timing beside sign-off's (the slowest clock edges and the slack
+of the 100 worst endpoints).
+
+12.4 Clock network
+------------------
+
+The tree builder runs as in 1.3, with each clock gate at its sinks' centroid,
+leaves of at most seven sinks and no gate copies. Its slew aim is 1.83 times
+its own (``-load_ratio 1.1``), taken from the trials of ``make
+lpb-tree-probe`` as the setting of least clock power among those that built.
+The steps below follow in ``flow/lpb_clock_repair.tcl``.
+
+1. Root buffers. An sg13g2_buf_16 is placed at each of the clk and hclk pins
+   and drives every load of the pin's net, so the long wire to the tree is
+   driven from inside the block.
+2. SRAM clock feeds. Each SRAM clock pin keeps a buffer of its own
+   (sg13g2_buf_4) beside it. Its feed is the nearest net of the ungated clk
+   tree with room, counting only pins on the SRAM's clock pin side, since a
+   feed from the far side would cross the macro. The feed must give a lead
+   of 0.25 ns over the bank's output registers on the placement's
+   estimates, midway between the slow and fast arrivals. 1.3 asked 0.2 ns
+   there and got 7 ps at the fast corner with the derate. Where the nearest
+   pin of the feed net lies farther than 100 um, a repeater (sg13g2_buf_4)
+   beside that pin drives the feed, so that the trunk net sees a short stub
+   and keeps its free load. Every pin of the chosen net, the feed's own
+   input included, is then held to the edge aim with the rest of the tree.
+3. One free load. As in 1.3, a net that the builder filled to eight gives
+   the load nearest to a sibling under the same parent, so every clock net
+   has at most seven loads.
+4. Trunk layers. A trunk net is a net that a buffer drives, with two loads
+   or more and no register among them. Trunk nets are routed on Metal4 and
+   Metal5. No wider rule is used, because the extraction gives about
+   0.44 ohm/um on every layer and the edges follow the load that a net
+   carries.
+5. Edge repair. Every clock net is driven to an edge of 0.22 ns at the slow
+   corner, 30 ps inside the bound. Each round routes the whole design
+   globally and judges every net twice, with the free load on each trunk
+   net and without it, and takes the slower edge, since a route can change
+   with the free load alone. The free load is the input of a spare leaf
+   buffer (sg13g2_buf_4) placed at the spare flop's clk reach from the net's
+   driver, off the macros and their halos. Leaves keep their free load for a
+   register and are judged as they stand, and so are nets of one load, such
+   as the gate outputs and the SRAM feeds. A net over the aim first takes the
+   next size of buffer. A driver already at the largest size is copied on
+   its own input net, where a buffer drives that net and it has room, and
+   the copy takes the farther half of the loads. Otherwise a repeater
+   (sg13g2_buf_8) takes the farthest group of loads. Up to ten rounds are
+   made, with detailed placement between them. Placement estimates and
+   incremental global routes misread the long clock nets by up to a factor
+   of two (record N1), so each round routes in full.
+6. Port registers at the tree. The registers on port paths are traced from
+   every port but the clock, scan-enable and test-mode ports, with scan_en
+   and test_mode held low. They are those of capture, transmit, both fill
+   streams, fill ready, the reset synchronizer and the AHB side. In three
+   rounds on full global routes, a register whose clock arrives more than
+   0.05 ns from its clock's mean at the slow corner moves to a leaf of the
+   same gate's subtree within 120 um that has room and whose registers lie
+   within 0.04 ns of the mean. No cell is added at this stage. Clock cells
+   left with no load are removed, and the edges are judged again in up to
+   four rounds, since a moved register loads its new leaf.
+7. Timing repair. Every cell that drives a clock net is then held, the
+   constraints are read again with propagated clocks, and setup and hold
+   are repaired at both corners.
+8. Port registers after routing. The global routes' estimates put some port
+   registers' clocks up to 0.15 ns from the extraction. After detailed
+   routing the layout is therefore extracted as sign-off extracts it (the
+   kit's rules, sign-off's cut resistances and its capacitance factor of
+   1.12 at the slow corner), and the port registers are trimmed in up to
+   three rounds. The early registers of a leaf get a delay buffer
+   (sg13g2_buf_4, about 0.08 ns at the slow corner), and a second one
+   (sg13g2_buf_2) where they are more than 0.12 ns early. The leaf driver of
+   a late register takes the next size. No register moves, since a moved one
+   loads its new leaf and did not settle in run N3. Only the changed nets are
+   routed again.
+
+12.5 Data transitions
+---------------------
+
+The constraints of 1.3.1 (``constraints/csi2_pec_lpb.sdc``) are those of 1.3
+with a maximum transition of 1.0 ns on the whole design, so the repair holds
+every pin to it from placement on. In 1.3 at the slow corner, 717 input pins
+saw more than 1.0 ns, most of them on bank read-data nets driven by drive-1
+gates across a channel, and the worst, 2.493 ns at _16552_/B, lay 15 ps from
+the end of the Liberty tables. The bound also removes the crowbar current of
+slow inputs. Sign-off's electrical check holds the same bound through
+``max_slew_ns = 1.0``. The constraints of the earlier releases do not change.
+
+12.6 Power
+----------
+
+The goal stays at 62.0 mW on 1.2's workload, and no hold-cell saving is
+counted. The stronger tree and the repair on the fitted wires both cost
+power, so two levers act on the data path.
+
+1. The setup margin of the repair at global routing is 0.1 ns instead of
+   1.3's 0.3 ns, which covered 1.3's single capacitance factor. With the
+   fitted figures, run N1 closed setup at +0.93 ns at sign-off, and the
+   rebuffering for the wider margin drew 1.1 mW in inverters.
+2. After the repair at global routing, the spare slack of every path with
+   slack buys smaller cells (``LPB_RECOVER_POWER = 100``), and the changed
+   nets are routed again.
+
+The transition bounds, the SRAM lead and port skew are not traded for power.
+Should 62.0 mW be missed after three well-founded attempts, the best figure
+and its cause stand in the pending list and the README.
+
+12.7 Build and determinism
+--------------------------
+
+1.3.1 is built from synthesis to GDS by the project's flow with its own
+settings (``flow/lpb.mk``, which includes 1.3's and overrides them) in its
+own build folder (``build/csi2_pec_lpb``), stage by stage with ``make
+lpb-<stage>``. Its hooks are new files that only those settings select. The
+final DEFs of release 1.0, 1.1, the 1.2 base, 1.2 and 1.3 must stay byte-equal
+to those of runs E8 and L6, whose hashes are kept in
+``runs/release_defs.sha256``. ``make check-release-defs`` compares them in
+``make signoff``, and its case changes one byte.
+
+An incremental rerun of 1.3's placement in a used folder had given another
+placement than a clean build (run L6). The placement stage read the
+floorplan's constraints from 2_floorplan.sdc, which the scan stitch after
+global placement writes again with the scan ports in, so a rerun placed by
+the stitched constraints of the run before. The stage now restores the
+floorplan's own copy before it runs and stamps it among its inputs (commit
+9ce5be0). The spare reach table, which placement reads, was remade by date
+and now follows the content of its inputs and settings (commit 6295005). A
+changed spare margin remade the table and the placement, and the default
+then gave the clean build's table and placement again.
+
+The tree setting is chosen by a committed probe. ``make lpb-tree-probe``
+builds the tree and the global routes from a copy of the 1.3.1 placement for
+each line of ``flow/lpb_tree_probe.txt``, and reports the clock network's
+edges, port register spread, SRAM lead, slack and power on the workload's
+activity, all on the global routes' estimates.
+
+12.8 Sign-off and checks
+------------------------
+
+``signoff/csi2_pec_lpb.toml`` includes the locked limits. It signs off the
+layout in ``build/csi2_pec_lpb``, and equiv and rtl compare with the same
+patched RTL as 1.3. Its [frozen] table starts from 1.3's final DEF and keeps
+ports, pins, pin order and outline, and its [timing] table sets
+``max_slew_ns = 1.0``. Its goals are listed below.
+
+==================  ===========================================
+Goal                Bound
+==================  ===========================================
+power_mw            at most 62.0
+workload_ns         485,766.758, release 1.2's
+port_skew_ns        at most 0.10
+==================  ===========================================
+
+Sign-off reads clock slew only at register clock pins at the typical
+corner, and its timer applies a clock-path transition limit only to ideal
+clocks, so the project measures the clock bounds itself. The checks below
+run in ``make signoff`` on 1.3.1's layout with sign-off's parasitics, and
+each has a case that fails on 1.3's layout.
+
+=======================  ======================================  ===================================
+Check                    Bound                                   Case on 1.3's layout
+=======================  ======================================  ===================================
+``clock-edges``          0.25 ns at every pin of the clk and     ``clock-edges-case`` fails at
+                         hclk networks (ports, buffers, gate     clkbuf_2_0__f_clk/A (0.555 ns) and
+                         pins, SRAM and register clock pins),    on a clock net left without
+                         both modes, three corners               parasitics
+``sram-clock``           each SRAM clock leads its output        ``sram-lead-case`` fails on
+(``SRAM_MIN_LEAD``       registers by 40 ps, late SRAM clock     u_stim0_bank1 (7 ps, fast)
+``= 0.040``)             against early registers, 5 % derate,
+                         slow and fast
+``lp-trial-count``       the trial metal-only count, and the     ``lp-trial-edge-case`` fails on
+(``TRIAL_EDGE=1``)       free load joined to every trunk net     clknet_0_clk at clkbuf_2_0__f_clk/A
+                         of the extracted layout, 0.25 ns at     and on a net within the limit
+                         every pin and at the new pin            before the load is joined
+=======================  ======================================  ===================================
+
+The clock room, spare reach and closed-gate checks of 1.3, the power split
+by category beside 1.3 (``make lpb-power-split``), the correlation report and
+the DEF hashes run on 1.3.1 as well. ``make views`` writes 1.3.1's views by
+default, and ``RELEASE=1.3`` still writes those of 1.3. CI runs sign-off's
+lock, design and bench checks on the 1.3.1 configuration too.
