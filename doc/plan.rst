@@ -1497,8 +1497,11 @@ slow inputs. Sign-off's electrical check holds the same bound through
 ----------
 
 The goal stays at 62.0 mW on 1.2's workload, and no hold-cell saving is
-counted. The stronger tree and the repair on the fitted wires both cost
-power, so two levers act on the data path.
+counted. The repair's cost was first put at about 0.2 mW, from the added
+buffers at 1.3's average of 20.6 uW for a buffer of the ungated root. On the fitted
+wire figures, though, the builder sized the leaves up, and a tree built as in
+1.3 drew 0.58 mW more clock power than 1.3's in the probe's estimate (record
+N1). Two levers on the data path pay for it.
 
 1. The setup margin of the repair at global routing is 0.1 ns instead of
    1.3's 0.3 ns, which covered 1.3's single capacitance factor. With the
