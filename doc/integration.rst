@@ -335,7 +335,47 @@ Release 1.3 carries spare clusters of its own, 93 clusters of 17 cells and
 base layers are made can be done in metal alone. Every clock net keeps one
 load free for such a change.
 
-11 Not checked
+11 Release 1.3.1
+================
+
+Release 1.3.1 is a layout revision of release 1.3, with the function, ports,
+registers, limits and power goal of 1.3, and it replaces 1.3 as the layout
+for the next base-layer spin. Its clock network is rebuilt, so that every
+clock edge in the block stays within 0.25 ns, and every pin switches within
+1.0 ns (plan, section 12). The outline, macro places and orientations, pins,
+pin order, supply pins and grid are those of 1.3. Sign-off holds the ports,
+pins, pin order and outline to 1.3's final database, and
+``check-view-pin-order`` holds the abstract's pins to the pin order file,
+which is byte-equal to 1.3's (TODO-FIGURE). The abstract equals 1.3's but
+for the antenna figures of its pins, which follow the new wiring behind each
+pin, so the chip's floorplan and routing need no change and its antenna
+check must take the 1.3.1 abstract. Every other view is renewed. The GDS,
+the netlists, the SPEF and the Liberty models of both modes at the three
+corners must be taken from the release 1.3.1 layout.
+
+Each clock pin drives one sg13g2_buf_16 placed beside it, which drives the
+block's tree. The chip's trees must be balanced to the latencies of the 1.3.1
+models where they time paths into the block. At the slow corner clk reaches
+the registers after TODO-FIGURE and hclk after TODO-FIGURE. Each SRAM clock
+pin is held to lead the bank's output registers by at least 40 ps at the
+slow and fast corners, late SRAM clock against early registers with the 5 %
+derate (``make sram-clock``).
+
+The power at the workload by corner comes from the activity and extracted
+parasitics of the 1.3.1 sign-off run (``make views``), an estimate as in
+section 5, and is TODO-FIGURE.
+
+The scan chains are stitched by place in the new layout, as in 1.3, so the
+chip's scan patterns must be generated again. The spare clusters are placed
+by the method and reach of 1.3, and every clock net keeps one load free. The
+trunk nets are sized to take a spare leaf buffer at the spare flop's clk
+reach within 0.25 ns, which the trial count checks on the final layout.
+
+The early transmit arcs of 1.3's models failed the port arc check (section
+10). Record N0 found the fault in the check rather than in the models, and it
+is mended in the check. The 1.3.1 views and their checks TODO-FIGURE.
+
+12 Not checked
 ==============
 
 The sign-off drc ran the kit's main rules without its extra rules. These
