@@ -12,62 +12,67 @@ not committed). Slack is from the flow's own timing
 at the slow corner (1.08 V, 125 C) with 5 % derates and the specification's
 uncertainty, and from sign-off's extracted timing over all corners and modes
 where a sign-off run was made (R1 to R8, F1, F2, E1 to E8, S2 to S5, M0 to
-M2, M4, L1 to L7). The E runs are the release 1.1 ECO on the routed 1.0
-database, the S runs the release 1.2 base, spare cells on the routed 1.1
-database, the M runs the release 1.2 metal-only change on the 1.2 base, and
-the L runs release 1.3, a new layout of the power recovery, whose power is
-given in its record. Before the clock tree, clocks
+M2, M4, L1 to L7, N1, N2, N4). The E runs are the release 1.1 ECO on the
+routed 1.0 database, the S runs the release 1.2 base, spare cells on the
+routed 1.1 database, the M runs the release 1.2 metal-only change on the 1.2
+base, the L runs release 1.3, a new layout of the power recovery, and the N
+runs release 1.3.1, a layout revision of 1.3 that mends its clock network
+and data transitions. The power of the L and N runs is given in their
+records. Runs N1 to N4 were made on a working build, not a clean one. Before the clock tree, clocks
 are ideal and hold is shown for reference only. Area is the standard-cell
 area without macros and fill, after routing where the run was routed and at
 placement otherwise.
 
-====  =========  ==========  ========  ==========  =========  ========  =====  ===========
-Run   Commit     Stage       WNS (ns)  TNS (ns)    Hold (ns)  Overflow  DRC    Area (um2)
-====  =========  ==========  ========  ==========  =========  ========  =====  ===========
-P1    2fd59a8+   placement   -1.23     -458.6      n/a        n/a       n/a    484,918
-P3    d1b85c6    placement   0.00      0.00        -0.61      n/a       n/a    528,961
-R1    ca46132-   GDS         +0.159    0.00        +0.087     0         0      570,550
-R2    ca46132    GDS         +0.554    0.00        +0.082     0         0      n/a
-R3    eae3928    sign-off    +0.554    0.00        +0.082     0         0      569,382
-R4    652194a    sign-off    +0.551    0.00        +0.078     0         0      571,422
-R5    a5ca244    sign-off    +0.455    0.00        +0.033     0         0      576,878
-R6    a757680    sign-off    +0.595    0.00        +0.060     0         0      574,867
-F0    7767ce9-   global rt.  +0.39     0.00        n/a        122       n/a    535,237
-F1a   7767ce9-   global rt.  +0.33     0.00        n/a        0         n/a    532,586
-F1b   7767ce9-   route       +0.31     0.00        n/a        0         0      532,750
-F1    7767ce9    sign-off    +0.614    0.00        +0.066     0         0      576,360
-F2    c68b612    sign-off    +0.563    0.00        +0.094     0         0      575,820
-R7    b902b00    sign-off    +0.563    0.00        +0.094     0         0      575,820
-R8    78e3473    release     +0.563    0.00        +0.094     0         0      575,820
-E0    9e2394c    edit        n/a       n/a         n/a        n/a       n/a    n/a
-E1    4c274aa    sign-off    -0.292    -0.318      +0.066     0         0      578,070
-E2    f303c67-   slack       +0.555    0.00        +0.044     0         0      n/a
-E3    43a9fe1    sign-off    +0.563    0.00        +0.085     0         0      577,640
-E4    fd1e5da    record      +0.563    0.00        +0.085     0         0      577,640
-E5    4994c0e    release     +0.563    0.00        +0.085     0         0      577,640
-E6    5c0b2dc    release     +0.563    0.00        +0.085     0         0      577,640
-E7    952349a    release     +0.563    0.00        +0.085     0         0      577,640
-S0    bb3ada6    GDS         n/a       n/a         n/a        n/a       0      n/a
-S1    55c176f    sign-off    n/a       n/a         n/a        n/a       n/a    n/a
-S2    bb9e717    sign-off    +0.563    0.00        +0.083     0         0      596,600
-S3    088459c    record      +0.563    0.00        +0.083     0         0      596,600
-S4    c92fd6f    sign-off    +0.563    0.00        +0.083     0         0      596,600
-M0    f6b413a    sign-off    +0.563    0.00        +0.083     0         0      596,600
-M1    15a2d7d    sign-off    +0.563    0.00        +0.083     0         0      596,600
-M2    33ede21    sign-off    +0.563    0.00        +0.083     0         0      596,600
-S5    95fce82    sign-off    +0.563    0.00        +0.084     0         0      600,047
-M3    f36a881    timing      n/a       n/a         -0.060     n/a       0      n/a
-M4    c0fcf6d    sign-off    +0.563    0.00        +0.084     0         0      600,047
-E8    bfa0c82    release     +0.563    0.00        +0.084     0         0      600,047
-L0    b84bc48+   power       n/a       n/a         n/a        n/a       n/a    n/a
-L1    c9687ad+   slack       +0.497    0.00        +0.071     n/a       n/a    n/a
-L2    78aade4+   slack       +0.472    0.00        +0.061     n/a       n/a    n/a
-L3    eae1b9a+   slack       +0.480    0.00        +0.047     n/a       n/a    n/a
-L4    6e7d06a    slack       +0.060    0.00        +0.005     n/a       n/a    n/a
-L5    844f5b1-   slack       +0.541    0.00        +0.077     n/a       n/a    611,915
-L6    844f5b1    release     +0.541    0.00        +0.077     0         0      611,915
-L7    96ae30e    sign-off    +0.541    0.00        +0.077     0         0      611,915
-====  =========  ==========  ========  ==========  =========  ========  =====  ===========
+====  ===========  ==========  ===========  ===========  ===========  ===========  ===========  ===========
+Run   Commit       Stage       WNS (ns)     TNS (ns)     Hold (ns)    Overflow     DRC          Area (um2)
+====  ===========  ==========  ===========  ===========  ===========  ===========  ===========  ===========
+P1    2fd59a8+     placement   -1.23        -458.6       n/a          n/a          n/a          484,918
+P3    d1b85c6      placement   0.00         0.00         -0.61        n/a          n/a          528,961
+R1    ca46132-     GDS         +0.159       0.00         +0.087       0            0            570,550
+R2    ca46132      GDS         +0.554       0.00         +0.082       0            0            n/a
+R3    eae3928      sign-off    +0.554       0.00         +0.082       0            0            569,382
+R4    652194a      sign-off    +0.551       0.00         +0.078       0            0            571,422
+R5    a5ca244      sign-off    +0.455       0.00         +0.033       0            0            576,878
+R6    a757680      sign-off    +0.595       0.00         +0.060       0            0            574,867
+F0    7767ce9-     global rt.  +0.39        0.00         n/a          122          n/a          535,237
+F1a   7767ce9-     global rt.  +0.33        0.00         n/a          0            n/a          532,586
+F1b   7767ce9-     route       +0.31        0.00         n/a          0            0            532,750
+F1    7767ce9      sign-off    +0.614       0.00         +0.066       0            0            576,360
+F2    c68b612      sign-off    +0.563       0.00         +0.094       0            0            575,820
+R7    b902b00      sign-off    +0.563       0.00         +0.094       0            0            575,820
+R8    78e3473      release     +0.563       0.00         +0.094       0            0            575,820
+E0    9e2394c      edit        n/a          n/a          n/a          n/a          n/a          n/a
+E1    4c274aa      sign-off    -0.292       -0.318       +0.066       0            0            578,070
+E2    f303c67-     slack       +0.555       0.00         +0.044       0            0            n/a
+E3    43a9fe1      sign-off    +0.563       0.00         +0.085       0            0            577,640
+E4    fd1e5da      record      +0.563       0.00         +0.085       0            0            577,640
+E5    4994c0e      release     +0.563       0.00         +0.085       0            0            577,640
+E6    5c0b2dc      release     +0.563       0.00         +0.085       0            0            577,640
+E7    952349a      release     +0.563       0.00         +0.085       0            0            577,640
+S0    bb3ada6      GDS         n/a          n/a          n/a          n/a          0            n/a
+S1    55c176f      sign-off    n/a          n/a          n/a          n/a          n/a          n/a
+S2    bb9e717      sign-off    +0.563       0.00         +0.083       0            0            596,600
+S3    088459c      record      +0.563       0.00         +0.083       0            0            596,600
+S4    c92fd6f      sign-off    +0.563       0.00         +0.083       0            0            596,600
+M0    f6b413a      sign-off    +0.563       0.00         +0.083       0            0            596,600
+M1    15a2d7d      sign-off    +0.563       0.00         +0.083       0            0            596,600
+M2    33ede21      sign-off    +0.563       0.00         +0.083       0            0            596,600
+S5    95fce82      sign-off    +0.563       0.00         +0.084       0            0            600,047
+M3    f36a881      timing      n/a          n/a          -0.060       n/a          0            n/a
+M4    c0fcf6d      sign-off    +0.563       0.00         +0.084       0            0            600,047
+E8    bfa0c82      release     +0.563       0.00         +0.084       0            0            600,047
+L0    b84bc48+     power       n/a          n/a          n/a          n/a          n/a          n/a
+L1    c9687ad+     slack       +0.497       0.00         +0.071       n/a          n/a          n/a
+L2    78aade4+     slack       +0.472       0.00         +0.061       n/a          n/a          n/a
+L3    eae1b9a+     slack       +0.480       0.00         +0.047       n/a          n/a          n/a
+L4    6e7d06a      slack       +0.060       0.00         +0.005       n/a          n/a          n/a
+L5    844f5b1-     slack       +0.541       0.00         +0.077       n/a          n/a          611,915
+L6    844f5b1      release     +0.541       0.00         +0.077       0            0            611,915
+L7    96ae30e      sign-off    +0.541       0.00         +0.077       0            0            611,915
+N1    4f1b6ab      sign-off    +0.925       0.00         +0.058       n/a          n/a          n/a
+N2    4f1b6ab+     sign-off    +0.948       0.00         +0.060       n/a          n/a          n/a
+N4    TODO-FIGURE  sign-off    TODO-FIGURE  TODO-FIGURE  TODO-FIGURE  TODO-FIGURE  TODO-FIGURE  TODO-FIGURE
+====  ===========  ==========  ===========  ===========  ===========  ===========  ===========  ===========
 
 The record of each run that decided something is listed below.
 
@@ -92,4 +97,6 @@ S5-M4  1.2 base by each kind's own reach, 65 clusters; trunk net taken as a leaf
 E8     release 1.2 and its base from a clean clone: four releases, views, CI (e8_release)
 L0-L5  release 1.3 power recovery: budget, levers, tree probes, SRAM clocks, wire capacitance (l1_power)
 L6-L7  release 1.3 from a clean clone: five releases, views, CI, the two steps mended (l6_release)
+N0     causes of release 1.3's clock network figures and view miss (n0_cause)
+N1-N4  release 1.3.1: tree probes, edges on full global routes, port register trims, power (n1_clock_network)
 =====  ==================================================================
