@@ -1341,8 +1341,8 @@ the slow corner unless named.
 ==================================  ==============  =================  ============================
 Figure                              1.2 (E8)        1.3 (L6)           1.3.1 bound
 ==================================  ==============  =================  ============================
-Slowest edge in the clk and hclk    0.241 ns        0.555 ns           0.25 ns at every pin, both
-networks                                                               modes, every corner
+Slowest clock network edge          0.241 ns        0.555 ns           0.25 ns at every pin, both
+                                                                       modes, every corner
 View checks (``make views``)        8 of 8 pass     7 of 8, port arcs  8 of 8 pass
                                                     fail
 Port skew (sign-off)                0.077 ns        0.161 ns           0.10 ns in both modes
@@ -1498,10 +1498,10 @@ slow inputs. Sign-off's electrical check holds the same bound through
 
 The goal stays at 62.0 mW on 1.2's workload, and no hold-cell saving is
 counted. The repair's cost was first put at about 0.2 mW, from the added
-buffers at 1.3's average of 20.6 uW for a buffer of the ungated root. On the fitted
-wire figures, though, the builder sized the leaves up, and a tree built as in
-1.3 drew 0.58 mW more clock power than 1.3's in the probe's estimate (record
-N1). Two levers on the data path pay for it.
+buffers at 1.3's average of 20.6 uW for a buffer of the ungated root. On the
+fitted wire figures, though, the builder sized the leaves up, and a tree
+built as in 1.3 drew 0.58 mW more clock power than 1.3's in the probe's
+estimate (record N1). Two levers on the data path pay for it.
 
 1. The setup margin of the repair at global routing is 0.1 ns instead of
    1.3's 0.3 ns, which covered 1.3's single capacitance factor. With the
@@ -1567,22 +1567,24 @@ clocks, so the project measures the clock bounds itself. The checks below
 run in ``make signoff`` on 1.3.1's layout with sign-off's parasitics, and
 each has a case that fails on 1.3's layout.
 
-=======================  ======================================  ===================================
-Check                    Bound                                   Case on 1.3's layout
-=======================  ======================================  ===================================
-``clock-edges``          0.25 ns at every pin of the clk and     ``clock-edges-case`` fails at
-                         hclk networks (ports, buffers, gate     clkbuf_2_0__f_clk/A (0.555 ns) and
-                         pins, SRAM and register clock pins),    on a clock net left without
-                         both modes, three corners               parasitics
-``sram-clock``           each SRAM clock leads its output        ``sram-lead-case`` fails on
-(``SRAM_MIN_LEAD``       registers by 40 ps, late SRAM clock     u_stim0_bank1 (7 ps, fast)
-``= 0.040``)             against early registers, 5 % derate,
-                         slow and fast
-``lp-trial-count``       the trial metal-only count, and the     ``lp-trial-edge-case`` fails on
-(``TRIAL_EDGE=1``)       free load joined to every trunk net     clknet_0_clk at clkbuf_2_0__f_clk/A
-                         of the extracted layout, 0.25 ns at     and on a net within the limit
-                         every pin and at the new pin            before the load is joined
-=======================  ======================================  ===================================
+=========================  ======================================  ===================================
+Check                      Bound                                   Case on 1.3's layout
+=========================  ======================================  ===================================
+``clock-edges``            0.25 ns at every pin of the clk and     ``clock-edges-case`` fails at
+                           hclk networks (ports, buffers, gate     clkbuf_2_0__f_clk/A (0.555 ns) and
+                           pins, SRAM and register clock pins),    on a clock net left without
+                           both modes, three corners               parasitics
+``sram-clock``             each SRAM clock leads its output        ``sram-lead-case`` fails on
+                           registers by 40 ps                      u_stim0_bank1 (7 ps, fast)
+                           (``SRAM_MIN_LEAD = 0.040``), late SRAM
+                           clock against early registers, 5 %
+                           derate, slow and fast
+``lp-trial-count``         the trial metal-only count, and with    ``lp-trial-edge-case`` fails on
+                           ``TRIAL_EDGE=1`` the free load joined   clknet_0_clk at clkbuf_2_0__f_clk/A
+                           to every trunk net of the extracted     and on a net within the limit
+                           layout, 0.25 ns at every pin and at     before the load is joined
+                           the new pin
+=========================  ======================================  ===================================
 
 The clock room, spare reach and closed-gate checks of 1.3, the power split
 by category beside 1.3 (``make lpb-power-split``), the correlation report and
