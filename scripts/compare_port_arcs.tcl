@@ -69,7 +69,19 @@ set tolerance_floor 0.010
 # launched by a register. Clocks are propagated, and ports see no driving
 # cell, as in the view's own constraints. Path points count from the launch
 # edge, so the figures do not depend on which clock the port delays name.
+#
+# The model's arcs are the earliest and latest arrival at each output and the
+# largest margin at each input, over every path, with no reconvergence credit,
+# since the model has no clock pin inside it to share a clock path with. Its
+# delay tables hold no derate (this session applies it) and its check tables
+# hold it. The block's constraints refer the port delays to a register clock
+# pin inside the block, so each path gets its own credit, and the path with
+# the least slack need not be the one with the extreme arrival. Credit is
+# therefore turned off while the figures are taken. Every path into one
+# endpoint then has the same required time, and the least-slack path there is
+# the one with the earliest or latest arrival, or the largest margin.
 proc port_figures {{result {}}} {
+  sta::set_crpr_enabled 0
   set ports [dict create]
   foreach port [concat [all_inputs] [all_outputs]] {
     dict set ports [get_full_name $port] 1
