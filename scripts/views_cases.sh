@@ -20,10 +20,11 @@ view() {
   echo "$VIEWS/${DESIGN}$1"
 }
 
-# Copy of a Liberty view with the late clock-to-output arc of one output pin
-# (the timing group without sdf_cond) scaled by a factor
+# Copy of a Liberty view with the late or early clock-to-output arc of one
+# output pin scaled by a factor. The early arc is the timing group with
+# sdf_cond.
 scale_arc() {
-  awk -v pin="$3" -v factor="$4" '
+  awk -v arc="$3" -v pin="$4" -v factor="$5" '
     function scale(line,    head, body, tail, count, numbers, i) {
       head = substr(line, 1, index(line, "\"") )
       body = substr(line, index(line, "\"") + 1)
@@ -40,17 +41,19 @@ scale_arc() {
     inside && /^ *pin\(/ { inside = 0 }
     inside && /timing\(\) *\{/ { early = 0 }
     inside && /sdf_cond/ { early = 1 }
-    inside && !early && /cell_(rise|fall)\(/ { table = 1 }
+    inside && early == (arc == "early") && /cell_(rise|fall)\(/ { table = 1 }
     table && /"/ { $0 = scale($0); scaled++ }
     table && /\);/ { table = 0 }
     { print }
     END {
-      if (scaled == 0) { print "no late arc of " pin " found" > "/dev/stderr"; exit 1 }
+      if (scaled == 0) { print "no " arc " arc of " pin " found" > "/dev/stderr"; exit 1 }
     }
   ' "$1" > "$2"
 }
 
-# case, view that is copied, fault
+# case, view that is copied, fault. The early arc of tx_data[11] is made 3 %
+# later, toward a launch path with more reconvergence credit than the
+# earliest one, which a check that read the least-slack path would pass.
 cases=(
   "lef_pin          .lef                       pins"
   "lef_size         .lef                       size"
@@ -65,7 +68,8 @@ cases=(
   "lib_direction    _func_${fast}.lib          direction"
   "lib_corner       _func_${slow}.lib          corner"
   "lib_arcs         _shift_${fast}.lib         arcs"
-  "lib_scaled       _func_${slow}.lib          arc"
+  "lib_scaled       _func_${slow}.lib          arc: tx_valid\[3\] late against clk"
+  "lib_early        _func_${slow}.lib          arc: tx_data\[11\] early against clk"
   "sdc_source       _func_${slow}.sdc          self-contained"
   "sdc_budget       _func_${slow}.sdc          state"
   "sdc_reason       _shift_${slow}.sdc         reason"
@@ -90,7 +94,9 @@ for row in "${cases[@]}"; do
     *)          copy=$work/$(basename "$source") ;;
   esac
   if [ "$kind" = lib_scaled ]; then
-    scale_arc "$source" "$copy" "tx_valid[3]" 1.05 > "$log" 2>&1
+    scale_arc "$source" "$copy" late "tx_valid[3]" 1.05 > "$log" 2>&1
+  elif [ "$kind" = lib_early ]; then
+    scale_arc "$source" "$copy" early "tx_data[11]" 1.03 > "$log" 2>&1
   else
     $PYTHON tests/cases/views_bad.py "$kind" "$source" "$copy" "$LAYER_MAP" > "$log" 2>&1
   fi
@@ -123,7 +129,7 @@ for row in "${cases[@]}"; do
         --physical-netlist "$(view _physical.v)" --lef ${LEF_FILES#* } --ties $TIES --signoff "$SIGNOFF_DIR" \
         --spef "$slow=$spef" >> "$log" 2>&1
       ;;
-    lib_scaled)
+    lib_scaled | lib_early)
       mode=func
       MODE=$mode CORNER=$slow SIDE=block ODB=$ODB LIB_FILES="$SLOW_LIBS" SPEF=$(view "_${slow}.spef") \
         SDC=$VIEWS/model/${DESIGN}_${mode}_${slow}.lib.sdc FIGURES=$work/block.tsv \
