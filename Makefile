@@ -976,8 +976,8 @@ check-view-arcs:
 	[ $$failed -eq 0 ]
 
 # The launch paths behind each output's early arc in one mode and corner: the
-# path whose arrival the port arc check takes, the earliest one, and the
-# view's figure. ASSIGNED_EDGE ("pin slew") sets the edge at one clock pin.
+# path with the least hold slack, the earliest one, and the view's figure.
+# ASSIGNED_EDGE ("pin slew") sets the edge at one clock pin.
 PORT_PATH_MODE   ?= func
 PORT_PATH_CORNER ?= slow_1p08V_125C
 ASSIGNED_EDGE    ?=

@@ -144,10 +144,9 @@ proc end_arrival {end} {
   get_property [lindex [get_property $end points] end] arrival
 }
 
-# The check's figure is the arrival of the path with the least hold slack.
 # Where the output delay refers to a register clock pin inside the block, each
-# launch gets its own reconvergence credit, so that path need not be the
-# earliest.
+# launch gets its own reconvergence credit, so the path with the least hold
+# slack need not be the earliest.
 set rows {}
 foreach port [get_ports $outputs] {
   set name [get_full_name $port]
@@ -159,8 +158,8 @@ foreach port [get_ports $outputs] {
   if {[llength $ends] == 0} {
     stop "$name has no early path"
   }
-  set checked [lindex $ends 0]
-  set earliest $checked
+  set least [lindex $ends 0]
+  set earliest $least
   foreach end $ends {
     if {[end_arrival $end] < [end_arrival $earliest]} {
       set earliest $end
@@ -171,7 +170,7 @@ foreach port [get_ports $outputs] {
     stop "$name: no path of the 50 reaches the earliest arrival of $arrival ns"
   }
   set row [list $name [dict get $view_figures $name]]
-  foreach end [list $checked $earliest] {
+  foreach end [list $least $earliest] {
     set register [register_of $end]
     lassign [slowest_clock_edge $register] edge edge_pin
     lappend row [end_arrival $end] $register [expr {-1e9 * [$end check_crpr]}] [get_property $end slack] $edge $edge_pin
@@ -184,48 +183,48 @@ foreach port [get_ports $outputs] {
 # =============================================================================
 
 puts ""
-puts "Early arcs of $mode at $corner in ns, the check's path (least hold slack) against the earliest arrival"
-puts [format "%-16s %8s %8s %8s %9s %9s %9s" Port View Check Earliest "Chk-erl" "View-chk" "View-erl"]
-set largest_check 0.0
+puts "Early arcs of $mode at $corner in ns, the least-slack path against the earliest arrival"
+puts [format "%-16s %8s %8s %8s %9s %9s %9s" Port View Least Earliest "Lst-erl" "View-lst" "View-erl"]
+set largest_least 0.0
 set largest_earliest 0.0
 foreach row $rows {
-  lassign $row name view check_arrival - - - - - earliest_arrival
-  set by_check [expr {1000 * ($view - $check_arrival)}]
+  lassign $row name view least_arrival - - - - - earliest_arrival
+  set by_least [expr {1000 * ($view - $least_arrival)}]
   set by_earliest [expr {1000 * ($view - $earliest_arrival)}]
-  if {abs($by_check) > abs($largest_check)} {
-    set largest_check $by_check
-    set largest_check_port $name
+  if {abs($by_least) > abs($largest_least)} {
+    set largest_least $by_least
+    set largest_least_port $name
   }
   if {abs($by_earliest) > abs($largest_earliest)} {
     set largest_earliest $by_earliest
     set largest_earliest_port $name
   }
-  if {abs($check_arrival - $earliest_arrival) > 0.0005} {
-    puts [format "%-16s %8.4f %8.4f %8.4f %+9.1f %+9.1f %+9.1f" $name $view $check_arrival $earliest_arrival \
-            [expr {1000 * ($check_arrival - $earliest_arrival)}] $by_check $by_earliest]
+  if {abs($least_arrival - $earliest_arrival) > 0.0005} {
+    puts [format "%-16s %8.4f %8.4f %8.4f %+9.1f %+9.1f %+9.1f" $name $view $least_arrival $earliest_arrival \
+            [expr {1000 * ($least_arrival - $earliest_arrival)}] $by_least $by_earliest]
   }
 }
 puts "Only ports whose two paths differ are listed. Differences are in ps."
 set gaps [lmap row $rows { expr {1000 * ([lindex $row 2] - [lindex $row 8])} }]
 set widest [tcl::mathfunc::max {*}$gaps]
-puts [format "largest gap between the check's path and the earliest: %.1f ps at %s" $widest \
+puts [format "largest gap between the least-slack path and the earliest: %.1f ps at %s" $widest \
         [lindex [lindex $rows [lsearch -exact $gaps $widest]] 0]]
 
 puts ""
 puts "Launch registers of the listed ports, with reconvergence credit, hold slack and the slowest clock path edge"
 puts [format "%-16s %-8s %-44s %7s %7s %6s  %s" Port Path Register Credit Slack Edge "At pin"]
 foreach row $rows {
-  lassign $row name - check_arrival - - - - - earliest_arrival
-  if {abs($check_arrival - $earliest_arrival) <= 0.0005} {
+  lassign $row name - least_arrival - - - - - earliest_arrival
+  if {abs($least_arrival - $earliest_arrival) <= 0.0005} {
     continue
   }
-  foreach label {check earliest} first {2 8} {
+  foreach label {least earliest} first {2 8} {
     lassign [lrange $row $first [expr {$first + 5}]] - register credit slack edge edge_pin
     puts [format "%-16s %-8s %-44s %7.4f %7.4f %6.3f  %s" $name $label $register $credit $slack $edge $edge_pin]
   }
 }
 
 puts ""
-puts [format "largest view difference from the check's figure: %+.1f ps at %s" $largest_check $largest_check_port]
+puts [format "largest view difference from the least-slack path: %+.1f ps at %s" $largest_least $largest_least_port]
 puts [format "largest view difference from the earliest arrival: %+.1f ps at %s" $largest_earliest $largest_earliest_port]
 puts "port paths of $mode at $corner: [llength $rows] outputs"
