@@ -88,7 +88,10 @@ safe side for the chip's hold checks. Every other group, and both other
 corners, pass. The clock report gives the slowest edge of the clk network at
 0.555 ns at the slow corner, on the input of clkbuf_2_0__f_clk, against
 0.241 ns at most in 1.2; a trunk of the ungated tree that slow is the likely
-cause, and it was not mended in this release.
+cause, and it was not mended in this release. The later record "N0: causes of
+release 1.3's clock network figures" found the cause in the check instead,
+which read the arrival of the least-slack path at each output, not the
+earliest arrival.
 
 The pin order is byte-equal to release 1.2's (run E8). The abstract equals
 1.2's in every line but the antenna figures of its pins (3,029 ANTENNA lines
