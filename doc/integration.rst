@@ -166,13 +166,15 @@ clock-to-output arcs are written without it. The chip must therefore derate
 the models' cell delays as it derates its own cells, and must not derate
 their checks (``set_timing_derate`` without ``-cell_check``). Timed so, each
 model is compared port by port with the block's own timing at its corner and
-mode, from the same constraints and SPEF on the final database. Input setup
-and hold and the late and early clock-to-output must agree within 1 % or
-10 ps, whichever is more. The table below gives the largest difference found
-on release 1.1's views (``checks/arcs_<mode>_<corner>.tsv``), which equal
-release 1.0's but for 5.3 ps in shift at the slow corner. Ports that the block
-bounds by an exception alone (rst_n, and the scan ports in func) are not
-compared.
+mode, from the same constraints and SPEF on the final database. The models
+carry no reconvergence credit, so the block's figures are taken without it:
+the earliest and latest arrival at each output and the largest setup and
+hold margin at each input. Input setup and hold and the late and early
+clock-to-output must agree within 1 % or 10 ps, whichever is more. The table
+below gives the largest difference found on release 1.1's views
+(``checks/arcs_<mode>_<corner>.tsv``), which equal release 1.0's but for
+5.3 ps in shift at the slow corner. Ports that the block bounds by an
+exception alone (rst_n, and the scan ports in func) are not compared.
 
 ===============  ===========  ============  ==============================
 Corner           func (ps)    shift (ps)    Group
@@ -185,9 +187,10 @@ fast_1p32V_m40C  5.0          5.0           AHB inputs, setup against hclk
 The views and their checks take the layout from ``VIEW_ODB``, ``VIEW_DEF``
 and ``VIEW_FINAL_GDS``, the sign-off run from ``SIGNOFF_DIR`` and write to
 ``VIEWS``, so they can be made for another database of the block. ``make
-check-views-cases`` must fail each of its 18 faulty copies of the views,
-among them a model with one clock-to-output arc scaled by 1.05, which it did
-on release 1.0 and on release 1.1's views of the ECO layout (run E4).
+check-views-cases`` must fail each of its faulty copies of the views, among
+them a model with one late clock-to-output arc scaled by 1.05, which it did
+on release 1.0 and on release 1.1's views of the ECO layout (run E4). A
+nineteenth copy makes the early arc of tx_data[11] 3 % later.
 
 8 Release 1.1
 =============
@@ -297,9 +300,10 @@ cut area, diffusion area and ratios), which follow the new wiring behind
 each pin. The chip's floorplan and routing need no change, but its antenna
 check must take the 1.3 abstract. Every other view is new: the GDS, the
 netlists, the SPEF and the Liberty models of both modes at the three corners
-must be taken from the release 1.3 layout. The 1.3 models' early transmit
-arcs at the slow corner are up to 54 ps (2.3 %) faster than the block's own
-timing (section 7), which is open.
+must be taken from the release 1.3 layout. The 1.3 models agree with the
+block's own timing within the tolerance of section 7. Run L6 reported their
+early transmit arcs at the slow corner 54 ps faster than the block, which was
+a fault of the check, since corrected.
 
 Each bank's output registers have a clock gate of their own, so only the
 banks being read take a clock (csi2_pec line buffers, section 1). No port
