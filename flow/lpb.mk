@@ -39,11 +39,10 @@ export LPB_SRAM_REPEATER_SPAN  = 100
 export LPB_ROUTING_LAYERS      = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
 # The SRAM clock lead is judged on arrivals midway between the two corners.
-# 1.3's 0.2 ns there came out as 7 ps at the fast corner with the derate, on
-# slow trunk edges. With sharp edges 0.25 ns gave 92 ps at the fast corner
-# (run N4), and a lead beyond need costs setup into the SRAMs, whose fill
-# data paths then took 174 inverters of rebuffering, so 0.18 ns is asked.
-export LP_SRAM_CLOCK_LEAD = 0.18
+# 1.3's 0.2 ns there came out as 7 ps at the fast corner with the derate.
+# With sharp edges 0.25 ns gave 92 ps at the fast corner (run N4), and
+# 0.18 ns gave 6 ps (run N5), so 1.3.1 asks 0.25 ns for its 40 ps.
+export LP_SRAM_CLOCK_LEAD = 0.25
 
 # Largest offset of a port register's clock from the mean of its clock's port
 # registers, in ns at the slow corner on the placement's estimates, against
