@@ -1370,15 +1370,15 @@ power-split-case: $(WORK)/platform.done
 # own global route of the placement that the flow routed
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(NUM_CORES)
 
-# The pictures show the layout of the latest release, 1.3's, and its clock
-# tree by gating domain. Release 1.3's flow runs through its own targets, so
-# these are drawn from its final DEF as it stands (make lp-gds first).
+# The pictures show the layout of the latest release, 1.3.1's, and its clock
+# tree by gating domain. Release 1.3.1's flow runs through its own targets,
+# so these are drawn from its final DEF as it stands (make lpb-gds first).
 doc/layout.png: scripts/layout_image.tcl FORCE
-	DEF=$(LP_WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+	DEF=$(LPB_WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/layout_image.tcl
 
 doc/clock_tree.png: scripts/clock_image.tcl FORCE
-	DEF=$(LP_WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+	DEF=$(LPB_WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/clock_image.tcl
 
 # The spare clusters of the release 1.2 base over the dimmed layout
