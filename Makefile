@@ -1222,6 +1222,18 @@ port-skew-table: $(WORK)/platform.done
 	$(PYTHON) scripts/port_skew_table.py --signoff $(PORT_SKEW_REPORT) --ports $(MEASURE_DIR)/port_skew_ports.tsv | \
 	  tee $(MEASURE_DIR)/port_skew_table.log
 
+# The slowest input pin transition of a final layout and the count above a
+# bound, with sign-off's parasitics at the slow corner: a report for the
+# records, since sign-off's electrical check holds release 1.3.1 to 1.0 ns.
+# It runs in the timer that sign-off uses, whose figures it then equals.
+TRANSITION_BOUND ?= 1.0
+
+.PHONY: data-transitions
+
+data-transitions: $(WORK)/platform.done
+	$(call CORNER_ENV,slow_1p08V_125C) SDC_FILES="$(MODE_SDC_func)" TRANSITION_BOUND=$(TRANSITION_BOUND) \
+	  $(VIEW_STA_RUN) scripts/data_transitions.tcl 2>&1 | grep -A11 "^Input pin transitions"
+
 # Each of the clock and utilization checks must fail on its bad inputs
 measure-cases: $(WORK)/platform.done
 	$(call CORNER_ENV,slow_1p08V_125C) SDC_FILES="$(MODE_SDC_func)" PLACED_DEF=$(WORK)/3_place.def \
