@@ -8,13 +8,14 @@ builds packets from a stimulus line and maps them back onto the lanes. The
 block is one flat level with eight RM_IHPSG13_1P_512x64 line-buffer banks and
 an AHB-Lite register slave.
 
-![routed layout of release 1.3 (run L6)](doc/layout.png)
+![routed layout of release 1.3.1 (run N7)](doc/layout.png)
 
-The current release is 1.3. It keeps the function, pins and pin order of
-release 1.2 and draws 61.7 mW on the workload where 1.2 draws 65.5 mW, as a
-new full-mask implementation that would replace 1.2 at the next base-layer
-spin (section "Release 1.3" below). Release 1.2 stays buildable and signed
-off.
+The current release is 1.3.1, a layout revision of release 1.3 with its
+function, RTL, bench, outline, macros, pins and pin order. It mends 1.3's
+clock network and holds every data transition to 1.0 ns (section "Release
+1.3.1" below). Two of its goals stand open in `signoff/pending`: power is
+62.35 mW against 62.0 mW, and port skew 0.139 ns against 0.10 ns. Releases
+1.3 and 1.2 stay buildable and signed off.
 
 ## Targets and results
 
@@ -125,6 +126,66 @@ passes, as the notes below say, and they qualify some figures.
   kit's clock gate and leaves the SRAM inputs free, so it does not show them
   equal between the releases. The tree probes that chose the slew aim rest
   on estimates (`runs/l1_power.rst`).
+
+## Release 1.3.1
+
+Release 1.3.1 is a layout revision of release 1.3 with its function, RTL,
+bench, outline, macros, pins and pin order (plan, section 12). It would
+replace 1.3 at the next base-layer spin. Record N0 (`runs/n0_cause.rst`)
+traced 1.3's slow clock edge to its root net, 3,732 um of wire and seven
+loads on one buffer with an SRAM feed hanging on it, and found the view miss
+of 1.3 to be the port arc check's fault, which is mended. Runs N1 to N6
+(`runs/n1_clock_network.rst`) built the new clock network:
+
+- `make lpb-layer-rc` fits each routing layer's resistance and capacitance
+  to sign-off's slow extraction of 1.3 (`scripts/layer_rc.py`), and the flow
+  uses these figures from the first stage on.
+- `constraints/csi2_pec_lpb.sdc` bounds every transition at 1.0 ns, so the
+  flow repairs the long data nets from placement on. Sign-off holds the same
+  bound (`max_slew_ns = 1.0`).
+- `make lpb-gds` builds the layout under `build/csi2_pec_lpb` with the
+  settings of `flow/lpb.mk`: a buffer beside each clock pin, SRAM clock
+  feeds from the side of the SRAM's clock pin with a repeater beside a far
+  trunk point, one free load on every clock net, every clock net held to
+  0.22 ns on full global routes with the free load taken on trunk nets, and
+  port registers trimmed to their clock's mean after detailed routing on
+  wires extracted as sign-off extracts them, with hold repaired after.
+- `make lpb-tree-probe` and the clock and power probes judge tree settings
+  at global routing; `make correlation` sets the flow's timing beside
+  sign-off's.
+- `make clock-edges` holds every pin of the clk and hclk networks to 0.25 ns
+  in both modes at every corner on sign-off's parasitics, `make sram-clock`
+  with `SRAM_MIN_LEAD=0.040` each SRAM clock to a 40 ps lead, and `make
+  lp-trial-count TRIAL_EDGE=1` every trunk net to 0.25 ns with the free
+  load; their cases fail on release 1.3.
+- `signoff/csi2_pec_lpb.toml` keeps 1.3's ports, pins, pin order and outline
+  and sets the goals of at most 62.0 mW on 1.2's workload and 0.10 ns of
+  port skew.
+
+The figures of releases 1.2, 1.3 and 1.3.1 are compared below, from runs L6
+and N7 (1.2's layout equals that of run E8, 1.3's that of L6); the data
+transitions come from `make data-transitions` on the same layouts.
+
+| Figure, slow corner unless named              | 1.2              | 1.3              | 1.3.1            |
+|-----------------------------------------------|------------------|------------------|------------------|
+| Slowest clock network edge                    | 0.241 ns         | 0.555 ns, clknet_0_clk | @@EDGE@@ |
+| Slowest data transition, pins over 1.0 ns     | 2.334 ns, 656    | 2.493 ns, 717    | 0.763 ns, 0      |
+| Clock skew, clk latency                       | 0.236, 1.446 ns  | 0.519, 1.683 ns  | @@SKEW@@ |
+| Port skew and its register                    | 0.077 ns         | 0.161 ns, fill_pointer | @@PORT@@ |
+| Least SRAM lead, slow and fast                | 141, 47 ps       | 127, 7 ps        | @@LEAD@@ |
+| Setup and hold slack                          | +0.563, +0.084 ns | +0.541, +0.077 ns | @@SLACK@@ |
+| Hold cells, clock buffers                     | 1,434, 1,434     | 1,762, 1,390     | @@CELLS@@ |
+| Power, typical (estimate)                     | 65.496 mW        | 61.733 mW        | @@POWER@@ |
+| Cells placed, without fill                    | 26,830           | 28,173           | @@PLACED@@ |
+
+The clock network costs more than 1.3's, and the 1.0 ns bound drives the
+long fill and read data nets through 447 more inverters, against the power
+that the sharper clock edges save in the flip-flops (`runs/n1_clock_network.rst`,
+section 3). Power and port skew each missed their goal after three
+attempts, and both stand in `signoff/pending` with the best figure and what
+limits it.
+
+![clock tree of release 1.3.1 by gating domain](doc/clock_tree.png)
 
 ## Release 1.3
 
@@ -315,10 +376,10 @@ to its final layout are listed below.
 | `rtl/`         | SystemVerilog, one module per file                              |
 | `tb/`          | reference model and self-checking testbench                     |
 | `tests/`       | harnesses of the project's own checks; `cases/` holds the BMP and RAW frames made by `scripts/make_cases.py` and the bad inputs |
-| `constraints/` | SDC by mode (func, shift) and the scan ports                    |
+| `constraints/` | SDC by mode (func, shift) and the scan ports, and release 1.3.1's transition bound |
 | `eco/`         | the release 1.1 and 1.2 patches of the locked 1.0 RTL and bench, and the release 1.3 RTL patch |
 | `formal/`      | the port proof of the release 1.3 line buffers against release 1.2's |
-| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps, the release 1.2 base's spare steps, the release 1.2 metal-only steps, and release 1.3's settings and hooks (`lp.mk`, `lp_*.tcl`) |
+| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps, the release 1.2 base's spare steps, the release 1.2 metal-only steps, release 1.3's settings and hooks (`lp.mk`, `lp_*.tcl`) and release 1.3.1's (`lpb.mk`, `lpb_*.tcl`, the fitted layer figures) |
 | `scripts/`     | the project's own checks, counts and pictures                   |
 | `signoff/`     | sign-off configuration, locked limits and pending items         |
 | `doc/`         | specification, interface, design review, bank map, integration notes |
@@ -337,12 +398,13 @@ their versions and the step each runs are given in `tools/README.rst`.
 
 | Command        | Does                                                              |
 |----------------|-------------------------------------------------------------------|
-| `make ci`      | the test command: sign-off of lock, design, bench, coverage and mutants; the lock, design and bench of the 1.1, 1.2 base, 1.2 and 1.3 configurations on their patched copies; the flow through placement; flow and layout checks; equivalence of the placed netlist; early sign-off |
+| `make ci`      | the test command: sign-off of lock, design, bench, coverage and mutants; the lock, design and bench of the 1.1, 1.2 base, 1.2, 1.3 and 1.3.1 configurations on their patched copies; the flow through placement; flow and layout checks; equivalence of the placed netlist; early sign-off |
 | `make place`   | synthesis, floorplan and placement                                |
 | `make gds`     | the layout to GDS                                                 |
-| `make signoff` | release 1.0 to GDS, the release 1.1 ECO on it, the 1.2 base's spares on that, the release 1.2 metal-only change on the base, release 1.3 by its own flow, then a whole sign-off run of each and the project's checks on each layout, five releases side by side |
-| `make views`   | after `make signoff`: release 1.3's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, power) and their checks; `RELEASE=1.2`, `1.1` or `1.0` for those releases |
+| `make signoff` | release 1.0 to GDS, the release 1.1 ECO on it, the 1.2 base's spares on that, the release 1.2 metal-only change on the base, releases 1.3 and 1.3.1 by their own flows, then a whole sign-off run of each and the project's checks on each layout, six releases side by side |
+| `make views`   | after `make signoff`: release 1.3.1's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, power) and their checks; `RELEASE=1.3`, `1.2`, `1.1` or `1.0` for those releases |
 | `make lp-gds`  | release 1.3 from synthesis of its patched copy to GDS under `build/csi2_pec_lp` |
+| `make lpb-gds` | release 1.3.1 from synthesis of the same copy to GDS under `build/csi2_pec_lpb` |
 | `make buffer-proof` | the port proof of the release 1.3 line buffers (about 20 minutes) |
 | `make lp-power-split` | the power of releases 1.2 and 1.3 by category, from their sign-off runs |
 | `make eco-layout` | the release 1.1 ECO: patched sources, their synthesis, the netlist patch and the layout steps |
