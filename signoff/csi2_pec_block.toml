@@ -1,18 +1,6 @@
 # -----------------------------------------------------------------------------
-# csi2_pec_block.toml    modes, macros and exceptions of every release
+# csi2_pec_block.toml    macros and exceptions of every release
 # -----------------------------------------------------------------------------
-
-# =============================================================================
-# Modes
-# =============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/csi2_pec_func.sdc", "constraints/csi2_pec_scan.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/csi2_pec_shift.sdc", "constraints/csi2_pec_scan.sdc"]
 
 # =============================================================================
 # Macros and inserted logic

@@ -2,7 +2,7 @@
 # csi2_pec_eco.toml    sign-off configuration of the release 1.1 ECO
 # -----------------------------------------------------------------------------
 
-include  = ["signoff/csi2_pec.limits.toml", "signoff/csi2_pec_block.toml"]
+include  = ["signoff/csi2_pec.limits.toml", "signoff/csi2_pec_block.toml", "signoff/csi2_pec_modes.toml"]
 design   = "build/eco/src/design.json"
 patience = 2                       # routed block with fill: drc and lvs run long
 

@@ -2,7 +2,7 @@
 # csi2_pec_lp.toml    sign-off configuration of release 1.3
 # -----------------------------------------------------------------------------
 
-include  = ["signoff/csi2_pec.limits.toml", "signoff/csi2_pec_block.toml"]
+include  = ["signoff/csi2_pec.limits.toml", "signoff/csi2_pec_block.toml", "signoff/csi2_pec_modes.toml"]
 design   = "build/lp/src/design.json"
 patience = 2                       # routed block with fill: drc and lvs run long
 
