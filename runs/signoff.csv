@@ -50,6 +50,23 @@ csi2_pec_lp,setup_slack_ns,0.540517
 csi2_pec_lp,synth_cells,18685
 csi2_pec_lp,timed_endpoints,28748
 csi2_pec_lp,wire_length_um,2.27672e+06
+csi2_pec_lpb,bench_rx_cphy_line_cycles,960
+csi2_pec_lpb,bench_rx_dphy_line_cycles,720
+csi2_pec_lpb,bench_tx_cphy_line_cycles,960
+csi2_pec_lpb,bench_tx_dphy_line_cycles,720
+csi2_pec_lpb,cell_area_um2,601475
+csi2_pec_lpb,core_area_um2,2.32328e+06
+csi2_pec_lpb,die_area_um2,2.39118e+06
+csi2_pec_lpb,excepted_endpoints,4386
+csi2_pec_lpb,exceptions,16
+csi2_pec_lpb,hold_slack_ns,0.062498
+csi2_pec_lpb,max_delays_ns,8.333
+csi2_pec_lpb,period_ns,8.333
+csi2_pec_lpb,power_mw,62.35
+csi2_pec_lpb,setup_slack_ns,0.954168
+csi2_pec_lpb,synth_cells,18685
+csi2_pec_lpb,timed_endpoints,28748
+csi2_pec_lpb,wire_length_um,2.25689e+06
 csi2_pec_metal,bench_rx_cphy_line_cycles,960
 csi2_pec_metal,bench_rx_dphy_line_cycles,720
 csi2_pec_metal,bench_tx_cphy_line_cycles,960
