@@ -486,13 +486,13 @@ plan and the release 1.3 records, and worked ordinary operation, the limits,
 the mode changes and the budgets through them. All five findings led to a
 change of the plan. They are listed below with the fix as built and the
 checks that cover them. The results on 1.3.1 are those of its sign-off runs
-(runs N1 to N4).
+(runs N1 to N7).
 
 =====  ================================  ========  ================================  ============================
 No.    Failing case                      Severity  Fix                               Covered by
 =====  ================================  ========  ================================  ============================
 CN-1   a 0.25 ns clock bound in the SDC  serious   the project measures the edge at  clock-edges on 1.3.1
-       is never compared, since the                every pin of the clk and hclk     (TODO-FIGURE);
+       is never compared, since the                every pin of the clk and hclk     (0.180 ns at most, N7);
        timer applies a clock-path limit            networks on sign-off's            clock-edges-case fails on
        only to ideal clocks and                    parasitics, both modes, every     1.3 at clkbuf_2_0__f_clk/A
        sign-off reads register clock               corner (make clock-edges, in      (0.555 ns)
@@ -501,29 +501,29 @@ CN-1   a 0.25 ns clock bound in the SDC  serious   the project measures the edge
        would pass                                  settings alone
 CN-2   the repair's power is paid with   serious   no hold-cell credit; the tree's   power_mw goal of 62.0 mW (N1
        a hold-cell saving, but most of             cost estimated before the build   62.419, N2 62.116, N4
-       1.3's extra hold cells came with            by make lpb-tree-probe; setup     TODO-FIGURE); make
-       the capacitance factor and                  margin 0.1 ns and power recovery  lpb-power-split beside 1.3
-       margin of run L5, and a root                on the spare slack at global
+       1.3's extra hold cells came with            by make lpb-tree-probe; setup     62.560, N7 62.350, open);
+       the capacitance factor and                  margin 0.1 ns and power recovery  make lpb-power-split beside
+       margin of run L5, and a root                on the spare slack at global      1.3
        buffer and a dozen trunk                    routing (flow/lpb.mk); bounds
        repeaters take the 0.27 mW of               not traded for power
        headroom
 CN-3   a trunk net sized just to the     moderate  every clock net driven to         lp-trial-count with
        bound, 0.23 ns with about                   0.22 ns on full global routes,    TRIAL_EDGE=1 on 1.3.1
-       250 fF, reaches about 0.27 ns               each trunk net judged with the    (TODO-FIGURE);
+       250 fF, reaches about 0.27 ns               each trunk net judged with the    (0.216 ns at most, N7);
        once a metal-only change joins a            free load at the spare flop's     lp-trial-edge-case fails on
        spare leaf buffer 200 um away,              clk reach and without it          1.3's root net
        and that change cannot resize               (flow/lpb_clock_repair.tcl)
        the driver
 CN-4   port skew counts every register   moderate  record N0 names the expected      port_skew_ns goal of 0.10 ns
        on a port path, so a balanced               fill stream's fill_pointer at     (N1 0.191, N2 0.159, N4
-       capture and transmit subtree                every corner in both modes;       TODO-FIGURE); make
-       leaves 0.10 ns missed where a               every register on a functional    port-skew-table
-       fill stream or hclk register                port path, hclk included, is
+       capture and transmit subtree                every corner in both modes;       0.128, N7 0.139, open);
+       leaves 0.10 ns missed where a               every register on a functional
+       fill stream or hclk register                port path, hclk included, is      make port-skew-table
        sets it                                     moved at the tree and trimmed
                                                    after routing on the extracted
                                                    layout
 CN-5   an SRAM clock feed moved to an    moderate  feed from the SRAM's clock pin    clock-edges and sram-clock
-       earlier trunk point hangs a long            side, every pin of its net held   on 1.3.1 (TODO-FIGURE);
+       earlier trunk point hangs a long            side, every pin of its net held   on 1.3.1 (224 and 93 ps, N7);
        wire on the trunk net, and the              to the edge aim; a repeater       sram-lead-case fails on
        lead was measured on placement              beside a trunk point farther      1.3's u_stim0_bank1 (7 ps,
        parasitics                                  than 100 um; lead of 40 ps at     fast)
@@ -541,8 +541,9 @@ The data transition bound (plan section 12.5) was added after the review,
 from the 1.3 sign-off timing reports, and the review did not read it. 1.3.1's
 constraints set a maximum transition of 1.0 ns on every pin, and its sign-off
 configuration sets ``max_slew_ns = 1.0``, so sign-off's electrical check
-holds it. Run N1 passed that check at every corner, and the release run
-TODO-FIGURE.
+holds it. Runs N1 to N7 passed that check at every corner; in N7 no pin
+switches slower than 0.763 ns at the slow corner (``make
+data-transitions``), where 717 pins of 1.3 were over 1.0 ns.
 
 The port arc miss of 1.3's views was found in record N0 to be a fault of
 the views' port arc check, not of the block or its timing models. It is

@@ -20,39 +20,41 @@ clock network and holds every data transition to 1.0 ns (section "Release
 ## Targets and results
 
 The table below lists the specification's targets against the figures of
-release 1.3, from run L6 (`runs/l6_release.rst`). From a clean checkout of
-844f5b1, `make signoff` gave SIGNOFF PASS for release 1.0, release 1.1, the
-release 1.2 base, release 1.2 and release 1.3, and `signoff run
-signoff/csi2_pec_lp.toml --release` gave SIGNOFF PASS. Two of the project's
-98 steps failed in L6 on release 1.3, one on a planted case too weak for 1.3
-and one on a table check; commit 96ae30e mended both without changing a
-layout, and run L7 from a clean checkout of it gave SIGNOFF PASS for all five
-releases again, with all 96 project steps passing. Commit
-0b7c220 adds the figures that L6 recorded, and later commits change
-documents and the pending list only.
+release 1.3.1, from run N7 (`runs/n7_release.rst`). From a clean checkout of
+303320e, `make signoff` gave SIGNOFF PASS for releases 1.0, 1.1, the 1.2
+base, 1.2 and 1.3 with all their project steps passing. On release 1.3.1
+its sign-off run failed one check, sdc, since the shared SDC did not carry
+the 1.0 ns transition bound that 1.3.1's `max_slew_ns` asks of it, and one
+project step, the starting utilization; 23 of its 25 steps passed. Commit
+27926d3 gives 1.3.1 its own modes, with no change to any layout, and the
+release run of 1.3.1 on it is given in the record. Two goals of 1.3.1 stand
+in `signoff/pending`.
 
-| Target                                  | Limit                   | Measured, release 1.3                     | Run      |
+| Target                                  | Limit                   | Measured, release 1.3.1                   | Run      |
 |-----------------------------------------|-------------------------|-------------------------------------------|----------|
-| Core clock clk, slow corner, 5 % OCV    | 8.333 ns, 250 ps setup  | setup slack +0.541 ns                     | L6       |
-| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.077 ns                      | L6       |
-| Fabric clock hclk                       | 16.667 ns, 500 ps setup | met in the same run                       | L6       |
-| Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met; port skew 0.161 ns                   | L6       |
-| Static IR drop                          | 3 % a rail              | 0.175 % (VDD)                             | L6       |
-| Line-buffer read                        | 4 cycles at most        | 4 cycles at words 0, 511, 512, 1,023 of both expected buffers, on RTL and routed netlist | L6 |
-| D-PHY throughput, transmit and receive  | 720 cycles a line       | 720 and 720                               | L6       |
-| C-PHY throughput, transmit and receive  | 960 cycles a line       | 960 and 960                               | L6       |
-| Only 512x64 macros                      | 1024x64 withdrawn       | 8 x 512x64; an instance of 1024x64 fails the build | L6       |
-| Outline                                 | about 1.5:1, die at most 2.40 mm2 | 1,888.32 x 1,266.30 um die (2.391 mm2), core 1.50:1, as 1.0 | L6       |
-| Starting utilization                    | 53 % of the free area   | 53.5 % before the spares (regions 41.2 to 59.7 %) | L6 |
-| Placed instances                        | about 31,000            | 28,173 without fill, of which 2,046 spare and tie cells | L6 |
-| SRAM clock no later than its registers  | every bank, slow and fast | late SRAM clock against early registers, 5 % derate: leads by 127 ps (slow) and 7 ps (fast) at least | L6 |
-| Power, workload (release 1.3 goal)      | at most 62.0 mW         | 61.733 mW, typical (estimate, see below)  | L6       |
-| Workload length (release 1.3 goal)      | 485,766.758 ns, 1.2's   | 485,766.758 ns                            | L6       |
-| Clock nets with a free load             | every net, at most 7 loads | every net; largest 7                   | L6       |
+| Core clock clk, slow corner, 5 % OCV    | 8.333 ns, 250 ps setup  | setup slack +0.954 ns                     | N7       |
+| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.062 ns                      | N7       |
+| Fabric clock hclk                       | 16.667 ns, 500 ps setup | met in the same run                       | N7       |
+| Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met                                       | N7       |
+| Port skew (release 1.3.1 goal)          | at most 0.10 ns         | 0.139 ns, open (`signoff/pending`)        | N7       |
+| Clock network edge (release 1.3.1)      | 0.25 ns at every pin, every corner | 0.180 ns at most (slow, sram_clock_buffer_7/A) | N7 |
+| Data transition (release 1.3.1)         | 1.0 ns at every pin, every corner | 0 pins over; 0.763 ns at most (slow) | N7  |
+| Static IR drop                          | 3 % a rail              | 0.204 % (VDD)                             | N7       |
+| Line-buffer read                        | 4 cycles at most        | 4 cycles at words 0, 511, 512, 1,023 of both expected buffers, on RTL and routed netlist | N7 |
+| D-PHY throughput, transmit and receive  | 720 cycles a line       | 720 and 720                               | N7       |
+| C-PHY throughput, transmit and receive  | 960 cycles a line       | 960 and 960                               | N7       |
+| Only 512x64 macros                      | 1024x64 withdrawn       | 8 x 512x64; an instance of 1024x64 fails the build | N7       |
+| Outline                                 | about 1.5:1, die at most 2.40 mm2 | 1,888.32 x 1,266.30 um die (2.391 mm2), core 1.50:1, as 1.0 | N7       |
+| Starting utilization                    | 53 % of the free area   | 54.1 %, the centre 60.2 %: missed, see below | N7 |
+| Placed instances                        | about 31,000            | 27,552 without fill, of which 1,562 spare and tie cells | N7 |
+| SRAM clock no later than its registers (1.3.1: 40 ps lead) | every bank, slow and fast | leads by 224 ps (slow) and 93 ps (fast) at least, 5 % derate | N7 |
+| Power, workload (release 1.3 goal)      | at most 62.0 mW         | 62.350 mW, typical (estimate), open (`signoff/pending`) | N7 |
+| Workload length (release 1.3 goal)      | 485,766.758 ns, 1.2's   | 485,766.758 ns                            | N7       |
+| Clock nets with a free load             | every net, at most 7 loads; 1.3.1: every trunk net within 0.25 ns with it | every net; 0.216 ns at most with the free load at 275 um | N7 |
 
-The release 1.3 bench is release 1.2's, byte for byte. It covers 99.8 % of
-the patched RTL's lines and 99.4 % of its branches, and catches 28 of 30
-drawn mutants (19 of 20 in control logic). The sign-off command's drc ran
+The release 1.3 and 1.3.1 bench is release 1.2's, byte for byte. It covers
+99.8 % of the patched RTL's lines and 99.4 % of its branches, and catches 28
+of 30 drawn mutants (19 of 20 in control logic). The sign-off command's drc ran
 the kit's main rules on each layout, and the kit's extra rules (`make
 check-view-drc`, 862 rules) found no marker on release 1.3's GDS of run L6.
 Density was not checked, and the SRAMs were read as black boxes.
@@ -75,9 +77,30 @@ The figures of releases 1.2 and 1.3 are compared below, all from run L6
 
 ## What is closed and open
 
-Every target above is met. One row stands in `signoff/pending`, the record
-of a view check that run L6 failed on release 1.3 and the corrected check
-passes, as the notes below say, and they qualify some figures.
+Release 1.3.1 meets the bounds of its clock network, its data transitions
+and its SRAM lead. Three rows stand in `signoff/pending`: release 1.3.1's
+power and port skew goals, and the record of a view check that run L6
+failed on release 1.3 and the corrected check passes. The notes below
+qualify some figures.
+
+- **Release 1.3.1, open.** Power is 62.350 mW against the goal of 62.0 mW,
+  and port skew 0.139 ns against 0.10 ns, each after three attempts (runs N1
+  to N6). The 1.0 ns bound drives the long fill data nets through
+  447 more inverters than 1.3 (+1.1 mW), and the clock repair and port trim
+  add about 0.6 mW, against 0.5 mW that the sharper clock edges save in the
+  flip-flops. The port registers sit in gated subtrees and the ungated
+  tree at different depths, and after routing the late ones can only be
+  brought forward by moving them, which loads the leaf they join.
+- **Release 1.3.1, utilization.** The starting utilization came out at
+  54.1 % with the centre region at 60.2 %, against the project's window of
+  52 to 54 % and 60 % (`make utilization`, a listed miss of run N7). The
+  transition repair adds its buffers from placement on, as the plan asks.
+- **Release 1.3.1, estimates.** The flow's wire figures are fitted to 1.3's
+  extraction; on 1.3.1 the flow's global-route timing of sign-off's 100
+  worst endpoints was within a median of +0.023 ns of sign-off's (8 of 100
+  more than 50 ps optimistic), where 1.3's single factor gave +0.294 ns (65
+  of 100), and its slowest clock edge read 0.196 ns against sign-off's
+  0.181 ns (`make correlation`).
 
 - **Size.** The cells came out smaller than the plan's estimate, so the
   placed count is 26,127 without the spares against about 31,000, with
@@ -168,18 +191,18 @@ transitions come from `make data-transitions` on the same layouts.
 
 | Figure, slow corner unless named              | 1.2              | 1.3              | 1.3.1            |
 |-----------------------------------------------|------------------|------------------|------------------|
-| Slowest clock network edge                    | 0.241 ns         | 0.555 ns, clknet_0_clk | @@EDGE@@ |
+| Slowest clock network edge                    | 0.241 ns         | 0.555 ns, clknet_0_clk | 0.180 ns, sram_clock_buffer_7/A |
 | Slowest data transition, pins over 1.0 ns     | 2.334 ns, 656    | 2.493 ns, 717    | 0.763 ns, 0      |
-| Clock skew, clk latency                       | 0.236, 1.446 ns  | 0.519, 1.683 ns  | @@SKEW@@ |
-| Port skew and its register                    | 0.077 ns         | 0.161 ns, fill_pointer | @@PORT@@ |
-| Least SRAM lead, slow and fast                | 141, 47 ps       | 127, 7 ps        | @@LEAD@@ |
-| Setup and hold slack                          | +0.563, +0.084 ns | +0.541, +0.077 ns | @@SLACK@@ |
-| Hold cells, clock buffers                     | 1,434, 1,434     | 1,762, 1,390     | @@CELLS@@ |
-| Power, typical (estimate)                     | 65.496 mW        | 61.733 mW        | @@POWER@@ |
-| Cells placed, without fill                    | 26,830           | 28,173           | @@PLACED@@ |
+| Clock skew, clk latency                       | 0.236, 1.446 ns  | 0.519, 1.683 ns  | 0.319, 1.499 ns |
+| Port skew and its register                    | 0.077 ns         | 0.161 ns, fill_pointer | 0.139 ns, cap_valid_last[1] (goal 0.10) |
+| Least SRAM lead, slow and fast                | 141, 47 ps       | 127, 7 ps        | 224, 93 ps |
+| Setup and hold slack                          | +0.563, +0.084 ns | +0.541, +0.077 ns | +0.954, +0.062 ns |
+| Hold cells, clock buffers                     | 1,434, 1,434     | 1,762, 1,390     | 1,126, 1,472 |
+| Power, typical (estimate)                     | 65.496 mW        | 61.733 mW        | 62.350 mW (goal 62.0) |
+| Cells placed, without fill                    | 26,830           | 28,173           | 27,552 |
 
 The clock network costs more than 1.3's, and the 1.0 ns bound drives the
-long fill and read data nets through 447 more inverters, against the power
+long fill data nets through 447 more inverters, against the power
 that the sharper clock edges save in the flip-flops (`runs/n1_clock_network.rst`,
 section 3). Power and port skew each missed their goal after three
 attempts, and both stand in `signoff/pending` with the best figure and what
