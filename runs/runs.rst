@@ -71,7 +71,9 @@ L6    844f5b1      release     +0.541       0.00         +0.077       0         
 L7    96ae30e      sign-off    +0.541       0.00         +0.077       0            0            611,915
 N1    4f1b6ab      sign-off    +0.925       0.00         +0.058       n/a          n/a          n/a
 N2    4f1b6ab+     sign-off    +0.948       0.00         +0.060       n/a          n/a          n/a
-N4    TODO-FIGURE  sign-off    TODO-FIGURE  TODO-FIGURE  TODO-FIGURE  TODO-FIGURE  TODO-FIGURE  TODO-FIGURE
+N4    930e569      sign-off    +0.942       0.00         -0.018       n/a          n/a          n/a
+N5    79b6376      power       n/a          n/a          n/a          n/a          n/a          n/a
+N6    369af42      sign-off    +0.954       0.00         +0.062       n/a          n/a          n/a
 ====  ===========  ==========  ===========  ===========  ===========  ===========  ===========  ===========
 
 The record of each run that decided something is listed below.
@@ -98,5 +100,5 @@ E8     release 1.2 and its base from a clean clone: four releases, views, CI (e8
 L0-L5  release 1.3 power recovery: budget, levers, tree probes, SRAM clocks, wire capacitance (l1_power)
 L6-L7  release 1.3 from a clean clone: five releases, views, CI, the two steps mended (l6_release)
 N0     causes of release 1.3's clock network figures and view miss (n0_cause)
-N1-N4  release 1.3.1: tree probes, edges on full global routes, port register trims, power (n1_clock_network)
+N1-N6  release 1.3.1: tree probes, edges on full global routes, port register trims, power (n1_clock_network)
 =====  ==================================================================
