@@ -548,4 +548,4 @@ data-transitions``), where 717 pins of 1.3 were over 1.0 ns.
 The port arc miss of 1.3's views was found in record N0 to be a fault of
 the views' port arc check, not of the block or its timing models. It is
 mended in the check, and ``make check-views-cases`` must still fail on every
-faulty copy. The views of 1.3.1 TODO-FIGURE.
+faulty copy. The views of 1.3.1 passed all eight view checks in run N7.

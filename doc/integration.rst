@@ -349,8 +349,9 @@ clock edge in the block stays within 0.25 ns, and every pin switches within
 1.0 ns (plan, section 12). The outline, macro places and orientations, pins,
 pin order, supply pins and grid are those of 1.3. Sign-off holds the ports,
 pins, pin order and outline to 1.3's final database, and
-``check-view-pin-order`` holds the abstract's pins to the pin order file,
-which is byte-equal to 1.3's (TODO-FIGURE). The abstract equals 1.3's but
+``check-view-pin-order`` holds the abstract's pins to the pin order file.
+Sign-off's frozen check found the ports, pins, pin order and outline equal
+to 1.3's in run N7. The abstract equals 1.3's but
 for the antenna figures of its pins, which follow the new wiring behind each
 pin, so the chip's floorplan and routing need no change and its antenna
 check must take the 1.3.1 abstract. Every other view is renewed. The GDS,
@@ -360,14 +361,25 @@ corners must be taken from the release 1.3.1 layout.
 Each clock pin drives one sg13g2_buf_16 placed beside it, which drives the
 block's tree. The chip's trees must be balanced to the latencies of the 1.3.1
 models where they time paths into the block. At the slow corner clk reaches
-the registers after TODO-FIGURE and hclk after TODO-FIGURE. Each SRAM clock
+the registers after 1.499 ns and hclk after 1.001 ns on average (run N7;
+1.3: 1.683 and 0.935 ns). Each SRAM clock
 pin is held to lead the bank's output registers by at least 40 ps at the
 slow and fast corners, late SRAM clock against early registers with the 5 %
 derate (``make sram-clock``).
 
 The power at the workload by corner comes from the activity and extracted
-parasitics of the 1.3.1 sign-off run (``make views``), an estimate as in
-section 5, and is TODO-FIGURE.
+parasitics of the 1.3.1 sign-off run (``make views``, run N7), an estimate as
+in section 5, and is listed below.
+
+==================  ===========  ===========  ==========
+Corner              Total, mW    SRAMs, mW    1.3, mW
+==================  ===========  ===========  ==========
+slow_1p08V_125C     51.30        21.29        50.77
+typ_1p20V_25C       62.10        26.66        61.48
+fast_1p32V_m40C     78.09        35.34        77.37
+==================  ===========  ===========  ==========
+
+Sign-off's own typical figure is 62.35 mW.
 
 The scan chains are stitched by place in the new layout, as in 1.3, so the
 chip's scan patterns must be generated again. The spare clusters are placed
@@ -377,7 +389,9 @@ reach within 0.25 ns, which the trial count checks on the final layout.
 
 The early transmit arcs of 1.3's models failed the port arc check (section
 10). Record N0 found the fault in the check rather than in the models, and it
-is mended in the check. The 1.3.1 views and their checks TODO-FIGURE.
+is mended in the check. In run N7 the 1.3.1 views passed all eight view
+checks. Their pin order file is byte-equal to 1.3's, and their abstract
+equals 1.3's in every line but the pins' antenna figures.
 
 12 Not checked
 ==============

@@ -367,16 +367,16 @@ scripts, and `make views RELEASE=1.0` writes its views.
 
 ## Hand-off views
 
-`make views` writes the hand-off set of release 1.3 to
-`build/csi2_pec_lp/views/`, and `make views RELEASE=1.2`, `1.1` or `1.0`
-those of the earlier releases to `build/csi2_pec_metal/views/`,
-`build/csi2_pec_eco/views/` and `build/csi2_pec/views/`. In run L6, `make
-views` passed 7 of its 8 checks on release 1.3: the port arcs of the timing
-models failed on the transmit ports' early arcs at the slow corner. The check
-was at fault, and its corrected form passes the same views. The 19 faulty
-views of `make check-views-cases` each fail as expected on them (18 in L6).
-The pin order came out byte-equal to release 1.2's, and the abstract too but
-for the antenna figures of its pins. The views and the check that holds each
+`make views` writes the hand-off set of release 1.3.1 to
+`build/csi2_pec_lpb/views/`, and `make views RELEASE=1.3`, `1.2`, `1.1` or
+`1.0` those of the earlier releases to `build/csi2_pec_lp/views/`,
+`build/csi2_pec_metal/views/`, `build/csi2_pec_eco/views/` and
+`build/csi2_pec/views/`. In run N7, `make views` passed all 8 of its checks
+on release 1.3.1. In run L6 the port arcs of 1.3's timing models had failed
+on the transmit ports' early arcs at the slow corner; the check was at
+fault, and its corrected form passes the same views. The pin order of 1.3.1
+came out byte-equal to 1.3's, and the abstract too but for the antenna
+figures of its pins. The views and the check that holds each
 to its final layout are listed below.
 
 | View                              | Files                                     | Check                                      |
