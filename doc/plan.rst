@@ -1551,7 +1551,11 @@ activity, all on the global routes' estimates.
 layout in ``build/csi2_pec_lpb``, and equiv and rtl compare with the same
 patched RTL as 1.3. Its [frozen] table starts from 1.3's final DEF and keeps
 ports, pins, pin order and outline, and its [timing] table sets
-``max_slew_ns = 1.0``. Its goals are listed below.
+``max_slew_ns = 1.0``. Sign-off asks the SDC of every mode to carry that
+bound, so 1.3.1 reads its own modes (``signoff/csi2_pec_lpb_modes.toml``),
+the shared constraints with the bound, while the earlier releases read the
+shared ones as before (``signoff/csi2_pec_modes.toml``). Its goals are
+listed below.
 
 ==================  ===========================================
 Goal                Bound

@@ -35,11 +35,16 @@ Command                                             Result
                                                     1.1 (30), the 1.2 base (30), 1.2 (30) and
                                                     1.3 (30); SIGNOFF FAIL for 1.3.1 on its
                                                     sdc check alone, with its two goals open;
-                                                    @@STEPS@@
-``signoff run signoff/csi2_pec_lpb.toml``           @@RELEASE@@
-``--release`` (27926d3)
-``make -j5 views NUM_CORES=1`` (27926d3)            @@VIEWS@@
-``make check-views-cases``                          @@CASES@@
+                                                    120 of 122 project steps passed, two
+                                                    failed on 1.3.1 (93 minutes)
+``signoff run signoff/csi2_pec_lpb.toml``           SIGNOFF FAIL on the goals alone: 30 checks
+``--release`` (27926d3)                             passed, sdc among them, with lock and
+                                                    record; power_mw 62.35 and port_skew_ns
+                                                    0.139 stand in the pending list, which a
+                                                    release run does not excuse (16 minutes)
+``make -j5 views NUM_CORES=1`` (27926d3)            release 1.3.1's views; 8 of 8 view checks
+                                                    passed (10 minutes)
+``make check-views-cases``                          19 of 19 faulty views failed as expected
 ``make check-view-drc DRC_CORES=4``                 @@DRC@@
 ``make ci`` (``.ci/run``, empty HOME, c0ee2e8)      11 of 11 steps passed in 1,339 s
 ==================================================  ===========================================

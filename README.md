@@ -26,9 +26,10 @@ base, 1.2 and 1.3 with all their project steps passing. On release 1.3.1
 its sign-off run failed one check, sdc, since the shared SDC did not carry
 the 1.0 ns transition bound that 1.3.1's `max_slew_ns` asks of it, and one
 project step, the starting utilization; 23 of its 25 steps passed. Commit
-27926d3 gives 1.3.1 its own modes, with no change to any layout, and the
-release run of 1.3.1 on it is given in the record. Two goals of 1.3.1 stand
-in `signoff/pending`.
+27926d3 gives 1.3.1 its own modes, with no change to any layout. On it,
+`signoff run signoff/csi2_pec_lpb.toml --release` passed 30 checks, sdc
+among them, and failed on the goals alone: power and port skew, which stand
+in `signoff/pending`, so release 1.3.1 is not signed off.
 
 | Target                                  | Limit                   | Measured, release 1.3.1                   | Run      |
 |-----------------------------------------|-------------------------|-------------------------------------------|----------|
