@@ -43,15 +43,18 @@ copies in every trial.
 ==============  ======================================  ====================
 Load ratio      Result                                  Clock network, mW
 ==============  ======================================  ====================
-0.9 (1.3's)     built                                   8.42
-1.0             built                                   more than at 1.1
-1.1             built, chosen                           8.09
+0.9 (1.3's)     built; 1,411 clock buffers              8.66
+1.0             built; 1,507 clock buffers              8.45
+1.1             built, chosen; 1,438 clock buffers      8.08
 1.2             tree step stopped on a full net with    none
                 no sibling that had room
 ==============  ======================================  ====================
 
 The ratio of 1.1 was taken, the lowest clock power of the trials that built.
-These probe figures rest on global-route estimates and are estimates.
+The figures above are those of ``make lpb-tree-probe`` run again on the
+final flow (1085554); the first trials, on the flow of 4f1b6ab-, had ranked
+the ratios the same way. These probe figures rest on global-route estimates
+and are estimates.
 
 **Judging the edges.** The edge repair was first judged on the placement's
 estimates, which missed by up to a factor of two at global routing. On
