@@ -45,8 +45,11 @@ Command                                             Result
 ``make -j5 views NUM_CORES=1`` (27926d3)            release 1.3.1's views; 8 of 8 view checks
                                                     passed (10 minutes)
 ``make check-views-cases``                          19 of 19 faulty views failed as expected
-``make check-view-drc DRC_CORES=4``                 @@DRC@@
+``make check-view-drc DRC_CORES=4``                 drc PASS: 862 rules of the kit's deck with
+                                                    its extra rules, 0 markers on the 1.3.1
+                                                    GDS (17 minutes)
 ``make ci`` (``.ci/run``, empty HOME, c0ee2e8)      11 of 11 steps passed in 1,339 s
+``make ci`` (``.ci/run``, empty HOME, 1085554)      11 of 11 steps passed in 917 s
 ==================================================  ===========================================
 
 The final DEFs of releases 1.0, 1.1, the 1.2 base and 1.2 were byte-equal to

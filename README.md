@@ -57,8 +57,9 @@ The release 1.3 and 1.3.1 bench is release 1.2's, byte for byte. It covers
 99.8 % of the patched RTL's lines and 99.4 % of its branches, and catches 28
 of 30 drawn mutants (19 of 20 in control logic). The sign-off command's drc ran
 the kit's main rules on each layout, and the kit's extra rules (`make
-check-view-drc`, 862 rules) found no marker on release 1.3's GDS of run L6.
-Density was not checked, and the SRAMs were read as black boxes.
+check-view-drc`, 862 rules) found no marker on release 1.3.1's GDS of run N7
+(and on 1.3's of run L6). Density was not checked, and the SRAMs were read
+as black boxes.
 
 The figures of releases 1.2 and 1.3 are compared below, all from run L6
 (release 1.2's layout equals that of run E8).
