@@ -154,8 +154,11 @@ qualify some figures.
 
 ## Release 1.3.1
 
-Release 1.3.1 is a layout revision of release 1.3 with its function, RTL,
-bench, outline, macros, pins and pin order (plan, section 12). It would
+Release 1.3.1 is commit 27926d3, whose layout run N7 built from a clean
+clone of 303320e (`runs/n7_release.rst`); later commits change documents,
+the recorded figures and the wording of the pending rows only. It is a
+layout revision of release 1.3 with its function, RTL, bench, outline,
+macros, pins and pin order (plan, section 12). It would
 replace 1.3 at the next base-layer spin. Record N0 (`runs/n0_cause.rst`)
 traced 1.3's slow clock edge to its root net, 3,732 um of wire and seven
 loads on one buffer with an SRAM feed hanging on it, and found the view miss
