@@ -473,6 +473,30 @@ lpb-spare-slack:
 	$(PYTHON) scripts/spare_slack.py --release 1.3 --target lpb-spare-slack --rederived-by lp-spare-reach \
 	  $(LP_TIMING) --write $(LPB_SPARE_SLACK)
 
+# =============================================================================
+# Release 1.4: layout
+# =============================================================================
+
+# The 140 MHz grade of release 1.3.1: the same patched RTL and bench by the
+# same flow, with the settings of flow/g140.mk in a build folder of its own.
+G140_WORK    := build/$(DESIGN)_140
+G140_RESULTS := $(G140_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+G140_FLOW     = $(MAKE) --no-print-directory WORK=$(G140_WORK) FLOW_SETTINGS=flow/g140.mk RTL_FILES="$(LP_RTL_FILES)"
+G140_PLACED  := $(G140_WORK)/3_4_place_resized.def
+
+.PHONY: $(addprefix g140-,$(LP_STAGES))
+
+$(addprefix g140-,$(LP_STAGES)): g140-%: $(LP_SOURCE)/design.json $(G140_WORK)/reach.txt
+	$(G140_FLOW) $*
+	if [ -f $(G140_RESULTS)/3_4_place_resized.odb ] && \
+	   [ ! -f $(G140_PLACED) -o $(G140_RESULTS)/3_4_place_resized.odb -nt $(G140_PLACED) ]; then \
+	  $(call write_def,$(G140_RESULTS)/3_4_place_resized.odb,$(G140_PLACED)); \
+	fi
+
+$(G140_WORK)/reach.txt: $(LPB_WORK)/reach.txt
+	mkdir -p $(G140_WORK)
+	cp $< $@
+
 # Trials of the tree builder's arguments, each from a copy of the 1.3.1
 # placement to global routing, judged by the clock probe on the global
 # route's estimates (edges, port register spread, SRAM lead, slack)
