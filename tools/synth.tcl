@@ -38,7 +38,12 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 # Build
 # =============================================================================
 
-synthesize
+# A faster grade builds at a higher effort; the default stays for the others
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  synthesize -effort $::env(SYNTH_EFFORT)
+} else {
+  synthesize
+}
 
 file mkdir [file dirname $netlist]
 report_results     > [file rootname $netlist].results.txt
