@@ -1332,6 +1332,78 @@ correlation-case: $(WORK)/platform.done
 	exit $$status
 
 # =============================================================================
+# Crossings between clk and hclk
+# =============================================================================
+
+# Every path from a clk or hclk register into a pin that the other clock
+# captures must be bounded by a max delay and carry no hold check. The check
+# walks the netlist from the outputs of each clock's registers and asks the
+# timer about each crossing that it finds, in both modes. The defaults are
+# release 1.3.1's layout with release 1.4's constraints, which name the same
+# pins. Release 1.4's steps set its own layout and parasitics.
+.PHONY: crossing-coverage crossing-coverage-lpb-case crossing-coverage-planted-case
+
+CROSSING_DEF       ?= $(LPB_WORK)/6_final.def
+CROSSING_SPEF      ?= build/signoff/$(DESIGN)_lpb/parasitics/slow_1p08V_125C.spef
+CROSSING_LIBS      ?= $(CORNER_LIBS_slow_1p08V_125C)
+CROSSING_SDC_func  ?= constraints/csi2_pec_140.sdc constraints/csi2_pec_scan.sdc
+CROSSING_SDC_shift ?= constraints/csi2_pec_140_shift.sdc constraints/csi2_pec_scan.sdc
+CROSSING_MODES     ?= func shift
+CROSSING_DIR       ?= build/crossing_coverage
+CROSSING_STEPS     := crossing-coverage crossing-coverage-lpb-case crossing-coverage-planted-case
+
+CROSSING_RUN = $(SIGNOFF_ENV) DEF=$(CROSSING_DEF) SPEF=$(CROSSING_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+               LIB_FILES="$(CROSSING_LIBS)" MODE=$(1) SDC_FILES="$(CROSSING_SDC_$(1))" RESULT=$(CROSSING_DIR)/$(1).tsv \
+               $(LAYOUT_RUN) scripts/crossing_coverage.tcl > $(CROSSING_DIR)/$(1).log 2>&1
+
+crossing-coverage: $(WORK)/platform.done
+	@mkdir -p $(CROSSING_DIR); status=0; \
+	$(foreach mode,$(CROSSING_MODES),$(call CROSSING_RUN,$(mode)) || status=1; \
+	  sed -n '/^UNCOVERED: \|^note: \|^\[ERROR\|^Error/p; /^Crossings in/,/^Covered: /p' $(CROSSING_DIR)/$(mode).log;) \
+	exit $$status
+
+# Release 1.3.1's own functional constraints leave the configuration gate's
+# enable to be timed as a synchronous path, so the check must fail there
+CROSSING_CASES    ?= $(CROSSING_DIR)/cases
+CROSSING_LPB_DEF  := $(LPB_WORK)/6_final.def
+CROSSING_LPB_SPEF := build/signoff/$(DESIGN)_lpb/parasitics/slow_1p08V_125C.spef
+CROSSING_LPB_SDC  := constraints/csi2_pec_lpb.sdc constraints/csi2_pec_scan.sdc
+
+crossing-coverage-lpb-case: $(WORK)/platform.done
+	@mkdir -p $(CROSSING_CASES)
+	@if $(MAKE) --no-print-directory crossing-coverage CROSSING_DEF=$(CROSSING_LPB_DEF) CROSSING_SPEF=$(CROSSING_LPB_SPEF) \
+	    CROSSING_SDC_func="$(CROSSING_LPB_SDC)" CROSSING_MODES=func CROSSING_DIR=$(CROSSING_CASES)/release_1.3.1 \
+	    > $(CROSSING_CASES)/release_1.3.1.log 2>&1; then \
+	  echo "crossing_release_1.3.1: passed the coverage check"; exit 1; \
+	fi
+	@grep -q "^UNCOVERED: hclk u_cdc_bridge\.held_command\[0\][^ ]* to u_cdc_bridge\.u_config_gate\.u_cell/GATE (clk)" \
+	    $(CROSSING_CASES)/release_1.3.1.log || \
+	  { echo "crossing_release_1.3.1: failed, but not on the configuration gate's enable"; exit 1; }
+	@grep "^UNCOVERED: \|^Covered: " $(CROSSING_CASES)/release_1.3.1.log
+	@echo "crossing_release_1.3.1: failed as expected"
+
+# A copy of the layout with an XOR from a fabric flop into a core flop's D
+# pin must fail in every mode, on that start and end. The copy has nets that
+# the extracted parasitics lack, so it is timed without them.
+crossing-coverage-planted-case: $(WORK)/platform.done
+	@mkdir -p $(CROSSING_CASES)
+	DEF=$(CROSSING_DEF) OUTPUT_DEF=$(CROSSING_CASES)/planted.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_RUN) tests/cases/crossing_planted.tcl > $(CROSSING_CASES)/planted_edit.log 2>&1 || \
+	  { tail -5 $(CROSSING_CASES)/planted_edit.log; exit 1; }
+	@grep "^planted: " $(CROSSING_CASES)/planted_edit.log
+	@if $(MAKE) --no-print-directory crossing-coverage CROSSING_DEF=$(CROSSING_CASES)/planted.def CROSSING_SPEF= \
+	    CROSSING_DIR=$(CROSSING_CASES)/planted > $(CROSSING_CASES)/planted.log 2>&1; then \
+	  echo "crossing_planted: passed the coverage check"; exit 1; \
+	fi
+	@path=$$(sed -n 's/^planted: //p' $(CROSSING_CASES)/planted_edit.log); \
+	for mode in $(CROSSING_MODES); do \
+	  grep -qF "UNCOVERED: $$path:" $(CROSSING_CASES)/planted/$$mode.log || \
+	    { echo "crossing_planted: failed in $$mode mode, but not on the planted path"; exit 1; }; \
+	done
+	@grep "^UNCOVERED: \|^Covered: " $(CROSSING_CASES)/planted.log
+	@echo "crossing_planted: failed as expected"
+
+# =============================================================================
 # Power split
 # =============================================================================
 
