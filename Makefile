@@ -1341,7 +1341,7 @@ correlation-case: $(WORK)/platform.done
 # timer about each crossing that it finds, in both modes. The defaults are
 # release 1.3.1's layout with release 1.4's constraints, which name the same
 # pins. Release 1.4's steps set its own layout and parasitics.
-.PHONY: crossing-coverage crossing-coverage-lpb-case crossing-coverage-planted-case
+.PHONY: crossing-coverage crossing-coverage-lpb-case crossing-coverage-planted-case gate-enable-slack
 
 CROSSING_DEF       ?= $(LPB_WORK)/6_final.def
 CROSSING_SPEF      ?= build/signoff/$(DESIGN)_lpb/parasitics/slow_1p08V_125C.spef
@@ -1402,6 +1402,40 @@ crossing-coverage-planted-case: $(WORK)/platform.done
 	done
 	@grep "^UNCOVERED: \|^Covered: " $(CROSSING_CASES)/planted.log
 	@echo "crossing_planted: failed as expected"
+
+# The configuration gate's enable, reached from the hclk register
+# held_command[0], is timed as a synchronous path in every release before
+# 1.4. Its setup slack at the slow corner and hold slack at the fast corner,
+# in functional mode, are taken as each release's sign-off timed them, from
+# its final database, parasitics and effective constraints. Where sign-off's
+# own table holds the path (the hold figures), the session must give the same
+# figure. The sessions run in the timer that sign-off runs, since the layout
+# tool's timer put this path's hold up to 0.3 ps away from that table.
+# Release 1.3.1 is also timed with only the clk period changed.
+GATE_ENABLE_SIGNOFF := 1.0:$(DESIGN) 1.1:$(DESIGN)_eco 1.2-base:$(DESIGN)_spare 1.2:$(DESIGN)_metal \
+                       1.3:$(DESIGN)_lp 1.3.1:$(DESIGN)_lpb
+GATE_ENABLE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+GATE_ENABLE_PERIODS ?= 7.5 7.143
+GATE_ENABLE_DIR     ?= build/gate_enable
+GATE_ENABLE_STA_RUN := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+GATE_ENABLE_RUN = $(SIGNOFF_ENV) RELEASE=$(1) CORNER=$(3) PERIOD=$(4) ODB=build/signoff/$(2)/layout/final.odb \
+                  LIB_FILES="$(CORNER_LIBS_$(3))" SPEF=build/signoff/$(2)/parasitics/$(3).spef \
+                  SDC=build/signoff/$(2)/timing/func/$(3)/effective.sdc \
+                  TIMING_FACTS=build/signoff/$(2)/timing/func/$(3)/sta.tsv RESULT=$(GATE_ENABLE_DIR)/rows.tsv \
+                  $(GATE_ENABLE_STA_RUN) scripts/gate_enable_slack.tcl >> $(GATE_ENABLE_DIR)/sessions.log 2>&1
+
+gate-enable-slack: $(WORK)/platform.done
+	@mkdir -p $(GATE_ENABLE_DIR); rm -f $(GATE_ENABLE_DIR)/rows.tsv $(GATE_ENABLE_DIR)/sessions.log; status=0; \
+	$(foreach pair,$(GATE_ENABLE_SIGNOFF),$(foreach corner,$(GATE_ENABLE_CORNERS), \
+	  $(call GATE_ENABLE_RUN,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))),$(corner),) || status=1;)) \
+	$(foreach period,$(GATE_ENABLE_PERIODS), \
+	  $(call GATE_ENABLE_RUN,1.3.1,$(DESIGN)_lpb,slow_1p08V_125C,$(period)) || status=1;) \
+	grep -h "^\[ERROR\|^Error" $(GATE_ENABLE_DIR)/sessions.log; \
+	$(PYTHON) scripts/gate_enable_table.py $(GATE_ENABLE_DIR)/rows.tsv \
+	  --releases $(foreach pair,$(GATE_ENABLE_SIGNOFF),$(firstword $(subst :, ,$(pair)))) \
+	  --period-release 1.3.1 --periods $(GATE_ENABLE_PERIODS) || status=1; \
+	exit $$status
 
 # =============================================================================
 # Power split
