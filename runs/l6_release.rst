@@ -166,7 +166,39 @@ gates against 2.2 planned, 1.49 mW for the tree against 0.8, 0.16 mW for the
 spare flops against 0.6, 0.11 mW of hold cells and 0.04 mW else, 3.76 mW in
 all against 3.6.
 
-4 Not checked here
+4 Configuration gate enable
+===========================
+
+The enable of the configuration clock gate
+(``u_cdc_bridge.u_config_gate.u_cell/GATE``, captured by clk) is loaded from
+the hclk register ``u_cdc_bridge.held_command[0]`` through apply_load. The
+crossing exceptions of release 1.3 cover only the register pins of
+cdc_bridge that the far clock captures, so sign-off times this path as a
+synchronous path between clk and hclk, which are asynchronous. Its slack in
+functional mode, as sign-off timed it, is given below. ``make
+gate-enable-slack`` times the path on the final database, parasitics and
+effective constraints of the sign-off runs of run N7, whose layout of
+release 1.3 is byte-equal to the one recorded here and whose worst setup and
+hold slack equal the figures above. The hold figures equal those in
+sign-off's own timing table.
+
+========================  ===========
+Figure                    Release 1.3
+========================  ===========
+Setup slack, slow corner  +6.095 ns
+Hold slack, fast corner   +0.337 ns
+========================  ===========
+
+These figures come from the arithmetic of the two periods, not from a
+designed margin. In operation held_command is held from the request until
+the acknowledge, and apply_load is qualified by the synchronized
+request_seen, so the path is a qualified crossing like held_config. The
+constraints of release 1.3 stay as signed off and handed over, since a
+change would move the figures that this record holds. Release 1.4 lists the
+gate enable among its crossings, and ``make crossing-coverage`` fails on
+constraints that leave it out (``make crossing-coverage-lpb-case``).
+
+5 Not checked here
 ==================
 
 Density was not checked, and the SRAMs were read as black boxes, also by the

@@ -172,7 +172,42 @@ Rerun before the fix, table restored        ca067cf3            93db2dd2   tree 
 In N7 the placement of 1.3.1 came out as in every working build of it
 (``3_4_place_resized.def`` sha256 19fede83).
 
-5 Not checked
+5 Configuration gate enable
+===========================
+
+The enable of the configuration clock gate
+(``u_cdc_bridge.u_config_gate.u_cell/GATE``, captured by clk) is loaded from
+the hclk register ``u_cdc_bridge.held_command[0]`` through apply_load. The
+crossing exceptions of release 1.3.1 cover only the register pins of
+cdc_bridge that the far clock captures, so sign-off times this path as a
+synchronous path between clk and hclk, which are asynchronous. Its slack in
+functional mode, as sign-off timed it, is given below. ``make
+gate-enable-slack`` times the path on the final database, parasitics and
+effective constraints of this run's sign-off of release 1.3.1. The hold
+figures equal those in sign-off's own timing table.
+
+========================  =============
+Figure                    Release 1.3.1
+========================  =============
+Setup slack, slow corner  +6.263 ns
+Hold slack, fast corner   +0.315 ns
+========================  =============
+
+With only the clk period changed in the effective constraints, the same
+session gives a setup slack of -0.887 ns at 7.5 ns and +0.810 ns at
+7.143 ns, the period of release 1.4. This is the crossing fault found before
+the review of release 1.4 (``doc/design_review.rst``, section 10).
+
+These figures come from the arithmetic of the two periods, not from a
+designed margin. In operation held_command is held from the request until
+the acknowledge, and apply_load is qualified by the synchronized
+request_seen, so the path is a qualified crossing like held_config. The
+constraints of release 1.3.1 stay as signed off and handed over, since a
+change would move the figures that this record holds. Release 1.4 lists the
+gate enable among its crossings, and ``make crossing-coverage`` fails on
+constraints that leave it out (``make crossing-coverage-lpb-case``).
+
+6 Not checked
 =============
 
 The release runs of 1.0 to 1.3 in N7 read the sign-off configurations of
