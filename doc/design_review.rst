@@ -549,3 +549,47 @@ The port arc miss of 1.3's views was found in record N0 to be a fault of
 the views' port arc check, not of the block or its timing models. It is
 mended in the check, and ``make check-views-cases`` must still fail on every
 faulty copy. The views of 1.3.1 passed all eight view checks in run N7.
+
+
+10 Review of release 1.4
+========================
+
+The 140 MHz speed grade of release 1.4 changes the architecture, so it had
+the same review. It read the requirements, the whole plan, the locked limits
+of both grades, the project's constraints and records and the kit's SRAM
+views, and worked ordinary operation, the limits, the mode changes and the
+budgets through them. The first row below (pre) was found before the review,
+when the 1.3.1 layout was timed at other periods with sign-off's parasitics
+and effective constraints, the period alone changed. The crossing findings
+are listed below with the checks that cover them.
+
+=====  ================================  ========  ================================  ============================
+No.    Failing case                      Severity  Fix                               Covered by
+=====  ================================  ========  ================================  ============================
+pre    1.3.1 at 7.5 ns, on sign-off's    moderate  1.4 names each receiving pin      crossing-coverage on 1.4,
+       parasitics and constraints,                 with its reason, the gate enable  both modes;
+       misses the configuration gate's             among them; the earlier releases  crossing-coverage-lpb-case
+       enable from the hclk register               keep their constraints (SG-2)     (the gate enable on 1.3.1);
+       held_command[0] by 0.887 ns: the                                              gate-enable-slack
+       exceptions cover only the
+       register pins of cdc_bridge, so
+       the path is timed as a
+       synchronous one
+SG-2   the gate enable added to the      serious   1.0 to 1.3.1 keep their           crossing-coverage on 1.4;
+       shared constraints changes what             constraints, and their records    crossing-coverage-planted-case
+       1.0 to 1.3.1 cover, so their                give the path's slack; the check  (an XOR from an hclk flop
+       record checks fail and their                walks the netlist from every clk  into a clk flop); records
+       hand-off constraints change; a              and hclk register and asks the    R8, E7, E8, L6 and N7
+       coverage check that reads the               timer about each crossing that
+       query that built the exceptions             it finds
+       cannot fail
+=====  ================================  ========  ================================  ============================
+
+The crossing check walks the netlist of a final layout from the outputs of
+every clk and hclk register through combinational cells to the first
+register, clock gate, macro or output port. For each endpoint that the other
+clock captures, it asks the timer whether setup is bounded by a max delay
+and hold goes unchecked, and it does not read the exceptions. On the 1.3.1
+layout with the 1.4 constraints it found 473 crossing endpoints in
+functional mode and 472 in shift mode, all covered. With 1.3.1's own
+functional constraints it fails on the gate enable alone.
