@@ -679,6 +679,49 @@ lp-trial-edge-case: $(WORK)/platform.done
 	@echo "free_load_release_1.3: failed as expected"
 
 # =============================================================================
+# Release 1.4: spare reach by register
+# =============================================================================
+
+# Each register's spare budget is the worst setup slack into it and out of
+# it at the slow corner, less the margin, timed on a sign-off run's layout
+# with its extracted parasitics and effective constraints. The bank output
+# registers and the CRC-16 state are left out and named in the table. Until
+# release 1.4 has a sign-off run of its own, the table comes from release
+# 1.3.1's with the clk period of its constraints set to the 1.4 period:
+#   make g140-spare-slack G140_SLACK_SIGNOFF=build/signoff/release_lpb G140_SLACK_PERIOD=7.143
+G140_SPARE_WORK    ?= build/$(DESIGN)_140
+G140_SLACK_SIGNOFF ?= build/signoff/$(DESIGN)_140
+G140_SLACK_PERIOD  ?=
+G140_SPARE_SLACK   := flow/g140_spare_slack.txt
+G140_BUDGET_STEP   := 0.05
+G140_LEAVE_OUT     := --leave-out 'bank_output=u_*_buffer.u_*_bank?.dout_q*' \
+                      --leave-out 'crc16_state=u_packet_*.u_crc16_unit.out_crc*'
+
+.PHONY: g140-spare-slack
+
+# Sign-off writes its effective constraints in fF, which the timer reads
+# only after set_cmd_units. The period, where one is given, must replace
+# that of the clk clock, or the step stops.
+# $(1) sign-off folder, $(2) clk period or empty, $(3) output folder
+define g140_register_timing
+	mkdir -p $(3)
+	{ echo "set_cmd_units -capacitance fF"; \
+	  sed -E '$(if $(2),s/^(create_clock -name clk -period) [0-9.]+ /\1 $(2) /)' \
+	    $(1)/timing/func/slow_1p08V_125C/effective.sdc; } > $(3)/effective.sdc
+	grep -Eq '^create_clock -name clk -period $(if $(2),$(subst .,\.,$(2)),[0-9.]+) ' $(3)/effective.sdc
+	$(SIGNOFF_ENV) DEF=$(1)/layout/final.def PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(CORNER_LIBS_slow_1p08V_125C)" \
+	  SPEF=$(1)/parasitics/slow_1p08V_125C.spef SDC_FILES=$(3)/effective.sdc REGISTER_CLOCKS="$(SPARE_CLOCKS)" \
+	  RESULT=$(3)/register_timing.tsv $(LAYOUT_RUN) scripts/register_slack.tcl > $(3)/register_timing.log 2>&1 || \
+	  { tail -20 $(3)/register_timing.log; false; }
+endef
+
+g140-spare-slack: $(WORK)/platform.done
+	$(call g140_register_timing,$(G140_SLACK_SIGNOFF),$(G140_SLACK_PERIOD),$(G140_SPARE_WORK)/slack)
+	$(PYTHON) scripts/register_slack.py table $(G140_SPARE_WORK)/slack/register_timing.tsv $(G140_SPARE_SLACK) \
+	  --target g140-spare-slack --margin $(SPARE_MARGIN) $(G140_LEAVE_OUT) \
+	  --source "the sign-off run in $(G140_SLACK_SIGNOFF)$(if $(G140_SLACK_PERIOD), with a clk period of $(G140_SLACK_PERIOD) ns)"
+
+# =============================================================================
 # Release 1.3: port proof and bench
 # =============================================================================
 
