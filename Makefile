@@ -697,7 +697,7 @@ G140_BUDGET_STEP   := 0.05
 G140_LEAVE_OUT     := --leave-out 'bank_output=u_*_buffer.u_*_bank?.dout_q*' \
                       --leave-out 'crc16_state=u_packet_*.u_crc16_unit.out_crc*'
 
-.PHONY: g140-spare-slack
+.PHONY: g140-spare-slack g140-spare-reach-table g140-spare-trial
 
 # Sign-off writes its effective constraints in fF, which the timer reads
 # only after set_cmd_units. The period, where one is given, must replace
@@ -720,6 +720,56 @@ g140-spare-slack: $(WORK)/platform.done
 	$(PYTHON) scripts/register_slack.py table $(G140_SPARE_WORK)/slack/register_timing.tsv $(G140_SPARE_SLACK) \
 	  --target g140-spare-slack --margin $(SPARE_MARGIN) $(G140_LEAVE_OUT) \
 	  --source "the sign-off run in $(G140_SLACK_SIGNOFF)$(if $(G140_SLACK_PERIOD), with a clk period of $(G140_SLACK_PERIOD) ns)"
+
+# Every kind's reach at each budget of a table, rounded down to the step, by
+# the Liberty method of the 1.2 base (scripts/spare_reach_table.tcl), which
+# takes each budget bin as it takes a clock's budget. The margin is already
+# taken off.
+# $(1) table, $(2) reach file, $(3) work folder
+define g140_bin_reach
+	mkdir -p $(3)
+	$(PYTHON) scripts/register_slack.py bins $(1) $(3)/budget_bins.txt --step $(G140_BUDGET_STEP)
+	WORK_DIR=$(3)/reach RC_FILE=$(PLATFORM_DIR)/setRC.tcl TIMING_REPORT=$(3)/budget_bins.txt \
+	  LIBERTY=$(LP_REACH_LIBERTY) INPUT_SLEW=$(SPARE_INPUT_SLEW) SPARE_CELLS="$(SPARE_REACH_CELLS)" MARGIN=0 \
+	  CLOCKS="$$(awk '!/^#/ { print $$1 }' $(3)/budget_bins.txt)" DERATE=$(SPARE_DERATE) STEP=5 LONGEST=2000 \
+	  REACH_FILE=$(2).new sta -no_init -no_splash -exit scripts/spare_reach_table.tcl > $(3)/reach_table.txt 2>&1 || \
+	  { tail -20 $(3)/reach_table.txt; false; }
+	mv $(2).new $(2)
+endef
+
+# The reach file that the 1.4 placement reads, from the committed table
+G140_REACH_INPUTS := scripts/register_slack.py scripts/spare_reach_table.tcl $(G140_SPARE_SLACK) \
+                     $(PLATFORM_DIR)/setRC.tcl $(LP_REACH_LIBERTY)
+G140_REACH_ENV     = $(G140_BUDGET_STEP) $(SPARE_INPUT_SLEW) $(SPARE_REACH_CELLS) $(SPARE_DERATE)
+
+$(G140_SPARE_WORK)/spare_reach.stamp: $(WORK)/platform.done FORCE
+	$(call stamp,$(G140_REACH_INPUTS),$(G140_REACH_ENV))
+
+$(G140_SPARE_WORK)/spare_reach.txt: $(G140_SPARE_WORK)/spare_reach.stamp
+	$(call g140_bin_reach,$(G140_SPARE_SLACK),$@,$(G140_SPARE_WORK)/spare_reach)
+
+g140-spare-reach-table: $(G140_SPARE_WORK)/spare_reach.txt
+
+# Until release 1.4 has a placement, its spare placement runs on a copy of
+# the 1.3.1 placement before its spares: the detailed placement stage of the
+# flow again, with the 1.4 spare settings and hook. G140_SPARE_BUDGET_CAPS
+# given on the command line sets caps for this run alone.
+G140_TRIAL_BASE ?= $(LPB_WORK)
+G140_TRIAL_WORK ?= build/$(DESIGN)_140_trial
+G140_TRIAL_RUN   = $(G140_TRIAL_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+
+g140-spare-trial: $(WORK)/platform.done
+	rm -rf $(G140_TRIAL_WORK)
+	mkdir -p $(G140_TRIAL_RUN)
+	cp $(G140_TRIAL_BASE)/results/ihp-sg13g2/$(DESIGN)/base/{3_4_place_resized.odb,2_floorplan.sdc} $(G140_TRIAL_RUN)/
+	cp -r $(G140_TRIAL_BASE)/objects $(G140_TRIAL_WORK)/
+	printf 'include flow/lpb.mk\ninclude flow/g140_spare.mk\n' > $(G140_TRIAL_WORK)/settings.mk
+	$(call g140_bin_reach,$(G140_SPARE_SLACK),$(G140_TRIAL_WORK)/spare_reach.txt,$(G140_TRIAL_WORK)/spare_reach)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(G140_TRIAL_WORK)/settings.mk \
+	  WORK=$(G140_TRIAL_WORK) PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
+	  PIN_ORDER_DOC=$(PIN_ORDER_DOC) G140_SPARE_BUDGET_CAPS="$(G140_SPARE_BUDGET_CAPS)" do-3_5_place_dp do-3_place
+	$(call write_def,$(G140_TRIAL_RUN)/3_place.odb,$(G140_TRIAL_WORK)/3_place.def)
+	grep -h "FLW-18[56]" $(G140_TRIAL_WORK)/logs/ihp-sg13g2/$(DESIGN)/base/3_5_place_dp.log
 
 # =============================================================================
 # Release 1.3: port proof and bench
