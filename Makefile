@@ -697,7 +697,7 @@ G140_BUDGET_STEP   := 0.05
 G140_LEAVE_OUT     := --leave-out 'bank_output=u_*_buffer.u_*_bank?.dout_q*' \
                       --leave-out 'crc16_state=u_packet_*.u_crc16_unit.out_crc*'
 
-.PHONY: g140-spare-slack g140-spare-reach-table g140-spare-trial
+.PHONY: g140-spare-slack g140-spare-reach-table g140-spare-trial g140-spare-reach g140-spare-reach-case
 
 # Sign-off writes its effective constraints in fF, which the timer reads
 # only after set_cmd_units. The period, where one is given, must replace
@@ -770,6 +770,52 @@ g140-spare-trial: $(WORK)/platform.done
 	  PIN_ORDER_DOC=$(PIN_ORDER_DOC) G140_SPARE_BUDGET_CAPS="$(G140_SPARE_BUDGET_CAPS)" do-3_5_place_dp do-3_place
 	$(call write_def,$(G140_TRIAL_RUN)/3_place.odb,$(G140_TRIAL_WORK)/3_place.def)
 	grep -h "FLW-18[56]" $(G140_TRIAL_WORK)/logs/ihp-sg13g2/$(DESIGN)/base/3_5_place_dp.log
+
+# Every register that is not left out must lie within its own reach of an
+# unused spare of each kind, the drive-1 kinds on clk counted alone, with
+# the budgets timed again on the checked layout's own sign-off run. The
+# registers that no spare reaches are listed by unit. The check must fail
+# on a copy of the layout without the one cluster that a register needs.
+G140_REACH_SIGNOFF ?= $(G140_SLACK_SIGNOFF)
+G140_REACH_PERIOD  ?= $(G140_SLACK_PERIOD)
+G140_REACH_DEF     ?= $(G140_SPARE_WORK)/6_final.def
+G140_REACH_CHECK   ?= $(G140_SPARE_WORK)/reach_signoff
+G140_REACH_CASES   ?= $(G140_SPARE_WORK)/reach_cases
+G140_REACH_FILES   := $(addprefix $(G140_REACH_SIGNOFF)/,layout/final.def parasitics/slow_1p08V_125C.spef \
+                        timing/func/slow_1p08V_125C/effective.sdc)
+
+G140_REACH_ENV_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) REGISTER_SLACK=$(G140_REACH_CHECK)/slack.txt \
+                       REACH_FILE=$(G140_REACH_CHECK)/reach.txt SPARE_KINDS="$(SPARE_KINDS)" \
+                       SPARE_SHORT_KINDS="$(SPARE_SHORT_KINDS)" SPARE_CLUSTER_KIND=$(SPARE_CLUSTER_KIND)
+
+$(G140_REACH_CHECK)/budgets.stamp: $(WORK)/platform.done FORCE
+	$(call stamp,$(G140_REACH_FILES) $(G140_REACH_INPUTS) scripts/register_slack.tcl,$(G140_REACH_PERIOD) \
+	  $(G140_LEAVE_OUT) $(SPARE_MARGIN) $(G140_REACH_ENV))
+
+$(G140_REACH_CHECK)/reach.txt: $(G140_REACH_CHECK)/budgets.stamp
+	$(call g140_register_timing,$(G140_REACH_SIGNOFF),$(G140_REACH_PERIOD),$(G140_REACH_CHECK))
+	$(PYTHON) scripts/register_slack.py table $(G140_REACH_CHECK)/register_timing.tsv $(G140_REACH_CHECK)/slack.txt \
+	  --target g140-spare-reach --margin $(SPARE_MARGIN) $(G140_LEAVE_OUT) \
+	  --source "the sign-off run in $(G140_REACH_SIGNOFF)$(if $(G140_REACH_PERIOD), with a clk period of $(G140_REACH_PERIOD) ns)"
+	$(call g140_bin_reach,$(G140_REACH_CHECK)/slack.txt,$@,$(G140_REACH_CHECK))
+
+g140-spare-reach: $(G140_REACH_CHECK)/reach.txt
+	DEF=$(G140_REACH_DEF) $(G140_REACH_ENV_CHECK) $(LAYOUT_RUN) scripts/spare_reach_register.tcl
+
+g140-spare-reach-case: $(G140_REACH_CHECK)/reach.txt
+	mkdir -p $(G140_REACH_CASES)
+	DEF=$(G140_REACH_DEF) OUTPUT_DEF=$(G140_REACH_CASES)/cluster_removed.def $(G140_REACH_ENV_CHECK) \
+	  $(LAYOUT_RUN) tests/cases/spare_reach_cluster_removed.tcl | tee $(G140_REACH_CASES)/cluster_removed_plant.log
+	@register=$$(sed -n 's/^register .*\.\([^.]*\)$$/\1/p' $(G140_REACH_CASES)/cluster_removed_plant.log); \
+	[ -n "$$register" ] || { echo "spare_reach_cluster_removed: no cluster was removed"; exit 1; }; \
+	if $(MAKE) --no-print-directory g140-spare-reach G140_REACH_DEF=$(G140_REACH_CASES)/cluster_removed.def \
+	    > $(G140_REACH_CASES)/cluster_removed.log 2>&1; then \
+	  echo "spare_reach_cluster_removed: passed the reach check"; exit 1; \
+	fi; \
+	grep -q "^FAULT: .* lie beyond their own reach" $(G140_REACH_CASES)/cluster_removed.log && \
+	  grep -qF -- "$$register " $(G140_REACH_CASES)/cluster_removed.log || \
+	  { echo "spare_reach_cluster_removed: failed, but not with $$register beyond its reach"; exit 1; }; \
+	echo "spare_reach_cluster_removed: failed as expected, with $$register beyond its reach"
 
 # =============================================================================
 # Release 1.3: port proof and bench
