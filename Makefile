@@ -703,6 +703,145 @@ lp-trial-edge-case: $(WORK)/platform.done
 	@echo "free_load_release_1.3: failed as expected"
 
 # =============================================================================
+# Release 1.4: spare reach by register
+# =============================================================================
+
+# Each register's spare budget is the worst setup slack into it and out of
+# it at the slow corner, less the margin, timed on a sign-off run's layout
+# with its extracted parasitics and effective constraints. The bank output
+# registers and the CRC-16 state are left out and named in the table. Until
+# release 1.4 has a sign-off run of its own, the table comes from release
+# 1.3.1's with the clk period of its constraints set to the 1.4 period:
+#   make g140-spare-slack G140_SLACK_SIGNOFF=build/signoff/release_lpb G140_SLACK_PERIOD=7.143
+G140_SPARE_WORK    ?= build/$(DESIGN)_140
+G140_SLACK_SIGNOFF ?= build/signoff/$(DESIGN)_140
+G140_SLACK_PERIOD  ?=
+G140_SPARE_SLACK   := flow/g140_spare_slack.txt
+G140_BUDGET_STEP   := 0.05
+G140_LEAVE_OUT     := --leave-out 'bank_output=u_*_buffer.u_*_bank?.dout_q*' \
+                      --leave-out 'crc16_state=u_packet_*.u_crc16_unit.out_crc*'
+
+.PHONY: g140-spare-slack g140-spare-reach-table g140-spare-trial g140-spare-reach g140-spare-reach-case
+
+# Sign-off writes its effective constraints in fF, which the timer reads
+# only after set_cmd_units. The period, where one is given, must replace
+# that of the clk clock, or the step stops.
+# $(1) sign-off folder, $(2) clk period or empty, $(3) output folder
+define g140_register_timing
+	mkdir -p $(3)
+	{ echo "set_cmd_units -capacitance fF"; \
+	  sed -E '$(if $(2),s/^(create_clock -name clk -period) [0-9.]+ /\1 $(2) /)' \
+	    $(1)/timing/func/slow_1p08V_125C/effective.sdc; } > $(3)/effective.sdc
+	grep -Eq '^create_clock -name clk -period $(if $(2),$(subst .,\.,$(2)),[0-9.]+) ' $(3)/effective.sdc
+	$(SIGNOFF_ENV) DEF=$(1)/layout/final.def PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(CORNER_LIBS_slow_1p08V_125C)" \
+	  SPEF=$(1)/parasitics/slow_1p08V_125C.spef SDC_FILES=$(3)/effective.sdc REGISTER_CLOCKS="$(SPARE_CLOCKS)" \
+	  RESULT=$(3)/register_timing.tsv $(LAYOUT_RUN) scripts/register_slack.tcl > $(3)/register_timing.log 2>&1 || \
+	  { tail -20 $(3)/register_timing.log; false; }
+endef
+
+g140-spare-slack: $(WORK)/platform.done
+	$(call g140_register_timing,$(G140_SLACK_SIGNOFF),$(G140_SLACK_PERIOD),$(G140_SPARE_WORK)/slack)
+	$(PYTHON) scripts/register_slack.py table $(G140_SPARE_WORK)/slack/register_timing.tsv $(G140_SPARE_SLACK) \
+	  --target g140-spare-slack --margin $(SPARE_MARGIN) $(G140_LEAVE_OUT) \
+	  --source "the sign-off run in $(G140_SLACK_SIGNOFF)$(if $(G140_SLACK_PERIOD), with a clk period of $(G140_SLACK_PERIOD) ns)"
+
+# Every kind's reach at each budget of a table, rounded down to the step, by
+# the Liberty method of the 1.2 base (scripts/spare_reach_table.tcl), which
+# takes each budget bin as it takes a clock's budget. The margin is already
+# taken off.
+# $(1) table, $(2) reach file, $(3) work folder
+define g140_bin_reach
+	mkdir -p $(3)
+	$(PYTHON) scripts/register_slack.py bins $(1) $(3)/budget_bins.txt --step $(G140_BUDGET_STEP)
+	WORK_DIR=$(3)/reach RC_FILE=$(PLATFORM_DIR)/setRC.tcl TIMING_REPORT=$(3)/budget_bins.txt \
+	  LIBERTY=$(LP_REACH_LIBERTY) INPUT_SLEW=$(SPARE_INPUT_SLEW) SPARE_CELLS="$(SPARE_REACH_CELLS)" MARGIN=0 \
+	  CLOCKS="$$(awk '!/^#/ { print $$1 }' $(3)/budget_bins.txt)" DERATE=$(SPARE_DERATE) STEP=5 LONGEST=2000 \
+	  REACH_FILE=$(2).new sta -no_init -no_splash -exit scripts/spare_reach_table.tcl > $(3)/reach_table.txt 2>&1 || \
+	  { tail -20 $(3)/reach_table.txt; false; }
+	mv $(2).new $(2)
+endef
+
+# The reach file that the 1.4 placement reads, from the committed table
+G140_REACH_INPUTS := scripts/register_slack.py scripts/spare_reach_table.tcl $(G140_SPARE_SLACK) \
+                     $(PLATFORM_DIR)/setRC.tcl $(LP_REACH_LIBERTY)
+G140_REACH_ENV     = $(G140_BUDGET_STEP) $(SPARE_INPUT_SLEW) $(SPARE_REACH_CELLS) $(SPARE_DERATE)
+
+$(G140_SPARE_WORK)/spare_reach.stamp: $(WORK)/platform.done FORCE
+	$(call stamp,$(G140_REACH_INPUTS),$(G140_REACH_ENV))
+
+$(G140_SPARE_WORK)/spare_reach.txt: $(G140_SPARE_WORK)/spare_reach.stamp
+	$(call g140_bin_reach,$(G140_SPARE_SLACK),$@,$(G140_SPARE_WORK)/spare_reach)
+
+g140-spare-reach-table: $(G140_SPARE_WORK)/spare_reach.txt
+
+# Until release 1.4 has a placement, its spare placement runs on a copy of
+# the 1.3.1 placement before its spares: the detailed placement stage of the
+# flow again, with the 1.4 spare settings and hook. G140_SPARE_BUDGET_CAPS
+# given on the command line sets caps for this run alone.
+G140_TRIAL_BASE ?= $(LPB_WORK)
+G140_TRIAL_WORK ?= build/$(DESIGN)_140_trial
+G140_TRIAL_RUN   = $(G140_TRIAL_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+
+g140-spare-trial: $(WORK)/platform.done
+	rm -rf $(G140_TRIAL_WORK)
+	mkdir -p $(G140_TRIAL_RUN)
+	cp $(G140_TRIAL_BASE)/results/ihp-sg13g2/$(DESIGN)/base/{3_4_place_resized.odb,2_floorplan.sdc} $(G140_TRIAL_RUN)/
+	cp -r $(G140_TRIAL_BASE)/objects $(G140_TRIAL_WORK)/
+	printf 'include flow/lpb.mk\ninclude flow/g140_spare.mk\n' > $(G140_TRIAL_WORK)/settings.mk
+	$(call g140_bin_reach,$(G140_SPARE_SLACK),$(G140_TRIAL_WORK)/spare_reach.txt,$(G140_TRIAL_WORK)/spare_reach)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(G140_TRIAL_WORK)/settings.mk \
+	  WORK=$(G140_TRIAL_WORK) PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
+	  PIN_ORDER_DOC=$(PIN_ORDER_DOC) G140_SPARE_BUDGET_CAPS="$(G140_SPARE_BUDGET_CAPS)" do-3_5_place_dp do-3_place
+	$(call write_def,$(G140_TRIAL_RUN)/3_place.odb,$(G140_TRIAL_WORK)/3_place.def)
+	grep -h "FLW-18[56]" $(G140_TRIAL_WORK)/logs/ihp-sg13g2/$(DESIGN)/base/3_5_place_dp.log
+
+# Every register that is not left out must lie within its own reach of an
+# unused spare of each kind, the drive-1 kinds on clk counted alone, with
+# the budgets timed again on the checked layout's own sign-off run. The
+# registers that no spare reaches are listed by unit. The check must fail
+# on a copy of the layout without the one cluster that a register needs.
+G140_REACH_SIGNOFF ?= $(G140_SLACK_SIGNOFF)
+G140_REACH_PERIOD  ?= $(G140_SLACK_PERIOD)
+G140_REACH_DEF     ?= $(G140_SPARE_WORK)/6_final.def
+G140_REACH_CHECK   ?= $(G140_SPARE_WORK)/reach_signoff
+G140_REACH_CASES   ?= $(G140_SPARE_WORK)/reach_cases
+G140_REACH_FILES   := $(addprefix $(G140_REACH_SIGNOFF)/,layout/final.def parasitics/slow_1p08V_125C.spef \
+                        timing/func/slow_1p08V_125C/effective.sdc)
+
+G140_REACH_ENV_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) REGISTER_SLACK=$(G140_REACH_CHECK)/slack.txt \
+                       REACH_FILE=$(G140_REACH_CHECK)/reach.txt SPARE_KINDS="$(SPARE_KINDS)" \
+                       SPARE_SHORT_KINDS="$(SPARE_SHORT_KINDS)" SPARE_CLUSTER_KIND=$(SPARE_CLUSTER_KIND)
+
+$(G140_REACH_CHECK)/budgets.stamp: $(WORK)/platform.done FORCE
+	$(call stamp,$(G140_REACH_FILES) $(G140_REACH_INPUTS) scripts/register_slack.tcl,$(G140_REACH_PERIOD) \
+	  $(G140_LEAVE_OUT) $(SPARE_MARGIN) $(G140_REACH_ENV))
+
+$(G140_REACH_CHECK)/reach.txt: $(G140_REACH_CHECK)/budgets.stamp
+	$(call g140_register_timing,$(G140_REACH_SIGNOFF),$(G140_REACH_PERIOD),$(G140_REACH_CHECK))
+	$(PYTHON) scripts/register_slack.py table $(G140_REACH_CHECK)/register_timing.tsv $(G140_REACH_CHECK)/slack.txt \
+	  --target g140-spare-reach --margin $(SPARE_MARGIN) $(G140_LEAVE_OUT) \
+	  --source "the sign-off run in $(G140_REACH_SIGNOFF)$(if $(G140_REACH_PERIOD), with a clk period of $(G140_REACH_PERIOD) ns)"
+	$(call g140_bin_reach,$(G140_REACH_CHECK)/slack.txt,$@,$(G140_REACH_CHECK))
+
+g140-spare-reach: $(G140_REACH_CHECK)/reach.txt
+	DEF=$(G140_REACH_DEF) $(G140_REACH_ENV_CHECK) $(LAYOUT_RUN) scripts/spare_reach_register.tcl
+
+g140-spare-reach-case: $(G140_REACH_CHECK)/reach.txt
+	mkdir -p $(G140_REACH_CASES)
+	DEF=$(G140_REACH_DEF) OUTPUT_DEF=$(G140_REACH_CASES)/cluster_removed.def $(G140_REACH_ENV_CHECK) \
+	  $(LAYOUT_RUN) tests/cases/spare_reach_cluster_removed.tcl | tee $(G140_REACH_CASES)/cluster_removed_plant.log
+	@register=$$(sed -n 's/^register .*\.\([^.]*\)$$/\1/p' $(G140_REACH_CASES)/cluster_removed_plant.log); \
+	[ -n "$$register" ] || { echo "spare_reach_cluster_removed: no cluster was removed"; exit 1; }; \
+	if $(MAKE) --no-print-directory g140-spare-reach G140_REACH_DEF=$(G140_REACH_CASES)/cluster_removed.def \
+	    > $(G140_REACH_CASES)/cluster_removed.log 2>&1; then \
+	  echo "spare_reach_cluster_removed: passed the reach check"; exit 1; \
+	fi; \
+	grep -q "^FAULT: .* lie beyond their own reach" $(G140_REACH_CASES)/cluster_removed.log && \
+	  grep -qF -- "$$register " $(G140_REACH_CASES)/cluster_removed.log || \
+	  { echo "spare_reach_cluster_removed: failed, but not with $$register beyond its reach"; exit 1; }; \
+	echo "spare_reach_cluster_removed: failed as expected, with $$register beyond its reach"
+
+# =============================================================================
 # Release 1.3: port proof and bench
 # =============================================================================
 
