@@ -486,7 +486,7 @@ G140_PLACED  := $(G140_WORK)/3_4_place_resized.def
 
 .PHONY: $(addprefix g140-,$(LP_STAGES))
 
-$(addprefix g140-,$(LP_STAGES)): g140-%: $(LP_SOURCE)/design.json $(G140_WORK)/reach.txt
+$(addprefix g140-,$(LP_STAGES)): g140-%: $(LP_SOURCE)/design.json $(G140_WORK)/reach.txt $(G140_WORK)/spare_reach.txt
 	$(G140_FLOW) $*
 	if [ -f $(G140_RESULTS)/3_4_place_resized.odb ] && \
 	   [ ! -f $(G140_PLACED) -o $(G140_RESULTS)/3_4_place_resized.odb -nt $(G140_PLACED) ]; then \

@@ -16,6 +16,18 @@ FLOW_PLACE_SCRIPTS += constraints/csi2_pec_140.sdc $(FLOW_SDC_INCLUDES)
 FLOW_CTS_SCRIPTS   += $(FLOW_SDC_INCLUDES)
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+
+include flow/g140_spare.mk
+
+# Each clock's budget is held to 1.3.1's (0.44 ns on clk, 3.45 ns on hclk,
+# at the bins below them), so that the clusters stand as far apart as in
+# 1.3.1 and the free load keeps its reach. Uncapped, most registers reach
+# 800 um and more at 140 MHz and 34 clusters stood where 1.3.1 had 71.
+export G140_SPARE_BUDGET_CAPS = clk 0.40 hclk 3.40
+
+# =============================================================================
 # Synthesis
 # =============================================================================
 
@@ -35,6 +47,18 @@ export SYNTH_EFFORT = high
 # net that clocks the bank's output gate gave 0.43 to 0.49 ns here, and the
 # nets with room above it stand hundreds of um away.
 export LP_SRAM_CLOCK_LEAD = 0.42
+
+# Port registers of each south-edge bus join a group buffer on each clock
+# net they share before the tree, which then builds each group as a
+# subtree at one depth. They are not moved or trimmed after the tree or
+# after routing, and hold is repaired on the routed wires as in 1.3.1.
+export PRE_CTS_TCL           = flow/g140_clock_tree.tcl
+export G140_PORT_GROUP_CELL  = sg13g2_buf_8
+export G140_PORT_TRIM_ROUNDS = 0
+export POST_DETAIL_ROUTE_TCL = flow/g140_route_done.tcl
+
+FLOW_CTS_SCRIPTS   += flow/g140_clock_tree.tcl
+FLOW_ROUTE_SCRIPTS += flow/g140_route_done.tcl
 
 # The feed is the nearest net of the ungated tree that gives the lead; the
 # nets near an SRAM's clock pin are leaves and a level above them, so the

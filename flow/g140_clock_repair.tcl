@@ -388,7 +388,7 @@ report_edges "without the free loads"
 set registers [port_registers]
 set delayed 0
 set moved 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $::env(G140_PORT_TRIM_ROUNDS)} {incr round} {
   route_estimate
   lassign [trim_ports $registers $::env(LPB_PORT_SKEW_AIM) $::env(LPB_PORT_DELAY_CELLS)] delayed_now moved_now
   incr delayed $delayed_now

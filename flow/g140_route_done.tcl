@@ -1,0 +1,85 @@
+# -----------------------------------------------------------------------------
+# g140_route_done.tcl    hold repaired on the routed layout
+# -----------------------------------------------------------------------------
+
+source flow/lpb_clock_common.tcl
+
+# The global routes' estimates read some port registers' clocks 0.15 ns off
+# the extraction, so the port registers are trimmed once more on the routed
+# wires, extracted as sign-off extracts them: the kit's rules, sign-off's cut
+# resistances and its capacitance factor for the slow corner. Early
+# registers get delay buffers and late ones a stronger leaf driver. No
+# register moves, since a moved one loads its new leaf and came out late
+# again in run N3. Only the nets that change are routed again, and hold,
+# which the trim moves (-0.018 ns in run N4), is repaired after it.
+set tech [ord::get_db_tech]
+set saved {}
+foreach {layer ohms} $::env(LPB_RCX_CUTS) {
+  set cut [$tech findLayer $layer]
+  lappend saved $cut [$cut getResistance]
+  $cut setResistance $ohms
+}
+
+# Extracted wires for both corners of the flow, each with its factor
+proc extract_corners {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(LPB_RCX_RULES)
+  set raw $::env(RESULTS_DIR)/port_trim_raw.spef
+  write_spef $raw
+  foreach {corner scale} [list slow $::env(LPB_RCX_SLOW_SCALE) fast $::env(LPB_RCX_FAST_SCALE)] {
+    set scaled $::env(RESULTS_DIR)/port_trim_$corner.spef
+    set input [open $raw]
+    set output [open $scaled w]
+    set units 0
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+        set line "*C_UNIT $scale PF"
+        incr units
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    if {$units != 1} {
+      utl::error FLW 1561 "found $units capacitance unit lines of 1 PF in $raw"
+    }
+    read_spef -corner $corner $scaled
+  }
+}
+
+set registers [port_registers]
+for {set round 1} {$round <= $::env(G140_PORT_TRIM_ROUNDS)} {incr round} {
+  extract_corners
+  global_route -start_incremental
+  lassign [trim_ports $registers $::env(LPB_PORT_SKEW_AIM) 1 0] delayed moved
+  set removed [remove_idle_cells]
+  detailed_placement
+  global_route -end_incremental
+  utl::info FLW 1562 "Round $round on the routed wires: $delayed clock cells added, $moved registers moved,\
+    $removed idle cells removed"
+  if {$delayed + $moved == 0} {
+    break
+  }
+  set arguments [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : {}}]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_ports.rpt {*}$arguments
+}
+
+# Hold, which the trim moved, repaired on the extracted wires, the changed
+# nets routed again
+extract_corners
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(LPB_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+set arguments [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : {}}]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_hold.rpt {*}$arguments
+
+# The offsets and slack as they end, with no change made
+extract_corners
+trim_ports $registers 1000.0 0
+report_worst_slack -min
+report_worst_slack -max
+
+foreach {cut ohms} $saved {
+  $cut setResistance $ohms
+}
