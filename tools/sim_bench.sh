@@ -11,6 +11,7 @@ RUNS=${*:-workload dphy_frame cphy_frame errors byte_errors skew line_lengths re
 WORK=${BENCH_DIR:-${WORK:-build/csi2_pec}/sim_bench}
 DESIGN_JSON=${DESIGN_JSON:-design.json}
 THREADS=${SIM_THREADS:-2}
+PERIOD_NS=${SIM_PERIOD_NS:-8.333}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$WORK"
 
@@ -42,7 +43,7 @@ for run in $RUNS; do
       log="$WORK/$run.$start.log"
     fi
     poppy sim -f "$WORK/files.f" --top csi2_pec_tb --seed 1 -notimingchecks --threads "$THREADS" \
-      --build-threads "$THREADS" "${options[@]}" "+test=$run" +period_ns=8.333 > "$log" 2>&1
+      --build-threads "$THREADS" "${options[@]}" "+test=$run" "+period_ns=$PERIOD_NS" > "$log" 2>&1
     status=$?
     verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
     if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ]; then
