@@ -1433,15 +1433,20 @@ GATE_NETLIST ?= $(PLACED_NETLIST)
 DESIGN_JSON  ?= design.json
 SIM_WORK     ?= $(WORK)/sim
 
+# The clk period of the harnesses. Scan shift keeps its own 40 ns on both
+# clock ports at every speed grade.
+SIM_PERIOD_NS ?= 8.333
+
 scan-shift: $(GATE_NETLIST)
 	$(PYTHON) scripts/scan_shift.py --netlist $(GATE_NETLIST) --work $(SIM_WORK)/scan_shift
 
 xcheck: $(GATE_NETLIST)
-	$(PYTHON) scripts/xcheck.py --netlist $(GATE_NETLIST) --work $(SIM_WORK)/xcheck
+	$(PYTHON) scripts/xcheck.py --netlist $(GATE_NETLIST) --work $(SIM_WORK)/xcheck --period-ns $(SIM_PERIOD_NS)
 
 # The RTL and the netlist, each with the kit's behavioural SRAM model
 read-latency: $(GATE_NETLIST)
-	$(PYTHON) scripts/read_latency.py --work $(SIM_WORK)/read_latency --netlist $(GATE_NETLIST) --design $(DESIGN_JSON)
+	$(PYTHON) scripts/read_latency.py --work $(SIM_WORK)/read_latency --netlist $(GATE_NETLIST) --design $(DESIGN_JSON) \
+	  --period-ns $(SIM_PERIOD_NS)
 
 # Each check must fail on its own planted faults. Both case scripts run, and
 # the target fails if either did.
@@ -1450,7 +1455,8 @@ SIM_CASES := scripts/sim_cases.sh scripts/read_latency_cases.sh
 sim-cases: $(GATE_NETLIST)
 	@failed=0; \
 	for cases in $(SIM_CASES); do \
-	  GATE_NETLIST=$(GATE_NETLIST) CASE_DIR=$(SIM_WORK)/cases PYTHON=$(PYTHON) bash $$cases || failed=1; \
+	  GATE_NETLIST=$(GATE_NETLIST) CASE_DIR=$(SIM_WORK)/cases PYTHON=$(PYTHON) SIM_PERIOD_NS=$(SIM_PERIOD_NS) \
+	    bash $$cases || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
 

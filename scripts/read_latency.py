@@ -23,7 +23,7 @@ EXTRA_STAGE_DEFINE = "READ_EXTRA_STAGE"
 NETLIST_DEFINE = "NETLIST_PROBES"
 BENCH = os.path.join(ROOT, "tests", "read_latency_tb.sv")
 MODEL = os.path.join(ROOT, "tb", "csi2_pec_model.sv")
-REPORT = r"^(buffer \d|stimulus \d|all (stimulus words|words|byte errors))"
+REPORT = r"^(clk period|buffer \d|stimulus \d|all (stimulus words|words|byte errors))"
 
 # Probe ports of the bench and the RTL registers behind them
 PROBES = [
@@ -306,6 +306,7 @@ def main():
                         help="run the netlist with the D inputs of this register held one more cycle")
     parser.add_argument("--rename-register", action="append", default=[], metavar="REGISTER",
                         help="run the netlist with the flops of this register renamed")
+    parser.add_argument("--period-ns", type=float, default=8.333, help="clk period of the harness")
     arguments = parser.parse_args()
 
     begin = time.time()
@@ -321,6 +322,7 @@ def main():
     results = {}
     failed = False
     netlist_label = None
+    period = [f"+period_ns={arguments.period_ns}"]
 
     # RTL
     if not planted_netlist:
@@ -334,7 +336,7 @@ def main():
         os.makedirs(work, exist_ok=True)
         print("=== RTL")
         passed, shown = sim_check.run("read_latency_tb", sources + [MODEL, BENCH], os.path.join(work, "sim.log"),
-                                      "READ LATENCY", REPORT, defines=defines)
+                                      "READ LATENCY", REPORT, defines=defines, plusargs=period)
         results["rtl"] = figures(shown)
         failed |= not passed
         print(f"RTL: {'PASS' if passed else 'FAIL'} in {time.time() - started:.0f} s")
@@ -360,7 +362,7 @@ def main():
 
         sources = [netlist_path, probes, MODEL, BENCH]
         passed, shown = sim_check.run("read_latency_tb", sources, os.path.join(work, "sim.log"), "READ LATENCY",
-                                      REPORT, netlist=True, defines=[NETLIST_DEFINE])
+                                      REPORT, netlist=True, defines=[NETLIST_DEFINE], plusargs=period)
         results["netlist"] = figures(shown)
         failed |= not passed
         print(f"netlist: {'PASS' if passed else 'FAIL'} in {time.time() - started:.0f} s")

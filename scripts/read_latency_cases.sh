@@ -8,7 +8,7 @@
 
 set -u
 
-: "${GATE_NETLIST:?}" "${CASE_DIR:?}" "${PYTHON:=python3}"
+: "${GATE_NETLIST:?}" "${CASE_DIR:?}" "${PYTHON:=python3}" "${SIM_PERIOD_NS:=8.333}"
 mkdir -p "$CASE_DIR"
 expected=0
 missed=0
@@ -45,19 +45,19 @@ run_case read_bank_held \
   '^buffer 0 word  512 bank 1 \(u_exp0_bank1\): .*latency 5 cycles: FAIL$' \
   '^stimulus 1 word    0 bank 0 \(u_stim1_bank0\): .*latency 4 cycles: FAIL$' -- \
   scripts/read_latency.py --netlist "$GATE_NETLIST" --work "$CASE_DIR/read_bank_held" \
-  --hold-bank u_exp_buffer.u_exp0_bank1 --hold-bank u_stim_buffer.u_stim1_bank0
+  --hold-bank u_exp_buffer.u_exp0_bank1 --hold-bank u_stim_buffer.u_stim1_bank0 --period-ns "$SIM_PERIOD_NS"
 
 # Compare flag register a cycle late, which only the byte errors can show
 run_case read_flag_late \
   '^buffer 0 word    0 bank 0 \(u_exp0_bank0\), byte error: .*latency 5 cycles: FAIL$' -- \
   scripts/read_latency.py --netlist "$GATE_NETLIST" --work "$CASE_DIR/read_flag_late" \
-  --hold-register u_packet_checker.compare_flag
+  --hold-register u_packet_checker.compare_flag --period-ns "$SIM_PERIOD_NS"
 
 # Compare flag register renamed, so its probe finds no flop
 run_case read_probe_missing \
   'probe u_packet_checker\.compare_flag: 1 of 1 bits have no flop' -- \
   scripts/read_latency.py --netlist "$GATE_NETLIST" --work "$CASE_DIR/read_probe_missing" \
-  --rename-register u_packet_checker.compare_flag
+  --rename-register u_packet_checker.compare_flag --period-ns "$SIM_PERIOD_NS"
 
 echo "read latency cases: $expected failed as expected, $missed did not"
 [ "$missed" -eq 0 ]

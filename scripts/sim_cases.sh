@@ -8,7 +8,7 @@
 
 set -u
 
-: "${GATE_NETLIST:?}" "${CASE_DIR:?}" "${PYTHON:=python3}"
+: "${GATE_NETLIST:?}" "${CASE_DIR:?}" "${PYTHON:=python3}" "${SIM_PERIOD_NS:=8.333}"
 mkdir -p "$CASE_DIR"
 expected=0
 missed=0
@@ -36,11 +36,12 @@ run_case scan_broken_link '^chain 3: .*FAIL$' \
 
 # Reset pin of the flop behind fill_exp_ready tied off
 run_case xcheck_reset_tied '^fill_exp_ready: .*UNKNOWN' \
-  scripts/xcheck.py --netlist "$GATE_NETLIST" --work "$CASE_DIR/xcheck_reset_tied" --tie-reset fill_exp_ready
+  scripts/xcheck.py --netlist "$GATE_NETLIST" --work "$CASE_DIR/xcheck_reset_tied" --tie-reset fill_exp_ready \
+  --period-ns "$SIM_PERIOD_NS"
 
 # Fifth read stage with a matching payload delay
 run_case read_extra_stage 'latency 5 cycles: FAIL$' \
-  scripts/read_latency.py --work "$CASE_DIR/read_extra_stage" --extra-stage
+  scripts/read_latency.py --work "$CASE_DIR/read_extra_stage" --extra-stage --period-ns "$SIM_PERIOD_NS"
 
 echo "cases: $expected failed as expected, $missed did not"
 [ "$missed" -eq 0 ]

@@ -73,6 +73,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--tie-reset", metavar="PORT_OR_REGISTER",
                         help="run a copy in which this output's driver flop, or this register, has no reset")
+    parser.add_argument("--period-ns", type=float, default=8.333, help="clk period of the harness")
     arguments = parser.parse_args()
 
     begin = time.time()
@@ -88,7 +89,8 @@ def main():
 
     passed, _ = sim_check.run("xcheck_tb", [netlist_path, os.path.join(ROOT, "tests", "xcheck_tb.sv")],
                               os.path.join(arguments.work, "sim.log"), "XCHECK",
-                              r"^(before reset|resets low|\w+(\[\d\])?: in reset)", netlist=True)
+                              r"^(clk period|before reset|resets low|\w+(\[\d\])?: in reset)", netlist=True,
+                              plusargs=[f"+period_ns={arguments.period_ns}"])
     failed = not passed
 
     print(f"xcheck: {'FAIL' if failed else 'PASS'} in {time.time() - begin:.0f} s")

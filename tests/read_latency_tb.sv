@@ -8,7 +8,6 @@ module read_latency_tb;
 
   import csi2_pec_model::*;
 
-  localparam real CLK_PERIOD    = 8.333;
   localparam real HCLK_PERIOD   = 16.667;
   localparam int  LIMIT         = 4;
   localparam int  STIM_LIMIT    = 3;
@@ -64,14 +63,26 @@ module read_latency_tb;
   // One slave on the bus
   assign hready = hreadyout;
 
+  // Read where the variable is declared, so that every process has the
+  // period from time zero
+  function automatic real period_plusarg();
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) begin
+      return text.atoreal();
+    end
+    return 8.333;
+  endfunction
+
+  real clk_period_ns = period_plusarg();
+
   initial begin
     clk = 1'b0;
-    #(CLK_PERIOD);
+    #(clk_period_ns);
     forever begin
       clk = 1'b1;
-      #(CLK_PERIOD / 2);
+      #(clk_period_ns / 2);
       clk = 1'b0;
-      #(CLK_PERIOD / 2);
+      #(clk_period_ns / 2);
     end
   end
 
@@ -477,6 +488,8 @@ module read_latency_tb;
       end
     end
 
+    $display("clk period %0.3f ns, hclk period %0.3f ns", clk_period_ns, HCLK_PERIOD);
+
     // Both resets for 8 hclk periods
     rst_n   = 1'b0;
     hresetn = 1'b0;
@@ -630,7 +643,7 @@ module read_latency_tb;
   end
 
   initial begin
-    #(WATCHDOG * CLK_PERIOD);
+    #(WATCHDOG * clk_period_ns);
     $fatal(1, "READ LATENCY FAIL: watchdog after %0d clk periods", WATCHDOG);
   end
 

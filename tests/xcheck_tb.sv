@@ -6,7 +6,6 @@
 
 module xcheck_tb;
 
-  localparam real CLK_PERIOD    = 8.333;
   localparam real HCLK_PERIOD   = 16.667;
   localparam int  RESET_PERIODS = 8;
   localparam int  START_PERIODS = 4;
@@ -55,16 +54,29 @@ module xcheck_tb;
   // Clocks
   // ===========================================================================
 
-  // Rising edges at whole periods, so every second clk edge meets an hclk
-  // edge and no falling clk edge does
+  // Read where the variable is declared, so that every process has the
+  // period from time zero
+  function automatic real period_plusarg();
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) begin
+      return text.atoreal();
+    end
+    return 8.333;
+  endfunction
+
+  real clk_period_ns = period_plusarg();
+
+  // Rising edges at whole periods, so the rising edges of both clocks meet
+  // (every second clk edge at 8.333 ns, every seventh at 7.143 ns), while
+  // falling clk edges stay more than 1 ns clear of rising hclk edges
   initial begin
     clk = 1'b0;
-    #(CLK_PERIOD);
+    #(clk_period_ns);
     forever begin
       clk = 1'b1;
-      #(CLK_PERIOD / 2);
+      #(clk_period_ns / 2);
       clk = 1'b0;
-      #(CLK_PERIOD / 2);
+      #(clk_period_ns / 2);
     end
   end
 
@@ -101,8 +113,7 @@ module xcheck_tb;
   int  unknown [2][OUTPUTS];
   real first_unknown [2][OUTPUTS];
 
-  // Sampled mid-cycle, away from both clocks' rising edges
-  always @(negedge clk) begin
+  task automatic take_sample();
     if (window >= 0) begin
       samples[window]++;
       for (int i = 0; i < OUTPUTS; i++) begin
@@ -114,6 +125,11 @@ module xcheck_tb;
         end
       end
     end
+  endtask
+
+  // Sampled mid-cycle, away from both clocks' rising edges
+  always @(negedge clk) begin
+    take_sample();
   end
 
   // ===========================================================================
@@ -154,6 +170,8 @@ module xcheck_tb;
       end
     end
 
+    $display("clk period %0.3f ns, hclk period %0.3f ns", clk_period_ns, HCLK_PERIOD);
+
     // Every register starts unknown, with both clocks running
     repeat (START_PERIODS) @(posedge hclk);
     @(negedge clk);
@@ -171,6 +189,12 @@ module xcheck_tb;
     hresetn  = 1'b0;
     asserted = $realtime;
     window   = 0;
+
+    // One sample just after the assertion, since a rising clk edge may come
+    // before the next falling one (at 7.143 ns it does, 1.4 ns later) and
+    // load a flop whose reset is missing
+    #0.1;
+    take_sample();
     repeat (RESET_PERIODS) @(posedge hclk);
     #1.0;
     rst_n    = 1'b1;
