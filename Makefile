@@ -743,6 +743,40 @@ check-lp-bench-case: $(METAL_SOURCE)/design.json $(LP_SOURCE)/design.json
 	@echo "bench_changed_byte: failed as expected"
 
 # =============================================================================
+# Release 1.4: sources and bench at 140 MHz
+# =============================================================================
+
+# Release 1.3's patched RTL and bench, byte for byte, with a design
+# description of their own that sets the core clock to the 140 MHz grade and
+# names its constraints. Sign-off runs every bench run at that period.
+G140_RTL_WORK  := build/g140
+G140_SOURCE    := $(G140_RTL_WORK)/src
+G140_PERIOD    := 7.143
+G140_SDC       := constraints/csi2_pec_140.sdc constraints/csi2_pec_scan.sdc
+G140_RTL_FILES  = $(addprefix $(G140_SOURCE)/,$(RTL_FILES))
+
+.PHONY: g140-source check-140-bench
+
+$(G140_RTL_WORK)/source.stamp: $(LP_SOURCE)/design.json FORCE
+	$(call stamp,$(LP_RTL_WORK)/source.stamp $(LP_SOURCE)/design.json $(LP_RTL_FILES) \
+	  $(addprefix $(LP_SOURCE)/,$(wildcard tb/*)) scripts/grade_source.py,$(G140_PERIOD) $(G140_SDC))
+
+$(G140_SOURCE)/design.json: $(G140_RTL_WORK)/source.stamp
+	$(PYTHON) scripts/grade_source.py --source $(LP_SOURCE) --target $(G140_SOURCE) --clock clk \
+	  --period-ns $(G140_PERIOD) --sdc $(G140_SDC)
+
+g140-source: $(G140_SOURCE)/design.json
+
+# The bench of 1.4 must stay release 1.3's, so that the workload and its
+# power are taken on the same runs
+check-140-bench: $(LP_SOURCE)/design.json $(G140_SOURCE)/design.json
+	$(PYTHON) scripts/check_bench_equal.py --reference $(LP_SOURCE) --patched $(G140_SOURCE)
+
+# The project's own harnesses at the grade's period, for the steps of 1.4.
+# Scan shift keeps its own clock.
+G140_SIM := DESIGN_JSON=$(G140_SOURCE)/design.json SIM_PERIOD_NS=$(G140_PERIOD)
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 
