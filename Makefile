@@ -754,8 +754,9 @@ G140_SOURCE    := $(G140_RTL_WORK)/src
 G140_PERIOD    := 7.143
 G140_SDC       := constraints/csi2_pec_140.sdc constraints/csi2_pec_scan.sdc
 G140_RTL_FILES  = $(addprefix $(G140_SOURCE)/,$(RTL_FILES))
+G140_CONFIG    ?= signoff/$(DESIGN)_140.toml
 
-.PHONY: g140-source check-140-bench
+.PHONY: g140-source check-140-bench check-140-sources
 
 $(G140_RTL_WORK)/source.stamp: $(LP_SOURCE)/design.json FORCE
 	$(call stamp,$(LP_RTL_WORK)/source.stamp $(LP_SOURCE)/design.json $(LP_RTL_FILES) \
@@ -771,6 +772,9 @@ g140-source: $(G140_SOURCE)/design.json
 # power are taken on the same runs
 check-140-bench: $(LP_SOURCE)/design.json $(G140_SOURCE)/design.json
 	$(PYTHON) scripts/check_bench_equal.py --reference $(LP_SOURCE) --patched $(G140_SOURCE)
+
+check-140-sources: $(G140_SOURCE)/design.json
+	$(SIGNOFF_ENV) signoff run $(G140_CONFIG) --only lock,design,bench --out build/signoff/ci_140
 
 # The project's own harnesses at the grade's period, for the steps of 1.4.
 # Scan shift keeps its own clock.
@@ -1718,7 +1722,7 @@ signoff: signoff-layouts
 # did. Once the flow has failed, the steps on its placement count as failed
 # without running, since they would judge an older placement.
 CI_STEPS  := check-sources check-eco-sources check-spare-sources check-metal-sources check-lp-sources check-lpb-sources \
-             place check-flow \
+             check-140-sources place check-flow \
              check-layout equiv early
 CI_PLACED := check-flow check-layout equiv early
 
