@@ -27,7 +27,7 @@ fill_stim_data[63:0]  in   clk    south  stimulus line word, 3.8 ns
 fill_stim_valid       in   clk    south  word valid, 3.8 ns
 fill_stim_last        in   clk    south  last word of the line, 3.8 ns
 fill_stim_ready       out  clk    south  word accepted, 3.8 ns
-clk                   in          south  core clock, 120 MHz
+clk                   in          south  core clock, 120 or 140 MHz
 rst_n                 in          south  core reset, asynchronous, low
 hclk                  in          north  fabric clock, 60 MHz
 hresetn               in   hclk   north  bus reset, low, 8.3 ns
@@ -48,8 +48,10 @@ scan_in[7:0]          in   both   west   scan chain inputs
 scan_out[7:0]         out  both   west   scan chain outputs
 ====================  ===  =====  =====  ===================================
 
-In func mode scan_en and test_mode are 0. In shift mode both are 1, and both
-clocks run at 40 ns.
+clk runs at 120 MHz, or at 140 MHz in the grade of release 1.4
+(specification, section 13). hclk, the scan shift clocks and every port
+budget in ns are the same in both grades. In func mode scan_en and test_mode
+are 0. In shift mode both are 1, and both clocks run at 40 ns.
 
 2 Pin order
 ===========

@@ -22,7 +22,8 @@ listed below.
 =======================  ===================================================
 Item                     Value
 =======================  ===================================================
-Core clock clk           120 MHz, 8.333 ns
+Core clock clk           120 MHz, 8.333 ns, or 140 MHz, 7.143 ns in the
+                         grade of release 1.4 (section 13)
 Fabric clock hclk        60 MHz, 16.667 ns, asynchronous to clk
 Scan shift               25 MHz, 40 ns, on both clock ports
 Modes                    func, shift
@@ -30,7 +31,8 @@ Throughput               one 64-bit payload word per clk cycle each way
                          on D-PHY, 48 bits on C-PHY
 Line buffers             4 x 1,024 x 64 bits, as 8 RM_IHPSG13_1P_512x64
 Deskew depth             DESKEW_DEPTH entries (package constant, 4 to 16)
-Skew tolerated           DESKEW_DEPTH x 8.333 ns between lanes
+Skew tolerated           DESKEW_DEPTH clk periods between lanes (section
+                         13.1 gives it in ns for each grade)
 Size                     25,312 placed instances (run R7), planned 31,000
 Bus                      AHB-Lite slave, 32 bits, 12-bit address
 =======================  ===================================================
@@ -515,8 +517,8 @@ to date in the first hclk cycle after hresetn, so neither an event nor a
 command is lost to a reset that has ended. What the ports show after each
 reset is given in the interface description (section 3.4).
 
-Each bus is bounded by set_max_delay 8.333 ns -ignore_clock_latency with a
-hold false path.
+Each bus is bounded by set_max_delay of one clk period (8.333 ns, or
+7.143 ns in release 1.4) -ignore_clock_latency with a hold false path.
 
 6.3 Resets
 ----------
@@ -1595,3 +1597,84 @@ by category beside 1.3 (``make lpb-power-split``), the correlation report and
 the DEF hashes run on 1.3.1 as well. ``make views`` writes 1.3.1's views by
 default, and ``RELEASE=1.3`` still writes those of 1.3. CI runs sign-off's
 lock, design and bench checks on the 1.3.1 configuration too.
+
+13 Release 1.4 140 MHz grade
+============================
+
+13.1 Grade
+----------
+
+Release 1.4 is a faster speed grade of the same block, with clk at 140 MHz
+(7.143 ns). It drops into the tester in place of 1.3.1. The function, the
+patched RTL and the bench of 1.3 and 1.3.1 stay, and so do the outline, the
+macro places, the pins, the pin order and the port budgets in ns, because
+the lane front end, the pattern controller and the fabric keep their own
+timing. Releases 1.0 to 1.3.1 stay buildable and as signed off.
+
+The lane front end delivers 16 bits a lane, or seven symbols a trio, in each
+core cycle, so the lane rates follow clk, and so does the skew tolerated
+between lanes, which is DESKEW_DEPTH clk periods. The figures of the 120 MHz
+grade (releases 1.0 to 1.3.1) and the 140 MHz grade (release 1.4) are listed
+below, with DESKEW_DEPTH at 16.
+
+=====================  ============  ============
+Figure                 120 MHz       140 MHz
+=====================  ============  ============
+clk period             8.333 ns      7.143 ns
+D-PHY lane rate        1.92 Gb/s     2.24 Gb/s
+C-PHY trio rate        840 Msym/s    980 Msym/s
+Lane skew tolerated    133 ns        114 ns
+hclk                   60 MHz        60 MHz
+Scan shift             25 MHz        25 MHz
+=====================  ============  ============
+
+Everything else that verification counts is counted in cycles and does not
+change: the deskew depth, the line cycle bounds and the four-cycle read. The
+reset lengths are counted in hclk periods. The bench takes the clk period from
+``+period_ns``, so every bench run of 1.4, on the RTL, the netlists and the
+workload, runs at 7.143 ns. The project's own harnesses take the same period
+from ``SIM_PERIOD_NS``, while the scan shift simulation keeps its 40 ns.
+
+13.2 Why 140 MHz
+----------------
+
+The grade is set by the line-buffer macro. Its read is one cycle from the
+address latch to the bank output register at the DOUT pins (edge 2 of
+section 4.3). The datasheet gives a one-cycle data access and no cycle time,
+so no grade is planned in which the access takes more of the cycle than the
+Liberty timing allows with a designed SRAM clock lead.
+
+At the slow corner the macro's clock to DOUT is 6.42 to 6.67 ns in the
+Liberty views, and 6.77 ns with the 5 % derate on the 1.3.1 layout. The bank
+output register adds 0.32 ns of setup (a scan flop) and the clock 250 ps of
+uncertainty, so the path needs 7.34 ns less the lead of the SRAM clock over
+that register. At 7.143 ns a lead of about 0.5 ns at the slow corner leaves
+about 0.2 ns. 150 MHz would need a lead of about 0.7 ns and would put the
+access at 97 % of the cycle. A faster grade needs two-cycle macro access,
+with the banks interleaved by word, which changes the read path and is not
+part of this release.
+
+13.3 Sign-off
+-------------
+
+``signoff/csi2_pec_140.limits.toml`` holds the limits of the 120 MHz block
+with the clk period and the one-period crossing bound at 7.143 ns.
+``signoff/csi2_pec_140.toml`` includes it with the block file and its own
+modes (``signoff/csi2_pec_140_modes.toml``, with 1.4's constraints). Its
+design description is ``build/g140/src/design.json``, which ``make
+g140-source`` writes with the RTL and bench of 1.3 byte for byte and clk at
+7.143 ns. Its [frozen] table starts from 1.3.1's final DEF and keeps ports,
+pins, pin order and outline, and its [timing] table sets ``max_slew_ns =
+1.0``. Its goals are listed below.
+
+==================  ====================================================
+Goal                Bound
+==================  ====================================================
+power_mw            at most 75.0 (1.3.1's 62.35 mW scales to about
+                    72.7 mW at 140 MHz)
+workload_ns         equal to the figure of 1.4's first sign-off run
+port_skew_ns        at most 0.10
+==================  ====================================================
+
+CI runs sign-off's lock, design and bench checks on this configuration
+(``make check-140-sources``).
