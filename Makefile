@@ -906,6 +906,44 @@ check-lp-bench-case: $(METAL_SOURCE)/design.json $(LP_SOURCE)/design.json
 	@echo "bench_changed_byte: failed as expected"
 
 # =============================================================================
+# Release 1.4: sources and bench at 140 MHz
+# =============================================================================
+
+# Release 1.3's patched RTL and bench, byte for byte, with a design
+# description of their own that sets the core clock to the 140 MHz grade and
+# names its constraints. Sign-off runs every bench run at that period.
+G140_RTL_WORK  := build/g140
+G140_SOURCE    := $(G140_RTL_WORK)/src
+G140_PERIOD    := 7.143
+G140_SDC       := constraints/csi2_pec_140.sdc constraints/csi2_pec_scan.sdc
+G140_RTL_FILES  = $(addprefix $(G140_SOURCE)/,$(RTL_FILES))
+G140_CONFIG    ?= signoff/$(DESIGN)_140.toml
+
+.PHONY: g140-source check-140-bench check-140-sources
+
+$(G140_RTL_WORK)/source.stamp: $(LP_SOURCE)/design.json FORCE
+	$(call stamp,$(LP_RTL_WORK)/source.stamp $(LP_SOURCE)/design.json $(LP_RTL_FILES) \
+	  $(addprefix $(LP_SOURCE)/,$(wildcard tb/*)) scripts/grade_source.py,$(G140_PERIOD) $(G140_SDC))
+
+$(G140_SOURCE)/design.json: $(G140_RTL_WORK)/source.stamp
+	$(PYTHON) scripts/grade_source.py --source $(LP_SOURCE) --target $(G140_SOURCE) --clock clk \
+	  --period-ns $(G140_PERIOD) --sdc $(G140_SDC)
+
+g140-source: $(G140_SOURCE)/design.json
+
+# The bench of 1.4 must stay release 1.3's, so that the workload and its
+# power are taken on the same runs
+check-140-bench: $(LP_SOURCE)/design.json $(G140_SOURCE)/design.json
+	$(PYTHON) scripts/check_bench_equal.py --reference $(LP_SOURCE) --patched $(G140_SOURCE)
+
+check-140-sources: $(G140_SOURCE)/design.json
+	$(SIGNOFF_ENV) signoff run $(G140_CONFIG) --only lock,design,bench --out build/signoff/ci_140
+
+# The project's own harnesses at the grade's period, for the steps of 1.4.
+# Scan shift keeps its own clock.
+G140_SIM := DESIGN_JSON=$(G140_SOURCE)/design.json SIM_PERIOD_NS=$(G140_PERIOD)
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 
@@ -1702,15 +1740,20 @@ GATE_NETLIST ?= $(PLACED_NETLIST)
 DESIGN_JSON  ?= design.json
 SIM_WORK     ?= $(WORK)/sim
 
+# The clk period of the harnesses. Scan shift keeps its own 40 ns on both
+# clock ports at every speed grade.
+SIM_PERIOD_NS ?= 8.333
+
 scan-shift: $(GATE_NETLIST)
 	$(PYTHON) scripts/scan_shift.py --netlist $(GATE_NETLIST) --work $(SIM_WORK)/scan_shift
 
 xcheck: $(GATE_NETLIST)
-	$(PYTHON) scripts/xcheck.py --netlist $(GATE_NETLIST) --work $(SIM_WORK)/xcheck
+	$(PYTHON) scripts/xcheck.py --netlist $(GATE_NETLIST) --work $(SIM_WORK)/xcheck --period-ns $(SIM_PERIOD_NS)
 
 # The RTL and the netlist, each with the kit's behavioural SRAM model
 read-latency: $(GATE_NETLIST)
-	$(PYTHON) scripts/read_latency.py --work $(SIM_WORK)/read_latency --netlist $(GATE_NETLIST) --design $(DESIGN_JSON)
+	$(PYTHON) scripts/read_latency.py --work $(SIM_WORK)/read_latency --netlist $(GATE_NETLIST) --design $(DESIGN_JSON) \
+	  --period-ns $(SIM_PERIOD_NS)
 
 # Each check must fail on its own planted faults. Both case scripts run, and
 # the target fails if either did.
@@ -1719,7 +1762,8 @@ SIM_CASES := scripts/sim_cases.sh scripts/read_latency_cases.sh
 sim-cases: $(GATE_NETLIST)
 	@failed=0; \
 	for cases in $(SIM_CASES); do \
-	  GATE_NETLIST=$(GATE_NETLIST) CASE_DIR=$(SIM_WORK)/cases PYTHON=$(PYTHON) bash $$cases || failed=1; \
+	  GATE_NETLIST=$(GATE_NETLIST) CASE_DIR=$(SIM_WORK)/cases PYTHON=$(PYTHON) SIM_PERIOD_NS=$(SIM_PERIOD_NS) \
+	    bash $$cases || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
 
@@ -1947,7 +1991,7 @@ signoff: signoff-layouts
 # did. Once the flow has failed, the steps on its placement count as failed
 # without running, since they would judge an older placement.
 CI_STEPS  := check-sources check-eco-sources check-spare-sources check-metal-sources check-lp-sources check-lpb-sources \
-             place check-flow \
+             check-140-sources place check-flow \
              check-layout equiv early
 CI_PLACED := check-flow check-layout equiv early
 
