@@ -1317,7 +1317,7 @@ SRAM_MIN_LEAD ?= 0
 sram-clock: $(WORK)/platform.done
 	@mkdir -p $(MEASURE_DIR); status=0; \
 	$(foreach corner,$(SRAM_CORNERS), \
-	  $(call CORNER_ENV,$(corner)) SDC_FILES="$(MODE_SDC_func)" SRAM_MIN_LEAD=$(SRAM_MIN_LEAD) \
+	  $(call CORNER_ENV,$(corner)) SDC_FILES="$(MODE_SDC_func)" SRAM_MIN_LEAD=$(or $(SRAM_MIN_LEAD_$(corner)),$(SRAM_MIN_LEAD)) \
 	  $(LAYOUT_RUN) scripts/sram_clock.tcl 2>&1 | tee $(MEASURE_DIR)/sram_clock_$(corner).log || status=1;) \
 	exit $$status
 
@@ -1855,6 +1855,41 @@ LPB_LAYOUT    := SIGNOFF_CONFIG=signoff/$(DESIGN)_lpb.toml LAYOUT_DEF=$(LPB_WORK
                  CORRELATION_WORK=$(LPB_WORK) CORRELATION_SIGNOFF=build/signoff/$(DESIGN)_lpb \
                  LAYER_RC=flow/lpb_layer_rc.tcl CORRELATION_CAP_SCALE=1
 
+# Release 1.4 at 7.143 ns: its SRAM lead at 0.35 ns at the slow corner and
+# 40 ps at the fast one, its crossings, its spares by register, and the
+# project's harnesses at its period
+G140_MODE_func  := constraints/csi2_pec_140.sdc constraints/csi2_pec_scan.sdc
+G140_MODE_shift := constraints/csi2_pec_140_shift.sdc constraints/csi2_pec_scan.sdc
+G140_STEPS    := clock-edges sram-lead-case $(CROSSING_STEPS) g140-spare-reach g140-spare-reach-case \
+                 check-clock-room lp-trial-count check-140-bench g140-power-split correlation \
+                 check-release-defs check-release-defs-case
+G140_LAYOUT   := SIGNOFF_CONFIG=signoff/$(DESIGN)_140.toml LAYOUT_DEF=$(G140_WORK)/6_final.def LAYOUT_STAGE=final \
+                 FINAL_DEF=$(G140_WORK)/6_final.def FINAL_GDS=$(G140_WORK)/6_final.gds \
+                 FINAL_ODB=$(G140_RESULTS)/6_final.odb PLACED_DEF=$(G140_PLACED) GATE_NETLIST=$(G140_WORK)/6_final.v \
+                 $(G140_SIM) PARASITICS=build/signoff/$(DESIGN)_140/parasitics \
+                 SIM_WORK=$(G140_WORK)/sim MEASURE_DIR=$(G140_WORK)/measure GDS_CASES=$(G140_WORK)/gds_cases \
+                 LAYOUT_CASES=$(G140_WORK)/layout_cases SRAM_MIN_LEAD_slow_1p08V_125C=0.35 \
+                 SRAM_MIN_LEAD_fast_1p32V_m40C=0.040 MODE_SDC_func="$(G140_MODE_func)" FUNC_SDC_FILES="$(G140_MODE_func)" \
+                 MODE_SDC_shift="$(G140_MODE_shift)" CLOCK_ROOM_DEF=$(G140_WORK)/6_final.def \
+                 LP_CHECK_CASES=$(G140_WORK)/check_cases TRIAL_DEF=$(G140_WORK)/6_final.def \
+                 TRIAL_REACH=$(G140_WORK)/reach.txt TRIAL_EDGE=1 \
+                 TRIAL_SPEF=build/signoff/$(DESIGN)_140/parasitics/slow_1p08V_125C.spef \
+                 TRIAL_STUB_RC=flow/lpb_layer_rc.tcl CORRELATION_WORK=$(G140_WORK) \
+                 CORRELATION_SIGNOFF=build/signoff/$(DESIGN)_140 LAYER_RC=flow/lpb_layer_rc.tcl \
+                 CORRELATION_CAP_SCALE=1 CROSSING_DEF=$(G140_WORK)/6_final.def \
+                 CROSSING_SPEF=build/signoff/$(DESIGN)_140/parasitics/slow_1p08V_125C.spef \
+                 CROSSING_DIR=$(G140_WORK)/crossing_coverage
+
+# Release 1.4's power by category beside release 1.3.1's
+.PHONY: g140-power-split
+
+g140-power-split:
+	$(MAKE) --no-print-directory power-split POWER_SIGNOFF=build/signoff/$(DESIGN)_lpb \
+	  POWER_NETLIST=$(LPB_WORK)/6_final.v POWER_SPLIT=build/power/release_1.3.1 POWER_NAME=1.3.1
+	$(MAKE) --no-print-directory power-split POWER_SIGNOFF=build/signoff/$(DESIGN)_140 \
+	  POWER_NETLIST=$(G140_WORK)/6_final.v POWER_SPLIT=build/power/release_1.4 POWER_NAME=1.4 \
+	  POWER_COMPARE=build/power/release_1.3.1.tsv POWER_COMPARE_NAME=1.3.1
+
 # Release 1.3.1's power by category beside release 1.3's
 .PHONY: lpb-power-split
 
@@ -1881,7 +1916,7 @@ lp-power-split:
 # whose hashes make release-defs writes to runs/release_defs.sha256. The check
 # must fail on a copy of a DEF with one changed byte.
 RELEASE_DEFS      := $(WORK)/6_final.def $(ECO_FINAL)/6_final.def $(SPARE_FINAL)/6_final.def $(METAL_WORK)/6_final.def \
-                     $(LP_WORK)/6_final.def
+                     $(LP_WORK)/6_final.def $(LPB_WORK)/6_final.def
 RELEASE_DEFS_FILE := runs/release_defs.sha256
 
 .PHONY: release-defs check-release-defs check-release-defs-case
@@ -1911,7 +1946,7 @@ check-release-defs-case:
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_FLAGS  ?=
 
-# Cores of one sign-off run; make signoff runs six side by side
+# Cores of one sign-off run; make signoff runs seven side by side
 SIGNOFF_CORES ?= 2
 
 signoff-run: $(FINAL_GDS)
@@ -1921,8 +1956,8 @@ signoff-run: $(FINAL_GDS)
 # before, and releases 1.3 and 1.3.1 by their own flows. The six are then
 # judged side by side, each with its own sign-off folder and step folders,
 # and each writes its steps' log.
-SIGNOFF_RELEASES := 1.0 1.1 1.2-base 1.2 1.3 1.3.1
-SIGNOFF_PARALLEL ?= 6
+SIGNOFF_RELEASES := 1.0 1.1 1.2-base 1.2 1.3 1.3.1 1.4
+SIGNOFF_PARALLEL ?= 7
 SIGNOFF_LOGS     := build/signoff/steps
 
 RELEASE_LAYOUT_1.0      = $(FINAL_LAYOUT)
@@ -1931,6 +1966,7 @@ RELEASE_LAYOUT_1.2-base = $(SPARE_LAYOUT)
 RELEASE_LAYOUT_1.2      = $(METAL_LAYOUT)
 RELEASE_LAYOUT_1.3      = $(LP_LAYOUT)
 RELEASE_LAYOUT_1.3.1    = $(LPB_LAYOUT)
+RELEASE_LAYOUT_1.4      = $(G140_LAYOUT)
 RELEASE_STEPS_1.0       = $(SIGNOFF_STEPS)
 RELEASE_STEPS_1.1       = $(SIGNOFF_STEPS) $(ECO_STEPS)
 RELEASE_STEPS_1.2-base  = $(SIGNOFF_STEPS) $(SPARE_STEPS)
@@ -1938,6 +1974,7 @@ RELEASE_STEPS_1.2       = $(SIGNOFF_STEPS) $(METAL_STEPS) irq-test-faults irq-te
                           irq-test-faults-check-case
 RELEASE_STEPS_1.3       = $(SIGNOFF_STEPS) $(LP_STEPS)
 RELEASE_STEPS_1.3.1     = $(SIGNOFF_STEPS) $(LPB_STEPS)
+RELEASE_STEPS_1.4       = $(SIGNOFF_STEPS) $(G140_STEPS)
 
 .PHONY: signoff-layouts $(addprefix signoff-release-,$(SIGNOFF_RELEASES))
 
@@ -1948,6 +1985,7 @@ signoff-layouts: $(WORK)/6_final.gds $(ECO_FINAL)/counts.txt $(SPARE_FINAL)/coun
                  $(ECO_NETLIST) $(METAL_NETLIST)
 	$(MAKE) --no-print-directory lp-gds
 	$(MAKE) --no-print-directory lpb-gds
+	$(MAKE) --no-print-directory g140-source g140-gds
 
 # Every step runs, also after a failed one. The target itself passes and
 # leaves the count of failed steps for the summary.
