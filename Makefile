@@ -753,7 +753,6 @@ G140_RTL_WORK  := build/g140
 G140_SOURCE    := $(G140_RTL_WORK)/src
 G140_PERIOD    := 7.143
 G140_SDC       := constraints/csi2_pec_140.sdc constraints/csi2_pec_scan.sdc
-G140_RTL_FILES  = $(addprefix $(G140_SOURCE)/,$(RTL_FILES))
 G140_CONFIG    ?= signoff/$(DESIGN)_140.toml
 
 .PHONY: g140-source check-140-bench check-140-sources
