@@ -703,6 +703,34 @@ lp-trial-edge-case: $(WORK)/platform.done
 	@echo "free_load_release_1.3: failed as expected"
 
 # =============================================================================
+# Release 1.4: endpoint classes at another period
+# =============================================================================
+
+# A sign-off run's layout timed at the slow corner with its extracted
+# parasitics and its effective constraints, the clk period alone changed,
+# endpoints grouped by class (CRC-16, bank outputs, fill ready, lines_owed,
+# the configuration gate's enable, the rest). A report, not a check.
+PROBE_SIGNOFF ?= build/signoff/$(DESIGN)_lpb
+PROBE_PERIOD  ?= 7.143
+PROBE_NEAR    ?= 0.2
+PROBE_DIR     ?= build/period_probe
+
+.PHONY: period-probe
+
+period-probe: $(WORK)/platform.done
+	mkdir -p $(PROBE_DIR)
+	{ echo "set_cmd_units -capacitance fF"; \
+	  sed -E 's/^(create_clock -name clk -period) [0-9.]+ /\1 $(PROBE_PERIOD) /' \
+	    $(PROBE_SIGNOFF)/timing/func/slow_1p08V_125C/effective.sdc; } > $(PROBE_DIR)/effective_$(PROBE_PERIOD).sdc
+	grep -q '^create_clock -name clk -period $(PROBE_PERIOD) ' $(PROBE_DIR)/effective_$(PROBE_PERIOD).sdc
+	$(SIGNOFF_ENV) DEF=$(PROBE_SIGNOFF)/layout/final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIB_FILES="$(CORNER_LIBS_slow_1p08V_125C)" SPEF=$(PROBE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  SDC_FILES=$(PROBE_DIR)/effective_$(PROBE_PERIOD).sdc PROBE_NEAR=$(PROBE_NEAR) \
+	  $(LAYOUT_RUN) scripts/period_probe.tcl > $(PROBE_DIR)/probe_$(PROBE_PERIOD).log 2>&1 || \
+	  { tail -20 $(PROBE_DIR)/probe_$(PROBE_PERIOD).log; false; }
+	sed -n '/^class/,/^other/p' $(PROBE_DIR)/probe_$(PROBE_PERIOD).log
+
+# =============================================================================
 # Release 1.4: spare reach by register
 # =============================================================================
 
