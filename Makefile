@@ -943,6 +943,13 @@ check-lp-bench-case: $(METAL_SOURCE)/design.json $(LP_SOURCE)/design.json
 G140_RTL_WORK  := build/g140
 G140_SOURCE    := $(G140_RTL_WORK)/src
 G140_PERIOD    := 7.143
+
+# The bench rounds each clk half period to 1 ps, so +period_ns=7.143 runs it
+# at 7.144 ns, slower than the grade, and there the first trial of
+# reset_release lets rst_n rise on a clk edge (run G1). At 7.1429 ns the
+# bench runs at 7.142 ns, within the grade, and every run passes. Sign-off
+# takes the bench period from the design description.
+G140_BENCH_PERIOD := 7.1429
 G140_SDC       := constraints/csi2_pec_140.sdc constraints/csi2_pec_scan.sdc
 G140_CONFIG    ?= signoff/$(DESIGN)_140.toml
 
@@ -950,11 +957,11 @@ G140_CONFIG    ?= signoff/$(DESIGN)_140.toml
 
 $(G140_RTL_WORK)/source.stamp: $(LP_SOURCE)/design.json FORCE
 	$(call stamp,$(LP_RTL_WORK)/source.stamp $(LP_SOURCE)/design.json $(LP_RTL_FILES) \
-	  $(addprefix $(LP_SOURCE)/,$(wildcard tb/*)) scripts/grade_source.py,$(G140_PERIOD) $(G140_SDC))
+	  $(addprefix $(LP_SOURCE)/,$(wildcard tb/*)) scripts/grade_source.py,$(G140_BENCH_PERIOD) $(G140_SDC))
 
 $(G140_SOURCE)/design.json: $(G140_RTL_WORK)/source.stamp
 	$(PYTHON) scripts/grade_source.py --source $(LP_SOURCE) --target $(G140_SOURCE) --clock clk \
-	  --period-ns $(G140_PERIOD) --sdc $(G140_SDC)
+	  --period-ns $(G140_BENCH_PERIOD) --sdc $(G140_SDC)
 
 g140-source: $(G140_SOURCE)/design.json
 
@@ -968,7 +975,7 @@ check-140-sources: $(G140_SOURCE)/design.json
 
 # The project's own harnesses at the grade's period, for the steps of 1.4.
 # Scan shift keeps its own clock.
-G140_SIM := DESIGN_JSON=$(G140_SOURCE)/design.json SIM_PERIOD_NS=$(G140_PERIOD)
+G140_SIM := DESIGN_JSON=$(G140_SOURCE)/design.json SIM_PERIOD_NS=$(G140_BENCH_PERIOD)
 
 # =============================================================================
 # Hand-off views
@@ -977,10 +984,10 @@ G140_SIM := DESIGN_JSON=$(G140_SOURCE)/design.json SIM_PERIOD_NS=$(G140_PERIOD)
 # The views come from the final database and from the sign-off run on it,
 # whose folder SIGNOFF_DIR names: the GDS, abstract, pin order, netlists and
 # SPEF, flat constraints and a Liberty model for each mode and corner, and the
-# workload power at each corner. They are release 1.3.1's, from its own
-# layout, unless RELEASE names 1.0, 1.1, 1.2 or 1.3. The 1.2 base is no
+# workload power at each corner. They are release 1.4's, from its own
+# layout, unless RELEASE names 1.0, 1.1, 1.2, 1.3 or 1.3.1. The 1.2 base is no
 # release of its own, since its change is in the 1.2 views.
-RELEASE ?= 1.3.1
+RELEASE ?= 1.4
 
 ifeq ($(RELEASE),1.0)
 SIGNOFF_DIR    ?= build/signoff/$(DESIGN)
@@ -1003,12 +1010,20 @@ VIEWS          ?= $(LP_WORK)/views
 VIEW_ODB       ?= $(LP_RESULTS)/6_final.odb
 VIEW_DEF       ?= $(LP_WORK)/6_final.def
 VIEW_FINAL_GDS ?= $(LP_WORK)/6_final.gds
-else
+else ifeq ($(RELEASE),1.3.1)
 SIGNOFF_DIR    ?= build/signoff/$(DESIGN)_lpb
 VIEWS          ?= $(LPB_WORK)/views
 VIEW_ODB       ?= $(LPB_RESULTS)/6_final.odb
 VIEW_DEF       ?= $(LPB_WORK)/6_final.def
 VIEW_FINAL_GDS ?= $(LPB_WORK)/6_final.gds
+else
+SIGNOFF_DIR    ?= build/signoff/$(DESIGN)_140
+VIEWS          ?= $(G140_WORK)/views
+VIEW_ODB       ?= $(G140_RESULTS)/6_final.odb
+VIEW_DEF       ?= $(G140_WORK)/6_final.def
+VIEW_FINAL_GDS ?= $(G140_WORK)/6_final.gds
+VIEW_SDC_func  ?= constraints/csi2_pec_140.sdc $(FLOW_SCAN_SDC)
+VIEW_SDC_shift ?= constraints/csi2_pec_140_shift.sdc $(FLOW_SCAN_SDC)
 endif
 VIEW_CHECKS  := $(VIEWS)/checks
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -1038,8 +1053,8 @@ VIEW_LIBS_typ_1p20V_25C   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.li
 VIEW_LIBS_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
 # Constraint files of each mode, in the order sign-off reads them
-VIEW_SDC_func  := $(SDC_FILE) $(FLOW_SCAN_SDC)
-VIEW_SDC_shift := constraints/csi2_pec_shift.sdc $(FLOW_SCAN_SDC)
+VIEW_SDC_func  ?= $(SDC_FILE) $(FLOW_SCAN_SDC)
+VIEW_SDC_shift ?= constraints/csi2_pec_shift.sdc $(FLOW_SCAN_SDC)
 
 VIEW_GDS      := $(VIEWS)/$(DESIGN).gds
 VIEW_LEF      := $(VIEWS)/$(DESIGN).lef

@@ -560,7 +560,7 @@ of both grades, the project's constraints and records and the kit's SRAM
 views, and worked ordinary operation, the limits, the mode changes and the
 budgets through them. The first row below (pre) was found before the review,
 when the 1.3.1 layout was timed at other periods with sign-off's parasitics
-and effective constraints, the period alone changed. The crossing findings
+and effective constraints, the period alone changed (run G0). The findings
 are listed below with the checks that cover them.
 
 =====  ================================  ========  ================================  ============================
@@ -575,6 +575,14 @@ pre    1.3.1 at 7.5 ns, on sign-off's    moderate  1.4 names each receiving pin 
        register pins of cdc_bridge, so
        the path is timed as a
        synchronous one
+SG-1   one spare budget a clock, the     serious   each register's reach from its    g140-spare-reach on 1.4
+       worst register slack less 0.1 ns,           own worst slack in and out, less  (registers that no cluster
+       is 0 to 0.15 ns at 140 MHz, where           0.1 ns; bank output and CRC-16    reaches, by unit);
+       the bank outputs and the CRC                state registers left out and      g140-spare-reach-case (one
+       state are designed to +0.1 to               listed; each clock's budget       cluster removed)
+       +0.25 ns: the NAND2 reach falls             capped at 1.3.1's, so the count
+       to about 35 um and the cluster              stays near 71
+       count to over a thousand
 SG-2   the gate enable added to the      serious   1.0 to 1.3.1 keep their           crossing-coverage on 1.4;
        shared constraints changes what             constraints, and their records    crossing-coverage-planted-case
        1.0 to 1.3.1 cover, so their                give the path's slack; the check  (an XOR from an hclk flop

@@ -54,6 +54,7 @@ export LP_SRAM_CLOCK_LEAD = 0.42
 # after routing, and hold is repaired on the routed wires as in 1.3.1.
 export PRE_CTS_TCL           = flow/g140_clock_tree.tcl
 export G140_PORT_GROUP_CELL  = sg13g2_buf_8
+export G140_PORT_GROUP_BUSES = capture transmit fill fabric
 export G140_PORT_TRIM_ROUNDS = 0
 export POST_DETAIL_ROUTE_TCL = flow/g140_route_done.tcl
 

@@ -8,13 +8,23 @@ source flow/lp_clock_tree.tcl
 # Port register groups
 # =============================================================================
 
-# The port registers of each south-edge bus get a buffer of their own on each
-# clock net that they share, at their centroid, so that the tree builder
-# builds each group as a subtree and balances it against the rest. Every
-# register of a group then stands at one depth below that buffer.
+# The port registers of each bus get a buffer of their own on each clock net
+# that they share, at their centroid, so that the tree builder builds each
+# group as a subtree and balances it against the rest. Every register of a
+# group then stands at one depth below that buffer. The fabric bus leaves
+# out hresetn, whose loads are every register of the fabric domain.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set groups [dict create]
-foreach {bus patterns} {capture {cap_*} transmit {tx_*} fill {fill_*}} {
+set buses {
+  capture  {cap_*}
+  transmit {tx_*}
+  fill     {fill_*}
+  fabric   {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* irq}
+}
+foreach {bus patterns} $buses {
+  if {$bus ni $::env(G140_PORT_GROUP_BUSES)} {
+    continue
+  }
   foreach port [get_ports $patterns] {
     if {[get_property $port direction] eq "input"} {
       set found [get_fanout -from $port -endpoints_only]
