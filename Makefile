@@ -957,11 +957,11 @@ G140_CONFIG    ?= signoff/$(DESIGN)_140.toml
 
 $(G140_RTL_WORK)/source.stamp: $(LP_SOURCE)/design.json FORCE
 	$(call stamp,$(LP_RTL_WORK)/source.stamp $(LP_SOURCE)/design.json $(LP_RTL_FILES) \
-	  $(addprefix $(LP_SOURCE)/,$(wildcard tb/*)) scripts/grade_source.py,$(G140_BENCH_PERIOD) $(G140_SDC))
+	  $(addprefix $(LP_SOURCE)/,$(wildcard tb/*)) scripts/grade_source.py,$(G140_BENCH_PERIOD) $(G140_PERIOD) $(G140_SDC))
 
 $(G140_SOURCE)/design.json: $(G140_RTL_WORK)/source.stamp
 	$(PYTHON) scripts/grade_source.py --source $(LP_SOURCE) --target $(G140_SOURCE) --clock clk \
-	  --period-ns $(G140_BENCH_PERIOD) --sdc $(G140_SDC)
+	  --period-ns $(G140_BENCH_PERIOD) --target-ns $(G140_PERIOD) --sdc $(G140_SDC)
 
 g140-source: $(G140_SOURCE)/design.json
 
@@ -1731,14 +1731,23 @@ power-split-case: $(WORK)/platform.done
 # own global route of the placement that the flow routed
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(NUM_CORES)
 
-# The pictures show the layout of the latest release, 1.3.1's, and its clock
-# tree by gating domain. Release 1.3.1's flow runs through its own targets,
-# so these are drawn from its final DEF as it stands (make lpb-gds first).
+# The pictures show the layout of the latest release, 1.4's, and its clock
+# tree by gating domain, and those of release 1.3.1 under names of their own.
+# Each release's flow runs through its own targets, so these are drawn from
+# its final DEF as it stands (make g140-gds or lpb-gds first).
 doc/layout.png: scripts/layout_image.tcl FORCE
-	DEF=$(LPB_WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+	DEF=$(G140_WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/layout_image.tcl
 
 doc/clock_tree.png: scripts/clock_image.tcl FORCE
+	DEF=$(G140_WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+	  $(IMAGE_RUN) scripts/clock_image.tcl
+
+doc/layout_1.3.1.png: scripts/layout_image.tcl FORCE
+	DEF=$(LPB_WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+	  $(IMAGE_RUN) scripts/layout_image.tcl
+
+doc/clock_tree_1.3.1.png: scripts/clock_image.tcl FORCE
 	DEF=$(LPB_WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/clock_image.tcl
 
@@ -1751,7 +1760,7 @@ doc/congestion.png: $(WORK)/5_1_grt.def scripts/congestion_image.tcl flow/global
 	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/congestion_image.tcl
 
-images: doc/layout.png doc/clock_tree.png doc/congestion.png doc/spares.png
+images: doc/layout.png doc/clock_tree.png doc/layout_1.3.1.png doc/clock_tree_1.3.1.png doc/congestion.png doc/spares.png
 
 # =============================================================================
 # Equivalence

@@ -55,11 +55,23 @@ export LP_SRAM_CLOCK_LEAD = 0.42
 export PRE_CTS_TCL           = flow/g140_clock_tree.tcl
 export G140_PORT_GROUP_CELL  = sg13g2_buf_8
 export G140_PORT_GROUP_BUSES = capture transmit fill fabric
-export G140_PORT_TRIM_ROUNDS = 0
+export G140_PORT_TRIM_ROUNDS  = 0
+export G140_ROUTE_TRIM_ROUNDS = 0
+export G140_PORT_EARLY_CELL   = sg13g2_buf_1
+
+# After the tree, each group's mean arrival is brought within the aim, in ns,
+# of the mean of every port register of its clock by a delay buffer of one
+# of these sizes ahead of the group's buffer, or by feeding a late group
+# from the net above. Where a port register outside the groups (a scan
+# chain's end in a gated subtree, say) stands later than the margin after
+# that mean, the groups aim at its arrival less the margin instead.
+export G140_PORT_GROUP_AIM    = 0.03
+export G140_PORT_LATE_MARGIN  = 0.07
+export G140_PORT_GROUP_DELAYS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export POST_DETAIL_ROUTE_TCL = flow/g140_route_done.tcl
 
-FLOW_CTS_SCRIPTS   += flow/g140_clock_tree.tcl
-FLOW_ROUTE_SCRIPTS += flow/g140_route_done.tcl
+FLOW_CTS_SCRIPTS   += flow/g140_clock_tree.tcl flow/g140_clock_common.tcl
+FLOW_ROUTE_SCRIPTS += flow/g140_route_done.tcl flow/g140_clock_common.tcl
 
 # The feed is the nearest net of the ungated tree that gives the lead; the
 # nets near an SRAM's clock pin are leaves and a level above them, so the

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/lpb_clock_common.tcl
+source flow/g140_clock_common.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -384,13 +385,134 @@ report_edges "without the free loads"
 # Port registers
 # =============================================================================
 
-# Three rounds on full global routes, each with the mean taken again
+# Each group that the tree was built for is brought to the mean arrival of
+# every port register of its clock, or later as group_target says, on full
+# global routes. An early group
+# gets a delay buffer ahead of its own buffer, the size whose estimate comes
+# nearest the mean. A late group's buffer moves up to the net above its
+# driver where that net has room, and is judged again in the next round.
 set registers [port_registers]
+
+# The aim of the groups of a clock: the mean of its port registers, or later
+# where a register that no group holds would stand more than the margin
+# after that mean, since such a register can be delayed but not advanced
+proc group_target {registers clock grouped} {
+  set target [port_mean $registers $clock]
+  foreach register $registers {
+    set clock_pin [$register findITerm CLK]
+    if {[clock_of $clock_pin] ne $clock || [dict exists $grouped [$clock_pin getName]]} {
+      continue
+    }
+    set target [expr {max($target, [late_arrival $clock_pin] - $::env(G140_PORT_LATE_MARGIN))}]
+  }
+  return $target
+}
+
+proc group_offset {group registers grouped} {
+  set pins [group_registers $group]
+  set clock [clock_of [lindex $pins 0]]
+  set mean [expr {[tcl::mathop::+ {*}[lmap iterm $pins {late_arrival $iterm}]] / [llength $pins]}]
+  list [expr {$mean - [group_target $registers $clock $grouped]}] $clock [llength $pins]
+}
+
+set groups {}
+foreach inst [$block getInsts] {
+  if {[string match port_group_* [$inst getName]]} {
+    lappend groups $inst
+  }
+}
+set grouped [dict create]
+foreach group $groups {
+  foreach iterm [group_registers $group] {
+    dict set grouped [$iterm getName] 1
+  }
+}
+set group_delays 0
+set group_moves 0
+set group_aim $::env(G140_PORT_GROUP_AIM)
+for {set round 1} {$round <= 3} {incr round} {
+  route_estimate
+  set changed 0
+  foreach group $groups {
+    lassign [group_offset $group $registers $grouped] offset clock count
+    if {abs($offset) <= $group_aim} {
+      continue
+    }
+    set input [$group findITerm A]
+    set feed [$input getNet]
+    if {$offset > 0} {
+      # Never above a gate, whose registers the group's are
+      set driver [driver_of $feed]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set upper [[[$driver getInst] findITerm A] getNet]
+      if {[llength [input_pins $upper]] >= $::load_limit} {
+        continue
+      }
+      $input disconnect
+      $input connect $upper
+      incr group_moves
+      incr changed
+      utl::info FLW 1572 [format "%s, %d %s registers %+.0f ps off their mean, moves up to %s" [$group getName] \
+        $count $clock [expr {1000 * $offset}] [$upper getName]]
+      continue
+    }
+
+    # Early: the delay buffer whose estimate comes nearest the mean
+    lassign [center $group] x y
+    set best ""
+    foreach master $::env(G140_PORT_GROUP_DELAYS) {
+      set delay [new_buffer [next_name port_group_delay] $master $x $y $feed {}]
+      $input disconnect
+      $input connect [[$delay findITerm X] getNet]
+      estimate_parasitics -global_routing
+      set after [lindex [group_offset $group $registers $grouped] 0]
+      if {$best eq "" || abs($after) < abs([lindex $best 0])} {
+        set best [list $after $master]
+      }
+      set stub [[$delay findITerm X] getNet]
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $stub
+    }
+    lassign $best after master
+    if {abs($after) >= abs($offset)} {
+      continue
+    }
+    set delay [new_buffer [next_name port_group_delay] $master $x $y $feed {}]
+    $input disconnect
+    $input connect [[$delay findITerm X] getNet]
+    incr group_delays
+    incr changed
+    utl::info FLW 1573 [format "%s, %d %s registers %+.0f ps off their mean, behind %s (%s), %+.0f ps" \
+      [$group getName] $count $clock [expr {1000 * $offset}] [$delay getName] $master [expr {1000 * $after}]]
+  }
+  detailed_placement
+  if {$changed == 0} {
+    break
+  }
+}
+utl::info FLW 1574 "$group_delays port group delay buffers added and $group_moves groups moved up"
+
+# A port register that no group holds and that stands later than the aim
+# after its clock's mean moves up its own subtree (raise_ports). These are
+# the ends of the scan chains in gated subtrees, and the reset
+# synchronizers.
+route_estimate
+utl::info FLW 1576 "[raise_ports $registers $grouped] port registers outside the groups moved up their subtrees"
+detailed_placement
+
+# Then the registers that no group holds, such as the chain ends of scan,
+# in rounds on full global routes, each with the mean taken again. An early
+# leaf of port registers gets a delay buffer, and no register moves, since a
+# moved register loads the leaf it joins.
 set delayed 0
 set moved 0
 for {set round 1} {$round <= $::env(G140_PORT_TRIM_ROUNDS)} {incr round} {
   route_estimate
-  lassign [trim_ports $registers $::env(LPB_PORT_SKEW_AIM) $::env(LPB_PORT_DELAY_CELLS)] delayed_now moved_now
+  lassign [trim_ports $registers $::env(LPB_PORT_SKEW_AIM) 1 0] delayed_now moved_now
   incr delayed $delayed_now
   incr moved $moved_now
   detailed_placement

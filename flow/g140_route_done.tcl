@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/lpb_clock_common.tcl
+source flow/g140_clock_common.tcl
 
 # The global routes' estimates read some port registers' clocks 0.15 ns off
 # the extraction, so the port registers are trimmed once more on the routed
@@ -48,7 +49,25 @@ proc extract_corners {} {
 }
 
 set registers [port_registers]
-for {set round 1} {$round <= $::env(G140_PORT_TRIM_ROUNDS)} {incr round} {
+
+# Port registers outside the groups that the routed wires show late move up
+# their subtrees, early ones get a delay buffer, and the nets they leave and
+# join are routed again
+extract_corners
+global_route -start_incremental
+set raised [raise_ports $registers [grouped_pins]]
+set delayed [delay_ports $registers [grouped_pins] $::env(G140_PORT_EARLY_CELL)]
+set removed [remove_idle_cells]
+detailed_placement
+global_route -end_incremental
+utl::info FLW 1563 "$raised port registers outside the groups moved up on the routed wires and $delayed delay\
+  buffers added, $removed idle cells removed"
+if {$raised + $delayed > 0} {
+  set arguments [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : {}}]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_raise.rpt {*}$arguments
+}
+
+for {set round 1} {$round <= $::env(G140_ROUTE_TRIM_ROUNDS)} {incr round} {
   extract_corners
   global_route -start_incremental
   lassign [trim_ports $registers $::env(LPB_PORT_SKEW_AIM) 1 0] delayed moved

@@ -15,7 +15,8 @@ def main():
     parser.add_argument("--source", required=True, help="patched copy whose RTL and bench are taken unchanged")
     parser.add_argument("--target", required=True)
     parser.add_argument("--clock", default="clk")
-    parser.add_argument("--period-ns", type=float, required=True)
+    parser.add_argument("--period-ns", type=float, required=True, help="period that the bench runs")
+    parser.add_argument("--target-ns", type=float, help="period that the layout is timed at, the bench's if not given")
     parser.add_argument("--sdc", nargs="+", required=True, help="constraints that the flow reads")
     arguments = parser.parse_args()
 
@@ -50,7 +51,7 @@ def main():
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
     design["clocks"][0]["period_ns"] = arguments.period_ns
-    design["clocks"][0]["target_ns"] = arguments.period_ns
+    design["clocks"][0]["target_ns"] = arguments.target_ns or arguments.period_ns
     design["flow"]["sdc"] = arguments.sdc
 
     with open(os.path.join(arguments.target, "design.json"), "w") as handle:
@@ -58,7 +59,7 @@ def main():
         handle.write("\n")
 
     print(f"grade-source: {arguments.target} holds the RTL and bench of {arguments.source}, "
-          f"{arguments.clock} at {arguments.period_ns} ns")
+          f"{arguments.clock} at {arguments.period_ns} ns in the bench, {arguments.target_ns or arguments.period_ns} ns in layout")
 
 
 if __name__ == "__main__":

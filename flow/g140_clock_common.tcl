@@ -1,0 +1,128 @@
+# -----------------------------------------------------------------------------
+# g140_clock_common.tcl    port register groups of release 1.4
+# -----------------------------------------------------------------------------
+
+proc port_mean {registers clock} {
+  set arrivals {}
+  foreach register $registers {
+    set clock_pin [$register findITerm CLK]
+    if {[clock_of $clock_pin] eq $clock} {
+      lappend arrivals [late_arrival $clock_pin]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# The group buffers and their subtrees' leaves lead to the registers
+proc group_registers {group} {
+  set found {}
+  set queue [list [[$group findITerm X] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [input_pins $net] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm X] getNet]
+      } elseif {[$inst findITerm CLK] ne "NULL"} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# Each port register that no group holds and that stands later than the aim
+# after its clock's mean moves up its own subtree, never above a gate, to the
+# net with room whose own arrival, at the input of the buffer that it feeds,
+# comes nearest the mean. That arrival stands in for the register's after
+# the move, so no new estimate is needed.
+proc raise_ports {registers grouped} {
+  set raised 0
+  foreach register $registers {
+    set clock_pin [$register findITerm CLK]
+    if {[dict exists $grouped [$clock_pin getName]]} {
+      continue
+    }
+    set clock [clock_of $clock_pin]
+    set mean [port_mean $registers $clock]
+    set start [expr {[late_arrival $clock_pin] - $mean}]
+    if {$start <= $::env(LPB_PORT_SKEW_AIM)} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    set best [list $start $net]
+    while 1 {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      set net [$input getNet]
+      set offset [expr {[late_arrival $input] - $mean}]
+      if {[llength [input_pins $net]] < $::load_limit && abs($offset) < abs([lindex $best 0])} {
+        set best [list $offset $net]
+      }
+      if {$offset < -$::env(LPB_PORT_SKEW_AIM)} {
+        break
+      }
+    }
+    lassign $best offset upper
+    if {$upper eq [$clock_pin getNet]} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    incr raised
+    utl::info FLW 1575 [format "%s, %+.0f ps off the mean, moves up to %s, about %+.0f ps" [$register getName] \
+      [expr {1000 * $start}] [$upper getName] [expr {1000 * $offset}]]
+  }
+  return $raised
+}
+
+# Port registers that no group holds and that stand earlier than the aim
+# before their clock's mean get a buffer of the given cell beside them, fed
+# from their leaf, one for each leaf. With its few loads close by, the
+# cell's own delay is what it adds.
+proc delay_ports {registers grouped master} {
+  set early [dict create]
+  foreach register $registers {
+    set clock_pin [$register findITerm CLK]
+    if {[dict exists $grouped [$clock_pin getName]]} {
+      continue
+    }
+    set offset [expr {[late_arrival $clock_pin] - [port_mean $registers [clock_of $clock_pin]]}]
+    if {$offset < -$::env(LPB_PORT_SKEW_AIM)} {
+      dict lappend early [$clock_pin getNet] [list $clock_pin $offset]
+    }
+  }
+  set added 0
+  dict for {net entries} $early {
+    set pins [lmap entry $entries {lindex $entry 0}]
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [center [$pin getInst]] px py
+      incr x $px
+      incr y $py
+    }
+    set buffer [new_buffer [next_name port_clock_delay] $master [expr {$x / [llength $pins]}] \
+                  [expr {$y / [llength $pins]}] $net $pins]
+    incr added
+    utl::info FLW 1577 [format "%d port registers on %s, %+.0f ps off the mean, behind %s" [llength $pins] \
+      [$net getName] [expr {1000 * [lindex [lindex $entries 0] 1]}] [$buffer getName]]
+  }
+  return $added
+}
+
+# Clock pins of the registers below the port group buffers
+proc grouped_pins {} {
+  set grouped [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match port_group_* [$inst getName]] && ![string match port_group_delay* [$inst getName]]} {
+      foreach iterm [group_registers $inst] {
+        dict set grouped [$iterm getName] 1
+      }
+    }
+  }
+  return $grouped
+}
