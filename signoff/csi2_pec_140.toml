@@ -42,12 +42,12 @@ reason = "release 1.4 is a drop-in 140 MHz grade of release 1.3.1, placed and ro
 figure = "power_mw"
 max    = 75.0
 
-# Placeholder until 1.4's first sign-off run fixes the workload: release
-# 1.3.1's 485,766.758 ns scaled by 7.143 / 8.333
+# Release 1.2's workload at the 1.4 bench period, fixed from the first
+# sign-off run of 1.4 with the bench at 7.1429 ns (run G2)
 [[goal]]
 figure = "workload_ns"
-min    = 416396.490
-max    = 416396.490
+min    = 416677.898
+max    = 416677.898
 
 # Every register on a port path within 0.10 ns of its clock's mean arrival
 [[goal]]
