@@ -16,6 +16,15 @@ FLOW_PLACE_SCRIPTS += constraints/csi2_pec_140.sdc $(FLOW_SDC_INCLUDES)
 FLOW_CTS_SCRIPTS   += $(FLOW_SDC_INCLUDES)
 
 # =============================================================================
+# Placement
+# =============================================================================
+
+# 1.3.1's density of 0.58 put the centre at 60.0 % here, where the
+# specification's floorplan holds it below 60 %. At 0.57 the centre is
+# 59.6 % and the whole core 54.0 % (run G4).
+export PLACE_DENSITY = 0.57
+
+# =============================================================================
 # Spare cells
 # =============================================================================
 
