@@ -730,6 +730,14 @@ period-probe: $(WORK)/platform.done
 	  { tail -20 $(PROBE_DIR)/probe_$(PROBE_PERIOD).log; false; }
 	sed -n '/^class/,/^other/p' $(PROBE_DIR)/probe_$(PROBE_PERIOD).log
 
+# Hold cells of a final layout, with those that feed an SRAM input counted
+# apart: a report for the records
+.PHONY: hold-cells
+
+hold-cells: $(WORK)/platform.done
+	DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) scripts/hold_cells.tcl 2>&1 | \
+	  grep -A20 "^hold cells"
+
 # =============================================================================
 # Release 1.4: spare reach by register
 # =============================================================================
@@ -1380,11 +1388,13 @@ sram-lead-case: $(WORK)/platform.done
 	@grep -h "^FAULT: \|^least lead" $(SRAM_LEAD_CASES)/sram_clock_*.log
 	@echo "sram_lead_release_1.3: failed as expected"
 
+CLOCK_LIMITS_FILE ?= signoff/$(DESIGN).limits.toml
+
 clock-report: $(WORK)/platform.done
 	@mkdir -p $(MEASURE_DIR); status=0; \
 	$(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS), \
 	  $(call CORNER_ENV,$(corner)) MODE=$(mode) SDC_FILES="$(MODE_SDC_$(mode))" CLOCK_EDGE_LIMIT= \
-	  LIMITS_FILE=signoff/$(DESIGN).limits.toml $(LAYOUT_RUN) scripts/clock_report.tcl 2>&1 | \
+	  LIMITS_FILE=$(CLOCK_LIMITS_FILE) $(LAYOUT_RUN) scripts/clock_report.tcl 2>&1 | \
 	  tee $(MEASURE_DIR)/clock_$(mode)_$(corner).log || status=1;)) \
 	exit $$status
 
@@ -1929,7 +1939,7 @@ G140_LAYOUT   := SIGNOFF_CONFIG=signoff/$(DESIGN)_140.toml LAYOUT_DEF=$(G140_WOR
                  CORRELATION_SIGNOFF=build/signoff/$(DESIGN)_140 LAYER_RC=flow/lpb_layer_rc.tcl \
                  CORRELATION_CAP_SCALE=1 CROSSING_DEF=$(G140_WORK)/6_final.def \
                  CROSSING_SPEF=build/signoff/$(DESIGN)_140/parasitics/slow_1p08V_125C.spef \
-                 CROSSING_DIR=$(G140_WORK)/crossing_coverage
+                 CROSSING_DIR=$(G140_WORK)/crossing_coverage CLOCK_LIMITS_FILE=signoff/$(DESIGN)_140.limits.toml
 
 # Release 1.4's power by category beside release 1.3.1's
 .PHONY: g140-power-split

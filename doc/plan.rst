@@ -1631,9 +1631,13 @@ Scan shift             25 MHz        25 MHz
 Everything else that verification counts is counted in cycles and does not
 change: the deskew depth, the line cycle bounds and the four-cycle read. The
 reset lengths are counted in hclk periods. The bench takes the clk period from
-``+period_ns``, so every bench run of 1.4, on the RTL, the netlists and the
-workload, runs at 7.143 ns. The project's own harnesses take the same period
-from ``SIM_PERIOD_NS``, while the scan shift simulation keeps its 40 ns.
+``+period_ns`` and rounds each half period to its 1 ps precision, so
+``+period_ns=7.143`` runs it at 7.144 ns, slower than the grade. Every bench
+run of 1.4, on the RTL, the netlists and the workload, and the project's own
+harnesses (``SIM_PERIOD_NS``) run at ``+period_ns=7.1429``, which the bench
+applies as 7.142 ns. At 7.144 ns the first trial of the reset_release run lets
+rst_n rise on a clk edge and fails (run G1). The scan shift simulation keeps
+its 40 ns.
 
 13.2 Why 140 MHz
 ----------------
@@ -1648,8 +1652,7 @@ At the slow corner the macro's clock to DOUT is 6.42 to 6.67 ns in the
 Liberty views, and 6.77 ns with the 5 % derate on the 1.3.1 layout. The bank
 output register adds 0.32 ns of setup (a scan flop) and the clock 250 ps of
 uncertainty, so the path needs 7.34 ns less the lead of the SRAM clock over
-that register. At 7.143 ns a lead of about 0.5 ns at the slow corner leaves
-about 0.2 ns. 150 MHz would need a lead of about 0.7 ns and would put the
+that register, and the lead must be at least 0.35 ns at the slow corner. 150 MHz would need a lead of about 0.7 ns and would put the
 access at 97 % of the cycle. A faster grade needs two-cycle macro access,
 with the banks interleaved by word, which changes the read path and is not
 part of this release.
@@ -1662,8 +1665,8 @@ with the clk period and the one-period crossing bound at 7.143 ns.
 ``signoff/csi2_pec_140.toml`` includes it with the block file and its own
 modes (``signoff/csi2_pec_140_modes.toml``, with 1.4's constraints). Its
 design description is ``build/g140/src/design.json``, which ``make
-g140-source`` writes with the RTL and bench of 1.3 byte for byte and clk at
-7.143 ns. Its [frozen] table starts from 1.3.1's final DEF and keeps ports,
+g140-source`` writes with the RTL and bench of 1.3 byte for byte, clk timed
+at 7.143 ns and the bench run at 7.1429 ns. Its [frozen] table starts from 1.3.1's final DEF and keeps ports,
 pins, pin order and outline, and its [timing] table sets ``max_slew_ns =
 1.0``. Its goals are listed below.
 
@@ -1672,9 +1675,93 @@ Goal                Bound
 ==================  ====================================================
 power_mw            at most 75.0 (1.3.1's 62.35 mW scales to about
                     72.7 mW at 140 MHz)
-workload_ns         equal to the figure of 1.4's first sign-off run
+workload_ns         416,677.898 ns, the figure of 1.4's first sign-off run
+                    with the bench at 7.1429 ns (run G2)
 port_skew_ns        at most 0.10
 ==================  ====================================================
 
 CI runs sign-off's lock, design and bench checks on this configuration
 (``make check-140-sources``).
+
+13.4 Constraints and crossings
+------------------------------
+
+``constraints/csi2_pec_140.sdc`` and ``csi2_pec_140_shift.sdc`` take the core
+period from one variable, from which every one-period bound is set, carry
+the 1.0 ns transition bound, and keep the port budgets and loads of 1.3.1.
+Both read ``constraints/csi2_pec_140_crossings.sdc``, which names each
+receiving pin of a crossing. Every crossing gets one core period without
+clock latency and no hold check. The receiving pins are listed below.
+
+======================  =====================================  ===========================================
+From, to                Receiving pins                         Reason
+======================  =====================================  ===========================================
+hclk, clk               u_request_sync and u_hclk_running_sync  toggle and reset level, first stage of two
+                        stage1 D
+hclk, clk               cfg_* D, action_snapshot,              held_command and held_config, held from the
+                        core_tx_start, core_clear D            request to the acknowledge, taken on the
+                                                               synchronized request
+hclk, clk               u_config_gate GATE                     apply_load = request_seen and
+                                                               held_command[APPLY], qualified as above
+clk, hclk               u_acknowledge_sync, u_event_sync and   toggles and core reset level, first stage
+                        u_core_running_sync stage1 D           of two
+clk, hclk               status_hclk D                          snapshot, held from its capture to the next
+                                                               command, copied on the acknowledge
+======================  =====================================  ===========================================
+
+In releases 1.0 to 1.3.1 the exceptions cover the register pins of
+cdc_bridge found by a query, and the configuration gate's enable is timed
+as a synchronous path between the two clocks. Their constraints stay as
+signed off, and their records give that path's slack. ``make
+crossing-coverage`` walks the netlist from every clk and hclk register to
+the first register, gate, macro or port and asks the timer whether each
+crossing it finds is bounded. It does not read the exceptions.
+
+13.5 Implementation
+-------------------
+
+Release 1.4 is built by 1.3.1's flow with the settings of
+``flow/g140.mk`` in ``build/csi2_pec_140``. The changes are listed below.
+
+1. Synthesis at 7.143 ns, at the high effort. At the default effort
+   synthesis put the CRC-16 loop of the builder 0.06 ns short of the period.
+   No RTL change was needed, so there is no fourth patch.
+2. Placement density 0.57, which holds the centre below 60 %.
+3. Spares by each register's own reach (section 13.6).
+4. SRAM clocks. Each SRAM clock buffer is fed first from the net that
+   clocks the bank's output gate, then from the nets above it up to the
+   root, until the estimate midway between the corners shows a lead of
+   0.42 ns over the bank's earliest output register. The output registers'
+   clocks are not delayed for it.
+5. Port register groups. Before the tree, the port registers of each bus
+   (capture, transmit, fill and the AHB-Lite fabric) get a buffer of their
+   own on each clock net they share, at their centroid, and the tree is
+   built below each as a subtree at one depth. After the tree each group is
+   brought within 30 ps of the mean arrival of its clock's port registers,
+   an early group by a delay buffer ahead of its buffer, a late one by
+   feeding it from the net above. After routing, on wires extracted as
+   sign-off extracts them, a port register outside the groups (the reset
+   synchronizers and the ends of the scan chains) that stands late moves up
+   its own subtree, and an early one gets a buffer beside it. No other port
+   trim is made.
+6. Everything else as 1.3.1: root buffers at the clock pins, one free load
+   on every clock net, trunk layers, the edge repair to 0.22 ns, the fitted
+   layer figures, the power recovery at global routing and the hold repair
+   on the routed wires. A net with no sibling with room takes a copy of its
+   driver.
+
+13.6 Spare reach
+----------------
+
+Each register's reach comes from its own worst setup slack, into it and out
+of it, less 0.1 ns, from the sign-off timing of the layout
+(``flow/g140_spare_slack.txt``, ``make g140-spare-slack``). The bank output
+registers (512) and the CRC-16 state registers (32) are left out and named
+in that table, since they are datapath that a metal-only change would not
+touch. Each clock's budget is capped at 1.3.1's (0.40 ns on clk and
+3.40 ns on hclk, the bins below 0.44 and 3.45 ns), so that the clusters
+stand as far apart as in 1.3.1 and the free load keeps its reach. Without
+the cap most registers reach 800 um and more, and 34 clusters stood where
+1.3.1 had 71. ``make g140-spare-reach`` derives the reach again from a
+layout's own sign-off timing and lists by unit the registers that no spare
+reaches.
