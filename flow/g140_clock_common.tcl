@@ -126,3 +126,72 @@ proc grouped_pins {} {
   }
   return $grouped
 }
+
+# =============================================================================
+# Repeaters clear of the macros
+# =============================================================================
+
+# A repeater at the midpoint of a net that crosses an SRAM would stand on
+# the macro, and legalization puts it back beside its driver, so the long
+# net stays: the vertical run over the macro has no Metal4 and goes round it
+# through the centre column. Such a repeater stands instead at the macro's
+# edge toward the core's centre, at the same height, on the way round. The
+# 20 um gaps between stacked macros have no rows and count as the macro.
+proc clear_of_macros {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set gap [expr {15 * $dbu}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] - $gap || $y > [$box yMax] + $gap} {
+      continue
+    }
+    if {[$box xMax] < $middle || ([$box xMin] < $middle && $x < $middle)} {
+      set x [expr {[$box xMax] + $gap}]
+    } else {
+      set x [expr {[$box xMin] - $gap}]
+    }
+  }
+  list $x $y
+}
+
+proc repeater_for {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver_inst [[driver_of $net] getInst]
+  set loads [lsort -real -decreasing -index 0 [lmap iterm [real_loads $net] {
+    list [span $driver_inst [$iterm getInst]] $iterm}]]
+  set far_load [lindex $loads 0 1]
+  set group {}
+  foreach entry $loads {
+    set iterm [lindex $entry 1]
+    if {[span [$far_load getInst] [$iterm getInst]] <= 250 * $dbu} {
+      lappend group $iterm
+    }
+  }
+  set x 0
+  set y 0
+  foreach iterm $group {
+    lassign [center [$iterm getInst]] gx gy
+    incr x $gx
+    incr y $gy
+  }
+  set x [expr {$x / [llength $group]}]
+  set y [expr {$y / [llength $group]}]
+  set radius 0
+  foreach iterm $group {
+    lassign [center [$iterm getInst]] gx gy
+    set radius [expr {max($radius, abs($gx - $x) + abs($gy - $y))}]
+  }
+  lassign [center $driver_inst] dx dy
+  if {abs($dx - $x) + abs($dy - $y) > 2 * $radius} {
+    set x [expr {($dx + $x) / 2}]
+    set y [expr {($dy + $y) / 2}]
+  }
+  lassign [clear_of_macros $x $y] x y
+  new_buffer [next_name clock_repeater] sg13g2_buf_8 $x $y $net $group
+}
