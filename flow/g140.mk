@@ -66,7 +66,7 @@ export G140_PORT_GROUP_CELL  = sg13g2_buf_8
 export G140_PORT_GROUP_BUSES = capture transmit fill fabric
 export G140_PORT_TRIM_ROUNDS  = 0
 export G140_ROUTE_TRIM_ROUNDS = 0
-export G140_PORT_EARLY_CELL   = sg13g2_buf_1
+export G140_PORT_EARLY_CELLS  = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 
 # After the tree, each group's mean arrival is brought within the aim, in ns,
 # of the mean of every port register of its clock by a delay buffer of one

@@ -80,10 +80,12 @@ proc raise_ports {registers grouped} {
 }
 
 # Port registers that no group holds and that stand earlier than the aim
-# before their clock's mean get a buffer of the given cell beside them, fed
-# from their leaf, one for each leaf. With its few loads close by, the
-# cell's own delay is what it adds.
-proc delay_ports {registers grouped master} {
+# before their clock's mean get a buffer beside them, fed from their leaf,
+# one for each leaf. Each of the given cells is tried, and the one that
+# brings the registers' mean nearest their clock's mean stays. The new
+# stub nets are timed without wire, since they are a few um long; the
+# leaf net keeps its extracted wire.
+proc delay_ports {registers grouped masters} {
   set early [dict create]
   foreach register $registers {
     set clock_pin [$register findITerm CLK]
@@ -98,6 +100,7 @@ proc delay_ports {registers grouped master} {
   set added 0
   dict for {net entries} $early {
     set pins [lmap entry $entries {lindex $entry 0}]
+    set clock [clock_of [lindex $pins 0]]
     set x 0
     set y 0
     foreach pin $pins {
@@ -105,11 +108,33 @@ proc delay_ports {registers grouped master} {
       incr x $px
       incr y $py
     }
-    set buffer [new_buffer [next_name port_clock_delay] $master [expr {$x / [llength $pins]}] \
-                  [expr {$y / [llength $pins]}] $net $pins]
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set best ""
+    foreach master $masters {
+      set buffer [new_buffer [next_name port_clock_delay] $master $x $y $net $pins]
+      set mean [port_mean $registers $clock]
+      set after [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins] - $mean}]
+      if {$best eq "" || abs($after) < abs([lindex $best 0])} {
+        set best [list $after $master]
+      }
+      set stub [[$buffer findITerm X] getNet]
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $stub
+    }
+    lassign $best after master
+    set before [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+    if {abs($after) >= abs($before)} {
+      continue
+    }
+    set buffer [new_buffer [next_name port_clock_delay] $master $x $y $net $pins]
     incr added
-    utl::info FLW 1577 [format "%d port registers on %s, %+.0f ps off the mean, behind %s" [llength $pins] \
-      [$net getName] [expr {1000 * [lindex [lindex $entries 0] 1]}] [$buffer getName]]
+    utl::info FLW 1577 [format "%d port registers on %s, %+.0f ps off the mean, behind %s (%s), about %+.0f ps" \
+      [llength $pins] [$net getName] [expr {1000 * $before}] [$buffer getName] $master [expr {1000 * $after}]]
   }
   return $added
 }

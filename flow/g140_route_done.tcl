@@ -56,7 +56,7 @@ set registers [port_registers]
 extract_corners
 global_route -start_incremental
 set raised [raise_ports $registers [grouped_pins]]
-set delayed [delay_ports $registers [grouped_pins] $::env(G140_PORT_EARLY_CELL)]
+set delayed [delay_ports $registers [grouped_pins] $::env(G140_PORT_EARLY_CELLS)]
 set removed [remove_idle_cells]
 detailed_placement
 global_route -end_incremental
