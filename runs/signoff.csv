@@ -16,6 +16,23 @@ csi2_pec,setup_slack_ns,0.563171
 csi2_pec,synth_cells,18580
 csi2_pec,timed_endpoints,28593
 csi2_pec,wire_length_um,2.2043e+06
+csi2_pec_140,bench_rx_cphy_line_cycles,960
+csi2_pec_140,bench_rx_dphy_line_cycles,720
+csi2_pec_140,bench_tx_cphy_line_cycles,960
+csi2_pec_140,bench_tx_dphy_line_cycles,720
+csi2_pec_140,cell_area_um2,605376
+csi2_pec_140,core_area_um2,2.32328e+06
+csi2_pec_140,die_area_um2,2.39118e+06
+csi2_pec_140,excepted_endpoints,4392
+csi2_pec_140,exceptions,22
+csi2_pec_140,hold_slack_ns,0.064906
+csi2_pec_140,max_delays_ns,7.143
+csi2_pec_140,period_ns,7.143
+csi2_pec_140,power_mw,72.3586
+csi2_pec_140,setup_slack_ns,0.320361
+csi2_pec_140,synth_cells,18662
+csi2_pec_140,timed_endpoints,28749
+csi2_pec_140,wire_length_um,2.24429e+06
 csi2_pec_eco,bench_rx_cphy_line_cycles,960
 csi2_pec_eco,bench_rx_dphy_line_cycles,720
 csi2_pec_eco,bench_tx_cphy_line_cycles,960
