@@ -39,12 +39,25 @@ set recorded_commands {
   set_clock_gating_check set_operating_conditions set_wire_load_model group_path
 }
 
+# The project's constraint files that these source are read too, so that an
+# exception set there keeps the comment above its line as its reason
 set records {}
 set source_lines [dict create]
-foreach file $sources {
+set pending $sources
+while {[llength $pending] > 0} {
+  set pending [lassign $pending file]
+  if {[dict exists $source_lines [file normalize $file]]} {
+    continue
+  }
   set channel [open $file]
-  dict set source_lines [file normalize $file] [split [read $channel] "\n"]
+  set lines [split [read $channel] "\n"]
   close $channel
+  dict set source_lines [file normalize $file] $lines
+  foreach line $lines {
+    if {[regexp {^\s*source\s+(constraints/\S+\.sdc)\s*$} $line -> included]} {
+      lappend pending $included
+    }
+  }
 }
 
 # Comment lines directly above a source line, ruled lines left out
