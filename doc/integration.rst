@@ -393,7 +393,57 @@ is mended in the check. In run N7 the 1.3.1 views passed all eight view
 checks. Their pin order file is byte-equal to 1.3's, and their abstract
 equals 1.3's in every line but the pins' antenna figures.
 
-12 Not checked
+12 Release 1.4
+==============
+
+Release 1.4 is the 140 MHz grade of the block: clk at 7.143 ns, so 2.24 Gb/s
+a D-PHY lane and 980 Msym/s a C-PHY trio, and a lane skew of up to 114 ns
+that the deskew absorbs (plan, section 13). hclk (60 MHz), scan shift
+(25 MHz) and the port budgets in ns are those of 1.3.1, so the lane front
+end, the pattern controller and the fabric keep their timing. The function,
+ports and registers are those of 1.3 and 1.3.1.
+
+It is a drop-in for 1.3.1. The outline, macro places and orientations,
+pins, pin order, supply pins and grid are 1.3.1's, and sign-off's frozen
+check held the ports, pins, pin order and outline to 1.3.1's final DEF in
+run G6. The abstract's pins and the pin order file are those of 1.3.1, and
+``check-view-pin-order`` holds them to the interface's table. The chip must
+take every other view from the 1.4 layout: the GDS, the netlists, the SPEF,
+the Liberty models of both modes at the three corners and the constraints,
+which time clk at 7.143 ns and list each crossing's receiving pin.
+
+At the slow corner clk reaches the registers after 1.479 ns and hclk after
+0.961 ns on average (run G6; 1.3.1: 1.499 and 1.001 ns). Each SRAM clock
+leads the bank's output registers by at least 0.35 ns at the slow corner and
+40 ps at the fast corner, late SRAM clock against early registers with the
+5 % derate (``make sram-clock``: 423 and 166 ps in G6). The read path from
+the SRAMs keeps +0.320 ns at the slow corner, the least setup slack of the
+block.
+
+The power at the workload by corner comes from the activity and extracted
+parasitics of the 1.4 sign-off run, an estimate as in section 5, and is
+listed below.
+
+==================  ===========  ===========  ============
+Corner              Total, mW    SRAMs, mW    1.3.1, mW
+==================  ===========  ===========  ============
+slow_1p08V_125C     59.52        24.81        51.30
+typ_1p20V_25C       72.05        31.07        62.10
+fast_1p32V_m40C     90.60        41.19        78.09
+==================  ===========  ===========  ============
+
+Sign-off's own typical figure is 72.359 mW, against the goal of 75.0 mW.
+The 1.3.1 figures are at 120 MHz.
+
+In run G6 the 1.4 views passed all eight view checks (``make views``, which
+writes them to ``build/csi2_pec_140/views``). ``make views RELEASE=1.3.1``
+writes 1.3.1's as before.
+
+The scan chains are stitched by place in the new layout, so the chip's scan
+patterns must be generated again. The spare clusters (87) are placed by each
+register's own reach, and every clock net keeps one load free.
+
+13 Not checked
 ==============
 
 The sign-off drc ran the kit's main rules without its extra rules. These

@@ -8,82 +8,81 @@ builds packets from a stimulus line and maps them back onto the lanes. The
 block is one flat level with eight RM_IHPSG13_1P_512x64 line-buffer banks and
 an AHB-Lite register slave.
 
-![routed layout of release 1.3.1 (run N7)](doc/layout.png)
+![routed layout of release 1.4 (run G6)](doc/layout.png)
 
-The current release is 1.3.1, a layout revision of release 1.3 with its
-function, RTL, bench, outline, macros, pins and pin order. It mends 1.3's
-clock network and holds every data transition to 1.0 ns (section "Release
-1.3.1" below). Two of its goals stand open in `signoff/pending`: power is
-62.35 mW against 62.0 mW, and port skew 0.139 ns against 0.10 ns. Releases
-1.3 and 1.2 stay buildable and signed off.
+The current release is 1.4, a 140 MHz speed grade of the same block
+(7.143 ns, D-PHY lanes up to 2.24 Gb/s and C-PHY trios up to 980 Msym/s),
+with the function, RTL, bench, outline, macros, pins, pin order and port
+budgets of releases 1.3 and 1.3.1 (section "Release 1.4" below). Releases
+1.0 to 1.3.1 stay buildable and as signed off at 120 MHz. Release 1.3.1's
+power and port-skew goals stand open in `signoff/pending`.
 
 ## Targets and results
 
 The table below lists the specification's targets against the figures of
-release 1.3.1, from run N7 (`runs/n7_release.rst`). From a clean checkout of
-303320e, `make signoff` gave SIGNOFF PASS for releases 1.0, 1.1, the 1.2
-base, 1.2 and 1.3 with all their project steps passing. On release 1.3.1
-its sign-off run failed one check, sdc, since the shared SDC did not carry
-the 1.0 ns transition bound that 1.3.1's `max_slew_ns` asks of it, and one
-project step, the starting utilization; 23 of its 25 steps passed. Commit
-27926d3 gives 1.3.1 its own modes, with no change to any layout. On it,
-`signoff run signoff/csi2_pec_lpb.toml --release` passed 30 checks, sdc
-among them, and failed on the goals alone: power and port skew, which stand
-in `signoff/pending`, so release 1.3.1 is not signed off.
+release 1.4 at 7.143 ns, from its sign-off run G6 (`runs/g1_layout.rst`),
+which gave SIGNOFF PASS with every check and goal passing. The last column
+gives release 1.3.1's figure at 8.333 ns (run N7) where it differs.
 
-| Target                                  | Limit                   | Measured, release 1.3.1                   | Run      |
-|-----------------------------------------|-------------------------|-------------------------------------------|----------|
-| Core clock clk, slow corner, 5 % OCV    | 8.333 ns, 250 ps setup  | setup slack +0.954 ns                     | N7       |
-| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.062 ns                      | N7       |
-| Fabric clock hclk                       | 16.667 ns, 500 ps setup | met in the same run                       | N7       |
-| Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met                                       | N7       |
-| Port skew (release 1.3.1 goal)          | at most 0.10 ns         | 0.139 ns, open (`signoff/pending`)        | N7       |
-| Clock network edge (release 1.3.1)      | 0.25 ns at every pin, every corner | 0.180 ns at most (slow, sram_clock_buffer_7/A) | N7 |
-| Data transition (release 1.3.1)         | 1.0 ns at every pin, every corner | 0 pins over; 0.763 ns at most (slow) | N7  |
-| Static IR drop                          | 3 % a rail              | 0.204 % (VDD)                             | N7       |
-| Line-buffer read                        | 4 cycles at most        | 4 cycles at words 0, 511, 512, 1,023 of both expected buffers, on RTL and routed netlist | N7 |
-| D-PHY throughput, transmit and receive  | 720 cycles a line       | 720 and 720                               | N7       |
-| C-PHY throughput, transmit and receive  | 960 cycles a line       | 960 and 960                               | N7       |
-| Only 512x64 macros                      | 1024x64 withdrawn       | 8 x 512x64; an instance of 1024x64 fails the build | N7       |
-| Outline                                 | about 1.5:1, die at most 2.40 mm2 | 1,888.32 x 1,266.30 um die (2.391 mm2), core 1.50:1, as 1.0 | N7       |
-| Starting utilization                    | 53 % of the free area   | 54.1 %, the centre 60.2 %: missed, see below | N7 |
-| Placed instances                        | about 31,000            | 27,552 without fill, of which 1,562 spare and tie cells | N7 |
-| SRAM clock no later than its registers (1.3.1: 40 ps lead) | every bank, slow and fast | leads by 224 ps (slow) and 93 ps (fast) at least, 5 % derate | N7 |
-| Power, workload (release 1.3 goal)      | at most 62.0 mW         | 62.350 mW, typical (estimate), open (`signoff/pending`) | N7 |
-| Workload length (release 1.3 goal)      | 485,766.758 ns, 1.2's   | 485,766.758 ns                            | N7       |
-| Clock nets with a free load             | every net, at most 7 loads; 1.3.1: every trunk net within 0.25 ns with it | every net; 0.216 ns at most with the free load at 275 um | N7 |
+| Target                                  | Limit                   | Measured, release 1.4 (G6)                | 1.3.1 (N7), 8.333 ns |
+|-----------------------------------------|-------------------------|-------------------------------------------|----------------------|
+| Core clock clk, slow corner, 5 % OCV    | 7.143 ns (1.4), 250 ps setup | setup slack +0.320 ns                | +0.954 ns            |
+| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.065 ns                      | +0.062 ns            |
+| Fabric clock hclk                       | 16.667 ns, 500 ps setup | met in the same run                       | met                  |
+| Crossings                               | one core period         | 473 crossing endpoints, all under an exception (`make crossing-coverage`) | gate enable timed as synchronous |
+| Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met                                       | met                  |
+| Port skew (goal)                        | at most 0.10 ns         | 0.094 ns (hclk, func, u_ahb_slave.hreadyout) | 0.139 ns, open    |
+| Clock network edge                      | 0.25 ns at every pin, every corner | 0.190 ns at most (slow, clkbuf_leaf_72_clk/A) | 0.180 ns   |
+| Data transition                         | 1.0 ns at every pin, every corner | 0 pins over; 0.979 ns at most (slow) | 0.763 ns        |
+| SRAM clock lead over its output registers | 0.35 ns slow, 40 ps fast, 5 % derate | 423 ps (slow) and 166 ps (fast) at least | 224, 93 ps |
+| Static IR drop                          | 3 % a rail              | 0.237 %                                   | 0.204 %              |
+| Line-buffer read                        | 4 cycles at most        | 4 cycles at words 0, 511, 512, 1,023 of both expected buffers, on RTL and routed netlist at 7.1429 ns | 4 cycles |
+| D-PHY throughput, transmit and receive  | 720 cycles a line       | 720 and 720                               | 720 and 720          |
+| C-PHY throughput, transmit and receive  | 960 cycles a line       | 960 and 960                               | 960 and 960          |
+| Only 512x64 macros                      | 1024x64 withdrawn       | 8 x 512x64                                | 8 x 512x64           |
+| Outline                                 | about 1.5:1, die at most 2.40 mm2 | 1,888.32 x 1,266.30 um die (2.391 mm2), as 1.0 | as 1.0 |
+| Starting utilization                    | 53 % of the free area, centre at most 60 % | 54.0 %, the centre 59.6 %   | 54.1 %, 60.2 %, missed |
+| Placed instances                        | about 31,000            | 27,956 without fill, of which 1,914 spare and tie cells | 27,552 |
+| Power, workload (1.4 goal)              | at most 75.0 mW         | 72.359 mW, typical (estimate)             | 62.350 mW at 120 MHz (goal 62.0, open) |
+| Workload length (1.4 goal)              | fixed from 1.4's first sign-off run | 416,677.898 ns               | 485,766.758 ns       |
+| Clock nets with a free load             | every net at most 7 loads, trunk nets within 0.25 ns with it | every net; 0.193 ns at most with the free load at 275 um | 0.216 ns |
 
-The release 1.3 and 1.3.1 bench is release 1.2's, byte for byte. It covers
-99.8 % of the patched RTL's lines and 99.4 % of its branches, and catches 28
-of 30 drawn mutants (19 of 20 in control logic). The sign-off command's drc ran
-the kit's main rules on each layout, and the kit's extra rules (`make
-check-view-drc`, 862 rules) found no marker on release 1.3.1's GDS of run N7
-(and on 1.3's of run L6). Density was not checked, and the SRAMs were read
-as black boxes.
-
-The figures of releases 1.2 and 1.3 are compared below, all from run L6
-(release 1.2's layout equals that of run E8).
-
-| Figure                         | 1.2        | 1.3        |
-|--------------------------------|------------|------------|
-| Power (typical, estimate)      | 65.496 mW  | 61.733 mW  |
-| Flip-flops                     | 23.808 mW  | 22.135 mW  |
-| Clock buffers                  | 1,434, 8.317 mW | 1,390, 6.422 mW |
-| Hold cells                     | 1,434, 0.924 mW | 1,762, 0.815 mW |
-| Setup slack                    | +0.563 ns  | +0.541 ns  |
-| Hold slack                     | +0.084 ns  | +0.077 ns  |
-| Clock skew, port skew          | 0.236, 0.077 ns | 0.519, 0.161 ns |
-| IR drop                        | 0.146 %    | 0.175 %    |
-| Cells placed, without fill     | 26,830     | 28,173     |
-| Spare clusters, spare flops    | 65, 130    | 93, 186    |
+The release 1.4 bench is release 1.3's, byte for byte, run at
+`+period_ns=7.1429`, which it applies as 7.142 ns, since at 7.143 ns its
+1 ps rounding runs it at 7.144 ns, slower than the grade, and one trial of
+reset_release then fails (section "What is closed and open"). It catches
+28 of 30 drawn mutants, as on 1.3.1.
 
 ## What is closed and open
 
-Release 1.3.1 meets the bounds of its clock network, its data transitions
-and its SRAM lead. Three rows stand in `signoff/pending`: release 1.3.1's
-power and port skew goals, and the record of a view check that run L6
-failed on release 1.3 and the corrected check passes. The notes below
-qualify some figures.
+Release 1.4 is signed off at 7.143 ns: its sign-off run G6 gave SIGNOFF
+PASS with all 30 checks and its three goals passing, and every project step
+of release 1.4 passed on that layout. Four rows stand in `signoff/pending`:
+release 1.3.1's power and port skew goals, the record of a view check that
+run L6 failed on release 1.3 and the corrected check passes, and the bench
+run at exactly `+period_ns=7.143`. The notes below qualify some figures.
+
+- **Release 1.4, bench period.** At `+period_ns=7.143` the locked bench
+  rounds each half period to 1 ps and runs at 7.144 ns, slower than the
+  grade. There the first trial of reset_release lets rst_n rise on a clk
+  edge, which the reset synchronizer takes while the bench counts from the
+  next one, and the run fails (run G1). Every bench run of 1.4, sign-off's
+  and the project's, therefore runs at `+period_ns=7.1429`, which the bench
+  applies as 7.142 ns and all 16 runs pass. The design description times the
+  layout at 7.143 ns. The failing run stands in `signoff/pending`.
+- **Release 1.4, margins.** The bank output registers set the setup slack
+  (+0.320 ns at u_exp1_bank0.dout_q[55]), with the SRAM clock 0.423 ns ahead
+  of them at the slow corner. The flow's timing at global routing reads
+  sign-off's 100 worst endpoints, mostly these, a median of 0.048 ns
+  optimistic (`make correlation`; 1.3.1: 0.023 ns). The slowest data pin
+  switches in 0.979 ns against the bound of 1.0 ns, a fill data register's
+  input from the fill port's driver. The power is a typical-corner estimate.
+- **Release 1.4, spares.** 87 clusters hold the spares, against 71 in 1.3.1:
+  each register's reach comes from its own slack with each clock's budget
+  capped at 1.3.1's, and 19 clusters are added for kinds other than NAND2
+  where registers with little slack stand. The bank output and CRC-16 state
+  registers (544) are left out, and a clk change there must be timed after
+  its route (plan, section 13.6).
 
 - **Release 1.3.1, open.** Power is 62.350 mW against the goal of 62.0 mW,
   and port skew 0.139 ns against 0.10 ns, each after three attempts (runs N1
@@ -152,6 +151,65 @@ qualify some figures.
   equal between the releases. The tree probes that chose the slew aim rest
   on estimates (`runs/l1_power.rst`).
 
+## Release 1.4
+
+Release 1.4 is a 140 MHz grade of release 1.3.1 and a drop-in for the ASIC
+(plan, section 13). Record G0 (`runs/g0_grade.rst`) timed 1.3.1's layout at
+7.143 ns with sign-off's parasitics and effective constraints before any
+change: 32 CRC-16 endpoints failed (-0.236 ns, 17 levels of drive-1 XOR),
+the bank output registers kept +0.090 ns behind a 0.224 ns SRAM lead, and
+the configuration gate's enable, which no crossing exception covered, was
+timed against the periods' nearest edges (+0.810 ns at 7.143 ns, -0.886 ns
+at 7.5 ns). Runs G1 to G6 (`runs/g1_layout.rst`) built the grade:
+
+- `constraints/csi2_pec_140.sdc` and `csi2_pec_140_shift.sdc` take the core
+  period from one variable and list the receiving pin of every crossing,
+  the gate enable among them, in `csi2_pec_140_crossings.sdc`. `make
+  crossing-coverage` walks the netlist from every clk and hclk register and
+  fails on a crossing that no exception covers; it fails on 1.3.1's own
+  constraints and on a planted path from an hclk flop into a core flop.
+  The constraints of 1.0 to 1.3.1 are unchanged, and their records give the
+  gate enable's slack at sign-off (`make gate-enable-slack`).
+- `make g140-gds` builds the layout under `build/csi2_pec_140` with the
+  settings of `flow/g140.mk`: synthesis at 7.143 ns at high effort (no RTL
+  change was needed), density 0.57, SRAM clocks fed from the net of the
+  bank's output gate or above it, port registers grouped by bus at the
+  tree and brought to their clock's mean, and after routing the port
+  registers outside the groups trimmed on extracted wires.
+- Spares by each register's own reach, the bank output and CRC-16 state
+  registers left out and listed (`make g140-spare-slack`, `g140-spare-reach`
+  and its case).
+- `signoff/csi2_pec_140.toml` includes the locked 140 MHz limits, keeps
+  1.3.1's ports, pins, pin order and outline, and sets the goals of at most
+  75.0 mW, the workload of run G2 and 0.10 ns of port skew.
+
+The figures of releases 1.3.1 and 1.4 are compared below, from runs N7 and
+G6, at 8.333 and 7.143 ns.
+
+| Figure, slow corner unless named              | 1.3.1 (N7)           | 1.4 (G6)             |
+|-----------------------------------------------|----------------------|----------------------|
+| Setup and hold slack                          | +0.954, +0.062 ns    | +0.320, +0.065 ns    |
+| CRC-16 worst, at 7.143 ns                     | -0.236 ns            | +0.531 ns            |
+| Bank output worst, at 7.143 ns                | +0.090 ns            | +0.320 ns            |
+| Fill ready, lines_owed, at 7.143 ns           | +0.153, +0.188 ns    | +0.998, +0.702 ns    |
+| Configuration gate enable                     | timed as synchronous | under its crossing exception |
+| Least SRAM lead, slow and fast                | 224, 93 ps           | 423, 166 ps          |
+| Hold cells, on SRAM inputs                    | 1,126, 692           | 941, 608             |
+| Clock buffers, clk levels, clk latency        | 1,472, 7 to 10, 1.499 ns | 1,670, 7 to 10, 1.479 ns |
+| Clock skew, port skew                         | 0.319, 0.139 ns      | 0.592, 0.094 ns      |
+| Slowest clock edge, data transition           | 0.180, 0.763 ns      | 0.190, 0.979 ns      |
+| Power, typical (estimate)                     | 62.350 mW at 120 MHz | 72.359 mW at 140 MHz |
+| IR drop                                       | 0.204 %              | 0.237 %              |
+| Cells placed, without fill                    | 27,552               | 27,956               |
+| Spare clusters, spare flops                   | 71, 142              | 87, 174              |
+| Starting utilization, centre                  | 54.1 %, 60.2 %       | 54.0 %, 59.6 %       |
+
+Power rises as the clock, from the SRAMs (+4.42 mW) and flip-flops
+(+3.54 mW) above all; the clock buffers add 0.89 mW and the data buffers
+0.76 mW (`make g140-power-split`).
+
+![clock tree of release 1.4 by gating domain](doc/clock_tree.png)
+
 ## Release 1.3.1
 
 Release 1.3.1 is commit 27926d3, whose layout run N7 built from a clean
@@ -213,7 +271,7 @@ section 3). Power and port skew each missed their goal after three
 attempts, and both stand in `signoff/pending` with the best figure and what
 limits it.
 
-![clock tree of release 1.3.1 by gating domain](doc/clock_tree.png)
+![clock tree of release 1.3.1 by gating domain](doc/clock_tree_1.3.1.png)
 
 ## Release 1.3
 
@@ -257,8 +315,6 @@ The levers are compared with their budget below (`runs/l1_power.rst`).
 | Spare flops behind closed gates  | 0.6 mW   | 0.16 mW  |
 | Hold cells, rest                 | none     | 0.15 mW  |
 | Total                            | 3.6 mW   | 3.76 mW  |
-
-![clock tree of release 1.3 by gating domain](doc/clock_tree.png)
 
 The picture shows the clock nets of release 1.3 by gating domain: the
 ungated clk tree, the eight bank output gates in the bank channels, the 64
@@ -372,17 +428,16 @@ scripts, and `make views RELEASE=1.0` writes its views.
 
 ## Hand-off views
 
-`make views` writes the hand-off set of release 1.3.1 to
-`build/csi2_pec_lpb/views/`, and `make views RELEASE=1.3`, `1.2`, `1.1` or
-`1.0` those of the earlier releases to `build/csi2_pec_lp/views/`,
-`build/csi2_pec_metal/views/`, `build/csi2_pec_eco/views/` and
-`build/csi2_pec/views/`. In run N7, `make views` passed all 8 of its checks
-on release 1.3.1. In run L6 the port arcs of 1.3's timing models had failed
-on the transmit ports' early arcs at the slow corner; the check was at
-fault, and its corrected form passes the same views. The pin order of 1.3.1
-came out byte-equal to 1.3's, and the abstract too but for the antenna
-figures of its pins. The views and the check that holds each
-to its final layout are listed below.
+`make views` writes the hand-off set of release 1.4 to
+`build/csi2_pec_140/views/`, and `make views RELEASE=1.3.1`, `1.3`, `1.2`,
+`1.1` or `1.0` those of the earlier releases to `build/csi2_pec_lpb/views/`,
+`build/csi2_pec_lp/views/`, `build/csi2_pec_metal/views/`,
+`build/csi2_pec_eco/views/` and `build/csi2_pec/views/`. On the layout of
+run G6, `make views` passed all 8 of its checks on release 1.4, its
+constraints at 7.143 ns with each crossing's reason carried into the flat
+files. Its pin order is 1.3.1's, which sign-off's frozen check holds. In run
+N7 the 1.3.1 views passed all 8. The views and the check that holds each to
+its final layout are listed below.
 
 | View                              | Files                                     | Check                                      |
 |-----------------------------------|-------------------------------------------|--------------------------------------------|
@@ -404,10 +459,10 @@ to its final layout are listed below.
 | `rtl/`         | SystemVerilog, one module per file                              |
 | `tb/`          | reference model and self-checking testbench                     |
 | `tests/`       | harnesses of the project's own checks; `cases/` holds the BMP and RAW frames made by `scripts/make_cases.py` and the bad inputs |
-| `constraints/` | SDC by mode (func, shift) and the scan ports, and release 1.3.1's transition bound |
+| `constraints/` | SDC by mode (func, shift) and the scan ports, release 1.3.1's transition bound, and release 1.4's constraints at 7.143 ns with its crossings by pin |
 | `eco/`         | the release 1.1 and 1.2 patches of the locked 1.0 RTL and bench, and the release 1.3 RTL patch |
 | `formal/`      | the port proof of the release 1.3 line buffers against release 1.2's |
-| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps, the release 1.2 base's spare steps, the release 1.2 metal-only steps, release 1.3's settings and hooks (`lp.mk`, `lp_*.tcl`) and release 1.3.1's (`lpb.mk`, `lpb_*.tcl`, the fitted layer figures) |
+| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps, the release 1.2 base's spare steps, the release 1.2 metal-only steps, release 1.3's settings and hooks (`lp.mk`, `lp_*.tcl`), release 1.3.1's (`lpb.mk`, `lpb_*.tcl`, the fitted layer figures) and release 1.4's (`g140.mk`, `g140_*.tcl`, the spare slack table) |
 | `scripts/`     | the project's own checks, counts and pictures                   |
 | `signoff/`     | sign-off configuration, locked limits and pending items         |
 | `doc/`         | specification, interface, design review, bank map, integration notes |
@@ -426,13 +481,16 @@ their versions and the step each runs are given in `tools/README.rst`.
 
 | Command        | Does                                                              |
 |----------------|-------------------------------------------------------------------|
-| `make ci`      | the test command: sign-off of lock, design, bench, coverage and mutants; the lock, design and bench of the 1.1, 1.2 base, 1.2, 1.3 and 1.3.1 configurations on their patched copies; the flow through placement; flow and layout checks; equivalence of the placed netlist; early sign-off |
+| `make ci`      | the test command: sign-off of lock, design, bench, coverage and mutants; the lock, design and bench of the 1.1, 1.2 base, 1.2, 1.3, 1.3.1 and 1.4 configurations on their patched copies; the flow through placement; flow and layout checks; equivalence of the placed netlist; early sign-off |
 | `make place`   | synthesis, floorplan and placement                                |
 | `make gds`     | the layout to GDS                                                 |
-| `make signoff` | release 1.0 to GDS, the release 1.1 ECO on it, the 1.2 base's spares on that, the release 1.2 metal-only change on the base, releases 1.3 and 1.3.1 by their own flows, then a whole sign-off run of each and the project's checks on each layout, six releases side by side |
-| `make views`   | after `make signoff`: release 1.3.1's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, power) and their checks; `RELEASE=1.3`, `1.2`, `1.1` or `1.0` for those releases |
+| `make signoff` | release 1.0 to GDS, the release 1.1 ECO on it, the 1.2 base's spares on that, the release 1.2 metal-only change on the base, releases 1.3, 1.3.1 and 1.4 by their own flows, then a whole sign-off run of each and the project's checks on each layout, seven releases side by side |
+| `make views`   | after `make signoff`: release 1.4's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, power) and their checks; `RELEASE=1.3.1`, `1.3`, `1.2`, `1.1` or `1.0` for those releases |
 | `make lp-gds`  | release 1.3 from synthesis of its patched copy to GDS under `build/csi2_pec_lp` |
 | `make lpb-gds` | release 1.3.1 from synthesis of the same copy to GDS under `build/csi2_pec_lpb` |
+| `make g140-gds` | release 1.4 from synthesis of the same copy at 7.143 ns to GDS under `build/csi2_pec_140` |
+| `make period-probe` | a sign-off run's layout timed at another clk period, endpoints by class |
+| `make crossing-coverage` | every clk and hclk crossing of a layout checked against the exceptions |
 | `make buffer-proof` | the port proof of the release 1.3 line buffers (about 20 minutes) |
 | `make lp-power-split` | the power of releases 1.2 and 1.3 by category, from their sign-off runs |
 | `make eco-layout` | the release 1.1 ECO: patched sources, their synthesis, the netlist patch and the layout steps |
