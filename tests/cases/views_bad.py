@@ -129,7 +129,7 @@ elif kind == "sdc_budget":
     # The writer may break the line between -max and its value
     text = replace_once(r"(set_input_delay -clock clk .*?-max(?: \\\n\s*| ))3\.3 ", r"\g<1>3.0 ", text, re.S)
 elif kind == "sdc_reason":
-    text = replace_once(r"\n(#[^\n]*\n)+(?=set_max_delay 8\.333 -ignore_clock_latency -from \[get_ports \{rst_n\}\])",
+    text = replace_once(r"\n(#[^\n]*\n)+(?=set_max_delay [0-9.]+ -ignore_clock_latency -from \[get_ports \{rst_n\}\])",
                         "\n", text)
 elif kind == "activity_pin":
     text = replace_once(r'\nset "::so::activity\([^)]*\.[^)]*\)" [^\n]*', "", text)
