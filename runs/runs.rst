@@ -12,7 +12,7 @@ not committed). Slack is from the flow's own timing
 at the slow corner (1.08 V, 125 C) with 5 % derates and the specification's
 uncertainty, and from sign-off's extracted timing over all corners and modes
 where a sign-off run was made (R1 to R8, F1, F2, E1 to E8, S2 to S5, M0 to
-M2, M4, L1 to L7, N1, N2, N4, N6, N7, G1, G2, G5, G6). The E runs are the release 1.1 ECO on the
+M2, M4, L1 to L7, N1, N2, N4, N6, N7, G1, G2, G5 to G7). The E runs are the release 1.1 ECO on the
 routed 1.0 database, the S runs the release 1.2 base, spare cells on the
 routed 1.1 database, the M runs the release 1.2 metal-only change on the 1.2
 base, the L runs release 1.3, a new layout of the power recovery, and the N
@@ -20,7 +20,7 @@ runs release 1.3.1, a layout revision of 1.3 that mends its clock network
 and data transitions, and the G runs release 1.4, the 140 MHz grade, whose
 slack is at 7.143 ns. The power of the L and N runs is given in their
 records. Runs N1 to N6 and G1 to G6 were made on a working build, not a clean one,
-and N7 from a clean clone. Before the clock tree, clocks are ideal and hold is shown for reference only. Area is the standard-cell
+and N7 and G7 from a clean clone. Before the clock tree, clocks are ideal and hold is shown for reference only. Area is the standard-cell
 area without macros and fill, after routing where the run was routed and at
 placement otherwise.
 
@@ -80,6 +80,7 @@ G1    170f815-     sign-off    +0.307       0.00         +0.062       n/a       
 G2    97c02aa      sign-off    +0.314       0.00         +0.050       n/a          0            605,545
 G5    7e2ed8d      sign-off    +0.320       0.00         +0.065       n/a          0            605,351
 G6    0ba6c6b      sign-off    +0.320       0.00         +0.065       n/a          0            605,376
+G7    106b691      release     +0.320       0.00         +0.065       0            0            605,376
 ====  ===========  ==========  ===========  ===========  ===========  ===========  ===========  ===========
 
 The record of each run that decided something is listed below.
@@ -110,4 +111,5 @@ N1-N6  release 1.3.1: tree probes, edges on full global routes, port register tr
 N7     release 1.3.1 from a clean clone: six releases, its release run, views, DRC and CI (n7_release)
 G0     release 1.3.1 timed at 7.143, 7.5 and 8.333 ns: endpoint classes and causes (g0_grade)
 G1-G6  release 1.4: bench period, port register groups, SRAM feeds, repeaters round the macros (g1_layout)
+G7     release 1.4 from a clean clone: seven releases, its release run, views and CI (g7_release)
 =====  ==================================================================

@@ -55,9 +55,12 @@ reset_release then fails (section "What is closed and open"). It catches
 
 ## What is closed and open
 
-Release 1.4 is signed off at 7.143 ns: its sign-off run G6 gave SIGNOFF
-PASS with all 30 checks and its three goals passing, and every project step
-of release 1.4 passed on that layout. Four rows stand in `signoff/pending`:
+Release 1.4 is signed off at 7.143 ns. From a clean clone of 106b691,
+`make signoff` (run G7) gave SIGNOFF PASS for releases 1.0, 1.1, the 1.2
+base, 1.2, 1.3 and 1.4, and SIGNOFF OPEN for 1.3.1 with its two goals
+pending. 148 of its 149 project steps passed, all 27 of release 1.4's among
+them; the one that failed is 1.3.1's starting utilization, its listed miss.
+The release run of 1.4 (`--release`) gave SIGNOFF PASS on 31 checks. Four rows stand in `signoff/pending`:
 release 1.3.1's power and port skew goals, the record of a view check that
 run L6 failed on release 1.3 and the corrected check passes, and the bench
 run at exactly `+period_ns=7.143`. The notes below qualify some figures.
@@ -153,8 +156,11 @@ run at exactly `+period_ns=7.143`. The notes below qualify some figures.
 
 ## Release 1.4
 
-Release 1.4 is a 140 MHz grade of release 1.3.1 and a drop-in for the ASIC
-(plan, section 13). Record G0 (`runs/g0_grade.rst`) timed 1.3.1's layout at
+Release 1.4 is commit 106b691, whose layout equals that of run G6 and which
+run G7 built and signed off from a clean clone (`runs/g7_release.rst`);
+later commits change the flat constraint views' reasons, a view case,
+documents and records only. It is a 140 MHz grade of release 1.3.1 and a
+drop-in for the ASIC (plan, section 13). Record G0 (`runs/g0_grade.rst`) timed 1.3.1's layout at
 7.143 ns with sign-off's parasitics and effective constraints before any
 change: 32 CRC-16 endpoints failed (-0.236 ns, 17 levels of drive-1 XOR),
 the bank output registers kept +0.090 ns behind a 0.224 ns SRAM lead, and
