@@ -1,8 +1,8 @@
 # csi2_pec
 
 csi2_pec is the MIPI CSI-2 packet emulator and checker of a camera and display
-tester, with D-PHY and C-PHY lane layers, on IHP SG13G2 at 120 MHz. The
-receive side aligns four D-PHY lanes or three C-PHY trios, merges them into
+tester, with D-PHY and C-PHY lane layers, on IHP SG13G2 at 120 MHz, and at
+140 MHz in the grade of release 1.4. The receive side aligns four D-PHY lanes or three C-PHY trios, merges them into
 words and checks every packet against an expected line. The transmit side
 builds packets from a stimulus line and maps them back onto the lanes. The
 block is one flat level with eight RM_IHPSG13_1P_512x64 line-buffer banks and
@@ -60,10 +60,10 @@ Release 1.4 is signed off at 7.143 ns. From a clean clone of 106b691,
 base, 1.2, 1.3 and 1.4, and SIGNOFF OPEN for 1.3.1 with its two goals
 pending. 148 of its 149 project steps passed, all 27 of release 1.4's among
 them; the one that failed is 1.3.1's starting utilization, its listed miss.
-The release run of 1.4 (`--release`) gave SIGNOFF PASS on 31 checks. Four rows stand in `signoff/pending`:
-release 1.3.1's power and port skew goals, the record of a view check that
-run L6 failed on release 1.3 and the corrected check passes, and the bench
-run at exactly `+period_ns=7.143`. The notes below qualify some figures.
+The release run of 1.4 (`--release`) gave SIGNOFF PASS on 31 checks.
+Four rows stand in `signoff/pending`: release 1.3.1's power and port skew
+goals, the record of a view check that run L6 failed on release 1.3 and the
+corrected check passes, and the bench run at exactly `+period_ns=7.143`. The notes below qualify some figures.
 
 - **Release 1.4, bench period.** At `+period_ns=7.143` the locked bench
   rounds each half period to 1 ps and runs at 7.144 ns, slower than the
