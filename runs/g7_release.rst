@@ -38,6 +38,8 @@ Command                                             Result
                                                     passed, once the flat constraints carried
                                                     the reasons of the crossings (below)
 ``make check-views-cases`` (fb74ba2)                19 of 19 faulty views failed as expected
+``make -j4 views RELEASE=1.3.1`` (106b691, in the   release 1.3.1's views; 8 of 8 view checks
+G7 clone)                                           passed (10 minutes)
 ``make check-view-drc DRC_CORES=2`` (fb74ba2)      drc PASS: 862 rules of the kit's deck with
                                                     its extra rules, 0 markers on the 1.4 GDS
                                                     (77 minutes beside the other runs)

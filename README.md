@@ -442,7 +442,8 @@ scripts, and `make views RELEASE=1.0` writes its views.
 run G6, `make views` passed all 8 of its checks on release 1.4, its
 constraints at 7.143 ns with each crossing's reason carried into the flat
 files. Its pin order is 1.3.1's, which sign-off's frozen check holds. In run
-N7 the 1.3.1 views passed all 8. The views and the check that holds each to
+N7 the 1.3.1 views passed all 8, and in the G7 clone `make views
+RELEASE=1.3.1` passed all 8 again. The views and the check that holds each to
 its final layout are listed below.
 
 | View                              | Files                                     | Check                                      |
