@@ -97,7 +97,7 @@ synth: $(WORK)/1_synth.def
 # Floorplan
 # =============================================================================
 
-FLOORPLAN_INPUTS := $(WORK)/1_synth.def $(SDC_FILE) $(PIN_ORDER_DOC) flow/config.mk flow/floorplan.tcl \
+FLOORPLAN_INPUTS := $(WORK)/1_synth.def $(SDC_FILE) $(PIN_ORDER_DOC) flow/config.mk flow/floorplan.tcl $(MACRO_PLACEMENT_TCL) \
                     flow/tracks.tcl flow/macros.tcl flow/pins.tcl scripts/pin_order.tcl \
                     flow/bank_registers.tcl flow/pdn.tcl flow/channel_cells.tcl $(FLOW_SETTINGS)
 
@@ -984,6 +984,44 @@ check-140-sources: $(G140_SOURCE)/design.json
 # The project's own harnesses at the grade's period, for the steps of 1.4.
 # Scan shift keeps its own clock.
 G140_SIM := DESIGN_JSON=$(G140_SOURCE)/design.json SIM_PERIOD_NS=$(G140_BENCH_PERIOD)
+
+# =============================================================================
+# Release 2.0: layout
+# =============================================================================
+
+# The compact derivative of release 1.4: the same patched RTL, constraints
+# and flow in a smaller outline, with the settings of flow/compact.mk in a
+# build folder of its own. COMPACT_FLOORPLAN picks a floorplan of the trials.
+COMPACT_WORK    ?= build/$(DESIGN)_compact
+COMPACT_RESULTS := $(COMPACT_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+COMPACT_FLOW     = $(MAKE) --no-print-directory WORK=$(COMPACT_WORK) FLOW_SETTINGS=flow/compact.mk \
+                     RTL_FILES="$(LP_RTL_FILES)"
+COMPACT_PLACED  := $(COMPACT_WORK)/3_4_place_resized.def
+
+# The spare slack table, from release 2.0's own trial layout
+COMPACT_SPARE_SLACK := flow/compact_spare_slack.txt
+
+.PHONY: $(addprefix compact-,$(LP_STAGES))
+
+$(addprefix compact-,$(LP_STAGES)): compact-%: $(LP_SOURCE)/design.json $(COMPACT_WORK)/reach.txt \
+    $(COMPACT_WORK)/spare_reach.txt
+	$(COMPACT_FLOW) $*
+	if [ -f $(COMPACT_RESULTS)/3_4_place_resized.odb ] && \
+	   [ ! -f $(COMPACT_PLACED) -o $(COMPACT_RESULTS)/3_4_place_resized.odb -nt $(COMPACT_PLACED) ]; then \
+	  $(call write_def,$(COMPACT_RESULTS)/3_4_place_resized.odb,$(COMPACT_PLACED)); \
+	fi
+
+$(COMPACT_WORK)/reach.txt: $(LPB_WORK)/reach.txt
+	mkdir -p $(COMPACT_WORK)
+	cp $< $@
+
+COMPACT_REACH_INPUTS := $(subst $(G140_SPARE_SLACK),$(COMPACT_SPARE_SLACK),$(G140_REACH_INPUTS))
+
+$(COMPACT_WORK)/spare_reach.stamp: $(WORK)/platform.done FORCE
+	$(call stamp,$(COMPACT_REACH_INPUTS),$(G140_REACH_ENV))
+
+$(COMPACT_WORK)/spare_reach.txt: $(COMPACT_WORK)/spare_reach.stamp
+	$(call g140_bin_reach,$(COMPACT_SPARE_SLACK),$@,$(COMPACT_WORK)/spare_reach)
 
 # =============================================================================
 # Hand-off views
