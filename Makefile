@@ -1297,19 +1297,22 @@ FINAL_ODB ?= $(RESULTS)/6_final.odb
 count-cells: $(WORK)/platform.done
 	DEF=$(LAYOUT_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) scripts/count_cells.tcl
 
+# Floorplan limits of the outline that the utilization and layout checks judge
+LAYOUT_LIMITS ?= flow/layout_limits.tcl
+
 # The starting utilization is judged on the placement, with the routed
 # figures beside it
 PLACED_DEF ?= $(WORK)/3_place.def
 
 utilization: $(WORK)/platform.done
-	DEF=$(PLACED_DEF) ROUTED_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	DEF=$(PLACED_DEF) ROUTED_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LIMITS=$(LAYOUT_LIMITS) \
 	  $(LAYOUT_RUN) scripts/utilization.tcl
 
 LAYOUT_STAGE ?= placed
 
 check-layout: $(WORK)/platform.done
 	DEF=$(LAYOUT_DEF) LAYOUT_STAGE=$(LAYOUT_STAGE) PLATFORM_DIR=$(PLATFORM_DIR) PIN_ORDER_DOC=$(PIN_ORDER_DOC) \
-	  FLOW_CONFIG=flow/config.mk $(LAYOUT_RUN) scripts/check_layout.tcl
+	  FLOW_CONFIG=flow/config.mk LAYOUT_LIMITS=$(LAYOUT_LIMITS) $(LAYOUT_RUN) scripts/check_layout.tcl
 
 # The chain check must fail on a copy of the final layout whose chains cross
 # clocks

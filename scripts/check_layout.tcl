@@ -30,11 +30,12 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
-# Targets. The lowest SRAM stands 298.6 um above the core edge in the plan,
-# which leaves a south band of 288.6 um under its keep-out.
-set region_limit   60.0
-set channel_span   {60 80}
-set band_least     285
+# Floorplan limits of the outline, and targets
+if {[catch {read_layout_limits} limits]} {
+  utl::error FLW 1228 "layout check: $limits"
+}
+set channel_span   [dict get $limits channel_span]
+set band_least     [dict get $limits band_least]
 set register_reach 15
 set chain_count    8
 set fanout_limit   8
@@ -55,8 +56,13 @@ dict for {name figures} $regions {
   lassign $figures cells free
   set use [expr {100.0 * $cells / $free}]
   puts [format "utilization %-14s %5.1f%%" $name $use]
-  if {$placed_layout && $use > $region_limit} {
-    fault [format "%s is %.1f%% full, above %.0f%%" $name $use $region_limit]
+  if {$name eq "whole"} {
+    continue
+  }
+  if {[catch {region_limit $limits $name} limit]} {
+    fault $limit
+  } elseif {$placed_layout && $use > $limit} {
+    fault [format "%s is %.1f%% full, above %.0f%%" $name $use $limit]
   }
 }
 

@@ -193,3 +193,79 @@ proc region_utilization {block} {
   }
   return $result
 }
+
+# =============================================================================
+# Limits
+# =============================================================================
+
+# Floorplan limits of one outline, from the file in env LAYOUT_LIMITS or else
+# release 1.0's. The file runs in a safe interpreter, and every limit must be
+# set there, since a default would pass a layout against the wrong outline.
+proc read_layout_limits {} {
+  set path flow/layout_limits.tcl
+  if {[info exists ::env(LAYOUT_LIMITS)]} {
+    set path $::env(LAYOUT_LIMITS)
+  }
+  if {$path eq "" || ![file isfile $path] || ![file readable $path]} {
+    error "cannot read the limits file '$path'"
+  }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+
+  set reader [interp create -safe]
+  if {[catch {$reader eval $text} message]} {
+    interp delete $reader
+    error "$path: $message"
+  }
+  set limits [dict create file $path]
+  foreach name {start_utilization start_tolerance region_limits band_least channel_span} {
+    if {![$reader eval [list info exists $name]]} {
+      interp delete $reader
+      error "$path sets no $name"
+    }
+    dict set limits $name [$reader eval [list set $name]]
+  }
+  interp delete $reader
+
+  foreach name {start_utilization start_tolerance band_least} {
+    if {![string is double -strict [dict get $limits $name]] || [dict get $limits $name] < 0} {
+      error "$path: $name is not a number of zero or more"
+    }
+  }
+  set regions [dict get $limits region_limits]
+  if {[catch {dict size $regions}]} {
+    error "$path: region_limits is not a list of names and limits"
+  }
+  dict for {name value} $regions {
+    if {![string is double -strict $value] || $value <= 0} {
+      error "$path: the limit of $name is not a positive number"
+    }
+  }
+  foreach name {"south band" centre} {
+    if {![dict exists $regions $name]} {
+      error "$path sets no limit for the $name"
+    }
+  }
+  if {[llength [dict keys $regions "channel*"]] == 0} {
+    error "$path sets no limit for the channels"
+  }
+  lassign [dict get $limits channel_span] least most
+  if {[llength [dict get $limits channel_span]] != 2 || ![string is double -strict $least]
+      || ![string is double -strict $most] || $least > $most} {
+    error "$path: channel_span is not a least and a most width"
+  }
+  return $limits
+}
+
+# A region's own limit, else the one that covers every channel
+proc region_limit {limits name} {
+  set regions [dict get $limits region_limits]
+  if {[dict exists $regions $name]} {
+    return [dict get $regions $name]
+  }
+  if {[string match "channel *" $name] && [dict exists $regions channel]} {
+    return [dict get $regions channel]
+  }
+  error "[dict get $limits file] sets no limit for $name"
+}

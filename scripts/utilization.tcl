@@ -4,10 +4,12 @@
 
 source scripts/layout_regions.tcl
 
-# Targets in percent of the free area, judged on the placement (env DEF)
-set start_target    53.0
-set start_tolerance  1.0
-set region_limit    60.0
+# Limits in percent of the free area, judged on the placement (env DEF)
+if {[catch {read_layout_limits} limits]} {
+  utl::error FLW 1226 "utilization: $limits"
+}
+set start_target    [dict get $limits start_utilization]
+set start_tolerance [dict get $limits start_tolerance]
 
 set faults {}
 
@@ -69,8 +71,13 @@ dict for {name figures} $placed {
       fault [format "starting utilization is %.1f%%, outside %.1f to %.1f%%" $use \
                [expr {$start_target - $start_tolerance}] [expr {$start_target + $start_tolerance}]]
     }
-  } elseif {$use > $region_limit} {
-    fault [format "%s is %.1f%% full at placement, above %.0f%%" $name $use $region_limit]
+  } else {
+    if {[catch {region_limit $limits $name} limit]} {
+      utl::error FLW 1227 "utilization: $limit"
+    }
+    if {$use > $limit} {
+      fault [format "%s is %.1f%% full at placement, above %.0f%%" $name $use $limit]
+    }
   }
 }
 
