@@ -1329,6 +1329,35 @@ check-layout-case: $(WORK)/platform.done
 	  { echo "layout_mixed_chain: failed, but not on a mixed chain"; exit 1; }
 	@echo "layout_mixed_chain: failed as expected"
 
+# Each limit check must fail on a copy of its layout put outside the limits
+# file: the centre filled above its limit with cells from the south band, and
+# the lowest SRAM moved down into the south band
+.PHONY: utilization-limits-case check-layout-limits-case
+
+utilization-limits-case: $(WORK)/platform.done
+	mkdir -p $(LAYOUT_CASES)
+	DEF=$(PLACED_DEF) DEF_OUT=$(LAYOUT_CASES)/centre_over.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAYOUT_LIMITS=$(LAYOUT_LIMITS) $(LAYOUT_RUN) tests/cases/utilization_centre_over.tcl
+	@if $(MAKE) --no-print-directory utilization PLACED_DEF=$(LAYOUT_CASES)/centre_over.def \
+	    FINAL_DEF=$(LAYOUT_CASES)/centre_over.def > $(LAYOUT_CASES)/centre_over.log 2>&1; then \
+	  echo "utilization_centre_over: passed the utilization check"; exit 1; \
+	fi
+	@grep -q "^FAULT: centre is .* full at placement, above" $(LAYOUT_CASES)/centre_over.log || \
+	  { echo "utilization_centre_over: failed, but not on the centre's limit"; exit 1; }
+	@echo "utilization_centre_over: failed as expected"
+
+check-layout-limits-case: $(WORK)/platform.done
+	mkdir -p $(LAYOUT_CASES)
+	DEF=$(LAYOUT_DEF) DEF_OUT=$(LAYOUT_CASES)/sram_in_band.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAYOUT_LIMITS=$(LAYOUT_LIMITS) $(LAYOUT_RUN) tests/cases/layout_sram_in_band.tcl
+	@if $(MAKE) --no-print-directory check-layout LAYOUT_DEF=$(LAYOUT_CASES)/sram_in_band.def \
+	    > $(LAYOUT_CASES)/sram_in_band.log 2>&1; then \
+	  echo "layout_sram_in_band: passed the layout check"; exit 1; \
+	fi
+	@grep -q "^FAULT: .* reaches into the south band" $(LAYOUT_CASES)/sram_in_band.log || \
+	  { echo "layout_sram_in_band: failed, but not on the south band"; exit 1; }
+	@echo "layout_sram_in_band: failed as expected"
+
 # Functional constraints as sign-off reads them, with the test ports held, so
 # the flow's own setting that leaves them free is taken out of the environment
 FUNC_SDC_FILES := constraints/csi2_pec_func.sdc constraints/csi2_pec_scan.sdc
