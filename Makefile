@@ -1335,19 +1335,22 @@ FINAL_ODB ?= $(RESULTS)/6_final.odb
 count-cells: $(WORK)/platform.done
 	DEF=$(LAYOUT_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) scripts/count_cells.tcl
 
+# Floorplan limits of the outline that the utilization and layout checks judge
+LAYOUT_LIMITS ?= flow/layout_limits.tcl
+
 # The starting utilization is judged on the placement, with the routed
 # figures beside it
 PLACED_DEF ?= $(WORK)/3_place.def
 
 utilization: $(WORK)/platform.done
-	DEF=$(PLACED_DEF) ROUTED_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	DEF=$(PLACED_DEF) ROUTED_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LIMITS=$(LAYOUT_LIMITS) \
 	  $(LAYOUT_RUN) scripts/utilization.tcl
 
 LAYOUT_STAGE ?= placed
 
 check-layout: $(WORK)/platform.done
 	DEF=$(LAYOUT_DEF) LAYOUT_STAGE=$(LAYOUT_STAGE) PLATFORM_DIR=$(PLATFORM_DIR) PIN_ORDER_DOC=$(PIN_ORDER_DOC) \
-	  FLOW_CONFIG=flow/config.mk $(LAYOUT_RUN) scripts/check_layout.tcl
+	  FLOW_CONFIG=flow/config.mk LAYOUT_LIMITS=$(LAYOUT_LIMITS) $(LAYOUT_RUN) scripts/check_layout.tcl
 
 # The chain check must fail on a copy of the final layout whose chains cross
 # clocks
@@ -1363,6 +1366,35 @@ check-layout-case: $(WORK)/platform.done
 	@grep -q "mixes or lacks clocks" $(LAYOUT_CASES)/mixed_chain.log || \
 	  { echo "layout_mixed_chain: failed, but not on a mixed chain"; exit 1; }
 	@echo "layout_mixed_chain: failed as expected"
+
+# Each limit check must fail on a copy of its layout put outside the limits
+# file: the centre filled above its limit with cells from the south band, and
+# the lowest SRAM moved down into the south band
+.PHONY: utilization-limits-case check-layout-limits-case
+
+utilization-limits-case: $(WORK)/platform.done
+	mkdir -p $(LAYOUT_CASES)
+	DEF=$(PLACED_DEF) DEF_OUT=$(LAYOUT_CASES)/centre_over.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAYOUT_LIMITS=$(LAYOUT_LIMITS) $(LAYOUT_RUN) tests/cases/utilization_centre_over.tcl
+	@if $(MAKE) --no-print-directory utilization PLACED_DEF=$(LAYOUT_CASES)/centre_over.def \
+	    FINAL_DEF=$(LAYOUT_CASES)/centre_over.def > $(LAYOUT_CASES)/centre_over.log 2>&1; then \
+	  echo "utilization_centre_over: passed the utilization check"; exit 1; \
+	fi
+	@grep -q "^FAULT: centre is .* full at placement, above" $(LAYOUT_CASES)/centre_over.log || \
+	  { echo "utilization_centre_over: failed, but not on the centre's limit"; exit 1; }
+	@echo "utilization_centre_over: failed as expected"
+
+check-layout-limits-case: $(WORK)/platform.done
+	mkdir -p $(LAYOUT_CASES)
+	DEF=$(LAYOUT_DEF) DEF_OUT=$(LAYOUT_CASES)/sram_in_band.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAYOUT_LIMITS=$(LAYOUT_LIMITS) $(LAYOUT_RUN) tests/cases/layout_sram_in_band.tcl
+	@if $(MAKE) --no-print-directory check-layout LAYOUT_DEF=$(LAYOUT_CASES)/sram_in_band.def \
+	    > $(LAYOUT_CASES)/sram_in_band.log 2>&1; then \
+	  echo "layout_sram_in_band: passed the layout check"; exit 1; \
+	fi
+	@grep -q "^FAULT: .* reaches into the south band" $(LAYOUT_CASES)/sram_in_band.log || \
+	  { echo "layout_sram_in_band: failed, but not on the south band"; exit 1; }
+	@echo "layout_sram_in_band: failed as expected"
 
 # Functional constraints as sign-off reads them, with the test ports held, so
 # the flow's own setting that leaves them free is taken out of the environment
