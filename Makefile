@@ -731,12 +731,50 @@ period-probe: $(WORK)/platform.done
 	sed -n '/^class/,/^other/p' $(PROBE_DIR)/probe_$(PROBE_PERIOD).log
 
 # Hold cells of a final layout, with those that feed an SRAM input counted
-# apart: a report for the records
-.PHONY: hold-cells
+# apart, and the worst hold slack at both corners in both modes, over all
+# endpoints and over the SRAM inputs: a report for the records. Each session
+# reads the parasitics and effective constraints of the sign-off run in
+# HOLD_SIGNOFF, which writes capacitance in fF.
+.PHONY: hold-cells hold-cells-case
+
+HOLD_SIGNOFF ?= $(patsubst %/parasitics,%,$(PARASITICS))
+HOLD_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+HOLD_DIR     ?= $(MEASURE_DIR)/hold_cells
 
 hold-cells: $(WORK)/platform.done
-	DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) scripts/hold_cells.tcl 2>&1 | \
-	  grep -A20 "^hold cells"
+	@mkdir -p $(HOLD_DIR); rm -f $(HOLD_DIR)/*.log; status=0; \
+	$(foreach mode,func shift,$(foreach corner,$(HOLD_CORNERS), \
+	  { echo "set_cmd_units -capacitance fF"; cat $(HOLD_SIGNOFF)/timing/$(mode)/$(corner)/effective.sdc; } \
+	    > $(HOLD_DIR)/$(mode)_$(corner).sdc && \
+	  $(SIGNOFF_ENV) DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(corner) MODE=$(mode) \
+	    LIB_FILES="$(CORNER_LIBS_$(corner))" SPEF=$(HOLD_SIGNOFF)/parasitics/$(corner).spef \
+	    SDC_FILES=$(HOLD_DIR)/$(mode)_$(corner).sdc $(LAYOUT_RUN) scripts/hold_cells.tcl \
+	    > $(HOLD_DIR)/$(mode)_$(corner).log 2>&1 || \
+	  { echo "hold cells at $(corner) in $(mode) mode: failed, see $(HOLD_DIR)/$(mode)_$(corner).log"; \
+	    grep -h "ERROR" $(HOLD_DIR)/$(mode)_$(corner).log; status=1; };)) \
+	sed -n '/^hold cells:/,/^$$/p' $(HOLD_DIR)/func_slow_1p08V_125C.log; \
+	echo "Worst hold slack in ns over all endpoints, over the SRAM inputs and over the other endpoints"; \
+	printf '%-5s %-16s %7s %7s %5s %-48s %7s  %s\n' Mode Corner All SRAM Pins "SRAM pin" Other "Other endpoint"; \
+	grep -h "^hold slack " $(HOLD_DIR)/*.log | cut -c12-; \
+	exit $$status
+
+# The fast corner's parasitics left out of a copy of the sign-off folder
+# must fail the report, although the other sessions pass
+HOLD_CASES ?= $(MEASURE_DIR)/hold_cells_cases
+
+hold-cells-case: $(WORK)/platform.done
+	@rm -rf $(HOLD_CASES); mkdir -p $(HOLD_CASES)/signoff/parasitics
+	ln -s $(abspath $(HOLD_SIGNOFF))/timing $(HOLD_CASES)/signoff/timing
+	ln -s $(abspath $(HOLD_SIGNOFF))/parasitics/slow_1p08V_125C.spef $(HOLD_CASES)/signoff/parasitics/
+	@if $(MAKE) --no-print-directory hold-cells HOLD_SIGNOFF=$(HOLD_CASES)/signoff HOLD_DIR=$(HOLD_CASES)/report \
+	    > $(HOLD_CASES)/no_fast_spef.log 2>&1; then \
+	  echo "hold_cells_no_fast_spef: passed the hold report"; exit 1; \
+	fi
+	@grep -q "cannot read $(HOLD_CASES)/signoff/parasitics/fast_1p32V_m40C.spef" $(HOLD_CASES)/report/func_fast_1p32V_m40C.log || \
+	  { echo "hold_cells_no_fast_spef: failed, but not on the missing parasitics"; exit 1; }
+	@grep -q "^hold slack func  slow_1p08V_125C" $(HOLD_CASES)/report/func_slow_1p08V_125C.log || \
+	  { echo "hold_cells_no_fast_spef: the slow corner did not run"; exit 1; }
+	@echo "hold_cells_no_fast_spef: failed as expected"
 
 # =============================================================================
 # Release 1.4: spare reach by register
