@@ -135,6 +135,7 @@ proc inside {x y box} {
 }
 
 set summary {}
+set skew_rows {}
 set region_rows {}
 set over {}
 set pin_kinds {port buffer_in buffer_out gate_CLK gate_GCLK sram register other}
@@ -143,11 +144,14 @@ set pin_edges {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
 
-  # Register clock pins; SRAMs have their own check
+  # Register clock pins, and the SRAM clock pins apart
   set sinks [dict create]
+  set macro_pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {![[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_pins $pin
+    } else {
       dict set sinks [get_full_name $pin] $inst
     }
   }
@@ -214,6 +218,8 @@ foreach clock [all_clocks] {
   # Sink arrivals, whole and by region
   set arrivals {}
   set by_region [dict create]
+  set earliest ""
+  set latest ""
   dict for {name inst} $sinks {
     set arrival [clock_arrival [sta::find_pin $name]]
     if {$arrival eq ""} {
@@ -221,6 +227,12 @@ foreach clock [all_clocks] {
       continue
     }
     lappend arrivals $arrival
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+      set earliest [list $arrival $name]
+    }
+    if {$latest eq "" || $arrival > [lindex $latest 0]} {
+      set latest [list $arrival $name]
+    }
     set box [$inst getBBox]
     set place elsewhere
     dict for {region frame} $regions {
@@ -234,6 +246,17 @@ foreach clock [all_clocks] {
   if {[llength $arrivals] == 0} {
     fault "clock $clock_name has no timed register"
     continue
+  }
+
+  # SRAM clock arrivals, which lead the bank output registers by design
+  set macro_arrivals {}
+  foreach pin $macro_pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} {
+      fault "[get_full_name $pin] has no arrival of clock $clock_name"
+      continue
+    }
+    lappend macro_arrivals $arrival
   }
 
   # Largest slew on the clock network, and pins over a limit
@@ -273,6 +296,16 @@ foreach clock [all_clocks] {
   set low [tcl::mathfunc::min {*}$arrivals]
   set high [tcl::mathfunc::max {*}$arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set both [concat $arrivals $macro_arrivals]
+  set macro_low -
+  set macro_high -
+  if {[llength $macro_arrivals] > 0} {
+    set macro_low [format %.3f [tcl::mathfunc::min {*}$macro_arrivals]]
+    set macro_high [format %.3f [tcl::mathfunc::max {*}$macro_arrivals]]
+  }
+  lappend skew_rows [list $clock_name [llength $arrivals] [expr {$high - $low}] [llength $macro_arrivals] \
+                       $macro_low $macro_high [expr {[tcl::mathfunc::max {*}$both] - [tcl::mathfunc::min {*}$both]}] \
+                       [lindex $earliest 1] [lindex $latest 1]]
   set levels [expr {[llength $depths] ? "[tcl::mathfunc::min {*}$depths]-[tcl::mathfunc::max {*}$depths]" : "-"}]
   lappend summary [list $clock_name [llength $arrivals] $low $high $mean [expr {$high - $low}] \
                      [dict get $cells buffer] [dict get $cells gate] [expr {[dict get $cells mux] + [dict get $cells other]}] \
@@ -304,6 +337,20 @@ puts "Other counts muxes and any other cell of the tree, and Levels the cells fr
 puts "Slew r is the largest at a register clock pin, Slew n the largest at any pin of the clock network."
 foreach row $summary {
   puts [format "largest slew on %s: %.3f ns at %s" [lindex $row 0] [lindex $row 11] [lindex $row 12]]
+}
+
+puts ""
+puts "Clock skew in ns among register clock pins alone, and with the SRAM clock pins included"
+puts [format "%-6s %9s %7s %6s %9s %9s %11s" Clock Registers Skew SRAMs "SRAM min" "SRAM max" "With SRAMs"]
+foreach row $skew_rows {
+  lassign $row name count skew macros macro_low macro_high skew_all
+  puts [format "%-6s %9d %7.3f %6d %9s %9s %11.3f" $name $count $skew $macros $macro_low $macro_high $skew_all]
+}
+foreach row $skew_rows {
+  lassign $row name count skew macros macro_low macro_high skew_all earliest latest
+  puts [format "clock skew of %s at %s in %s mode: %.3f ns among registers, %.3f ns with the SRAM clock pins" \
+          $name $corner $mode $skew $skew_all]
+  puts "  earliest register $earliest, latest $latest"
 }
 
 puts ""
