@@ -40,7 +40,7 @@ Command                                             Result
 ``make check-views-cases`` (fb74ba2)                19 of 19 faulty views failed as expected
 ``make -j4 views RELEASE=1.3.1`` (106b691, in the   release 1.3.1's views; 8 of 8 view checks
 G7 clone)                                           passed (10 minutes)
-``make check-view-drc DRC_CORES=2`` (fb74ba2)      drc PASS: 862 rules of the kit's deck with
+``make check-view-drc DRC_CORES=2`` (fb74ba2)       drc PASS: 862 rules of the kit's deck with
                                                     its extra rules, 0 markers on the 1.4 GDS
                                                     (77 minutes beside the other runs)
 ``make ci`` (``.ci/run``, empty HOME, fb74ba2)      12 of 12 steps passed in 3,024 s, beside
@@ -81,6 +81,7 @@ Least SRAM lead, slow and fast              224, 93 ps                  423, 166
 Hold cells, on SRAM inputs                  1,126, 692                  941, 608
 Clock buffers, clk levels, clk latency      1,472, 7 to 10, 1.499 ns    1,670, 7 to 10, 1.479 ns
 Clock skew, port skew                       0.319, 0.139 ns             0.592, 0.094 ns
+Clock skew with the SRAM clock pins         0.740 ns                    0.912 ns
 Slowest clock edge                          0.180 ns                    0.190 ns, clkbuf_leaf_72_clk/A
 Slowest data transition, pins over 1.0 ns   0.763 ns, 0                 0.979 ns, 0
 Power, typical (estimate)                   62.350 mW at 120 MHz        72.359 mW at 140 MHz
@@ -90,9 +91,45 @@ Spare clusters, spare flops                 71, 142                     87, 174
 Starting utilization, centre                54.1 %, 60.2 %              54.0 %, 59.6 %
 ==========================================  ==========================  ==========================
 
-The clock skew counts the SRAM clock pins, which lead their output
-registers by design, and the bank subtrees. The clock buffer count of 1.4
-holds hclk's 136.
+The clock skew is sign-off's figure, the spread of the clk arrival over
+the register clock pins alone at the slow corner, spare flip-flops
+included. No SRAM clock pin is counted in it. ``make clock-report`` gives
+the same spread among registers (0.320 ns on 1.3.1, where the midway
+arrival rounds up), and beside it the spread with the SRAM clock pins
+included. The clock buffer count of 1.4 holds hclk's 136.
+
+In 1.4 the earliest register at every corner is the spare flip-flop
+spare_10_dff_1 (1.194 ns at the slow corner), and the latest at the slow
+corner is a bank output register of u_stim1_bank1 (1.786 ns). The eight
+SRAM clock pins arrive at 0.874 to 1.141 ns, ahead of every register,
+because they are fed from an earlier point of the tree. The two figures of
+the clock report on 1.4 are given below in ns. The functional and shift
+modes gave the same figures at every corner, and hclk reaches no SRAM.
+
+======  ================  ===============  =====================
+Clock   Corner            Registers alone  With SRAM clock pins
+======  ================  ===============  =====================
+clk     slow_1p08V_125C   0.592            0.912
+clk     typ_1p20V_25C     0.376            0.570
+clk     fast_1p32V_m40C   0.250            0.374
+hclk    slow_1p08V_125C   0.215            0.215
+hclk    typ_1p20V_25C     0.137            0.137
+hclk    fast_1p32V_m40C   0.094            0.094
+======  ================  ===============  =====================
+
+``make hold-cells`` times 1.4's final layout with the parasitics and
+effective constraints of its sign-off run. The worst hold slack is given
+below in ns, over all endpoints, over the 608 timed SRAM inputs and over
+the other endpoints. Both modes gave the same figures. The worst endpoint is
+an SRAM input at both corners, and it agrees with sign-off's hold slack
+(0.0649 ns at the fast corner and 0.2171 ns at the slow one).
+
+================  =====  ======================================  ============================================
+Corner            All    SRAM inputs                             Other endpoints
+================  =====  ======================================  ============================================
+slow_1p08V_125C   0.217  0.217, u_stim0_bank0 A_DIN[12]          0.310, u_rx_capture.lane_data[33] SCD
+fast_1p32V_m40C   0.065  0.065, u_exp0_bank0 A_ADDR[4]           0.090, u_exp_buffer.u_control.port_data_q[0] SCD
+================  =====  ======================================  ============================================
 
 The power of 1.4 is split by category against 1.3.1 below (``make
 g140-power-split``). The SRAMs and flip-flops scale with the clock
