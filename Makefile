@@ -999,7 +999,7 @@ G140_BENCH_PERIOD := 7.1429
 G140_SDC       := constraints/csi2_pec_140.sdc constraints/csi2_pec_scan.sdc
 G140_CONFIG    ?= signoff/$(DESIGN)_140.toml
 
-.PHONY: g140-source check-140-bench check-140-sources
+.PHONY: g140-source check-140-bench check-140-sources check-compact-sources
 
 $(G140_RTL_WORK)/source.stamp: $(LP_SOURCE)/design.json FORCE
 	$(call stamp,$(LP_RTL_WORK)/source.stamp $(LP_SOURCE)/design.json $(LP_RTL_FILES) \
@@ -1018,6 +1018,11 @@ check-140-bench: $(LP_SOURCE)/design.json $(G140_SOURCE)/design.json
 
 check-140-sources: $(G140_SOURCE)/design.json
 	$(SIGNOFF_ENV) signoff run $(G140_CONFIG) --only lock,design,bench --out build/signoff/ci_140
+
+# Release 2.0 runs release 1.4's sources and bench, which check-140-sources
+# runs, so its own CI step takes the lock and the design alone
+check-compact-sources: $(G140_SOURCE)/design.json
+	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_compact.toml --only lock,design --out build/signoff/ci_compact
 
 # The project's own harnesses at the grade's period, for the steps of 1.4.
 # Scan shift keeps its own clock.
@@ -1061,6 +1066,31 @@ $(COMPACT_WORK)/spare_reach.stamp: $(WORK)/platform.done FORCE
 $(COMPACT_WORK)/spare_reach.txt: $(COMPACT_WORK)/spare_reach.stamp
 	$(call g140_bin_reach,$(COMPACT_SPARE_SLACK),$@,$(COMPACT_WORK)/spare_reach)
 
+# A trial's worst setup slack at the slow corner and hold slack at the fast
+# one on its global routes, in functional mode as sign-off times it
+.PHONY: compact-grt-timing
+
+compact-grt-timing: $(WORK)/platform.done
+	$(SIGNOFF_ENV) ODB=$(COMPACT_RESULTS)/5_1_grt.odb LIB_FILES="$(CORNER_LIBS_slow_1p08V_125C)" \
+	  SDC_FILES="$(G140_MODE_func)" LAYER_RC=flow/lpb_layer_rc.tcl CHECK=max \
+	  $(LAYOUT_RUN) scripts/grt_timing.tcl > $(COMPACT_WORK)/grt_setup.log 2>&1 || { tail $(COMPACT_WORK)/grt_setup.log; false; }
+	$(SIGNOFF_ENV) ODB=$(COMPACT_RESULTS)/5_1_grt.odb LIB_FILES="$(CORNER_LIBS_fast_1p32V_m40C)" \
+	  SDC_FILES="$(G140_MODE_func)" LAYER_RC=flow/lpb_layer_rc.tcl CHECK=min \
+	  $(LAYOUT_RUN) scripts/grt_timing.tcl > $(COMPACT_WORK)/grt_hold.log 2>&1 || { tail $(COMPACT_WORK)/grt_hold.log; false; }
+	grep -h -A8 '^worst' $(COMPACT_WORK)/grt_setup.log $(COMPACT_WORK)/grt_hold.log
+
+# The table comes from the sign-off run of a 2.0 trial layout, named by
+# COMPACT_SLACK_SIGNOFF, with the margin and the left-out registers of 1.4
+COMPACT_SLACK_SIGNOFF ?= build/signoff/$(DESIGN)_compact
+
+.PHONY: compact-spare-slack
+
+compact-spare-slack: $(WORK)/platform.done
+	$(call g140_register_timing,$(COMPACT_SLACK_SIGNOFF),,$(COMPACT_WORK)/slack)
+	$(PYTHON) scripts/register_slack.py table $(COMPACT_WORK)/slack/register_timing.tsv $(COMPACT_SPARE_SLACK) \
+	  --target compact-spare-slack --margin $(SPARE_MARGIN) $(G140_LEAVE_OUT) \
+	  --source "the sign-off run in $(COMPACT_SLACK_SIGNOFF)"
+
 # =============================================================================
 # Hand-off views
 # =============================================================================
@@ -1068,10 +1098,10 @@ $(COMPACT_WORK)/spare_reach.txt: $(COMPACT_WORK)/spare_reach.stamp
 # The views come from the final database and from the sign-off run on it,
 # whose folder SIGNOFF_DIR names: the GDS, abstract, pin order, netlists and
 # SPEF, flat constraints and a Liberty model for each mode and corner, and the
-# workload power at each corner. They are release 1.4's, from its own
-# layout, unless RELEASE names 1.0, 1.1, 1.2, 1.3 or 1.3.1. The 1.2 base is no
+# workload power at each corner. They are release 2.0's, from its own
+# layout, unless RELEASE names 1.0, 1.1, 1.2, 1.3, 1.3.1 or 1.4. The 1.2 base is no
 # release of its own, since its change is in the 1.2 views.
-RELEASE ?= 1.4
+RELEASE ?= 2.0
 
 ifeq ($(RELEASE),1.0)
 SIGNOFF_DIR    ?= build/signoff/$(DESIGN)
@@ -1100,12 +1130,20 @@ VIEWS          ?= $(LPB_WORK)/views
 VIEW_ODB       ?= $(LPB_RESULTS)/6_final.odb
 VIEW_DEF       ?= $(LPB_WORK)/6_final.def
 VIEW_FINAL_GDS ?= $(LPB_WORK)/6_final.gds
-else
+else ifeq ($(RELEASE),1.4)
 SIGNOFF_DIR    ?= build/signoff/$(DESIGN)_140
 VIEWS          ?= $(G140_WORK)/views
 VIEW_ODB       ?= $(G140_RESULTS)/6_final.odb
 VIEW_DEF       ?= $(G140_WORK)/6_final.def
 VIEW_FINAL_GDS ?= $(G140_WORK)/6_final.gds
+VIEW_SDC_func  ?= constraints/csi2_pec_140.sdc $(FLOW_SCAN_SDC)
+VIEW_SDC_shift ?= constraints/csi2_pec_140_shift.sdc $(FLOW_SCAN_SDC)
+else
+SIGNOFF_DIR    ?= build/signoff/$(DESIGN)_compact
+VIEWS          ?= $(COMPACT_WORK)/views
+VIEW_ODB       ?= $(COMPACT_RESULTS)/6_final.odb
+VIEW_DEF       ?= $(COMPACT_WORK)/6_final.def
+VIEW_FINAL_GDS ?= $(COMPACT_WORK)/6_final.gds
 VIEW_SDC_func  ?= constraints/csi2_pec_140.sdc $(FLOW_SCAN_SDC)
 VIEW_SDC_shift ?= constraints/csi2_pec_140_shift.sdc $(FLOW_SCAN_SDC)
 endif
@@ -2049,6 +2087,42 @@ G140_LAYOUT   := SIGNOFF_CONFIG=signoff/$(DESIGN)_140.toml LAYOUT_DEF=$(G140_WOR
                  CROSSING_SPEF=build/signoff/$(DESIGN)_140/parasitics/slow_1p08V_125C.spef \
                  CROSSING_DIR=$(G140_WORK)/crossing_coverage CLOCK_LIMITS_FILE=signoff/$(DESIGN)_140.limits.toml
 
+# Release 2.0 is judged by release 1.4's steps on its own layout, with its
+# own layout limits and spare slack table, its power beside 1.4's and the
+# hold cells and port skew table for its record
+COMPACT_STEPS  := utilization-limits-case check-layout-limits-case clock-edges sram-lead-case $(CROSSING_STEPS) \
+                  g140-spare-reach g140-spare-reach-case check-clock-room lp-trial-count compact-power-split \
+                  hold-cells port-skew-table correlation check-release-defs check-release-defs-case
+COMPACT_LAYOUT := SIGNOFF_CONFIG=signoff/$(DESIGN)_compact.toml LAYOUT_DEF=$(COMPACT_WORK)/6_final.def \
+                  LAYOUT_STAGE=final FINAL_DEF=$(COMPACT_WORK)/6_final.def FINAL_GDS=$(COMPACT_WORK)/6_final.gds \
+                  FINAL_ODB=$(COMPACT_RESULTS)/6_final.odb PLACED_DEF=$(COMPACT_PLACED) GATE_NETLIST=$(COMPACT_WORK)/6_final.v \
+                  LAYOUT_LIMITS=flow/compact_layout_limits.tcl \
+                  $(G140_SIM) PARASITICS=build/signoff/$(DESIGN)_compact/parasitics \
+                  SIM_WORK=$(COMPACT_WORK)/sim MEASURE_DIR=$(COMPACT_WORK)/measure GDS_CASES=$(COMPACT_WORK)/gds_cases \
+                  LAYOUT_CASES=$(COMPACT_WORK)/layout_cases SRAM_MIN_LEAD_slow_1p08V_125C=0.35 \
+                  SRAM_MIN_LEAD_fast_1p32V_m40C=0.040 MODE_SDC_func="$(G140_MODE_func)" FUNC_SDC_FILES="$(G140_MODE_func)" \
+                  MODE_SDC_shift="$(G140_MODE_shift)" CLOCK_ROOM_DEF=$(COMPACT_WORK)/6_final.def \
+                  LP_CHECK_CASES=$(COMPACT_WORK)/check_cases TRIAL_DEF=$(COMPACT_WORK)/6_final.def \
+                  TRIAL_REACH=$(COMPACT_WORK)/reach.txt TRIAL_EDGE=1 \
+                  TRIAL_SPEF=build/signoff/$(DESIGN)_compact/parasitics/slow_1p08V_125C.spef \
+                  TRIAL_STUB_RC=flow/lpb_layer_rc.tcl CORRELATION_WORK=$(COMPACT_WORK) \
+                  CORRELATION_SIGNOFF=build/signoff/$(DESIGN)_compact LAYER_RC=flow/lpb_layer_rc.tcl \
+                  CORRELATION_CAP_SCALE=1 CROSSING_DEF=$(COMPACT_WORK)/6_final.def \
+                  CROSSING_SPEF=build/signoff/$(DESIGN)_compact/parasitics/slow_1p08V_125C.spef \
+                  CROSSING_DIR=$(COMPACT_WORK)/crossing_coverage CLOCK_LIMITS_FILE=signoff/$(DESIGN)_140.limits.toml \
+                  G140_REACH_SIGNOFF=build/signoff/$(DESIGN)_compact G140_REACH_DEF=$(COMPACT_WORK)/6_final.def \
+                  G140_REACH_CHECK=$(COMPACT_WORK)/reach_signoff G140_REACH_CASES=$(COMPACT_WORK)/reach_cases
+
+# Release 2.0's power by category beside release 1.4's
+.PHONY: compact-power-split
+
+compact-power-split:
+	$(MAKE) --no-print-directory power-split POWER_SIGNOFF=build/signoff/$(DESIGN)_140 \
+	  POWER_NETLIST=$(G140_WORK)/6_final.v POWER_SPLIT=build/power/release_1.4 POWER_NAME=1.4
+	$(MAKE) --no-print-directory power-split POWER_SIGNOFF=build/signoff/$(DESIGN)_compact \
+	  POWER_NETLIST=$(COMPACT_WORK)/6_final.v POWER_SPLIT=build/power/release_2.0 POWER_NAME=2.0 \
+	  POWER_COMPARE=build/power/release_1.4.tsv POWER_COMPARE_NAME=1.4
+
 # Release 1.4's power by category beside release 1.3.1's
 .PHONY: g140-power-split
 
@@ -2080,12 +2154,12 @@ lp-power-split:
 	  POWER_NETLIST=$(LP_WORK)/6_final.v POWER_SPLIT=build/power/release_1.3 POWER_NAME=1.3 \
 	  POWER_COMPARE=build/power/release_1.2.tsv POWER_COMPARE_NAME=1.2
 
-# Release 1.3's scripts are selected by its own settings alone, so the final
-# DEFs of the four earlier layouts must equal those of the last release run,
-# whose hashes make release-defs writes to runs/release_defs.sha256. The check
-# must fail on a copy of a DEF with one changed byte.
+# Each release from 1.3 on selects its scripts by its own settings alone, so
+# the final DEFs of the earlier layouts must equal those of their release
+# runs, whose hashes make release-defs writes to runs/release_defs.sha256. The
+# check must fail on a copy of a DEF with one changed byte.
 RELEASE_DEFS      := $(WORK)/6_final.def $(ECO_FINAL)/6_final.def $(SPARE_FINAL)/6_final.def $(METAL_WORK)/6_final.def \
-                     $(LP_WORK)/6_final.def $(LPB_WORK)/6_final.def
+                     $(LP_WORK)/6_final.def $(LPB_WORK)/6_final.def $(G140_WORK)/6_final.def
 RELEASE_DEFS_FILE := runs/release_defs.sha256
 
 .PHONY: release-defs check-release-defs check-release-defs-case
@@ -2115,18 +2189,18 @@ check-release-defs-case:
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_FLAGS  ?=
 
-# Cores of one sign-off run; make signoff runs seven side by side
+# Cores of one sign-off run; make signoff runs eight side by side
 SIGNOFF_CORES ?= 2
 
 signoff-run: $(FINAL_GDS)
 	$(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The layouts are built one after the other, since each starts from the one
-# before, and releases 1.3 and 1.3.1 by their own flows. The six are then
+# before, and releases 1.3 to 2.0 by their own flows. The eight are then
 # judged side by side, each with its own sign-off folder and step folders,
 # and each writes its steps' log.
-SIGNOFF_RELEASES := 1.0 1.1 1.2-base 1.2 1.3 1.3.1 1.4
-SIGNOFF_PARALLEL ?= 7
+SIGNOFF_RELEASES := 1.0 1.1 1.2-base 1.2 1.3 1.3.1 1.4 2.0
+SIGNOFF_PARALLEL ?= 8
 SIGNOFF_LOGS     := build/signoff/steps
 
 RELEASE_LAYOUT_1.0      = $(FINAL_LAYOUT)
@@ -2136,6 +2210,7 @@ RELEASE_LAYOUT_1.2      = $(METAL_LAYOUT)
 RELEASE_LAYOUT_1.3      = $(LP_LAYOUT)
 RELEASE_LAYOUT_1.3.1    = $(LPB_LAYOUT)
 RELEASE_LAYOUT_1.4      = $(G140_LAYOUT)
+RELEASE_LAYOUT_2.0      = $(COMPACT_LAYOUT)
 RELEASE_STEPS_1.0       = $(SIGNOFF_STEPS)
 RELEASE_STEPS_1.1       = $(SIGNOFF_STEPS) $(ECO_STEPS)
 RELEASE_STEPS_1.2-base  = $(SIGNOFF_STEPS) $(SPARE_STEPS)
@@ -2144,38 +2219,58 @@ RELEASE_STEPS_1.2       = $(SIGNOFF_STEPS) $(METAL_STEPS) irq-test-faults irq-te
 RELEASE_STEPS_1.3       = $(SIGNOFF_STEPS) $(LP_STEPS)
 RELEASE_STEPS_1.3.1     = $(SIGNOFF_STEPS) $(LPB_STEPS)
 RELEASE_STEPS_1.4       = $(SIGNOFF_STEPS) $(G140_STEPS)
+RELEASE_STEPS_2.0       = $(SIGNOFF_STEPS) $(COMPACT_STEPS)
 
-.PHONY: signoff-layouts $(addprefix signoff-release-,$(SIGNOFF_RELEASES))
+# Steps that read another release's sign-off output (its power table, its
+# parasitics for a case) start only once that release's sign-off run has
+# ended, whichever release is the faster
+RELEASE_READS_1.3   := 1.2
+RELEASE_READS_1.3.1 := 1.3
+RELEASE_READS_1.4   := 1.3 1.3.1
+RELEASE_READS_2.0   := 1.3 1.3.1 1.4
+
+.PHONY: signoff-layouts $(addprefix signoff-release-,$(SIGNOFF_RELEASES)) $(addprefix signoff-run-,$(SIGNOFF_RELEASES))
 
 # The synthesized netlists of the patched copies are the equivalence
-# references of the ECO configurations, so they are built here too. Release
-# 1.3 comes from its own flow.
+# references of the ECO configurations, so they are built here too. Releases
+# 1.3 to 2.0 come from their own flows.
 signoff-layouts: $(WORK)/6_final.gds $(ECO_FINAL)/counts.txt $(SPARE_FINAL)/counts.txt $(METAL_WORK)/counts.txt \
                  $(ECO_NETLIST) $(METAL_NETLIST)
 	$(MAKE) --no-print-directory lp-gds
 	$(MAKE) --no-print-directory lpb-gds
 	$(MAKE) --no-print-directory g140-source g140-gds
+	$(MAKE) --no-print-directory compact-gds
 
-# Every step runs, also after a failed one. The target itself passes and
-# leaves the count of failed steps for the summary.
+# Every step runs, also after a failed one. The targets themselves pass and
+# leave the count of failed steps for the summary. The sign-off run is a
+# target of its own, so that the other releases' steps can wait for it.
 define release_steps
-signoff-release-$(1):
-	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
-	for step in $(RELEASE_STEPS_$(1)); do \
+signoff-run-$(1):
+	@mkdir -p $(SIGNOFF_LOGS); \
+	{ echo "=== $(1) signoff-run"; \
+	  if $(MAKE) --no-print-directory signoff-run $(RELEASE_LAYOUT_$(1)); then \
+	    echo "=== $(1) signoff-run: PASS"; echo 0 > $(SIGNOFF_LOGS)/$(1).run; \
+	  else \
+	    echo "=== $(1) signoff-run: FAIL"; echo 1 > $(SIGNOFF_LOGS)/$(1).run; \
+	  fi; } > $(SIGNOFF_LOGS)/$(1).log 2>&1
+
+signoff-release-$(1): signoff-run-$(1) $(addprefix signoff-run-,$(RELEASE_READS_$(1)))
+	@failed=$$$$(cat $(SIGNOFF_LOGS)/$(1).run); \
+	for step in $(filter-out signoff-run,$(RELEASE_STEPS_$(1))); do \
 	  echo "=== $(1) $$$$step"; \
 	  if $(MAKE) --no-print-directory $$$$step $(RELEASE_LAYOUT_$(1)); then \
 	    echo "=== $(1) $$$$step: PASS"; \
 	  else \
 	    echo "=== $(1) $$$$step: FAIL"; failed=$$$$((failed + 1)); \
 	  fi; \
-	done > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	done >> $(SIGNOFF_LOGS)/$(1).log 2>&1; \
 	echo "$$$$failed $(words $(RELEASE_STEPS_$(1)))" > $(SIGNOFF_LOGS)/$(1).count; \
 	echo "=== release $(1): $$$$failed of $(words $(RELEASE_STEPS_$(1))) steps failed ($(SIGNOFF_LOGS)/$(1).log)"
 endef
 $(foreach release,$(SIGNOFF_RELEASES),$(eval $(call release_steps,$(release))))
 
 signoff: signoff-layouts
-	@rm -f $(SIGNOFF_LOGS)/*.count
+	@rm -f $(SIGNOFF_LOGS)/*.count $(SIGNOFF_LOGS)/*.run
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix signoff-release-,$(SIGNOFF_RELEASES))
 	@failed=0; steps=0; \
 	for release in $(SIGNOFF_RELEASES); do \
@@ -2198,7 +2293,7 @@ signoff: signoff-layouts
 # did. Once the flow has failed, the steps on its placement count as failed
 # without running, since they would judge an older placement.
 CI_STEPS  := check-sources check-eco-sources check-spare-sources check-metal-sources check-lp-sources check-lpb-sources \
-             check-140-sources place check-flow \
+             check-140-sources check-compact-sources place check-flow \
              check-layout equiv early
 CI_PLACED := check-flow check-layout equiv early
 

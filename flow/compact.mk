@@ -12,7 +12,7 @@ include flow/g140.mk
 # The ring stays 10.08 um at the sides and 11.34 um south and north, and the
 # core is whole sites (0.48 um) and rows (3.78 um). The floorplans tried are
 # selected by COMPACT_FLOORPLAN and recorded in runs/c1_floorplan.rst.
-COMPACT_FLOORPLAN ?= A
+COMPACT_FLOORPLAN ?= B
 
 export MACRO_PLACEMENT_TCL = flow/compact_macros.tcl
 
@@ -34,15 +34,17 @@ export DIE_AREA  = 0 0 1869.12 1198.26
 export CORE_AREA = 10.08 11.34 1859.04 1186.92
 endif
 
-# C: A's outline with the keep-out towards the centre halved to 10 um
+# C: A's outline with the keep-out towards the centre halved, which widens
+# the centre by 19.2 um. The SRAM is 784.48 um wide, so 10.40 um puts the
+# west column's keep-out edge, where the mouth block starts, on the site grid.
 ifeq ($(COMPACT_FLOORPLAN),C)
 export DIE_AREA        = 0 0 1834.56 1220.94
 export CORE_AREA       = 10.08 11.34 1824.48 1209.60
-export MACRO_HALO_CORE = 10
+export MACRO_HALO_CORE = 10.40
 endif
 
 # Highest cell density in a bank channel during global placement, in percent
-COMPACT_CHANNEL_DENSITY ?= 50
+COMPACT_CHANNEL_DENSITY ?= 40
 export BANK_CHANNEL_DENSITY = $(COMPACT_CHANNEL_DENSITY)
 
 # =============================================================================
