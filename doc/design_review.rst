@@ -563,35 +563,35 @@ when the 1.3.1 layout was timed at other periods with sign-off's parasitics
 and effective constraints, the period alone changed (run G0). The findings
 are listed below with the checks that cover them.
 
-=====  ================================  ========  ================================  ============================
-No.    Failing case                      Severity  Fix                               Covered by
-=====  ================================  ========  ================================  ============================
-pre    1.3.1 at 7.5 ns, on sign-off's    moderate  1.4 names each receiving pin      crossing-coverage on 1.4,
-       parasitics and constraints,                 with its reason, the gate enable  both modes;
-       misses the configuration gate's             among them; the earlier releases  crossing-coverage-lpb-case
-       enable from the hclk register               keep their constraints (SG-2)     (the gate enable on 1.3.1);
-       held_command[0] by 0.887 ns: the                                              gate-enable-slack
-       exceptions cover only the
-       register pins of cdc_bridge, so
-       the path is timed as a
-       synchronous one
-SG-1   one spare budget a clock, the     serious   each register's reach from its    g140-spare-reach on 1.4
-       worst register slack less 0.1 ns,           own worst slack in and out, less  (registers that no cluster
-       is 0 to 0.15 ns at 140 MHz, where           0.1 ns; bank output and CRC-16    reaches, by unit);
-       the bank outputs and the CRC                state registers left out and      g140-spare-reach-case (one
-       state are designed to +0.1 to               listed; each clock's budget       cluster removed)
-       +0.25 ns: the NAND2 reach falls             capped at 1.3.1's, so the count
-       to about 35 um and the cluster              stays near 71
-       count to over a thousand
-SG-2   the gate enable added to the      serious   1.0 to 1.3.1 keep their           crossing-coverage on 1.4;
-       shared constraints changes what             constraints, and their records    crossing-coverage-planted-case
-       1.0 to 1.3.1 cover, so their                give the path's slack; the check  (an XOR from an hclk flop
-       record checks fail and their                walks the netlist from every clk  into a clk flop); records
-       hand-off constraints change; a              and hclk register and asks the    R8, E7, E8, L6 and N7
-       coverage check that reads the               timer about each crossing that
-       query that built the exceptions             it finds
-       cannot fail
-=====  ================================  ========  ================================  ============================
+====  =================================  ========  ================================  ==============================
+No.   Failing case                       Severity  Fix                               Covered by
+====  =================================  ========  ================================  ==============================
+pre   1.3.1 at 7.5 ns, on sign-off's     moderate  1.4 names each receiving pin      crossing-coverage on 1.4,
+      parasitics and constraints,                  with its reason, the gate enable  both modes;
+      misses the configuration gate's              among them; the earlier releases  crossing-coverage-lpb-case
+      enable from the hclk register                keep their constraints (SG-2)     (the gate enable on 1.3.1);
+      held_command[0] by 0.887 ns: the                                               gate-enable-slack
+      exceptions cover only the
+      register pins of cdc_bridge, so
+      the path is timed as a
+      synchronous one
+SG-1  one spare budget a clock, the      serious   each register's reach from its    g140-spare-reach on 1.4
+      worst register slack less 0.1 ns,            own worst slack in and out, less  (registers that no cluster
+      is 0 to 0.15 ns at 140 MHz, where            0.1 ns; bank output and CRC-16    reaches, by unit);
+      the bank outputs and the CRC                 state registers left out and      g140-spare-reach-case (one
+      state are designed to +0.1 to                listed; each clock's budget       cluster removed)
+      +0.25 ns: the NAND2 reach falls              capped at 1.3.1's, so the count
+      to about 35 um and the cluster               stays near 71
+      count to over a thousand
+SG-2  the gate enable added to the       serious   1.0 to 1.3.1 keep their           crossing-coverage on 1.4;
+      shared constraints changes what              constraints, and their records    crossing-coverage-planted-case
+      1.0 to 1.3.1 cover, so their                 give the path's slack; the check  (an XOR from an hclk flop
+      record checks fail and their                 walks the netlist from every clk  into a clk flop); records
+      hand-off constraints change; a               and hclk register and asks the    R8, E7, E8, L6 and N7
+      coverage check that reads the                timer about each crossing that
+      query that built the exceptions              it finds
+      cannot fail
+====  =================================  ========  ================================  ==============================
 
 The crossing check walks the netlist of a final layout from the outputs of
 every clk and hclk register through combinational cells to the first
@@ -601,3 +601,41 @@ and hold goes unchecked, and it does not read the exceptions. On the 1.3.1
 layout with the 1.4 constraints it found 473 crossing endpoints in
 functional mode and 472 in shift mode, all covered. With 1.3.1's own
 functional constraints it fails on the gate enable alone.
+
+11 Review of release 2.0
+========================
+
+The compact derivative of release 2.0 changes the floorplan, so it had the
+same review. It read the requirements, the whole plan, the locked limits,
+the project's floorplan scripts, checks and records (1.0's floorplan runs F0
+to F1, 1.4's runs G1 to G7) and the 512x64 views, and worked ordinary
+operation, the limits, the mode changes and the budgets through them. The
+findings are listed below with the checks that cover them.
+
+====  ================================  ========  ================================  =============================
+No.   Failing case                      Severity  Fix                               Covered by
+====  ================================  ========  ================================  =============================
+R2-1  the utilization and layout        serious   the two departures are named;     utilization and check-layout
+      checks hold every layout to                 the checks read each outline's    on 2.0 with its limits;
+      1.0's limits in the scripts                 limits from a file with reasons   utilization-limits-case and
+      (53 +/- 1 %, 60 % a region, the             (layout_limits.tcl for 1.0 to     check-layout-limits-case;
+      lowest SRAM 285 um up), so every            1.4, compact_layout_limits.tcl    1.4 still at 54.0 % against
+      2.0 layout fails them                       for 2.0)                          53 +/- 1 %
+R2-2  with 1.4's columns the centre     serious   three floorplans tried at         record C1 (utilization by
+      narrows to 205 um and the band              2.24 mm2 and judged at placement  region, overflow, routing
+      to 243 um, so 1.4's cells stand             and global route; each region's   use and slack of each
+      at 75 % and 69 %, above the                 limit set from the congestion     trial)
+      62 % centre that 1.0 routed                 map; a trial near 2.30 mm2 as
+                                                  the fallback
+R2-3  putting the registers that        serious   the lever is dropped; the         hold-cells on 2.0 at both
+      drive the SRAMs on the early                channels are budgeted with 1.4's  corners in both modes, beside
+      SRAM clock takes away the lead's            608 hold cells on SRAM inputs     1.4's 941 and 608
+      hold credit, so the hold cells
+      multiply in full channels
+R2-4  the example core of 1,813 x       moderate  the outline is derived on the     sign-off's die_area_um2 goal
+      1,202 um comes to 2,245,059 um2             grid from the die                 on 2.0
+      on the site and row grid
+R2-5  a 2.0 CI step that runs 1.4's     moderate  2.0's step runs lock and design   .ci/run on an idle machine
+      bench again brings CI to 22 to              alone; the bench equality holds   with each step's time
+      29 minutes                                  its sources to 1.4's
+====  ================================  ========  ================================  =============================

@@ -23,7 +23,7 @@ listed below.
 Item                     Value
 =======================  ===================================================
 Core clock clk           120 MHz, 8.333 ns, or 140 MHz, 7.143 ns in the
-                         grade of release 1.4 (section 13)
+                         grade of releases 1.4 and 2.0 (sections 13, 14)
 Fabric clock hclk        60 MHz, 16.667 ns, asynchronous to clk
 Scan shift               25 MHz, 40 ns, on both clock ports
 Modes                    func, shift
@@ -39,7 +39,9 @@ Bus                      AHB-Lite slave, 32 bits, 12-bit address
 
 The RTL and the outline of section 7.1 are frozen at commit 8cd3386. After
 it, an RTL change needs a reason from a report, a review case or a failing
-test, named in its commit message.
+test, named in its commit message. Release 2.0 (section 14) is a derivative
+in a smaller outline, which departs on purpose from that outline and from
+the 53 % starting utilization of section 7.2.
 
 The ports, the pin order and the registers are given in the interface
 description (csi2_pec interface, sections 1 to 4). This document defines the
@@ -1693,21 +1695,21 @@ Both read ``constraints/csi2_pec_140_crossings.sdc``, which names each
 receiving pin of a crossing. Every crossing gets one core period without
 clock latency and no hold check. The receiving pins are listed below.
 
-======================  =====================================  ===========================================
-From, to                Receiving pins                         Reason
-======================  =====================================  ===========================================
-hclk, clk               u_request_sync and u_hclk_running_sync  toggle and reset level, first stage of two
-                        stage1 D
-hclk, clk               cfg_* D, action_snapshot,              held_command and held_config, held from the
-                        core_tx_start, core_clear D            request to the acknowledge, taken on the
-                                                               synchronized request
-hclk, clk               u_config_gate GATE                     apply_load = request_seen and
-                                                               held_command[APPLY], qualified as above
-clk, hclk               u_acknowledge_sync, u_event_sync and   toggles and core reset level, first stage
-                        u_core_running_sync stage1 D           of two
-clk, hclk               status_hclk D                          snapshot, held from its capture to the next
-                                                               command, copied on the acknowledge
-======================  =====================================  ===========================================
+=========  ======================================  ===========================================
+From, to   Receiving pins                          Reason
+=========  ======================================  ===========================================
+hclk, clk  u_request_sync and u_hclk_running_sync  toggle and reset level, first stage of two
+           stage1 D
+hclk, clk  cfg_* D, action_snapshot,               held_command and held_config, held from the
+           core_tx_start, core_clear D             request to the acknowledge, taken on the
+                                                   synchronized request
+hclk, clk  u_config_gate GATE                      apply_load = request_seen and
+                                                   held_command[APPLY], qualified as above
+clk, hclk  u_acknowledge_sync, u_event_sync and    toggles and core reset level, first stage
+           u_core_running_sync stage1 D            of two
+clk, hclk  status_hclk D                           snapshot, held from its capture to the next
+                                                   command, copied on the acknowledge
+=========  ======================================  ===========================================
 
 In releases 1.0 to 1.3.1 the exceptions cover the register pins of
 cdc_bridge found by a query, and the configuration gate's enable is timed
@@ -1765,3 +1767,153 @@ the cap most registers reach 800 um and more, and 34 clusters stood where
 1.3.1 had 71. ``make g140-spare-reach`` derives the reach again from a
 layout's own sign-off timing and lists by unit the registers that no spare
 reaches.
+
+14 Release 2.0 compact derivative
+=================================
+
+14.1 Derivative
+---------------
+
+Release 2.0 is release 1.4 in a smaller outline. The function, the patched
+RTL and the bench of 1.3 and 1.4, the eight 512x64 banks, the clocks and
+modes, the port names, the pin order on each edge, the port budgets in ns
+and the 140 MHz grade stay, and so does every check of 1.4. The outline, the
+macro places, the pin positions, the grid and the abstract are new, so 2.0
+is no drop-in for 1.4. The ASIC places it anew, and the lane front end and
+the pattern controller still abut the south edge in the same pin order.
+
+Two items of this specification are left on purpose: the 53 % starting
+utilization of section 7.2 and the outline frozen with the RTL (section
+7.1). Releases 1.0 to 1.4 keep both, stay buildable and stay as signed off.
+
+14.2 Outline
+------------
+
+1.4 placed 540,700 um2 of cells in 1,001,746 um2 of free core (54.0 %). The
+die of 2.0 is at most 2.24 mm2, 6.3 % below 1.4's 2.391 mm2. The ring stays
+10.08 um at the sides and 11.34 um south and north, and the core is whole
+sites (0.48 um) and rows (3.78 um). The outline is listed below beside 1.4's.
+
+==================  =======================  =======================
+Figure              1.4                      2.0
+==================  =======================  =======================
+Sites x rows        3,892 x 329              3,852 x 311
+Core (um)           1,868.16 x 1,243.62      1,848.96 x 1,175.58
+Die (um)            1,888.32 x 1,266.30      1,869.12 x 1,198.26
+Die area (um2)      2,391,169                2,239,710
+Aspect              1.49:1                   1.56:1
+Free core (um2)     1,001,746                889,618
+Centre x band (um)  258.9 x 288.6            239.7 x 247.0
+==================  =======================  =======================
+
+Three floorplans were tried at 2.24 mm2 and judged at placement and global
+route (runs C1a to C1f): 1.4's arrangement at 1.50:1 (A), the same columns
+at 1.56:1 (B), and A with the keep-out towards the centre halved (C). Only B
+with a channel density cap of 40 % routed globally with no overflow and met
+setup and hold. At 1.50:1 the lower stimulus channel overflowed at its SRAM
+pin rows in every trial.
+
+14.3 Floorplan
+--------------
+
+The data flow of section 7 holds: stimulus banks in the west column and
+expected banks in the east, the two banks of a buffer facing across their
+channel, the read-bus consumers in the centre, the lane layer and the fill
+input stages in the south band under their pins, and the fabric logic under
+the north pins. The macro columns are 26.5 um shorter than 1.4's, so that the
+south band keeps more of its height. The top bank meets the north core edge,
+because the north pins and their wires stand over the centre, and the two
+pairs of a column stand back to back 4 um apart, because no pin lies on a
+back side and no wire could leave that strip. The keep-outs and the channel
+are listed below.
+
+========================  ========  ============================================
+Item                      Width     Reason
+========================  ========  ============================================
+Keep-out, pin side        4 um      the two rows of bank output registers beside
+                                    the A_DOUT pins, Metal2 escapes clear
+Keep-out, towards band    10 um     as 1.4
+Keep-out, towards centre  20 um     mouth block and the buses turning out of the
+                                    channel; its edge on the 0.48 um site grid
+Keep-out, core edges      none      no pin and no wire there
+Back gap between pairs    4 um      no pin on a back side
+Bank channel              73.26 um  64 DOUT and 64 DIN escapes a bank, two rows
+                                    of output registers, write stage, bank mux
+========================  ========  ============================================
+
+Global placement runs at a target density of 0.66 with a density cap of
+40 % over each channel, lifted before legalization. At 50 % the channels
+took top-level buffers and shared logic whose wiring met the SRAM pin
+escapes of the lower stimulus channel (runs C1a and C1b). The utilization
+is measured by ``make utilization`` against 2.0's own limits
+(``flow/compact_layout_limits.tcl``), which the trials set. They are listed
+below.
+
+=============  ========  =====================================================
+Limit          Value     Reason
+=============  ========  =====================================================
+Starting       61 % +/-  1.4's cells over the 889,618 um2 of free core
+utilization    1 %
+Centre region  70 %      placed at 67.9 to 69.5 % in the trials with no global
+                         route cell over capacity
+South band     66 %      placed at 63.0 to 65.2 % in the trials, routing use
+                         34 to 37 %
+Bank channels  50 %      the cap of section 7.3. The overflow at the pin rows
+                         followed their place on the route grid, not the fill
+Lowest SRAM    250 um    257.0 um in floorplan B, over a band of 247.0 um
+Channel span   60 to     73.26 um
+               80 um
+=============  ========  =====================================================
+
+14.4 Grid, pins and clocks
+--------------------------
+
+The grid of section 7 is refitted to the outline with its layers and
+directions: Metal1 followpins, Metal5 straps across the core and the SRAMs
+every ten rows, and TopMetal1 straps 100.8 um apart that carry the supply
+pins. Nothing is drawn on TopMetal2. The pin order of every edge is that of
+the interface description. The 272 south pins stand 6.75 um apart over the
+core's width, the 89 north pins 2.72 um apart over the centre region, and
+the 18 west pins 13.94 um apart in the south band (section 9 of the
+integration notes gives the positions).
+
+The constraints of 1.4 name no coordinates and stand unchanged, crossings
+included. The clock network keeps 1.4's methods and bounds (section 13.5):
+the SRAM clocks fed from the tree for a lead of at least 0.35 ns at the slow
+corner and 40 ps at the fast one with the 5 % derate, 0.25 ns edges at every
+clock network pin, one free load on every net, a buffer at each clock pin,
+port registers grouped by bus with port skew at most 0.10 ns in both modes,
+and data transitions at most 1.0 ns. The layer figures of section 12.3 stand.
+
+14.5 Hold cells and spares
+--------------------------
+
+1.4 holds 941 hold cells, 608 of them one on each timed input of every macro
+(64 A_DIN, 9 A_ADDR, A_MEN, A_WEN and A_REN), because the macro asks 0.8 to
+1.05 ns of hold at the slow corner. The SRAM clock's lead already adds to
+that margin, so the registers that drive the macros stay on the register
+tree, and the channels are budgeted with these cells. The spares follow 1.4's
+per-register reach (section 13.6) with the slack table of 2.0's own trial
+layout (run C2, ``make compact-spare-slack``).
+
+14.6 Sign-off
+-------------
+
+``signoff/csi2_pec_compact.toml`` includes the locked 140 MHz limits, the
+block file and 1.4's modes, and uses 1.4's design description. Its [frozen]
+table starts from 1.4's final DEF and keeps the ports and the pin order, and
+its [timing] table sets ``max_slew_ns = 1.0``. Its goals are listed below.
+
+==================  ====================================================
+Goal                Bound
+==================  ====================================================
+die_area_um2        at most 2,240,000
+power_mw            at most 75.0, on 1.4's workload
+workload_ns         416,677.898 ns, 1.4's, in min and max
+port_skew_ns        at most 0.10
+==================  ====================================================
+
+``make signoff`` builds and signs off eight layouts and runs every project
+check of 1.4 on 2.0's, with its own layout limits. CI runs sign-off's lock
+and design checks on this configuration (``make check-compact-sources``).
+The bench of 2.0 is 1.4's byte for byte, and 1.4's step runs it.
