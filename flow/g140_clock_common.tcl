@@ -2,7 +2,14 @@
 # g140_clock_common.tcl    port register groups of release 1.4
 # -----------------------------------------------------------------------------
 
+# The mean that a clock's port registers are brought to: their own, or,
+# with G140_PORT_MEAN set to registers, that of every register on the
+# clock, which is the mean that sign-off's port skew is taken from
 proc port_mean {registers clock} {
+  if {[info exists ::env(G140_PORT_MEAN)] && $::env(G140_PORT_MEAN) eq "registers"} {
+    set arrivals [lmap clock_pin [dict get [clock_registers] $clock] {late_arrival $clock_pin}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
   set arrivals {}
   foreach register $registers {
     set clock_pin [$register findITerm CLK]
@@ -11,6 +18,25 @@ proc port_mean {registers clock} {
     }
   }
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# Clock pins of every register by clock, found once, since the changes to
+# the tree add or remove no register
+proc clock_registers {} {
+  if {![info exists ::clock_registers]} {
+    set ::clock_registers [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL" || [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        continue
+      }
+      set clock [clock_of $clock_pin]
+      if {$clock ne ""} {
+        dict lappend ::clock_registers $clock $clock_pin
+      }
+    }
+  }
+  return $::clock_registers
 }
 
 # The group buffers and their subtrees' leaves lead to the registers
