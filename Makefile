@@ -1887,24 +1887,29 @@ power-split-case: $(WORK)/platform.done
 # own global route of the placement that the flow routed
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(NUM_CORES)
 
-# The pictures show the layout of the latest release, 1.4's, and its clock
-# tree by gating domain, and those of release 1.3.1 under names of their own.
-# Each release's flow runs through its own targets, so these are drawn from
-# its final DEF as it stands (make g140-gds or lpb-gds first).
+# The pictures show the layout of the latest release, 2.0's, its clock tree
+# by gating domain and its congestion at global routing, and those of
+# releases 1.4 and 1.3.1 under names of their own. Each release's flow runs
+# through its own targets, so these are drawn from its DEF as it stands
+# (make compact-gds, g140-gds or lpb-gds first).
+IMAGE_DEF_2.0   = $(COMPACT_WORK)/6_final.def
+IMAGE_DEF_1.4   = $(G140_WORK)/6_final.def
+IMAGE_DEF_1.3.1 = $(LPB_WORK)/6_final.def
+
 doc/layout.png: scripts/layout_image.tcl FORCE
-	DEF=$(G140_WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+	DEF=$(IMAGE_DEF_2.0) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/layout_image.tcl
 
 doc/clock_tree.png: scripts/clock_image.tcl FORCE
-	DEF=$(G140_WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+	DEF=$(IMAGE_DEF_2.0) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/clock_image.tcl
 
-doc/layout_1.3.1.png: scripts/layout_image.tcl FORCE
-	DEF=$(LPB_WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+doc/layout_%.png: scripts/layout_image.tcl FORCE
+	DEF=$(IMAGE_DEF_$*) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/layout_image.tcl
 
-doc/clock_tree_1.3.1.png: scripts/clock_image.tcl FORCE
-	DEF=$(LPB_WORK)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+doc/clock_tree_%.png: scripts/clock_image.tcl FORCE
+	DEF=$(IMAGE_DEF_$*) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/clock_image.tcl
 
 # The spare clusters of the release 1.2 base over the dimmed layout
@@ -1912,11 +1917,17 @@ doc/spares.png: $(SPARE_FINAL)/6_final.gds scripts/spare_image.tcl
 	DEF=$(SPARE_FINAL)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/spare_image.tcl
 
-doc/congestion.png: $(WORK)/5_1_grt.def scripts/congestion_image.tcl flow/global_route.tcl
+# Release 2.0's congestion at global routing, and release 1.0's
+doc/congestion.png: $(COMPACT_WORK)/5_1_grt.def scripts/congestion_image.tcl flow/global_route.tcl
 	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/congestion_image.tcl
 
-images: doc/layout.png doc/clock_tree.png doc/layout_1.3.1.png doc/clock_tree_1.3.1.png doc/congestion.png doc/spares.png
+doc/congestion_1.0.png: $(WORK)/5_1_grt.def scripts/congestion_image.tcl flow/global_route.tcl
+	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+	  $(IMAGE_RUN) scripts/congestion_image.tcl
+
+images: doc/layout.png doc/clock_tree.png doc/layout_1.4.png doc/clock_tree_1.4.png doc/layout_1.3.1.png \
+        doc/clock_tree_1.3.1.png doc/congestion.png doc/congestion_1.0.png doc/spares.png
 
 # =============================================================================
 # Equivalence
