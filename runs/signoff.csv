@@ -33,6 +33,23 @@ csi2_pec_140,setup_slack_ns,0.320361
 csi2_pec_140,synth_cells,18662
 csi2_pec_140,timed_endpoints,28749
 csi2_pec_140,wire_length_um,2.24429e+06
+csi2_pec_compact,bench_rx_cphy_line_cycles,960
+csi2_pec_compact,bench_rx_dphy_line_cycles,720
+csi2_pec_compact,bench_tx_cphy_line_cycles,960
+csi2_pec_compact,bench_tx_dphy_line_cycles,720
+csi2_pec_compact,cell_area_um2,608310
+csi2_pec_compact,core_area_um2,2.1736e+06
+csi2_pec_compact,die_area_um2,2.23969e+06
+csi2_pec_compact,excepted_endpoints,4388
+csi2_pec_compact,exceptions,22
+csi2_pec_compact,hold_slack_ns,0.052661
+csi2_pec_compact,max_delays_ns,7.143
+csi2_pec_compact,period_ns,7.143
+csi2_pec_compact,power_mw,73.1098
+csi2_pec_compact,setup_slack_ns,0.09146
+csi2_pec_compact,synth_cells,18662
+csi2_pec_compact,timed_endpoints,28747
+csi2_pec_compact,wire_length_um,2.19245e+06
 csi2_pec_eco,bench_rx_cphy_line_cycles,960
 csi2_pec_eco,bench_rx_dphy_line_cycles,720
 csi2_pec_eco,bench_tx_cphy_line_cycles,960
