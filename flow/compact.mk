@@ -67,15 +67,11 @@ FLOW_PLACE_SCRIPTS += flow/compact_spare_slack.txt
 # Routing
 # =============================================================================
 
-# The port groups are set on the routed wires before the registers outside
-# them, against the mean of every register on their clock, with the delay
-# buffer sizes of the tree stage, in rounds each routed and extracted again
+# After routing, a bank whose SRAM clock leads its output registers by less
+# than this, in ns at the slow corner with the derates on the extracted
+# wires, has its SRAM clock fed from higher up; then 1.4's port trims and
+# hold repair
 export POST_DETAIL_ROUTE_TCL = flow/compact_route_done.tcl
-export COMPACT_GROUP_ROUNDS  = 3
-
-# A late group, or its gate, not set by feeding it from higher up its own
-# branch may take any net of its clock's ungated tree within this reach in
-# um, whose wire the hold repair and the edge check then judge
-export COMPACT_FEED_REACH = 300
+export COMPACT_SRAM_LEAD_AIM = 0.40
 
 FLOW_ROUTE_SCRIPTS += flow/compact_route_done.tcl

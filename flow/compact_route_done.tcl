@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# compact_route_done.tcl    port groups and hold on the routed layout
+# compact_route_done.tcl    SRAM feeds, ports and hold on the routed layout
 # -----------------------------------------------------------------------------
 
 source flow/lpb_clock_common.tcl
@@ -50,227 +50,96 @@ proc extract_corners {} {
 
 set registers [port_registers]
 
-# Each port group whose registers the routed wires show off their clock's
-# mean takes the clock feed that brings them nearest it. A late group, or
-# its clock gate where the group hangs right below one, is fed from a net
-# higher up the tree, past its delay buffers; an early one gets a delay
-# buffer; the last delay buffer may also be sized. The mean is that of
-# every register on the clock, which sign-off's port skew takes. In 2.0 the
-# tree stage's estimates put the groups 0.3 ns early against that mean
-# and the extraction 0.2 to 0.5 ns late (runs C2 to C4), so the groups are
-# set here, on the extracted wires, in rounds each routed and extracted
-# again. A candidate is timed with its new pin unwired.
-set ::env(G140_PORT_MEAN) registers
-
-proc group_mean_offset {group registers} {
-  set pins [group_registers $group]
-  set clock [clock_of [lindex $pins 0]]
-  set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
-  expr {$mean - [port_mean $registers $clock]}
-}
-
-# Offset of the group with a pin fed from another net, the pin put back after
-proc offset_fed {group registers pin net} {
-  set inst [$pin getInst]
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  set old [$pin getNet]
-  $pin disconnect
-  $pin connect $net
-  set after [group_mean_offset $group $registers]
-  $pin disconnect
-  $pin connect $old
-  $inst setDoNotTouch $held
-  return $after
-}
-
-proc feed_pin {pin net} {
-  set inst [$pin getInst]
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $pin disconnect
-  $pin connect $net
-  $inst setDoNotTouch $held
-}
-
-# Nets of the ungated trees that a buffer drives, with the buffer's place,
-# from each clock port through buffers alone
-proc ungated_nets {} {
-  set block [ord::get_db_block]
-  set found {}
-  foreach port {clk hclk} {
-    set queue [list [[$block findBTerm $port] getNet]]
-    while {[llength $queue] > 0} {
-      set queue [lassign $queue net]
-      foreach iterm [input_pins $net] {
-        set cell [$iterm getInst]
-        if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} {
-          continue
-        }
-        set output [[$cell findITerm X] getNet]
-        if {$output ne "NULL"} {
-          lappend found [list $output $port {*}[center $cell]]
-          lappend queue $output
-        }
+# Each SRAM clock must lead the bank's output registers by the aim, late
+# SRAM clock against early registers with the derates, at the slow corner
+# on the extracted wires. In 2.0 the tree stage's estimate gave u_stim1_bank1 540 ps, and
+# the edge repair then fed the upper west quadrant through a chain of
+# repeaters that left it 168 ps (run C3). A bank short of the aim has its
+# SRAM clock buffer fed from the first net up its chain, through buffers
+# alone and where the net has room, that gives the aim; the buffer's input
+# is timed unwired.
+proc sram_lead {macro} {
+  set prefix [string range [$macro getName] 0 end-[string length .u_macro]]
+  set earliest ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "${prefix}.dout_q*" [$inst getName]]} {
+      set arrival [late_arrival [$inst findITerm CLK]]
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
       }
     }
   }
-  return $found
+  if {$earliest eq ""} {
+    utl::error FLW 1583 "[$macro getName] has no bank output register"
+  }
+  expr {$earliest * $::early_factor - [late_arrival [$macro findITerm A_CLK]]}
 }
 
-proc trim_groups {registers masters aim} {
-  set changed 0
-  foreach group [[ord::get_db_block] getInsts] {
-    if {![string match port_group_* [$group getName]] || [string match port_group_delay* [$group getName]]} {
+# The registers' early arrival at the slow corner from their late one, since
+# the constraints derate every clock cell and wire by 0.95 early and 1.05 late
+set ::early_factor [expr {0.95 / 1.05}]
+
+proc feed_srams {aim} {
+  set fed 0
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} {
       continue
     }
-    set offset [group_mean_offset $group $registers]
-    if {abs($offset) <= $aim} {
+    set lead [sram_lead $macro]
+    if {$lead >= $aim} {
       continue
     }
-    set input [$group findITerm A]
+    set buffer [[driver_of [[$macro findITerm A_CLK] getNet]] getInst]
+    set input [$buffer findITerm A]
     set feed [$input getNet]
-    set delay [[driver_of $feed] getInst]
-    set behind [string match port_group_delay* [$delay getName]]
-    set best [list $offset keep {} {}]
-
-    # Late: the group's input, or the clock pin of the gate right above it,
-    # fed from a net further up, through buffers only and where it has room
-    if {$offset > 0} {
-      set pin $input
-      set net $feed
+    set held [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    set net $feed
+    set chosen ""
+    for {set level 0} {$level < 8 && $chosen eq ""} {incr level} {
       set driver [driver_of $net]
-      if {$driver ne "" && [[[$driver getInst] getMaster] findMTerm GCLK] ne "NULL"} {
-        set pin [[$driver getInst] findITerm CLK]
-        set net [$pin getNet]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
       }
-      set start $net
-      for {set level 0} {$level < 4} {incr level} {
-        set driver [driver_of $net]
-        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-          break
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-        if {[llength [input_pins $net]] >= $::load_limit} {
-          continue
-        }
-        set after [offset_fed $group $registers $pin $net]
-        if {abs($after) < abs([lindex $best 0])} {
-          set best [list $after feed $pin $net]
-        }
-      }
-
-      # Still late: any net of the ungated tree of the same clock with room,
-      # within the reach, where the pin stands on that tree itself, so that
-      # no gate is passed
-      set nets [ungated_nets]
-      set ungated [expr {[lsearch -exact -index 0 $nets $start] >= 0}]
-      if {abs([lindex $best 0]) > $aim && $ungated} {
-        set clock [clock_of [lindex [group_registers $group] 0]]
-        lassign [center [$pin getInst]] x y
-        set reach [expr {$::env(COMPACT_FEED_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
-        # A net's own arrival, against that of the pin's net, foretells the
-        # offset, and the five best foretold are timed
-        set here [late_arrival [driver_of $start]]
-        set foretold {}
-        foreach entry $nets {
-          lassign $entry net port nx ny
-          if {$port ne $clock || $net eq $start || abs($nx - $x) + abs($ny - $y) > $reach
-              || [llength [input_pins $net]] >= $::load_limit} {
-            continue
-          }
-          lappend foretold [list [expr {abs($offset + [late_arrival [driver_of $net]] - $here)}] $net]
-        }
-        foreach entry [lrange [lsort -real -index 0 $foretold] 0 4] {
-          set net [lindex $entry 1]
-          set after [offset_fed $group $registers $pin $net]
-          if {abs($after) < abs([lindex $best 0])} {
-            set best [list $after feed $pin $net]
-          }
-        }
-      }
-    }
-
-    # The last delay buffer sized
-    if {$behind} {
-      set original [[$delay getMaster] getName]
-      $delay setDoNotTouch 0
-      foreach master $masters {
-        if {$master eq $original} {
-          continue
-        }
-        replace_cell [$delay getName] $master
-        set after [group_mean_offset $group $registers]
-        if {abs($after) < abs([lindex $best 0])} {
-          set best [list $after size $master {}]
-        }
-      }
-      replace_cell [$delay getName] $original
-      $delay setDoNotTouch 1
-    }
-
-    # Early: a delay buffer added in front of the group buffer
-    if {$offset < 0} {
-      $group setDoNotTouch 0
-      lassign [center $group] x y
-      foreach master $masters {
-        set buffer [new_buffer [next_name port_group_delay] $master $x $y $feed [list $input]]
-        set after [group_mean_offset $group $registers]
-        if {abs($after) < abs([lindex $best 0])} {
-          set best [list $after add $master {}]
-        }
-        set stub [[$buffer findITerm X] getNet]
-        $input disconnect
-        $input connect $feed
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $stub
-      }
-      $group setDoNotTouch 1
-    }
-
-    lassign $best after action choice net
-    switch $action {
-      keep {
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {[llength [input_pins $net]] >= $::load_limit} {
         continue
       }
-      feed {
-        feed_pin $choice $net
-        set text "[[$choice getInst] getName] fed from [$net getName]"
-      }
-      size {
-        $delay setDoNotTouch 0
-        replace_cell [$delay getName] $choice
-        $delay setDoNotTouch 1
-        set text "[$delay getName] sized to $choice"
-      }
-      add {
-        $group setDoNotTouch 0
-        lassign [center $group] x y
-        set buffer [new_buffer [next_name port_group_delay] $choice $x $y $feed [list $input]]
-        $group setDoNotTouch 1
-        set text "behind [$buffer getName] ($choice)"
+      $input disconnect
+      $input connect $net
+      set after [sram_lead $macro]
+      $input disconnect
+      $input connect $feed
+      if {$after >= $aim} {
+        set chosen [list $net $after]
       }
     }
-    incr changed
-    utl::info FLW 1581 [format "%s, %+.0f ps off the mean on the routed wires, %s, about %+.0f ps" \
-      [$group getName] [expr {1000 * $offset}] $text [expr {1000 * $after}]]
+    if {$chosen ne ""} {
+      lassign $chosen net after
+      $input disconnect
+      $input connect $net
+      incr fed
+      utl::info FLW 1584 [format "%s leads its output registers by %.0f ps, its clock buffer %s fed from %s, about %.0f ps" \
+        [$macro getName] [expr {1000 * $lead}] [$buffer getName] [$net getName] [expr {1000 * $after}]]
+    } else {
+      utl::warn FLW 1585 [format "%s leads its output registers by %.0f ps, and no net up its chain gives %.0f ps" \
+        [$macro getName] [expr {1000 * $lead}] [expr {1000 * $aim}]]
+    }
+    $buffer setDoNotTouch $held
   }
-  return $changed
+  return $fed
 }
 
-for {set round 1} {$round <= $::env(COMPACT_GROUP_ROUNDS)} {incr round} {
-  extract_corners
-  global_route -start_incremental
-  set trimmed [trim_groups $registers $::env(G140_PORT_GROUP_DELAYS) $::env(G140_PORT_GROUP_AIM)]
-  set removed [remove_idle_cells]
-  detailed_placement
-  global_route -end_incremental
-  utl::info FLW 1582 "Round $round: $trimmed port groups trimmed on the routed wires, $removed idle cells removed"
-  if {$trimmed == 0} {
-    break
-  }
+extract_corners
+global_route -start_incremental
+set fed [feed_srams $::env(COMPACT_SRAM_LEAD_AIM)]
+set removed [remove_idle_cells]
+detailed_placement
+global_route -end_incremental
+utl::info FLW 1586 "$fed SRAM clocks fed from higher up on the routed wires, $removed idle cells removed"
+if {$fed > 0} {
   set arguments [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : {}}]
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_groups.rpt {*}$arguments
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_sram.rpt {*}$arguments
 }
 
 # Port registers outside the groups that the routed wires show late move up
