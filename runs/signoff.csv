@@ -37,19 +37,19 @@ csi2_pec_compact,bench_rx_cphy_line_cycles,960
 csi2_pec_compact,bench_rx_dphy_line_cycles,720
 csi2_pec_compact,bench_tx_cphy_line_cycles,960
 csi2_pec_compact,bench_tx_dphy_line_cycles,720
-csi2_pec_compact,cell_area_um2,608310
+csi2_pec_compact,cell_area_um2,611556
 csi2_pec_compact,core_area_um2,2.1736e+06
 csi2_pec_compact,die_area_um2,2.23969e+06
-csi2_pec_compact,excepted_endpoints,4388
+csi2_pec_compact,excepted_endpoints,4392
 csi2_pec_compact,exceptions,22
-csi2_pec_compact,hold_slack_ns,0.052661
+csi2_pec_compact,hold_slack_ns,0.062306
 csi2_pec_compact,max_delays_ns,7.143
 csi2_pec_compact,period_ns,7.143
-csi2_pec_compact,power_mw,73.1098
-csi2_pec_compact,setup_slack_ns,0.09146
+csi2_pec_compact,power_mw,73.1248
+csi2_pec_compact,setup_slack_ns,0.316982
 csi2_pec_compact,synth_cells,18662
-csi2_pec_compact,timed_endpoints,28747
-csi2_pec_compact,wire_length_um,2.19245e+06
+csi2_pec_compact,timed_endpoints,28749
+csi2_pec_compact,wire_length_um,2.19704e+06
 csi2_pec_eco,bench_rx_cphy_line_cycles,960
 csi2_pec_eco,bench_rx_dphy_line_cycles,720
 csi2_pec_eco,bench_tx_cphy_line_cycles,960
