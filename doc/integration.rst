@@ -443,7 +443,71 @@ The scan chains are stitched by place in the new layout, so the chip's scan
 patterns must be generated again. The spare clusters (87) are placed by each
 register's own reach, and every clock net keeps one load free.
 
-13 Not checked
+13 Release 2.0
+==============
+
+Release 2.0 is release 1.4 in a smaller outline (plan, section 14): the
+same function, ports, registers, constraints and 140 MHz grade, with a die
+of 2.240 mm2 in place of 2.391 mm2. It is no drop-in for 1.4. The chip
+places it anew, and the lane front end and the pattern controller still abut
+its south edge in the same pin order. Its outline is listed below.
+
+=====================  ======================================================
+Item                   Value
+=====================  ======================================================
+Die                    1,869.12 x 1,198.26 um (2,239,710 um2), origin lower
+                       left
+Core                   1,848.96 x 1,175.58 um, 10.08 um and 11.34 um margins
+Macros                 8 x RM_IHPSG13_1P_512x64_c2_bm_bist, two columns of
+                       four at the west and east core edges, the top banks at
+                       the north core edge
+Instances              28,518 placed, without fill cells (1.4: 27,956)
+Supplies               VDD and VSS, on TopMetal1 vertical straps 100.8 um
+                       apart
+Power, workload        73.125 mW at the typical corner (estimate; 1.4:
+                       72.359)
+Static IR drop         0.256 % on VDD and 0.081 % on VSS
+=====================  ======================================================
+
+The pins keep the order of the interface on every edge, at new positions,
+which are listed below (pin centres, in um from the die's lower left corner).
+The abstract (``csi2_pec.lef`` of the views) and the pin order file give
+every pin.
+
+======  =====  ==================================  ==================================  ==========
+Edge    Pins   First                               Last                                Pitch
+======  =====  ==================================  ==================================  ==========
+south   272    cap_data[0] at x = 20.16            fill_exp_ready at x = 1,848.96      6.72 to
+                                                                                       7.20 um
+north   89     hclk at x = 814.56                  irq at x = 1,054.08                 2.40 to
+                                                                                       2.88 um
+west    18     scan_en at y = 21.42                scan_out[7] at y = 258.30           13.86 to
+                                                                                       14.28 um
+======  =====  ==================================  ==================================  ==========
+
+Pins stand on the 0.48 um tracks of Metal4 (south and north) and the
+0.42 um tracks of Metal3 (west), so the pitch of an edge varies by one
+track. Sign-off's frozen check held the ports and the pin order of each
+edge to 1.4's final DEF in run C7.
+
+At the slow corner clk reaches the registers after 1.629 ns and hclk after
+0.950 ns on average (run C7; 1.4: 1.479 and 0.961 ns). Each SRAM clock leads
+its bank's output registers by at least 493 ps at the slow corner and
+202 ps at the fast one, late SRAM clock against early registers with the
+5 % derate (1.4: 423 and 166 ps). The read path from the SRAMs keeps
++0.317 ns at the slow corner. The port skew is 0.265 ns at the slow corner
+against the goal of 0.10 ns, within the limit of 0.5 ns that the port
+budgets assume (plan, section 14), 0.120 ns at the fast corner.
+
+The chip must take every view from the 2.0 layout: the GDS, the abstract,
+the netlists, the SPEF, the Liberty models of both modes at the three
+corners and the constraints, which are 1.4's. ``make views`` writes them to
+``build/csi2_pec_compact/views``, and ``make views RELEASE=1.4`` still
+writes 1.4's. The scan chains are stitched by place in the new layout, so
+the chip's scan patterns must be generated again. The spare clusters (89)
+are placed by each register's own reach from 2.0's own slack.
+
+14 Not checked
 ==============
 
 The sign-off drc ran the kit's main rules without its extra rules. These

@@ -1874,7 +1874,7 @@ every ten rows, and TopMetal1 straps 100.8 um apart that carry the supply
 pins. Nothing is drawn on TopMetal2. The pin order of every edge is that of
 the interface description. The 272 south pins stand 6.75 um apart over the
 core's width, the 89 north pins 2.72 um apart over the centre region, and
-the 18 west pins 13.94 um apart in the south band (section 9 of the
+the 18 west pins 13.94 um apart in the south band (section 13 of the
 integration notes gives the positions).
 
 The constraints of 1.4 name no coordinates and stand unchanged, crossings
@@ -1892,9 +1892,19 @@ and data transitions at most 1.0 ns. The layer figures of section 12.3 stand.
 (64 A_DIN, 9 A_ADDR, A_MEN, A_WEN and A_REN), because the macro asks 0.8 to
 1.05 ns of hold at the slow corner. The SRAM clock's lead already adds to
 that margin, so the registers that drive the macros stay on the register
-tree, and the channels are budgeted with these cells. The spares follow 1.4's
-per-register reach (section 13.6) with the slack table of 2.0's own trial
-layout (run C2, ``make compact-spare-slack``).
+tree, and the channels are budgeted with these cells. Release 2.0 came out
+with 1,533 hold cells, 917 of them on SRAM inputs (run C7). The spares
+follow 1.4's per-register reach (section 13.6) with the slack table of a
+2.0 layout with its own spares (run C3, ``make compact-spare-slack``): 89
+clusters, and every register reached.
+
+After detailed routing each bank's SRAM clock lead is measured on wires
+extracted as sign-off extracts them, and a bank below 0.40 ns at the slow
+corner has its SRAM clock buffer fed from higher up its chain. Then the
+port registers are trimmed as in 1.4. Port skew stands at 0.265 ns against
+the goal of 0.10 ns (run C7), an open goal. Sign-off takes it against the
+mean of every register on the clock, and the port registers of 2.0 stand
+later than the rest of its tree.
 
 14.6 Sign-off
 -------------

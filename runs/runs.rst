@@ -12,15 +12,18 @@ not committed). Slack is from the flow's own timing
 at the slow corner (1.08 V, 125 C) with 5 % derates and the specification's
 uncertainty, and from sign-off's extracted timing over all corners and modes
 where a sign-off run was made (R1 to R8, F1, F2, E1 to E8, S2 to S5, M0 to
-M2, M4, L1 to L7, N1, N2, N4, N6, N7, G1, G2, G5 to G7). The E runs are the release 1.1 ECO on the
+M2, M4, L1 to L7, N1, N2, N4, N6, N7, G1, G2, G5 to G7, C2 to C7). The E runs are the release 1.1 ECO on the
 routed 1.0 database, the S runs the release 1.2 base, spare cells on the
 routed 1.1 database, the M runs the release 1.2 metal-only change on the 1.2
 base, the L runs release 1.3, a new layout of the power recovery, and the N
 runs release 1.3.1, a layout revision of 1.3 that mends its clock network
 and data transitions, and the G runs release 1.4, the 140 MHz grade, whose
 slack is at 7.143 ns. The power of the L and N runs is given in their
-records. Runs N1 to N6 and G1 to G6 were made on a working build, not a clean one,
-and N7 and G7 from a clean clone. Before the clock tree, clocks are ideal and hold is shown for reference only. Area is the standard-cell
+records. Runs N1 to N6, G1 to G6 and C1 to C7 were made on a working build, not a clean one,
+and N7 and G7 from a clean clone. The C runs are release 2.0, the compact
+derivative of 1.4, whose C1 trials are judged at global route in
+functional mode with the test ports held (``make compact-grt-timing``) and
+whose C3 to C6 sign-off runs judged parasitics, clocks and slack alone. Before the clock tree, clocks are ideal and hold is shown for reference only. Area is the standard-cell
 area without macros and fill, after routing where the run was routed and at
 placement otherwise.
 
@@ -81,6 +84,25 @@ G2    97c02aa      sign-off    +0.314       0.00         +0.050       n/a       
 G5    7e2ed8d      sign-off    +0.320       0.00         +0.065       n/a          0            605,351
 G6    0ba6c6b      sign-off    +0.320       0.00         +0.065       n/a          0            605,376
 G7    106b691      release     +0.320       0.00         +0.065       0            0            605,376
+C1a   cfb158f+     global      +0.184       0.00         +0.059       28           n/a          541,123
+                   route
+C1b   cfb158f+     global      -0.652       -7.07        +0.101       17           n/a          542,643
+                   route
+C1c   cfb158f+     global      +0.166       0.00         +0.101       53           n/a          540,844
+                   route
+C1d   cfb158f+     global      +0.071       0.00         +0.094       0            n/a          540,740
+                   route
+C1e   cfb158f+     global      +0.026       0.00         +0.099       9            n/a          541,551
+                   route
+C1f   cfb158f+     global      +0.046       0.00         +0.099       108          n/a          541,617
+                   route
+C2    56558af-     sign-off    +0.204       0.00         +0.071       0            0            613,300
+C3    56558af+     sign-off    +0.087       0.00         +0.053       0            0            n/a
+C3a   56558af+     sign-off    +0.091       0.00         +0.053       n/a          n/a          n/a
+C4    56558af+     sign-off    +0.114       0.00         +0.041       n/a          n/a          n/a
+C5    5c15440-     sign-off    +0.091       0.00         +0.053       n/a          n/a          n/a
+C6    5c15440      sign-off    +0.091       0.00         +0.053       0            0            608,310
+C7    ef91256      sign-off    +0.317       0.00         +0.062       0            0            611,560
 ====  ===========  ==========  ===========  ===========  ===========  ===========  ===========  ===========
 
 The record of each run that decided something is listed below.
@@ -112,4 +134,6 @@ N7     release 1.3.1 from a clean clone: six releases, its release run, views, D
 G0     release 1.3.1 timed at 7.143, 7.5 and 8.333 ns: endpoint classes and causes (g0_grade)
 G1-G6  release 1.4: bench period, port register groups, SRAM feeds, repeaters round the macros (g1_layout)
 G7     release 1.4 from a clean clone: seven releases, its release run, views and CI (g7_release)
+C0-C1  release 2.0: 1.4 read by unit and region, floorplans at 2.24 mm2 (c1_floorplan)
+C2-C7  release 2.0 routed: spare table, port skew attempts, SRAM lead (c2_layout)
 =====  ==================================================================
