@@ -2,52 +2,58 @@
 
 csi2_pec is the MIPI CSI-2 packet emulator and checker of a camera and display
 tester, with D-PHY and C-PHY lane layers, on IHP SG13G2 at 120 MHz, and at
-140 MHz in the grade of release 1.4. The receive side aligns four D-PHY lanes or three C-PHY trios, merges them into
+140 MHz in the grades of releases 1.4 and 2.0. The receive side aligns four D-PHY lanes or three C-PHY trios, merges them into
 words and checks every packet against an expected line. The transmit side
 builds packets from a stimulus line and maps them back onto the lanes. The
 block is one flat level with eight RM_IHPSG13_1P_512x64 line-buffer banks and
 an AHB-Lite register slave.
 
-![routed layout of release 1.4 (run G6)](doc/layout.png)
+![routed layout of release 2.0 (run C7)](doc/layout.png)
 
-The current release is 1.4, a 140 MHz speed grade of the same block
-(7.143 ns, D-PHY lanes up to 2.24 Gb/s and C-PHY trios up to 980 Msym/s),
-with the function, RTL, bench, outline, macros, pins, pin order and port
-budgets of releases 1.3 and 1.3.1 (section "Release 1.4" below). Releases
-1.0 to 1.3.1 stay buildable and as signed off at 120 MHz. Release 1.3.1's
-power and port-skew goals stand open in `signoff/pending`.
+The current release is 2.0, a compact derivative of release 1.4: the same
+function, RTL, bench, constraints and 140 MHz grade (7.143 ns, D-PHY lanes
+up to 2.24 Gb/s and C-PHY trios up to 980 Msym/s) in a die of 2.240 mm2
+instead of 2.391 mm2, with new macro places and pin positions and the pin
+order of every edge kept (section "Release 2.0" below). It departs on
+purpose from the specification's 53 % starting utilization and from the
+outline fixed at 1.0's RTL freeze. Every sign-off check passes on it, and
+its port skew goal stands open (0.265 ns against 0.10 ns), so it is not
+signed off. Release 1.4 is the signed-off 140 MHz grade in 1.0's outline,
+and releases 1.0 to 1.3.1 stay buildable and as signed off at 120 MHz.
+Release 1.3.1's power and port-skew goals stand open in `signoff/pending`.
 
 ## Targets and results
 
 The table below lists the specification's targets against the figures of
-release 1.4 at 7.143 ns, from its sign-off run G6 (`runs/g1_layout.rst`),
-which gave SIGNOFF PASS with every check and goal passing. The last column
-gives release 1.3.1's figure at 8.333 ns (run N7) where it differs.
+release 2.0 at 7.143 ns, from its sign-off run C7 (`runs/c2_layout.rst`,
+commit ef91256), which gave SIGNOFF OPEN with every check passing and the
+port skew goal open. The last column gives release 1.4's figure (run G6,
+SIGNOFF PASS) where it differs.
 
-| Target                                  | Limit                   | Measured, release 1.4 (G6)                | 1.3.1 (N7), 8.333 ns |
+| Target                                  | Limit                   | Measured, release 2.0 (C7)                | 1.4 (G6)             |
 |-----------------------------------------|-------------------------|-------------------------------------------|----------------------|
-| Core clock clk, slow corner, 5 % OCV    | 7.143 ns (1.4), 250 ps setup | setup slack +0.320 ns                | +0.954 ns            |
-| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.065 ns                      | +0.062 ns            |
+| Core clock clk, slow corner, 5 % OCV    | 7.143 ns, 250 ps setup  | setup slack +0.317 ns (SRAM read, u_stim0_bank1.dout_q[1]) | +0.320 ns |
+| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.062 ns (fast, u_stim0_bank0 A_DIN[41]) | +0.065 ns |
 | Fabric clock hclk                       | 16.667 ns, 500 ps setup | met in the same run                       | met                  |
-| Crossings                               | one core period         | 473 crossing endpoints, all under an exception (`make crossing-coverage`) | gate enable timed as synchronous |
+| Crossings                               | one core period         | 473 crossing endpoints, all under an exception (`make crossing-coverage`) | 473 |
 | Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met                                       | met                  |
-| Port skew (goal)                        | at most 0.10 ns         | 0.094 ns (hclk, func, u_ahb_slave.hreadyout) | 0.139 ns, open    |
-| Clock network edge                      | 0.25 ns at every pin, every corner | 0.190 ns at most (slow, clkbuf_leaf_72_clk/A) | 0.180 ns   |
-| Data transition                         | 1.0 ns at every pin, every corner | 0 pins over; 0.979 ns at most (slow) | 0.763 ns        |
-| SRAM clock lead over its output registers | 0.35 ns slow, 40 ps fast, 5 % derate | 423 ps (slow) and 166 ps (fast) at least | 224, 93 ps |
-| Static IR drop                          | 3 % a rail              | 0.237 %                                   | 0.204 %              |
+| Port skew (goal)                        | at most 0.10 ns         | 0.265 ns (clk, slow, u_rx_capture.lane_data[41]), open | 0.094 ns |
+| Clock network edge                      | 0.25 ns at every pin, every corner | 0.187 ns at most (slow, sram_clock_buffer_3/A) | 0.190 ns |
+| Data transition                         | 1.0 ns at every pin, every corner | 0 pins over; 0.941 ns at most (slow) | 0.979 ns   |
+| SRAM clock lead over its output registers | 0.35 ns slow, 40 ps fast, 5 % derate | 493 ps (slow) and 202 ps (fast) at least | 423, 166 ps |
+| Static IR drop                          | 3 % a rail              | 0.256 % (VDD), 0.081 % (VSS)              | 0.237 %              |
 | Line-buffer read                        | 4 cycles at most        | 4 cycles at words 0, 511, 512, 1,023 of both expected buffers, on RTL and routed netlist at 7.1429 ns | 4 cycles |
 | D-PHY throughput, transmit and receive  | 720 cycles a line       | 720 and 720                               | 720 and 720          |
 | C-PHY throughput, transmit and receive  | 960 cycles a line       | 960 and 960                               | 960 and 960          |
 | Only 512x64 macros                      | 1024x64 withdrawn       | 8 x 512x64                                | 8 x 512x64           |
-| Outline                                 | about 1.5:1, die at most 2.40 mm2 | 1,888.32 x 1,266.30 um die (2.391 mm2), as 1.0 | as 1.0 |
-| Starting utilization                    | 53 % of the free area, centre at most 60 % | 54.0 %, the centre 59.6 %   | 54.1 %, 60.2 %, missed |
-| Placed instances                        | about 31,000            | 27,956 without fill, of which 1,914 spare and tie cells | 27,552 |
-| Power, workload (1.4 goal)              | at most 75.0 mW         | 72.359 mW, typical (estimate)             | 62.350 mW at 120 MHz (goal 62.0, open) |
-| Workload length (1.4 goal)              | fixed from 1.4's first sign-off run | 416,677.898 ns               | 485,766.758 ns       |
-| Clock nets with a free load             | every net at most 7 loads, trunk nets within 0.25 ns with it | every net; 0.193 ns at most with the free load at 275 um | 0.216 ns |
+| Outline (2.0 goal)                      | about 1.5:1, die at most 2.24 mm2 | 1,869.12 x 1,198.26 um die (2,239,710 um2, 1.56:1) | 2.391 mm2, 1.0's outline |
+| Starting utilization (2.0's own limits) | 61 +/- 1 %, centre at most 70 %, band 66 % | 60.8 %, centre 68.3 %, band 64.6 % | 54.0 %, 59.6 % (53 +/- 1 %, 60 %) |
+| Placed instances                        | about 31,000            | 28,518 without fill                       | 27,956               |
+| Power, workload (goal)                  | at most 75.0 mW         | 73.125 mW, typical (estimate)             | 72.359 mW            |
+| Workload length (goal)                  | fixed from 1.4's first sign-off run | 416,677.898 ns               | 416,677.898 ns       |
+| Clock nets with a free load             | every net at most 7 loads, trunk nets within 0.25 ns with it | every net; 0.211 ns at most with the free load at 275 um | 0.193 ns |
 
-The release 1.4 bench is release 1.3's, byte for byte, run at
+The bench of releases 1.4 and 2.0 is release 1.3's, byte for byte, run at
 `+period_ns=7.1429`, which it applies as 7.142 ns, since at 7.143 ns its
 1 ps rounding runs it at 7.144 ns, slower than the grade, and one trial of
 reset_release then fails (section "What is closed and open"). It catches
@@ -154,6 +160,70 @@ corrected check passes, and the bench run at exactly `+period_ns=7.143`. The not
   equal between the releases. The tree probes that chose the slew aim rest
   on estimates (`runs/l1_power.rst`).
 
+## Release 2.0
+
+Release 2.0 is release 1.4 in a die of 2,239,710 um2, 6.3 % smaller
+(plan, section 14). Its layout is run C7's (`runs/c2_layout.rst`). Record
+C0 and C1 (`runs/c1_floorplan.rst`) read 1.4's placement by unit and region
+before any change and judged six trials of three floorplans at 2.24 mm2 at
+placement and global route:
+
+- The macro columns are shorter than 1.4's: the top banks meet the north
+  core edge and the two pairs of a column stand 4 um apart back to back,
+  which gives the south band 26.5 um. The keep-outs keep 4 um on the pin
+  side, 10 um towards the band and 20 um towards the centre, and the
+  channels 73.26 um.
+- At 1.50:1 (3,780 sites by 317 rows) the lower stimulus channel overflowed
+  at its SRAM pin rows in every trial, 9 to 108 global route cells,
+  whatever the channel's fill. At 1.56:1 (3,852 sites by 311 rows) with a
+  channel density cap of 40 % the global route had no overflow, setup held
+  (+0.071 ns at global route) and the centre placed at 68.3 %. That is
+  floorplan B, in `flow/compact.mk`.
+- `make utilization` and `make check-layout` read each outline's limits
+  from a file with their reasons: `flow/layout_limits.tcl` for 1.0 to 1.4
+  (1.4 still reports 54.0 % against 53 +/- 1 %) and
+  `flow/compact_layout_limits.tcl` for 2.0 (61 +/- 1 %, centre 70 %, south
+  band 66 %, channels 50 %, lowest SRAM 250 um up). Each fails on a planted
+  placement outside its limits (`utilization-limits-case`,
+  `check-layout-limits-case`).
+- `make compact-gds` builds the layout under `build/csi2_pec_compact` with
+  1.4's constraints and clock methods, spares placed from the slack of a
+  2.0 layout (`make compact-spare-slack`), and each SRAM's lead checked on
+  extracted wires after routing.
+- `signoff/csi2_pec_compact.toml` includes the locked 140 MHz limits and
+  1.4's modes and design description, keeps 1.4's ports and pin order, and
+  sets the goals of a die of at most 2,240,000 um2, at most 75.0 mW, 1.4's
+  workload and 0.10 ns of port skew.
+
+The figures of releases 1.4 and 2.0 are compared below, from runs G6 and
+C7, at 7.143 ns.
+
+| Figure, slow corner unless named              | 1.4 (G6)             | 2.0 (C7)             |
+|-----------------------------------------------|----------------------|----------------------|
+| Die, core (um)                                | 1,888.32 x 1,266.30, 1,868.16 x 1,243.62 | 1,869.12 x 1,198.26, 1,848.96 x 1,175.58 |
+| Utilization at placement, whole and centre    | 54.0 %, 59.6 %       | 60.8 %, 68.3 %       |
+| South band and channels at placement          | 55.3 %, 43 to 46 %   | 64.6 %, 41 to 45 %   |
+| South band and channels after routing         | 59.9 %, 53 to 63 %   | 70.7 %, 52 to 63 %   |
+| Utilization after routing, whole and centre   | 60.4 %, 66.0 %       | 68.7 %, 76.0 %       |
+| Global route overflow (flow)                  | 2 cells, cleared by detailed routing | none |
+| Setup and hold slack                          | +0.320, +0.065 ns    | +0.317, +0.062 ns    |
+| Worst setup: SRAM read, CRC-16                | +0.320, +0.531 ns    | +0.317, +0.405 ns    |
+| Least SRAM lead, slow and fast                | 423, 166 ps          | 493, 202 ps          |
+| Hold cells, on SRAM inputs                    | 941, 608             | 1,533, 917           |
+| Clock buffers, clk levels, clk latency        | 1,670, 7 to 10, 1.479 ns | 1,422, 8 to 13, 1.629 ns |
+| Clock skew among registers, with SRAM pins    | 0.592, 0.912 ns      | 0.682, 1.089 ns      |
+| Port skew                                     | 0.094 ns             | 0.265 ns             |
+| Slowest clock edge, data transition           | 0.190, 0.979 ns      | 0.187, 0.941 ns      |
+| Power, typical (estimate)                     | 72.359 mW            | 73.125 mW            |
+| IR drop                                       | 0.237 %              | 0.256 %              |
+| Cells placed, without fill                    | 27,956               | 28,518               |
+| Spare clusters                                | 87                   | 89                   |
+| Wire length                                   | 2,244,290 um         | 2,197,000 um         |
+
+![clock tree of release 2.0 by gating domain](doc/clock_tree.png)
+
+![routing congestion of release 2.0 at global routing](doc/congestion.png)
+
 ## Release 1.4
 
 Release 1.4 is commit 106b691, whose layout equals that of run G6 and which
@@ -214,7 +284,7 @@ Power rises as the clock, from the SRAMs (+4.42 mW) and flip-flops
 (+3.54 mW) above all; the clock buffers add 0.89 mW and the data buffers
 0.76 mW (`make g140-power-split`).
 
-![clock tree of release 1.4 by gating domain](doc/clock_tree.png)
+![clock tree of release 1.4 by gating domain](doc/clock_tree_1.4.png)
 
 ## Release 1.3.1
 
@@ -434,9 +504,10 @@ scripts, and `make views RELEASE=1.0` writes its views.
 
 ## Hand-off views
 
-`make views` writes the hand-off set of release 1.4 to
-`build/csi2_pec_140/views/`, and `make views RELEASE=1.3.1`, `1.3`, `1.2`,
-`1.1` or `1.0` those of the earlier releases to `build/csi2_pec_lpb/views/`,
+`make views` writes the hand-off set of release 2.0 to
+`build/csi2_pec_compact/views/`, and `make views RELEASE=1.4`, `1.3.1`,
+`1.3`, `1.2`, `1.1` or `1.0` those of the earlier releases to
+`build/csi2_pec_140/views/`, `build/csi2_pec_lpb/views/`,
 `build/csi2_pec_lp/views/`, `build/csi2_pec_metal/views/`,
 `build/csi2_pec_eco/views/` and `build/csi2_pec/views/`. On the layout of
 run G6, `make views` passed all 8 of its checks on release 1.4, its
@@ -466,10 +537,10 @@ its final layout are listed below.
 | `rtl/`         | SystemVerilog, one module per file                              |
 | `tb/`          | reference model and self-checking testbench                     |
 | `tests/`       | harnesses of the project's own checks; `cases/` holds the BMP and RAW frames made by `scripts/make_cases.py` and the bad inputs |
-| `constraints/` | SDC by mode (func, shift) and the scan ports, release 1.3.1's transition bound, and release 1.4's constraints at 7.143 ns with its crossings by pin |
+| `constraints/` | SDC by mode (func, shift) and the scan ports, release 1.3.1's transition bound, and release 1.4's constraints at 7.143 ns with its crossings by pin, which release 2.0 keeps |
 | `eco/`         | the release 1.1 and 1.2 patches of the locked 1.0 RTL and bench, and the release 1.3 RTL patch |
 | `formal/`      | the port proof of the release 1.3 line buffers against release 1.2's |
-| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps, the release 1.2 base's spare steps, the release 1.2 metal-only steps, release 1.3's settings and hooks (`lp.mk`, `lp_*.tcl`), release 1.3.1's (`lpb.mk`, `lpb_*.tcl`, the fitted layer figures) and release 1.4's (`g140.mk`, `g140_*.tcl`, the spare slack table) |
+| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps, the release 1.2 base's spare steps, the release 1.2 metal-only steps, release 1.3's settings and hooks (`lp.mk`, `lp_*.tcl`), release 1.3.1's (`lpb.mk`, `lpb_*.tcl`, the fitted layer figures), release 1.4's (`g140.mk`, `g140_*.tcl`, the spare slack table), release 2.0's (`compact.mk`, `compact_*.tcl`, its spare slack table) and each outline's layout limits |
 | `scripts/`     | the project's own checks, counts and pictures                   |
 | `signoff/`     | sign-off configuration, locked limits and pending items         |
 | `doc/`         | specification, interface, design review, bank map, integration notes |
@@ -488,14 +559,16 @@ their versions and the step each runs are given in `tools/README.rst`.
 
 | Command        | Does                                                              |
 |----------------|-------------------------------------------------------------------|
-| `make ci`      | the test command: sign-off of lock, design, bench, coverage and mutants; the lock, design and bench of the 1.1, 1.2 base, 1.2, 1.3, 1.3.1 and 1.4 configurations on their patched copies; the flow through placement; flow and layout checks; equivalence of the placed netlist; early sign-off |
+| `make ci`      | the test command: sign-off of lock, design, bench, coverage and mutants; the lock, design and bench of the 1.1, 1.2 base, 1.2, 1.3, 1.3.1 and 1.4 configurations on their patched copies, and the lock and design of 2.0's, whose bench is 1.4's; the flow through placement; these side by side; then flow and layout checks, equivalence of the placed netlist and early sign-off |
 | `make place`   | synthesis, floorplan and placement                                |
 | `make gds`     | the layout to GDS                                                 |
-| `make signoff` | release 1.0 to GDS, the release 1.1 ECO on it, the 1.2 base's spares on that, the release 1.2 metal-only change on the base, releases 1.3, 1.3.1 and 1.4 by their own flows, then a whole sign-off run of each and the project's checks on each layout, seven releases side by side |
-| `make views`   | after `make signoff`: release 1.4's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, power) and their checks; `RELEASE=1.3.1`, `1.3`, `1.2`, `1.1` or `1.0` for those releases |
+| `make signoff` | release 1.0 to GDS, the release 1.1 ECO on it, the 1.2 base's spares on that, the release 1.2 metal-only change on the base, releases 1.3, 1.3.1, 1.4 and 2.0 by their own flows, then a whole sign-off run of each and the project's checks on each layout, eight releases side by side, each release's steps that read another's sign-off output after that run |
+| `make views`   | after `make signoff`: release 2.0's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, power) and their checks; `RELEASE=1.4`, `1.3.1`, `1.3`, `1.2`, `1.1` or `1.0` for those releases |
 | `make lp-gds`  | release 1.3 from synthesis of its patched copy to GDS under `build/csi2_pec_lp` |
 | `make lpb-gds` | release 1.3.1 from synthesis of the same copy to GDS under `build/csi2_pec_lpb` |
 | `make g140-gds` | release 1.4 from synthesis of the same copy at 7.143 ns to GDS under `build/csi2_pec_140` |
+| `make compact-gds` | release 2.0 from synthesis of the same copy at 7.143 ns to GDS under `build/csi2_pec_compact`; `COMPACT_FLOORPLAN` and `COMPACT_WORK` select a trial floorplan and its folder |
+| `make compact-grt-timing` | a trial's worst setup and hold at global route, in functional mode |
 | `make period-probe` | a sign-off run's layout timed at another clk period, endpoints by class |
 | `make crossing-coverage` | every clk and hclk crossing of a layout checked against the exceptions |
 | `make buffer-proof` | the port proof of the release 1.3 line buffers (about 20 minutes) |
