@@ -162,6 +162,26 @@ check-layout, limits case          pass, fails
 hold-cells                         report       1,533, 917 on SRAM inputs
 =================================  ===========  ===========
 
+C7 draws 73.125 mW at the typical corner on 1.4's workload against 1.4's
+72.359 mW (``make compact-power-split``, below). The shorter wires did not
+lower it: the tree is deeper (clk levels 8 to 13 against 7 to 10), and its
+buffers above the leaves and at the ungated root draw 0.9 mW more, against
+0.15 mW fewer in the leaves; the hold cells add 0.11 mW.
+
+======================================  ==========  ==========  ==========
+Category, mW                            1.4 (G6)    2.0 (C7)    Change
+======================================  ==========  ==========  ==========
+SRAM macros                             31.100      31.100      +0.000
+Flip-flops                              25.163      25.117      -0.046
+Clock buffers and inverters             7.905       8.592       +0.687
+Data buffers and inverters              4.715       4.756       +0.041
+Logic gates                             2.213       2.224       +0.011
+Hold cells                              0.699       0.811       +0.112
+Clock gates                             0.370       0.362       -0.007
+Spare cells                             0.195       0.163       -0.032
+Total                                   72.359      73.125      +0.766
+======================================  ==========  ==========  ==========
+
 5 Not checked
 =============
 
