@@ -2301,46 +2301,25 @@ signoff: signoff-layouts
 # =============================================================================
 
 # Every step runs, also after a failed one, and the target fails if any step
-# did. The sign-off checks of each configuration's sources and the flow
-# through placement run side by side, each into a log of its own, once the
-# patched sources that they share are written. One after the other they took
-# 1,210 s of CI's 20 minutes on an idle machine. Once the flow has failed, the steps on
-# its placement count as failed without running, since they would judge an
-# older placement.
-CI_PARALLEL_STEPS := check-sources check-eco-sources check-spare-sources check-metal-sources check-lp-sources \
-                     check-lpb-sources check-140-sources check-compact-sources place
-CI_SOURCES        := $(ECO_SOURCE)/design.json $(METAL_SOURCE)/design.json $(LP_SOURCE)/design.json \
-                     $(G140_SOURCE)/design.json
-CI_PLACED         := check-flow check-layout equiv early
-CI_LOGS           := build/ci
+# did. Once the flow has failed, the steps on its placement count as failed
+# without running, since they would judge an older placement.
+CI_STEPS  := check-sources check-eco-sources check-spare-sources check-metal-sources check-lp-sources check-lpb-sources \
+             check-140-sources check-compact-sources place check-flow \
+             check-layout equiv early
+CI_PLACED := check-flow check-layout equiv early
 
 ci:
-	@passed=0; failed=0; begin=$$(date +%s); mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.result; \
-	echo "=== patched sources"; \
-	$(MAKE) --no-print-directory $(CI_SOURCES) $(WORK)/platform.done || echo "=== patched sources: FAIL"; \
-	for step in $(CI_PARALLEL_STEPS); do \
-	  ( start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	    echo "$$verdict $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$$step.result ) & \
-	done; \
-	wait; \
-	for step in $(CI_PARALLEL_STEPS); do \
-	  echo "=== $$step"; \
-	  cat $(CI_LOGS)/$$step.log; \
-	  read verdict seconds < $(CI_LOGS)/$$step.result || { verdict=FAIL; seconds=0; }; \
-	  if [ "$$verdict" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	  echo "=== $$step: $$verdict in $$seconds s, side by side"; \
-	done; \
-	placed=0; grep -q '^PASS' $(CI_LOGS)/place.result 2>/dev/null && placed=1; \
-	for step in $(CI_PLACED); do \
+	@passed=0; failed=0; placed=1; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
 	  echo "=== $$step"; \
-	  if [ $$placed = 0 ]; then \
+	  if [ $$placed = 0 ] && [[ " $(CI_PLACED) " == *" $$step "* ]]; then \
 	    failed=$$((failed + 1)); verdict="FAIL (no placement)"; \
 	  elif $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); verdict=PASS; \
 	  else \
 	    failed=$$((failed + 1)); verdict=FAIL; \
+	    [ $$step = place ] && placed=0; \
 	  fi; \
 	  echo "=== $$step: $$verdict in $$(( $$(date +%s) - start )) s"; \
 	done; \

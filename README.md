@@ -559,7 +559,7 @@ their versions and the step each runs are given in `tools/README.rst`.
 
 | Command        | Does                                                              |
 |----------------|-------------------------------------------------------------------|
-| `make ci`      | the test command: sign-off of lock, design, bench, coverage and mutants; the lock, design and bench of the 1.1, 1.2 base, 1.2, 1.3, 1.3.1 and 1.4 configurations on their patched copies, and the lock and design of 2.0's, whose bench is 1.4's; the flow through placement; these side by side; then flow and layout checks, equivalence of the placed netlist and early sign-off |
+| `make ci`      | the test command: sign-off of lock, design, bench, coverage and mutants; the lock, design and bench of the 1.1, 1.2 base, 1.2, 1.3, 1.3.1 and 1.4 configurations on their patched copies, and the lock and design of 2.0's, whose bench is 1.4's; the flow through placement; flow and layout checks; equivalence of the placed netlist; early sign-off |
 | `make place`   | synthesis, floorplan and placement                                |
 | `make gds`     | the layout to GDS                                                 |
 | `make signoff` | release 1.0 to GDS, the release 1.1 ECO on it, the 1.2 base's spares on that, the release 1.2 metal-only change on the base, releases 1.3, 1.3.1, 1.4 and 2.0 by their own flows, then a whole sign-off run of each and the project's checks on each layout, eight releases side by side, each release's steps that read another's sign-off output after that run |
