@@ -20,7 +20,7 @@ runs release 1.3.1, a layout revision of 1.3 that mends its clock network
 and data transitions, and the G runs release 1.4, the 140 MHz grade, whose
 slack is at 7.143 ns. The power of the L and N runs is given in their
 records. Runs N1 to N6, G1 to G6 and C1 to C7 were made on a working build, not a clean one,
-and N7 and G7 from a clean clone. The C runs are release 2.0, the compact
+and N7, G7 and C8 from a clean clone. The C runs are release 2.0, the compact
 derivative of 1.4, whose C1 trials are judged at global route in
 functional mode with the test ports held (``make compact-grt-timing``) and
 whose C3 to C6 sign-off runs judged parasitics, clocks and slack alone. Before the clock tree, clocks are ideal and hold is shown for reference only. Area is the standard-cell
@@ -103,6 +103,7 @@ C4    56558af+     sign-off    +0.114       0.00         +0.041       n/a       
 C5    5c15440-     sign-off    +0.091       0.00         +0.053       n/a          n/a          n/a
 C6    5c15440      sign-off    +0.091       0.00         +0.053       0            0            608,310
 C7    ef91256      sign-off    +0.317       0.00         +0.062       0            0            611,560
+C8    74b5d96      release     +0.317       0.00         +0.062       0            0            611,560
 ====  ===========  ==========  ===========  ===========  ===========  ===========  ===========  ===========
 
 The record of each run that decided something is listed below.
@@ -136,4 +137,5 @@ G1-G6  release 1.4: bench period, port register groups, SRAM feeds, repeaters ro
 G7     release 1.4 from a clean clone: seven releases, its release run, views and CI (g7_release)
 C0-C1  release 2.0: 1.4 read by unit and region, floorplans at 2.24 mm2 (c1_floorplan)
 C2-C7  release 2.0 routed: spare table, port skew attempts, SRAM lead (c2_layout)
+C8     release 2.0 from a clean clone: eight releases, its release run, views and CI (c8_release)
 =====  ==================================================================

@@ -61,15 +61,47 @@ reset_release then fails (section "What is closed and open"). It catches
 
 ## What is closed and open
 
-Release 1.4 is signed off at 7.143 ns. From a clean clone of 106b691,
-`make signoff` (run G7) gave SIGNOFF PASS for releases 1.0, 1.1, the 1.2
-base, 1.2, 1.3 and 1.4, and SIGNOFF OPEN for 1.3.1 with its two goals
-pending. 148 of its 149 project steps passed, all 27 of release 1.4's among
-them; the one that failed is 1.3.1's starting utilization, its listed miss.
-The release run of 1.4 (`--release`) gave SIGNOFF PASS on 31 checks.
-Four rows stand in `signoff/pending`: release 1.3.1's power and port skew
-goals, the record of a view check that run L6 failed on release 1.3 and the
-corrected check passes, and the bench run at exactly `+period_ns=7.143`. The notes below qualify some figures.
+Release 2.0 is not signed off. From a clean clone of 74b5d96, `make
+signoff` (run C8, `runs/c8_release.rst`) gave SIGNOFF PASS for releases
+1.0, 1.1, the 1.2 base, 1.2, 1.3 and 1.4, and SIGNOFF OPEN for 1.3.1 with
+its two goals pending and for 2.0 with its port skew goal pending (30
+checks passing, the record among them), in 117 minutes. 178 of its 179
+project steps passed, all 30 of 2.0's among them; the one that failed is
+1.3.1's starting utilization, its listed miss. 2.0's release run
+(`--release`) gave SIGNOFF FAIL on the open goal alone. Its 2.0 layout is
+byte-equal to run C7's, and every project step of 1.4 passed on it.
+Release 1.4 stays signed off, and its final DEF equals run G6's. The rows
+in `signoff/pending` are release 1.3.1's power and port skew goals, release
+2.0's port skew goal, the record of a view check that run L6 failed on
+release 1.3 and the corrected check passes, and the bench run at exactly
+`+period_ns=7.143`, which applies to 2.0's bench as well, since it is 1.4's.
+The notes below qualify some figures.
+
+- **Release 2.0, port skew.** 0.265 ns at the slow corner against the goal
+  of 0.10 ns, within the locked bar of 0.5 ns. Sign-off takes it against the
+  mean of every register on the clock, and in 2.0 the port registers stand
+  later than the rest of the tree, where in 1.4 the two means stood close.
+  Five attempts after 1.4's method (0.232 ns in run C2) moved the port
+  groups on the extracted wires; the best came to 0.162 ns (C6), but it fed
+  a clock gate from a trunk net whose edge then read 0.584 ns with its free
+  load, and its SRAM lead at u_stim1_bank1 stood at 0.172 ns against
+  0.35 ns, so the release keeps 1.4's method (records C2 to C7).
+- **Release 2.0, departures.** Its outline and its starting utilization of
+  60.8 % depart on purpose from the specification's outline fixed at 1.0's
+  RTL freeze and its 53 % (plan, section 14). The utilization and layout
+  checks hold 2.0 to its own limits in `flow/compact_layout_limits.tcl`,
+  set from the floorplan trials; 1.0 to 1.4 keep theirs.
+- **Release 2.0, margins and cells.** The SRAM read path sets the setup
+  slack (+0.317 ns at u_stim0_bank1.dout_q[1]). The flow's timing at global
+  routing reads sign-off's 100 worst endpoints a median of 0.054 ns
+  optimistic. 2.0 holds 1,533 hold cells, 917 of them on SRAM inputs,
+  against 1.4's 941 and 608, whose cause was not traced, and its clock tree
+  is deeper, so it draws 73.125 mW against 1.4's 72.359 mW, both
+  typical-corner estimates. CI took 1,210 s on an idle machine, 10 s over
+  its 20-minute aim; 2.0's own step, lock and design without the bench,
+  took 3 s.
+- **Release 2.0, not run.** The kit's DRC with its extra rules was not run
+  on 2.0's GDS; sign-off's drc ran the main rules and passed.
 
 - **Release 1.4, bench period.** At `+period_ns=7.143` the locked bench
   rounds each half period to 1 ps and runs at 7.144 ns, slower than the
