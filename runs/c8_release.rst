@@ -47,6 +47,9 @@ Command                                             Result
 ``make check-views-cases`` (74b5d96)                19 of 19 faulty views failed as expected
 ``make -j4 views RELEASE=1.4`` (74b5d96, in the     release 1.4's views; 8 of 8 view checks
 C8 clone)                                           passed
+``make check-view-drc DRC_CORES=12`` (99dc0db,     drc PASS: 862 rules of the kit's deck with
+C7's views)                                         its extra rules, 0 markers on the 2.0 GDS
+                                                    (14 minutes)
 ``make ci`` (``.ci/run``, empty HOME, 9a7abcc)      13 of 13 steps passed in 1,210 s on an
                                                     otherwise idle machine; 2.0's step
                                                     (check-compact-sources, lock and design)
@@ -110,8 +113,8 @@ sign-off: the 100 worst endpoints stand at +0.317 ns and more at sign-off.
 4 Not checked
 =============
 
-The kit's DRC with its extra rules (``make check-view-drc``) was not run on
-2.0's GDS. Sign-off's drc ran the main rules. The CI target's side-by-side
+The extra-rule DRC read the SRAMs as black boxes and did not check
+density. The CI target's side-by-side
 form, which would cut its time to that of its longest step, was written but
 not run on an idle machine before the release, and CI keeps its steps one
 after the other.

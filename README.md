@@ -100,8 +100,9 @@ The notes below qualify some figures.
   typical-corner estimates. CI took 1,210 s on an idle machine, 10 s over
   its 20-minute aim; 2.0's own step, lock and design without the bench,
   took 3 s.
-- **Release 2.0, not run.** The kit's DRC with its extra rules was not run
-  on 2.0's GDS; sign-off's drc ran the main rules and passed.
+- **Release 2.0, extra-rule DRC.** `make check-view-drc` ran the kit's 862
+  rules with its extra rules on 2.0's GDS and found no marker, with the
+  SRAMs as black boxes and density unchecked.
 
 - **Release 1.4, bench period.** At `+period_ns=7.143` the locked bench
   rounds each half period to 1 ps and runs at 7.144 ns, slower than the
