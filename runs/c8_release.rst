@@ -47,8 +47,8 @@ Command                                             Result
 ``make check-views-cases`` (74b5d96)                19 of 19 faulty views failed as expected
 ``make -j4 views RELEASE=1.4`` (74b5d96, in the     release 1.4's views; 8 of 8 view checks
 C8 clone)                                           passed
-``make check-view-drc DRC_CORES=12`` (99dc0db,     drc PASS: 862 rules of the kit's deck with
-C7's views)                                         its extra rules, 0 markers on the 2.0 GDS
+``make check-view-drc DRC_CORES=12``                drc PASS: 862 rules of the kit's deck with
+(99dc0db, C7's views)                               its extra rules, 0 markers on the 2.0 GDS
                                                     (14 minutes)
 ``make ci`` (``.ci/run``, empty HOME, 9a7abcc)      13 of 13 steps passed in 1,210 s on an
                                                     otherwise idle machine; 2.0's step
