@@ -141,10 +141,13 @@ only in the data phase. A command is started only by a write of byte lane 0
 of CMD with any of bits [3:0] set. Any other write to CMD completes after one
 wait state with OKAY, also while the core is in reset. Writes of byte and
 halfword size change only the addressed bytes. Reads of unused addresses
-return 0, and writes to them or to read-only registers are ignored. A write
+return 0, and writes to them or to read-only registers are ignored. Reserved
+bits, and CMD, read 0. A write
 that starts a command holds hreadyout low until the core has acted on it, and
-completes with OKAY. If STATUS.CORE_RESET is 1 in its data phase, or turns 1
-before the write completes, it completes with a two-cycle ERROR response.
+completes with OKAY. If STATUS.CORE_RESET is 1 in its data phase before its
+last cycle, it completes with a two-cycle ERROR response. In the last cycle
+the core has already acted, and a CORE_RESET that turns 1 there leaves the
+OKAY.
 No other transfer gets ERROR. (Up to release 1.1 this paragraph said that
 every write of a nonzero value to CMD waits for the core. Only bits [3:0]
 start a command, in every release.) A read of STATUS returns CORE_RESET as it
@@ -193,8 +196,9 @@ STATUS.CORE_RESET      1 from hclk edge 2 (3) after rst_n   shows the core reset
                        most five hclk periods after rst_n
                        rises.
 CMD write that starts  ERROR while CORE_RESET is 1 in its   taken at hclk edge 1 and completed
-a command              data phase, and taken once it is 0   with OKAY when the core has acted
-                                                            on it, if the core runs
+a command              data phase, unless CORE_RESET turns  with OKAY when the core has acted
+                       1 only in the write's last cycle,    on it, if the core runs
+                       and taken once it is 0
 CMD write of IRQ_TEST  not affected: OKAY after one wait    taken at hclk edge 1, OKAY after
 alone                  state, and IRQ_STATUS[3] set         one wait state, and IRQ_STATUS[3]
                                                             set (release 1.2)
@@ -222,7 +226,8 @@ Offset   Name            Type  Reset       Fields
 0x010    CTRL            RW    0x00000000  [0] PHY_SEL (1 = C-PHY), [1] RX_EN,
                                            [2] TX_EN, [3] RX_VC_FILTER,
                                            [5:4] TX_VC, [7:6] RX_VC
-0x014    TX_PACKET       RW    0x16800024  [5:0] TX_DT, [31:16] TX_WC
+0x014    TX_PACKET       RW    0x16800024  [5:0] TX_DT, [31:16] TX_WC.
+                                           TX_DT must be 0x10 or more.
 0x018    TX_FRAME        RW    0x00000001  [15:0] TX_LINES
 0x01C    TX_BLANK        RW    0x00000008  [15:0] HBLANK
 0x020    RX_PACKET       RW    0x16800000  [31:16] RX_WC
@@ -269,8 +274,9 @@ IRQ_ENABLE[3] reads back as written. In release 1.1, CMD[4] has no effect and
 IRQ_ENABLE[3] and IRQ_STATUS[3] read 0. Release 1.3 changes no port or
 register: it behaves as release 1.2 in every cycle.
 
-The counters are 16 bits wide and stop at 0xFFFF. The line index counts long
-packets from 0 after each frame start. The word index is the payload word
+The counters are 16 bits wide and stop at 0xFFFF. TX_LINES in TX_COUNT0
+counts line bursts sent. The line index counts long packets from 0 after each
+frame start. It wraps from 0xFFFF to 0. The word index is the payload word
 within the line. The flags and FAIL registers are held until CLEAR.
 
 4.2 Commands
@@ -352,8 +358,12 @@ A long packet with no complete expected      counted as a missing line, the
 buffer                                       next buffer to complete is released
                                              unchecked
 Both expected buffers complete               the older line is taken first
-CMD write while STATUS.CORE_RESET is 1       ERROR response
-rst_n falling during a CMD write             ERROR response
+CMD write while STATUS.CORE_RESET is 1       ERROR response, unless CORE_RESET
+                                             turns 1 only in the write's last
+                                             cycle
+rst_n falling during a CMD write             ERROR response, unless CORE_RESET
+                                             turns 1 only in the write's last
+                                             cycle
 hresetn falling during a CMD write           the transfer is abandoned; the core
                                              either acts on the command whole or
                                              not at all

@@ -121,7 +121,8 @@ Byte   D-PHY                       C-PHY
 =====  ==========================  ==========================================
 
 The C-PHY header CRC is the CRC-16 of section 3.1 over header bytes 0 to 3.
-For DI = 0x24 and WC = 5,760 it is 0x07E5.
+For DI = 0x24 and WC = 5,760 it is 0x07E5. On receipt, byte 1 of a C-PHY
+header is checked only through the header CRC.
 
 3.3 Header ECC (D-PHY)
 ----------------------
@@ -254,9 +255,13 @@ A frame starts when a TX_START command arrives with TX_EN set. It is a frame
 start burst, TX_LINES long packet bursts and a frame end burst, each followed
 by HBLANK cycles with tx_valid low. HBLANK values below 8 act as 8. Each long
 packet has the data type TX_DT, virtual channel TX_VC and WC = TX_WC, and its
-payload is the first TX_WC bytes of one stimulus line. A line waits until its
-stimulus buffer is complete, which lengthens the gap before it and counts as a
-transmit stall.
+payload is the first TX_WC bytes of one stimulus line. The stimulus line
+must hold TX_WC bytes; bytes beyond its words are whatever the buffer holds.
+A line waits until its stimulus buffer is complete, which lengthens the gap
+before it and counts as a transmit stall. TX_LINES is compared with the lines
+sent at the end of each blanking, so a change during a frame acts from the
+next burst, and a count at or below the lines sent ends the frame with its
+frame end burst.
 
 The per-line overhead O is the number of cycles between the last payload word
 of one line and the first payload word of the next, at the minimum blanking.
@@ -303,6 +308,11 @@ line, released unchecked, or counted as a missing line when no expected
 buffer is complete. A dropped burst of one word uses no line. When a burst is
 dropped, every lane discards its words up to the first word of a burst that
 begins after the drop, and all lanes count their bursts from there together.
+A lane whose first word of a dropped burst comes after the drop is discarded
+with it, or taken as a burst of its own, which is dropped and counted again.
+A lane burst that no other used lane joins within DESKEW_DEPTH cycles is
+dropped and counted in RX_OVERRUNS, and a burst that follows it within
+4 x DESKEW_DEPTH idle cycles may be dropped with it.
 
 The burst ends when a lane whose burst has ended has no more words of it. The
 FIFOs and the burst counts are cleared after 4 x DESKEW_DEPTH cycles in which
@@ -330,7 +340,7 @@ arrives and no expected buffer is complete, RX_MISSING_LINES counts it and
 one line is owed. Owed lines are counted up to 65,535 and served first: each
 buffer that completes while a line is owed is released unchecked, so the
 following packets still meet their own lines. A frame start does not clear
-the count.
+the count. Nor does CLEAR.
 
 The payload, after the 48-to-64 gearbox on C-PHY, forms 64-bit words in
 stream order. Payload word k is compared with expected word k over the bytes
