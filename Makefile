@@ -826,7 +826,7 @@ g140-spare-slack: $(WORK)/platform.done
 # $(1) table, $(2) reach file, $(3) work folder
 define g140_bin_reach
 	mkdir -p $(3)
-	$(PYTHON) scripts/register_slack.py bins $(1) $(3)/budget_bins.txt --step $(G140_BUDGET_STEP)
+	$(PYTHON) scripts/register_slack.py bins $(1) $(3)/budget_bins.txt --step $(G140_BUDGET_STEP) $(if $(4),--extra $(4))
 	WORK_DIR=$(3)/reach RC_FILE=$(PLATFORM_DIR)/setRC.tcl TIMING_REPORT=$(3)/budget_bins.txt \
 	  LIBERTY=$(LP_REACH_LIBERTY) INPUT_SLEW=$(SPARE_INPUT_SLEW) SPARE_CELLS="$(SPARE_REACH_CELLS)" MARGIN=0 \
 	  CLOCKS="$$(awk '!/^#/ { print $$1 }' $(3)/budget_bins.txt)" DERATE=$(SPARE_DERATE) STEP=5 LONGEST=2000 \
@@ -1027,6 +1027,7 @@ check-compact-sources: $(G140_SOURCE)/design.json
 # The project's own harnesses at the grade's period, for the steps of 1.4.
 # Scan shift keeps its own clock.
 G140_SIM := DESIGN_JSON=$(G140_SOURCE)/design.json SIM_PERIOD_NS=$(G140_BENCH_PERIOD)
+REPAIR_SIM = DESIGN_JSON=$(REPAIR_GRADED)/design.json SIM_PERIOD_NS=$(G140_BENCH_PERIOD)
 
 # =============================================================================
 # Release 2.0: layout
@@ -1092,16 +1093,140 @@ compact-spare-slack: $(WORK)/platform.done
 	  --source "the sign-off run in $(COMPACT_SLACK_SIGNOFF)"
 
 # =============================================================================
+# Release 2.1: repaired sources
+# =============================================================================
+
+# The fourth RTL patch mends the receive and transmit faults at configuration
+# changes and CLEAR, and its bench patch adds a test of each. Both apply after
+# release 1.3's patches, which stay as released. The copy is graded to the
+# 140 MHz period as 1.4's is, and its synthesized netlist is the reference of
+# its equivalence check.
+REPAIR_RTL_WORK  := build/repair
+REPAIR_SOURCE    := $(REPAIR_RTL_WORK)/src
+REPAIR_GRADED    := $(REPAIR_RTL_WORK)/graded
+REPAIR_PATCHES   := $(LP_PATCHES) eco/rtl_2.1.patch eco/tb_2.1.patch
+REPAIR_RTL_FILES  = $(addprefix $(REPAIR_SOURCE)/,$(RTL_FILES))
+
+.PHONY: repair-source repair-graded check-repair-sources repair-bench-faults repair-bench-faults-case
+
+$(REPAIR_RTL_WORK)/source.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard tb/*) $(REPAIR_PATCHES) design.json scripts/eco_source.sh,$(REPAIR_PATCHES))
+
+$(REPAIR_SOURCE)/design.json: $(REPAIR_RTL_WORK)/source.stamp
+	bash scripts/eco_source.sh $(REPAIR_SOURCE) $(REPAIR_PATCHES)
+
+repair-source: $(REPAIR_SOURCE)/design.json
+
+$(REPAIR_RTL_WORK)/graded.stamp: $(REPAIR_SOURCE)/design.json FORCE
+	$(call stamp,$(REPAIR_RTL_WORK)/source.stamp $(REPAIR_SOURCE)/design.json scripts/grade_source.py,$(G140_BENCH_PERIOD) \
+	  $(G140_PERIOD) $(G140_SDC))
+
+$(REPAIR_GRADED)/design.json: $(REPAIR_RTL_WORK)/graded.stamp
+	$(PYTHON) scripts/grade_source.py --source $(REPAIR_SOURCE) --target $(REPAIR_GRADED) --clock clk \
+	  --period-ns $(G140_BENCH_PERIOD) --target-ns $(G140_PERIOD) --sdc $(G140_SDC)
+
+repair-graded: $(REPAIR_GRADED)/design.json
+
+REPAIR_CONFIG := signoff/$(DESIGN)_repair.toml
+
+# =============================================================================
+# Release 2.1: layout
+# =============================================================================
+
+# The repaired RTL laid out afresh by release 2.0's flow and settings, in 2.0's
+# outline with its pin positions, with the settings of flow/repair.mk in a
+# build folder of its own
+REPAIR_WORK    := build/$(DESIGN)_repair
+REPAIR_RESULTS := $(REPAIR_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+REPAIR_FLOW     = $(MAKE) --no-print-directory WORK=$(REPAIR_WORK) FLOW_SETTINGS=flow/repair.mk \
+                    RTL_FILES="$(REPAIR_RTL_FILES)"
+REPAIR_PLACED  := $(REPAIR_WORK)/3_4_place_resized.def
+
+# The spare slack table, from release 2.1's own layout
+REPAIR_SPARE_SLACK := flow/repair_spare_slack.txt
+
+.PHONY: $(addprefix repair-,$(LP_STAGES))
+
+$(addprefix repair-,$(LP_STAGES)): repair-%: $(REPAIR_SOURCE)/design.json $(REPAIR_GRADED)/design.json \
+    $(REPAIR_WORK)/reach.txt $(REPAIR_WORK)/spare_reach.txt
+	$(REPAIR_FLOW) $*
+	if [ -f $(REPAIR_RESULTS)/3_4_place_resized.odb ] && \
+	   [ ! -f $(REPAIR_PLACED) -o $(REPAIR_RESULTS)/3_4_place_resized.odb -nt $(REPAIR_PLACED) ]; then \
+	  $(call write_def,$(REPAIR_RESULTS)/3_4_place_resized.odb,$(REPAIR_PLACED)); \
+	fi
+
+$(REPAIR_WORK)/reach.txt: $(LPB_WORK)/reach.txt
+	mkdir -p $(REPAIR_WORK)
+	cp $< $@
+
+# Every clk budget of 2.1's table lies above the 0.40 ns cap of flow/g140.mk
+# (the least is 0.533 ns), so the reach file also holds the caps' bins
+REPAIR_REACH_INPUTS := $(subst $(G140_SPARE_SLACK),$(REPAIR_SPARE_SLACK),$(G140_REACH_INPUTS))
+REPAIR_CAP_BINS     := 0.40 3.40
+
+$(REPAIR_WORK)/spare_reach.stamp: $(WORK)/platform.done FORCE
+	$(call stamp,$(REPAIR_REACH_INPUTS),$(G140_REACH_ENV) $(REPAIR_CAP_BINS))
+
+$(REPAIR_WORK)/spare_reach.txt: $(REPAIR_WORK)/spare_reach.stamp
+	$(call g140_bin_reach,$(REPAIR_SPARE_SLACK),$@,$(REPAIR_WORK)/spare_reach,$(REPAIR_CAP_BINS))
+
+# The table comes from the sign-off run of a 2.1 layout, named by
+# REPAIR_SLACK_SIGNOFF, with the margin and the left-out registers of 1.4
+REPAIR_SLACK_SIGNOFF ?= build/signoff/$(DESIGN)_repair
+
+.PHONY: repair-spare-slack
+
+repair-spare-slack: $(WORK)/platform.done
+	$(call g140_register_timing,$(REPAIR_SLACK_SIGNOFF),,$(REPAIR_WORK)/slack)
+	$(PYTHON) scripts/register_slack.py table $(REPAIR_WORK)/slack/register_timing.tsv $(REPAIR_SPARE_SLACK) \
+	  --target repair-spare-slack --margin $(SPARE_MARGIN) $(G140_LEAVE_OUT) \
+	  --source "the sign-off run in $(REPAIR_SLACK_SIGNOFF)"
+
+# =============================================================================
+# Release 2.1: tests of the repair
+# =============================================================================
+
+# Each test that the 2.1 bench adds must fail on release 2.0's RTL, which has
+# the faults, with its own check name in the run that holds it. The copy is
+# 2.0's sources with the 2.1 bench patch alone.
+REPAIR_FAULT_SOURCE := $(REPAIR_RTL_WORK)/faulty
+REPAIR_FAULT_CHECKS := clear_fail_record:byte_errors tx_config_change:dphy_frame tx_phy_gap:cphy_frame \
+                       rx_enable_change:skew
+
+$(REPAIR_FAULT_SOURCE)/design.json: $(REPAIR_RTL_WORK)/source.stamp
+	bash scripts/eco_source.sh $(REPAIR_FAULT_SOURCE) $(LP_PATCHES) eco/tb_2.1.patch
+
+repair-bench-faults: $(REPAIR_FAULT_SOURCE)/design.json
+	DESIGN_JSON=$(REPAIR_FAULT_SOURCE)/design.json SIM_PERIOD_NS=$(G140_BENCH_PERIOD) \
+	  BENCH_DIR=$(REPAIR_RTL_WORK)/fault_runs bash scripts/bench_faults.sh $(REPAIR_FAULT_CHECKS)
+
+# On the repaired sources every such run passes, so the same check must fail
+# there with each test reported as not caught
+REPAIR_FAULT_COUNT := $(words $(REPAIR_FAULT_CHECKS))
+
+repair-bench-faults-case: $(REPAIR_SOURCE)/design.json
+	@mkdir -p $(REPAIR_RTL_WORK)
+	@if DESIGN_JSON=$(REPAIR_SOURCE)/design.json SIM_PERIOD_NS=$(G140_BENCH_PERIOD) \
+	    BENCH_DIR=$(REPAIR_RTL_WORK)/case_runs bash scripts/bench_faults.sh $(REPAIR_FAULT_CHECKS) \
+	    > $(REPAIR_RTL_WORK)/case.log 2>&1; then \
+	  echo "bench_faults_mended: passed as caught"; exit 1; \
+	fi
+	@grep -q "^0 of $(REPAIR_FAULT_COUNT) checks caught, $(REPAIR_FAULT_COUNT) not caught, 0 errors" \
+	    $(REPAIR_RTL_WORK)/case.log || \
+	  { echo "bench_faults_mended: failed, but not with every test uncaught, see $(REPAIR_RTL_WORK)/case.log"; exit 1; }
+	@echo "bench_faults_mended: every test reported as not caught, as expected"
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 
 # The views come from the final database and from the sign-off run on it,
 # whose folder SIGNOFF_DIR names: the GDS, abstract, pin order, netlists and
 # SPEF, flat constraints and a Liberty model for each mode and corner, and the
-# workload power at each corner. They are release 2.0's, from its own
-# layout, unless RELEASE names 1.0, 1.1, 1.2, 1.3, 1.3.1 or 1.4. The 1.2 base is no
-# release of its own, since its change is in the 1.2 views.
-RELEASE ?= 2.0
+# workload power at each corner. They are release 2.1's, from its own
+# layout, unless RELEASE names 1.0, 1.1, 1.2, 1.3, 1.3.1, 1.4 or 2.0. The 1.2
+# base is no release of its own, since its change is in the 1.2 views.
+RELEASE ?= 2.1
 
 ifeq ($(RELEASE),1.0)
 SIGNOFF_DIR    ?= build/signoff/$(DESIGN)
@@ -1138,12 +1263,20 @@ VIEW_DEF       ?= $(G140_WORK)/6_final.def
 VIEW_FINAL_GDS ?= $(G140_WORK)/6_final.gds
 VIEW_SDC_func  ?= constraints/csi2_pec_140.sdc $(FLOW_SCAN_SDC)
 VIEW_SDC_shift ?= constraints/csi2_pec_140_shift.sdc $(FLOW_SCAN_SDC)
-else
+else ifeq ($(RELEASE),2.0)
 SIGNOFF_DIR    ?= build/signoff/$(DESIGN)_compact
 VIEWS          ?= $(COMPACT_WORK)/views
 VIEW_ODB       ?= $(COMPACT_RESULTS)/6_final.odb
 VIEW_DEF       ?= $(COMPACT_WORK)/6_final.def
 VIEW_FINAL_GDS ?= $(COMPACT_WORK)/6_final.gds
+VIEW_SDC_func  ?= constraints/csi2_pec_140.sdc $(FLOW_SCAN_SDC)
+VIEW_SDC_shift ?= constraints/csi2_pec_140_shift.sdc $(FLOW_SCAN_SDC)
+else
+SIGNOFF_DIR    ?= build/signoff/$(DESIGN)_repair
+VIEWS          ?= $(REPAIR_WORK)/views
+VIEW_ODB       ?= $(REPAIR_RESULTS)/6_final.odb
+VIEW_DEF       ?= $(REPAIR_WORK)/6_final.def
+VIEW_FINAL_GDS ?= $(REPAIR_WORK)/6_final.gds
 VIEW_SDC_func  ?= constraints/csi2_pec_140.sdc $(FLOW_SCAN_SDC)
 VIEW_SDC_shift ?= constraints/csi2_pec_140_shift.sdc $(FLOW_SCAN_SDC)
 endif
@@ -1887,21 +2020,21 @@ power-split-case: $(WORK)/platform.done
 # own global route of the placement that the flow routed
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(NUM_CORES)
 
-# The pictures show the layout of the latest release, 2.0's, its clock tree
-# by gating domain and its congestion at global routing, and those of
-# releases 1.4 and 1.3.1 under names of their own. Each release's flow runs
-# through its own targets, so these are drawn from its DEF as it stands
-# (make compact-gds, g140-gds or lpb-gds first).
-IMAGE_DEF_2.0   = $(COMPACT_WORK)/6_final.def
+# The pictures show the layout of the latest release, 2.1's, in 2.0's
+# floorplan, its clock tree by gating domain and its congestion at global
+# routing, and those of releases 1.4 and 1.3.1 under names of their own.
+# Each release's flow runs through its own targets, so these are drawn from
+# its DEF as it stands (make repair-gds, g140-gds or lpb-gds first).
+IMAGE_DEF_2.1   = $(REPAIR_WORK)/6_final.def
 IMAGE_DEF_1.4   = $(G140_WORK)/6_final.def
 IMAGE_DEF_1.3.1 = $(LPB_WORK)/6_final.def
 
 doc/layout.png: scripts/layout_image.tcl FORCE
-	DEF=$(IMAGE_DEF_2.0) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+	DEF=$(IMAGE_DEF_2.1) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/layout_image.tcl
 
 doc/clock_tree.png: scripts/clock_image.tcl FORCE
-	DEF=$(IMAGE_DEF_2.0) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+	DEF=$(IMAGE_DEF_2.1) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/clock_image.tcl
 
 doc/layout_%.png: scripts/layout_image.tcl FORCE
@@ -1917,8 +2050,8 @@ doc/spares.png: $(SPARE_FINAL)/6_final.gds scripts/spare_image.tcl
 	DEF=$(SPARE_FINAL)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/spare_image.tcl
 
-# Release 2.0's congestion at global routing, and release 1.0's
-doc/congestion.png: $(COMPACT_WORK)/5_1_grt.def scripts/congestion_image.tcl flow/global_route.tcl
+# Release 2.1's congestion at global routing, and release 1.0's
+doc/congestion.png: $(REPAIR_WORK)/5_1_grt.def scripts/congestion_image.tcl flow/global_route.tcl
 	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/congestion_image.tcl
 
@@ -1992,13 +2125,16 @@ sim-cases: $(GATE_NETLIST)
 # Each partial run writes a folder of its own, so that it never empties a
 # whole run's folder, which the views read
 check-sources:
-	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_main
+	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci_main
 
 check-eco-sources: $(ECO_SOURCE)/design.json
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/ci_eco
 
+# The 1.2 base and release 1.3.1 run the sources and bench of 1.1 and 1.3,
+# which check-eco-sources and check-lp-sources run, so their own steps take
+# the lock and the design alone
 check-spare-sources: $(ECO_SOURCE)/design.json
-	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_spare.toml --only lock,design,bench --out build/signoff/ci_spare
+	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_spare.toml --only lock,design --out build/signoff/ci_spare
 
 check-metal-sources: $(METAL_SOURCE)/design.json
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_metal.toml --only lock,design,bench --out build/signoff/ci_metal
@@ -2007,10 +2143,35 @@ check-lp-sources: $(LP_SOURCE)/design.json
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_lp.toml --only lock,design,bench --out build/signoff/ci_lp
 
 check-lpb-sources: $(LP_SOURCE)/design.json
-	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_lpb.toml --only lock,design,bench --out build/signoff/ci_lpb
+	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_lpb.toml --only lock,design --out build/signoff/ci_lpb
+
+# The delivered release, 2.1, with coverage and mutants of the RTL that ships
+check-repair-sources: $(REPAIR_GRADED)/design.json
+	$(SIGNOFF_ENV) signoff run $(REPAIR_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_repair
 
 early: $(WORK)/3_place.def
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --early $(WORK)/3_place.def --out build/signoff/ci_early
+
+# The delivered release's placement and its checks: the flow check with its
+# 140 MHz constraints, the layout check with its own layout limits, the
+# equivalence of its placed netlist with its repaired RTL, and the early
+# sign-off of its configuration
+.PHONY: repair-check-flow repair-check-layout repair-equiv repair-early
+
+repair-check-flow: repair-place
+	$(REPAIR_FLOW) check-flow FUNC_SDC_FILES="$(G140_MODE_func)"
+
+# The region limits hold on the placement before the spare clusters join it,
+# as in make signoff, and the other layout checks on the placement with them
+repair-check-layout: repair-place
+	$(REPAIR_FLOW) utilization PLACED_DEF=$(REPAIR_PLACED) FINAL_DEF= LAYOUT_LIMITS=flow/compact_layout_limits.tcl
+	$(REPAIR_FLOW) check-layout LAYOUT_STAGE=spared LAYOUT_LIMITS=flow/compact_layout_limits.tcl
+
+repair-equiv: repair-place
+	$(REPAIR_FLOW) equiv
+
+repair-early: repair-place
+	$(SIGNOFF_ENV) signoff run $(REPAIR_CONFIG) --early $(REPAIR_WORK)/3_place.def --out build/signoff/ci_repair_early
 
 # The whole sign-off on a final layout, then the project's own checks on the
 # same layout: release 1.0's, the release 1.1 ECO's with its patched RTL,
@@ -2124,6 +2285,43 @@ COMPACT_LAYOUT := SIGNOFF_CONFIG=signoff/$(DESIGN)_compact.toml LAYOUT_DEF=$(COM
                   G140_REACH_SIGNOFF=build/signoff/$(DESIGN)_compact G140_REACH_DEF=$(COMPACT_WORK)/6_final.def \
                   G140_REACH_CHECK=$(COMPACT_WORK)/reach_signoff G140_REACH_CASES=$(COMPACT_WORK)/reach_cases
 
+# Release 2.1 is judged by release 2.0's steps on its own layout, with 2.0's
+# layout limits and spare slack table and its power beside 2.0's, and its
+# bench tests must fail on 2.0's RTL
+REPAIR_STEPS   := utilization-limits-case check-layout-limits-case clock-edges sram-lead-case $(CROSSING_STEPS) \
+                  g140-spare-reach g140-spare-reach-case check-clock-room lp-trial-count repair-power-split \
+                  hold-cells port-skew-table correlation repair-bench-faults repair-bench-faults-case \
+                  check-release-defs check-release-defs-case
+REPAIR_LAYOUT  := SIGNOFF_CONFIG=signoff/$(DESIGN)_repair.toml LAYOUT_DEF=$(REPAIR_WORK)/6_final.def \
+                  LAYOUT_STAGE=final FINAL_DEF=$(REPAIR_WORK)/6_final.def FINAL_GDS=$(REPAIR_WORK)/6_final.gds \
+                  FINAL_ODB=$(REPAIR_RESULTS)/6_final.odb PLACED_DEF=$(REPAIR_PLACED) GATE_NETLIST=$(REPAIR_WORK)/6_final.v \
+                  LAYOUT_LIMITS=flow/compact_layout_limits.tcl \
+                  $(REPAIR_SIM) PARASITICS=build/signoff/$(DESIGN)_repair/parasitics \
+                  SIM_WORK=$(REPAIR_WORK)/sim MEASURE_DIR=$(REPAIR_WORK)/measure GDS_CASES=$(REPAIR_WORK)/gds_cases \
+                  LAYOUT_CASES=$(REPAIR_WORK)/layout_cases SRAM_MIN_LEAD_slow_1p08V_125C=0.35 \
+                  SRAM_MIN_LEAD_fast_1p32V_m40C=0.040 MODE_SDC_func="$(G140_MODE_func)" FUNC_SDC_FILES="$(G140_MODE_func)" \
+                  MODE_SDC_shift="$(G140_MODE_shift)" CLOCK_ROOM_DEF=$(REPAIR_WORK)/6_final.def \
+                  LP_CHECK_CASES=$(REPAIR_WORK)/check_cases TRIAL_DEF=$(REPAIR_WORK)/6_final.def \
+                  TRIAL_REACH=$(REPAIR_WORK)/reach.txt TRIAL_EDGE=1 \
+                  TRIAL_SPEF=build/signoff/$(DESIGN)_repair/parasitics/slow_1p08V_125C.spef \
+                  TRIAL_STUB_RC=flow/lpb_layer_rc.tcl CORRELATION_WORK=$(REPAIR_WORK) \
+                  CORRELATION_SIGNOFF=build/signoff/$(DESIGN)_repair LAYER_RC=flow/lpb_layer_rc.tcl \
+                  CORRELATION_CAP_SCALE=1 CROSSING_DEF=$(REPAIR_WORK)/6_final.def \
+                  CROSSING_SPEF=build/signoff/$(DESIGN)_repair/parasitics/slow_1p08V_125C.spef \
+                  CROSSING_DIR=$(REPAIR_WORK)/crossing_coverage CLOCK_LIMITS_FILE=signoff/$(DESIGN)_140.limits.toml \
+                  G140_REACH_SIGNOFF=build/signoff/$(DESIGN)_repair G140_REACH_DEF=$(REPAIR_WORK)/6_final.def \
+                  G140_REACH_CHECK=$(REPAIR_WORK)/reach_signoff G140_REACH_CASES=$(REPAIR_WORK)/reach_cases
+
+# Release 2.1's power by category beside release 2.0's
+.PHONY: repair-power-split
+
+repair-power-split:
+	$(MAKE) --no-print-directory power-split POWER_SIGNOFF=build/signoff/$(DESIGN)_compact \
+	  POWER_NETLIST=$(COMPACT_WORK)/6_final.v POWER_SPLIT=build/power/release_2.0 POWER_NAME=2.0
+	$(MAKE) --no-print-directory power-split POWER_SIGNOFF=build/signoff/$(DESIGN)_repair \
+	  POWER_NETLIST=$(REPAIR_WORK)/6_final.v POWER_SPLIT=build/power/release_2.1 POWER_NAME=2.1 \
+	  POWER_COMPARE=build/power/release_2.0.tsv POWER_COMPARE_NAME=2.0
+
 # Release 2.0's power by category beside release 1.4's
 .PHONY: compact-power-split
 
@@ -2170,7 +2368,8 @@ lp-power-split:
 # runs, whose hashes make release-defs writes to runs/release_defs.sha256. The
 # check must fail on a copy of a DEF with one changed byte.
 RELEASE_DEFS      := $(WORK)/6_final.def $(ECO_FINAL)/6_final.def $(SPARE_FINAL)/6_final.def $(METAL_WORK)/6_final.def \
-                     $(LP_WORK)/6_final.def $(LPB_WORK)/6_final.def $(G140_WORK)/6_final.def
+                     $(LP_WORK)/6_final.def $(LPB_WORK)/6_final.def $(G140_WORK)/6_final.def \
+                     $(COMPACT_WORK)/6_final.def
 RELEASE_DEFS_FILE := runs/release_defs.sha256
 
 .PHONY: release-defs check-release-defs check-release-defs-case
@@ -2210,7 +2409,7 @@ signoff-run: $(FINAL_GDS)
 # before, and releases 1.3 to 2.0 by their own flows. The eight are then
 # judged side by side, each with its own sign-off folder and step folders,
 # and each writes its steps' log.
-SIGNOFF_RELEASES := 1.0 1.1 1.2-base 1.2 1.3 1.3.1 1.4 2.0
+SIGNOFF_RELEASES := 1.0 1.1 1.2-base 1.2 1.3 1.3.1 1.4 2.0 2.1
 SIGNOFF_PARALLEL ?= 8
 SIGNOFF_LOGS     := build/signoff/steps
 
@@ -2222,6 +2421,7 @@ RELEASE_LAYOUT_1.3      = $(LP_LAYOUT)
 RELEASE_LAYOUT_1.3.1    = $(LPB_LAYOUT)
 RELEASE_LAYOUT_1.4      = $(G140_LAYOUT)
 RELEASE_LAYOUT_2.0      = $(COMPACT_LAYOUT)
+RELEASE_LAYOUT_2.1      = $(REPAIR_LAYOUT)
 RELEASE_STEPS_1.0       = $(SIGNOFF_STEPS)
 RELEASE_STEPS_1.1       = $(SIGNOFF_STEPS) $(ECO_STEPS)
 RELEASE_STEPS_1.2-base  = $(SIGNOFF_STEPS) $(SPARE_STEPS)
@@ -2231,6 +2431,7 @@ RELEASE_STEPS_1.3       = $(SIGNOFF_STEPS) $(LP_STEPS)
 RELEASE_STEPS_1.3.1     = $(SIGNOFF_STEPS) $(LPB_STEPS)
 RELEASE_STEPS_1.4       = $(SIGNOFF_STEPS) $(G140_STEPS)
 RELEASE_STEPS_2.0       = $(SIGNOFF_STEPS) $(COMPACT_STEPS)
+RELEASE_STEPS_2.1       = $(SIGNOFF_STEPS) $(REPAIR_STEPS)
 
 # Steps that read another release's sign-off output (its power table, its
 # parasitics for a case) start only once that release's sign-off run has
@@ -2239,6 +2440,7 @@ RELEASE_READS_1.3   := 1.2
 RELEASE_READS_1.3.1 := 1.3
 RELEASE_READS_1.4   := 1.3 1.3.1
 RELEASE_READS_2.0   := 1.3 1.3.1 1.4
+RELEASE_READS_2.1   := 1.3 1.3.1 1.4 2.0
 
 .PHONY: signoff-layouts $(addprefix signoff-release-,$(SIGNOFF_RELEASES)) $(addprefix signoff-run-,$(SIGNOFF_RELEASES))
 
@@ -2251,6 +2453,7 @@ signoff-layouts: $(WORK)/6_final.gds $(ECO_FINAL)/counts.txt $(SPARE_FINAL)/coun
 	$(MAKE) --no-print-directory lpb-gds
 	$(MAKE) --no-print-directory g140-source g140-gds
 	$(MAKE) --no-print-directory compact-gds
+	$(MAKE) --no-print-directory repair-gds
 
 # Every step runs, also after a failed one. The targets themselves pass and
 # leave the count of failed steps for the summary. The sign-off run is a
@@ -2304,9 +2507,9 @@ signoff: signoff-layouts
 # did. Once the flow has failed, the steps on its placement count as failed
 # without running, since they would judge an older placement.
 CI_STEPS  := check-sources check-eco-sources check-spare-sources check-metal-sources check-lp-sources check-lpb-sources \
-             check-140-sources check-compact-sources place check-flow \
-             check-layout equiv early
-CI_PLACED := check-flow check-layout equiv early
+             check-140-sources check-compact-sources check-repair-sources repair-place repair-check-flow \
+             repair-check-layout repair-equiv repair-early
+CI_PLACED := repair-check-flow repair-check-layout repair-equiv repair-early
 
 ci:
 	@passed=0; failed=0; placed=1; begin=$$(date +%s); \
@@ -2319,7 +2522,7 @@ ci:
 	    passed=$$((passed + 1)); verdict=PASS; \
 	  else \
 	    failed=$$((failed + 1)); verdict=FAIL; \
-	    [ $$step = place ] && placed=0; \
+	    [ $$step = repair-place ] && placed=0; \
 	  fi; \
 	  echo "=== $$step: $$verdict in $$(( $$(date +%s) - start )) s"; \
 	done; \

@@ -326,10 +326,10 @@ proc legalize {cells} {
   }
 }
 
-# Spare names carry the cluster in two digits
+# Spare names carry the cluster in two digits, three from cluster 100 on
 proc spare_name {cluster kind index} {
-  if {$cluster > 99} {
-    utl::error FLW 1862 "more than 100 spare clusters"
+  if {$cluster > 999} {
+    utl::error FLW 1862 "more than 1,000 spare clusters"
   }
   format "spare_%02d_%s_%d" $cluster $kind $index
 }

@@ -48,10 +48,11 @@ if {[catch {region_utilization $block} regions]} {
   fault "utilization: $regions"
   set regions {}
 }
-# The limit holds at placement. The clock tree, repair and antenna cells add
-# to the routed figures, which are printed here and judged with the starting
-# figures by the utilization check.
-set placed_layout [expr {![info exists ::env(LAYOUT_STAGE)] || $::env(LAYOUT_STAGE) ne "final"}]
+# The limit holds at placement. Spare clusters, the clock tree, repair and
+# antenna cells add to the figures of a placement with spares (stage spared)
+# and of the routed layout (final), which are printed here and judged with
+# the starting figures by the utilization check.
+set placed_layout [expr {![info exists ::env(LAYOUT_STAGE)] || $::env(LAYOUT_STAGE) eq "placed"}]
 dict for {name figures} $regions {
   lassign $figures cells free
   set use [expr {100.0 * $cells / $free}]

@@ -140,6 +140,9 @@ def bins(arguments):
         steps = math.floor(budget / arguments.step + 1e-6)
         if steps >= 1:
             values.add(steps)
+    # Budgets that the placement caps to, which no register may hold
+    for budget in arguments.extra:
+        values.add(math.floor(budget / arguments.step + 1e-6))
     if not values:
         fail(f"no register of {arguments.table} has a budget of {arguments.step} ns or more")
     with open(arguments.output, "w") as handle:
@@ -165,6 +168,7 @@ def main():
     binned.add_argument("table")
     binned.add_argument("output")
     binned.add_argument("--step", type=float, default=0.05)
+    binned.add_argument("--extra", type=float, nargs="*", default=[], help="further budgets in ns, such as the caps")
     arguments = parser.parse_args()
     return table(arguments) if arguments.command == "table" else bins(arguments)
 

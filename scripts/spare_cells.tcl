@@ -3,17 +3,17 @@
 # -----------------------------------------------------------------------------
 
 # Spare cells are named spare_NN_KIND_I, their tie cells spare_NN_tie_I and
-# the tie nets spare_NN_tie_I_net. A spare is unused while every input but a
+# the tie nets spare_NN_tie_I_net, with NN of two or three digits. A spare is unused while every input but a
 # flop's clock is on a spare tie net.
 proc spare_fields {name} {
-  if {![regexp {^spare_([0-9]{2})_([a-z0-9]+)_([0-9]+)$} $name -> cluster kind index]} {
+  if {![regexp {^spare_([0-9]{2,3})_([a-z0-9]+)_([0-9]+)$} $name -> cluster kind index]} {
     return {}
   }
   list [scan $cluster %d] $kind $index
 }
 
 proc is_spare_tie_net {net} {
-  expr {$net ne "NULL" && [regexp {^spare_[0-9]{2}_tie_[0-9]+_net$} [$net getName]]}
+  expr {$net ne "NULL" && [regexp {^spare_[0-9]{2,3}_tie_[0-9]+_net$} [$net getName]]}
 }
 
 proc is_unused_spare {inst} {
