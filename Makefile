@@ -2164,8 +2164,8 @@ repair-check-flow: repair-place
 # The region limits hold on the placement before the spare clusters join it,
 # as in make signoff, and the other layout checks on the placement with them
 repair-check-layout: repair-place
-	$(REPAIR_FLOW) utilization PLACED_DEF=$(REPAIR_PLACED) FINAL_DEF= LAYOUT_LIMITS=flow/compact_layout_limits.tcl
-	$(REPAIR_FLOW) check-layout LAYOUT_STAGE=spared LAYOUT_LIMITS=flow/compact_layout_limits.tcl
+	$(REPAIR_FLOW) utilization PLACED_DEF=$(REPAIR_PLACED) FINAL_DEF= LAYOUT_LIMITS=flow/repair_layout_limits.tcl
+	$(REPAIR_FLOW) check-layout LAYOUT_STAGE=spared LAYOUT_LIMITS=flow/repair_layout_limits.tcl
 
 repair-equiv: repair-place
 	$(REPAIR_FLOW) equiv
@@ -2295,7 +2295,7 @@ REPAIR_STEPS   := utilization-limits-case check-layout-limits-case clock-edges s
 REPAIR_LAYOUT  := SIGNOFF_CONFIG=signoff/$(DESIGN)_repair.toml LAYOUT_DEF=$(REPAIR_WORK)/6_final.def \
                   LAYOUT_STAGE=final FINAL_DEF=$(REPAIR_WORK)/6_final.def FINAL_GDS=$(REPAIR_WORK)/6_final.gds \
                   FINAL_ODB=$(REPAIR_RESULTS)/6_final.odb PLACED_DEF=$(REPAIR_PLACED) GATE_NETLIST=$(REPAIR_WORK)/6_final.v \
-                  LAYOUT_LIMITS=flow/compact_layout_limits.tcl \
+                  LAYOUT_LIMITS=flow/repair_layout_limits.tcl \
                   $(REPAIR_SIM) PARASITICS=build/signoff/$(DESIGN)_repair/parasitics \
                   SIM_WORK=$(REPAIR_WORK)/sim MEASURE_DIR=$(REPAIR_WORK)/measure GDS_CASES=$(REPAIR_WORK)/gds_cases \
                   LAYOUT_CASES=$(REPAIR_WORK)/layout_cases SRAM_MIN_LEAD_slow_1p08V_125C=0.35 \
