@@ -118,6 +118,23 @@ csi2_pec_metal,setup_slack_ns,0.563171
 csi2_pec_metal,synth_cells,18667
 csi2_pec_metal,timed_endpoints,28701
 csi2_pec_metal,wire_length_um,2.23873e+06
+csi2_pec_repair,bench_rx_cphy_line_cycles,960
+csi2_pec_repair,bench_rx_dphy_line_cycles,720
+csi2_pec_repair,bench_tx_cphy_line_cycles,960
+csi2_pec_repair,bench_tx_dphy_line_cycles,720
+csi2_pec_repair,cell_area_um2,626759
+csi2_pec_repair,core_area_um2,2.1736e+06
+csi2_pec_repair,die_area_um2,2.23969e+06
+csi2_pec_repair,excepted_endpoints,4458
+csi2_pec_repair,exceptions,22
+csi2_pec_repair,hold_slack_ns,0.061789
+csi2_pec_repair,max_delays_ns,7.143
+csi2_pec_repair,period_ns,7.143
+csi2_pec_repair,power_mw,74.093
+csi2_pec_repair,setup_slack_ns,0.243986
+csi2_pec_repair,synth_cells,18795
+csi2_pec_repair,timed_endpoints,29824
+csi2_pec_repair,wire_length_um,2.27512e+06
 csi2_pec_spare,bench_rx_cphy_line_cycles,960
 csi2_pec_spare,bench_rx_dphy_line_cycles,720
 csi2_pec_spare,bench_tx_cphy_line_cycles,960
