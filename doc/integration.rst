@@ -130,9 +130,10 @@ constraints below, at 40 ns, with 10 ns budgets on the scan ports.
 7 Views
 =======
 
-``make views`` writes the views below into ``build/csi2_pec/views/`` from
-the final database and the sign-off run on it (so it follows ``make
-signoff``), and checks each against the final layout.
+``make views RELEASE=1.0`` writes the views below into
+``build/csi2_pec/views/`` from the final database and the sign-off run on it
+(so it follows ``make signoff``), and checks each against the final layout.
+Each later release's views have the same files in its own build folder.
 
 ======================  ====================================================
 View                    File
@@ -216,10 +217,8 @@ scan chains 1 and 2 (clk) grow by 1 and 10 flops, and chain 7 (hclk) by 6,
 to 6,100 flops in all. The chip's scan patterns must be generated again for
 the new chain lengths.
 
-``make views`` writes release 1.1's views from the ECO database into
-``build/csi2_pec_eco/views/``, and ``make views RELEASE=1.0`` still writes
-release 1.0's, from the 1.0 database that the build makes exactly as
-released.
+``make views RELEASE=1.1`` writes release 1.1's views from the ECO database
+into ``build/csi2_pec_eco/views/``.
 
 9 Release 1.2
 =============
@@ -435,9 +434,8 @@ fast_1p32V_m40C     90.60        41.19        78.09
 Sign-off's own typical figure is 72.359 mW, against the goal of 75.0 mW.
 The 1.3.1 figures are at 120 MHz.
 
-In run G6 the 1.4 views passed all eight view checks (``make views``, which
-writes them to ``build/csi2_pec_140/views``). ``make views RELEASE=1.3.1``
-writes 1.3.1's as before.
+In run G6 the 1.4 views passed all eight view checks (``make views
+RELEASE=1.4``, which writes them to ``build/csi2_pec_140/views``).
 
 The scan chains are stitched by place in the new layout, so the chip's scan
 patterns must be generated again. The spare clusters (87) are placed by each
@@ -501,13 +499,56 @@ budgets assume (plan, section 14), 0.120 ns at the fast corner.
 
 The chip must take every view from the 2.0 layout: the GDS, the abstract,
 the netlists, the SPEF, the Liberty models of both modes at the three
-corners and the constraints, which are 1.4's. ``make views`` writes them to
-``build/csi2_pec_compact/views``, and ``make views RELEASE=1.4`` still
-writes 1.4's. The scan chains are stitched by place in the new layout, so
+corners and the constraints, which are 1.4's. ``make views RELEASE=2.0``
+writes them to ``build/csi2_pec_compact/views``. The scan chains are stitched by place in the new layout, so
 the chip's scan patterns must be generated again. The spare clusters (89)
 are placed by each register's own reach from 2.0's own slack.
 
-14 Not checked
+14 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with four receive and transmit faults of the RTL
+mended (plan, section 15), laid out afresh in 2.0's outline. It is a drop-in
+for 2.0: the die, core, macro places, pin positions and pin order, supplies,
+constraints, clocks and port budgets are 2.0's, and sign-off's frozen check
+held the ports, pin shapes, pin order and outline to 2.0's final DEF in run
+D4. The abstract has 2.0's size and pins, with the antenna figures of the new
+wiring behind each pin. Its figures are listed below.
+
+=====================  ======================================================
+Item                   Value
+=====================  ======================================================
+Die, core, macros      as 2.0 (section 13)
+Instances              28,515 placed, without fill cells (2.0: 28,518)
+Power, workload        74.093 mW at the typical corner (estimate; 2.0:
+                       73.125)
+Static IR drop         0.178 % on VDD and 0.087 % on VSS
+=====================  ======================================================
+
+Releases 1.0 to 2.0 keep the four faults while they stay as laid out, and
+2.1 is the release that mends them. A chip built with an earlier release
+must avoid the cases of plan section 15.1: a CLEAR while mismatches are
+counted, an APPLY of PHY_SEL or TX_EN in the last cycles of a transmit gap
+or between bursts, and an APPLY of RX_EN while a burst arrives. At the ports
+2.1 differs from 2.0 in those cases alone and in one cycle more from the
+end of a blanking to a D-PHY burst.
+
+At the slow corner clk reaches the registers after 1.466 ns and hclk after
+0.936 ns on average (run D4; 2.0: 1.629 and 0.950 ns). Each SRAM clock
+leads its bank's output registers by at least 413 ps at the slow corner
+and 151 ps at the fast one, late SRAM clock against early registers with
+the 5 % derate. The read path from the SRAMs keeps +0.244 ns at the slow
+corner. The port skew is 0.147 ns at the slow corner against the goal of
+0.10 ns, within the limit of 0.5 ns that the port budgets assume, and
+0.080 ns at the fast corner.
+
+The chip must take every view from the 2.1 layout. ``make views`` writes
+them to ``build/csi2_pec_repair/views``. The scan chains are stitched by
+place in the new layout, so the chip's scan patterns must be generated
+again. The spare clusters (83) are placed by each register's own reach from
+2.1's own slack.
+
+15 Not checked
 ==============
 
 The sign-off drc ran the kit's main rules without its extra rules. These

@@ -288,8 +288,14 @@ they stand before that edge, so SNAPSHOT with CLEAR reads and clears at once.
 CLEAR sets every counter, flag and FAIL register to 0. APPLY copies CTRL,
 TX_PACKET, TX_FRAME, TX_BLANK and RX_PACKET into the core. TX_START starts one
 frame with the configuration in force after that edge, and is ignored while
-a frame is being sent or TX_EN is 0. The units take the configuration at the
-start of each burst, so a change applied in mid-burst acts from the next one.
+a frame is being sent or TX_EN is 0. A frame is being sent until its
+TX_FRAME_DONE event, 10 cycles before the blanking after its frame end burst
+ends (as that burst ends where HBLANK is below 10), and a TX_START taken after
+it starts the next frame once that blanking has ended. The units take the
+configuration at the start of each burst, so a change applied in mid-burst
+acts from the next one. A transmit burst starts when the blanking before it
+ends, 10 cycles before tx_valid rises on either PHY, and a line that then
+waits for its stimulus buffer keeps that configuration.
 The checker takes RX_WC, RX_VC_FILTER and RX_VC at its decision on a
 header, which is the start of the packet for these fields (specification,
 section 4.4).

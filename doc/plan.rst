@@ -23,7 +23,8 @@ listed below.
 Item                     Value
 =======================  ===================================================
 Core clock clk           120 MHz, 8.333 ns, or 140 MHz, 7.143 ns in the
-                         grade of releases 1.4 and 2.0 (sections 13, 14)
+                         grade of releases 1.4, 2.0 and 2.1 (sections 13
+                         to 15)
 Fabric clock hclk        60 MHz, 16.667 ns, asynchronous to clk
 Scan shift               25 MHz, 40 ns, on both clock ports
 Modes                    func, shift
@@ -41,7 +42,8 @@ The RTL and the outline of section 7.1 are frozen at commit 8cd3386. After
 it, an RTL change needs a reason from a report, a review case or a failing
 test, named in its commit message. Release 2.0 (section 14) is a derivative
 in a smaller outline, which departs on purpose from that outline and from
-the 53 % starting utilization of section 7.2.
+the 53 % starting utilization of section 7.2. Release 2.1 (section 15) is
+2.0 with four faults of the RTL mended, which every earlier release keeps.
 
 The ports, the pin order and the registers are given in the interface
 description (csi2_pec interface, sections 1 to 4). This document defines the
@@ -261,7 +263,14 @@ A line waits until its stimulus buffer is complete, which lengthens the gap
 before it and counts as a transmit stall. TX_LINES is compared with the lines
 sent at the end of each blanking, so a change during a frame acts from the
 next burst, and a count at or below the lines sent ends the frame with its
-frame end burst.
+frame end burst. The blanking after a burst takes HBLANK as it stands when the
+burst's trail is issued, 9 cycles before the burst ends on either PHY. A frame
+is being sent until its TX_FRAME_DONE event, 10 cycles before the blanking
+after its frame end burst ends (as that burst ends where HBLANK is below 10),
+and a TX_START taken after it starts the next frame once that blanking has
+ended. Clearing TX_EN stops a frame at the end of the blanking after the burst
+under way, with no frame end burst and no TX_FRAME_DONE. Lines not yet sent
+stay in their buffers, and the frame number advances.
 
 The per-line overhead O is the number of cycles between the last payload word
 of one line and the first payload word of the next, at the minimum blanking.
@@ -323,7 +332,9 @@ burst until every used lane has had cap_valid low in the same cycle.
 ----------------
 
 The checker takes merged word 0 as the header. On D-PHY it corrects the
-header by its ECC. On C-PHY it checks the header CRC. A short packet frame
+header by its ECC. On C-PHY it checks the header CRC. The checker decides on
+a header 7 cycles (D-PHY) or 11 cycles (C-PHY) after the first word of the
+burst's last lane. A short packet frame
 start clears the line index, and a frame end counts in RX_FRAMES and raises
 the receive frame event.
 
@@ -475,7 +486,8 @@ A fill stream writes word n of a line to address n of the buffer that its
 consumer does not hold, one word each cycle in which valid and ready are both
 high. fill_*_last marks the final word of a line. The buffers are filled and
 consumed alternately, buffer 0 first after reset. A buffer is complete only
-when its last word has left the final write stage in the bank channel. The
+when its last word has left the final write stage in the bank channel, 2
+cycles after the clk edge that takes that word. The
 consumer takes the next buffer when it is complete, and releases it at the end
 of its line. fill_*_ready is high while the buffer being filled is free, and
 low while both buffers are full or the core is in reset. A bank is therefore
@@ -1606,9 +1618,8 @@ Check                      Bound                                   Case on 1.3's
 
 The clock room, spare reach and closed-gate checks of 1.3, the power split
 by category beside 1.3 (``make lpb-power-split``), the correlation report and
-the DEF hashes run on 1.3.1 as well. ``make views`` writes 1.3.1's views by
-default, and ``RELEASE=1.3`` still writes those of 1.3. CI runs sign-off's
-lock, design and bench checks on the 1.3.1 configuration too.
+the DEF hashes run on 1.3.1 as well. ``make views RELEASE=1.3.1`` writes
+1.3.1's views, and ``RELEASE=1.3`` those of 1.3.
 
 13 Release 1.4 140 MHz grade
 ============================
@@ -1691,9 +1702,6 @@ workload_ns         416,677.898 ns, the figure of 1.4's first sign-off run
                     with the bench at 7.1429 ns (run G2)
 port_skew_ns        at most 0.10
 ==================  ====================================================
-
-CI runs sign-off's lock, design and bench checks on this configuration
-(``make check-140-sources``).
 
 13.4 Constraints and crossings
 ------------------------------
@@ -1933,7 +1941,141 @@ workload_ns         416,677.898 ns, 1.4's, in min and max
 port_skew_ns        at most 0.10
 ==================  ====================================================
 
-``make signoff`` builds and signs off eight layouts and runs every project
-check of 1.4 on 2.0's, with its own layout limits. CI runs sign-off's lock
-and design checks on this configuration (``make check-compact-sources``).
-The bench of 2.0 is 1.4's byte for byte, and 1.4's step runs it.
+``make signoff`` runs every project check of 1.4 on 2.0's layout, with its
+own layout limits. The bench of 2.0 is 1.4's byte for byte.
+
+15 Release 2.1 repair
+=====================
+
+15.1 Repair
+-----------
+
+Release 2.1 is release 2.0 with four faults of the RTL mended. The faults are
+in the RTL of release 1.0, so every release up to 2.0 carries them. Releases
+1.0 to 2.0 stay as laid out and build from their own sources, faults
+included. Release 2.1 keeps 2.0's outline, pins, pin order, macro places,
+grid, constraints and clock methods, so it is a drop-in for 2.0. The faults
+and their mends are listed below.
+
+====  ==============================  ==============================  ==============================
+No.   Case                            Seen at the ports in 2.0        Mend in 2.1
+====  ==============================  ==============================  ==============================
+1     CLEAR within a cycle of a       the FAIL registers hold a word  the checker takes the FAIL
+      mismatch                        from before the CLEAR, or stay  record at the edge at which
+                                      0 while RX_MISMATCH counts      RX_MISMATCH counts the word,
+                                                                      from a copy of the compared
+                                                                      word, with one CLEAR rule
+2     APPLY of PHY_SEL or TX_EN in    a burst of one PHY on the       the sequencer takes the PHY
+      the last cycles of a gap        other's lanes, or a line        with the burst's other fields
+                                      counted and released but not    at the end of the blanking,
+                                      sent                            and the builder sends it with
+                                                                      every word to the lane
+                                                                      enables and the output merge.
+                                                                      TX_EN acts in the sequencer
+                                                                      alone.
+3     APPLY of PHY_SEL between        the gap is HBLANK + 1 cycles    the D-PHY lane layer has two
+      bursts                          from D-PHY to C-PHY and         register stages, as the C-PHY
+                                      HBLANK - 1 the other way        mapper has
+4     APPLY of RX_EN while a burst    a skewed burst dropped as an    the capture takes RX_EN once a
+      arrives                         overrun, a long burst cut with  burst, at the first word of
+                                      a length error                  its first lane, and the
+                                                                      aligners and decoders take
+                                                                      the PHY at each lane burst's
+                                                                      start
+====  ==============================  ==============================  ==============================
+
+Every transmit burst now starts 10 cycles before tx_valid rises on both
+PHYs, so a D-PHY burst leaves one cycle later than in 2.0. Nothing else
+changes at the ports or registers. The deskew and the checker still take
+PHY_SEL as it stands, so the rule of the interface description (section 4.2)
+that the PHY is changed only while no burst is under way still applies on
+receive.
+
+15.2 Sources and tests
+----------------------
+
+The repair is a fourth RTL patch, ``eco/rtl_2.1.patch``, applied after the
+three of sections 8, 10 and 11, with a bench patch ``eco/tb_2.1.patch``
+after those of releases 1.1 and 1.2. rtl/, tb/ and the earlier patches stay
+as released. The copy is graded to 7.143 ns as 1.4's is, and the bench runs
+at 7.1429 ns. The patch adds 252 registers (6,362 against 6,110).
+
+Each fault has a test of its own in the bench, judged at the ports, which
+sweeps the command's timing over the window in which 2.0 fails. The tests
+are listed below.
+
+=================  ===========  ================================================
+Check              Run          Sweep
+=================  ===========  ================================================
+clear_fail_record  byte_errors  CLEAR over +/-4 cycles around word 100's count
+                                in a line with wrong bytes in words 3 and 100
+tx_config_change   dphy_frame   PHY_SEL flipped 0 to 47 cycles into a 48-cycle
+                                gap both ways, TX_EN cleared across a 40-cycle
+                                gap on both PHYs, and either during a stimulus
+                                wait
+tx_phy_gap         cphy_frame   PHY_SEL flipped between bursts at HBLANK 150
+                                and 48, both ways
+rx_enable_change   skew         RX_EN set and cleared in half-cycle steps over
+                                a frame end burst with one lane 8 cycles late,
+                                and cleared 56 to 116 cycles into long packets
+                                on both PHYs
+=================  ===========  ================================================
+
+The registers run accepts a line that waits for its stimulus when TX_EN is
+cleared being sent whole, as section 3.6 now states. ``make
+repair-bench-faults`` runs the four runs on 2.0's RTL with the 2.1 bench,
+and each must fail under its own check name. Its case,
+``repair-bench-faults-case``, runs them on 2.1's RTL, where every test
+passes and the check must fail.
+
+15.3 Layout
+-----------
+
+Release 2.1 is laid out afresh by 2.0's flow with ``flow/repair.mk``, in
+floorplan B of section 14.3 with 2.0's macro places, pins, grid and clock
+methods. Two settings differ from 2.0's. The spares follow a slack table
+of 2.1's own trial layout (run D3, ``make repair-spare-slack``), since the
+repair's registers are missing from 2.0's table, whose reach file also
+holds the bins of the budget caps. The tree builder uses buffers alone,
+because the port trims, the SRAM feeds and the edge repairs of 1.4 trace
+the tree through buffers.
+
+The repaired RTL places about 19,000 um2 more cells in 2.0's outline, so
+2.1's layout limits (``flow/repair_layout_limits.tcl``) are set from the
+release layout (run D4), which routed with no global route overflow and no
+violation. They are listed below.
+
+=============  ========  =====================================================
+Limit          Value     Reason
+=============  ========  =====================================================
+Starting       63 % +/-  2.1's 559,900 um2 of cells over 2.0's 889,618 um2 of
+utilization    1 %       free core (62.9 % in D4)
+Centre region  71 %      placed at 70.2 % in D4
+South band     68 %      placed at 67.2 % in D4
+Bank channels  50 %      2.0's cap, placed at 43.0 to 44.6 %
+Lowest SRAM    250 um    2.0's macro places
+Channel span   60 to     2.0's 73.26 um
+               80 um
+=============  ========  =====================================================
+
+15.4 Sign-off
+-------------
+
+``signoff/csi2_pec_repair.toml`` includes the locked 140 MHz limits, the
+block file and 1.4's modes, and uses the graded 2.1 copy. Its [frozen] table
+starts from 2.0's final DEF and keeps the ports, the pin shapes, the pin
+order and the outline, and its goals are 2.0's: die_area_um2 at most
+2,240,000, power_mw at most 75.0, workload_ns at 1.4's 416,677.898 ns and
+port_skew_ns at most 0.10. The workload run is unchanged by the bench
+patch. ``make signoff`` runs every project check of 2.0 on 2.1's layout,
+with 2.1's own layout limits, its power beside 2.0's and the bench tests
+against 2.0's RTL. Port skew stands at 0.147 ns against the goal of 0.10 ns
+(run D4), an open goal, for the cause given in section 14.5.
+
+CI judges the delivered release: sign-off's lock, design, bench, coverage
+and mutants checks on 2.1's configuration, 2.1's flow through placement,
+the flow check with the 140 MHz constraints, the layout check with 2.1's
+own limits, the equivalence of the placed netlist with the repaired RTL and
+the early sign-off on 2.1's configuration. The earlier configurations run
+sign-off's lock and design checks, and their bench where it differs from
+another's.

@@ -12,7 +12,7 @@ not committed). Slack is from the flow's own timing
 at the slow corner (1.08 V, 125 C) with 5 % derates and the specification's
 uncertainty, and from sign-off's extracted timing over all corners and modes
 where a sign-off run was made (R1 to R8, F1, F2, E1 to E8, S2 to S5, M0 to
-M2, M4, L1 to L7, N1, N2, N4, N6, N7, G1, G2, G5 to G7, C2 to C7). The E runs are the release 1.1 ECO on the
+M2, M4, L1 to L7, N1, N2, N4, N6, N7, G1, G2, G5 to G7, C2 to C7, D3 to D5). The E runs are the release 1.1 ECO on the
 routed 1.0 database, the S runs the release 1.2 base, spare cells on the
 routed 1.1 database, the M runs the release 1.2 metal-only change on the 1.2
 base, the L runs release 1.3, a new layout of the power recovery, and the N
@@ -23,7 +23,9 @@ records. Runs N1 to N6, G1 to G6 and C1 to C7 were made on a working build, not 
 and N7, G7 and C8 from a clean clone. The C runs are release 2.0, the compact
 derivative of 1.4, whose C1 trials are judged at global route in
 functional mode with the test ports held (``make compact-grt-timing``) and
-whose C3 to C6 sign-off runs judged parasitics, clocks and slack alone. Before the clock tree, clocks are ideal and hold is shown for reference only. Area is the standard-cell
+whose C3 to C6 sign-off runs judged parasitics, clocks and slack alone. The D runs are release 2.1, 2.0 with
+its RTL repaired, D1 to D4 made on a working build and D5 from a clean clone;
+D3's sign-off run judged parasitics and slack alone. Before the clock tree, clocks are ideal and hold is shown for reference only. Area is the standard-cell
 area without macros and fill, after routing where the run was routed and at
 placement otherwise.
 
@@ -104,6 +106,11 @@ C5    5c15440-     sign-off    +0.091       0.00         +0.053       n/a       
 C6    5c15440      sign-off    +0.091       0.00         +0.053       0            0            608,310
 C7    ef91256      sign-off    +0.317       0.00         +0.062       0            0            611,560
 C8    74b5d96      release     +0.317       0.00         +0.062       0            0            611,560
+D1    835712d+     placement   n/a          n/a          n/a          n/a          n/a          n/a
+D2    835712d+     clock tree  n/a          n/a          n/a          n/a          n/a          n/a
+D3    835712d+     sign-off    +0.348       0.00         +0.058       8            0            n/a
+D4    835712d+     sign-off    +0.244       0.00         +0.062       0            0            626,760
+D5    c6a86e7      release     +0.244       0.00         +0.062       0            0            626,760
 ====  ===========  ==========  ===========  ===========  ===========  ===========  ===========  ===========
 
 The record of each run that decided something is listed below.
@@ -138,4 +145,6 @@ G7     release 1.4 from a clean clone: seven releases, its release run, views an
 C0-C1  release 2.0: 1.4 read by unit and region, floorplans at 2.24 mm2 (c1_floorplan)
 C2-C7  release 2.0 routed: spare table, port skew attempts, SRAM lead (c2_layout)
 C8     release 2.0 from a clean clone: eight releases, its release run, views and CI (c8_release)
+D1-D4  release 2.1: the repaired RTL in 2.0's floorplan, spare table, tree of buffers (d1_repair)
+D5     release 2.1 from a clean clone: nine releases, its release run, views and CI (d5_release)
 =====  ==================================================================

@@ -2,81 +2,102 @@
 
 csi2_pec is the MIPI CSI-2 packet emulator and checker of a camera and display
 tester, with D-PHY and C-PHY lane layers, on IHP SG13G2 at 120 MHz, and at
-140 MHz in the grades of releases 1.4 and 2.0. The receive side aligns four D-PHY lanes or three C-PHY trios, merges them into
-words and checks every packet against an expected line. The transmit side
-builds packets from a stimulus line and maps them back onto the lanes. The
-block is one flat level with eight RM_IHPSG13_1P_512x64 line-buffer banks and
-an AHB-Lite register slave.
+140 MHz in the grades of releases 1.4, 2.0 and 2.1. The receive side aligns
+four D-PHY lanes or three C-PHY trios, merges them into words and checks
+every packet against an expected line. The transmit side builds packets
+from a stimulus line and maps them back onto the lanes. The block is one
+flat level with eight RM_IHPSG13_1P_512x64 line-buffer banks and an AHB-Lite
+register slave.
 
-![routed layout of release 2.0 (run C7)](doc/layout.png)
+![routed layout of release 2.1 (run D4)](doc/layout.png)
 
-The current release is 2.0, a compact derivative of release 1.4: the same
-function, RTL, bench, constraints and 140 MHz grade (7.143 ns, D-PHY lanes
-up to 2.24 Gb/s and C-PHY trios up to 980 Msym/s) in a die of 2.240 mm2
-instead of 2.391 mm2, with new macro places and pin positions and the pin
-order of every edge kept (section "Release 2.0" below). It departs on
-purpose from the specification's 53 % starting utilization and from the
-outline fixed at 1.0's RTL freeze. Every sign-off check passes on it, and
-its port skew goal stands open (0.265 ns against 0.10 ns), so it is not
-signed off. Release 1.4 is the signed-off 140 MHz grade in 1.0's outline,
+The current release is 2.1, release 2.0 with four receive and transmit
+faults of the RTL mended: the FAIL registers beside a CLEAR, a PHY_SEL or
+TX_EN change just before a transmit burst, the gap after a PHY change, and
+an RX_EN change while a burst arrives (section "Release 2.1" below). It is
+laid out afresh in 2.0's outline with 2.0's pins and pin order, so it is a
+drop-in for 2.0. Every sign-off check passes on it, and its port skew goal
+stands open (0.147 ns against 0.10 ns), so it is not signed off. Releases
+1.0 to 2.0 build from their own RTL as laid out and keep the four faults
+while they stay frozen; 2.1 is the release that mends them. Release 2.0 is
+the compact derivative of 1.4 in a die of 2.240 mm2, with its port skew
+goal open, release 1.4 is the signed-off 140 MHz grade in 1.0's outline,
 and releases 1.0 to 1.3.1 stay buildable and as signed off at 120 MHz.
 Release 1.3.1's power and port-skew goals stand open in `signoff/pending`.
 
 ## Targets and results
 
 The table below lists the specification's targets against the figures of
-release 2.0 at 7.143 ns, from its sign-off run C7 (`runs/c2_layout.rst`,
-commit ef91256), which gave SIGNOFF OPEN with every check passing and the
-port skew goal open. The last column gives release 1.4's figure (run G6,
-SIGNOFF PASS) where it differs.
+release 2.1 at 7.143 ns, from its sign-off run D4 (`runs/d1_repair.rst`),
+whose layout the release run D5 rebuilt byte for byte from a clean clone
+of c6a86e7. D4 gave SIGNOFF OPEN with every check passing and the port skew
+goal open once its figures were recorded. The last column gives release
+2.0's figure (run C7) where it differs.
 
-| Target                                  | Limit                   | Measured, release 2.0 (C7)                | 1.4 (G6)             |
+| Target                                  | Limit                   | Measured, release 2.1 (D4, D5)            | 2.0 (C7)             |
 |-----------------------------------------|-------------------------|-------------------------------------------|----------------------|
-| Core clock clk, slow corner, 5 % OCV    | 7.143 ns, 250 ps setup  | setup slack +0.317 ns (SRAM read, u_stim0_bank1.dout_q[1]) | +0.320 ns |
-| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.062 ns (fast, u_stim0_bank0 A_DIN[41]) | +0.065 ns |
+| Core clock clk, slow corner, 5 % OCV    | 7.143 ns, 250 ps setup  | setup slack +0.244 ns (SRAM read, u_stim0_bank0.dout_q[5]) | +0.317 ns |
+| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.062 ns (fast, u_stim0_bank1 A_DIN[7]) | +0.062 ns |
 | Fabric clock hclk                       | 16.667 ns, 500 ps setup | met in the same run                       | met                  |
 | Crossings                               | one core period         | 473 crossing endpoints, all under an exception (`make crossing-coverage`) | 473 |
 | Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met                                       | met                  |
-| Port skew (goal)                        | at most 0.10 ns         | 0.265 ns (clk, slow, u_rx_capture.lane_data[41]), open | 0.094 ns |
-| Clock network edge                      | 0.25 ns at every pin, every corner | 0.187 ns at most (slow, sram_clock_buffer_3/A) | 0.190 ns |
-| Data transition                         | 1.0 ns at every pin, every corner | 0 pins over; 0.941 ns at most (slow) | 0.979 ns   |
-| SRAM clock lead over its output registers | 0.35 ns slow, 40 ps fast, 5 % derate | 493 ps (slow) and 202 ps (fast) at least | 423, 166 ps |
-| Static IR drop                          | 3 % a rail              | 0.256 % (VDD), 0.081 % (VSS)              | 0.237 %              |
+| Port skew (goal)                        | at most 0.10 ns         | 0.147 ns (clk, slow, u_cphy_mapper0.out_symbols[1]), open | 0.265 ns |
+| Clock network edge                      | 0.25 ns at every pin, every corner | 0.172 ns at most (slow, clkbuf_leaf_3__00592_/A) | 0.187 ns |
+| Data transition                         | 1.0 ns at every pin, every corner | 0 pins over; 0.86 ns at most (slow) | 0.941 ns   |
+| SRAM clock lead over its output registers | 0.35 ns slow, 40 ps fast, 5 % derate | 413 ps (slow) and 151 ps (fast) at least | 493, 202 ps |
+| Static IR drop                          | 3 % a rail              | 0.178 % (VDD), 0.087 % (VSS)              | 0.256 %              |
 | Line-buffer read                        | 4 cycles at most        | 4 cycles at words 0, 511, 512, 1,023 of both expected buffers, on RTL and routed netlist at 7.1429 ns | 4 cycles |
 | D-PHY throughput, transmit and receive  | 720 cycles a line       | 720 and 720                               | 720 and 720          |
 | C-PHY throughput, transmit and receive  | 960 cycles a line       | 960 and 960                               | 960 and 960          |
 | Only 512x64 macros                      | 1024x64 withdrawn       | 8 x 512x64                                | 8 x 512x64           |
-| Outline (2.0 goal)                      | about 1.5:1, die at most 2.24 mm2 | 1,869.12 x 1,198.26 um die (2,239,710 um2, 1.56:1) | 2.391 mm2, 1.0's outline |
-| Starting utilization (2.0's own limits) | 61 +/- 1 %, centre at most 70 %, band 66 % | 60.8 %, centre 68.3 %, band 64.6 % | 54.0 %, 59.6 % (53 +/- 1 %, 60 %) |
-| Placed instances                        | about 31,000            | 28,518 without fill                       | 27,956               |
-| Power, workload (goal)                  | at most 75.0 mW         | 73.125 mW, typical (estimate)             | 72.359 mW            |
+| Outline (2.0 goal)                      | about 1.5:1, die at most 2.24 mm2 | 2.0's: 1,869.12 x 1,198.26 um die (2,239,710 um2, 1.56:1) | same |
+| Starting utilization (2.1's own limits) | 63 +/- 1 %, centre at most 71 %, band 68 % | 62.9 %, centre 70.2 %, band 67.2 % | 60.8 %, 68.3 %, 64.6 % (61 +/- 1 %, 70 %, 66 %) |
+| Placed instances                        | about 31,000            | 28,515 without fill                      | 28,518               |
+| Power, workload (goal)                  | at most 75.0 mW         | 74.093 mW, typical (estimate)             | 73.125 mW            |
 | Workload length (goal)                  | fixed from 1.4's first sign-off run | 416,677.898 ns               | 416,677.898 ns       |
-| Clock nets with a free load             | every net at most 7 loads, trunk nets within 0.25 ns with it | every net; 0.211 ns at most with the free load at 275 um | 0.193 ns |
+| Clock nets with a free load             | every net at most 7 loads, trunk nets within 0.25 ns with it | every net; 0.201 ns at most with the free load at 275 um | 0.211 ns |
 
-The bench of releases 1.4 and 2.0 is release 1.3's, byte for byte, run at
-`+period_ns=7.1429`, which it applies as 7.142 ns, since at 7.143 ns its
-1 ps rounding runs it at 7.144 ns, slower than the grade, and one trial of
-reset_release then fails (section "What is closed and open"). It catches
-28 of 30 drawn mutants, as on 1.3.1.
+The bench of release 2.1 is release 2.0's with four tests added (section
+"Release 2.1"), run at `+period_ns=7.1429`, which it applies as 7.142 ns,
+since at 7.143 ns its 1 ps rounding runs it at 7.144 ns, slower than the
+grade, and one trial of reset_release then fails (section "What is closed
+and open"). It catches 29 of 30 drawn mutants and 19 of 20 in control
+logic, and reaches 99.9 % of the RTL's lines and 99.4 % of its branches.
 
 ## What is closed and open
 
-Release 2.0 is not signed off. From a clean clone of 74b5d96, `make
-signoff` (run C8, `runs/c8_release.rst`) gave SIGNOFF PASS for releases
-1.0, 1.1, the 1.2 base, 1.2, 1.3 and 1.4, and SIGNOFF OPEN for 1.3.1 with
-its two goals pending and for 2.0 with its port skew goal pending (30
-checks passing, the record among them), in 117 minutes. 178 of its 179
-project steps passed, all 30 of 2.0's among them; the one that failed is
-1.3.1's starting utilization, its listed miss. 2.0's release run
-(`--release`) gave SIGNOFF FAIL on the open goal alone. Its 2.0 layout is
-byte-equal to run C7's, and every project step of 1.4 passed on it.
-Release 1.4 stays signed off, and its final DEF equals run G6's. The rows
-in `signoff/pending` are release 1.3.1's power and port skew goals, release
-2.0's port skew goal, the record of a view check that run L6 failed on
-release 1.3 and the corrected check passes, and the bench run at exactly
-`+period_ns=7.143`, which applies to 2.0's bench as well, since it is 1.4's.
-The notes below qualify some figures.
+Release 2.1 is not signed off. From a clean clone of c6a86e7, `make signoff`
+(run D5, `runs/d5_release.rst`) gave SIGNOFF PASS for releases 1.0, 1.1, the 1.2 base, 1.2, 1.3
+and 1.4, and SIGNOFF OPEN for 1.3.1 with its two goals pending and for 2.0
+and 2.1 with their port skew goals pending (2.1 with 30 checks passing, the
+record among them), in 111 minutes. 210 of its 211 project steps passed,
+all 32 of 2.1's among them; the one that failed is 1.3.1's starting
+utilization, its listed miss. 2.1's layout is byte-equal
+to run D4's, and the eight earlier final DEFs equal their recorded hashes,
+2.0's of run C7 among them. The rows in `signoff/pending` are release
+1.3.1's power and port skew goals, the port skew goals of 2.0 and 2.1, the
+record of a view check that run L6 failed on release 1.3 and the corrected
+check passes, and the bench run at exactly `+period_ns=7.143`, which
+applies to the benches of 2.0 and 2.1 as well. CI (`make ci`, 14 steps)
+passed from a clean clone with an empty HOME in 875 s, on a machine that
+ran the release run beside it. The notes below qualify some figures.
 
+- **Release 2.1, port skew.** 0.147 ns at the slow corner against the goal
+  of 0.10 ns (u_cphy_mapper0.out_symbols[1] at 1.612 ns against the clk
+  mean of 1.466 ns), within the locked bar of 0.5 ns; 0.080 ns at the fast
+  corner. 2.1 keeps 2.0's clock methods, whose five attempts at the goal
+  are given below, and the same cause limits it.
+- **Release 2.1, what the repair leaves.** The deskew and the checker still
+  take PHY_SEL as it stands, so on receive the rule stands that the PHY is
+  changed only while no burst is under way (interface, section 4.2).
+  TX_LINES counts a line 9 cycles before its burst leaves the lanes. The bench does not send a PHY change inside an 8-cycle
+  gap, which the bus cannot place with certainty, and the new tests would
+  pass an RX_EN decision up to 1.5 cycles late.
+- **Release 2.1, limits and cells.** The repair adds 252 registers and
+  about 19,000 um2 of placed cells in 2.0's outline, so 2.1 is held to its
+  own layout limits, set from run D4. The SRAM read path still sets the
+  setup slack (+0.244 ns at u_stim0_bank0.dout_q[5]).
+  The power rose by 0.97 mW against 2.0's, within the goal of 75.0 mW.
 - **Release 2.0, port skew.** 0.265 ns at the slow corner against the goal
   of 0.10 ns, within the locked bar of 0.5 ns. Sign-off takes it against the
   mean of every register on the clock, and in 2.0 the port registers stand
@@ -97,9 +118,7 @@ The notes below qualify some figures.
   optimistic. 2.0 holds 1,533 hold cells, 917 of them on SRAM inputs,
   against 1.4's 941 and 608, whose cause was not traced, and its clock tree
   is deeper, so it draws 73.125 mW against 1.4's 72.359 mW, both
-  typical-corner estimates. CI took 1,210 s on an idle machine, 10 s over
-  its 20-minute aim; 2.0's own step, lock and design without the bench,
-  took 3 s.
+  typical-corner estimates.
 - **Release 2.0, extra-rule DRC.** `make check-view-drc` ran the kit's 862
   rules with its extra rules on 2.0's GDS and found no marker, with the
   SRAMs as black boxes and density unchecked.
@@ -193,6 +212,66 @@ The notes below qualify some figures.
   equal between the releases. The tree probes that chose the slew aim rest
   on estimates (`runs/l1_power.rst`).
 
+## Release 2.1
+
+Release 2.1 is release 2.0 with four faults of the RTL mended (plan,
+section 15). They are in the RTL of release 1.0, so releases 1.0 to 2.0
+carry them and keep them while they stay frozen. The faults and their
+mends are listed below.
+
+| Case at the ports (2.0) | Mend (2.1) |
+|---|---|
+| A CLEAR within a cycle of a mismatch leaves the FAIL registers with a word from before the CLEAR, or empty while RX_MISMATCH counts | the checker takes the FAIL record at the edge at which RX_MISMATCH counts the word, from a copy of the compared word |
+| An APPLY of PHY_SEL or TX_EN in the last cycles of a transmit gap sends one PHY's burst on the other's lanes, or counts and releases a line that is never sent | the burst's PHY is taken with its other fields at the end of the blanking and travels with every word to the lane enables; TX_EN acts in the sequencer alone |
+| After a PHY change between bursts the gap is HBLANK + 1 or HBLANK - 1 | both lane layers have two register stages |
+| An APPLY of RX_EN while a burst arrives drops a skewed burst as an overrun or cuts a long one with a length error | RX_EN is taken once a burst, at the first word of its first lane, and the aligners and decoders no longer follow it |
+
+- The RTL repair is `eco/rtl_2.1.patch`, applied after the three earlier
+  RTL patches, and the bench patch `eco/tb_2.1.patch` adds one test a fault
+  (clear_fail_record, tx_config_change, tx_phy_gap, rx_enable_change) to the
+  byte_errors, dphy_frame, cphy_frame and skew runs. `make
+  repair-bench-faults` runs them on 2.0's RTL, where each fails under its
+  own name, and its case on 2.1's, where all pass. rtl/, tb/ and the earlier
+  patches stay as released.
+- `make repair-gds` lays 2.1 out afresh by 2.0's flow in 2.0's floorplan,
+  with its spares from 2.1's own slack table and the tree built of buffers
+  alone (`flow/repair.mk`, runs D1 to D4). 2.1 holds 252 registers more, and
+  its own layout limits (`flow/repair_layout_limits.tcl`) are 63 +/- 1 %,
+  centre 71 % and band 68 %, set from D4.
+- `signoff/csi2_pec_repair.toml` keeps 2.0's ports, pin shapes, pin order
+  and outline, and 2.0's goals.
+- 2.1 is a new layout and needs none of the layout ECO, spare and
+  metal-only scripts of releases 1.1 and 1.2 (`flow/eco*`, `flow/spare*`,
+  `flow/metal*` and their makefiles), while their RTL and bench patches are
+  part of 2.1's sources. The scripts stay in the tree as the builds of
+  those releases, which `make signoff` still runs, and they ran in full at
+  commit c6a86e7 (run D5). CI runs none of them.
+
+At the ports 2.1 differs from 2.0 in the four cases alone, and in one cycle
+more from the end of a blanking to a D-PHY burst (10 cycles before tx_valid
+rises on both PHYs). The figures of releases 2.0 and 2.1 are compared below,
+from runs C7 and D4, at 7.143 ns.
+
+| Figure, slow corner unless named              | 2.0 (C7)             | 2.1 (D4)             |
+|-----------------------------------------------|----------------------|----------------------|
+| Utilization at placement, whole and centre    | 60.8 %, 68.3 %       | 62.9 %, 70.2 %       |
+| South band and channels at placement          | 64.6 %, 41 to 45 %   | 67.2 %, 43 to 45 %   |
+| Global route overflow (flow)                  | none                 | none                 |
+| Setup and hold slack                          | +0.317, +0.062 ns    | +0.244, +0.062 ns    |
+| Least SRAM lead, slow and fast                | 493, 202 ps          | 413, 151 ps |
+| Hold cells, on SRAM inputs                    | 1,533, 917           | 1,134, 771 |
+| Port skew                                     | 0.265 ns             | 0.147 ns             |
+| Slowest clock edge, data transition           | 0.187, 0.941 ns      | 0.172, 0.86 ns |
+| Power, typical (estimate)                     | 73.125 mW            | 74.093 mW            |
+| IR drop                                       | 0.256 %              | 0.178 %              |
+| Cells placed, without fill                    | 28,518               | 28,515 |
+| Spare clusters                                | 89                   | 83                   |
+| Wire length                                   | 2,197,000 um         | 2,275,100 um         |
+
+![clock tree of release 2.1 by gating domain](doc/clock_tree.png)
+
+![routing congestion of release 2.1 at global routing](doc/congestion.png)
+
 ## Release 2.0
 
 Release 2.0 is release 1.4 in a die of 2,239,710 um2, 6.3 % smaller
@@ -252,10 +331,6 @@ C7, at 7.143 ns.
 | Cells placed, without fill                    | 27,956               | 28,518               |
 | Spare clusters                                | 87                   | 89                   |
 | Wire length                                   | 2,244,290 um         | 2,197,000 um         |
-
-![clock tree of release 2.0 by gating domain](doc/clock_tree.png)
-
-![routing congestion of release 2.0 at global routing](doc/congestion.png)
 
 ## Release 1.4
 
@@ -570,10 +645,10 @@ its final layout are listed below.
 | `rtl/`         | SystemVerilog, one module per file                              |
 | `tb/`          | reference model and self-checking testbench                     |
 | `tests/`       | harnesses of the project's own checks; `cases/` holds the BMP and RAW frames made by `scripts/make_cases.py` and the bad inputs |
-| `constraints/` | SDC by mode (func, shift) and the scan ports, release 1.3.1's transition bound, and release 1.4's constraints at 7.143 ns with its crossings by pin, which release 2.0 keeps |
-| `eco/`         | the release 1.1 and 1.2 patches of the locked 1.0 RTL and bench, and the release 1.3 RTL patch |
+| `constraints/` | SDC by mode (func, shift) and the scan ports, release 1.3.1's transition bound, and release 1.4's constraints at 7.143 ns with its crossings by pin, which releases 2.0 and 2.1 keep |
+| `eco/`         | the release 1.1 and 1.2 patches of the locked 1.0 RTL and bench, the release 1.3 RTL patch, and the release 2.1 RTL and bench patches |
 | `formal/`      | the port proof of the release 1.3 line buffers against release 1.2's |
-| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps, the release 1.2 base's spare steps, the release 1.2 metal-only steps, release 1.3's settings and hooks (`lp.mk`, `lp_*.tcl`), release 1.3.1's (`lpb.mk`, `lpb_*.tcl`, the fitted layer figures), release 1.4's (`g140.mk`, `g140_*.tcl`, the spare slack table), release 2.0's (`compact.mk`, `compact_*.tcl`, its spare slack table) and each outline's layout limits |
+| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps, the release 1.2 base's spare steps, the release 1.2 metal-only steps, release 1.3's settings and hooks (`lp.mk`, `lp_*.tcl`), release 1.3.1's (`lpb.mk`, `lpb_*.tcl`, the fitted layer figures), release 1.4's (`g140.mk`, `g140_*.tcl`, the spare slack table), release 2.0's (`compact.mk`, `compact_*.tcl`, its spare slack table), release 2.1's (`repair.mk`, its spare slack table) and each outline's layout limits |
 | `scripts/`     | the project's own checks, counts and pictures                   |
 | `signoff/`     | sign-off configuration, locked limits and pending items         |
 | `doc/`         | specification, interface, design review, bank map, integration notes |
@@ -592,16 +667,18 @@ their versions and the step each runs are given in `tools/README.rst`.
 
 | Command        | Does                                                              |
 |----------------|-------------------------------------------------------------------|
-| `make ci`      | the test command: sign-off of lock, design, bench, coverage and mutants; the lock, design and bench of the 1.1, 1.2 base, 1.2, 1.3, 1.3.1 and 1.4 configurations on their patched copies, and the lock and design of 2.0's, whose bench is 1.4's; the flow through placement; flow and layout checks; equivalence of the placed netlist; early sign-off |
+| `make ci`      | the test command: sign-off's lock, design and bench checks of 1.0, 1.1, 1.2, 1.3 and 1.4 on their sources, its lock and design checks of the 1.2 base, 1.3.1 and 2.0, whose sources and bench are 1.1's, 1.3's and 1.4's, and lock, design, bench, coverage and mutants of 2.1, the delivered release; then 2.1's flow through placement, its flow check with the 140 MHz constraints, its layout checks with its own limits, equivalence of its placed netlist with its repaired RTL, and its early sign-off |
 | `make place`   | synthesis, floorplan and placement                                |
 | `make gds`     | the layout to GDS                                                 |
-| `make signoff` | release 1.0 to GDS, the release 1.1 ECO on it, the 1.2 base's spares on that, the release 1.2 metal-only change on the base, releases 1.3, 1.3.1, 1.4 and 2.0 by their own flows, then a whole sign-off run of each and the project's checks on each layout, eight releases side by side, each release's steps that read another's sign-off output after that run |
-| `make views`   | after `make signoff`: release 2.0's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, power) and their checks; `RELEASE=1.4`, `1.3.1`, `1.3`, `1.2`, `1.1` or `1.0` for those releases |
+| `make signoff` | release 1.0 to GDS, the release 1.1 ECO on it, the 1.2 base's spares on that, the release 1.2 metal-only change on the base, releases 1.3, 1.3.1, 1.4, 2.0 and 2.1 by their own flows, then a whole sign-off run of each and the project's checks on each layout, nine releases side by side, each release's steps that read another's sign-off output after that run |
+| `make views`   | after `make signoff`: release 2.1's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, power) and their checks; `RELEASE=2.0`, `1.4`, `1.3.1`, `1.3`, `1.2`, `1.1` or `1.0` for those releases |
 | `make lp-gds`  | release 1.3 from synthesis of its patched copy to GDS under `build/csi2_pec_lp` |
 | `make lpb-gds` | release 1.3.1 from synthesis of the same copy to GDS under `build/csi2_pec_lpb` |
 | `make g140-gds` | release 1.4 from synthesis of the same copy at 7.143 ns to GDS under `build/csi2_pec_140` |
 | `make compact-gds` | release 2.0 from synthesis of the same copy at 7.143 ns to GDS under `build/csi2_pec_compact`; `COMPACT_FLOORPLAN` and `COMPACT_WORK` select a trial floorplan and its folder |
 | `make compact-grt-timing` | a trial's worst setup and hold at global route, in functional mode |
+| `make repair-gds` | release 2.1 from synthesis of its repaired copy at 7.143 ns to GDS under `build/csi2_pec_repair` |
+| `make repair-bench-faults` | the four tests of the 2.1 bench on 2.0's RTL, each of which must fail under its own name |
 | `make period-probe` | a sign-off run's layout timed at another clk period, endpoints by class |
 | `make crossing-coverage` | every clk and hclk crossing of a layout checked against the exceptions |
 | `make buffer-proof` | the port proof of the release 1.3 line buffers (about 20 minutes) |
