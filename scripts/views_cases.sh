@@ -21,8 +21,8 @@ view() {
 }
 
 # Copy of a Liberty view with the late or early clock-to-output arc of one
-# output pin scaled by a factor. The early arc is the timing group with
-# sdf_cond.
+# output pin, or both, scaled by a factor. The early arc is the timing group
+# with sdf_cond.
 scale_arc() {
   awk -v arc="$3" -v pin="$4" -v factor="$5" '
     function scale(line,    head, body, tail, count, numbers, i) {
@@ -41,7 +41,7 @@ scale_arc() {
     inside && /^ *pin\(/ { inside = 0 }
     inside && /timing\(\) *\{/ { early = 0 }
     inside && /sdf_cond/ { early = 1 }
-    inside && early == (arc == "early") && /cell_(rise|fall)\(/ { table = 1 }
+    inside && (arc == "both" || early == (arc == "early")) && /cell_(rise|fall)\(/ { table = 1 }
     table && /"/ { $0 = scale($0); scaled++ }
     table && /\);/ { table = 0 }
     { print }
@@ -51,9 +51,11 @@ scale_arc() {
   ' "$1" > "$2"
 }
 
-# case, view that is copied, fault. The early arc of tx_data[11] is made 3 %
-# later, toward a launch path with more reconvergence credit than the
-# earliest one, which a check that read the least-slack path would pass.
+# case, view that is copied, fault. Both arcs of tx_data[11] are made 3 %
+# later, the early one toward a launch path with more reconvergence credit
+# than the earliest one, which a check that read the least-slack path would
+# pass. The late arc moves with it, since in release 2.1 the two stand under
+# 1 % apart, so that the early arc stays the earlier.
 cases=(
   "lef_pin          .lef                       pins"
   "lef_size         .lef                       size"
@@ -96,7 +98,7 @@ for row in "${cases[@]}"; do
   if [ "$kind" = lib_scaled ]; then
     scale_arc "$source" "$copy" late "tx_valid[3]" 1.05 > "$log" 2>&1
   elif [ "$kind" = lib_early ]; then
-    scale_arc "$source" "$copy" early "tx_data[11]" 1.03 > "$log" 2>&1
+    scale_arc "$source" "$copy" both "tx_data[11]" 1.03 > "$log" 2>&1
   else
     $PYTHON tests/cases/views_bad.py "$kind" "$source" "$copy" "$LAYER_MAP" > "$log" 2>&1
   fi
