@@ -72,7 +72,8 @@ and 1.4, and SIGNOFF OPEN for 1.3.1 with its two goals pending and for 2.0
 and 2.1 with their port skew goals pending (2.1 with 30 checks passing, the
 record among them), in 111 minutes. 210 of its 211 project steps passed,
 all 32 of 2.1's among them; the one that failed is 1.3.1's starting
-utilization, its listed miss. 2.1's layout is byte-equal
+utilization, its listed miss. 2.1's release run (`--release`) gave SIGNOFF
+FAIL on the open goal alone. 2.1's layout is byte-equal
 to run D4's, and the eight earlier final DEFs equal their recorded hashes,
 2.0's of run C7 among them. The rows in `signoff/pending` are release
 1.3.1's power and port skew goals, the port skew goals of 2.0 and 2.1, the
@@ -93,6 +94,9 @@ ran the release run beside it. The notes below qualify some figures.
   TX_LINES counts a line 9 cycles before its burst leaves the lanes. The bench does not send a PHY change inside an 8-cycle
   gap, which the bus cannot place with certainty, and the new tests would
   pass an RX_EN decision up to 1.5 cycles late.
+- **Release 2.1, extra-rule DRC.** `make check-view-drc` ran the kit's 862
+  rules with its extra rules on 2.1's GDS and found no marker (run D5),
+  with the SRAMs as black boxes and density unchecked.
 - **Release 2.1, limits and cells.** The repair adds 252 registers and
   about 19,000 um2 of placed cells in 2.0's outline, so 2.1 is held to its
   own layout limits, set from run D4. The SRAM read path still sets the
@@ -612,18 +616,19 @@ scripts, and `make views RELEASE=1.0` writes its views.
 
 ## Hand-off views
 
-`make views` writes the hand-off set of release 2.0 to
-`build/csi2_pec_compact/views/`, and `make views RELEASE=1.4`, `1.3.1`,
-`1.3`, `1.2`, `1.1` or `1.0` those of the earlier releases to
-`build/csi2_pec_140/views/`, `build/csi2_pec_lpb/views/`,
-`build/csi2_pec_lp/views/`, `build/csi2_pec_metal/views/`,
-`build/csi2_pec_eco/views/` and `build/csi2_pec/views/`. On the layout of
-run G6, `make views` passed all 8 of its checks on release 1.4, its
-constraints at 7.143 ns with each crossing's reason carried into the flat
-files. Its pin order is 1.3.1's, which sign-off's frozen check holds. In run
-N7 the 1.3.1 views passed all 8, and in the G7 clone `make views
-RELEASE=1.3.1` passed all 8 again. The views and the check that holds each to
-its final layout are listed below.
+`make views` writes the hand-off set of release 2.1 to
+`build/csi2_pec_repair/views/`, and `make views RELEASE=2.0`, `1.4`,
+`1.3.1`, `1.3`, `1.2`, `1.1` or `1.0` those of the earlier releases to
+`build/csi2_pec_compact/views/`, `build/csi2_pec_140/views/`,
+`build/csi2_pec_lpb/views/`, `build/csi2_pec_lp/views/`,
+`build/csi2_pec_metal/views/`, `build/csi2_pec_eco/views/` and
+`build/csi2_pec/views/`. In the D5 clone `make views` passed all 8 of its
+checks on release 2.1 and `make views RELEASE=2.0` all 8 on 2.0, and `make
+check-views-cases` failed 19 of 19 faulty views as expected, on 2.1's and
+on 2.0's. The 2.1
+constraints are at 7.143 ns, with each crossing's reason carried into the
+flat files, and its pin order is 2.0's, which sign-off's frozen check
+holds. The views and the check that holds each to its final layout are listed below.
 
 | View                              | Files                                     | Check                                      |
 |-----------------------------------|-------------------------------------------|--------------------------------------------|
