@@ -333,10 +333,9 @@ burst until every used lane has had cap_valid low in the same cycle.
 
 The checker takes merged word 0 as the header. On D-PHY it corrects the
 header by its ECC. On C-PHY it checks the header CRC. The checker decides on
-a header 7 cycles (D-PHY) or 11 cycles (C-PHY) after the first word of the
-burst's last lane. A short packet frame
-start clears the line index, and a frame end counts in RX_FRAMES and raises
-the receive frame event.
+a header 7 cycles (D-PHY) or 11 cycles (C-PHY) after cap_valid of the burst's
+last lane rises. A short packet frame start clears the line index, and a
+frame end counts in RX_FRAMES and raises the receive frame event.
 
 Every long packet uses up one expected line, whether it is checked or not.
 Because every lane delivers exactly its packet's words (sections 3.4 and
