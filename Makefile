@@ -1217,16 +1217,137 @@ repair-bench-faults-case: $(REPAIR_SOURCE)/design.json
 	@echo "bench_faults_mended: every test reported as not caught, as expected"
 
 # =============================================================================
+# Release 2.2: repaired sources
+# =============================================================================
+
+# The fifth RTL patch mends the receive faults with several bursts in flight,
+# the RX_EN decision of each burst and the deadline of each burst in the
+# deskew, and its bench patch adds a test of each. Both apply after release
+# 2.1's patches, which stay as released. The copy is graded to the 140 MHz
+# period as 2.1's is.
+RECEIVE_RTL_WORK  := build/receive
+RECEIVE_SOURCE    := $(RECEIVE_RTL_WORK)/src
+RECEIVE_GRADED    := $(RECEIVE_RTL_WORK)/graded
+RECEIVE_PATCHES   := $(REPAIR_PATCHES) eco/rtl_2.2.patch eco/tb_2.2.patch
+RECEIVE_RTL_FILES  = $(addprefix $(RECEIVE_SOURCE)/,$(RTL_FILES))
+
+.PHONY: receive-source receive-graded check-receive-sources receive-bench-faults receive-bench-faults-case
+
+$(RECEIVE_RTL_WORK)/source.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard tb/*) $(RECEIVE_PATCHES) design.json scripts/eco_source.sh,$(RECEIVE_PATCHES))
+
+$(RECEIVE_SOURCE)/design.json: $(RECEIVE_RTL_WORK)/source.stamp
+	bash scripts/eco_source.sh $(RECEIVE_SOURCE) $(RECEIVE_PATCHES)
+
+receive-source: $(RECEIVE_SOURCE)/design.json
+
+$(RECEIVE_RTL_WORK)/graded.stamp: $(RECEIVE_SOURCE)/design.json FORCE
+	$(call stamp,$(RECEIVE_RTL_WORK)/source.stamp $(RECEIVE_SOURCE)/design.json scripts/grade_source.py,$(G140_BENCH_PERIOD) \
+	  $(G140_PERIOD) $(G140_SDC))
+
+$(RECEIVE_GRADED)/design.json: $(RECEIVE_RTL_WORK)/graded.stamp
+	$(PYTHON) scripts/grade_source.py --source $(RECEIVE_SOURCE) --target $(RECEIVE_GRADED) --clock clk \
+	  --period-ns $(G140_BENCH_PERIOD) --target-ns $(G140_PERIOD) --sdc $(G140_SDC)
+
+receive-graded: $(RECEIVE_GRADED)/design.json
+
+RECEIVE_CONFIG := signoff/$(DESIGN)_receive.toml
+RECEIVE_SIM     = DESIGN_JSON=$(RECEIVE_GRADED)/design.json SIM_PERIOD_NS=$(G140_BENCH_PERIOD)
+
+# =============================================================================
+# Release 2.2: layout
+# =============================================================================
+
+# The repaired RTL laid out afresh by release 2.1's flow and settings, in 2.0's
+# outline with its pin positions, with the settings of flow/receive.mk in a
+# build folder of its own
+RECEIVE_WORK    := build/$(DESIGN)_receive
+RECEIVE_RESULTS := $(RECEIVE_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+RECEIVE_FLOW     = $(MAKE) --no-print-directory WORK=$(RECEIVE_WORK) FLOW_SETTINGS=flow/receive.mk \
+                     RTL_FILES="$(RECEIVE_RTL_FILES)"
+RECEIVE_PLACED  := $(RECEIVE_WORK)/3_4_place_resized.def
+
+# The spare slack table, from release 2.2's own layout
+RECEIVE_SPARE_SLACK := flow/receive_spare_slack.txt
+
+.PHONY: $(addprefix receive-,$(LP_STAGES))
+
+$(addprefix receive-,$(LP_STAGES)): receive-%: $(RECEIVE_SOURCE)/design.json $(RECEIVE_GRADED)/design.json \
+    $(RECEIVE_WORK)/reach.txt $(RECEIVE_WORK)/spare_reach.txt
+	$(RECEIVE_FLOW) $*
+	if [ -f $(RECEIVE_RESULTS)/3_4_place_resized.odb ] && \
+	   [ ! -f $(RECEIVE_PLACED) -o $(RECEIVE_RESULTS)/3_4_place_resized.odb -nt $(RECEIVE_PLACED) ]; then \
+	  $(call write_def,$(RECEIVE_RESULTS)/3_4_place_resized.odb,$(RECEIVE_PLACED)); \
+	fi
+
+$(RECEIVE_WORK)/reach.txt: $(LPB_WORK)/reach.txt
+	mkdir -p $(RECEIVE_WORK)
+	cp $< $@
+
+# The reach file holds the caps' bins beside the table's own, as 2.1's does
+RECEIVE_REACH_INPUTS := $(subst $(G140_SPARE_SLACK),$(RECEIVE_SPARE_SLACK),$(G140_REACH_INPUTS))
+
+$(RECEIVE_WORK)/spare_reach.stamp: $(WORK)/platform.done FORCE
+	$(call stamp,$(RECEIVE_REACH_INPUTS),$(G140_REACH_ENV) $(REPAIR_CAP_BINS))
+
+$(RECEIVE_WORK)/spare_reach.txt: $(RECEIVE_WORK)/spare_reach.stamp
+	$(call g140_bin_reach,$(RECEIVE_SPARE_SLACK),$@,$(RECEIVE_WORK)/spare_reach,$(REPAIR_CAP_BINS))
+
+# The table comes from the sign-off run of a 2.2 layout, named by
+# RECEIVE_SLACK_SIGNOFF, with the margin and the left-out registers of 1.4
+RECEIVE_SLACK_SIGNOFF ?= build/signoff/$(DESIGN)_receive
+
+.PHONY: receive-spare-slack
+
+receive-spare-slack: $(WORK)/platform.done
+	$(call g140_register_timing,$(RECEIVE_SLACK_SIGNOFF),,$(RECEIVE_WORK)/slack)
+	$(PYTHON) scripts/register_slack.py table $(RECEIVE_WORK)/slack/register_timing.tsv $(RECEIVE_SPARE_SLACK) \
+	  --target receive-spare-slack --margin $(SPARE_MARGIN) $(G140_LEAVE_OUT) \
+	  --source "the sign-off run in $(RECEIVE_SLACK_SIGNOFF)"
+
+# =============================================================================
+# Release 2.2: tests of the repair
+# =============================================================================
+
+# Each test that the 2.2 bench adds must fail on release 2.1's RTL, which has
+# the faults, with its own check name in the run that holds it. The copy is
+# 2.1's sources with the 2.2 bench patch alone.
+RECEIVE_FAULT_SOURCE := $(RECEIVE_RTL_WORK)/faulty
+RECEIVE_FAULT_CHECKS := rx_enable_bursts:skew burst_deadline:errors
+RECEIVE_FAULT_COUNT  := $(words $(RECEIVE_FAULT_CHECKS))
+
+$(RECEIVE_FAULT_SOURCE)/design.json: $(RECEIVE_RTL_WORK)/source.stamp
+	bash scripts/eco_source.sh $(RECEIVE_FAULT_SOURCE) $(REPAIR_PATCHES) eco/tb_2.2.patch
+
+receive-bench-faults: $(RECEIVE_FAULT_SOURCE)/design.json
+	DESIGN_JSON=$(RECEIVE_FAULT_SOURCE)/design.json SIM_PERIOD_NS=$(G140_BENCH_PERIOD) \
+	  BENCH_DIR=$(RECEIVE_RTL_WORK)/fault_runs bash scripts/bench_faults.sh $(RECEIVE_FAULT_CHECKS)
+
+# On the repaired sources every such run passes, so the same check must fail
+# there with each test reported as not caught
+receive-bench-faults-case: $(RECEIVE_SOURCE)/design.json
+	@mkdir -p $(RECEIVE_RTL_WORK)
+	@if DESIGN_JSON=$(RECEIVE_SOURCE)/design.json SIM_PERIOD_NS=$(G140_BENCH_PERIOD) \
+	    BENCH_DIR=$(RECEIVE_RTL_WORK)/case_runs bash scripts/bench_faults.sh $(RECEIVE_FAULT_CHECKS) \
+	    > $(RECEIVE_RTL_WORK)/case.log 2>&1; then \
+	  echo "bench_faults_mended: passed as caught"; exit 1; \
+	fi
+	@grep -q "^0 of $(RECEIVE_FAULT_COUNT) checks caught, $(RECEIVE_FAULT_COUNT) not caught, 0 errors" \
+	    $(RECEIVE_RTL_WORK)/case.log || \
+	  { echo "bench_faults_mended: failed, but not with every test uncaught, see $(RECEIVE_RTL_WORK)/case.log"; exit 1; }
+	@echo "bench_faults_mended: every test reported as not caught, as expected"
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 
 # The views come from the final database and from the sign-off run on it,
 # whose folder SIGNOFF_DIR names: the GDS, abstract, pin order, netlists and
 # SPEF, flat constraints and a Liberty model for each mode and corner, and the
-# workload power at each corner. They are release 2.1's, from its own
-# layout, unless RELEASE names 1.0, 1.1, 1.2, 1.3, 1.3.1, 1.4 or 2.0. The 1.2
-# base is no release of its own, since its change is in the 1.2 views.
-RELEASE ?= 2.1
+# workload power at each corner. They are release 2.2's, from its own
+# layout, unless RELEASE names 1.0, 1.1, 1.2, 1.3, 1.3.1, 1.4, 2.0 or 2.1. The
+# 1.2 base is no release of its own, since its change is in the 1.2 views.
+RELEASE ?= 2.2
 
 ifeq ($(RELEASE),1.0)
 SIGNOFF_DIR    ?= build/signoff/$(DESIGN)
@@ -1271,12 +1392,20 @@ VIEW_DEF       ?= $(COMPACT_WORK)/6_final.def
 VIEW_FINAL_GDS ?= $(COMPACT_WORK)/6_final.gds
 VIEW_SDC_func  ?= constraints/csi2_pec_140.sdc $(FLOW_SCAN_SDC)
 VIEW_SDC_shift ?= constraints/csi2_pec_140_shift.sdc $(FLOW_SCAN_SDC)
-else
+else ifeq ($(RELEASE),2.1)
 SIGNOFF_DIR    ?= build/signoff/$(DESIGN)_repair
 VIEWS          ?= $(REPAIR_WORK)/views
 VIEW_ODB       ?= $(REPAIR_RESULTS)/6_final.odb
 VIEW_DEF       ?= $(REPAIR_WORK)/6_final.def
 VIEW_FINAL_GDS ?= $(REPAIR_WORK)/6_final.gds
+VIEW_SDC_func  ?= constraints/csi2_pec_140.sdc $(FLOW_SCAN_SDC)
+VIEW_SDC_shift ?= constraints/csi2_pec_140_shift.sdc $(FLOW_SCAN_SDC)
+else
+SIGNOFF_DIR    ?= build/signoff/$(DESIGN)_receive
+VIEWS          ?= $(RECEIVE_WORK)/views
+VIEW_ODB       ?= $(RECEIVE_RESULTS)/6_final.odb
+VIEW_DEF       ?= $(RECEIVE_WORK)/6_final.def
+VIEW_FINAL_GDS ?= $(RECEIVE_WORK)/6_final.gds
 VIEW_SDC_func  ?= constraints/csi2_pec_140.sdc $(FLOW_SCAN_SDC)
 VIEW_SDC_shift ?= constraints/csi2_pec_140_shift.sdc $(FLOW_SCAN_SDC)
 endif
@@ -2020,21 +2149,21 @@ power-split-case: $(WORK)/platform.done
 # own global route of the placement that the flow routed
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(NUM_CORES)
 
-# The pictures show the layout of the latest release, 2.1's, in 2.0's
+# The pictures show the layout of the latest release, 2.2's, in 2.0's
 # floorplan, its clock tree by gating domain and its congestion at global
 # routing, and those of releases 1.4 and 1.3.1 under names of their own.
 # Each release's flow runs through its own targets, so these are drawn from
-# its DEF as it stands (make repair-gds, g140-gds or lpb-gds first).
-IMAGE_DEF_2.1   = $(REPAIR_WORK)/6_final.def
+# its DEF as it stands (make receive-gds, g140-gds or lpb-gds first).
+IMAGE_DEF_2.2   = $(RECEIVE_WORK)/6_final.def
 IMAGE_DEF_1.4   = $(G140_WORK)/6_final.def
 IMAGE_DEF_1.3.1 = $(LPB_WORK)/6_final.def
 
 doc/layout.png: scripts/layout_image.tcl FORCE
-	DEF=$(IMAGE_DEF_2.1) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+	DEF=$(IMAGE_DEF_2.2) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/layout_image.tcl
 
 doc/clock_tree.png: scripts/clock_image.tcl FORCE
-	DEF=$(IMAGE_DEF_2.1) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+	DEF=$(IMAGE_DEF_2.2) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/clock_image.tcl
 
 doc/layout_%.png: scripts/layout_image.tcl FORCE
@@ -2045,13 +2174,14 @@ doc/clock_tree_%.png: scripts/clock_image.tcl FORCE
 	DEF=$(IMAGE_DEF_$*) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/clock_image.tcl
 
-# The spare clusters of the release 1.2 base over the dimmed layout
+# The spare clusters of the release 1.2 base over the dimmed layout, drawn
+# only when named, since make images builds no ECO release
 doc/spares.png: $(SPARE_FINAL)/6_final.gds scripts/spare_image.tcl
 	DEF=$(SPARE_FINAL)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/spare_image.tcl
 
-# Release 2.1's congestion at global routing, and release 1.0's
-doc/congestion.png: $(REPAIR_WORK)/5_1_grt.def scripts/congestion_image.tcl flow/global_route.tcl
+# Release 2.2's congestion at global routing, and release 1.0's
+doc/congestion.png: $(RECEIVE_WORK)/5_1_grt.def scripts/congestion_image.tcl flow/global_route.tcl
 	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/congestion_image.tcl
 
@@ -2060,7 +2190,7 @@ doc/congestion_1.0.png: $(WORK)/5_1_grt.def scripts/congestion_image.tcl flow/gl
 	  $(IMAGE_RUN) scripts/congestion_image.tcl
 
 images: doc/layout.png doc/clock_tree.png doc/layout_1.4.png doc/clock_tree_1.4.png doc/layout_1.3.1.png \
-        doc/clock_tree_1.3.1.png doc/congestion.png doc/congestion_1.0.png doc/spares.png
+        doc/clock_tree_1.3.1.png doc/congestion.png doc/congestion_1.0.png
 
 # =============================================================================
 # Equivalence
@@ -2145,9 +2275,13 @@ check-lp-sources: $(LP_SOURCE)/design.json
 check-lpb-sources: $(LP_SOURCE)/design.json
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN)_lpb.toml --only lock,design --out build/signoff/ci_lpb
 
-# The delivered release, 2.1, with coverage and mutants of the RTL that ships
+# Release 2.1 with its own bench, which the 2.2 bench patch extends
 check-repair-sources: $(REPAIR_GRADED)/design.json
-	$(SIGNOFF_ENV) signoff run $(REPAIR_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_repair
+	$(SIGNOFF_ENV) signoff run $(REPAIR_CONFIG) --only lock,design,bench --out build/signoff/ci_repair
+
+# The delivered release, 2.2, with coverage and mutants of the RTL that ships
+check-receive-sources: $(RECEIVE_GRADED)/design.json
+	$(SIGNOFF_ENV) signoff run $(RECEIVE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_receive
 
 early: $(WORK)/3_place.def
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --early $(WORK)/3_place.def --out build/signoff/ci_early
@@ -2156,22 +2290,22 @@ early: $(WORK)/3_place.def
 # 140 MHz constraints, the layout check with its own layout limits, the
 # equivalence of its placed netlist with its repaired RTL, and the early
 # sign-off of its configuration
-.PHONY: repair-check-flow repair-check-layout repair-equiv repair-early
+.PHONY: receive-check-flow receive-check-layout receive-equiv receive-early
 
-repair-check-flow: repair-place
-	$(REPAIR_FLOW) check-flow FUNC_SDC_FILES="$(G140_MODE_func)"
+receive-check-flow: receive-place
+	$(RECEIVE_FLOW) check-flow FUNC_SDC_FILES="$(G140_MODE_func)"
 
 # The region limits hold on the placement before the spare clusters join it,
 # as in make signoff, and the other layout checks on the placement with them
-repair-check-layout: repair-place
-	$(REPAIR_FLOW) utilization PLACED_DEF=$(REPAIR_PLACED) FINAL_DEF= LAYOUT_LIMITS=flow/repair_layout_limits.tcl
-	$(REPAIR_FLOW) check-layout LAYOUT_STAGE=spared LAYOUT_LIMITS=flow/repair_layout_limits.tcl
+receive-check-layout: receive-place
+	$(RECEIVE_FLOW) utilization PLACED_DEF=$(RECEIVE_PLACED) FINAL_DEF= LAYOUT_LIMITS=flow/receive_layout_limits.tcl
+	$(RECEIVE_FLOW) check-layout LAYOUT_STAGE=spared LAYOUT_LIMITS=flow/receive_layout_limits.tcl
 
-repair-equiv: repair-place
-	$(REPAIR_FLOW) equiv
+receive-equiv: receive-place
+	$(RECEIVE_FLOW) equiv
 
-repair-early: repair-place
-	$(SIGNOFF_ENV) signoff run $(REPAIR_CONFIG) --early $(REPAIR_WORK)/3_place.def --out build/signoff/ci_repair_early
+receive-early: receive-place
+	$(SIGNOFF_ENV) signoff run $(RECEIVE_CONFIG) --early $(RECEIVE_WORK)/3_place.def --out build/signoff/ci_receive_early
 
 # The whole sign-off on a final layout, then the project's own checks on the
 # same layout: release 1.0's, the release 1.1 ECO's with its patched RTL,
@@ -2205,7 +2339,7 @@ METAL_LAYOUT  := SIGNOFF_CONFIG=signoff/$(DESIGN)_metal.toml LAYOUT_DEF=$(METAL_
 LP_STEPS      := lp-spare-reach lp-spare-reach-case \
                  check-lp-closed-gates check-lp-closed-gates-case check-clock-room check-clock-room-case \
                  lp-trial-count lp-trial-count-case buffer-proof buffer-proof-case check-lp-bench \
-                 check-lp-bench-case lp-power-split power-split-case check-release-defs check-release-defs-case
+                 check-lp-bench-case power-split-case check-release-defs check-release-defs-case
 LP_LAYOUT     := SIGNOFF_CONFIG=signoff/$(DESIGN)_lp.toml LAYOUT_DEF=$(LP_WORK)/6_final.def LAYOUT_STAGE=final \
                  FINAL_DEF=$(LP_WORK)/6_final.def FINAL_GDS=$(LP_WORK)/6_final.gds FINAL_ODB=$(LP_RESULTS)/6_final.odb \
                  PLACED_DEF=$(LP_PLACED) GATE_NETLIST=$(LP_WORK)/6_final.v \
@@ -2285,9 +2419,9 @@ COMPACT_LAYOUT := SIGNOFF_CONFIG=signoff/$(DESIGN)_compact.toml LAYOUT_DEF=$(COM
                   G140_REACH_SIGNOFF=build/signoff/$(DESIGN)_compact G140_REACH_DEF=$(COMPACT_WORK)/6_final.def \
                   G140_REACH_CHECK=$(COMPACT_WORK)/reach_signoff G140_REACH_CASES=$(COMPACT_WORK)/reach_cases
 
-# Release 2.1 is judged by release 2.0's steps on its own layout, with 2.0's
-# layout limits and spare slack table and its power beside 2.0's, and its
-# bench tests must fail on 2.0's RTL
+# Release 2.1 is judged by release 2.0's steps on its own layout, with its
+# own layout limits and spare slack table and its power beside 2.0's, and
+# its bench tests must fail on 2.0's RTL
 REPAIR_STEPS   := utilization-limits-case check-layout-limits-case clock-edges sram-lead-case $(CROSSING_STEPS) \
                   g140-spare-reach g140-spare-reach-case check-clock-room lp-trial-count repair-power-split \
                   hold-cells port-skew-table correlation repair-bench-faults repair-bench-faults-case \
@@ -2311,6 +2445,43 @@ REPAIR_LAYOUT  := SIGNOFF_CONFIG=signoff/$(DESIGN)_repair.toml LAYOUT_DEF=$(REPA
                   CROSSING_DIR=$(REPAIR_WORK)/crossing_coverage CLOCK_LIMITS_FILE=signoff/$(DESIGN)_140.limits.toml \
                   G140_REACH_SIGNOFF=build/signoff/$(DESIGN)_repair G140_REACH_DEF=$(REPAIR_WORK)/6_final.def \
                   G140_REACH_CHECK=$(REPAIR_WORK)/reach_signoff G140_REACH_CASES=$(REPAIR_WORK)/reach_cases
+
+# Release 2.2 is judged by release 2.1's steps on its own layout, with its
+# own layout limits and spare slack table and its power beside 2.1's, and its
+# bench tests must fail on 2.1's RTL
+RECEIVE_STEPS  := utilization-limits-case check-layout-limits-case clock-edges sram-lead-case $(CROSSING_STEPS) \
+                  g140-spare-reach g140-spare-reach-case check-clock-room lp-trial-count receive-power-split \
+                  hold-cells port-skew-table correlation receive-bench-faults receive-bench-faults-case \
+                  check-release-defs check-release-defs-case
+RECEIVE_LAYOUT := SIGNOFF_CONFIG=signoff/$(DESIGN)_receive.toml LAYOUT_DEF=$(RECEIVE_WORK)/6_final.def \
+                  LAYOUT_STAGE=final FINAL_DEF=$(RECEIVE_WORK)/6_final.def FINAL_GDS=$(RECEIVE_WORK)/6_final.gds \
+                  FINAL_ODB=$(RECEIVE_RESULTS)/6_final.odb PLACED_DEF=$(RECEIVE_PLACED) GATE_NETLIST=$(RECEIVE_WORK)/6_final.v \
+                  LAYOUT_LIMITS=flow/receive_layout_limits.tcl \
+                  $(RECEIVE_SIM) PARASITICS=build/signoff/$(DESIGN)_receive/parasitics \
+                  SIM_WORK=$(RECEIVE_WORK)/sim MEASURE_DIR=$(RECEIVE_WORK)/measure GDS_CASES=$(RECEIVE_WORK)/gds_cases \
+                  LAYOUT_CASES=$(RECEIVE_WORK)/layout_cases SRAM_MIN_LEAD_slow_1p08V_125C=0.35 \
+                  SRAM_MIN_LEAD_fast_1p32V_m40C=0.040 MODE_SDC_func="$(G140_MODE_func)" FUNC_SDC_FILES="$(G140_MODE_func)" \
+                  MODE_SDC_shift="$(G140_MODE_shift)" CLOCK_ROOM_DEF=$(RECEIVE_WORK)/6_final.def \
+                  LP_CHECK_CASES=$(RECEIVE_WORK)/check_cases TRIAL_DEF=$(RECEIVE_WORK)/6_final.def \
+                  TRIAL_REACH=$(RECEIVE_WORK)/reach.txt TRIAL_EDGE=1 \
+                  TRIAL_SPEF=build/signoff/$(DESIGN)_receive/parasitics/slow_1p08V_125C.spef \
+                  TRIAL_STUB_RC=flow/lpb_layer_rc.tcl CORRELATION_WORK=$(RECEIVE_WORK) \
+                  CORRELATION_SIGNOFF=build/signoff/$(DESIGN)_receive LAYER_RC=flow/lpb_layer_rc.tcl \
+                  CORRELATION_CAP_SCALE=1 CROSSING_DEF=$(RECEIVE_WORK)/6_final.def \
+                  CROSSING_SPEF=build/signoff/$(DESIGN)_receive/parasitics/slow_1p08V_125C.spef \
+                  CROSSING_DIR=$(RECEIVE_WORK)/crossing_coverage CLOCK_LIMITS_FILE=signoff/$(DESIGN)_140.limits.toml \
+                  G140_REACH_SIGNOFF=build/signoff/$(DESIGN)_receive G140_REACH_DEF=$(RECEIVE_WORK)/6_final.def \
+                  G140_REACH_CHECK=$(RECEIVE_WORK)/reach_signoff G140_REACH_CASES=$(RECEIVE_WORK)/reach_cases
+
+# Release 2.2's power by category beside release 2.1's
+.PHONY: receive-power-split
+
+receive-power-split:
+	$(MAKE) --no-print-directory power-split POWER_SIGNOFF=build/signoff/$(DESIGN)_repair \
+	  POWER_NETLIST=$(REPAIR_WORK)/6_final.v POWER_SPLIT=build/power/release_2.1 POWER_NAME=2.1
+	$(MAKE) --no-print-directory power-split POWER_SIGNOFF=build/signoff/$(DESIGN)_receive \
+	  POWER_NETLIST=$(RECEIVE_WORK)/6_final.v POWER_SPLIT=build/power/release_2.2 POWER_NAME=2.2 \
+	  POWER_COMPARE=build/power/release_2.1.tsv POWER_COMPARE_NAME=2.1
 
 # Release 2.1's power by category beside release 2.0's
 .PHONY: repair-power-split
@@ -2367,9 +2538,8 @@ lp-power-split:
 # the final DEFs of the earlier layouts must equal those of their release
 # runs, whose hashes make release-defs writes to runs/release_defs.sha256. The
 # check must fail on a copy of a DEF with one changed byte.
-RELEASE_DEFS      := $(WORK)/6_final.def $(ECO_FINAL)/6_final.def $(SPARE_FINAL)/6_final.def $(METAL_WORK)/6_final.def \
-                     $(LP_WORK)/6_final.def $(LPB_WORK)/6_final.def $(G140_WORK)/6_final.def \
-                     $(COMPACT_WORK)/6_final.def
+RELEASE_DEFS      := $(WORK)/6_final.def $(LP_WORK)/6_final.def $(LPB_WORK)/6_final.def $(G140_WORK)/6_final.def \
+                     $(COMPACT_WORK)/6_final.def $(REPAIR_WORK)/6_final.def
 RELEASE_DEFS_FILE := runs/release_defs.sha256
 
 .PHONY: release-defs check-release-defs check-release-defs-case
@@ -2377,7 +2547,7 @@ RELEASE_DEFS_FILE := runs/release_defs.sha256
 RELEASE_RUN ?= E8
 
 release-defs:
-	{ echo "# Final DEFs of release run $(RELEASE_RUN), written by make release-defs"; sha256sum $(RELEASE_DEFS); } \
+	{ echo "# Final DEFs of release runs $(RELEASE_RUN), written by make release-defs"; sha256sum $(RELEASE_DEFS); } \
 	  > $(RELEASE_DEFS_FILE)
 	cat $(RELEASE_DEFS_FILE)
 
@@ -2405,55 +2575,52 @@ SIGNOFF_CORES ?= 2
 signoff-run: $(FINAL_GDS)
 	$(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# The layouts are built one after the other, since each starts from the one
-# before, and releases 1.3 to 2.0 by their own flows. The eight are then
-# judged side by side, each with its own sign-off folder and step folders,
-# and each writes its steps' log.
-SIGNOFF_RELEASES := 1.0 1.1 1.2-base 1.2 1.3 1.3.1 1.4 2.0 2.1
+# The layouts are built one after the other, release 1.0 by the base flow
+# and releases 1.3 to 2.2 by their own flows. They are then judged side by
+# side, each with its own sign-off folder and step folders, and each writes
+# its steps' log. Releases 1.1 and 1.2 and the 1.2 base, the layout ECO, the
+# spare cells and the metal-only change on 1.0's database, are no longer
+# built here, since no later layout starts from them. Their scripts and
+# targets stay in the tree, and their RTL and bench patches are part of the
+# later releases' sources.
+SIGNOFF_RELEASES := 1.0 1.3 1.3.1 1.4 2.0 2.1 2.2
 SIGNOFF_PARALLEL ?= 8
 SIGNOFF_LOGS     := build/signoff/steps
 
 RELEASE_LAYOUT_1.0      = $(FINAL_LAYOUT)
-RELEASE_LAYOUT_1.1      = $(ECO_LAYOUT)
-RELEASE_LAYOUT_1.2-base = $(SPARE_LAYOUT)
-RELEASE_LAYOUT_1.2      = $(METAL_LAYOUT)
 RELEASE_LAYOUT_1.3      = $(LP_LAYOUT)
 RELEASE_LAYOUT_1.3.1    = $(LPB_LAYOUT)
 RELEASE_LAYOUT_1.4      = $(G140_LAYOUT)
 RELEASE_LAYOUT_2.0      = $(COMPACT_LAYOUT)
 RELEASE_LAYOUT_2.1      = $(REPAIR_LAYOUT)
+RELEASE_LAYOUT_2.2      = $(RECEIVE_LAYOUT)
 RELEASE_STEPS_1.0       = $(SIGNOFF_STEPS)
-RELEASE_STEPS_1.1       = $(SIGNOFF_STEPS) $(ECO_STEPS)
-RELEASE_STEPS_1.2-base  = $(SIGNOFF_STEPS) $(SPARE_STEPS)
-RELEASE_STEPS_1.2       = $(SIGNOFF_STEPS) $(METAL_STEPS) irq-test-faults irq-test-faults-case \
+RELEASE_STEPS_1.3       = $(SIGNOFF_STEPS) $(LP_STEPS) irq-test-faults irq-test-faults-case \
                           irq-test-faults-check-case
-RELEASE_STEPS_1.3       = $(SIGNOFF_STEPS) $(LP_STEPS)
 RELEASE_STEPS_1.3.1     = $(SIGNOFF_STEPS) $(LPB_STEPS)
 RELEASE_STEPS_1.4       = $(SIGNOFF_STEPS) $(G140_STEPS)
 RELEASE_STEPS_2.0       = $(SIGNOFF_STEPS) $(COMPACT_STEPS)
 RELEASE_STEPS_2.1       = $(SIGNOFF_STEPS) $(REPAIR_STEPS)
+RELEASE_STEPS_2.2       = $(SIGNOFF_STEPS) $(RECEIVE_STEPS)
 
 # Steps that read another release's sign-off output (its power table, its
 # parasitics for a case) start only once that release's sign-off run has
 # ended, whichever release is the faster
-RELEASE_READS_1.3   := 1.2
 RELEASE_READS_1.3.1 := 1.3
 RELEASE_READS_1.4   := 1.3 1.3.1
 RELEASE_READS_2.0   := 1.3 1.3.1 1.4
 RELEASE_READS_2.1   := 1.3 1.3.1 1.4 2.0
+RELEASE_READS_2.2   := 1.3 1.3.1 1.4 2.0 2.1
 
 .PHONY: signoff-layouts $(addprefix signoff-release-,$(SIGNOFF_RELEASES)) $(addprefix signoff-run-,$(SIGNOFF_RELEASES))
 
-# The synthesized netlists of the patched copies are the equivalence
-# references of the ECO configurations, so they are built here too. Releases
-# 1.3 to 2.0 come from their own flows.
-signoff-layouts: $(WORK)/6_final.gds $(ECO_FINAL)/counts.txt $(SPARE_FINAL)/counts.txt $(METAL_WORK)/counts.txt \
-                 $(ECO_NETLIST) $(METAL_NETLIST)
+signoff-layouts: $(WORK)/6_final.gds
 	$(MAKE) --no-print-directory lp-gds
 	$(MAKE) --no-print-directory lpb-gds
 	$(MAKE) --no-print-directory g140-source g140-gds
 	$(MAKE) --no-print-directory compact-gds
 	$(MAKE) --no-print-directory repair-gds
+	$(MAKE) --no-print-directory receive-gds
 
 # Every step runs, also after a failed one. The targets themselves pass and
 # leave the count of failed steps for the summary. The sign-off run is a
@@ -2506,10 +2673,10 @@ signoff: signoff-layouts
 # Every step runs, also after a failed one, and the target fails if any step
 # did. Once the flow has failed, the steps on its placement count as failed
 # without running, since they would judge an older placement.
-CI_STEPS  := check-sources check-eco-sources check-spare-sources check-metal-sources check-lp-sources check-lpb-sources \
-             check-140-sources check-compact-sources check-repair-sources repair-place repair-check-flow \
-             repair-check-layout repair-equiv repair-early
-CI_PLACED := repair-check-flow repair-check-layout repair-equiv repair-early
+CI_STEPS  := check-sources check-lp-sources check-lpb-sources check-140-sources check-compact-sources \
+             check-repair-sources check-receive-sources receive-place receive-check-flow receive-check-layout \
+             receive-equiv receive-early
+CI_PLACED := receive-check-flow receive-check-layout receive-equiv receive-early
 
 ci:
 	@passed=0; failed=0; placed=1; begin=$$(date +%s); \
@@ -2522,7 +2689,7 @@ ci:
 	    passed=$$((passed + 1)); verdict=PASS; \
 	  else \
 	    failed=$$((failed + 1)); verdict=FAIL; \
-	    [ $$step = repair-place ] && placed=0; \
+	    [ $$step = receive-place ] && placed=0; \
 	  fi; \
 	  echo "=== $$step: $$verdict in $$(( $$(date +%s) - start )) s"; \
 	done; \
