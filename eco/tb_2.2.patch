@@ -14,7 +14,7 @@
  starts with the name. When the run ends, each name that failed is raised
  once more as ``$error`` after the verdict line, because Verilator stops at
  the first ``$error``. The transmit tests take the bursts from the monitor
-@@ -72,7 +73,12 @@
+@@ -72,7 +73,14 @@
  phase ends a chosen time after the clk edge that drives the first cycle of
  a burst. The two clocks run free, so the times that can be reached follow
  their phases. Each sweep records the time that each trial got and judges
@@ -24,20 +24,22 @@
 +DESKEW_DEPTH cycles (12 to 16) and each lane is low for one cycle between
 +its bursts. A lane then starts a burst every four cycles on D-PHY at bit
 +offset 5, every three at offset 0, and every five or six on C-PHY at
-+alignments 0 and 3, so that up to six bursts are in flight at once.
++alignments 0 and 3, so that up to six bursts are in flight at once. The
++deadline test also drops long packets, and in part of its streams the lanes
++after the first one follow it by one and two cycles.
  
  The bench logs the clock edges and the ``rst_n`` edges, and numbers the edges
  after each reset as the interface description does. From them it judges, in
-@@ -146,7 +152,7 @@
+@@ -146,7 +154,7 @@
                      APPLY written 5 or 15 cycles after the first line, each
                      way, every gap exactly HBLANK, the one across the change
                      too (tx_phy_gap)
 -``errors``          single ECC errors on all 30 header bits, bits [7:6] set,     293 us
-+``errors``          single ECC errors on all 30 header bits, bits [7:6] set,     489 us
++``errors``          single ECC errors on all 30 header bits, bits [7:6] set,     576 us
                      double errors on long and short packets, header CRC
                      errors, long packets of 1 to 6 bytes (D-PHY) and 1 to 4
                      (C-PHY) with an uncorrectable header at lane offset 0 and
-@@ -165,7 +171,16 @@
+@@ -165,7 +173,28 @@
                      DI[7], uncorrectable headers received as VC 1 (no line)
                      and as VC 0 (a line), header CRC errors likewise, code
                      errors in VC 1 packets, one of them in trio 0 with the
@@ -51,11 +53,23 @@
 +                    lane burst lengths each; the bursts after the missing
 +                    one start 19 cycles after its deadline, and each
 +                    stream must give RX_FRAMES 11 and RX_OVERRUNS 1 with
-+                    nothing else (burst_deadline)
++                    nothing else; with every lane first in turn, the next
++                    lanes one and (D-PHY) two cycles later and the lane
++                    before it 14 to 16 cycles late, streams of four drops
++                    behind one to four frame end bursts (one to three on
++                    C-PHY), each drop a frame end or a long packet of 4 to
++                    64 bytes without the late lane, the first lane or the
++                    next one, each dropped long packet counted in
++                    RX_MISSING_LINES with no expected buffer complete, the
++                    lines owed then released unchecked ahead of a line
++                    checked against its own packet, and one stream with
++                    both buffers complete in which the dropped long packet
++                    releases the first line unchecked and a later packet
++                    meets the second (burst_deadline)
  ``byte_errors``     single-byte errors at words 0, 511, 512 and 1,023 of both    399 us
                      expected buffers, an error on the received side, a partial
                      last word, a packet of 8,200 bytes compared over its first
-@@ -177,7 +192,7 @@
+@@ -177,7 +206,7 @@
                      registers holding word 100 whenever RX_MISMATCH counts it
                      and 0 otherwise, and fewer words counted the later the
                      CLEAR (clear_fail_record)
@@ -64,7 +78,7 @@
                      its line used up) at offsets 0 and 15, or alignments 0
                      and 6, with the first or the last lane late and mixed
                      offsets; a used lane without a word, in long and short
-@@ -207,7 +222,15 @@
+@@ -207,7 +236,15 @@
                      found by halves, for the lanes together; packets of 2,048,
                      2,296 and 2,552 bytes on both PHYs with RX_EN cleared 56,
                      86 and 116 cycles after the first word, each checked whole
@@ -81,16 +95,16 @@
  ``line_lengths``    lines of 1, 2, 511, 512, 513 and 1,024 words with the        477 us
                      consumer waiting: receive packets arriving from 6 cycles
                      before to 12 after the last fill word, the builder waiting
-@@ -286,7 +309,7 @@
+@@ -286,7 +323,7 @@
                      into it, each bit judged as stated
  ==================  ===========================================================  =======
  
 -All twelve runs together take about 11 s of processor time in Verilator. The
-+All twelve runs together take about 13 s of processor time in Verilator. The
++All twelve runs together take about 15 s of processor time in Verilator. The
  same runs go through the simulator with ``tools/sim_bench.sh``, four-state,
  where ``random_start`` uses the simulator's random two-state start of the
  ``csi2_pec`` module instead of the plusargs.
-@@ -373,6 +396,11 @@
+@@ -373,6 +410,11 @@
  RX_EN applied beside the first word of a       received whole or ignored whole, turning once
  burst                                          along the sweep and within 1.5 clk periods of
                                                 where it turns with the lanes together
@@ -102,7 +116,7 @@
  TX_STALLS                                      checked in ``workload`` (0) and
                                                 ``line_lengths`` (1 or 2) only
  =============================================  ================================================
-@@ -394,7 +422,7 @@
+@@ -394,12 +436,12 @@
  may not set the counter inside the design. AHB bursts and writes back to back,
  a PHY change during a receive burst, and lanes that lag by more than
  DESKEW_DEPTH cycles between two bursts are not exercised. With RX_EN clear
@@ -111,7 +125,14 @@
  increment is not known to the bench, so that case has the bound of section 4
  only. The cycle in which the core raises an event is not visible either, so
  events near a reset are placed by their bursts and by the measured time to
-@@ -414,12 +442,13 @@
+-``irq``. No dropped long packet or long packet with a bad header arrives while
+-no expected buffer is complete, so their missing lines are not exercised. The
++``irq``. No long packet with a bad header arrives while no expected buffer
++is complete, so its missing line is not exercised. The
+ wait for all used lanes low after a PHY_SEL change is not checked with lanes
+ busy.
+ 
+@@ -414,12 +456,13 @@
  A dropped burst of another VC whose lane 0 starts two or more cycles after
  the first lane is not sent, because the edge of the drop is not visible at
  the ports and decides whether lane 0's word counts, so the scoreboard fails
@@ -131,7 +152,7 @@
  
  The edge at which an event sets its IRQ_STATUS bit is seen only through the
  rise of ``irq``, so IRQ_TEST is placed against RX_ERROR alone, with only that
-@@ -427,3 +456,13 @@
+@@ -427,3 +470,18 @@
  exercised. No transfer is sent right behind a CMD write that ends in ERROR,
  since the master may cancel it, so SOFTWARE is read in the next transfer
  there (release 1.2).
@@ -144,7 +165,12 @@
 +after its deadline. A late lane beside a missing one lags by at most
 +DESKEW_DEPTH - 1 cycles, so that its word of the dropped burst comes before
 +the deadline and not in the cycle of the drop. A lag of exactly DESKEW_DEPTH
-+cycles, which passes, is sent only in bursts with every lane present.
++cycles, which passes, is sent only in bursts with every lane present. Where
++the late lane is present in a dropped long packet, it lags by at most
++DESKEW_DEPTH cycles less its word count, so that its last word also comes
++before the deadline. A C-PHY frame end burst takes five cycles or more on a
++trio, so at most three bursts ahead of a C-PHY burst are still waiting for
++the late trio when it begins.
 --- a/tb/csi2_pec_tb.sv
 +++ b/tb/csi2_pec_tb.sv
 @@ -360,8 +360,8 @@
@@ -158,35 +184,36 @@
    string named_order [$];
    int    named_count [string];
    string named_first [string];
-@@ -1168,6 +1168,53 @@
+@@ -1168,6 +1168,73 @@
      end
    endfunction
  
-+  // Copies of one burst with the same lane lags, copy n starting in cycle
-+  // start[n], with no record. In copy missing the lane gone stays low.
-+  function automatic void lagged_stream(lane_burst burst, int start [$], int delay[4], int missing, int gone,
-+                                        ref cap_q_t cycles);
-+    cap_q_t part;
-+    int     rises;
-+    serialize_burst(burst, delay, part);
++  // Bursts with the same lane lags, burst n starting in cycle start[n], with
++  // no record. In burst n the lane gone[n] stays low (-1 for none).
++  function automatic void lane_stream(lane_burst bursts [$], int start [$], int delay[4], int gone [$],
++                                      ref cap_q_t cycles);
++    int lanes;
++    lanes = bursts[0].lanes();
 +    cycles.delete();
 +    foreach (start[n]) begin
++      cap_q_t part;
++      serialize_burst(bursts[n], delay, part);
 +      while (cycles.size() < start[n] + part.size()) begin
 +        cycles.push_back('0);
 +      end
 +      foreach (part[i]) begin
 +        cap_word_t entry;
 +        entry = part[i];
-+        if (n == missing) begin
-+          entry.valid[gone] = 1'b0;
-+          if (burst.cphy) begin
-+            entry.data[21*gone +: 21] = '0;
++        if (gone[n] >= 0) begin
++          entry.valid[gone[n]] = 1'b0;
++          if (bursts[n].cphy) begin
++            entry.data[21*gone[n] +: 21] = '0;
 +          end else begin
-+            entry.data[16*gone +: 16] = '0;
++            entry.data[16*gone[n] +: 16] = '0;
 +          end
 +        end
 +        if ((cycles[start[n] + i].valid & entry.valid) != 4'b0000) begin
-+          fail($sformatf("bench: copy %0d of the stream overlaps the copy before it", n));
++          fail($sformatf("bench: burst %0d of the stream overlaps the burst before it", n));
 +        end
 +        cycles[start[n] + i].data  = cycles[start[n] + i].data | entry.data;
 +        cycles[start[n] + i].valid = cycles[start[n] + i].valid | entry.valid;
@@ -194,25 +221,44 @@
 +    end
 +
 +    // Every lane low for a cycle between its bursts
-+    for (int k = 0; k < burst.lanes(); k++) begin
-+      int bursts;
-+      bursts = start.size() - ((k == gone && missing >= 0) ? 1 : 0);
-+      rises  = 0;
++    for (int k = 0; k < lanes; k++) begin
++      int bursts_sent;
++      int rises;
++      bursts_sent = 0;
++      foreach (gone[n]) begin
++        if (gone[n] != k) begin
++          bursts_sent++;
++        end
++      end
++      rises = 0;
 +      foreach (cycles[j]) begin
 +        if (cycles[j].valid[k] && (j == 0 || !cycles[j-1].valid[k])) begin
 +          rises++;
 +        end
 +      end
-+      if (rises != bursts) begin
-+        fail($sformatf("bench: lane %0d of the stream has %0d bursts, not %0d", k, rises, bursts));
++      if (rises != bursts_sent) begin
++        fail($sformatf("bench: lane %0d of the stream has %0d bursts, not %0d", k, rises, bursts_sent));
 +      end
 +    end
++  endfunction
++
++  // Copies of one burst, copy n starting in cycle start[n]. In copy missing
++  // the lane gone stays low.
++  function automatic void lagged_stream(lane_burst burst, int start [$], int delay[4], int missing, int gone,
++                                        ref cap_q_t cycles);
++    lane_burst copies [$];
++    int        lost [$];
++    foreach (start[n]) begin
++      copies.push_back(burst);
++      lost.push_back((n == missing) ? gone : -1);
++    end
++    lane_stream(copies, start, delay, lost, cycles);
 +  endfunction
 +
    function automatic void rx_packet(csi2_packet packet, int gap = 8);
      rx_send(make_burst(packet, core_cfg.cphy), no_lag, gap);
    endfunction
-@@ -1989,10 +2036,16 @@
+@@ -1989,10 +2056,16 @@
      // run again, and ran is then 0.
      task command_beside(bit [4:0] bits, real offset, lane_burst burst, int delay[4], ref real done[$],
                          output bit ran, output real actual);
@@ -231,7 +277,7 @@
        foreach (cycles[i]) begin
          cycles[i].burst_start   = 1'b0;
          cycles[i].payload_first = 1'b0;
-@@ -3373,6 +3426,109 @@
+@@ -3373,6 +3446,354 @@
  
        test_vc_errors(1'b0);
        test_vc_errors(1'b1);
@@ -336,12 +382,257 @@
 +            end
 +          end
 +        end
++        test_deadline_ahead(cphy[0]);
 +        check({phase, ", after"});
 +      end
++    endtask
++
++    // =========================================================================
++    // Deadline of a burst behind bursts in flight (release 2.2)
++    // =========================================================================
++
++    // Lane lead starts every burst, the lanes after it follow one and two
++    // cycles later, and lane (lead - 1) lags by up to DESKEW_DEPTH cycles.
++    // Each stream holds four drops, behind one, two, three and four frame
++    // end bursts, of frame ends or of long packets, without the late lane or
++    // another lane. Every word of a dropped burst comes before its deadline,
++    // which bounds the late lane's lag where it is present. In the first
++    // stream both expected buffers are complete, so its dropped long packet
++    // releases a line unchecked. In the others no buffer is complete, so each
++    // dropped long packet is a missing line and owes a line, and the lines
++    // owed are paid at the end with one-word lines.
++    task test_deadline_ahead(bit cphy);
++      lane_burst frame_end;
++      lane_burst received;
++      byte_q_t   payload [2];
++      word_q_t   words;
++      word_q_t   filler;
++      fill_line  line;
++      int        lanes;
++      int        owed;
++      int        reached [5];
++      int        bytes [3] = '{16, 40, 64};
++
++      lanes     = cphy ? 3 : 4;
++      frame_end = make_burst(short_packet(2'd0, DT_FRAME_END, 16'd7), cphy);
++      reached   = '{0, 0, 0, 0, 0};
++      if (fill_done[0].size() != 0 || rx_unchecked_pending != 0) begin
++        fail("bench: an expected line is complete or owed before the drops behind bursts in flight");
++      end
++
++      // Both buffers complete, the second line checked after the drops
++      payload[0]    = random_bytes(16);
++      payload[1]    = random_bytes(16);
++      payload[1][0] = ~payload[0][0];
++      foreach (payload[i]) begin
++        line = exp_push(bytes_to_words(payload[i]), $sformatf("held line %0d", i));
++      end
++      wait_line(line, 40);
++      received = make_burst(long_packet(2'd0, 6'h2B, payload[1]), cphy);
++      ahead_trial(cphy, 0, frame_end, '{make_burst(long_packet(2'd0, 6'h2B, payload[0]), cphy), frame_end},
++                  '{3, 2}, '{frame_end, received, frame_end}, lanes - 1, DESKEW, lanes - 2, 0, 1, reached);
++      repeat (2) begin
++        void'(fill_done[0].pop_front());
++      end
++
++      // No buffer complete
++      owed = 0;
++      for (int lead = 0; lead < lanes; lead++) begin
++        int late;
++        int offset;
++        late   = (lead + lanes - 1) % lanes;
++        offset = (lead % 2 == 0) ? (cphy ? 0 : 5) : (cphy ? 3 : 0);
++        for (int shape = 0; shape < 4; shape++) begin
++          lane_burst drops [$];
++          bit        long_drops;
++          int        gone;
++          int        lag;
++          long_drops = (shape >= 2);
++          gone       = (shape % 2 == 0) ? late : (shape == 1) ? lead : (lead + 1) % lanes;
++          lag        = (shape % 2 == 0) ? DESKEW : (shape == 1) ? DESKEW - 1 : DESKEW - 2;
++          for (int e = 0; e < 4; e++) begin
++            if (!long_drops) begin
++              drops.push_back(frame_end);
++            end else if (shape == 2) begin
++              drops.push_back(make_burst(long_packet(2'd0, 6'h2B, random_bytes(bytes[(lead + e) % 3])), cphy));
++            end else begin
++              drops.push_back(make_burst(long_packet(2'd0, 6'h2B, random_bytes(cphy ? 4 : 6)), cphy));
++            end
++          end
++          ahead_trial(cphy, offset, frame_end, drops, '{1, 2, 3, 4}, '{frame_end, frame_end}, lead, lag, gone,
++                      long_drops ? 4 : 0, 0, reached);
++          owed += long_drops ? 4 : 0;
++        end
++      end
++
++      // The lines owed go unchecked, and the next one meets its packet
++      payload[0] = random_bytes(16);
++      words      = bytes_to_words(payload[0]);
++      filler.push_back(~words[0]);
++      for (int i = 0; i < owed; i++) begin
++        void'(exp_push(filler, "owed line"));
++      end
++      line = exp_push(words, "line after the owed lines");
++      wait_line(line, 40);
++      rx_send_unscored(make_burst(long_packet(2'd0, 6'h2B, payload[0]), cphy), no_lag);
++      wait_rx_idle(40);
++      judge_deadline($sformatf("%s, a packet after %0d owed lines", phase, owed), 0, 0, 0, 1);
++      repeat (owed + 1) begin
++        void'(fill_done[0].pop_front());
++      end
++      note($sformatf("%s: drops behind 0, 1, 2, 3 and 4 bursts in flight: %0d, %0d, %0d, %0d and %0d", phase,
++                     reached[0], reached[1], reached[2], reached[3], reached[4]), 1'b1);
++    endtask
++
++    // One stream. Episode e sends ahead[e] frame end bursts and then
++    // dropped[e] without lane gone, and the next episode starts 19 cycles
++    // after that burst's deadline. The bursts of tail follow the last drop.
++    // Lane (lead + i) lags by i cycles and lane (lead - 1) by lag. reached[n]
++    // counts the drops that begin while the late lane has not yet begun n of
++    // the bursts ahead.
++    task ahead_trial(bit cphy, int offset, lane_burst frame_end, lane_burst dropped [$], int ahead [$],
++                     lane_burst tail [$], int lead, int lag, int gone, int missing, int lines, ref int reached [5]);
++      lane_burst bursts [$];
++      int        start [$];
++      int        lost [$];
++      int        shift [4];
++      int        delay [4];
++      int        together [4];
++      cap_q_t    cycles;
++      cap_q_t    lone;
++      int        unit;
++      int        lanes;
++      int        late;
++      int        short_span;
++      int        first;
++      int        time_now;
++      int        frames;
++      string     kind;
++      string     layout;
++      string     what;
++
++      unit     = cphy ? 7 : 16;
++      lanes    = cphy ? 3 : 4;
++      late     = (lead + lanes - 1) % lanes;
++      together = '{offset, offset, offset, offset};
++      shift    = '{0, 0, 0, 0};
++      for (int i = 0; i < lanes - 1; i++) begin
++        shift[(lead + i) % lanes] = i;
++      end
++      shift[late] = lag;
++      for (int k = 0; k < 4; k++) begin
++        delay[k] = offset + unit * shift[k];
++      end
++      serialize_burst(frame_end, together, lone);
++      short_span = lone.size();
++      first      = DESKEW;
++      for (int k = 0; k < lanes; k++) begin
++        if (k != gone && shift[k] < first) begin
++          first = shift[k];
++        end
++      end
++
++      time_now = 0;
++      frames   = 0;
++      foreach (dropped[e]) begin
++        int drop_start;
++        int behind;
++        int words;
++        for (int n = 0; n < ahead[e]; n++) begin
++          bursts.push_back(frame_end);
++          start.push_back(time_now);
++          lost.push_back(-1);
++          time_now += short_span + 1;
++          frames++;
++        end
++        drop_start = time_now;
++        bursts.push_back(dropped[e]);
++        start.push_back(drop_start);
++        lost.push_back(gone);
++
++        // Every lane's words before the deadline
++        words = dropped[e].word.size() - (cphy ? 3 : 1);
++        for (int k = 0; k < lanes; k++) begin
++          if (k != gone && shift[k] + words > first + DESKEW) begin
++            fail($sformatf("bench: lane %0d of a dropped burst delivers after its deadline", k));
++          end
++        end
++        behind = 0;
++        for (int n = 1; n <= ahead[e]; n++) begin
++          if (start[start.size() - 1 - n] + shift[late] >= drop_start + first) begin
++            behind++;
++          end
++        end
++        reached[behind]++;
++        time_now = drop_start + first + DESKEW + 19;
++      end
++      foreach (tail[i]) begin
++        bursts.push_back(tail[i]);
++        start.push_back(time_now);
++        lost.push_back(-1);
++        lone.delete();
++        serialize_burst(tail[i], together, lone);
++        time_now += lone.size() + 1;
++        if (tail[i] == frame_end) begin
++          frames++;
++        end
++      end
++
++      lane_stream(bursts, start, delay, lost, cycles);
++      foreach (cycles[j]) begin
++        cap_queue.push_back(cycles[j]);
++      end
++      wait_rx_idle(4 * DESKEW + 16);
++      kind   = "long packets";
++      layout = "bit offset";
++      if (dropped[0] == frame_end) begin
++        kind = "frame ends";
++      end
++      if (cphy) begin
++        layout = "alignment";
++      end
++      what = $sformatf("%s, %s %0d, %s %0d first, %s %0d %0d cycles late, %s %0d missing in %0d drops of %s",
++                       phase, layout, offset, cphy ? "trio" : "lane", lead, cphy ? "trio" : "lane", late, lag,
++                       cphy ? "trio" : "lane", gone, dropped.size(), kind);
++      judge_deadline(what, frames, dropped.size(), missing, lines);
++    endtask
++
++    // Counters after a stream of the deadline tests, then cleared
++    task judge_deadline(string what, int frames, int overruns, int missing, int lines);
++      status_view view;
++      bit [31:0]  irq_status;
++      bit [3:0]   irq_expected;
++      bit         clean;
++
++      snapshot(1'b1, view);
++      reg_read(REG_IRQ_STATUS, irq_status);
++      reg_write(REG_IRQ_STATUS, 32'hF);
++      irq_expected = {1'b0, overruns + missing > 0, frames > 0, 1'b0};
++      clean        = view.fail_position == 0 && view.fail_rx == 0 && view.fail_exp == 0 &&
++                     irq_status[3:0] == irq_expected;
++      for (int c = 0; c < COUNTERS; c++) begin
++        int expected;
++        expected = (c == C_RX_FRAMES) ? frames : (c == C_RX_OVERRUNS) ? overruns : (c == C_RX_MISSING) ? missing :
++                   (c == C_RX_LINES) ? lines : 0;
++        if (view.counter[c] != expected) begin
++          clean = 1'b0;
++        end
++      end
++      if (!clean) begin
++        named_fail("burst_deadline",
++                   {$sformatf("%s: RX_COUNT0 to 4 %08h %08h %08h %08h %08h, FAIL_POSITION %08h, IRQ_STATUS %04b; ", what,
++                              view.raw[0], view.raw[1], view.raw[2], view.raw[3], view.raw[4], view.fail_position,
++                              irq_status[3:0]),
++                    $sformatf("expected RX_FRAMES %0d, RX_OVERRUNS %0d, RX_MISSING_LINES %0d and RX_LINES %0d alone",
++                              frames, overruns, missing, lines)});
++      end
++      note($sformatf("%s: %0d frames, %0d overruns, %0d missing lines, %0d lines", what, view.counter[C_RX_FRAMES],
++                     view.counter[C_RX_OVERRUNS], view.counter[C_RX_MISSING], view.counter[C_RX_LINES]));
++      expect_counters_cleared();
      endtask
  
      // Damaged headers and code errors on VC 1 with the filter on for VC 0,
-@@ -4076,6 +4232,7 @@
+@@ -4076,6 +4497,7 @@
          test_vc_drop_behind(cphy[0]);
        end
        test_rx_enable_change();
@@ -349,7 +640,7 @@
      endtask
  
      // =========================================================================
-@@ -4284,6 +4441,211 @@
+@@ -4284,6 +4706,211 @@
        expect_counters_cleared();
      endtask
  
