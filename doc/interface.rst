@@ -293,7 +293,10 @@ TX_FRAME_DONE event, 10 cycles before the blanking after its frame end burst
 ends (as that burst ends where HBLANK is below 10), and a TX_START taken after
 it starts the next frame once that blanking has ended. The units take the
 configuration at the start of each burst, so a change applied in mid-burst
-acts from the next one. A transmit burst starts when the blanking before it
+acts from the next one. A receive burst starts with the first word of its
+first lane, and every lane's burst of that number takes the burst's RX_EN,
+however many bursts a lane has begun ahead of a slower one (specification,
+section 16.1 gives the one exception, after a dropped burst). A transmit burst starts when the blanking before it
 ends, 10 cycles before tx_valid rises on either PHY, and a line that then
 waits for its stimulus buffer keeps that configuration.
 The checker takes RX_WC, RX_VC_FILTER and RX_VC at its decision on a
