@@ -118,6 +118,23 @@ csi2_pec_metal,setup_slack_ns,0.563171
 csi2_pec_metal,synth_cells,18667
 csi2_pec_metal,timed_endpoints,28701
 csi2_pec_metal,wire_length_um,2.23873e+06
+csi2_pec_receive,bench_rx_cphy_line_cycles,960
+csi2_pec_receive,bench_rx_dphy_line_cycles,720
+csi2_pec_receive,bench_tx_cphy_line_cycles,960
+csi2_pec_receive,bench_tx_dphy_line_cycles,720
+csi2_pec_receive,cell_area_um2,629911
+csi2_pec_receive,core_area_um2,2.1736e+06
+csi2_pec_receive,die_area_um2,2.23969e+06
+csi2_pec_receive,excepted_endpoints,4584
+csi2_pec_receive,exceptions,22
+csi2_pec_receive,hold_slack_ns,0.064871
+csi2_pec_receive,max_delays_ns,7.143
+csi2_pec_receive,period_ns,7.143
+csi2_pec_receive,power_mw,73.6739
+csi2_pec_receive,setup_slack_ns,0.292387
+csi2_pec_receive,synth_cells,19848
+csi2_pec_receive,timed_endpoints,30197
+csi2_pec_receive,wire_length_um,2.26191e+06
 csi2_pec_repair,bench_rx_cphy_line_cycles,960
 csi2_pec_repair,bench_rx_dphy_line_cycles,720
 csi2_pec_repair,bench_tx_cphy_line_cycles,960
