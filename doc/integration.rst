@@ -542,13 +542,64 @@ corner. The port skew is 0.147 ns at the slow corner against the goal of
 0.10 ns, within the limit of 0.5 ns that the port budgets assume, and
 0.080 ns at the fast corner.
 
-The chip must take every view from the 2.1 layout. ``make views`` writes
-them to ``build/csi2_pec_repair/views``. The scan chains are stitched by
-place in the new layout, so the chip's scan patterns must be generated
-again. The spare clusters (83) are placed by each register's own reach from
-2.1's own slack.
+A chip that takes release 2.1 takes every view from the 2.1 layout (``make
+views RELEASE=2.1`` writes them to ``build/csi2_pec_repair/views``). The
+scan chains are stitched by place in the new layout, so the chip's scan
+patterns must be generated again. The spare clusters (83) are placed by
+each register's own reach from 2.1's own slack.
 
-15 Not checked
+Release 2.1 keeps the two receive faults of plan section 16.1 while it
+stays as laid out, and release 2.2 is the release that mends them. A chip
+built with 2.1 must not apply RX_EN while a lane runs more than one burst
+ahead of a slower one, and must expect a burst with a lane missing to wait
+for that lane's next burst when it began while two earlier bursts were
+still collected.
+
+15 Release 2.2
+==============
+
+Release 2.2 is release 2.1 with two receive faults of the RTL mended (plan,
+section 16), laid out afresh in 2.0's outline. It is a drop-in for 2.1: the
+die, core, macro places, pin positions and pin order, supplies,
+constraints, clocks and port budgets are 2.1's, which are 2.0's, and
+sign-off's frozen check held the ports, pin shapes, pin order and outline
+to 2.1's final DEF in run H2. The abstract has 2.1's size and pins, with
+the antenna figures of the new wiring behind each pin. Its figures are
+listed below.
+
+=====================  ======================================================
+Item                   Value
+=====================  ======================================================
+Die, core, macros      as 2.0 (section 13)
+Instances              28,745 placed, without fill cells (2.1: 28,515)
+Power, workload        73.674 mW at the typical corner (estimate; 2.1:
+                       74.093)
+Static IR drop         0.207 % on VDD and 0.081 % on VSS
+=====================  ======================================================
+
+At the ports 2.2 differs from 2.1 only in the cases of plan section 16.1.
+After a dropped burst, an APPLY of RX_EN before the lanes next stop for
+DESKEW_DEPTH cycles can still give the lanes of one burst different
+decisions, and that burst is then dropped and counted in RX_OVERRUNS.
+
+At the slow corner clk reaches the registers after 1.464 ns and hclk after
+0.938 ns on average (run H2; 2.1: 1.466 and 0.936 ns). Each SRAM clock
+leads its bank's output registers by at least 457 ps at the slow corner
+and 181 ps at the fast one, late SRAM clock against early registers with
+the 5 % derate. The worst setup path, in the checker's CRC-16, keeps
++0.292 ns at the slow corner. The port skew is 0.069 ns at the slow corner, within the goal of
+0.10 ns and the limit of 0.5 ns that the port budgets assume, and 0.038 ns
+at the fast corner.
+
+The chip must take every view from the 2.2 layout. ``make views`` writes
+them to ``build/csi2_pec_receive/views``. The scan chains are stitched by
+place in the new layout, so the chip's scan patterns must be generated
+again. The spare clusters (80) are placed by each register's own reach
+from the slack of 2.2's trial layout (run H1). Three CRC-16 data registers
+of the checker lie beyond their reach at the release layout's slack, so a
+change there must be timed after its route (plan, section 16.4).
+
+16 Not checked
 ==============
 
 The sign-off drc ran the kit's main rules without its extra rules. These

@@ -1547,8 +1547,8 @@ and its cause stand in the pending list and the README.
 settings (``flow/lpb.mk``, which includes 1.3's and overrides them) in its
 own build folder (``build/csi2_pec_lpb``), stage by stage with ``make
 lpb-<stage>``. Its hooks are new files that only those settings select. The
-final DEFs of release 1.0, 1.1, the 1.2 base, 1.2 and 1.3 must stay byte-equal
-to those of runs E8 and L6, whose hashes are kept in
+final DEFs of the earlier releases that ``make signoff`` builds must stay
+byte-equal to those of their release runs, whose hashes are kept in
 ``runs/release_defs.sha256``. ``make check-release-defs`` compares them in
 ``make signoff``, and its case changes one byte.
 
@@ -2039,13 +2039,28 @@ holds the bins of the budget caps. The tree builder uses buffers alone,
 because the port trims, the SRAM feeds and the edge repairs of 1.4 trace
 the tree through buffers.
 
-The repaired RTL places about 19,000 um2 more cells in 2.0's outline, so
-2.1's layout limits (``flow/repair_layout_limits.tcl``) are set from the
-release layout (run D4), which routed with no global route overflow and no
-violation. They are listed below.
+The repaired RTL places about 19,000 um2 more cells in 2.0's outline.
+Release 2.1 therefore misses the starting utilization of section 7.2
+(53 %, each region at most 60 %) by more than 2.0's departure does, and
+lies outside the limits listed for that departure (section 14.3). The
+figures are listed below.
+
+=============================  ==============  ===============  ================
+Figure at placement            Section 7.2     2.0 (run C7)     2.1 (run D4)
+=============================  ==============  ===============  ================
+Starting utilization           53 %            60.8 %, missed   62.9 %, missed
+Centre region                  at most 60 %    68.3 %, missed   70.2 %, missed
+South band                     at most 60 %    64.6 %, missed   67.2 %, missed
+=============================  ==============  ===============  ================
+
+The utilization and layout checks hold 2.1 to bounds set around its own
+release layout (run D4, ``flow/repair_layout_limits.tcl``), which routed
+with no global route overflow and no violation. These bounds catch a
+placement that moves from D4's, and they are not targets. They are listed
+below.
 
 =============  ========  =====================================================
-Limit          Value     Reason
+Bound          Value     Reason
 =============  ========  =====================================================
 Starting       63 % +/-  2.1's 559,900 um2 of cells over 2.0's 889,618 um2 of
 utilization    1 %       free core (62.9 % in D4)
@@ -2071,10 +2086,172 @@ with 2.1's own layout limits, its power beside 2.0's and the bench tests
 against 2.0's RTL. Port skew stands at 0.147 ns against the goal of 0.10 ns
 (run D4), an open goal, for the cause given in section 14.5.
 
+CI runs sign-off's lock, design and bench checks on 2.1's configuration
+(section 16.4).
+
+16 Release 2.2 receive repair
+=============================
+
+16.1 Repair
+-----------
+
+Release 2.2 is release 2.1 with two faults of the receive path mended. Both
+appear when a lane runs several bursts ahead of a slower one, which the
+interface description allows (section 3.1): with short packets one idle
+cycle apart and one lane 14 to 16 cycles late, four to six bursts are in
+flight. Release 2.1 stays as laid out and keeps both faults. The second is
+in the RTL of release 1.0, so every release up to 2.1 carries it. Release
+2.2 keeps 2.1's outline, pins, pin order, macro places, grid, constraints
+and clock methods, so it is a drop-in for 2.1. The faults and their mends
+are listed below.
+
+====  ==============================  ==============================  ==============================
+No.   Case                            Seen at the ports in 2.1        Mend in 2.2
+====  ==============================  ==============================  ==============================
+1     APPLY of RX_EN while more than  the late lane's bursts take     the capture keeps one RX_EN
+      two bursts are in flight        the decision of a later burst:  decision for each burst number,
+                                      bursts lost without a count,    up to DESKEW_DEPTH / 2 bursts,
+                                      or an overrun and the rest of   and each lane counts its own
+                                      the stream lost                 bursts, so that its n-th burst
+                                                                      takes the decision of burst n
+2     a lane missing in a burst that  the burst waits for the lane's  the deskew keeps a record for
+      began while two earlier bursts  next burst and merges two       each of DESKEW_DEPTH / 2 + 1
+      were collected                  packets, or vanishes uncounted  bursts, its age from its own
+                                      at the idle clear               first word and whether its
+                                                                      first lane gave a second word
+====  ==============================  ==============================  ==============================
+
+A lane begins a burst at most every second cycle, and a burst that has not
+merged within DESKEW_DEPTH cycles of its first word is dropped (section
+4.1), so these numbers of decisions and records hold every burst that can
+be in flight. The capture restarts its burst numbers when the deskew drops a
+burst, as the deskew restarts its counts. A capture decision closes when
+every used lane has begun its burst or DESKEW_DEPTH cycles after its first
+lane, and a lane still missing then skips that burst.
+
+One window is left. The lane units lie between the capture and the deskew,
+so a lane burst that began at the capture 2 or 3 cycles (D-PHY) or 2 to 5
+cycles (C-PHY) before the deskew drops a burst reaches the deskew after the
+drop and is counted there as a new burst, while the capture keeps its old
+number. That lane is then numbered one burst behind in the capture until
+the lanes next stop for DESKEW_DEPTH cycles, and an APPLY of RX_EN in that
+time can give the lanes of one burst different decisions, so that burst is
+dropped and counted in RX_OVERRUNS. The received VC is still kept for two
+bursts (section 4.4). At the ports 2.2 differs from 2.1 in these cases
+alone.
+
+16.2 Sources and tests
+----------------------
+
+The repair is a fifth RTL patch, ``eco/rtl_2.2.patch``, applied after the
+four of sections 8, 10, 11 and 15, with a bench patch ``eco/tb_2.2.patch``
+after that of release 2.1. rtl/, tb/ and the earlier patches stay as
+released. It changes rx_capture and lane_deskew and adds one signal between
+them, the deskew's drop. The copy is graded to 7.143 ns as 2.1's is, and
+the bench runs at 7.1429 ns. The patch adds 62 registers (6,424 against
+6,362).
+
+Each fault has a test in the bench, judged at the ports. The tests are
+listed below.
+
+================  ======  ======================================================
+Check             Run     Sweep
+================  ======  ======================================================
+rx_enable_bursts  skew    30 frame end bursts with one lane or trio 12 to 16
+                          cycles late, an APPLY of RX_EN both ways swept in half
+                          cycles so that it falls between bursts 7 and 12, on
+                          both PHYs, and RX_FRAMES counting exactly the bursts
+                          that began with RX_EN 1
+burst_deadline    errors  12 frame end bursts with one lane 12 to 16 cycles late
+                          and one lane sending nothing in an early, a middle or
+                          the last burst, every lane late in turn, on both PHYs,
+                          with RX_FRAMES 11 and RX_OVERRUNS 1 and nothing else;
+                          then long packets (two words to 64 bytes) and frame
+                          ends dropped behind one to four bursts in flight,
+                          every lane first, late or missing in turn, each
+                          dropped long packet counted in RX_MISSING_LINES or
+                          releasing a complete line unchecked
+================  ======  ======================================================
+
+``make receive-bench-faults`` runs the two runs on 2.1's RTL with the 2.2
+bench, and each must fail under its own check name. Its case,
+``receive-bench-faults-case``, runs them on 2.2's RTL, where both pass and
+the check must fail.
+
+16.3 Layout
+-----------
+
+Release 2.2 is laid out afresh by 2.1's flow with ``flow/receive.mk``, in
+floorplan B of section 14.3 with 2.0's macro places, pins, grid and clock
+methods. The one setting that differs from 2.1's is the spare slack table,
+which comes from 2.2's own trial layout (run H1, ``make
+receive-spare-slack``), since the repair's registers are missing from 2.1's
+table.
+
+The repaired RTL places about 11,300 um2 more cells than 2.1 in the
+same outline, so release 2.2 misses the starting utilization of section 7.2
+(53 %, each region at most 60 %) by more than releases 2.0 and 2.1 do. The
+figures are listed below.
+
+=============================  ==============  ===============  ===============  ===============
+Figure at placement            Section 7.2     2.0 (run C7)     2.1 (run D4)     2.2 (run H2)
+=============================  ==============  ===============  ===============  ===============
+Starting utilization           53 %            60.8 %, missed   62.9 %, missed   64.2 %, missed
+Centre region                  at most 60 %    68.3 %, missed   70.2 %, missed   71.8 %, missed
+South band                     at most 60 %    64.6 %, missed   67.2 %, missed   68.7 %, missed
+=============================  ==============  ===============  ===============  ===============
+
+The utilization and layout checks hold 2.2 to bounds set around its own
+release layout (run H2, ``flow/receive_layout_limits.tcl``), which routed
+with no global route overflow and no violation. These bounds catch a
+placement that moves from H2's, and they are not targets. They are listed
+below.
+
+=============  ========  =====================================================
+Bound          Value     Reason
+=============  ========  =====================================================
+Starting       64 % +/-  2.2's 571,226 um2 of cells over 2.0's 889,618 um2 of
+utilization    1 %       free core (64.2 % in H2)
+Centre region  72 %      placed at 71.8 % in H2
+South band     69 %      placed at 68.7 % in H2
+Bank channels  50 %      2.0's cap, placed at 43.7 to 44.9 %
+Lowest SRAM    250 um    2.0's macro places
+Channel span   60 to     2.0's 73.26 um
+               80 um
+=============  ========  =====================================================
+
+16.4 Sign-off
+-------------
+
+``signoff/csi2_pec_receive.toml`` includes the locked 140 MHz limits, the
+block file and 1.4's modes, and uses the graded 2.2 copy. Its [frozen]
+table starts from 2.1's final DEF and keeps the ports, the pin shapes, the
+pin order and the outline, and its goals are 2.1's. ``make signoff`` runs
+every project check of 2.1 on 2.2's layout, with 2.2's own layout bounds,
+its power beside 2.1's and the bench tests against 2.1's RTL. Port skew
+comes to 0.069 ns in the release layout (run H2) and meets its goal of
+0.10 ns, where 2.0 and 2.1 miss it, while the trial layout H1 gave
+0.290 ns with the same clock methods. Every register on a port path is
+grouped and trimmed as in section 14.5, and the figure follows the spare
+clusters and the tree built around them.
+
+The spare reach check of section 13.6 finds three CRC-16 data registers of
+the checker beyond their own reach at H2's slack (0.219 to 0.299 ns). The
+spares follow the slack table of H1, where these registers had 0.46 to
+0.49 ns, and their paths lost up to 0.27 ns between the two layouts, more
+than the table's 0.1 ns margin. The miss stands in ``signoff/pending``, and
+a clk change at these registers must be timed after its route.
+
 CI judges the delivered release: sign-off's lock, design, bench, coverage
-and mutants checks on 2.1's configuration, 2.1's flow through placement,
-the flow check with the 140 MHz constraints, the layout check with 2.1's
-own limits, the equivalence of the placed netlist with the repaired RTL and
-the early sign-off on 2.1's configuration. The earlier configurations run
+and mutants checks on 2.2's configuration, 2.2's flow through placement,
+the flow check with the 140 MHz constraints, the layout check with 2.2's
+own bounds, the equivalence of the placed netlist with the repaired RTL and
+the early sign-off on 2.2's configuration. Releases 1.0 and 1.3 to 2.1 run
 sign-off's lock and design checks, and their bench where it differs from
 another's.
+
+Releases 1.1 and 1.2 and the 1.2 base, the layout ECO, the spare cells and
+the metal-only change made on the routed database of release 1.0, are
+built by no later release. ``make signoff`` and CI no longer build or judge
+them, and their scripts and make targets stay in the tree. They were last
+built and signed off with the other releases at commit c6a86e7 (run D5).
