@@ -639,3 +639,66 @@ R2-5  a 2.0 CI step that runs 1.4's     moderate  2.0's step runs lock and desig
       bench again brings CI to 22 to              alone; the bench equality holds   with each step's time
       29 minutes                                  its sources to 1.4's
 ====  ================================  ========  ================================  =============================
+
+12 Review of release 2.2
+========================
+
+Release 2.2 adds a signal between the deskew and the capture, the drop that
+restarts the capture's burst numbers, so it had the same review. It read the
+requirements, the specification's receive sections (3.4, 3.5, 4.1, 4.2, 4.4,
+15.1 and 16) and the interface's sections 3.1, 4.2 and 5, and worked streams
+of short packets with lanes late, drops and APPLYs of RX_EN through a harness
+of the capture, the lane units and the deskew of the 2.2 and 2.1 RTL. A
+unit harness of the deskew, written while the mutants of section 5 were
+worked, gave the last row. The findings are listed below.
+
+====  ================================  ========  ================================  =============================
+No.   Failing case                      Severity  Fix                               Covered by
+====  ================================  ========  ================================  =============================
+R3-1  a lone lane burst dropped, then   serious   none in 2.2: the capture decides  none in the bench; the window
+      short packets 3 cycles apart            before the deskew can drop, so     and its outcome are stated in
+      with lane 0 four cycles ahead,              a fix delays the decision by the  specification 16.1 and
+      and an APPLY of RX_EN one cycle             lane units' latency or moves it   interface 4.2
+      after a lane rises just before              into the deskew, a change of
+      the capture's restart: the                  the receive architecture left
+      lanes get different decisions               for a later release
+      and every later packet is merged
+      with its neighbour ([11,10,10,10]
+      to [17,16,16,16]), where 2.1
+      receives them
+R3-2  the window was given against the  moderate  given at the ports: the restart   specification 16.1
+      deskew's drop, an event inside              DESKEW_DEPTH + 6 cycles after
+      the block                                   the first lane's cap_valid rise
+                                                  of a burst dropped at its
+                                                  deadline, and the 3 (D-PHY) or 4
+                                                  (C-PHY) cycles before it
+R3-3  20 short packets 3 cycles apart,  moderate  none: release 1.0's rule that     specification 16.1 states the
+      lane 3 14 cycles late and                   the lanes count together from     outcome; burst_deadline leaves
+      missing packet 5: one overrun,              the first burst after a drop      starts the next bursts 19
+      then lanes 0 to 2's packets 12 to           (section 4.1)                     cycles after each deadline
+      20 merged with lane 3's 7 to 15
+      (2.1 merges them with no count)
+R3-4  lane 3 skips packet 5 with no     moderate  none, release 1.0's numbering;    specification 16.1
+      skew and begins its next burst              stated
+      3 cycles later: every later
+      packet merged one apart with no
+      drop, in 2.1 and 2.2
+R3-5  a burst begun before a drop on    moderate  none, release 1.0's discard;      specification 16.1
+      one lane and after it on the                stated
+      others: every later packet
+      merged one apart, in 2.1 and 2.2
+R3-6  one-cycle lane bursts (no word)   moderate  none; stated                      specification 16.1
+      on every lane among short
+      packets, lane 3 4 to 15 cycles
+      late: the next worded burst is
+      dropped as an overrun (2.1) or
+      lost without a count (2.2)
+====  ================================  ========  ================================  =============================
+
+The rest held: with RX_EN unchanged the capture never gives the lanes of a
+burst different decisions, ten packets 3 cycles apart with one lane 14
+cycles late merged with no drop, the lanes numbered one behind inside the
+stated window gave one counted drop, and an APPLY after the window received
+the burst in flight whole and ignored the rest. C-PHY was read in the RTL and
+not simulated, and the idle clear, a PHY change, reset, the VC filter's
+two-burst limit and overruns of a later burst were not worked.

@@ -577,10 +577,13 @@ Power, workload        73.674 mW at the typical corner (estimate; 2.1:
 Static IR drop         0.207 % on VDD and 0.081 % on VSS
 =====================  ======================================================
 
-At the ports 2.2 differs from 2.1 only in the cases of plan section 16.1.
-After a dropped burst, an APPLY of RX_EN before the lanes next stop for
-DESKEW_DEPTH cycles can still give the lanes of one burst different
-decisions, and that burst is then dropped and counted in RX_OVERRUNS.
+At the ports 2.2 differs from 2.1 in the cases of plan section 16.1. An
+APPLY of RX_EN in the cycles around a dropped burst can still give the
+lanes of one burst different decisions, and the lanes' bursts are then
+merged one apart until the lanes next stop for DESKEW_DEPTH cycles (plan,
+section 16.1, with the three outcomes of release 1.0's deskew that stay). A
+pattern controller or tester that changes RX_EN should do so only while the
+lanes are idle, or accept that the stream in flight may be lost.
 
 At the slow corner clk reaches the registers after 1.464 ns and hclk after
 0.938 ns on average (run H2; 2.1: 1.466 and 0.936 ns). Each SRAM clock

@@ -2129,16 +2129,41 @@ burst, as the deskew restarts its counts. A capture decision closes when
 every used lane has begun its burst or DESKEW_DEPTH cycles after its first
 lane, and a lane still missing then skips that burst.
 
-One window is left. The lane units lie between the capture and the deskew,
-so a lane burst that began at the capture 2 or 3 cycles (D-PHY) or 2 to 5
-cycles (C-PHY) before the deskew drops a burst reaches the deskew after the
-drop and is counted there as a new burst, while the capture keeps its old
-number. That lane is then numbered one burst behind in the capture until
-the lanes next stop for DESKEW_DEPTH cycles, and an APPLY of RX_EN in that
-time can give the lanes of one burst different decisions, so that burst is
-dropped and counted in RX_OVERRUNS. The received VC is still kept for two
-bursts (section 4.4). At the ports 2.2 differs from 2.1 in these cases
-alone.
+The capture decides at a lane burst's first cycle, while the deskew, which
+drops bursts, sees the lane 4 cycles (D-PHY) or 5 cycles (C-PHY) later. This
+leaves one window. A burst dropped at its deadline restarts the capture
+DESKEW_DEPTH + 6 cycles after cap_valid of its first lane rises (D-PHY;
+one cycle later on C-PHY). Lane bursts that begin at the capture in the 3
+cycles (D-PHY) or 4 cycles (C-PHY) before the restart are counted after the
+drop in the deskew and before it in the capture. An APPLY of RX_EN that
+falls among them, or in the cycles after them, can give the lanes of one
+burst different decisions. The capture then passes one lane's burst and
+blocks the others', or the reverse, so the deskew counts that lane one
+burst apart from the others and merges the n-th burst of some lanes with
+the next burst of the others. This goes on for every burst until the lanes
+next stop for DESKEW_DEPTH cycles, and a burst that ends the stream with a
+lane short is then dropped and counted in RX_OVERRUNS. Release 2.1 gives
+the same mixed decisions in some of these streams and not in others. With
+RX_EN unchanged, the window has no effect.
+
+Three outcomes of release 1.0's deskew stay, since the repair changes
+neither how a drop discards the lanes' words nor how the lanes count their
+bursts. They are listed below.
+
+- After a drop the lanes count their bursts together from the first burst
+  that begins after it. When the stream goes on without a gap, a lane that
+  missed the dropped burst, or whose burst was under way at the drop, stays
+  one burst apart from the others, and its bursts are merged with the
+  others' neighbours until the lanes next stop for DESKEW_DEPTH cycles.
+- A lane that skips a burst and begins its next one within DESKEW_DEPTH
+  cycles of the skipped burst's first word delivers that next burst as the
+  skipped one, so its bursts are merged one apart with no drop.
+- A lane burst of one capture cycle gives the deskew no word. With such
+  bursts on every lane and one lane 4 to 15 cycles late, the next burst
+  that carries words is dropped as an overrun in release 2.1 and lost
+  without a count in 2.2, where it should be merged.
+
+The received VC is still kept for two bursts (section 4.4).
 
 16.2 Sources and tests
 ----------------------
