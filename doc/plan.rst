@@ -2195,7 +2195,10 @@ burst_deadline    errors  12 frame end bursts with one lane 12 to 16 cycles late
                           ends dropped behind one to four bursts in flight,
                           every lane first, late or missing in turn, each
                           dropped long packet counted in RX_MISSING_LINES or
-                          releasing a complete line unchecked
+                          releasing a complete line unchecked; and a burst
+                          begun by one lane alone while the burst ahead waits
+                          for a late lane, every lane alone in turn, dropped
+                          and counted once
 ================  ======  ======================================================
 
 ``make receive-bench-faults`` runs the two runs on 2.1's RTL with the 2.2

@@ -35,11 +35,11 @@
                      way, every gap exactly HBLANK, the one across the change
                      too (tx_phy_gap)
 -``errors``          single ECC errors on all 30 header bits, bits [7:6] set,     293 us
-+``errors``          single ECC errors on all 30 header bits, bits [7:6] set,     576 us
++``errors``          single ECC errors on all 30 header bits, bits [7:6] set,     593 us
                      double errors on long and short packets, header CRC
                      errors, long packets of 1 to 6 bytes (D-PHY) and 1 to 4
                      (C-PHY) with an uncorrectable header at lane offset 0 and
-@@ -165,7 +173,28 @@
+@@ -165,7 +173,33 @@
                      DI[7], uncorrectable headers received as VC 1 (no line)
                      and as VC 0 (a line), header CRC errors likewise, code
                      errors in VC 1 packets, one of them in trio 0 with the
@@ -65,11 +65,16 @@
 +                    checked against its own packet, and one stream with
 +                    both buffers complete in which the dropped long packet
 +                    releases the first line unchecked and a later packet
-+                    meets the second (burst_deadline)
++                    meets the second; a frame end with the next lane 12 or
++                    14 cycles late, during which one lane alone sends a
++                    second frame end three or one idle cycles after its
++                    first, every lane alone in turn on both PHYs, the first
++                    burst received and the second dropped at the deadline
++                    of its one word with no line used (burst_deadline)
  ``byte_errors``     single-byte errors at words 0, 511, 512 and 1,023 of both    399 us
                      expected buffers, an error on the received side, a partial
                      last word, a packet of 8,200 bytes compared over its first
-@@ -177,7 +206,7 @@
+@@ -177,7 +211,7 @@
                      registers holding word 100 whenever RX_MISMATCH counts it
                      and 0 otherwise, and fewer words counted the later the
                      CLEAR (clear_fail_record)
@@ -78,7 +83,7 @@
                      its line used up) at offsets 0 and 15, or alignments 0
                      and 6, with the first or the last lane late and mixed
                      offsets; a used lane without a word, in long and short
-@@ -207,7 +236,15 @@
+@@ -207,7 +241,15 @@
                      found by halves, for the lanes together; packets of 2,048,
                      2,296 and 2,552 bytes on both PHYs with RX_EN cleared 56,
                      86 and 116 cycles after the first word, each checked whole
@@ -95,7 +100,7 @@
  ``line_lengths``    lines of 1, 2, 511, 512, 513 and 1,024 words with the        477 us
                      consumer waiting: receive packets arriving from 6 cycles
                      before to 12 after the last fill word, the builder waiting
-@@ -286,7 +323,7 @@
+@@ -286,7 +328,7 @@
                      into it, each bit judged as stated
  ==================  ===========================================================  =======
  
@@ -104,7 +109,7 @@
  same runs go through the simulator with ``tools/sim_bench.sh``, four-state,
  where ``random_start`` uses the simulator's random two-state start of the
  ``csi2_pec`` module instead of the plusargs.
-@@ -373,6 +410,11 @@
+@@ -373,6 +415,11 @@
  RX_EN applied beside the first word of a       received whole or ignored whole, turning once
  burst                                          along the sweep and within 1.5 clk periods of
                                                 where it turns with the lanes together
@@ -116,7 +121,7 @@
  TX_STALLS                                      checked in ``workload`` (0) and
                                                 ``line_lengths`` (1 or 2) only
  =============================================  ================================================
-@@ -394,12 +436,12 @@
+@@ -394,12 +441,12 @@
  may not set the counter inside the design. AHB bursts and writes back to back,
  a PHY change during a receive burst, and lanes that lag by more than
  DESKEW_DEPTH cycles between two bursts are not exercised. With RX_EN clear
@@ -132,7 +137,7 @@
  wait for all used lanes low after a PHY_SEL change is not checked with lanes
  busy.
  
-@@ -414,12 +456,13 @@
+@@ -414,12 +461,13 @@
  A dropped burst of another VC whose lane 0 starts two or more cycles after
  the first lane is not sent, because the edge of the drop is not visible at
  the ports and decides whether lane 0's word counts, so the scoreboard fails
@@ -152,7 +157,7 @@
  
  The edge at which an event sets its IRQ_STATUS bit is seen only through the
  rise of ``irq``, so IRQ_TEST is placed against RX_ERROR alone, with only that
-@@ -427,3 +470,18 @@
+@@ -427,3 +475,18 @@
  exercised. No transfer is sent right behind a CMD write that ends in ERROR,
  since the master may cancel it, so SOFTWARE is read in the next transfer
  there (release 1.2).
@@ -277,7 +282,7 @@
        foreach (cycles[i]) begin
          cycles[i].burst_start   = 1'b0;
          cycles[i].payload_first = 1'b0;
-@@ -3373,6 +3446,354 @@
+@@ -3373,6 +3446,444 @@
  
        test_vc_errors(1'b0);
        test_vc_errors(1'b1);
@@ -383,6 +388,7 @@
 +          end
 +        end
 +        test_deadline_ahead(cphy[0]);
++        test_deadline_lone_lead(cphy[0]);
 +        check({phase, ", after"});
 +      end
 +    endtask
@@ -629,10 +635,99 @@
 +      note($sformatf("%s: %0d frames, %0d overruns, %0d missing lines, %0d lines", what, view.counter[C_RX_FRAMES],
 +                     view.counter[C_RX_OVERRUNS], view.counter[C_RX_MISSING], view.counter[C_RX_LINES]));
 +      expect_counters_cleared();
++    endtask
++
++    // =========================================================================
++    // Deadline of a burst begun by one lane alone (release 2.2)
++    // =========================================================================
++
++    // A frame end burst with lane (lead + 1) 12 or 14 cycles late, and lane
++    // lead alone starting a second frame end three or one cycles after its
++    // first ended there, while the first still waits for the late lane. No
++    // other lane joins the second burst, so it has only the lead lane's word
++    // to time its deadline from, and it must be dropped and counted once,
++    // using no line. The first burst must be received.
++    task test_deadline_lone_lead(bit cphy);
++      lane_burst frame_end;
++      int        unit;
++      int        lanes;
++      string     layout;
++
++      unit      = cphy ? 7 : 16;
++      lanes     = cphy ? 3 : 4;
++      layout    = "bit offset";
++      if (cphy) begin
++        layout = "alignment";
++      end
++      frame_end = make_burst(short_packet(2'd0, DT_FRAME_END, 16'd5), cphy);
++
++      for (int lead = 0; lead < lanes; lead++) begin
++        for (int trial = 0; trial < 2; trial++) begin
++          cap_q_t first;
++          cap_q_t second;
++          cap_q_t cycles;
++          int     late;
++          int     lag;
++          int     space;
++          int     offset;
++          int     together [4];
++          int     delay [4];
++          int     lead_end;
++          int     start;
++          string  what;
++
++          late        = (lead + 1) % lanes;
++          lag         = DESKEW - 4 + 2 * trial;
++          space       = 3 - 2 * trial;
++          offset      = ((lead + trial) % 2 == 0) ? (cphy ? 0 : 5) : (cphy ? 3 : 0);
++          together    = '{offset, offset, offset, offset};
++          delay       = together;
++          delay[late] = offset + unit * lag;
++          serialize_burst(frame_end, delay, first);
++          serialize_burst(frame_end, together, second);
++
++          // Second burst on the lead lane alone
++          lead_end = 0;
++          foreach (first[j]) begin
++            cap_word_t entry;
++            entry       = '0;
++            entry.data  = first[j].data;
++            entry.valid = first[j].valid;
++            cycles.push_back(entry);
++            if (first[j].valid[lead]) begin
++              lead_end = j;
++            end
++          end
++          start = lead_end + 1 + space;
++          if (start >= lag) begin
++            fail("bench: the lone lane's second burst starts after the late lane's first");
++          end
++          while (cycles.size() < start + second.size()) begin
++            cycles.push_back('0);
++          end
++          foreach (second[i]) begin
++            cycles[start + i].valid[lead] = second[i].valid[lead];
++            if (cphy) begin
++              cycles[start + i].data[21*lead +: 21] = second[i].data[21*lead +: 21];
++            end else begin
++              cycles[start + i].data[16*lead +: 16] = second[i].data[16*lead +: 16];
++            end
++          end
++
++          foreach (cycles[j]) begin
++            cap_queue.push_back(cycles[j]);
++          end
++          wait_rx_idle(4 * DESKEW + 16);
++          what = $sformatf("%s, %s %0d, %s %0d alone in a second burst after %0d low cycles, %s %0d %0d cycles late",
++                           phase, layout, offset, cphy ? "trio" : "lane", lead, space,
++                           cphy ? "trio" : "lane", late, lag);
++          judge_deadline(what, 1, 1, 0, 0);
++        end
++      end
      endtask
  
      // Damaged headers and code errors on VC 1 with the filter on for VC 0,
-@@ -4076,6 +4497,7 @@
+@@ -4076,6 +4587,7 @@
          test_vc_drop_behind(cphy[0]);
        end
        test_rx_enable_change();
@@ -640,7 +735,7 @@
      endtask
  
      // =========================================================================
-@@ -4284,6 +4706,211 @@
+@@ -4284,6 +4796,211 @@
        expect_counters_cleared();
      endtask
  
