@@ -220,6 +220,24 @@ netlist and mutant runs), and sign-off's design check does not let the bench
 set the counter inside the design.
 
 
+On release 2.2, with its bench patch, the bench catches 28 of 30 and 19 of
+20 (``make check-receive-sources`` with the bench of commit 1b0c986). The survivors
+are cdc_bridge's snapshot_pending (11) and the write into a full deskew FIFO
+(105, number 98 of the table), with the reasons above, and one mutant of the
+new burst records: the long-packet flag of record 7 set when the record
+opens (27). Record 7 holds a burst only when seven lane bursts of one lane
+lie ahead of a slower lane's. A lane burst that gives a word takes at least
+three cycles on D-PHY and five on C-PHY, so within DESKEW_DEPTH cycles a
+lane runs at most five worded bursts ahead, and only lane bursts of one
+capture cycle, which give no word, reach record 7. The deskew's outcome for
+those bursts is one of release 1.0's that stay (section 12, R3-6), so no
+stimulus whose outcome the specification states reaches the mutant. Two
+other survivors of the first 2.2 bench sat in the same records and are
+killed by cases added to burst_deadline: a dropped long packet behind
+bursts in flight, with its line counted (a lane's later word inverted), and
+a burst begun by lane 3 alone while the burst ahead waits for a late lane
+(lane 3's first word of the next burst not recorded).
+
 6 Review of release 1.1
 =======================
 
