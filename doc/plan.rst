@@ -1339,12 +1339,17 @@ Item                       Bound
 =========================  ==================================================
 Power, workload, typical   at most 62.0 mW
 Workload length            485,766.758 ns, release 1.2's
-Ports, pins, pin order     as release 1.2
-Outline                    as release 1.2
+Ports, pins, pin order     as release 1.2, which are release 1.0's
+Outline                    as release 1.2, which is release 1.0's
 Clock nets                 at most seven loads each
-Earlier releases           final DEFs of 1.0, 1.1, the 1.2 base and 1.2 equal
-                           to those of the last release run
+Earlier releases           final DEFs that ``make signoff`` builds equal to
+                           those of their release runs
 =========================  ==================================================
+
+Release 1.2 and its base are changes on release 1.0's routed database, so
+sign-off's frozen check of 1.3 starts from 1.0's final DEF, whose pins and
+outline are 1.2's, since ``make signoff`` no longer builds 1.2 (section
+16.4).
 
 12 Release 1.3.1 clock network and data transitions
 ===================================================

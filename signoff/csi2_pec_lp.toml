@@ -18,11 +18,14 @@ gds   = "build/csi2_pec_lp/6_final.gds"
 # =============================================================================
 
 # A new full-mask implementation of release 1.2's function: the cells and
-# wires are new, and what the chip sees of the block stays.
+# wires are new, and what the chip sees of the block stays. Release 1.2 and
+# its base are changes on release 1.0's routed database, so its outline,
+# pins and pin order are 1.0's (their PINS sections and DIEAREA are equal),
+# and the check starts from 1.0's DEF, which make signoff still builds.
 [frozen]
-start  = "build/csi2_pec_metal/6_final.def"
+start  = "build/csi2_pec/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 is placed and routed afresh, with release 1.2's outline, pins and pin order"
+reason = "release 1.3 is placed and routed afresh, with release 1.2's outline, pins and pin order, which are release 1.0's"
 
 # =============================================================================
 # Goals of the power recovery
