@@ -613,8 +613,8 @@ were run on the hand-off GDS by ``make check-view-drc``
 the release run E7 in 42 minutes. On release 1.2's GDS of run E8 they found
 none either, in 15 minutes on six cores, and on release 1.3's GDS of run L6
 none, in 20 minutes on four cores. On release 1.3.1's GDS of run N7 and
-on release 1.4's of run G6, release 2.0's of run C7 and release 2.1's of
-run D5 (862 rules each) they found none either. No run checked the density rules, since
+on release 1.4's of run G6, release 2.0's of run C7, release 2.1's of
+run D5 and release 2.2's of run H3 (862 rules each) they found none either. No run checked the density rules, since
 fill is left to the chip, or the inside of the SRAMs, which are the kit's. The physical netlist was not run through LVS of its own (sign-off's
 LVS compares the GDS with the database). The models were compared with the
 block's own timing but not with flat timing of a chip.

@@ -12,7 +12,8 @@ not committed). Slack is from the flow's own timing
 at the slow corner (1.08 V, 125 C) with 5 % derates and the specification's
 uncertainty, and from sign-off's extracted timing over all corners and modes
 where a sign-off run was made (R1 to R8, F1, F2, E1 to E8, S2 to S5, M0 to
-M2, M4, L1 to L7, N1, N2, N4, N6, N7, G1, G2, G5 to G7, C2 to C7, D3 to D5). The E runs are the release 1.1 ECO on the
+M2, M4, L1 to L7, N1, N2, N4, N6, N7, G1, G2, G5 to G7, C2 to C7, D3 to D5,
+H1 to H3). The E runs are the release 1.1 ECO on the
 routed 1.0 database, the S runs the release 1.2 base, spare cells on the
 routed 1.1 database, the M runs the release 1.2 metal-only change on the 1.2
 base, the L runs release 1.3, a new layout of the power recovery, and the N
@@ -25,7 +26,9 @@ derivative of 1.4, whose C1 trials are judged at global route in
 functional mode with the test ports held (``make compact-grt-timing``) and
 whose C3 to C6 sign-off runs judged parasitics, clocks and slack alone. The D runs are release 2.1, 2.0 with
 its RTL repaired, D1 to D4 made on a working build and D5 from a clean clone;
-D3's sign-off run judged parasitics and slack alone. Before the clock tree, clocks are ideal and hold is shown for reference only. Area is the standard-cell
+D3's sign-off run judged parasitics and slack alone. The H runs are release
+2.2, 2.1 with its receive path repaired, H1 and H2 made on a working build
+and H3 from a clean clone. Before the clock tree, clocks are ideal and hold is shown for reference only. Area is the standard-cell
 area without macros and fill, after routing where the run was routed and at
 placement otherwise.
 
@@ -111,6 +114,10 @@ D2    835712d+     clock tree  n/a          n/a          n/a          n/a       
 D3    835712d+     sign-off    +0.348       0.00         +0.058       8            0            n/a
 D4    835712d+     sign-off    +0.244       0.00         +0.062       0            0            626,760
 D5    c6a86e7      release     +0.244       0.00         +0.062       0            0            626,760
+H1    b225c2d-     sign-off    +0.231       0.00         +0.063       n/a          0            635,876
+H2    b225c2d-     sign-off    +0.292       0.00         +0.065       0            0            629,911
+H2b   b225c2d-     sign-off    +0.089       0.00         n/a          0            0            n/a
+H3    fbaa060      release     +0.292       0.00         +0.065       0            0            629,911
 ====  ===========  ==========  ===========  ===========  ===========  ===========  ===========  ===========
 
 The record of each run that decided something is listed below.
@@ -147,4 +154,6 @@ C2-C7  release 2.0 routed: spare table, port skew attempts, SRAM lead (c2_layout
 C8     release 2.0 from a clean clone: eight releases, its release run, views and CI (c8_release)
 D1-D4  release 2.1: the repaired RTL in 2.0's floorplan, spare table, tree of buffers (d1_repair)
 D5     release 2.1 from a clean clone: nine releases, its release run, views and CI (d5_release)
+H1-H2  release 2.2: the receive repair in 2.0's floorplan, spare table, port skew, spare reach (h1_receive)
+H3     release 2.2 from a clean clone: seven releases, its release run, views and CI (h3_release)
 =====  ==================================================================
