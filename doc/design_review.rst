@@ -230,7 +230,7 @@ lie ahead of a slower lane's. A lane burst that gives a word takes at least
 three cycles on D-PHY and five on C-PHY, so within DESKEW_DEPTH cycles a
 lane runs at most five worded bursts ahead, and only lane bursts of one
 capture cycle, which give no word, reach record 7. The deskew's outcome for
-those bursts is one of release 1.0's that stay (section 12, R3-6), so no
+those bursts is one of release 1.0's that stay (section 12, RC-6), so no
 stimulus whose outcome the specification states reaches the mutant. Two
 other survivors of the first 2.2 bench sat in the same records and are
 killed by cases added to burst_deadline: a dropped long packet behind
@@ -673,39 +673,41 @@ worked, gave the last row. The findings are listed below.
 ====  ================================  ========  ================================  =============================
 No.   Failing case                      Severity  Fix                               Covered by
 ====  ================================  ========  ================================  =============================
-R3-1  a lone lane burst dropped, then   serious   none in 2.2: the capture decides  none in the bench; the window
-      short packets 3 cycles apart            before the deskew can drop, so     and its outcome are stated in
+RC-1  a lone lane burst dropped, then   serious   none in 2.2: the capture decides  none in the bench; the window
+      short packets 3 cycles apart                before the deskew can drop, so    and its outcome are stated in
       with lane 0 four cycles ahead,              a fix delays the decision by the  specification 16.1 and
       and an APPLY of RX_EN one cycle             lane units' latency or moves it   interface 4.2
       after a lane rises just before              into the deskew, a change of
       the capture's restart: the                  the receive architecture left
       lanes get different decisions               for a later release
       and every later packet is merged
-      with its neighbour ([11,10,10,10]
-      to [17,16,16,16]), where 2.1
+      with its neighbour
+      ([11,10,10,10] to
+      [17,16,16,16]), where 2.1
       receives them
-R3-2  the window was given against the  moderate  given at the ports: the restart   specification 16.1
+RC-2  the window was given against the  moderate  given at the ports: the restart   specification 16.1
       deskew's drop, an event inside              DESKEW_DEPTH + 6 cycles after
       the block                                   the first lane's cap_valid rise
                                                   of a burst dropped at its
                                                   deadline, and the 3 (D-PHY) or 4
                                                   (C-PHY) cycles before it
-R3-3  20 short packets 3 cycles apart,  moderate  none: release 1.0's rule that     specification 16.1 states the
-      lane 3 14 cycles late and                   the lanes count together from     outcome; burst_deadline leaves
+RC-3  20 short packets 3 cycles apart,  moderate  none: release 1.0's rule that     specification 16.1 states the
+      lane 3 14 cycles late and                   the lanes count together from     outcome; burst_deadline
       missing packet 5: one overrun,              the first burst after a drop      starts the next bursts 19
-      then lanes 0 to 2's packets 12 to           (section 4.1)                     cycles after each deadline
-      20 merged with lane 3's 7 to 15
-      (2.1 merges them with no count)
-R3-4  lane 3 skips packet 5 with no     moderate  none, release 1.0's numbering;    specification 16.1
+      then lanes 0 to 2's packets 12              (section 4.1)                     cycles after each deadline
+      to 20 merged with lane 3's 7 to
+      15 (2.1 merges them with no
+      count)
+RC-4  lane 3 skips packet 5 with no     moderate  none, release 1.0's numbering;    specification 16.1
       skew and begins its next burst              stated
       3 cycles later: every later
       packet merged one apart with no
       drop, in 2.1 and 2.2
-R3-5  a burst begun before a drop on    moderate  none, release 1.0's discard;      specification 16.1
+RC-5  a burst begun before a drop on    moderate  none, release 1.0's discard;      specification 16.1
       one lane and after it on the                stated
       others: every later packet
       merged one apart, in 2.1 and 2.2
-R3-6  one-cycle lane bursts (no word)   moderate  none; stated                      specification 16.1
+RC-6  one-cycle lane bursts (no word)   moderate  none; stated                      specification 16.1
       on every lane among short
       packets, lane 3 4 to 15 cycles
       late: the next worded burst is

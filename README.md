@@ -2,106 +2,176 @@
 
 csi2_pec is the MIPI CSI-2 packet emulator and checker of a camera and display
 tester, with D-PHY and C-PHY lane layers, on IHP SG13G2 at 120 MHz, and at
-140 MHz in the grades of releases 1.4, 2.0 and 2.1. The receive side aligns
-four D-PHY lanes or three C-PHY trios, merges them into words and checks
-every packet against an expected line. The transmit side builds packets
-from a stimulus line and maps them back onto the lanes. The block is one
-flat level with eight RM_IHPSG13_1P_512x64 line-buffer banks and an AHB-Lite
-register slave.
+140 MHz in the grades of releases 1.4, 2.0, 2.1 and 2.2. The receive side
+aligns four D-PHY lanes or three C-PHY trios, merges them into words and
+checks every packet against an expected line. The transmit side builds
+packets from a stimulus line and maps them back onto the lanes. The block is
+one flat level with eight RM_IHPSG13_1P_512x64 line-buffer banks and an
+AHB-Lite register slave.
 
-![routed layout of release 2.1 (run D4)](doc/layout.png)
+![routed layout of release 2.2 (run H2)](doc/layout.png)
 
-The current release is 2.1, release 2.0 with four receive and transmit
-faults of the RTL mended: the FAIL registers beside a CLEAR, a PHY_SEL or
-TX_EN change just before a transmit burst, the gap after a PHY change, and
-an RX_EN change while a burst arrives (section "Release 2.1" below). It is
-laid out afresh in 2.0's outline with 2.0's pins and pin order, so it is a
-drop-in for 2.0. Every sign-off check passes on it, and its port skew goal
-stands open (0.147 ns against 0.10 ns), so it is not signed off. Releases
-1.0 to 2.0 build from their own RTL as laid out and keep the four faults
-while they stay frozen; 2.1 is the release that mends them. Release 2.0 is
-the compact derivative of 1.4 in a die of 2.240 mm2, with its port skew
-goal open, release 1.4 is the signed-off 140 MHz grade in 1.0's outline,
-and releases 1.0 to 1.3.1 stay buildable and as signed off at 120 MHz.
-Release 1.3.1's power and port-skew goals stand open in `signoff/pending`.
+The current release is 2.2, release 2.1 with two receive faults of the RTL
+mended that appear when a lane runs several bursts ahead of a slower one:
+the RX_EN decision of each burst and the deadline of each burst in the
+deskew (section "Release 2.2" below). It is laid out afresh in 2.0's outline
+with 2.0's pins and pin order, so it is a drop-in for 2.1 and 2.0. Sign-off
+gives it SIGNOFF PASS, its port skew goal met at 0.069 ns, but one of the
+project's own checks misses (the spare reach of three CRC-16 data
+registers) and its starting utilization misses the specification's, so it
+is not signed off. Release 2.1 stays as laid out and
+keeps these two faults; 2.2 is the release that mends them. Release 2.1
+mended four faults of releases 1.0 to 2.0, which build from their own RTL as
+laid out and keep them. Release 2.0 is the compact derivative of 1.4 in a
+die of 2.240 mm2, release 1.4 is the signed-off 140 MHz grade in 1.0's
+outline, and releases 1.0 to 1.3.1 stay as signed off at 120 MHz. The port
+skew goals of 2.0 and 2.1, release 1.3.1's power and port skew goals and
+2.2's spare reach stand open in `signoff/pending`. Releases 2.0, 2.1 and 2.2
+miss the specification's starting utilization (section "What is closed and
+open").
 
 ## Targets and results
 
 The table below lists the specification's targets against the figures of
-release 2.1 at 7.143 ns, from its sign-off run D4 (`runs/d1_repair.rst`),
-whose layout the release run D5 rebuilt byte for byte from a clean clone
-of c6a86e7. D4 gave SIGNOFF OPEN with every check passing and the port skew
-goal open once its figures were recorded. The last column gives release
-2.0's figure (run C7) where it differs.
+release 2.2 at 7.143 ns, from its sign-off run H2 (`runs/h1_receive.rst`),
+whose layout the release run H3 rebuilt byte for byte from a clean clone
+of fbaa060. H2 passed every sign-off check, and gave SIGNOFF PASS once its
+figures were recorded. The last two columns give the figures of releases
+2.1 (run D4) and 2.0 (run C7).
 
-| Target                                  | Limit                   | Measured, release 2.1 (D4, D5)            | 2.0 (C7)             |
-|-----------------------------------------|-------------------------|-------------------------------------------|----------------------|
-| Core clock clk, slow corner, 5 % OCV    | 7.143 ns, 250 ps setup  | setup slack +0.244 ns (SRAM read, u_stim0_bank0.dout_q[5]) | +0.317 ns |
-| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.062 ns (fast, u_stim0_bank1 A_DIN[7]) | +0.062 ns |
-| Fabric clock hclk                       | 16.667 ns, 500 ps setup | met in the same run                       | met                  |
-| Crossings                               | one core period         | 473 crossing endpoints, all under an exception (`make crossing-coverage`) | 473 |
-| Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met                                       | met                  |
-| Port skew (goal)                        | at most 0.10 ns         | 0.147 ns (clk, slow, u_cphy_mapper0.out_symbols[1]), open | 0.265 ns |
-| Clock network edge                      | 0.25 ns at every pin, every corner | 0.172 ns at most (slow, clkbuf_leaf_3__00592_/A) | 0.187 ns |
-| Data transition                         | 1.0 ns at every pin, every corner | 0 pins over; 0.86 ns at most (slow) | 0.941 ns   |
-| SRAM clock lead over its output registers | 0.35 ns slow, 40 ps fast, 5 % derate | 413 ps (slow) and 151 ps (fast) at least | 493, 202 ps |
-| Static IR drop                          | 3 % a rail              | 0.178 % (VDD), 0.087 % (VSS)              | 0.256 %              |
-| Line-buffer read                        | 4 cycles at most        | 4 cycles at words 0, 511, 512, 1,023 of both expected buffers, on RTL and routed netlist at 7.1429 ns | 4 cycles |
-| D-PHY throughput, transmit and receive  | 720 cycles a line       | 720 and 720                               | 720 and 720          |
-| C-PHY throughput, transmit and receive  | 960 cycles a line       | 960 and 960                               | 960 and 960          |
-| Only 512x64 macros                      | 1024x64 withdrawn       | 8 x 512x64                                | 8 x 512x64           |
-| Outline (2.0 goal)                      | about 1.5:1, die at most 2.24 mm2 | 2.0's: 1,869.12 x 1,198.26 um die (2,239,710 um2, 1.56:1) | same |
-| Starting utilization (2.1's own limits) | 63 +/- 1 %, centre at most 71 %, band 68 % | 62.9 %, centre 70.2 %, band 67.2 % | 60.8 %, 68.3 %, 64.6 % (61 +/- 1 %, 70 %, 66 %) |
-| Placed instances                        | about 31,000            | 28,515 without fill                      | 28,518               |
-| Power, workload (goal)                  | at most 75.0 mW         | 74.093 mW, typical (estimate)             | 73.125 mW            |
-| Workload length (goal)                  | fixed from 1.4's first sign-off run | 416,677.898 ns               | 416,677.898 ns       |
-| Clock nets with a free load             | every net at most 7 loads, trunk nets within 0.25 ns with it | every net; 0.201 ns at most with the free load at 275 um | 0.211 ns |
+| Target                                  | Limit                   | Measured, release 2.2 (H2, H3)            | 2.1 (D4)   | 2.0 (C7)   |
+|-----------------------------------------|-------------------------|-------------------------------------------|------------|------------|
+| Core clock clk, slow corner, 5 % OCV    | 7.143 ns, 250 ps setup  | setup slack +0.292 ns (CRC-16 of the checker, u_packet_checker.u_crc16_unit.out_crc[2]) | +0.244 ns | +0.317 ns |
+| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.065 ns (fast, u_exp1_bank1 A_DIN[13]) | +0.062 ns | +0.062 ns |
+| Fabric clock hclk                       | 16.667 ns, 500 ps setup | met in the same run                       | met        | met        |
+| Crossings                               | one core period         | 473 crossing endpoints, all under an exception (`make crossing-coverage`) | 473 | 473 |
+| Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met                                       | met        | met        |
+| Port skew (goal)                        | at most 0.10 ns         | 0.069 ns (clk, shift, slow, u_lane_deskew.g_lane[2].g_entry[7].stored[10]), met | 0.147 ns, open | 0.265 ns, open |
+| Clock network edge                      | 0.25 ns at every pin, every corner | 0.191 ns at most (slow, clkbuf_leaf_0__00588_/A) | 0.172 ns | 0.187 ns |
+| Data transition                         | 1.0 ns at every pin, every corner | 0 pins over; 0.80 ns at most (slow) | 0.86 ns | 0.941 ns |
+| SRAM clock lead over its output registers | 0.35 ns slow, 40 ps fast, 5 % derate | 457 ps (slow) and 181 ps (fast) at least | 413, 151 ps | 493, 202 ps |
+| Static IR drop                          | 3 % a rail              | 0.207 % (VDD), 0.081 % (VSS)              | 0.178 %    | 0.256 %    |
+| Line-buffer read                        | 4 cycles at most        | 4 cycles at words 0, 511, 512, 1,023 of both expected buffers, on RTL and routed netlist at 7.1429 ns | 4 cycles | 4 cycles |
+| D-PHY throughput, transmit and receive  | 720 cycles a line       | 720 and 720                               | 720, 720   | 720, 720   |
+| C-PHY throughput, transmit and receive  | 960 cycles a line       | 960 and 960                               | 960, 960   | 960, 960   |
+| Only 512x64 macros                      | 1024x64 withdrawn       | 8 x 512x64                                | same       | same       |
+| Outline (2.0 goal)                      | about 1.5:1, die at most 2.24 mm2 | 2.0's: 1,869.12 x 1,198.26 um die (2,239,710 um2, 1.56:1) | same | same |
+| Starting utilization (specification, section 7.2) | 53 %, each region at most 60 % | 64.2 %, centre 71.8 %, south band 68.7 %: missed | 62.9, 70.2, 67.2 %: missed | 60.8, 68.3, 64.6 %: missed |
+| Placed instances                        | about 31,000            | 28,745 without fill                      | 28,515     | 28,518     |
+| Power, workload (goal)                  | at most 75.0 mW         | 73.674 mW, typical (estimate)             | 74.093 mW  | 73.125 mW  |
+| Workload length (goal)                  | fixed from 1.4's first sign-off run | 416,677.898 ns               | same       | same       |
+| Clock nets with a free load             | every net at most 7 loads, trunk nets within 0.25 ns with it | every net; 0.231 ns at most with the free load at 275 um | 0.201 ns | 0.211 ns |
 
-The bench of release 2.1 is release 2.0's with four tests added (section
-"Release 2.1"), run at `+period_ns=7.1429`, which it applies as 7.142 ns,
+The bench of release 2.2 is release 2.1's with two tests added (section
+"Release 2.2"), run at `+period_ns=7.1429`, which it applies as 7.142 ns,
 since at 7.143 ns its 1 ps rounding runs it at 7.144 ns, slower than the
 grade, and one trial of reset_release then fails (section "What is closed
-and open"). It catches 29 of 30 drawn mutants and 19 of 20 in control
-logic, and reaches 99.9 % of the RTL's lines and 99.4 % of its branches.
+and open"). With its final tests (commit 1b0c986, `make
+check-receive-sources`) it catches 28 of 30 drawn mutants and 19 of 20 in
+control logic, and reaches 99.9 % of the RTL's lines and 99.6 % of its
+branches.
 
 ## What is closed and open
 
-Release 2.1 is not signed off. From a clean clone of c6a86e7, `make signoff`
-(run D5, `runs/d5_release.rst`) gave SIGNOFF PASS for releases 1.0, 1.1, the 1.2 base, 1.2, 1.3
-and 1.4, and SIGNOFF OPEN for 1.3.1 with its two goals pending and for 2.0
-and 2.1 with their port skew goals pending (2.1 with 30 checks passing, the
-record among them), in 111 minutes. 210 of its 211 project steps passed,
-all 32 of 2.1's among them; the one that failed is 1.3.1's starting
-utilization, its listed miss. 2.1's release run (`--release`) gave SIGNOFF
-FAIL on the open goal alone. 2.1's layout is byte-equal
-to run D4's, and the eight earlier final DEFs equal their recorded hashes,
-2.0's of run C7 among them. The rows in `signoff/pending` are release
-1.3.1's power and port skew goals, the port skew goals of 2.0 and 2.1, the
-record of a view check that run L6 failed on release 1.3 and the corrected
-check passes, and the bench run at exactly `+period_ns=7.143`, which
-applies to the benches of 2.0 and 2.1 as well. CI (`make ci`, 14 steps)
-passed from a clean clone with an empty HOME in 875 s, on a machine that
-ran the release run beside it. The notes below qualify some figures.
+Release 2.2 is not signed off. From a clean clone of fbaa060, `make signoff`
+(run H3, `runs/h3_release.rst`) gave SIGNOFF PASS for releases 1.0, 1.4 and
+2.2 (2.2 with 31 checks, the record among them), and SIGNOFF OPEN for 1.3.1 with its
+two goals pending and for 2.0 and 2.1 with their port skew goals pending,
+in 95 minutes. Release 1.3 gave SIGNOFF FAIL on its frozen check alone,
+which started from release 1.2's DEF that `make signoff` no longer builds.
+The check now starts from 1.0's DEF, whose pins and outline are 1.2's, and
+1.3's sign-off run, run again in the same clone at 8b39e0b, gave
+SIGNOFF PASS with 31 checks, the frozen check among them. 187 of the 190 project steps passed; the three that failed are
+1.3's sign-off run, 1.3.1's starting utilization and 2.2's spare reach,
+the last two listed misses. 2.2's release run (`--release`) gave SIGNOFF
+PASS with 31 checks. 2.2's layout is
+byte-equal to run H2's, and the six earlier final DEFs that `make signoff`
+builds equal their recorded hashes, 2.1's of run D4 among them. The rows in
+`signoff/pending` are release 1.3.1's power and port skew goals, the port
+skew goals of 2.0 and 2.1, 2.2's spare reach, the record of a view check
+that run L6 failed on release 1.3 and the corrected check passes, and the
+bench run at exactly `+period_ns=7.143`, which applies to the benches of
+2.0 to 2.2 as well. CI (`make ci`, 12 steps) passed from a clean clone of fbaa060 with
+an empty HOME in 793 s, beside the layout builds of `make signoff`, and
+from a clean clone of 8b39e0b, which holds the final bench, in 868 s. The notes below qualify some figures.
 
+- **Releases 1.1 and 1.2.** The layout ECO of 1.1, the spare cells of the
+  1.2 base and the metal-only change of 1.2 were made on the routed
+  database of release 1.0, and no later layout starts from them. `make
+  signoff` and CI no longer build or judge them. Their scripts
+  (`flow/eco*`, `flow/spare*`, `flow/metal*` and their makefiles) and make
+  targets stay in the tree, and their RTL and bench patches are part of the
+  later releases' sources. They were last built and signed off, with
+  SIGNOFF PASS for all three, by `make signoff` at commit c6a86e7 (run D5,
+  `runs/d5_release.rst`).
+- **Release 2.2, spare reach.** `make g140-spare-reach` on the release
+  layout H2 finds three CRC-16 data registers of the checker
+  (u_packet_checker.u_crc16_unit.data_crc[2], [9] and [10]) beyond their own
+  reach of every unused spare of some kind, at budgets of 0.219 to 0.299 ns.
+  The spares follow the slack of the trial layout H1, where these registers
+  had 0.46 to 0.49 ns; their paths lost up to 0.27 ns between the two
+  layouts, more than the table's 0.1 ns margin. Spares placed by the least
+  slack of H1 and H2 (run H2b) left 15 registers unreached, so the release
+  keeps H2, and the miss stands in `signoff/pending`. A clk change at these
+  registers must be timed after its route.
+- **Release 2.2, port skew.** 0.069 ns at the slow corner, within the goal
+  of 0.10 ns that 2.0 and 2.1 miss, with 2.0's clock methods unchanged
+  (u_lane_deskew.g_lane[2].g_entry[7].stored[10] at 1.533 ns against the
+  clk mean of 1.464 ns in shift mode); 0.038 ns at the fast corner. The
+  trial layout H1 gave 0.290 ns with the same methods, so the figure
+  follows the spare clusters and the tree built around them.
+- **Release 2.2, what the repair leaves.** The capture decides at each
+  lane burst's first cycle, 4 cycles (D-PHY) or 5 (C-PHY) before the
+  deskew, which drops bursts, sees it. An APPLY of RX_EN among the lane
+  bursts that begin in the 3 (D-PHY) or 4 (C-PHY) cycles before the
+  capture restarts after a drop, or just after them, can give the lanes of
+  one burst different decisions, and the deskew then merges the lanes'
+  bursts one apart until the lanes next stop for DESKEW_DEPTH cycles. The
+  design review of 2.2 showed this with a harness of the receive units, and
+  2.1 received some of those streams correctly. Three outcomes of release
+  1.0's deskew stay: a stream that goes on without a gap after a drop, or
+  in which a lane skips a burst, stays merged one apart, and lane bursts
+  without a word among worded ones with a lane late lose the next worded
+  burst (2.1 counts it as an overrun, 2.2 loses it without a count). The
+  bench sends none of these cases; its streams reach six bursts in flight,
+  short packets alone in the RX_EN test (plan, section 16.1; design review,
+  section 12).
+- **Releases 2.0, 2.1 and 2.2, starting utilization.** The specification
+  asks 53 % at the start with each region at most 60 % (plan, section
+  7.2). Release 2.0 departs from it on purpose in its smaller outline, at
+  60.8 % with the centre at 68.3 % and the south band at 64.6 % (plan,
+  section 14). The repairs add cells in the same outline: 2.1 places at
+  62.9 %, 70.2 % and 67.2 % (run D4) and 2.2 at 64.2 %, 71.8 % and
+  68.7 % (run H2), beyond the limits listed for 2.0's departure (61 +/- 1 %,
+  centre 70 %, band 66 %). All three miss the specification's figures. The
+  utilization and layout checks hold each release to bounds around its own
+  release layout (`flow/compact_layout_limits.tcl`,
+  `flow/repair_layout_limits.tcl`, `flow/receive_layout_limits.tcl`), which
+  catch a placement that moves and are no target (plan, sections 14.3, 15.3
+  and 16.3).
+- **Release 2.2, margins and cells.** The repair adds 62 registers and
+  about 11,300 um2 of placed cells to 2.1's. The worst setup path is the
+  checker's CRC-16 (+0.292 ns at out_crc[2]). The flow's own timing at
+  global routing reads -1.09 ns from test_mode through the scan reset
+  bypass to the core reset pins, a path that sign-off holds constant in
+  both modes. 2.2 holds 675 hold cells, 292 of them on SRAM inputs, against
+  2.1's 1,134 and 771, and draws 73.674 mW against 2.1's 74.093 mW, both
+  typical-corner estimates.
 - **Release 2.1, port skew.** 0.147 ns at the slow corner against the goal
   of 0.10 ns (u_cphy_mapper0.out_symbols[1] at 1.612 ns against the clk
   mean of 1.466 ns), within the locked bar of 0.5 ns; 0.080 ns at the fast
-  corner. 2.1 keeps 2.0's clock methods, whose five attempts at the goal
-  are given below, and the same cause limits it.
+  corner. 2.1 keeps 2.0's clock methods and the same cause limits it.
 - **Release 2.1, what the repair leaves.** The deskew and the checker still
   take PHY_SEL as it stands, so on receive the rule stands that the PHY is
-  changed only while no burst is under way (interface, section 4.2).
-  TX_LINES counts a line 9 cycles before its burst leaves the lanes. The bench does not send a PHY change inside an 8-cycle
-  gap, which the bus cannot place with certainty, and the new tests would
-  pass an RX_EN decision up to 1.5 cycles late.
-- **Release 2.1, extra-rule DRC.** `make check-view-drc` ran the kit's 862
-  rules with its extra rules on 2.1's GDS and found no marker (run D5),
-  with the SRAMs as black boxes and density unchecked.
-- **Release 2.1, limits and cells.** The repair adds 252 registers and
-  about 19,000 um2 of placed cells in 2.0's outline, so 2.1 is held to its
-  own layout limits, set from run D4. The SRAM read path still sets the
-  setup slack (+0.244 ns at u_stim0_bank0.dout_q[5]).
-  The power rose by 0.97 mW against 2.0's, within the goal of 75.0 mW.
+  changed only while no burst is under way (interface, section 4.2). This
+  holds for 2.2 too. TX_LINES counts a line 9 cycles before its burst leaves
+  the lanes. The bench does not send a PHY change inside an 8-cycle gap,
+  which the bus cannot place with certainty, and the 2.1 tests would pass
+  an RX_EN decision up to 1.5 cycles late.
+- **Releases 2.1 and 2.2, extra-rule DRC.** `make check-view-drc` ran the
+  kit's 862 rules with its extra rules on 2.1's GDS and found no marker (run
+  D5), with the SRAMs as black boxes and density unchecked, and found none on 2.2's GDS either (run H3, 16
+  minutes on six cores).
 - **Release 2.0, port skew.** 0.265 ns at the slow corner against the goal
   of 0.10 ns, within the locked bar of 0.5 ns. Sign-off takes it against the
   mean of every register on the clock, and in 2.0 the port registers stand
@@ -111,11 +181,9 @@ ran the release run beside it. The notes below qualify some figures.
   a clock gate from a trunk net whose edge then read 0.584 ns with its free
   load, and its SRAM lead at u_stim1_bank1 stood at 0.172 ns against
   0.35 ns, so the release keeps 1.4's method (records C2 to C7).
-- **Release 2.0, departures.** Its outline and its starting utilization of
-  60.8 % depart on purpose from the specification's outline fixed at 1.0's
-  RTL freeze and its 53 % (plan, section 14). The utilization and layout
-  checks hold 2.0 to its own limits in `flow/compact_layout_limits.tcl`,
-  set from the floorplan trials; 1.0 to 1.4 keep theirs.
+- **Release 2.0, outline.** Its outline departs on purpose from the
+  specification's outline fixed at 1.0's RTL freeze (plan, section 14),
+  and 1.0 to 1.4 keep theirs.
 - **Release 2.0, margins and cells.** The SRAM read path sets the setup
   slack (+0.317 ns at u_stim0_bank1.dout_q[1]). The flow's timing at global
   routing reads sign-off's 100 worst endpoints a median of 0.054 ns
@@ -185,7 +253,10 @@ ran the release run beside it. The notes below qualify some figures.
   points of the deskew and checker are not reached (`doc/design_review.rst`,
   section 5).
 - **Mutants.** The survivors are judged indistinguishable from the design
-  with legal stimulus, with the reasoning in `doc/design_review.rst`. The
+  with legal stimulus, with the reasoning in `doc/design_review.rst`
+  (section 5). On 2.2 one survivor sits in a burst record of the deskew
+  that only lane bursts without a word reach, whose outcome is one of the
+  deskew's that stay (section "What is closed and open"). The
   draw holds no mutant of the IRQ_TEST logic, which 21 faults planted in
   copies of the 1.2 RTL cover instead (section 7). `make irq-test-faults`
   runs them, and the bench check that each fault names reports all 21.
@@ -216,6 +287,57 @@ ran the release run beside it. The notes below qualify some figures.
   equal between the releases. The tree probes that chose the slew aim rest
   on estimates (`runs/l1_power.rst`).
 
+## Release 2.2
+
+Release 2.2 is release 2.1 with two faults of the receive path mended
+(plan, section 16). Both appear when a lane runs several bursts ahead of a
+slower one. The second is in the RTL of release 1.0, so every release up to
+2.1 carries it, and 2.1 keeps both while it stays as laid out. The faults
+and their mends are listed below.
+
+| Case at the ports (2.1) | Mend (2.2) |
+|---|---|
+| An APPLY of RX_EN while more than two bursts are in flight gives a slow lane's bursts the decision of a later burst, so bursts are lost without a count, or an overrun drops the rest of the stream | the capture keeps one RX_EN decision for each burst number, up to DESKEW_DEPTH / 2 bursts, and each lane counts its own bursts |
+| A lane missing in a burst that began while two earlier bursts were collected leaves the burst without a deadline, so it merges the lane's next burst into it, or vanishes uncounted | the deskew keeps a record for each of DESKEW_DEPTH / 2 + 1 bursts, its age from its own first word and whether its first lane gave a second word |
+
+- The RTL repair is `eco/rtl_2.2.patch`, applied after the four earlier
+  RTL patches, and the bench patch `eco/tb_2.2.patch` adds one test a fault
+  (rx_enable_bursts, burst_deadline) to the skew and errors runs. `make
+  receive-bench-faults` runs them on 2.1's RTL, where each fails under its
+  own name, and its case on 2.2's, where both pass. rtl/, tb/ and the
+  earlier patches stay as released.
+- `make receive-gds` lays 2.2 out afresh by 2.1's flow in 2.0's floorplan,
+  with its spares from 2.2's own slack table (`flow/receive.mk`, runs H1
+  and H2). 2.2 holds 62 registers more than 2.1, and its layout bounds
+  (`flow/receive_layout_limits.tcl`) are 64 +/- 1 %, centre 72 % and band
+  69 %, set around H2, and no target.
+- `signoff/csi2_pec_receive.toml` keeps 2.1's ports, pin shapes, pin order
+  and outline, which are 2.0's, and 2.1's goals.
+
+At the ports 2.2 differs from 2.1 in the two cases and in the window after
+a drop (plan, section 16.1). The figures of
+releases 2.1 and 2.2 are compared below, from runs D4 and H2, at 7.143 ns.
+
+| Figure, slow corner unless named              | 2.1 (D4)             | 2.2 (H2)             |
+|-----------------------------------------------|----------------------|----------------------|
+| Utilization at placement, whole and centre    | 62.9 %, 70.2 %       | 64.2 %, 71.8 %       |
+| South band and channels at placement          | 67.2 %, 43 to 45 %   | 68.7 %, 44 to 45 %   |
+| Global route overflow (flow)                  | none                 | none                 |
+| Setup and hold slack                          | +0.244, +0.062 ns    | +0.292, +0.065 ns    |
+| Least SRAM lead, slow and fast                | 413, 151 ps          | 457, 181 ps |
+| Hold cells, on SRAM inputs                    | 1,134, 771           | 675, 292 |
+| Port skew (goal 0.10 ns)                      | 0.147 ns             | 0.069 ns             |
+| Slowest clock edge, data transition           | 0.172, 0.86 ns       | 0.191, 0.80 ns |
+| Power, typical (estimate)                     | 74.093 mW            | 73.674 mW            |
+| IR drop                                       | 0.178 %              | 0.207 %              |
+| Cells placed, without fill                    | 28,515               | 28,745 |
+| Spare clusters                                | 83                   | 80                   |
+| Wire length                                   | 2,275,100 um         | 2,261,900 um         |
+
+![clock tree of release 2.2 by gating domain](doc/clock_tree.png)
+
+![routing congestion of release 2.2 at global routing](doc/congestion.png)
+
 ## Release 2.1
 
 Release 2.1 is release 2.0 with four faults of the RTL mended (plan,
@@ -240,16 +362,15 @@ mends are listed below.
 - `make repair-gds` lays 2.1 out afresh by 2.0's flow in 2.0's floorplan,
   with its spares from 2.1's own slack table and the tree built of buffers
   alone (`flow/repair.mk`, runs D1 to D4). 2.1 holds 252 registers more, and
-  its own layout limits (`flow/repair_layout_limits.tcl`) are 63 +/- 1 %,
-  centre 71 % and band 68 %, set from D4.
+  its layout bounds (`flow/repair_layout_limits.tcl`) are 63 +/- 1 %,
+  centre 71 % and band 68 %, set around D4. They are no target: 2.1 misses
+  the specification's starting utilization (section "What is closed and
+  open").
 - `signoff/csi2_pec_repair.toml` keeps 2.0's ports, pin shapes, pin order
   and outline, and 2.0's goals.
 - 2.1 is a new layout and needs none of the layout ECO, spare and
-  metal-only scripts of releases 1.1 and 1.2 (`flow/eco*`, `flow/spare*`,
-  `flow/metal*` and their makefiles), while their RTL and bench patches are
-  part of 2.1's sources. The scripts stay in the tree as the builds of
-  those releases, which `make signoff` still runs, and they ran in full at
-  commit c6a86e7 (run D5). CI runs none of them.
+  metal-only scripts of releases 1.1 and 1.2, while their RTL and bench
+  patches are part of its sources.
 
 At the ports 2.1 differs from 2.0 in the four cases alone, and in one cycle
 more from the end of a blanking to a D-PHY burst (10 cycles before tx_valid
@@ -271,10 +392,6 @@ from runs C7 and D4, at 7.143 ns.
 | Cells placed, without fill                    | 28,518               | 28,515 |
 | Spare clusters                                | 89                   | 83                   |
 | Wire length                                   | 2,197,000 um         | 2,275,100 um         |
-
-![clock tree of release 2.1 by gating domain](doc/clock_tree.png)
-
-![routing congestion of release 2.1 at global routing](doc/congestion.png)
 
 ## Release 2.0
 
@@ -299,7 +416,8 @@ placement and global route:
   from a file with their reasons: `flow/layout_limits.tcl` for 1.0 to 1.4
   (1.4 still reports 54.0 % against 53 +/- 1 %) and
   `flow/compact_layout_limits.tcl` for 2.0 (61 +/- 1 %, centre 70 %, south
-  band 66 %, channels 50 %, lowest SRAM 250 um up). Each fails on a planted
+  band 66 %, channels 50 %, lowest SRAM 250 um up, the bounds of its
+  departure from the specification's 53 %). Each fails on a planted
   placement outside its limits (`utilization-limits-case`,
   `check-layout-limits-case`).
 - `make compact-gds` builds the layout under `build/csi2_pec_compact` with
@@ -616,19 +734,18 @@ scripts, and `make views RELEASE=1.0` writes its views.
 
 ## Hand-off views
 
-`make views` writes the hand-off set of release 2.1 to
-`build/csi2_pec_repair/views/`, and `make views RELEASE=2.0`, `1.4`,
-`1.3.1`, `1.3`, `1.2`, `1.1` or `1.0` those of the earlier releases to
-`build/csi2_pec_compact/views/`, `build/csi2_pec_140/views/`,
-`build/csi2_pec_lpb/views/`, `build/csi2_pec_lp/views/`,
-`build/csi2_pec_metal/views/`, `build/csi2_pec_eco/views/` and
-`build/csi2_pec/views/`. In the D5 clone `make views` passed all 8 of its
-checks on release 2.1 and `make views RELEASE=2.0` all 8 on 2.0, and `make
-check-views-cases` failed 19 of 19 faulty views as expected, on 2.1's and
-on 2.0's. The 2.1
-constraints are at 7.143 ns, with each crossing's reason carried into the
-flat files, and its pin order is 2.0's, which sign-off's frozen check
-holds. The views and the check that holds each to its final layout are listed below.
+`make views` writes the hand-off set of release 2.2 to
+`build/csi2_pec_receive/views/`, and `make views RELEASE=2.1`, `2.0`,
+`1.4`, `1.3.1`, `1.3` or `1.0` those of the earlier releases to
+`build/csi2_pec_repair/views/`, `build/csi2_pec_compact/views/`,
+`build/csi2_pec_140/views/`, `build/csi2_pec_lpb/views/`,
+`build/csi2_pec_lp/views/` and `build/csi2_pec/views/` (`RELEASE=1.2` and
+`1.1` need those layouts, which `make signoff` no longer builds). In the H3
+clone `make views` passed all 8 of its checks on release 2.2, and `make
+check-views-cases` failed 19 of 19 faulty views as expected.
+The 2.2 constraints are at 7.143 ns, with each crossing's reason carried
+into the flat files, and its pin order is 2.0's, which sign-off's frozen
+check holds. The views and the check that holds each to its final layout are listed below.
 
 | View                              | Files                                     | Check                                      |
 |-----------------------------------|-------------------------------------------|--------------------------------------------|
@@ -650,10 +767,10 @@ holds. The views and the check that holds each to its final layout are listed be
 | `rtl/`         | SystemVerilog, one module per file                              |
 | `tb/`          | reference model and self-checking testbench                     |
 | `tests/`       | harnesses of the project's own checks; `cases/` holds the BMP and RAW frames made by `scripts/make_cases.py` and the bad inputs |
-| `constraints/` | SDC by mode (func, shift) and the scan ports, release 1.3.1's transition bound, and release 1.4's constraints at 7.143 ns with its crossings by pin, which releases 2.0 and 2.1 keep |
-| `eco/`         | the release 1.1 and 1.2 patches of the locked 1.0 RTL and bench, the release 1.3 RTL patch, and the release 2.1 RTL and bench patches |
+| `constraints/` | SDC by mode (func, shift) and the scan ports, release 1.3.1's transition bound, and release 1.4's constraints at 7.143 ns with its crossings by pin, which releases 2.0 to 2.2 keep |
+| `eco/`         | the release 1.1 and 1.2 patches of the locked 1.0 RTL and bench, the release 1.3 RTL patch, and the release 2.1 and 2.2 RTL and bench patches |
 | `formal/`      | the port proof of the release 1.3 line buffers against release 1.2's |
-| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps, the release 1.2 base's spare steps, the release 1.2 metal-only steps, release 1.3's settings and hooks (`lp.mk`, `lp_*.tcl`), release 1.3.1's (`lpb.mk`, `lpb_*.tcl`, the fitted layer figures), release 1.4's (`g140.mk`, `g140_*.tcl`, the spare slack table), release 2.0's (`compact.mk`, `compact_*.tcl`, its spare slack table), release 2.1's (`repair.mk`, its spare slack table) and each outline's layout limits |
+| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps, the release 1.2 base's spare steps, the release 1.2 metal-only steps, release 1.3's settings and hooks (`lp.mk`, `lp_*.tcl`), release 1.3.1's (`lpb.mk`, `lpb_*.tcl`, the fitted layer figures), release 1.4's (`g140.mk`, `g140_*.tcl`, the spare slack table), release 2.0's (`compact.mk`, `compact_*.tcl`, its spare slack table), release 2.1's (`repair.mk`, its spare slack table), release 2.2's (`receive.mk`, its spare slack table) and each outline's layout limits |
 | `scripts/`     | the project's own checks, counts and pictures                   |
 | `signoff/`     | sign-off configuration, locked limits and pending items         |
 | `doc/`         | specification, interface, design review, bank map, integration notes |
@@ -672,11 +789,11 @@ their versions and the step each runs are given in `tools/README.rst`.
 
 | Command        | Does                                                              |
 |----------------|-------------------------------------------------------------------|
-| `make ci`      | the test command: sign-off's lock, design and bench checks of 1.0, 1.1, 1.2, 1.3 and 1.4 on their sources, its lock and design checks of the 1.2 base, 1.3.1 and 2.0, whose sources and bench are 1.1's, 1.3's and 1.4's, and lock, design, bench, coverage and mutants of 2.1, the delivered release; then 2.1's flow through placement, its flow check with the 140 MHz constraints, its layout checks with its own limits, equivalence of its placed netlist with its repaired RTL, and its early sign-off |
+| `make ci`      | the test command: sign-off's lock, design and bench checks of 1.0, 1.3, 1.4 and 2.1 on their sources, its lock and design checks of 1.3.1 and 2.0, whose sources and bench are 1.3's and 1.4's, and lock, design, bench, coverage and mutants of 2.2, the delivered release; then 2.2's flow through placement, its flow check with the 140 MHz constraints, its layout checks with its own bounds, equivalence of its placed netlist with its repaired RTL, and its early sign-off |
 | `make place`   | synthesis, floorplan and placement                                |
 | `make gds`     | the layout to GDS                                                 |
-| `make signoff` | release 1.0 to GDS, the release 1.1 ECO on it, the 1.2 base's spares on that, the release 1.2 metal-only change on the base, releases 1.3, 1.3.1, 1.4, 2.0 and 2.1 by their own flows, then a whole sign-off run of each and the project's checks on each layout, nine releases side by side, each release's steps that read another's sign-off output after that run |
-| `make views`   | after `make signoff`: release 2.1's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, power) and their checks; `RELEASE=2.0`, `1.4`, `1.3.1`, `1.3`, `1.2`, `1.1` or `1.0` for those releases |
+| `make signoff` | release 1.0 to GDS and releases 1.3, 1.3.1, 1.4, 2.0, 2.1 and 2.2 by their own flows, then a whole sign-off run of each and the project's checks on each layout, seven releases side by side, each release's steps that read another's sign-off output after that run |
+| `make views`   | after `make signoff`: release 2.2's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, power) and their checks; `RELEASE=2.1`, `2.0`, `1.4`, `1.3.1`, `1.3` or `1.0` for those releases |
 | `make lp-gds`  | release 1.3 from synthesis of its patched copy to GDS under `build/csi2_pec_lp` |
 | `make lpb-gds` | release 1.3.1 from synthesis of the same copy to GDS under `build/csi2_pec_lpb` |
 | `make g140-gds` | release 1.4 from synthesis of the same copy at 7.143 ns to GDS under `build/csi2_pec_140` |
@@ -684,15 +801,17 @@ their versions and the step each runs are given in `tools/README.rst`.
 | `make compact-grt-timing` | a trial's worst setup and hold at global route, in functional mode |
 | `make repair-gds` | release 2.1 from synthesis of its repaired copy at 7.143 ns to GDS under `build/csi2_pec_repair` |
 | `make repair-bench-faults` | the four tests of the 2.1 bench on 2.0's RTL, each of which must fail under its own name |
+| `make receive-gds` | release 2.2 from synthesis of its repaired copy at 7.143 ns to GDS under `build/csi2_pec_receive` |
+| `make receive-bench-faults` | the two tests of the 2.2 bench on 2.1's RTL, each of which must fail under its own name |
 | `make period-probe` | a sign-off run's layout timed at another clk period, endpoints by class |
 | `make crossing-coverage` | every clk and hclk crossing of a layout checked against the exceptions |
 | `make buffer-proof` | the port proof of the release 1.3 line buffers (about 20 minutes) |
-| `make lp-power-split` | the power of releases 1.2 and 1.3 by category, from their sign-off runs |
-| `make eco-layout` | the release 1.1 ECO: patched sources, their synthesis, the netlist patch and the layout steps |
-| `make spare-layout` | the release 1.2 base: spare clusters on the routed 1.1 database |
-| `make metal-layout` | the release 1.2 metal-only change: patched sources, synthesis in spare kinds, the netlist patch and the layout steps on the 1.2 base |
-| `make mask-list` | the GDS layers that differ between the 1.2 base and 1.2     |
-| `make check-supply` | the VDD and VSS wiring of 1.2 against the 1.2 base's, segment by segment |
+| `make lp-power-split` | the power of releases 1.2 and 1.3 by category, from their sign-off runs (1.2's layout first) |
+| `make eco-layout` | the release 1.1 ECO: patched sources, their synthesis, the netlist patch and the layout steps (outside `make signoff` and CI; last run in full at c6a86e7) |
+| `make spare-layout` | the release 1.2 base: spare clusters on the routed 1.1 database (likewise) |
+| `make metal-layout` | the release 1.2 metal-only change: patched sources, synthesis in spare kinds, the netlist patch and the layout steps on the 1.2 base (likewise) |
+| `make mask-list` | the GDS layers that differ between the 1.2 base and 1.2 (likewise)    |
+| `make check-supply` | the VDD and VSS wiring of 1.2 against the 1.2 base's, segment by segment (likewise) |
 | `make check-view-drc` | the kit's DRC with its extra rules on the hand-off GDS (over half an hour) |
 
 Stages redo when the content of their inputs changes. `build/` may be a link
