@@ -100,7 +100,7 @@ diff -ruN a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
    // cycle, so DEPTH / 2 + 1 slots hold every burst that can still merge. A
    // lane further ahead is there only while an earlier burst is past its
    // deadline, and that drop clears it.
-@@ -289,15 +291,21 @@
+@@ -289,15 +291,22 @@
    logic                retired;
    logic [AGE_BITS-1:0] later_age_q    [1:SLOTS-1];
    logic [SLOTS-1:1]    later_long_q;
@@ -119,10 +119,11 @@ diff -ruN a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
    logic                current_long_next;
 +  logic                current_take_next;
 +  logic                take_now;
++  logic                later_taken;
    logic [SLOTS-1:0]    lane_slot      [4];
    logic [3:0]          first_word;
    logic [3:0]          next_word;
-@@ -314,12 +322,15 @@
+@@ -314,12 +323,15 @@
    always_comb begin
      slot_age[0]  = current_age;
      slot_long[0] = current_long;
@@ -138,7 +139,7 @@ diff -ruN a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
    end
  
    // Slot of each lane's latest burst, decoded from the registered count
-@@ -351,9 +362,11 @@
+@@ -351,9 +363,11 @@
        if (!slot_fresh[j]) begin
          slot_age_step[j]  = (slot_age[j] == AGE_LIMIT) ? slot_age[j] : slot_age[j] + 1'b1;
          slot_long_step[j] = slot_long[j] | ((slot_age[j] == AGE_BITS'(1)) & later_here);
@@ -150,7 +151,7 @@ diff -ruN a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
        end
      end
  
-@@ -366,6 +379,17 @@
+@@ -366,6 +380,24 @@
        current_age_next = slot_age_step[0];
      end
      current_long_next = retire ? slot_long_step[1] : slot_long_step[0];
@@ -165,10 +166,17 @@ diff -ruN a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
 +      current_take_next = current_take;
 +    end
 +    take_now = collecting ? slot_take_step[0] : current_take;
++
++    // A drop also discards the later bursts in flight, so it counts when
++    // any of them was taken
++    later_taken = 1'b0;
++    for (int j = 1; j < SLOTS; j++) begin
++      later_taken = later_taken | (slot_take[j] & ~slot_fresh[j]);
++    end
    end
  
    // ===========================================================================
-@@ -430,8 +454,10 @@
+@@ -430,8 +462,10 @@
      if (!rst_n) begin
        current_age  <= '0;
        current_long <= 1'b0;
@@ -179,7 +187,7 @@ diff -ruN a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
        overdue      <= 1'b0;
        for (int j = 1; j < SLOTS; j++) begin
          later_age_q[j] <= '0;
-@@ -439,6 +465,7 @@
+@@ -439,6 +473,7 @@
      end else begin
        current_age  <= current_age_next;
        current_long <= ~idle_clear & ~discarding & current_long_next;
@@ -187,7 +195,7 @@ diff -ruN a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
        overdue      <= (current_age_next == AGE_LIMIT);
        retired      <= retire & ~idle_clear & ~discarding;
  
-@@ -446,9 +473,11 @@
+@@ -446,9 +481,11 @@
          if (idle_clear | discarding) begin
            later_age_q[j]  <= '0;
            later_long_q[j] <= 1'b0;
@@ -199,7 +207,7 @@ diff -ruN a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
          end
        end
      end
-@@ -618,16 +647,36 @@
+@@ -618,16 +655,47 @@
        overrun      <= 1'b0;
        overrun_long <= 1'b0;
      end else begin
@@ -210,8 +218,8 @@ diff -ruN a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
 -      overrun_long <= drop & current_long & ~drop_other_vc;
 +      merged_valid <= go & take_now;
 +      merged_first <= go & collecting & take_now;
-+      burst_end    <= (finish | drop) & take_now;
-+      overrun      <= drop & take_now;
++      burst_end    <= (finish & take_now) | (drop & (take_now | later_taken));
++      overrun      <= drop & (take_now | later_taken);
 +      overrun_long <= drop & current_long & ~drop_other_vc & take_now;
      end
    end
@@ -223,21 +231,32 @@ diff -ruN a/rtl/lane_deskew.sv b/rtl/lane_deskew.sv
 +  // ===========================================================================
 +
 +  // A trio's code error comes with its word and counts only if the burst
-+  // that the word is merged into was taken. Words outside every recorded
-+  // burst follow RX_EN as it stands.
++  // that the word is written under was taken, whether it merges or drops.
++  // A lane that discards its words after a drop keeps the decision of the
++  // burst it was in.
++  logic [2:0] word_taken;
++  logic [2:0] discard_take;
++
 +  always_comb begin
 +    for (int k = 0; k < 3; k++) begin
-+      logic taken;
-+      taken = |lane_slot[k] ? 1'b0 : rx_enable;
++      word_taken[k] = |lane_slot[k] ? 1'b0 : discard_take[k];
 +      if (lane_slot[k][0]) begin
-+        taken = take_now;
++        word_taken[k] = take_now;
 +      end
 +      for (int j = 1; j < SLOTS; j++) begin
 +        if (lane_slot[k][j]) begin
-+          taken = slot_take_step[j];
++          word_taken[k] = slot_take_step[j];
 +        end
 +      end
-+      code_error[k] = code_error_in[k] & taken;
++      code_error[k] = code_error_in[k] & word_taken[k];
++    end
++  end
++
++  always_ff @(posedge gclk or negedge rst_n) begin
++    if (!rst_n) begin
++      discard_take <= 3'b000;
++    end else if (discarding) begin
++      discard_take <= word_taken;
 +    end
 +  end
  
