@@ -1338,16 +1338,138 @@ receive-bench-faults-case: $(RECEIVE_SOURCE)/design.json
 	@echo "bench_faults_mended: every test reported as not caught, as expected"
 
 # =============================================================================
+# Release 2.3: repaired sources
+# =============================================================================
+
+# The sixth RTL patch moves the RX_EN decision from the capture into the
+# deskew, which keeps it in each burst's record, and its bench patch adds a
+# test of each case in which 2.2's capture numbered lane bursts apart from
+# the deskew. Both apply after release 2.2's patches, which stay as released.
+# The copy is graded to the 140 MHz period as 2.2's is.
+DECISION_RTL_WORK  := build/decision
+DECISION_SOURCE    := $(DECISION_RTL_WORK)/src
+DECISION_GRADED    := $(DECISION_RTL_WORK)/graded
+DECISION_PATCHES   := $(RECEIVE_PATCHES) eco/rtl_2.3.patch eco/tb_2.3.patch
+DECISION_RTL_FILES  = $(addprefix $(DECISION_SOURCE)/,$(RTL_FILES))
+
+.PHONY: decision-source decision-graded check-decision-sources decision-bench-faults decision-bench-faults-case
+
+$(DECISION_RTL_WORK)/source.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard tb/*) $(DECISION_PATCHES) design.json scripts/eco_source.sh,$(DECISION_PATCHES))
+
+$(DECISION_SOURCE)/design.json: $(DECISION_RTL_WORK)/source.stamp
+	bash scripts/eco_source.sh $(DECISION_SOURCE) $(DECISION_PATCHES)
+
+decision-source: $(DECISION_SOURCE)/design.json
+
+$(DECISION_RTL_WORK)/graded.stamp: $(DECISION_SOURCE)/design.json FORCE
+	$(call stamp,$(DECISION_RTL_WORK)/source.stamp $(DECISION_SOURCE)/design.json scripts/grade_source.py,$(G140_BENCH_PERIOD) \
+	  $(G140_PERIOD) $(G140_SDC))
+
+$(DECISION_GRADED)/design.json: $(DECISION_RTL_WORK)/graded.stamp
+	$(PYTHON) scripts/grade_source.py --source $(DECISION_SOURCE) --target $(DECISION_GRADED) --clock clk \
+	  --period-ns $(G140_BENCH_PERIOD) --target-ns $(G140_PERIOD) --sdc $(G140_SDC)
+
+decision-graded: $(DECISION_GRADED)/design.json
+
+DECISION_CONFIG := signoff/$(DESIGN)_decision.toml
+DECISION_SIM     = DESIGN_JSON=$(DECISION_GRADED)/design.json SIM_PERIOD_NS=$(G140_BENCH_PERIOD)
+
+# =============================================================================
+# Release 2.3: layout
+# =============================================================================
+
+# The repaired RTL laid out afresh by release 2.2's flow and settings, in 2.0's
+# outline with its pin positions, with the settings of flow/decision.mk in a
+# build folder of its own
+DECISION_WORK    := build/$(DESIGN)_decision
+DECISION_RESULTS := $(DECISION_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+DECISION_FLOW     = $(MAKE) --no-print-directory WORK=$(DECISION_WORK) FLOW_SETTINGS=flow/decision.mk \
+                      RTL_FILES="$(DECISION_RTL_FILES)"
+DECISION_PLACED  := $(DECISION_WORK)/3_4_place_resized.def
+
+# The spare slack table, from release 2.3's own trial layout
+DECISION_SPARE_SLACK := flow/decision_spare_slack.txt
+
+.PHONY: $(addprefix decision-,$(LP_STAGES))
+
+$(addprefix decision-,$(LP_STAGES)): decision-%: $(DECISION_SOURCE)/design.json $(DECISION_GRADED)/design.json \
+    $(DECISION_WORK)/reach.txt $(DECISION_WORK)/spare_reach.txt
+	$(DECISION_FLOW) $*
+	if [ -f $(DECISION_RESULTS)/3_4_place_resized.odb ] && \
+	   [ ! -f $(DECISION_PLACED) -o $(DECISION_RESULTS)/3_4_place_resized.odb -nt $(DECISION_PLACED) ]; then \
+	  $(call write_def,$(DECISION_RESULTS)/3_4_place_resized.odb,$(DECISION_PLACED)); \
+	fi
+
+$(DECISION_WORK)/reach.txt: $(LPB_WORK)/reach.txt
+	mkdir -p $(DECISION_WORK)
+	cp $< $@
+
+# The reach file holds the caps' bins beside the table's own, as 2.2's does
+DECISION_REACH_INPUTS := $(subst $(G140_SPARE_SLACK),$(DECISION_SPARE_SLACK),$(G140_REACH_INPUTS))
+
+$(DECISION_WORK)/spare_reach.stamp: $(WORK)/platform.done FORCE
+	$(call stamp,$(DECISION_REACH_INPUTS),$(G140_REACH_ENV) $(REPAIR_CAP_BINS))
+
+$(DECISION_WORK)/spare_reach.txt: $(DECISION_WORK)/spare_reach.stamp
+	$(call g140_bin_reach,$(DECISION_SPARE_SLACK),$@,$(DECISION_WORK)/spare_reach,$(REPAIR_CAP_BINS))
+
+# The table comes from the sign-off run of a 2.3 layout, named by
+# DECISION_SLACK_SIGNOFF, with the margin and the left-out registers of 1.4
+DECISION_SLACK_SIGNOFF ?= build/signoff/$(DESIGN)_decision
+
+.PHONY: decision-spare-slack
+
+decision-spare-slack: $(WORK)/platform.done
+	$(call g140_register_timing,$(DECISION_SLACK_SIGNOFF),,$(DECISION_WORK)/slack)
+	$(PYTHON) scripts/register_slack.py table $(DECISION_WORK)/slack/register_timing.tsv $(DECISION_SPARE_SLACK) \
+	  --target decision-spare-slack --margin $(SPARE_MARGIN) $(G140_LEAVE_OUT) \
+	  --source "the sign-off run in $(DECISION_SLACK_SIGNOFF)"
+
+# =============================================================================
+# Release 2.3: tests of the repair
+# =============================================================================
+
+# Each test that the 2.3 bench adds must fail on release 2.2's RTL, which has
+# the faults, with its own check name in the run that holds it. The copy is
+# 2.2's sources with the 2.3 bench patch alone.
+DECISION_FAULT_SOURCE := $(DECISION_RTL_WORK)/faulty
+DECISION_FAULT_CHECKS := rx_enable_restart:skew rx_enable_deadline:skew rx_enable_drop:errors code_error_decision:errors
+DECISION_FAULT_COUNT  := $(words $(DECISION_FAULT_CHECKS))
+
+$(DECISION_FAULT_SOURCE)/design.json: $(DECISION_RTL_WORK)/source.stamp
+	bash scripts/eco_source.sh $(DECISION_FAULT_SOURCE) $(RECEIVE_PATCHES) eco/tb_2.3.patch
+
+decision-bench-faults: $(DECISION_FAULT_SOURCE)/design.json
+	DESIGN_JSON=$(DECISION_FAULT_SOURCE)/design.json SIM_PERIOD_NS=$(G140_BENCH_PERIOD) \
+	  BENCH_DIR=$(DECISION_RTL_WORK)/fault_runs bash scripts/bench_faults.sh $(DECISION_FAULT_CHECKS)
+
+# On the repaired sources every such run passes, so the same check must fail
+# there with each test reported as not caught
+decision-bench-faults-case: $(DECISION_SOURCE)/design.json
+	@mkdir -p $(DECISION_RTL_WORK)
+	@if DESIGN_JSON=$(DECISION_SOURCE)/design.json SIM_PERIOD_NS=$(G140_BENCH_PERIOD) \
+	    BENCH_DIR=$(DECISION_RTL_WORK)/case_runs bash scripts/bench_faults.sh $(DECISION_FAULT_CHECKS) \
+	    > $(DECISION_RTL_WORK)/case.log 2>&1; then \
+	  echo "bench_faults_mended: passed as caught"; exit 1; \
+	fi
+	@grep -q "^0 of $(DECISION_FAULT_COUNT) checks caught, $(DECISION_FAULT_COUNT) not caught, 0 errors" \
+	    $(DECISION_RTL_WORK)/case.log || \
+	  { echo "bench_faults_mended: failed, but not with every test uncaught, see $(DECISION_RTL_WORK)/case.log"; exit 1; }
+	@echo "bench_faults_mended: every test reported as not caught, as expected"
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 
 # The views come from the final database and from the sign-off run on it,
 # whose folder SIGNOFF_DIR names: the GDS, abstract, pin order, netlists and
 # SPEF, flat constraints and a Liberty model for each mode and corner, and the
-# workload power at each corner. They are release 2.2's, from its own
-# layout, unless RELEASE names 1.0, 1.1, 1.2, 1.3, 1.3.1, 1.4, 2.0 or 2.1. The
-# 1.2 base is no release of its own, since its change is in the 1.2 views.
-RELEASE ?= 2.2
+# workload power at each corner. They are release 2.3's, from its own
+# layout, unless RELEASE names 1.0, 1.1, 1.2, 1.3, 1.3.1, 1.4, 2.0, 2.1 or
+# 2.2. The 1.2 base is no release of its own, since its change is in the 1.2
+# views.
+RELEASE ?= 2.3
 
 ifeq ($(RELEASE),1.0)
 SIGNOFF_DIR    ?= build/signoff/$(DESIGN)
@@ -1400,12 +1522,20 @@ VIEW_DEF       ?= $(REPAIR_WORK)/6_final.def
 VIEW_FINAL_GDS ?= $(REPAIR_WORK)/6_final.gds
 VIEW_SDC_func  ?= constraints/csi2_pec_140.sdc $(FLOW_SCAN_SDC)
 VIEW_SDC_shift ?= constraints/csi2_pec_140_shift.sdc $(FLOW_SCAN_SDC)
-else
+else ifeq ($(RELEASE),2.2)
 SIGNOFF_DIR    ?= build/signoff/$(DESIGN)_receive
 VIEWS          ?= $(RECEIVE_WORK)/views
 VIEW_ODB       ?= $(RECEIVE_RESULTS)/6_final.odb
 VIEW_DEF       ?= $(RECEIVE_WORK)/6_final.def
 VIEW_FINAL_GDS ?= $(RECEIVE_WORK)/6_final.gds
+VIEW_SDC_func  ?= constraints/csi2_pec_140.sdc $(FLOW_SCAN_SDC)
+VIEW_SDC_shift ?= constraints/csi2_pec_140_shift.sdc $(FLOW_SCAN_SDC)
+else
+SIGNOFF_DIR    ?= build/signoff/$(DESIGN)_decision
+VIEWS          ?= $(DECISION_WORK)/views
+VIEW_ODB       ?= $(DECISION_RESULTS)/6_final.odb
+VIEW_DEF       ?= $(DECISION_WORK)/6_final.def
+VIEW_FINAL_GDS ?= $(DECISION_WORK)/6_final.gds
 VIEW_SDC_func  ?= constraints/csi2_pec_140.sdc $(FLOW_SCAN_SDC)
 VIEW_SDC_shift ?= constraints/csi2_pec_140_shift.sdc $(FLOW_SCAN_SDC)
 endif
@@ -2149,21 +2279,21 @@ power-split-case: $(WORK)/platform.done
 # own global route of the placement that the flow routed
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(NUM_CORES)
 
-# The pictures show the layout of the latest release, 2.2's, in 2.0's
+# The pictures show the layout of the latest release, 2.3's, in 2.0's
 # floorplan, its clock tree by gating domain and its congestion at global
 # routing, and those of releases 1.4 and 1.3.1 under names of their own.
 # Each release's flow runs through its own targets, so these are drawn from
-# its DEF as it stands (make receive-gds, g140-gds or lpb-gds first).
-IMAGE_DEF_2.2   = $(RECEIVE_WORK)/6_final.def
+# its DEF as it stands (make decision-gds, g140-gds or lpb-gds first).
+IMAGE_DEF_2.3   = $(DECISION_WORK)/6_final.def
 IMAGE_DEF_1.4   = $(G140_WORK)/6_final.def
 IMAGE_DEF_1.3.1 = $(LPB_WORK)/6_final.def
 
 doc/layout.png: scripts/layout_image.tcl FORCE
-	DEF=$(IMAGE_DEF_2.2) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+	DEF=$(IMAGE_DEF_2.3) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/layout_image.tcl
 
 doc/clock_tree.png: scripts/clock_image.tcl FORCE
-	DEF=$(IMAGE_DEF_2.2) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
+	DEF=$(IMAGE_DEF_2.3) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/clock_image.tcl
 
 doc/layout_%.png: scripts/layout_image.tcl FORCE
@@ -2180,8 +2310,8 @@ doc/spares.png: $(SPARE_FINAL)/6_final.gds scripts/spare_image.tcl
 	DEF=$(SPARE_FINAL)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/spare_image.tcl
 
-# Release 2.2's congestion at global routing, and release 1.0's
-doc/congestion.png: $(RECEIVE_WORK)/5_1_grt.def scripts/congestion_image.tcl flow/global_route.tcl
+# Release 2.3's congestion at global routing, and release 1.0's
+doc/congestion.png: $(DECISION_WORK)/5_1_grt.def scripts/congestion_image.tcl flow/global_route.tcl
 	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ IMAGE_WIDTH=800 \
 	  $(IMAGE_RUN) scripts/congestion_image.tcl
 
@@ -2279,18 +2409,38 @@ check-lpb-sources: $(LP_SOURCE)/design.json
 check-repair-sources: $(REPAIR_GRADED)/design.json
 	$(SIGNOFF_ENV) signoff run $(REPAIR_CONFIG) --only lock,design,bench --out build/signoff/ci_repair
 
-# The delivered release, 2.2, with coverage and mutants of the RTL that ships
+# Release 2.2 with its own bench, which the 2.3 bench patch extends
 check-receive-sources: $(RECEIVE_GRADED)/design.json
-	$(SIGNOFF_ENV) signoff run $(RECEIVE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_receive
+	$(SIGNOFF_ENV) signoff run $(RECEIVE_CONFIG) --only lock,design,bench --out build/signoff/ci_receive
+
+# The delivered release, 2.3, with coverage and mutants of the RTL that ships
+check-decision-sources: $(DECISION_GRADED)/design.json
+	$(SIGNOFF_ENV) signoff run $(DECISION_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_decision
 
 early: $(WORK)/3_place.def
 	$(SIGNOFF_ENV) signoff run signoff/$(DESIGN).toml --early $(WORK)/3_place.def --out build/signoff/ci_early
 
-# The delivered release's placement and its checks: the flow check with its
-# 140 MHz constraints, the layout check with its own layout limits, the
-# equivalence of its placed netlist with its repaired RTL, and the early
-# sign-off of its configuration
+# A release's placement and its checks: the flow check with its 140 MHz
+# constraints, the layout check with its own layout limits, the equivalence
+# of its placed netlist with its repaired RTL, and the early sign-off of its
+# configuration. CI runs those of the delivered release, 2.3.
 .PHONY: receive-check-flow receive-check-layout receive-equiv receive-early
+.PHONY: decision-check-flow decision-check-layout decision-equiv decision-early
+
+decision-check-flow: decision-place
+	$(DECISION_FLOW) check-flow FUNC_SDC_FILES="$(G140_MODE_func)"
+
+# The region limits hold on the placement before the spare clusters join it,
+# as in make signoff, and the other layout checks on the placement with them
+decision-check-layout: decision-place
+	$(DECISION_FLOW) utilization PLACED_DEF=$(DECISION_PLACED) FINAL_DEF= LAYOUT_LIMITS=flow/decision_layout_limits.tcl
+	$(DECISION_FLOW) check-layout LAYOUT_STAGE=spared LAYOUT_LIMITS=flow/decision_layout_limits.tcl
+
+decision-equiv: decision-place
+	$(DECISION_FLOW) equiv
+
+decision-early: decision-place
+	$(SIGNOFF_ENV) signoff run $(DECISION_CONFIG) --early $(DECISION_WORK)/3_place.def --out build/signoff/ci_decision_early
 
 receive-check-flow: receive-place
 	$(RECEIVE_FLOW) check-flow FUNC_SDC_FILES="$(G140_MODE_func)"
@@ -2473,6 +2623,25 @@ RECEIVE_LAYOUT := SIGNOFF_CONFIG=signoff/$(DESIGN)_receive.toml LAYOUT_DEF=$(REC
                   G140_REACH_SIGNOFF=build/signoff/$(DESIGN)_receive G140_REACH_DEF=$(RECEIVE_WORK)/6_final.def \
                   G140_REACH_CHECK=$(RECEIVE_WORK)/reach_signoff G140_REACH_CASES=$(RECEIVE_WORK)/reach_cases
 
+# Release 2.3 is judged by release 2.2's steps on its own layout, with its
+# own layout limits and spare slack table and its power beside 2.2's, and its
+# bench tests must fail on 2.2's RTL
+DECISION_STEPS  := utilization-limits-case check-layout-limits-case clock-edges sram-lead-case $(CROSSING_STEPS) \
+                   g140-spare-reach g140-spare-reach-case check-clock-room lp-trial-count decision-power-split \
+                   hold-cells port-skew-table correlation decision-bench-faults decision-bench-faults-case \
+                   check-release-defs check-release-defs-case
+DECISION_LAYOUT := $(subst receive,decision,$(RECEIVE_LAYOUT))
+
+# Release 2.3's power by category beside release 2.2's
+.PHONY: decision-power-split
+
+decision-power-split:
+	$(MAKE) --no-print-directory power-split POWER_SIGNOFF=build/signoff/$(DESIGN)_receive \
+	  POWER_NETLIST=$(RECEIVE_WORK)/6_final.v POWER_SPLIT=build/power/release_2.2 POWER_NAME=2.2
+	$(MAKE) --no-print-directory power-split POWER_SIGNOFF=build/signoff/$(DESIGN)_decision \
+	  POWER_NETLIST=$(DECISION_WORK)/6_final.v POWER_SPLIT=build/power/release_2.3 POWER_NAME=2.3 \
+	  POWER_COMPARE=build/power/release_2.2.tsv POWER_COMPARE_NAME=2.2
+
 # Release 2.2's power by category beside release 2.1's
 .PHONY: receive-power-split
 
@@ -2539,7 +2708,7 @@ lp-power-split:
 # runs, whose hashes make release-defs writes to runs/release_defs.sha256. The
 # check must fail on a copy of a DEF with one changed byte.
 RELEASE_DEFS      := $(WORK)/6_final.def $(LP_WORK)/6_final.def $(LPB_WORK)/6_final.def $(G140_WORK)/6_final.def \
-                     $(COMPACT_WORK)/6_final.def $(REPAIR_WORK)/6_final.def
+                     $(COMPACT_WORK)/6_final.def $(REPAIR_WORK)/6_final.def $(RECEIVE_WORK)/6_final.def
 RELEASE_DEFS_FILE := runs/release_defs.sha256
 
 .PHONY: release-defs check-release-defs check-release-defs-case
@@ -2576,14 +2745,14 @@ signoff-run: $(FINAL_GDS)
 	$(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The layouts are built one after the other, release 1.0 by the base flow
-# and releases 1.3 to 2.2 by their own flows. They are then judged side by
+# and releases 1.3 to 2.3 by their own flows. They are then judged side by
 # side, each with its own sign-off folder and step folders, and each writes
 # its steps' log. Releases 1.1 and 1.2 and the 1.2 base, the layout ECO, the
 # spare cells and the metal-only change on 1.0's database, are no longer
 # built here, since no later layout starts from them. Their scripts and
 # targets stay in the tree, and their RTL and bench patches are part of the
 # later releases' sources.
-SIGNOFF_RELEASES := 1.0 1.3 1.3.1 1.4 2.0 2.1 2.2
+SIGNOFF_RELEASES := 1.0 1.3 1.3.1 1.4 2.0 2.1 2.2 2.3
 SIGNOFF_PARALLEL ?= 8
 SIGNOFF_LOGS     := build/signoff/steps
 
@@ -2594,6 +2763,7 @@ RELEASE_LAYOUT_1.4      = $(G140_LAYOUT)
 RELEASE_LAYOUT_2.0      = $(COMPACT_LAYOUT)
 RELEASE_LAYOUT_2.1      = $(REPAIR_LAYOUT)
 RELEASE_LAYOUT_2.2      = $(RECEIVE_LAYOUT)
+RELEASE_LAYOUT_2.3      = $(DECISION_LAYOUT)
 RELEASE_STEPS_1.0       = $(SIGNOFF_STEPS)
 RELEASE_STEPS_1.3       = $(SIGNOFF_STEPS) $(LP_STEPS) irq-test-faults irq-test-faults-case \
                           irq-test-faults-check-case
@@ -2602,6 +2772,7 @@ RELEASE_STEPS_1.4       = $(SIGNOFF_STEPS) $(G140_STEPS)
 RELEASE_STEPS_2.0       = $(SIGNOFF_STEPS) $(COMPACT_STEPS)
 RELEASE_STEPS_2.1       = $(SIGNOFF_STEPS) $(REPAIR_STEPS)
 RELEASE_STEPS_2.2       = $(SIGNOFF_STEPS) $(RECEIVE_STEPS)
+RELEASE_STEPS_2.3       = $(SIGNOFF_STEPS) $(DECISION_STEPS)
 
 # Steps that read another release's sign-off output (its power table, its
 # parasitics for a case) start only once that release's sign-off run has
@@ -2611,6 +2782,7 @@ RELEASE_READS_1.4   := 1.3 1.3.1
 RELEASE_READS_2.0   := 1.3 1.3.1 1.4
 RELEASE_READS_2.1   := 1.3 1.3.1 1.4 2.0
 RELEASE_READS_2.2   := 1.3 1.3.1 1.4 2.0 2.1
+RELEASE_READS_2.3   := 1.3 1.3.1 1.4 2.0 2.1 2.2
 
 .PHONY: signoff-layouts $(addprefix signoff-release-,$(SIGNOFF_RELEASES)) $(addprefix signoff-run-,$(SIGNOFF_RELEASES))
 
@@ -2621,6 +2793,7 @@ signoff-layouts: $(WORK)/6_final.gds
 	$(MAKE) --no-print-directory compact-gds
 	$(MAKE) --no-print-directory repair-gds
 	$(MAKE) --no-print-directory receive-gds
+	$(MAKE) --no-print-directory decision-gds
 
 # Every step runs, also after a failed one. The targets themselves pass and
 # leave the count of failed steps for the summary. The sign-off run is a
@@ -2674,9 +2847,9 @@ signoff: signoff-layouts
 # did. Once the flow has failed, the steps on its placement count as failed
 # without running, since they would judge an older placement.
 CI_STEPS  := check-sources check-lp-sources check-lpb-sources check-140-sources check-compact-sources \
-             check-repair-sources check-receive-sources receive-place receive-check-flow receive-check-layout \
-             receive-equiv receive-early
-CI_PLACED := receive-check-flow receive-check-layout receive-equiv receive-early
+             check-repair-sources check-receive-sources check-decision-sources decision-place decision-check-flow \
+             decision-check-layout decision-equiv decision-early
+CI_PLACED := decision-check-flow decision-check-layout decision-equiv decision-early
 
 ci:
 	@passed=0; failed=0; placed=1; begin=$$(date +%s); \
@@ -2689,7 +2862,7 @@ ci:
 	    passed=$$((passed + 1)); verdict=PASS; \
 	  else \
 	    failed=$$((failed + 1)); verdict=FAIL; \
-	    [ $$step = receive-place ] && placed=0; \
+	    [ $$step = decision-place ] && placed=0; \
 	  fi; \
 	  echo "=== $$step: $$verdict in $$(( $$(date +%s) - start )) s"; \
 	done; \
