@@ -50,6 +50,23 @@ csi2_pec_compact,setup_slack_ns,0.316982
 csi2_pec_compact,synth_cells,18662
 csi2_pec_compact,timed_endpoints,28749
 csi2_pec_compact,wire_length_um,2.19704e+06
+csi2_pec_decision,bench_rx_cphy_line_cycles,960
+csi2_pec_decision,bench_rx_dphy_line_cycles,720
+csi2_pec_decision,bench_tx_cphy_line_cycles,960
+csi2_pec_decision,bench_tx_dphy_line_cycles,720
+csi2_pec_decision,cell_area_um2,630656
+csi2_pec_decision,core_area_um2,2.1736e+06
+csi2_pec_decision,die_area_um2,2.23969e+06
+csi2_pec_decision,excepted_endpoints,4494
+csi2_pec_decision,exceptions,22
+csi2_pec_decision,hold_slack_ns,0.059005
+csi2_pec_decision,max_delays_ns,7.143
+csi2_pec_decision,period_ns,7.143
+csi2_pec_decision,power_mw,74.097
+csi2_pec_decision,setup_slack_ns,0.284737
+csi2_pec_decision,synth_cells,19197
+csi2_pec_decision,timed_endpoints,29932
+csi2_pec_decision,wire_length_um,2.28468e+06
 csi2_pec_eco,bench_rx_cphy_line_cycles,960
 csi2_pec_eco,bench_rx_dphy_line_cycles,720
 csi2_pec_eco,bench_tx_cphy_line_cycles,960
