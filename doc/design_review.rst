@@ -673,20 +673,20 @@ worked, gave the last row. The findings are listed below.
 ====  ================================  ========  ================================  =============================
 No.   Failing case                      Severity  Fix                               Covered by
 ====  ================================  ========  ================================  =============================
-RC-1  a lone lane burst dropped, then   serious   none in 2.2: the capture decides  none in the bench; the window
-      short packets 3 cycles apart                before the deskew can drop, so    and its outcome are stated in
-      with lane 0 four cycles ahead,              a fix delays the decision by the  specification 16.1 and
-      and an APPLY of RX_EN one cycle             lane units' latency or moves it   interface 4.2
-      after a lane rises just before              into the deskew, a change of
-      the capture's restart: the                  the receive architecture left
-      lanes get different decisions               for a later release
+RC-1  a lone lane burst dropped, then   serious   none in 2.2: the capture decides  rx_enable_restart (skew run)
+      short packets 3 cycles apart                before the deskew can drop.       from release 2.3
+      with lane 0 four cycles ahead,              Release 2.3 moves the decision
+      and an APPLY of RX_EN one cycle             into the deskew (section 13)
+      after a lane rises just before
+      the capture's restart: the
+      lanes get different decisions
       and every later packet is merged
       with its neighbour
       ([11,10,10,10] to
       [17,16,16,16]), where 2.1
       receives them
-RC-2  the window was given against the  moderate  given at the ports: the restart   specification 16.1
-      deskew's drop, an event inside              DESKEW_DEPTH + 6 cycles after
+RC-2  the window was given against the  moderate  given at the ports: the restart   none: release 2.3 has no
+      deskew's drop, an event inside              DESKEW_DEPTH + 6 cycles after     window
       the block                                   the first lane's cap_valid rise
                                                   of a burst dropped at its
                                                   deadline, and the 3 (D-PHY) or 4
@@ -722,3 +722,62 @@ stated window gave one counted drop, and an APPLY after the window received
 the burst in flight whole and ignored the rest. C-PHY was read in the RTL and
 not simulated, and the idle clear, a PHY change, reset, the VC filter's
 two-burst limit and overruns of a later burst were not worked.
+
+13 Review of release 2.3
+========================
+
+Release 2.3 moves the RX_EN decision from the capture into the deskew, a
+change of the receive architecture, so it had the same review. The
+reviewer had the requirements, the specification's receive sections (3.4,
+3.5, 4.1, 4.2, 4.4, 15 and 16), the interface's sections 3.1, 4.2 and 5
+and the draft of section 17.1, and worked every case by hand without the
+RTL. The RTL patch took the fixes of RD-1 and RD-3 before the layout. The
+findings are listed below.
+
+====  ================================  ========  ================================  =============================
+No.   Failing case                      Severity  Fix                               Covered by
+====  ================================  ========  ================================  =============================
+RD-1  D-PHY, 24 frame ends 3 cycles     serious   a drop counts when the dropped    rx_enable_drop (errors run)
+      apart, lane 0 silent in the                 burst, or a later burst that it
+      first, and an APPLY setting                 discards, began with RX_EN 1
+      RX_EN in the core 1 to 3 cycles
+      after its first word: the drop
+      of the disabled first burst
+      discards five enabled ones and
+      nothing counts
+RD-2  C-PHY, RX_EN held at 1, a code    moderate  none needed in the RTL, which     code_error_decision (errors
+      error in the first word of a                counts a code error with the      run)
+      burst dropped for a silent                  decision of the burst its word
+      trio: the draft's words                     is written under; the
+      "merged into" would not count it            specification says so
+RD-3  C-PHY, a long packet begun with   moderate  a trio that discards its words    code_error_decision (errors
+      RX_EN 0 behind a dropped burst,             after a drop keeps the decision   run)
+      RX_EN set before the drop: a                of the burst it was in (three
+      code error in a word discarded              registers)
+      after the drop counts
+RD-4  C-PHY, the sync word at           moderate  specification 17.1 takes the      rx_enable_deadline (skew
+      alignment 0 delays the first                decision at the first word as     run) at 1 to 13 preamble
+      word by a cycle, so "complete               the deskew takes it, and the      symbols; 0, 7 and 14 are
+      after its seventh symbol"                   deadline of section 4.1 is the    not sent
+      misplaces the deadline and the              deskew's
+      decision
+RD-5  VC filter on, RX_EN set between   minor     none: the received VC is kept     none; specification 17.1
+      bursts in flight: two disabled              for two bursts (section 4.4),     states it
+      bursts take the two received-VC             and a burst that began with
+      records, so a dropped long                  RX_EN 0 takes one of them
+      packet of another VC behind
+      them uses an expected line
+RD-6  no clk edge given for the         minor     specification 17.1 gives the      rx_enable_bursts (skew run)
+      decision at the ports                       edge measured on each PHY         finds the turn on each PHY
+RD-7  the interface's exception after   minor     rewritten: specification 4.1,     none
+      a drop, specification 4.1's                 4.4, 16.1 and 17.1, interface
+      count of every drop and 4.4's               3.1 and 4.2
+      code errors no longer hold
+====  ================================  ========  ================================  =============================
+
+The rest held: nine burst records cover the six bursts that can open within
+a deadline, a burst dropped with RX_EN 1 and disabled bursts behind it
+counts once, RX_EN falling in a long packet leaves it checked whole, and a
+disabled burst uses no line. CLEAR, SNAPSHOT, the idle clear, both resets
+and a PHY change were worked and held. Power with RX_EN at 0 rises, since
+the lane units and the deskew run on the traffic, and no run measures it.

@@ -577,13 +577,7 @@ Power, workload        73.674 mW at the typical corner (estimate; 2.1:
 Static IR drop         0.207 % on VDD and 0.081 % on VSS
 =====================  ======================================================
 
-At the ports 2.2 differs from 2.1 in the cases of plan section 16.1. An
-APPLY of RX_EN in the cycles around a dropped burst can still give the
-lanes of one burst different decisions, and the lanes' bursts are then
-merged one apart until the lanes next stop for DESKEW_DEPTH cycles (plan,
-section 16.1, with the three outcomes of release 1.0's deskew that stay). A
-pattern controller or tester that changes RX_EN should do so only while the
-lanes are idle, or accept that the stream in flight may be lost.
+At the ports 2.2 differs from 2.1 in the cases of plan section 16.1.
 
 At the slow corner clk reaches the registers after 1.464 ns and hclk after
 0.938 ns on average (run H2; 2.1: 1.466 and 0.936 ns). Each SRAM clock
@@ -594,13 +588,20 @@ the 5 % derate. The worst setup path, in the checker's CRC-16, keeps
 0.10 ns and the limit of 0.5 ns that the port budgets assume, and 0.038 ns
 at the fast corner.
 
-The chip must take every view from the 2.2 layout. ``make views`` writes
-them to ``build/csi2_pec_receive/views``. The scan chains are stitched by
+A chip that takes release 2.2 takes every view from the 2.2 layout (``make
+views RELEASE=2.2`` writes them to ``build/csi2_pec_receive/views``). The scan chains are stitched by
 place in the new layout, so the chip's scan patterns must be generated
 again. The spare clusters (80) are placed by each register's own reach
 from the slack of 2.2's trial layout (run H1). Three CRC-16 data registers
 of the checker lie beyond their reach at the release layout's slack, so a
 change there must be timed after its route (plan, section 16.4).
+
+Release 2.2 keeps one receive fault while it stays as laid out, and release
+2.3 is the release that mends it. Its capture numbers the lanes' bursts
+apart from the deskew after a dropped burst and at a C-PHY deadline, so an
+APPLY of RX_EN after such a burst can give the lanes of one burst different
+decisions, with bursts lost or counted as overruns for the rest of the
+stream (plan, section 17.1).
 
 16 Not checked
 ==============

@@ -118,8 +118,9 @@ west       8  scan_out[7:0]
 A lane's words are valid while its cap_valid bit is high, and one burst is one
 packet. The formats on the lanes are those of the specification (csi2_pec
 packet emulator and checker, sections 3.4 and 3.5). The front end must keep
-cap_valid low for at least one cycle between bursts of a lane. The lanes of
-one burst may arrive up to DESKEW_DEPTH cycles apart. On transmit, all used
+cap_valid low for at least one cycle between bursts of a lane. Each used
+lane's first word of a burst must come within DESKEW_DEPTH cycles after the
+first lane's first word (specification, section 4.1). On transmit, all used
 lanes rise and fall together.
 
 3.2 Fill streams
@@ -295,10 +296,12 @@ it starts the next frame once that blanking has ended. The units take the
 configuration at the start of each burst, so a change applied in mid-burst
 acts from the next one. A receive burst starts with the first word of its
 first lane, and every lane's burst of that number takes the burst's RX_EN,
-however many bursts a lane has begun ahead of a slower one (specification,
-section 16.1 gives the one exception, after a dropped burst). A transmit burst starts when the blanking before it
-ends, 10 cycles before tx_valid rises on either PHY, and a line that then
-waits for its stimulus buffer keeps that configuration.
+however many bursts a lane has begun ahead of a slower one. A burst that
+began with RX_EN 0 reaches no counter, flag, FAIL register or event, and its
+drop counts only where it discards a later burst that began with RX_EN 1
+(specification, sections 4.1 and 17.1). A transmit burst starts when the
+blanking before it ends, 10 cycles before tx_valid rises on either PHY, and
+a line that then waits for its stimulus buffer keeps that configuration.
 The checker takes RX_WC, RX_VC_FILTER and RX_VC at its decision on a
 header, which is the start of the packet for these fields (specification,
 section 4.4).

@@ -23,8 +23,8 @@ listed below.
 Item                     Value
 =======================  ===================================================
 Core clock clk           120 MHz, 8.333 ns, or 140 MHz, 7.143 ns in the
-                         grade of releases 1.4, 2.0 and 2.1 (sections 13
-                         to 15)
+                         grade of releases 1.4 and 2.0 to 2.3 (sections
+                         13 to 17)
 Fabric clock hclk        60 MHz, 16.667 ns, asynchronous to clk
 Scan shift               25 MHz, 40 ns, on both clock ports
 Modes                    func, shift
@@ -44,6 +44,8 @@ test, named in its commit message. Release 2.0 (section 14) is a derivative
 in a smaller outline, which departs on purpose from that outline and from
 the 53 % starting utilization of section 7.2. Release 2.1 (section 15) is
 2.0 with four faults of the RTL mended, which every earlier release keeps.
+Releases 2.2 and 2.3 (sections 16 and 17) mend faults of the receive path
+in the same outline.
 
 The ports, the pin order and the registers are given in the interface
 description (csi2_pec interface, sections 1 to 4). This document defines the
@@ -323,6 +325,13 @@ A lane burst that no other used lane joins within DESKEW_DEPTH cycles is
 dropped and counted in RX_OVERRUNS, and a burst that follows it within
 4 x DESKEW_DEPTH idle cycles may be dropped with it.
 
+Each burst takes RX_EN as it stands at the clk edge at which the deskew takes
+the first word of its first lane (release 2.3, section 17.1). A burst that
+began with RX_EN 0 is merged, dropped or passed over by the rules above, and
+gives the checker nothing: no word, no count, no event and no expected line.
+A drop counts in RX_OVERRUNS when the dropped burst, or a later burst that
+it discards, began with RX_EN 1.
+
 The burst ends when a lane whose burst has ended has no more words of it. The
 FIFOs and the burst counts are cleared after 4 x DESKEW_DEPTH cycles in which
 no lane is active. After rst_n, and after PHY_SEL changes, no lane takes a
@@ -430,9 +439,12 @@ not counted in RX_FRAMES. RX_ECC_CORRECTED does not count a corrected header
 of another VC. The checker skips the burst to its end.
 
 Two counts are taken before the header is known, and stay as in release 1.0
-whatever the VC. RX_OVERRUNS counts every dropped burst. RX_CODE_ERRORS
-counts the C-PHY code errors, with their RX_ERROR event, as the decoder finds
-them word by word, up to DESKEW_DEPTH cycles ahead of the header.
+whatever the VC. RX_OVERRUNS counts every drop that section 4.1 counts.
+RX_CODE_ERRORS counts the C-PHY code errors, with their RX_ERROR event, as
+the words reach the deskew, up to DESKEW_DEPTH cycles ahead of the header. A
+word's code error counts when the burst that the deskew writes the word under
+began with RX_EN 1, whether that burst merges or drops, and a trio that
+discards its words after a drop keeps the decision of the burst it was in.
 
 The corrected DI[7:6] is registered with the header's DT. RX_VC_FILTER,
 RX_VC and RX_WC are all taken at one clk edge, the checker's decision, which
@@ -2092,7 +2104,7 @@ against 2.0's RTL. Port skew stands at 0.147 ns against the goal of 0.10 ns
 (run D4), an open goal, for the cause given in section 14.5.
 
 CI runs sign-off's lock, design and bench checks on 2.1's configuration
-(section 16.4).
+(section 17.4).
 
 16 Release 2.2 receive repair
 =============================
@@ -2134,22 +2146,11 @@ burst, as the deskew restarts its counts. A capture decision closes when
 every used lane has begun its burst or DESKEW_DEPTH cycles after its first
 lane, and a lane still missing then skips that burst.
 
-The capture decides at a lane burst's first cycle, while the deskew, which
-drops bursts, sees the lane 4 cycles (D-PHY) or 5 cycles (C-PHY) later. This
-leaves one window. A burst dropped at its deadline restarts the capture
-DESKEW_DEPTH + 6 cycles after cap_valid of its first lane rises (D-PHY;
-one cycle later on C-PHY). Lane bursts that begin at the capture in the 3
-cycles (D-PHY) or 4 cycles (C-PHY) before the restart are counted after the
-drop in the deskew and before it in the capture. An APPLY of RX_EN that
-falls among them, or in the cycles after them, can give the lanes of one
-burst different decisions. The capture then passes one lane's burst and
-blocks the others', or the reverse, so the deskew counts that lane one
-burst apart from the others and merges the n-th burst of some lanes with
-the next burst of the others. This goes on for every burst until the lanes
-next stop for DESKEW_DEPTH cycles, and a burst that ends the stream with a
-lane short is then dropped and counted in RX_OVERRUNS. Release 2.1 gives
-the same mixed decisions in some of these streams and not in others. With
-RX_EN unchanged, the window has no effect.
+Release 2.2's capture still numbers each lane's bursts apart from the
+deskew. After a drop, and at a C-PHY deadline, the two numberings can part,
+and an APPLY of RX_EN then gives the lanes of one burst different decisions.
+Release 2.2 stays as laid out and keeps this fault, which release 2.3 mends
+(section 17.1).
 
 Three outcomes of release 1.0's deskew stay, since the repair changes
 neither how a drop discards the lanes' words nor how the lanes count their
@@ -2275,16 +2276,192 @@ spares follow the slack table of H1, where these registers had 0.46 to
 than the table's 0.1 ns margin. The miss stands in ``signoff/pending``, and
 a clk change at these registers must be timed after its route.
 
-CI judges the delivered release: sign-off's lock, design, bench, coverage
-and mutants checks on 2.2's configuration, 2.2's flow through placement,
-the flow check with the 140 MHz constraints, the layout check with 2.2's
-own bounds, the equivalence of the placed netlist with the repaired RTL and
-the early sign-off on 2.2's configuration. Releases 1.0 and 1.3 to 2.1 run
-sign-off's lock and design checks, and their bench where it differs from
-another's.
-
 Releases 1.1 and 1.2 and the 1.2 base, the layout ECO, the spare cells and
 the metal-only change made on the routed database of release 1.0, are
 built by no later release. ``make signoff`` and CI no longer build or judge
 them, and their scripts and make targets stay in the tree. They were last
 built and signed off with the other releases at commit c6a86e7 (run D5).
+
+17 Release 2.3 RX_EN decision
+=============================
+
+17.1 Repair
+-----------
+
+Release 2.3 is release 2.2 with its RX_EN decision moved from the capture
+into the deskew. Release 2.2's capture numbers each lane's bursts itself,
+and in two cases with legal input its numbers part from the deskew's. A
+lane's n-th burst then takes the decision of another burst for the rest of
+the stream, and the next RX_EN change gives the lanes of one burst different
+decisions. Release 2.2 stays as laid out and keeps this fault. Release 2.3
+keeps 2.2's outline, pins, pin order, macro places, grid, constraints and
+clock methods, so it is a drop-in for 2.2. The cases are listed below.
+
+====  ==============================  ==============================  ==============================
+No.   Case                            Seen at the ports in 2.2        Mend in 2.3
+====  ==============================  ==============================  ==============================
+1     a lane burst that begins just   RX_OVERRUNS 2 where one burst   the deskew takes RX_EN at the
+      after a dropped burst's         was dropped, and bursts lost    first word of each burst's
+      deadline, with lanes 11 and 14  after an APPLY of RX_EN 55 to   first lane and keeps it in the
+      cycles apart, on either PHY     80 cycles later                 burst's record, so every lane
+                                                                      burst takes the decision of
+                                                                      the burst it is merged into
+2     a trio whose first word comes   RX_OVERRUNS 1 in a stream with  as case 1; the deadline of
+      DESKEW_DEPTH cycles after the   no drop, and the bursts after   each burst is the deskew's,
+      first trio's while its          an APPLY of RX_EN merged from   timed from first words
+      cap_valid rose DESKEW_DEPTH +   the wrong lane bursts
+      1 cycles late (C-PHY)
+====  ==============================  ==============================  ==============================
+
+The capture now passes every lane burst once it is armed (section 4.1) and
+no longer looks at RX_EN. The deskew records RX_EN beside each burst's age
+in each of its DESKEW_DEPTH / 2 + 1 burst records. A burst that began with
+RX_EN 0 is merged, dropped or passed over as any other, but gives the
+checker no word, so it changes no counter, flag, FAIL register or event and
+uses no expected line. The rules are those of sections 4.1 and 4.4, and a
+review of the change added two of them (design review, section 13). A drop
+counts in RX_OVERRUNS when the dropped burst, or a later burst that it
+discards, began with RX_EN 1. A trio's code error counts with the decision
+of the burst that the deskew writes its word under, and a trio that discards
+its words after a drop keeps the decision of the burst it was in.
+
+The decision is taken later than in release 2.2, when the first word
+reaches the deskew. Release 2.2 took RX_EN as it stood at the clk edge that
+samples cap_valid of the burst's first lane high. The bench's turn of a lone
+burst with the lanes together (skew run) moved by 4.0 cycles on D-PHY, at
+bit offsets 0 and 5, and by 7.9 cycles on C-PHY, for the burst of section
+3.5 with one preamble word and the sync word at alignment 0. A burst
+therefore takes RX_EN as it stands 4 clk edges after that edge on D-PHY.
+On C-PHY the decision follows the first trio's first word, so it moves with
+the trio's preamble and alignment, and it is 8 edges after that edge for
+the burst measured.
+
+With RX_EN at 0 the lane units and the deskew now run on the capture
+traffic, where release 2.2 kept them idle. The workload of the power goal
+runs with RX_EN at 1, so its figure does not show this.
+
+The outcomes of release 1.0's deskew that section 16.1 lists stay, now with
+every burst's decision the deskew's. For the discard of section 4.1 a lane
+burst is under way at a drop from the cycle in which its cap_valid rises.
+With the dropped burst's lanes rising in cycle 0 and its missing lane
+missing from its deadline, a lane burst that rises by cycle DESKEW_DEPTH +
+2 (D-PHY) or DESKEW_DEPTH + 4 (C-PHY) is under way at the drop, and its
+words are discarded. A burst whose lanes all rise by then is lost without
+a count, and a lane that rises by then while the others rise later stays
+one burst apart from them until the lanes next stop for DESKEW_DEPTH
+cycles. A burst whose lanes rise later begins after the drop. These cycles
+were measured with the streams of the 2.3 bench tests (D-PHY bit offsets 0
+and 5, C-PHY alignments 0 and 2 to 5), and release 2.2 gives the same. The received
+VC is still kept for two bursts (section 4.4), and a burst that began with
+RX_EN 0 takes one of them.
+
+17.2 Sources and tests
+----------------------
+
+The repair is a sixth RTL patch, ``eco/rtl_2.3.patch``, applied after the
+five of sections 8, 10, 11, 15 and 16, with a bench patch
+``eco/tb_2.3.patch`` after that of release 2.2. rtl/, tb/ and the earlier
+patches stay as released. It changes rx_capture and lane_deskew and removes
+the drop signal between them. The copy is graded to 7.143 ns as 2.2's is,
+and the bench runs at 7.1429 ns. The design holds 6,380 registers, 44 fewer
+than 2.2's 6,424.
+
+Each case has a test in the bench, judged at the ports, and so has each
+rule that the review added. The tests are listed below.
+
+===================  ======  ====================================================
+Check                Run     Sweep
+===================  ======  ====================================================
+rx_enable_restart    skew    a frame end dropped for a silent lane, then 24
+                             frame ends whose first lane rises 1 to 4 cycles
+                             after the cycle from which the silent lane is
+                             missing, the next lane 11 and the others 14 cycles
+                             later, the silent lane first or another, on both
+                             PHYs; an APPLY of RX_EN swept both ways in half
+                             cycles 55 to 80 cycles after that cycle, and each
+                             stream once with RX_EN held at 1 (RX_OVERRUNS 1,
+                             RX_FRAMES 24)
+rx_enable_deadline   skew    C-PHY, 30 frame ends, the first trio with 8 to 13
+                             preamble symbols and a late trio rising
+                             DESKEW_DEPTH + 1 cycles after it with 1 to 6, so
+                             that its first word comes DESKEW_DEPTH cycles
+                             late, every trio first and late in turn; an APPLY
+                             swept both ways 40 to 85 cycles after the first
+                             rise, with RX_OVERRUNS 0
+rx_enable_drop       errors  24 frame ends with one lane silent in the first
+                             four or six, so that the first is dropped and the
+                             others discarded, every lane in turn on both PHYs;
+                             an APPLY swept both ways over the dropped burst
+                             and the first burst after it, with RX_OVERRUNS 1
+                             exactly when a dropped or discarded burst began
+                             with RX_EN 1
+code_error_decision  errors  C-PHY code errors in a first trio, a late trio, a
+                             dropped burst and a long packet discarded behind
+                             a drop, before and after the drop, with RX_EN held
+                             at 0 and at 1 and swept both ways
+===================  ======  ====================================================
+
+In every test a burst must be received or ignored whole by the RX_EN at
+its first word, judged from the turn of a lone burst with the lanes
+together, with half a cycle either way. ``make decision-bench-faults`` runs
+the skew and errors runs on 2.2's RTL with the 2.3 bench, where each test
+fails under its own name, and its case ``decision-bench-faults-case`` runs
+them on 2.3's RTL, where they pass and the check must fail. The two tests
+of the review also fail on the first 2.3 RTL, before the review's fixes.
+
+17.3 Layout
+-----------
+
+Release 2.3 is laid out afresh by 2.2's flow with ``flow/decision.mk``, in
+floorplan B of section 14.3 with 2.0's macro places, pins, grid and clock
+methods. The one setting that differs from 2.2's is the spare slack table,
+which comes from the trial layout J1 of the first 2.3 RTL (``make
+decision-spare-slack``). The three registers that the review added are
+missing from it and take the smallest budget of their unit.
+
+The RTL places about 8,500 um2 fewer cells than 2.2 in the same outline,
+and release 2.3 still misses the starting utilization of section 7.2. The
+figures are listed below.
+
+=============================  ==============  ===============  ===============  ===============
+Figure at placement            Section 7.2     2.1 (run D4)     2.2 (run H2)     2.3 (run J3)
+=============================  ==============  ===============  ===============  ===============
+Starting utilization           53 %            62.9 %, missed   64.2 %, missed   63.3 %, missed
+Centre region                  at most 60 %    70.2 %, missed   71.8 %, missed   70.7 %, missed
+South band                     at most 60 %    67.2 %, missed   68.7 %, missed   67.7 %, missed
+=============================  ==============  ===============  ===============  ===============
+
+The global route of J3 left 49 gcells over capacity on the lower stimulus
+channel, 48 of them on its SRAM pin rows with no capacity, which section
+14.3's floorplan leaves to detailed routing, and the detailed route ended
+with no violation. The utilization and layout checks hold 2.3 to bounds
+set around J3 (``flow/decision_layout_limits.tcl``): 63 % +/- 1 % whole,
+the centre at most 71 %, the south band at most 68 % and the channels at
+most 50 %, with 2.0's macro places and channel span. These bounds catch a
+placement that moves from J3's, and they are not targets.
+
+17.4 Sign-off
+-------------
+
+``signoff/csi2_pec_decision.toml`` includes the locked 140 MHz limits, the
+block file and 1.4's modes, and uses the graded 2.3 copy. Its [frozen]
+table starts from 2.2's final DEF and keeps the ports, the pin shapes, the
+pin order and the outline, and its goals are 2.2's. ``make signoff`` runs
+every project check of 2.2 on 2.3's layout, with 2.3's own layout bounds,
+its power beside 2.2's and the bench tests against 2.2's RTL.
+
+Port skew comes to 0.309 ns in the release layout (run J3) against the
+goal of 0.10 ns, which 2.2's release layout met with the same clock
+methods (0.069 ns) and its trial did not (0.290 ns). The goal is open in
+``signoff/pending``. The spare reach check of section 13.6 finds two CRC-16
+data registers of the checker beyond their reach at J3's slack, whose paths
+lost about 0.6 ns from J1's table. The miss stands in ``signoff/pending``,
+and a clk change at these registers must be timed after its route.
+
+CI judges the delivered release: sign-off's lock, design, bench, coverage
+and mutants checks on 2.3's configuration, 2.3's flow through placement,
+the flow check with the 140 MHz constraints, the layout check with 2.3's
+own bounds, the equivalence of the placed netlist with the repaired RTL and
+the early sign-off on 2.3's configuration. Releases 1.0 and 1.3 to 2.2 run
+sign-off's lock and design checks, and their bench where it differs from
+another's.

@@ -13,7 +13,7 @@ at the slow corner (1.08 V, 125 C) with 5 % derates and the specification's
 uncertainty, and from sign-off's extracted timing over all corners and modes
 where a sign-off run was made (R1 to R8, F1, F2, E1 to E8, S2 to S5, M0 to
 M2, M4, L1 to L7, N1, N2, N4, N6, N7, G1, G2, G5 to G7, C2 to C7, D3 to D5,
-H1 to H3). The E runs are the release 1.1 ECO on the
+H1 to H3, J1 and J3). The E runs are the release 1.1 ECO on the
 routed 1.0 database, the S runs the release 1.2 base, spare cells on the
 routed 1.1 database, the M runs the release 1.2 metal-only change on the 1.2
 base, the L runs release 1.3, a new layout of the power recovery, and the N
@@ -28,7 +28,9 @@ whose C3 to C6 sign-off runs judged parasitics, clocks and slack alone. The D ru
 its RTL repaired, D1 to D4 made on a working build and D5 from a clean clone;
 D3's sign-off run judged parasitics and slack alone. The H runs are release
 2.2, 2.1 with its receive path repaired, H1 and H2 made on a working build
-and H3 from a clean clone. Before the clock tree, clocks are ideal and hold is shown for reference only. Area is the standard-cell
+and H3 from a clean clone. The J runs are release 2.3, 2.2 with its RX_EN
+decision moved into the deskew, made on a working build; J1's sign-off run
+judged slack and transitions alone. Before the clock tree, clocks are ideal and hold is shown for reference only. Area is the standard-cell
 area without macros and fill, after routing where the run was routed and at
 placement otherwise.
 
@@ -118,6 +120,9 @@ H1    b225c2d-     sign-off    +0.231       0.00         +0.063       n/a       
 H2    b225c2d-     sign-off    +0.292       0.00         +0.065       0            0            629,911
 H2b   b225c2d-     sign-off    +0.089       0.00         n/a          0            0            n/a
 H3    fbaa060      release     +0.292       0.00         +0.065       0            0            629,911
+J1    bafd720+     sign-off    +0.317       0.00         +0.059       0            0            n/a
+J2    e8d6aec+     route       -0.490       -9.47        +0.101       75           10           n/a
+J3    3f8999a-     sign-off    +0.285       0.00         +0.059       49           0            630,660
 ====  ===========  ==========  ===========  ===========  ===========  ===========  ===========  ===========
 
 The record of each run that decided something is listed below.
@@ -156,4 +161,5 @@ D1-D4  release 2.1: the repaired RTL in 2.0's floorplan, spare table, tree of bu
 D5     release 2.1 from a clean clone: nine releases, its release run, views and CI (d5_release)
 H1-H2  release 2.2: the receive repair in 2.0's floorplan, spare table, port skew, spare reach (h1_receive)
 H3     release 2.2 from a clean clone: seven releases, its release run, views and CI (h3_release)
+J1-J3  release 2.3: the RX_EN decision in the deskew, spare table, stimulus channel overflow, port skew (j1_decision)
 =====  ==================================================================

@@ -2,33 +2,33 @@
 
 csi2_pec is the MIPI CSI-2 packet emulator and checker of a camera and display
 tester, with D-PHY and C-PHY lane layers, on IHP SG13G2 at 120 MHz, and at
-140 MHz in the grades of releases 1.4, 2.0, 2.1 and 2.2. The receive side
+140 MHz in the grades of releases 1.4 and 2.0 to 2.3. The receive side
 aligns four D-PHY lanes or three C-PHY trios, merges them into words and
 checks every packet against an expected line. The transmit side builds
 packets from a stimulus line and maps them back onto the lanes. The block is
 one flat level with eight RM_IHPSG13_1P_512x64 line-buffer banks and an
 AHB-Lite register slave.
 
-![routed layout of release 2.2 (run H2)](doc/layout.png)
+![routed layout of release 2.3 (run J3)](doc/layout.png)
 
-The current release is 2.2, release 2.1 with two receive faults of the RTL
-mended that appear when a lane runs several bursts ahead of a slower one:
-the RX_EN decision of each burst and the deadline of each burst in the
-deskew (section "Release 2.2" below). It is laid out afresh in 2.0's outline
-with 2.0's pins and pin order, so it is a drop-in for 2.1 and 2.0. Sign-off
-gives it SIGNOFF PASS, its port skew goal met at 0.069 ns, but one of the
-project's own checks misses (the spare reach of three CRC-16 data
-registers) and its starting utilization misses the specification's, so it
-is not signed off. Release 2.1 stays as laid out and
-keeps these two faults; 2.2 is the release that mends them. Release 2.1
-mended four faults of releases 1.0 to 2.0, which build from their own RTL as
-laid out and keep them. Release 2.0 is the compact derivative of 1.4 in a
-die of 2.240 mm2, release 1.4 is the signed-off 140 MHz grade in 1.0's
-outline, and releases 1.0 to 1.3.1 stay as signed off at 120 MHz. The port
-skew goals of 2.0 and 2.1, release 1.3.1's power and port skew goals and
-2.2's spare reach stand open in `signoff/pending`. Releases 2.0, 2.1 and 2.2
-miss the specification's starting utilization (section "What is closed and
-open").
+The current release is 2.3, release 2.2 with its receive RX_EN decision
+moved from the capture into the deskew, so that every lane burst takes the
+decision of the burst it is merged into, after a dropped burst and at every
+deadline (section "Release 2.3" below). It is laid out afresh in 2.0's
+outline with 2.0's pins and pin order, so it is a drop-in for 2.2 to 2.0.
+Sign-off gives it SIGNOFF OPEN: every check passes but its port skew goal
+(0.309 ns against 0.10 ns), which stands in `signoff/pending`. One of the
+project's own checks misses (the spare reach of two CRC-16 data registers)
+and its starting utilization misses the specification's, so it is not
+signed off. Release 2.2 stays as laid out and keeps the fault that 2.3
+mends. Release 2.2 mended two receive faults of 2.1, and 2.1 four faults of
+releases 1.0 to 2.0, which build from their own RTL as laid out and keep
+them. Release 2.0 is the compact derivative of 1.4 in a die of 2.240 mm2,
+release 1.4 is the signed-off 140 MHz grade in 1.0's outline, and releases
+1.0 to 1.3.1 stay as signed off at 120 MHz. The port skew goals of 2.0, 2.1
+and 2.3, release 1.3.1's power and port skew goals and the spare reach of
+2.2 and 2.3 stand open in `signoff/pending`. Releases 2.0 to 2.3 miss the
+specification's starting utilization (section "What is closed and open").
 
 ## Targets and results
 
