@@ -603,7 +603,55 @@ APPLY of RX_EN after such a burst can give the lanes of one burst different
 decisions, with bursts lost or counted as overruns for the rest of the
 stream (plan, section 17.1).
 
-16 Not checked
+16 Release 2.3
+==============
+
+Release 2.3 is release 2.2 with its receive RX_EN decision moved into the
+deskew (plan, section 17), laid out afresh in 2.0's outline. It is a
+drop-in for 2.2: the die, core, macro places, pin positions and pin order,
+supplies, constraints, clocks and port budgets are 2.2's, which are 2.0's,
+and sign-off's frozen check held the ports, pin shapes, pin order and
+outline to 2.2's final DEF in run J3. Its figures are listed below.
+
+=====================  ======================================================
+Item                   Value
+=====================  ======================================================
+Die, core, macros      as 2.0 (section 13)
+Instances              29,235 placed, without fill cells (2.2: 28,745)
+Power, workload        74.097 mW at the typical corner (estimate; 2.2:
+                       73.674)
+Static IR drop         0.248 % on VDD and 0.107 % on VSS
+=====================  ======================================================
+
+At the ports 2.3 differs from 2.2 in the cases of plan section 17.1. Every
+lane burst takes the RX_EN of the burst it is merged into, which is taken
+when the first word of the burst's first lane reaches the deskew, 4 clk
+edges later than in 2.2 on D-PHY and 8 later on C-PHY for a burst with one
+preamble word. A burst that began with RX_EN 0 changes no counter, flag,
+FAIL register or event, and its drop counts only where it discards a later
+burst that began with RX_EN 1. With RX_EN at 0 the lane units and the
+deskew run on the capture traffic.
+
+At the slow corner the worst setup path, in the checker's CRC-16, keeps
++0.285 ns, and the least hold slack is +0.059 ns at the fast corner. Each
+SRAM clock leads its bank's output registers by at least 404 ps at the
+slow corner and 157 ps at the fast one, with the 5 % derate. The port skew
+is 0.309 ns at the slow corner, within the limit of 0.5 ns that the port
+budgets assume and over the goal of 0.10 ns, and 0.151 ns at the fast
+corner. Two clock nets miss the clock edge bound of 0.25 ns at the slow and
+typical corners, 0.331 ns at sram_clock_buffer_7/A and 0.272 ns at
+clkbuf_leaf_49_clk/A, within the 1.0 ns transition limit of sign-off; both
+stand in ``signoff/pending``.
+
+The chip must take every view from the 2.3 layout. ``make views`` writes
+them to ``build/csi2_pec_decision/views``. The scan chains are stitched by
+place in the new layout, so the chip's scan patterns must be generated
+again. The spare clusters (70) are placed by each register's own reach
+from the slack of 2.3's trial layout (run J1). Two CRC-16 data registers of
+the checker lie beyond their reach at the release layout's slack, so a
+change there must be timed after its route (plan, section 17.4).
+
+17 Not checked
 ==============
 
 The sign-off drc ran the kit's main rules without its extra rules. These
@@ -615,7 +663,9 @@ the release run E7 in 42 minutes. On release 1.2's GDS of run E8 they found
 none either, in 15 minutes on six cores, and on release 1.3's GDS of run L6
 none, in 20 minutes on four cores. On release 1.3.1's GDS of run N7 and
 on release 1.4's of run G6, release 2.0's of run C7, release 2.1's of
-run D5 and release 2.2's of run H3 (862 rules each) they found none either. No run checked the density rules, since
+run D5 and release 2.2's of run H3 (862 rules each) they found none either.
+They were not run on release 2.3's GDS, and 2.3's views were not built or
+checked in its runs. No run checked the density rules, since
 fill is left to the chip, or the inside of the SRAMs, which are the kit's. The physical netlist was not run through LVS of its own (sign-off's
 LVS compares the GDS with the database). The models were compared with the
 block's own timing but not with flat timing of a chip.

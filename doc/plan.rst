@@ -2458,6 +2458,14 @@ data registers of the checker beyond their reach at J3's slack, whose paths
 lost about 0.6 ns from J1's table. The miss stands in ``signoff/pending``,
 and a clk change at these registers must be timed after its route.
 
+The clock edge check of section 12.4 finds two clock nets over 0.25 ns at
+the slow and typical corners in J3: the root net at
+sram_clock_buffer_7/A (0.331 ns) and a leaf net at clkbuf_leaf_49_clk/A
+(0.272 ns) in the lower stimulus channel, whose global route overflowed.
+The tree stage meets 0.22 ns on global routes, and no repair after detailed
+routing was made. The free-load check fails on the same nets, and the miss
+stands in ``signoff/pending``.
+
 CI judges the delivered release: sign-off's lock, design, bench, coverage
 and mutants checks on 2.3's configuration, 2.3's flow through placement,
 the flow check with the 140 MHz constraints, the layout check with 2.3's

@@ -33,43 +33,42 @@ specification's starting utilization (section "What is closed and open").
 ## Targets and results
 
 The table below lists the specification's targets against the figures of
-release 2.2 at 7.143 ns, from its sign-off run H2 (`runs/h1_receive.rst`),
-whose layout the release run H3 rebuilt byte for byte from a clean clone
-of fbaa060. H2 passed every sign-off check, and gave SIGNOFF PASS once its
-figures were recorded. The last two columns give the figures of releases
-2.1 (run D4) and 2.0 (run C7).
+release 2.3 at 7.143 ns, from its sign-off run J3 and the project's checks
+on the same layout in the working build (`runs/j1_decision.rst`). J3's
+sign-off run passed every check but its port skew goal, and gave SIGNOFF
+OPEN once its figures were recorded. The last two columns give the figures
+of releases 2.2 (run H2) and 2.1 (run D4).
 
-| Target                                  | Limit                   | Measured, release 2.2 (H2, H3)            | 2.1 (D4)   | 2.0 (C7)   |
+| Target                                  | Limit                   | Measured, release 2.3 (J3)                | 2.2 (H2)   | 2.1 (D4)   |
 |-----------------------------------------|-------------------------|-------------------------------------------|------------|------------|
-| Core clock clk, slow corner, 5 % OCV    | 7.143 ns, 250 ps setup  | setup slack +0.292 ns (CRC-16 of the checker, u_packet_checker.u_crc16_unit.out_crc[2]) | +0.244 ns | +0.317 ns |
-| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.065 ns (fast, u_exp1_bank1 A_DIN[13]) | +0.062 ns | +0.062 ns |
+| Core clock clk, slow corner, 5 % OCV    | 7.143 ns, 250 ps setup  | setup slack +0.285 ns (CRC-16 of the checker, u_packet_checker.u_crc16_unit.out_crc[0]) | +0.292 ns | +0.244 ns |
+| Hold, every corner and mode             | 50 ps uncertainty       | hold slack +0.059 ns (fast, u_exp1_bank0 A_ADDR[1]) | +0.065 ns | +0.062 ns |
 | Fabric clock hclk                       | 16.667 ns, 500 ps setup | met in the same run                       | met        | met        |
 | Crossings                               | one core period         | 473 crossing endpoints, all under an exception (`make crossing-coverage`) | 473 | 473 |
 | Port budgets                            | 3.3 / 3.8 / 8.3 / 9.2 ns| met                                       | met        | met        |
-| Port skew (goal)                        | at most 0.10 ns         | 0.069 ns (clk, shift, slow, u_lane_deskew.g_lane[2].g_entry[7].stored[10]), met | 0.147 ns, open | 0.265 ns, open |
-| Clock network edge                      | 0.25 ns at every pin, every corner | 0.191 ns at most (slow, clkbuf_leaf_0__00588_/A) | 0.172 ns | 0.187 ns |
-| Data transition                         | 1.0 ns at every pin, every corner | 0 pins over; 0.80 ns at most (slow) | 0.86 ns | 0.941 ns |
-| SRAM clock lead over its output registers | 0.35 ns slow, 40 ps fast, 5 % derate | 457 ps (slow) and 181 ps (fast) at least | 413, 151 ps | 493, 202 ps |
-| Static IR drop                          | 3 % a rail              | 0.207 % (VDD), 0.081 % (VSS)              | 0.178 %    | 0.256 %    |
-| Line-buffer read                        | 4 cycles at most        | 4 cycles at words 0, 511, 512, 1,023 of both expected buffers, on RTL and routed netlist at 7.1429 ns | 4 cycles | 4 cycles |
+| Port skew (goal)                        | at most 0.10 ns         | 0.309 ns (clk, slow, u_rx_capture.lane_data[63]), open | 0.069 ns | 0.147 ns, open |
+| Clock network edge                      | 0.25 ns at every pin, every corner | 0.331 ns (slow, sram_clock_buffer_7/A) and 0.272 ns (clkbuf_leaf_49_clk/A): missed | 0.191 ns | 0.172 ns |
+| Data transition                         | 1.0 ns at every pin, every corner | 0 pins over; 0.915 ns at most (slow) | 0.80 ns | 0.86 ns |
+| SRAM clock lead over its output registers | 0.35 ns slow, 40 ps fast, 5 % derate | 404 ps (slow) and 157 ps (fast) at least | 457, 181 ps | 413, 151 ps |
+| Static IR drop                          | 3 % a rail              | 0.248 % (VDD), 0.107 % (VSS)              | 0.207 %    | 0.178 %    |
+| Line-buffer read                        | 4 cycles at most        | 4 cycles on RTL and routed netlist at 7.1429 ns (`make read-latency`) | 4 cycles | 4 cycles |
 | D-PHY throughput, transmit and receive  | 720 cycles a line       | 720 and 720                               | 720, 720   | 720, 720   |
 | C-PHY throughput, transmit and receive  | 960 cycles a line       | 960 and 960                               | 960, 960   | 960, 960   |
 | Only 512x64 macros                      | 1024x64 withdrawn       | 8 x 512x64                                | same       | same       |
 | Outline (2.0 goal)                      | about 1.5:1, die at most 2.24 mm2 | 2.0's: 1,869.12 x 1,198.26 um die (2,239,710 um2, 1.56:1) | same | same |
-| Starting utilization (specification, section 7.2) | 53 %, each region at most 60 % | 64.2 %, centre 71.8 %, south band 68.7 %: missed | 62.9, 70.2, 67.2 %: missed | 60.8, 68.3, 64.6 %: missed |
-| Placed instances                        | about 31,000            | 28,745 without fill                      | 28,515     | 28,518     |
-| Power, workload (goal)                  | at most 75.0 mW         | 73.674 mW, typical (estimate)             | 74.093 mW  | 73.125 mW  |
+| Starting utilization (specification, section 7.2) | 53 %, each region at most 60 % | 63.3 %, centre 70.7 %, south band 67.7 %: missed | 64.2, 71.8, 68.7 %: missed | 62.9, 70.2, 67.2 %: missed |
+| Placed instances                        | about 31,000            | 29,235 without fill                       | 28,745     | 28,515     |
+| Power, workload (goal)                  | at most 75.0 mW         | 74.097 mW, typical (estimate)             | 73.674 mW  | 74.093 mW  |
 | Workload length (goal)                  | fixed from 1.4's first sign-off run | 416,677.898 ns               | same       | same       |
-| Clock nets with a free load             | every net at most 7 loads, trunk nets within 0.25 ns with it | every net; 0.231 ns at most with the free load at 275 um | 0.201 ns | 0.211 ns |
+| Clock nets with a free load             | every net at most 7 loads, trunk nets within 0.25 ns with it | every net at most 7 loads; 2 nets over, 0.341 ns at most with the free load (sram_clock_buffer_7/A): missed | 0.231 ns | 0.201 ns |
 
-The bench of release 2.2 is release 2.1's with two tests added (section
-"Release 2.2"), run at `+period_ns=7.1429`, which it applies as 7.142 ns,
+The bench of release 2.3 is release 2.2's with four tests added (section
+"Release 2.3"), run at `+period_ns=7.1429`, which it applies as 7.142 ns,
 since at 7.143 ns its 1 ps rounding runs it at 7.144 ns, slower than the
 grade, and one trial of reset_release then fails (section "What is closed
-and open"). With its final tests (commit 1b0c986, `make
-check-receive-sources`) it catches 28 of 30 drawn mutants and 19 of 20 in
-control logic, and reaches 99.9 % of the RTL's lines and 99.6 % of its
-branches.
+and open"). With it (`make check-decision-sources`) sign-off's mutant check
+catches 28 of 30 drawn mutants and 19 of 20 in control logic, and the bench
+reaches 99.9 % of the RTL's lines and 99.6 % of its branches.
 
 ## What is closed and open
 
@@ -120,35 +119,55 @@ from a clean clone of 8b39e0b, which holds the final bench, in 868 s. The notes 
   clk mean of 1.464 ns in shift mode); 0.038 ns at the fast corner. The
   trial layout H1 gave 0.290 ns with the same methods, so the figure
   follows the spare clusters and the tree built around them.
-- **Release 2.2, what the repair leaves.** The capture decides at each
-  lane burst's first cycle, 4 cycles (D-PHY) or 5 (C-PHY) before the
-  deskew, which drops bursts, sees it. An APPLY of RX_EN among the lane
-  bursts that begin in the 3 (D-PHY) or 4 (C-PHY) cycles before the
-  capture restarts after a drop, or just after them, can give the lanes of
-  one burst different decisions, and the deskew then merges the lanes'
-  bursts one apart until the lanes next stop for DESKEW_DEPTH cycles. The
-  design review of 2.2 showed this with a harness of the receive units, and
-  2.1 received some of those streams correctly. Three outcomes of release
-  1.0's deskew stay: a stream that goes on without a gap after a drop, or
-  in which a lane skips a burst, stays merged one apart, and lane bursts
-  without a word among worded ones with a lane late lose the next worded
-  burst (2.1 counts it as an overrun, 2.2 loses it without a count). The
-  bench sends none of these cases; its streams reach six bursts in flight,
-  short packets alone in the RX_EN test (plan, section 16.1; design review,
-  section 12).
-- **Releases 2.0, 2.1 and 2.2, starting utilization.** The specification
+- **Release 2.3, clock network edge.** `make clock-edges` on J3 reads
+  0.331 ns at sram_clock_buffer_7/A, on the root net, and 0.272 ns at
+  clkbuf_leaf_49_clk/A in the lower stimulus channel, against 0.25 ns at
+  the slow and typical corners; the fast corner passes. The tree stage
+  meets 0.22 ns on global routes, and the detailed route detoured in the
+  channel that overflowed at global routing. The free-load check
+  (`make lp-trial-count`) fails on the same two nets. No repair after
+  routing was made, and the miss stands in `signoff/pending`.
+- **Release 2.3, port skew.** 0.309 ns at the slow corner against the goal
+  of 0.10 ns (u_rx_capture.lane_data[63] at 1.820 ns against the clk mean
+  of 1.511 ns), within the locked bar of 0.5 ns, with 2.2's clock methods,
+  which met it in 2.2's release layout. No attempt at it was made.
+- **Release 2.3, spare reach.** `make g140-spare-reach` on J3 finds two
+  CRC-16 data registers of the checker (u_packet_checker.u_crc16_unit.data_crc[1]
+  and [8]) beyond their reach at budgets of 0.282 and 0.292 ns; trial J1's
+  table gave them 0.893 and 0.895 ns. A clk change at these registers must
+  be timed after its route.
+- **Release 2.3, routing.** The global route of J3 left 49 gcells over
+  capacity on the lower stimulus channel, 48 of them on its SRAM pin rows,
+  and the detailed route reached no violation after 14.5 minutes. The same
+  RTL with 2.2's spare table (run J2) ended with 10 violations there.
+- **Release 2.3, what stays.** A lane burst whose cap_valid rises by
+  DESKEW_DEPTH + 2 (D-PHY) or + 4 (C-PHY) cycles after a dropped burst's
+  lanes is under way at the drop and discarded, so a burst whose lanes all
+  rise by then is lost without a count, and a lane that alone rises by then
+  stays one burst apart; 2.2 gives the same (plan, section 17.1). The
+  outcomes of release 1.0's deskew listed in plan section 16.1 stay, and a
+  burst that began with RX_EN 0 takes one of the two received-VC records.
+  The review's RD-4 case at C-PHY alignment 0 with 0, 7 or 14 preamble
+  symbols is not sent by the bench (design review, section 13).
+- **Release 2.2, fault kept.** Release 2.2's capture numbers the lanes'
+  bursts apart from the deskew after a dropped burst and at a C-PHY
+  deadline, so an APPLY of RX_EN there can give the lanes of one burst
+  different decisions. 2.2 keeps this while it stays as laid out, and 2.3
+  mends it.
+- **Releases 2.0 to 2.3, starting utilization.** The specification
   asks 53 % at the start with each region at most 60 % (plan, section
   7.2). Release 2.0 departs from it on purpose in its smaller outline, at
   60.8 % with the centre at 68.3 % and the south band at 64.6 % (plan,
   section 14). The repairs add cells in the same outline: 2.1 places at
   62.9 %, 70.2 % and 67.2 % (run D4) and 2.2 at 64.2 %, 71.8 % and
-  68.7 % (run H2), beyond the limits listed for 2.0's departure (61 +/- 1 %,
-  centre 70 %, band 66 %). All three miss the specification's figures. The
-  utilization and layout checks hold each release to bounds around its own
-  release layout (`flow/compact_layout_limits.tcl`,
-  `flow/repair_layout_limits.tcl`, `flow/receive_layout_limits.tcl`), which
-  catch a placement that moves and are no target (plan, sections 14.3, 15.3
-  and 16.3).
+  68.7 % (run H2), and 2.3 at 63.3 %, 70.7 % and 67.7 % (run J3), beyond
+  the limits listed for 2.0's departure (61 +/- 1 %, centre 70 %, band
+  66 %). All four miss the specification's figures. The utilization and
+  layout checks hold each release to bounds around its own release layout
+  (`flow/compact_layout_limits.tcl`, `flow/repair_layout_limits.tcl`,
+  `flow/receive_layout_limits.tcl`, `flow/decision_layout_limits.tcl`),
+  which catch a placement that moves and are no target (plan, sections
+  14.3, 15.3, 16.3 and 17.3).
 - **Release 2.2, margins and cells.** The repair adds 62 registers and
   about 11,300 um2 of placed cells to 2.1's. The worst setup path is the
   checker's CRC-16 (+0.292 ns at out_crc[2]). The flow's own timing at
@@ -287,6 +306,64 @@ from a clean clone of 8b39e0b, which holds the final bench, in 868 s. The notes 
   equal between the releases. The tree probes that chose the slew aim rest
   on estimates (`runs/l1_power.rst`).
 
+## Release 2.3
+
+Release 2.3 is release 2.2 with its RX_EN decision moved from the capture
+into the deskew (plan, section 17). Release 2.2's capture numbers each
+lane's bursts itself, and in two cases with legal input its numbers part
+from the deskew's, so that a later APPLY of RX_EN gives the lanes of one
+burst different decisions. Release 2.2 keeps this fault while it stays as
+laid out. The cases and the mend are listed below.
+
+| Case at the ports (2.2) | Mend (2.3) |
+|---|---|
+| A lane burst that begins just after a dropped burst's deadline keeps a capture number from before the drop: RX_OVERRUNS 2 where one burst was dropped, and bursts lost after an APPLY of RX_EN 55 to 80 cycles later | the deskew takes RX_EN at the first word of each burst's first lane and keeps it in the burst's record, so every lane burst takes the decision of the burst it is merged into |
+| On C-PHY a trio whose first word comes DESKEW_DEPTH cycles late, while its cap_valid rose DESKEW_DEPTH + 1 cycles late, skips the burst in the capture: RX_OVERRUNS 1 in a stream with no drop, and the bursts after an APPLY merged from the wrong lane bursts | the same; the deadline is the deskew's, timed from first words |
+
+- The RTL repair is `eco/rtl_2.3.patch`, applied after the five earlier
+  RTL patches. The capture no longer looks at RX_EN. A burst that began
+  with RX_EN 0 gives the checker no word, count or event, a drop counts
+  when the dropped burst or a later burst it discards began with RX_EN 1,
+  and a C-PHY code error counts with the decision of the burst its word is
+  written under (plan, sections 4.1 and 4.4). The last two rules came from
+  the review of the change (design review, section 13). 2.3 holds 6,380
+  registers, 44 fewer than 2.2.
+- The bench patch `eco/tb_2.3.patch` adds rx_enable_restart and
+  rx_enable_deadline to the skew run and rx_enable_drop and
+  code_error_decision to the errors run. `make decision-bench-faults` runs
+  them on 2.2's RTL, where each fails under its own name, and its case on
+  2.3's, where all pass.
+- A burst now takes RX_EN 4 clk edges later on D-PHY than in 2.2, and on
+  C-PHY at its first trio's first word, 8 edges later for the burst of
+  plan section 3.5 with one preamble word. With RX_EN at 0 the lane units
+  and the deskew run on the capture traffic, which no power run measures.
+- `make decision-gds` lays 2.3 out afresh by 2.2's flow in 2.0's
+  floorplan, with its spares from the slack of trial J1
+  (`flow/decision.mk`, runs J1 to J3). Its layout bounds
+  (`flow/decision_layout_limits.tcl`) are 63 +/- 1 %, centre 71 % and band
+  68 %, set around J3, and no target.
+- `signoff/csi2_pec_decision.toml` keeps 2.2's ports, pin shapes, pin order
+  and outline, which are 2.0's, and 2.2's goals.
+
+The figures of releases 2.2 and 2.3 are compared below, from runs H2 and
+J3, at 7.143 ns.
+
+| Figure, slow corner unless named              | 2.2 (H2)             | 2.3 (J3)             |
+|-----------------------------------------------|----------------------|----------------------|
+| Utilization at placement, whole and centre    | 64.2 %, 71.8 %       | 63.3 %, 70.7 %       |
+| South band and channels at placement          | 68.7 %, 44 to 45 %   | 67.7 %, 43 to 44 %   |
+| Global route overflow (flow)                  | none                 | 49, on the lower stimulus channel; detailed route clean |
+| Setup and hold slack                          | +0.292, +0.065 ns    | +0.285, +0.059 ns    |
+| Port skew (goal 0.10 ns)                      | 0.069 ns             | 0.309 ns, open       |
+| Power, typical (estimate)                     | 73.674 mW            | 74.097 mW            |
+| IR drop                                       | 0.207 %              | 0.248 %              |
+| Spare clusters                                | 80                   | 70                   |
+| Wire length                                   | 2,261,900 um         | 2,284,700 um         |
+
+![clock tree of release 2.3 by gating domain](doc/clock_tree.png)
+
+![routing congestion of release 2.3 at global routing](doc/congestion.png)
+
 ## Release 2.2
 
 Release 2.2 is release 2.1 with two faults of the receive path mended
@@ -314,8 +391,9 @@ and their mends are listed below.
 - `signoff/csi2_pec_receive.toml` keeps 2.1's ports, pin shapes, pin order
   and outline, which are 2.0's, and 2.1's goals.
 
-At the ports 2.2 differs from 2.1 in the two cases and in the window after
-a drop (plan, section 16.1). The figures of
+At the ports 2.2 differs from 2.1 in the two cases (plan, section 16.1).
+Release 2.2 keeps one fault of its capture, which release 2.3 mends
+(section "Release 2.3"). The figures of
 releases 2.1 and 2.2 are compared below, from runs D4 and H2, at 7.143 ns.
 
 | Figure, slow corner unless named              | 2.1 (D4)             | 2.2 (H2)             |
@@ -333,10 +411,6 @@ releases 2.1 and 2.2 are compared below, from runs D4 and H2, at 7.143 ns.
 | Cells placed, without fill                    | 28,515               | 28,745 |
 | Spare clusters                                | 83                   | 80                   |
 | Wire length                                   | 2,275,100 um         | 2,261,900 um         |
-
-![clock tree of release 2.2 by gating domain](doc/clock_tree.png)
-
-![routing congestion of release 2.2 at global routing](doc/congestion.png)
 
 ## Release 2.1
 
@@ -734,16 +808,17 @@ scripts, and `make views RELEASE=1.0` writes its views.
 
 ## Hand-off views
 
-`make views` writes the hand-off set of release 2.2 to
-`build/csi2_pec_receive/views/`, and `make views RELEASE=2.1`, `2.0`,
-`1.4`, `1.3.1`, `1.3` or `1.0` those of the earlier releases to
-`build/csi2_pec_repair/views/`, `build/csi2_pec_compact/views/`,
+`make views` writes the hand-off set of release 2.3 to
+`build/csi2_pec_decision/views/`, and `make views RELEASE=2.2`, `2.1`,
+`2.0`, `1.4`, `1.3.1`, `1.3` or `1.0` those of the earlier releases to
+`build/csi2_pec_receive/views/`, `build/csi2_pec_repair/views/`, `build/csi2_pec_compact/views/`,
 `build/csi2_pec_140/views/`, `build/csi2_pec_lpb/views/`,
 `build/csi2_pec_lp/views/` and `build/csi2_pec/views/` (`RELEASE=1.2` and
 `1.1` need those layouts, which `make signoff` no longer builds). In the H3
 clone `make views` passed all 8 of its checks on release 2.2, and `make
-check-views-cases` failed 19 of 19 faulty views as expected.
-The 2.2 constraints are at 7.143 ns, with each crossing's reason carried
+check-views-cases` failed 19 of 19 faulty views as expected. The views of
+2.3 were not built in this release's runs.
+The 2.3 constraints are at 7.143 ns, with each crossing's reason carried
 into the flat files, and its pin order is 2.0's, which sign-off's frozen
 check holds. The views and the check that holds each to its final layout are listed below.
 
@@ -767,10 +842,10 @@ check holds. The views and the check that holds each to its final layout are lis
 | `rtl/`         | SystemVerilog, one module per file                              |
 | `tb/`          | reference model and self-checking testbench                     |
 | `tests/`       | harnesses of the project's own checks; `cases/` holds the BMP and RAW frames made by `scripts/make_cases.py` and the bad inputs |
-| `constraints/` | SDC by mode (func, shift) and the scan ports, release 1.3.1's transition bound, and release 1.4's constraints at 7.143 ns with its crossings by pin, which releases 2.0 to 2.2 keep |
-| `eco/`         | the release 1.1 and 1.2 patches of the locked 1.0 RTL and bench, the release 1.3 RTL patch, and the release 2.1 and 2.2 RTL and bench patches |
+| `constraints/` | SDC by mode (func, shift) and the scan ports, release 1.3.1's transition bound, and release 1.4's constraints at 7.143 ns with its crossings by pin, which releases 2.0 to 2.3 keep |
+| `eco/`         | the release 1.1 and 1.2 patches of the locked 1.0 RTL and bench, the release 1.3 RTL patch, and the release 2.1 to 2.3 RTL and bench patches |
 | `formal/`      | the port proof of the release 1.3 line buffers against release 1.2's |
-| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps, the release 1.2 base's spare steps, the release 1.2 metal-only steps, release 1.3's settings and hooks (`lp.mk`, `lp_*.tcl`), release 1.3.1's (`lpb.mk`, `lpb_*.tcl`, the fitted layer figures), release 1.4's (`g140.mk`, `g140_*.tcl`, the spare slack table), release 2.0's (`compact.mk`, `compact_*.tcl`, its spare slack table), release 2.1's (`repair.mk`, its spare slack table), release 2.2's (`receive.mk`, its spare slack table) and each outline's layout limits |
+| `flow/`        | flow settings and hooks: floorplan, pins, grid, ties, scan, clock tree, routing; the release 1.1 ECO steps, the release 1.2 base's spare steps, the release 1.2 metal-only steps, release 1.3's settings and hooks (`lp.mk`, `lp_*.tcl`), release 1.3.1's (`lpb.mk`, `lpb_*.tcl`, the fitted layer figures), release 1.4's (`g140.mk`, `g140_*.tcl`, the spare slack table), release 2.0's (`compact.mk`, `compact_*.tcl`, its spare slack table), release 2.1's (`repair.mk`, its spare slack table), release 2.2's (`receive.mk`, its spare slack table), release 2.3's (`decision.mk`, its spare slack table) and each outline's layout limits |
 | `scripts/`     | the project's own checks, counts and pictures                   |
 | `signoff/`     | sign-off configuration, locked limits and pending items         |
 | `doc/`         | specification, interface, design review, bank map, integration notes |
@@ -789,11 +864,11 @@ their versions and the step each runs are given in `tools/README.rst`.
 
 | Command        | Does                                                              |
 |----------------|-------------------------------------------------------------------|
-| `make ci`      | the test command: sign-off's lock, design and bench checks of 1.0, 1.3, 1.4 and 2.1 on their sources, its lock and design checks of 1.3.1 and 2.0, whose sources and bench are 1.3's and 1.4's, and lock, design, bench, coverage and mutants of 2.2, the delivered release; then 2.2's flow through placement, its flow check with the 140 MHz constraints, its layout checks with its own bounds, equivalence of its placed netlist with its repaired RTL, and its early sign-off |
+| `make ci`      | the test command: sign-off's lock, design and bench checks of 1.0, 1.3, 1.4, 2.1 and 2.2 on their sources, its lock and design checks of 1.3.1 and 2.0, whose sources and bench are 1.3's and 1.4's, and lock, design, bench, coverage and mutants of 2.3, the delivered release; then 2.3's flow through placement, its flow check with the 140 MHz constraints, its layout checks with its own bounds, equivalence of its placed netlist with its repaired RTL, and its early sign-off |
 | `make place`   | synthesis, floorplan and placement                                |
 | `make gds`     | the layout to GDS                                                 |
-| `make signoff` | release 1.0 to GDS and releases 1.3, 1.3.1, 1.4, 2.0, 2.1 and 2.2 by their own flows, then a whole sign-off run of each and the project's checks on each layout, seven releases side by side, each release's steps that read another's sign-off output after that run |
-| `make views`   | after `make signoff`: release 2.2's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, power) and their checks; `RELEASE=2.1`, `2.0`, `1.4`, `1.3.1`, `1.3` or `1.0` for those releases |
+| `make signoff` | release 1.0 to GDS and releases 1.3, 1.3.1, 1.4, 2.0, 2.1, 2.2 and 2.3 by their own flows, then a whole sign-off run of each and the project's checks on each layout, eight releases side by side, each release's steps that read another's sign-off output after that run |
+| `make views`   | after `make signoff`: release 2.3's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, power) and their checks; `RELEASE=2.2`, `2.1`, `2.0`, `1.4`, `1.3.1`, `1.3` or `1.0` for those releases |
 | `make lp-gds`  | release 1.3 from synthesis of its patched copy to GDS under `build/csi2_pec_lp` |
 | `make lpb-gds` | release 1.3.1 from synthesis of the same copy to GDS under `build/csi2_pec_lpb` |
 | `make g140-gds` | release 1.4 from synthesis of the same copy at 7.143 ns to GDS under `build/csi2_pec_140` |
@@ -803,6 +878,8 @@ their versions and the step each runs are given in `tools/README.rst`.
 | `make repair-bench-faults` | the four tests of the 2.1 bench on 2.0's RTL, each of which must fail under its own name |
 | `make receive-gds` | release 2.2 from synthesis of its repaired copy at 7.143 ns to GDS under `build/csi2_pec_receive` |
 | `make receive-bench-faults` | the two tests of the 2.2 bench on 2.1's RTL, each of which must fail under its own name |
+| `make decision-gds` | release 2.3 from synthesis of its repaired copy at 7.143 ns to GDS under `build/csi2_pec_decision` |
+| `make decision-bench-faults` | the four tests of the 2.3 bench on 2.2's RTL, each of which must fail under its own name |
 | `make period-probe` | a sign-off run's layout timed at another clk period, endpoints by class |
 | `make crossing-coverage` | every clk and hclk crossing of a layout checked against the exceptions |
 | `make buffer-proof` | the port proof of the release 1.3 line buffers (about 20 minutes) |
