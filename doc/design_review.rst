@@ -238,6 +238,13 @@ bursts in flight, with its line counted (a lane's later word inverted), and
 a burst begun by lane 3 alone while the burst ahead waits for a late lane
 (lane 3's first word of the next burst not recorded).
 
+On release 2.3, with its bench patch, the bench catches 28 of 30 and 19 of
+20 (``make check-decision-sources``). The survivors are the same three
+mutants as on 2.2: snapshot_pending (11), the write into a full deskew FIFO
+(104, 2.2's 105 renumbered by the patch) and the long-packet flag of record
+7 (27), with the reasons above, since the patch leaves the FIFO writes and
+the records' ages and flags as they were.
+
 6 Review of release 1.1
 =======================
 

@@ -112,6 +112,8 @@ Port skew (goal 0.10 ns)                        0.069 ns            0.309 ns
 Power, typical (estimate)                       73.674 mW           74.097 mW
 Cell area                                       629,911 um2         630,660 um2
 Wire length                                     2,261,900 um        2,284,700 um
+Hold cells, on SRAM inputs                      675, 292            1,737, 464
+Slowest clock edge (bound 0.25 ns)              0.191 ns            0.331 ns
 Spare clusters                                  80                  70
 Global route overflow (flow)                    none                49
 Detailed route violations                       0                   0
@@ -123,3 +125,16 @@ The sign-off run on J3 ended::
             fail port_skew_ns: 0.30866 (at most 0.1)
     ERROR record       0 of 1 items passed, 0 s
     SIGNOFF FAIL csi2_pec_decision (not signed off): 29 passed; failed: goals, record
+
+Of the project's steps on J3 in the working build, the clock edge check
+(``make clock-edges``) and the free-load check (``make lp-trial-count``)
+failed on two clock nets, the root net at sram_clock_buffer_7/A (0.331 ns
+at the slow corner, 0.341 ns with the free load) and a leaf net at
+clkbuf_leaf_49_clk/A (0.272 and 0.281 ns) in the lower stimulus channel,
+and the spare reach check failed as above. The cases that read the sign-off
+runs of releases 1.0, 1.3 and 1.3.1, which that build did not hold, failed
+there (measure-cases, sram-lead-case). The other steps passed: the layout,
+utilization, TopMetal2, scan shift, four-state, read latency, SRAM clock,
+crossing coverage, clock room, hold cell, port skew table and correlation
+steps and their cases, and ``make decision-bench-faults``, which caught
+all four 2.3 tests on 2.2's RTL, with its case.
