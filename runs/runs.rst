@@ -29,8 +29,9 @@ its RTL repaired, D1 to D4 made on a working build and D5 from a clean clone;
 D3's sign-off run judged parasitics and slack alone. The H runs are release
 2.2, 2.1 with its receive path repaired, H1 and H2 made on a working build
 and H3 from a clean clone. The J runs are release 2.3, 2.2 with its RX_EN
-decision moved into the deskew, made on a working build; J1's sign-off run
-judged slack and transitions alone. Before the clock tree, clocks are ideal and hold is shown for reference only. Area is the standard-cell
+decision moved into the deskew, J1 to J3 made on a working build and J4
+from a clean clone; J1's sign-off run judged slack and transitions alone,
+and J4's sign-off runs did not finish. Before the clock tree, clocks are ideal and hold is shown for reference only. Area is the standard-cell
 area without macros and fill, after routing where the run was routed and at
 placement otherwise.
 
@@ -123,6 +124,7 @@ H3    fbaa060      release     +0.292       0.00         +0.065       0         
 J1    bafd720+     sign-off    +0.317       0.00         +0.059       0            0            n/a
 J2    e8d6aec+     route       -0.490       -9.47        +0.101       75           10           n/a
 J3    3f8999a-     sign-off    +0.285       0.00         +0.059       49           0            630,660
+J4    aa9d11e      layouts     n/a          n/a          n/a          49           0            630,660
 ====  ===========  ==========  ===========  ===========  ===========  ===========  ===========  ===========
 
 The record of each run that decided something is listed below.
@@ -162,4 +164,5 @@ D5     release 2.1 from a clean clone: nine releases, its release run, views and
 H1-H2  release 2.2: the receive repair in 2.0's floorplan, spare table, port skew, spare reach (h1_receive)
 H3     release 2.2 from a clean clone: seven releases, its release run, views and CI (h3_release)
 J1-J3  release 2.3: the RX_EN decision in the deskew, spare table, stimulus channel overflow, port skew (j1_decision)
+J4     release 2.3 from a clean clone: eight layouts and CI; its sign-off runs stopped unfinished (j4_release)
 =====  ==================================================================

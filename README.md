@@ -72,27 +72,32 @@ reaches 99.9 % of the RTL's lines and 99.6 % of its branches.
 
 ## What is closed and open
 
-Release 2.2 is not signed off. From a clean clone of fbaa060, `make signoff`
-(run H3, `runs/h3_release.rst`) gave SIGNOFF PASS for releases 1.0, 1.4 and
-2.2 (2.2 with 31 checks, the record among them), and SIGNOFF OPEN for 1.3.1 with its
-two goals pending and for 2.0 and 2.1 with their port skew goals pending,
-in 95 minutes. Release 1.3 gave SIGNOFF FAIL on its frozen check alone,
-which started from release 1.2's DEF that `make signoff` no longer builds.
-The check now starts from 1.0's DEF, whose pins and outline are 1.2's, and
-1.3's sign-off run, run again in the same clone at 8b39e0b, gave
-SIGNOFF PASS with 31 checks, the frozen check among them. 187 of the 190 project steps passed; the three that failed are
-1.3's sign-off run, 1.3.1's starting utilization and 2.2's spare reach,
-the last two listed misses. 2.2's release run (`--release`) gave SIGNOFF
-PASS with 31 checks. 2.2's layout is
-byte-equal to run H2's, and the six earlier final DEFs that `make signoff`
-builds equal their recorded hashes, 2.1's of run D4 among them. The rows in
-`signoff/pending` are release 1.3.1's power and port skew goals, the port
-skew goals of 2.0 and 2.1, 2.2's spare reach, the record of a view check
-that run L6 failed on release 1.3 and the corrected check passes, and the
-bench run at exactly `+period_ns=7.143`, which applies to the benches of
-2.0 to 2.2 as well. CI (`make ci`, 12 steps) passed from a clean clone of fbaa060 with
-an empty HOME in 793 s, beside the layout builds of `make signoff`, and
-from a clean clone of 8b39e0b, which holds the final bench, in 868 s. The notes below qualify some figures.
+Release 2.3 is not signed off. Its sign-off run J3 in the working build
+gave SIGNOFF OPEN, 29 checks passed and its port skew goal pending, once
+its figures were recorded. Of the project's checks on J3, the clock edge
+and free-load checks miss on two clock nets and the spare reach check on
+two registers, all three listed in `signoff/pending`. CI (`make ci`, 13 steps) passed from a clean clone of aa9d11e with an
+empty HOME in 963 s, beside the layout builds of a release run. The release
+run J4 from a clean clone of aa9d11e (`runs/j4_release.rst`) rebuilt
+2.3's layout byte for byte, 2.2's equal to H2's and the six earlier DEFs
+equal to their recorded hashes, but its sign-off runs were stopped
+unfinished, with no check failed by then, so no clean-clone verdict and no
+run of the project's steps stands for this release. 2.3's views, its
+`--release` run and the extra-rule DRC were not run.
+
+The last complete release run, H3 from a clean clone of fbaa060
+(`runs/h3_release.rst`), gave SIGNOFF PASS for releases 1.0, 1.4 and 2.2
+and SIGNOFF OPEN for 1.3.1 with its two goals pending and for 2.0 and 2.1
+with their port skew goals pending. Release 1.3 gave SIGNOFF FAIL there on
+its frozen check alone, which started from release 1.2's DEF that `make
+signoff` no longer builds; the check now starts from 1.0's DEF, whose pins
+and outline are 1.2's, and 1.3's sign-off run, run again in the same clone
+at 8b39e0b, gave SIGNOFF PASS. The rows in `signoff/pending` are release
+1.3.1's power and port skew goals, the port skew goals of 2.0, 2.1 and 2.3,
+the spare reach of 2.2 and 2.3, 2.3's clock edges, the record of a view
+check that run L6 failed on release 1.3 and the corrected check passes, and
+the bench run at exactly `+period_ns=7.143`, which applies to the benches
+of 2.0 to 2.3 as well. The notes below qualify some figures.
 
 - **Releases 1.1 and 1.2.** The layout ECO of 1.1, the spare cells of the
   1.2 base and the metal-only change of 1.2 were made on the routed
@@ -355,6 +360,9 @@ J3, at 7.143 ns.
 | Global route overflow (flow)                  | none                 | 49, on the lower stimulus channel; detailed route clean |
 | Setup and hold slack                          | +0.292, +0.065 ns    | +0.285, +0.059 ns    |
 | Port skew (goal 0.10 ns)                      | 0.069 ns             | 0.309 ns, open       |
+| Least SRAM lead, slow and fast                | 457, 181 ps          | 404, 157 ps          |
+| Hold cells, on SRAM inputs                    | 675, 292             | 1,737, 464           |
+| Slowest clock edge, data transition           | 0.191, 0.80 ns       | 0.331 (missed), 0.915 ns |
 | Power, typical (estimate)                     | 73.674 mW            | 74.097 mW            |
 | IR drop                                       | 0.207 %              | 0.248 %              |
 | Spare clusters                                | 80                   | 70                   |
