@@ -16,7 +16,7 @@ constraints, flow and settings. The runs are listed below.
 ====  ===============================================  ==========================================
 Run   Change                                           Result
 ====  ===============================================  ==========================================
-J1    the first 2.3 RTL (bafd720) with 2.2's spare     routed, 0 DRC, no global route overflow;
+J1    the first 2.3 RTL (a475827) with 2.2's spare     routed, 0 DRC, no global route overflow;
       slack table (the trial layout)                   sign-off's slack and electrical checks:
                                                        setup +0.317, hold +0.059 ns
 J2    the RTL after the review (e8d6aec) with 2.2's    global route overflow of 75 at the east
@@ -32,7 +32,7 @@ J3    the same RTL with 2.3's own spare table from     global route overflow of 
                                                        74.097 mW
 ====  ===============================================  ==========================================
 
-J1 was made at bafd720 with the 2.3 make rules in the working tree, J2 at
+J1 was made at a475827 with the 2.3 make rules in the working tree, J2 at
 e8d6aec with the same, and J3 on the working tree that commit 3f8999a then
 committed unchanged. J3's figures were recorded with ``signoff run
 signoff/csi2_pec_decision.toml --record``.

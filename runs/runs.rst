@@ -121,7 +121,7 @@ H1    b225c2d-     sign-off    +0.231       0.00         +0.063       n/a       
 H2    b225c2d-     sign-off    +0.292       0.00         +0.065       0            0            629,911
 H2b   b225c2d-     sign-off    +0.089       0.00         n/a          0            0            n/a
 H3    fbaa060      release     +0.292       0.00         +0.065       0            0            629,911
-J1    bafd720+     sign-off    +0.317       0.00         +0.059       0            0            n/a
+J1    a475827+     sign-off    +0.317       0.00         +0.059       0            0            n/a
 J2    e8d6aec+     route       -0.490       -9.47        +0.101       75           10           n/a
 J3    3f8999a-     sign-off    +0.285       0.00         +0.059       49           0            630,660
 J4    aa9d11e      layouts     n/a          n/a          n/a          49           0            630,660
